@@ -1,0 +1,639 @@
+Vitebsk-CSM interface specification
+===================================
+
+Vitebsk-CSM merges four DSC 1.2b links into one 32-bit stream for the timing
+controller's decoder. Each link carries two 480-pixel slices of a 3840x720
+panel. The block stores each lane's slice chunks, aligns the lanes on their
+line numbers, rewrites lane 0's picture parameter set (PPS) and sends the
+chunks in a fixed order, paced so that no slice's decoder rate buffer
+underflows.
+
+This document fixes everything that can be seen at the ports and registers.
+Times are in core clock cycles unless a unit is given.
+
+Ports
+-----
+
+The link layer and the output serializer abut the north edge, so the lane,
+output and AHB-Lite ports sit there, west to east in the order of the table.
+The core and test ports enter from the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``laneN_clk`` (N = 0..3)
+     - in
+     - 1
+     -
+     - Recovered lane clock, 75 MHz ±300 ppm, forwarded with the data
+   * - ``laneN_data``
+     - in
+     - 16
+     - ``laneN_clk``
+     - Lane half-word
+   * - ``laneN_ctrl``
+     - in
+     - 2
+     - ``laneN_clk``
+     - Kind of the half-word (see Lane stream)
+   * - ``laneN_valid``
+     - in
+     - 1
+     - ``laneN_clk``
+     - Half-word present in this cycle
+   * - ``out_data``
+     - out
+     - 32
+     - ``core_clk``
+     - Merged stream word
+   * - ``out_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - Word present
+   * - ``out_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - Decoder takes the word
+   * - ``out_sof``
+     - out
+     - 1
+     - ``core_clk``
+     - First word of a frame (first PPS word)
+   * - ``out_eol``
+     - out
+     - 1
+     - ``core_clk``
+     - Last word of the PPS and last word of every merged line
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 50 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - Fabric reset, active low, released in step with ``hclk``
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``,
+       ``hready``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 86.4 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Block reset, active low, asynchronous assertion
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Scan shift clock, 25 MHz
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Selects ``scan_clk`` for every domain and bypasses the reset
+       synchronizers. Held low in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - Scan shift enable. Held low in functional operation
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 8
+     - ``scan_clk``
+     - Scan chains 0 to 7
+
+Lane stream
+-----------
+
+A lane transfers one half-word on each rising edge of ``laneN_clk`` on which
+``laneN_valid`` is high. There is no backpressure toward a lane. The control
+bits give the kind of the half-word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``laneN_ctrl``
+     - Kind
+     - ``laneN_data``
+   * - 0
+     - Slice A chunk
+     - Two bytes of slice A, first byte in bits 15:8
+   * - 1
+     - Slice B chunk
+     - Two bytes of slice B, first byte in bits 15:8
+   * - 2
+     - PPS
+     - Two bytes of the PPS, first byte in bits 15:8
+   * - 3
+     - Marker
+     - Bit 15 set: frame start (bits 14:0 are not used). Bit 15 clear: line
+       start, line number in bits 11:0 (bits 14:12 are not used)
+
+A frame on one lane is a frame-start marker, the 128-byte PPS (64 half-words),
+and then, for each line, a line-start marker with the line number, slice A's
+chunk (240 half-words) and slice B's chunk (240 half-words). Lines are
+numbered from 0 within the frame. Idle cycles (``laneN_valid`` low) may fall
+anywhere, so a lane can send its line in one burst or spread it over the line
+time.
+
+The receiver packs two half-words of the same kind into one 32-bit word, the
+first half-word in bits 31:16. A half-word of another kind, or a marker, ends
+the pairing: an unpaired half-word is kept as a word with zeros in bits 15:0.
+A chunk is therefore 120 words and a PPS 32 words.
+
+Chunk length
+~~~~~~~~~~~~
+
+Every stored chunk is exactly 120 words long.
+
+- A chunk ends early when a half-word of another kind or a marker arrives
+  after its first word, when no half-word arrives on the lane for
+  ``LINE_TOTAL`` core cycles while the chunk is open, or when the lane is
+  reset. The missing words are sent as pad words (``32'h0000_0000``), the
+  chunk is counted as bad in ``BAD_COUNT`` and ``ERROR.bad_chunk`` is set.
+- Words past the 120th are dropped and counted in ``DROP_COUNT``.
+- A line that ends without one of its two chunks (for example a line-start
+  marker right after slice A) gets the missing chunk as 120 pad words,
+  counted as bad. A slice B chunk that arrives before any slice A chunk of its
+  line makes an all-pad slice A chunk first.
+- PPS words past the 32nd are dropped and counted in ``DROP_COUNT``. A PPS
+  shorter than 32 words is completed with zero words.
+
+Merged stream
+-------------
+
+The merged stream is a sequence of frames. A frame is the PPS (32 words) and
+then ``FRAME_LINES`` merged lines of 960 words. A merged line is the eight
+chunks of one line number in slice order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Chunk
+     - lane 0 A
+     - lane 0 B
+     - lane 1 A
+     - lane 1 B
+     - lane 2 A
+     - lane 2 B
+     - lane 3 A
+     - lane 3 B
+
+``out_sof`` is high on the first PPS word only. ``out_eol`` is high on the
+32nd PPS word and on the last word of every merged line. A word is taken when
+``out_valid`` and ``out_ready`` are both high at a rising edge of
+``core_clk``. While ``out_valid`` is high and the word has not been taken,
+``out_data``, ``out_sof`` and ``out_eol`` do not change. ``out_valid`` never
+falls before its word is taken, except when the core is reset.
+
+PPS rewrite
+~~~~~~~~~~~
+
+The PPS sent is lane 0's, with three fields replaced from registers. Word k
+of the PPS holds bytes 4k to 4k+3, byte 4k in bits 31:24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - PPS bytes
+     - Word, bits
+     - Replaced by
+   * - pic_width
+     - 8, 9
+     - 2, 31:16
+     - ``PIC_WIDTH[15:0]``
+   * - initial_xmit_delay
+     - 16, 17
+     - 4, 31:16
+     - ``{6'b0, XMIT_DELAY[9:0]}``
+   * - initial_dec_delay
+     - 18, 19
+     - 4, 15:0
+     - ``DEC_DELAY[15:0]``
+
+The original PPS words of lanes 1 to 3 are compared with lane 0's original
+words. Any difference sets that lane's ``ERROR.pps_mismatch`` bit. The merge
+goes on with lane 0's PPS. A lane that is not live at the frame start is not
+compared. When lane 0 is not live at the frame start, the PPS is sent as
+zero words with the three fields replaced.
+
+Merge rules
+-----------
+
+Lane states
+~~~~~~~~~~~
+
+Each lane is in one of three states, seen in ``STATUS``.
+
+- Waiting: after a reset of the lane, after it is dropped, and while
+  ``CTRL.lane_enable`` is clear, the lane's words are discarded until its next
+  frame-start marker. Its store is empty.
+- Stored: the lane has seen a frame-start marker and stores its PPS and
+  chunks.
+- Live: the lane is part of the merged frame in progress. A lane becomes live
+  at a merged frame start.
+
+A lane that is not live while a frame is merged (waiting, dropped, disabled,
+or ended, see below) has each of its chunks sent as 120 pad words. These
+chunks are not counted as bad.
+
+Frame start
+~~~~~~~~~~~
+
+With ``CTRL.enable`` set and no frame in progress, a merged frame starts as
+soon as every enabled lane either has its complete PPS and a first line
+stored (the frame-start marker was followed by the PPS and at least one
+line-start marker) or is dropped, and at least one enabled lane has. Lanes
+with a stored frame become live. Chunks left over from an earlier frame ahead
+of the frame start are discarded.
+
+Line order and deskew
+~~~~~~~~~~~~~~~~~~~~~
+
+The merge sends line L (from 0 to ``FRAME_LINES`` - 1) when every live lane
+has its slice A chunk of line L complete. For each live lane, the oldest
+stored line decides:
+
+- its number is L: the lane's chunks are sent;
+- its number is larger than L (the lane skipped line L): pad chunks are sent,
+  counted as bad, and the stored line waits for its turn;
+- its number is smaller than L: the line is discarded;
+- it belongs to the lane's next frame (a frame-start marker came before line
+  ``FRAME_LINES`` - 1): the lane has ended, and pad chunks are sent for the rest
+  of the merged frame.
+
+The deskew window is W = floor((``DESC_ENTRIES`` - 3) / 2) lines, which is 2
+for the built ``DESC_ENTRIES`` of 8. The depth of a lane is the number of
+lines it holds that have not been sent (a line counts from its line-start
+marker). A waiting lane has depth 0. The lanes compared are the live lanes
+while a frame is in progress, and every enabled lane while none is. When a
+compared lane's depth reaches W + 2, every compared lane whose depth is
+W + 2 or more below it is dropped: its ``ERROR.skew`` bit is set, its store
+and PPS are discarded, and it waits for its next frame-start marker.
+
+- A lane held back by exactly W line times is never dropped.
+- A lane that stops sending is dropped once another lane has gone W + 2 lines
+  ahead of it.
+- A lane that missed its frame-start marker (for example because its reset
+  ended between the lanes' markers) is dropped in the same way before the
+  frame starts, so the frame is merged without it and the lane joins at the
+  next frame.
+- A lane whose store is full when a chunk starts is dropped, and its
+  ``ERROR.skew`` bit is set.
+
+After line ``FRAME_LINES`` - 1 the frame ends. ``STATUS.frame_active`` falls and
+the next frame starts by the frame start rule.
+
+Grant and pacing
+~~~~~~~~~~~~~~~~
+
+The rate pacer models the rate buffer of each slice's decoder with a fullness
+in bits (20 bits wide, unsigned).
+
+- Fill: each word of the slice read from its store (pad words included) adds
+  32.
+- Drain: a line timer starts ``PACE_START`` cycles after the cycle in which
+  the first PPS word of the frame is read. It counts ``LINE_TOTAL`` cycles per
+  line for ``FRAME_LINES`` lines and then stops until the next frame. In the
+  first ``LINE_ACTIVE`` cycles of each line every slice's fullness falls by
+  ``DRAIN_BITS``.
+- Underflow: a slice whose fullness is below ``DRAIN_BITS`` in a drain cycle
+  sets its ``ERROR.underflow`` bit, and its fullness becomes 0.
+
+The next chunk in the slice order is granted in a cycle in which its slice's
+fullness plus 3840 is at most ``RB_SIZE`` and either
+
+- the chunk is complete, or
+- it is a slice B chunk (cut-through), its slice's fullness is below
+  ``LOW_WATERMARK`` and at most 3 of its words have been stored.
+
+A granted chunk is read one word per cycle while the output has room. Under a
+cut-through grant a word is read only after it has been stored, so the read
+follows the lane. A granted chunk always finishes: if its lane is reset or
+dropped, its words already stored are sent and the rest are pad words.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``out_ready`` held high the following hold for the merged lines of a
+frame whose lanes are within the deskew window, at the reset register values.
+
+- A merged line takes at most 2,000 cycles from its first output word to its
+  last, whether lanes send their lines in bursts or spread over the line time.
+- A chunk word whose slice holds the grant reaches ``out_data`` with
+  ``out_valid`` at most 10 cycles after it is read from its lane's elastic
+  buffer.
+- A packed word is read from its lane's elastic buffer no earlier than 3 core
+  cycles after the rising edge of ``laneN_clk`` that takes its last half-word.
+  A testbench that sees only the ports measures the latency above from that
+  edge and subtracts these 3 cycles, which can only overstate it.
+
+Registers
+---------
+
+The AHB-Lite slave decodes ``haddr[11:2]`` as a word address. A transfer is
+taken when ``hsel``, ``hready`` and ``htrans[1]`` are high. ``hburst`` and
+``hprot`` are not used, so a burst is a sequence of single transfers. Writes
+honour ``hsize`` and ``haddr[1:0]`` with byte lanes. Reads return the whole
+word. ``hresp`` is always OKAY.
+
+The registers live in the core clock domain. Each transfer crosses to the core
+through a four-phase handshake, so the data phase of every transfer is
+extended by wait states (``hreadyout`` low) until the core has acknowledged
+it. A transfer after another waits until the previous handshake has returned
+to idle. Unmapped addresses read as zero and ignore writes.
+
+Fields marked F in the table are copied into the datapath at each merged frame
+start and at once while no frame is in progress, so a change during a frame
+takes effect at the next frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - 31:0
+     - RO
+     - 0x4353_4D31
+     - Block identifier
+   * - 0x004
+     - ``CTRL``
+     - 0
+     - RW, F
+     - 0
+     - ``enable``: merge frames
+   * -
+     -
+     - 7:4
+     - RW, F
+     - 0xF
+     - ``lane_enable[3:0]``: a disabled lane is padded
+   * -
+     -
+     - 11:8
+     - RW
+     - 0
+     - ``lane_reset[3:0]``: holds the lane in reset while set
+   * -
+     -
+     - 12
+     - RW
+     - 0
+     - ``core_reset``: holds the core datapath in reset while set
+   * - 0x008
+     - ``STATUS``
+     - 3:0
+     - RO
+     -
+     - ``live[3:0]``: lane is live in the merged frame
+   * -
+     -
+     - 7:4
+     - RO
+     -
+     - ``stored[3:0]``: lane has a stored frame start
+   * -
+     -
+     - 8
+     - RO
+     -
+     - ``frame_active``
+   * -
+     -
+     - 27:16
+     - RO
+     -
+     - ``line``: merged line being sent
+   * - 0x00C
+     - ``ERROR``
+     - 3:0
+     - W1C
+     - 0
+     - ``skew[3:0]``: lane dropped by the deskew window
+   * -
+     -
+     - 7:5
+     - W1C
+     - 0
+     - ``pps_mismatch[3:1]``: PPS of lane 1 to 3 differs from lane 0's
+   * -
+     -
+     - 15:8
+     - W1C
+     - 0
+     - ``underflow[7:0]``: slice rate buffer underflow
+   * -
+     -
+     - 19:16
+     - W1C
+     - 0
+     - ``bad_chunk[3:0]``: lane closed a chunk early
+   * -
+     -
+     - 23:20
+     - W1C
+     - 0
+     - ``overflow[3:0]``: lane elastic buffer was full and lost a word
+   * - 0x010
+     - ``PIC_WIDTH``
+     - 15:0
+     - RW, F
+     - 3840
+     - pic_width for the PPS
+   * - 0x014
+     - ``XMIT_DELAY``
+     - 9:0
+     - RW, F
+     - 512
+     - initial_xmit_delay for the PPS
+   * - 0x018
+     - ``DEC_DELAY``
+     - 15:0
+     - RW, F
+     - 1024
+     - initial_dec_delay for the PPS
+   * - 0x01C
+     - ``PACE_START``
+     - 15:0
+     - RW, F
+     - 2048
+     - Cycles from the first PPS read to the first drain cycle
+   * - 0x020
+     - ``LINE_TOTAL``
+     - 11:0
+     - RW, F
+     - 2000
+     - Cycles per line
+   * - 0x024
+     - ``LINE_ACTIVE``
+     - 11:0
+     - RW, F
+     - 1920
+     - Drain cycles per line
+   * - 0x028
+     - ``DRAIN_BITS``
+     - 3:0
+     - RW, F
+     - 2
+     - Bits drained per slice per drain cycle
+   * - 0x02C
+     - ``RB_SIZE``
+     - 19:0
+     - RW, F
+     - 32768
+     - Modeled rate buffer size in bits
+   * - 0x030
+     - ``LOW_WATERMARK``
+     - 19:0
+     - RW, F
+     - 4096
+     - Cut-through is allowed below this fullness
+   * - 0x034
+     - ``FRAME_LINES``
+     - 11:0
+     - RW, F
+     - 720
+     - Lines per frame
+   * - 0x040
+     - ``FRAME_COUNT``
+     - 15:0
+     - RO, clear on write
+     - 0
+     - Merged frames started, saturating
+   * - 0x050 + 4N
+     - ``DROP_COUNT[N]``
+     - 15:0
+     - RO, clear on write
+     - 0
+     - Lane N words dropped (long chunk, long PPS, no free slot), saturating
+   * - 0x060 + 4N
+     - ``BAD_COUNT[N]``
+     - 15:0
+     - RO, clear on write
+     - 0
+     - Lane N chunks closed early or made of pad, saturating
+   * - 0x080 + 4S
+     - ``FULLNESS[S]``
+     - 19:0
+     - RO
+     - 0
+     - Modeled rate buffer fullness of slice S
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it resets
+     - What it leaves
+   * - ``rst_n``
+     - Every lane receiver, store, the merge, the pacer, the framer and every
+       register. Each domain has its own reset synchronizer, released two
+       edges of its own clock after ``rst_n`` rises
+     - The AHB-Lite bridge, which stays on ``hresetn``
+   * - ``hresetn``
+     - The AHB-Lite bridge (address phase, response, handshake request)
+     - Every register and the datapath
+   * - ``CTRL.lane_reset[N]``
+     - Lane N's receiver (its elastic buffer as a unit) and store. Lane N is
+       padded in a frame in progress and rejoins at a later frame start
+     - Other lanes, registers
+   * - ``CTRL.core_reset``
+     - The merge, pacer, framer, every store and the core end of every
+       elastic buffer (so every lane receiver as a unit)
+     - Registers, the AHB-Lite bridge
+
+The following hold for every reset.
+
+- No port takes a transfer while the logic behind it is in reset. Lane
+  half-words are ignored while the lane's receiver is in reset, and after the
+  reset the lane waits for a frame-start marker. ``out_valid`` is low while the
+  core is in reset.
+- An elastic buffer is reset as a unit. A reset of either end resets both, and
+  the lane end is released only after it has seen the core end's release.
+- The AHB-Lite bridge is reset by ``hresetn`` alone. While ``rst_n`` holds the
+  registers in reset, a transfer that has been taken is held in its data
+  phase with ``hreadyout`` low, and it is carried out after the release.
+  The access in the first ``hclk`` cycle after ``hresetn`` rises is taken.
+- A write whose handshake is cut by ``hresetn`` happens completely or not at
+  all. The held address, strobes and data are not reset and are loaded only
+  while the request and the acknowledge are both low, and the bridge starts
+  its first request after the reset only once the acknowledge is low.
+- ``hreadyout`` is high and ``hresp`` is OKAY while ``hresetn`` is low.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests in one cycle
+     - Outcome
+   * - W1C write to ``ERROR`` and a new error event on the same bit
+     - The bit stays set
+   * - Write to a counter and an event that counts in it
+     - The counter is cleared and that event is not counted
+   * - Write to an F field during a frame
+     - Taken at the next frame start
+   * - Two AHB-Lite transfers back to back
+     - The second is held with wait states until the first has completed
+   * - Read of a counter or ``STATUS`` while it changes
+     - The value at the core cycle in which the core takes the request
+   * - Store read and write of the same word
+     - Never in one cycle: a word is read only after its write is counted
+   * - Grant and skew drop of the same lane
+     - The granted chunk finishes: stored words, then pad words
+   * - ``CTRL.lane_reset`` and a frame start
+     - The lane is not live in that frame
+   * - ``out_ready`` low while the framer has a word
+     - The word and its flags are held; nothing is lost or repeated
+
+Scan
+----
+
+In shift mode (``test_mode`` and ``scan_en`` high) every register of the
+block is on one of eight chains clocked by ``scan_clk``. Chains 0 to 3 hold
+the registers of lane domains 0 to 3, chain 4 those of ``hclk`` and chains 5 to
+7 those of ``core_clk``. ``scan_in[k]`` enters chain k and ``scan_out[k]``
+leaves it. The SRAM chip selects are inactive while ``scan_en`` is high.
