@@ -352,7 +352,10 @@ With ``out_ready`` held high the following hold for the merged lines of a
 frame whose lanes are within the deskew window, at the reset register values.
 
 - A merged line takes at most 2,000 cycles from its first output word to its
-  last, whether lanes send their lines in bursts or spread over the line time.
+  last, whether each lane sends its line in one burst or spreads it evenly
+  over the line time. A lane that bursts its slice A chunk and then spreads
+  its slice B chunk over the rest of the line can stretch a merged line to
+  about 2,560 cycles.
 - A chunk word whose slice holds the grant reaches ``out_data`` with
   ``out_valid`` at most 10 cycles after it is read from its lane's elastic
   buffer.
@@ -495,7 +498,7 @@ takes effect at the next frame.
      - ``PACE_START``
      - 15:0
      - RW, F
-     - 2048
+     - 4096
      - Cycles from the first PPS read to the first drain cycle
    * - 0x020
      - ``LINE_TOTAL``

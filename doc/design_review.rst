@@ -1,0 +1,217 @@
+Vitebsk-CSM design review
+=========================
+
+The plan was reviewed before design work began. The readers had no part in
+the plan and worked from the requirements and the plan alone. Each took one
+kind of failure (normal operation, limits, errors and resets, budgets) and
+worked concrete cases through the plan step by step, recomputing its budgets
+and reporting only faults that a case could show. A second reading of the
+revised plan added DR-13 to DR-17. Every fix below is now in the
+Vitebsk-CSM implementation plan or the Vitebsk-CSM interface specification.
+
+The last column names the run that must cover each finding. At the time of
+writing none of these runs has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 13 34 7 26 15
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Rate model drifts
+     - Draining 2 bits on all 2,000 cycles of a line takes 4,000 bits, while
+       a slice gets 3,840 bits (120 words) per line. The model loses 160
+       bits per line and, from 4,096 bits, reports a false underflow in
+       line 26.
+     - serious
+     - Drain ``DRAIN_BITS`` only in the first ``LINE_ACTIVE`` cycles of each
+       line, from a line timer that starts ``PACE_START`` cycles after the
+       first PPS read and stops after ``FRAME_LINES`` lines
+       (Vitebsk-CSM interface specification, Grant and pacing).
+     - Bench run pacer_steady (``FULLNESS`` equal at every line start), and
+       the full 720-line frame outside CI with no underflow
+   * - DR-2
+     - Deskew window larger than the store
+     - Lane 0 late by exactly 2 line times, lane 3 early, lines spread.
+       Lane 3 holds lines k to k + 2 (6 chunks) and must open line k + 3
+       about 600 cycles before line k's slots are freed. With 6 entries its
+       elastic buffer overflows within about 70 cycles. A lane k lines
+       ahead needs 2k + 3 slots, not 2k + 2.
+     - serious
+     - Window W = floor((``DESC_ENTRIES`` - 3) / 2), which is 2 at the
+       built 8 entries. A lane W + 2 lines behind, or one whose store is
+       full, is dropped with ``ERROR.skew`` instead of overwriting a slot.
+     - Bench runs skew_window (lane 0 late by 2 line times and lane 3 early,
+       then the reverse, spread data) and skew_beyond (a lead of 3 line
+       times, which must set ``ERROR.skew`` and pad that lane)
+   * - DR-3
+     - Latency counted from the second half-word
+     - With 16-bit buffer entries the first half of a word leaves 1 to 5
+       cycles before its partner and reaches the port 8 to 14 cycles after
+       leaving the buffer.
+     - serious
+     - Marker detection and packing move to the lane clock, and the buffer
+       holds whole tagged 32-bit words.
+     - Bench run workload, ``FIGURE latency_cycles`` at most 10
+   * - DR-4
+     - Cut-through behind a backlog misses the latency
+     - Lane 1 is 300 cycles behind lane 0. Slice 2 is granted with 111 words
+       stored, and words 111 to 119, which arrive under the grant, reach the
+       port 102 to 113 cycles later.
+     - serious
+     - Grant a chunk when it is complete. Cut-through only for a slice whose
+       fullness is below ``LOW_WATERMARK`` and with at most 3 words stored.
+     - Bench run cut_through (skewed lanes, words under a cut-through grant
+       counted in ``latency_cycles``)
+   * - DR-5
+     - Spread lanes stretch the merged line
+     - Zero skew, every lane spreading its line over 2,000 cycles.
+       Cut-through of slices 0 and 1 follows the lane, and the first merged
+       line takes about 2,710 cycles from its first word to its last.
+     - serious
+     - Store-and-forward by default, so each chunk leaves in 120
+       consecutive cycles.
+     - ``FIGURE line_cycles`` at most 2,000 in the workload with burst and
+       spread lanes
+   * - DR-6
+     - One-sided reset corrupts an elastic buffer
+     - Write pointer at 6 (Gray 0101), read pointer at 3. A lane soft reset
+       clears the write pointer in one step and changes two bits at once.
+       The core's synchronizer can capture 0001, which reads as 14 words in
+       an 8-entry buffer, and the core re-reads old entries. A core reset
+       alone leaves the lane end writing into a buffer whose reader is in
+       reset.
+     - serious
+     - The buffer is reset as a unit. A reset of either end asserts both,
+       the lane end is released after it has seen the core end's release,
+       and the core end drops words until the next frame-start marker.
+     - Bench runs reset_traffic (``rst_n``, ``CTRL.lane_reset``,
+       ``CTRL.core_reset``, each alone with the buffer not empty, no stale
+       or repeated word at the output) and first_access (an access in the
+       first cycle after each reset)
+   * - DR-7
+     - Fabric reset breaks the register handshake
+     - After an odd number of writes a toggle request is 1. ``hresetn``
+       clears it, and the core takes a transfer of reset values in
+       mid-frame. A two-flop reset synchronizer also holds the bridge in
+       reset through the first address and data phase after the release.
+     - serious
+     - A four-phase handshake whose request returns to idle on ``hresetn``
+       without a transfer. ``hresetn`` is used directly, since AHB releases
+       it in step with ``hclk``, and its recovery and removal are timed.
+     - Bench run hresetn_traffic (core configuration unchanged, a write and
+       a read in the first ``hclk`` cycle after the release)
+   * - DR-8
+     - Short chunk or stopped lane hangs the read
+     - A chunk of 119 words, with the cut-through read waiting for word 120.
+       The read either never resumes, which blocks the slice order while the
+       other stores fill, or resumes on the next chunk's first write and
+       sends a stale word.
+     - serious
+     - Every chunk closes at exactly 120 words. An early end (another kind,
+       a marker, a lane reset or ``LINE_TOTAL`` cycles without a word) pads
+       it and counts it bad. Words past the 120th are dropped and counted.
+     - Bench runs short_chunk, long_chunk and lane_clock_stop (clock stopped
+       in mid-chunk)
+   * - DR-9
+     - Registered ready loses a word
+     - W1 is on the port and ``out_ready`` falls for one cycle. With only a
+       registered ready the output register loads W2, so W1 is lost and W2
+       is later sent twice.
+     - serious
+     - ``out_ready`` drives the output register's load enable and the FIFO
+       pop in the same cycle (5.4 ns at ss), and the FIFO's credit covers
+       the read pipeline.
+     - Bench run backpressure (``out_ready`` falling at random, single
+       cycles included, every word once and in order), and the port budget
+       in sign-off timing
+   * - DR-10
+     - Macro pins out of reach
+     - Each macro has pins on both short edges. A column flush with the core
+       edge cannot reach them, and four unturned columns (2,732 um) leave
+       five channels of 35 to 60 um at the 46% outline.
+     - serious
+     - Macros turned a quarter, four columns of 416.5 um (1,666 um in all),
+       alternate columns mirrored so that write sides and read sides pair,
+       and a channel on both sides of every column.
+     - Floorplan check in CI (orientation, halos, channel widths, no macro
+       pin facing the core edge), and global route without overflow
+   * - DR-11
+     - SRAM address and mask slew
+     - At ss a buf_16 at the bare pin gives about 46 ps against the
+       macro's 0.04 ns limit, and an inv_16 meets 40 ps only within about
+       50 um of the pin.
+     - serious
+     - A strong driver placed within 50 um of each of the 22 limited pins
+       per macro, a maximum transition in the constraints, the pins listed
+       as macro pins with that reason, and one address register copy per
+       bank.
+     - Sign-off electrical check on the routed design
+   * - DR-12
+     - IR limit at the wrong voltage
+     - The plan gave 3% as 54 mV at 1.8 V. The targets are at ss, 1.60 V,
+       where 3% is 48 mV and 6 mW per SRAM is 3.75 mA.
+     - minor
+     - IR is analyzed at ss, 1.60 V, as the sign-off limits set it.
+     - Sign-off IR check at ss_100C_1v60
+   * - DR-13
+     - A lost lane stops the merge
+     - A lane reset or dropped in mid-frame has no chunks for the later
+       lines, so the fixed slice order waits for it. The other lanes fill
+       their stores and are dropped, and the output stops.
+     - serious
+     - A lane that is not live is padded, 120 pad words per chunk, until it
+       rejoins at a frame start (Vitebsk-CSM interface specification, Lane
+       states).
+     - Bench run lane_reset_frame (only that lane's slices become pad, the
+       other lanes keep flowing, the next frame starts)
+   * - DR-14
+     - Cut-through of slice A stretches the line
+     - Lane 0 spreads its line. Slice 0 is granted cut-through as it
+       arrives, slice 1 follows, and the other six chunks wait behind them,
+       so the merged line takes about 2,720 cycles.
+     - serious
+     - A merged line starts only when every live lane's slice A chunk is
+       complete, and cut-through is allowed for slice B chunks only
+       (Vitebsk-CSM interface specification, Grant and pacing). The line
+       then ends within about 1,840 cycles.
+     - Bench run spread_line (lane 0 spread over the whole line time,
+       ``FIGURE line_cycles`` at most 2,000)
+   * - DR-15
+     - Lanes merged from different frames
+     - ``rst_n`` is released after lane 0's frame-start marker and before
+       lane 3's. Lane 3 stores the current frame while lane 0 waits for the
+       next, and a merge would join lines of two frames.
+     - serious
+     - The lane that missed its marker is dropped by the depth rule before
+       the frame starts, its store and PPS are discarded, and it joins at
+       the next frame (Vitebsk-CSM interface specification, Line order and
+       deskew).
+     - Bench run reset_between_frames
+   * - DR-16
+     - Fabric reset during a register write
+     - ``hresetn`` is asserted while a write's request is high. The held
+       data are cleared while the core may still be capturing them, and a
+       live core setting takes the cleared value.
+     - serious
+     - The held address, strobes and data are not reset by ``hresetn`` and
+       load only while request and acknowledge are both low. An interrupted
+       write happens completely or not at all (Vitebsk-CSM interface
+       specification, Resets).
+     - Bench run hresetn_write (reset aimed between the request and the
+       core's capture, register read back whole or unchanged)
+   * - DR-17
+     - Transfer lost during the core reset
+     - An AHB-Lite transfer is taken while ``rst_n`` alone is low. The
+       bridge, reset with the core, either drops the transfer or never
+       completes it and hangs the bus.
+     - serious
+     - The bridge is reset by ``hresetn`` alone. While the registers are in
+       reset a taken transfer waits with ``hreadyout`` low and is carried out
+       after the release (Vitebsk-CSM interface specification, Resets).
+     - Bench run access_in_reset (transfer held, then carried out)

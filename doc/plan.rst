@@ -1,0 +1,773 @@
+Vitebsk-CSM implementation plan
+===============================
+
+Vitebsk-CSM merges the four DSC 1.2b links of the display deserializer into
+one 32-bit stream for the timing controller's decoder. Each link carries two
+480-pixel slices of a 3840x720 panel, so a merged line is eight slice chunks
+of 120 words. The block is one flat level, ``vitebsk_csm``, in sky130hd with
+eight sky130_sram_2kbyte_1rw1r_32x512_8 macros, and its datapath runs on the
+86.4 MHz core clock. The behaviour at the ports and registers is fixed in the
+Vitebsk-CSM interface specification. This plan is its companion and describes
+how the block is built to meet it.
+
+We build the block as one level. A partition would need its own timing views,
+port budgets and a part of the IR limit, and the design is small enough that
+it gains nothing from them.
+
+Data flow
+---------
+
+Each lane sends a frame-start marker and its 128-byte picture parameter set
+(PPS), then per line a line-start marker and the chunks of slice A and slice B
+(Vitebsk-CSM interface specification, Lane stream). The receiver packs
+half-words into tagged 32-bit words on the lane clock and passes them to the
+core clock through an elastic buffer. Each lane's chunk store writes the
+words into its two SRAMs and keeps a descriptor for every chunk. The deskew
+unit decides which line is sent next and which lanes take part. The rate
+pacer grants the chunks one by one in slice order, and the framer sends the
+granted words through a small FIFO to the output register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - What it holds
+   * - Lane receive (x4)
+     - ``csm_lane_rx``
+     - ``laneN_clk``, ``core_clk``
+     - Capture registers at the pins, marker detection and 16-to-32 packing,
+       an 8-entry elastic buffer of tagged words with 4-bit Gray pointers,
+       the lost-word flag, the buffer reset handshake
+   * - Deskew
+     - ``csm_deskew``
+     - ``core_clk``
+     - Lane states and depths, the window and drop rule, frame start, line
+       order, live lanes, pad decisions
+   * - Chunk store (x4)
+     - ``csm_chunk_store``
+     - ``core_clk``
+     - Two ``csm_sram`` banks as one 1,024-word ring, the write register, the
+       120-word chunk close with padding, a descriptor queue of
+       ``DESC_ENTRIES``, per-bank read address registers and read capture
+       registers
+   * - Parameter rewrite
+     - ``csm_param_rewrite``
+     - ``core_clk``
+     - Field substitution in lane 0's PPS and the word compare of lanes 1 to 3
+   * - Rate pacer
+     - ``csm_rate_pacer``
+     - ``core_clk``
+     - Eight 20-bit fullness registers, the line timer, registered thresholds,
+       the underflow test and the grant
+   * - Output framer
+     - ``csm_out_framer``
+     - ``core_clk``
+     - The 8-to-1 word select with its pad source, the output FIFO with read
+       credit, the output register and its flags
+   * - Registers
+     - ``csm_ahb_regs``
+     - ``hclk``, ``core_clk``
+     - The AHB-Lite bridge on ``hclk``, the register file and counters in the
+       core domain, the four-phase handshake between them
+   * - Wrappers
+     - ``csm_sram``, ``csm_sync``, ``csm_reset_sync``, ``csm_clock_gate``,
+       ``csm_clock_mux``
+     - where used
+     - One kit macro or kit cell each
+
+The merged stream always has the same order, the frame's PPS followed by
+slices 0 to 7 of each line (Vitebsk-CSM interface specification, Merged
+stream). A slice A chunk is granted only when it is complete. A slice B chunk
+may also be granted while it is still arriving (cut-through), when its
+slice's fullness is below ``LOW_WATERMARK`` and at most 3 of its words are
+stored. The read then follows the write word by word. A merged line starts
+only when every live lane has its slice A chunk of that line complete
+(Vitebsk-CSM interface specification, Grant and pacing).
+
+A lane that is not live is padded with 120 pad words per chunk, so the fixed
+order never waits for a lane that has been reset or dropped. Every stored
+chunk is closed at exactly 120 words, so a granted read always finishes
+(Vitebsk-CSM interface specification, Chunk length).
+
+Latency pipeline
+----------------
+
+The specification bounds the delay from a word leaving its elastic buffer to
+``out_data`` at 10 core cycles while its slice holds the grant. Because slice
+A chunks are only granted complete, the bound matters for slice B words read
+under a cut-through grant. The path takes 7 edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register or event
+     - Placed in
+   * - 0
+     - Word in the elastic buffer's read register (``word_valid``)
+     - Band N, under the lane's pins
+   * - 1
+     - Tag decode and the PPS capture register
+     - Band N
+   * - 2
+     - Store write register (data, address, enable)
+     - Write channel
+   * - 3
+     - The SRAM takes the write, and the written-word count is registered
+     - SRAM, write channel
+   * - 4
+     - The read control sees the count, read address register of the bank
+     - Read channel
+   * - 5
+     - The SRAM takes the read address, and data is valid after the falling
+       edge
+     - SRAM
+   * - 6
+     - Read capture register beside the macro
+     - Read channel
+   * - 7
+     - Bank and lane select into the output register, with the FIFO empty
+     - Band N, at the output pins
+
+Three cycles are left. The first use for one is a transport register at the
+top of each read channel, because lane 0's words travel about 2.7 mm from ch0
+to the framer at the north-east (see Floorplan). Words of bank 1 take the
+same edges, since each bank has its own read address and capture registers.
+
+The read address for a word is issued only after the registered count shows
+the word written. A read and a write of the same SRAM word therefore never
+fall in one cycle, which the dual-port macro does not define.
+
+``out_ready`` drives the output register's load enable and the FIFO pop in
+the same cycle. The store reads only against credit, so the FIFO needs at
+least as many entries as words in flight between the read address register
+and the output register, which is four words (edges 4 to 7). With four
+entries the store can read every cycle while ``out_ready`` stays high.
+
+Memories
+--------
+
+Lane n owns two macros, bank 0 and bank 1. Port 0 only writes and port 1 only
+reads, and both run on ``core_clk``, so the block has 16 SRAM clock pins.
+Together the two banks form a ring of 1,024 words with a 10-bit word address,
+of which bit 9 selects the bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Holds
+   * - 120i to 120i + 119 (i = 0 to ``DESC_ENTRIES`` - 1)
+     - Chunk slot i
+   * - 960 to 991
+     - The lane's PPS
+   * - 992 to 1023
+     - Not used
+
+A chunk slot is taken when the chunk's first word arrives and is freed when
+its read finishes.
+
+Descriptor entries and the deskew window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We derive the number of descriptor entries from the worst case for the
+store, which is a lane k lines ahead of the latest lane while the latest lane
+(lane 0) spreads its lines over the line time.
+
+- The merged line L starts when lane 0's slice A chunk of line L is complete,
+  about half a line time after its line-start marker. The early lane then
+  holds lines L to L + k - 1 (2k chunks) and the two chunks of line L + k.
+- Lane 0's slice B chunk of line L is complete only at the end of its line,
+  and the early lane's line L chunks come later in the slice order. They are
+  freed up to about 840 cycles after that.
+- Meanwhile the early lane opens the slice A chunk of line L + k + 1.
+
+The peak is therefore 2k + 3 chunks, and a window of W lines needs
+2W + 3 entries, so W = floor((``DESC_ENTRIES`` - 3) / 2). The ring bounds the
+entries from above, since 120 x ``DESC_ENTRIES`` + 32 words must fit in
+1,024.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DESC_ENTRIES``
+     - W (lines)
+     - Words used
+     - Meets the 2-line skew and the ring
+   * - 6
+     - 1
+     - 752
+     - no
+   * - 7
+     - 2
+     - 872
+     - yes
+   * - 8
+     - 2
+     - 992
+     - yes
+   * - 9
+     - 3
+     - 1,112
+     - no
+
+Of the accepted range of 6 to 12 entries, only 7 and 8 meet both limits. We
+build 8, which uses 8 x 120 + 32 = 992 of the 1,024 words and keeps one slot
+beyond the 2W + 3 peak (see below).
+
+The drop threshold sits at a depth difference of W + 2 (Vitebsk-CSM interface
+specification, Line order and deskew). A lane held back by exactly W line
+times has a depth W below the early lane. For part of each line the
+difference is W + 1, either because the early lane's next line-start marker
+arrives a little before the late lane's, or because the late lane's line is
+read out before the early lane's, its slices coming first in the order. The
+two cases fall in different parts of the line, so the difference never
+reaches W + 2 and such a lane is never dropped. At a difference of W + 1 the
+early lane holds at most 2W + 3 chunks, so the full-store rule does not fire
+either. A lane that stops sending falls W + 2 behind within about W + 2 line
+times and is dropped. The same rule drops a lane that missed its frame-start
+marker before the frame starts.
+
+The rule leaves some margin beyond W. By the same count, the difference
+first reaches W + 2 when the lead exceeds W line times by about 760 cycles
+with burst lanes, or about 1,160 cycles with spread lanes. A run that must
+see the drop therefore uses a lead of at least W + 1 line times. Within that
+margin the early lane can open its next slice B chunk before its oldest line
+is freed, which takes 2W + 4 slots, and the eighth slot covers it.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+A lane delivers at most one packed word per two lane cycles, about one per
+2.3 core cycles, and the core side reads one word per cycle without
+backpressure. The buffer only has to cover the pointer round trip through the
+two synchronizers, about three words. Eight entries leave margin and keep the
+Gray pointers at 4 bits.
+
+Rate pacer
+----------
+
+The pacer models each slice's decoder rate buffer (Vitebsk-CSM interface
+specification, Grant and pacing). Each word read for a slice adds 32 bits,
+so a chunk adds 120 x 32 = 3,840 bits. The decoder makes 2 pixels per core
+cycle across the panel, which is a quarter pixel per slice per cycle, or
+2 bits per cycle at 8 bits per pixel. It drains only in the 1,920 active
+cycles of each 2,000-cycle line.
+
+- Drain per line: ``DRAIN_BITS`` x ``LINE_ACTIVE`` = 2 x 1,920 = 3,840 bits.
+- Fill per line: one chunk, 3,840 bits.
+
+Fill and drain balance exactly, so the fullness at each line start repeats
+from line to line and the model does not drift over a 720-line frame. The
+first plan drained on all 2,000 cycles. That takes 4,000 bits per line, 160
+more than a chunk brings, and a slice that starts at 4,096 bits crosses zero
+in line 26 (4,096 / 160 = 25.6) and reports an underflow that the decoder
+never has.
+
+Fullness update, underflow test and grant close in one core cycle. To keep
+that path short, every comparison runs on the registered fullness against
+thresholds that are registered when the F fields are loaded
+(``RB_SIZE`` - 3,840, ``LOW_WATERMARK`` and ``DRAIN_BITS``).
+
+The first drain cycle comes ``PACE_START`` cycles after the first PPS word is
+read, and by then every slice must have started to receive its line 0 chunk.
+Lanes that send in bursts deliver line 0 within about 1,300 cycles of the
+frame start. With lanes that spread their lines evenly, slice 7's line 0
+chunk starts only about 2,720 cycles after the first PPS read (see Line
+time), so a ``PACE_START`` below about 2,800 lets slices 2 to 7 underflow in
+the first drain cycles of each frame. The reset value of 4,096 covers both
+cases with about 1,300 cycles to spare.
+
+Line time
+---------
+
+A line lasts ``LINE_TOTAL`` = 2,000 core cycles (23.15 us). In that time a
+lane clock ticks about 1,736 times, and a lane line is 481 half-words (the
+marker and 2 x 240), so a lane is busy for 28% of its line. Sent as a burst,
+a lane line takes about 555 core cycles, and its slice A chunk is complete
+about 278 cycles after the marker. Spread evenly, each chunk takes about
+1,000 cycles.
+
+The specification limits a merged line to 2,000 cycles from its first output
+word to its last. The worst case with store-and-forward of A chunks and
+cut-through of B chunks is lane 0 spreading its line. We count from the cycle
+in which lane 0's slice A chunk is complete.
+
+- Slice 0 goes out in cycles 0 to 120.
+- At cycle 120, lane 0's slice B chunk holds about 14 words, more than the 3
+  that cut-through allows. It is granted when complete, at about cycle 1,000,
+  and goes out in 120 cycles.
+- Slices 2 to 7 are complete by then and follow at 120 cycles each.
+
+The last word leaves at about 1,000 + 7 x 120 = 1,840 cycles. If lane 1, 2 or
+3 is the spreading lane instead, fewer chunks follow its slice B chunk, and
+the line ends after about 1,600, 1,360 or 1,120 cycles. When cut-through is
+granted for lane 0's slice B chunk, the read follows the lane to about cycle
+1,000 and the line ends at about 1,720 cycles. Burst traffic gives about 960
+cycles plus the gaps between grants.
+
+The first plan allowed cut-through of slice 0 as well. Slices 0 and 1 then
+followed lane 0 for about 2,000 cycles before the other six chunks could go,
+and the line took about 2,720 cycles.
+
+Note that the 1,840-cycle figure assumes each lane spreads its line evenly. A
+lane that sends slice A in a burst and then spreads slice B over the rest of
+its line time completes slice B about 1,720 cycles after the line starts, and
+the merged line takes about 2,560 cycles (about 2,440 under cut-through).
+This case is outside the 2,000-cycle bound and is not covered by a run.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Mode
+     - Skew / insertion target
+     - Reaches
+   * - ``core_clk``
+     - 11.574 ns (86.4 MHz)
+     - 0.348 / 0.05 ns
+     - ``func``
+     - 0.6 / 3.5 ns
+     - The whole die and the 16 SRAM clock pins
+   * - ``lane0_clk`` to ``lane3_clk``
+     - 13.329 ns (75 MHz + 300 ppm)
+     - 0.400 / 0.05 ns
+     - ``func``
+     - 0.5 / 3.0 ns
+     - The capture, packing and buffer write side under the lane's pins
+   * - ``hclk``
+     - 20.0 ns (50 MHz)
+     - 0.600 / 0.05 ns
+     - ``func``
+     -
+     - The AHB-Lite bridge at the north-east
+   * - ``scan_clk``
+     - 40.0 ns (25 MHz)
+     - 1.200 / 0.05 ns
+     - ``shift``
+     -
+     - Every domain
+
+Setup uncertainty is 3% of each period. The lane period is 1 / (75 MHz x
+1.0003) = 13.3293 ns, rounded down to 13.329 ns, which is the fastest lane
+clock that +300 ppm allows.
+
+Each domain's clock passes a ``csm_clock_mux`` at its root, which selects
+``scan_clk`` while ``test_mode`` is high. In ``func``, ``test_mode`` and
+``scan_en`` are 0 by case analysis. In ``shift`` both are 1 and only
+``scan_clk`` is defined. Elastic buffer entries, descriptor entries and
+register banks are written through ``csm_clock_gate`` cells, whose scan
+enable comes from ``scan_en``.
+
+We plan the lane insertion near 1.2 ns at ss, well under its 3.0 ns target,
+because the lane inputs' 1.5 ns hold window sets it (see Port budgets). The
+lane domain is kept under its own pins for that reason.
+
+Crossings
+---------
+
+Every crossing has a synchronizer or a qualified scheme. Each is bounded in
+the constraints by ``set_max_delay -ignore_clock_latency`` of at most 8.0 ns
+with ``set_false_path -hold``, and each bound has its written reason. We use
+no clock groups and no blanket false path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Scheme
+   * - Elastic buffer write pointer (4 bits, one bus per lane)
+     - ``laneN_clk``, ``core_clk``
+     - Gray code through a two-flop ``csm_sync``
+   * - Elastic buffer read pointer (4 bits, one bus per lane)
+     - ``core_clk``, ``laneN_clk``
+     - Gray code through a two-flop ``csm_sync``
+   * - Elastic buffer entries (tagged word and lost-word flag)
+     - ``laneN_clk``, ``core_clk``
+     - Qualified by the synchronized write pointer. An entry holds still
+       until the read pointer has passed it
+   * - Receiver reset, lane end to core end
+     - ``laneN_clk``, ``core_clk``
+     - Asynchronous assertion, release through the core end's
+       ``csm_reset_sync``
+   * - Receiver reset, core end to lane end
+     - ``core_clk``, ``laneN_clk``
+     - Asynchronous assertion, release through the lane end's
+       ``csm_reset_sync`` after the core end is released
+   * - Register request
+     - ``hclk``, ``core_clk``
+     - Four-phase handshake, request through a two-flop ``csm_sync``
+   * - Register acknowledge
+     - ``core_clk``, ``hclk``
+     - Four-phase handshake, acknowledge through a two-flop ``csm_sync``
+   * - Held address, strobes, write flag and write data
+     - ``hclk``, ``core_clk``
+     - Qualified by the synchronized request, held while request or
+       acknowledge is high
+   * - Held read data
+     - ``core_clk``, ``hclk``
+     - Qualified by the synchronized acknowledge
+   * - ``rst_n``
+     - Port, each of the five reset synchronizers (core and lanes)
+     - Asynchronous assertion, release two edges of the domain's own clock
+       later
+
+The lost-word flag of a full buffer travels in the next entry that the
+buffer takes, so it needs no synchronizer of its own.
+
+Each of the eight Gray pointer buses is also held to the limits below at both
+corners. Both ends of each buffer sit together under the lane's pins, so we
+expect these to be met with a wide margin.
+
+- Each bit at most 8.0 ns from the launch flop to the first synchronizer flop.
+- The arrival spread across the bits of one bus at most 1.5 ns.
+
+Resets
+------
+
+The outcome of each reset is fixed in the Vitebsk-CSM interface
+specification, Resets. It is built as follows.
+
+- ``rst_n`` is asserted asynchronously and released in each domain by its own
+  ``csm_reset_sync``, two edges of that domain's clock later. In
+  ``test_mode`` the synchronizers pass ``rst_n`` straight through.
+- ``hresetn`` resets the AHB-Lite bridge alone and is used without a
+  synchronizer. AHB releases it in step with ``hclk``, so its recovery and
+  removal are timed like any ``hclk`` input, and the access in the first
+  ``hclk`` cycle after the release is taken. A two-flop synchronizer would
+  hold the bridge in reset through that access.
+- The bridge's held address, strobes, write flag and write data are not reset
+  by ``hresetn``. They load only while request and acknowledge are both low,
+  so a write cut by ``hresetn`` happens completely or not at all. After the
+  reset the bridge starts a request only once the acknowledge is low.
+- A transfer taken while ``rst_n`` holds the registers in reset keeps its
+  request high and its data phase open with ``hreadyout`` low. The core's
+  request synchronizer is held in reset, so the core takes the request
+  after its release.
+- An elastic buffer is reset as a unit. A reset of either end asserts both
+  ends, the lane end is released after it has seen the core end's release,
+  and the core end passes no word until the next frame-start marker.
+- ``CTRL.lane_reset[N]`` and ``CTRL.core_reset`` act in the core domain. They
+  reset the receivers through the buffer reset handshake above, and a lane
+  that has been reset is padded until it rejoins at a frame start.
+
+No port takes a transfer while the logic behind it is in reset. Lane
+half-words are dropped, ``out_valid`` is low and AHB-Lite transfers wait.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers, and
+the lane inputs count from the lane clock at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget at ss
+     - Derivation
+     - What follows
+   * - Merged output (``out_data``, ``out_valid``, ``out_sof``, ``out_eol``)
+     - 6.03 ns
+     - 11.574 - 0.348 - 5.2
+     - The output registers sit at their pins
+   * - ``out_ready``
+     - 5.4 ns
+     - 11.574 - 0.348 - 5.8
+     - Drives the output register's load enable and the FIFO pop directly
+   * - AHB-Lite inputs and outputs
+     - 10.4 ns
+     - 20 - 0.6 - 9.0
+     - Registered at the pins
+   * - Lane inputs, setup
+     - 5.93 ns plus the lane insertion
+     - 13.329 - 0.400 - 7.0
+     - Capture registers at the pins
+   * - Lane inputs, hold
+     - 0.25 ns plus the input path at 1.2 ns insertion
+     - 1.5 - (1.2 + 0.05)
+     - Lane insertion near 1.2 ns, and hold repair pads the rest
+   * - SRAM read data to the capture register (estimate)
+     - About 4.6 ns
+     - 11.574 - 0.348 - 6.4, less the capture setup
+     - Capture register beside the macro, a buffer at each data pin
+
+The lane hold check needs the capture clock's insertion plus 0.05 ns to stay
+under 1.5 ns plus the input path, at each corner. At the 3.0 ns insertion
+target every one of the 76 lane inputs would need an input path of about
+1.55 ns or more, so we hold the lane insertion near 1.2 ns instead.
+
+The SRAM figures are estimates, because the macro has a typical timing view
+only and is derated by 10% at every corner. Read data follows the falling
+edge (5.787 ns) by 0.38 to 0.53 ns in that view, and we take about 6.4 ns
+after the rising edge at ss. Each read data pin allows 27.5 fF, which a
+buffer at the pin keeps.
+
+The macro's address and mask pins carry a 0.04 ns slew limit that no sky130hd
+cell meets at ss. The design review found that a buf_16 at the bare pin
+gives about 46 ps, and that an inv_16 meets 40 ps only within about 50 um of
+the pin. We place a strong driver within 50 um of each of the 22 limited pins
+per macro, set a maximum transition on them in the constraints and list them
+as macro pins with that reason in the sign-off configuration. Each bank gets
+its own copy of the read and write address registers. The wrapper ties the
+four mask pins high (every write is a whole word), so 18 of the 22 pins
+switch. Whether the tied pins pass the slew check is first seen at the
+electrical check on the placed design.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 1.6:1 rectangle, long side north, sized at 46% utilization
+counting cells, taps and macros. Its area is the sum of those areas divided
+by 0.46, with width = sqrt(1.6 x area) and height = width / 1.6. The size is
+fixed from the netlist at RTL freeze.
+
+The eight macros take 8 x 683.1 x 416.54 = 2.276 mm². Alone they need
+4.95 mm² at 46%, which is 2,814 x 1,759 um, so the macros set most of the
+outline. At the planned size the outline is about 2,950 x 1,840 um. Every
+10,000 um² of cells and taps adds about 21,700 um².
+
+Macros
+~~~~~~
+
+The macro has signal pins on all four edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro edge as drawn
+     - Pins
+     - After the quarter turn
+   * - South (long)
+     - ``din0``, ``wmask0``, ``addr0[1:0]``, ``addr1[8:7]``, ``dout0`` (not
+       used)
+     - Write side, facing a write channel
+   * - North (long)
+     - ``dout1``, ``addr1[1:0]``, ``clk1``
+     - Read side, facing a read channel
+   * - West (short)
+     - ``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``
+     - Write-control end, facing south
+   * - East (short)
+     - ``addr1[6:2]``, ``csb1``
+     - Read-control end, facing north
+
+Placed flush with the core edge, a macro's edge pins cannot be reached. Four
+columns of unturned macros would take 4 x 683.1 = 2,732 um and leave five
+channels of only 35 to 60 um. We turn the macros a quarter, so each is
+416.5 um wide and 683.1 um tall and the four columns take 1,666 um. Columns 1
+and 3 are mirrored about their vertical axis, so that write sides face write
+sides and read sides face read sides across a channel. The floorplan script
+takes the orientation from the LEF's pin edges, places the macros on the
+manufacturing grid with halos, and finds them by master name.
+
+Read address bits 7 and 8 sit on the write side, about 66 um from the
+read-control end. Their drivers sit at the top of the write channel, beside
+that end.
+
+.. code-block:: text
+
+   north  | lane 0 | lane 1 | lane 2 | lane 3 | output | AHB-Lite |
+   band N   lane receivers under their pins, framer, FIFO and registers (NE),
+            bank 0 read controls
+            ch0    col 0   ch1     col 1   ch2     col 2   ch3     col 3   ch4
+   row 1    read   L0B0    write   L1B0    read    L2B0    write   L3B0    read
+   gap      bank 0 write controls, bank 1 read controls
+   row 2    read   L0B1    write   L1B1    read    L2B1    write   L3B1    read
+   band S   bank 1 write controls, core clock root, scan muxes, reset synchronizers
+   south  | core_clk rst_n scan_clk test_mode scan_en scan_in scan_out |
+
+Column n holds lane n's two banks, bank 0 in row 1 and bank 1 in row 2, below
+lane n's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Between
+     - Holds
+   * - ch0
+     - West edge and column 0
+     - Read control, capture registers and bank select of lane 0
+   * - ch1
+     - Columns 0 and 1
+     - Write registers of lanes 0 and 1
+   * - ch2
+     - Columns 1 and 2
+     - Read side of lanes 1 and 2, the rate pacer and the deskew unit
+   * - ch3
+     - Columns 2 and 3
+     - Write registers of lanes 2 and 3
+   * - ch4
+     - Column 3 and east edge
+     - Read side of lane 3
+
+At the planned outline the five channels have about 1,284 um between them,
+and the three bands about 474 um of height. The macros block met1 to met4, so
+no signal crosses a macro. The captured words climb their read channel to
+band N and run east to the framer. Soft blockages keep cells out of the
+channel mouths.
+
+Band N holds the capture registers, elastic buffers and synchronizers under
+the lane pins, the framer with its FIFO and output registers and the register
+block at the north-east, and the bank 0 read controls. The gap between the
+rows holds the bank 0 write controls and the bank 1 read controls. Band S
+holds the bank 1 write controls, the core clock root with the scan clock
+muxes, and the reset synchronizers.
+
+Pins
+~~~~
+
+The link layer and the output serializer abut the north edge with no channel,
+so their interfaces sit there in those neighbours' port order. The floorplan
+script writes the order from the port lists.
+
+- North, west to east: lane 0, lane 1, lane 2, lane 3 (20 pins each, with the
+  lane clock among its own signals), the merged output (36 pins), then
+  AHB-Lite with ``hclk`` and ``hresetn`` (95 pins). That is 211 pins.
+- South: ``core_clk``, ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``,
+  ``scan_in[7:0]`` and ``scan_out[7:0]`` (21 pins). ``core_clk`` enters
+  below ch2, so that its tree starts from the middle of the die's width.
+
+Routing and power grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on met1 to met4. The grid has met1 rails along the rows, met4
+vertical straps in the channels and bands, and met5 horizontal straps across
+the die, over the macros too.
+
+After the quarter turn, the macro's met4 supply stripes run east-west along
+its two short ends, parallel to met5. A met5 strap that crosses a macro
+elsewhere touches no supply pin. Each macro therefore gets met5 ``vccd1``
+and ``vssd1`` straps laid over the stripes at both ends. At each end the two
+stripes are 1.74 um wide and 1.66 um apart, which fits a pair of met5 straps
+at their minimum width of 1.6 um.
+
+Static IR drop is analyzed at ss, 1.60 V, where the 3% limit is 48 mV on
+each rail. At that voltage, 6 mW per SRAM is 3.75 mA, or 30 mA for the eight
+macros. The block has one level, so the 3% is not divided further.
+
+Scan
+----
+
+Scan uses mux-D flops, swapped in after the floorplan and stitched by
+location after a first global placement. There are eight chains, each inside
+one domain, so no chain changes clock and no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+   * - 0 to 3
+     - ``lane0_clk`` to ``lane3_clk``
+   * - 4
+     - ``hclk``
+   * - 5 to 7
+     - ``core_clk``
+
+A synchronizer's first stage is stitched straight into its own second stage,
+so its output still reaches only that flop, and no chain ends on a first
+stage. The SRAM chip selects are forced off while ``scan_en`` is high, so
+shifting never writes the arrays. ``scan_en`` reaches every scan flop and
+gets its own buffer tree.
+
+Verification
+------------
+
+The interface specification and a Python reference model come before the
+RTL. The testbench is self-checking and written from the specification by an
+engineer other than the RTL's author.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What it checks
+     - Where it runs
+   * - Reference model (``model/csm_model.py``)
+     - Expected words and flags of the merged stream from generated lane
+       streams. It writes the bench's inputs and expected files into
+       ``tests/cases/``
+     - Before the bench
+   * - Testbench (``tb/``)
+     - Every output word, flag, register and counter against the model, at
+       most 12 runs under 40 s together. The workload run sends skewed,
+       ±300 ppm lanes in bursts and spread, with some words under cut-through,
+       and prints ``FIGURE line_cycles`` (goal at most 2,000) and
+       ``FIGURE latency_cycles`` (goal at most 10). The other runs cover the
+       design review's cases
+     - CI, and sign-off on RTL and netlists
+   * - Full 720-line frame
+     - No underflow and a steady pacer model over a whole frame
+     - Outside CI
+   * - Murphi model of the store messages (``formal/store_messages.m``)
+     - Slot ownership, data, order and deadlock with two lanes, three
+       descriptors and two-word chunks, with backpressure, skew, a short
+       chunk and a lane reset
+     - ``make model``, outside CI
+   * - Murphi model of the store pipeline (``formal/store_pipeline.m``)
+     - Cycle by cycle, that a read never passes its counted write, that the
+       FIFO credit holds under ``out_ready`` stalls and that no word is lost
+       or repeated
+     - ``make model``, outside CI
+   * - Scan shift simulation
+     - A pattern through every chain on the netlist
+     - ``make signoff``
+   * - Four-state simulation
+     - No control output is unknown after reset
+     - ``make signoff``
+   * - Clock skew and insertion
+     - Each domain against its targets, SRAM clock pins included
+     - ``make signoff``
+   * - Gray-bus report
+     - Every Gray pointer bit and spread on the routed design at both corners
+     - ``make signoff``
+   * - Floorplan and utilization check
+     - Utilization, keep-outs, pin sides and north order, macro orientation,
+       channels, chains and routing layers. It must be seen to fail on a
+       bad input kept in ``tests/cases/``
+     - CI
+
+The sign-off command covers the rest, from the bench, coverage and mutants
+to equivalence, crossings, timing in both modes at both corners, electrical
+rules, the grid, IR drop, DRC and LVS. CI runs its lock, design and bench
+groups, the flow through global placement with the early sign-off check on
+that placement, and an equivalence proof of the placed netlist against the
+RTL.
+
+At the time of writing none of these has run on the block. Their results are
+recorded with the runs.
+
+Size
+----
+
+The first synthesis decides the size. We planned about 37,000 placed cells,
+while an estimate from the units comes to about 14,000 synthesized cells.
+``DESC_ENTRIES`` moves the count by about 150 cells per entry and lane. If
+the first synthesis confirms the lower figure, the planned size is corrected
+and no logic is added to reach it. Because the macros set most of the
+outline, the cell count changes the outline by little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cells
+   * - Planned placed cells
+     - About 37,000
+   * - Estimate from the units
+     - About 14,000
+   * - Synthesized
+     - To be measured at the first synthesis
