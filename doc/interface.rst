@@ -170,10 +170,12 @@ Chunk length
 Every stored chunk is exactly 120 words long.
 
 - A chunk ends early when a half-word of another kind or a marker arrives
-  after its first word, when no half-word arrives on the lane for
-  ``LINE_TOTAL`` core cycles while the chunk is open, or when the lane is
-  reset. The missing words are sent as pad words (``32'h0000_0000``), the
-  chunk is counted as bad in ``BAD_COUNT`` and ``ERROR.bad_chunk`` is set.
+  after its first word, or when the lane is reset. The missing words are
+  sent as pad words (``32'h0000_0000``), the chunk is counted as bad in
+  ``BAD_COUNT`` and ``ERROR.bad_chunk`` is set.
+- A line ends early when no word arrives from the lane for ``LINE_TOTAL``
+  core cycles while its slice B chunk is not complete. Its open chunk is
+  closed as above, and a missing slice B chunk is made of pad.
 - Words past the 120th are dropped and counted in ``DROP_COUNT``.
 - A line that ends without one of its two chunks (for example a line-start
   marker right after slice A) gets the missing chunk as 120 pad words,
@@ -181,6 +183,12 @@ Every stored chunk is exactly 120 words long.
   line makes an all-pad slice A chunk first.
 - PPS words past the 32nd are dropped and counted in ``DROP_COUNT``. A PPS
   shorter than 32 words is completed with zero words.
+- Words that fit no place in the stream (a PPS word inside a line, a chunk
+  word before the first line-start marker, a slice A word after slice B in
+  the same line) are dropped and counted in ``DROP_COUNT``. Such a word
+  still ends an open chunk of another kind.
+- A lane reset that cuts an open chunk counts it as bad. A drop or a
+  disable discards the store without counting bad chunks.
 
 Merged stream
 -------------
@@ -311,8 +319,12 @@ and PPS are discarded, and it waits for its next frame-start marker.
   ended between the lanes' markers) is dropped in the same way before the
   frame starts, so the frame is merged without it and the lane joins at the
   next frame.
-- A lane whose store is full when a chunk starts is dropped, and its
-  ``ERROR.skew`` bit is set.
+- A lane whose store is full when a chunk or a frame starts is dropped,
+  and its ``ERROR.skew`` bit is set.
+- While ``CTRL.enable`` is clear no frame starts, so stored lanes fill their
+  stores and are dropped by these rules. Software that enables the merge
+  should therefore clear ``ERROR.skew`` after the first merged frame has
+  started.
 
 After line ``FRAME_LINES`` - 1 the frame ends. ``STATUS.frame_active`` falls and
 the next frame starts by the frame start rule.
@@ -324,7 +336,8 @@ The rate pacer models the rate buffer of each slice's decoder with a fullness
 in bits (20 bits wide, unsigned).
 
 - Fill: each word of the slice read from its store (pad words included) adds
-  32.
+  32. The fullness is cleared only by a reset of the core, not at a frame
+  start.
 - Drain: a line timer starts ``PACE_START`` cycles after the cycle in which
   the first PPS word of the frame is read. It counts ``LINE_TOTAL`` cycles per
   line for ``FRAME_LINES`` lines and then stops until the next frame. In the
