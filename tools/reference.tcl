@@ -1,0 +1,9 @@
+lassign $argv out_file sram_lib
+set rtl_files [lrange $argv 2 end]
+source flow/settings.tcl
+
+read_liberty $slow_lib
+read_liberty $sram_lib
+read_rtl -top $design {*}$rtl_files
+link_design
+write_reference -findings $out_file.findings $out_file

@@ -1,0 +1,37 @@
+# SYNTHESIS
+SYNTH := gatesyn
+
+# Synthesis and the equivalence reference read the RTL by the same scripts.
+# $(1) output folder, $(2) SDC, $(3) SRAM Liberty, $(4) RTL files
+define synthesize
+$(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+grep -E "^(cells|registers|area) " $(1)/results.rpt
+grep -F "[FLOW-040]" $(1)/synth.log | cut -c1-170
+endef
+
+# $(1) reference file, $(2) SRAM Liberty, $(3) RTL files
+define write_reference
+$(SYNTH) tools/reference.tcl $(1) $(2) $(3) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+endef
+
+# PLACE AND ROUTE
+PNR := laypnr
+
+# $(1) stage script, $(2) log file
+define run_layout
+$(PNR) -exit $(1) > $(2) 2>&1 || { grep -E "^(\[ERROR|Error)" $(2) | tail -20; exit 1; }
+endef
+
+# SIMULATION
+SIM := poppy
+
+# EQUIVALENCE
+EQUIV := eqcheck
+
+# The checker refuses inputs in its own folder and paths through links, so it runs in the
+# real build folder with its inputs one level below. Only exit 0 is a proof.
+# $(1) equivalence folder
+define prove_equivalence
+cd "$$(realpath $(1))" && { $(EQUIV) --config $(CURDIR)/tools/equiv.yaml > equiv.out 2>&1; status=$$?; \
+grep "Verdict" equiv.out; exit $$status; }
+endef
