@@ -1,0 +1,206 @@
+source flow/setup.tcl
+read_verilog $build/synth/$design.v
+link_design $design
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# SCAN FLOPS
+# The swap replaces instances, so the constraints are read after it.
+source flow/scan_swap.tcl
+source flow/constraints.tcl
+
+# CORE SIZE
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+# Turned a quarter, each SRAM is as wide as its LEF outline is tall.
+set sram [[ord::get_db] findMaster $sram_master]
+set macro_width [expr {double([$sram getHeight]) / $dbu}]
+set macro_height [expr {double([$sram getWidth]) / $dbu}]
+set tap [[ord::get_db] findMaster $tap_master]
+set site_width [expr {double([[$tap getSite] getWidth]) / $dbu}]
+set row_height [expr {double([[$tap getSite] getHeight]) / $dbu}]
+set tap_width [expr {double([$tap getWidth]) / $dbu}]
+
+# Taps fill a fixed share of every row, and the rows stop at the macro halos.
+set tap_share [expr {$tap_width / (2.0 * $tap_distance)}]
+set halo_area [expr {8 * ($macro_width + 2 * $macro_halo) * ($macro_height + 2 * $macro_halo)}]
+set core_area [expr {($cell_area + $macro_area - $tap_share * $halo_area) / ($utilization - $tap_share)}]
+set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $margin_x}]
+set die_y1 [expr {$core_y1 + $margin_y}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/make_tracks.tcl
+
+# MACROS
+proc side_of {inst pin} {
+    set box [[$inst findITerm $pin] getBBox]
+    set outline [$inst getBBox]
+    if {[$box yMin] == [$outline yMin]} { return south }
+    if {[$box yMax] == [$outline yMax]} { return north }
+    if {[$box xMin] == [$outline xMin]} { return west }
+    if {[$box xMax] == [$outline xMax]} { return east }
+    error "pin $pin of [$inst getName] is on no edge"
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    if {![regexp {u_store(\d)\.u_bank(\d)\.} [$inst getName] -> lane bank]} {
+        error "SRAM [$inst getName] belongs to no store bank"
+    }
+    dict set srams $lane $bank $inst
+}
+if {[dict size $srams] != 4 || [llength [concat {*}[dict values $srams]]] != 16} {
+    error "expected 8 SRAMs in u_store0..3 banks 0 and 1"
+}
+
+# Columns sit under their lane's pins with five equal channels. Write sides face ch1 and ch3.
+set channel [expr {($core_width - 4 * $macro_width) / 5.0}]
+set spare_height [expr {$core_height - 2 * $macro_height}]
+set north_band [expr {$north_band_share * $spare_height}]
+set gap_band [expr {$gap_band_share * $spare_height}]
+set row1_top [expr {$core_y1 - $north_band}]
+set row1_top [expr {floor(($row1_top - $sram_top_offset) / $sram_top_pitch) * $sram_top_pitch + $sram_top_offset}]
+set row1_y [expr {$row1_top - $macro_height}]
+# Both rows keep the phase of the met5 pitch, which is a multiple of the top-edge grid.
+set row_step [expr {round(($macro_height + $gap_band) / $met5_pitch) * $met5_pitch}]
+set row2_y [expr {$row1_y - $row_step}]
+set row_y [dict create 0 $row1_y 1 $row2_y]
+
+set column_x {}
+foreach lane {0 1 2 3} {
+    set x [expr {$core_x0 + $channel + $lane * ($macro_width + $channel)}]
+    lappend column_x [expr {round($x / $site_width) * $site_width}]
+    set write_side [expr {$lane % 2 == 0 ? "east" : "west"}]
+    foreach bank {0 1} {
+        set inst [dict get $srams $lane $bank]
+        set chosen ""
+        foreach orient {R90 R270 MXR90 MYR90} {
+            $inst setOrient $orient
+            if {[side_of $inst {din0[0]}] eq $write_side && [side_of $inst clk0] eq "south"} {
+                set chosen $orient
+                break
+            }
+        }
+        if {$chosen eq ""} { error "no quarter turn of $sram_master puts its write side $write_side" }
+        place_macro -macro_name [$inst getName] -location [list [lindex $column_x end] [dict get $row_y $bank]] \
+            -orientation $chosen -exact
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# CHANNEL MOUTHS
+set channel_edges [list $core_x0]
+foreach x $column_x {
+    lappend channel_edges [expr {$x - $macro_halo}] [expr {$x + $macro_width + $macro_halo}]
+}
+lappend channel_edges $core_x1
+foreach {left right} $channel_edges {
+    foreach bank {0 1} {
+        set bottom [dict get $row_y $bank]
+        set top [expr {$bottom + $macro_height}]
+        foreach {y0 y1} [list $bottom [expr {$bottom + $mouth_depth}] [expr {$top - $mouth_depth}] $top] {
+            set mouth [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($y0 * $dbu)}] \
+                [expr {round($right * $dbu)}] [expr {round($y1 * $dbu)}]]
+            $mouth setSoft
+        }
+    }
+}
+
+# LANE REGIONS
+# Capture, packing and both ends of each elastic buffer stay in the north band under the lane's own
+# pins, with the lane's clock mux, so that the lane clock tree stays short for the input hold window.
+set band_bottom [expr {$row1_top + $macro_halo}]
+foreach lane {0 1 2 3} {
+    set region [odb::dbRegion_create $block lane${lane}_band]
+    $region setRegionType INCLUSIVE
+    set x0 [expr {[lindex $column_x $lane] - $channel / 2}]
+    set x1 [expr {[lindex $column_x $lane] + $macro_width + $channel / 2}]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match "u_lane${lane}_rx.*" [$inst getName]] || [string match "u_lane${lane}_clock_mux.*" [$inst getName]]} {
+            $region addInst $inst
+            incr members
+        }
+    }
+    if {$members == 0} { error "no instance of lane $lane for its region" }
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+proc port_bits {pattern} {
+    lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]
+}
+proc place_row {names x0 pitch y} {
+    global pin_layer pin_width pin_depth
+    set x $x0
+    foreach name $names {
+        place_pin -pin_name $name -layer $pin_layer -location [list $x $y] \
+            -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
+        set x [expr {$x + $pitch}]
+    }
+}
+
+# Each lane's pins span the middle of its own column, clock first as in the port list.
+set lane_pitch 12.0
+foreach lane {0 1 2 3} {
+    set names [concat lane${lane}_clk [port_bits lane${lane}_data*] [port_bits lane${lane}_ctrl*] lane${lane}_valid]
+    set center [expr {[lindex $column_x $lane] + $macro_width / 2}]
+    place_row $names [expr {$center - $lane_pitch * ([llength $names] - 1) / 2}] $lane_pitch $die_y1
+    set lane_end [expr {$center + $lane_pitch * ([llength $names] - 1) / 2}]
+}
+
+# The merged output and AHB-Lite share the rest of the north edge, east of lane 3.
+set names [concat [port_bits out_data*] out_valid out_ready out_sof out_eol]
+lappend names hclk hresetn hsel {*}[port_bits haddr*] {*}[port_bits htrans*] hwrite {*}[port_bits hsize*] \
+    {*}[port_bits hburst*] {*}[port_bits hprot*] {*}[port_bits hwdata*] hready hreadyout hresp {*}[port_bits hrdata*]
+set x0 [expr {$lane_end + 2 * $lane_pitch}]
+set pitch [expr {($core_x1 - $x0) / [llength $names]}]
+place_row $names $x0 $pitch $die_y1
+
+# Core, reset and test pins enter from the south, under the central channel.
+set names [concat core_clk rst_n scan_clk test_mode scan_en [port_bits scan_in*] [port_bits scan_out*]]
+set south_pitch 10.0
+place_row $names [expr {($core_x0 + $core_x1) / 2 - $south_pitch * ([llength $names] - 1) / 2}] $south_pitch 0
+
+# POWER GRID
+source flow/pdn.tcl
+
+# CHECKS
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# REPORT
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "Floorplan: utilization %.2f%% of %.0f um2" [expr {100 * $placed_area / $core_width / $core_height}] \
+    [expr {$core_width * $core_height}]]
+
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def

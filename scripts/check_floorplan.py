@@ -1,0 +1,418 @@
+#!/usr/bin/env python3
+"""Hold a floorplan and its placement to the Vitebsk-CSM floorplan and scan rules."""
+
+import argparse
+import os
+import re
+import sys
+
+# RULES
+UTILIZATION_TOLERANCE = 0.005
+MIN_CHANNEL_UM = 100.0
+TURNED = {"W", "E", "FW", "FE"}
+MIRROR_PAIRS = {("W", "FW"), ("FW", "W"), ("E", "FE"), ("FE", "E")}
+SRAM_NAME = re.compile(r"^u_store(\d)\.u_bank(\d)\.u_macro$")
+LANE_PORTS = ["lane{n}_clk", "lane{n}_data", "lane{n}_ctrl", "lane{n}_valid"]
+OUTPUT_PORTS = ["out_data", "out_valid", "out_ready", "out_sof", "out_eol"]
+AHB_PORTS = ["hclk", "hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot",
+             "hwdata", "hready", "hreadyout", "hresp", "hrdata"]
+SOUTH_PORTS = ["core_clk", "rst_n", "scan_clk", "test_mode", "scan_en", "scan_in", "scan_out"]
+PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__e?df[a-z]+_\d+$")
+SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e?)df[a-z]+_\d+$")
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(clk)?buf_\d+$")
+INVERTER = re.compile(r"^sky130_fd_sc_hd__(clk)?inv_\d+$")
+REPORTED_PER_RULE = 10
+
+
+class Failure(Exception):
+    pass
+
+
+# SETTINGS
+def read_settings(path):
+    """Plain 'set NAME VALUE' lines of the flow settings, with $VAR and $::env(VAR) expanded."""
+    values = {}
+    text = open(path).read()
+    for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)", text, re.M):
+        name, value = match.groups()
+        value = value.strip("{}").strip()
+        value = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ.get(m.group(1), ""), value)
+        value = re.sub(r"\$(\w+)", lambda m: values.get(m.group(1), m.group(0)), value)
+        values[name] = value
+    needed = ["tech_lef", "cell_lef", "sram_lef", "sram_master", "utilization", "macro_halo",
+              "signal_layers", "clock_layers", "tap_master", "scan_enable_port",
+              "sram_top_pitch", "sram_top_offset", "aspect_ratio"]
+    missing = [name for name in needed if name not in values]
+    if missing:
+        raise Failure(f"{path}: settings missing: {', '.join(missing)}")
+    return values
+
+
+# LEF
+def read_lef(paths):
+    """Size of every macro, the first rectangle of each pin and the output pins of each cell."""
+    sizes = {}
+    pins = {}
+    outputs = {}
+    for path in paths:
+        text = open(path).read()
+        for macro in re.finditer(r"^\s*MACRO (\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+            name, body = macro.groups()
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END\s+\1\s", body, re.M | re.S):
+                rect = re.search(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin.group(2))
+                if rect:
+                    pins[(name, pin.group(1))] = tuple(float(v) for v in rect.groups())
+                if re.search(r"DIRECTION OUTPUT", pin.group(2)):
+                    outputs.setdefault(name, set()).add(pin.group(1))
+    if not sizes:
+        raise Failure("no macro read from the LEF files")
+    return sizes, pins, outputs
+
+
+# DEF
+def statements(section):
+    return [s.strip() for s in section.split(";") if s.strip().startswith("-")]
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not die:
+        raise Failure(f"{path}: no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design["scale"] = scale
+    design["die"] = tuple(int(v) / scale for v in die.groups())
+
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    if not rows:
+        raise Failure(f"{path}: no ROW")
+    design["rows"] = [tuple(int(v) for v in row) for row in rows]
+
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not components:
+        raise Failure(f"{path}: no COMPONENTS section")
+    design["components"] = {}
+    for statement in statements(components.group(1)):
+        match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
+        if not match:
+            raise Failure(f"{path}: unreadable component: {statement[:80]}")
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        design["components"][name] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+    pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if not pins:
+        raise Failure(f"{path}: no PINS section")
+    design["pins"] = {}
+    for statement in statements(pins.group(1)):
+        name = statement.split()[1]
+        if "+ SPECIAL" in statement:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", statement)
+        if not layer or not place:
+            raise Failure(f"{path}: pin {name} is not placed")
+        design["pins"][name] = (layer.group(1), int(place.group(1)) / scale, int(place.group(2)) / scale)
+
+    design["soft_blockages"] = []
+    blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if blockages:
+        for statement in statements(blockages.group(1)):
+            if "PLACEMENT" in statement and "SOFT" in statement:
+                box = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+                design["soft_blockages"].append(tuple(int(v) / scale for v in box.groups()))
+
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    design["special_layers"] = set()
+    if special:
+        for layer, width, shape in re.findall(r"(?:ROUTED|NEW) (\w+) (\d+) \+ SHAPE (\w+)", special.group(1)):
+            if int(width) > 0 and shape in ("STRIPE", "FOLLOWPIN", "RING"):
+                design["special_layers"].add(layer)
+
+    design["nets"] = {}
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if nets:
+        for statement in statements(nets.group(1)):
+            name = statement.split()[1]
+            design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+    return design
+
+
+# GEOMETRY
+def outline(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in TURNED:
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def pin_side(component, sizes, rect):
+    """Side of the placed macro on which a LEF pin rectangle lies."""
+    width, height = sizes[component["master"]]
+    x0, y0, x1, y1 = rect
+    lef_side = "S" if y0 <= 0.01 else "N" if y1 >= height - 0.01 else "W" if x0 <= 0.01 else "E"
+    turn = {
+        "N": {"S": "S", "N": "N", "W": "W", "E": "E"},
+        "W": {"S": "E", "N": "W", "W": "S", "E": "N"},
+        "S": {"S": "N", "N": "S", "W": "E", "E": "W"},
+        "E": {"S": "W", "N": "E", "W": "N", "E": "S"},
+        "FS": {"S": "N", "N": "S", "W": "W", "E": "E"},
+        "FN": {"S": "S", "N": "N", "W": "E", "E": "W"},
+        "FW": {"S": "W", "N": "E", "W": "S", "E": "N"},
+        "FE": {"S": "E", "N": "W", "W": "N", "E": "S"},
+    }
+    return turn[component["orient"]][lef_side]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+# CHECKS
+def check(settings, floorplan, placed, sizes, lef_pins, outputs):
+    problems = []
+    sram_master = settings["sram_master"]
+    halo = float(settings["macro_halo"])
+    row_height = sizes[settings["tap_master"]][1]
+
+    # ROUTING LAYERS
+    if settings["signal_layers"] != "met1-met4":
+        problems.append(f"settings: signal layers {settings['signal_layers']}, not met1-met4")
+    low, high = settings["clock_layers"].split("-")
+    if not {low, high} <= {"met1", "met2", "met3", "met4"}:
+        problems.append(f"settings: clock layers {settings['clock_layers']} leave met1-met4")
+
+    for label, design in (("floorplan", floorplan), ("placement", placed)):
+        if design is None:
+            continue
+        die = design["die"]
+        xs = [row[0] / design["scale"] for row in design["rows"]]
+        ys = [row[1] / design["scale"] for row in design["rows"]]
+        x1s = [(row[0] + row[2] * row[4]) / design["scale"] for row in design["rows"]]
+        core = (min(xs), min(ys), max(x1s), max(ys) + row_height)
+
+        # MACROS
+        srams = {}
+        for name, component in design["components"].items():
+            if component["master"] != sram_master:
+                continue
+            match = SRAM_NAME.match(name)
+            if not match:
+                problems.append(f"{label}: SRAM {name} is not u_store<n>.u_bank<b>.u_macro")
+                continue
+            srams[(int(match.group(1)), int(match.group(2)))] = (name, component)
+        if sorted(srams) != [(lane, bank) for lane in range(4) for bank in range(2)]:
+            problems.append(f"{label}: expected the 8 SRAMs of u_store0..3 banks 0 and 1, found {sorted(srams)}")
+            continue
+        boxes = {}
+        for key, (name, component) in srams.items():
+            if component["status"] not in ("FIXED", "FIRM", "PLACED"):
+                problems.append(f"{label}: {name} is not placed")
+                continue
+            box = outline(component, sizes)
+            boxes[key] = box
+            if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+                problems.append(f"{label}: {name} lies outside the core")
+            for value in (component["x"], component["y"]):
+                if abs(value * 200 - round(value * 200)) > 1e-6:
+                    problems.append(f"{label}: {name} is off the 0.005 um manufacturing grid")
+            if component["orient"] not in TURNED:
+                problems.append(f"{label}: {name} is {component['orient']}, not turned a quarter")
+                continue
+            write_side = pin_side(component, sizes, lef_pins[(sram_master, "din0[0]")])
+            wanted = "E" if key[0] % 2 == 0 else "W"
+            if write_side != wanted:
+                problems.append(f"{label}: {name} has its write side {write_side}, wanted {wanted}")
+            if pin_side(component, sizes, lef_pins[(sram_master, "clk0")]) != "S":
+                problems.append(f"{label}: {name} has its write controls off the south edge")
+            top = box[3]
+            phase = top % float(settings["sram_top_pitch"])
+            if not 0.8 - 1e-6 <= phase <= 1.5 + 1e-6:
+                problems.append(f"{label}: {name} top edge {top:.3f} um is {phase:.3f} um above the 6.9 um grid")
+        keys = sorted(boxes)
+        for index, first in enumerate(keys):
+            for second in keys[index + 1:]:
+                if overlaps(boxes[first], boxes[second]):
+                    problems.append(f"{label}: SRAMs {first} and {second} overlap")
+        if len(boxes) == 8:
+            for lane in range(4):
+                if srams[(lane, 0)][1]["orient"] != srams[(lane, 1)][1]["orient"]:
+                    problems.append(f"{label}: column {lane} banks differ in orientation")
+                if boxes[(lane, 0)][1] <= boxes[(lane, 1)][1]:
+                    problems.append(f"{label}: column {lane} bank 0 is not north of bank 1")
+                if abs(boxes[(lane, 0)][0] - boxes[(lane, 1)][0]) > 1e-6:
+                    problems.append(f"{label}: column {lane} banks are not aligned")
+            for lane in range(3):
+                pair = (srams[(lane, 0)][1]["orient"], srams[(lane + 1, 0)][1]["orient"])
+                if pair not in MIRROR_PAIRS:
+                    problems.append(f"{label}: columns {lane} and {lane + 1} are not mirrored ({pair})")
+                if boxes[(lane, 0)][0] >= boxes[(lane + 1, 0)][0]:
+                    problems.append(f"{label}: column {lane} is not west of column {lane + 1}")
+
+            # CHANNELS
+            edges = [core[0]] + [v for lane in range(4) for v in (boxes[(lane, 0)][0], boxes[(lane, 0)][2])] + [core[2]]
+            for index in range(5):
+                width = edges[2 * index + 1] - edges[2 * index]
+                if width < MIN_CHANNEL_UM:
+                    problems.append(f"{label}: channel ch{index} is {width:.1f} um wide, under {MIN_CHANNEL_UM}")
+            for index in range(5):
+                for bank in range(2):
+                    bottom = boxes[(0, bank)][1]
+                    top = boxes[(0, bank)][3]
+                    left, right = edges[2 * index], edges[2 * index + 1]
+                    for y0, y1 in ((bottom, bottom + 1), (top - 1, top)):
+                        if not any(b[0] <= left + halo + 1 and b[2] >= right - halo - 1 and b[1] <= y0 + 1e-3 and b[3] >= y1 - 1e-3
+                                   for b in design["soft_blockages"]):
+                            problems.append(f"{label}: channel ch{index} has no soft blockage at its mouth by row {bank + 1} (y {y0:.0f})")
+
+        # UTILIZATION
+        if label == "floorplan":
+            area = 0.0
+            for component in design["components"].values():
+                if component["master"] not in sizes:
+                    raise Failure(f"no LEF size for {component['master']}")
+                width, height = sizes[component["master"]]
+                area += width * height
+            core_area = (core[2] - core[0]) * (core[3] - core[1])
+            utilization = area / core_area
+            if abs(utilization - float(settings["utilization"])) > UTILIZATION_TOLERANCE:
+                problems.append(f"floorplan: utilization {100 * utilization:.2f}% is not {100 * float(settings['utilization']):.0f}%")
+            aspect = (core[2] - core[0]) / (core[3] - core[1])
+            if abs(aspect - float(settings["aspect_ratio"])) > 0.02:
+                problems.append(f"floorplan: core aspect ratio {aspect:.3f} is not {settings['aspect_ratio']}")
+
+        # KEEP-OUTS
+        halos = [(b[0] - halo + 1e-3, b[1] - halo + 1e-3, b[2] + halo - 1e-3, b[3] + halo - 1e-3) for b in boxes.values()]
+        for name, component in design["components"].items():
+            if component["master"] == sram_master or component["x"] is None:
+                continue
+            box = (component["x"], component["y"], component["x"] + sizes[component["master"]][0],
+                   component["y"] + sizes[component["master"]][1])
+            if any(overlaps(box, keep_out) for keep_out in halos):
+                problems.append(f"{label}: {name} lies in an SRAM halo")
+
+        # PINS
+        groups = [[p.format(n=lane) for p in LANE_PORTS] for lane in range(4)] + [OUTPUT_PORTS, AHB_PORTS]
+        spans = []
+        for group in groups:
+            names = [pin for pin in design["pins"] if re.sub(r"\[\d+\]$", "", pin) in group]
+            if not names:
+                problems.append(f"{label}: no pins of {group[0]}")
+                spans.append(None)
+                continue
+            for pin in names:
+                layer, x, y = design["pins"][pin]
+                if abs(y - die[3]) > 2.0:
+                    problems.append(f"{label}: {pin} is not on the north edge")
+            spans.append((min(design["pins"][p][1] for p in names), max(design["pins"][p][1] for p in names)))
+        titles = ["lane 0", "lane 1", "lane 2", "lane 3", "merged output", "AHB-Lite"]
+        present = [(title, span) for title, span in zip(titles, spans) if span]
+        for (title, span), (next_title, next_span) in zip(present, present[1:]):
+            if span[1] >= next_span[0]:
+                problems.append(f"{label}: north pins of {title} are not all west of {next_title}")
+        for lane in range(4):
+            if spans[lane] and len(boxes) == 8:
+                column = boxes[(lane, 0)]
+                if spans[lane][1] < column[0] or spans[lane][0] > column[2]:
+                    problems.append(f"{label}: lane {lane} pins are not over column {lane}")
+        for pin, (layer, x, y) in design["pins"].items():
+            if re.sub(r"\[\d+\]$", "", pin) in SOUTH_PORTS and abs(y - die[1]) > 2.0:
+                problems.append(f"{label}: {pin} is not on the south edge")
+        known = set(SOUTH_PORTS + OUTPUT_PORTS + AHB_PORTS + [p.format(n=n) for p in LANE_PORTS for n in range(4)])
+        for pin in design["pins"]:
+            if re.sub(r"\[\d+\]$", "", pin) not in known:
+                problems.append(f"{label}: pin {pin} belongs to no interface")
+
+        # LAYERS
+        allowed = {"met1", "met2", "met3", "met4"}
+        for pin, (layer, x, y) in design["pins"].items():
+            if layer not in allowed:
+                problems.append(f"{label}: pin {pin} on {layer}, above met4")
+        special = {layer for layer in design["special_layers"] if layer.startswith("met")}
+        if not {"met1", "met4", "met5"} <= special or special - {"met1", "met4", "met5"}:
+            problems.append(f"{label}: supply wires on {sorted(special)}, not met1 rails with met4 and met5 straps")
+
+        # SCAN
+        # SCE must reach the scan enable port through buffers and pairs of inverters alone.
+        scan_enable = settings["scan_enable_port"]
+        driver = {}
+        pin_net = {}
+        for net, terms in design["nets"].items():
+            for inst, pin in terms:
+                pin_net[(inst, pin)] = net
+                if inst != "PIN" and pin in outputs.get(design["components"].get(inst, {}).get("master"), ()):
+                    driver[net] = inst
+        enabled = set()
+        for net, terms in design["nets"].items():
+            source = net
+            inverted = False
+            for _ in range(64):
+                inst = driver.get(source)
+                if inst is None:
+                    break
+                master = design["components"][inst]["master"]
+                if INVERTER.match(master):
+                    inverted = not inverted
+                elif not BUFFER.match(master):
+                    break
+                source = pin_net.get((inst, "A"))
+            if source == scan_enable and not inverted:
+                enabled.update(inst for inst, pin in terms if pin == "SCE")
+        scan_flops = 0
+        for name, component in design["components"].items():
+            if PLAIN_FLOP.match(component["master"]):
+                problems.append(f"{label}: {name} is a plain flop ({component['master']})")
+            elif SCAN_FLOP.match(component["master"]):
+                scan_flops += 1
+                if name not in enabled:
+                    problems.append(f"{label}: scan flop {name} has SCE off {scan_enable}")
+        if scan_flops == 0:
+            problems.append(f"{label}: no scan flop")
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("settings", help="flow settings (flow/settings.tcl)")
+    parser.add_argument("floorplan", help="DEF of the floorplan stage")
+    parser.add_argument("placed", nargs="?", help="DEF of the placement stage")
+    args = parser.parse_args()
+    try:
+        settings = read_settings(args.settings)
+        sizes, lef_pins, outputs = read_lef([settings["tech_lef"], settings["cell_lef"], settings["sram_lef"]])
+        floorplan = read_def(args.floorplan)
+        placed = read_def(args.placed) if args.placed else None
+        problems = check(settings, floorplan, placed, sizes, lef_pins, outputs)
+    except (OSError, Failure, KeyError, ValueError, AttributeError) as error:
+        print(f"FLOORPLAN CHECK ERROR: {error}")
+        return 2
+    shown = {}
+    for problem in problems:
+        rule = re.sub(r"\S*[\d\[\]]\S*", "#", problem)
+        shown[rule] = shown.get(rule, 0) + 1
+        if shown[rule] <= REPORTED_PER_RULE:
+            print(problem)
+    for rule, count in shown.items():
+        if count > REPORTED_PER_RULE:
+            print(f"... {count - REPORTED_PER_RULE} more like: {rule}")
+    checked = "floorplan and placement" if placed else "floorplan"
+    if problems:
+        print(f"FLOORPLAN CHECK FAIL: {len(problems)} violations in the {checked}")
+        return 1
+    print(f"FLOORPLAN CHECK PASS: {checked}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

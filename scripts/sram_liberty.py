@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+"""Copy the SRAM's typical Liberty for the flow, without the 0.04 ns slew limit of its address and mask pins."""
+
+import re
+import sys
+
+LIMITED_BUSES = {"addr0", "addr1", "wmask0"}
+
+
+def main():
+    if len(sys.argv) != 3:
+        print("usage: sram_liberty.py KIT_LIBERTY OUTPUT")
+        return 2
+    source, target = sys.argv[1:]
+    try:
+        lines = open(source).read().splitlines(keepends=True)
+    except OSError as error:
+        print(f"sram_liberty: {error}")
+        return 2
+
+    # The limit sits on the bus group, a few lines below its name.
+    kept = []
+    removed = set()
+    bus = None
+    for line in lines:
+        opened = re.match(r"\s*bus\s*\(\s*(\w+)\s*\)", line)
+        if opened:
+            bus = opened.group(1)
+        if bus in LIMITED_BUSES and re.match(r"\s*max_transition\s*:\s*0\.04\s*;", line):
+            removed.add(bus)
+            continue
+        kept.append(line)
+    if removed != LIMITED_BUSES:
+        print(f"sram_liberty: slew limit found on {sorted(removed)}, expected {sorted(LIMITED_BUSES)}")
+        return 1
+
+    with open(target, "w") as out:
+        out.write(f"/* Made by scripts/sram_liberty.py from {source} */\n")
+        out.writelines(kept)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
