@@ -24,3 +24,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# PORTS
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = ["lane*_data*", "lane*_ctrl*", "lane*_valid", "out_ready", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hburst*", "hprot*", "hwdata*", "hready", "hresetn", "rst_n", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["out_data*", "out_valid", "out_sof", "out_eol", "hreadyout", "hresp", "hrdata*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.macro_pin]]
+name = ["u_store*.u_bank*.u_macro/addr0*", "u_store*.u_bank*.u_macro/addr1*", "u_store*.u_bank*.u_macro/wmask0*"]
+reason = "the SRAM's 0.04 ns input slew limit is met by no sky130hd cell at ss; the constraints hold these pins to 0.75 ns"
