@@ -20,7 +20,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl flow/constraints.tcl $(CONSTRAINTS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-case ci-flow equiv early ci clean-flow
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-case ci-flow equiv early ci clean-flow model
 
 # LIBRARIES
 $(SRAM_LIB): scripts/sram_liberty.py
@@ -89,6 +89,11 @@ equiv: $(BUILD)/3_place.v $(SRAM_LIB)
 	cp $(SLOW_LIB) $(EQUIV_DIR)/in/cells.lib
 	cp $(SRAM_LIB) $(EQUIV_DIR)/in/sram.lib
 	$(call prove_equivalence,$(EQUIV_DIR))
+
+# PROTOCOL MODELS
+# The two store models take about four minutes and run outside CI.
+model:
+	$(MAKE) -C formal all bad as-written
 
 # SIGN-OFF CONSTRAINTS AND TAPS
 early: $(BUILD)/3_place.def

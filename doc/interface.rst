@@ -314,7 +314,9 @@ and PPS are discarded, and it waits for its next frame-start marker.
 
 - A lane held back by exactly W line times is never dropped.
 - A lane that stops sending is dropped once another lane has gone W + 2 lines
-  ahead of it.
+  ahead of it. With 8 descriptors the other lanes reach that depth before
+  their stores fill, provided the output is not held back for several line
+  times meanwhile.
 - A lane that missed its frame-start marker (for example because its reset
   ended between the lanes' markers) is dropped in the same way before the
   frame starts, so the frame is merged without it and the lane joins at the
@@ -355,8 +357,11 @@ fullness plus 3840 is at most ``RB_SIZE`` and either
 
 A granted chunk is read one word per cycle while the output has room. Under a
 cut-through grant a word is read only after it has been stored, so the read
-follows the lane. A granted chunk always finishes: if its lane is reset or
-dropped, its words already stored are sent and the rest are pad words.
+follows the lane, and a chunk is granted cut-through only once its first
+word is stored. A granted chunk always finishes: if its lane is reset or
+dropped, its words already stored are sent and the rest are pad words. Its
+slot is not written again until its read has ended, so the lane's new chunks
+after the reset or drop are written behind it.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~

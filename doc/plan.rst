@@ -747,8 +747,36 @@ groups, the flow through global placement with the early sign-off check on
 that placement, and an equivalence proof of the placed netlist against the
 RTL.
 
-At the time of writing none of these has run on the block. Their results are
-recorded with the runs.
+Results are recorded with the runs, each with the run that made it.
+
+Store protocol models
+---------------------
+
+The message model passes with two rules that the first draft of the
+interface specification did not state, and fails without each of them
+(``make -C formal as-written``):
+
+- A reset or a drop keeps a granted slot until its read ends, and the write
+  ring restarts behind it. Without this rule a lane dropped by a full store
+  while slot 0 was being read wrote its next pad chunk into slot 0 after
+  eight steps.
+- A live lane that has stopped is dropped. Without this rule the model, whose
+  window is 0 lines at three descriptors, filled the other lane's store one
+  line before the depth rule applied, and the merge stopped. With 8
+  descriptors the depth rule applies first, unless the output is held back
+  for several line times. The RTL also ends a line whose lane is silent for
+  ``LINE_TOTAL`` cycles, which the model does not have.
+
+Writing the models settled these points, now in the interface
+specification: a drop counts for the frame-start rule only if no frame is in
+progress; a live lane whose next frame-start marker has arrived is padded
+for the rest of the frame; a line counts toward its lane's depth until its
+slice B chunk has been read; a pad chunk for a missing slice takes a
+descriptor; a cut-through grant needs the chunk's first word; a slot is
+released when its last read is issued; an early close takes effect with the
+written count. formal/README.rst gives the sizes, run times and what the
+models leave out (timing, pauses, resets in the pipeline model, the second
+bank and the latency bound).
 
 Size
 ----
@@ -769,5 +797,15 @@ outline, the cell count changes the outline by little.
      - About 37,000
    * - Estimate from the units
      - About 14,000
-   * - Synthesized
-     - To be measured at the first synthesis
+   * - Synthesized (first synthesis, run place-1)
+     - 15,513, of which 4,819 registers
+   * - Placed, before the clock tree (run place-1)
+     - 22,456
+
+The first synthesis confirms the lower figure. The stores and the pacer are
+larger than estimated because of per-entry counts, incrementers and the
+8:1 head selects, and the rest matches. ``DESC_ENTRIES`` is already 8, the
+largest value the memories allow, so the planned size of 37,000 placed cells
+is corrected to about 23,000 before the clock tree, and no logic is added.
+The locked sign-off limits give 74,000 as the planned size, twice the
+requirements' figure, and that entry only caps the synthesized count.
