@@ -6,4 +6,6 @@ read_liberty $slow_lib
 read_liberty $sram_lib
 read_rtl -top $design {*}$rtl_files
 link_design
+# The chains drive scan_out only after layout, so the port is compared on neither side.
+remove_ports scan_out
 write_reference -findings $out_file.findings $out_file

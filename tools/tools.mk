@@ -16,6 +16,7 @@ endef
 
 # PLACE AND ROUTE
 PNR := laypnr
+export LAYOUT_HOOKS := tools/layout.tcl
 
 # $(1) stage script, $(2) log file
 define run_layout
@@ -24,6 +25,14 @@ endef
 
 # SIMULATION
 SIM := poppy
+
+# Four states from an unknown start, one thread and a fixed seed so that runs repeat. The kit's
+# cell and SRAM models run without their specify blocks. The exit status is the simulator's.
+# $(1) file list, $(2) top, $(3) log, $(4) further sources and plusargs
+define simulate
+timeout 900 $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --seed 1 --threads 1 --build-threads 8 \
+	$(4) > $(3) 2>&1; status=$$?; grep -v "warning" $(3) | tail -n 15; exit $$status
+endef
 
 # EQUIVALENCE
 EQUIV := eqcheck
