@@ -15,17 +15,39 @@ KIT_SRAM_LIB := $(KIT_LIB)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x51
 OPENROAD ?= openroad
 
 SRAM_LIB := $(BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+SRAM_LEF := $(BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+KIT_SRAM_LEF := $(KIT_LIB)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl flow/constraints.tcl $(CONSTRAINTS)
+LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl flow/constraints.tcl tools/layout.tcl $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF)
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/modes.tcl flow/report_timing.tcl flow/report_clocks.tcl
+
+# CONTENT STAMPS
+# Layout stages depend on checksums of their inputs, so a stage is redone only when the content of
+# an input changed, not when a file was merely written again. A stamp is rewritten only when its
+# checksum differs.
+STAMPS := $(BUILD)/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-case ci-flow equiv early ci clean-flow model
+.PHONY: synth floorplan global-place scan place cts global-route route eco final gds timing layout picture \
+	check-floorplan check-floorplan-case ci-flow equiv early ci signoff-timing clean-flow model
 
 # LIBRARIES
 $(SRAM_LIB): scripts/sram_liberty.py
 	mkdir -p $(@D)
 	python3 scripts/sram_liberty.py $(KIT_SRAM_LIB) $@
+
+$(SRAM_LEF): scripts/sram_lef.py
+	mkdir -p $(@D)
+	python3 scripts/sram_lef.py $(KIT_SRAM_LEF) $@
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -38,19 +60,99 @@ $(NETLIST): $(RTL_FILES) $(wildcard design.json) tools/synth.tcl flow/settings.t
 # FLOORPLAN
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_COMMON)
+$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(call stamp,$(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_COMMON))
 	mkdir -p $(BUILD)/logs
 	$(call run_layout,flow/floorplan.tcl,$(BUILD)/logs/2_floorplan.log)
 	grep "^Floorplan:" $(BUILD)/logs/2_floorplan.log
 
 # PLACEMENT
+global-place: $(BUILD)/3_1_global_place.odb
+
+$(BUILD)/3_1_global_place.odb $(BUILD)/3_1_global_place.def &: $(call stamp,$(BUILD)/2_floorplan.odb flow/global_place.tcl $(LAYOUT_COMMON))
+	$(call run_layout,flow/global_place.tcl,$(BUILD)/logs/3_1_global_place.log)
+
+scan: $(BUILD)/3_2_scan.odb
+
+$(BUILD)/3_2_scan.odb $(BUILD)/3_2_scan.def $(BUILD)/reports/scan_chains.rpt &: \
+		$(call stamp,$(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl flow/check_chains.tcl flow/fanout_tree.tcl $(LAYOUT_COMMON))
+	$(call run_layout,flow/scan_stitch.tcl,$(BUILD)/logs/3_2_scan.log)
+	cat $(BUILD)/reports/scan_chains.rpt
+
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)/2_floorplan.odb flow/place.tcl flow/report_timing.tcl flow/checks.tcl $(LAYOUT_COMMON)
+$(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: \
+		$(call stamp,$(BUILD)/3_2_scan.odb flow/place.tcl flow/fanout_tree.tcl flow/check_chains.tcl flow/report_timing.tcl flow/checks.tcl $(LAYOUT_COMMON))
 	$(call run_layout,flow/place.tcl,$(BUILD)/logs/3_place.log)
 	head -n 7 $(BUILD)/reports/place_timing.rpt
 
-$(BUILD)/reports/shift_timing.rpt: $(BUILD)/3_place.odb flow/check_shift.tcl flow/checks.tcl $(LAYOUT_COMMON)
+# CLOCK TREES
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/legalize.tcl flow/fanout_tree.tcl $(ROUTE_COMMON))
+	$(call run_layout,flow/cts.tcl,$(BUILD)/logs/4_cts.log)
+	head -n 15 $(BUILD)/reports/cts_timing.rpt
+
+# ROUTING
+global-route: $(BUILD)/5_1_global_route.odb
+
+$(BUILD)/5_1_global_route.odb $(BUILD)/5_1_global_route.def $(BUILD)/5_1_global_route.guide &: \
+		$(call stamp,$(BUILD)/4_cts.odb flow/global_route.tcl flow/legalize.tcl $(ROUTE_COMMON))
+	$(call run_layout,flow/global_route.tcl,$(BUILD)/logs/5_1_global_route.log)
+	grep -A 9 "Final congestion report" $(BUILD)/logs/5_1_global_route.log | tail -n 8
+	head -n 15 $(BUILD)/reports/global_route_timing.rpt
+
+route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.def &: \
+		$(call stamp,$(BUILD)/5_1_global_route.odb $(BUILD)/5_1_global_route.guide flow/detail_route.tcl $(ROUTE_COMMON))
+	$(call run_layout,flow/detail_route.tcl,$(BUILD)/logs/5_2_route.log)
+	grep "^Routing:" $(BUILD)/logs/5_2_route.log
+
+# ECO
+eco: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.def &: \
+		$(call stamp,$(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_changes.tcl flow/extract.tcl flow/legalize.tcl $(ROUTE_COMMON))
+	$(call run_layout,flow/eco.tcl,$(BUILD)/logs/5_3_eco.log)
+	grep "^ECO:" $(BUILD)/logs/5_3_eco.log
+
+# FINAL
+final: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: \
+		$(call stamp,$(BUILD)/5_3_eco.odb flow/final.tcl flow/check_chains.tcl flow/fanout_tree.tcl $(LAYOUT_COMMON))
+	$(call run_layout,flow/final.tcl,$(BUILD)/logs/6_final.log)
+	grep -E "^(Final|Scan chains):" $(BUILD)/logs/6_final.log
+
+# GDS
+KLAYOUT ?= klayout
+CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(KIT_LIB)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+LAYER_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(call stamp,$(BUILD)/6_final.def scripts/stream_gds.py $(SRAM_LEF))
+	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd def_file=$(BUILD)/6_final.def -rd tech_file=$(LAYER_TECH) \
+		-rd lef_files="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF))" \
+		-rd gds_files="$(CELL_GDS) $(SRAM_GDS)" -rd top=$(DESIGN) -rd out_file=$@ > $(BUILD)/logs/6_gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
+	grep "^GDS:" $(BUILD)/logs/6_gds.log
+
+# TIMING AT THE END
+timing: $(BUILD)/reports/final_timing.rpt
+
+$(BUILD)/reports/final_timing.rpt: $(call stamp,$(BUILD)/6_final.odb flow/final_report.tcl $(ROUTE_COMMON))
+	rm -f $@
+	REPORT_CORNER=slow $(call run_layout,flow/final_report.tcl,$(BUILD)/logs/6_report_slow.log)
+	REPORT_CORNER=fast $(call run_layout,flow/final_report.tcl,$(BUILD)/logs/6_report_fast.log)
+	grep -A 9 "Final congestion report" $(BUILD)/logs/5_1_global_route.log | tail -n 8 >> $@
+	grep -h -E "^(Routing|ECO|Final):" $(BUILD)/logs/5_2_route.log $(BUILD)/logs/5_3_eco.log $(BUILD)/logs/6_final.log >> $@
+	cat $@
+
+layout: gds timing
+
+$(BUILD)/reports/shift_timing.rpt: $(call stamp,$(BUILD)/3_place.odb flow/check_shift.tcl flow/checks.tcl $(LAYOUT_COMMON))
 	$(call run_layout,flow/check_shift.tcl,$(BUILD)/logs/check_shift.log)
 	grep "^Shift mode:" $(BUILD)/logs/check_shift.log
 
@@ -81,10 +183,10 @@ ci-flow: check-floorplan $(BUILD)/reports/shift_timing.rpt
 # EQUIVALENCE
 EQUIV_DIR := $(BUILD)/equiv
 
-equiv: $(BUILD)/3_place.v $(SRAM_LIB)
+equiv: $(BUILD)/3_place.v $(SRAM_LIB) scripts/drop_output_port.py
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call write_reference,$(EQUIV_DIR)/in/ref.v,$(SRAM_LIB),$(RTL_FILES))
-	cp $(BUILD)/3_place.v $(EQUIV_DIR)/in/netlist.v
+	python3 scripts/drop_output_port.py $(BUILD)/3_place.v scan_out $(EQUIV_DIR)/in/netlist.v
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	cp $(SLOW_LIB) $(EQUIV_DIR)/in/cells.lib
 	cp $(SRAM_LIB) $(EQUIV_DIR)/in/sram.lib
@@ -95,6 +197,11 @@ equiv: $(BUILD)/3_place.v $(SRAM_LIB)
 model:
 	$(MAKE) -C formal all bad as-written
 
+# SIGN-OFF TIMING
+# Sign-off's timing, clock and electrical checks on the final layout, in a folder of their own.
+signoff-timing: $(BUILD)/6_final.def $(BUILD)/6_final.gds
+	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/phys/signoff_timing
+
 # SIGN-OFF CONSTRAINTS AND TAPS
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
@@ -103,3 +210,99 @@ ci: check-floorplan-case ci-flow equiv early
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# PROJECT CHECKS
+# Targets that sign-off does not measure. Each *-case target runs its check on a bad input and
+# passes only when the check fails there for the expected reason.
+CHECKS := build/checks
+FINAL_DEF ?= $(BUILD)/6_final.def
+FINAL_NETLIST ?= $(BUILD)/6_final.v
+LAYOUT_CHECK := scripts/load_layout.tcl flow/settings.tcl $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF)
+
+.PHONY: gray-report gray-report-case clock-report clock-report-case scan-sim scan-sim-case \
+	four-state four-state-case utilization utilization-case checks checks-cases
+
+# A hung layout session fails like a crashed one. The limit stays off the stages that make the layouts.
+gray-report gray-report-case clock-report clock-report-case: private PNR := timeout 1800 $(PNR)
+
+gray-report: $(FINAL_DEF) scripts/gray_bus_report.tcl $(LAYOUT_CHECK)
+	mkdir -p $(CHECKS) && rm -f $(CHECKS)/gray_bus.rpt
+	( CHECK_DEF=$(FINAL_DEF) CHECK_REPORT=$(CHECKS)/gray_bus.rpt CHECK_ROUTED=1 \
+		$(call run_layout,scripts/gray_bus_report.tcl,$(CHECKS)/gray_bus.log) ); status=$$?; \
+	cat $(CHECKS)/gray_bus.rpt 2>/dev/null; exit $$status
+
+# One pointer bit is renamed and one synchronizer flop is moved to the far corner of the die.
+gray-report-case: $(BUILD)/4_cts.def tests/cases/gray_bus_bad.tcl scripts/gray_bus_report.tcl $(LAYOUT_CHECK)
+	rm -rf $(CHECKS)/gray_case && mkdir -p $(CHECKS)/gray_case
+	CHECK_SOURCE_DEF=$(BUILD)/4_cts.def CHECK_DEF=$(CHECKS)/gray_case/bad.def \
+		$(call run_layout,tests/cases/gray_bus_bad.tcl,$(CHECKS)/gray_case/bad.log)
+	( CHECK_DEF=$(CHECKS)/gray_case/bad.def CHECK_REPORT=$(CHECKS)/gray_case/gray_bus.rpt \
+		$(call run_layout,scripts/gray_bus_report.tcl,$(CHECKS)/gray_case/gray_bus.log) ); status=$$?; \
+	cat $(CHECKS)/gray_case/gray_bus.rpt 2>/dev/null; \
+	test $$status -ne 0 && grep -q "FAULT: u_lane2_rx.read_pointer_q\[1\] is not in the layout" $(CHECKS)/gray_case/gray_bus.rpt \
+		&& grep -q "MISSED: u_lane1_rx.write_pointer_q in .*spread" $(CHECKS)/gray_case/gray_bus.rpt \
+		|| { echo "the bad Gray-bus layout was not rejected as expected"; exit 1; }
+
+clock-report: $(FINAL_DEF) scripts/clock_tree_report.tcl $(LAYOUT_CHECK)
+	mkdir -p $(CHECKS) && rm -f $(CHECKS)/clock_tree.rpt
+	( CHECK_DEF=$(FINAL_DEF) CHECK_REPORT=$(CHECKS)/clock_tree.rpt CHECK_ROUTED=1 \
+		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_tree.log) ); status=$$?; \
+	cat $(CHECKS)/clock_tree.rpt 2>/dev/null; exit $$status
+
+# One SRAM clock pin is cut off its tree and one core register is clocked straight from the port.
+clock-report-case: $(BUILD)/4_cts.def tests/cases/clock_tree_bad.tcl scripts/clock_tree_report.tcl $(LAYOUT_CHECK)
+	rm -rf $(CHECKS)/clock_case && mkdir -p $(CHECKS)/clock_case
+	CHECK_SOURCE_DEF=$(BUILD)/4_cts.def CHECK_DEF=$(CHECKS)/clock_case/bad.def \
+		$(call run_layout,tests/cases/clock_tree_bad.tcl,$(CHECKS)/clock_case/bad.log)
+	( CHECK_DEF=$(CHECKS)/clock_case/bad.def CHECK_REPORT=$(CHECKS)/clock_case/clock_tree.rpt \
+		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_case/clock_tree.log) ); status=$$?; \
+	cat $(CHECKS)/clock_case/clock_tree.rpt 2>/dev/null; \
+	test $$status -ne 0 && grep -q "FAULT: core_clk reaches 15 of the 16 SRAM clock pins in ss_100C_1v60" $(CHECKS)/clock_case/clock_tree.rpt \
+		&& grep -Eq "MISSED: core_clk in ss_100C_1v60: skew [2-9]\.[0-9]+ ns" $(CHECKS)/clock_case/clock_tree.rpt \
+		|| { echo "the bad clock tree was not rejected as expected"; exit 1; }
+
+scan-sim: $(FINAL_NETLIST) tests/scan/chains.py tests/scan/scan_shift.f tests/scan/scan_shift_tb.sv
+	rm -rf $(CHECKS)/scan && mkdir -p $(CHECKS)/scan
+	python3 tests/scan/chains.py $(FINAL_NETLIST) $(CHECKS)/scan/chains.args
+	$(call simulate,tests/scan/scan_shift.f,scan_shift_tb,$(CHECKS)/scan/sim.log,$(FINAL_NETLIST) $$(cat $(CHECKS)/scan/chains.args))
+	grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan/sim.log
+
+# The stitched placement's netlist with the scan data input of the middle flop of chain 6 left open.
+scan-sim-case: $(BUILD)/3_place.v tests/scan/chains.py tests/scan/scan_shift.f tests/scan/scan_shift_tb.sv
+	rm -rf $(CHECKS)/scan_case && mkdir -p $(CHECKS)/scan_case
+	python3 tests/scan/chains.py $(BUILD)/3_place.v $(CHECKS)/scan_case/chains.args \
+		--break-chain 6 --broken $(CHECKS)/scan_case/broken.v
+	( $(call simulate,tests/scan/scan_shift.f,scan_shift_tb,$(CHECKS)/scan_case/sim.log,$(CHECKS)/scan_case/broken.v $$(cat $(CHECKS)/scan_case/chains.args)) ); \
+	status=$$?; test $$status -ne 0 && grep -q "SCAN SHIFT FAIL" $(CHECKS)/scan_case/sim.log \
+		&& grep -Eq "^chain 6: .* [1-9][0-9]* mismatches" $(CHECKS)/scan_case/sim.log \
+		&& ! grep -Eq "^chain [0-57]: .* [1-9][0-9]* mismatches" $(CHECKS)/scan_case/sim.log \
+		|| { echo "the broken scan chain was not caught as expected"; exit 1; }
+
+four-state: $(RTL_FILES) tests/four_state/four_state.f tests/four_state/four_state_tb.sv
+	rm -rf $(CHECKS)/four_state && mkdir -p $(CHECKS)/four_state
+	$(call simulate,tests/four_state/four_state.f,four_state_tb,$(CHECKS)/four_state/sim.log,$(RTL_FILES))
+	grep -q "^FOUR-STATE PASS" $(CHECKS)/four_state/sim.log
+
+# The same bench with both resets held high from the start.
+four-state-case: $(RTL_FILES) tests/four_state/four_state.f tests/four_state/four_state_tb.sv
+	rm -rf $(CHECKS)/four_state_case && mkdir -p $(CHECKS)/four_state_case
+	( $(call simulate,tests/four_state/four_state.f,four_state_tb,$(CHECKS)/four_state_case/sim.log,$(RTL_FILES) +no_reset) ); \
+	status=$$?; test $$status -ne 0 && grep -q "FOUR-STATE FAIL" $(CHECKS)/four_state_case/sim.log \
+		&& grep -q "hreadyout is x after reset has acted" $(CHECKS)/four_state_case/sim.log \
+		&& grep -q "out_valid is x after reset has acted" $(CHECKS)/four_state_case/sim.log \
+		|| { echo "the bench without reset was not rejected as expected"; exit 1; }
+
+utilization: $(BUILD)/2_floorplan.def scripts/utilization.py flow/settings.tcl
+	python3 scripts/utilization.py flow/settings.tcl --floorplan $(BUILD)/2_floorplan.def \
+		$(sort $(wildcard $(BUILD)/3_place.def $(BUILD)/4_cts.def $(FINAL_DEF)))
+
+utilization-case: tests/cases/utilization_bad.def scripts/utilization.py flow/settings.tcl
+	mkdir -p $(CHECKS)
+	python3 scripts/utilization.py flow/settings.tcl --floorplan tests/cases/utilization_bad.def \
+		> $(CHECKS)/utilization_case.out; status=$$?; cat $(CHECKS)/utilization_case.out; \
+	test $$status -eq 1 && grep -q "is not within 1 point of 46%" $(CHECKS)/utilization_case.out \
+		|| { echo "the bad floorplan utilization was not rejected as expected"; exit 1; }
+
+checks: gray-report clock-report scan-sim four-state utilization
+
+checks-cases: gray-report-case clock-report-case scan-sim-case four-state-case utilization-case

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 read_db $build/3_place.odb
+hook_design_settings
 set block [ord::get_db_block]
 set mode shift
 source flow/constraints.tcl

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 read_verilog $build/synth/$design.v
 link_design $design
+hook_design_settings
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 

@@ -1,11 +1,35 @@
 source flow/setup.tcl
-read_db $build/2_floorplan.odb
+read_db $build/3_2_scan.odb
+hook_design_settings
 source flow/constraints.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# HIGH-FANOUT NETS
+# The resets reach thousands of registers. Each net of more loads than the threshold, clocks aside,
+# gets a tree by location from its driver.
+source flow/fanout_tree.tcl
+set dbu [$block getDefUnits]
+set wide_nets {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set inst [$driver getInst]
+    if {[is_repeater $inst] || [regexp {clock_mux|sdlclkp} "[$inst getName] [[$inst getMaster] getName]"]} continue
+    lassign [repeated_loads $net] loads inverted_loads
+    if {[llength $loads] + [llength $inverted_loads] > $fanout_tree_threshold} {
+        lappend wide_nets $net
+    }
+}
+foreach net $wide_nets {
+    set box [[[$net getFirstOutput] getInst] getBBox]
+    build_fanout_tree $net fanout[lsearch $wide_nets $net] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]
+}
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own between it and the logic.
+buffer_ports -inputs -outputs
+global_connect
 
 # REPAIR
 # Timing repair also sizes and removes buffers on paths that meet, so slew and load are repaired again after it.
@@ -33,3 +57,4 @@ write_verilog $build/3_place.v
 
 # CHECKS
 source flow/checks.tcl
+source flow/check_chains.tcl

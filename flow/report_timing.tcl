@@ -1,24 +1,35 @@
 # SLACK BY CLOCK
-# Worst and total negative setup slack of the endpoints of each clock, then its worst paths.
-set report $build/reports/place_timing.rpt
-file mkdir [file dirname $report]
-set worst {}
-set total {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-    set clock [get_property $path endpoint_clock]
-    if {$clock eq ""} continue
-    set clock [get_name $clock]
-    set slack [get_property $path slack]
-    if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} { dict set worst $clock $slack }
-    if {![dict exists $total $clock]} { dict set total $clock 0.0 }
-    if {$slack < 0} { dict set total $clock [expr {[dict get $total $clock] + $slack}] }
+# Worst and total negative slack of the endpoints of each clock, setup and hold, at every scene.
+if {![info exists stage]} {
+    set stage place
 }
-set summary {}
-foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-    if {[dict exists $worst $clock]} {
-        lappend summary [format "%-10s  WNS %8.3f ns  TNS %10.3f ns" $clock [dict get $worst $clock] [dict get $total $clock]]
-    } else {
-        lappend summary [format "%-10s  no timed endpoint" $clock]
+set report $build/reports/${stage}_timing.rpt
+file mkdir [file dirname $report]
+set summary [list [format "%-22s %-10s %9s %11s %9s %11s" scene clock "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]
+foreach scene [lmap scene [get_scenes] { get_name $scene }] {
+    set worst {}
+    set total {}
+    foreach side {max min} {
+        foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -scenes $scene] {
+            set clock [get_property $path endpoint_clock]
+            if {$clock eq ""} continue
+            set key [list [get_name $clock] $side]
+            set slack [get_property $path slack]
+            if {![dict exists $worst $key] || $slack < [dict get $worst $key]} { dict set worst $key $slack }
+            if {![dict exists $total $key]} { dict set total $key 0.0 }
+            if {$slack < 0} { dict set total $key [expr {[dict get $total $key] + $slack}] }
+        }
+    }
+    foreach clock [lsort -unique [lmap key [dict keys $worst] { lindex $key 0 }]] {
+        set figures {}
+        foreach side {max min} {
+            if {[dict exists $worst [list $clock $side]]} {
+                lappend figures [format %9.3f [dict get $worst [list $clock $side]]] [format %11.3f [dict get $total [list $clock $side]]]
+            } else {
+                lappend figures [format %9s -] [format %11s -]
+            }
+        }
+        lappend summary [format "%-22s %-10s %s" $scene $clock [join $figures " "]]
     }
 }
 set channel [open $report w]
@@ -33,6 +44,10 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         -fields {fanout cap slew} -digits 3 >> $report
 }
 report_checks -path_delay max -to [all_outputs] -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $report
+set channel [open $report a]
+puts $channel "\nWORST HOLD PATHS"
+close $channel
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # SRAM PIN SLEW

@@ -11,6 +11,8 @@ set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef $kit_dir/sky130_sram_macros/lef/$sram_master.lef
 set slow_corner ss_100C_1v60
 set slow_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$slow_corner.lib
+set fast_corner ff_n40C_1v95
+set fast_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$fast_corner.lib
 # Scan and enable flops are kept out of synthesis and repair. The floorplan swaps every
 # flop for its mux-D twin, and an enable flop would then cost 0.4 ns as sedfxtp.
 set dont_use {
@@ -47,8 +49,63 @@ set met5_pair_spacing 1.8
 
 # PLACEMENT
 set place_density 0.55
+# Around each channel mouth the placer keeps cells at a quarter of the area, so that routes
+# between band N and the channels find room.
+set mouth_margin 30.0
+set mouth_density 25.0
+set fanout_tree_threshold 400
+set fanout_tree_loads 24
+set fanout_tree_branches 6
+set fanout_tree_bin 100.0
+set fanout_tree_buffers {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
+set fanout_tree_inverter sky130_fd_sc_hd__inv_4
+
+# SCAN
 set scan_enable_port scan_en
+set scan_chain_count 8
+set scan_column_width 40.0
+set scan_port_buffer sky130_fd_sc_hd__buf_4
+set scan_port_offset 12.0
+
+# CLOCK TREE
+set clock_root_offset 12.0
+set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_loads 6
+set clock_gate_span 60.0
+set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.3
+# Clock pins may see 150 ps at tt. Routed leaves came out about 1.6 times their aim at ss, and tt
+# runs at 0.6 times ss.
+set clock_max_slew 0.15
+set clock_sink_cluster 24
+set scan_clock_root sky130_fd_sc_hd__clkbuf_16
+set scan_clock_repeater sky130_fd_sc_hd__clkbuf_8
+set scan_clock_step 400.0
+# A branch more than the coarse step early gets a delay cell of about 0.8 ns at ss, a branch
+# less early a small clock buffer of about 0.2 ns.
+set scan_clock_delay sky130_fd_sc_hd__clkdlybuf4s50_1
+set scan_clock_fine sky130_fd_sc_hd__clkbuf_2
+set scan_clock_coarse 0.9
+set scan_clock_tolerance 0.15
+set scan_clock_passes 12
+# A hold margin of 0.15 ns held hold at the fast corner on sky130hd blocks of this size.
+set hold_margin 0.15
 
 # ROUTING
 set signal_layers met1-met4
 set clock_layers met3-met4
+# Only the channel mouths run short of tracks, while the rest of the die uses about a seventh of
+# them, so only met1 keeps a reserve for pin access.
+set route_layer_adjustments {met1 0.05 met2 0.0 met3 0.0 met4 0.0}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+
+# PARASITICS
+# Routed wires are extracted with the kit's calibre rules, the maximum at the slow corner and the
+# minimum at the fast one.
+set extraction_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set slow_extraction_rules $extraction_rules_dir/rules.openrcx.sky130A.max.calibre
+set fast_extraction_rules $extraction_rules_dir/rules.openrcx.sky130A.min.calibre
+
+# FILL
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/vitebsk_csm.v"
-def = "build/flow/3_place.def"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 # MODES
 [[mode]]
@@ -17,6 +18,7 @@ sdc = ["constraints/shift.sdc"]
 # MACROS
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # SCAN
 [[inserted]]

@@ -1,0 +1,226 @@
+set timing_corners {slow fast}
+source flow/setup.tcl
+read_db $build/3_place.odb
+hook_design_settings
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/legalize.tcl
+source flow/fanout_tree.tcl
+
+# FUNCTIONAL MODE
+# The trees are built in functional mode alone. With shift mode loaded the builder also buffers
+# scan_clk, without regard to the trees behind the muxes, and a call in shift mode rebuilds every
+# functional tree as one scan_clk tree.
+set_mode func
+set mode func
+source flow/constraints.tcl
+
+# CLOCK ROOTS
+# Each clock mux moves beside its own clock pin, so that every tree starts at its pin: the core
+# tree from the south edge, the lane and fabric trees from the north edge above their registers.
+set clock_roots {u_core_clock_mux core_clk u_lane0_clock_mux lane0_clk u_lane1_clock_mux lane1_clk
+    u_lane2_clock_mux lane2_clk u_lane3_clock_mux lane3_clk u_hclk_clock_mux hclk}
+foreach {mux port} $clock_roots {
+    set box [[$block findBTerm $port] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMin] == 0} {
+        set y [expr {[$box yMax] + round($clock_root_offset * $dbu)}]
+    } else {
+        set y [expr {[$box yMin] - round($clock_root_offset * $dbu)}]
+    }
+    [$block findInst $mux.u_cell] setLocation $x $y
+}
+
+# CLOCK GATES
+# A gate's registers lie spread over its whole unit, so every gate is copied until each copy drives
+# a few registers close together, and it sits among them. The gated nets then need no tree, and a
+# gated register is only the gate's delay later than its neighbours.
+proc split_by_place {loads} {
+    global clock_gate_loads clock_gate_span dbu
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $clock_gate_loads && $width + $height <= $clock_gate_span * $dbu} {
+        return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_by_place [lrange $sorted 0 $half-1]] [split_by_place [lrange $sorted $half end]]
+}
+
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+set gates [lmap inst [$block getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} { set inst } else continue
+}]
+set gated_nets {}
+foreach gate $gates {
+    $gate swapMaster $gate_master
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list [$box xMin] [$box yMin] $iterm]
+    }
+    set copy 0
+    foreach group [split_by_place $loads] {
+        if {$copy == 0} {
+            set driver $gate
+            set net $gated_net
+        } else {
+            set driver [odb::dbInst_create $block $gate_master [$gate getName]_copy$copy]
+            foreach pin {CLK GATE SCE} {
+                [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [$gated_net getName]_copy$copy]
+            [$driver findITerm GCLK] connect $net
+            if {[$gate getRegion] ne "NULL"} { [$gate getRegion] addInst $driver }
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load x y iterm
+            if {$copy > 0} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $driver setPlacementStatus PLACED
+        # Timing repair would shrink a gate on paths with slack, and its net has no tree to make
+        # up for a weak driver.
+        $driver setDoNotTouch 1
+        lappend gated_nets [$net getName]
+        incr copy
+    }
+}
+puts "Clock gates: [llength $gates] gates drive [llength $gated_nets] local groups"
+global_connect
+legalize
+estimate_parasitics -placement
+
+# CLOCK TREES
+set_cts_config -skip_nets $gated_nets
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_sink_cluster {*}$hook_tree_options
+
+# SCAN CLOCK
+# In shift mode scan_clk runs through all six clock muxes. Repeaters carry it from its pin to each
+# mux, and the branches to the shorter lane and fabric trees get delay cells until the registers
+# of every domain see scan_clk about when the core's do. Each tree's delay from its mux to its
+# registers is read first, in functional mode.
+estimate_parasitics -placement
+set tree_delay {}
+foreach {mux port} $clock_roots {
+    set late [lmap pin [all_registers -clock $port -clock_pins] { get_property $pin arrival_max_rise }]
+    set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+    dict set tree_delay $mux [expr {$mean - [get_property [get_pins $mux.u_cell/X] arrival_max_rise]}]
+}
+
+# Placement buffered scan_clk without a clock, so those repeaters are taken off first.
+set scan_port [$block findBTerm scan_clk]
+set scan_net [$scan_port getNet]
+lassign [repeated_loads $scan_net] loads inverted_loads repeaters
+set mux_selects [lsort [lmap {mux port} $clock_roots { string cat $mux.u_cell/A1 }]]
+set load_names [lsort [lmap iterm $loads { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]]
+if {$load_names ne $mux_selects || [llength $inverted_loads]} {
+    error "scan_clk reaches $load_names and [llength $inverted_loads] inverted loads, not the six clock muxes alone"
+}
+foreach iterm $loads {
+    $iterm disconnect
+}
+foreach inst $repeaters {
+    set net [output_net $inst]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+}
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $scan_clock_root] scan_clk_root]
+set root_net [odb::dbNet_create $block scan_clk_root]
+[$root findITerm A] connect $scan_net
+[$root findITerm X] connect $root_net
+set box [$scan_port getBBox]
+lassign [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + round($clock_root_offset * $dbu)}]] root_x root_y
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+set step [expr {round($scan_clock_step * $dbu)}]
+foreach {mux port} $clock_roots {
+    set select [[$block findInst $mux.u_cell] findITerm A1]
+    set box [[$select getInst] getBBox]
+    set mux_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set mux_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set rise [expr {abs($mux_y - $root_y)}]
+    set length [expr {$rise + abs($mux_x - $root_x)}]
+    set net $root_net
+    for {set index 1} {$index * $step < $length} {incr index} {
+        set distance [expr {$index * $step}]
+        if {$distance <= $rise} {
+            set x $root_x
+            set y [expr {$root_y + ($mux_y > $root_y ? $distance : -$distance)}]
+        } else {
+            set x [expr {$root_x + ($mux_x > $root_x ? 1 : -1) * ($distance - $rise)}]
+            set y $mux_y
+        }
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $scan_clock_repeater] scan_clk_${mux}_$index]
+        [$repeater findITerm A] connect $net
+        set net [odb::dbNet_create $block scan_clk_${mux}_$index]
+        [$repeater findITerm X] connect $net
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+    }
+    $select connect $net
+}
+global_connect
+legalize
+
+# The branches are timed in shift mode, and each early branch gets one more delay cell a pass.
+source flow/modes.tcl
+for {set pass 0} {$pass < $scan_clock_passes} {incr pass} {
+    estimate_parasitics -placement
+    set arrival {}
+    foreach {mux port} $clock_roots {
+        dict set arrival $mux [expr {[get_property [get_pins $mux.u_cell/A1] arrival_max_rise] + [dict get $tree_delay $mux]}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+    set padded 0
+    foreach {mux port} $clock_roots {
+        set short [expr {$latest - [dict get $arrival $mux]}]
+        if {$short < $scan_clock_tolerance} continue
+        set cell [expr {$short > $scan_clock_coarse ? $scan_clock_delay : $scan_clock_fine}]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $mux.u_cell/A1] \
+            -buffer_name scan_clk_delay_$mux -net_name scan_clk_delay_$mux
+        incr padded
+    }
+    puts "Scan clock pass $pass: [join [lmap {mux time} $arrival { format "%s %.2f" $mux $time }] {, }]"
+    if {$padded == 0} break
+    legalize
+}
+# In functional mode the branches are data nets with slack, which timing repair would strip of
+# their delay cells, so the cells are kept as built.
+set_dont_touch [get_cells scan_clk_*]
+
+# CONSTRAINTS AFTER THE TREE
+# The port delays now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+source flow/modes.tcl
+estimate_parasitics -placement
+set stage clock_tree
+source flow/report_clocks.tcl
+
+# REPAIR
+# Setup and hold are repaired at the slow and the fast corner of both modes at once.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+legalize
+check_placement
+
+# RESULTS
+estimate_parasitics -placement
+set stage cts
+source flow/report_timing.tcl
+source flow/report_clocks.tcl
+write_db $build/4_cts.odb
+write_def $build/4_cts.def

@@ -1,0 +1,111 @@
+source scripts/load_layout.tcl
+
+# LIMITS
+# Skew and insertion in ns, judged at the slow corner. The fabric and scan clocks are only reported.
+set limits {
+    core_clk {0.6 3.5}
+    lane0_clk {0.5 3.0}
+    lane1_clk {0.5 3.0}
+    lane2_clk {0.5 3.0}
+    lane3_clk {0.5 3.0}
+}
+set domains {func {core_clk lane0_clk lane1_clk lane2_clk lane3_clk hclk} shift {scan_clk}}
+
+# SRAM CLOCK PINS
+set sram_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $sram_master" *] -filter "name =~ clk*"]
+if {[llength $sram_pins] != 16} {
+    error "found [llength $sram_pins] SRAM clock pins, expected 16 (clk0 and clk1 of 8 macros)"
+}
+
+# LATENCIES
+# Each sink's latency is the arrival of the rising edge at its clock pin. Insertion is the latest late
+# arrival, and skew is that less the earliest early arrival, so the derates count in both.
+set rows {}
+set faults {}
+set misses {}
+dict for {mode clocks} $domains {
+    set_mode $mode
+    set registers [all_registers -clock_pins]
+    set clocked {}
+    foreach clock $clocks {
+        if {![llength [get_clocks -quiet $clock]]} {
+            lappend faults "mode $mode has no clock $clock"
+            continue
+        }
+        set sinks [all_registers -clock $clock -clock_pins]
+        foreach pin $sinks {
+            dict set clocked [get_full_name $pin] 1
+        }
+        foreach scene [lmap scene [get_scenes -modes $mode] { get_name $scene }] {
+            set earliest {}
+            set latest {}
+            set earliest_late {}
+            set unread 0
+            set srams 0
+            foreach pin $sinks {
+                lassign [clock_arrivals $pin $clock $scene] early late
+                if {![string is double -strict $early] || ![string is double -strict $late]} {
+                    incr unread
+                    if {$unread <= 5} { lappend faults "no rising edge of $clock at [get_full_name $pin] in $scene" }
+                    continue
+                }
+                if {$pin in $sram_pins} { incr srams }
+                if {$earliest eq "" || $early < [lindex $earliest 0]} { set earliest [list $early [get_full_name $pin]] }
+                if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late [get_full_name $pin]] }
+                if {$earliest_late eq "" || $late < $earliest_late} { set earliest_late $late }
+            }
+            if {$unread > 5} { lappend faults "[expr {$unread - 5}] more sinks of $clock without a rising edge in $scene" }
+            if {$clock in {core_clk scan_clk} && $srams != 16} {
+                lappend faults "$clock reaches $srams of the 16 SRAM clock pins in $scene"
+            }
+            if {![llength $sinks] || $latest eq ""} {
+                lappend faults "$clock has no timed sink in $scene"
+                continue
+            }
+            set insertion [lindex $latest 0]
+            set skew [expr {$insertion - [lindex $earliest 0]}]
+            set late_spread [expr {$insertion - $earliest_late}]
+            set limit "-"
+            set result "reported"
+            if {[dict exists $limits $clock]} {
+                lassign [dict get $limits $clock] max_skew max_insertion
+                set limit [format "%.1f / %.1f" $max_skew $max_insertion]
+                if {![string match *$slow_corner $scene]} {
+                    set result "reported"
+                } elseif {$skew > $max_skew || $insertion > $max_insertion} {
+                    set result MISSED
+                    lappend misses [format "%s in %s: skew %.3f ns (limit %.1f), insertion %.3f ns (limit %.1f)" \
+                        $clock $scene $skew $max_skew $insertion $max_insertion]
+                } else {
+                    set result met
+                }
+            }
+            lappend rows [format "%-6s %-10s %-19s %6d %5d  %8.3f  %9.3f  %6.3f  %6.3f  %-10s %s" $mode $clock $scene \
+                [llength $sinks] $srams [lindex $earliest 0] $insertion $skew $late_spread $limit $result]
+            lappend rows [format "%49s earliest %s, latest %s" "" [lindex $earliest 1] [lindex $latest 1]]
+        }
+    }
+
+    # Every register of the mode must hang on one of its clocks.
+    set unclocked [llength [lmap pin $registers { if {[dict exists $clocked [get_full_name $pin]]} continue else { set pin } }]]
+    if {$unclocked} { lappend faults "$unclocked register clock pins in mode $mode are on none of its clocks" }
+}
+
+# REPORT
+set lines [list "Clock trees" "Layout: $layout" "Parasitics: $parasitics" \
+    "Sinks are every register clock pin and the 16 SRAM clock pins. Times in ns, rising edge, derates included." \
+    "Insertion is the latest late arrival at a sink, skew is that less the earliest early arrival." \
+    "The late column is the latest less the earliest late arrival, without the early and late derate split. It is not judged." \
+    "" [format "%-6s %-10s %-19s %6s %5s  %8s  %9s  %6s  %6s  %-10s %s" mode clock corner sinks SRAMs earliest insertion skew late limits result]]
+lappend lines {*}$rows
+if {[llength $faults]} { lappend lines "" {*}[lmap fault $faults { string cat "FAULT: " $fault }] }
+if {[llength $misses]} { lappend lines "" {*}[lmap miss $misses { string cat "MISSED: " $miss }] }
+set channel [open $report_file w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+
+if {[llength $faults] || [llength $misses]} {
+    error "clock tree report: [llength $faults] faults and [llength $misses] limits missed, see $report_file"
+}
+puts "Clock tree report: core and lane clocks met at $slow_corner"

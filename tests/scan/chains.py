@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""Walk the scan chains of a gate-level Vitebsk-CSM netlist and give their lengths to the scan bench."""
+
+import argparse
+import re
+import sys
+
+CHAINS = 8
+REPEATER = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|inv|bufinv|dlygate|clkdlybuf|dlymetal)[a-z0-9]*_\d+$")
+INVERTER = re.compile(r"^sky130_fd_sc_hd__(clk)?(inv|bufinv)[a-z0-9]*_\d+$")
+INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s()]*)\s*\)")
+
+
+class Failure(Exception):
+    pass
+
+
+# NETLIST
+def read_netlist(text):
+    """Instances by name with master and pins, the loads of every net and the nets of the ports."""
+    instances = {}
+    loads = {}
+    for match in INSTANCE.finditer(text):
+        master, name, body = match.groups()
+        pins = dict(PIN.findall(body))
+        instances[name] = (master, pins, match.start(3), match.end(3))
+        for pin, net in pins.items():
+            if net:
+                loads.setdefault(net, []).append((name, pin))
+    if not instances:
+        raise Failure("no kit cell instance in the netlist")
+    return instances, loads
+
+
+def walk(instances, loads, chain):
+    """Flops of one chain from scan_in to scan_out, and whether the chain inverts."""
+    net = f"scan_in[{chain}]"
+    target = f"scan_out[{chain}]"
+    flops = []
+    seen = set()
+    inverted = False
+    while True:
+        sinks = []
+        pending = [(net, False)]
+        while pending:
+            current, flipped = pending.pop()
+            if current == target:
+                sinks.append(("port", target, flipped))
+            for name, pin in loads.get(current, []):
+                master, pins, _, _ = instances[name]
+                if pin == "SCD":
+                    sinks.append(("flop", name, flipped))
+                elif pin == "A" and REPEATER.match(master):
+                    output = pins.get("Y") or pins.get("X")
+                    if output:
+                        pending.append((output, flipped ^ bool(INVERTER.match(master))))
+        last = flops[-1] if flops else f"scan_in[{chain}]"
+        if len(sinks) != 1:
+            raise Failure(f"chain {chain} forks or stops after {last} ({len(sinks)} scan sinks)")
+        kind, name, flipped = sinks[0]
+        inverted ^= flipped
+        if kind == "port":
+            return flops, inverted
+        if name in seen:
+            raise Failure(f"chain {chain} loops at {name}")
+        seen.add(name)
+        flops.append(name)
+        net = instances[name][1].get("Q")
+        if not net:
+            raise Failure(f"chain {chain} stops at {name}, whose Q is unconnected")
+
+
+# BROKEN COPY
+def break_link(text, instances, name):
+    """The netlist with the scan data input of one flop left open."""
+    _, _, start, end = instances[name]
+    body, count = re.subn(r"\.SCD\(\s*(\\\S+|[^\s()]*)\s*\)", ".SCD()", text[start:end])
+    if count != 1:
+        raise Failure(f"{name} has {count} SCD pins")
+    return text[:start] + body + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", help="gate-level netlist of the stitched design")
+    parser.add_argument("plusargs", help="file to write the chain lengths into, as simulator plusargs")
+    parser.add_argument("--break-chain", type=int, metavar="CHAIN",
+                        help="also write a copy with the middle link of this chain opened")
+    parser.add_argument("--broken", help="file for that copy")
+    args = parser.parse_args()
+    if (args.break_chain is None) != (args.broken is None):
+        parser.error("--break-chain and --broken go together")
+
+    try:
+        text = open(args.netlist).read()
+        instances, loads = read_netlist(text)
+        chains = [walk(instances, loads, chain) for chain in range(CHAINS)]
+        scan_flops = {name for name, (master, pins, _, _) in instances.items() if "SCD" in pins}
+        on_chains = {flop for flops, _ in chains for flop in flops}
+        if scan_flops - on_chains:
+            example = sorted(scan_flops - on_chains)[0]
+            raise Failure(f"{len(scan_flops - on_chains)} scan flops are on no chain, for example {example}")
+        if args.broken:
+            flops = chains[args.break_chain][0]
+            victim = flops[len(flops) // 2]
+            with open(args.broken, "w") as out:
+                out.write(break_link(text, instances, victim))
+            print(f"Broken copy: chain {args.break_chain} opened at the SCD pin of {victim}")
+    except (OSError, Failure, IndexError) as error:
+        print(f"SCAN CHAIN ERROR: {error}")
+        return 2
+
+    print(f"{'chain':>5} {'flops':>6} {'inverted':>9}  first flop")
+    for chain, (flops, inverted) in enumerate(chains):
+        print(f"{chain:5d} {len(flops):6d} {'yes' if inverted else 'no':>9}  {flops[0] if flops else '-'}")
+    print(f"Scan flops: {len(scan_flops)}, all on chains")
+    with open(args.plusargs, "w") as out:
+        out.write(" ".join(f"+length{chain}={len(flops)} +inverted{chain}={int(inverted)}"
+                           for chain, (flops, inverted) in enumerate(chains)) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
