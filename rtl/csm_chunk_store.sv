@@ -584,15 +584,15 @@ module csm_chunk_store #(
 
   // INVARIANTS
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !reading_q || pad_mode_q || read_closed || read_index_q <= read_count);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !alloc_first_now || !occupied[next_entry_q]);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !grant_store || queue_head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(pps_read && issue));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bad_total < 5'd15);
 
 endmodule

@@ -264,6 +264,7 @@ module csm_lane_rx (
 
   // INVARIANTS
 
-  assert property (@(posedge lane_clk) !(pend_valid_q && held_valid_q));
+  assert property (@(posedge lane_clk) disable iff (write_rst_n !== 1'b1)
+                  !(pend_valid_q && held_valid_q));
 
 endmodule

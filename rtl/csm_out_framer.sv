@@ -185,9 +185,9 @@ module csm_out_framer (
 
   assign issuers = {issue_valid, pps_valid};
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (issuers & (issuers - 5'd1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !push || fifo_count_q < 3'(DEPTH));
 
 endmodule
