@@ -1,0 +1,507 @@
+"""Reference model of the Vitebsk-CSM lane receivers and merge."""
+
+from dataclasses import dataclass, field
+
+MASK32 = 0xFFFFFFFF
+
+# STREAM CONSTANTS
+KIND_A = 0
+KIND_B = 1
+KIND_PPS = 2
+KIND_MARKER = 3
+
+CHUNK_WORDS = 120
+CHUNK_HALF_WORDS = 2 * CHUNK_WORDS
+PPS_WORDS = 32
+PPS_HALF_WORDS = 2 * PPS_WORDS
+SLOTS = 8
+FRAME_START = 0x8000
+
+# REGISTER MAP
+REG = {
+    "ID": 0x000,
+    "CTRL": 0x004,
+    "STATUS": 0x008,
+    "ERROR": 0x00C,
+    "PIC_WIDTH": 0x010,
+    "XMIT_DELAY": 0x014,
+    "DEC_DELAY": 0x018,
+    "PACE_START": 0x01C,
+    "LINE_TOTAL": 0x020,
+    "LINE_ACTIVE": 0x024,
+    "DRAIN_BITS": 0x028,
+    "RB_SIZE": 0x02C,
+    "LOW_WATERMARK": 0x030,
+    "FRAME_LINES": 0x034,
+    "FRAME_COUNT": 0x040,
+}
+for _n in range(4):
+    REG[f"DROP_COUNT{_n}"] = 0x050 + 4 * _n
+    REG[f"BAD_COUNT{_n}"] = 0x060 + 4 * _n
+for _s in range(SLOTS):
+    REG[f"FULLNESS{_s}"] = 0x080 + 4 * _s
+
+ID_VALUE = 0x43534D31
+
+# Reset value and writable bits of each register that holds state.
+RESET_VALUE = {
+    "ID": (ID_VALUE, 0),
+    "CTRL": (0x000000F0, 0x00001FF1),
+    "ERROR": (0, 0),
+    "PIC_WIDTH": (3840, 0xFFFF),
+    "XMIT_DELAY": (512, 0x3FF),
+    "DEC_DELAY": (1024, 0xFFFF),
+    "PACE_START": (4096, 0xFFFF),
+    "LINE_TOTAL": (2000, 0xFFF),
+    "LINE_ACTIVE": (1920, 0xFFF),
+    "DRAIN_BITS": (2, 0xF),
+    "RB_SIZE": (32768, 0xFFFFF),
+    "LOW_WATERMARK": (4096, 0xFFFFF),
+    "FRAME_LINES": (720, 0xFFF),
+    "FRAME_COUNT": (0, 0),
+}
+for _n in range(4):
+    RESET_VALUE[f"DROP_COUNT{_n}"] = (0, 0)
+    RESET_VALUE[f"BAD_COUNT{_n}"] = (0, 0)
+for _s in range(SLOTS):
+    RESET_VALUE[f"FULLNESS{_s}"] = (0, 0)
+
+# ERROR fields
+def error_skew(lane):
+    return 1 << lane
+
+
+def error_pps(lane):
+    return 1 << (4 + lane)
+
+
+def error_underflow(slot):
+    return 1 << (8 + slot)
+
+
+def error_bad_chunk(lane):
+    return 1 << (16 + lane)
+
+
+def error_overflow(lane):
+    return 1 << (20 + lane)
+
+
+ERROR_SKEW = 0x0000000F
+ERROR_PPS = 0x000000E0
+ERROR_UNDERFLOW = 0x0000FF00
+ERROR_BAD_CHUNK = 0x000F0000
+ERROR_OVERFLOW = 0x00F00000
+ERROR_ALL = 0x00FFFFEF
+
+
+# CONTENT
+def mix32(value):
+    value &= MASK32
+    value ^= value >> 16
+    value = (value * 0x045D9F3B) & MASK32
+    value ^= value >> 16
+    value = (value * 0x045D9F3B) & MASK32
+    value ^= value >> 16
+    return value
+
+
+def content_seed(frame, lane, kind, line, index):
+    return (((frame & 0xFF) << 24) | ((lane & 3) << 22) | ((kind & 3) << 20)
+            | ((line & 0xFFF) << 8) | (index & 0xFF))
+
+
+def half_word(frame, lane, kind, line, index):
+    """Half-word that a lane sends at one position of the test content.
+
+    Every lane of a frame carries the same PPS, so PPS content is keyed to
+    lane 0 and line 0.
+    """
+    if kind == KIND_PPS:
+        lane, line = 0, 0
+    return mix32(content_seed(frame, lane, kind, line, index)) >> 16
+
+
+# LANE PROGRAM
+OP_END, OP_PERIOD, OP_AT, OP_WORD, OP_SEND, OP_IDLE, OP_STOP = range(7)
+
+
+@dataclass
+class Command:
+    op: int
+    gap: int = 4                 # quarter lane cycles from one half-word to the next
+    frame: int = 0
+    line: int = 0
+    kind: int = 0
+    count: int = 0
+    start: int = 0
+    flip_index: int = 0
+    arg: int = 0
+
+
+@dataclass
+class HalfWord:
+    time_ns: float
+    ctrl: int
+    data: int
+    ident: tuple = None          # (frame, lane, kind, line, index) of test content
+
+
+class LaneProgram:
+    """Commands that the testbench's lane driver carries out in order."""
+
+    def __init__(self, lane, period_ps, phase_ps=0):
+        self.lane = lane
+        self.period_ps = period_ps
+        self.phase_ps = phase_ps
+        self.commands = [Command(OP_PERIOD, arg=((phase_ps & 0xFFFF) << 16) | period_ps)]
+
+    def at(self, time_ns, late_ok=False):
+        self.commands.append(Command(OP_AT, arg=int(round(time_ns)), flip_index=int(late_ok)))
+
+    def word(self, ctrl, data):
+        self.commands.append(Command(OP_WORD, arg=((ctrl & 3) << 16) | (data & 0xFFFF)))
+
+    def frame_start(self, unused_bits=0):
+        self.word(KIND_MARKER, FRAME_START | (unused_bits & 0x7FFF))
+
+    def line_start(self, number, unused_bits=0):
+        self.word(KIND_MARKER, (number & 0xFFF) | ((unused_bits & 7) << 12))
+
+    def send(self, kind, frame, line, count, gap=4, start=0, flip_index=0, flip_mask=0):
+        self.commands.append(Command(OP_SEND, gap=gap, frame=frame, line=line, kind=kind,
+                                     count=count, start=start, flip_index=flip_index,
+                                     arg=flip_mask & 0xFFFF))
+
+    def pps(self, frame, count=PPS_HALF_WORDS, gap=4, flip_index=0, flip_mask=0):
+        self.send(KIND_PPS, frame, 0, count, gap, 0, flip_index, flip_mask)
+
+    def idle(self, time_ns):
+        self.commands.append(Command(OP_IDLE, arg=int(round(time_ns))))
+
+    def stop(self, time_ns):
+        self.commands.append(Command(OP_STOP, arg=int(round(time_ns))))
+
+    def expand(self):
+        """Half-words with the times of the rising edges that take them.
+
+        The timing follows the driver: a half-word is placed on a rising
+        edge, SEND spaces its half-words by gap/4 cycles, AT waits for the
+        first edge at or after its time and STOP holds the clock low.
+        """
+        period = self.period_ps / 1000.0
+        edge = self.phase_ps / 1000.0 + period / 2
+        out = []
+        for command in self.commands:
+            if command.op == OP_AT:
+                if edge > command.arg + period and not command.flip_index:
+                    raise ValueError(f"lane {self.lane} traffic overruns its schedule at {command.arg} ns")
+                while edge < command.arg:
+                    edge += period
+            elif command.op == OP_IDLE:
+                target = edge + command.arg
+                while edge < target:
+                    edge += period
+            elif command.op == OP_STOP:
+                edge += command.arg
+            elif command.op == OP_WORD:
+                ctrl = (command.arg >> 16) & 3
+                out.append(HalfWord(edge, ctrl, command.arg & 0xFFFF))
+                edge += period
+            elif command.op == OP_SEND:
+                accumulated = 0
+                for position in range(command.count):
+                    index = (command.start + position) & 0xFF
+                    data = half_word(command.frame, self.lane, command.kind, command.line, index)
+                    if command.arg and index == command.flip_index:
+                        data ^= command.arg
+                    ident = (command.frame, self.lane, command.kind, command.line, index)
+                    if command.arg and index == command.flip_index:
+                        ident = None
+                    out.append(HalfWord(edge, command.kind, data, ident))
+                    accumulated += command.gap
+                    edge += period * (accumulated // 4)
+                    accumulated %= 4
+        return out
+
+
+# RECEIVER
+@dataclass
+class Word:
+    data: int
+    idents: tuple
+
+
+PAD_WORD = Word(0, ())
+
+
+@dataclass
+class Chunk:
+    kind: int
+    words: list = field(default_factory=list)
+    closed: bool = False
+    bad: bool = False
+    early: bool = False          # closed before its 120th word
+
+    def full_words(self):
+        return self.words + [PAD_WORD] * (CHUNK_WORDS - len(self.words))
+
+
+@dataclass
+class Line:
+    number: int
+    chunks: dict = field(default_factory=dict)
+
+
+@dataclass
+class LaneFrame:
+    pps: list = field(default_factory=list)
+    lines: list = field(default_factory=list)
+    ended: bool = False          # a later frame-start marker arrived
+
+    def pps_words(self):
+        return [w.data for w in self.pps] + [0] * (PPS_WORDS - len(self.pps))
+
+
+class Receiver:
+    """Packing, chunk length and line rules of one lane, with its counters."""
+
+    def __init__(self, line_total=2000, core_period_ns=11.574):
+        self.timeout_ns = line_total * core_period_ns
+        self.frames = []
+        self.frame = None
+        self.line = None
+        self.chunk = None
+        self.pending = None
+        self.in_pps = False
+        self.last_time = None
+        self.dropped_words = 0
+        self.bad_chunks = 0
+        self.early_closes = 0
+        self.pad_chunks = 0
+
+    def run(self, half_words):
+        for item in half_words:
+            self.take(item)
+        self.finish()
+        return self
+
+    def take(self, item):
+        if self.last_time is not None and self.chunk is not None and not self.chunk.closed:
+            if item.time_ns - self.last_time > self.timeout_ns:
+                self.flush_pair()
+                self.close_chunk()
+        self.last_time = item.time_ns
+
+        if item.ctrl == KIND_MARKER:
+            self.flush_pair()
+            if item.data & FRAME_START:
+                self.end_line()
+                if self.frame is not None:
+                    self.frame.ended = True
+                self.frame = LaneFrame()
+                self.frames.append(self.frame)
+                self.in_pps = True
+            elif self.frame is not None:
+                self.end_line()
+                self.in_pps = False
+                self.line = Line(item.data & 0xFFF)
+                self.frame.lines.append(self.line)
+            return
+
+        if self.frame is None:
+            return
+        if self.pending is not None and self.pending[0] != item.ctrl:
+            self.flush_pair()
+        if self.pending is None:
+            self.pending = (item.ctrl, item.data, item.ident)
+            return
+        kind, first, first_ident = self.pending
+        self.pending = None
+        self.store(kind, Word(((first << 16) | item.data) & MASK32, (first_ident, item.ident)))
+
+    def flush_pair(self):
+        if self.pending is not None:
+            kind, first, first_ident = self.pending
+            self.pending = None
+            self.store(kind, Word((first << 16) & MASK32, (first_ident,)))
+
+    def store(self, kind, word):
+        if kind == KIND_PPS:
+            if self.line is not None:
+                raise ValueError("PPS half-word inside a line is not modeled")
+            if len(self.frame.pps) < PPS_WORDS:
+                self.frame.pps.append(word)
+            else:
+                self.dropped_words += 1
+            return
+        if self.line is None:
+            raise ValueError("chunk half-word before a line-start marker is not modeled")
+        if self.chunk is not None and self.chunk.kind != kind:
+            self.close_chunk()
+        if kind == KIND_B and KIND_A not in self.line.chunks:
+            self.line.chunks[KIND_A] = self.pad_chunk(KIND_A)
+        if kind in self.line.chunks and self.line.chunks[kind] is not self.chunk:
+            if kind == KIND_A or self.line.chunks[kind].closed:
+                raise ValueError("second chunk of one slice in a line is not modeled")
+        if self.chunk is None or self.chunk.kind != kind:
+            self.chunk = Chunk(kind)
+            self.line.chunks[kind] = self.chunk
+        if len(self.chunk.words) < CHUNK_WORDS:
+            self.chunk.words.append(word)
+            if len(self.chunk.words) == CHUNK_WORDS:
+                self.chunk.closed = True
+        else:
+            self.dropped_words += 1
+
+    def close_chunk(self):
+        if self.chunk is not None and not self.chunk.closed:
+            self.chunk.closed = True
+            self.chunk.bad = True
+            self.chunk.early = True
+            self.bad_chunks += 1
+            self.early_closes += 1
+        self.chunk = None
+
+    def pad_chunk(self, kind):
+        self.bad_chunks += 1
+        self.pad_chunks += 1
+        return Chunk(kind, closed=True, bad=True)
+
+    def end_line(self):
+        self.close_chunk()
+        if self.line is not None:
+            for kind in (KIND_A, KIND_B):
+                if kind not in self.line.chunks:
+                    self.line.chunks[kind] = self.pad_chunk(kind)
+        self.line = None
+
+    def finish(self):
+        # A chunk still open at the end of the traffic closes by the time-out.
+        self.flush_pair()
+        self.close_chunk()
+
+
+# MERGE
+MODE_EXACT = 0
+MODE_PAD = 1
+MODE_EITHER = 2
+
+
+@dataclass
+class OutChunk:
+    lane: int
+    kind: int
+    line: int
+    words: list
+    mode: int
+    measure: bool = False
+
+
+@dataclass
+class OutWord:
+    data: int
+    sof: bool = False
+    eol: bool = False
+
+
+@dataclass
+class Registers:
+    frame_lines: int = 720
+    pic_width: int = 3840
+    xmit_delay: int = 512
+    dec_delay: int = 1024
+
+
+@dataclass
+class FramePlan:
+    """Lane frames that make up one merged frame.
+
+    lanes maps a lane to the index of its stored frame, or to None when the
+    lane is not live. drop_from maps a live lane to the first line from which
+    its chunks may turn into pad, for drops and resets whose line the
+    testbench cannot predict.
+    """
+    lanes: dict
+    drop_from: dict = field(default_factory=dict)
+    measure: bool = False
+
+
+@dataclass
+class MergedFrame:
+    items: list
+    skipped_bad: dict
+    pps_mismatch: int
+    pps_compared: bool
+
+
+def rewrite_pps(words, regs):
+    out = list(words)
+    out[2] = ((regs.pic_width & 0xFFFF) << 16) | (out[2] & 0xFFFF)
+    out[4] = ((regs.xmit_delay & 0x3FF) << 16) | (regs.dec_delay & 0xFFFF)
+    return out
+
+
+def merge_frame(receivers, plan, regs):
+    """Expected output of one merged frame."""
+    live = {lane: receivers[lane].frames[index]
+            for lane, index in plan.lanes.items() if index is not None}
+    items = []
+
+    if 0 in live:
+        original = live[0].pps_words()
+    else:
+        original = [0] * PPS_WORDS
+    mismatch = 0
+    for lane in (1, 2, 3):
+        if lane in live and live[lane].pps_words() != original:
+            mismatch |= error_pps(lane)
+    sent = rewrite_pps(original, regs)
+    for index, data in enumerate(sent):
+        items.append(OutWord(data, sof=index == 0, eol=index == PPS_WORDS - 1))
+
+    pointer = {lane: 0 for lane in live}
+    skipped_bad = {lane: 0 for lane in range(4)}
+    for number in range(regs.frame_lines):
+        for lane in range(4):
+            chunks = None
+            padded_bad = False
+            if lane in live:
+                frame = live[lane]
+                lines = frame.lines
+                while pointer[lane] < len(lines) and lines[pointer[lane]].number < number:
+                    pointer[lane] += 1
+                if pointer[lane] < len(lines):
+                    line = lines[pointer[lane]]
+                    if line.number == number:
+                        chunks = line.chunks
+                        pointer[lane] += 1
+                    else:
+                        padded_bad = True
+                elif not frame.ended and plan.drop_from.get(lane) is None:
+                    raise ValueError(f"lane {lane} never completes line {number}")
+            either = lane in plan.drop_from and number >= plan.drop_from[lane]
+            for kind in (KIND_A, KIND_B):
+                if chunks is not None:
+                    words = chunks[kind].full_words()
+                    mode = MODE_EITHER if either else MODE_EXACT
+                else:
+                    words = [PAD_WORD] * CHUNK_WORDS
+                    mode = MODE_PAD
+                    if padded_bad and not either:
+                        skipped_bad[lane] += 1
+                items.append(OutChunk(lane, kind, number, words, mode, plan.measure))
+    return MergedFrame(items, skipped_bad, mismatch, 0 in live)
+
+
+def flat_words(items):
+    """Output words and flags in order, for a frame without EITHER chunks."""
+    out = []
+    for item in items:
+        if isinstance(item, OutWord):
+            out.append((item.data, item.sof, item.eol))
+        else:
+            last = item.lane == 3 and item.kind == KIND_B
+            for index, word in enumerate(item.words):
+                out.append((word.data, False, last and index == CHUNK_WORDS - 1))
+    return out

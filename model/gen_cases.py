@@ -1,0 +1,820 @@
+#!/usr/bin/env python3
+"""Write the testbench cases: lane traffic, register script and expected output."""
+
+import argparse
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import csm_model as m  # noqa: E402
+
+CORE_NS = 11.574
+LANE_FAST_PS = 13329
+LANE_SLOW_PS = 13337
+HEADER_NS = 1000.0           # frame-start marker and PPS ahead of line 0
+START_NS = 4000.0            # first lane traffic, after the register set-up
+
+# STREAM AND OPCODES
+STREAM_CONTROL = 4
+STREAM_EXPECT = 5
+
+C_END, C_AT, C_WRITE, C_READ, C_RANGE, C_RESET, C_READY, C_WAIT = range(8)
+C_FULLNESS, C_CUT, C_HRESET_CUT, C_HELD_WRITE, C_PAIR, C_WATCHDOG, C_FLAGS, C_IGNORED = range(8, 16)
+
+E_END, E_WORD, E_CHUNK, E_CUT = range(4)
+
+RESET_RST_LOW, RESET_RST_HIGH, RESET_HRESET_LOW, RESET_HRESET_HIGH = range(4)
+PAIR_PLAIN, PAIR_AFTER_HRESET, PAIR_AFTER_RST = range(3)
+READY_HIGH, READY_RANDOM, READY_LOW = range(3)
+FLAG_LIMITS, FLAG_FIGURES = 1, 2
+CUT_RST, CUT_CORE = 0, 1
+
+
+def lane_record(stream, command):
+    return ((stream << 100) | (command.op << 96) | ((command.gap & 0xFF) << 88)
+            | ((command.frame & 0xFF) << 80) | ((command.line & 0xFFF) << 68)
+            | ((command.kind & 0xF) << 64) | ((command.count & 0xFFF) << 52)
+            | ((command.start & 0xFF) << 44) | ((command.flip_index & 0xFF) << 36)
+            | (command.arg & m.MASK32))
+
+
+def control_record(op, addr=0, sub=0, p16=0, a=0, b=0):
+    return ((STREAM_CONTROL << 100) | (op << 96) | ((addr & 0xFFF) << 84) | ((sub & 0xF) << 80)
+            | ((p16 & 0xFFFF) << 64) | ((a & m.MASK32) << 32) | (b & m.MASK32))
+
+
+def expect_record(op, mode=0, eol=False, sof=False, measure=False, frame=0, line=0,
+                  kind=0, count=0, start=0, lane=0, data=0):
+    return ((STREAM_EXPECT << 100) | (op << 96) | ((mode & 3) << 94) | (int(eol) << 93)
+            | (int(sof) << 92) | (int(measure) << 91) | ((frame & 0xFF) << 80)
+            | ((line & 0xFFF) << 68) | ((kind & 0xF) << 64) | ((count & 0xFFF) << 52)
+            | ((start & 0xFF) << 44) | ((lane & 0xFF) << 36) | (data & m.MASK32))
+
+
+def chunk_record(chunk):
+    """Compress one expected chunk into a record that the testbench expands."""
+    eol = chunk.lane == 3 and chunk.kind == m.KIND_B
+    real = [w for w in chunk.words if w.idents]
+    if chunk.mode == m.MODE_PAD or not real:
+        return expect_record(E_CHUNK, mode=m.MODE_PAD, eol=eol, measure=chunk.measure,
+                             line=chunk.line, kind=chunk.kind, lane=chunk.lane)
+    idents = [ident for w in real for ident in w.idents]
+    if any(ident is None for ident in idents):
+        raise ValueError("chunk content that no record can describe")
+    frame, lane, kind, line, start = idents[0]
+    for offset, ident in enumerate(idents):
+        if ident != (frame, lane, kind, line, (start + offset) & 0xFF):
+            raise ValueError("chunk content is not one run of test content")
+    count = len(idents)
+    rebuilt = []
+    for index in range(m.CHUNK_WORDS):
+        if 2 * index < count:
+            high = m.half_word(frame, lane, kind, line, start + 2 * index)
+            low = m.half_word(frame, lane, kind, line, start + 2 * index + 1) if 2 * index + 1 < count else 0
+            rebuilt.append((high << 16) | low)
+        else:
+            rebuilt.append(0)
+    if rebuilt != [w.data for w in chunk.words]:
+        raise ValueError("chunk record does not rebuild the modeled words")
+    return expect_record(E_CHUNK, mode=chunk.mode, eol=eol, measure=chunk.measure, frame=frame,
+                         line=line, kind=kind, count=count, start=start, lane=lane)
+
+
+class Case:
+    def __init__(self, name, line_total=2000):
+        self.name = name
+        self.line_total = line_total
+        self.line_ns = line_total * CORE_NS
+        self.lanes = [m.LaneProgram(n, LANE_FAST_PS if n % 2 == 0 else LANE_SLOW_PS, 1700 * n)
+                      for n in range(4)]
+        self.receivers = None
+        self.control = []
+        self.expect = []
+        self.frame_index = []        # expect index of each merged frame's first PPS word
+        self.line_index = []         # expect index of each merged line's first chunk
+        self.frames = []
+
+    # LANE TRAFFIC
+    def send_frame(self, lane, frame, start_ns, lines, style=None, numbers=None, pps=None):
+        """One lane frame: marker, PPS and lines spaced by the line time."""
+        style = style or {}
+        program = self.lanes[lane]
+        program.at(start_ns)
+        program.frame_start(style.get("frame_bits", 0))
+        program.pps(frame, **(pps or {}))
+        numbers = list(range(lines)) if numbers is None else numbers
+        for position, number in enumerate(numbers):
+            line_style = style.get(number, style) if isinstance(style.get(number), dict) else style
+            self.send_line(lane, frame, number, start_ns + HEADER_NS + position * self.line_ns,
+                           line_style)
+
+    def send_line(self, lane, frame, number, start_ns, style):
+        program = self.lanes[lane]
+        program.at(start_ns, style.get("late_ok", False))
+        program.line_start(number, style.get("line_bits", 0))
+        gap_a = style.get("gap_a", style.get("gap", 4))
+        gap_b = style.get("gap_b", style.get("gap", 4))
+        if style.get("b_first"):
+            program.send(m.KIND_B, frame, number, m.CHUNK_HALF_WORDS, gap_b)
+            return
+        count_a = style.get("count_a", m.CHUNK_HALF_WORDS)
+        stop_after = style.get("stop_a")
+        if stop_after is not None:
+            program.send(m.KIND_A, frame, number, stop_after, gap_a)
+            program.stop(style["stop_ns"])
+            if not style.get("resume", True):
+                return
+            program.send(m.KIND_A, frame, number, count_a - stop_after, gap_a, start=stop_after)
+        else:
+            program.send(m.KIND_A, frame, number, count_a, gap_a)
+        if style.get("no_b"):
+            return
+        if style.get("pause_ns"):
+            program.idle(style["pause_ns"])
+        count_b = style.get("count_b", m.CHUNK_HALF_WORDS)
+        stop_b = style.get("stop_b")
+        if stop_b is not None:
+            program.send(m.KIND_B, frame, number, stop_b, gap_b)
+            program.stop(style["stop_ns"])
+            program.send(m.KIND_B, frame, number, count_b - stop_b, gap_b, start=stop_b)
+        else:
+            program.send(m.KIND_B, frame, number, count_b, gap_b)
+
+    def receive(self):
+        self.receivers = [m.Receiver(self.line_total, CORE_NS).run(program.expand())
+                          for program in self.lanes]
+        return self.receivers
+
+    # EXPECTED OUTPUT
+    def merge(self, plan, regs):
+        if self.receivers is None:
+            self.receive()
+        merged = m.merge_frame(self.receivers, plan, regs)
+        self.frame_index.append(len(self.expect))
+        lines = []
+        for item in merged.items:
+            if isinstance(item, m.OutWord):
+                self.expect.append(expect_record(E_WORD, sof=item.sof, eol=item.eol,
+                                                 measure=plan.measure, data=item.data))
+            else:
+                if item.lane == 0 and item.kind == m.KIND_A:
+                    lines.append(len(self.expect))
+                self.expect.append(chunk_record(item))
+        self.line_index.append(lines)
+        self.frames.append(merged)
+        return merged
+
+    def cut(self, marker):
+        self.expect.append(expect_record(E_CUT, data=marker))
+
+    # REGISTER SCRIPT
+    def at(self, time_ns):
+        self.control.append(control_record(C_AT, b=int(round(time_ns))))
+
+    def write(self, name, value, size=2, offset=0):
+        self.control.append(control_record(C_WRITE, m.REG[name] + offset, size, b=value))
+
+    def write_address(self, address, value, size=2):
+        self.control.append(control_record(C_WRITE, address, size, b=value))
+
+    def read(self, name, value, mask=m.MASK32):
+        self.control.append(control_record(C_READ, m.REG[name], a=mask, b=value & mask))
+
+    def read_address(self, address, value, mask=m.MASK32):
+        self.control.append(control_record(C_READ, address, a=mask, b=value & mask))
+
+    def read_range(self, name, low, high, shift=0, width=0):
+        self.control.append(control_record(C_RANGE, m.REG[name], 0, (shift << 8) | width, low, high))
+
+    def reset(self, which):
+        self.control.append(control_record(C_RESET, sub=which))
+
+    def ready(self, mode, probability=0.0, seed=1):
+        self.control.append(control_record(C_READY, sub=mode, p16=int(probability * 65535),
+                                           b=seed))
+
+    def wait_expect(self, index):
+        self.control.append(control_record(C_WAIT, sub=0, b=index))
+
+    def wait_done(self):
+        self.control.append(control_record(C_WAIT, sub=1))
+
+    def wait_out_idle(self, cycles):
+        self.control.append(control_record(C_WAIT, sub=2, b=cycles))
+
+    def fullness(self, compare, tolerance=0, skip=4):
+        self.control.append(control_record(C_FULLNESS, skip, int(compare), tolerance))
+
+    def announce_cut(self, marker, kind):
+        self.control.append(control_record(C_CUT, sub=kind, b=marker))
+
+    def hreset_cut(self, name, old, new, cycles):
+        self.control.append(control_record(C_HRESET_CUT, m.REG[name], p16=cycles, a=old, b=new))
+
+    def held_write(self, name, value, cycles):
+        self.control.append(control_record(C_HELD_WRITE, m.REG[name], p16=cycles, b=value))
+
+    def pair(self, name, value, mask=m.MASK32, kind=PAIR_PLAIN):
+        self.control.append(control_record(C_PAIR, m.REG[name], kind, a=mask, b=value))
+
+    def watchdog(self, time_ns):
+        self.control.insert(0, control_record(C_WATCHDOG, b=int(round(time_ns))))
+
+    def flags(self, value):
+        self.control.append(control_record(C_FLAGS, sub=value))
+
+    def ignored(self, name, kind, value):
+        self.control.append(control_record(C_IGNORED, m.REG[name], kind, b=value))
+
+    # COMMON SEQUENCES
+    def power_up(self, frame_lines, ctrl=0xF1, extra=()):
+        self.at(100)
+        self.reset(RESET_HRESET_HIGH)
+        self.at(150)
+        self.reset(RESET_RST_HIGH)
+        for name, value in extra:
+            self.write(name, value)
+        self.write("FRAME_LINES", frame_lines)
+        self.write("CTRL", ctrl)
+
+    def final_counters(self, frames, bad=(0, 0, 0, 0), drop=(0, 0, 0, 0), error=0,
+                       error_mask=m.ERROR_ALL, fullness_zero=True):
+        self.read("FRAME_COUNT", frames)
+        for lane in range(4):
+            if isinstance(bad[lane], tuple):
+                self.read_range(f"BAD_COUNT{lane}", *bad[lane])
+            else:
+                self.read(f"BAD_COUNT{lane}", bad[lane])
+            if isinstance(drop[lane], tuple):
+                self.read_range(f"DROP_COUNT{lane}", *drop[lane])
+            else:
+                self.read(f"DROP_COUNT{lane}", drop[lane])
+        self.read("ERROR", error, error_mask)
+        if fullness_zero:
+            for slot in range(m.SLOTS):
+                self.read(f"FULLNESS{slot}", 0)
+        self.read("STATUS", 0, 0x100)
+
+    def finish(self):
+        self.expect.append(expect_record(E_END))
+        self.control.append(control_record(C_END))
+
+    def write_file(self, directory):
+        path = pathlib.Path(directory) / f"{self.name}.hex"
+        records = []
+        for lane, program in enumerate(self.lanes):
+            records += [lane_record(lane, command) for command in program.commands]
+            records.append(lane_record(lane, m.Command(m.OP_END)))
+        records += self.control + self.expect
+        with open(path, "w") as handle:
+            handle.write("// Generated by model/gen_cases.py, do not edit.\n")
+            for record in records:
+                handle.write(f"{record:026x}\n")
+        return path
+
+
+def timer_end_ns(frame_start_ns, frame_lines, pace_start=4096, line_total=2000):
+    return frame_start_ns + (pace_start + frame_lines * line_total) * CORE_NS
+
+
+def spread(gap=14):
+    return {"gap": gap}
+
+
+# CASES
+def case_workload(frame_lines=4, frames=2):
+    """Four skewed lanes with both clock offsets, burst and spread lines and cut-through."""
+    case = Case("workload" if frame_lines < 100 else "workload_full")
+    t_line = case.line_ns
+    skew = [1.25, 0.4, 0.0, 0.8]
+    period = frame_lines + 2.5
+    cut_through = {"gap": 4, "pause_ns": 200 * CORE_NS}
+    alternate = {number: ({"gap": 4} if number % 2 == 0 else spread(14)) for number in range(frame_lines)}
+    styles = [cut_through, spread(14), alternate, spread(13)]
+    for frame in range(frames):
+        for lane in range(4):
+            case.send_frame(lane, frame, START_NS + (frame * period + skew[lane]) * t_line,
+                            frame_lines, styles[lane])
+    regs = m.Registers(frame_lines=frame_lines)
+    for frame in range(frames):
+        case.merge(m.FramePlan({n: frame for n in range(4)}, measure=True), regs)
+
+    case.power_up(frame_lines)
+    case.flags(FLAG_LIMITS | FLAG_FIGURES)
+    case.wait_expect(case.line_index[0][1])
+    case.read("STATUS", 0x10F, 0x10F)
+    case.read_range("STATUS", 1, 1, 16, 12)
+    case.wait_done()
+    last_start = START_NS + ((frames - 1) * period + max(skew)) * t_line
+    case.at(timer_end_ns(last_start, frame_lines) + 2000)
+    case.final_counters(frames)
+    case.watchdog(START_NS + (frames * period + 3) * t_line)
+    case.finish()
+    return case
+
+
+def case_pacing():
+    """Short lines with a tight pacer start, so a drifting drain model underflows."""
+    frame_lines = 12
+    case = Case("pacing", line_total=1000)
+    t_line = case.line_ns
+    skew = [0.0, 0.12, 0.2, 0.08]
+    for lane in range(4):
+        case.send_frame(lane, 0, START_NS + skew[lane] * t_line, frame_lines, {"gap": 4})
+    case.merge(m.FramePlan({n: 0 for n in range(4)}), m.Registers(frame_lines=frame_lines))
+
+    settings = [("LINE_TOTAL", 1000), ("LINE_ACTIVE", 960), ("DRAIN_BITS", 4), ("PACE_START", 1400)]
+    case.power_up(frame_lines, extra=settings)
+    for name, value in settings:
+        case.read(name, value)
+    for number in range(2, frame_lines):
+        # slot 4 is filling while the other slots are read
+        case.wait_expect(case.line_index[0][number] + 4)
+        case.fullness(compare=number > 2, tolerance=64, skip=4)
+    case.wait_done()
+    case.at(timer_end_ns(START_NS + 0.2 * t_line, frame_lines, 1400, 1000) + 2000)
+    case.final_counters(1)
+    case.watchdog(START_NS + (frame_lines + 4) * t_line)
+    case.finish()
+    return case
+
+
+def case_deskew(frame_lines=4):
+    """Skew of exactly two line times both ways, then a lane beyond the window."""
+    case = Case("deskew")
+    t_line = case.line_ns
+    offsets = [
+        [2.0, 1.0, 0.5, 0.0],        # lane 0 late, lane 3 early
+        [0.0, 0.5, 1.0, 2.0],        # the reverse
+        [3.5, 0.5, 1.0, 0.0],        # lane 0 beyond the window
+    ]
+    frame_at = [0.0, 6.5, 13.0]
+    for frame, lane_offsets in enumerate(offsets):
+        for lane in range(4):
+            lines = 2 if frame == 2 and lane == 0 else frame_lines
+            case.send_frame(lane, frame, START_NS + (frame_at[frame] + lane_offsets[lane]) * t_line,
+                            lines, spread(14))
+    regs = m.Registers(frame_lines=frame_lines)
+    case.merge(m.FramePlan({n: 0 for n in range(4)}, measure=True), regs)
+    case.merge(m.FramePlan({n: 1 for n in range(4)}, measure=True), regs)
+    case.merge(m.FramePlan({0: None, 1: 2, 2: 2, 3: 2}), regs)
+
+    case.power_up(frame_lines)
+    case.flags(FLAG_LIMITS)
+    case.wait_expect(case.line_index[1][frame_lines - 1])
+    case.read("ERROR", 0, m.ERROR_ALL & ~m.ERROR_UNDERFLOW)
+    case.read("FRAME_COUNT", 2)
+    case.wait_expect(case.line_index[2][1])
+    case.read("STATUS", 0x10E, 0x10F)
+    case.wait_done()
+    case.at(timer_end_ns(START_NS + (frame_at[2] + 3.0) * t_line, frame_lines) + 2000)
+    case.final_counters(3, error=m.error_skew(0),
+                        error_mask=m.ERROR_ALL & ~m.ERROR_PPS & ~m.ERROR_UNDERFLOW, fullness_zero=False)
+    case.watchdog(START_NS + (frame_at[2] + 10) * t_line)
+    case.finish()
+    return case
+
+
+def case_spread(frame_lines=3):
+    """Spread lines: zero skew, a lane behind with a backlog, and cut-through of a spread lane."""
+    case = Case("spread")
+    t_line = case.line_ns
+    whole_line = spread(14)
+    frame_at = [0.0, 5.0, 10.0]
+    for lane in range(4):
+        case.send_frame(lane, 0, START_NS, frame_lines, whole_line)
+    backlog = [0.0, 300 * CORE_NS / t_line, 0.0, -0.3]
+    styles = [{"gap": 4}, {"gap_a": 4, "gap_b": 6}, {"gap": 4}, {"gap": 4}]
+    for lane in range(4):
+        case.send_frame(lane, 1, START_NS + (frame_at[1] + backlog[lane]) * t_line, frame_lines,
+                        styles[lane])
+    trickle = {"gap": 13, "pause_ns": 130 * CORE_NS}
+    for lane in range(4):
+        offset = 0.5 if lane == 0 else 0.0
+        case.send_frame(lane, 2, START_NS + (frame_at[2] + offset) * t_line, frame_lines,
+                        trickle if lane == 0 else {"gap": 4})
+    regs = m.Registers(frame_lines=frame_lines)
+    for frame in range(3):
+        case.merge(m.FramePlan({n: frame for n in range(4)}, measure=True), regs)
+
+    case.power_up(frame_lines)
+    case.flags(FLAG_LIMITS)
+    case.wait_done()
+    case.at(timer_end_ns(START_NS + (frame_at[2] + 0.5) * t_line, frame_lines) + 2000)
+    case.final_counters(3, error_mask=m.ERROR_ALL & ~m.ERROR_UNDERFLOW, fullness_zero=False)
+    case.watchdog(START_NS + (frame_at[2] + 8) * t_line)
+    case.finish()
+    return case
+
+
+def case_resets(frame_lines=4):
+    """rst_n in mid-frame, a transfer held through rst_n, and a reset between skewed frame starts."""
+    case = Case("resets")
+    t_line = case.line_ns
+    frame_at = [0.0, 6.0, 12.0, 22.0]
+    skews = [
+        [0.0, 0.3, 0.6, 0.2],
+        [0.0, 0.3, 0.6, 0.2],
+        [0.0, 0.5, 0.5, 1.5],        # lanes 0 to 2 start before the release, lane 3 after it
+        [0.0, 0.6, 0.8, 0.2],        # lanes 1 and 2 are still dropped when lane 3 completes the start
+    ]
+    for frame in range(4):
+        for lane in range(4):
+            lines = 1 if frame == 3 and lane in (1, 2) else frame_lines
+            case.send_frame(lane, frame, START_NS + (frame_at[frame] + skews[frame][lane]) * t_line,
+                            lines, spread(14) if lane % 2 else {"gap": 4})
+    regs = m.Registers(frame_lines=frame_lines)
+    case.merge(m.FramePlan({n: 0 for n in range(4)}), regs)
+    case.cut(1)
+    case.merge(m.FramePlan({n: 1 for n in range(4)}), regs)
+    case.merge(m.FramePlan({0: None, 1: None, 2: None, 3: 2}), regs)
+    case.merge(m.FramePlan({0: 3, 1: None, 2: None, 3: 3}), regs)
+
+    case.power_up(frame_lines)
+    # rst_n in line 2 of frame 0, with every lane mid-line
+    case.wait_expect(case.line_index[0][2] + 3)
+    case.announce_cut(1, CUT_RST)
+    case.reset(RESET_RST_LOW)
+    case.held_write("FRAME_LINES", frame_lines, 12)
+    case.read("FRAME_LINES", frame_lines)
+    case.read("CTRL", 0xF0)
+    case.read("ERROR", 0)
+    case.write("CTRL", 0xF1)
+
+    # reset across the skewed starts of frame 2, released in the first hclk cycle
+    case.wait_expect(case.frame_index[2])
+    case.at(START_NS + (frame_at[2] - 0.5) * t_line)
+    case.reset(RESET_RST_LOW)
+    case.at(START_NS + (frame_at[2] + 1.0) * t_line)
+    case.pair("FRAME_LINES", frame_lines, kind=PAIR_AFTER_RST)
+    case.write("CTRL", 0xF1)
+    case.wait_expect(case.line_index[2][1])
+    case.read("STATUS", 0x108, 0x10F)
+    case.read("ERROR", m.error_skew(0) | m.error_skew(1) | m.error_skew(2),
+              m.ERROR_ALL & ~m.ERROR_PPS)
+    case.write("ERROR", 0x7)
+    case.wait_expect(case.frame_index[3])
+    case.read("ERROR", 0, m.ERROR_ALL & ~m.ERROR_PPS & ~m.ERROR_UNDERFLOW)
+    case.wait_done()
+    case.at(timer_end_ns(START_NS + (frame_at[3] + 0.2) * t_line, frame_lines) + 2000)
+    case.final_counters(2, error_mask=m.ERROR_ALL & ~m.ERROR_PPS & ~m.ERROR_UNDERFLOW,
+                        fullness_zero=False)
+    case.watchdog(START_NS + (frame_at[3] + 9) * t_line)
+    case.finish()
+    return case
+
+
+def case_lane_reset(frame_lines=3):
+    """A lane reset in mid-frame, a reset of a stopped lane and a core reset in mid-frame."""
+    case = Case("lane_reset")
+    t_line = case.line_ns
+    period = frame_lines + 2.5
+    skew = [0.0, 0.3, 0.5, 0.2]
+    stopped = {"gap": 14, 1: {"gap": 14, "stop_a": 120, "stop_ns": 0.6 * t_line},
+               2: {"gap": 14, "late_ok": True}}
+    for frame in range(4):
+        for lane in range(4):
+            style = spread(14)
+            if frame == 1 and lane == 1:
+                style = stopped
+            case.send_frame(lane, frame, START_NS + (frame * period + skew[lane]) * t_line,
+                            frame_lines, style)
+    regs = m.Registers(frame_lines=frame_lines)
+    case.merge(m.FramePlan({n: 0 for n in range(4)}, drop_from={2: 1}), regs)
+    case.merge(m.FramePlan({n: 1 for n in range(4)}, drop_from={1: 1}), regs)
+    case.merge(m.FramePlan({n: 2 for n in range(4)}), regs)
+    case.cut(1)
+    case.merge(m.FramePlan({n: 3 for n in range(4)}), regs)
+
+    case.power_up(frame_lines)
+    # lane 2 reset while its line 1 is arriving
+    case.at(START_NS + (skew[2] + 1.3) * t_line + HEADER_NS)
+    case.write("CTRL", 0x4F1)
+    case.read("STATUS", 0x10B, 0x10F)
+    case.write("CTRL", 0xF1)
+    case.read("CTRL", 0xF1)
+
+    # lane 1 reset while its clock is stopped in line 1 with words in its buffer
+    case.at(START_NS + (period + skew[1] + 1.3) * t_line + HEADER_NS)
+    case.write("CTRL", 0x2F1)
+    case.write("CTRL", 0xF1)
+
+    # core reset in line 1 of frame 2, then a read in the first cycle after it ends
+    case.wait_expect(case.line_index[2][1] + 2)
+    case.announce_cut(1, CUT_CORE)
+    case.write("CTRL", 0x10F1)
+    case.read("STATUS", 0, 0x1FF)
+    case.pair("CTRL", 0xF1)
+    case.wait_done()
+    case.at(timer_end_ns(START_NS + (3 * period + 0.5) * t_line, frame_lines) + 2000)
+    case.final_counters(4, bad=((0, 2), (0, 3), (0, 3), (0, 2)),
+                        error_mask=m.ERROR_ALL & ~m.ERROR_BAD_CHUNK & ~m.ERROR_UNDERFLOW,
+                        fullness_zero=False)
+    case.watchdog(START_NS + (4 * period + 4) * t_line)
+    case.finish()
+    return case
+
+
+def register_map_checks(case):
+    """Reset values, writable bits, byte lanes, unmapped space and read-only registers."""
+    for name, (value, _) in m.RESET_VALUE.items():
+        case.read(name, value)
+    case.read_address(0x03C, 0)
+    case.read_address(0x0A0, 0)
+    case.read_address(0xFFC, 0)
+    for name, (value, writable) in m.RESET_VALUE.items():
+        if writable and name != "CTRL":
+            case.write(name, 0xFFFFFFFF)
+            case.read(name, writable)
+            case.write(name, 0)
+            case.read(name, 0)
+            case.write(name, value)
+            case.read(name, value)
+    case.write("CTRL", 0xFFFFFFFE)
+    case.read("CTRL", 0x1FF0)
+    case.write("CTRL", 0x000000F0)
+    case.read("CTRL", 0x000000F0)
+    # byte and half-word writes
+    case.write("RB_SIZE", 0xA5, size=0, offset=0)
+    case.read("RB_SIZE", 0x080A5)
+    case.write("RB_SIZE", 0x5A00, size=0, offset=1)
+    case.read("RB_SIZE", 0x05AA5)
+    case.write("RB_SIZE", 0x000C0000, size=0, offset=2)
+    case.read("RB_SIZE", 0xC5AA5)
+    case.write("RB_SIZE", 0xFF000000, size=0, offset=3)
+    case.read("RB_SIZE", 0xC5AA5)
+    case.write("RB_SIZE", 0x1234, size=1, offset=0)
+    case.read("RB_SIZE", 0xC1234)
+    case.write("RB_SIZE", 0x00080000, size=1, offset=2)
+    case.read("RB_SIZE", 0x81234)
+    case.write("RB_SIZE", 32768)
+    case.write("DEC_DELAY", 0x3300, size=1, offset=0)
+    case.read("DEC_DELAY", 0x3300)
+    case.write("DEC_DELAY", 1024)
+    # read-only and unmapped space ignore writes
+    case.write("ID", 0)
+    case.read("ID", m.ID_VALUE)
+    case.write("STATUS", 0xFFFFFFFF)
+    case.read("STATUS", 0)
+    case.write("FULLNESS3", 0xFFFFFFFF)
+    case.read("FULLNESS3", 0)
+    case.write_address(0x03C, 0xFFFFFFFF)
+    case.read_address(0x03C, 0)
+    case.write_address(0x800 + m.REG["PIC_WIDTH"], 0x1111)
+    case.read("PIC_WIDTH", 3840)
+    case.read_address(0x800 + m.REG["ID"], 0)
+    # transfers that are not taken
+    case.ignored("PIC_WIDTH", 0, 0x2222)
+    case.ignored("PIC_WIDTH", 1, 0x3333)
+    case.ignored("PIC_WIDTH", 2, 0x4444)
+    case.read("PIC_WIDTH", 3840)
+    case.ignored("PIC_WIDTH", 3, 0x5555)
+    case.read("PIC_WIDTH", 0x5555)
+    case.write("PIC_WIDTH", 3840)
+
+
+def case_ahb(frame_lines=3):
+    """Register map, back-to-back transfers, fabric resets during traffic and handshakes."""
+    case = Case("ahb")
+    t_line = case.line_ns
+    start = 60000.0
+    frame_at = [0.0, 6.0]
+    skew = [0.0, 0.2, 0.4, 0.6]
+    for frame in range(2):
+        for lane in range(4):
+            case.send_frame(lane, frame, start + (frame_at[frame] + skew[lane]) * t_line,
+                            frame_lines, {"gap": 4} if lane < 2 else spread(14))
+    regs0 = m.Registers(frame_lines=frame_lines)
+    regs1 = m.Registers(frame_lines=frame_lines, pic_width=0x1E01, xmit_delay=0x2A5, dec_delay=0xBEEF)
+    case.merge(m.FramePlan({0: 0, 1: None, 2: 0, 3: 0}), regs0)
+    case.merge(m.FramePlan({n: 1 for n in range(4)}), regs1)
+
+    case.at(100)
+    case.reset(RESET_HRESET_HIGH)
+    case.at(150)
+    case.reset(RESET_RST_HIGH)
+    register_map_checks(case)
+    case.pair("XMIT_DELAY", 0x155, 0x3FF)
+    case.pair("XMIT_DELAY", 512, 0x3FF)
+    case.write("FRAME_LINES", frame_lines)
+    case.write("CTRL", 0xD1)
+
+    # hresetn during traffic, then a write and a read in its first cycle
+    case.wait_expect(case.line_index[0][1])
+    case.reset(RESET_HRESET_LOW)
+    case.pair("LOW_WATERMARK", 4096, kind=PAIR_AFTER_HRESET)
+    for name in ("FRAME_LINES", "PIC_WIDTH", "XMIT_DELAY", "DEC_DELAY", "RB_SIZE"):
+        case.read(name, m.RESET_VALUE[name][0] if name != "FRAME_LINES" else frame_lines)
+    case.read("CTRL", 0xD1)
+    # F fields written during a frame take effect at the next one
+    case.write("PIC_WIDTH", regs1.pic_width)
+    case.write("XMIT_DELAY", regs1.xmit_delay)
+    case.write("DEC_DELAY", regs1.dec_delay)
+
+    # hresetn cut into write handshakes, old and new values both non-reset
+    old, new = 0x0ABC, 0x5D41
+    case.write("PACE_START", old)
+    for cycles in range(0, 8):
+        case.hreset_cut("PACE_START", old, new, cycles)
+        case.write("PACE_START", old)
+        case.read("PACE_START", old)
+    case.write("PACE_START", 4096)
+    case.read("PACE_START", 4096)
+
+    # lane 1 joins the next frame
+    case.wait_expect(case.frame_index[1] - 10)
+    case.write("CTRL", 0xF1)
+    case.wait_done()
+    case.at(timer_end_ns(start + (frame_at[1] + 0.6) * t_line, frame_lines) + 2000)
+    case.final_counters(2)
+    case.watchdog(start + (frame_at[1] + 8) * t_line)
+    case.finish()
+    return case
+
+
+def chunk_expectations(case, first, frames):
+    """Final counters and ERROR bits that the receiver and merge models give."""
+    receivers = case.receivers
+    bad = [receivers[n].bad_chunks + first.skipped_bad[n] for n in range(4)]
+    drop = [receivers[n].dropped_words for n in range(4)]
+    error = first.pps_mismatch
+    for lane in range(4):
+        if receivers[lane].early_closes:
+            error |= m.error_bad_chunk(lane)
+    mask = m.ERROR_ALL & ~m.ERROR_UNDERFLOW
+    for lane in range(4):
+        if receivers[lane].pad_chunks and not receivers[lane].early_closes:
+            mask &= ~m.error_bad_chunk(lane)
+    case.final_counters(frames, bad=bad, drop=drop, error=error, error_mask=mask, fullness_zero=False)
+
+
+def case_chunks(frame_lines=4):
+    """Short, long, missing and early chunks, a skipped line, unused marker bits and PPS faults."""
+    case = Case("chunks")
+    t_line = case.line_ns
+    skew = [0.0, 0.3, 0.6, 0.2]
+    burst = {"gap": 4, "frame_bits": 0x1234, "line_bits": 5}
+    styles = [
+        {**burst, 1: {"gap": 4, "no_b": True}},
+        {**burst, 1: {"gap": 4, "count_a": 199}},
+        {**burst, 1: {"gap": 4, "count_b": 250}, 3: {"gap": 4, "b_first": True}},
+        {**burst, 2: {"gap": 4, "count_b": 101}},
+    ]
+    numbers = [None, [0, 1, 3], None, None]
+    pps = [None, {"flip_index": 40, "flip_mask": 0x0100}, {"count": 70}, {"count": 60}]
+    for lane in range(4):
+        case.send_frame(lane, 0, START_NS + skew[lane] * t_line, frame_lines, styles[lane],
+                        numbers[lane], pps[lane])
+    # frame 1: lane 3 ends after two lines, lane 0 sends a line past the frame
+    frame_at = 6.0
+    for lane in range(4):
+        lines = {3: 2, 0: frame_lines + 1}.get(lane, frame_lines)
+        case.send_frame(lane, 1, START_NS + (frame_at + skew[lane]) * t_line, lines, {"gap": 4})
+    # The spec ends a lane on its oldest stored line, so the next frame carries one.
+    case.send_frame(3, 2, START_NS + (frame_at + skew[3] + 2) * t_line + HEADER_NS, 1, {"gap": 4})
+    regs = m.Registers(frame_lines=frame_lines)
+    first = case.merge(m.FramePlan({n: 0 for n in range(4)}), regs)
+    case.merge(m.FramePlan({n: 1 for n in range(4)}), regs)
+
+    case.power_up(frame_lines)
+    case.wait_done()
+    case.at(timer_end_ns(START_NS + (frame_at + 0.6) * t_line, frame_lines) + 2000)
+    chunk_expectations(case, first, 2)
+    case.watchdog(START_NS + (frame_at + 8) * t_line)
+    case.finish()
+    return case
+
+
+def case_lane_stop(frame_lines=3):
+    """Lane clocks stopped mid-chunk: briefly, and past the chunk time-out."""
+    case = Case("lane_stop")
+    t_line = case.line_ns
+    skew = [0.0, 0.3, 0.6, 0.2]
+    styles = [
+        {"gap": 4, 1: {"gap": 4, "stop_b": 100, "stop_ns": 0.3 * t_line}},
+        spread(14),
+        {"gap": 4},
+        {"gap": 4, 1: {"gap": 4, "stop_a": 100, "stop_ns": 1.3 * t_line, "resume": False},
+         2: {"gap": 4, "late_ok": True}},
+    ]
+    for lane in range(4):
+        case.send_frame(lane, 0, START_NS + skew[lane] * t_line, frame_lines, styles[lane])
+    first = case.merge(m.FramePlan({n: 0 for n in range(4)}), m.Registers(frame_lines=frame_lines))
+
+    case.power_up(frame_lines)
+    case.wait_done()
+    case.at(timer_end_ns(START_NS + 0.6 * t_line, frame_lines) + 2000)
+    chunk_expectations(case, first, 1)
+    case.watchdog(START_NS + (frame_lines + 6) * t_line)
+    case.finish()
+    return case
+
+
+def case_backpressure(frame_lines=3):
+    """out_ready dropping at random, single cycles included, and long stalls."""
+    case = Case("backpressure")
+    t_line = case.line_ns
+    skew = [0.0, 0.4, 0.2, 0.7]
+    for lane in range(4):
+        case.send_frame(lane, 0, START_NS + skew[lane] * t_line, frame_lines,
+                        {"gap": 4} if lane % 2 == 0 else spread(12))
+    case.merge(m.FramePlan({n: 0 for n in range(4)}), m.Registers(frame_lines=frame_lines))
+
+    case.power_up(frame_lines)
+    case.ready(READY_RANDOM, 0.3, seed=7)
+    case.wait_expect(case.line_index[0][1])
+    case.ready(READY_LOW)
+    case.at(START_NS + 1.6 * t_line)
+    case.ready(READY_RANDOM, 0.4, seed=11)
+    case.wait_expect(case.line_index[0][2])
+    case.ready(READY_RANDOM, 0.05, seed=13)
+    case.wait_done()
+    case.at(timer_end_ns(START_NS + 0.7 * t_line, frame_lines) + 2000)
+    case.final_counters(1, error_mask=m.ERROR_ALL & ~m.ERROR_UNDERFLOW, fullness_zero=False)
+    case.watchdog(START_NS + (frame_lines + 6) * t_line)
+    case.finish()
+    return case
+
+
+def case_collide(frame_lines=2):
+    """W1C and counter clears against events in the same cycles, and underflow."""
+    case = Case("collide")
+    t_line = case.line_ns
+    skew = [0.0, 0.1, 0.2, 0.3]
+    long_b = {"gap": 4, 0: {"gap": 4, "count_b": 480}}
+    for lane in range(4):
+        case.send_frame(lane, 0, START_NS + skew[lane] * t_line, frame_lines,
+                        long_b if lane == 1 else {"gap": 4})
+    case.merge(m.FramePlan({n: 0 for n in range(4)}), m.Registers(frame_lines=frame_lines))
+
+    settings = [("DRAIN_BITS", 15), ("PACE_START", 16)]
+    case.power_up(frame_lines, extra=settings)
+    # lane 1 drops one word every two lane cycles during its long B chunk of line 0
+    long_start = START_NS + skew[1] * t_line + HEADER_NS + 481 * LANE_SLOW_PS / 1000.0
+    case.at(long_start + 60 * LANE_SLOW_PS / 1000.0)
+    case.write("DROP_COUNT1", 0)
+    case.read_range("DROP_COUNT1", 1, 119)
+    # A slot underflows in every drain cycle once its chunk has drained, 256 cycles after it
+    # arrives. While slot 4 of line 1 is sent, slots 6, 7, 0 and 1 are all in that state.
+    case.wait_expect(case.line_index[0][1])
+    case.read("ERROR", m.ERROR_UNDERFLOW, m.ERROR_UNDERFLOW)
+    starved = m.error_underflow(6) | m.error_underflow(7) | m.error_underflow(0) | m.error_underflow(1)
+    case.wait_expect(case.line_index[0][1] + 4)
+    case.write("ERROR", starved)
+    case.read("ERROR", starved, starved)
+    case.write("ERROR", starved)
+    case.read("ERROR", starved, starved)
+    case.wait_done()
+    case.at(timer_end_ns(START_NS + 0.3 * t_line, frame_lines, 16) + 2000)
+    case.read_range("DROP_COUNT1", 78, 94)
+    case.read("ERROR", m.ERROR_UNDERFLOW, m.ERROR_ALL)
+    case.write("ERROR", m.ERROR_UNDERFLOW & 0x5500)
+    case.read("ERROR", m.ERROR_UNDERFLOW & 0xAA00, m.ERROR_ALL)
+    case.write("ERROR", m.ERROR_ALL)
+    case.read("ERROR", 0)
+    case.write("DROP_COUNT1", 0)
+    case.read("DROP_COUNT1", 0)
+    case.read("FRAME_COUNT", 1)
+    case.write("FRAME_COUNT", 0x1234)
+    case.read("FRAME_COUNT", 0)
+    case.write("BAD_COUNT1", 0)
+    case.read("BAD_COUNT1", 0)
+    case.read("STATUS", 0, 0x100)
+    case.watchdog(START_NS + (frame_lines + 5) * t_line)
+    case.finish()
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "pacing": case_pacing,
+    "deskew": case_deskew,
+    "spread": case_spread,
+    "resets": case_resets,
+    "lane_reset": case_lane_reset,
+    "ahb": case_ahb,
+    "chunks": case_chunks,
+    "lane_stop": case_lane_stop,
+    "backpressure": case_backpressure,
+    "collide": case_collide,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--full-frame", action="store_true",
+                        help="write workload_full (720 lines) instead of the listed cases")
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    pathlib.Path(args.out).mkdir(parents=True, exist_ok=True)
+    if args.full_frame:
+        print(case_workload(frame_lines=720, frames=1).write_file(args.out))
+        return
+    for name in args.names or CASES:
+        print(CASES[name]().write_file(args.out))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,798 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of the stream merger, driven by one case file.
+module vitebsk_csm_tb;
+
+  import csm_tb_pkg::*;
+
+  localparam int RECORDS = 32768;
+  localparam real HCLK_NS = 20.0;
+  localparam int LINE_LIMIT = 2000;
+  localparam int LATENCY_LIMIT = 10;
+
+  // The specification bounds the receive path from below: a word is read from its
+  // elastic buffer no earlier than 3 core cycles after the lane edge of its last half-word.
+  localparam int RECEIVE_CYCLES = 3;
+
+  localparam logic [11:0] CTRL_ADDRESS = 12'h004;
+
+  // CLOCKS, RESETS AND PORTS
+  real core_period = 11.574;
+
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+
+  logic [3:0]  lane_clk = '0;
+  logic [15:0] lane_data [4];
+  logic [1:0]  lane_ctrl [4];
+  logic [3:0]  lane_valid = '0;
+
+  logic [31:0] out_data;
+  logic        out_valid;
+  logic        out_ready = 1'b0;
+  logic        out_sof;
+  logic        out_eol;
+
+  logic        hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0]  htrans = '0;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'd2;
+  logic [2:0]  hburst = '0;
+  logic [3:0]  hprot = 4'b0011;
+  logic [31:0] hwdata = '0;
+  logic        hready;
+  logic        hready_block = 1'b0;
+  logic        hreadyout;
+  logic        hresp;
+  logic [31:0] hrdata;
+
+  logic [7:0]  scan_out;
+
+  assign hready = hreadyout & ~hready_block;
+
+  vitebsk_csm dut (
+    .lane0_clk   (lane_clk[0]),
+    .lane0_data  (lane_data[0]),
+    .lane0_ctrl  (lane_ctrl[0]),
+    .lane0_valid (lane_valid[0]),
+    .lane1_clk   (lane_clk[1]),
+    .lane1_data  (lane_data[1]),
+    .lane1_ctrl  (lane_ctrl[1]),
+    .lane1_valid (lane_valid[1]),
+    .lane2_clk   (lane_clk[2]),
+    .lane2_data  (lane_data[2]),
+    .lane2_ctrl  (lane_ctrl[2]),
+    .lane2_valid (lane_valid[2]),
+    .lane3_clk   (lane_clk[3]),
+    .lane3_data  (lane_data[3]),
+    .lane3_ctrl  (lane_ctrl[3]),
+    .lane3_valid (lane_valid[3]),
+    .out_data    (out_data),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_sof     (out_sof),
+    .out_eol     (out_eol),
+    .hclk        (hclk),
+    .hresetn     (hresetn),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hburst      (hburst),
+    .hprot       (hprot),
+    .hwdata      (hwdata),
+    .hready      (hready),
+    .hreadyout   (hreadyout),
+    .hresp       (hresp),
+    .hrdata      (hrdata),
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .scan_clk    (1'b0),
+    .test_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (8'h00),
+    .scan_out    (scan_out)
+  );
+
+  // CHECKER STATE
+  int sb_position = 0;           // index into expect_list
+  int sb_word = 0;               // word within the current chunk
+  bit [3:0] pad_latched = '0;    // lane has turned into pad in this frame
+  bit chunk_in_pad = 1'b0;
+  realtime chunk_first_time = 0.0;
+  realtime line_first_time = 0.0;
+  longint words_checked = 0;
+  int frames_seen = 0;
+  int max_line_cycles = 0;
+  int lines_measured = 0;
+  int max_latency = -1000;
+  int latency_samples = 0;
+  bit limits_on = 1'b0;
+  bit figures_on = 1'b0;
+
+  bit last_valid = 1'b0;
+  bit last_ready = 1'b0;
+  logic [31:0] last_data = '0;
+  bit last_sof = 1'b0;
+  bit last_eol = 1'b0;
+  realtime last_appear = 0.0;
+  bit core_in_reset = 1'b0;
+  bit reset_released_once = 1'b0;
+  int reset_cycles = 0;
+
+  int ready_mode = 0;
+  int ready_threshold = 0;
+  logic [31:0] ready_state = 32'h2545_F491;
+
+  bit cut_pending = 1'b0;
+  int cut_kind = 0;
+  int cut_marker = 0;
+
+  int control_position = 0;
+
+  // CASE FILE
+  record_t records [RECORDS];
+  int lane_list [4][$];
+  int control_list [$];
+  int expect_list [$];
+  bit loaded = 1'b0;
+  string case_name;
+
+  initial begin
+    string directory;
+    string path;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 11.574;
+    if (!$value$plusargs("case=%s", case_name)) case_name = "workload";
+    if (!$value$plusargs("case_dir=%s", directory)) directory = "tests/cases";
+    path = {directory, "/", case_name, ".hex"};
+    for (int i = 0; i < RECORDS; i++) records[i] = '0;
+    $readmemh(path, records);
+    for (int i = 0; i < RECORDS; i++) begin
+      if (records[i] == '0) break;
+      if (stream_of(records[i]) < 4) lane_list[stream_of(records[i])].push_back(i);
+      else if (stream_of(records[i]) == STREAM_CONTROL) control_list.push_back(i);
+      else if (stream_of(records[i]) == STREAM_EXPECT) expect_list.push_back(i);
+    end
+    if (control_list.size() == 0 || expect_list.size() == 0 || lane_list[3].size() == 0)
+      fail($sformatf("case file %s is missing or incomplete", path));
+    $display("case %s: %0d control, %0d expected, lane records %0d %0d %0d %0d, core period %0.3f ns",
+             case_name, control_list.size(), expect_list.size(), lane_list[0].size(),
+             lane_list[1].size(), lane_list[2].size(), lane_list[3].size(), core_period);
+    loaded = 1'b1;
+  end
+
+  task automatic fail(string message);
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    $finish;
+  endtask
+
+  // POWER-UP RESET
+  // rst_n is pulsed twice. A two-state simulator starts each synchronizer with a random value,
+  // and the second fall gives every synchronized reset an edge even where it started low.
+  initial begin
+    #5.0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #55.0;
+    rst_n = 1'b1;
+    #60.0;
+    rst_n = 1'b0;
+  end
+
+  // CLOCK GENERATION
+  initial begin
+    wait (loaded);
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(HCLK_NS / 2.0) hclk = ~hclk;
+    end
+  end
+
+  // WATCHDOG
+  real watchdog_ns = 100000.0;
+
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns)
+        fail($sformatf("watchdog: expected record %0d of %0d, word %0d, control record %0d",
+                       sb_position, expect_list.size(), sb_word, control_position));
+    end
+  end
+
+  // LANE DRIVERS
+  // Time of the lane edge that took each slice B half-word, keyed by its content seed.
+  realtime b_edge_time [logic [31:0]];
+  bit [3:0] lane_done = '0;
+
+  function automatic logic [31:0] next_random(logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  task automatic lane_driver(int lane);
+    int position;
+    int sent;
+    int accumulated;
+    int hold_cycles;
+    real period;
+    real half;
+    real edge_time;
+    real idle_target;
+    bit idle_armed;
+    bit have;
+    bit keep_time;
+    logic [1:0] ctrl;
+    logic [15:0] data;
+    logic [31:0] key;
+    logic [31:0] junk;
+    record_t r;
+
+    lane_data[lane] = '0;
+    lane_ctrl[lane] = '0;
+    junk = 32'h1234_5678 + lane;
+    position = 0;
+    sent = 0;
+    accumulated = 0;
+    hold_cycles = 0;
+    idle_target = 0.0;
+    idle_armed = 1'b0;
+    key = '0;
+    ctrl = '0;
+    data = '0;
+    keep_time = 1'b0;
+    wait (loaded);
+    r = records[lane_list[lane][0]];
+    if (op_of(r) != L_PERIOD) fail($sformatf("lane %0d program does not start with its period", lane));
+    period = real'(r[15:0]) / 1000.0;
+    half = period / 2.0;
+    position = 1;
+    #(real'(r[31:16]) / 1000.0);
+
+    forever begin
+      edge_time = $realtime + half;
+      have = 1'b0;
+      while (!have && !lane_done[lane]) begin
+        if (hold_cycles > 0) begin
+          hold_cycles--;
+          break;
+        end
+        r = records[lane_list[lane][position]];
+        case (op_of(r))
+          L_END: lane_done[lane] = 1'b1;
+          L_AT: begin
+            if (edge_time < real'(arg_of(r))) break;
+            position++;
+          end
+          L_WORD: begin
+            have = 1'b1;
+            ctrl = r[17:16];
+            data = r[15:0];
+            keep_time = 1'b0;
+            position++;
+          end
+          L_SEND: begin
+            int index;
+            int gap;
+            index = (lane_start(r) + sent) & 255;
+            have = 1'b1;
+            ctrl = 2'(lane_kind(r));
+            data = half_word(lane_frame(r), lane, lane_kind(r), lane_line(r), index);
+            if (r[15:0] != 16'h0 && index == lane_flip(r)) data = data ^ r[15:0];
+            key = content_seed(lane_frame(r), lane, lane_kind(r), lane_line(r), index);
+            keep_time = (lane_kind(r) == KIND_B) && (sent < 240);
+            gap = lane_gap(r) < 4 ? 4 : lane_gap(r);
+            accumulated += gap;
+            hold_cycles = accumulated / 4 - 1;
+            accumulated = accumulated % 4;
+            sent++;
+            if (sent == lane_count(r)) begin
+              sent = 0;
+              accumulated = 0;
+              position++;
+            end
+          end
+          L_IDLE: begin
+            if (!idle_armed) begin
+              idle_target = edge_time + real'(arg_of(r));
+              idle_armed = 1'b1;
+            end
+            if (edge_time < idle_target) break;
+            idle_armed = 1'b0;
+            position++;
+          end
+          L_STOP: begin
+            lane_valid[lane] = 1'b0;
+            #(real'(arg_of(r)));
+            edge_time = $realtime + half;
+            position++;
+          end
+          default: fail($sformatf("lane %0d: unknown command %0d", lane, op_of(r)));
+        endcase
+      end
+
+      // Idle cycles carry junk on data and control, which the receiver must ignore.
+      junk = next_random(junk);
+      lane_valid[lane] = have;
+      lane_ctrl[lane] = have ? ctrl : junk[17:16];
+      lane_data[lane] = have ? data : junk[15:0];
+      #(half);
+      lane_clk[lane] = 1'b1;
+      if (have && keep_time) b_edge_time[key] = $realtime;
+      #(half);
+      lane_clk[lane] = 1'b0;
+    end
+  endtask
+
+  for (genvar n = 0; n < 4; n++) begin : g_lane
+    initial lane_driver(n);
+  end
+
+  // OUTPUT SCOREBOARD
+  function automatic record_t expected_record(int position);
+    return records[expect_list[position]];
+  endfunction
+
+  function automatic bit sb_done();
+    return op_of(expected_record(sb_position)) == E_END;
+  endfunction
+
+  task automatic consume(logic [31:0] data, bit sof, bit eol, realtime appear);
+    record_t r;
+    logic [31:0] expected;
+    int lane;
+    int mode;
+    bit expected_eol;
+    string where;
+
+    while (op_of(expected_record(sb_position)) == E_CUT) sb_position++;
+    r = expected_record(sb_position);
+    where = $sformatf("expected record %0d word %0d", sb_position, sb_word);
+    words_checked++;
+
+    case (op_of(r))
+      E_END: fail($sformatf("word %08h after the end of the expected stream", data));
+      E_WORD: begin
+        if (data !== arg_of(r) || sof !== exp_sof(r) || eol !== exp_eol(r))
+          fail($sformatf("%s (PPS): got %08h sof %0b eol %0b, expected %08h sof %0b eol %0b",
+                         where, data, sof, eol, arg_of(r), exp_sof(r), exp_eol(r)));
+        if (sof) begin
+          frames_seen++;
+          pad_latched = '0;
+        end
+        sb_position++;
+      end
+      E_CHUNK: begin
+        lane = exp_lane(r);
+        mode = exp_mode(r);
+        expected = chunk_word(r, sb_word);
+        expected_eol = exp_eol(r) && sb_word == CHUNK_WORDS - 1;
+        if (sof !== 1'b0 || eol !== expected_eol)
+          fail($sformatf("%s: flags sof %0b eol %0b, expected sof 0 eol %0b", where, sof, eol,
+                         expected_eol));
+        if (sb_word == 0) begin
+          chunk_in_pad = 1'b0;
+          chunk_first_time = appear;
+        end
+        if (mode == MODE_PAD) begin
+          if (data !== 32'h0)
+            fail($sformatf("%s: lane %0d slice %0d line %0d must be pad, got %08h", where, lane,
+                           lane_kind(r), lane_line(r), data));
+        end else if (mode == MODE_EITHER && (pad_latched[lane] || chunk_in_pad)) begin
+          if (data !== 32'h0)
+            fail($sformatf("%s: lane %0d turned into pad earlier, got %08h", where, lane, data));
+        end else if (data !== expected) begin
+          if (mode == MODE_EITHER && data === 32'h0) chunk_in_pad = 1'b1;
+          else
+            fail($sformatf("%s: lane %0d slice %0d line %0d frame %0d got %08h expected %08h",
+                           where, lane, lane_kind(r), lane_line(r), lane_frame(r), data, expected));
+        end
+
+        if (exp_measure(r)) measure(r, appear);
+
+        sb_word++;
+        if (sb_word == CHUNK_WORDS) begin
+          if (chunk_in_pad) pad_latched[lane] = 1'b1;
+          sb_word = 0;
+          sb_position++;
+        end
+      end
+      default: fail($sformatf("%s: bad expected record", where));
+    endcase
+  endtask
+
+  // Line time runs from the first word of slot 0 to the last word of slot 7. Latency is taken
+  // for slice B words whose lane edge came after the first word of their chunk was already on
+  // the port, so the chunk held its grant before the word reached the store. The figure is
+  // (port cycle - lane edge) / core period, rounded down, less RECEIVE_CYCLES, which can only
+  // overstate the cycles from the elastic buffer read to the port.
+  task automatic measure(record_t r, realtime appear);
+    int cycles;
+    int last;
+    logic [31:0] key;
+    realtime lane_edge;
+    if (exp_lane(r) == 0 && lane_kind(r) == KIND_A && sb_word == 0) line_first_time = appear;
+    if (exp_eol(r) && sb_word == CHUNK_WORDS - 1) begin
+      cycles = int'((appear - line_first_time) / core_period + 0.5) + 1;
+      lines_measured++;
+      if (cycles > max_line_cycles) max_line_cycles = cycles;
+      if (limits_on && cycles > LINE_LIMIT)
+        fail($sformatf("merged line took %0d cycles, limit %0d", cycles, LINE_LIMIT));
+    end
+    if (lane_kind(r) != KIND_B || exp_mode(r) != MODE_EXACT || 2 * sb_word >= lane_count(r)) return;
+    last = 2 * sb_word + 1 < lane_count(r) ? 2 * sb_word + 1 : 2 * sb_word;
+    key = content_seed(lane_frame(r), exp_lane(r), KIND_B, lane_line(r), lane_start(r) + last);
+    if (!b_edge_time.exists(key)) return;
+    lane_edge = b_edge_time[key];
+    b_edge_time.delete(key);
+    if (lane_edge <= chunk_first_time) return;
+    cycles = int'($floor((appear - lane_edge) / core_period + 1.0e-6)) - RECEIVE_CYCLES;
+    latency_samples++;
+    if (cycles > max_latency) max_latency = cycles;
+    if (limits_on && cycles > LATENCY_LIMIT)
+      fail($sformatf("word %0d of lane %0d slice B line %0d reached the port %0d cycles after its buffer read, limit %0d",
+                     sb_word, exp_lane(r), lane_line(r), cycles, LATENCY_LIMIT));
+  endtask
+
+  function automatic bit next_ready();
+    if (ready_mode == 0) return 1'b1;
+    if (ready_mode == 2) return 1'b0;
+    ready_state = next_random(ready_state);
+    return int'(ready_state[15:0]) >= ready_threshold;
+  endfunction
+
+  // Outputs change on the rising edge, so the value seen at the falling edge is the one the
+  // next rising edge takes. out_ready is driven here for that edge.
+  always @(negedge core_clk) begin
+    bit valid;
+    bit ready;
+    valid = out_valid;
+    if (!rst_n || core_in_reset) begin
+      reset_cycles++;
+      if (reset_released_once && reset_cycles > 2 && valid)
+        fail("out_valid is high while the core is in reset");
+      last_valid = 1'b0;
+    end else begin
+      reset_cycles = 0;
+      if (last_valid && last_ready) begin
+        consume(last_data, last_sof, last_eol, last_appear);
+      end else if (last_valid) begin
+        if (!valid) fail("out_valid fell before its word was taken");
+        if (out_data !== last_data || out_sof !== last_sof || out_eol !== last_eol)
+          fail($sformatf("held word changed from %08h sof %0b eol %0b to %08h sof %0b eol %0b",
+                         last_data, last_sof, last_eol, out_data, out_sof, out_eol));
+      end
+      if (valid && !(last_valid && !last_ready)) last_appear = $realtime - core_period / 2.0;
+      last_valid = valid;
+      last_data = out_data;
+      last_sof = out_sof;
+      last_eol = out_eol;
+    end
+    ready = next_ready();
+    out_ready = ready;
+    last_ready = ready;
+  end
+
+  // AHB-LITE CHECKS
+  always @(negedge hclk) begin
+    #0.001;
+    if ($realtime > 3.0 * HCLK_NS) begin
+      if (hresp !== 1'b0) fail("hresp is not OKAY");
+      if (!hresetn && hreadyout !== 1'b1) fail("hreadyout is low while hresetn is low");
+    end
+  end
+
+  // AHB-LITE MASTER
+  task automatic bus_idle();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+  endtask
+
+  task automatic address_phase(bit write, logic [11:0] address, logic [2:0] size);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = write;
+    haddr = address;
+    hsize = size;
+    hburst = 3'b000;
+    hprot = 4'b0011;
+  endtask
+
+  // Both waits return in a low phase of hclk, once the coming rising edge ends the phase.
+  task automatic wait_address();
+    #0.001;
+    while (hready !== 1'b1) begin
+      @(negedge hclk);
+      #0.001;
+    end
+  endtask
+
+  task automatic wait_data();
+    #0.001;
+    while (hreadyout !== 1'b1) begin
+      @(negedge hclk);
+      #0.001;
+    end
+  endtask
+
+  task automatic note_ctrl_write(logic [11:0] address, logic [31:0] data, bit at_start);
+    if (address != CTRL_ADDRESS) return;
+    if (at_start && !data[12]) core_in_reset = 1'b0;
+    if (!at_start && data[12]) begin
+      if (cut_pending && cut_kind == 1) commit_cut();
+      core_in_reset = 1'b1;
+    end
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [2:0] size, logic [31:0] data);
+    note_ctrl_write(address, data, 1'b1);
+    @(negedge hclk);
+    address_phase(1'b1, address, size);
+    wait_address();
+    @(negedge hclk);
+    bus_idle();
+    hwdata = data;
+    wait_data();
+    note_ctrl_write(address, data, 1'b0);
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
+    @(negedge hclk);
+    address_phase(1'b0, address, 3'd2);
+    wait_address();
+    @(negedge hclk);
+    bus_idle();
+    wait_data();
+    data = hrdata;
+  endtask
+
+  // Write and then read one address back to back: the read's address phase is driven in the
+  // write's data phase. kind 1 releases hresetn and kind 2 rst_n in the cycle of the write's
+  // address phase, so that phase falls in the first hclk cycle after the release.
+  task automatic ahb_pair(int kind, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data);
+    note_ctrl_write(address, data, 1'b1);
+    @(negedge hclk);
+    if (kind == 1) hresetn = 1'b1;
+    if (kind == 2) rst_n = 1'b1;
+    address_phase(1'b1, address, 3'd2);
+    wait_address();
+    @(negedge hclk);
+    hwdata = data;
+    address_phase(1'b0, address, 3'd2);
+    wait_data();
+    note_ctrl_write(address, data, 1'b0);
+    @(negedge hclk);
+    bus_idle();
+    wait_data();
+    read_data = hrdata;
+  endtask
+
+  // CUTS
+  // A reset in mid-frame truncates the expected stream at an unknown word. The stream
+  // resumes after the case's cut marker, with a new frame.
+  task automatic commit_cut();
+    int position;
+    position = sb_position;
+    while (position < expect_list.size()) begin
+      if (op_of(expected_record(position)) == E_CUT && arg_of(expected_record(position)) == cut_marker)
+        break;
+      position++;
+    end
+    if (position >= expect_list.size()) fail($sformatf("cut marker %0d is not ahead", cut_marker));
+    $display("reset at expected record %0d word %0d, resuming at record %0d", sb_position, sb_word,
+             position + 1);
+    sb_position = position + 1;
+    sb_word = 0;
+    chunk_in_pad = 1'b0;
+    pad_latched = '0;
+    cut_pending = 1'b0;
+  endtask
+
+  // REGISTER SCRIPT
+  logic [19:0] fullness_last [8];
+
+  task automatic check_read(logic [11:0] address, logic [31:0] value, logic [31:0] mask, logic [31:0] expected);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("read of %03h gave %08h, expected %08h under mask %08h", address, value,
+                     expected & mask, mask));
+  endtask
+
+  task automatic fullness_sample(int skip, bit compare, int tolerance);
+    logic [31:0] value;
+    int slot;
+    int difference;
+    for (int step = 1; step < 8; step++) begin
+      slot = (skip + step) % 8;
+      ahb_read(12'h080 + 12'(4 * slot), value);
+      if (value[31:20] != '0) fail($sformatf("FULLNESS%0d has bits above 19: %08h", slot, value));
+      difference = int'(value[19:0]) - int'(fullness_last[slot]);
+      if (compare && (difference > tolerance || difference < -tolerance))
+        fail($sformatf("FULLNESS%0d moved from %0d to %0d between line starts", slot,
+                       fullness_last[slot], value[19:0]));
+      fullness_last[slot] = value[19:0];
+    end
+  endtask
+
+  task automatic hreset_cut(logic [11:0] address, logic [31:0] old_value, logic [31:0] new_value, int cycles);
+    logic [31:0] value;
+    @(negedge hclk);
+    address_phase(1'b1, address, 3'd2);
+    wait_address();
+    @(negedge hclk);
+    bus_idle();
+    hwdata = new_value;
+    repeat (cycles) @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (3) @(negedge hclk);
+    hresetn = 1'b1;
+    repeat (2) @(negedge hclk);
+    ahb_read(address, value);
+    if (value !== old_value && value !== new_value)
+      fail($sformatf("write cut by hresetn after %0d cycles left %08h, neither %08h nor %08h", cycles,
+                     value, old_value, new_value));
+    $display("hresetn %0d cycles into a write: %s value", cycles, value === new_value ? "new" : "old");
+  endtask
+
+  task automatic held_write(logic [11:0] address, logic [31:0] data, int cycles);
+    if (rst_n) fail("held write needs rst_n low");
+    @(negedge hclk);
+    address_phase(1'b1, address, 3'd2);
+    wait_address();
+    @(negedge hclk);
+    bus_idle();
+    hwdata = data;
+    repeat (cycles) begin
+      #0.001;
+      if (hreadyout !== 1'b0) fail("a transfer completed while rst_n held the registers in reset");
+      @(negedge hclk);
+    end
+    rst_n = 1'b1;
+    wait_data();
+  endtask
+
+  // Transfers the slave must not take (kinds 0 to 2, 4) and a SEQ transfer it must take (3).
+  task automatic ignored_transfer(logic [11:0] address, int kind, logic [31:0] data);
+    @(negedge hclk);
+    address_phase(1'b1, address, 3'd2);
+    case (kind)
+      0: htrans = 2'b00;
+      1: htrans = 2'b01;
+      2: hready_block = 1'b1;
+      3: htrans = 2'b11;
+      default: hsel = 1'b0;
+    endcase
+    @(negedge hclk);
+    hready_block = 1'b0;
+    bus_idle();
+    hwdata = data;
+    if (kind == 3) begin
+      wait_data();
+    end else begin
+      repeat (3) begin
+        #0.001;
+        if (hreadyout !== 1'b1) fail($sformatf("transfer of kind %0d was taken", kind));
+        @(negedge hclk);
+      end
+    end
+  endtask
+
+  task automatic finish_case();
+    repeat (300) @(negedge core_clk);
+    if (last_valid) fail("a word is waiting on the port after the expected stream");
+    for (int n = 0; n < 4; n++)
+      if (!lane_done[n]) fail($sformatf("lane %0d traffic did not finish", n));
+    $display("checked %0d words in %0d frames, %0d lines timed", words_checked, frames_seen,
+             lines_measured);
+    if (figures_on) begin
+      if (latency_samples == 0) fail("no slice B word arrived under a cut-through grant");
+      $display("latency taken over %0d words", latency_samples);
+      $display("FIGURE line_cycles %0d", max_line_cycles);
+      $display("FIGURE latency_cycles %0d", max_latency);
+    end
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    record_t r;
+    logic [31:0] value;
+    wait (loaded);
+    for (int slot = 0; slot < 8; slot++) fullness_last[slot] = '0;
+    forever begin
+      r = records[control_list[control_position]];
+      case (op_of(r))
+        C_END: begin
+          if (!sb_done()) fail("control script ended before the expected stream");
+          finish_case();
+        end
+        C_AT: begin
+          if ($realtime < real'(ctl_b(r))) #(real'(ctl_b(r)) - $realtime);
+        end
+        C_WRITE: ahb_write(ctl_addr(r), 3'(ctl_sub(r)), ctl_b(r));
+        C_READ: begin
+          ahb_read(ctl_addr(r), value);
+          check_read(ctl_addr(r), value, ctl_a(r), ctl_b(r));
+        end
+        C_RANGE: begin
+          logic [31:0] field_value;
+          ahb_read(ctl_addr(r), value);
+          field_value = value >> (ctl_p16(r) >> 8);
+          if ((ctl_p16(r) & 255) != 0) field_value = field_value & ((32'h1 << (ctl_p16(r) & 255)) - 1);
+          if (field_value < ctl_a(r) || field_value > ctl_b(r))
+            fail($sformatf("read of %03h gave %08h, field %0d not in %0d to %0d", ctl_addr(r), value,
+                           field_value, ctl_a(r), ctl_b(r)));
+        end
+        C_RESET: begin
+          case (ctl_sub(r))
+            0: begin
+              rst_n = 1'b0;
+              if (cut_pending && cut_kind == 0) commit_cut();
+            end
+            1: rst_n = 1'b1;
+            2: begin
+              @(negedge hclk);
+              bus_idle();
+              hresetn = 1'b0;
+            end
+            default: begin
+              @(negedge hclk);
+              hresetn = 1'b1;
+              reset_released_once = 1'b1;
+            end
+          endcase
+        end
+        C_READY: begin
+          ready_mode = ctl_sub(r);
+          ready_threshold = ctl_p16(r);
+          ready_state = ctl_b(r) == 0 ? 32'h1 : ctl_b(r);
+        end
+        C_WAIT: begin
+          // Polled on the clock, because a wait on a bench variable is re-evaluated in every time step.
+          if (ctl_sub(r) == 0) while (sb_position < int'(ctl_b(r))) @(negedge core_clk);
+          else if (ctl_sub(r) == 1) while (!sb_done()) @(negedge core_clk);
+          else repeat (int'(ctl_b(r))) @(negedge core_clk);
+        end
+        C_FULLNESS: fullness_sample(int'(ctl_addr(r)), ctl_sub(r) % 2 == 1, ctl_p16(r));
+        C_CUT: begin
+          cut_pending = 1'b1;
+          cut_kind = ctl_sub(r);
+          cut_marker = int'(ctl_b(r));
+        end
+        C_HRESET_CUT: hreset_cut(ctl_addr(r), ctl_a(r), ctl_b(r), ctl_p16(r));
+        C_HELD_WRITE: held_write(ctl_addr(r), ctl_b(r), ctl_p16(r));
+        C_PAIR: begin
+          repeat (3) begin
+            #0.001;
+            if (ctl_sub(r) == 1 && hreadyout !== 1'b1) fail("hreadyout is low while hresetn is low");
+            @(negedge hclk);
+          end
+          ahb_pair(ctl_sub(r), ctl_addr(r), ctl_b(r), value);
+          check_read(ctl_addr(r), value, ctl_a(r), ctl_b(r));
+        end
+        C_WATCHDOG: watchdog_ns = real'(ctl_b(r));
+        C_FLAGS: begin
+          limits_on = (ctl_sub(r) & 1) != 0;
+          figures_on = (ctl_sub(r) & 2) != 0;
+        end
+        C_IGNORED: ignored_transfer(ctl_addr(r), ctl_sub(r), ctl_b(r));
+        default: fail($sformatf("unknown control record %0d", op_of(r)));
+      endcase
+      control_position++;
+    end
+  end
+
+  always @(posedge rst_n) reset_released_once = 1'b1;
+
+endmodule
