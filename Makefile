@@ -38,7 +38,7 @@ FORCE:
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan global-place scan place cts global-route route eco final gds timing layout picture \
-	check-floorplan check-floorplan-case ci-flow equiv early ci signoff-timing clean-flow model
+	check-floorplan check-floorplan-case ci-flow equiv early ci sources signoff-timing clean-flow model
 
 # LIBRARIES
 $(SRAM_LIB): scripts/sram_liberty.py
@@ -157,7 +157,12 @@ $(BUILD)/reports/shift_timing.rpt: $(call stamp,$(BUILD)/3_place.odb flow/check_
 	grep "^Shift mode:" $(BUILD)/logs/check_shift.log
 
 # PICTURE
-picture: doc/images/placed.png
+picture: doc/images/placed.png doc/images/routed.png
+
+doc/images/routed.png: $(BUILD)/6_final.def flow/picture_routed.tcl
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit flow/picture_routed.tcl > $(BUILD)/logs/picture_routed.log 2>&1
+	@test -s $@ && test $$(stat -c %s $@) -lt 512000 || { echo "$@ is missing or over 500 KB"; exit 1; }
 
 doc/images/placed.png: $(BUILD)/3_place.def flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
@@ -202,11 +207,19 @@ model:
 signoff-timing: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/phys/signoff_timing
 
+# SIGN-OFF OF THE SOURCES
+# The lock, design.json and every bench run, in a folder of their own. Misses listed in
+# signoff/pending leave the verdict open rather than failed.
+SOURCE_CHECKS ?= lock,design,bench
+
+sources:
+	signoff run signoff/$(DESIGN).toml --only $(SOURCE_CHECKS) --out build/sources
+
 # SIGN-OFF CONSTRAINTS AND TAPS
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
-ci: check-floorplan-case ci-flow equiv early
+ci: sources check-floorplan-case ci-flow equiv early
 
 clean-flow:
 	rm -rf $(BUILD)
