@@ -113,12 +113,14 @@ set_false_path -hold -from [get_cells $file.read_data*] -to [get_clocks hclk]
 
 # SCAN PORTS
 # In functional mode scan_en deselects every scan data pin, so the scan ports carry nothing. Each
-# is timed against the clock of its own chain with the whole period, so that no endpoint is left
-# unconstrained.
+# is timed against the clock of its own chain with a 2 ns budget outside, so that no endpoint is
+# left unconstrained.
 foreach {chain clock} {0 lane0_clk 1 lane1_clk 2 lane2_clk 3 lane3_clk 4 hclk 5 core_clk 6 core_clk 7 core_clk} {
     set chain_outside [at_mean_arrival $clock]
-    set_input_delay {*}$chain_outside 0.0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$chain_outside 0.0 [get_ports "scan_out\[$chain\]"]
+    set_input_delay {*}$chain_outside -max 2.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_outside -max 2.0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_outside -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
 
 # RESETS

@@ -38,12 +38,12 @@ name = "hresetn"
 modes = ["func"]
 input_ns = [0.0, 9.0]
 
-# scan ports are idle in functional mode, timed over the whole period
+# scan ports are idle in functional mode
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["lane*_data*", "lane*_ctrl*", "lane*_valid", "out_ready", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hburst*", "hprot*", "hwdata*", "hready", "hresetn", "rst_n", "scan_in*"]
