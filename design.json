@@ -76,10 +76,34 @@
       "tb/vitebsk_csm_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/workload.hex",
+      "tests/cases/pacing.hex",
+      "tests/cases/deskew.hex",
+      "tests/cases/spread.hex",
+      "tests/cases/resets.hex",
+      "tests/cases/lane_reset.hex",
+      "tests/cases/ahb.hex",
+      "tests/cases/chunks.hex",
+      "tests/cases/lane_stop.hex",
+      "tests/cases/backpressure.hex",
+      "tests/cases/collide.hex",
+      "tests/cases/stalls.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+case=workload",
+      "+case=pacing",
+      "+case=deskew",
+      "+case=spread",
+      "+case=resets",
+      "+case=lane_reset",
+      "+case=ahb",
+      "+case=chunks",
+      "+case=lane_stop",
+      "+case=backpressure",
+      "+case=collide",
+      "+case=stalls"
     ]
   },
   "spec": "doc/interface.rst",

@@ -377,9 +377,9 @@ class Receiver:
         self.line = None
 
     def finish(self):
-        # A chunk still open at the end of the traffic closes by the time-out.
+        # A line still open at the end of the traffic ends by the time-out.
         self.flush_pair()
-        self.close_chunk()
+        self.end_line()
 
 
 # MERGE

@@ -165,9 +165,12 @@ module vitebsk_csm_tb;
     loaded = 1'b1;
   end
 
+  // $finish only ends the time step, so the calling process is parked to keep it from
+  // running on through the rest of its loop in zero time.
   task automatic fail(string message);
     $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
     $finish;
+    forever #1000.0;
   endtask
 
   // POWER-UP RESET
@@ -703,6 +706,7 @@ module vitebsk_csm_tb;
     end
     $display("BENCH PASS");
     $finish;
+    forever #1000.0;
   endtask
 
   initial begin
@@ -711,6 +715,7 @@ module vitebsk_csm_tb;
     wait (loaded);
     for (int slot = 0; slot < 8; slot++) fullness_last[slot] = '0;
     forever begin
+      if (control_position >= control_list.size()) fail("control script has no end record");
       r = records[control_list[control_position]];
       case (op_of(r))
         C_END: begin
