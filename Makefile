@@ -210,7 +210,7 @@ signoff-timing: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 # SIGN-OFF OF THE SOURCES
 # The lock, design.json and every bench run, in a folder of their own. Misses listed in
 # signoff/pending leave the verdict open rather than failed.
-SOURCE_CHECKS ?= lock,design,bench
+SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 
 sources:
 	signoff run signoff/$(DESIGN).toml --only $(SOURCE_CHECKS) --out build/sources
