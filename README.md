@@ -17,10 +17,11 @@ them). Runs that decided something are recorded in `runs/`.
 
     make ci
 
-`.ci/run` calls it on a clean checkout. It runs sign-off's lock, design and bench checks on the
-sources, the flow through placement with its constraint, macro and supply checks, the floorplan
+`.ci/run` calls it on a clean checkout. It runs sign-off's lock, design, bench, coverage and
+mutant checks on the sources, the flow through placement with its constraint, macro and supply checks, the floorplan
 and scan rules script and its bad case, the equivalence proof of the placed netlist against the
-RTL, and sign-off's early checks on the placed DEF. It takes about 4 minutes.
+RTL, and sign-off's early checks on the placed DEF. It takes about 4 minutes. The bench's case files in `tests/cases/` are made by
+`python3 model/gen_cases.py`.
 
 Other targets: `make layout` (synthesis to GDS and final timing, about 5 minutes on 8 threads),
 `make checks` and `make checks-cases` (the project's own checks and their bad inputs), `make model`
@@ -52,20 +53,24 @@ sign-off run `full1` of 2026-12-22 on that layout, unless a row says otherwise.
 | Gray-bus delay / spread | at most 8.0 / 1.5 ns | 3.373 / 0.979 ns (ss) | met |
 | Routing DRC, LVS, DRC deck | clean | 0 markers, LVS and DRC pass | met |
 | Antenna | clean | 13 nets into SRAM data pins | open |
-| line_cycles / latency_cycles | at most 2,000 / 10 | bench runs do not pass yet | open |
-| Coverage, mutants, gate simulation | 90%; 26 of 30 and 14 of 20 | need the bench | open |
+| line_cycles / latency_cycles | at most 2,000 / 10 | 1,338 / 8 (workload run, commit 15bfc2c) | met |
+| Bench runs | 12, all passing | 11 pass; lane_stop fails (a word before a lane clock stop leaves as pad) | open |
+| Coverage, lines / branches | 90% / 90% | 99.5% / 98.4% with lane_stop left out | open until every run passes |
+| Mutants | 26 of 30 and 14 of 20 | 23 of 30 with lane_stop left out | open |
+| Gate simulation | every run on both netlists | not run (lane_stop, netlist name clash) | open |
 | Power and IR drop | IR at most 3% | not measured (netlist name clash) | open |
 | Equivalence, placed netlist to RTL | proved | EQUIVALENT | met |
 | Scan shift of the final netlist | every chain | 8 chains, 4,819 flops, pass | met |
 
 ## Closed and open
 
-Closed: the specification and review table, the store's protocol models, the RTL of every unit
+Closed: the specification and review table, the store's protocol models, the reference model
+and eleven of the twelve bench runs, the RTL of every unit
 at full size, the constraints of both modes, the flow from synthesis to GDS with a scripted ECO
 stage, the project's own checks (Gray buses, clock trees, scan shift, four-state reset,
 utilization), each seen failing on its bad case.
 
-Open, each a row in `signoff/pending`: the bench runs, and with them coverage, mutants, gate
-simulation and the two figures; the final netlist's clock buffer named like a net, which stops
+Open, each a row in `signoff/pending`: the lane_stop bench run, and with it coverage, mutants
+and gate simulation; the final netlist's clock buffer named like a net, which stops
 sign-off's netlist checks, power and IR; antenna at the SRAM data pins; slew; shift-mode hold
 and scan-clock skew; the clock-tree insertion and skew targets. RTL freeze is not declared yet.
