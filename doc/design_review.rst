@@ -9,8 +9,8 @@ and reporting only faults that a case could show. A second reading of the
 revised plan added DR-13 to DR-17. Every fix below is now in the
 Vitebsk-CSM implementation plan or the Vitebsk-CSM interface specification.
 
-The last column names the run that must cover each finding. At the time of
-writing none of these runs has been made.
+The last column names the run that must cover each finding. The runs named
+are the top-level bench's; all pass but case=lane_stop.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ writing none of these runs has been made.
        line, from a line timer that starts ``PACE_START`` cycles after the
        first PPS read and stops after ``FRAME_LINES`` lines
        (Vitebsk-CSM interface specification, Grant and pacing).
-     - Bench run pacer_steady (``FULLNESS`` equal at every line start), and
+     - Run case=pacing (``FULLNESS`` equal at every line start), and
        the full 720-line frame outside CI with no underflow
    * - DR-2
      - Deskew window larger than the store
@@ -46,9 +46,9 @@ writing none of these runs has been made.
      - Window W = floor((``DESC_ENTRIES`` - 3) / 2), which is 2 at the
        built 8 entries. A lane W + 2 lines behind, or one whose store is
        full, is dropped with ``ERROR.skew`` instead of overwriting a slot.
-     - Bench runs skew_window (lane 0 late by 2 line times and lane 3 early,
-       then the reverse, spread data) and skew_beyond (a lead of 3 line
-       times, which must set ``ERROR.skew`` and pad that lane)
+     - Run case=deskew (lane 0 late by 2 line times and lane 3 early, then
+       the reverse, spread data, then lane 0 beyond the window, which must
+       set ``ERROR.skew`` and pad that lane)
    * - DR-3
      - Latency counted from the second half-word
      - With 16-bit buffer entries the first half of a word leaves 1 to 5
@@ -57,7 +57,7 @@ writing none of these runs has been made.
      - serious
      - Marker detection and packing move to the lane clock, and the buffer
        holds whole tagged 32-bit words.
-     - Bench run workload, ``FIGURE latency_cycles`` at most 10
+     - Run case=workload, ``FIGURE latency_cycles`` 8 (at most 10)
    * - DR-4
      - Cut-through behind a backlog misses the latency
      - Lane 1 is 300 cycles behind lane 0. Slice 2 is granted with 111 words
@@ -66,7 +66,7 @@ writing none of these runs has been made.
      - serious
      - Grant a chunk when it is complete. Cut-through only for a slice whose
        fullness is below ``LOW_WATERMARK`` and with at most 3 words stored.
-     - Bench run cut_through (skewed lanes, words under a cut-through grant
+     - Runs case=workload and case=spread (skewed lanes, words under a cut-through grant
        counted in ``latency_cycles``)
    * - DR-5
      - Spread lanes stretch the merged line
@@ -90,10 +90,10 @@ writing none of these runs has been made.
      - The buffer is reset as a unit. A reset of either end asserts both,
        the lane end is released after it has seen the core end's release,
        and the core end drops words until the next frame-start marker.
-     - Bench runs reset_traffic (``rst_n``, ``CTRL.lane_reset``,
+     - Runs case=resets and case=lane_reset (``rst_n``, ``CTRL.lane_reset``,
        ``CTRL.core_reset``, each alone with the buffer not empty, no stale
-       or repeated word at the output) and first_access (an access in the
-       first cycle after each reset)
+       or repeated word at the output) and an access after each reset; after
+       the soft resets it is the next transfer, not the first cycle)
    * - DR-7
      - Fabric reset breaks the register handshake
      - After an odd number of writes a toggle request is 1. ``hresetn``
@@ -104,7 +104,7 @@ writing none of these runs has been made.
      - A four-phase handshake whose request returns to idle on ``hresetn``
        without a transfer. ``hresetn`` is used directly, since AHB releases
        it in step with ``hclk``, and its recovery and removal are timed.
-     - Bench run hresetn_traffic (core configuration unchanged, a write and
+     - Run case=ahb (core configuration unchanged, a write and
        a read in the first ``hclk`` cycle after the release)
    * - DR-8
      - Short chunk or stopped lane hangs the read
@@ -116,8 +116,9 @@ writing none of these runs has been made.
      - Every chunk closes at exactly 120 words. An early end (another kind,
        a marker, a lane reset or ``LINE_TOTAL`` cycles without a word) pads
        it and counts it bad. Words past the 120th are dropped and counted.
-     - Bench runs short_chunk, long_chunk and lane_clock_stop (clock stopped
-       in mid-chunk)
+     - Runs case=chunks (short and long chunks) and case=lane_stop (clock
+       stopped in mid-chunk), which fails: a word taken on the last edge
+       before the stop leaves as pad
    * - DR-9
      - Registered ready loses a word
      - W1 is on the port and ``out_ready`` falls for one cycle. With only a
@@ -127,7 +128,7 @@ writing none of these runs has been made.
      - ``out_ready`` drives the output register's load enable and the FIFO
        pop in the same cycle (5.4 ns at ss), and the FIFO's credit covers
        the read pipeline.
-     - Bench run backpressure (``out_ready`` falling at random, single
+     - Run case=backpressure (``out_ready`` falling at random, single
        cycles included, every word once and in order), and the port budget
        in sign-off timing
    * - DR-10
@@ -168,7 +169,7 @@ writing none of these runs has been made.
      - A lane that is not live is padded, 120 pad words per chunk, until it
        rejoins at a frame start (Vitebsk-CSM interface specification, Lane
        states).
-     - Bench run lane_reset_frame (only that lane's slices become pad, the
+     - Run case=lane_reset (only that lane's slices become pad, the
        other lanes keep flowing, the next frame starts)
    * - DR-14
      - Cut-through of slice A stretches the line
@@ -180,8 +181,8 @@ writing none of these runs has been made.
        complete, and cut-through is allowed for slice B chunks only
        (Vitebsk-CSM interface specification, Grant and pacing). The line
        then ends within about 1,840 cycles.
-     - Bench run spread_line (lane 0 spread over the whole line time,
-       ``FIGURE line_cycles`` at most 2,000)
+     - Run case=spread (a lane spread over the whole line time with
+       cut-through, line limit checked)
    * - DR-15
      - Lanes merged from different frames
      - ``rst_n`` is released after lane 0's frame-start marker and before
@@ -192,7 +193,7 @@ writing none of these runs has been made.
        the frame starts, its store and PPS are discarded, and it joins at
        the next frame (Vitebsk-CSM interface specification, Line order and
        deskew).
-     - Bench run reset_between_frames
+     - Run case=resets (reset released between skewed frame starts)
    * - DR-16
      - Fabric reset during a register write
      - ``hresetn`` is asserted while a write's request is high. The held
@@ -203,7 +204,7 @@ writing none of these runs has been made.
        load only while request and acknowledge are both low. An interrupted
        write happens completely or not at all (Vitebsk-CSM interface
        specification, Resets).
-     - Bench run hresetn_write (reset aimed between the request and the
+     - Run case=ahb (reset aimed between the request and the
        core's capture, register read back whole or unchanged)
    * - DR-17
      - Transfer lost during the core reset
@@ -214,4 +215,4 @@ writing none of these runs has been made.
      - The bridge is reset by ``hresetn`` alone. While the registers are in
        reset a taken transfer waits with ``hreadyout`` low and is carried out
        after the release (Vitebsk-CSM interface specification, Resets).
-     - Bench run access_in_reset (transfer held, then carried out)
+     - Run case=resets (transfer held, then carried out)
