@@ -22,3 +22,8 @@ proc hook_finish_route {} {
 proc hook_wiring_faults {} {
     check_wiring
 }
+
+# Keeps nets on a range of routing layers. The way into a pin may leave the range.
+proc hook_net_layers {nets layers} {
+    set_net_routing -layers $layers {*}$nets
+}
