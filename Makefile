@@ -20,7 +20,7 @@ KIT_SRAM_LEF := $(KIT_LIB)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x51
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl flow/constraints.tcl tools/layout.tcl $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF)
-ROUTE_COMMON := $(LAYOUT_COMMON) flow/modes.tcl flow/report_timing.tcl flow/report_clocks.tcl
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/modes.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/sram_inputs.tcl
 
 # CONTENT STAMPS
 # Layout stages depend on checksums of their inputs, so a stage is redone only when the content of
@@ -37,7 +37,7 @@ $(STAMPS)/%.sha256: % FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global-place scan place cts global-route route eco final gds timing layout picture \
+.PHONY: synth floorplan global-place scan place cts global-route route eco final gds timing layout picture power-sources \
 	check-floorplan check-floorplan-case ci-flow equiv early ci sources signoff-timing clean-flow model
 
 # LIBRARIES
@@ -155,6 +155,11 @@ layout: gds timing
 $(BUILD)/reports/shift_timing.rpt: $(call stamp,$(BUILD)/3_place.odb flow/check_shift.tcl flow/checks.tcl $(LAYOUT_COMMON))
 	$(call run_layout,flow/check_shift.tcl,$(BUILD)/logs/check_shift.log)
 	grep "^Shift mode:" $(BUILD)/logs/check_shift.log
+
+# POWER SOURCES
+# Sign-off's feed points, at both ends of every met5 strap, are written into the sign-off settings.
+power-sources: $(BUILD)/2_floorplan.def scripts/power_sources.py
+	python3 scripts/power_sources.py $(BUILD)/2_floorplan.def signoff/$(DESIGN).toml
 
 # PICTURE
 picture: doc/images/placed.png doc/images/routed.png

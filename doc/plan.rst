@@ -366,6 +366,13 @@ Each domain's clock passes a ``csm_clock_mux`` at its root, which selects
 register banks are written through ``csm_clock_gate`` cells, whose scan
 enable comes from ``scan_en``.
 
+The trees are built in ``func`` alone. Each clock gate is first copied until
+a copy drives at most six registers within 60 um, and each copy sits among
+its registers, so the gated nets need no tree. ``scan_clk`` gets a buffer at
+its pin and a chain of repeaters about 400 um apart to each of the six muxes.
+Delay cells on the shorter branches then bring the registers of every domain
+within 0.15 ns of the latest at ss.
+
 We plan the lane insertion near 1.2 ns at ss, well under its 3.0 ns target,
 because the lane inputs' 1.5 ns hold window sets it (see Port budgets). The
 lane domain is kept under its own pins for that reason.
@@ -654,6 +661,16 @@ and ``vssd1`` straps laid over the stripes at both ends. At each end the two
 stripes are 1.74 um wide and 1.66 um apart, which fits a pair of met5 straps
 at their minimum width of 1.6 um.
 
+Nets into SRAM inputs other than the clocks are routed on met1 to met3, and
+only the way into the pin uses met4. The antenna check weighs the met4 of
+such a net against the 0.06 um² gate area of the one SRAM pin, so a long met4
+run into a ``din0`` pin broke the limit of 400 more than tenfold.
+
+The chip's grid meets the block only at the die edge, so sign-off feeds
+``VDD`` and ``VSS`` at both ends of every met5 strap, on the west and east
+edges. ``scripts/power_sources.py`` writes these points from the floorplan's
+DEF.
+
 Static IR drop is analyzed at ss, 1.60 V, where the 3% limit is 48 mV on
 each rail. At that voltage, 6 mW per SRAM is 3.75 mA, or 30 mA for the eight
 macros. The block has one level, so the 3% is not divided further.
@@ -682,6 +699,12 @@ so its output still reaches only that flop, and no chain ends on a first
 stage. The SRAM chip selects are forced off while ``scan_en`` is high, so
 shifting never writes the arrays. ``scan_en`` reaches every scan flop and
 gets its own buffer tree.
+
+Case analysis holds ``test_mode`` and ``scan_en`` in both modes, so the timer
+gives their cones no slew. Sign-off still judges the slew of every net, and
+the copies of each clock gate spread the leaves of the ``scan_en`` tree over
+the gate's unit. Slew and load repair therefore runs with both ports free,
+and the case analysis is set again for timing repair.
 
 Verification
 ------------

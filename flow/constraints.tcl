@@ -12,3 +12,39 @@ if {[regexp {\[(WARNING|ERROR) STA-} $sdc_messages]} {
 }
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
+
+# CONSTANT CONES
+# Case analysis holds test_mode and scan_en in every mode, so the timer gives their cones no slew,
+# and repair and the limit report pass over them, while sign-off judges the slew and load of every
+# net. Electrical repair and its report therefore run with these ports free in all loaded modes,
+# and the case analysis of each mode's SDC is set again afterwards.
+if {![info exists loaded_modes]} {
+    set loaded_modes {}
+}
+if {$mode ni $loaded_modes} {
+    lappend loaded_modes $mode
+}
+proc with_test_ports_free {body} {
+    set cases {}
+    foreach mode_name $::loaded_modes {
+        set channel [open constraints/$mode_name.sdc]
+        set text [read $channel]
+        close $channel
+        foreach {line value port} [regexp -all -inline {set_case_analysis\s+(\S+)\s+\[get_ports\s+(\w+)\]} $text] {
+            lappend cases $mode_name $port $value
+        }
+    }
+    if {![llength $cases]} { error "no case analysis found in the loaded modes $::loaded_modes" }
+    set several [expr {[llength $::loaded_modes] > 1}]
+    foreach {mode_name port value} $cases {
+        if {$several} { set_mode $mode_name }
+        unset_case_analysis [get_ports $port]
+    }
+    set status [catch {uplevel 1 $body} result options]
+    foreach {mode_name port value} $cases {
+        if {$several} { set_mode $mode_name }
+        set_case_analysis $value [get_ports $port]
+    }
+    if {$several} { set_mode [lindex $::loaded_modes 0] }
+    return -options $options $result
+}

@@ -137,8 +137,9 @@ foreach inst $repeaters {
     odb::dbInst_destroy $inst
     if {$net ne "NULL" && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
 }
-set root [odb::dbInst_create $block [[ord::get_db] findMaster $scan_clock_root] scan_clk_root]
-set root_net [odb::dbNet_create $block scan_clk_root]
+# Cells and nets take different names, since a netlist reader refuses a cell named like a net.
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $scan_clock_root] scan_clk_root_buffer]
+set root_net [odb::dbNet_create $block scan_clk_root_net]
 [$root findITerm A] connect $scan_net
 [$root findITerm X] connect $root_net
 set box [$scan_port getBBox]
@@ -163,9 +164,9 @@ foreach {mux port} $clock_roots {
             set x [expr {$root_x + ($mux_x > $root_x ? 1 : -1) * ($distance - $rise)}]
             set y $mux_y
         }
-        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $scan_clock_repeater] scan_clk_${mux}_$index]
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $scan_clock_repeater] scan_clk_${mux}_repeater$index]
         [$repeater findITerm A] connect $net
-        set net [odb::dbNet_create $block scan_clk_${mux}_$index]
+        set net [odb::dbNet_create $block scan_clk_${mux}_net$index]
         [$repeater findITerm X] connect $net
         $repeater setLocation $x $y
         $repeater setPlacementStatus PLACED
@@ -190,7 +191,7 @@ for {set pass 0} {$pass < $scan_clock_passes} {incr pass} {
         if {$short < $scan_clock_tolerance} continue
         set cell [expr {$short > $scan_clock_coarse ? $scan_clock_delay : $scan_clock_fine}]
         insert_buffer -buffer_cell $cell -load_pins [get_pins $mux.u_cell/A1] \
-            -buffer_name scan_clk_delay_$mux -net_name scan_clk_delay_$mux
+            -buffer_name scan_clk_${mux}_delay -net_name scan_clk_${mux}_delay_net
         incr padded
     }
     puts "Scan clock pass $pass: [join [lmap {mux time} $arrival { format "%s %.2f" $mux $time }] {, }]"
@@ -211,7 +212,7 @@ source flow/report_clocks.tcl
 
 # REPAIR
 # Setup and hold are repaired at the slow and the fast corner of both modes at once.
-repair_design
+with_test_ports_free { repair_design }
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 legalize

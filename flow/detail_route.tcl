@@ -5,6 +5,8 @@ hook_design_settings
 set ::clock_tree_built 1
 source flow/modes.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+source flow/sram_inputs.tcl
 
 # DETAILED ROUTE
 read_guides $build/5_1_global_route.guide

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 source flow/modes.tcl
 source flow/legalize.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/sram_inputs.tcl
 
 # CHANGES
 # Only new and resized cells may move, and every net whose pins changed loses its wires.

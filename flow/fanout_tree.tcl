@@ -25,6 +25,22 @@ proc centre_of {iterms} {
     list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
 }
 
+# A netlist reader refuses a cell that has the name of a net, so every stage that adds cells ends
+# with this check.
+proc check_name_clashes {} {
+    set block [ord::get_db_block]
+    set net_names {}
+    foreach net [$block getNets] {
+        dict set net_names [$net getName] 1
+    }
+    set clashes [lmap inst [$block getInsts] {
+        if {[dict exists $net_names [$inst getName]]} { $inst getName } else continue
+    }]
+    if {[llength $clashes]} {
+        error "[llength $clashes] cells have the name of a net: [lrange $clashes 0 4]"
+    }
+}
+
 # The loads reached from a net through repeaters, as {plain inverted repeaters}.
 proc repeated_loads {net} {
     set loads {}
@@ -74,7 +90,7 @@ proc build_fanout_tree {root_net name x y} {
     # The inverted loads get a tree of their own below the inverter.
     if {[llength $inverted_loads]} {
         set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $fanout_tree_inverter] ${name}_inverter]
-        set net [odb::dbNet_create $block ${name}_inverted]
+        set net [odb::dbNet_create $block ${name}_inverted_net]
         foreach iterm $inverted_loads {
             $iterm connect $net
         }
@@ -102,7 +118,7 @@ proc build_fanout_tree {root_net name x y} {
                 set group [lmap member [lrange $members $first [expr {$first + $limit - 1}]] { lindex $member 2 }]
                 set index [llength $drivers]
                 set buffer [odb::dbInst_create $block $master ${name}_tree_${level}_$index]
-                set net [odb::dbNet_create $block ${name}_${level}_$index]
+                set net [odb::dbNet_create $block ${name}_net_${level}_$index]
                 foreach iterm $group {
                     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
                     $iterm connect $net
@@ -118,7 +134,7 @@ proc build_fanout_tree {root_net name x y} {
     }
 
     set root [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $fanout_tree_buffers end]] ${name}_tree_root]
-    set net [odb::dbNet_create $block ${name}_root]
+    set net [odb::dbNet_create $block ${name}_root_net]
     foreach iterm $loads {
         if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
         $iterm connect $net

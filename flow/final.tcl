@@ -21,6 +21,7 @@ set wiring_faults [hook_wiring_faults]
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
+check_name_clashes
 
 # RESULTS
 write_db $build/6_final.odb

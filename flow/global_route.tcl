@@ -13,6 +13,8 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+source flow/sram_inputs.tcl
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 
@@ -21,7 +23,7 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 # corners, and the changed nets are routed again.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+with_test_ports_free { repair_design -slew_margin $route_slew_margin }
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 legalize

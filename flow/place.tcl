@@ -34,9 +34,9 @@ global_connect
 # REPAIR
 # Timing repair also sizes and removes buffers on paths that meet, so slew and load are repaired again after it.
 estimate_parasitics -placement
-repair_design
+with_test_ports_free { repair_design }
 repair_timing -setup
-repair_design
+with_test_ports_free { repair_design }
 
 # DETAILED PLACEMENT
 # Legalizing and the swaps of improve_placement move cells far from some loads, so limits are repaired
@@ -44,7 +44,7 @@ repair_design
 detailed_placement
 improve_placement
 estimate_parasitics -placement
-repair_design
+with_test_ports_free { repair_design }
 detailed_placement
 check_placement
 

@@ -48,7 +48,15 @@ set channel [open $report a]
 puts $channel "\nWORST HOLD PATHS"
 close $channel
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+with_test_ports_free {
+    with_output_to_variable limit_text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+}
+set channel [open $report a]
+puts $channel $limit_text
+close $channel
+set limit_violations [regexp -all -line {VIOLATED} $limit_text]
+lappend summary "Limits: $limit_violations pins over their slew, capacitance or fanout limit"
+puts [lindex $summary end]
 
 # SRAM PIN SLEW
 # The address and mask pins carry a 0.04 ns limit in the kit's view, which the flow's copy drops.

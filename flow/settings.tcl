@@ -98,6 +98,9 @@ set clock_layers met3-met4
 # them, so only met1 keeps a reserve for pin access.
 set route_layer_adjustments {met1 0.05 met2 0.0 met3 0.0 met4 0.0}
 set antenna_diode sky130_fd_sc_hd__diode_2
+# Slew grew by up to half its limit from global to detailed routes and extraction, so the last
+# repair keeps a fifth of the limit in hand.
+set route_slew_margin 20
 set antenna_ratio_margin 30
 
 # PARASITICS
