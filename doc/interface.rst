@@ -162,7 +162,10 @@ time.
 The receiver packs two half-words of the same kind into one 32-bit word, the
 first half-word in bits 31:16. A half-word of another kind, or a marker, ends
 the pairing: an unpaired half-word is kept as a word with zeros in bits 15:0.
-A chunk is therefore 120 words and a PPS 32 words.
+A chunk is therefore 120 words and a PPS 32 words. A packed word enters the
+elastic buffer on the edge of ``laneN_clk`` that takes its last half-word, so
+a lane clock that stops right after a word keeps every word already sent. A
+half-word still waiting for its pair when the clock stops is lost.
 
 Chunk length
 ~~~~~~~~~~~~
@@ -377,19 +380,20 @@ frame whose lanes are within the deskew window, at the reset register values.
 - A chunk word whose slice holds the grant reaches ``out_data`` with
   ``out_valid`` at most 10 cycles after it is read from its lane's elastic
   buffer.
-- A packed word is read from its lane's elastic buffer no earlier than 3 core
+- A packed word is read from its lane's elastic buffer no earlier than 2 core
   cycles after the rising edge of ``laneN_clk`` that takes its last half-word.
   A testbench that sees only the ports measures the latency above from that
-  edge and subtracts these 3 cycles, which can only overstate it.
+  edge and subtracts these 2 cycles, which can only overstate it.
 
 Registers
 ---------
 
 The AHB-Lite slave decodes ``haddr[11:2]`` as a word address. A transfer is
 taken when ``hsel``, ``hready`` and ``htrans[1]`` are high. ``hburst`` and
-``hprot`` are not used, so a burst is a sequence of single transfers. Writes
-honour ``hsize`` and ``haddr[1:0]`` with byte lanes. Reads return the whole
-word. ``hresp`` is always OKAY.
+``hprot`` are not used, so a burst is a sequence of single transfers, and
+``htrans[0]`` is not used either. Writes honour ``hsize`` and ``haddr[1:0]``
+with byte lanes. No writable field lies above bit 23, so ``hwdata[31:24]`` is
+not used. Reads return the whole word. ``hresp`` is always OKAY.
 
 The registers live in the core clock domain. Each transfer crosses to the core
 through a four-phase handshake, so the data phase of every transfer is

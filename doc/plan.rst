@@ -37,8 +37,9 @@ granted words through a small FIFO to the output register.
    * - Lane receive (x4)
      - ``csm_lane_rx``
      - ``laneN_clk``, ``core_clk``
-     - Capture registers at the pins, marker detection and 16-to-32 packing,
-       an 8-entry elastic buffer of tagged words with 4-bit Gray pointers,
+     - Marker detection and 16-to-32 packing from the pins, an 8-entry
+       elastic buffer of tagged words with 4-bit Gray pointers, whose entries
+       and half-word register capture at the pins,
        the lost-word flag, the buffer reset handshake
    * - Deskew
      - ``csm_deskew``
@@ -497,7 +498,7 @@ the lane inputs count from the lane clock at the pin.
    * - Lane inputs, setup
      - 5.93 ns plus the lane insertion
      - 13.329 - 0.400 - 7.0
-     - Capture registers at the pins
+     - Buffer entries and the half-word register capture at the pins
    * - Lane inputs, hold
      - 0.25 ns plus the input path at 1.2 ns insertion
      - 1.5 - (1.2 + 0.05)

@@ -75,24 +75,10 @@ module csm_lane_rx (
     .rst_n_out (write_rst_n)
   );
 
-  // LANE CAPTURE
-
-  logic        in_valid_q;
-  logic [1:0]  in_ctrl_q;
-  logic [15:0] in_data_q;
-
-  always_ff @(posedge lane_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      in_valid_q <= 1'b0;
-    end else begin
-      in_valid_q <= lane_valid;
-    end
-  end
-
-  always_ff @(posedge lane_clk) begin
-    in_ctrl_q <= lane_ctrl;
-    in_data_q <= lane_data;
-  end
+  // LANE INPUTS
+  // The pins feed the packing logic directly, so that a word is in the buffer on the lane edge that
+  // takes its last half: a lane clock that stops right after a word loses nothing already sent.
+  // The buffer entries and the half-word register are the capture flops at the pins.
 
   // PACKING
 
@@ -111,13 +97,13 @@ module csm_lane_rx (
   logic        lost_pending_q;
   entry_t      word_next;
 
-  assign in_marker     = in_valid_q & (in_ctrl_q == CTRL_MARKER);
-  assign in_half       = in_valid_q & (in_ctrl_q != CTRL_MARKER);
-  assign pair          = in_half & pend_valid_q & (last_kind_q == in_ctrl_q);
-  assign flush         = in_valid_q & pend_valid_q & ~pair;
+  assign in_marker     = lane_valid & (lane_ctrl == CTRL_MARKER);
+  assign in_half       = lane_valid & (lane_ctrl != CTRL_MARKER);
+  assign pair          = in_half & pend_valid_q & (last_kind_q == lane_ctrl);
+  assign flush         = lane_valid & pend_valid_q & ~pair;
   assign marker_direct = in_marker & ~pend_valid_q;
   assign marker_out    = held_valid_q | marker_direct;
-  assign marker_half   = held_valid_q ? last_data_q : in_data_q;
+  assign marker_half   = held_valid_q ? last_data_q : lane_data;
   assign word_ready    = marker_out | flush | pair;
 
   // A marker that ends a pairing leaves one cycle after the flushed half-word.
@@ -126,7 +112,7 @@ module csm_lane_rx (
       pend_valid_q <= 1'b0;
       held_valid_q <= 1'b0;
     end else begin
-      if (in_valid_q) begin
+      if (lane_valid) begin
         pend_valid_q <= in_half & ~pair;
       end
       held_valid_q <= in_marker & (pend_valid_q | held_valid_q);
@@ -135,9 +121,9 @@ module csm_lane_rx (
 
   // Pending half-word and held marker share one register, since they never wait together.
   always_ff @(posedge lane_clk) begin
-    if (in_valid_q) begin
-      last_kind_q <= in_ctrl_q;
-      last_data_q <= in_data_q;
+    if (lane_valid) begin
+      last_kind_q <= lane_ctrl;
+      last_data_q <= lane_data;
     end
   end
 
@@ -148,7 +134,7 @@ module csm_lane_rx (
       word_next.data = {16'h0000, marker_half};
     end else begin
       word_next.tag  = {1'b0, last_kind_q};
-      word_next.data = {last_data_q, pair ? in_data_q : 16'h0000};
+      word_next.data = {last_data_q, pair ? lane_data : 16'h0000};
     end
   end
 
