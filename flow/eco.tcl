@@ -34,6 +34,27 @@ proc eco_resize {instance cell} {
 
 global_route -start_incremental
 source flow/eco_changes.tcl
+
+# SLEW REPAIR
+# A few nets of the routed design exceed the slew limit on their extracted wires alone, most of them
+# hold buffers on nets that only shift mode drives. Limits are repaired once more on the extraction,
+# and every cell that is new or resized joins the changes.
+source flow/extract.tcl
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+with_test_ports_free { repair_design -slew_margin $eco_slew_margin }
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
+    lappend moved_cells $name
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend touched_nets [[$iterm getNet] getName]
+        }
+    }
+}
 if {[llength $moved_cells] == 0} {
     global_route -end_incremental
     puts "ECO: no changes, the routed database is kept as it is"

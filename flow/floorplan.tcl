@@ -145,6 +145,33 @@ foreach lane {0 1 2 3} {
         }
     }
     if {$members == 0} { error "no instance of lane $lane for its region" }
+
+    # Synthesis flattens the receiver's gates under generated names, so the region also takes each
+    # gate whose outputs feed only the region, working back from the flops. Left out, the packing
+    # and read multiplexers sat in the channel mouth below and overflowed global routing there.
+    for {set pass 0} {$pass < $region_logic_depth} {incr pass} {
+        foreach inst [$block getInsts] {
+            if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            set outputs 0
+            set inside 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                incr outputs
+                set net [$iterm getNet]
+                if {[llength [$net getBTerms]] > 0} { set inside 0 }
+                foreach sink [$net getITerms] {
+                    if {$sink eq $iterm} continue
+                    set sink_region [[$sink getInst] getRegion]
+                    if {$sink_region eq "NULL" || [$sink_region getName] ne "lane${lane}_band"} { set inside 0 }
+                }
+            }
+            if {$outputs > 0 && $inside} {
+                $region addInst $inst
+                incr members
+            }
+        }
+    }
+    puts "Lane $lane region: $members instances"
 }
 
 # TAPS

@@ -26,6 +26,13 @@ foreach net $wide_nets {
     build_fanout_tree $net fanout[lsearch $wide_nets $net] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]
 }
 
+# TIE CELLS
+# Synthesis gives each constant one tie cell for the whole die, whose weak output then broke the
+# slew limit on a net across the die. Each load gets a tie cell of its own beside it.
+foreach tie_pin $tie_pins {
+    repair_tie_fanout -separation $tie_separation $tie_pin
+}
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own between it and the logic.
 buffer_ports -inputs -outputs

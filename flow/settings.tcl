@@ -53,6 +53,9 @@ set place_density 0.55
 # between band N and the channels find room.
 set mouth_margin 30.0
 set mouth_density 25.0
+set region_logic_depth 4
+set tie_pins {sky130_fd_sc_hd__conb_1/HI sky130_fd_sc_hd__conb_1/LO}
+set tie_separation 5.0
 set fanout_tree_threshold 400
 set fanout_tree_loads 24
 set fanout_tree_branches 6
@@ -101,6 +104,7 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 # Slew grew by up to half its limit from global to detailed routes and extraction, so the last
 # repair keeps a fifth of the limit in hand.
 set route_slew_margin 20
+set eco_slew_margin 10
 set antenna_ratio_margin 30
 
 # PARASITICS
