@@ -259,7 +259,7 @@ The original PPS words of lanes 1 to 3 are compared with lane 0's original
 words. Any difference sets that lane's ``ERROR.pps_mismatch`` bit. The merge
 goes on with lane 0's PPS. A lane that is not live at the frame start is not
 compared. When lane 0 is not live at the frame start, the PPS is sent as
-zero words with the three fields replaced.
+zero words with the three fields replaced, and no lane is compared.
 
 Merge rules
 -----------
@@ -357,6 +357,9 @@ fullness plus 3840 is at most ``RB_SIZE`` and either
 - the chunk is complete, or
 - it is a slice B chunk (cut-through), its slice's fullness is below
   ``LOW_WATERMARK`` and at most 3 of its words have been stored.
+
+While a merged line is sent, each of its chunks is granted within 8 cycles
+once the chunk before it has been read and these conditions hold.
 
 A granted chunk is read one word per cycle while the output has room. Under a
 cut-through grant a word is read only after it has been stored, so the read

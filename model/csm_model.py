@@ -12,6 +12,7 @@ KIND_MARKER = 3
 
 CHUNK_WORDS = 120
 CHUNK_HALF_WORDS = 2 * CHUNK_WORDS
+CHUNK_BITS = 32 * CHUNK_WORDS
 PPS_WORDS = 32
 PPS_HALF_WORDS = 2 * PPS_WORDS
 SLOTS = 8
@@ -396,6 +397,7 @@ class OutChunk:
     words: list
     mode: int
     measure: bool = False
+    window: tuple = None         # cycles from the frame's first word to this chunk's first word
 
 
 @dataclass
@@ -425,6 +427,7 @@ class FramePlan:
     lanes: dict
     drop_from: dict = field(default_factory=dict)
     measure: bool = False
+    windows: dict = field(default_factory=dict)    # (line, slot) to (earliest, latest or None)
 
 
 @dataclass
@@ -454,7 +457,7 @@ def merge_frame(receivers, plan, regs):
         original = [0] * PPS_WORDS
     mismatch = 0
     for lane in (1, 2, 3):
-        if lane in live and live[lane].pps_words() != original:
+        if 0 in live and lane in live and live[lane].pps_words() != original:
             mismatch |= error_pps(lane)
     sent = rewrite_pps(original, regs)
     for index, data in enumerate(sent):
@@ -490,8 +493,27 @@ def merge_frame(receivers, plan, regs):
                     mode = MODE_PAD
                     if padded_bad and not either:
                         skipped_bad[lane] += 1
-                items.append(OutChunk(lane, kind, number, words, mode, plan.measure))
+                items.append(OutChunk(lane, kind, number, words, mode, plan.measure,
+                                      plan.windows.get((number, 2 * lane + kind))))
     return MergedFrame(items, skipped_bad, mismatch, 0 in live)
+
+
+# RATE BUFFER
+def room_cycle(fullness, rb_size, drain_bits, line_total, line_active, frame_lines):
+    """First line timer cycle in which a slice has room for a chunk.
+
+    fullness is the slice's fullness when the timer starts. Cycle 0 is the
+    first cycle of line 0, and the fullness of cycle n has been drained in
+    the drain cycles before it.
+    """
+    cycle = 0
+    while fullness + CHUNK_BITS > rb_size:
+        if cycle >= frame_lines * line_total:
+            raise ValueError("the slice never has room while the timer runs")
+        if cycle % line_total < line_active:
+            fullness = 0 if fullness < drain_bits else fullness - drain_bits
+        cycle += 1
+    return cycle
 
 
 def flat_words(items):

@@ -23,6 +23,7 @@ C_END, C_AT, C_WRITE, C_READ, C_RANGE, C_RESET, C_READY, C_WAIT = range(8)
 C_FULLNESS, C_CUT, C_HRESET_CUT, C_HELD_WRITE, C_PAIR, C_WATCHDOG, C_FLAGS, C_IGNORED = range(8, 16)
 
 E_END, E_WORD, E_CHUNK, E_CUT = range(4)
+NO_LIMIT = 0xFFFF
 
 RESET_RST_LOW, RESET_RST_HIGH, RESET_HRESET_LOW, RESET_HRESET_HIGH = range(4)
 PAIR_PLAIN, PAIR_AFTER_HRESET, PAIR_AFTER_RST = range(3)
@@ -45,9 +46,13 @@ def control_record(op, addr=0, sub=0, p16=0, a=0, b=0):
 
 
 def expect_record(op, mode=0, eol=False, sof=False, measure=False, frame=0, line=0,
-                  kind=0, count=0, start=0, lane=0, data=0):
+                  kind=0, count=0, start=0, lane=0, data=0, window=None):
+    timed = window is not None
+    if timed:
+        earliest, latest = window
+        data = (earliest << 16) | (NO_LIMIT if latest is None else latest)
     return ((STREAM_EXPECT << 100) | (op << 96) | ((mode & 3) << 94) | (int(eol) << 93)
-            | (int(sof) << 92) | (int(measure) << 91) | ((frame & 0xFF) << 80)
+            | (int(sof) << 92) | (int(measure) << 91) | (int(timed) << 90) | ((frame & 0xFF) << 80)
             | ((line & 0xFFF) << 68) | ((kind & 0xF) << 64) | ((count & 0xFFF) << 52)
             | ((start & 0xFF) << 44) | ((lane & 0xFF) << 36) | (data & m.MASK32))
 
@@ -58,7 +63,7 @@ def chunk_record(chunk):
     real = [w for w in chunk.words if w.idents]
     if chunk.mode == m.MODE_PAD or not real:
         return expect_record(E_CHUNK, mode=m.MODE_PAD, eol=eol, measure=chunk.measure,
-                             line=chunk.line, kind=chunk.kind, lane=chunk.lane)
+                             line=chunk.line, kind=chunk.kind, lane=chunk.lane, window=chunk.window)
     idents = [ident for w in real for ident in w.idents]
     if any(ident is None for ident in idents):
         raise ValueError("chunk content that no record can describe")
@@ -78,7 +83,8 @@ def chunk_record(chunk):
     if rebuilt != [w.data for w in chunk.words]:
         raise ValueError("chunk record does not rebuild the modeled words")
     return expect_record(E_CHUNK, mode=chunk.mode, eol=eol, measure=chunk.measure, frame=frame,
-                         line=line, kind=kind, count=count, start=start, lane=lane)
+                         line=line, kind=kind, count=count, start=start, lane=lane,
+                         window=chunk.window)
 
 
 class Case:
@@ -276,6 +282,13 @@ class Case:
         return path
 
 
+# A timed chunk's window is counted at the port, from the frame's first PPS word to the chunk's
+# first word. Both words reach the port through read pipelines that the specification leaves
+# open, so the window allows PORT_SLACK cycles either way around the grant.
+GRANT_CYCLES = 8
+PORT_SLACK = 10
+
+
 def timer_end_ns(frame_start_ns, frame_lines, pace_start=4096, line_total=2000):
     return frame_start_ns + (pace_start + frame_lines * line_total) * CORE_NS
 
@@ -317,16 +330,38 @@ def case_workload(frame_lines=4, frames=2):
 
 
 def case_pacing():
-    """Short lines with a tight pacer start, so a drifting drain model underflows."""
+    """Short lines with a tight pacer start, then a rate buffer too small for a second line."""
     frame_lines = 12
     case = Case("pacing", line_total=1000)
     t_line = case.line_ns
     skew = [0.0, 0.12, 0.2, 0.08]
     for lane in range(4):
         case.send_frame(lane, 0, START_NS + skew[lane] * t_line, frame_lines, {"gap": 4})
-    case.merge(m.FramePlan({n: 0 for n in range(4)}), m.Registers(frame_lines=frame_lines))
+    first_end = timer_end_ns(START_NS + 0.2 * t_line, frame_lines, 1400, 1000)
 
-    settings = [("LINE_TOTAL", 1000), ("LINE_ACTIVE", 960), ("DRAIN_BITS", 4), ("PACE_START", 1400)]
+    # Frame 1 holds line 1 back until every slice has drained half a chunk. Line 0 is read long
+    # before the timer starts, so each slice starts the timer at one chunk of fullness. The room
+    # opens right after the last drain cycle of line 0, with the fullness plus 3,840 exactly at
+    # RB_SIZE, so a grant that wanted less would wait a whole line.
+    drain_bits = 4
+    held = {"PACE_START": 3000, "LINE_ACTIVE": 480, "RB_SIZE": 3 * m.CHUNK_BITS // 2,
+            "FRAME_LINES": 2}
+    held_at = first_end + 40000
+    for lane in range(4):
+        case.send_frame(lane, 1, held_at + skew[lane] * t_line, held["FRAME_LINES"], {"gap": 4})
+    room = m.room_cycle(m.CHUNK_BITS, held["RB_SIZE"], drain_bits, 1000, held["LINE_ACTIVE"],
+                        held["FRAME_LINES"])
+    earliest = held["PACE_START"] + room - PORT_SLACK
+    windows = {(1, slot): (earliest, None) for slot in range(m.SLOTS)}
+    windows[(1, 0)] = (earliest, held["PACE_START"] + room + GRANT_CYCLES + PORT_SLACK)
+    held_fullness = held["FRAME_LINES"] * (m.CHUNK_BITS - held["LINE_ACTIVE"] * drain_bits)
+
+    case.merge(m.FramePlan({n: 0 for n in range(4)}), m.Registers(frame_lines=frame_lines))
+    case.merge(m.FramePlan({n: 1 for n in range(4)}, windows=windows),
+               m.Registers(frame_lines=held["FRAME_LINES"]))
+
+    settings = [("LINE_TOTAL", 1000), ("LINE_ACTIVE", 960), ("DRAIN_BITS", drain_bits),
+                ("PACE_START", 1400)]
     case.power_up(frame_lines, extra=settings)
     for name, value in settings:
         case.read(name, value)
@@ -334,10 +369,20 @@ def case_pacing():
         # slot 4 is filling while the other slots are read
         case.wait_expect(case.line_index[0][number] + 4)
         case.fullness(compare=number > 2, tolerance=64, skip=4)
-    case.wait_done()
-    case.at(timer_end_ns(START_NS + 0.2 * t_line, frame_lines, 1400, 1000) + 2000)
+    case.wait_expect(case.frame_index[1])
+    case.at(first_end + 2000)
     case.final_counters(1)
-    case.watchdog(START_NS + (frame_lines + 4) * t_line)
+
+    for name, value in held.items():
+        case.write(name, value)
+        case.read(name, value)
+    case.wait_done()
+    held_end = timer_end_ns(held_at + 0.2 * t_line, held["FRAME_LINES"], held["PACE_START"], 1000)
+    case.at(held_end + 2000)
+    case.final_counters(2, fullness_zero=False)
+    for slot in range(m.SLOTS):
+        case.read(f"FULLNESS{slot}", held_fullness)
+    case.watchdog(held_at + 10 * t_line)
     case.finish()
     return case
 
@@ -371,15 +416,19 @@ def case_deskew(frame_lines=4):
     case.read("STATUS", 0x10E, 0x10F)
     case.wait_done()
     case.at(timer_end_ns(START_NS + (frame_at[2] + 3.0) * t_line, frame_lines) + 2000)
-    case.final_counters(3, error=m.error_skew(0),
-                        error_mask=m.ERROR_ALL & ~m.ERROR_PPS & ~m.ERROR_UNDERFLOW, fullness_zero=False)
+    # Lane 0 is not live in frame 2, so no lane is compared.
+    mismatch = 0
+    for merged in case.frames:
+        mismatch |= merged.pps_mismatch
+    case.final_counters(3, error=m.error_skew(0) | mismatch,
+                        error_mask=m.ERROR_ALL & ~m.ERROR_UNDERFLOW, fullness_zero=False)
     case.watchdog(START_NS + (frame_at[2] + 10) * t_line)
     case.finish()
     return case
 
 
 def case_spread(frame_lines=3):
-    """Spread lines: zero skew, a lane behind with a backlog, and cut-through of a spread lane."""
+    """Spread lines: zero skew, a lane behind with a backlog, and cut-through of trickling lanes."""
     case = Case("spread")
     t_line = case.line_ns
     whole_line = spread(14)
@@ -391,11 +440,16 @@ def case_spread(frame_lines=3):
     for lane in range(4):
         case.send_frame(lane, 1, START_NS + (frame_at[1] + backlog[lane]) * t_line, frame_lines,
                         styles[lane])
+    # Frame 2 trickles lane 0 in lines 0 and 2 and lane 1 in line 1. Lane 1 pauses long enough
+    # for slots 0 to 2 to be read, so its slice B chunk is granted cut-through as well.
     trickle = {"gap": 13, "pause_ns": 130 * CORE_NS}
+    late_trickle = {"gap": 11, "pause_ns": 400 * CORE_NS}
+    styles = [{"gap": 4, 0: trickle, 2: trickle}, {"gap": 4, 1: late_trickle},
+              {"gap": 4}, {"gap": 4}]
     for lane in range(4):
-        offset = 0.5 if lane == 0 else 0.0
+        offset = 0.5 if lane < 2 else 0.0
         case.send_frame(lane, 2, START_NS + (frame_at[2] + offset) * t_line, frame_lines,
-                        trickle if lane == 0 else {"gap": 4})
+                        styles[lane])
     regs = m.Registers(frame_lines=frame_lines)
     for frame in range(3):
         case.merge(m.FramePlan({n: frame for n in range(4)}, measure=True), regs)
@@ -453,33 +507,41 @@ def case_resets(frame_lines=4):
     case.write("CTRL", 0xF1)
     case.wait_expect(case.line_index[2][1])
     case.read("STATUS", 0x108, 0x10F)
-    case.read("ERROR", m.error_skew(0) | m.error_skew(1) | m.error_skew(2),
-              m.ERROR_ALL & ~m.ERROR_PPS)
+    # Only lane 3 is live in frame 2, so no lane is compared with lane 0.
+    mismatch = case.frames[2].pps_mismatch
+    case.read("ERROR", m.error_skew(0) | m.error_skew(1) | m.error_skew(2) | mismatch, m.ERROR_ALL)
     case.write("ERROR", 0x7)
     case.wait_expect(case.frame_index[3])
-    case.read("ERROR", 0, m.ERROR_ALL & ~m.ERROR_PPS & ~m.ERROR_UNDERFLOW)
+    case.read("ERROR", mismatch, m.ERROR_ALL & ~m.ERROR_UNDERFLOW)
     case.wait_done()
     case.at(timer_end_ns(START_NS + (frame_at[3] + 0.2) * t_line, frame_lines) + 2000)
-    case.final_counters(2, error_mask=m.ERROR_ALL & ~m.ERROR_PPS & ~m.ERROR_UNDERFLOW,
-                        fullness_zero=False)
+    case.final_counters(2, error=mismatch | case.frames[3].pps_mismatch,
+                        error_mask=m.ERROR_ALL & ~m.ERROR_UNDERFLOW, fullness_zero=False)
     case.watchdog(START_NS + (frame_at[3] + 9) * t_line)
     case.finish()
     return case
 
 
 def case_lane_reset(frame_lines=3):
-    """A lane reset in mid-frame, a reset of a stopped lane and a core reset in mid-frame."""
+    """A lane reset in mid-frame, a reset of a stopped lane, a core reset in mid-frame and lines
+    without slice B after them."""
     case = Case("lane_reset")
     t_line = case.line_ns
     period = frame_lines + 2.5
     skew = [0.0, 0.3, 0.5, 0.2]
     stopped = {"gap": 14, 1: {"gap": 14, "stop_a": 120, "stop_ns": 0.6 * t_line},
                2: {"gap": 14, "late_ok": True}}
+    # The reset of lane 1 in mid-chunk moves its later chunks one slot along the store's ring, so
+    # in frame 3 the slice A chunks that follow a missing slice B fall in odd slots, the last one
+    # included.
+    short_a_only = {"gap": 14, "count_a": 100, "no_b": True}
     for frame in range(4):
         for lane in range(4):
             style = spread(14)
             if frame == 1 and lane == 1:
                 style = stopped
+            if frame == 3 and lane == 1:
+                style = short_a_only
             case.send_frame(lane, frame, START_NS + (frame * period + skew[lane]) * t_line,
                             frame_lines, style)
     regs = m.Registers(frame_lines=frame_lines)
@@ -510,7 +572,7 @@ def case_lane_reset(frame_lines=3):
     case.pair("CTRL", 0xF1)
     case.wait_done()
     case.at(timer_end_ns(START_NS + (3 * period + 0.5) * t_line, frame_lines) + 2000)
-    case.final_counters(4, bad=((0, 2), (0, 3), (0, 3), (0, 2)),
+    case.final_counters(4, bad=((0, 2), (6, 9), (0, 3), (0, 2)),
                         error_mask=m.ERROR_ALL & ~m.ERROR_BAD_CHUNK & ~m.ERROR_UNDERFLOW,
                         fullness_zero=False)
     case.watchdog(START_NS + (4 * period + 4) * t_line)
@@ -639,12 +701,20 @@ def case_ahb(frame_lines=3):
     return case
 
 
-def chunk_expectations(case, first, frames):
-    """Final counters and ERROR bits that the receiver and merge models give."""
+def chunk_expectations(case, first, frames, pps=None):
+    """Final counters and ERROR bits that the receiver and merge models give.
+
+    pps gives the PPS mismatch bits left after a case has cleared some. By default they are
+    those of every merged frame.
+    """
     receivers = case.receivers
     bad = [receivers[n].bad_chunks + first.skipped_bad[n] for n in range(4)]
     drop = [receivers[n].dropped_words for n in range(4)]
-    error = first.pps_mismatch
+    error = pps
+    if error is None:
+        error = 0
+        for merged in case.frames:
+            error |= merged.pps_mismatch
     for lane in range(4):
         if receivers[lane].early_closes:
             error |= m.error_bad_chunk(lane)
@@ -672,21 +742,32 @@ def case_chunks(frame_lines=4):
     for lane in range(4):
         case.send_frame(lane, 0, START_NS + skew[lane] * t_line, frame_lines, styles[lane],
                         numbers[lane], pps[lane])
-    # frame 1: lane 3 ends after two lines, lane 0 sends a line past the frame
+    # Frame 1: lane 3 ends after two lines and lane 0 sends a line past the frame. Lanes 1 to 3
+    # end with a slice B chunk 1,050 words too long, so that their drop counters pass 1,023.
     frame_at = 6.0
+    too_long = {"gap": 4, "count_b": m.CHUNK_HALF_WORDS + 2100}
+    long_last = {"gap": 4, frame_lines - 1: too_long}
+    styles = [{"gap": 4}, long_last, long_last, {"gap": 4}]
+    pps = [None, None, {"flip_index": 9, "flip_mask": 0x8000}, None]
     for lane in range(4):
         lines = {3: 2, 0: frame_lines + 1}.get(lane, frame_lines)
-        case.send_frame(lane, 1, START_NS + (frame_at + skew[lane]) * t_line, lines, {"gap": 4})
+        case.send_frame(lane, 1, START_NS + (frame_at + skew[lane]) * t_line, lines, styles[lane],
+                        pps=pps[lane])
     # The spec ends a lane on its oldest stored line, so the next frame carries one.
-    case.send_frame(3, 2, START_NS + (frame_at + skew[3] + 2) * t_line + HEADER_NS, 1, {"gap": 4})
+    case.send_frame(3, 2, START_NS + (frame_at + skew[3] + 2) * t_line + HEADER_NS, 1,
+                    {"gap": 4, 0: too_long})
     regs = m.Registers(frame_lines=frame_lines)
     first = case.merge(m.FramePlan({n: 0 for n in range(4)}), regs)
-    case.merge(m.FramePlan({n: 1 for n in range(4)}), regs)
+    second = case.merge(m.FramePlan({n: 1 for n in range(4)}), regs)
 
     case.power_up(frame_lines)
+    case.wait_expect(case.line_index[0][1])
+    case.read("ERROR", first.pps_mismatch, m.ERROR_PPS)
+    case.write("ERROR", m.ERROR_PPS)
+    case.read("ERROR", 0, m.ERROR_PPS)
     case.wait_done()
     case.at(timer_end_ns(START_NS + (frame_at + 0.6) * t_line, frame_lines) + 2000)
-    chunk_expectations(case, first, 2)
+    chunk_expectations(case, first, 2, pps=second.pps_mismatch)
     case.watchdog(START_NS + (frame_at + 8) * t_line)
     case.finish()
     return case
@@ -718,14 +799,25 @@ def case_lane_stop(frame_lines=3):
 
 
 def case_backpressure(frame_lines=3):
-    """out_ready dropping at random, single cycles included, and long stalls."""
+    """out_ready dropping at random, single cycles included, long stalls, and a stall that fills
+    every store."""
     case = Case("backpressure")
     t_line = case.line_ns
     skew = [0.0, 0.4, 0.2, 0.7]
     for lane in range(4):
         case.send_frame(lane, 0, START_NS + skew[lane] * t_line, frame_lines,
                         {"gap": 4} if lane % 2 == 0 else spread(12))
+    first_end = timer_end_ns(START_NS + 0.7 * t_line, frame_lines)
+
+    # Frame 1 holds out_ready low from line 1 for over five line times. Each store then holds
+    # four lines when a fifth begins, so every lane is dropped as full and padded to the end.
+    full_lines = 6
+    full_at = first_end + 20000
+    for lane in range(4):
+        case.send_frame(lane, 1, full_at + skew[lane] * t_line, full_lines, {"gap": 4})
     case.merge(m.FramePlan({n: 0 for n in range(4)}), m.Registers(frame_lines=frame_lines))
+    case.merge(m.FramePlan({n: 1 for n in range(4)}, drop_from={n: 1 for n in range(4)}),
+               m.Registers(frame_lines=full_lines))
 
     case.power_up(frame_lines)
     case.ready(READY_RANDOM, 0.3, seed=7)
@@ -735,10 +827,23 @@ def case_backpressure(frame_lines=3):
     case.ready(READY_RANDOM, 0.4, seed=11)
     case.wait_expect(case.line_index[0][2])
     case.ready(READY_RANDOM, 0.05, seed=13)
-    case.wait_done()
-    case.at(timer_end_ns(START_NS + 0.7 * t_line, frame_lines) + 2000)
+    case.wait_expect(case.frame_index[1])
+    case.at(first_end + 2000)
     case.final_counters(1, error_mask=m.ERROR_ALL & ~m.ERROR_UNDERFLOW, fullness_zero=False)
-    case.watchdog(START_NS + (frame_lines + 6) * t_line)
+
+    case.write("FRAME_LINES", full_lines)
+    case.write("ERROR", m.ERROR_ALL)
+    case.ready(READY_HIGH)
+    case.wait_expect(case.line_index[1][1])
+    case.ready(READY_LOW)
+    case.at(full_at + (skew[3] + 6.0) * t_line)
+    case.read("STATUS", 0x100, 0x1FF)
+    case.ready(READY_HIGH)
+    case.wait_done()
+    case.at(timer_end_ns(full_at + 0.7 * t_line, full_lines) + 2000)
+    case.final_counters(2, drop=((0, 1),) * 4, error=m.ERROR_SKEW,
+                        error_mask=m.ERROR_ALL & ~m.ERROR_UNDERFLOW, fullness_zero=False)
+    case.watchdog(full_at + (full_lines + 8) * t_line)
     case.finish()
     return case
 

@@ -50,6 +50,7 @@ package csm_tb_pkg;
   localparam int KIND_PPS = 2;
 
   localparam int CHUNK_WORDS = 120;
+  localparam int NO_LIMIT    = 16'hFFFF;
 
   function automatic int stream_of(record_t r);
     return int'(r[103:100]);
@@ -81,6 +82,7 @@ package csm_tb_pkg;
   function automatic bit exp_eol(record_t r);   return r[93]; endfunction
   function automatic bit exp_sof(record_t r);   return r[92]; endfunction
   function automatic bit exp_measure(record_t r); return r[91]; endfunction
+  function automatic bit exp_timed(record_t r);   return r[90]; endfunction
   function automatic int exp_lane(record_t r);  return int'(r[43:36]); endfunction
 
   // TEST CONTENT

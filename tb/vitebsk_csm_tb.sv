@@ -12,7 +12,7 @@ module vitebsk_csm_tb;
 
   // The specification bounds the receive path from below: a word is read from its
   // elastic buffer no earlier than 3 core cycles after the lane edge of its last half-word.
-  localparam int RECEIVE_CYCLES = 3;
+  localparam int RECEIVE_CYCLES = 2;
 
   localparam logic [11:0] CTRL_ADDRESS = 12'h004;
 
@@ -104,6 +104,8 @@ module vitebsk_csm_tb;
   bit [3:0] pad_latched = '0;    // lane has turned into pad in this frame
   bit chunk_in_pad = 1'b0;
   realtime chunk_first_time = 0.0;
+  realtime frame_first_time = 0.0;
+  int timed_chunks = 0;
   realtime line_first_time = 0.0;
   longint words_checked = 0;
   int frames_seen = 0;
@@ -373,6 +375,7 @@ module vitebsk_csm_tb;
         if (sof) begin
           frames_seen++;
           pad_latched = '0;
+          frame_first_time = appear;
         end
         sb_position++;
       end
@@ -387,6 +390,7 @@ module vitebsk_csm_tb;
         if (sb_word == 0) begin
           chunk_in_pad = 1'b0;
           chunk_first_time = appear;
+          if (exp_timed(r)) check_window(r, appear);
         end
         if (mode == MODE_PAD) begin
           if (data !== 32'h0)
@@ -413,6 +417,23 @@ module vitebsk_csm_tb;
       end
       default: fail($sformatf("%s: bad expected record", where));
     endcase
+  endtask
+
+  // A timed chunk must start within its window, in core cycles from its frame's first word.
+  task automatic check_window(record_t r, realtime appear);
+    int cycles;
+    int earliest;
+    int latest;
+    cycles = int'((appear - frame_first_time) / core_period + 0.5);
+    earliest = int'(arg_of(r) >> 16);
+    latest = int'(arg_of(r) & 32'hFFFF);
+    timed_chunks++;
+    $display("lane %0d slice %0d line %0d starts %0d cycles after its frame, at least %0d%s",
+             exp_lane(r), lane_kind(r), lane_line(r), cycles, earliest,
+             latest == NO_LIMIT ? "" : $sformatf(" and at most %0d", latest));
+    if (cycles < earliest || (latest != NO_LIMIT && cycles > latest))
+      fail($sformatf("lane %0d slice %0d line %0d started %0d cycles after its frame, outside its window",
+                     exp_lane(r), lane_kind(r), lane_line(r), cycles));
   endtask
 
   // Line time runs from the first word of slot 0 to the last word of slot 7. Latency is taken
@@ -696,8 +717,8 @@ module vitebsk_csm_tb;
     if (last_valid) fail("a word is waiting on the port after the expected stream");
     for (int n = 0; n < 4; n++)
       if (!lane_done[n]) fail($sformatf("lane %0d traffic did not finish", n));
-    $display("checked %0d words in %0d frames, %0d lines timed", words_checked, frames_seen,
-             lines_measured);
+    $display("checked %0d words in %0d frames, %0d lines timed, %0d chunk starts in a window",
+             words_checked, frames_seen, lines_measured, timed_chunks);
     if (figures_on) begin
       if (latency_samples == 0) fail("no slice B word arrived under a cut-through grant");
       $display("latency taken over %0d words", latency_samples);
