@@ -37,7 +37,7 @@ $(STAMPS)/%.sha256: % FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global-place scan place cts global-route route eco final gds timing layout picture power-sources \
+.PHONY: signoff synth floorplan global-place scan place cts global-route route eco final gds timing layout picture power-sources \
 	check-floorplan check-floorplan-case ci-flow equiv early ci sources signoff-timing clean-flow model
 
 # LIBRARIES
@@ -225,6 +225,16 @@ early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
 ci: sources check-floorplan-case ci-flow equiv early
+
+# WHOLE SIGN-OFF
+# Every sign-off check on the layout that make builds, in sign-off's own folder, and then the
+# project's own checks. Both always run, and the target fails if either fails. With RECORD=1 the
+# run also renews runs/signoff.csv.
+signoff: layout
+	status=0; \
+	signoff run signoff/$(DESIGN).toml $(if $(RECORD),--record) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

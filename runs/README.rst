@@ -29,8 +29,63 @@ area without taps and macros.
      - not run
      - 22,456
      - 208,248
+   * - route-1
+     - 31802ec
+     - GDS and whole sign-off
+     - +1.332
+     - 0
+     - -0.573 (shift)
+     - not recorded
+     - 0
+     - 24,559
+     - not recorded
+   * - route-2
+     - 4dca7d1
+     - GDS
+     - +1.077
+     - 0
+     - +0.131
+     - 1
+     - 0
+     - 24,494
+     - 286,475
+   * - route-3
+     - 2dc177e
+     - GDS
+     - +1.643
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 24,597
+     - 290,484
+   * - signoff-1
+     - 20de42c
+     - whole sign-off, PASS
+     - +1.643
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 24,597
+     - 290,484
+   * - clock-1
+     - 2dc177e
+     - clock tree trials
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
 
 Records
 -------
 
 - place-1.rst: first synthesis and placement of the full RTL.
+- route-1.rst: first layout to GDS and first whole sign-off.
+- route-2.rst: clock buffer names and repair in the test cones.
+- route-3.rst: receiver gates in their regions, tie cells, ECO slew repair.
+- signoff-1.rst: first whole sign-off that passes.
+- clock-1.rst: core clock tree against its insertion and skew targets.

@@ -23,7 +23,9 @@ and scan rules script and its bad case, the equivalence proof of the placed netl
 RTL, and sign-off's early checks on the placed DEF. It takes about 4 minutes. The bench's case files in `tests/cases/` are made by
 `python3 model/gen_cases.py`.
 
-Other targets: `make layout` (synthesis to GDS and final timing, about 5 minutes on 8 threads),
+Other targets: `make layout` (synthesis to GDS and final timing, about 3 minutes on 8 threads),
+`make signoff` (the layout, the whole sign-off and the project's own checks, about 20 minutes;
+`RECORD=1` renews `runs/signoff.csv`),
 `make checks` and `make checks-cases` (the project's own checks and their bad inputs), `make model`
 (the store's protocol models, outside CI), `make picture`.
 
@@ -36,41 +38,67 @@ merges the GDS. The block is flat, so there is no flat timing across a hierarchy
 
 ## Status
 
-Figures come from commit 31802ec's flow scripts (layout of 2026-12-22 07:53) and the whole
-sign-off run `full1` of 2026-12-22 on that layout, unless a row says otherwise.
+Figures come from commit 20de42c: its flow scripts, the whole sign-off run `full2` on the layout
+they make (SIGNOFF PASS, recorded in `runs/signoff.csv`) and `make checks` on that layout,
+unless a row says otherwise. The record of each run is in `runs/`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Placed standard cells | about 37,000 (plan corrected to about 23,000) | 24,559 placed, 15,505 synthesized | met as corrected |
-| Utilization at the floorplan | 46% | 46.03% floorplan, 47.50% final | met |
-| Core setup WNS at ss, func | 0 or better | +1.332 ns | met |
-| Hold WNS, func, all corners | 0 or better | +0.149 ns (ff) | met |
-| Hold WNS, shift mode | 0 or better | -0.573 ns (ss) | open |
-| Slew at ss | at most 0.75 ns | 1,077 pins over, worst 5.648 ns | open |
-| Scan-clock port skew, shift | at most 1.2 ns | 1.344 ns | open |
-| core_clk insertion / skew at ss | at most 3.5 / 0.6 ns | 4.226 / 0.765 ns (own clock report) | open |
-| Lane clock skew at ss | at most 0.5 ns | 0.597 ns lane 0, 0.538 ns lane 2 | open |
-| Gray-bus delay / spread | at most 8.0 / 1.5 ns | 3.373 / 0.979 ns (ss) | met |
-| Routing DRC, LVS, DRC deck | clean | 0 markers, LVS and DRC pass | met |
-| Antenna | clean | 13 nets into SRAM data pins | open |
-| line_cycles / latency_cycles | at most 2,000 / 10 | 1,338 / 8 (workload run, commit 15bfc2c) | met |
-| Bench runs | 12, all passing | 11 pass; lane_stop fails (a word before a lane clock stop leaves as pad) | open |
-| Coverage, lines / branches | 90% / 90% | 99.5% / 98.4% with lane_stop left out | open until every run passes |
-| Mutants | 26 of 30 and 14 of 20 | 23 of 30 with lane_stop left out | open |
-| Gate simulation | every run on both netlists | not run (lane_stop, netlist name clash) | open |
-| Power and IR drop | IR at most 3% | not measured (netlist name clash) | open |
-| Equivalence, placed netlist to RTL | proved | EQUIVALENT | met |
-| Scan shift of the final netlist | every chain | 8 chains, 4,819 flops, pass | met |
+| Placed standard cells | about 37,000 (plan corrected to about 23,000) | 24,597 placed, 15,384 synthesized | met as corrected |
+| Utilization at the floorplan | 46% | 46.01% floorplan, 47.55% final | met |
+| Setup WNS, both modes, ss | 0 or better | +1.643 ns | met |
+| Hold WNS, both modes, ss, tt and ff | 0 or better | +0.134 ns | met |
+| Slew, capacitance and fanout | within limits | no pin over | met |
+| core_clk insertion / skew at ss | at most 3.5 / 0.6 ns | 3.893 / 0.739 ns (own clock report) | open |
+| Lane clock insertion / skew at ss | at most 3.0 / 0.5 ns | 2.04 to 2.25 / 0.315 to 0.481 ns | met |
+| Gray-bus delay / spread, ss and ff | at most 8.0 / 1.5 ns | 2.686 / 0.990 ns (ss), 0.867 / 0.320 ns (ff) | met |
+| line_cycles / latency_cycles | at most 2,000 / 10 | 1,338 / 8 (workload run) | met |
+| Bench runs | 12, all passing | 12 pass, about 14 s | met |
+| Coverage, lines / branches | 90% / 90% | 99.5% / 98.4% | met |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | met |
+| Gate simulation | every run on both netlists | pass | met |
+| Static IR drop | at most 3% a rail | 1.17% (18.7 mV) | met |
+| Power, workload activity at ss | reported | 107.75 mW | reported |
+| Antenna, routing DRC, DRC deck, LVS | clean | pass | met |
+| Equivalence, placed netlist to RTL | proved | EQUIVALENT (CI) | met |
+| Scan shift of the final netlist | every chain | 8 chains, 4,743 flops, pass | met |
+| Four-state reset check | no unknown control output | pass | met |
+
+The SRAM has a typical timing view only, derated by 10% at every corner, so every figure on a
+path through an SRAM is an estimate. Power and IR drop rest on the SRAM power that Liberty and
+the 6 mW per macro of the specification give, and are estimates too.
+
+## RTL freeze
+
+The RTL is frozen at commit 44b7547. A later RTL change needs a reason from a report, a review
+or a failing test, and its commit message names it. Coverage runs in CI from this commit on.
 
 ## Closed and open
 
 Closed: the specification and review table, the store's protocol models, the reference model
-and eleven of the twelve bench runs, the RTL of every unit
-at full size, the constraints of both modes, the flow from synthesis to GDS with a scripted ECO
-stage, the project's own checks (Gray buses, clock trees, scan shift, four-state reset,
-utilization), each seen failing on its bad case.
+and the twelve bench runs, the RTL of every unit at full size, the constraints of both modes,
+the flow from synthesis to GDS with a scripted ECO stage, the whole sign-off (SIGNOFF PASS), and
+the project's own checks (Gray buses, clock trees, scan shift, four-state reset, utilization),
+each seen failing on its bad case.
 
-Open, each a row in `signoff/pending`: the lane_stop bench run, and with it coverage, mutants
-and gate simulation; the final netlist's clock buffer named like a net, which stops
-sign-off's netlist checks, power and IR; antenna at the SRAM data pins; slew; shift-mode hold
-and scan-clock skew; the clock-tree insertion and skew targets. RTL freeze is not declared yet.
+Open, each a row in `signoff/pending`:
+
+- The core clock tree misses its insertion and skew targets (3.893 / 0.739 ns against 3.5 /
+  0.6 ns). Six tree settings were tried besides the two earlier tree plans, and none met both
+  figures with the lane trees still in their limits (`runs/clock-1.rst`).
+- The locked limits plan 74,000 cells, twice the specification's 37,000 placed cells. The size
+  check passes, so the row is the project's own.
+
+Known weaknesses, none of them a failing check:
+
+- The bench never runs scan or test mode, never fills an elastic buffer (so `ERROR.overflow`
+  is not seen), and never saturates a counter.
+- One mutant survives, a stuck-at-1 on the framer's issue-valid term. We believe no input
+  reaches it, since the case needs lane 0's store at read index 119 while the pacer is on
+  slice 7, but this has not been proved.
+- The specification does not say whether a word dropped at a line-start marker on a full store
+  counts in `DROP_COUNT` (the bench accepts 0 or 1), nor where a half-word waiting for its pair
+  goes when a line ends by the time-out. The reference model keeps it in the closed chunk and
+  the RTL does not, so the bench avoids that case.
+- Hand-off views other than the GDS and the netlist (LEF, Liberty, SPEF, SDC as a set) have no
+  make target yet.
