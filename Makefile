@@ -37,7 +37,7 @@ $(STAMPS)/%.sha256: % FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: signoff synth floorplan global-place scan place cts global-route route eco final gds timing layout picture power-sources \
+.PHONY: signoff handoff synth floorplan global-place scan place cts global-route route eco final gds timing layout picture power-sources \
 	check-floorplan check-floorplan-case ci-flow equiv early ci sources signoff-timing clean-flow model
 
 # LIBRARIES
@@ -225,6 +225,27 @@ early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
 ci: sources check-floorplan-case ci-flow equiv early
+
+# HAND-OFF VIEWS
+# GDS, netlist, abstract LEF, the constraints of both modes, and a Liberty model and SPEF at each
+# corner that the flow times, in build/flow/handoff.
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_timing.rpt flow/handoff.tcl
+	rm -rf $(HANDOFF)
+	HANDOFF_CORNER=slow $(call run_layout,flow/handoff.tcl,$(BUILD)/logs/handoff_slow.log)
+	HANDOFF_CORNER=fast $(call run_layout,flow/handoff.tcl,$(BUILD)/logs/handoff_fast.log)
+	cp $(BUILD)/6_final.gds $(HANDOFF)/vitebsk_csm.gds
+	cp $(BUILD)/6_final.v $(HANDOFF)/vitebsk_csm.v
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		cp $(BUILD)/parasitics/final_$$corner.spef $(HANDOFF)/vitebsk_csm_$$corner.spef || exit 1; \
+	done
+	for view in vitebsk_csm.gds vitebsk_csm.v vitebsk_csm.lef vitebsk_csm_func.sdc vitebsk_csm_shift.sdc \
+		vitebsk_csm_ss_100C_1v60.lib vitebsk_csm_ff_n40C_1v95.lib \
+		vitebsk_csm_ss_100C_1v60.spef vitebsk_csm_ff_n40C_1v95.spef; do \
+		test -s $(HANDOFF)/$$view || { echo "hand-off view $$view is missing or empty"; exit 1; }; \
+	done
+	ls -l $(HANDOFF)
 
 # WHOLE SIGN-OFF
 # Every sign-off check on the layout that make builds, in sign-off's own folder, and then the

@@ -26,6 +26,8 @@ RTL, and sign-off's early checks on the placed DEF. It takes about 4 minutes. Th
 Other targets: `make layout` (synthesis to GDS and final timing, about 3 minutes on 8 threads),
 `make signoff` (the layout, the whole sign-off and the project's own checks, about 20 minutes;
 `RECORD=1` renews `runs/signoff.csv`),
+`make handoff` (GDS, netlist, abstract LEF, SDC of both modes, Liberty and SPEF at ss and ff,
+in `build/flow/handoff`),
 `make checks` and `make checks-cases` (the project's own checks and their bad inputs), `make model`
 (the store's protocol models, outside CI), `make picture`.
 
@@ -100,5 +102,5 @@ Known weaknesses, none of them a failing check:
   counts in `DROP_COUNT` (the bench accepts 0 or 1), nor where a half-word waiting for its pair
   goes when a line ends by the time-out. The reference model keeps it in the closed chunk and
   the RTL does not, so the bench avoids that case.
-- Hand-off views other than the GDS and the netlist (LEF, Liberty, SPEF, SDC as a set) have no
-  make target yet.
+- The hand-off views (`make handoff`) cover the slow and fast corners only. The Liberty models
+  are written in functional mode, and were not yet read back by a level above.
