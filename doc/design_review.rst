@@ -10,7 +10,7 @@ revised plan added DR-13 to DR-17. Every fix below is now in the
 Vitebsk-CSM implementation plan or the Vitebsk-CSM interface specification.
 
 The last column names the run that must cover each finding. The runs named
-are the top-level bench's; all pass but case=lane_stop.
+are the top-level bench's, and all of them pass.
 
 .. list-table::
    :header-rows: 1
@@ -117,8 +117,7 @@ are the top-level bench's; all pass but case=lane_stop.
        a marker, a lane reset or ``LINE_TOTAL`` cycles without a word) pads
        it and counts it bad. Words past the 120th are dropped and counted.
      - Runs case=chunks (short and long chunks) and case=lane_stop (clock
-       stopped in mid-chunk), which fails: a word taken on the last edge
-       before the stop leaves as pad
+       stopped in mid-chunk, every word sent before the stop kept)
    * - DR-9
      - Registered ready loses a word
      - W1 is on the port and ``out_ready`` falls for one cycle. With only a
