@@ -546,6 +546,14 @@ The eight macros take 8 x 683.1 x 416.54 = 2.276 mm². Alone they need
 outline. At the planned size the outline is about 2,950 x 1,840 um. Every
 10,000 um² of cells and taps adds about 21,700 um².
 
+The frozen netlist has 205,910 um² of cells after the scan swap. The taps
+fill a fixed share of every row outside the macro halos, so the floorplan
+script solves for the core area in which cells, taps and macros come to 46%,
+which gives 5,505,610 um². At 1.6:1, rounded to the 0.46 um site and the
+2.72 um row, the core is 2,967.92 x 1,855.04 um. A margin of 10.12 um on the
+east and west and 10.88 um on the north and south (10 um rounded up to a site
+and a row) gives a die of 2,988.16 x 1,876.80 um, or 5,608,180 um².
+
 Macros
 ~~~~~~
 
@@ -825,6 +833,10 @@ outline, the cell count changes the outline by little.
      - 15,513, of which 4,819 registers
    * - Placed, before the clock tree (run place-1)
      - 22,456
+   * - Synthesized at RTL freeze (run signoff-1)
+     - 15,384, of which 4,743 registers
+   * - Placed at RTL freeze, taps and fill aside (run signoff-1)
+     - 24,597
 
 The first synthesis confirms the lower figure. The stores and the pacer are
 larger than estimated because of per-entry counts, incrementers and the
