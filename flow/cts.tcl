@@ -104,8 +104,72 @@ legalize
 estimate_parasitics -placement
 
 # CLOCK TREES
+# Built with the SRAM clock pins on it, the core tree reached them about 0.08 ns before the
+# registers on average and set its skew. The pins leave the core net for the build and join the
+# register tree afterwards.
+set core_net [[[$block findInst u_core_clock_mux.u_cell] findITerm X] getNet]
+set sram_clock_pins [lmap iterm [$core_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $sram_master} { set iterm } else continue
+}]
+foreach iterm $sram_clock_pins {
+    $iterm disconnect
+}
 set_cts_config -skip_nets $gated_nets
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_sink_cluster {*}$hook_tree_options
+
+# SRAM CLOCK PINS
+# A pin near a register joins that register's leaf net. A far pin gets a leaf buffer of its own,
+# fed from the nearest net above a leaf, so that it passes as many stages as the registers do.
+# Only buffer leaves are used, because the net above an inverter has the opposite edge.
+proc nearest_net {nets x y} {
+    set best_net NULL
+    set best_distance inf
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            if {!$found} continue
+            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$distance < $best_distance} {
+                set best_net $net
+                set best_distance $distance
+            }
+        }
+    }
+    list $best_net $best_distance
+}
+
+set leaves [dict create]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set driver [[[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput] getInst]
+    if {[string match *clkbuf* [[$driver getMaster] getName]]} { dict set leaves [$driver getName] $driver }
+}
+set leaf_nets [lmap driver [dict values $leaves] { [$driver findITerm X] getNet }]
+set upper_nets [lsort -unique [lmap driver [dict values $leaves] { [$driver findITerm A] getNet }]]
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set index 0
+foreach iterm $sram_clock_pins {
+    lassign [$iterm getAvgXY] found x y
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lassign [nearest_net $leaf_nets $x $y] net distance
+    if {$distance <= $sram_clock_reach * $dbu} {
+        $iterm connect $net
+        puts [format "SRAM clock: %s joins %s, %.0f um away" $pin_name [$net getName] [expr {$distance / $dbu}]]
+        continue
+    }
+    lassign [nearest_net $upper_nets $x $y] net distance
+    set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer$index]
+    set leaf_net [odb::dbNet_create $block sram_clock_net$index]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf_net
+    $iterm connect $leaf_net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM clock: %s gets a buffer on %s, %.0f um away" $pin_name [$net getName] [expr {$distance / $dbu}]]
+    incr index
+}
+global_connect
+legalize
 
 # SCAN CLOCK
 # In shift mode scan_clk runs through all six clock muxes. Repeaters carry it from its pin to each

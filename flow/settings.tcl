@@ -75,12 +75,16 @@ set clock_root_offset 12.0
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_loads 6
 set clock_gate_span 60.0
-set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# A clock buffer spends about 0.17 ns inside itself at ss before its load counts, and an inverter
+# under 0.07 ns, so the tree may use both.
+set clock_buffers {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.3
 # Clock pins may see 150 ps at tt. Routed leaves came out about 1.6 times their aim at ss, and tt
 # runs at 0.6 times ss.
 set clock_max_slew 0.15
 set clock_sink_cluster 24
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_16
+set sram_clock_reach 100.0
 set scan_clock_root sky130_fd_sc_hd__clkbuf_16
 set scan_clock_repeater sky130_fd_sc_hd__clkbuf_8
 set scan_clock_step 400.0

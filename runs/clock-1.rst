@@ -61,3 +61,5 @@ attempts behind the open row ``clock_tree_core_clk`` in the pending list. The
 root multiplexer, the south pin and the north band are fixed by the
 specification, so a further gain would have to come from fewer levels, such as
 stronger leaf drivers with their slew checked at tt, which was not tried.
+
+The targets were met afterwards by the changes of clock-2.
