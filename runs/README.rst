@@ -69,6 +69,16 @@ area without taps and macros.
      - 0
      - 24,597
      - 290,484
+   * - signoff-2
+     - d9fc5ee
+     - whole sign-off, PASS
+     - +1.525
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - 24,199
+     - 288,070
    * - clock-1
      - 2dc177e
      - clock tree trials
@@ -79,6 +89,16 @@ area without taps and macros.
      - not run
      - not recorded
      - not recorded
+   * - clock-2
+     - d9fc5ee
+     - GDS
+     - +1.501
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 24,199
+     - 288,070
 
 Records
 -------
@@ -88,4 +108,6 @@ Records
 - route-2.rst: clock buffer names and repair in the test cones.
 - route-3.rst: receiver gates in their regions, tie cells, ECO slew repair.
 - signoff-1.rst: first whole sign-off that passes.
+- signoff-2.rst: whole sign-off with the new core clock tree.
 - clock-1.rst: core clock tree against its insertion and skew targets.
+- clock-2.rst: inverters in the tree, SRAM clock pins joined after the build.

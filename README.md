@@ -40,27 +40,28 @@ merges the GDS. The block is flat, so there is no flat timing across a hierarchy
 
 ## Status
 
-Figures come from commit 20de42c: its flow scripts, the whole sign-off run `full2` on the layout
+Figures come from commit d9fc5ee: its flow scripts, the whole sign-off run `full3` on the layout
 they make (SIGNOFF PASS, recorded in `runs/signoff.csv`) and `make checks` on that layout,
 unless a row says otherwise. The record of each run is in `runs/`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Placed standard cells | about 37,000 (plan corrected to about 23,000) | 24,597 placed, 15,384 synthesized | met as corrected |
-| Utilization at the floorplan | 46% | 46.01% floorplan, 47.55% final | met |
-| Setup WNS, both modes, ss | 0 or better | +1.643 ns | met |
-| Hold WNS, both modes, ss, tt and ff | 0 or better | +0.134 ns | met |
+| Placed standard cells | about 37,000 (plan corrected to about 23,000) | 24,199 placed, 15,384 synthesized | met as corrected |
+| Utilization at the floorplan | 46% | 46.01% floorplan, 47.50% final | met |
+| Setup WNS, both modes, ss | 0 or better | +1.525 ns | met |
+| Hold WNS, both modes, ss, tt and ff | 0 or better | +0.139 ns | met |
 | Slew, capacitance and fanout | within limits | no pin over | met |
-| core_clk insertion / skew at ss | at most 3.5 / 0.6 ns | 3.893 / 0.739 ns (own clock report) | open |
-| Lane clock insertion / skew at ss | at most 3.0 / 0.5 ns | 2.04 to 2.25 / 0.315 to 0.481 ns | met |
-| Gray-bus delay / spread, ss and ff | at most 8.0 / 1.5 ns | 2.686 / 0.990 ns (ss), 0.867 / 0.320 ns (ff) | met |
+| core_clk insertion / skew at ss | at most 3.5 / 0.6 ns | 2.982 / 0.533 ns (own clock report) | met |
+| Clock slew at register pins, tt | at most 150 ps | 129 ps | met |
+| Lane clock insertion / skew at ss | at most 3.0 / 0.5 ns | 1.853 to 2.432 / 0.283 to 0.491 ns | met |
+| Gray-bus delay / spread, ss and ff | at most 8.0 / 1.5 ns | 2.619 / 0.641 ns (ss), 0.862 / 0.206 ns (ff) | met |
 | line_cycles / latency_cycles | at most 2,000 / 10 | 1,338 / 8 (workload run) | met |
 | Bench runs | 12, all passing | 12 pass, about 14 s | met |
 | Coverage, lines / branches | 90% / 90% | 99.5% / 98.4% | met |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | met |
 | Gate simulation | every run on both netlists | pass | met |
 | Static IR drop | at most 3% a rail | 1.17% (18.7 mV) | met |
-| Power, workload activity at ss | reported | 107.75 mW | reported |
+| Power, workload activity at ss | reported | 107.24 mW | reported |
 | Antenna, routing DRC, DRC deck, LVS | clean | pass | met |
 | Equivalence, placed netlist to RTL | proved | EQUIVALENT (CI) | met |
 | Scan shift of the final netlist | every chain | 8 chains, 4,743 flops, pass | met |
@@ -79,17 +80,12 @@ or a failing test, and its commit message names it. Coverage runs in CI from thi
 
 Closed: the specification and review table, the store's protocol models, the reference model
 and the twelve bench runs, the RTL of every unit at full size, the constraints of both modes,
-the flow from synthesis to GDS with a scripted ECO stage, the whole sign-off (SIGNOFF PASS), and
-the project's own checks (Gray buses, clock trees, scan shift, four-state reset, utilization),
-each seen failing on its bad case.
+the flow from synthesis to GDS with a scripted ECO stage, the clock trees against their targets,
+the hand-off views, the whole sign-off (SIGNOFF PASS), and the project's own checks (Gray buses,
+clock trees, scan shift, four-state reset, utilization), each seen failing on its bad case.
 
-Open, each a row in `signoff/pending`:
-
-- The core clock tree misses its insertion and skew targets (3.893 / 0.739 ns against 3.5 /
-  0.6 ns). Six tree settings were tried besides the two earlier tree plans, and none met both
-  figures with the lane trees still in their limits (`runs/clock-1.rst`).
-- The locked limits plan 74,000 cells, twice the specification's 37,000 placed cells. The size
-  check passes, so the row is the project's own.
+Open, a row in `signoff/pending`: the locked limits plan 74,000 cells, twice the
+specification's 37,000 placed cells. The size check passes, so the row is the project's own.
 
 Known weaknesses, none of them a failing check:
 
@@ -104,3 +100,5 @@ Known weaknesses, none of them a failing check:
   the RTL does not, so the bench avoids that case.
 - The hand-off views (`make handoff`) cover the slow and fast corners only. The Liberty models
   are written in functional mode, and were not yet read back by a level above.
+- Lane 3's clock skew is 9 ps inside its limit, and the tree builder's result moves with small
+  changes of placement, so every new layout needs `make checks`.
