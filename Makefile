@@ -186,6 +186,7 @@ check-floorplan-case:
 	test $$status -eq 1 && grep -q "not turned a quarter" $(BUILD)/floorplan_case.out \
 		&& grep -q "lies in an SRAM halo" $(BUILD)/floorplan_case.out \
 		&& grep -q "is a plain flop" $(BUILD)/floorplan_case.out \
+		&& grep -q "is not the outline" $(BUILD)/floorplan_case.out \
 		|| { echo "the bad floorplan case was not rejected as expected"; exit 1; }
 
 ci-flow: check-floorplan $(BUILD)/reports/shift_timing.rpt

@@ -538,8 +538,7 @@ Outline
 
 The outline is a 1.6:1 rectangle, long side north, sized at 46% utilization
 counting cells, taps and macros. Its area is the sum of those areas divided
-by 0.46, with width = sqrt(1.6 x area) and height = width / 1.6. The size is
-fixed from the netlist at RTL freeze.
+by 0.46, with width = sqrt(1.6 x area) and height = width / 1.6.
 
 The eight macros take 8 x 683.1 x 416.54 = 2.276 mm². Alone they need
 4.95 mm² at 46%, which is 2,814 x 1,759 um, so the macros set most of the
@@ -553,6 +552,13 @@ which gives 5,505,610 um². At 1.6:1, rounded to the 0.46 um site and the
 2.72 um row, the core is 2,967.92 x 1,855.04 um. A margin of 10.12 um on the
 east and west and 10.88 um on the north and south (10 um rounded up to a site
 and a row) gives a die of 2,988.16 x 1,876.80 um, or 5,608,180 um².
+
+From RTL freeze on the outline is fixed. The flow settings hold the die and
+the core margins, the floorplan takes them as given and reports the
+utilization that results, and the sign-off limits cap the die at
+5,608,200 um². A later netlist change then moves the utilization, not the
+die. The floorplan rules script holds the die, its 1.6:1 shape and the
+margins.
 
 Macros
 ~~~~~~

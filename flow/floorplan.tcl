@@ -10,42 +10,20 @@ set dbu [$block getDefUnits]
 source flow/scan_swap.tcl
 source flow/constraints.tcl
 
-# CORE SIZE
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
+# OUTLINE
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
+set core_x1 [expr {$die_width - $core_margin_x}]
+set core_y1 [expr {$die_height - $core_margin_y}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set die_x1 $die_width
+set die_y1 $die_height
 # Turned a quarter, each SRAM is as wide as its LEF outline is tall.
 set sram [[ord::get_db] findMaster $sram_master]
 set macro_width [expr {double([$sram getHeight]) / $dbu}]
 set macro_height [expr {double([$sram getWidth]) / $dbu}]
-set tap [[ord::get_db] findMaster $tap_master]
-set site_width [expr {double([[$tap getSite] getWidth]) / $dbu}]
-set row_height [expr {double([[$tap getSite] getHeight]) / $dbu}]
-set tap_width [expr {double([$tap getWidth]) / $dbu}]
-
-# Taps fill a fixed share of every row, and the rows stop at the macro halos.
-set tap_share [expr {$tap_width / (2.0 * $tap_distance)}]
-set halo_area [expr {8 * ($macro_width + 2 * $macro_halo) * ($macro_height + 2 * $macro_halo)}]
-set core_area [expr {($cell_area + $macro_area - $tap_share * $halo_area) / ($utilization - $tap_share)}]
-set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $margin_x}]
-set die_y1 [expr {$core_y1 + $margin_y}]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set site_width [expr {double([[[[ord::get_db] findMaster $tap_master] getSite] getWidth]) / $dbu}]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/make_tracks.tcl
@@ -222,12 +200,20 @@ foreach net {VDD VSS} {
 }
 
 # REPORT
-set placed_area 0.0
+set cell_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
 }
-puts [format "Floorplan: utilization %.2f%% of %.0f um2" [expr {100 * $placed_area / $core_width / $core_height}] \
+puts [format "Floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts [format "Floorplan: cells and taps %.0f um2, macros %.0f um2, utilization %.2f%% of %.0f um2" \
+    $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}] \
     [expr {$core_width * $core_height}]]
 
 write_db $build/2_floorplan.odb

@@ -23,7 +23,13 @@ set dont_use {
 # FLOORPLAN
 set utilization 0.46
 set aspect_ratio 1.6
-set core_margin 10.0
+# The outline of the frozen netlist, fixed at RTL freeze: 46% of cells, taps and macros at 1.6:1,
+# on the site and row grid, with a 10 um core margin rounded up to a site and a row.
+set die_width 2988.16
+set die_height 1876.80
+set core_margin_floor 10.0
+set core_margin_x 10.12
+set core_margin_y 10.88
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14

@@ -8,6 +8,7 @@ import sys
 
 # RULES
 UTILIZATION_TOLERANCE = 0.005
+OUTLINE_TOLERANCE = 0.005
 MIN_CHANNEL_UM = 100.0
 TURNED = {"W", "E", "FW", "FE"}
 MIRROR_PAIRS = {("W", "FW"), ("FW", "W"), ("E", "FE"), ("FE", "E")}
@@ -41,7 +42,8 @@ def read_settings(path):
         values[name] = value
     needed = ["tech_lef", "cell_lef", "sram_lef", "sram_master", "utilization", "macro_halo",
               "signal_layers", "clock_layers", "tap_master", "scan_enable_port",
-              "sram_top_pitch", "sram_top_offset", "aspect_ratio"]
+              "sram_top_pitch", "sram_top_offset", "aspect_ratio", "die_width", "die_height",
+              "core_margin_x", "core_margin_y", "core_margin_floor"]
     missing = [name for name in needed if name not in values]
     if missing:
         raise Failure(f"{path}: settings missing: {', '.join(missing)}")
@@ -201,6 +203,22 @@ def check(settings, floorplan, placed, sizes, lef_pins, outputs):
         ys = [row[1] / design["scale"] for row in design["rows"]]
         x1s = [(row[0] + row[2] * row[4]) / design["scale"] for row in design["rows"]]
         core = (min(xs), min(ys), max(x1s), max(ys) + row_height)
+
+        # OUTLINE
+        width, height = float(settings["die_width"]), float(settings["die_height"])
+        if abs(die[0]) > OUTLINE_TOLERANCE or abs(die[1]) > OUTLINE_TOLERANCE \
+                or abs(die[2] - width) > OUTLINE_TOLERANCE or abs(die[3] - height) > OUTLINE_TOLERANCE:
+            problems.append(f"{label}: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um is not the outline "
+                            f"{width:.2f} x {height:.2f} um")
+        if abs(width / height - float(settings["aspect_ratio"])) > 0.01:
+            problems.append(f"settings: outline {width:.2f} x {height:.2f} um is not {settings['aspect_ratio']}:1")
+        margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
+        wanted = (float(settings["core_margin_x"]), float(settings["core_margin_y"])) * 2
+        for side, margin, value in zip(("west", "south", "east", "north"), margins, wanted):
+            if abs(margin - value) > OUTLINE_TOLERANCE:
+                problems.append(f"{label}: core margin {margin:.2f} um on the {side} is not {value:.2f} um")
+            if margin < float(settings["core_margin_floor"]) - OUTLINE_TOLERANCE:
+                problems.append(f"{label}: core margin {margin:.2f} um on the {side} is under {settings['core_margin_floor']} um")
 
         # MACROS
         srams = {}

@@ -92,3 +92,9 @@ max = 2000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# OUTLINE
+# 46% utilization of the frozen netlist at 1.6:1, a die of 2,988.16 x 1,876.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 5608200
