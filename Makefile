@@ -37,7 +37,7 @@ $(STAMPS)/%.sha256: % FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: signoff handoff synth floorplan global-place scan place cts global-route route eco final gds timing layout picture power-sources \
+.PHONY: signoff handoff handoff-case read-back synth floorplan global-place scan place cts global-route route eco final gds timing layout picture power-sources \
 	check-floorplan check-floorplan-case ci-flow equiv early ci sources signoff-timing clean-flow model
 
 # LIBRARIES
@@ -228,25 +228,63 @@ early: $(BUILD)/3_place.def
 ci: sources check-floorplan-case ci-flow equiv early
 
 # HAND-OFF VIEWS
-# GDS, netlist, abstract LEF, the constraints of both modes, and a Liberty model and SPEF at each
-# corner that the flow times, in build/flow/handoff.
+# The routed database and its DEF, GDS, netlist and abstract LEF, the constraints of both modes, a
+# Liberty model, SPEF and port timing at ss, tt and ff, and the Gray-bus and clock-tree reports of the
+# routed layout, in $(BUILD)/handoff. The target fails on a missing or empty view, and on a fault or a
+# missed limit in either report. HANDOFF_GRAY and HANDOFF_CLOCKS can point it at other reports.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CHECKS := $(BUILD)/checks
+HANDOFF_GRAY ?= $(HANDOFF_CHECKS)/gray_bus.rpt
+HANDOFF_CLOCKS ?= $(HANDOFF_CHECKS)/clock_tree.rpt
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_VIEWS := 6_final.odb 6_final.def vitebsk_csm.gds vitebsk_csm.v vitebsk_csm.lef \
+	vitebsk_csm_func.sdc vitebsk_csm_shift.sdc gray_bus.rpt clock_tree.rpt \
+	$(foreach corner,$(HANDOFF_CORNERS),vitebsk_csm_$(corner).lib vitebsk_csm_$(corner).spef timing_$(corner).rpt)
 
-handoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_timing.rpt flow/handoff.tcl
-	rm -rf $(HANDOFF)
+handoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_timing.rpt flow/handoff.tcl scripts/check_handoff.py
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	$(MAKE) --no-print-directory gray-report clock-report CHECKS=$(HANDOFF_CHECKS)
 	HANDOFF_CORNER=slow $(call run_layout,flow/handoff.tcl,$(BUILD)/logs/handoff_slow.log)
+	HANDOFF_CORNER=typical $(call run_layout,flow/handoff.tcl,$(BUILD)/logs/handoff_typical.log)
 	HANDOFF_CORNER=fast $(call run_layout,flow/handoff.tcl,$(BUILD)/logs/handoff_fast.log)
+	cp $(BUILD)/6_final.odb $(BUILD)/6_final.def $(HANDOFF)/
 	cp $(BUILD)/6_final.gds $(HANDOFF)/vitebsk_csm.gds
 	cp $(BUILD)/6_final.v $(HANDOFF)/vitebsk_csm.v
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 		cp $(BUILD)/parasitics/final_$$corner.spef $(HANDOFF)/vitebsk_csm_$$corner.spef || exit 1; \
 	done
-	for view in vitebsk_csm.gds vitebsk_csm.v vitebsk_csm.lef vitebsk_csm_func.sdc vitebsk_csm_shift.sdc \
-		vitebsk_csm_ss_100C_1v60.lib vitebsk_csm_ff_n40C_1v95.lib \
-		vitebsk_csm_ss_100C_1v60.spef vitebsk_csm_ff_n40C_1v95.spef; do \
-		test -s $(HANDOFF)/$$view || { echo "hand-off view $$view is missing or empty"; exit 1; }; \
-	done
+	cp $(HANDOFF_GRAY) $(HANDOFF)/gray_bus.rpt
+	cp $(HANDOFF_CLOCKS) $(HANDOFF)/clock_tree.rpt
+	python3 scripts/check_handoff.py $(HANDOFF) --layout $(FINAL_DEF) --views $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF)
+
+# The hand-off check on the bad reports of gray-report-case and clock-report-case must fail on their
+# misses and faults, and on the layout they name.
+handoff-case: gray-report-case clock-report-case scripts/check_handoff.py
+	python3 scripts/check_handoff.py $(CHECKS) --layout $(FINAL_DEF) --gray $(CHECKS)/gray_case/gray_bus.rpt \
+		--clocks $(CHECKS)/clock_case/clock_tree.rpt > $(CHECKS)/handoff_case.out; status=$$?; cat $(CHECKS)/handoff_case.out; \
+	test $$status -eq 1 && grep -q "gray_bus.rpt: MISSED: u_lane1_rx.write_pointer_q" $(CHECKS)/handoff_case.out \
+		&& grep -q "clock_tree.rpt: FAULT: core_clk reaches 15 of the 16 SRAM clock pins" $(CHECKS)/handoff_case.out \
+		&& grep -q "gray_bus.rpt: made from .*gray_case/bad.def" $(CHECKS)/handoff_case.out \
+		|| { echo "the bad reports were not rejected by the hand-off check as expected"; exit 1; }
+
+# VIEWS READ BACK
+# A one-time reading outside CI. The test top in tests/cases is timed at ss and ff once with the
+# hand-off's abstract LEF and Liberty model, as the level above reads them, and once with the routed
+# netlist and its SPEF, and the slacks at its test registers are set side by side with the wire
+# delay of each port net in the routed database.
+READ_BACK := $(BUILD)/read_back
+
+read-back: scripts/read_back.tcl tests/cases/handoff_top.v tests/cases/handoff_top.sdc
+	@test -s $(HANDOFF)/vitebsk_csm.lef || { echo "no hand-off views in $(HANDOFF), make handoff first"; exit 1; }
+	rm -rf $(READ_BACK) && mkdir -p $(READ_BACK)
+	for corner in slow fast; do \
+		for view in block netlist model; do \
+			HANDOFF_DIR=$(HANDOFF) READ_BACK_DIR=$(READ_BACK) READ_BACK_VIEW=$$view READ_BACK_CORNER=$$corner \
+				$(call run_layout,scripts/read_back.tcl,$(READ_BACK)/$${view}_$$corner.log); \
+		done; \
+	done
+	cat $(READ_BACK)/compare_ss_100C_1v60.txt $(READ_BACK)/compare_ff_n40C_1v95.txt
 
 # WHOLE SIGN-OFF
 # Every sign-off check on the layout that make builds, in sign-off's own folder, and then the

@@ -17,6 +17,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
+# On-chip variation of 5% on every cell and net, early and late, at every corner, as the
+# specification's targets require.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

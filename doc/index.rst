@@ -11,3 +11,14 @@ deserializer, one flat sky130hd block with eight SRAM macros.
   verification.
 - Vitebsk-CSM design review (``design_review.rst``) lists the faults found in
   the plan, their fixes and the runs that cover them.
+- Vitebsk-CSM integration notes (``integration.rst``) give the chip team the
+  outline, pins, power, clocks, resets, port timing, constraints by mode,
+  scan and the hand-off views.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   plan
+   design_review
+   integration

@@ -99,6 +99,16 @@ area without taps and macros.
      - 0
      - 24,199
      - 288,070
+   * - handoff-1
+     - 2522095
+     - hand-off views, read back
+     - +1.501
+     - 0
+     - +0.137
+     - 1
+     - 0
+     - 24,199
+     - 288,070
 
 Records
 -------
@@ -111,3 +121,4 @@ Records
 - signoff-2.rst: whole sign-off with the new core clock tree.
 - clock-1.rst: core clock tree against its insertion and skew targets.
 - clock-2.rst: inverters in the tree, SRAM clock pins joined after the build.
+- handoff-1.rst: hand-off views, their checks, and the views read back.
