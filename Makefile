@@ -302,7 +302,7 @@ clean-flow:
 # PROJECT CHECKS
 # Targets that sign-off does not measure. Each *-case target runs its check on a bad input and
 # passes only when the check fails there for the expected reason.
-CHECKS := build/checks
+CHECKS := $(BUILD)/checks
 FINAL_DEF ?= $(BUILD)/6_final.def
 FINAL_NETLIST ?= $(BUILD)/6_final.v
 LAYOUT_CHECK := scripts/load_layout.tcl flow/settings.tcl $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF)

@@ -368,15 +368,29 @@ register banks are written through ``csm_clock_gate`` cells, whose scan
 enable comes from ``scan_en``.
 
 The trees are built in ``func`` alone. Each clock gate is first copied until
-a copy drives at most six registers within 60 um, and each copy sits among
-its registers, so the gated nets need no tree. ``scan_clk`` gets a buffer at
-its pin and a chain of repeaters about 400 um apart to each of the six muxes.
-Delay cells on the shorter branches then bring the registers of every domain
-within 0.15 ns of the latest at ss.
+a copy drives at most three registers within 60 um, and each copy sits among
+its registers, so the gated nets need no tree. A copy's delay grows with the
+registers it drives, and the tree reaches every copy at about the same time,
+so small copies keep the gated registers close to the others.
+``scan_clk`` gets a buffer at its pin and a chain of repeaters about 400 um
+apart to each of the six muxes. Delay cells on the shorter branches then
+bring the registers of every domain within 0.15 ns of the latest at ss.
 
 We plan the lane insertion near 1.2 ns at ss, well under its 3.0 ns target,
 because the lane inputs' 1.5 ns hold window sets it (see Port budgets). The
-lane domain is kept under its own pins for that reason.
+lane domain is kept under its own pins for that reason. The lane bands keep
+every other cell out, so the tree cells that are placed in a band join it.
+The lane trees then stand among their registers, not in the channel tops
+below the band, up to 500 um away.
+
+We build each tree to a skew target a tenth inside the specification's
+limit, so that placement changes and routing do not take it over. The
+targets are 0.54 ns for ``core_clk`` and 0.45 ns for each lane clock, at ss,
+counted as the clock report counts them: the latest late arrival at a sink
+less the earliest early one. The 5% derates make that count exceed the
+spread of the tree by a tenth of its mean insertion, about 0.25 ns on
+``core_clk`` and 0.15 ns on a lane clock, so a shorter tree also has less
+skew. The clock tree stage stops when a tree misses its target.
 
 Crossings
 ---------

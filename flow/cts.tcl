@@ -19,6 +19,7 @@ source flow/constraints.tcl
 # CLOCK ROOTS
 # Each clock mux moves beside its own clock pin, so that every tree starts at its pin: the core
 # tree from the south edge, the lane and fabric trees from the north edge above their registers.
+# The builder may still move a mux toward its registers, the core mux by up to 370 um.
 set clock_roots {u_core_clock_mux core_clk u_lane0_clock_mux lane0_clk u_lane1_clock_mux lane1_clk
     u_lane2_clock_mux lane2_clk u_lane3_clock_mux lane3_clk u_hclk_clock_mux hclk}
 foreach {mux port} $clock_roots {
@@ -114,16 +115,54 @@ set sram_clock_pins [lmap iterm [$core_net getITerms] {
 foreach iterm $sram_clock_pins {
     $iterm disconnect
 }
+
+# The lane bands are fences, and the builder puts new cells on legal sites only, so with the bands
+# in place every lane tree stood in the channel tops below its band, up to 500 um from its
+# registers. The bands are lifted for the build and set again afterwards, and every tree cell that
+# stands in a band joins it.
+set lane_bands {}
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    lappend lane_bands [list [$region getName] [$region getRegionType] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$region getRegionInsts]]
+    odb::dbRegion_destroy $region
+}
 set_cts_config -skip_nets $gated_nets
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_sink_cluster {*}$hook_tree_options
 
+foreach band $lane_bands {
+    lassign $band name type box members
+    lassign $box x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    foreach inst $members {
+        $region addInst $inst
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL" || ![string match clkbuf_* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            $region addInst $inst
+            incr joined
+        }
+    }
+    puts "Clock tree: $joined tree cells stand in $name"
+}
+
 # SRAM CLOCK PINS
-# A pin near a register joins that register's leaf net. A far pin gets a leaf buffer of its own,
-# fed from the nearest net above a leaf, so that it passes as many stages as the registers do.
-# Only buffer leaves are used, because the net above an inverter has the opposite edge.
+# A pin near a register joins that register's leaf net. A far pin gets a pair of inverters, fed
+# from the nearest net above a buffer leaf, so that it passes as many stages as the registers do
+# and the same edge. The first inverter stands at the tap and drives the long wire, the second
+# stands beside the macro and drives the pin. A single buffer beside the macro left up to 700 um
+# of wire on a net that also feeds about 30 clock gates, whose registers then came 0.2 ns late at
+# ss and set the core skew. The same buffer at the tap left 180 ps of slew at the pin at tt.
 proc nearest_net {nets x y} {
     set best_net NULL
     set best_distance inf
+    set best_x 0
+    set best_y 0
     foreach net $nets {
         foreach iterm [$net getITerms] {
             lassign [$iterm getAvgXY] found pin_x pin_y
@@ -132,10 +171,24 @@ proc nearest_net {nets x y} {
             if {$distance < $best_distance} {
                 set best_net $net
                 set best_distance $distance
+                set best_x $pin_x
+                set best_y $pin_y
             }
         }
     }
-    list $best_net $best_distance
+    list $best_net $best_distance $best_x $best_y
+}
+
+proc add_clock_cell {master name input_net output_name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $output_name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $net
 }
 
 set leaves [dict create]
@@ -145,7 +198,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 }
 set leaf_nets [lmap driver [dict values $leaves] { [$driver findITerm X] getNet }]
 set upper_nets [lsort -unique [lmap driver [dict values $leaves] { [$driver findITerm A] getNet }]]
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_inverter_master [[ord::get_db] findMaster $sram_clock_inverter]
 set index 0
 foreach iterm $sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
@@ -156,16 +209,11 @@ foreach iterm $sram_clock_pins {
         puts [format "SRAM clock: %s joins %s, %.0f um away" $pin_name [$net getName] [expr {$distance / $dbu}]]
         continue
     }
-    lassign [nearest_net $upper_nets $x $y] net distance
-    set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer$index]
-    set leaf_net [odb::dbNet_create $block sram_clock_net$index]
-    $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $leaf_net
+    lassign [nearest_net $upper_nets $x $y] net distance tap_x tap_y
+    set wire [add_clock_cell $sram_inverter_master sram_clock_tap$index $net sram_clock_wire$index $tap_x $tap_y]
+    set leaf_net [add_clock_cell $sram_inverter_master sram_clock_driver$index $wire sram_clock_net$index $x $y]
     $iterm connect $leaf_net
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "SRAM clock: %s gets a buffer on %s, %.0f um away" $pin_name [$net getName] [expr {$distance / $dbu}]]
+    puts [format "SRAM clock: %s gets two inverters on %s, %.0f um away" $pin_name [$net getName] [expr {$distance / $dbu}]]
     incr index
 }
 global_connect
@@ -287,5 +335,32 @@ estimate_parasitics -placement
 set stage cts
 source flow/report_timing.tcl
 source flow/report_clocks.tcl
+
+# SKEW TARGETS
+# Each tree is measured at ss as the clock report measures the routed layout, the latest late
+# arrival less the earliest early one. Routing has moved skew by up to 0.13 ns, so a tree that
+# misses its target stops the flow here, where it is cheap to build again.
+set_mode func
+set missed {}
+foreach {clock target} $clock_skew_targets {
+    set earliest inf
+    set latest -inf
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        with_output_to_variable text { report_arrival -scene $slow_corner -digits 4 $pin }
+        if {![regexp [format {\(%s \^\) r (\S+):(\S+)} $clock] $text -> early late]} {
+            error "no rising edge of $clock at [get_full_name $pin]"
+        }
+        set earliest [expr {min($earliest, $early)}]
+        set latest [expr {max($latest, $late)}]
+    }
+    set skew [expr {$latest - $earliest}]
+    set result [expr {$skew <= $target ? "met" : "MISSED"}]
+    puts [format "Clock tree: %s insertion %.3f ns, skew %.3f ns at %s, target %.2f ns, %s" \
+        $clock $latest $skew $slow_corner $target $result]
+    if {$result ne "met"} { lappend missed $clock }
+}
+if {[llength $missed]} {
+    error "clock trees over their skew target at $slow_corner: $missed"
+}
 write_db $build/4_cts.odb
 write_def $build/4_cts.def

@@ -79,17 +79,24 @@ set scan_port_offset 12.0
 # CLOCK TREE
 set clock_root_offset 12.0
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
-set clock_gate_loads 6
+# A gate copy with six registers clocked them about 70 ps later at ss than one with a single
+# register, while the tree reaches every copy at about the same time, so a copy drives three.
+set clock_gate_loads 3
 set clock_gate_span 60.0
 # A clock buffer spends about 0.17 ns inside itself at ss before its load counts, and an inverter
 # under 0.07 ns, so the tree may use both.
 set clock_buffers {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# The builder counts skew to the clock gates and without derates. By that count its trees came to
+# 0.06 to 0.12 ns in run clock-3, so this limit does not bind.
 set clock_max_skew 0.3
+# Skew targets at ss as the clock report counts them, a tenth inside the specification's 0.6 and
+# 0.5 ns. The clock tree stage stops on a miss.
+set clock_skew_targets {core_clk 0.54 lane0_clk 0.45 lane1_clk 0.45 lane2_clk 0.45 lane3_clk 0.45}
 # Clock pins may see 150 ps at tt. Routed leaves came out about 1.6 times their aim at ss, and tt
 # runs at 0.6 times ss.
 set clock_max_slew 0.15
 set clock_sink_cluster 24
-set sram_clock_buffer sky130_fd_sc_hd__clkbuf_16
+set sram_clock_inverter sky130_fd_sc_hd__clkinv_8
 set sram_clock_reach 100.0
 set scan_clock_root sky130_fd_sc_hd__clkbuf_16
 set scan_clock_repeater sky130_fd_sc_hd__clkbuf_8
