@@ -109,6 +109,16 @@ area without taps and macros.
      - 0
      - 24,199
      - 288,070
+   * - clock-3
+     - d1c932f
+     - GDS and own checks
+     - +1.546
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 24,444
+     - 290,594
 
 Records
 -------
@@ -121,4 +131,5 @@ Records
 - signoff-2.rst: whole sign-off with the new core clock tree.
 - clock-1.rst: core clock tree against its insertion and skew targets.
 - clock-2.rst: inverters in the tree, SRAM clock pins joined after the build.
+- clock-3.rst: lane trees inside their bands, skew targets a tenth inside the limits.
 - handoff-1.rst: hand-off views, their checks, and the views read back.
