@@ -165,7 +165,25 @@ the pairing: an unpaired half-word is kept as a word with zeros in bits 15:0.
 A chunk is therefore 120 words and a PPS 32 words. A packed word enters the
 elastic buffer on the edge of ``laneN_clk`` that takes its last half-word, so
 a lane clock that stops right after a word keeps every word already sent. A
-half-word still waiting for its pair when the clock stops is lost.
+half-word waiting for its pair stays in the receiver until the lane's next
+half-word or marker arrives, however long that takes. It is lost only when the
+lane clock stops for good or the lane is reset first.
+
+Each elastic buffer holds 8 words, and the core reads one word per cycle from
+it. A lane within its clock range therefore never fills it. It fills only
+while the core reads more slowly than the lane writes, for example while
+``core_clk`` is stopped or when a lane clock runs far above its range.
+
+- A word that arrives while the buffer is full is lost, and is not counted in
+  ``DROP_COUNT``. While ``core_clk`` is stopped, the first 8 words that enter
+  the empty buffer are kept and every later word is lost. With the core
+  running, the lane end sees the core's reads two lane edges late, so which
+  words are lost depends on the phase of the two clocks.
+- The next word that enters the buffer carries the loss, and the lane's
+  ``ERROR.overflow`` bit is set when the core reads it.
+- The lane is not dropped. Its chunks go on with the words that were kept,
+  and a chunk that misses words is closed early by the next half-word of
+  another kind or marker, as below.
 
 Chunk length
 ~~~~~~~~~~~~
@@ -178,7 +196,9 @@ Every stored chunk is exactly 120 words long.
   ``BAD_COUNT`` and ``ERROR.bad_chunk`` is set.
 - A line ends early when no word arrives from the lane for ``LINE_TOTAL``
   core cycles while its slice B chunk is not complete. Its open chunk is
-  closed as above, and a missing slice B chunk is made of pad.
+  closed as above, and a missing slice B chunk is made of pad. A half-word
+  that was waiting for its pair leaves the receiver with the lane's next
+  half-word or marker, as a word of the ended line.
 - Words past the 120th are dropped and counted in ``DROP_COUNT``.
 - A line that ends without one of its two chunks (for example a line-start
   marker right after slice A) gets the missing chunk as 120 pad words,
@@ -188,10 +208,18 @@ Every stored chunk is exactly 120 words long.
   shorter than 32 words is completed with zero words.
 - Words that fit no place in the stream (a PPS word inside a line, a chunk
   word before the first line-start marker, a slice A word after slice B in
-  the same line) are dropped and counted in ``DROP_COUNT``. Such a word
-  still ends an open chunk of another kind.
-- A lane reset that cuts an open chunk counts it as bad. A drop or a
-  disable discards the store without counting bad chunks.
+  the same line, a word of a line that has ended by the time-out) are
+  dropped and counted in ``DROP_COUNT``. Such a word still ends an open
+  chunk of another kind.
+- A lane reset that cuts an open chunk counts it as bad, and
+  ``CTRL.core_reset`` is a reset of every lane here. A slice A chunk is open
+  from its line-start marker and a slice B chunk from its first word, until
+  it closes. A drop or a disable discards the store without counting bad
+  chunks.
+
+Every chunk that the store counts as bad, closed early or made of pad, also
+sets the lane's ``ERROR.bad_chunk`` bit. The pad chunks of a skipped line (see
+Line order and deskew) count in ``BAD_COUNT`` only.
 
 Merged stream
 -------------
@@ -325,7 +353,9 @@ and PPS are discarded, and it waits for its next frame-start marker.
   frame starts, so the frame is merged without it and the lane joins at the
   next frame.
 - A lane whose store is full when a chunk or a frame starts is dropped,
-  and its ``ERROR.skew`` bit is set.
+  and its ``ERROR.skew`` bit is set. The marker or word that finds the store
+  full is discarded with it. A slice B word counts in ``DROP_COUNT``, a marker
+  does not.
 - While ``CTRL.enable`` is clear no frame starts, so stored lanes fill their
   stores and are dropped by these rules. Software that enables the merge
   should therefore clear ``ERROR.skew`` after the first merged frame has
@@ -347,7 +377,8 @@ in bits (20 bits wide, unsigned).
   the first PPS word of the frame is read. It counts ``LINE_TOTAL`` cycles per
   line for ``FRAME_LINES`` lines and then stops until the next frame. In the
   first ``LINE_ACTIVE`` cycles of each line every slice's fullness falls by
-  ``DRAIN_BITS``.
+  ``DRAIN_BITS``. The first PPS read of the next frame stops a timer that
+  still runs, and the drain cycles it had left are not taken.
 - Underflow: a slice whose fullness is below ``DRAIN_BITS`` in a drain cycle
   sets its ``ERROR.underflow`` bit, and its fullness becomes 0.
 
@@ -359,7 +390,11 @@ fullness plus 3840 is at most ``RB_SIZE`` and either
   ``LOW_WATERMARK`` and at most 3 of its words have been stored.
 
 While a merged line is sent, each of its chunks is granted within 8 cycles
-once the chunk before it has been read and these conditions hold.
+once the chunk before it has been read and these conditions hold. With
+``out_ready`` high, the first PPS word of a frame and the first word of a
+granted chunk reach ``out_data`` at most 10 cycles after they are read or
+granted, unless an earlier word is still waiting. A testbench that times a
+grant from the ports therefore allows 10 cycles either way.
 
 A granted chunk is read one word per cycle while the output has room. Under a
 cut-through grant a word is read only after it has been stored, so the read
@@ -403,6 +438,14 @@ through a four-phase handshake, so the data phase of every transfer is
 extended by wait states (``hreadyout`` low) until the core has acknowledged
 it. A transfer after another waits until the previous handshake has returned
 to idle. Unmapped addresses read as zero and ignore writes.
+
+The core carries out a transfer on the third to fifth rising edge of
+``core_clk`` after the first rising edge of ``hclk`` in its data phase, as the
+request synchronizer resolves. A write takes effect on that edge, and a read
+returns the values held just before it. A drop or bad chunk that a lane word
+causes is counted on the fifth to seventh rising edge of ``core_clk`` after the
+edge of ``laneN_clk`` that takes the word. Counters marked saturating stop at
+0xFFFF and hold there until they are cleared.
 
 Fields marked F in the table are copied into the datapath at each merged frame
 start and at once while no frame is in progress, so a change during a frame
@@ -494,7 +537,7 @@ takes effect at the next frame.
      - 19:16
      - W1C
      - 0
-     - ``bad_chunk[3:0]``: lane closed a chunk early
+     - ``bad_chunk[3:0]``: lane closed a chunk early or made one of pad
    * -
      -
      - 23:20
@@ -625,9 +668,10 @@ The following hold for every reset.
   phase with ``hreadyout`` low, and it is carried out after the release.
   The access in the first ``hclk`` cycle after ``hresetn`` rises is taken.
 - A write whose handshake is cut by ``hresetn`` happens completely or not at
-  all. The held address, strobes and data are not reset and are loaded only
-  while the request and the acknowledge are both low, and the bridge starts
-  its first request after the reset only once the acknowledge is low.
+  all, depending on whether the core has taken the request. The held address,
+  strobes and data are not reset and are loaded only while the request and
+  the acknowledge are both low, and the bridge starts its first request after
+  the reset only once the acknowledge is low.
 - ``hreadyout`` is high and ``hresp`` is OKAY while ``hresetn`` is low.
 
 Where requests meet
@@ -656,6 +700,13 @@ Where requests meet
      - The lane is not live in that frame
    * - ``out_ready`` low while the framer has a word
      - The word and its flags are held; nothing is lost or repeated
+
+The edge on which the core takes a transfer depends on the phase of ``hclk``
+to ``core_clk`` (see Registers). The outcome of a transfer that meets a
+changing value is therefore fixed at the ports only to within that window.
+A testbench accepts every outcome that the window allows for a count read
+while events arrive, for the events that a clear meets and for a write that
+``hresetn`` cuts.
 
 Scan
 ----

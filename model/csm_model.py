@@ -1,5 +1,7 @@
 """Reference model of the Vitebsk-CSM lane receivers and merge."""
 
+import bisect
+import copy
 from dataclasses import dataclass, field
 
 MASK32 = 0xFFFFFFFF
@@ -124,7 +126,7 @@ def half_word(frame, lane, kind, line, index):
 
 
 # LANE PROGRAM
-OP_END, OP_PERIOD, OP_AT, OP_WORD, OP_SEND, OP_IDLE, OP_STOP = range(7)
+OP_END, OP_PERIOD, OP_AT, OP_WORD, OP_SEND, OP_IDLE, OP_STOP, OP_REPEAT = range(8)
 
 
 @dataclass
@@ -183,6 +185,15 @@ class LaneProgram:
     def stop(self, time_ns):
         self.commands.append(Command(OP_STOP, arg=int(round(time_ns))))
 
+    def repeat(self, body, times):
+        """Send the last body commands again, until they have been sent times times."""
+        loop = self.commands[-body:] if body > 0 else []
+        if not any(c.op in (OP_WORD, OP_SEND) for c in loop):
+            raise ValueError("a repeated body needs commands that send")
+        if any(c.op in (OP_AT, OP_REPEAT, OP_PERIOD) for c in loop):
+            raise ValueError("a repeated body holds no absolute time or nested repeat")
+        self.commands.append(Command(OP_REPEAT, count=body, arg=times))
+
     def expand(self):
         """Half-words with the times of the rising edges that take them.
 
@@ -193,8 +204,18 @@ class LaneProgram:
         period = self.period_ps / 1000.0
         edge = self.phase_ps / 1000.0 + period / 2
         out = []
-        for command in self.commands:
-            if command.op == OP_AT:
+        position = 0
+        repeats = 0
+        while position < len(self.commands):
+            command = self.commands[position]
+            position += 1
+            if command.op == OP_REPEAT:
+                repeats += 1
+                if repeats < command.arg:
+                    position -= command.count + 1
+                else:
+                    repeats = 0
+            elif command.op == OP_AT:
                 if edge > command.arg + period and not command.flip_index:
                     raise ValueError(f"lane {self.lane} traffic overruns its schedule at {command.arg} ns")
                 while edge < command.arg:
@@ -211,8 +232,8 @@ class LaneProgram:
                 edge += period
             elif command.op == OP_SEND:
                 accumulated = 0
-                for position in range(command.count):
-                    index = (command.start + position) & 0xFF
+                for sent in range(command.count):
+                    index = (command.start + sent) & 0xFF
                     data = half_word(command.frame, self.lane, command.kind, command.line, index)
                     if command.arg and index == command.flip_index:
                         data ^= command.arg
@@ -264,46 +285,192 @@ class LaneFrame:
         return [w.data for w in self.pps] + [0] * (PPS_WORDS - len(self.pps))
 
 
+BUFFER_WORDS = 8
+QUIET_CYCLES = 20                # lane silence around a core clock stop, in core cycles
+RESET_SPREAD_NS = 200.0          # a register write takes effect up to this long after its script time
+
+
+@dataclass
+class LaneEvents:
+    """Resets and core clock stops that a lane's receiver sees, in ns.
+
+    A reset is (start, end, spread): it takes effect between start and start + spread, so the
+    lane's state must not change in that time, and it ends by end. A core clock stop is
+    (start, end).
+
+    unread_from is the time from which no chunk is read any more (the merge is off), so the
+    store fills and the full-store rule applies.
+    """
+    resets: list = field(default_factory=list)
+    core_stops: list = field(default_factory=list)
+    unread_from: float = None
+
+
 class Receiver:
     """Packing, chunk length and line rules of one lane, with its counters."""
 
-    def __init__(self, line_total=2000, core_period_ns=11.574):
+    def __init__(self, line_total=2000, core_period_ns=11.574, events=None):
         self.timeout_ns = line_total * core_period_ns
+        self.core_period_ns = core_period_ns
+        self.events = events or LaneEvents()
         self.frames = []
         self.frame = None
         self.line = None
         self.chunk = None
         self.pending = None
         self.in_pps = False
+        self.timed_out = False       # the line ended by the time-out, so words wait for a marker
         self.last_time = None
+        self.now = 0.0
+        self.slots_used = 0
+        self.buffer_words = 0        # words that entered while the core clock was stopped
+        self.lost_words = 0
+        self.overflow = False
         self.dropped_words = 0
         self.bad_chunks = 0
-        self.early_closes = 0
-        self.pad_chunks = 0
+        self.drop_times = []
+        self.bad_times = []
 
     def run(self, half_words):
-        for item in half_words:
+        resets = sorted(self.events.resets)
+        for position, item in enumerate(half_words):
+            while resets and resets[0][0] <= item.time_ns:
+                start, _, spread = resets.pop(0)
+                self.check_settled(half_words[position:], start, spread)
+                self.reset(start)
+            if any(start <= item.time_ns <= end + RESET_SPREAD_NS for start, end, _ in self.events.resets):
+                if item.ctrl == KIND_MARKER and item.data & FRAME_START:
+                    raise ValueError(f"a frame-start marker at {item.time_ns:.1f} ns falls in a reset")
+                continue
             self.take(item)
+        for start, _, _ in resets:
+            self.reset(start)
         self.finish()
         return self
 
+    def state(self):
+        return (len(self.frames), self.line.number if self.line else None, self.open_chunk(),
+                self.dropped_words, self.bad_chunks)
+
+    def check_settled(self, rest, start, spread):
+        """The lane must keep its chunk state while a reset may take effect."""
+        probe = copy.deepcopy(self)
+        for item in rest:
+            if item.time_ns > start + spread:
+                break
+            probe.take(item)
+        if probe.state() != self.state():
+            raise ValueError(f"lane state changes within {spread:.0f} ns of a reset at {start:.1f} ns")
+
+    # COUNTERS
+    def count_drop(self):
+        self.dropped_words += 1
+        self.drop_times.append(self.now)
+
+    def count_bad(self):
+        self.bad_chunks += 1
+        self.bad_times.append(self.now)
+
+    def counts_at(self, time_ns):
+        """DROP_COUNT and BAD_COUNT events up to a time, before any clear."""
+        return (bisect.bisect_right(self.drop_times, time_ns),
+                bisect.bisect_right(self.bad_times, time_ns))
+
+    # RESETS AND THE FULL STORE
+    def open_chunk(self):
+        """A chunk is open from its line-start marker or first slice B word until it closes."""
+        if self.line is None or self.timed_out:
+            return False
+        chunk_b = self.line.chunks.get(KIND_B)
+        if chunk_b is not None:
+            return not chunk_b.closed
+        chunk_a = self.line.chunks.get(KIND_A)
+        return chunk_a is None or not chunk_a.closed
+
+    def wait_for_frame(self):
+        self.frame = None
+        self.line = None
+        self.chunk = None
+        self.timed_out = False
+        self.slots_used = 0
+
+    def reset(self, start):
+        self.now = start
+        if self.open_chunk():
+            self.count_bad()
+        if self.frame is not None:
+            self.frame.ended = True
+        self.pending = None
+        self.wait_for_frame()
+
+    def room(self, slots):
+        """Take store slots while nothing is read. False when the store is full, which drops
+        the lane."""
+        if self.events.unread_from is None or self.now < self.events.unread_from:
+            return True
+        if self.slots_used + slots > SLOTS:
+            if self.frame is not None:
+                self.frame.ended = True
+            self.wait_for_frame()
+            return False
+        self.slots_used += slots
+        return True
+
+    def pad_slice_b(self):
+        """A line that has not started its slice B chunk needs a slot for the pad chunk."""
+        return (self.line is not None and not self.timed_out and KIND_B not in self.line.chunks)
+
+    # ELASTIC BUFFER
+    def enters(self, marker=False):
+        """Whether a word enters the elastic buffer, which the core does not read while its clock
+        is stopped."""
+        stop = next(((start, end) for start, end in self.events.core_stops
+                     if start - QUIET_CYCLES * self.core_period_ns <= self.now
+                     <= end + QUIET_CYCLES * self.core_period_ns), None)
+        if stop is None:
+            self.buffer_words = 0
+            return True
+        start, end = stop
+        if not start <= self.now <= end:
+            raise ValueError(f"a word enters the elastic buffer at {self.now:.1f} ns, "
+                             "too close to a core clock stop")
+        self.buffer_words += 1
+        if self.buffer_words <= BUFFER_WORDS:
+            return True
+        if marker:
+            raise ValueError("a marker lost in the elastic buffer is not modeled")
+        self.lost_words += 1
+        self.overflow = True
+        return False
+
+    # PACKING
     def take(self, item):
-        if self.last_time is not None and self.chunk is not None and not self.chunk.closed:
+        if self.last_time is not None and self.line_waits():
             if item.time_ns - self.last_time > self.timeout_ns:
-                self.flush_pair()
-                self.close_chunk()
+                self.now = self.last_time + self.timeout_ns
+                self.time_out()
         self.last_time = item.time_ns
+        self.now = item.time_ns
 
         if item.ctrl == KIND_MARKER:
             self.flush_pair()
+            if not self.enters(marker=True):
+                return
+            if self.frame is None and not item.data & FRAME_START:
+                return
+            self.timed_out = False
             if item.data & FRAME_START:
+                if not self.room(int(self.pad_slice_b())):
+                    return
                 self.end_line()
                 if self.frame is not None:
                     self.frame.ended = True
                 self.frame = LaneFrame()
                 self.frames.append(self.frame)
                 self.in_pps = True
-            elif self.frame is not None:
+            else:
+                if not self.room(1 + int(self.pad_slice_b())):
+                    return
                 self.end_line()
                 self.in_pps = False
                 self.line = Line(item.data & 0xFFF)
@@ -327,17 +494,40 @@ class Receiver:
             self.pending = None
             self.store(kind, Word((first << 16) & MASK32, (first_ident,)))
 
+    def line_waits(self):
+        """A line whose slice B chunk is not complete ends when the lane falls silent."""
+        if self.line is None:
+            return False
+        chunk = self.line.chunks.get(KIND_B)
+        return chunk is None or not chunk.closed
+
+    def time_out(self):
+        # The half-word waiting for its pair stays in the receiver and leaves after the line.
+        if not self.room(int(self.pad_slice_b())):
+            return
+        self.end_line()
+        self.timed_out = True
+
     def store(self, kind, word):
+        if not self.enters() or self.frame is None:
+            return
+        if self.timed_out:
+            self.count_drop()
+            return
         if kind == KIND_PPS:
             if self.line is not None:
                 raise ValueError("PPS half-word inside a line is not modeled")
             if len(self.frame.pps) < PPS_WORDS:
                 self.frame.pps.append(word)
             else:
-                self.dropped_words += 1
+                self.count_drop()
             return
         if self.line is None:
-            raise ValueError("chunk half-word before a line-start marker is not modeled")
+            self.count_drop()
+            return
+        if kind == KIND_B and self.pad_slice_b() and not self.room(1):
+            self.count_drop()
+            return
         if self.chunk is not None and self.chunk.kind != kind:
             self.close_chunk()
         if kind == KIND_B and KIND_A not in self.line.chunks:
@@ -353,20 +543,18 @@ class Receiver:
             if len(self.chunk.words) == CHUNK_WORDS:
                 self.chunk.closed = True
         else:
-            self.dropped_words += 1
+            self.count_drop()
 
     def close_chunk(self):
         if self.chunk is not None and not self.chunk.closed:
             self.chunk.closed = True
             self.chunk.bad = True
             self.chunk.early = True
-            self.bad_chunks += 1
-            self.early_closes += 1
+            self.count_bad()
         self.chunk = None
 
     def pad_chunk(self, kind):
-        self.bad_chunks += 1
-        self.pad_chunks += 1
+        self.count_bad()
         return Chunk(kind, closed=True, bad=True)
 
     def end_line(self):
@@ -378,15 +566,17 @@ class Receiver:
         self.line = None
 
     def finish(self):
-        # A line still open at the end of the traffic ends by the time-out.
-        self.flush_pair()
+        # A line still open at the end of the traffic ends by the time-out, and a half-word
+        # still waiting for its pair never leaves the receiver.
+        if self.line_waits():
+            self.time_out()
+        self.pending = None
         self.end_line()
 
 
 # MERGE
 MODE_EXACT = 0
 MODE_PAD = 1
-MODE_EITHER = 2
 
 
 @dataclass
@@ -420,12 +610,12 @@ class FramePlan:
     """Lane frames that make up one merged frame.
 
     lanes maps a lane to the index of its stored frame, or to None when the
-    lane is not live. drop_from maps a live lane to the first line from which
-    its chunks may turn into pad, for drops and resets whose line the
-    testbench cannot predict.
+    lane is not live. pad_from maps a live lane that is reset or dropped in
+    the frame to (line, slice) of its first chunk that is not granted before.
+    That chunk and the rest of the lane's frame are pad, not counted as bad.
     """
     lanes: dict
-    drop_from: dict = field(default_factory=dict)
+    pad_from: dict = field(default_factory=dict)
     measure: bool = False
     windows: dict = field(default_factory=dict)    # (line, slot) to (earliest, latest or None)
 
@@ -481,17 +671,17 @@ def merge_frame(receivers, plan, regs):
                         pointer[lane] += 1
                     else:
                         padded_bad = True
-                elif not frame.ended and plan.drop_from.get(lane) is None:
+                elif not frame.ended and lane not in plan.pad_from:
                     raise ValueError(f"lane {lane} never completes line {number}")
-            either = lane in plan.drop_from and number >= plan.drop_from[lane]
             for kind in (KIND_A, KIND_B):
-                if chunks is not None:
+                left = lane in plan.pad_from and (number, kind) >= plan.pad_from[lane]
+                if chunks is not None and not left:
                     words = chunks[kind].full_words()
-                    mode = MODE_EITHER if either else MODE_EXACT
+                    mode = MODE_EXACT
                 else:
                     words = [PAD_WORD] * CHUNK_WORDS
                     mode = MODE_PAD
-                    if padded_bad and not either:
+                    if padded_bad and not left:
                         skipped_bad[lane] += 1
                 items.append(OutChunk(lane, kind, number, words, mode, plan.measure,
                                       plan.windows.get((number, 2 * lane + kind))))
@@ -517,7 +707,7 @@ def room_cycle(fullness, rb_size, drain_bits, line_total, line_active, frame_lin
 
 
 def flat_words(items):
-    """Output words and flags in order, for a frame without EITHER chunks."""
+    """Output words and flags in order."""
     out = []
     for item in items:
         if isinstance(item, OutWord):

@@ -2,6 +2,7 @@
 """Write the testbench cases: lane traffic, register script and expected output."""
 
 import argparse
+import math
 import pathlib
 import sys
 
@@ -10,6 +11,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import csm_model as m  # noqa: E402
 
 CORE_NS = 11.574
+HCLK_NS = 20.0
 LANE_FAST_PS = 13329
 LANE_SLOW_PS = 13337
 HEADER_NS = 1000.0           # frame-start marker and PPS ahead of line 0
@@ -94,6 +96,7 @@ class Case:
         self.line_ns = line_total * CORE_NS
         self.lanes = [m.LaneProgram(n, LANE_FAST_PS if n % 2 == 0 else LANE_SLOW_PS, 1700 * n)
                       for n in range(4)]
+        self.events = [m.LaneEvents() for _ in range(4)]
         self.receivers = None
         self.control = []
         self.expect = []
@@ -121,38 +124,54 @@ class Case:
         program.line_start(number, style.get("line_bits", 0))
         if style.get("marker_only"):
             return
+        if style.get("lead_ns"):
+            program.idle(style["lead_ns"])
         gap_a = style.get("gap_a", style.get("gap", 4))
         gap_b = style.get("gap_b", style.get("gap", 4))
         if style.get("b_first"):
             program.send(m.KIND_B, frame, number, m.CHUNK_HALF_WORDS, gap_b)
             return
-        count_a = style.get("count_a", m.CHUNK_HALF_WORDS)
-        stop_after = style.get("stop_a")
-        if stop_after is not None:
-            program.send(m.KIND_A, frame, number, stop_after, gap_a)
-            program.stop(style["stop_ns"])
-            if not style.get("resume", True):
-                return
-            program.send(m.KIND_A, frame, number, count_a - stop_after, gap_a, start=stop_after)
-        else:
-            program.send(m.KIND_A, frame, number, count_a, gap_a)
+        if not self.send_chunk(program, m.KIND_A, frame, number, style.get("count_a", m.CHUNK_HALF_WORDS),
+                               gap_a, style, style.get("stop_a")):
+            return
         if style.get("no_b"):
             return
         if style.get("pause_ns"):
             program.idle(style["pause_ns"])
-        count_b = style.get("count_b", m.CHUNK_HALF_WORDS)
-        stop_b = style.get("stop_b")
-        if stop_b is not None:
-            program.send(m.KIND_B, frame, number, stop_b, gap_b)
-            program.stop(style["stop_ns"])
-            program.send(m.KIND_B, frame, number, count_b - stop_b, gap_b, start=stop_b)
+        self.send_chunk(program, m.KIND_B, frame, number, style.get("count_b", m.CHUNK_HALF_WORDS),
+                        gap_b, style, style.get("stop_b"))
+
+    def send_chunk(self, program, kind, frame, number, count, gap, style, stop_after):
+        """A chunk that may pause after stop_after half-words, with its clock stopped or idling."""
+        if stop_after is None:
+            program.send(kind, frame, number, count, gap)
+            return True
+        program.send(kind, frame, number, stop_after, gap)
+        if style.get("idle"):
+            program.idle(style["stop_ns"])
         else:
-            program.send(m.KIND_B, frame, number, count_b, gap_b)
+            program.stop(style["stop_ns"])
+        if not style.get("resume", True):
+            return False
+        if count > stop_after:
+            program.send(kind, frame, number, count - stop_after, gap, start=stop_after)
+        return True
 
     def receive(self):
-        self.receivers = [m.Receiver(self.line_total, CORE_NS).run(program.expand())
-                          for program in self.lanes]
+        self.receivers = [m.Receiver(self.line_total, CORE_NS, events).run(program.expand())
+                          for program, events in zip(self.lanes, self.events)]
         return self.receivers
+
+    # EVENTS THAT THE RECEIVERS SEE
+    def plan_reset(self, lanes, start_ns, end_ns, spread_ns=m.RESET_SPREAD_NS):
+        """A lane or core reset that the register script applies from start_ns to end_ns, or
+        within spread_ns after start_ns where the script waits for an event."""
+        for lane in lanes:
+            self.events[lane].resets.append((start_ns, end_ns, spread_ns))
+
+    def plan_core_stop(self, start_ns, end_ns):
+        for events in self.events:
+            events.core_stops.append((start_ns, end_ns))
 
     # EXPECTED OUTPUT
     def merge(self, plan, regs):
@@ -217,6 +236,10 @@ class Case:
     def announce_cut(self, marker, kind):
         self.control.append(control_record(C_CUT, sub=kind, b=marker))
 
+    def stop_core(self, start_ns, end_ns):
+        self.at(start_ns)
+        self.control.append(control_record(C_WAIT, sub=3, b=int(round(end_ns - start_ns))))
+
     def hreset_cut(self, name, old, new, cycles):
         self.control.append(control_record(C_HRESET_CUT, m.REG[name], p16=cycles, a=old, b=new))
 
@@ -246,19 +269,15 @@ class Case:
         self.write("FRAME_LINES", frame_lines)
         self.write("CTRL", ctrl)
 
-    def final_counters(self, frames, bad=(0, 0, 0, 0), drop=(0, 0, 0, 0), error=0,
-                       error_mask=m.ERROR_ALL, fullness_zero=True):
+    def final_counters(self, frames, bad=(0, 0, 0, 0), drop=(0, 0, 0, 0), error=0, fullness_zero=True):
+        """Counters, ERROR and FULLNESS once the traffic has ended. A case leaves FULLNESS out
+        where it reads the values itself, or where a slice has underflowed, since the drain that
+        an underflow cuts short depends on the cycle."""
         self.read("FRAME_COUNT", frames)
         for lane in range(4):
-            if isinstance(bad[lane], tuple):
-                self.read_range(f"BAD_COUNT{lane}", *bad[lane])
-            else:
-                self.read(f"BAD_COUNT{lane}", bad[lane])
-            if isinstance(drop[lane], tuple):
-                self.read_range(f"DROP_COUNT{lane}", *drop[lane])
-            else:
-                self.read(f"DROP_COUNT{lane}", drop[lane])
-        self.read("ERROR", error, error_mask)
+            self.read(f"BAD_COUNT{lane}", bad[lane])
+            self.read(f"DROP_COUNT{lane}", drop[lane])
+        self.read("ERROR", error)
         if fullness_zero:
             for slot in range(m.SLOTS):
                 self.read(f"FULLNESS{slot}", 0)
@@ -283,10 +302,16 @@ class Case:
 
 
 # A timed chunk's window is counted at the port, from the frame's first PPS word to the chunk's
-# first word. Both words reach the port through read pipelines that the specification leaves
-# open, so the window allows PORT_SLACK cycles either way around the grant.
+# first word. Each of the two reaches the port at most PORT_SLACK cycles after its read or grant,
+# so the window allows PORT_SLACK cycles either way around the grant.
 GRANT_CYCLES = 8
 PORT_SLACK = 10
+
+# Rising edges of core_clk, counted from the first, on which a register transfer takes effect
+# after the first rising edge of hclk in its data phase, and on which a lane word's drop or bad
+# chunk counts after the lane edge that takes the word.
+TRANSFER_EDGES = (3, 5)
+EVENT_EDGES = (5, 7)
 
 
 def timer_end_ns(frame_start_ns, frame_lines, pace_start=4096, line_total=2000):
@@ -365,8 +390,11 @@ def case_pacing():
     case.power_up(frame_lines, extra=settings)
     for name, value in settings:
         case.read(name, value)
+    # Slot 4 is filling while the other slots are read. Each read samples on an edge that the
+    # register crossing leaves open by a few cycles, and the reads of one line can fall a few
+    # cycles later than those of the line before, so the fullness is compared within 64 bits,
+    # 16 drain cycles.
     for number in range(2, frame_lines):
-        # slot 4 is filling while the other slots are read
         case.wait_expect(case.line_index[0][number] + 4)
         case.fullness(compare=number > 2, tolerance=64, skip=4)
     case.wait_expect(case.frame_index[1])
@@ -410,7 +438,7 @@ def case_deskew(frame_lines=4):
     case.power_up(frame_lines)
     case.flags(FLAG_LIMITS)
     case.wait_expect(case.line_index[1][frame_lines - 1])
-    case.read("ERROR", 0, m.ERROR_ALL & ~m.ERROR_UNDERFLOW)
+    case.read("ERROR", 0)
     case.read("FRAME_COUNT", 2)
     case.wait_expect(case.line_index[2][1])
     case.read("STATUS", 0x10E, 0x10F)
@@ -420,8 +448,7 @@ def case_deskew(frame_lines=4):
     mismatch = 0
     for merged in case.frames:
         mismatch |= merged.pps_mismatch
-    case.final_counters(3, error=m.error_skew(0) | mismatch,
-                        error_mask=m.ERROR_ALL & ~m.ERROR_UNDERFLOW, fullness_zero=False)
+    case.final_counters(3, error=m.error_skew(0) | mismatch)
     case.watchdog(START_NS + (frame_at[2] + 10) * t_line)
     case.finish()
     return case
@@ -458,7 +485,7 @@ def case_spread(frame_lines=3):
     case.flags(FLAG_LIMITS)
     case.wait_done()
     case.at(timer_end_ns(START_NS + (frame_at[2] + 0.5) * t_line, frame_lines) + 2000)
-    case.final_counters(3, error_mask=m.ERROR_ALL & ~m.ERROR_UNDERFLOW, fullness_zero=False)
+    case.final_counters(3)
     case.watchdog(START_NS + (frame_at[2] + 8) * t_line)
     case.finish()
     return case
@@ -468,7 +495,8 @@ def case_resets(frame_lines=4):
     """rst_n in mid-frame, a transfer held through rst_n, and a reset between skewed frame starts."""
     case = Case("resets")
     t_line = case.line_ns
-    frame_at = [0.0, 6.0, 12.0, 22.0]
+    # Frame 2 starts late, once lanes 0 to 2 are dropped, so frame 3 waits for its line timer.
+    frame_at = [0.0, 6.0, 12.0, 23.0]
     skews = [
         [0.0, 0.3, 0.6, 0.2],
         [0.0, 0.3, 0.6, 0.2],
@@ -512,11 +540,10 @@ def case_resets(frame_lines=4):
     case.read("ERROR", m.error_skew(0) | m.error_skew(1) | m.error_skew(2) | mismatch, m.ERROR_ALL)
     case.write("ERROR", 0x7)
     case.wait_expect(case.frame_index[3])
-    case.read("ERROR", mismatch, m.ERROR_ALL & ~m.ERROR_UNDERFLOW)
+    case.read("ERROR", mismatch)
     case.wait_done()
     case.at(timer_end_ns(START_NS + (frame_at[3] + 0.2) * t_line, frame_lines) + 2000)
-    case.final_counters(2, error=mismatch | case.frames[3].pps_mismatch,
-                        error_mask=m.ERROR_ALL & ~m.ERROR_UNDERFLOW, fullness_zero=False)
+    case.final_counters(2, error=mismatch | case.frames[3].pps_mismatch)
     case.watchdog(START_NS + (frame_at[3] + 9) * t_line)
     case.finish()
     return case
@@ -544,37 +571,45 @@ def case_lane_reset(frame_lines=3):
                 style = short_a_only
             case.send_frame(lane, frame, START_NS + (frame * period + skew[lane]) * t_line,
                             frame_lines, style)
+
+    # Lane 2 is reset in slice A of line 1 of frame 0, before merged line 1 can start, and lane 1
+    # while its clock stands in slice A of line 1 of frame 1. The core reset falls in merged
+    # line 1 of frame 2, with every lane in mid-chunk, and cuts the frame.
+    lane_reset_at = [START_NS + (skew[2] + 1.3) * t_line + HEADER_NS,
+                     START_NS + (period + skew[1] + 1.3) * t_line + HEADER_NS]
+    core_reset_at = START_NS + (2 * period + 2.1) * t_line + HEADER_NS
+    case.plan_reset([2], lane_reset_at[0], lane_reset_at[0] + 600.0)
+    case.plan_reset([1], lane_reset_at[1], lane_reset_at[1] + 400.0)
+    case.plan_reset(range(4), core_reset_at, core_reset_at + 700.0)
     regs = m.Registers(frame_lines=frame_lines)
-    case.merge(m.FramePlan({n: 0 for n in range(4)}, drop_from={2: 1}), regs)
-    case.merge(m.FramePlan({n: 1 for n in range(4)}, drop_from={1: 1}), regs)
-    case.merge(m.FramePlan({n: 2 for n in range(4)}), regs)
+    case.merge(m.FramePlan({n: 0 for n in range(4)}, pad_from={2: (1, m.KIND_A)}), regs)
+    case.merge(m.FramePlan({n: 1 for n in range(4)}, pad_from={1: (1, m.KIND_A)}), regs)
+    case.merge(m.FramePlan({n: 2 for n in range(4)}, pad_from={n: (2, m.KIND_A) for n in range(4)}), regs)
     case.cut(1)
     case.merge(m.FramePlan({n: 3 for n in range(4)}), regs)
 
     case.power_up(frame_lines)
-    # lane 2 reset while its line 1 is arriving
-    case.at(START_NS + (skew[2] + 1.3) * t_line + HEADER_NS)
+    case.at(lane_reset_at[0])
     case.write("CTRL", 0x4F1)
     case.read("STATUS", 0x10B, 0x10F)
     case.write("CTRL", 0xF1)
     case.read("CTRL", 0xF1)
 
-    # lane 1 reset while its clock is stopped in line 1 with words in its buffer
-    case.at(START_NS + (period + skew[1] + 1.3) * t_line + HEADER_NS)
+    # lane 1 has words in its buffer when it is reset
+    case.at(lane_reset_at[1])
     case.write("CTRL", 0x2F1)
     case.write("CTRL", 0xF1)
 
-    # core reset in line 1 of frame 2, then a read in the first cycle after it ends
-    case.wait_expect(case.line_index[2][1] + 2)
+    # a read in the first cycle after the core reset ends
+    case.wait_expect(case.line_index[2][1])
+    case.at(core_reset_at)
     case.announce_cut(1, CUT_CORE)
     case.write("CTRL", 0x10F1)
     case.read("STATUS", 0, 0x1FF)
     case.pair("CTRL", 0xF1)
     case.wait_done()
     case.at(timer_end_ns(START_NS + (3 * period + 0.5) * t_line, frame_lines) + 2000)
-    case.final_counters(4, bad=((0, 2), (6, 9), (0, 3), (0, 2)),
-                        error_mask=m.ERROR_ALL & ~m.ERROR_BAD_CHUNK & ~m.ERROR_UNDERFLOW,
-                        fullness_zero=False)
+    chunk_expectations(case)
     case.watchdog(START_NS + (4 * period + 4) * t_line)
     case.finish()
     return case
@@ -701,28 +736,30 @@ def case_ahb(frame_lines=3):
     return case
 
 
-def chunk_expectations(case, first, frames, pps=None):
+def chunk_expectations(case, pps=None, extra=0, cleared=0, fullness_zero=True):
     """Final counters and ERROR bits that the receiver and merge models give.
 
     pps gives the PPS mismatch bits left after a case has cleared some. By default they are
-    those of every merged frame.
+    those of every merged frame. extra holds further ERROR bits that the case expects, such as
+    underflow and skew, and cleared those that the case has cleared.
     """
     receivers = case.receivers
-    bad = [receivers[n].bad_chunks + first.skipped_bad[n] for n in range(4)]
+    bad = [receivers[n].bad_chunks + sum(merged.skipped_bad[n] for merged in case.frames)
+           for n in range(4)]
     drop = [receivers[n].dropped_words for n in range(4)]
     error = pps
     if error is None:
         error = 0
         for merged in case.frames:
             error |= merged.pps_mismatch
+    error |= extra
     for lane in range(4):
-        if receivers[lane].early_closes:
+        if receivers[lane].bad_chunks:
             error |= m.error_bad_chunk(lane)
-    mask = m.ERROR_ALL & ~m.ERROR_UNDERFLOW
-    for lane in range(4):
-        if receivers[lane].pad_chunks and not receivers[lane].early_closes:
-            mask &= ~m.error_bad_chunk(lane)
-    case.final_counters(frames, bad=bad, drop=drop, error=error, error_mask=mask, fullness_zero=False)
+        if receivers[lane].overflow:
+            error |= m.error_overflow(lane)
+    case.final_counters(len(case.frames), bad=bad, drop=drop, error=error & ~cleared,
+                        fullness_zero=fullness_zero)
 
 
 def case_chunks(frame_lines=4):
@@ -744,7 +781,8 @@ def case_chunks(frame_lines=4):
                         numbers[lane], pps[lane])
     # Frame 1: lane 3 ends after two lines and lane 0 sends a line past the frame. Lanes 1 to 3
     # end with a slice B chunk 1,050 words too long, so that their drop counters pass 1,023.
-    frame_at = 6.0
+    # It starts after the line timer of frame 0 has run out, so every drain cycle is taken.
+    frame_at = 6.3
     too_long = {"gap": 4, "count_b": m.CHUNK_HALF_WORDS + 2100}
     long_last = {"gap": 4, frame_lines - 1: too_long}
     styles = [{"gap": 4}, long_last, long_last, {"gap": 4}]
@@ -767,33 +805,65 @@ def case_chunks(frame_lines=4):
     case.read("ERROR", 0, m.ERROR_PPS)
     case.wait_done()
     case.at(timer_end_ns(START_NS + (frame_at + 0.6) * t_line, frame_lines) + 2000)
-    chunk_expectations(case, first, 2, pps=second.pps_mismatch)
+    chunk_expectations(case, pps=second.pps_mismatch)
     case.watchdog(START_NS + (frame_at + 8) * t_line)
     case.finish()
     return case
 
 
 def case_lane_stop(frame_lines=3):
-    """Lane clocks stopped mid-chunk: briefly, and past the chunk time-out."""
+    """Lane clocks stopped mid-chunk, lines that end by the time-out with a half-word waiting for
+    its pair, and an elastic buffer that overflows while the core clock is stopped."""
     case = Case("lane_stop")
     t_line = case.line_ns
+
+    # Frame 0. Lane 0 stops its clock briefly with a half-word waiting, which then pairs as usual.
+    # Lanes 1 and 2 fall silent for longer than LINE_TOTAL with their clocks running, lane 3 with
+    # its clock stopped, each with a half-word waiting: lane 1 in slice A, after which it sends the
+    # rest of its line, lane 2 in slice B, and lane 3 in slice A.
     skew = [0.0, 0.3, 0.6, 0.2]
+    silent = {"stop_ns": 1.3 * t_line, "idle": True}
+    late = {"gap": 4, "late_ok": True}
     styles = [
-        {"gap": 4, 1: {"gap": 4, "stop_b": 100, "stop_ns": 0.3 * t_line}},
-        spread(14),
-        {"gap": 4},
-        {"gap": 4, 1: {"gap": 4, "stop_a": 100, "stop_ns": 1.3 * t_line, "resume": False},
-         2: {"gap": 4, "late_ok": True}},
+        {"gap": 4, 1: {"gap": 4, "stop_b": 101, "stop_ns": 0.3 * t_line}},
+        {**spread(14), 1: {"gap": 4, "stop_a": 101, **silent}, 2: {**spread(14), "late_ok": True}},
+        {"gap": 4, 1: {"gap": 4, "stop_b": 101, "count_b": 101, **silent}, 2: late},
+        {"gap": 4, 1: {"gap": 4, "stop_a": 101, "stop_ns": 1.3 * t_line, "resume": False}, 2: late},
     ]
     for lane in range(4):
         case.send_frame(lane, 0, START_NS + skew[lane] * t_line, frame_lines, styles[lane])
-    first = case.merge(m.FramePlan({n: 0 for n in range(4)}), m.Registers(frame_lines=frame_lines))
+
+    # Frame 1 stops the core clock while lane 2 sends its slice A chunk of line 0. The other lanes
+    # are between lines. Lane 2 idles after its line-start marker and before slice B, so its
+    # elastic buffer is empty when the clock stops, keeps the first 8 words of slice A and loses
+    # the other 112. Frame 2 follows as usual, with ERROR.overflow cleared at its start.
+    frame_at = [6.0, 12.0]
+    skew = [0.0, 0.1, 0.5, 0.15]
+    overflow = {"gap": 4, 0: {"gap": 4, "lead_ns": 600.0, "pause_ns": 1000.0}}
+    for lane in range(4):
+        case.send_frame(lane, 1, START_NS + (frame_at[0] + skew[lane]) * t_line, frame_lines,
+                        overflow if lane == 2 else {"gap": 4})
+    marker_ns = START_NS + (frame_at[0] + skew[2]) * t_line + HEADER_NS
+    stop = (marker_ns + 300.0, marker_ns + 4100.0)
+    case.plan_core_stop(*stop)
+    for lane in range(4):
+        case.send_frame(lane, 2, START_NS + (frame_at[1] + skew[lane]) * t_line, frame_lines, {"gap": 4})
+    regs = m.Registers(frame_lines=frame_lines)
+    for frame in range(3):
+        case.merge(m.FramePlan({n: frame for n in range(4)}), regs)
+    lost = [receiver.lost_words for receiver in case.receivers]
+    if lost != [0, 0, m.CHUNK_WORDS - m.BUFFER_WORDS, 0]:
+        raise ValueError("the core clock stop does not overflow lane 2 alone")
 
     case.power_up(frame_lines)
+    case.stop_core(*stop)
+    case.wait_expect(case.frame_index[2])
+    case.read("ERROR", m.error_overflow(2), m.ERROR_OVERFLOW)
+    case.write("ERROR", m.ERROR_OVERFLOW)
     case.wait_done()
-    case.at(timer_end_ns(START_NS + 0.6 * t_line, frame_lines) + 2000)
-    chunk_expectations(case, first, 1)
-    case.watchdog(START_NS + (frame_lines + 6) * t_line)
+    case.at(timer_end_ns(START_NS + (frame_at[1] + 0.5) * t_line, frame_lines) + 2000)
+    chunk_expectations(case, cleared=m.ERROR_OVERFLOW)
+    case.watchdog(START_NS + (frame_at[1] + 8) * t_line)
     case.finish()
     return case
 
@@ -815,8 +885,12 @@ def case_backpressure(frame_lines=3):
     full_at = first_end + 20000
     for lane in range(4):
         case.send_frame(lane, 1, full_at + skew[lane] * t_line, full_lines, {"gap": 4})
+    # Lane 0's slice A chunk of line 1 is granted before out_ready falls and finishes. Every
+    # other chunk from line 1 on is pad, not counted as bad. The line-start marker that finds a
+    # store full is not counted in DROP_COUNT.
+    pad_from = {n: (1, m.KIND_B if n == 0 else m.KIND_A) for n in range(4)}
     case.merge(m.FramePlan({n: 0 for n in range(4)}), m.Registers(frame_lines=frame_lines))
-    case.merge(m.FramePlan({n: 1 for n in range(4)}, drop_from={n: 1 for n in range(4)}),
+    case.merge(m.FramePlan({n: 1 for n in range(4)}, pad_from=pad_from),
                m.Registers(frame_lines=full_lines))
 
     case.power_up(frame_lines)
@@ -829,7 +903,7 @@ def case_backpressure(frame_lines=3):
     case.ready(READY_RANDOM, 0.05, seed=13)
     case.wait_expect(case.frame_index[1])
     case.at(first_end + 2000)
-    case.final_counters(1, error_mask=m.ERROR_ALL & ~m.ERROR_UNDERFLOW, fullness_zero=False)
+    case.final_counters(1)
 
     case.write("FRAME_LINES", full_lines)
     case.write("ERROR", m.ERROR_ALL)
@@ -841,31 +915,88 @@ def case_backpressure(frame_lines=3):
     case.ready(READY_HIGH)
     case.wait_done()
     case.at(timer_end_ns(full_at + 0.7 * t_line, full_lines) + 2000)
-    case.final_counters(2, drop=((0, 1),) * 4, error=m.ERROR_SKEW,
-                        error_mask=m.ERROR_ALL & ~m.ERROR_UNDERFLOW, fullness_zero=False)
+    # Five line times without a read drain every slice below zero.
+    case.final_counters(2, error=m.ERROR_SKEW | m.ERROR_UNDERFLOW, fullness_zero=False)
     case.watchdog(full_at + (full_lines + 8) * t_line)
     case.finish()
     return case
 
 
+def transfer_window(at_ns):
+    """Times between which a transfer that the script starts at at_ns takes effect in the core.
+
+    The bench drives the address phase from the next falling edge of hclk, so the data phase
+    starts one hclk cycle later. The core takes the transfer on the third to fifth rising edge
+    of core_clk after the first rising edge of hclk in the data phase.
+    """
+    address_edge = (math.floor(at_ns / HCLK_NS) + 1.5) * HCLK_NS
+    data_edge = address_edge + HCLK_NS
+    return data_edge + (TRANSFER_EDGES[0] - 1) * CORE_NS, data_edge + TRANSFER_EDGES[1] * CORE_NS
+
+
+def count_range(event_times, after, until):
+    """Fewest and most events that count between a clear and a read, from their windows."""
+    low = high = 0
+    for time in event_times:
+        earliest = time + (EVENT_EDGES[0] - 1) * CORE_NS
+        latest = time + EVENT_EDGES[1] * CORE_NS
+        low += earliest > after[1] and latest < until[0]
+        high += latest > after[0] and earliest < until[1]
+    return low, high
+
+
 def case_collide(frame_lines=2):
-    """W1C and counter clears against events in the same cycles, and underflow."""
+    """W1C and counter clears against events in the same cycles, underflow, and every lane
+    counter driven to saturation."""
     case = Case("collide")
     t_line = case.line_ns
+    # One clock and phase for every lane keeps the lanes in step during the saturation traffic.
+    case.lanes = [m.LaneProgram(n, LANE_FAST_PS) for n in range(4)]
     skew = [0.0, 0.1, 0.2, 0.3]
     long_b = {"gap": 4, 0: {"gap": 4, "count_b": 480}}
     for lane in range(4):
         case.send_frame(lane, 0, START_NS + skew[lane] * t_line, frame_lines,
                         long_b if lane == 1 else {"gap": 4})
+
+    # Saturation: with the merge off, each round is a frame-start marker, six chunk words before
+    # any line-start marker, which are dropped, and five line-start markers. The second to fourth
+    # markers each end the line before with two bad chunks (an empty slice A and a pad slice B).
+    # The fifth finds the store full, so the lane is dropped without a count and waits for the
+    # next round. A round thus counts 6 drops and 6 bad chunks, and the counters pass 65,535 in
+    # the second burst.
+    saturate_at = START_NS + (frame_lines + 6) * t_line
+    bursts = [(saturate_at, 10900), (None, 100), (None, 50)]
+    lane_ns = LANE_FAST_PS / 1000.0
+    checks = []
+    time_ns = saturate_at
+    for start_ns, rounds in bursts:
+        time_ns = start_ns or time_ns + 3000.0
+        for program in case.lanes:
+            program.at(time_ns)
+            program.frame_start()
+            for position in range(6):
+                program.word(position % 2, 0x0101 * (position + 1))
+            for number in range(5):
+                program.line_start(number)
+            program.repeat(12, rounds)
+        time_ns += rounds * 12 * lane_ns
+        checks.append(time_ns + 1000.0)
+    for events in case.events:
+        events.unread_from = saturate_at - 1000.0
     case.merge(m.FramePlan({n: 0 for n in range(4)}), m.Registers(frame_lines=frame_lines))
+    receivers = case.receivers
 
     settings = [("DRAIN_BITS", 15), ("PACE_START", 16)]
     case.power_up(frame_lines, extra=settings)
     # lane 1 drops one word every two lane cycles during its long B chunk of line 0
-    long_start = START_NS + skew[1] * t_line + HEADER_NS + 481 * LANE_SLOW_PS / 1000.0
-    case.at(long_start + 60 * LANE_SLOW_PS / 1000.0)
+    drops = [time for time in receivers[1].drop_times if time < saturate_at]
+    clear_at = drops[5] + 0.3
+    read_at = clear_at + 500.0
+    clear = transfer_window(clear_at)
+    case.at(clear_at)
     case.write("DROP_COUNT1", 0)
-    case.read_range("DROP_COUNT1", 1, 119)
+    case.at(read_at)
+    case.read_range("DROP_COUNT1", *count_range(drops, clear, transfer_window(read_at)))
     # A slot underflows in every drain cycle once its chunk has drained, 256 cycles after it
     # arrives. While slot 4 of line 1 is sent, slots 6, 7, 0 and 1 are all in that state.
     case.wait_expect(case.line_index[0][1])
@@ -878,7 +1009,8 @@ def case_collide(frame_lines=2):
     case.read("ERROR", starved, starved)
     case.wait_done()
     case.at(timer_end_ns(START_NS + 0.3 * t_line, frame_lines, 16) + 2000)
-    case.read_range("DROP_COUNT1", 78, 94)
+    low, high = count_range(drops, clear, (saturate_at, saturate_at))
+    case.read_range("DROP_COUNT1", low, high)
     case.read("ERROR", m.ERROR_UNDERFLOW, m.ERROR_ALL)
     case.write("ERROR", m.ERROR_UNDERFLOW & 0xAA00)
     case.read("ERROR", m.ERROR_UNDERFLOW & 0x5500, m.ERROR_ALL)
@@ -892,7 +1024,27 @@ def case_collide(frame_lines=2):
     case.write("BAD_COUNT1", 0)
     case.read("BAD_COUNT1", 0)
     case.read("STATUS", 0, 0x100)
-    case.watchdog(START_NS + (frame_lines + 5) * t_line)
+
+    # saturation with the merge off
+    case.write("CTRL", 0xF0)
+    cleared = [0.0 if lane != 1 else saturate_at - 2000.0 for lane in range(4)]
+    for burst, check_ns in enumerate(checks):
+        case.at(check_ns)
+        for lane in range(4):
+            drop, bad = (a - b for a, b in zip(receivers[lane].counts_at(check_ns),
+                                               receivers[lane].counts_at(cleared[lane])))
+            if burst == 0 and max(drop, bad) >= 0xFFFF or burst > 0 and min(drop, bad) < 0xFFFF:
+                raise ValueError("the saturation bursts do not straddle the counter limit")
+            case.read(f"DROP_COUNT{lane}", min(drop, 0xFFFF))
+            case.read(f"BAD_COUNT{lane}", min(bad, 0xFFFF))
+    case.read("ERROR", m.ERROR_SKEW | m.ERROR_BAD_CHUNK)
+    case.read("FRAME_COUNT", 0)
+    for lane in range(4):
+        case.write(f"DROP_COUNT{lane}", 0)
+        case.write(f"BAD_COUNT{lane}", 0)
+        case.read(f"DROP_COUNT{lane}", 0)
+        case.read(f"BAD_COUNT{lane}", 0)
+    case.watchdog(checks[-1] + 20000.0)
     case.finish()
     return case
 
@@ -914,10 +1066,14 @@ def case_stalls(frame_lines=3):
     # lane 2 stops for good right after its first line-start marker
     case.send_frame(2, 0, START_NS, 1, {"marker_only": True})
     case.lanes[2].idle(100.0)
+    # Lane 2 is dropped by the deskew window before line 1. Lane 1 is reset while its slice A
+    # chunk of line 1 is granted, between its bursts of lines 1 and 2.
+    frame_start = START_NS + 2 * period * t_line + HEADER_NS
+    case.plan_reset([1], frame_start + 1.85 * t_line, frame_start + 2.25 * t_line, 0.35 * t_line)
     regs = m.Registers(frame_lines=frame_lines)
-    case.merge(m.FramePlan({0: 0, 1: 0, 2: 0, 3: 0}, drop_from={2: 1}), regs)
+    case.merge(m.FramePlan({0: 0, 1: 0, 2: 0, 3: 0}, pad_from={2: (1, m.KIND_A)}), regs)
     case.merge(m.FramePlan({0: 1, 1: 1, 2: None, 3: 1}), regs)
-    case.merge(m.FramePlan({0: 2, 1: 2, 2: None, 3: 2}, drop_from={1: 1}), regs)
+    case.merge(m.FramePlan({0: 2, 1: 2, 2: None, 3: 2}, pad_from={1: (1, m.KIND_B)}), regs)
 
     case.power_up(frame_lines)
     # The silent lane holds no frame, so it is disabled once frame 1 runs. Its skew drop
@@ -937,9 +1093,8 @@ def case_stalls(frame_lines=3):
     case.ready(READY_HIGH)
     case.wait_done()
     case.at(timer_end_ns(START_NS + (2 * period + 0.5) * t_line, frame_lines) + 2000)
-    case.final_counters(3, bad=(0, (0, 1), 2, 0), drop=(1050, 0, 0, 0), error=m.error_skew(2),
-                        error_mask=m.ERROR_ALL & ~m.ERROR_UNDERFLOW & ~m.ERROR_BAD_CHUNK,
-                        fullness_zero=False)
+    # While lane 2 holds frame 0 back, every slice drains below zero.
+    chunk_expectations(case, extra=m.error_skew(2) | m.ERROR_UNDERFLOW, fullness_zero=False)
     case.watchdog(START_NS + (3 * period + 6) * t_line)
     case.finish()
     return case

@@ -16,6 +16,7 @@ package csm_tb_pkg;
   localparam int L_SEND   = 4;
   localparam int L_IDLE   = 5;
   localparam int L_STOP   = 6;
+  localparam int L_REPEAT = 7;
 
   // register script
   localparam int C_END         = 0;
@@ -43,7 +44,6 @@ package csm_tb_pkg;
 
   localparam int MODE_EXACT  = 0;
   localparam int MODE_PAD    = 1;
-  localparam int MODE_EITHER = 2;
 
   localparam int KIND_A   = 0;
   localparam int KIND_B   = 1;

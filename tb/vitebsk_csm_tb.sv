@@ -11,7 +11,7 @@ module vitebsk_csm_tb;
   localparam int LATENCY_LIMIT = 10;
 
   // The specification bounds the receive path from below: a word is read from its
-  // elastic buffer no earlier than 3 core cycles after the lane edge of its last half-word.
+  // elastic buffer no earlier than 2 core cycles after the lane edge of its last half-word.
   localparam int RECEIVE_CYCLES = 2;
 
   localparam logic [11:0] CTRL_ADDRESS = 12'h004;
@@ -20,6 +20,7 @@ module vitebsk_csm_tb;
   real core_period = 11.574;
 
   logic core_clk = 1'b0;
+  bit   core_hold = 1'b0;        // holds core_clk low from its next falling edge
   logic hclk = 1'b0;
   logic rst_n = 1'b1;
   logic hresetn = 1'b1;
@@ -101,8 +102,6 @@ module vitebsk_csm_tb;
   // CHECKER STATE
   int sb_position = 0;           // index into expect_list
   int sb_word = 0;               // word within the current chunk
-  bit [3:0] pad_latched = '0;    // lane has turned into pad in this frame
-  bit chunk_in_pad = 1'b0;
   realtime chunk_first_time = 0.0;
   realtime frame_first_time = 0.0;
   int timed_chunks = 0;
@@ -192,7 +191,8 @@ module vitebsk_csm_tb;
   initial begin
     wait (loaded);
     forever begin
-      #(core_period / 2.0) core_clk = ~core_clk;
+      #(core_period / 2.0);
+      if (core_clk || !core_hold) core_clk = ~core_clk;
     end
   end
 
@@ -229,6 +229,7 @@ module vitebsk_csm_tb;
   task automatic lane_driver(int lane);
     int position;
     int sent;
+    int repeats;
     int accumulated;
     int hold_cycles;
     real period;
@@ -249,6 +250,7 @@ module vitebsk_csm_tb;
     junk = 32'h1234_5678 + lane;
     position = 0;
     sent = 0;
+    repeats = 0;
     accumulated = 0;
     hold_cycles = 0;
     idle_target = 0.0;
@@ -323,6 +325,16 @@ module vitebsk_csm_tb;
             edge_time = $realtime + half;
             position++;
           end
+          // Goes back over the lane_count(r) records before it until it is reached arg_of(r) times.
+          L_REPEAT: begin
+            repeats++;
+            if (repeats < int'(arg_of(r))) begin
+              position -= lane_count(r);
+            end else begin
+              repeats = 0;
+              position++;
+            end
+          end
           default: fail($sformatf("lane %0d: unknown command %0d", lane, op_of(r)));
         endcase
       end
@@ -374,7 +386,6 @@ module vitebsk_csm_tb;
                          where, data, sof, eol, arg_of(r), exp_sof(r), exp_eol(r)));
         if (sof) begin
           frames_seen++;
-          pad_latched = '0;
           frame_first_time = appear;
         end
         sb_position++;
@@ -388,7 +399,6 @@ module vitebsk_csm_tb;
           fail($sformatf("%s: flags sof %0b eol %0b, expected sof 0 eol %0b", where, sof, eol,
                          expected_eol));
         if (sb_word == 0) begin
-          chunk_in_pad = 1'b0;
           chunk_first_time = appear;
           if (exp_timed(r)) check_window(r, appear);
         end
@@ -396,21 +406,15 @@ module vitebsk_csm_tb;
           if (data !== 32'h0)
             fail($sformatf("%s: lane %0d slice %0d line %0d must be pad, got %08h", where, lane,
                            lane_kind(r), lane_line(r), data));
-        end else if (mode == MODE_EITHER && (pad_latched[lane] || chunk_in_pad)) begin
-          if (data !== 32'h0)
-            fail($sformatf("%s: lane %0d turned into pad earlier, got %08h", where, lane, data));
         end else if (data !== expected) begin
-          if (mode == MODE_EITHER && data === 32'h0) chunk_in_pad = 1'b1;
-          else
-            fail($sformatf("%s: lane %0d slice %0d line %0d frame %0d got %08h expected %08h",
-                           where, lane, lane_kind(r), lane_line(r), lane_frame(r), data, expected));
+          fail($sformatf("%s: lane %0d slice %0d line %0d frame %0d got %08h expected %08h",
+                         where, lane, lane_kind(r), lane_line(r), lane_frame(r), data, expected));
         end
 
         if (exp_measure(r)) measure(r, appear);
 
         sb_word++;
         if (sb_word == CHUNK_WORDS) begin
-          if (chunk_in_pad) pad_latched[lane] = 1'b1;
           sb_word = 0;
           sb_position++;
         end
@@ -619,13 +623,13 @@ module vitebsk_csm_tb;
              position + 1);
     sb_position = position + 1;
     sb_word = 0;
-    chunk_in_pad = 1'b0;
-    pad_latched = '0;
     cut_pending = 1'b0;
   endtask
 
   // REGISTER SCRIPT
   logic [19:0] fullness_last [8];
+  int cut_writes_done = 0;
+  int cut_writes_lost = 0;
 
   task automatic check_read(logic [11:0] address, logic [31:0] value, logic [31:0] mask, logic [31:0] expected);
     if ((value & mask) !== (expected & mask))
@@ -667,6 +671,8 @@ module vitebsk_csm_tb;
       fail($sformatf("write cut by hresetn after %0d cycles left %08h, neither %08h nor %08h", cycles,
                      value, old_value, new_value));
     $display("hresetn %0d cycles into a write: %s value", cycles, value === new_value ? "new" : "old");
+    if (value === new_value) cut_writes_done++;
+    else cut_writes_lost++;
   endtask
 
   task automatic held_write(logic [11:0] address, logic [31:0] data, int cycles);
@@ -717,6 +723,10 @@ module vitebsk_csm_tb;
     if (last_valid) fail("a word is waiting on the port after the expected stream");
     for (int n = 0; n < 4; n++)
       if (!lane_done[n]) fail($sformatf("lane %0d traffic did not finish", n));
+    // Either outcome of one cut is allowed, but a series of cuts must span the handshake.
+    if (cut_writes_done + cut_writes_lost > 0 && (cut_writes_done == 0 || cut_writes_lost == 0))
+      fail($sformatf("every write cut by hresetn ended alike (%0d done, %0d lost)", cut_writes_done,
+                     cut_writes_lost));
     $display("checked %0d words in %0d frames, %0d lines timed, %0d chunk starts in a window",
              words_checked, frames_seen, lines_measured, timed_chunks);
     if (figures_on) begin
@@ -788,7 +798,12 @@ module vitebsk_csm_tb;
           // Polled on the clock, because a wait on a bench variable is re-evaluated in every time step.
           if (ctl_sub(r) == 0) while (sb_position < int'(ctl_b(r))) @(negedge core_clk);
           else if (ctl_sub(r) == 1) while (!sb_done()) @(negedge core_clk);
-          else repeat (int'(ctl_b(r))) @(negedge core_clk);
+          else if (ctl_sub(r) == 2) repeat (int'(ctl_b(r))) @(negedge core_clk);
+          else begin
+            core_hold = 1'b1;
+            #(real'(ctl_b(r)));
+            core_hold = 1'b0;
+          end
         end
         C_FULLNESS: fullness_sample(int'(ctl_addr(r)), ctl_sub(r) % 2 == 1, ctl_p16(r));
         C_CUT: begin
