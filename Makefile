@@ -38,7 +38,7 @@ FORCE:
 
 .DELETE_ON_ERROR:
 .PHONY: signoff handoff handoff-case read-back synth floorplan global-place scan place cts global-route route eco final gds timing layout picture power-sources \
-	check-floorplan check-floorplan-case ci-flow equiv early ci sources signoff-timing clean-flow model
+	check-floorplan check-floorplan-case ci-flow equiv early ci sources signoff-timing clean-flow model proofs
 
 # LIBRARIES
 $(SRAM_LIB): scripts/sram_liberty.py
@@ -207,6 +207,10 @@ equiv: $(BUILD)/3_place.v $(SRAM_LIB) scripts/drop_output_port.py
 # The two store models take about four minutes and run outside CI.
 model:
 	$(MAKE) -C formal all bad as-written
+
+# The framer's end-of-line proof and its refuted variants, about 10 seconds, outside CI.
+proofs:
+	$(MAKE) -C formal eol eol-bad
 
 # SIGN-OFF TIMING
 # Sign-off's timing, clock and electrical checks on the final layout, in a folder of their own.

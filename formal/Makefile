@@ -6,7 +6,12 @@ THREADS := 1
 
 MODELS := store_messages store_pipeline
 
-.PHONY: all bad as-written clean
+SBY := sby
+export PDK_ROOT ?= /opt/pdk
+export CHUNK_STORE := $(BUILD)/chunk4/csm_chunk_store.sv
+RTL := $(wildcard ../rtl/*.sv)
+
+.PHONY: all bad as-written eol eol-bad clean
 .SECONDARY:
 
 all: $(MODELS:%=$(BUILD)/%.pass)
@@ -63,6 +68,55 @@ $(eval $(call variant,messages_depth_only,store_messages,^  STALL_DROP : true;, 
 bad: $(BUILD)/pipeline_credit.fail
 
 as-written: $(BUILD)/messages_ring_restart.fail $(BUILD)/messages_depth_only.fail
+
+# END-OF-LINE PROOF
+# sby exits 0 only on a pass and 2 only on a counterexample. Its final status line is also
+# required, so an undecided, timed-out or broken run never counts either way.
+
+define proof
+$(BUILD)/$(1)_$(2).pass: $(1).sv $(1).sby $(RTL) $(3) | $(BUILD)
+	@echo "proof $(1), task $(2)"
+	@$(SBY) -f -d $(BUILD)/$(1)_$(2) $(1).sby $(2) > $(BUILD)/$(1)_$(2).log 2>&1; status=$$$$?; \
+	  grep "DONE" $(BUILD)/$(1)_$(2).log; \
+	  test $$$$status -eq 0 && grep -q "DONE (PASS, rc=0)" $(BUILD)/$(1)_$(2).log
+	@touch $$@
+endef
+
+define refuted
+$(BUILD)/$(1)_$(2).fail: $(1).sv $(1).sby $(RTL) $(4) | $(BUILD)
+	@echo "proof $(1), task $(2), expected to fail"
+	@$(SBY) -f -d $(BUILD)/$(1)_$(2) $(1).sby $(2) > $(BUILD)/$(1)_$(2).log 2>&1; status=$$$$?; \
+	  grep "failed assertion" $(BUILD)/$(1)_$(2).log | head -n 1; \
+	  test $$$$status -eq 2 && grep -q "DONE (FAIL, rc=2)" $(BUILD)/$(1)_$(2).log \
+	    && grep -q "failed assertion $(1)\.$(3) " $(BUILD)/$(1)_$(2).log
+	@touch $$@
+endef
+
+$(eval $(call proof,core_reset_pulse,prove,clock_gate_cell.sv))
+$(eval $(call proof,core_reset_pulse,cover,clock_gate_cell.sv))
+$(eval $(call proof,framer_eol,prove))
+$(eval $(call proof,framer_eol,cover))
+
+# Scan shifting loads every register field on each edge, so the core reset can last one cycle.
+$(eval $(call refuted,core_reset_pulse,scan_shift,reset_held,clock_gate_cell.sv))
+
+# A one-cycle core reset lets a grant through to lane 0 while the pacer restarts.
+$(eval $(call refuted,framer_eol,short_reset,idle))
+
+# The same with four-word chunks and without the induction invariants, so that the bounded
+# check reaches the flag.
+$(eval $(call refuted,framer_eol,short_chunks,eol_same,$(CHUNK_STORE)))
+
+$(CHUNK_STORE): ../rtl/csm_chunk_store.sv
+	mkdir -p $(@D)
+	sed 's/\(LAST_WORD *= 7.d\)119;/\13;/' $< > $@
+	grep -q "LAST_WORD *= 7.d3;" $@
+
+eol: $(BUILD)/core_reset_pulse_prove.pass $(BUILD)/core_reset_pulse_cover.pass \
+     $(BUILD)/framer_eol_prove.pass $(BUILD)/framer_eol_cover.pass
+
+eol-bad: $(BUILD)/core_reset_pulse_scan_shift.fail $(BUILD)/framer_eol_short_reset.fail \
+         $(BUILD)/framer_eol_short_chunks.fail
 
 clean:
 	rm -rf $(BUILD)
