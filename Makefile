@@ -208,9 +208,10 @@ equiv: $(BUILD)/3_place.v $(SRAM_LIB) scripts/drop_output_port.py
 model:
 	$(MAKE) -C formal all bad as-written
 
-# The framer's end-of-line proof and its refuted variants, about 10 seconds, outside CI.
+# The framer's end-of-line proof, the Gray coding of the buffer pointers and their refuted
+# variants, about 15 seconds, outside CI.
 proofs:
-	$(MAKE) -C formal eol eol-bad
+	$(MAKE) -C formal eol eol-bad gray gray-bad
 
 # SIGN-OFF TIMING
 # Sign-off's timing, clock and electrical checks on the final layout, in a folder of their own.

@@ -9,9 +9,10 @@ MODELS := store_messages store_pipeline
 SBY := sby
 export PDK_ROOT ?= /opt/pdk
 export CHUNK_STORE := $(BUILD)/chunk4/csm_chunk_store.sv
+export BINARY_LANE_RX := $(BUILD)/binary/csm_lane_rx.sv
 RTL := $(wildcard ../rtl/*.sv)
 
-.PHONY: all bad as-written eol eol-bad clean
+.PHONY: all bad as-written eol eol-bad gray gray-bad clean
 .SECONDARY:
 
 all: $(MODELS:%=$(BUILD)/%.pass)
@@ -117,6 +118,22 @@ eol: $(BUILD)/core_reset_pulse_prove.pass $(BUILD)/core_reset_pulse_cover.pass \
 
 eol-bad: $(BUILD)/core_reset_pulse_scan_shift.fail $(BUILD)/framer_eol_short_reset.fail \
          $(BUILD)/framer_eol_short_chunks.fail
+
+# GRAY POINTERS
+$(eval $(call proof,gray_pointer,prove))
+$(eval $(call proof,gray_pointer,cover))
+
+# The same receiver with a binary pointer.
+$(eval $(call refuted,gray_pointer,binary,write_gray,$(BINARY_LANE_RX)))
+
+$(BINARY_LANE_RX): ../rtl/csm_lane_rx.sv
+	mkdir -p $(@D)
+	sed 's/binary_to_gray = binary ^ (binary >> 1);/binary_to_gray = binary;/' $< > $@
+	grep -q "binary_to_gray = binary;" $@
+
+gray: $(BUILD)/gray_pointer_prove.pass $(BUILD)/gray_pointer_cover.pass
+
+gray-bad: $(BUILD)/gray_pointer_binary.fail
 
 clean:
 	rm -rf $(BUILD)
