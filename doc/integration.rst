@@ -227,6 +227,8 @@ The chip should keep this order.
 - Start ``hclk`` and release ``hresetn`` in step with it, as AHB-Lite
   requires. The access in the first ``hclk`` cycle after the release is
   taken.
+- Hold ``rst_n`` low for at least two ``hclk`` cycles. After a shorter
+  pulse the core can carry out a completed transfer a second time.
 - Release ``rst_n`` before the first AHB-Lite transfer. A transfer taken
   while ``rst_n`` is low waits with ``hreadyout`` low until the release, which
   stalls the fabric.

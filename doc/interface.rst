@@ -441,8 +441,10 @@ to idle. Unmapped addresses read as zero and ignore writes.
 
 The core carries out a transfer on the third to fifth rising edge of
 ``core_clk`` after the first rising edge of ``hclk`` in its data phase, as the
-request synchronizer resolves. A write takes effect on that edge, and a read
-returns the values held just before it. A drop or bad chunk that a lane word
+request synchronizer resolves. A transfer that waits for the previous
+handshake to return to idle is carried out as many ``hclk`` cycles later. A
+write takes effect on that edge, and a read returns the values held just
+before it. A drop or bad chunk that a lane word
 causes is counted on the fifth to seventh rising edge of ``core_clk`` after the
 edge of ``laneN_clk`` that takes the word. Counters marked saturating stop at
 0xFFFF and hold there until they are cleared.
@@ -663,10 +665,31 @@ The following hold for every reset.
   core is in reset.
 - An elastic buffer is reset as a unit. A reset of either end resets both, and
   the lane end is released only after it has seen the core end's release.
-- The AHB-Lite bridge is reset by ``hresetn`` alone. While ``rst_n`` holds the
-  registers in reset, a transfer that has been taken is held in its data
-  phase with ``hreadyout`` low, and it is carried out after the release.
-  The access in the first ``hclk`` cycle after ``hresetn`` rises is taken.
+- The AHB-Lite bridge is reset by ``hresetn`` alone. The access in the first
+  ``hclk`` cycle after ``hresetn`` rises is taken.
+- A transfer in its data phase when ``rst_n`` falls goes on in the bridge. If
+  the core has not yet carried it out, it is held with ``hreadyout`` low and
+  carried out after the release. If the core has carried it out, it completes
+  on the bus, even while ``rst_n`` is low, and the reset then clears what it
+  wrote. A read after the release therefore returns the reset value, and a
+  read that completes this way returns the value from before the reset. The
+  access in the first ``hclk`` cycle after ``rst_n`` rises is taken and held
+  until the core has left its reset.
+- The acknowledge reaches the bridge on the first rising edge of ``hclk``
+  after the ``core_clk`` edge that carries the transfer out. If ``rst_n`` falls
+  between these two edges, the reset clears the acknowledge, the bridge keeps
+  its request and the core carries the transfer out again after the release.
+  The reset has undone the first attempt, so at the ports the transfer looks
+  held. The core carries a transfer out on the third to fifth ``core_clk``
+  edge (see Registers). The transfer is therefore held when ``rst_n`` falls
+  before the first ``hclk`` edge that follows the third of these edges, and
+  it completes when ``rst_n`` falls after the first ``hclk`` edge that follows
+  the fifth. In between, either outcome is allowed. No other outcome occurs.
+  A transfer does not complete twice or write only some of its bytes, and a
+  read returns data of its own register.
+- ``rst_n`` is held low for at least two ``hclk`` cycles. After a shorter
+  pulse the core can take a completed transfer a second time, and its late
+  acknowledge can end the next transfer with wrong read data.
 - A write whose handshake is cut by ``hresetn`` happens completely or not at
   all, depending on whether the core has taken the request. The held address,
   strobes and data are not reset and are loaded only while the request and
@@ -705,8 +728,8 @@ The edge on which the core takes a transfer depends on the phase of ``hclk``
 to ``core_clk`` (see Registers). The outcome of a transfer that meets a
 changing value is therefore fixed at the ports only to within that window.
 A testbench accepts every outcome that the window allows for a count read
-while events arrive, for the events that a clear meets and for a write that
-``hresetn`` cuts.
+while events arrive, for the events that a clear meets, for a write that
+``hresetn`` cuts and for a transfer that ``rst_n`` cuts (see Resets).
 
 Scan
 ----

@@ -32,6 +32,7 @@ PAIR_PLAIN, PAIR_AFTER_HRESET, PAIR_AFTER_RST = range(3)
 READY_HIGH, READY_RANDOM, READY_LOW = range(3)
 FLAG_LIMITS, FLAG_FIGURES = 1, 2
 CUT_RST, CUT_CORE = 0, 1
+HOLD_WRITE, CUT_WRITE, CUT_READ, CUT_WRITE_AT_CORE, CUT_READ_AT_CORE = range(5)
 
 
 def lane_record(stream, command):
@@ -245,6 +246,10 @@ class Case:
 
     def held_write(self, name, value, cycles):
         self.control.append(control_record(C_HELD_WRITE, m.REG[name], p16=cycles, b=value))
+
+    def rst_cut(self, name, kind, position, value, idle=0):
+        self.control.append(control_record(C_HELD_WRITE, m.REG[name], kind, (idle << 8) | position,
+                                           m.RESET_VALUE[name][0], value))
 
     def pair(self, name, value, mask=m.MASK32, kind=PAIR_PLAIN):
         self.control.append(control_record(C_PAIR, m.REG[name], kind, a=mask, b=value))
@@ -673,6 +678,20 @@ def register_map_checks(case):
     case.write("PIC_WIDTH", 3840)
 
 
+def rst_n_cuts(case, value=0x5D41):
+    """rst_n falling in the data phase of writes and reads, by hclk cycles and then just after each
+    core_clk edge around the one that carries the transfer out. The cuts after the fourth and fifth
+    edges are repeated with one to four more idle hclk cycles ahead, each of which moves core_clk
+    by 8.4 ns against hclk."""
+    for cycles in range(8):
+        case.rst_cut("PACE_START", CUT_WRITE, cycles, value)
+        case.rst_cut("PACE_START", CUT_READ, cycles, value)
+    for idle in range(5):
+        for edge in range(2, 7) if idle == 0 else (4, 5):
+            case.rst_cut("PACE_START", CUT_WRITE_AT_CORE, edge, value, idle)
+            case.rst_cut("PACE_START", CUT_READ_AT_CORE, edge, value, idle)
+
+
 def case_ahb(frame_lines=3):
     """Register map, back-to-back transfers, fabric resets during traffic and handshakes."""
     case = Case("ahb")
@@ -694,6 +713,7 @@ def case_ahb(frame_lines=3):
     case.at(150)
     case.reset(RESET_RST_HIGH)
     register_map_checks(case)
+    rst_n_cuts(case)
     # no drain cycles at all, so every word read stays in the modeled fullness
     case.write("LINE_ACTIVE", 0)
     case.pair("XMIT_DELAY", 0x155, 0x3FF)

@@ -36,6 +36,13 @@ package csm_tb_pkg;
   localparam int C_FLAGS       = 14;
   localparam int C_IGNORED     = 15;
 
+  // kinds of C_HELD_WRITE
+  localparam int HOLD_WRITE          = 0;
+  localparam int CUT_WRITE           = 1;
+  localparam int CUT_READ            = 2;
+  localparam int CUT_WRITE_AT_CORE   = 3;
+  localparam int CUT_READ_AT_CORE    = 4;
+
   // expected output
   localparam int E_END   = 0;
   localparam int E_WORD  = 1;

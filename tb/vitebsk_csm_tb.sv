@@ -692,6 +692,147 @@ module vitebsk_csm_tb;
     wait_data();
   endtask
 
+  // RST_N CUTS
+  // The bridge sees the acknowledge on the first hclk edge after the core edge that carries the
+  // transfer out, the third to fifth after the data phase starts. rst_n falling before the first
+  // of those hclk edges holds the transfer, and after the last completes it.
+  localparam int RST_CUT_CYCLES = 4;
+  localparam realtime EDGE_MARGIN = 0.5;
+  localparam int OUTCOME_HELD = 0;
+  localparam int OUTCOME_DONE = 1;
+  localparam int OUTCOME_FREE = 2;
+  localparam int OUTCOME_UNKNOWN = 3;
+
+  bit cut_logging = 1'b0;
+  realtime cut_core_edges [$];
+  realtime cut_hclk_edges [$];
+  int rst_cuts = 0;
+  int rst_cuts_done_in_reset = 0;
+  int rst_cuts_free_held = 0;
+  int rst_cuts_free_done = 0;
+  int rst_cuts_late_held = 0;
+
+  always @(posedge core_clk) if (cut_logging) cut_core_edges.push_back($realtime);
+  always @(posedge hclk) if (cut_logging) cut_hclk_edges.push_back($realtime);
+
+  // An hclk edge within EDGE_MARGIN of the core edge may or may not sample its acknowledge.
+  function automatic realtime hclk_after(realtime core_edge, bit latest);
+    foreach (cut_hclk_edges[i])
+      if (cut_hclk_edges[i] > core_edge + (latest ? EDGE_MARGIN : -EDGE_MARGIN)) return cut_hclk_edges[i];
+    return 0.0;
+  endfunction
+
+  // late: held, although rst_n fell after the middle one of the core edges that can carry the
+  // transfer out
+  function automatic int cut_outcome(realtime first_edge, realtime fall, output bit late);
+    realtime core_edges [$];
+    late = 1'b0;
+    foreach (cut_core_edges[i])
+      if (cut_core_edges[i] > first_edge) core_edges.push_back(cut_core_edges[i]);
+    if (core_edges.size() < 5 || hclk_after(core_edges[4], 1'b1) == 0.0) return OUTCOME_UNKNOWN;
+    if (fall < hclk_after(core_edges[2], 1'b0) - EDGE_MARGIN) begin
+      late = fall > core_edges[3] + EDGE_MARGIN;
+      return OUTCOME_HELD;
+    end
+    if (fall > hclk_after(core_edges[4], 1'b1) + EDGE_MARGIN) return OUTCOME_DONE;
+    return OUTCOME_FREE;
+  endfunction
+
+  // rst_n falls position hclk cycles into the data phase, or 1 ns after core edge position, and
+  // rises RST_CUT_CYCLES cycles later with a read of the same address in the address phase.
+  // The idle cycles ahead let the handshake before return to idle, so that the transfer passes
+  // to the core on the first hclk edge of its data phase. Each further idle cycle moves core_clk
+  // by 8.4 ns against hclk.
+  task automatic rst_cut(int kind, logic [11:0] address, int position, int idle,
+                         logic [31:0] reset_value, logic [31:0] value);
+    bit read;
+    string access;
+    bit done_before;
+    bit done_in_reset;
+    bit done;
+    bit late;
+    int expected;
+    realtime first_edge;
+    realtime fall;
+    logic [31:0] cut_data;
+    logic [31:0] after_data;
+    string where;
+    string outcome;
+    string ending;
+
+    read = kind == CUT_READ || kind == CUT_READ_AT_CORE;
+    access = read ? "read" : "write";
+    if (!rst_n) fail("a cut by rst_n needs rst_n high");
+    if (read) ahb_write(address, 3'd2, value);
+    repeat (4 + idle) @(negedge hclk);
+    address_phase(!read, address, 3'd2);
+    wait_address();
+    @(negedge hclk);
+    bus_idle();
+    hwdata = value;
+    first_edge = $realtime + HCLK_NS / 2.0;
+    cut_core_edges.delete();
+    cut_hclk_edges.delete();
+    cut_logging = 1'b1;
+    if (kind >= CUT_WRITE_AT_CORE) begin
+      @(posedge hclk);
+      repeat (position) @(posedge core_clk);
+      #1.0;
+      where = $sformatf("1 ns after core edge %0d", position);
+    end else begin
+      repeat (position) @(negedge hclk);
+      where = $sformatf("%0d cycles", position);
+    end
+    fall = $realtime;
+    done_before = hreadyout === 1'b1;
+    done_in_reset = 1'b0;
+    rst_n = 1'b0;
+    repeat (RST_CUT_CYCLES) begin
+      @(negedge hclk);
+      if (!done_before && hreadyout === 1'b1) done_in_reset = 1'b1;
+    end
+    rst_n = 1'b1;
+    address_phase(1'b0, address, 3'd2);
+    wait_address();
+    cut_data = hrdata;
+    @(negedge hclk);
+    bus_idle();
+    wait_data();
+    after_data = hrdata;
+    cut_logging = 1'b0;
+
+    // A completed transfer was carried out before the reset, which then cleared the register.
+    done = done_before || done_in_reset;
+    expected = cut_outcome(first_edge, fall, late);
+    if (expected == OUTCOME_UNKNOWN)
+      fail($sformatf("rst_n %s into a %s: too few clock edges to place the cut", where, access));
+    if (expected == OUTCOME_HELD && done)
+      fail($sformatf("rst_n %s into a %s: completed, but the core cannot have answered yet", where, access));
+    if (expected == OUTCOME_DONE && !done)
+      fail($sformatf("rst_n %s into a %s: held, but the bridge had the acknowledge", where, access));
+    ending = done ? "completed" : "was held";
+    if (!read && after_data !== (done ? reset_value : value))
+      fail($sformatf("rst_n %s into a write that %s: read %08h after the release, expected %08h", where,
+                     ending, after_data, done ? reset_value : value));
+    if (read && cut_data !== (done ? value : reset_value))
+      fail($sformatf("rst_n %s into a read that %s: it returned %08h, expected %08h", where, ending,
+                     cut_data, done ? value : reset_value));
+    if (read && after_data !== reset_value)
+      fail($sformatf("rst_n %s into a read: read %08h after the release, expected %08h", where,
+                     after_data, reset_value));
+    rst_cuts++;
+    if (done_in_reset) rst_cuts_done_in_reset++;
+    if (late) rst_cuts_late_held++;
+    if (expected == OUTCOME_FREE && done) rst_cuts_free_done++;
+    if (expected == OUTCOME_FREE && !done) rst_cuts_free_held++;
+    if (done_before) outcome = "completed before";
+    else if (done_in_reset) outcome = "completed in the reset";
+    else outcome = "held";
+    if (expected == OUTCOME_FREE) outcome = {outcome, ", in the window"};
+    if (late) outcome = {outcome, ", late"};
+    $display("rst_n %s into a %s: %s", where, access, outcome);
+  endtask
+
   // Transfers the slave must not take (kinds 0 to 2, 4) and a SEQ transfer it must take (3).
   task automatic ignored_transfer(logic [11:0] address, int kind, logic [31:0] data);
     @(negedge hclk);
@@ -727,6 +868,12 @@ module vitebsk_csm_tb;
     if (cut_writes_done + cut_writes_lost > 0 && (cut_writes_done == 0 || cut_writes_lost == 0))
       fail($sformatf("every write cut by hresetn ended alike (%0d done, %0d lost)", cut_writes_done,
                      cut_writes_lost));
+    // The rst_n cuts must show a late held transfer, one that completes while rst_n is low, and
+    // both outcomes inside the window.
+    if (rst_cuts > 0 && (rst_cuts_late_held == 0 || rst_cuts_done_in_reset == 0
+                         || rst_cuts_free_held == 0 || rst_cuts_free_done == 0))
+      fail($sformatf("rst_n cuts: %0d held late, %0d completed in the reset, %0d held and %0d completed in the window",
+                     rst_cuts_late_held, rst_cuts_done_in_reset, rst_cuts_free_held, rst_cuts_free_done));
     $display("checked %0d words in %0d frames, %0d lines timed, %0d chunk starts in a window",
              words_checked, frames_seen, lines_measured, timed_chunks);
     if (figures_on) begin
@@ -812,7 +959,10 @@ module vitebsk_csm_tb;
           cut_marker = int'(ctl_b(r));
         end
         C_HRESET_CUT: hreset_cut(ctl_addr(r), ctl_a(r), ctl_b(r), ctl_p16(r));
-        C_HELD_WRITE: held_write(ctl_addr(r), ctl_b(r), ctl_p16(r));
+        C_HELD_WRITE: begin
+          if (ctl_sub(r) == HOLD_WRITE) held_write(ctl_addr(r), ctl_b(r), ctl_p16(r));
+          else rst_cut(ctl_sub(r), ctl_addr(r), ctl_p16(r) & 255, ctl_p16(r) >> 8, ctl_a(r), ctl_b(r));
+        end
         C_PAIR: begin
           repeat (3) begin
             #0.001;
