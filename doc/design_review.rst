@@ -48,7 +48,8 @@ are the top-level bench's, and all of them pass.
        full, is dropped with ``ERROR.skew`` instead of overwriting a slot.
      - Run case=deskew (lane 0 late by 2 line times and lane 3 early, then
        the reverse, spread data, then lane 0 beyond the window, which must
-       set ``ERROR.skew`` and pad that lane)
+       set ``ERROR.skew`` and pad that lane), and case=collide (a marker
+       that finds the store full, not counted in ``DROP_COUNT``)
    * - DR-3
      - Latency counted from the second half-word
      - With 16-bit buffer entries the first half of a word leaves 1 to 5
@@ -93,7 +94,8 @@ are the top-level bench's, and all of them pass.
      - Runs case=resets and case=lane_reset (``rst_n``, ``CTRL.lane_reset``,
        ``CTRL.core_reset``, each alone with the buffer not empty, no stale
        or repeated word at the output) and an access after each reset; after
-       the soft resets it is the next transfer, not the first cycle)
+       the soft resets it is the next transfer, not the first cycle), and
+       the Gray pointer proof (one bit per edge)
    * - DR-7
      - Fabric reset breaks the register handshake
      - After an odd number of writes a toggle request is 1. ``hresetn``
@@ -117,7 +119,9 @@ are the top-level bench's, and all of them pass.
        a marker, a lane reset or ``LINE_TOTAL`` cycles without a word) pads
        it and counts it bad. Words past the 120th are dropped and counted.
      - Runs case=chunks (short and long chunks) and case=lane_stop (clock
-       stopped in mid-chunk, every word sent before the stop kept)
+       stopped in mid-chunk, every word sent before the stop kept, lines
+       ended by the time-out with a half-word waiting, dropped and counted
+       exactly)
    * - DR-9
      - Registered ready loses a word
      - W1 is on the port and ``out_ready`` falls for one cycle. With only a
@@ -214,4 +218,6 @@ are the top-level bench's, and all of them pass.
      - The bridge is reset by ``hresetn`` alone. While the registers are in
        reset a taken transfer waits with ``hreadyout`` low and is carried out
        after the release (Vitebsk-CSM interface specification, Resets).
-     - Run case=resets (transfer held, then carried out)
+     - Run case=resets (transfer held, then carried out) and case=ahb
+       (``rst_n`` cutting a write and a read at 42 offsets: held and carried
+       out, or completed and then cleared, as the window allows)

@@ -525,7 +525,10 @@ the lane inputs count from the lane clock at the pin.
 The lane hold check needs the capture clock's insertion plus 0.05 ns to stay
 under 1.5 ns plus the input path, at each corner. At the 3.0 ns insertion
 target every one of the 76 lane inputs would need an input path of about
-1.55 ns or more, so we hold the lane insertion near 1.2 ns instead.
+1.55 ns or more, so we hold the lane insertion near 1.2 ns instead. The
+routed lane trees came to 1.63 to 1.89 ns at ss (run clock-3), above that
+plan, and hold repair pads the lane inputs for the difference. Their worst
+hold slack at ff is +0.152 ns.
 
 The SRAM figures are estimates, because the macro has a typical timing view
 only and is derated by 10% at every corner. Read data follows the falling
