@@ -119,6 +119,16 @@ area without taps and macros.
      - 0
      - 24,444
      - 290,594
+   * - signoff-3
+     - c60a511
+     - GDS, whole sign-off and own checks, clean checkout
+     - +1.614
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - 24,444
+     - 290,594
 
 Records
 -------
@@ -133,3 +143,4 @@ Records
 - clock-2.rst: inverters in the tree, SRAM clock pins joined after the build.
 - clock-3.rst: lane trees inside their bands, skew targets a tenth inside the limits.
 - handoff-1.rst: hand-off views, their checks, and the views read back.
+- signoff-3.rst: whole sign-off on the fixed outline, from a clean checkout.
