@@ -7,9 +7,9 @@ the output serializer, which abut its north edge, and it is fed, clocked and
 reset by the chip. These notes give the chip team what it needs to place,
 power, clock, reset, time and test the block.
 
-Figures come from the hand-off run handoff-1 at commit 2522095 (``make
-handoff``), unless a row names another run. They will be renewed on the
-final layout.
+Figures come from the hand-off run handoff-2 at commit c60a511 (``make
+handoff``), unless a row names another run. This is the layout of release
+1.0.
 
 Outline and pins
 ----------------
@@ -90,11 +90,11 @@ more drop than the figures below, and that case has not been analyzed.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity
-     - 107.24 mW
-     - Whole sign-off ``full3``, commit d9fc5ee
+     - 106.78 mW
+     - Whole sign-off signoff-3, commit c60a511
    * - Static IR drop at that feed, worst rail
      - 1.17% (18.7 mV) of 1.60 V, limit 3%
-     - Whole sign-off ``full3``, commit d9fc5ee
+     - Whole sign-off signoff-3, commit c60a511
 
 Both figures rest on the SRAM power that Liberty and the specification's
 6 mW per macro give, so they are estimates.
@@ -142,35 +142,35 @@ arrival that the port budgets count from.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 2.448 / 2.982 / 0.533 / 2.676
-     - 1.365 / 1.698 / 0.334 / 1.512
-     - 0.929 / 1.154 / 0.225 / 1.033
+     - 2.299 / 2.741 / 0.442 / 2.508
+     - 1.276 / 1.536 / 0.260 / 1.410
+     - 0.864 / 1.049 / 0.185 / 0.963
    * - ``lane0_clk``
-     - 1.570 / 1.853 / 0.283 / 1.715
-     - 0.847 / 1.008 / 0.161 / 0.933
-     - 0.562 / 0.676 / 0.115 / 0.621
+     - 1.629 / 1.889 / 0.260 / 1.760
+     - 0.866 / 1.008 / 0.142 / 0.941
+     - 0.568 / 0.662 / 0.094 / 0.619
    * - ``lane1_clk``
-     - 1.549 / 1.884 / 0.335 / 1.699
-     - 0.846 / 1.031 / 0.185 / 0.932
-     - 0.561 / 0.694 / 0.133 / 0.619
+     - 1.362 / 1.625 / 0.263 / 1.487
+     - 0.732 / 0.886 / 0.154 / 0.817
+     - 0.486 / 0.594 / 0.108 / 0.546
    * - ``lane2_clk``
-     - 1.983 / 2.432 / 0.449 / 2.188
-     - 1.057 / 1.303 / 0.246 / 1.166
-     - 0.695 / 0.863 / 0.168 / 0.768
+     - 1.509 / 1.771 / 0.262 / 1.633
+     - 0.807 / 0.943 / 0.136 / 0.874
+     - 0.537 / 0.628 / 0.092 / 0.583
    * - ``lane3_clk``
-     - 1.528 / 2.018 / 0.491 / 1.760
-     - 0.844 / 1.121 / 0.277 / 0.964
-     - 0.556 / 0.744 / 0.187 / 0.635
+     - 1.376 / 1.651 / 0.274 / 1.505
+     - 0.750 / 0.897 / 0.147 / 0.822
+     - 0.503 / 0.603 / 0.100 / 0.551
    * - ``hclk``
-     - 1.141 / 1.375 / 0.234 / 1.263
-     - 0.605 / 0.726 / 0.121 / 0.666
-     - 0.400 / 0.481 / 0.082 / 0.441
+     - 1.243 / 1.426 / 0.183 / 1.332
+     - 0.667 / 0.765 / 0.099 / 0.717
+     - 0.443 / 0.517 / 0.074 / 0.478
    * - ``scan_clk`` (shift)
-     - 4.228 / 5.204 / 0.976 / not reported
+     - 4.312 / 5.120 / 0.808 / not reported
      - not reported
-     - 1.510 / 1.935 / 0.425 / not reported
+     - 1.565 / 1.966 / 0.402 / not reported
 
-The ss and ff figures are those of the clock-tree report of handoff-1 and
+The ss and ff figures are those of the clock-tree report of handoff-2 and
 agree to the picosecond with the hand-off timing reports of the same run,
 which also give the tt column and the means.
 
@@ -180,10 +180,10 @@ forwarded lane clock against its own data only, from the link layer to the
 pins, and never against ``core_clk``. The merged output, ``out_ready`` and
 the AHB-Lite ports count from the mean arrival of ``core_clk`` or ``hclk``
 inside the block. The chip's registers on those ports should be clocked
-near that mean, about 2.68 ns for ``core_clk`` and 1.26 ns for ``hclk`` at
-ss, or the budgets below move by the difference. A register clocked at the
-port with no tree of its own missed hold on ``out_ready`` by 0.199 ns at ss and
-0.349 ns at ff in the read-back of handoff-1.
+near that mean, about 2.51 ns for ``core_clk`` and 1.33 ns for ``hclk`` at
+ss, or the budgets below move by the difference. In the read-back of
+handoff-2, a register clocked at the port with no tree of its own met hold on
+``out_ready`` by only 0.189 ns at ss and missed it by 0.164 ns at ff.
 
 Resets
 ------
@@ -238,7 +238,7 @@ Port timing
 
 The budgets outside the block are those of the functional constraints. The
 slack is what the routed block leaves inside those budgets, from the hand-off
-timing reports of handoff-1 (functional mode, derates included).
+timing reports of handoff-2 (functional mode, derates included).
 
 .. list-table::
    :header-rows: 1
@@ -251,52 +251,52 @@ timing reports of handoff-1 (functional mode, derates included).
    * - Lane 0 inputs
      - 7.0 / 1.5
      - ``lane0_clk`` at the pin
-     - 2.493 / 4.935
-     - 0.823 / 1.145
+     - 3.418 / 5.221
+     - 1.049 / 1.263
    * - Lane 1 inputs
      - 7.0 / 1.5
      - ``lane1_clk`` at the pin
-     - 2.144 / 4.617
-     - 0.825 / 1.140
+     - 3.330 / 5.138
+     - 1.028 / 1.209
    * - Lane 2 inputs
      - 7.0 / 1.5
      - ``lane2_clk`` at the pin
-     - 2.478 / 4.791
-     - 0.738 / 1.127
+     - 3.540 / 5.226
+     - 0.816 / 1.147
    * - Lane 3 inputs
      - 7.0 / 1.5
      - ``lane3_clk`` at the pin
-     - 2.697 / 4.945
-     - 1.109 / 1.258
+     - 3.191 / 5.171
+     - 1.222 / 1.287
    * - Merged output
      - 5.2 / 0.0
      - Mean ``core_clk`` arrival
-     - 2.246 / 4.735
-     - 1.948 / 0.624
+     - 2.639 / 4.817
+     - 1.773 / 0.562
    * - ``out_ready``
      - 5.8 / 0.0
      - Mean ``core_clk`` arrival
-     - 1.544 / 4.172
-     - 1.345 / 0.337
+     - 1.565 / 4.203
+     - 1.386 / 0.374
    * - AHB-Lite inputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.841 / 9.561
-     - 0.885 / 0.241
+     - 7.646 / 9.484
+     - 0.865 / 0.285
    * - ``hresetn`` (recovery, removal)
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 8.392 / 9.630
-     - 1.150 / 0.457
+     - 8.428 / 9.642
+     - 1.101 / 0.437
    * - AHB-Lite outputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.789 / 9.534
-     - 1.715 / 0.548
+     - 7.913 / 9.565
+     - 1.494 / 0.485
    * - ``rst_n``
      - at most 8.0 to the reset synchronizers
      - Asynchronous
-     - 4.723 / 6.882
+     - 4.628 / 6.849
      - not checked
    * - ``scan_in``, ``scan_out`` (idle)
      - 2.0 / 0.0
@@ -305,15 +305,15 @@ timing reports of handoff-1 (functional mode, derates included).
      - not reported
 
 With the slack above spent, the data of the worst lane at ss may change as
-early as 0.76 ns and settle as late as 9.14 ns after its clock edge at the
+early as 0.68 ns and settle as late as 10.19 ns after its clock edge at the
 pin. ``hresp`` is tied to OKAY and has no timing arc.
 
 The timing models leave out the exceptions that end on inner pins, so they
 time ``rst_n`` as a synchronous input of ``core_clk`` and the lane clocks,
 with setup and hold checks. At the chip, give the block's ``rst_n`` pin
 ``set_false_path -hold`` and a ``set_max_delay`` bound, as the block does
-inside, or the hold check asks about 1.7 ns (ss) that the reset does not
-need.
+inside, or the hold check against ``core_clk`` asks up to 1.49 ns (ss) that
+the reset does not need.
 
 Constraints by mode
 -------------------
@@ -322,8 +322,8 @@ The block has two modes. Every exception below has its reason written above
 it in the block's constraints, and the hand-off carries each mode as the
 timer resolved it. Neither mode has clock groups, multicycle paths or a
 blanket false path. The crossing check, the timing and the electrical checks
-named as covers passed in the whole sign-off ``full3``. The Gray-bus report
-is that of handoff-1, and the bench runs are the top-level bench's.
+named as covers passed in the whole sign-off signoff-3. The Gray-bus report
+is that of handoff-2, and the bench runs are the top-level bench's.
 
 Functional mode (``func``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -553,14 +553,14 @@ arrays.
      - ``core_clk``
      - 1,117, 1,118, 1,117
 
-The chains hold all 4,743 flops (scan chain report of handoff-1's layout).
+The chains hold all 4,743 flops (scan chain report of handoff-2's layout).
 The chip connects each ``scan_in`` and ``scan_out`` to its test controller,
 drives ``scan_clk``, ``scan_en`` and ``test_mode`` from it, and holds
 ``test_mode`` and ``scan_en`` low in functional operation. In the flow's
-final timing report of handoff-1's layout, shift mode leaves 15.736 ns of
-setup slack and 0.512 ns of hold slack at ss, and 17.546 ns and 0.137 ns at
-ff. The scan shift simulation passed on every chain of commit d9fc5ee's final
-netlist (run signoff-2).
+final timing report of handoff-2's layout, shift mode leaves 15.864 ns of
+setup slack and 0.491 ns of hold slack at ss, and 17.577 ns and 0.138 ns at
+ff. The scan shift simulation passed on every chain of commit c60a511's final
+netlist (run signoff-3).
 
 SRAM timing
 -----------
@@ -613,9 +613,9 @@ or when the Gray-bus or clock-tree report shows a fault or a missed limit.
      - The Gray-bus and clock-tree reports of the routed layout, and each
        corner's clock arrivals and port slack
 
-In the read-back of handoff-1 the block's 5% derates were applied at the top,
+In the read-back of handoff-2 the block's 5% derates were applied at the top,
 to the models as to any cell, and the models then matched the routed netlist
-within 13 ps at ss and 3 ps at ff. The chip should apply its derates to the
+within 14 ps at ss and 5 ps at ff. The chip should apply its derates to the
 models the same way.
 
 The following were not checked.

@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Timing is at ss_100C_1v60 with
 5% OCV and the constraints of the commit named, with ideal clocks before the
-clock tree. Hold is reported from the clock tree on. Area is the standard-cell
+clock tree. Hold is reported from the clock tree on, as the worst over the ss,
+tt and ff corners. Area is the standard-cell
 area without taps and macros.
 
 .. list-table::
@@ -129,6 +130,26 @@ area without taps and macros.
      - 0
      - 24,444
      - 290,594
+   * - handoff-2
+     - c60a511
+     - hand-off views, read back
+     - +1.614
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - 24,444
+     - 290,594
+   * - release-1
+     - c60a511
+     - release run on the signoff-3 layout
+     - +1.614
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - 24,444
+     - 290,594
 
 Records
 -------
@@ -144,3 +165,5 @@ Records
 - clock-3.rst: lane trees inside their bands, skew targets a tenth inside the limits.
 - handoff-1.rst: hand-off views, their checks, and the views read back.
 - signoff-3.rst: whole sign-off on the fixed outline, from a clean checkout.
+- handoff-2.rst: hand-off views on the signoff-3 layout, and the views read back.
+- release-1.rst: the release run of version 1.0.

@@ -18,52 +18,54 @@ them). Runs that decided something are recorded in `runs/`.
     make ci
 
 `.ci/run` calls it on a clean checkout. It runs sign-off's lock, design, bench, coverage and
-mutant checks on the sources, the flow through placement with its constraint, macro and supply checks, the floorplan
-and scan rules script and its bad case, the equivalence proof of the placed netlist against the
-RTL, and sign-off's early checks on the placed DEF. It takes about 4 minutes. The bench's case files in `tests/cases/` are made by
-`python3 model/gen_cases.py`.
+mutant checks on the sources, the flow through placement with its constraint, macro and supply
+checks, the floorplan and scan rules script and its bad case, the equivalence proof of the placed
+netlist against the RTL, and sign-off's early checks on the placed DEF. It takes about 4 minutes. The bench's case
+files in `tests/cases/` are made by `python3 model/gen_cases.py`.
 
 Other targets: `make layout` (synthesis to GDS and final timing, about 3 minutes on 8 threads),
-`make signoff` (the layout, the whole sign-off and the project's own checks, about 20 minutes;
-`RECORD=1` renews `runs/signoff.csv`),
-`make handoff` (GDS, netlist, abstract LEF, SDC of both modes, Liberty and SPEF at ss and ff,
-in `build/flow/handoff`),
-`make checks` and `make checks-cases` (the project's own checks and their bad inputs), `make model`
-(the store's protocol models, outside CI), `make picture`.
+`make signoff` (the layout, the whole sign-off and the project's own checks, about 18 minutes;
+`RECORD=1` renews `runs/signoff.csv`), `make handoff` and `make read-back` (the hand-off set
+below), `make checks` and `make checks-cases` (the project's own checks and their bad inputs),
+`make model` (the store's protocol models) and `make proofs` (the proofs in `formal/`), both
+outside CI, and `make picture`.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS is
 signed off. Synthesis, layout, simulation and equivalence run on the team's tools, which
 `tools/README.rst` names with their versions and steps. OpenROAD draws the pictures and KLayout
-merges the GDS. The block is flat, so there is no flat timing across a hierarchy to run.
+merges the GDS. The store's protocol models run on rumur, and the proofs in `formal/` on
+SymbiYosys with Yices. The block is flat, so there is no flat timing across a hierarchy to run.
 
-## Status
+## Release 1.0
 
-Figures come from commit d9fc5ee: its flow scripts, the whole sign-off run `full3` on the layout
-they make (SIGNOFF PASS, recorded in `runs/signoff.csv`) and `make checks` on that layout,
-unless a row says otherwise. The record of each run is in `runs/`.
+This is release 1.0 of the block. Its figures come from commit c60a511: `make signoff RECORD=1`
+from a clean checkout with an empty build folder (run `signoff-3`, SIGNOFF PASS, recorded in
+`runs/signoff.csv` and `runs/signoff-3.rst`), and `signoff run --release` on the same layout
+(run `release-1`, SIGNOFF PASS with nothing open), unless a row says otherwise. The record of
+each run is in `runs/`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Placed standard cells | about 37,000 (plan corrected to about 23,000) | 24,199 placed, 15,384 synthesized | met as corrected |
-| Utilization at the floorplan | 46% | 46.01% floorplan, 47.50% final | met |
-| Setup WNS, both modes, ss | 0 or better | +1.525 ns | met |
-| Hold WNS, both modes, ss, tt and ff | 0 or better | +0.139 ns | met |
+| Placed standard cells | about 37,000 (plan corrected to about 23,000), at most 74,000 | 24,444 placed, 15,384 synthesized | met |
+| Outline | 1.6:1, 46% at the floorplan, die at most 5,608,200 um² | 2,988.16 x 1,876.80 um (5,608,179 um²), 46.01% at the floorplan, 47.55% final | met |
+| Setup WNS, both modes, ss | 0 or better | +1.614 ns | met |
+| Hold WNS, both modes, ss, tt and ff | 0 or better | +0.140 ns | met |
 | Slew, capacitance and fanout | within limits | no pin over | met |
-| core_clk insertion / skew at ss | at most 3.5 / 0.6 ns | 2.982 / 0.533 ns (own clock report) | met |
-| Clock slew at register pins, tt | at most 150 ps | 129 ps | met |
-| Lane clock insertion / skew at ss | at most 3.0 / 0.5 ns | 1.853 to 2.432 / 0.283 to 0.491 ns | met |
-| Gray-bus delay / spread, ss and ff | at most 8.0 / 1.5 ns | 2.619 / 0.641 ns (ss), 0.862 / 0.206 ns (ff) | met |
+| core_clk insertion / skew at ss | at most 3.5 / 0.6 ns (flow target 0.54 ns) | 2.741 / 0.442 ns (own clock report) | met |
+| Clock slew at register pins, tt | at most 150 ps | 103 ps | met |
+| Lane clock insertion / skew at ss | at most 3.0 / 0.5 ns (flow target 0.45 ns) | 1.625 to 1.889 / 0.260 to 0.274 ns | met |
+| Gray-bus delay / spread, ss and ff | at most 8.0 / 1.5 ns | 2.678 / 0.839 ns (ss), 0.891 / 0.237 ns (ff) | met |
 | line_cycles / latency_cycles | at most 2,000 / 10 | 1,338 / 8 (workload run) | met |
-| Bench runs | 12, all passing | 12 pass, about 14 s | met |
-| Coverage, lines / branches | 90% / 90% | 99.5% / 98.4% | met |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | met |
-| Gate simulation | every run on both netlists | pass | met |
+| Bench runs | 12, all passing | 12 pass, about 16 s | met |
+| Coverage, lines / branches | 90% / 90% | 99.7% / 99.2% | met |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | met |
+| Gate simulation | every run on both netlists | 24 of 24 pass | met |
 | Static IR drop | at most 3% a rail | 1.17% (18.7 mV) | met |
-| Power, workload activity at ss | reported | 107.24 mW | reported |
+| Power, workload activity at ss | reported | 106.78 mW | reported |
 | Antenna, routing DRC, DRC deck, LVS | clean | pass | met |
-| Equivalence, placed netlist to RTL | proved | EQUIVALENT (CI) | met |
+| Equivalence, placed netlist to RTL | proved | EQUIVALENT (CI), and sign-off's equiv | met |
 | Scan shift of the final netlist | every chain | 8 chains, 4,743 flops, pass | met |
 | Four-state reset check | no unknown control output | pass | met |
 
@@ -71,34 +73,65 @@ The SRAM has a typical timing view only, derated by 10% at every corner, so ever
 path through an SRAM is an estimate. Power and IR drop rest on the SRAM power that Liberty and
 the 6 mW per macro of the specification give, and are estimates too.
 
+The cell count has a ceiling of 74,000 in the sign-off limits. The requirements estimate about
+37,000 placed cells, and the plan corrected that to about 23,000 after the first synthesis,
+because the units came to about 14,000 synthesized cells and no logic is added to reach a size.
+The outline is fixed since RTL freeze: the floorplan takes the die of the plan and reports the
+utilization that results.
+
+## Hand-off set
+
+`make handoff` builds the hand-off set in `build/flow/handoff`: the routed database and its DEF,
+the GDS, the netlist, the abstract LEF, the resolved constraints of both modes, a Liberty model,
+SPEF and port timing report at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the Gray-bus and
+clock-tree reports of the routed design. The target fails when a view is missing or empty, or
+when either report shows a fault or a missed limit. `doc/integration.rst` is written for the chip
+team (outline, pins, power, clocks, resets, port timing, constraints by mode with the reason and
+cover of each exception, scan, views). `make read-back` times a test top against the abstract
+and models and against the routed netlist: they agreed within 14 ps at ss and 5 ps at ff
+(run handoff-2 on the release layout, record `runs/handoff-2.rst`).
+
 ## RTL freeze
 
-The RTL is frozen at commit 44b7547. A later RTL change needs a reason from a report, a review
-or a failing test, and its commit message names it. Coverage runs in CI from this commit on.
+The RTL is frozen at commit 44b7547 and has not changed since. A later RTL change needs a reason
+from a report, a review or a failing test, and its commit message names it. Coverage runs in CI
+from this commit on.
 
 ## Closed and open
 
 Closed: the specification and review table, the store's protocol models, the reference model
 and the twelve bench runs, the RTL of every unit at full size, the constraints of both modes,
-the flow from synthesis to GDS with a scripted ECO stage, the clock trees against their targets,
-the hand-off views, the whole sign-off (SIGNOFF PASS), and the project's own checks (Gray buses,
-clock trees, scan shift, four-state reset, utilization), each seen failing on its bad case.
+the flow from synthesis to GDS with a scripted ECO stage on the fixed outline, the clock trees
+against skew targets a tenth inside their limits, the hand-off set, the whole sign-off (SIGNOFF
+PASS) and the release run, and the project's own checks (Gray buses, clock trees, scan shift,
+four-state reset, utilization, floorplan rules), each seen failing on its bad case. The proofs in
+`formal/` (`make proofs`, outside CI) show that the surviving framer mutant changes no output in
+functional mode and that the elastic buffer pointers change one bit per edge.
 
-Open, a row in `signoff/pending`: the locked limits plan 74,000 cells, twice the
-specification's 37,000 placed cells. The size check passes, so the row is the project's own.
+Nothing is open in `signoff/pending`.
 
 Known weaknesses, none of them a failing check:
 
-- The bench never runs scan or test mode, never fills an elastic buffer (so `ERROR.overflow`
-  is not seen), and never saturates a counter.
-- One mutant survives, a stuck-at-1 on the framer's issue-valid term. We believe no input
-  reaches it, since the case needs lane 0's store at read index 119 while the pacer is on
-  slice 7, but this has not been proved.
-- The specification does not say whether a word dropped at a line-start marker on a full store
-  counts in `DROP_COUNT` (the bench accepts 0 or 1), nor where a half-word waiting for its pair
-  goes when a line ends by the time-out. The reference model keeps it in the closed chunk and
-  the RTL does not, so the bench avoids that case.
-- The hand-off views (`make handoff`) cover the slow and fast corners only. The Liberty models
-  are written in functional mode, and were not yet read back by a level above.
-- Lane 3's clock skew is 9 ps inside its limit, and the tree builder's result moves with small
-  changes of placement, so every new layout needs `make checks`.
+- `FRAME_COUNT` is never driven to saturation. It needs 65,535 frames of at least 992 words,
+  about 25 minutes of RTL simulation, and the specification has no way to preset it. The other
+  eight saturating counters are driven to 0xFFFF in case=collide.
+- The bench never runs scan or test mode; the scan shift simulation of the final netlist covers
+  the chains. It never overflows an elastic buffer with a fast lane clock while the core runs
+  (case=lane_stop overflows one with the core clock stopped), never checks `FULLNESS` after an
+  underflow, and never reaches the counted case of the full-store rule (a slice B word). The
+  underflow figures it checks come from the RTL and a 1% clock sweep, since the reference model
+  has no cycle timing.
+- The rst_n cut series cuts word accesses to `PACE_START` only, and a held transfer cannot be
+  told from one carried out twice at the ports. The specification asks the chip to hold rst_n
+  low for two hclk cycles; a shorter pulse can repeat a completed transfer, and no run applies
+  one.
+- Two mutants survive. The framer's issue-valid term stuck at 1 is proved to change no output
+  while `scan_en` is low; with `scan_en` high a one-cycle core reset makes it reachable. That
+  proof relies on a core reset lasting two cycles, because the core reset does not clear the
+  pacer's grant register. The lane receiver's soft reset flop left unreset is believed to be
+  invisible at the ports (it reloads 0 while the core reset holds the lane), which has not been
+  proved.
+- The routed lane trees have 1.63 to 1.89 ns of insertion at ss, above the plan's 1.2 ns. Hold
+  repair pads the lane inputs for it.
+- The hand-off views at tt were written but not read back, shift mode has no timing model, and
+  the GDS, DEF and database were not read by another tool.
