@@ -60,7 +60,7 @@ $(NETLIST): $(RTL_FILES) $(wildcard design.json) tools/synth.tcl flow/settings.t
 # FLOORPLAN
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(call stamp,$(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_COMMON))
+$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(call stamp,$(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/spares.tcl $(LAYOUT_COMMON))
 	mkdir -p $(BUILD)/logs
 	$(call run_layout,flow/floorplan.tcl,$(BUILD)/logs/2_floorplan.log)
 	grep "^Floorplan:" $(BUILD)/logs/2_floorplan.log

@@ -107,7 +107,7 @@ for {set chain 0} {$chain < [llength $chain_domains]} {incr chain} {
 }
 set scan_flop_count 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [is_spare $inst]} continue
     incr scan_flop_count
     if {![dict exists $on_chain [$inst getName]]} { lappend chain_faults "[$inst getName] is on no chain" }
 }

@@ -2,6 +2,30 @@
 with_output_to_variable setup_messages {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
+# A spare flop's clock pin is tied low and has no clock by design. Only those pins are taken
+# off the list of unclocked register pins.
+set kept_lines {}
+set unclocked_header ""
+set spare_clock_pins 0
+foreach line [split $setup_messages \n] {
+    if {[regexp {unclocked register/latch pins} $line]} {
+        set unclocked_header $line
+        continue
+    }
+    if {$unclocked_header ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+        set inst [$block findInst [regsub {/CLK$} $pin ""]]
+        if {[string match */CLK $pin] && $inst ne "NULL" && [is_spare $inst]} {
+            incr spare_clock_pins
+            continue
+        }
+        if {[lsearch -exact $kept_lines $unclocked_header] < 0} { lappend kept_lines $unclocked_header }
+    } else {
+        set unclocked_header ""
+    }
+    lappend kept_lines $line
+}
+set setup_messages [join $kept_lines \n]
+puts "Constraints: $spare_clock_pins tied-off spare clock pins have no clock"
 puts -nonewline $setup_messages
 if {[string trim $setup_messages] ne ""} {
     error "the timing set-up is not clean"

@@ -53,7 +53,7 @@ proc split_by_place {loads} {
 
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
 set gates [lmap inst [$block getInsts] {
-    if {[string match *sdlclkp* [[$inst getMaster] getName]]} { set inst } else continue
+    if {[string match *sdlclkp* [[$inst getMaster] getName]] && ![is_spare $inst]} { set inst } else continue
 }]
 set gated_nets {}
 foreach gate $gates {

@@ -1,6 +1,10 @@
 # NETLIST HELPERS
 proc is_repeater {inst} {
-    regexp {__(clk)?(buf|inv|dlygate|clkdlybuf|dlymetal)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]
+    expr {![is_spare $inst] && [regexp {__(clk)?(buf|inv|dlygate|clkdlybuf|dlymetal)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]}
+}
+# Spare cells carry no function, so clock, scan and repair work passes over them.
+proc is_spare {inst} {
+    string match "${::spare_prefix}_*" [$inst getName]
 }
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {

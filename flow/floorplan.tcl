@@ -53,9 +53,9 @@ if {[dict size $srams] != 4 || [llength [concat {*}[dict values $srams]]] != 16}
 
 # Columns sit under their lane's pins with five equal channels. Write sides face ch1 and ch3.
 set channel [expr {($core_width - 4 * $macro_width) / 5.0}]
-set spare_height [expr {$core_height - 2 * $macro_height}]
-set north_band [expr {$north_band_share * $spare_height}]
-set gap_band [expr {$gap_band_share * $spare_height}]
+set free_height [expr {$core_height - 2 * $macro_height}]
+set north_band [expr {$north_band_share * $free_height}]
+set gap_band [expr {$gap_band_share * $free_height}]
 set row1_top [expr {$core_y1 - $north_band}]
 set row1_top [expr {floor(($row1_top - $sram_top_offset) / $sram_top_pitch) * $sram_top_pitch + $sram_top_offset}]
 set row1_y [expr {$row1_top - $macro_height}]
@@ -193,6 +193,9 @@ place_row $names [expr {($core_x0 + $core_x1) / 2 - $south_pitch * ([llength $na
 
 # POWER GRID
 source flow/pdn.tcl
+
+# SPARE CELLS
+source flow/spares.tcl
 
 # CHECKS
 foreach net {VDD VSS} {

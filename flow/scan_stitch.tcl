@@ -45,7 +45,7 @@ dict for {mux chains} $domain_chains {
         }
     }
 }
-set scan_flops [lmap inst [$block getInsts] { if {[is_scan_flop $inst]} { set inst } else continue }]
+set scan_flops [lmap inst [$block getInsts] { if {[is_scan_flop $inst] && ![is_spare $inst]} { set inst } else continue }]
 foreach inst $scan_flops {
     if {![dict exists $domain_of [$inst getName]]} { error "[$inst getName] is clocked by no clock mux" }
 }

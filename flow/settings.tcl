@@ -44,6 +44,41 @@ set pin_layer met2
 set pin_width 0.28
 set pin_depth 1.0
 
+# SPARE CELLS
+# Every island holds the same mix and one tie cell, whose low output ties every spare input.
+set spare_prefix spare
+set spare_tie sky130_fd_sc_hd__conb_1
+set spare_mix {
+    sky130_fd_sc_hd__inv_2 2
+    sky130_fd_sc_hd__buf_4 1
+    sky130_fd_sc_hd__nand2_2 2
+    sky130_fd_sc_hd__nor2_2 2
+    sky130_fd_sc_hd__and2_2 1
+    sky130_fd_sc_hd__or2_2 1
+    sky130_fd_sc_hd__xor2_2 1
+    sky130_fd_sc_hd__mux2_2 1
+    sky130_fd_sc_hd__a21oi_2 1
+    sky130_fd_sc_hd__o21ai_2 1
+    sky130_fd_sc_hd__sdfrtp_1 2
+    sky130_fd_sc_hd__sdfxtp_1 1
+    sky130_fd_sc_hd__sdlclkp_2 1
+}
+# Islands by place: laneNw and laneNe in the west and east half of lane N's band, ne east of the
+# lane bands, chNrMs and chNrMn in the south and north half of channel N beside macro row M,
+# chNgap where channel N crosses the gap band, gapN and southN under column N.
+set spare_islands {
+    lane0w lane0e lane1w lane1e lane2w lane2e lane3w lane3e ne
+    ch0r1s ch0r1n ch0r2s ch0r2n ch0gap
+    ch1r1s ch1r1n ch1r2s ch1r2n ch1gap
+    ch2r1s ch2r1n ch2r2s ch2r2n ch2gap
+    ch3r1s ch3r1n ch3r2s ch3r2n ch3gap
+    ch4r1s ch4r1n ch4r2s ch4r2n ch4gap
+    gap0 gap1 gap2 gap3 south0 south1 south2 south3
+}
+set spare_island_rows 3
+# No register may lie further than this from the centre of an island, counted along x and y.
+set spare_reach 300.0
+
 # POWER GRID
 set rail_width 0.48
 set strap_width 1.6
