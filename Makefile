@@ -313,7 +313,7 @@ FINAL_NETLIST ?= $(BUILD)/6_final.v
 LAYOUT_CHECK := scripts/load_layout.tcl flow/settings.tcl $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF)
 
 .PHONY: gray-report gray-report-case clock-report clock-report-case scan-sim scan-sim-case \
-	four-state four-state-case utilization utilization-case checks checks-cases
+	four-state four-state-case utilization utilization-case spare-report spare-report-case checks checks-cases
 
 # A hung layout session fails like a crashed one. The limit stays off the stages that make the layouts.
 gray-report gray-report-case clock-report clock-report-case: private PNR := timeout 1800 $(PNR)
@@ -396,6 +396,24 @@ utilization-case: tests/cases/utilization_bad.def scripts/utilization.py flow/se
 	test $$status -eq 1 && grep -q "is not within 1 point of 46%" $(CHECKS)/utilization_case.out \
 		|| { echo "the bad floorplan utilization was not rejected as expected"; exit 1; }
 
-checks: gray-report clock-report scan-sim four-state utilization
+spare-report: $(FINAL_DEF) $(FINAL_NETLIST) scripts/spare_report.py flow/settings.tcl
+	mkdir -p $(CHECKS) && rm -f $(CHECKS)/spare_cells.rpt
+	python3 scripts/spare_report.py flow/settings.tcl --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
+		--report $(CHECKS)/spare_cells.rpt
 
-checks-cases: gray-report-case clock-report-case scan-sim-case four-state-case utilization-case
+# One island is taken out, one spare output drives a register's data net and one spare is moved into
+# the halo of an SRAM, in the DEF and netlist of the final layout.
+spare-report-case: $(FINAL_DEF) $(FINAL_NETLIST) tests/cases/spare_bad.py scripts/spare_report.py flow/settings.tcl
+	rm -rf $(CHECKS)/spare_case && mkdir -p $(CHECKS)/spare_case
+	python3 tests/cases/spare_bad.py $(FINAL_DEF) $(FINAL_NETLIST) $(CHECKS)/spare_case
+	python3 scripts/spare_report.py flow/settings.tcl --def $(CHECKS)/spare_case/bad.def --netlist $(CHECKS)/spare_case/bad.v \
+		> $(CHECKS)/spare_case/spare_cells.rpt; status=$$?; cat $(CHECKS)/spare_case/spare_cells.rpt; \
+	test $$status -eq 1 && grep -q "DEF: island ch2gap is missing" $(CHECKS)/spare_case/spare_cells.rpt \
+		&& grep -q "DEF: spare_lane1w_0 Y drives net" $(CHECKS)/spare_case/spare_cells.rpt \
+		&& grep -q "netlist: spare_lane1w_0 Y drives net" $(CHECKS)/spare_case/spare_cells.rpt \
+		&& grep -q "DEF: spare_ch1r1s_0 lies in the halo of u_store1.u_bank0.u_macro" $(CHECKS)/spare_case/spare_cells.rpt \
+		|| { echo "the bad spare islands were not rejected as expected"; exit 1; }
+
+checks: gray-report clock-report scan-sim four-state utilization spare-report
+
+checks-cases: gray-report-case clock-report-case scan-sim-case four-state-case utilization-case spare-report-case
