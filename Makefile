@@ -162,12 +162,17 @@ power-sources: $(BUILD)/2_floorplan.def scripts/power_sources.py
 	python3 scripts/power_sources.py $(BUILD)/2_floorplan.def signoff/$(DESIGN).toml
 
 # PICTURE
-picture: doc/images/placed.png doc/images/routed.png
+picture: doc/images/placed.png doc/images/routed.png doc/images/spares.png
 
 doc/images/routed.png: $(BUILD)/6_final.def flow/picture_routed.tcl
 	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit flow/picture_routed.tcl > $(BUILD)/logs/picture_routed.log 2>&1
 	@test -s $@ && test $$(stat -c %s $@) -lt 512000 || { echo "$@ is missing or over 500 KB"; exit 1; }
+
+# The islands are too small to see among the cells, so they are drawn as marks over the outline.
+doc/images/spares.png: $(BUILD)/6_final.def scripts/picture_spares.py
+	python3 scripts/picture_spares.py $(BUILD)/6_final.def $@
+	@test -s $@ && test $$(stat -c %s $@) -lt 307200 || { echo "$@ is missing or over 300 KB"; exit 1; }
 
 doc/images/placed.png: $(BUILD)/3_place.def flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \

@@ -175,7 +175,7 @@ foreach island $spare_islands {
             }
             $inst setOrient $orient
             $inst setLocation $x $y
-            $inst setPlacementStatus FIXED
+            $inst setPlacementStatus FIRM
             $inst setDoNotTouch 1
             if {[dict exists $island_region $island]} { [dict get $island_region $island] addInst $inst }
             dict lappend occupied $y [list $x [expr {$x + $width}]]
