@@ -13,8 +13,7 @@ foreach line [split $setup_messages \n] {
         continue
     }
     if {$unclocked_header ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
-        set inst [$block findInst [regsub {/CLK$} $pin ""]]
-        if {[string match */CLK $pin] && $inst ne "NULL" && [is_spare $inst]} {
+        if {[string match "${spare_prefix}_*/CLK" $pin]} {
             incr spare_clock_pins
             continue
         }

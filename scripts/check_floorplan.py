@@ -43,7 +43,7 @@ def read_settings(path):
     needed = ["tech_lef", "cell_lef", "sram_lef", "sram_master", "utilization", "macro_halo",
               "signal_layers", "clock_layers", "tap_master", "scan_enable_port",
               "sram_top_pitch", "sram_top_offset", "aspect_ratio", "die_width", "die_height",
-              "core_margin_x", "core_margin_y", "core_margin_floor"]
+              "core_margin_x", "core_margin_y", "core_margin_floor", "spare_prefix"]
     missing = [name for name in needed if name not in values]
     if missing:
         raise Failure(f"{path}: settings missing: {', '.join(missing)}")
@@ -391,6 +391,9 @@ def check(settings, floorplan, placed, sizes, lef_pins, outputs):
         for name, component in design["components"].items():
             if PLAIN_FLOP.match(component["master"]):
                 problems.append(f"{label}: {name} is a plain flop ({component['master']})")
+            elif SCAN_FLOP.match(component["master"]) and name.startswith(settings["spare_prefix"] + "_"):
+                if name in enabled:
+                    problems.append(f"{label}: spare flop {name} has SCE on {scan_enable}")
             elif SCAN_FLOP.match(component["master"]):
                 scan_flops += 1
                 if name not in enabled:
