@@ -25,7 +25,17 @@ set faults {}
 set misses {}
 dict for {mode clocks} $domains {
     set_mode $mode
-    set registers [all_registers -clock_pins]
+    # Spare flops hang on no clock by design, their clock pins tied low by the island's tie net.
+    set registers {}
+    set spare_pins 0
+    foreach pin [all_registers -clock_pins] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[string match "${spare_prefix}_*" [get_full_name $pin]] && [string match "${spare_prefix}_*_low" [get_full_name $net]]} {
+            incr spare_pins
+            continue
+        }
+        lappend registers $pin
+    }
     set clocked {}
     foreach clock $clocks {
         if {![llength [get_clocks -quiet $clock]]} {
@@ -89,6 +99,7 @@ dict for {mode clocks} $domains {
     # Every register of the mode must hang on one of its clocks.
     set unclocked [llength [lmap pin $registers { if {[dict exists $clocked [get_full_name $pin]]} continue else { set pin } }]]
     if {$unclocked} { lappend faults "$unclocked register clock pins in mode $mode are on none of its clocks" }
+    lappend rows "$mode: $spare_pins spare register clock pins tied low, on no clock"
 }
 
 # REPORT

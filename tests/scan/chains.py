@@ -10,6 +10,9 @@ REPEATER = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|inv|bufinv|dlygate|clkdlybu
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(clk)?(inv|bufinv)[a-z0-9]*_\d+$")
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s()]*)\s*\)")
+# Spare flops have their scan pins on their island's tie net and belong to no chain.
+SPARE = re.compile(r"^spare_\w+$")
+SPARE_TIE = re.compile(r"^spare_\w+_low$")
 
 
 class Failure(Exception):
@@ -96,7 +99,8 @@ def main():
         text = open(args.netlist).read()
         instances, loads = read_netlist(text)
         chains = [walk(instances, loads, chain) for chain in range(CHAINS)]
-        scan_flops = {name for name, (master, pins, _, _) in instances.items() if "SCD" in pins}
+        scan_flops = {name for name, (master, pins, _, _) in instances.items() if "SCD" in pins
+                      and not (SPARE.match(name) and SPARE_TIE.match(pins["SCD"]) and SPARE_TIE.match(pins.get("SCE", "")))}
         on_chains = {flop for flops, _ in chains for flop in flops}
         if scan_flops - on_chains:
             example = sorted(scan_flops - on_chains)[0]
