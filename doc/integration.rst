@@ -7,9 +7,10 @@ the output serializer, which abut its north edge, and it is fed, clocked and
 reset by the chip. These notes give the chip team what it needs to place,
 power, clock, reset, time and test the block.
 
-Figures come from the hand-off run handoff-2 at commit c60a511 (``make
-handoff``), unless a row names another run. This is the layout of release
-1.0.
+Figures come from the hand-off run handoff-3 (``make handoff``) on the layout
+of the whole sign-off signoff-4 at commit 12b538b, unless a row names another
+run. This is the layout of release 1.1, which adds spare-cell islands to that
+of release 1.0 (see Spare cells).
 
 Outline and pins
 ----------------
@@ -90,11 +91,11 @@ more drop than the figures below, and that case has not been analyzed.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity
-     - 106.78 mW
-     - Whole sign-off signoff-3, commit c60a511
+     - 106.67 mW
+     - Whole sign-off signoff-4, commit 12b538b
    * - Static IR drop at that feed, worst rail
      - 1.17% (18.7 mV) of 1.60 V, limit 3%
-     - Whole sign-off signoff-3, commit c60a511
+     - Whole sign-off signoff-4, commit 12b538b
 
 Both figures rest on the SRAM power that Liberty and the specification's
 6 mW per macro give, so they are estimates.
@@ -142,35 +143,35 @@ arrival that the port budgets count from.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 2.299 / 2.741 / 0.442 / 2.508
-     - 1.276 / 1.536 / 0.260 / 1.410
-     - 0.864 / 1.049 / 0.185 / 0.963
+     - 2.435 / 2.919 / 0.484 / 2.647
+     - 1.352 / 1.651 / 0.298 / 1.482
+     - 0.907 / 1.122 / 0.215 / 1.005
    * - ``lane0_clk``
-     - 1.629 / 1.889 / 0.260 / 1.760
-     - 0.866 / 1.008 / 0.142 / 0.941
-     - 0.568 / 0.662 / 0.094 / 0.619
+     - 1.345 / 1.608 / 0.264 / 1.482
+     - 0.723 / 0.879 / 0.157 / 0.811
+     - 0.481 / 0.589 / 0.108 / 0.544
    * - ``lane1_clk``
-     - 1.362 / 1.625 / 0.263 / 1.487
-     - 0.732 / 0.886 / 0.154 / 0.817
-     - 0.486 / 0.594 / 0.108 / 0.546
+     - 1.330 / 1.551 / 0.221 / 1.442
+     - 0.721 / 0.851 / 0.130 / 0.790
+     - 0.484 / 0.582 / 0.098 / 0.532
    * - ``lane2_clk``
-     - 1.509 / 1.771 / 0.262 / 1.633
-     - 0.807 / 0.943 / 0.136 / 0.874
-     - 0.537 / 0.628 / 0.092 / 0.583
+     - 1.385 / 1.642 / 0.256 / 1.500
+     - 0.753 / 0.895 / 0.142 / 0.821
+     - 0.504 / 0.600 / 0.096 / 0.552
    * - ``lane3_clk``
-     - 1.376 / 1.651 / 0.274 / 1.505
-     - 0.750 / 0.897 / 0.147 / 0.822
-     - 0.503 / 0.603 / 0.100 / 0.551
+     - 1.393 / 1.674 / 0.281 / 1.539
+     - 0.732 / 0.897 / 0.165 / 0.827
+     - 0.484 / 0.598 / 0.114 / 0.552
    * - ``hclk``
-     - 1.243 / 1.426 / 0.183 / 1.332
-     - 0.667 / 0.765 / 0.099 / 0.717
-     - 0.443 / 0.517 / 0.074 / 0.478
+     - 1.285 / 1.479 / 0.194 / 1.379
+     - 0.679 / 0.786 / 0.107 / 0.732
+     - 0.447 / 0.522 / 0.075 / 0.484
    * - ``scan_clk`` (shift)
-     - 4.312 / 5.120 / 0.808 / not reported
+     - 4.060 / 5.052 / 0.992 / not reported
      - not reported
-     - 1.565 / 1.966 / 0.402 / not reported
+     - 1.455 / 1.905 / 0.449 / not reported
 
-The ss and ff figures are those of the clock-tree report of handoff-2 and
+The ss and ff figures are those of the clock-tree report of handoff-3 and
 agree to the picosecond with the hand-off timing reports of the same run,
 which also give the tt column and the means.
 
@@ -180,10 +181,10 @@ forwarded lane clock against its own data only, from the link layer to the
 pins, and never against ``core_clk``. The merged output, ``out_ready`` and
 the AHB-Lite ports count from the mean arrival of ``core_clk`` or ``hclk``
 inside the block. The chip's registers on those ports should be clocked
-near that mean, about 2.51 ns for ``core_clk`` and 1.33 ns for ``hclk`` at
+near that mean, about 2.65 ns for ``core_clk`` and 1.38 ns for ``hclk`` at
 ss, or the budgets below move by the difference. In the read-back of
-handoff-2, a register clocked at the port with no tree of its own met hold on
-``out_ready`` by only 0.189 ns at ss and missed it by 0.164 ns at ff.
+handoff-3, a register clocked at the port with no tree of its own missed hold
+on ``out_ready`` by 0.297 ns at ss and 0.286 ns at ff.
 
 Resets
 ------
@@ -238,7 +239,7 @@ Port timing
 
 The budgets outside the block are those of the functional constraints. The
 slack is what the routed block leaves inside those budgets, from the hand-off
-timing reports of handoff-2 (functional mode, derates included).
+timing reports of handoff-3 (functional mode, derates included).
 
 .. list-table::
    :header-rows: 1
@@ -251,52 +252,52 @@ timing reports of handoff-2 (functional mode, derates included).
    * - Lane 0 inputs
      - 7.0 / 1.5
      - ``lane0_clk`` at the pin
-     - 3.418 / 5.221
-     - 1.049 / 1.263
+     - 3.308 / 5.127
+     - 1.027 / 1.207
    * - Lane 1 inputs
      - 7.0 / 1.5
      - ``lane1_clk`` at the pin
-     - 3.330 / 5.138
-     - 1.028 / 1.209
+     - 2.768 / 4.968
+     - 1.130 / 1.249
    * - Lane 2 inputs
      - 7.0 / 1.5
      - ``lane2_clk`` at the pin
-     - 3.540 / 5.226
-     - 0.816 / 1.147
+     - 2.633 / 5.004
+     - 1.033 / 1.207
    * - Lane 3 inputs
      - 7.0 / 1.5
      - ``lane3_clk`` at the pin
-     - 3.191 / 5.171
-     - 1.222 / 1.287
+     - 2.701 / 4.908
+     - 1.267 / 1.336
    * - Merged output
      - 5.2 / 0.0
      - Mean ``core_clk`` arrival
-     - 2.639 / 4.817
-     - 1.773 / 0.562
+     - 2.736 / 4.960
+     - 1.336 / 0.403
    * - ``out_ready``
      - 5.8 / 0.0
      - Mean ``core_clk`` arrival
-     - 1.565 / 4.203
-     - 1.386 / 0.374
+     - 1.228 / 4.109
+     - 1.303 / 0.385
    * - AHB-Lite inputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.646 / 9.484
-     - 0.865 / 0.285
+     - 7.827 / 9.598
+     - 1.077 / 0.309
    * - ``hresetn`` (recovery, removal)
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 8.428 / 9.642
-     - 1.101 / 0.437
+     - 8.338 / 9.625
+     - 1.163 / 0.448
    * - AHB-Lite outputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.913 / 9.565
-     - 1.494 / 0.485
+     - 7.872 / 9.548
+     - 1.310 / 0.445
    * - ``rst_n``
      - at most 8.0 to the reset synchronizers
      - Asynchronous
-     - 4.628 / 6.849
+     - 4.737 / 6.859
      - not checked
    * - ``scan_in``, ``scan_out`` (idle)
      - 2.0 / 0.0
@@ -305,15 +306,15 @@ timing reports of handoff-2 (functional mode, derates included).
      - not reported
 
 With the slack above spent, the data of the worst lane at ss may change as
-early as 0.68 ns and settle as late as 10.19 ns after its clock edge at the
+early as 0.47 ns and settle as late as 9.63 ns after its clock edge at the
 pin. ``hresp`` is tied to OKAY and has no timing arc.
 
 The timing models leave out the exceptions that end on inner pins, so they
 time ``rst_n`` as a synchronous input of ``core_clk`` and the lane clocks,
 with setup and hold checks. At the chip, give the block's ``rst_n`` pin
 ``set_false_path -hold`` and a ``set_max_delay`` bound, as the block does
-inside, or the hold check against ``core_clk`` asks up to 1.49 ns (ss) that
-the reset does not need.
+inside, or the hold check against ``core_clk`` asks up to 1.49 ns at ss
+(models of handoff-2) that the reset does not need.
 
 Constraints by mode
 -------------------
@@ -322,8 +323,8 @@ The block has two modes. Every exception below has its reason written above
 it in the block's constraints, and the hand-off carries each mode as the
 timer resolved it. Neither mode has clock groups, multicycle paths or a
 blanket false path. The crossing check, the timing and the electrical checks
-named as covers passed in the whole sign-off signoff-3. The Gray-bus report
-is that of handoff-2, and the bench runs are the top-level bench's.
+named as covers passed in the whole sign-off signoff-4. The Gray-bus report
+is that of handoff-3, and the bench runs are the top-level bench's.
 
 Functional mode (``func``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -553,14 +554,148 @@ arrays.
      - ``core_clk``
      - 1,117, 1,118, 1,117
 
-The chains hold all 4,743 flops (scan chain report of handoff-2's layout).
+The chains hold all 4,743 flops of the design, and no spare flop (scan chain
+report of signoff-4's layout).
 The chip connects each ``scan_in`` and ``scan_out`` to its test controller,
 drives ``scan_clk``, ``scan_en`` and ``test_mode`` from it, and holds
 ``test_mode`` and ``scan_en`` low in functional operation. In the flow's
-final timing report of handoff-2's layout, shift mode leaves 15.864 ns of
-setup slack and 0.491 ns of hold slack at ss, and 17.577 ns and 0.138 ns at
-ff. The scan shift simulation passed on every chain of commit c60a511's final
-netlist (run signoff-3).
+final timing report of signoff-4's layout, shift mode leaves 15.760 ns of
+setup slack and 0.452 ns of hold slack at ss, and 17.556 ns and 0.142 ns at
+ff. The scan shift simulation passed on every chain of commit 12b538b's final
+netlist (run signoff-4).
+
+Shift mode times the functional data pins too, because the scan flops'
+hold checks on D have no condition in the kit's Liberty, and with every
+domain on ``scan_clk`` the crossings of functional mode become paths inside
+one clock. Hold repair pads them, so delay cells stand on crossings that the
+functional constraints exempt from hold (for example ahead of the lane word
+registers and on the bridge's held write data). They serve shift mode, and a
+capture cycle with every domain on ``scan_clk`` (``test_mode`` high,
+``scan_en`` low) needs them too. The Vitebsk-CSM implementation plan, Hold
+repair, accounts for every hold cell by the paths that need it.
+
+Spare cells
+-----------
+
+The block holds 42 islands of spare cells for metal-only fixes. Each island
+has the same 17 spares and one ``conb_1`` tie cell, 211.5 um² in three rows
+of about 45 x 8 um. Every spare input is tied to the island's tie cell
+through one net from its low output, and every spare output is open. The
+spares are fixed in place, lie on no clock tree and no scan chain, and take
+part in no timing path. The Vitebsk-CSM implementation plan, Spare cells,
+derives the mix, the count and the places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per island
+     - In the block
+   * - ``sky130_fd_sc_hd__inv_2``
+     - 2
+     - 84
+   * - ``sky130_fd_sc_hd__buf_4``
+     - 1
+     - 42
+   * - ``sky130_fd_sc_hd__nand2_2``, ``nor2_2``
+     - 2 each
+     - 84 each
+   * - ``sky130_fd_sc_hd__and2_2``, ``or2_2``, ``xor2_2``, ``mux2_2``
+     - 1 each
+     - 42 each
+   * - ``sky130_fd_sc_hd__a21oi_2``, ``o21ai_2``
+     - 1 each
+     - 42 each
+   * - ``sky130_fd_sc_hd__sdfrtp_1`` (scan flop, asynchronous reset)
+     - 2
+     - 84
+   * - ``sky130_fd_sc_hd__sdfxtp_1`` (scan flop)
+     - 1
+     - 42
+   * - ``sky130_fd_sc_hd__sdlclkp_2`` (clock gate with test enable)
+     - 1
+     - 42
+   * - ``sky130_fd_sc_hd__conb_1`` (tie cell)
+     - 1
+     - 42
+
+Cells are named ``spare_ISLAND_N`` (N from 0 to 16 in the order above), the
+tie cell ``spare_ISLAND_tie`` and its net ``spare_ISLAND_low``. The island
+centres below are from the final DEF. ``doc/images/spares.png`` draws them
+over the outline, the macros and the lane bands, with their names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row of islands
+     - y (um)
+     - Islands and x (um)
+   * - Band N, lane bands and north-east
+     - 1,759.7
+     - ``lane0w`` 316.7, ``lane0e`` 650.8, ``lane1w`` 993.0, ``lane1e``
+       1,331.6, ``lane2w`` 1,669.2, ``lane2e`` 2,009.6, ``lane3w`` 2,347.4,
+       ``lane3e`` 2,687.9, ``ne`` 2,920.4
+   * - Channels beside macro row 1, upper
+     - 1,471.4
+     - ``ch0r1n`` 139.7, ``ch1r1n`` 822.7, ``ch2r1n`` 1,499.4, ``ch3r1n``
+       2,176.4, ``ch4r1n`` 2,857.4
+   * - Channels beside macro row 1, lower
+     - 1,131.4
+     - ``ch0r1s`` 139.3, ``ch1r1s`` 824.4, ``ch2r1s`` 1,501.2, ``ch3r1s``
+       2,178.2, ``ch4r1s`` 2,857.0
+   * - Gap band
+     - 900.2
+     - ``ch0gap`` 139.7, ``gap0`` 484.2, ``ch1gap`` 824.0, ``gap1`` 1,160.8,
+       ``ch2gap`` 1,502.1, ``gap2`` 1,836.7, ``ch3gap`` 2,177.5, ``gap3``
+       2,513.4, ``ch4gap`` 2,857.8
+   * - Channels beside macro row 2, upper
+     - 671.7
+     - ``ch0r2n`` 139.7, ``ch1r2n`` 822.7, ``ch2r2n`` 1,499.4, ``ch3r2n``
+       2,176.4, ``ch4r2n`` 2,857.4
+   * - Channels beside macro row 2, lower
+     - 331.7
+     - ``ch0r2s`` 139.3, ``ch1r2s`` 824.4, ``ch2r2s`` 1,501.2, ``ch3r2s``
+       2,178.2, ``ch4r2s`` 2,857.0
+   * - Band S
+     - 81.4
+     - ``south0`` 484.6, ``south1`` 1,160.4, ``south2`` 1,837.1,
+       ``south3`` 2,513.0
+
+The x and y figures are the mean of the lower-left corners of the island's
+cells. Every register lies within 300 um of an island centre, counted along
+x and y (275 um at most in the spare-cell report of run signoff-4).
+
+Connecting a spare
+~~~~~~~~~~~~~~~~~~
+
+A fix connects spares in metal alone.
+
+- Cut the spare's inputs from the tie net and connect them, and its output,
+  to the nets of the fix. Signals may use met1 to met4, with their vias,
+  as the rest of the block does. met5 carries only the supply straps and
+  must not change.
+- An added register takes its clock from a leaf net of its own domain's
+  tree near the island, its reset from the domain's reset tree, and joins
+  its domain's scan chain by its SCD and SCE pins (SCE to ``scan_en``), so
+  the chains stay inside their domains.
+- An input left unused in the fix stays on the tie net, and an unused output
+  stays open.
+- After the change, the router's checks, antenna, DRC, LVS and timing are
+  run again on the changed nets, as for release 1.1.
+
+What the next fix must keep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix is its own sign-off configuration with the same limits and
+a table of frozen items against this release's routed database. It keeps:
+
+- the base layers, that is every cell, spares and fill included, in the same
+  place and orientation, so no cell is added, removed, moved or resized;
+- the pins, their shapes and their order on each edge;
+- the outline, die and core;
+- the supply grid on met1, met4 and met5.
+
+Only the metal and via layers of the nets that the fix touches may change.
 
 SRAM timing
 -----------
@@ -613,9 +748,9 @@ or when the Gray-bus or clock-tree report shows a fault or a missed limit.
      - The Gray-bus and clock-tree reports of the routed layout, and each
        corner's clock arrivals and port slack
 
-In the read-back of handoff-2 the block's 5% derates were applied at the top,
+In the read-back of handoff-3 the block's 5% derates were applied at the top,
 to the models as to any cell, and the models then matched the routed netlist
-within 14 ps at ss and 5 ps at ff. The chip should apply its derates to the
+within 9 ps at ss and 3 ps at ff. The chip should apply its derates to the
 models the same way.
 
 The following were not checked.

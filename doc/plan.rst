@@ -372,6 +372,19 @@ a copy drives at most three registers within 60 um, and each copy sits among
 its registers, so the gated nets need no tree. A copy's delay grows with the
 registers it drives, and the tree reaches every copy at about the same time,
 so small copies keep the gated registers close to the others.
+The copies have a cost. In the release 1.0 layout (run signoff-3) the
+89 gates of the RTL and 4 more that synthesis made became 1,165
+``sdlclkp_4`` cells, 1,072 of them copies. They take 26,238 um², 9% of the
+cell area, where 93 gates would take 2,095 um². At ss with the workload's
+activity they draw 2.22 mW, 21% of the 10.67 mW of clock power and 2% of the
+block's 106.78 mW. The copies are of drive 4 because each drives its leaf
+net without a tree. Swapped to ``sdlclkp_2`` or ``sdlclkp_1`` in sign-off's
+power run of the same layout, they would save 2,915 or 4,373 um² and only
+0.18 or 0.21 mW, without a check of slew or skew. Of the gates' 2.22 mW,
+2.13 mW is internal power, which a smaller drive hardly changes, so power
+would come back only with fewer copies. We keep the copies as built in this
+release.
+
 ``scan_clk`` gets a buffer at its pin and a chain of repeaters about 400 um
 apart to each of the six muxes. Delay cells on the shorter branches then
 bring the registers of every domain within 0.15 ns of the latest at ss.
@@ -504,7 +517,8 @@ the lane inputs count from the lane clock at the pin.
    * - ``out_ready``
      - 5.4 ns
      - 11.574 - 0.348 - 5.8
-     - Drives the output register's load enable and the FIFO pop directly
+     - Drives the output register's load enable and the FIFO pop directly.
+       The worst setup path of ``func`` at ss, +1.29 ns (run signoff-4)
    * - AHB-Lite inputs and outputs
      - 10.4 ns
      - 20 - 0.6 - 9.0
@@ -522,12 +536,22 @@ the lane inputs count from the lane clock at the pin.
      - 11.574 - 0.348 - 6.4, less the capture setup
      - Capture register beside the macro, a buffer at each data pin
 
+``out_ready`` is the path that a faster core clock would miss first. It
+enters at 5.8 ns after the mean clock arrival and passes the input buffer,
+four inverting stages and two full adders of the framer's credit count into
+``u_framer.credit_q``, whose clock arrives 0.25 ns before the mean. In run
+signoff-4 its data path takes 3.24 ns and leaves +1.29 ns at ss. In release
+1.0 (run signoff-3) the same cone ended in ``u_framer.pending_q[1]`` through
+two full adders with +1.614 ns. The full adders alone take about 1.8 ns at
+ss, so a faster core clock needs this count moved off the ``out_ready``
+path rather than sized.
+
 The lane hold check needs the capture clock's insertion plus 0.05 ns to stay
 under 1.5 ns plus the input path, at each corner. At the 3.0 ns insertion
 target every one of the 76 lane inputs would need an input path of about
 1.55 ns or more, so we hold the lane insertion near 1.2 ns instead. The
-routed lane trees came to 1.63 to 1.89 ns at ss (run clock-3), above that
-plan, and hold repair pads the lane inputs for the difference. Their worst
+routed lane trees came to 1.63 to 1.89 ns at ss (run clock-3) and to 1.55
+to 1.67 ns in release 1.1 (run signoff-4), above that plan, and hold repair pads the lane inputs for the difference. Their worst
 hold slack at ff is +0.152 ns.
 
 The SRAM figures are estimates, because the macro has a typical timing view
@@ -738,6 +762,268 @@ the copies of each clock gate spread the leaves of the ``scan_en`` tree over
 the gate's unit. Slew and load repair therefore runs with both ports free,
 and the case analysis is set again for timing repair.
 
+Hold repair
+-----------
+
+Hold is repaired after the clock tree and again at global route, at ss and
+ff of both modes at once, to a margin of 0.15 ns. Shift mode defines only
+``scan_clk``, which clocks every domain. The scan flops' data pins keep
+their hold checks while ``scan_en`` is high, because the kit's Liberty gives
+those checks no condition. Shift mode therefore times every crossing of
+``func`` as a path inside one clock, without the ``set_false_path -hold`` of
+``func``, and sign-off's shift mode times the same paths. They are also real
+paths in a capture cycle with every domain on ``scan_clk`` (``test_mode``
+high, ``scan_en`` low), which the constraints do not time on their own.
+
+We accounted for every hold cell of the release 1.0 layout (run signoff-3)
+by the paths that need it. A cell counts as needed by a path when the path's
+hold slack without it falls below the 0.15 ns margin, at ff in every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Paths that need them
+     - Without them
+   * - 45 (24 ``dlygate4sd3_1``, 11 ``clkbuf_1``, 10 ``clkdlybuf4s50_1``)
+     - ``func``: 32 on AHB-Lite inputs into ``hclk`` registers, 6 on reset
+       removal (two on ``hresetn``), 7 on scan hops
+     - ``func`` fails hold at every corner, -0.158 ns at ff
+   * - 86 (58 ``dlygate4sd3_1``, 24 ``clkdlybuf4s50_1``)
+     - ``shift`` only: 38 on ``hclk`` to ``core_clk`` crossings (held
+       address, strobes, write data and request), 38 on lane to ``core_clk``
+       crossings (buffer entries into the word registers), 8 on ``hrdata``
+       outputs, 2 on lane inputs
+     - ``shift`` fails hold at ff on 40 crossings, -0.151 ns
+   * - 302 (232 ``clkbuf_1``, 43 ``buf_2``, 12 ``buf_1`` and others)
+     - The same kinds of paths, mostly in ``shift``. No single one is needed
+       for the margin, but together they keep it
+     - Worst ``shift`` hold at ff falls from 0.140 to 0.029 ns, and nothing
+       fails
+   * - 0
+     - No path of any mode
+     -
+
+The cells named in the review of release 1.0 are of the second kind. The
+0.98 ns ``dlygate4sd3_1`` ahead of ``u_lane1_rx.word_tag_q[0]`` leaves that
+shift-mode path 0.473 ns at ff, and 0.126 ns without it. The delay gates on
+``u_regs.u_bridge.held_wdata`` hold the ``hclk`` to ``core_clk`` paths of
+shift mode, and 37 of those 38 cells are needed for sign-off to pass at all.
+No hold cell serves a path that no mode times, so none was removed.
+
+The third kind comes from the repair itself, which also pads endpoints that
+just meet the margin. A repair that pads only endpoints under the margin
+left 201 hold cells instead of 433 on a rerun of the release 1.0 flow, with
+``func`` unchanged and the worst shift-mode hold at ff down from 0.140 to
+0.085 ns. That trade is left for a later release, because it spends hold
+margin on the shift-mode crossings.
+
+Spare cells
+-----------
+
+We keep islands of spare cells in the layout, so that a late functional fix
+can be made in metal alone, without new base layers. A spare is a fixed cell
+of the kit whose inputs are tied low and whose outputs are open. It carries
+no function, so it changes neither the netlist's logic nor any timing path.
+
+Mix
+~~~
+
+Every island holds the same 17 spares and one tie cell. A late fix in this
+block is most likely a few gates and one or two registers in one unit, for
+example a qualifying term on a counter enable, a changed comparison or one
+more pipeline register, and one island covers such a fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per island
+     - Why it is there
+   * - ``inv_2``
+     - 2
+     - Inversion, and a pair gives a buffer or a small delay
+   * - ``buf_4``
+     - 1
+     - Repeats or strengthens a net, or drives a long branch
+   * - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - Any small function, and the most common fix gates
+   * - ``and2_2``, ``or2_2``
+     - 1 each
+     - Enables and qualifying terms without an added inverter
+   * - ``xor2_2``
+     - 1
+     - Compares, parity and counter next-state terms
+   * - ``mux2_2``
+     - 1
+     - Select, load and hold terms of the datapath
+   * - ``a21oi_2``, ``o21ai_2``
+     - 1 each
+     - And-or and or-and terms in one stage, as set and clear logic needs
+   * - ``sdfrtp_1``
+     - 2
+     - Register with an asynchronous reset, the kind of 2,332 of the
+       design's flops. It is a scan flop, so an added register can join a
+       chain through its SCD and SCE pins
+   * - ``sdfxtp_1``
+     - 1
+     - Register without a reset, as in the datapath (2,294 flops), also a
+       scan flop
+   * - ``sdlclkp_2``
+     - 1
+     - Clock gate with a test enable, of the design's own family, for an
+       added register bank
+   * - ``conb_1``
+     - 1
+     - Tie cell, whose low output ties every input of the island
+
+The gates are of drive 2, because a spare must drive the wire back from its
+island to the logic it joins (see Reach). An island takes 211.5 um² of cell
+area.
+
+Count
+~~~~~
+
+The count follows from the number of islands that the reach below needs,
+not from the free area. The standard-cell area outside the macros and their
+halos is about 3.0 mm², of which the cells take about a tenth, so area does
+not limit the spares. We place 42 islands, which is 714 spares and 42 tie
+cells, or 8,881 um². That is about 2.8% of the placed cells and 3% of the
+cell area, and it moves the utilization at the floorplan from 46.01% to
+46.17%. Neighbouring islands in a channel are about 340 um apart, so a fix
+that needs more than one island's cells takes the rest from a neighbour.
+
+Reach
+~~~~~
+
+A fix at distance d from its island adds about d of wire to each of two
+nets, the branch from the existing driver to the spare's input and the wire
+from the spare's output back to the logic. The wire is about 0.175 fF/um on
+met2 and met3 (the flow's layer values), and its own resistance costs under
+10 ps at these lengths, so the cost is the cells driving it. At ss with a
+0.3 ns input slew we find from the kit's Liberty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - Wire on each net
+     - ``nand2_2`` spare, delay and slew
+     - Branch on a ``nand2_1`` driver
+     - Fix in total
+   * - 0
+     - 0
+     - 0.18 ns, 0.10 ns
+     - 0
+     - 0.18 ns
+   * - 200 um
+     - 35 fF
+     - 0.39 ns, 0.35 ns
+     - +0.41 ns
+     - 0.80 ns
+   * - 300 um
+     - 53 fF
+     - 0.50 ns, 0.48 ns
+     - +0.62 ns
+     - 1.12 ns
+   * - 400 um
+     - 70 fF
+     - 0.60 ns, 0.62 ns
+     - +0.82 ns
+     - 1.42 ns
+
+We set the reach to 300 um, counted along x and y from a register to the
+centre of its nearest island. At that distance the spare's slew of 0.48 ns
+stays inside the 0.6 ns that the routing repair aims at (a fifth inside the
+0.75 ns limit), which 400 um would not. A whole fix then costs at most about
+1.1 ns at ss, which fits in the worst setup slack of ``core_clk`` (the
+``out_ready`` path, see Port budgets), and the lane domains have over
+2.5 ns. A fix on a path with less slack than that takes a
+``buf_4`` on the branch or a second island.
+
+Islands
+~~~~~~~
+
+The islands follow the data flow, and the floorplan script finds their
+places from the macros and lane bands as placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Islands
+     - Region
+     - Place
+   * - ``lane0w``, ``lane0e`` to ``lane3w``, ``lane3e``
+     - Lane bands (receivers, elastic buffers)
+     - A quarter and three quarters across each band, at its middle height,
+       inside the band's region
+   * - ``ne``
+     - North-east (framer output side, AHB-Lite bridge and registers)
+     - Between lane 3's band and the east core edge
+   * - ``ch0r1s`` to ``ch4r2n``
+     - Channels ch0 to ch4 (read control and capture, write registers,
+       pacer and deskew in ch2)
+     - Channel centre, a quarter and three quarters up each macro row
+   * - ``ch0gap`` to ``ch4gap``
+     - Channel crossings of the gap band
+     - Channel centre, middle of the gap
+   * - ``gap0`` to ``gap3``
+     - Gap band under each column (bank 0 write and bank 1 read controls)
+     - Column centre, middle of the gap
+   * - ``south0`` to ``south3``
+     - Band S (bank 1 write controls, core clock root, reset synchronizers)
+     - Column centre, middle of the band
+
+The lane bands, the channels and the gap hold almost every register, and
+the south islands and the ch0 and ch4 islands serve places with few
+registers today, where a fix could still need cells. In the routed layout of
+run signoff-4 every register lies within 275 um of an island, against the
+reach of 300 um. The farthest are capture registers of store 2 beside
+``ch2r2n``. The picture ``doc/images/spares.png`` shows the islands.
+
+.. image:: images/spares.png
+
+Ties and exclusions
+~~~~~~~~~~~~~~~~~~~
+
+Each island's ``conb_1`` drives one net from its low output to every input
+of the island, 43 pins within about 30 um. Its high output is open. A spare
+flop has its clock, data, scan data, scan enable and reset low, so it is
+held in reset with Q at 0, and the clock gate has its clock, enable and test
+enable low. Every output is left open.
+
+The spares are kept out of every later step as follows.
+
+- The islands are added after the power grid and before global placement,
+  with the database's fixed status, so the placer and every legalization
+  place around them and move none. Each keeps a free site to every
+  neighbour, which also gives the tie cell the space that the npc.2 rule
+  needs. The islands in lane bands join the band's region.
+- Cells and tie nets are marked do-not-touch, so slew, setup and hold
+  repair and the tie fan-out repair neither size, buffer nor split them.
+- No spare is reached from a clock mux, so the clock trees see none of them
+  as a sink, and the clock gate copying passes over the spare gate by name.
+- Scan stitching and the chain walk pass over the spare flops by name, and
+  their scan enable is the tie net, not ``scan_en``. The floorplan rules
+  script fails a spare flop whose scan enable is on ``scan_en``.
+- The flow's set-up check takes the tied spare clock pins off its list of
+  unclocked registers, and fails on any other. Sign-off's constrained check
+  did not count them as unclocked (run signoff-4).
+- Fill is placed around the islands after routing.
+
+The spare-cell report (``make spare-report``, in ``make checks``) reads the
+final DEF and netlist and holds them to all of the above.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only fix cuts a spare's inputs from the tie net and connects them
+and its output on met1 to met4, with vias. Base layers, the cells and their
+places, the pins and their order and the outline stay as they are. An added
+register takes its clock from a leaf net of its domain's tree beside the
+island, and joins its domain's scan chain by its SCD and SCE pins.
+
 Verification
 ------------
 
@@ -856,10 +1142,14 @@ outline, the cell count changes the outline by little.
      - 15,513, of which 4,819 registers
    * - Placed, before the clock tree (run place-1)
      - 22,456
-   * - Synthesized at RTL freeze (run signoff-1)
-     - 15,384, of which 4,743 registers
+   * - Synthesized at RTL freeze (run signoff-1), instances with the macros
+     - 15,384, of which 4,743 registers and 8 SRAM macros
    * - Placed at RTL freeze, taps and fill aside (run signoff-1)
      - 24,597
+   * - Placed in release 1.0, taps and fill aside (run signoff-3)
+     - 24,444
+   * - Placed in release 1.1, taps and fill aside (run signoff-4)
+     - 25,215, of which 714 spares and 42 spare tie cells
 
 The first synthesis confirms the lower figure. The stores and the pacer are
 larger than estimated because of per-entry counts, incrementers and the
@@ -868,3 +1158,11 @@ largest value the memories allow, so the planned size of 37,000 placed cells
 is corrected to about 23,000 before the clock tree, and no logic is added.
 The locked sign-off limits give 74,000 as the planned size, twice the
 requirements' figure, and that entry only caps the synthesized count.
+
+The counts differ by what they include. The synthesis report counts every
+instance of the netlist, 15,384 with the eight SRAM macros. Sign-off's
+``synth_cells`` counts the standard cells of the same netlist, 15,376, and
+its ``logic_cells`` leaves out the 9 buffers and 2 tie cells among them,
+15,365. Placed cells are sign-off's ``placed_cells``, the standard cells of
+the final layout without taps and fill, and they include the clock trees,
+repair buffers, scan buffers and, from release 1.1, the spare islands.

@@ -150,6 +150,36 @@ area without taps and macros.
      - 0
      - 24,444
      - 290,594
+   * - signoff-4
+     - 12b538b
+     - GDS, whole sign-off and own checks with the spare islands, clean checkout
+     - +1.290
+     - 0
+     - +0.118
+     - 1
+     - 0
+     - 25,215
+     - 295,601
+   * - handoff-3
+     - e65e4e6
+     - hand-off views, read back, on the signoff-4 layout
+     - +1.290
+     - 0
+     - +0.118
+     - 1
+     - 0
+     - 25,215
+     - 295,601
+   * - release-2
+     - 12b538b
+     - release run on the signoff-4 layout
+     - +1.290
+     - 0
+     - +0.118
+     - 1
+     - 0
+     - 25,215
+     - 295,601
 
 Records
 -------
@@ -167,3 +197,6 @@ Records
 - signoff-3.rst: whole sign-off on the fixed outline, from a clean checkout.
 - handoff-2.rst: hand-off views on the signoff-3 layout, and the views read back.
 - release-1.rst: the release run of version 1.0.
+- signoff-4.rst: whole sign-off with the spare-cell islands, from a clean checkout.
+- handoff-3.rst: hand-off views on the signoff-4 layout, and the views read back.
+- release-2.rst: the release run of version 1.1.

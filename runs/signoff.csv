@@ -1,16 +1,16 @@
 name,figure,value
 vitebsk_csm,bench_latency_cycles,8
 vitebsk_csm,bench_line_cycles,1338
-vitebsk_csm,cell_area_um2,290594
+vitebsk_csm,cell_area_um2,295601
 vitebsk_csm,core_area_um2,5.50561e+06
 vitebsk_csm,die_area_um2,5.60818e+06
 vitebsk_csm,excepted_endpoints,564
 vitebsk_csm,exceptions,24
-vitebsk_csm,hold_slack_ns,0.140454
+vitebsk_csm,hold_slack_ns,0.117677
 vitebsk_csm,max_delays_ns,8
 vitebsk_csm,period_ns,11.574
-vitebsk_csm,power_mw,106.784
-vitebsk_csm,setup_slack_ns,1.61402
+vitebsk_csm,power_mw,106.666
+vitebsk_csm,setup_slack_ns,1.29003
 vitebsk_csm,synth_cells,15376
-vitebsk_csm,timed_endpoints,27134
-vitebsk_csm,wire_length_um,2.22448e+06
+vitebsk_csm,timed_endpoints,27168
+vitebsk_csm,wire_length_um,2.21163e+06
