@@ -811,6 +811,19 @@ shift-mode path 0.473 ns at ff, and 0.126 ns without it. The delay gates on
 shift mode, and 37 of those 38 cells are needed for sign-off to pass at all.
 No hold cell serves a path that no mode times, so none was removed.
 
+The release 1.1 layout (run signoff-4) has 411 hold cells, accounted for
+the same way. 46 are needed by ``func`` paths, 89 by ``shift`` paths alone
+(39 on the ``hclk`` to ``core_clk`` crossings and 40 on the lane to
+``core_clk`` crossings among them), 276 serve the margin alone and none
+stands on a path that no mode times. No spare cell lies on any hold path.
+Without the second kind, shift-mode hold at ff fails on 41 endpoints
+(-0.099 ns), and without the third it falls to 0.034 ns. The delay gate
+ahead of ``u_lane1_rx.word_tag_q[0]`` is gone in this layout. 33 delay cells
+stand on the lane word registers' data inputs, 30 of them needed by the
+shift-mode crossings, and the 24 cells on the paths from
+``u_regs.u_bridge.held_wdata`` into the core are all needed for shift mode to
+pass.
+
 The third kind comes from the repair itself, which also pads endpoints that
 just meet the margin. A repair that pads only endpoints under the margin
 left 201 hold cells instead of 433 on a rerun of the release 1.0 flow, with
