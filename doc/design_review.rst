@@ -6,7 +6,9 @@ the plan and worked from the requirements and the plan alone. Each took one
 kind of failure (normal operation, limits, errors and resets, budgets) and
 worked concrete cases through the plan step by step, recomputing its budgets
 and reporting only faults that a case could show. A second reading of the
-revised plan added DR-13 to DR-17. Every fix below is now in the
+revised plan added DR-13 to DR-17. The spare-cell plan of release 1.1 had a
+reading of its own, by a reader who had no part in it, which added DR-18 to
+DR-22. Every fix below is now in the
 Vitebsk-CSM implementation plan or the Vitebsk-CSM interface specification.
 
 The last column names the run that must cover each finding. The runs named
@@ -221,3 +223,56 @@ are the top-level bench's, and all of them pass.
      - Run case=resets (transfer held, then carried out) and case=ahb
        (``rst_n`` cutting a write and a read at 42 offsets: held and carried
        out, or completed and then cleared, as the window allows)
+   * - DR-18
+     - Reach derived on the spare's net alone
+     - A fix 275 um from its island taps a net of a ``nand2_1``. The branch
+       to the island takes that driver's slew to 0.92 ns at ss, over the
+       0.75 ns limit, and the fix costs about 1.5 ns, more than the
+       ``out_ready`` path's 1.29 ns of slack. The drive-1 spare flops give
+       0.75 and 0.84 ns of slew on 300 um.
+     - serious
+     - The reach holds for drivers of drive 2 or more. A fix on a drive-1
+       net lies within about 150 um of its island or taps the net behind a
+       stronger cell, and a spare flop drives a long wire through the
+       island's ``buf_4`` (Vitebsk-CSM implementation plan, Spare cells).
+       Drive-2 flops were built and not released (run spare-2).
+     - Run spare-2; no fix has been routed yet
+   * - DR-19
+     - A used spare fails the project's checks
+     - Two spare reset flops join chain 2. Clearing their ties is refused on
+       the do-not-touch tie net, and once connected, the rules script, the
+       chain walk and the spare-cell report treat them by name as spares.
+     - serious
+     - The fix clears the mark on the spares it uses and their tie net, and
+       names them, and the checks read that list before the fix signs off
+       (Vitebsk-CSM implementation plan, Spare cells).
+     - The ECO release that first uses a spare
+   * - DR-20
+     - No hold delay in an island
+     - A register added behind the bridge's held write data sits on a path
+       that shift mode times. Without about 0.3 ns at ff it misses the
+       0.15 ns margin, and an island's buffers give under 0.1 ns.
+     - serious
+     - Not fixed in release 1.1. Such a fix takes its data behind the
+       existing delay cell of the path it copies. Delay cells were built in
+       run spare-2 and not released.
+     - Run spare-2
+   * - DR-21
+     - Mix claimed for fixes that need several islands
+     - An 8-bit reset field in the register file needs four islands' reset
+       flops, and the north-east has one island. A 20-bit comparison needs
+       about 20 XNOR terms against one ``xor2_2`` an island. Neighbouring
+       islands are 340 um apart, beyond the reach.
+     - serious
+     - The plan claims one fix of a few gates and one or two registers per
+       island, and calls larger fixes not metal-only.
+     - Spare-cell report of run signoff-4 (counts, reach)
+   * - DR-22
+     - Hold-cell accounting inconsistent
+     - The shift-only row listed 58 and 24 cells for 86, and said the
+       margin-only cells keep the margin, while the worst shift hold is
+       0.140 ns under the 0.15 ns aim.
+     - minor
+     - Counts completed, and the plan states that the repair stopped under
+       its margin.
+     - Hold-cell accounting of runs signoff-3 and signoff-4

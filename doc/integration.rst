@@ -680,6 +680,14 @@ A fix connects spares in metal alone.
   the chains stay inside their domains.
 - An input left unused in the fix stays on the tie net, and an unused output
   stays open.
+- The spares and their tie nets carry a do-not-touch mark, which the fix
+  clears on the spares it uses and their tie net alone. The project's checks
+  know spares by name, so the fix lists the spares it uses for them.
+- Within the 300 um reach the fix needs a driver of drive 2 or more on the
+  tapped net. A drive-1 driver is tapped within about 150 um of the island,
+  and a spare flop drives a long wire through the island's ``buf_4``.
+- No island holds a delay cell, so a fix that needs hold delay takes its data
+  behind an existing delay cell of the path it copies.
 - After the change, the router's checks, antenna, DRC, LVS and timing are
   run again on the changed nets, as for release 1.1.
 

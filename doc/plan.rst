@@ -789,7 +789,7 @@ hold slack without it falls below the 0.15 ns margin, at ff in every case.
      - ``func``: 32 on AHB-Lite inputs into ``hclk`` registers, 6 on reset
        removal (two on ``hresetn``), 7 on scan hops
      - ``func`` fails hold at every corner, -0.158 ns at ff
-   * - 86 (58 ``dlygate4sd3_1``, 24 ``clkdlybuf4s50_1``)
+   * - 86 (58 ``dlygate4sd3_1``, 24 ``clkdlybuf4s50_1``, 4 others)
      - ``shift`` only: 38 on ``hclk`` to ``core_clk`` crossings (held
        address, strobes, write data and request), 38 on lane to ``core_clk``
        crossings (buffer entries into the word registers), 8 on ``hrdata``
@@ -797,7 +797,7 @@ hold slack without it falls below the 0.15 ns margin, at ff in every case.
      - ``shift`` fails hold at ff on 40 crossings, -0.151 ns
    * - 302 (232 ``clkbuf_1``, 43 ``buf_2``, 12 ``buf_1`` and others)
      - The same kinds of paths, mostly in ``shift``. No single one is needed
-       for the margin, but together they keep it
+       for the margin
      - Worst ``shift`` hold at ff falls from 0.140 to 0.029 ns, and nothing
        fails
    * - 0
@@ -809,7 +809,10 @@ The cells named in the review of release 1.0 are of the second kind. The
 shift-mode path 0.473 ns at ff, and 0.126 ns without it. The delay gates on
 ``u_regs.u_bridge.held_wdata`` hold the ``hclk`` to ``core_clk`` paths of
 shift mode, and 37 of those 38 cells are needed for sign-off to pass at all.
-No hold cell serves a path that no mode times, so none was removed.
+No hold cell serves a path that no mode times, so none was removed. Note
+that the repair did not reach its own margin either. With every cell in
+place the worst shift-mode hold at ff is 0.140 ns, under the 0.15 ns aim, so
+the cells of the third kind buy margin on timed paths rather than none.
 
 The release 1.1 layout (run signoff-4) has 411 hold cells, accounted for
 the same way. 46 are needed by ``func`` paths, 89 by ``shift`` paths alone
@@ -904,8 +907,11 @@ halos is about 3.0 mm², of which the cells take about a tenth, so area does
 not limit the spares. We place 42 islands, which is 714 spares and 42 tie
 cells, or 8,881 um². That is about 2.8% of the placed cells and 3% of the
 cell area, and it moves the utilization at the floorplan from 46.01% to
-46.17%. Neighbouring islands in a channel are about 340 um apart, so a fix
-that needs more than one island's cells takes the rest from a neighbour.
+46.17%. One island covers one fix of a few gates and one or two registers. A
+fix that needs more, such as a register bank of eight flops or a 20-bit
+comparison, needs the cells of several islands, and neighbouring islands in
+a channel are about 340 um apart, so such a fix is not a metal-only change
+within the reach.
 
 Reach
 ~~~~~
@@ -913,47 +919,50 @@ Reach
 A fix at distance d from its island adds about d of wire to each of two
 nets, the branch from the existing driver to the spare's input and the wire
 from the spare's output back to the logic. The wire is about 0.175 fF/um on
-met2 and met3 (the flow's layer values), and its own resistance costs under
-10 ps at these lengths, so the cost is the cells driving it. At ss with a
-0.3 ns input slew we find from the kit's Liberty:
+met2 and met3 (the mean of the flow's layer values, 0.215 fF/um on met3
+alone), and its own resistance costs under 10 ps at these lengths, so the
+cost is the cells driving it. The driver's slew on the branch also slows the
+spare. At ss we find from the kit's Liberty, for a ``nand2_2`` spare fed by
+a ``buf_2`` or by a ``nand2_1``:
 
 .. list-table::
    :header-rows: 1
 
    * - d
      - Wire on each net
-     - ``nand2_2`` spare, delay and slew
-     - Branch on a ``nand2_1`` driver
-     - Fix in total
-   * - 0
-     - 0
-     - 0.18 ns, 0.10 ns
-     - 0
-     - 0.18 ns
-   * - 200 um
-     - 35 fF
-     - 0.39 ns, 0.35 ns
-     - +0.41 ns
-     - 0.80 ns
+     - From a ``buf_2``: branch, spare, fix
+     - Slew on the branch
+     - From a ``nand2_1``: branch, spare, fix
+     - Slew on the branch
+   * - 160 um
+     - 28 fF
+     - +0.10, 0.35, 0.45 ns
+     - 0.30 ns
+     - +0.33, 0.50, 0.83 ns
+     - 0.61 ns
    * - 300 um
      - 53 fF
-     - 0.50 ns, 0.48 ns
-     - +0.62 ns
-     - 1.12 ns
-   * - 400 um
-     - 70 fF
-     - 0.60 ns, 0.62 ns
-     - +0.82 ns
-     - 1.42 ns
+     - +0.23, 0.58, 0.81 ns
+     - 0.49 ns
+     - +0.62, 0.82, 1.43 ns
+     - 0.99 ns
 
 We set the reach to 300 um, counted along x and y from a register to the
-centre of its nearest island. At that distance the spare's slew of 0.48 ns
-stays inside the 0.6 ns that the routing repair aims at (a fifth inside the
-0.75 ns limit), which 400 um would not. A whole fix then costs at most about
-1.1 ns at ss, which fits in the worst setup slack of ``core_clk`` (the
-``out_ready`` path, see Port budgets), and the lane domains have over
-2.5 ns. A fix on a path with less slack than that takes a
-``buf_4`` on the branch or a second island.
+centre of its nearest island. From a driver of drive 2 or more, a fix at that
+distance costs about 0.8 ns at ss and keeps every slew under the 0.6 ns that
+the routing repair aims at (a fifth inside the 0.75 ns limit). That fits in
+the worst setup slack of ``core_clk`` (the ``out_ready`` path, see Port
+budgets), and the lane domains have over 2.5 ns.
+
+Most of the design's gates are of drive 1, and a drive-1 driver breaks the
+slew limit on a branch of 300 um. A fix that taps a net of a drive-1 driver
+therefore lies within about 150 um of its island, or taps the net further
+along, where a buffer or a stronger gate drives it. The spare flops are of
+drive 1 as well, and their output slew reaches 0.75 ns (``sdfrtp_1``) and
+0.84 ns (``sdfxtp_1``) at ss on 300 um of wire, so a spare flop that drives
+more than about 200 um drives it through the island's ``buf_4``. These limits
+are those of the present mix. A mix with drive-2 flops was built in run
+spare-2 and not released (see below).
 
 Islands
 ~~~~~~~
@@ -1036,6 +1045,41 @@ and its output on met1 to met4, with vias. Base layers, the cells and their
 places, the pins and their order and the outline stay as they are. An added
 register takes its clock from a leaf net of its domain's tree beside the
 island, and joins its domain's scan chain by its SCD and SCE pins.
+
+The spares and their tie nets are marked do-not-touch, and the database
+refuses to disconnect a pin from such a net. The fix therefore clears the
+mark on exactly the spares that it uses and on their island's tie net, and
+nowhere else. The flow's set-up check, the scan stitching and chain walk,
+the clock-tree report, the scan chain walk of the scan simulation and the
+spare-cell report know a spare by its name alone. A used spare must count as
+logic in them, so the fix names the spares that it uses, and those checks
+must read that list before the fix signs off.
+
+Limits of the mix
+~~~~~~~~~~~~~~~~~
+
+A second reading of this plan found the following, each with a case that
+fails (Vitebsk-CSM design review, DR-18 to DR-22).
+
+- No cell of an island gives hold delay. A register added on a path that
+  shift mode times as a crossing, for example from the bridge's held write
+  data into the core, needs about 0.3 ns at ff to meet the 0.15 ns margin,
+  where an inverter pair gives about 0.06 ns and the ``buf_4`` about
+  0.09 ns. Such a fix takes its data behind the existing delay cell of the
+  path that it copies, or it is not a metal-only change.
+- The spare flops are of drive 1 (see Reach).
+- Only one island serves the north-east, where the AHB-Lite bridge and the
+  register file sit, so a fix there that needs more than two reset flops is
+  not a metal-only change within the reach.
+
+We built a mix with ``sdfrtp_2`` and ``sdfxtp_2`` flops and two
+``dlygate4sd3_1`` delay cells per island (19 spares, run spare-2). The
+islands changed placement again, and that layout missed the Gray-bus spread
+limit on one bus (1.604 ns against 1.5 ns) and, before a fix of the clock
+gate legalization, the clock slew limit at one register (153 ps against
+150 ps). Release 1.1 keeps the mix above, which signed off, and the drive-2
+mix is left for a later release that may change base layers, with those two
+faults to clear first.
 
 Verification
 ------------

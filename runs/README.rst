@@ -180,6 +180,16 @@ area without taps and macros.
      - 0
      - 25,215
      - 295,601
+   * - spare-2
+     - 12b538b and changes not committed
+     - sign-off's slack, electrical and clock checks, own checks; not released
+     - +1.507
+     - 0
+     - +0.115
+     - 3
+     - 0
+     - not recorded
+     - not recorded
 
 Records
 -------
@@ -200,3 +210,4 @@ Records
 - signoff-4.rst: whole sign-off with the spare-cell islands, from a clean checkout.
 - handoff-3.rst: hand-off views on the signoff-4 layout, and the views read back.
 - release-2.rst: the release run of version 1.1.
+- spare-2.rst: drive-2 spare flops and delay cells, not released.

@@ -141,6 +141,12 @@ Known weaknesses, none of them a failing check:
   against +1.614 ns), through a new placement of the framer's credit count, and hold 23 ps in
   shift mode at ff. `runs/signoff-4.rst` explains each change over 20 ps; none was recovered.
 - No spare has been connected yet, so no metal-only change has been routed, extracted or timed.
+  A reading of the spare plan (design review, DR-18 to DR-22) found that the drive-1 spare
+  flops and drive-1 drivers limit the reach, that no island gives hold delay, and that a used
+  spare needs the checks to know it. A mix with drive-2 flops and delay cells (run spare-2) was
+  built and not released: its layout missed the Gray-bus spread limit on one bus (1.604 ns) and,
+  before a clock gate legalization fix, the clock slew limit at one register (153 ps). Neither
+  fix is in release 1.1, and nothing in the flow guards a Gray bus against repair.
 - The hold repair also pads endpoints that already meet its margin: 302 of the 433 hold cells
   of release 1.0 serve margin alone (implementation plan, Hold repair). They were kept.
 - The clock gate copies take 9% of the cell area and 2.2 mW at ss (implementation plan, Clocks
