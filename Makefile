@@ -180,8 +180,9 @@ doc/images/placed.png: $(BUILD)/3_place.def flow/picture.tcl
 	@test -s $@ && test $$(stat -c %s $@) -lt 307200 || { echo "$@ is missing or over 300 KB"; exit 1; }
 
 # CHECKS
-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def
-	python3 scripts/check_floorplan.py flow/settings.tcl $(BUILD)/2_floorplan.def $(BUILD)/3_place.def
+check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def $(PATCH_LIST)
+	python3 scripts/check_floorplan.py flow/settings.tcl $(BUILD)/2_floorplan.def $(BUILD)/3_place.def \
+		$(if $(PATCH_LIST),--patch-list $(PATCH_LIST))
 
 # The deliberately bad floorplan must fail with violations, not with an unreadable input.
 check-floorplan-case:
@@ -311,7 +312,9 @@ clean-flow:
 
 # PROJECT CHECKS
 # Targets that sign-off does not measure. Each *-case target runs its check on a bad input and
-# passes only when the check fails there for the expected reason.
+# passes only when the check fails there for the expected reason. With PATCH_LIST set to the patch
+# list of a metal-only fix, the spare, clock-tree, scan and floorplan checks count the spares that
+# it names as logic, and fail on a spare that it uses without naming it.
 CHECKS := $(BUILD)/checks
 FINAL_DEF ?= $(BUILD)/6_final.def
 FINAL_NETLIST ?= $(BUILD)/6_final.v
@@ -341,9 +344,9 @@ gray-report-case: $(BUILD)/4_cts.def tests/cases/gray_bus_bad.tcl scripts/gray_b
 		&& grep -q "MISSED: u_lane1_rx.write_pointer_q in .*spread" $(CHECKS)/gray_case/gray_bus.rpt \
 		|| { echo "the bad Gray-bus layout was not rejected as expected"; exit 1; }
 
-clock-report: $(FINAL_DEF) scripts/clock_tree_report.tcl $(LAYOUT_CHECK)
+clock-report: $(FINAL_DEF) scripts/clock_tree_report.tcl scripts/patch_list.tcl $(LAYOUT_CHECK) $(PATCH_LIST)
 	mkdir -p $(CHECKS) && rm -f $(CHECKS)/clock_tree.rpt
-	( CHECK_DEF=$(FINAL_DEF) CHECK_REPORT=$(CHECKS)/clock_tree.rpt CHECK_ROUTED=1 \
+	( CHECK_DEF=$(FINAL_DEF) CHECK_REPORT=$(CHECKS)/clock_tree.rpt CHECK_ROUTED=1 $(if $(PATCH_LIST),CHECK_PATCH_LIST=$(PATCH_LIST)) \
 		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_tree.log) ); status=$$?; \
 	cat $(CHECKS)/clock_tree.rpt 2>/dev/null; exit $$status
 
@@ -359,9 +362,9 @@ clock-report-case: $(BUILD)/4_cts.def tests/cases/clock_tree_bad.tcl scripts/clo
 		&& grep -Eq "MISSED: core_clk in ss_100C_1v60: skew [2-9]\.[0-9]+ ns" $(CHECKS)/clock_case/clock_tree.rpt \
 		|| { echo "the bad clock tree was not rejected as expected"; exit 1; }
 
-scan-sim: $(FINAL_NETLIST) tests/scan/chains.py tests/scan/scan_shift.f tests/scan/scan_shift_tb.sv
+scan-sim: $(FINAL_NETLIST) tests/scan/chains.py scripts/patch_list.py tests/scan/scan_shift.f tests/scan/scan_shift_tb.sv $(PATCH_LIST)
 	rm -rf $(CHECKS)/scan && mkdir -p $(CHECKS)/scan
-	python3 tests/scan/chains.py $(FINAL_NETLIST) $(CHECKS)/scan/chains.args
+	python3 tests/scan/chains.py $(FINAL_NETLIST) $(CHECKS)/scan/chains.args $(if $(PATCH_LIST),--patch-list $(PATCH_LIST))
 	$(call simulate,tests/scan/scan_shift.f,scan_shift_tb,$(CHECKS)/scan/sim.log,$(FINAL_NETLIST) $$(cat $(CHECKS)/scan/chains.args))
 	grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan/sim.log
 
@@ -401,14 +404,16 @@ utilization-case: tests/cases/utilization_bad.def scripts/utilization.py flow/se
 	test $$status -eq 1 && grep -q "is not within 1 point of 46%" $(CHECKS)/utilization_case.out \
 		|| { echo "the bad floorplan utilization was not rejected as expected"; exit 1; }
 
-spare-report: $(FINAL_DEF) $(FINAL_NETLIST) scripts/spare_report.py flow/settings.tcl
+spare-report: $(FINAL_DEF) $(FINAL_NETLIST) scripts/spare_report.py scripts/patch_list.py flow/settings.tcl $(PATCH_LIST)
 	mkdir -p $(CHECKS) && rm -f $(CHECKS)/spare_cells.rpt
 	python3 scripts/spare_report.py flow/settings.tcl --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
-		--report $(CHECKS)/spare_cells.rpt
+		--report $(CHECKS)/spare_cells.rpt $(if $(PATCH_LIST),--patch-list $(PATCH_LIST))
 
 # One island is taken out, one spare output drives a register's data net and one spare is moved into
-# the halo of an SRAM, in the DEF and netlist of the final layout.
-spare-report-case: $(FINAL_DEF) $(FINAL_NETLIST) tests/cases/spare_bad.py scripts/spare_report.py flow/settings.tcl
+# the halo of an SRAM, in the DEF and netlist of the final layout. The patched pair adds a patch list
+# to those faults: two spares wired as it gives, which must pass, three listed spares left open,
+# half wired or named as another cell, and one more spare used off the list.
+spare-report-case: $(FINAL_DEF) $(FINAL_NETLIST) tests/cases/spare_bad.py scripts/spare_report.py scripts/patch_list.py flow/settings.tcl
 	rm -rf $(CHECKS)/spare_case && mkdir -p $(CHECKS)/spare_case
 	python3 tests/cases/spare_bad.py $(FINAL_DEF) $(FINAL_NETLIST) $(CHECKS)/spare_case
 	python3 scripts/spare_report.py flow/settings.tcl --def $(CHECKS)/spare_case/bad.def --netlist $(CHECKS)/spare_case/bad.v \
@@ -418,6 +423,18 @@ spare-report-case: $(FINAL_DEF) $(FINAL_NETLIST) tests/cases/spare_bad.py script
 		&& grep -q "netlist: spare_lane1w_0 Y drives net" $(CHECKS)/spare_case/spare_cells.rpt \
 		&& grep -q "DEF: spare_ch1r1s_0 lies in the halo of u_store1.u_bank0.u_macro" $(CHECKS)/spare_case/spare_cells.rpt \
 		|| { echo "the bad spare islands were not rejected as expected"; exit 1; }
+	python3 scripts/spare_report.py flow/settings.tcl --def $(CHECKS)/spare_case/patched.def --netlist $(CHECKS)/spare_case/patched.v \
+		--patch-list $(CHECKS)/spare_case/patch_list.txt > $(CHECKS)/spare_case/spare_use.rpt; status=$$?; cat $(CHECKS)/spare_case/spare_use.rpt; \
+	test $$status -eq 1 && grep -q "DEF: spare_lane1w_0 is used but not in the patch list (Y drives" $(CHECKS)/spare_case/spare_use.rpt \
+		&& grep -q "netlist: spare_gap3_8 is used but not in the patch list (A on" $(CHECKS)/spare_case/spare_use.rpt \
+		&& grep -q "DEF: spare_gap2_5 A is still on the tie net spare_gap2_low" $(CHECKS)/spare_case/spare_use.rpt \
+		&& grep -q "netlist: spare_gap2_5 Y is not connected" $(CHECKS)/spare_case/spare_use.rpt \
+		&& grep -q "DEF: spare_gap2_7 B is not in the patch list" $(CHECKS)/spare_case/spare_use.rpt \
+		&& grep -q "netlist: spare_gap2_7 X drives eco_case_open, which has no load" $(CHECKS)/spare_case/spare_use.rpt \
+		&& grep -q "DEF: the patch list gives spare_gap2_9 as or2_2, but it is xor2_2" $(CHECKS)/spare_case/spare_use.rpt \
+		&& grep -q "DEF: island ch2gap is missing" $(CHECKS)/spare_case/spare_use.rpt \
+		&& ! grep -Eq "^(DEF|netlist): .*spare_gap1_" $(CHECKS)/spare_case/spare_use.rpt \
+		|| { echo "the bad use of spares was not rejected as expected"; exit 1; }
 
 checks: gray-report clock-report scan-sim four-state utilization spare-report
 

@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import patch_list
+
 # RULES
 UTILIZATION_TOLERANCE = 0.005
 OUTLINE_TOLERANCE = 0.005
@@ -182,7 +184,7 @@ def overlaps(a, b):
 
 
 # CHECKS
-def check(settings, floorplan, placed, sizes, lef_pins, outputs):
+def check(settings, floorplan, placed, sizes, lef_pins, outputs, listed=frozenset()):
     problems = []
     sram_master = settings["sram_master"]
     halo = float(settings["macro_halo"])
@@ -195,9 +197,12 @@ def check(settings, floorplan, placed, sizes, lef_pins, outputs):
     if not {low, high} <= {"met1", "met2", "met3", "met4"}:
         problems.append(f"settings: clock layers {settings['clock_layers']} leave met1-met4")
 
+    # A metal-only fix leaves the floorplan as it was, so with a placement DEF beside it the patch
+    # list holds for that DEF alone.
     for label, design in (("floorplan", floorplan), ("placement", placed)):
         if design is None:
             continue
+        patched = listed if label == "placement" or placed is None else frozenset()
         die = design["die"]
         xs = [row[0] / design["scale"] for row in design["rows"]]
         ys = [row[1] / design["scale"] for row in design["rows"]]
@@ -387,10 +392,16 @@ def check(settings, floorplan, placed, sizes, lef_pins, outputs):
                 source = pin_net.get((inst, "A"))
             if source == scan_enable and not inverted:
                 enabled.update(inst for inst, pin in terms if pin == "SCE")
+        # A spare flop that the patch list names is a scan flop like any other.
         scan_flops = 0
+        for name in sorted(patched - set(design["components"])):
+            problems.append(f"{label}: listed spare {name} is not in the DEF")
         for name, component in design["components"].items():
             if PLAIN_FLOP.match(component["master"]):
                 problems.append(f"{label}: {name} is a plain flop ({component['master']})")
+            elif SCAN_FLOP.match(component["master"]) and name in patched:
+                if name not in enabled:
+                    problems.append(f"{label}: listed spare flop {name} has SCE off {scan_enable}")
             elif SCAN_FLOP.match(component["master"]) and name.startswith(settings["spare_prefix"] + "_"):
                 if name in enabled:
                     problems.append(f"{label}: spare flop {name} has SCE on {scan_enable}")
@@ -408,14 +419,18 @@ def main():
     parser.add_argument("settings", help="flow settings (flow/settings.tcl)")
     parser.add_argument("floorplan", help="DEF of the floorplan stage")
     parser.add_argument("placed", nargs="?", help="DEF of the placement stage")
+    parser.add_argument("--patch-list", help="patch list of a metal-only fix, whose spare flops are scan flops in the last DEF given")
     args = parser.parse_args()
     try:
         settings = read_settings(args.settings)
+        listed = set()
+        if args.patch_list:
+            listed = set(patch_list.read(args.patch_list, settings["spare_prefix"])["spares"])
         sizes, lef_pins, outputs = read_lef([settings["tech_lef"], settings["cell_lef"], settings["sram_lef"]])
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed) if args.placed else None
-        problems = check(settings, floorplan, placed, sizes, lef_pins, outputs)
-    except (OSError, Failure, KeyError, ValueError, AttributeError) as error:
+        problems = check(settings, floorplan, placed, sizes, lef_pins, outputs, listed)
+    except (OSError, Failure, patch_list.PatchListError, KeyError, ValueError, AttributeError) as error:
         print(f"FLOORPLAN CHECK ERROR: {error}")
         return 2
     shown = {}

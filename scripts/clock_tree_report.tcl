@@ -1,4 +1,5 @@
 source scripts/load_layout.tcl
+source scripts/patch_list.tcl
 
 # LIMITS
 # Skew and insertion in ns, judged at the slow corner. The fabric and scan clocks are only reported.
@@ -17,6 +18,22 @@ if {[llength $sram_pins] != 16} {
     error "found [llength $sram_pins] SRAM clock pins, expected 16 (clk0 and clk1 of 8 macros)"
 }
 
+# PATCH LIST
+# The spares that a metal-only fix names are logic, and a listed flop hangs on a clock like any
+# register. A clock row's register must be on the same clocks as the flops on its leaf net.
+set listed {}
+set clock_rows {}
+set patch_file ""
+if {[info exists ::env(CHECK_PATCH_LIST)] && $::env(CHECK_PATCH_LIST) ne ""} {
+    set patch_file $::env(CHECK_PATCH_LIST)
+    set patches [patch_list::load $patch_file $spare_prefix]
+    set listed [dict get $patches spares]
+    set clock_rows [dict get $patches clocks]
+}
+proc plain_name {name} {
+    regsub -all {\\(.)} $name {\1}
+}
+
 # LATENCIES
 # Each sink's latency is the arrival of the rising edge at its clock pin. Insertion is the latest late
 # arrival, and skew is that less the earliest early arrival, so the derates count in both.
@@ -28,8 +45,16 @@ dict for {mode clocks} $domains {
     # Spare flops hang on no clock by design, their clock pins tied low by the island's tie net.
     set registers {}
     set spare_pins 0
+    set listed_pins {}
+    set register_pins {}
     foreach pin [all_registers -clock_pins] {
         set net [get_nets -quiet -of_objects $pin]
+        regsub {/[^/]+$} [get_full_name $pin] {} inst
+        dict set register_pins $inst $pin
+        if {[dict exists $listed $inst]} {
+            dict set listed_pins $inst $pin
+            continue
+        }
         if {[string match "${spare_prefix}_*" [get_full_name $pin]] && [string match "${spare_prefix}_*_low" [get_full_name $net]]} {
             incr spare_pins
             continue
@@ -44,7 +69,7 @@ dict for {mode clocks} $domains {
         }
         set sinks [all_registers -clock $clock -clock_pins]
         foreach pin $sinks {
-            dict set clocked [get_full_name $pin] 1
+            dict lappend clocked [get_full_name $pin] $clock
         }
         foreach scene [lmap scene [get_scenes -modes $mode] { get_name $scene }] {
             set earliest {}
@@ -100,14 +125,58 @@ dict for {mode clocks} $domains {
     set unclocked [llength [lmap pin $registers { if {[dict exists $clocked [get_full_name $pin]]} continue else { set pin } }]]
     if {$unclocked} { lappend faults "$unclocked register clock pins in mode $mode are on none of its clocks" }
     lappend rows "$mode: $spare_pins spare register clock pins tied low, on no clock"
+
+    # LISTED SPARE FLOPS
+    set listed_clocked 0
+    dict for {inst pin} $listed_pins {
+        set name [get_full_name $pin]
+        set net [get_nets -quiet -of_objects $pin]
+        set net_name [expr {[llength $net] ? [get_full_name $net] : ""}]
+        if {![dict exists $clocked $name]} {
+            if {$net_name eq ""} {
+                lappend faults "listed spare flop $name is not connected in mode $mode"
+            } elseif {[string match "${spare_prefix}_*_low" $net_name]} {
+                lappend faults "listed spare flop $name is still on the tie net $net_name in mode $mode"
+            } else {
+                lappend faults "listed spare flop $name on $net_name is on none of the clocks of mode $mode"
+            }
+            continue
+        }
+        incr listed_clocked
+        set spare_clocks [lsort [dict get $clocked $name]]
+        set clock_pin [lindex [split $name /] end]
+        if {![dict exists $listed $inst pins $clock_pin]} continue
+        set leaf [dict get $listed $inst pins $clock_pin]
+        if {![dict exists $clock_rows $leaf]} continue
+        set register [plain_name [dict get $clock_rows $leaf register]]
+        if {![dict exists $register_pins $register]} {
+            lappend faults "clock row of $leaf names $register, which is no register of the layout"
+            continue
+        }
+        set register_pin [get_full_name [dict get $register_pins $register]]
+        set register_clocks [expr {[dict exists $clocked $register_pin] ? [lsort [dict get $clocked $register_pin]] : {}}]
+        if {$register_clocks ne $spare_clocks} {
+            lappend faults "listed spare flop $name is on [join $spare_clocks {, }] in mode $mode, but $register of its clock row on [expr {[llength $register_clocks] ? [join $register_clocks {, }] : {none}}]"
+        }
+    }
+    if {$patch_file ne ""} {
+        lappend rows "$mode: $listed_clocked of [dict size $listed_pins] listed spare flops clocked"
+    }
+}
+
+# Every listed spare must be in the layout.
+dict for {inst row} $listed {
+    if {[$block findInst $inst] eq "NULL"} { lappend faults "listed spare $inst is not in the layout" }
 }
 
 # REPORT
-set lines [list "Clock trees" "Layout: $layout" "Parasitics: $parasitics" \
+set lines [list "Clock trees" "Layout: $layout" "Parasitics: $parasitics"]
+if {$patch_file ne ""} { lappend lines "Patch list: $patch_file, [dict size $listed] listed spares" }
+lappend lines \
     "Sinks are every register clock pin and the 16 SRAM clock pins. Times in ns, rising edge, derates included." \
     "Insertion is the latest late arrival at a sink, skew is that less the earliest early arrival." \
     "The late column is the latest less the earliest late arrival, without the early and late derate split. It is not judged." \
-    "" [format "%-6s %-10s %-19s %6s %5s  %8s  %9s  %6s  %6s  %-10s %s" mode clock corner sinks SRAMs earliest insertion skew late limits result]]
+    "" [format "%-6s %-10s %-19s %6s %5s  %8s  %9s  %6s  %6s  %-10s %s" mode clock corner sinks SRAMs earliest insertion skew late limits result]
 lappend lines {*}$rows
 if {[llength $faults]} { lappend lines "" {*}[lmap fault $faults { string cat "FAULT: " $fault }] }
 if {[llength $misses]} { lappend lines "" {*}[lmap miss $misses { string cat "MISSED: " $miss }] }

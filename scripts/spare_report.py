@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import patch_list
+
 # RULES
 REGISTER = re.compile(r"^sky130_fd_sc_hd__s(e)?df\w*_\d+$")
 SCAN_CELL = re.compile(r"^sky130_fd_sc_hd__(s(e)?df\w*|sdlclkp)_\d+$")
@@ -27,6 +29,10 @@ RULES = [
     ("fixed", "every spare FIXED"),
     ("region", "lane islands in their band's region"),
     ("reach", "registers within reach of an island"),
+]
+LIST_RULES = [
+    ("listed", "used spares named in the patch list"),
+    ("connected", "listed spares wired as listed"),
 ]
 
 
@@ -315,8 +321,8 @@ def clock_nets(view, cells, spare_names):
     return reached | view["clocked"]
 
 
-def check_view(label, view, cells, settings, faults):
-    """Counts, ties, open outputs, clocks and scan in one view of the design."""
+def check_view(label, view, cells, settings, faults, used=None):
+    """Counts, ties, open outputs, clocks and scan in one view of the design, and the used spares of a patch list."""
     masters = view["masters"]
     islands, ties, strays = find_spares(masters, settings)
     planned = settings["islands"]
@@ -355,6 +361,8 @@ def check_view(label, view, cells, settings, faults):
     # TIE NETS
     connections = view["connections"]
     spare_names = spare_set(islands, ties)
+    listed = used or {}
+    unused = spare_names - set(listed)
     for island, names in sorted(islands.items()):
         tie = ties.get(island)
         if tie is None or masters[tie] != tie_master:
@@ -369,6 +377,8 @@ def check_view(label, view, cells, settings, faults):
         for name in sorted(names):
             for pin in sorted(cells[masters[name]]["inputs"]):
                 own_inputs.add((name, pin))
+                if name in listed:
+                    continue
                 net = connections.get(name, {}).get(pin)
                 if net is None:
                     add("inputs", f"{name} {pin} is not connected")
@@ -379,7 +389,7 @@ def check_view(label, view, cells, settings, faults):
                 add("inputs", f"tie net {low} also reaches {'port' if inst == 'PIN' else inst} {pin}")
 
     # OUTPUTS
-    for name in sorted(spare_names):
+    for name in sorted(unused):
         for pin in sorted(cells[masters[name]]["outputs"]):
             if name in ties.values() and pin == "LO":
                 continue
@@ -389,21 +399,82 @@ def check_view(label, view, cells, settings, faults):
                 add("outputs", f"{name} {pin} drives net {net} ({len(others)} other pins)")
 
     # CLOCKS AND SCAN
-    clocks = clock_nets(view, cells, spare_names)
+    # A listed flop whose scan pin is still tied is a fault of its own below, and does not make the
+    # tie net a scan net for the free spares of its island.
+    clocks = clock_nets(view, cells, unused)
+    tie_nets = {connections.get(tie, {}).get("LO") for tie in ties.values()}
     scan_nets = set()
     for net, terms in view["nets"].items():
         for inst, pin in terms:
             if inst == "PIN" and re.sub(r"\[\d+\]$", "", pin) in settings["scan_ports"]:
                 scan_nets.add(net)
-            elif inst != "PIN" and inst not in spare_names and pin in SCAN_PINS and SCAN_CELL.match(masters[inst]):
+            elif inst != "PIN" and inst not in unused and pin in SCAN_PINS and SCAN_CELL.match(masters[inst]) \
+                    and not (inst in listed and net in tie_nets):
                 scan_nets.add(net)
-    for name in sorted(spare_names):
+    for name in sorted(unused):
         for pin, net in sorted(connections.get(name, {}).items()):
             if net in clocks:
                 add("clocks", f"{name} {pin} is on clock net {net}")
             if pin in SCAN_PINS and net in scan_nets:
                 add("scan", f"{name} {pin} is on scan net {net}")
+    if used is not None:
+        check_use(view, cells, settings, islands, ties, used, add)
     return islands, ties, counts
+
+
+def check_use(view, cells, settings, islands, ties, used, add):
+    """Every used spare in the patch list, and every listed spare on the nets that the list gives."""
+    masters = view["masters"]
+    connections = view["connections"]
+
+    def tie_net(island):
+        tie = ties.get(island)
+        return connections.get(tie, {}).get("LO") or f"{settings['prefix']}_{island}_low"
+
+    def others(net, name, pin):
+        return [term for term in view["nets"].get(net, []) if term != (name, pin)]
+
+    def loads(net, name, pin):
+        return [(inst, other) for inst, other in others(net, name, pin)
+                if inst == "PIN" or other in cells[masters[inst]]["inputs"]]
+
+    # UNLISTED USE
+    for island, names in sorted(islands.items()):
+        low = tie_net(island)
+        for name in sorted(set(names) - set(used)):
+            pins = connections.get(name, {})
+            uses = [f"{pin} on {pins[pin]}" for pin in sorted(cells[masters[name]]["inputs"])
+                    if pins.get(pin) not in (None, low)]
+            uses += [f"{pin} drives {pins[pin]}" for pin in sorted(cells[masters[name]]["outputs"])
+                     if pins.get(pin) is not None and others(pins[pin], name, pin)]
+            if uses:
+                add("listed", f"{name} is used but not in the patch list ({', '.join(uses)})")
+
+    # LISTED SPARES
+    for name, row in sorted(used.items()):
+        if name not in masters:
+            add("connected", f"{name} of the patch list is not in the design")
+            continue
+        master = masters[name]
+        if short(master) != row["cell"]:
+            add("connected", f"the patch list gives {name} as {row['cell']}, but it is {short(master)}")
+            continue
+        low = tie_net(row["island"])
+        inputs, outputs = cells[master]["inputs"], cells[master]["outputs"]
+        for pin in sorted((inputs | outputs) - set(row["pins"])):
+            add("connected", f"{name} {pin} is not in the patch list")
+        for pin, listed_net in sorted(row["pins"].items()):
+            net = connections.get(name, {}).get(pin)
+            if pin not in inputs | outputs:
+                add("connected", f"{name} has no signal pin {pin}, which the patch list puts on {listed_net}")
+            elif net is None:
+                add("connected", f"{name} {pin} is not connected, listed on {listed_net}")
+            elif net == low:
+                add("connected", f"{name} {pin} is still on the tie net {low}, listed on {listed_net}")
+            elif net != listed_net:
+                add("connected", f"{name} {pin} is on {net}, listed on {listed_net}")
+            elif pin in outputs and not loads(net, name, pin):
+                add("connected", f"{name} {pin} drives {net}, which has no load")
 
 
 def check_netlist_match(layout, netlist, faults):
@@ -482,10 +553,12 @@ def short(master):
     return re.sub(r"^sky130_fd_sc_hd__", "", master)
 
 
-def report(settings, paths, counts, centres, reach, worst, register_count, faults):
-    lines = [f"Spare cells of {paths['design']}", f"DEF      {paths['def']}", f"netlist  {paths['netlist']}",
-             f"Plan     {len(settings['islands'])} islands of {sum(settings['mix'].values())} spares and one "
-             f"{settings['tie']} tie cell, reach {settings['reach']:.1f} um, SRAM halo {settings['halo']:.1f} um", ""]
+def report(settings, paths, counts, centres, reach, worst, register_count, faults, use=None):
+    lines = [f"Spare cells of {paths['design']}", f"DEF      {paths['def']}", f"netlist  {paths['netlist']}"]
+    if use is not None:
+        lines.append(f"Patches  {paths['patch_list']}")
+    lines += [f"Plan     {len(settings['islands'])} islands of {sum(settings['mix'].values())} spares and one "
+              f"{settings['tie']} tie cell, reach {settings['reach']:.1f} um, SRAM halo {settings['halo']:.1f} um", ""]
 
     # COUNT TABLE
     masters = list(settings["mix"])
@@ -509,6 +582,22 @@ def report(settings, paths, counts, centres, reach, worst, register_count, fault
             total[master] = total.get(master, 0) + count
     lines += [row("total", total, tie_total), ""]
 
+    # USE TABLE
+    if use is not None:
+        lines += ["SPARE USE (DEF, the spares that the patch list names)", f"{'island':10} {'used':>5} {'free':>5}  used spares"]
+        used_total = 0
+        by_cell = {}
+        for island, (found, _) in counts.items():
+            names = use.get(island, [])
+            used_total += len(names)
+            for _, master in names:
+                by_cell[short(master)] = by_cell.get(short(master), 0) + 1
+            listed = ", ".join(f"{index} {short(master)}" for index, master in names) or "-"
+            lines.append(f"{island:10} {len(names):5d} {sum(found.values()) - len(names):5d}  {listed}")
+        lines.append(f"{'total':10} {used_total:5d} {sum(total.values()) - used_total:5d}")
+        lines.append("Used by cell: " + (", ".join(f"{cell} {count}" for cell, count in sorted(by_cell.items())) or "none"))
+        lines.append("")
+
     # REACH TABLE
     lines += [f"REGISTER REACH (DEF, x plus y to the nearest island centre, {register_count} registers)",
               f"{'island':10} {'centre x':>9} {'centre y':>9} {'registers':>9} {'farthest':>9}"]
@@ -524,8 +613,9 @@ def report(settings, paths, counts, centres, reach, worst, register_count, fault
     lines.append("")
 
     # RULES
+    rules = RULES + (LIST_RULES if use is not None else [])
     lines += ["RULES", f"{'rule':44} {'DEF':>7} {'netlist':>8}"]
-    for rule, title in RULES:
+    for rule, title in rules:
         cells = []
         for view in ("DEF", "netlist"):
             if view == "netlist" and rule in ("halo", "fixed", "region", "reach"):
@@ -539,16 +629,20 @@ def report(settings, paths, counts, centres, reach, worst, register_count, fault
     # FAULTS
     if faults:
         lines.append("FAULTS")
-        for rule, _ in RULES:
+        for rule, _ in rules:
             listed = [text for kind, _, text in faults if kind == rule]
             lines += listed[:REPORTED_PER_RULE]
             if len(listed) > REPORTED_PER_RULE:
-                lines.append(f"... and {len(listed) - REPORTED_PER_RULE} more of the rule '{dict(RULES)[rule]}'")
+                lines.append(f"... and {len(listed) - REPORTED_PER_RULE} more of the rule '{dict(rules)[rule]}'")
         lines += ["", f"Spare cells: FAIL, {len(faults)} fault{'' if len(faults) == 1 else 's'}"]
         return lines
     spares = sum(total.values())
+    usage = ""
+    if use is not None:
+        used_total = sum(len(names) for names in use.values())
+        usage = f", {used_total} used as the patch list gives and {spares - used_total} free"
     lines.append(f"Spare cells: PASS, {len(counts)} islands, {spares + tie_total} cells ({spares} spares and "
-                 f"{tie_total} tie cells), {register_count} registers within {worst[2]:.1f} um of an island "
+                 f"{tie_total} tie cells){usage}, {register_count} registers within {worst[2]:.1f} um of an island "
                  f"(reach {settings['reach']:.1f} um)")
     return lines
 
@@ -559,6 +653,7 @@ def main():
     parser.add_argument("--def", dest="layout", default="build/flow/6_final.def", help="final DEF")
     parser.add_argument("--netlist", default="build/flow/6_final.v", help="final netlist")
     parser.add_argument("--report", help="also write the report to this file")
+    parser.add_argument("--patch-list", help="patch list of a metal-only fix, which names every spare that it uses")
     args = parser.parse_args()
 
     try:
@@ -569,21 +664,32 @@ def main():
         for master in netlist["masters"].values():
             if master not in cells:
                 raise Failure(f"{args.netlist}: no LEF for {master}")
+        used = None
+        if args.patch_list:
+            patches = patch_list.read(args.patch_list, settings["prefix"])
+            used = {def_name(name): dict(row, pins={pin: def_name(net) for pin, net in row["pins"].items()})
+                    for name, row in patches["spares"].items()}
         faults = []
-        islands, ties, counts = check_view("DEF", layout, cells, settings, faults)
+        islands, ties, counts = check_view("DEF", layout, cells, settings, faults, used)
         if not islands and not ties:
             raise Failure(f"{args.layout}: no spare cell named {settings['prefix']}_*")
-        netlist_islands, netlist_ties, _ = check_view("netlist", netlist, cells, settings, faults)
+        netlist_islands, netlist_ties, _ = check_view("netlist", netlist, cells, settings, faults, used)
         if not netlist_islands and not netlist_ties:
             raise Failure(f"{args.netlist}: no spare cell named {settings['prefix']}_*")
         check_netlist_match((islands, ties), (netlist_islands, netlist_ties), faults)
         centres, reach, worst, register_count = check_placement(layout, islands, ties, cells, settings, faults)
-    except (OSError, Failure, KeyError, ValueError, IndexError, AttributeError) as error:
+    except (OSError, Failure, patch_list.PatchListError, KeyError, ValueError, IndexError, AttributeError) as error:
         lines = [f"SPARE CELLS ERROR: {error}", "Spare cells: ERROR, the check could not run"]
     else:
         table = {island: (counts[island], 1 if island in ties else 0) for island in counts}
-        paths = {"design": layout["design"], "def": args.layout, "netlist": args.netlist}
-        lines = report(settings, paths, table, centres, reach, worst, register_count, faults)
+        paths = {"design": layout["design"], "def": args.layout, "netlist": args.netlist, "patch_list": args.patch_list}
+        use = None
+        if used is not None:
+            use = {}
+            for name in sorted(used, key=lambda name: int(name.rsplit("_", 1)[1])):
+                if name in layout["masters"]:
+                    use.setdefault(used[name]["island"], []).append((name.rsplit("_", 1)[1], layout["masters"][name]))
+        lines = report(settings, paths, table, centres, reach, worst, register_count, faults, use)
 
     text = "\n".join(lines) + "\n"
     print(text, end="")

@@ -2,15 +2,20 @@
 """Walk the scan chains of a gate-level Vitebsk-CSM netlist and give their lengths to the scan bench."""
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+import patch_list
 
 CHAINS = 8
 REPEATER = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|inv|bufinv|dlygate|clkdlybuf|dlymetal)[a-z0-9]*_\d+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(clk)?(inv|bufinv)[a-z0-9]*_\d+$")
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s()]*)\s*\)")
-# Spare flops have their scan pins on their island's tie net and belong to no chain.
+# Spare flops have their scan pins on their island's tie net and belong to no chain, unless a
+# patch list names them.
 SPARE = re.compile(r"^spare_\w+$")
 SPARE_TIE = re.compile(r"^spare_\w+_low$")
 
@@ -91,17 +96,26 @@ def main():
     parser.add_argument("--break-chain", type=int, metavar="CHAIN",
                         help="also write a copy with the middle link of this chain opened")
     parser.add_argument("--broken", help="file for that copy")
+    parser.add_argument("--patch-list", help="patch list of a metal-only fix, whose spare flops are chain members")
     args = parser.parse_args()
     if (args.break_chain is None) != (args.broken is None):
         parser.error("--break-chain and --broken go together")
 
     try:
+        listed = set(patch_list.read(args.patch_list)["spares"]) if args.patch_list else set()
         text = open(args.netlist).read()
         instances, loads = read_netlist(text)
+        missing = sorted(listed - set(instances))
+        if missing:
+            raise Failure(f"listed spare {missing[0]} is not in the netlist")
+        listed_flops = {name for name in listed if "SCD" in instances[name][1]}
         chains = [walk(instances, loads, chain) for chain in range(CHAINS)]
-        scan_flops = {name for name, (master, pins, _, _) in instances.items() if "SCD" in pins
-                      and not (SPARE.match(name) and SPARE_TIE.match(pins["SCD"]) and SPARE_TIE.match(pins.get("SCE", "")))}
+        scan_flops = {name for name, (master, pins, _, _) in instances.items() if "SCD" in pins and (name in listed
+                      or not (SPARE.match(name) and SPARE_TIE.match(pins["SCD"]) and SPARE_TIE.match(pins.get("SCE", ""))))}
         on_chains = {flop for flops, _ in chains for flop in flops}
+        if listed_flops - on_chains:
+            example = sorted(listed_flops - on_chains)[0]
+            raise Failure(f"{len(listed_flops - on_chains)} listed spare flops are on no chain, for example {example}")
         if scan_flops - on_chains:
             example = sorted(scan_flops - on_chains)[0]
             raise Failure(f"{len(scan_flops - on_chains)} scan flops are on no chain, for example {example}")
@@ -111,7 +125,7 @@ def main():
             with open(args.broken, "w") as out:
                 out.write(break_link(text, instances, victim))
             print(f"Broken copy: chain {args.break_chain} opened at the SCD pin of {victim}")
-    except (OSError, Failure, IndexError) as error:
+    except (OSError, Failure, patch_list.PatchListError, IndexError) as error:
         print(f"SCAN CHAIN ERROR: {error}")
         return 2
 
@@ -119,6 +133,8 @@ def main():
     for chain, (flops, inverted) in enumerate(chains):
         print(f"{chain:5d} {len(flops):6d} {'yes' if inverted else 'no':>9}  {flops[0] if flops else '-'}")
     print(f"Scan flops: {len(scan_flops)}, all on chains")
+    if args.patch_list:
+        print(f"Listed spare flops: {len(listed_flops)}, all on chains")
     with open(args.plusargs, "w") as out:
         out.write(" ".join(f"+length{chain}={len(flops)} +inverted{chain}={int(inverted)}"
                            for chain, (flops, inverted) in enumerate(chains)) + "\n")
