@@ -159,7 +159,7 @@ $(BUILD)/reports/shift_timing.rpt: $(call stamp,$(BUILD)/3_place.odb flow/check_
 # POWER SOURCES
 # Sign-off's feed points, at both ends of every met5 strap, are written into the sign-off settings.
 power-sources: $(BUILD)/2_floorplan.def scripts/power_sources.py
-	python3 scripts/power_sources.py $(BUILD)/2_floorplan.def signoff/$(DESIGN).toml
+	python3 scripts/power_sources.py $(BUILD)/2_floorplan.def signoff/$(DESIGN)_common.toml
 
 # PICTURE
 picture: doc/images/placed.png doc/images/routed.png doc/images/spares.png
@@ -379,9 +379,12 @@ scan-sim-case: $(BUILD)/3_place.v tests/scan/chains.py tests/scan/scan_shift.f t
 		&& ! grep -Eq "^chain [0-57]: .* [1-9][0-9]* mismatches" $(CHECKS)/scan_case/sim.log \
 		|| { echo "the broken scan chain was not caught as expected"; exit 1; }
 
-four-state: $(RTL_FILES) tests/four_state/four_state.f tests/four_state/four_state_tb.sv
+# FOUR_STATE_RTL can point the check at another copy of the RTL, such as the ECO's.
+FOUR_STATE_RTL ?= $(RTL_FILES)
+
+four-state: $(FOUR_STATE_RTL) tests/four_state/four_state.f tests/four_state/four_state_tb.sv
 	rm -rf $(CHECKS)/four_state && mkdir -p $(CHECKS)/four_state
-	$(call simulate,tests/four_state/four_state.f,four_state_tb,$(CHECKS)/four_state/sim.log,$(RTL_FILES))
+	$(call simulate,tests/four_state/four_state.f,four_state_tb,$(CHECKS)/four_state/sim.log,$(FOUR_STATE_RTL))
 	grep -q "^FOUR-STATE PASS" $(CHECKS)/four_state/sim.log
 
 # The same bench with both resets held high from the start.
@@ -439,3 +442,40 @@ spare-report-case: $(FINAL_DEF) $(FINAL_NETLIST) tests/cases/spare_bad.py script
 checks: gray-report clock-report scan-sim four-state utilization spare-report
 
 checks-cases: gray-report-case clock-report-case scan-sim-case four-state-case utilization-case spare-report-case
+
+# METAL-ONLY ECO
+# Release 1.2 changes release 1.1 in metal alone. The sources of release 1.1 stay as they are, so
+# that the targets above rebuild its database. The patches in eco/ are applied to a copy of the
+# RTL, bench, model and cases in $(ECO)/src, whose cases the patched model writes again.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv model/*.py tests/cases/*.hex) design.json
+
+.PHONY: eco-sources
+
+eco-sources: $(ECO)/design.json
+
+$(ECO)/design.json $(ECO_RTL_FILES) &: $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests/cases
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	cp tests/cases/*.hex $(ECO_SRC)/tests/cases/
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	cd $(ECO_SRC) && python3 model/gen_cases.py --out tests/cases > /dev/null
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO)/design.json
+
+# The patched RTL is synthesized as release 1.1 was. Its netlist shows the changed cone, which
+# the patch list maps onto spares, and it is the ECO's netlist for sign-off's equivalence check.
+ECO_NETLIST := $(ECO)/synth/$(DESIGN).v
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO)/design.json tools/synth.tcl flow/settings.tcl $(CONSTRAINTS) $(SRAM_LIB)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,$(@D),constraints/func.sdc,$(SRAM_LIB),$(ECO_RTL_FILES))
+

@@ -9,7 +9,9 @@ chunks in a fixed order, paced so that no slice's decoder rate buffer
 underflows.
 
 This document fixes everything that can be seen at the ports and registers.
-Times are in core clock cycles unless a unit is given.
+Times are in core clock cycles unless a unit is given. It describes revision
+1.2 of the block, which adds the ``ERROR.word_drop`` flag and reads a new
+``ID``. Revision 1.1 differs only there (see Revision 1.1).
 
 Ports
 -----
@@ -449,6 +451,12 @@ causes is counted on the fifth to seventh rising edge of ``core_clk`` after the
 edge of ``laneN_clk`` that takes the word. Counters marked saturating stop at
 0xFFFF and hold there until they are cleared.
 
+Every word drop that ``DROP_COUNT[N]`` counts also sets ``ERROR.word_drop`` on
+the same edge. A drop sets it as well while the counter is saturated, or when
+a write clears the counter in the same cycle and the drop is not counted. Like
+every ``ERROR`` bit, ``word_drop`` is cleared by writing 1 to it, is reset by
+``rst_n`` and is left by ``CTRL.core_reset``.
+
 Fields marked F in the table are copied into the datapath at each merged frame
 start and at once while no frame is in progress, so a change during a frame
 takes effect at the next frame.
@@ -466,8 +474,8 @@ takes effect at the next frame.
      - ``ID``
      - 31:0
      - RO
-     - 0x4353_4D31
-     - Block identifier
+     - 0x4353_4D32
+     - Block identifier, revision 1.2
    * - 0x004
      - ``CTRL``
      - 0
@@ -522,6 +530,12 @@ takes effect at the next frame.
      - W1C
      - 0
      - ``skew[3:0]``: lane dropped by the deskew window
+   * -
+     -
+     - 4
+     - W1C
+     - 0
+     - ``word_drop``: a lane dropped a word that ``DROP_COUNT`` counts
    * -
      -
      - 7:5
@@ -631,6 +645,13 @@ takes effect at the next frame.
      - 0
      - Modeled rate buffer fullness of slice S
 
+Revision 1.1
+~~~~~~~~~~~~
+
+Revision 1.1 of the block reads ``ID`` as 0x4353_4D31 and has no
+``word_drop`` flag. ``ERROR`` bit 4 reads as 0 there and ignores writes, and
+a word drop shows only in ``DROP_COUNT[N]``.
+
 Resets
 ------
 
@@ -707,8 +728,11 @@ Where requests meet
      - Outcome
    * - W1C write to ``ERROR`` and a new error event on the same bit
      - The bit stays set
+   * - W1C write to ``ERROR.word_drop`` and a word drop of any lane
+     - The bit stays set
    * - Write to a counter and an event that counts in it
-     - The counter is cleared and that event is not counted
+     - The counter is cleared and that event is not counted. A word drop
+       still sets ``ERROR.word_drop``
    * - Write to an F field during a frame
      - Taken at the next frame start
    * - Two AHB-Lite transfers back to back
