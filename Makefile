@@ -236,7 +236,7 @@ sources:
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
-ci: sources check-floorplan-case ci-flow equiv early
+ci: sources check-floorplan-case ci-flow equiv early eco-checks-sources eco-equiv eco-equiv-case
 
 # HAND-OFF VIEWS
 # The routed database and its DEF, GDS, netlist and abstract LEF, the constraints of both modes, a
@@ -299,12 +299,14 @@ read-back: scripts/read_back.tcl tests/cases/handoff_top.v tests/cases/handoff_t
 
 # WHOLE SIGN-OFF
 # Every sign-off check on the layout that make builds, in sign-off's own folder, and then the
-# project's own checks. Both always run, and the target fails if either fails. With RECORD=1 the
-# run also renews runs/signoff.csv.
-signoff: layout
+# project's own checks, for release 1.1's layout and for the ECO on it. All always run, and the
+# target fails if any fails. With RECORD=1 the run also renews runs/signoff.csv.
+signoff: layout eco-layout
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(if $(RECORD),--record) || status=1; \
 	$(MAKE) checks || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml $(if $(RECORD),--record) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 clean-flow:
@@ -479,3 +481,138 @@ $(ECO_NETLIST): $(ECO)/design.json tools/synth.tcl flow/settings.tcl $(CONSTRAIN
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call synthesize,$(@D),constraints/func.sdc,$(SRAM_LIB),$(ECO_RTL_FILES))
 
+# The patch list applied to the placed release 1.1 database, and the equivalence of that netlist
+# with the patched RTL. This catches a wrong mapping before any routing.
+PATCH_LIST_FILE := eco/patch_list.txt
+ECO_PLACED_NETLIST := $(ECO)/placed/$(DESIGN).v
+ECO_EQUIV_DIR := $(ECO)/equiv
+
+.PHONY: eco-placed eco-equiv
+
+eco-placed: $(ECO_PLACED_NETLIST)
+
+$(ECO_PLACED_NETLIST): $(BUILD)/3_place.odb $(PATCH_LIST_FILE) flow/eco_placed.tcl flow/patch_list.tcl $(LAYOUT_COMMON)
+	mkdir -p $(@D)
+	PATCH_LIST=$(PATCH_LIST_FILE) ECO_PLACED_NETLIST=$@ $(call run_layout,flow/eco_placed.tcl,$(@D)/eco_placed.log)
+	grep "^ECO patch:" $(@D)/eco_placed.log
+
+eco-equiv: $(ECO_PLACED_NETLIST) $(ECO_NETLIST) $(SRAM_LIB) scripts/drop_output_port.py
+	rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
+	$(call write_reference,$(ECO_EQUIV_DIR)/in/ref.v,$(SRAM_LIB),$(ECO_RTL_FILES))
+	python3 scripts/drop_output_port.py $(ECO_PLACED_NETLIST) scan_out $(ECO_EQUIV_DIR)/in/netlist.v
+	cp -r $(BUILD)/synth/stages $(ECO_EQUIV_DIR)/in/stages
+	cp $(SLOW_LIB) $(ECO_EQUIV_DIR)/in/cells.lib
+	cp $(SRAM_LIB) $(ECO_EQUIV_DIR)/in/sram.lib
+	$(call prove_equivalence,$(ECO_EQUIV_DIR))
+
+# The scripted stage on the routed release 1.1 database, with the checks of the final stage, and
+# the GDS and timing reports of its result, as for release 1.1.
+ECO_START := $(BUILD)/6_final.odb
+
+.PHONY: eco-layout eco-gds eco-timing
+
+$(ECO)/lib/%: $(BUILD)/lib/%
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v &: $(ECO_START) $(PATCH_LIST_FILE) flow/eco_metal.tcl flow/patch_list.tcl \
+		flow/checks.tcl flow/check_chains.tcl flow/fanout_tree.tcl flow/extract.tcl $(ROUTE_COMMON) \
+		$(ECO)/lib/$(notdir $(SRAM_LIB)) $(ECO)/lib/$(notdir $(SRAM_LEF))
+	mkdir -p $(ECO)/logs
+	FLOW_BUILD=$(ECO) ECO_START=$(ECO_START) PATCH_LIST=$(PATCH_LIST_FILE) \
+		$(call run_layout,flow/eco_metal.tcl,$(ECO)/logs/6_eco_metal.log)
+	grep -E "^(ECO metal|Constraints|Scan chains|Final):" $(ECO)/logs/6_eco_metal.log
+
+eco-gds: $(ECO)/6_final.gds
+
+$(ECO)/6_final.gds: $(ECO)/6_final.def scripts/stream_gds.py $(SRAM_LEF)
+	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd def_file=$(ECO)/6_final.def -rd tech_file=$(LAYER_TECH) \
+		-rd lef_files="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF))" \
+		-rd gds_files="$(CELL_GDS) $(SRAM_GDS)" -rd top=$(DESIGN) -rd out_file=$@ > $(ECO)/logs/6_gds.log 2>&1 \
+		|| { tail -20 $(ECO)/logs/6_gds.log; exit 1; }
+	grep "^GDS:" $(ECO)/logs/6_gds.log
+
+eco-timing: $(ECO)/reports/final_timing.rpt
+
+$(ECO)/reports/final_timing.rpt: $(ECO)/6_final.odb flow/final_report.tcl $(ROUTE_COMMON)
+	rm -f $@
+	FLOW_BUILD=$(ECO) REPORT_CORNER=slow $(call run_layout,flow/final_report.tcl,$(ECO)/logs/6_report_slow.log)
+	FLOW_BUILD=$(ECO) REPORT_CORNER=fast $(call run_layout,flow/final_report.tcl,$(ECO)/logs/6_report_fast.log)
+	grep -h -E "^(ECO metal|Final):" $(ECO)/logs/6_eco_metal.log >> $@
+	cat $@
+
+eco-layout: eco-gds eco-timing
+
+# The read mux's inputs swapped in a copy of the patch list: the equivalence check must refuse it.
+ECO_EQUIV_CASE := $(ECO)/equiv_case
+
+.PHONY: eco-equiv-case eco-checks-sources
+
+eco-equiv-case: eco-equiv
+	rm -rf $(ECO_EQUIV_CASE) && mkdir -p $(ECO_EQUIV_CASE)/in
+	sed -e 's/A0=net7371 A1=eco_word_drop_n/A0=eco_word_drop_n A1=net7371/' $(PATCH_LIST_FILE) > $(ECO_EQUIV_CASE)/patch_list.txt
+	! cmp -s $(PATCH_LIST_FILE) $(ECO_EQUIV_CASE)/patch_list.txt || { echo "the bad patch list is the patch list"; exit 1; }
+	PATCH_LIST=$(ECO_EQUIV_CASE)/patch_list.txt ECO_PLACED_NETLIST=$(ECO_EQUIV_CASE)/netlist.v \
+		$(call run_layout,flow/eco_placed.tcl,$(ECO_EQUIV_CASE)/eco_placed.log)
+	cp -r $(ECO_EQUIV_DIR)/in/ref.v $(ECO_EQUIV_DIR)/in/ref.v.boxes $(ECO_EQUIV_DIR)/in/stages \
+		$(ECO_EQUIV_DIR)/in/cells.lib $(ECO_EQUIV_DIR)/in/sram.lib $(ECO_EQUIV_CASE)/in/
+	python3 scripts/drop_output_port.py $(ECO_EQUIV_CASE)/netlist.v scan_out $(ECO_EQUIV_CASE)/in/netlist.v
+	( $(call prove_equivalence,$(ECO_EQUIV_CASE)) ); status=$$?; \
+	test $$status -eq 1 && grep -q "NOT-EQUIVALENT" $(ECO_EQUIV_CASE)/equiv.out && grep -q "PO: hrdata\[4\]" $(ECO_EQUIV_CASE)/equiv.out \
+		|| { echo "the swapped read mux was not refused as expected"; exit 1; }
+
+# The lock, the design file and every bench run of the ECO's patched sources.
+eco-checks-sources: eco-sources
+	signoff run signoff/$(DESIGN)_eco.toml --only $(SOURCE_CHECKS) --out build/eco_sources
+
+# The slack of each path that the change adds, and the new clock sink's arrival.
+ECO_CHECKS := $(ECO)/checks
+
+.PHONY: eco-paths
+
+eco-paths: $(ECO)/6_final.def scripts/eco_paths.tcl $(LAYOUT_CHECK)
+	mkdir -p $(ECO_CHECKS) && rm -f $(ECO_CHECKS)/eco_paths.rpt
+	CHECK_DEF=$(ECO)/6_final.def CHECK_REPORT=$(ECO_CHECKS)/eco_paths.rpt CHECK_ROUTED=1 \
+		$(call run_layout,scripts/eco_paths.tcl,$(ECO_CHECKS)/eco_paths.log)
+	cat $(ECO_CHECKS)/eco_paths.rpt
+
+# The project's checks on the ECO layout, with the patch list and the patched RTL, the new paths,
+# and the nets whose wires the router changed against release 1.1.
+.PHONY: eco-checks eco-check-floorplan
+
+eco-checks: eco-check-floorplan
+	status=0; \
+	$(MAKE) --no-print-directory checks FINAL_DEF=$(ECO)/6_final.def FINAL_NETLIST=$(ECO)/6_final.v \
+		CHECKS=$(ECO_CHECKS) PATCH_LIST=$(PATCH_LIST_FILE) FOUR_STATE_RTL="$(ECO_RTL_FILES)" || status=1; \
+	$(MAKE) --no-print-directory eco-paths || status=1; \
+	python3 scripts/route_changes.py $(BUILD)/6_final.def $(ECO)/6_final.def > $(ECO_CHECKS)/route_changes.rpt || status=1; \
+	head -n 3 $(ECO_CHECKS)/route_changes.rpt; \
+	exit $$status
+
+eco-check-floorplan: $(BUILD)/2_floorplan.def $(ECO)/6_final.def $(PATCH_LIST_FILE)
+	python3 scripts/check_floorplan.py flow/settings.tcl $(BUILD)/2_floorplan.def $(ECO)/6_final.def \
+		--patch-list $(PATCH_LIST_FILE)
+
+# HAND-OFF OF THE ECO
+# The views of release 1.1's hand-off, made from the ECO layout in $(ECO)/handoff. make read-back
+# HANDOFF=$(ECO)/handoff READ_BACK=$(ECO)/read_back reads them back.
+ECO_HANDOFF := $(ECO)/handoff
+
+.PHONY: eco-handoff
+
+eco-handoff: $(ECO)/6_final.gds $(ECO)/reports/final_timing.rpt flow/handoff.tcl scripts/check_handoff.py
+	rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)
+	$(MAKE) --no-print-directory gray-report clock-report CHECKS=$(ECO)/handoff_checks FINAL_DEF=$(ECO)/6_final.def \
+		PATCH_LIST=$(PATCH_LIST_FILE)
+	FLOW_BUILD=$(ECO) HANDOFF_CORNER=slow $(call run_layout,flow/handoff.tcl,$(ECO)/logs/handoff_slow.log)
+	FLOW_BUILD=$(ECO) HANDOFF_CORNER=typical $(call run_layout,flow/handoff.tcl,$(ECO)/logs/handoff_typical.log)
+	FLOW_BUILD=$(ECO) HANDOFF_CORNER=fast $(call run_layout,flow/handoff.tcl,$(ECO)/logs/handoff_fast.log)
+	cp $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO_HANDOFF)/
+	cp $(ECO)/6_final.gds $(ECO_HANDOFF)/vitebsk_csm.gds
+	cp $(ECO)/6_final.v $(ECO_HANDOFF)/vitebsk_csm.v
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		cp $(ECO)/parasitics/final_$$corner.spef $(ECO_HANDOFF)/vitebsk_csm_$$corner.spef || exit 1; \
+	done
+	cp $(ECO)/handoff_checks/gray_bus.rpt $(ECO_HANDOFF)/gray_bus.rpt
+	cp $(ECO)/handoff_checks/clock_tree.rpt $(ECO_HANDOFF)/clock_tree.rpt
+	python3 scripts/check_handoff.py $(ECO_HANDOFF) --layout $(ECO)/6_final.def --views $(HANDOFF_VIEWS)
+	ls -l $(ECO_HANDOFF)
