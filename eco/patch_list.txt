@@ -7,13 +7,15 @@
 # New nets start with eco_. Names are written as in the DEF.
 
 # DROP EVENTS
-# The four drop events, ORed beside the drop counters in island ch3r1s.
+# The four drop events, ORed beside the drop counters in island ch3r1s. Lane 1's event is tapped
+# 400 um from its inv_4, past the reach, since no point of its net lies nearer.
 spare spare_ch3r1s_5 nor2_2 "drop on lane 0 or 1, low" A=net6950 B=net6881 Y=eco_drop_01_n
 spare spare_ch3r1s_6 nor2_2 "drop on lane 2 or 3, low" A=net8556 B=net6885 Y=eco_drop_23_n
 spare spare_ch3r1s_3 nand2_2 "drop on any lane" A=eco_drop_01_n B=eco_drop_23_n Y=eco_drop_any
 
 # W1C CLEAR
-# The ERROR write select of byte lane 0 and write data bit 4, beside the other ERROR clears in island ch3gap.
+# The ERROR write select of byte lane 0 and write data bit 4, in island ch3gap, which lies 150 um
+# from the select's and2_4 and 64 um from the data bit's buf_4.
 spare spare_ch3gap_3 nand2_2 "word_drop clear, low" A=_07478_ B=net3605 Y=eco_clear_n
 
 # FLAG

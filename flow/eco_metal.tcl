@@ -11,7 +11,8 @@ source flow/sram_inputs.tcl
 
 # PATCH
 # The patch list joins spares to the routed release 1.1 layout. No cell is added, moved or
-# resized, and fill stays, so only the wires of the nets that gained or lost a pin change.
+# resized, and fill stays. The nets that gained or lost a pin are routed again, and the router
+# may move a few wires of their neighbours.
 source flow/fanout_tree.tcl
 source flow/patch_list.tcl
 set rows [read_patch_list $::env(PATCH_LIST)]
