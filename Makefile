@@ -236,7 +236,7 @@ sources:
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
-ci: sources check-floorplan-case ci-flow equiv early eco-checks-sources eco-equiv eco-equiv-case
+ci: sources check-floorplan-case ci-flow equiv early eco-checks-sources eco-equiv eco-equiv-case eco-bench-case
 
 # HAND-OFF VIEWS
 # The routed database and its DEF, GDS, netlist and abstract LEF, the constraints of both modes, a
@@ -616,3 +616,14 @@ eco-handoff: $(ECO)/6_final.gds $(ECO)/reports/final_timing.rpt flow/handoff.tcl
 	cp $(ECO)/handoff_checks/clock_tree.rpt $(ECO_HANDOFF)/clock_tree.rpt
 	python3 scripts/check_handoff.py $(ECO_HANDOFF) --layout $(ECO)/6_final.def --views $(HANDOFF_VIEWS)
 	ls -l $(ECO_HANDOFF)
+
+# The patched bench on the release 1.1 RTL: it must fail on ID and on ERROR.word_drop.
+.PHONY: eco-bench-case
+
+eco-bench-case: eco-sources scripts/eco_design.py
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO)/design_1_1.json --release-rtl
+	signoff run signoff/$(DESIGN)_eco.toml --only bench -D design=design_1_1.json --out build/eco_bench_case \
+		> $(ECO)/bench_case.out 2>&1; status=$$?; grep -E "^(PASS|FAIL)  bench|BENCH FAIL" $(ECO)/bench_case.out | cut -c1-150; \
+	test $$status -eq 1 && grep -q "read of 000 gave 43534d31, expected 43534d32" $(ECO)/bench_case.out \
+		&& grep -q "case=collide.*read of 00c gave 0000ff00, expected 0000ff10" $(ECO)/bench_case.out \
+		|| { echo "the patched bench did not fail on the release 1.1 RTL as expected"; exit 1; }

@@ -1,5 +1,9 @@
 include = ["signoff/vitebsk_csm.limits.toml", "signoff/vitebsk_csm_common.toml"]
-design = "build/eco/design.json"
+design = "build/eco/$design"
+
+# The design file of the patched copy. design_1_1.json runs its bench on the release 1.1 RTL.
+[vars]
+design = "design.json"
 
 # The revision 1.2 change in metal alone on the release 1.1 layout. Its netlist for the equivalence
 # check is the synthesis of the patched RTL.
