@@ -627,3 +627,12 @@ eco-bench-case: eco-sources scripts/eco_design.py
 	test $$status -eq 1 && grep -q "read of 000 gave 43534d31, expected 43534d32" $(ECO)/bench_case.out \
 		&& grep -q "case=collide.*read of 00c gave 0000ff00, expected 0000ff10" $(ECO)/bench_case.out \
 		|| { echo "the patched bench did not fail on the release 1.1 RTL as expected"; exit 1; }
+
+# The wires of the fix and its used spares beside the register file's read mux.
+.PHONY: eco-picture
+
+eco-picture: doc/images/eco.png
+
+doc/images/eco.png: $(ECO)/6_final.def $(PATCH_LIST_FILE) scripts/picture_eco.py scripts/patch_list.py
+	python3 scripts/picture_eco.py $(ECO)/6_final.def $(PATCH_LIST_FILE) $@ --window 1780 820 2320 1340
+	@test -s $@ && test $$(stat -c %s $@) -lt 307200 || { echo "$@ is missing or over 300 KB"; exit 1; }
