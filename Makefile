@@ -301,7 +301,7 @@ read-back: scripts/read_back.tcl tests/cases/handoff_top.v tests/cases/handoff_t
 # Every sign-off check on the layout that make builds, in sign-off's own folder, and then the
 # project's own checks, for release 1.1's layout and for the ECO on it. All always run, and the
 # target fails if any fails. With RECORD=1 the run also renews runs/signoff.csv.
-signoff: layout eco-layout
+signoff: layout eco-layout eco-synth
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(if $(RECORD),--record) || status=1; \
 	$(MAKE) checks || status=1; \
