@@ -71,13 +71,18 @@ def check_clocks(path, layout, problems):
     row = re.compile(rf"^(func|shift)\s+(\S+)\s+(\S+)\s+\d+\s+\d+\s+(?:{NUMBER}\s+){{4}}(?:\d\.\d / \d\.\d|-)\s+(met|MISSED|reported)$")
     note = re.compile(r"^\s+earliest \S+, latest \S+$")
     spares = re.compile(r"^(func|shift): \d+ spare register clock pins tied low, on no clock$")
+    used = re.compile(r"^(func|shift): (\d+) of (\d+) listed spare flops clocked$")
     met = set()
     for line in body[1:]:
         found = row.match(line)
+        counted = used.match(line)
         if found:
             mode, clock, corner, result = found.groups()
             if result == "met" and corner == "ss_100C_1v60":
                 met.add(clock)
+        elif counted:
+            if counted.group(2) != counted.group(3):
+                problems.append(f"{path.name}: {line}")
         elif not note.match(line) and not spares.match(line) and not check_faults(path.name, line, problems):
             problems.append(f"{path.name}: unparsed line: {line}")
     for clock in JUDGED_CLOCKS:
