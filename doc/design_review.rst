@@ -8,7 +8,9 @@ worked concrete cases through the plan step by step, recomputing its budgets
 and reporting only faults that a case could show. A second reading of the
 revised plan added DR-13 to DR-17. The spare-cell plan of release 1.1 had a
 reading of its own, by a reader who had no part in it, which added DR-18 to
-DR-22. Every fix below is now in the
+DR-22. The patch list of release 1.2 was read against the patched RTL and the
+netlist before routing by a reader who had no part in it, which added DR-23 to
+DR-27. Every fix below is now in the
 Vitebsk-CSM implementation plan or the Vitebsk-CSM interface specification.
 
 The last column names the run that must cover each finding. The runs named
@@ -276,3 +278,55 @@ are the top-level bench's, and all of them pass.
      - Counts completed, and the plan states that the repair stopped under
        its margin.
      - Hold-cell accounting of runs signoff-3 and signoff-4
+   * - DR-23
+     - A drop event tapped past the reach
+     - Lane 1's drop event reaches ``spare_ch3r1s_5`` from the ``inv_4``
+       ``rebuffer6881`` at (1,971.8, 945.2) um, 402 um along x and y, and no
+       point of its net lies nearer. The routed net grows from 415 to 512 um
+       and its rise slew at ss from 0.401 to 0.516 ns, and the worst setup
+       slack through it falls from 7.151 to 7.003 ns.
+     - minor
+     - Kept, since the slew stays under the 0.75 ns limit and the path has
+       7 ns of slack. The patch list names the exception. The spare-cell
+       report still judges only the register-to-island distance, not the
+       tap distance against the driver's drive (listed open).
+     - ECO paths report and sign-off electrical check of run signoff-5
+   * - DR-24
+     - Reach slew ignores the net's own load
+     - Three taps inside the reach take the slew of their inverters past the
+       plan's 0.6 ns aim at ss: ``net6950`` 0.404 to 0.619 ns (``inv_2``,
+       119 um), ``net8556`` 0.390 to 0.601 ns (``inv_2``, 263 um) and
+       ``net6885`` 0.512 to 0.624 ns (``inv_2``, 151 um).
+     - minor
+     - The plan's Reach now counts the load that a net already carries. The
+       three stay under the 0.75 ns limit, and their paths have over 6.4 ns
+       of slack.
+     - Sign-off electrical check of run signoff-5
+   * - DR-25
+     - Scan documents not updated for the grown chain
+     - Chain 7 grows from 1,117 to 1,118 flops and one spare flop is on a
+       chain. A test program built from the integration notes of release 1.1
+       shifts chain 7 with 1,117 clocks, so every chain 7 pattern is off by
+       one bit from ``error_q[18]`` on.
+     - serious
+     - The integration notes give the chain lengths of release 1.2 and the
+       flag's place in chain 7 (ECO section).
+     - Scan shift simulation and chain walk of run signoff-5
+   * - DR-26
+     - Wrong reason for the clear's island
+     - The patch list put the W1C clear gate "beside the other ERROR clears",
+       but those gates lie 350 to 375 um from ``spare_ch3gap_3``. The island
+       was chosen because the select's ``and2_4`` lies 153 um and the data
+       bit's ``buf_4`` 64 um from it.
+     - minor
+     - Comment corrected.
+     - None needed
+   * - DR-27
+     - ECO stage comment claims too little rerouting
+     - The stage said that only nets that gained or lost a pin get new wires.
+       The route comparison shows three more nets with wires moved by under
+       1 um (``fanout0_inverted_net_1_118``, ``net6648`` and a
+       ``g_config[0]`` field bit).
+     - minor
+     - Comment corrected. The run record lists every rerouted net.
+     - Route comparison of run signoff-5

@@ -7,10 +7,13 @@ the output serializer, which abut its north edge, and it is fed, clocked and
 reset by the chip. These notes give the chip team what it needs to place,
 power, clock, reset, time and test the block.
 
-Figures come from the hand-off run handoff-3 (``make handoff``) on the layout
-of the whole sign-off signoff-4 at commit 12b538b, unless a row names another
-run. This is the layout of release 1.1, which adds spare-cell islands to that
-of release 1.0 (see Spare cells).
+This is release 1.2, which makes revision 1.2 of the interface specification
+(``ERROR.word_drop`` and ``ID`` 0x4353_4D32) in metal alone on the layout of
+release 1.1 (see ECO of release 1.2). Cells, places, pins, outline and grid
+are those of release 1.1. Figures come from the hand-off run handoff-3
+(``make handoff``) on the layout of the whole sign-off signoff-4 at commit
+12b538b, unless a row names another run. The ECO section gives the figures
+of release 1.2 and shows which of the others moved.
 
 Outline and pins
 ----------------
@@ -552,10 +555,12 @@ arrays.
      - 91
    * - 5, 6, 7
      - ``core_clk``
-     - 1,117, 1,118, 1,117
+     - 1,117, 1,118, 1,118
 
-The chains hold all 4,743 flops of the design, and no spare flop (scan chain
-report of signoff-4's layout).
+The chains hold all 4,743 flops of release 1.1 and, in chain 7, the spare
+flop that holds ``ERROR.word_drop`` in release 1.2 (see ECO of release 1.2).
+No other spare flop is on a chain (scan chain report of the ECO layout, run
+signoff-5).
 The chip connects each ``scan_in`` and ``scan_out`` to its test controller,
 drives ``scan_clk``, ``scan_en`` and ``test_mode`` from it, and holds
 ``test_mode`` and ``scan_en`` low in functional operation. In the flow's
@@ -582,7 +587,8 @@ has the same 17 spares and one ``conb_1`` tie cell, 211.5 um² in three rows
 of about 45 x 8 um. Every spare input is tied to the island's tie cell
 through one net from its low output, and every spare output is open. The
 spares are fixed in place, lie on no clock tree and no scan chain, and take
-part in no timing path. The Vitebsk-CSM implementation plan, Spare cells,
+part in no timing path, except the 12 that release 1.2 uses (see ECO of
+release 1.2). The Vitebsk-CSM implementation plan, Spare cells,
 derives the mix, the count and the places.
 
 .. list-table::
@@ -704,6 +710,102 @@ a table of frozen items against this release's routed database. It keeps:
 - the supply grid on met1, met4 and met5.
 
 Only the metal and via layers of the nets that the fix touches may change.
+
+ECO of release 1.2
+------------------
+
+Release 1.2 adds ``ERROR`` bit 4, ``word_drop`` (W1C), set by every word drop
+that ``DROP_COUNT[N]`` counts, and reads ``ID`` as 0x4353_4D32, where release
+1.1 read 0x4353_4D31. Software tells the two apart by ``ID``. The change is
+made on 12 spares of two islands beside the register file's read mux, wired
+on met1 to met4 with their vias. No cell is added, removed, moved or resized,
+and pins, outline, fill and the met5 grid are unchanged (sign-off's frozen
+check of run signoff-5). The patch list ``eco/patch_list.txt`` gives every
+spare with the net of each pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Used
+     - Free
+     - Spares used
+   * - ``ch3r1s``
+     - 9
+     - 8
+     - ``_0``, ``_1`` (``inv_2``), ``_3`` (``nand2_2``), ``_5``, ``_6``
+       (``nor2_2``), ``_8`` (``or2_2``), ``_10`` (``mux2_2``), ``_11``
+       (``a21oi_2``), ``_13`` (``sdfrtp_1``, the flag)
+   * - ``ch3gap``
+     - 3
+     - 14
+     - ``_0`` (``inv_2``), ``_3``, ``_4`` (``nand2_2``)
+   * - The other 40
+     - 0
+     - 17 each
+     -
+
+The picture shows the wires of every net in the patch list and the used
+spares (yellow) between the macros of columns 2 and 3, with ``ch3r1s`` in
+the channel and ``ch3gap`` in the gap band below it.
+
+.. image:: images/eco.png
+
+Of the 714 spares, 702 are free. ``ch3r1s`` has left one ``nand2_2``, one
+``and2_2``, one ``xor2_2``, one ``o21ai_2``, its ``buf_4``, one ``sdfrtp_1``,
+the ``sdfxtp_1`` and the clock gate.
+
+The flag is ``spare_ch3r1s_13``. It is clocked by the ``core_clk`` leaf
+``clknet_leaf_258__00513_`` and reset by ``rst_n`` through the register
+file's reset net, so ``CTRL.core_reset`` leaves it. It joins chain 7 between
+``u_regs.u_file.error_q[10]`` and ``error_q[18]``, so chain 7 grows from
+1,117 to 1,118 flops and a test program shifts it with one clock more. The
+flag shifts at its place in the chain like any register.
+
+Timing, clocks, power and the views move as below (runs signoff-4 and
+signoff-5, hand-off runs handoff-3 and handoff-4). Every other figure in
+these notes is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - ``ID``
+     - 0x4353_4D31
+     - 0x4353_4D32
+   * - Setup / hold slack, worst of both modes
+     - +1.290 / +0.118 ns
+     - +1.290 / +0.118 ns
+   * - Tightest new path, setup at ss / hold at ff
+     - none
+     - +1.985 ns (``ID`` bit 0 into ``read_data[0]``) / +0.305 ns (chain 7
+       into the flag)
+   * - ``core_clk`` sinks, insertion / skew at ss
+     - 3,368, 2.919 / 0.484 ns
+     - 3,369, 2.919 / 0.484 ns
+   * - Clock slew at register pins, tt
+     - 110.9 ps
+     - 111.1 ps
+   * - Scan flops on chains, chain 7
+     - 4,743, 1,117
+     - 4,744, 1,118
+   * - Spares used / free
+     - 0 / 714
+     - 12 / 702
+   * - Nets rerouted against release 1.1
+     - none
+     - 33, one clock leaf and no Gray pointer net among them
+   * - Power at ss, workload activity
+     - 106.666 mW
+     - 106.671 mW
+   * - Gray buses, worst bit / spread at ss
+     - 2.388 / 0.649 ns
+     - 2.388 / 0.649 ns
+   * - IR drop, worst rail
+     - 1.17%
+     - 1.17%
 
 SRAM timing
 -----------

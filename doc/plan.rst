@@ -949,8 +949,12 @@ a ``buf_2`` or by a ``nand2_1``:
 
 We set the reach to 300 um, counted along x and y from a register to the
 centre of its nearest island. From a driver of drive 2 or more, a fix at that
-distance costs about 0.8 ns at ss and keeps every slew under the 0.6 ns that
-the routing repair aims at (a fifth inside the 0.75 ns limit). That fits in
+distance costs about 0.8 ns at ss and keeps the slew of the new branch under
+the 0.6 ns that the routing repair aims at (a fifth inside the 0.75 ns
+limit). The table counts the branch alone. A tapped net that already drives
+a long wire ends higher: three ``inv_2`` nets of the release 1.2 ECO reached
+0.60 to 0.62 ns at 119 to 263 um, still inside the limit (Vitebsk-CSM design
+review, DR-24). That fits in
 the worst setup slack of ``core_clk`` (the ``out_ready`` path, see Port
 budgets), and the lane domains have over 2.5 ns.
 
@@ -1080,6 +1084,59 @@ gate legalization, the clock slew limit at one register (153 ps against
 150 ps). Release 1.1 keeps the mix above, which signed off, and the drive-2
 mix is left for a later release that may change base layers, with those two
 faults to clear first.
+
+ECO of revision 1.2
+~~~~~~~~~~~~~~~~~~~
+
+Revision 1.2 adds ``ERROR.word_drop`` and reads ``ID`` as 0x4353_4D32 (see
+the interface specification). Release 1.2 makes that change in metal alone
+on the routed database of release 1.1, with 12 spares of two islands. The
+patch list ``eco/patch_list.txt`` names each spare, its function and the net
+of every pin.
+
+We began with the north-east island, beside the AHB-Lite bridge, the access
+registers and ``read_data``. It does not serve. The flag's inputs and the
+read values are made where synthesis put the register file's read mux,
+among the drop counters, the ``ERROR`` flags and the pacer's fullness
+registers, about (2,100, 1,100) um. Only the final read value of each bit
+runs north-east, on a chain of repeaters. From ``ne`` at (2,920, 1,760) um
+the nearest drop event (store 3's, at (2,652, 936) um) lies about 1,100 um
+away and the read value nodes about 1,500 um, beyond the reach, and a chain
+of islands through ``ch3r1n`` and ``lane3w`` would need three ``buf_4``
+relays for one bit. The two
+islands beside the read mux serve every tap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Spares used
+     - Function
+   * - ``ch3r1s`` (2,178, 1,131)
+     - ``nor2_2`` x2, ``nand2_2``, ``a21oi_2``, ``inv_2`` x2, ``mux2_2``,
+       ``or2_2``, ``sdfrtp_1``
+     - OR of the four drop events, the flag's next state and register,
+       read value bits 4 and 0
+   * - ``ch3gap`` (2,178, 900)
+     - ``nand2_2`` x2, ``inv_2``
+     - W1C clear, read value bit 1
+
+The taps were found in the routed netlist. The drop events are the outputs
+of the repeater chains from each ``u_storeN.event_drop_q`` to the drop
+counters, counted for polarity. The write select of ``ERROR`` byte lane 0,
+write data bit 4 and the decodes of word 0 (``ID``) and word 3 (``ERROR``)
+were found by evaluating every net of the netlist on random register
+states and matching it against the decode, and the patched placed netlist
+was then proved equal to the patched RTL. ``ERROR`` reads bit 4 as 0 in
+release 1.1, so a ``mux2_2`` on the word 3 decode gives it the flag, and
+``ID`` bit 0 (1 in 1.1) and bit 1 (0 in 1.1) are forced by the word 0
+decode. The read value gates are of drive 1, so bits 0 and 4 are taken after
+their first repeater, inverted. The flag is an ``sdfrtp_1`` on the clock leaf
+``clknet_leaf_258__00513_`` and the reset net ``fanout0_inverted_net_1_13``
+of its neighbours ``error_q[8]`` to ``error_q[18]``, and joins chain 7
+between ``error_q[10]`` and ``error_q[18]``, which share that leaf. Lane 1's
+event is tapped 402 um from its ``inv_4``, past the reach, since no point of
+its net lies nearer (DR-23).
 
 Verification
 ------------
