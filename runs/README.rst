@@ -190,6 +190,46 @@ area without taps and macros.
      - 0
      - not recorded
      - not recorded
+   * - eco-1
+     - 112f528 and ECO files not yet committed
+     - first metal-only ECO, final timing report; 4 pins over the slew limit
+     - +1.263 (flow's report)
+     - 0
+     - +0.116 (flow's report)
+     - not run
+     - 0
+     - 25,215
+     - 295,601
+   * - signoff-5
+     - 76ead15
+     - release 1.1 rebuilt and signed off again, metal-only ECO, whole sign-off of both and own checks, clean checkout
+     - +1.290
+     - 0
+     - +0.118
+     - not reported (incremental route)
+     - 0
+     - 25,215
+     - 295,601
+   * - handoff-4
+     - 1371457
+     - hand-off views, read back, on the signoff-5 ECO layout
+     - +1.290
+     - 0
+     - +0.118
+     - not reported (incremental route)
+     - 0
+     - 25,215
+     - 295,601
+   * - release-3
+     - 1371457
+     - release run on the signoff-5 ECO layout
+     - +1.290
+     - 0
+     - +0.118
+     - not reported (incremental route)
+     - 0
+     - 25,215
+     - 295,601
 
 Records
 -------
@@ -211,3 +251,8 @@ Records
 - handoff-3.rst: hand-off views on the signoff-4 layout, and the views read back.
 - release-2.rst: the release run of version 1.1.
 - spare-2.rst: drive-2 spare flops and delay cells, not released.
+- eco-1.rst: the first metal-only ECO of revision 1.2, which tapped two drive-1 gates and broke
+  the slew limit, and the fault that the bench may not catch.
+- signoff-5.rst: release 1.1 rebuilt and the ECO signed off, from a clean checkout.
+- handoff-4.rst: hand-off views on the ECO layout, and the views read back.
+- release-3.rst: the release run of version 1.2.
