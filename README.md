@@ -29,7 +29,7 @@ bench's case files in `tests/cases/` are made by `python3 model/gen_cases.py`.
 Other targets: `make layout` (synthesis to GDS and final timing of release 1.1's database,
 about 3 minutes on 8 threads), `make eco-layout` (the ECO on it, about 2 minutes),
 `make signoff` (both layouts, the whole sign-off of both configurations and the project's own
-checks on both, about 45 minutes; `RECORD=1` renews `runs/signoff.csv`), `make eco-handoff` and
+checks on both, about 40 minutes; `RECORD=1` renews `runs/signoff.csv`), `make eco-handoff` and
 `make read-back HANDOFF=build/eco/handoff READ_BACK=build/eco/read_back` (the hand-off set of
 release 1.2; `make handoff` and `make read-back` give release 1.1's), `make checks` and `make checks-cases` (the project's own checks and their bad inputs,
 the spare-cell report among them), `make model` (the store's protocol models) and `make proofs`
@@ -56,7 +56,10 @@ an empty build folder, which rebuilds release 1.1's database, signs it off again
 figures as `signoff-4`, applies the ECO and signs that off (run `signoff-5`, SIGNOFF PASS on
 both configurations, recorded in `runs/signoff.csv` and `runs/signoff-5.rst`), the hand-off
 and read-back on the ECO layout (run `handoff-4`) and `signoff run --release` on the ECO
-configuration (run `release-3`), unless a row says otherwise.
+configuration (run `release-3`), unless a row says otherwise. Sign-off compares the layers
+that the `[frozen]` table lists and fails on any change to them, so the table lists the grid's
+met5 and via4; listing the signal routing layers there would forbid the change itself, and
+listing li1 fails on the landing of each new mcon on a cell pin (`runs/signoff-5.rst`).
 
 Release 1.1 is commit 47c9727, with figures from commit 12b538b (runs `signoff-4` and
 `release-2`), and release 1.0 is commit b1582b1, with figures from commit c60a511. Both stay
@@ -66,7 +69,7 @@ unchanged and every change of revision 1.2 is a patch in `eco/`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Metal-only change | no cell added, removed, moved or resized; base layers, pins, pin order, outline, met5 and via4 unchanged | 0 cells added, removed, moved or resized; 0 changes to each of the seven kept items; 33 nets rerouted (sign-off's frozen check and goals) | met |
+| Metal-only change | no cell added, removed, moved or resized; base layers, pins, pin order, outline, met5 and via4 unchanged | 0 cells added, removed, moved or resized; 0 changes to each of the six kept items; 33 nets rerouted (sign-off's frozen check and goals) | met |
 | Equivalence, patched netlist to patched RTL | proved | EQUIVALENT on the placed netlist (CI), and sign-off's equiv and rtl on the ECO netlist | met |
 | Placed standard cells | about 37,000 (plan corrected to about 23,000), at most 74,000 | 25,215 placed, of which 756 spare and tie cells; 15,376 synthesized standard cells of release 1.1 (15,389 in the synthesis of the patched RTL) | met |
 | Spare cells | islands in every standard-cell region, every register within the plan's 300 um | 42 islands, 12 spares used and 702 free, every register within 274.8 um | met |
