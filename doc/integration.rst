@@ -690,8 +690,10 @@ A fix connects spares in metal alone.
   clears on the spares it uses and their tie net alone. The project's checks
   know spares by name, so the fix lists the spares it uses for them.
 - Within the 300 um reach the fix needs a driver of drive 2 or more on the
-  tapped net. A drive-1 driver is tapped within about 150 um of the island,
-  and a spare flop drives a long wire through the island's ``buf_4``.
+  tapped net. A net of a drive-1 driver is tapped behind its first repeater:
+  two such taps at 90 and 130 um broke the slew limit in the first layout of
+  release 1.2 (run eco-1). A spare flop drives a long wire through the
+  island's ``buf_4``.
 - No island holds a delay cell, so a fix that needs hold delay takes its data
   behind an existing delay cell of the path it copies.
 - After the change, the router's checks, antenna, DRC, LVS and timing are

@@ -961,7 +961,10 @@ budgets), and the lane domains have over 2.5 ns.
 Most of the design's gates are of drive 1, and a drive-1 driver breaks the
 slew limit on a branch of 300 um. A fix that taps a net of a drive-1 driver
 therefore lies within about 150 um of its island, or taps the net further
-along, where a buffer or a stronger gate drives it. The spare flops are of
+along, where a buffer or a stronger gate drives it. The first layout of the
+release 1.2 ECO (run eco-1) tapped two drive-1 gates that already drove a
+repeater, at about 90 and 130 um, and their slew reached 0.88 and 0.92 ns,
+so a net of a drive-1 gate is best tapped behind its first repeater. The spare flops are of
 drive 1 as well, and their output slew reaches 0.75 ns (``sdfrtp_1``) and
 0.84 ns (``sdfxtp_1``) at ss on 300 um of wire, so a spare flop that drives
 more than about 200 um drives it through the island's ``buf_4``. These limits
