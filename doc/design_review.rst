@@ -8,9 +8,10 @@ worked concrete cases through the plan step by step, recomputing its budgets
 and reporting only faults that a case could show. A second reading of the
 revised plan added DR-13 to DR-17. The spare-cell plan of release 1.1 had a
 reading of its own, by a reader who had no part in it, which added DR-18 to
-DR-22. The patch list of release 1.2 was read against the patched RTL and the
-netlist before routing by a reader who had no part in it, which added DR-23 to
-DR-27. Every fix below is now in the
+DR-22. The patch list of release 1.2 was read against the patched RTL, the placed
+and routed netlists and the trial ECO layouts by a reader who had no part in
+it, after the first trial routes (run eco-1) and before the layout of run
+signoff-5 was built, which added DR-23 to DR-27. Every fix below is now in the
 Vitebsk-CSM implementation plan or the Vitebsk-CSM interface specification.
 
 The last column names the run that must cover each finding. The runs named
