@@ -226,7 +226,7 @@ signoff-timing: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 
 # SIGN-OFF OF THE SOURCES
 # The lock, design.json and every bench run, in a folder of their own. Misses listed in
-# signoff/pending leave the verdict open rather than failed.
+# tb/pending leave the verdict open rather than failed.
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 
 sources:
@@ -236,7 +236,7 @@ sources:
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
-ci: sources check-floorplan-case ci-flow equiv early eco-checks-sources eco-equiv eco-equiv-case eco-bench-case
+ci: sources check-floorplan-case ci-flow equiv early
 
 # HAND-OFF VIEWS
 # The routed database and its DEF, GDS, netlist and abstract LEF, the constraints of both modes, a
@@ -299,14 +299,12 @@ read-back: scripts/read_back.tcl tests/cases/handoff_top.v tests/cases/handoff_t
 
 # WHOLE SIGN-OFF
 # Every sign-off check on the layout that make builds, in sign-off's own folder, and then the
-# project's own checks, for release 1.1's layout and for the ECO on it. All always run, and the
-# target fails if any fails. With RECORD=1 the run also renews runs/signoff.csv.
-signoff: layout eco-layout eco-synth
+# project's own checks. Both always run, and the target fails if either fails. With RECORD=1 the
+# run also renews runs/signoff.csv.
+signoff: layout
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(if $(RECORD),--record) || status=1; \
 	$(MAKE) checks || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml $(if $(RECORD),--record) || status=1; \
-	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 clean-flow:
@@ -381,7 +379,7 @@ scan-sim-case: $(BUILD)/3_place.v tests/scan/chains.py tests/scan/scan_shift.f t
 		&& ! grep -Eq "^chain [0-57]: .* [1-9][0-9]* mismatches" $(CHECKS)/scan_case/sim.log \
 		|| { echo "the broken scan chain was not caught as expected"; exit 1; }
 
-# FOUR_STATE_RTL can point the check at another copy of the RTL, such as the ECO's.
+# FOUR_STATE_RTL can point the check at another copy of the RTL, such as that of an ECO.
 FOUR_STATE_RTL ?= $(RTL_FILES)
 
 four-state: $(FOUR_STATE_RTL) tests/four_state/four_state.f tests/four_state/four_state_tb.sv
@@ -446,9 +444,10 @@ checks: gray-report clock-report scan-sim four-state utilization spare-report
 checks-cases: gray-report-case clock-report-case scan-sim-case four-state-case utilization-case spare-report-case
 
 # METAL-ONLY ECO
-# Release 1.2 changes release 1.1 in metal alone. The sources of release 1.1 stay as they are, so
-# that the targets above rebuild its database. The patches in eco/ are applied to a copy of the
-# RTL, bench, model and cases in $(ECO)/src, whose cases the patched model writes again.
+# A later fix in metal alone: its RTL and case changes are patches in eco/, applied to a copy of the
+# RTL, bench, model and cases in $(ECO)/src, whose cases the patched model writes again, and
+# eco/patch_list.txt maps it onto the spares of the routed layout. The targets below stay ready for
+# such a fix; release 1.3 has none, so they are not part of make signoff or CI.
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -469,7 +468,7 @@ $(ECO)/design.json $(ECO_RTL_FILES) &: $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco
 	cd $(ECO_SRC) && python3 model/gen_cases.py --out tests/cases > /dev/null
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO)/design.json
 
-# The patched RTL is synthesized as release 1.1 was. Its netlist shows the changed cone, which
+# The patched RTL is synthesized as the released RTL was. Its netlist shows the changed cone, which
 # the patch list maps onto spares, and it is the ECO's netlist for sign-off's equivalence check.
 ECO_NETLIST := $(ECO)/synth/$(DESIGN).v
 
@@ -481,8 +480,8 @@ $(ECO_NETLIST): $(ECO)/design.json tools/synth.tcl flow/settings.tcl $(CONSTRAIN
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call synthesize,$(@D),constraints/func.sdc,$(SRAM_LIB),$(ECO_RTL_FILES))
 
-# The patch list applied to the placed release 1.1 database, and the equivalence of that netlist
-# with the patched RTL. This catches a wrong mapping before any routing.
+# The patch list applied to the placed database, and the equivalence of that netlist with the
+# patched RTL. This catches a wrong mapping before any routing.
 PATCH_LIST_FILE := eco/patch_list.txt
 ECO_PLACED_NETLIST := $(ECO)/placed/$(DESIGN).v
 ECO_EQUIV_DIR := $(ECO)/equiv
@@ -505,8 +504,8 @@ eco-equiv: $(ECO_PLACED_NETLIST) $(ECO_NETLIST) $(SRAM_LIB) scripts/drop_output_
 	cp $(SRAM_LIB) $(ECO_EQUIV_DIR)/in/sram.lib
 	$(call prove_equivalence,$(ECO_EQUIV_DIR))
 
-# The scripted stage on the routed release 1.1 database, with the checks of the final stage, and
-# the GDS and timing reports of its result, as for release 1.1.
+# The scripted stage on the routed database, with the checks of the final stage, and the GDS and
+# timing reports of its result.
 ECO_START := $(BUILD)/6_final.odb
 
 .PHONY: eco-layout eco-gds eco-timing
@@ -542,48 +541,16 @@ $(ECO)/reports/final_timing.rpt: $(ECO)/6_final.odb flow/final_report.tcl $(ROUT
 
 eco-layout: eco-gds eco-timing
 
-# The read mux's inputs swapped in a copy of the patch list: the equivalence check must refuse it.
-ECO_EQUIV_CASE := $(ECO)/equiv_case
-
-.PHONY: eco-equiv-case eco-checks-sources
-
-eco-equiv-case: eco-equiv
-	rm -rf $(ECO_EQUIV_CASE) && mkdir -p $(ECO_EQUIV_CASE)/in
-	sed -e 's/A0=net7371 A1=eco_word_drop_n/A0=eco_word_drop_n A1=net7371/' $(PATCH_LIST_FILE) > $(ECO_EQUIV_CASE)/patch_list.txt
-	! cmp -s $(PATCH_LIST_FILE) $(ECO_EQUIV_CASE)/patch_list.txt || { echo "the bad patch list is the patch list"; exit 1; }
-	PATCH_LIST=$(ECO_EQUIV_CASE)/patch_list.txt ECO_PLACED_NETLIST=$(ECO_EQUIV_CASE)/netlist.v \
-		$(call run_layout,flow/eco_placed.tcl,$(ECO_EQUIV_CASE)/eco_placed.log)
-	cp -r $(ECO_EQUIV_DIR)/in/ref.v $(ECO_EQUIV_DIR)/in/ref.v.boxes $(ECO_EQUIV_DIR)/in/stages \
-		$(ECO_EQUIV_DIR)/in/cells.lib $(ECO_EQUIV_DIR)/in/sram.lib $(ECO_EQUIV_CASE)/in/
-	python3 scripts/drop_output_port.py $(ECO_EQUIV_CASE)/netlist.v scan_out $(ECO_EQUIV_CASE)/in/netlist.v
-	( $(call prove_equivalence,$(ECO_EQUIV_CASE)) ); status=$$?; \
-	test $$status -eq 1 && grep -q "NOT-EQUIVALENT" $(ECO_EQUIV_CASE)/equiv.out && grep -q "PO: hrdata\[4\]" $(ECO_EQUIV_CASE)/equiv.out \
-		|| { echo "the swapped read mux was not refused as expected"; exit 1; }
-
-# The lock, the design file and every bench run of the ECO's patched sources.
-eco-checks-sources: eco-sources
-	signoff run signoff/$(DESIGN)_eco.toml --only $(SOURCE_CHECKS) --out build/eco_sources
-
-# The slack of each path that the change adds, and the new clock sink's arrival.
+# The project's checks on the ECO layout, with the patch list and the patched RTL, and the nets
+# whose wires the router changed against the routed layout.
 ECO_CHECKS := $(ECO)/checks
 
-.PHONY: eco-paths
-
-eco-paths: $(ECO)/6_final.def scripts/eco_paths.tcl $(LAYOUT_CHECK)
-	mkdir -p $(ECO_CHECKS) && rm -f $(ECO_CHECKS)/eco_paths.rpt
-	CHECK_DEF=$(ECO)/6_final.def CHECK_REPORT=$(ECO_CHECKS)/eco_paths.rpt CHECK_ROUTED=1 \
-		$(call run_layout,scripts/eco_paths.tcl,$(ECO_CHECKS)/eco_paths.log)
-	cat $(ECO_CHECKS)/eco_paths.rpt
-
-# The project's checks on the ECO layout, with the patch list and the patched RTL, the new paths,
-# and the nets whose wires the router changed against release 1.1.
 .PHONY: eco-checks eco-check-floorplan
 
 eco-checks: eco-check-floorplan
 	status=0; \
 	$(MAKE) --no-print-directory checks FINAL_DEF=$(ECO)/6_final.def FINAL_NETLIST=$(ECO)/6_final.v \
 		CHECKS=$(ECO_CHECKS) PATCH_LIST=$(PATCH_LIST_FILE) FOUR_STATE_RTL="$(ECO_RTL_FILES)" || status=1; \
-	$(MAKE) --no-print-directory eco-paths || status=1; \
 	python3 scripts/route_changes.py $(BUILD)/6_final.def $(ECO)/6_final.def > $(ECO_CHECKS)/route_changes.rpt || status=1; \
 	head -n 3 $(ECO_CHECKS)/route_changes.rpt; \
 	exit $$status
@@ -593,7 +560,7 @@ eco-check-floorplan: $(BUILD)/2_floorplan.def $(ECO)/6_final.def $(PATCH_LIST_FI
 		--patch-list $(PATCH_LIST_FILE)
 
 # HAND-OFF OF THE ECO
-# The views of release 1.1's hand-off, made from the ECO layout in $(ECO)/handoff. make read-back
+# The views of the hand-off, made from the ECO layout in $(ECO)/handoff. make read-back
 # HANDOFF=$(ECO)/handoff READ_BACK=$(ECO)/read_back reads them back.
 ECO_HANDOFF := $(ECO)/handoff
 
@@ -616,23 +583,3 @@ eco-handoff: $(ECO)/6_final.gds $(ECO)/reports/final_timing.rpt flow/handoff.tcl
 	cp $(ECO)/handoff_checks/clock_tree.rpt $(ECO_HANDOFF)/clock_tree.rpt
 	python3 scripts/check_handoff.py $(ECO_HANDOFF) --layout $(ECO)/6_final.def --views $(HANDOFF_VIEWS)
 	ls -l $(ECO_HANDOFF)
-
-# The patched bench on the release 1.1 RTL: it must fail on ID and on ERROR.word_drop.
-.PHONY: eco-bench-case
-
-eco-bench-case: eco-sources scripts/eco_design.py
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO)/design_1_1.json --release-rtl
-	signoff run signoff/$(DESIGN)_eco.toml --only bench -D design=design_1_1.json --out build/eco_bench_case \
-		> $(ECO)/bench_case.out 2>&1; status=$$?; grep -E "^(PASS|FAIL)  bench|BENCH FAIL" $(ECO)/bench_case.out | cut -c1-150; \
-	test $$status -eq 1 && grep -q "read of 000 gave 43534d31, expected 43534d32" $(ECO)/bench_case.out \
-		&& grep -q "case=collide.*read of 00c gave 0000ff00, expected 0000ff10" $(ECO)/bench_case.out \
-		|| { echo "the patched bench did not fail on the release 1.1 RTL as expected"; exit 1; }
-
-# The wires of the fix and its used spares beside the register file's read mux.
-.PHONY: eco-picture
-
-eco-picture: doc/images/eco.png
-
-doc/images/eco.png: $(ECO)/6_final.def $(PATCH_LIST_FILE) scripts/picture_eco.py scripts/patch_list.py
-	python3 scripts/picture_eco.py $(ECO)/6_final.def $(PATCH_LIST_FILE) $@ --window 1780 820 2320 1340
-	@test -s $@ && test $$(stat -c %s $@) -lt 307200 || { echo "$@ is missing or over 300 KB"; exit 1; }

@@ -44,7 +44,7 @@ for _n in range(4):
 for _s in range(SLOTS):
     REG[f"FULLNESS{_s}"] = 0x080 + 4 * _s
 
-ID_VALUE = 0x43534D31
+ID_VALUE = 0x43534D32
 
 # Reset value and writable bits of each register that holds state.
 RESET_VALUE = {
@@ -91,11 +91,28 @@ def error_overflow(lane):
 
 
 ERROR_SKEW = 0x0000000F
+ERROR_WORD_DROP = 0x00000010
 ERROR_PPS = 0x000000E0
 ERROR_UNDERFLOW = 0x0000FF00
 ERROR_BAD_CHUNK = 0x000F0000
 ERROR_OVERFLOW = 0x00F00000
-ERROR_ALL = 0x00FFFFEF
+ERROR_ALL = 0x00FFFFFF
+
+
+# W1C FLAGS
+def flag_range(events, clear, read):
+    """Fewest and most values, 0 or 1, of one ERROR bit at a read after a W1C clear of it.
+
+    events holds an (earliest, latest) window in ns for the core edge of each event, and clear
+    and read one each for the edges of the clear and the read. An event on the edge of the clear
+    wins over it, and a read returns the value held just before its own edge. rst_n clears the
+    bit as a W1C write does, and CTRL.core_reset and lane resets leave it.
+    """
+    low = high = 0
+    for earliest, latest in events:
+        low |= earliest >= clear[1] and latest < read[0]
+        high |= latest >= clear[0] and earliest < read[1]
+    return low, high
 
 
 # CONTENT
@@ -363,6 +380,8 @@ class Receiver:
             raise ValueError(f"lane state changes within {spread:.0f} ns of a reset at {start:.1f} ns")
 
     # COUNTERS
+    # Every drop time is also an event of ERROR.word_drop, which a saturated or cleared
+    # DROP_COUNT does not hold back.
     def count_drop(self):
         self.dropped_words += 1
         self.drop_times.append(self.now)
