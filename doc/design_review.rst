@@ -11,8 +11,10 @@ reading of its own, by a reader who had no part in it, which added DR-18 to
 DR-22. The patch list of release 1.2 was read against the patched RTL, the placed
 and routed netlists and the trial ECO layouts by a reader who had no part in
 it, after the first trial routes (run eco-1) and before the layout of run
-signoff-5 was built, which added DR-23 to DR-27. Every fix below is now in the
-Vitebsk-CSM implementation plan or the Vitebsk-CSM interface specification.
+signoff-5 was built, which added DR-23 to DR-27. After release 1.2, a planted
+fault that the bench passed added DR-28, and a drop timing that the RTL does
+not keep added DR-29. Every fix below is now in the Vitebsk-CSM implementation
+plan, the Vitebsk-CSM interface specification or, for DR-28, the RTL's assertions.
 
 The last column names the run that must cover each finding. The runs named
 are the top-level bench's, and all of them pass.
@@ -331,3 +333,51 @@ are the top-level bench's, and all of them pass.
      - minor
      - Comment corrected. The run record lists every rerouted net.
      - Route comparison of run signoff-5
+   * - DR-28
+     - A clear that wins over a drop passes the bench
+     - A register file whose W1C clear of ``ERROR.word_drop`` wins over a
+       word drop of the same cycle passed every bench run. The bench sees the
+       flag only through reads, and a clear among the drops of a burst is
+       followed by later drops that set the flag again. A clear that meets
+       the last drop cannot be placed, since the transfer is fixed only to the
+       third to fifth core edge and the drop to its own three edges, so the
+       bench must accept either value there. The other ``ERROR`` bits had the
+       same gap.
+     - serious
+     - Assertions in the register file check in every run that an event
+       sets its ``ERROR`` bit on the next edge, with or without a W1C clear
+       in its cycle, and that a clear without an event clears the bit. A
+       bench file bound into the register file was tried first, and sign-off's
+       design check refuses a bench that reaches inside the design, so the
+       assertions stand in the RTL. They add no logic, and the synthesized
+       netlist is unchanged. case=collide also stops ``core_clk`` behind
+       eight drops and writes a clear of ``word_drop`` as it restarts. The
+       planted fault is a fault of the sign-off configuration.
+     - Sign-off's faults check (the bench fails on the planted fault in run
+       case=collide). The trial with the bound bench file counted 4 of the
+       21 clears of ``word_drop`` in run case=collide meeting a drop, and
+       other bits meeting their events 8 times
+   * - DR-29
+     - Drop count timing wrong behind a backed-up buffer
+     - Lane 2 sends a frame-start marker and then, while ``core_clk`` is
+       stopped, 8 chunk words ahead of any line-start marker. The words fill
+       the elastic buffer and are all dropped, but the core reads them one
+       per cycle once the clock runs again, so the drops are counted on the
+       6th to 13th core edge after the restart, about 1.5 us after the lane
+       edges. The old statement (fifth to seventh core edge after the lane
+       edge) puts every drop before the restart, so a case built from it
+       expects ``ERROR.word_drop`` clear after a clear written as the clock
+       restarts. Run case=collide built that way fails with ``read of 00c
+       gave 00000010, expected 00000000``. A marker that ends a pairing and
+       the second bad chunk of a line end were counted later than the old
+       statement allows as well.
+     - serious
+     - The specification counts a drop or bad chunk on the third core edge
+       after the core reads the word, which it reads on the second to fourth
+       core edge after the word enters its buffer and one word per cycle
+       (Vitebsk-CSM interface specification, Registers). The model gives
+       each drop and bad chunk a window from that rule, and case=collide
+       adds two core clock stops with eight drops each, met by a clear of
+       ``ERROR.word_drop`` and of ``DROP_COUNT2``.
+     - Run case=collide (``ERROR.word_drop`` set and ``DROP_COUNT2`` from 2
+       to 8 after the clears behind the stops)

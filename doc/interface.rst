@@ -446,10 +446,22 @@ The core carries out a transfer on the third to fifth rising edge of
 request synchronizer resolves. A transfer that waits for the previous
 handshake to return to idle is carried out as many ``hclk`` cycles later. A
 write takes effect on that edge, and a read returns the values held just
-before it. A drop or bad chunk that a lane word
-causes is counted on the fifth to seventh rising edge of ``core_clk`` after the
-edge of ``laneN_clk`` that takes the word. Counters marked saturating stop at
-0xFFFF and hold there until they are cleared.
+before it. Counters marked saturating stop at 0xFFFF and hold there until they
+are cleared.
+
+A drop or bad chunk that a lane word causes is counted on the third rising edge
+of ``core_clk`` after the edge that reads the word from its elastic buffer. The
+core reads a word on the second to fourth rising edge of ``core_clk`` after the
+edge of ``laneN_clk`` on which the word enters the buffer, as the write pointer
+synchronizer resolves, and never on the same edge as the word before it. With
+the buffer empty, a drop is therefore counted on the fifth to seventh core edge
+after the word enters. While earlier words wait in the buffer, the core reads
+one word per cycle. After a stop of ``core_clk``, the k-th word that entered
+during the stop is counted on the (k + 4)-th to (k + 6)-th core edge after the
+clock runs again. A marker that ends a pairing, or that follows such a marker
+on the next lane edge, enters the buffer one lane edge after the edge that
+takes it. Bad chunks are counted one per cycle, so the second of two that one
+word closes is counted one core edge after the first.
 
 Every word drop that ``DROP_COUNT[N]`` counts also sets ``ERROR.word_drop`` on
 the same edge. A drop sets it as well while the counter is saturated, or when

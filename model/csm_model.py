@@ -1,6 +1,5 @@
 """Reference model of the Vitebsk-CSM lane receivers and merge."""
 
-import bisect
 import copy
 from dataclasses import dataclass, field
 
@@ -306,6 +305,13 @@ BUFFER_WORDS = 8
 QUIET_CYCLES = 20                # lane silence around a core clock stop, in core cycles
 RESET_SPREAD_NS = 200.0          # a register write takes effect up to this long after its script time
 
+# RECEIVE TIMING
+# The core reads a word on the second to fourth core edge after the lane edge on which it enters
+# its elastic buffer, and at the earliest one edge after the word before it. The word's drop or
+# bad chunk is counted on the third core edge after that read, and bad chunks count one a cycle.
+READ_EDGES = (2, 4)
+COUNT_EDGES = 3
+
 
 @dataclass
 class LaneEvents:
@@ -326,9 +332,11 @@ class LaneEvents:
 class Receiver:
     """Packing, chunk length and line rules of one lane, with its counters."""
 
-    def __init__(self, line_total=2000, core_period_ns=11.574, events=None):
+    def __init__(self, line_total=2000, core_period_ns=11.574, events=None, lane_period_ns=13.329):
+        self.line_total = line_total
         self.timeout_ns = line_total * core_period_ns
         self.core_period_ns = core_period_ns
+        self.lane_period_ns = lane_period_ns
         self.events = events or LaneEvents()
         self.frames = []
         self.frame = None
@@ -341,12 +349,17 @@ class Receiver:
         self.now = 0.0
         self.slots_used = 0
         self.buffer_words = 0        # words that entered while the core clock was stopped
+        self.buffer_stop = None      # the core clock stop that they entered in
         self.lost_words = 0
         self.overflow = False
         self.dropped_words = 0
         self.bad_chunks = 0
-        self.drop_times = []
-        self.bad_times = []
+        self.drop_times = []         # lane edge of each dropped word
+        self.drop_windows = []       # (earliest, latest] time of the core edge that counts each drop
+        self.bad_windows = []
+        self.read_window = None      # core edges that can read the last word to enter the buffer
+        self.event_window = None     # core edges that can count what the word or event at hand causes
+        self.held_until = None       # lane edge on which a held marker enters the buffer
 
     def run(self, half_words):
         resets = sorted(self.events.resets)
@@ -354,14 +367,14 @@ class Receiver:
             while resets and resets[0][0] <= item.time_ns:
                 start, _, spread = resets.pop(0)
                 self.check_settled(half_words[position:], start, spread)
-                self.reset(start)
+                self.reset(start, spread)
             if any(start <= item.time_ns <= end + RESET_SPREAD_NS for start, end, _ in self.events.resets):
                 if item.ctrl == KIND_MARKER and item.data & FRAME_START:
                     raise ValueError(f"a frame-start marker at {item.time_ns:.1f} ns falls in a reset")
                 continue
             self.take(item)
-        for start, _, _ in resets:
-            self.reset(start)
+        for start, _, spread in resets:
+            self.reset(start, spread)
         self.finish()
         return self
 
@@ -380,20 +393,49 @@ class Receiver:
             raise ValueError(f"lane state changes within {spread:.0f} ns of a reset at {start:.1f} ns")
 
     # COUNTERS
-    # Every drop time is also an event of ERROR.word_drop, which a saturated or cleared
-    # DROP_COUNT does not hold back.
+    # Every drop is also an event of ERROR.word_drop, which a saturated or cleared DROP_COUNT
+    # does not hold back.
     def count_drop(self):
         self.dropped_words += 1
         self.drop_times.append(self.now)
+        self.drop_windows.append(self.event_window)
 
     def count_bad(self):
+        earliest, latest = self.event_window
+        if self.bad_windows:
+            earliest = max(earliest, self.bad_windows[-1][0] + self.core_period_ns)
+            latest = max(latest, self.bad_windows[-1][1] + self.core_period_ns)
         self.bad_chunks += 1
-        self.bad_times.append(self.now)
+        self.bad_windows.append((earliest, latest))
 
     def counts_at(self, time_ns):
-        """DROP_COUNT and BAD_COUNT events up to a time, before any clear."""
-        return (bisect.bisect_right(self.drop_times, time_ns),
-                bisect.bisect_right(self.bad_times, time_ns))
+        """DROP_COUNT and BAD_COUNT events counted by a time, before any clear. No event may be
+        open at that time."""
+        counts = []
+        for windows in (self.drop_windows, self.bad_windows):
+            if any(earliest < time_ns < latest for earliest, latest in windows):
+                raise ValueError(f"a count is open at {time_ns:.1f} ns")
+            counts.append(sum(latest <= time_ns for _, latest in windows))
+        return tuple(counts)
+
+    # RECEIVE TIMING
+    def core_edges_after(self, time_ns, first, last):
+        """Earliest and latest time of the first-th and last-th core edge after time_ns. A core
+        clock stop has no edges, so a word that enters during one waits for its end."""
+        for start, end in self.events.core_stops:
+            if start <= time_ns <= end:
+                time_ns = end
+        return (time_ns + (first - 1) * self.core_period_ns, time_ns + last * self.core_period_ns)
+
+    def enter(self, time_ns):
+        """A word enters the elastic buffer: its read follows the read of the word before it."""
+        earliest, latest = self.core_edges_after(time_ns, *READ_EDGES)
+        if self.read_window is not None:
+            earliest = max(earliest, self.read_window[0] + self.core_period_ns)
+            latest = max(latest, self.read_window[1] + self.core_period_ns)
+        self.read_window = (earliest, latest)
+        self.event_window = (earliest + COUNT_EDGES * self.core_period_ns,
+                             latest + COUNT_EDGES * self.core_period_ns)
 
     # RESETS AND THE FULL STORE
     def open_chunk(self):
@@ -413,8 +455,12 @@ class Receiver:
         self.timed_out = False
         self.slots_used = 0
 
-    def reset(self, start):
+    def reset(self, start, spread=RESET_SPREAD_NS):
+        # The reset takes effect within spread, and its bad chunk counts two core edges later.
         self.now = start
+        self.event_window = (start, start + spread + 2 * self.core_period_ns)
+        self.read_window = None
+        self.held_until = None
         if self.open_chunk():
             self.count_bad()
         if self.frame is not None:
@@ -440,21 +486,27 @@ class Receiver:
         return (self.line is not None and not self.timed_out and KIND_B not in self.line.chunks)
 
     # ELASTIC BUFFER
-    def enters(self, marker=False):
-        """Whether a word enters the elastic buffer, which the core does not read while its clock
-        is stopped."""
+    def enters(self, time_ns, marker=False):
+        """Whether a word that reaches the elastic buffer at time_ns enters it. The core does not
+        read the buffer while its clock is stopped."""
         stop = next(((start, end) for start, end in self.events.core_stops
-                     if start - QUIET_CYCLES * self.core_period_ns <= self.now
+                     if start - QUIET_CYCLES * self.core_period_ns <= time_ns
                      <= end + QUIET_CYCLES * self.core_period_ns), None)
         if stop is None:
             self.buffer_words = 0
+            self.enter(time_ns)
             return True
         start, end = stop
-        if not start <= self.now <= end:
-            raise ValueError(f"a word enters the elastic buffer at {self.now:.1f} ns, "
+        if not start <= time_ns <= end:
+            raise ValueError(f"a word enters the elastic buffer at {time_ns:.1f} ns, "
                              "too close to a core clock stop")
+        # The core empties the buffer after each stop.
+        if stop != self.buffer_stop:
+            self.buffer_stop = stop
+            self.buffer_words = 0
         self.buffer_words += 1
         if self.buffer_words <= BUFFER_WORDS:
+            self.enter(time_ns)
             return True
         if marker:
             raise ValueError("a marker lost in the elastic buffer is not modeled")
@@ -472,8 +524,13 @@ class Receiver:
         self.now = item.time_ns
 
         if item.ctrl == KIND_MARKER:
+            # A marker that ends a pairing, or comes right behind such a marker, is held in the
+            # receiver until the next lane edge.
+            held = self.pending is not None or self.held_until == item.time_ns
             self.flush_pair()
-            if not self.enters(marker=True):
+            entry = item.time_ns + self.lane_period_ns if held else item.time_ns
+            self.held_until = entry if held else None
+            if not self.enters(entry, marker=True):
                 return
             if self.frame is None and not item.data & FRAME_START:
                 return
@@ -522,13 +579,18 @@ class Receiver:
 
     def time_out(self):
         # The half-word waiting for its pair stays in the receiver and leaves after the line.
+        # The core counts LINE_TOTAL idle cycles from the cycle after the last read, and the
+        # bad chunks of the time-out follow two edges later.
+        earliest, latest = self.read_window
+        delay = (self.line_total + 4) * self.core_period_ns
+        self.event_window = (earliest + delay, latest + delay)
         if not self.room(int(self.pad_slice_b())):
             return
         self.end_line()
         self.timed_out = True
 
     def store(self, kind, word):
-        if not self.enters() or self.frame is None:
+        if not self.enters(self.now) or self.frame is None:
             return
         if self.timed_out:
             self.count_drop()

@@ -159,8 +159,8 @@ class Case:
         return True
 
     def receive(self):
-        self.receivers = [m.Receiver(self.line_total, CORE_NS, events).run(program.expand())
-                          for program, events in zip(self.lanes, self.events)]
+        self.receivers = [m.Receiver(self.line_total, CORE_NS, events, program.period_ps / 1000.0)
+                          .run(program.expand()) for program, events in zip(self.lanes, self.events)]
         return self.receivers
 
     # EVENTS THAT THE RECEIVERS SEE
@@ -313,10 +313,9 @@ GRANT_CYCLES = 8
 PORT_SLACK = 10
 
 # Rising edges of core_clk, counted from the first, on which a register transfer takes effect
-# after the first rising edge of hclk in its data phase, and on which a lane word's drop or bad
-# chunk counts after the lane edge that takes the word.
+# after the first rising edge of hclk in its data phase. The model gives the edges on which a
+# lane word's drop or bad chunk counts.
 TRANSFER_EDGES = (3, 5)
-EVENT_EDGES = (5, 7)
 
 
 def timer_end_ns(frame_start_ns, frame_lines, pace_start=4096, line_total=2000):
@@ -956,16 +955,16 @@ def transfer_window(at_ns):
     return data_edge + (TRANSFER_EDGES[0] - 1) * CORE_NS, data_edge + TRANSFER_EDGES[1] * CORE_NS
 
 
-def event_window(time_ns):
-    """Times between which the core counts a drop or bad chunk of a lane word taken at time_ns."""
-    return time_ns + (EVENT_EDGES[0] - 1) * CORE_NS, time_ns + EVENT_EDGES[1] * CORE_NS
+def drops_of(receiver, start=0.0, end=math.inf):
+    """Lane time and count window of each drop of a lane whose word was taken from start to end."""
+    return [(time, window) for time, window in zip(receiver.drop_times, receiver.drop_windows)
+            if start <= time < end]
 
 
-def count_range(event_times, after, until):
-    """Fewest and most events that count between a clear and a read, from their windows."""
+def count_range(drops, after, until):
+    """Fewest and most drops that count between a clear and a read, from their windows."""
     low = high = 0
-    for time in event_times:
-        earliest, latest = event_window(time)
+    for _, (earliest, latest) in drops:
         low += earliest > after[1] and latest < until[0]
         high += latest > after[0] and earliest < until[1]
     return low, high
@@ -974,7 +973,7 @@ def count_range(event_times, after, until):
 def word_drop_flag(case, clear, read):
     """ERROR.word_drop at a read after its last clear, from the drops of every lane. A case places
     its clears so that the windows decide the bit, and a read that they leave open is an error."""
-    windows = [event_window(time) for receiver in case.receivers for time in receiver.drop_times]
+    windows = [window for receiver in case.receivers for window in receiver.drop_windows]
     low, high = m.flag_range(windows, clear, read)
     if low != high:
         raise ValueError(f"ERROR.word_drop is open at a read from {read[0]:.1f} ns")
@@ -993,12 +992,12 @@ def read_error(case, at_ns, value, clear, mask=m.MASK32):
     case.read("ERROR", value | word_drop_flag(case, clear, transfer_window(at_ns)), mask)
 
 
-def clears_beside(drop_ns):
-    """Script times of the two W1C clears nearest a word drop at drop_ns: the latest whose every
-    possible edge is at or before the drop's first, so that the drop sets the bit again, and the
-    earliest that certainly follows the drop. A time 5 ns past a falling edge of hclk starts the
-    transfer on the next one."""
-    earliest, latest = event_window(drop_ns)
+def clears_beside(drop):
+    """Script times of the two W1C clears nearest a word drop: the latest whose every possible
+    edge is at or before the drop's first, so that the drop sets the bit again, and the earliest
+    that certainly follows the drop. A time 5 ns past a falling edge of hclk starts the transfer
+    on the next one."""
+    drop_ns, (earliest, latest) = drop
     slot = math.floor(drop_ns / HCLK_NS) * HCLK_NS + 5.0
     before = after = slot
     while transfer_window(before)[1] > earliest:
@@ -1018,7 +1017,7 @@ def drop_words(program, words, data=0x5A00):
 
 def case_collide(frame_lines=2):
     """W1C and counter clears against events in the same cycles, underflow, the word drop flag of
-    each lane, and every lane counter driven to saturation."""
+    each lane, drops behind a stopped core clock, and every lane counter driven to saturation."""
     case = Case("collide")
     t_line = case.line_ns
     # One clock and phase for every lane keeps the lanes in step during the saturation traffic.
@@ -1045,6 +1044,22 @@ def case_collide(frame_lines=2):
             drop_words(program, words)
     core_reset_at = flag_at + 4 * flag_step - 2000.0
     case.plan_reset(range(4), core_reset_at, core_reset_at + 600.0)
+
+    # Drops behind a stopped core clock: lane 2 sends a frame-start marker, and then, in each of
+    # two core clock stops, eight chunk words ahead of any line-start marker, which fill its
+    # elastic buffer. Once the clock runs again the core reads one of them a cycle, so their drops
+    # count on eight edges in a row, the last about 13 edges after the restart. A clear written
+    # as the clock restarts meets them, ERROR.word_drop in the first stop and DROP_COUNT2 in the
+    # second.
+    stall_at = core_reset_at + 6000.0
+    stalls = [(stall_at + 1000.0, stall_at + 3000.0), (stall_at + 7000.0, stall_at + 9000.0)]
+    stall_lane = case.lanes[2]
+    stall_lane.at(stall_at)
+    stall_lane.frame_start()
+    for stall in stalls:
+        stall_lane.at(stall[0] + 500.0)
+        drop_words(stall_lane, m.BUFFER_WORDS)
+        case.plan_core_stop(*stall)
 
     # Saturation: with the merge off, each round is a frame-start marker, six chunk words before
     # any line-start marker, which are dropped, and five line-start markers. The second to fourth
@@ -1077,8 +1092,8 @@ def case_collide(frame_lines=2):
     settings = [("DRAIN_BITS", 15), ("PACE_START", 16)]
     case.power_up(frame_lines, extra=settings)
     # lane 1 drops one word every two lane cycles during its long B chunk of line 0
-    drops = [time for time in receivers[1].drop_times if time < flag_at]
-    clear_at = drops[5] + 0.3
+    drops = drops_of(receivers[1], end=flag_at)
+    clear_at = drops[5][0] + 0.3
     read_at = clear_at + 500.0
     clear = transfer_window(clear_at)
     case.at(clear_at)
@@ -1125,7 +1140,7 @@ def case_collide(frame_lines=2):
     sizes = [words for _, words in flag_bursts]
     for lane in range(4):
         start = flag_at + lane * flag_step
-        burst_drops = [time for time in receivers[lane].drop_times if start <= time < start + flag_step]
+        burst_drops = drops_of(receivers[lane], start, start + flag_step)
         if len(burst_drops) != sum(sizes):
             raise ValueError(f"lane {lane} does not drop every word of its bursts")
         ends = [burst_drops[sum(sizes[:k + 1]) - 1] for k in range(len(sizes))]
@@ -1140,15 +1155,15 @@ def case_collide(frame_lines=2):
 
         # a clear that certainly follows the last drop of a burst
         flag_clear = clear_word_drop(case, clears_beside(ends[1])[1])
-        read_error(case, ends[1] + 1000.0, 0, flag_clear)
+        read_error(case, ends[1][0] + 1000.0, 0, flag_clear)
 
         # A clear among the drops of a burst, which leave few core edges of its window without a
         # drop. The last drop falls after every edge that can take the clear, so the bit stays set.
         flag_clear = clear_word_drop(case, clears_beside(ends[2])[0])
-        read_error(case, ends[2] + 1000.0, 0, flag_clear)
+        read_error(case, ends[2][0] + 1000.0, 0, flag_clear)
         if lane < 3:
-            flag_clear = clear_word_drop(case, ends[2] + 1500.0)
-            read_error(case, ends[2] + 2000.0, 0, flag_clear)
+            flag_clear = clear_word_drop(case, ends[2][0] + 1500.0)
+            read_error(case, ends[2][0] + 2000.0, 0, flag_clear)
 
     # CTRL.core_reset leaves the flag
     case.at(core_reset_at)
@@ -1157,6 +1172,30 @@ def case_collide(frame_lines=2):
     read_error(case, core_reset_at + 1000.0, 0, flag_clear)
     flag_clear = clear_word_drop(case, core_reset_at + 1500.0)
     read_error(case, core_reset_at + 2000.0, 0, flag_clear)
+
+    # drops behind the core clock stops
+    stall_drops = [drops_of(receivers[2], start, end) for start, end in stalls]
+    if [len(drops) for drops in stall_drops] != [m.BUFFER_WORDS] * len(stalls):
+        raise ValueError("a core clock stop does not hold eight drops of lane 2")
+    case.stop_core(*stalls[0])
+    flag_clear = clear_word_drop(case, stalls[0][1] + HCLK_NS)
+    read_error(case, stalls[0][1] + 1000.0, 0, flag_clear)
+    flag_clear = clear_word_drop(case, stalls[0][1] + 1500.0)
+    read_error(case, stalls[0][1] + 2000.0, 0, flag_clear)
+    case.stop_core(*stalls[1])
+    clear_at = stalls[1][1] + HCLK_NS
+    case.at(clear_at)
+    case.write("DROP_COUNT2", 0)
+    read_at = stalls[1][1] + 1000.0
+    case.at(read_at)
+    case.read_range("DROP_COUNT2", *count_range(stall_drops[1], transfer_window(clear_at),
+                                                transfer_window(read_at)))
+    read_error(case, stalls[1][1] + 1500.0, 0, flag_clear)
+    flag_clear = clear_word_drop(case, stalls[1][1] + 2000.0)
+    read_error(case, stalls[1][1] + 2500.0, 0, flag_clear)
+    cleared[2] = stalls[1][1] + 3000.0
+    case.at(cleared[2])
+    case.write("DROP_COUNT2", 0)
 
     # saturation with the merge off
     for burst, check_ns in enumerate(checks):

@@ -317,4 +317,20 @@ module csm_reg_file (
     read_data <= read_value;
   end
 
+  // INVARIANTS
+  // An event sets its ERROR bit on the next edge, also in the cycle of a W1C clear of that bit, and
+  // a clear with no event clears it. The clear is taken from the write itself.
+  for (genvar flag = 0; flag < 24; flag++) begin : g_error_rules
+    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+                     ({event_overflow, event_bad_close, event_underflow, event_pps_mismatch, |event_drop,
+                       event_skew} >> flag) & 24'd1
+                     |=> ({error_q[22:4], word_drop_q, error_q[3:0]} >> flag) & 24'd1);
+
+    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+                     write_access && access_word == WORD_ERROR && access_strobe[flag / 8] && access_wdata[flag]
+                     && !(({event_overflow, event_bad_close, event_underflow, event_pps_mismatch, |event_drop,
+                           event_skew} >> flag) & 24'd1)
+                     |=> !(({error_q[22:4], word_drop_q, error_q[3:0]} >> flag) & 24'd1));
+  end
+
 endmodule

@@ -34,3 +34,7 @@ min = 0.05
 [[fault]]
 patch = "tests/faults/word_drop_lane3.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/word_drop_clear_wins.patch"
+fails = "bench"
