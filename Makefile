@@ -321,10 +321,11 @@ FINAL_NETLIST ?= $(BUILD)/6_final.v
 LAYOUT_CHECK := scripts/load_layout.tcl flow/settings.tcl $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF)
 
 .PHONY: gray-report gray-report-case clock-report clock-report-case scan-sim scan-sim-case \
-	four-state four-state-case utilization utilization-case spare-report spare-report-case checks checks-cases
+	four-state four-state-case utilization utilization-case spare-report spare-report-case checks checks-cases \
+	clock-report-patch-case scan-sim-patch-case check-floorplan-patch-case handoff-patch-case
 
 # A hung layout session fails like a crashed one. The limit stays off the stages that make the layouts.
-gray-report gray-report-case clock-report clock-report-case: private PNR := timeout 1800 $(PNR)
+gray-report gray-report-case clock-report clock-report-case clock-report-patch-case patch-list-case: private PNR := timeout 1800 $(PNR)
 
 gray-report: $(FINAL_DEF) scripts/gray_bus_report.tcl $(LAYOUT_CHECK)
 	mkdir -p $(CHECKS) && rm -f $(CHECKS)/gray_bus.rpt
@@ -439,9 +440,95 @@ spare-report-case: $(FINAL_DEF) $(FINAL_NETLIST) tests/cases/spare_bad.py script
 		&& ! grep -Eq "^(DEF|netlist): .*spare_gap1_" $(CHECKS)/spare_case/spare_use.rpt \
 		|| { echo "the bad use of spares was not rejected as expected"; exit 1; }
 
+# A test patch list for the final layout at hand, which applies to its placement too. The free spare
+# flop nearest to a register that feeds a single scan input on its own clock leaf takes the register's
+# clock, reset and output, and joins the chain right behind it, so the function stays as it was. The
+# final DEF, without its wires, and the netlist are patched as the list gives. unlisted.txt names
+# another flop of the island, left tied, and not the shadow, and bad.def adds an open SRAM clock pin
+# and a register on a net without a driver. refusals.tsv names bad lists for the readers and for the
+# layout.
+PATCH_CASE := $(CHECKS)/patch_case
+PATCH_CASE_FILES := $(addprefix $(PATCH_CASE)/,shadow.txt unlisted.txt patched.def patched.v bad.def refusals.tsv)
+
+$(PATCH_CASE_FILES) &: $(FINAL_DEF) $(FINAL_NETLIST) $(BUILD)/3_place.def tests/cases/patch_list_case.py tests/cases/spare_bad.py flow/settings.tcl
+	rm -rf $(PATCH_CASE) && mkdir -p $(PATCH_CASE)
+	python3 tests/cases/patch_list_case.py flow/settings.tcl $(FINAL_DEF) $(FINAL_NETLIST) $(BUILD)/3_place.def $(PATCH_CASE)
+
+# The listed shadow is on a clock and the report passes. With unlisted.txt the shadow is used off the
+# list and the listed flop is on no clock, and the SRAM and register faults of bad.def still count.
+clock-report-patch-case: $(PATCH_CASE_FILES) scripts/clock_tree_report.tcl scripts/patch_list.tcl $(LAYOUT_CHECK)
+	rm -rf $(CHECKS)/clock_patch && mkdir -p $(CHECKS)/clock_patch/good $(CHECKS)/clock_patch/bad
+	CHECK_DEF=$(PATCH_CASE)/patched.def CHECK_REPORT=$(CHECKS)/clock_patch/good/clock_tree.rpt CHECK_PATCH_LIST=$(PATCH_CASE)/shadow.txt \
+		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_patch/good/clock_tree.log)
+	grep -E "^(Patch list|func|shift): .*(listed spare|clocked)" $(CHECKS)/clock_patch/good/clock_tree.rpt
+	grep -q "^func: 1 of 1 listed spare flops clocked" $(CHECKS)/clock_patch/good/clock_tree.rpt \
+		&& grep -q "^shift: 1 of 1 listed spare flops clocked" $(CHECKS)/clock_patch/good/clock_tree.rpt \
+		|| { echo "the listed spare flop was not counted on its clock"; exit 1; }
+	( CHECK_DEF=$(PATCH_CASE)/bad.def CHECK_REPORT=$(CHECKS)/clock_patch/bad/clock_tree.rpt CHECK_PATCH_LIST=$(PATCH_CASE)/unlisted.txt \
+		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_patch/bad/clock_tree.log) ); status=$$?; \
+	grep -E "^(FAULT|MISSED|func|shift): " $(CHECKS)/clock_patch/bad/clock_tree.rpt; \
+	test $$status -ne 0 && grep -Eq "^FAULT: spare flop spare_\w+/CLK is on \S+ in mode func, but the patch list does not name it" $(CHECKS)/clock_patch/bad/clock_tree.rpt \
+		&& grep -Eq "^FAULT: listed spare flop spare_\w+/CLK is still on the tie net spare_\w+_low in mode func" $(CHECKS)/clock_patch/bad/clock_tree.rpt \
+		&& grep -q "^func: 0 of 1 listed spare flops clocked" $(CHECKS)/clock_patch/bad/clock_tree.rpt \
+		&& grep -q "^FAULT: core_clk reaches 15 of the 16 SRAM clock pins in ss_100C_1v60" $(CHECKS)/clock_patch/bad/clock_tree.rpt \
+		&& grep -q "^FAULT: 1 register clock pins in mode func are on none of its clocks" $(CHECKS)/clock_patch/bad/clock_tree.rpt \
+		|| { echo "the spare flops off the patch list were not rejected as expected"; exit 1; }
+
+# With the list the shadow is walked on its chain and shifts in simulation. With unlisted.txt the walk
+# refuses it, and the listed flop that is on no chain.
+scan-sim-patch-case: $(PATCH_CASE_FILES) tests/scan/chains.py scripts/patch_list.py tests/scan/scan_shift.f tests/scan/scan_shift_tb.sv
+	rm -rf $(CHECKS)/scan_patch && mkdir -p $(CHECKS)/scan_patch
+	python3 tests/scan/chains.py $(PATCH_CASE)/patched.v $(CHECKS)/scan_patch/chains.args --patch-list $(PATCH_CASE)/shadow.txt \
+		> $(CHECKS)/scan_patch/chains.out; status=$$?; cat $(CHECKS)/scan_patch/chains.out; \
+	test $$status -eq 0 && grep -Eq "^Listed spare flop spare_\w+: flop [0-9]+ of [0-9]+ on chain [0-7]" $(CHECKS)/scan_patch/chains.out \
+		|| { echo "the listed spare flop was not walked on its chain"; exit 1; }
+	$(call simulate,tests/scan/scan_shift.f,scan_shift_tb,$(CHECKS)/scan_patch/sim.log,$(PATCH_CASE)/patched.v $$(cat $(CHECKS)/scan_patch/chains.args))
+	grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan_patch/sim.log
+	python3 tests/scan/chains.py $(PATCH_CASE)/patched.v $(CHECKS)/scan_patch/unlisted.args --patch-list $(PATCH_CASE)/unlisted.txt \
+		> $(CHECKS)/scan_patch/unlisted.out; status=$$?; cat $(CHECKS)/scan_patch/unlisted.out; \
+	test $$status -eq 2 && grep -Eq "^SCAN CHAIN ERROR: spare flop spare_\w+ is on chain [0-7], but the patch list does not name it" $(CHECKS)/scan_patch/unlisted.out \
+		&& grep -Eq "^SCAN CHAIN ERROR: listed spare flop spare_\w+ is on no chain" $(CHECKS)/scan_patch/unlisted.out \
+		|| { echo "the spare flops off the patch list were not rejected as expected"; exit 1; }
+
+# The floorplan and the patched DEF pass with the list, and fail on both flops with unlisted.txt.
+check-floorplan-patch-case: $(BUILD)/2_floorplan.def $(PATCH_CASE_FILES) scripts/check_floorplan.py scripts/patch_list.py flow/settings.tcl
+	rm -rf $(CHECKS)/floorplan_patch && mkdir -p $(CHECKS)/floorplan_patch
+	python3 scripts/check_floorplan.py flow/settings.tcl $(BUILD)/2_floorplan.def $(PATCH_CASE)/patched.def \
+		--patch-list $(PATCH_CASE)/shadow.txt
+	python3 scripts/check_floorplan.py flow/settings.tcl $(BUILD)/2_floorplan.def $(PATCH_CASE)/patched.def \
+		--patch-list $(PATCH_CASE)/unlisted.txt > $(CHECKS)/floorplan_patch/unlisted.out; status=$$?; cat $(CHECKS)/floorplan_patch/unlisted.out; \
+	test $$status -eq 1 && grep -Eq "^placement: spare flop spare_\w+ has SCE on scan_en, but the patch list does not name it" $(CHECKS)/floorplan_patch/unlisted.out \
+		&& grep -Eq "^placement: listed spare flop spare_\w+ has SCE off scan_en" $(CHECKS)/floorplan_patch/unlisted.out \
+		|| { echo "the spare flops off the patch list were not rejected as expected"; exit 1; }
+
+# The hand-off check on the reports of clock-report-patch-case. The bad one leaves the listed flop
+# unclocked, and a copy of the good one without its lines on listed flops no longer counts them. The
+# good one is made on the placement estimate and without a Gray-bus report, so those two faults
+# alone must remain. eco-case passes the check on a routed layout.
+handoff-patch-case: clock-report-patch-case scripts/check_handoff.py
+	rm -rf $(CHECKS)/handoff_patch && mkdir -p $(CHECKS)/handoff_patch/uncounted
+	python3 scripts/check_handoff.py $(CHECKS)/handoff_patch --layout $(PATCH_CASE)/bad.def --clocks $(CHECKS)/clock_patch/bad/clock_tree.rpt \
+		> $(CHECKS)/handoff_patch/bad.out; status=$$?; cat $(CHECKS)/handoff_patch/bad.out; \
+	test $$status -eq 1 && grep -q "^HAND-OFF FAULT: clock_tree.rpt: func: 0 of 1 listed spare flops clocked" $(CHECKS)/handoff_patch/bad.out \
+		&& grep -q "^HAND-OFF FAULT: clock_tree.rpt: shift: 0 of 1 listed spare flops clocked" $(CHECKS)/handoff_patch/bad.out \
+		|| { echo "the unclocked listed spare flop was not rejected by the hand-off check"; exit 1; }
+	grep -v "listed spare flops clocked" $(CHECKS)/clock_patch/good/clock_tree.rpt > $(CHECKS)/handoff_patch/uncounted/clock_tree.rpt
+	python3 scripts/check_handoff.py $(CHECKS)/handoff_patch --layout $(PATCH_CASE)/patched.def --clocks $(CHECKS)/handoff_patch/uncounted/clock_tree.rpt \
+		> $(CHECKS)/handoff_patch/uncounted.out; status=$$?; cat $(CHECKS)/handoff_patch/uncounted.out; \
+	test $$status -eq 1 && grep -q "^HAND-OFF FAULT: clock_tree.rpt: names a patch list, but no line counts the listed spare flops of mode func" $(CHECKS)/handoff_patch/uncounted.out \
+		|| { echo "the report without its count of listed spare flops was not rejected"; exit 1; }
+	python3 scripts/check_handoff.py $(CHECKS)/handoff_patch --layout $(PATCH_CASE)/patched.def --clocks $(CHECKS)/clock_patch/good/clock_tree.rpt \
+		> $(CHECKS)/handoff_patch/good.out; cat $(CHECKS)/handoff_patch/good.out; \
+	! grep "^HAND-OFF FAULT" $(CHECKS)/handoff_patch/good.out | grep -v -e "gray_bus.rpt: missing or empty" \
+		-e "clock_tree.rpt: parasitics are not extracted from routed wires" \
+		|| { echo "the hand-off check rejected the report of the listed spare flop"; exit 1; }
+
 checks: gray-report clock-report scan-sim four-state utilization spare-report
 
-checks-cases: gray-report-case clock-report-case scan-sim-case four-state-case utilization-case spare-report-case
+# About three minutes on four cores, one and a half of them in eco-case.
+checks-cases: gray-report-case clock-report-case scan-sim-case four-state-case utilization-case spare-report-case \
+	handoff-case clock-report-patch-case scan-sim-patch-case check-floorplan-patch-case handoff-patch-case \
+	patch-list-case eco-case
 
 # METAL-ONLY ECO
 # A later fix in metal alone: its RTL and case changes are patches in eco/, applied to a copy of the
@@ -558,6 +645,52 @@ eco-checks: eco-check-floorplan
 eco-check-floorplan: $(BUILD)/2_floorplan.def $(ECO)/6_final.def $(PATCH_LIST_FILE)
 	python3 scripts/check_floorplan.py flow/settings.tcl $(BUILD)/2_floorplan.def $(ECO)/6_final.def \
 		--patch-list $(PATCH_LIST_FILE)
+
+# PATCH-LIST REFUSALS
+# The format faults of refusals.tsv must be refused by the checks' reader and by the flow's, and the
+# lists that do not fit the layout by the flow on the routed database, before any pin is moved. The
+# test list must then apply.
+.PHONY: patch-list-case eco-case
+
+patch-list-case: $(PATCH_CASE_FILES) $(ECO_START) tests/cases/patch_list_refusals.py tests/cases/patch_list_refusals.tcl \
+		scripts/patch_list.py scripts/patch_list.tcl flow/patch_list.tcl flow/settings.tcl
+	python3 tests/cases/patch_list_refusals.py flow/settings.tcl $(PATCH_CASE)/refusals.tsv > $(CHECKS)/patch_list_reader.out; \
+	status=$$?; cat $(CHECKS)/patch_list_reader.out; exit $$status
+	CASE_DB=$(ECO_START) CASE_TABLE=$(PATCH_CASE)/refusals.tsv CASE_LIST=$(PATCH_CASE)/shadow.txt \
+		$(call run_layout,tests/cases/patch_list_refusals.tcl,$(CHECKS)/patch_list_refusals.log)
+	grep -E "^(refused as expected|Patch-list refusals):" $(CHECKS)/patch_list_refusals.log
+
+# The test list on the placed database, as eco-placed applies a list, and the scripted stage on the
+# routed database with it, in a folder of its own. A list that names a missing spare must stop the
+# stage before it routes. The test list must come out clean, and the checks that read a patch list
+# must pass on its result with the list.
+ECO_CASE := $(CHECKS)/eco_case
+
+eco-case: $(PATCH_CASE_FILES) $(ECO_START) $(BUILD)/3_place.odb $(BUILD)/2_floorplan.def flow/eco_metal.tcl flow/eco_placed.tcl \
+		flow/patch_list.tcl flow/checks.tcl flow/check_chains.tcl flow/fanout_tree.tcl flow/extract.tcl $(ROUTE_COMMON) \
+		tests/scan/chains.py scripts/check_floorplan.py scripts/check_handoff.py
+	rm -rf $(ECO_CASE) && mkdir -p $(ECO_CASE)/logs $(ECO_CASE)/lib $(ECO_CASE)/placed
+	cp $(SRAM_LIB) $(SRAM_LEF) $(ECO_CASE)/lib/
+	PATCH_LIST=$(PATCH_CASE)/shadow.txt ECO_PLACED_NETLIST=$(ECO_CASE)/placed/$(DESIGN).v \
+		$(call run_layout,flow/eco_placed.tcl,$(ECO_CASE)/logs/eco_placed.log)
+	grep "^ECO patch:" $(ECO_CASE)/logs/eco_placed.log
+	python3 tests/scan/chains.py $(ECO_CASE)/placed/$(DESIGN).v $(ECO_CASE)/placed/chains.args --patch-list $(PATCH_CASE)/shadow.txt \
+		| grep -E "^Listed spare"
+	( FLOW_BUILD=$(ECO_CASE) ECO_START=$(ECO_START) PATCH_LIST=$(PATCH_CASE)/refusals/no_spare.txt \
+		$(call run_layout,flow/eco_metal.tcl,$(ECO_CASE)/logs/refused.log) ); status=$$?; \
+	test $$status -ne 0 && grep -q "patch list: no instance spare_.*_99" $(ECO_CASE)/logs/refused.log \
+		&& ! grep -q "^ECO metal:" $(ECO_CASE)/logs/refused.log && test ! -e $(ECO_CASE)/6_final.odb \
+		|| { echo "the ECO stage did not refuse a list that names a missing spare"; exit 1; }
+	FLOW_BUILD=$(ECO_CASE) ECO_START=$(ECO_START) PATCH_LIST=$(PATCH_CASE)/shadow.txt \
+		$(call run_layout,flow/eco_metal.tcl,$(ECO_CASE)/logs/6_eco_metal.log)
+	grep -E "^(ECO metal|Constraints|Scan chains|Final):" $(ECO_CASE)/logs/6_eco_metal.log
+	grep -Eq "^Final: 0 DRC markers, 0 antenna violations, 0 wiring faults" $(ECO_CASE)/logs/6_eco_metal.log \
+		|| { echo "the ECO stage left faults in the layout of the test list"; exit 1; }
+	$(MAKE) --no-print-directory gray-report clock-report scan-sim spare-report FINAL_DEF=$(ECO_CASE)/6_final.def \
+		FINAL_NETLIST=$(ECO_CASE)/6_final.v CHECKS=$(ECO_CASE)/checks PATCH_LIST=$(PATCH_CASE)/shadow.txt
+	python3 scripts/check_floorplan.py flow/settings.tcl $(BUILD)/2_floorplan.def $(ECO_CASE)/6_final.def \
+		--patch-list $(PATCH_CASE)/shadow.txt
+	python3 scripts/check_handoff.py $(ECO_CASE)/checks --layout $(ECO_CASE)/6_final.def
 
 # HAND-OFF OF THE ECO
 # The views of the hand-off, made from the ECO layout in $(ECO)/handoff. make read-back

@@ -16,6 +16,7 @@ source flow/sram_inputs.tcl
 source flow/fanout_tree.tcl
 source flow/patch_list.tcl
 set rows [read_patch_list $::env(PATCH_LIST)]
+check_patch_list $block $rows
 set used_spares [lmap row $rows { if {[lindex $row 0] eq "spare"} { lindex $row 1 } else continue }]
 set used_flops [lmap name $used_spares { if {[[[$block findInst $name] getMaster] findMTerm SCD] ne "NULL"} { set name } else continue }]
 set places_before [lmap inst [$block getInsts] { list [$inst getName] [$inst getLocation] [[$inst getMaster] getName] }]

@@ -3,7 +3,7 @@
 # kind: spares, rewired pins, clock leaves.
 source scripts/patch_list.tcl
 proc read_patch_list {path} {
-    set patch [patch_list::load $path $::spare_prefix]
+    set patch [patch_list::load $path $::spare_prefix $::spare_islands]
     set rows {}
     dict for {instance spare} [dict get $patch spares] {
         lappend rows [list spare $instance [dict get $spare cell] [dict get $spare pins]]
@@ -21,14 +21,27 @@ proc read_patch_list {path} {
 # CONNECTIONS
 # A net of the list is found by name. A clock leaf that the database lacks, as before the tree
 # is built, is the net at the clock pin of the register that its clock row names. A new net is
-# made only under the eco_ prefix. Every net that gains or loses a pin is returned, so that its
-# wires can be routed again.
-proc apply_patch_list {block rows} {
+# made only under the eco_ prefix. Every row is checked before any pin is moved, so that a list
+# refused on one row leaves the database as it was.
+proc patch_list_moves {block rows} {
     set clock_registers {}
     foreach row $rows {
-        if {[lindex $row 0] eq "clock"} { dict set clock_registers [lindex $row 1] [lindex $row 2] }
+        if {[lindex $row 0] ne "clock"} continue
+        lassign $row -> net_name register_name
+        set register [$block findInst $register_name]
+        if {$register eq "NULL"} { error "patch list: no register $register_name of the clock row of $net_name" }
+        set clock_pin [$register findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            error "patch list: register $register_name of the clock row of $net_name has no clock net"
+        }
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && [[$clock_pin getNet] getName] ne $net_name} {
+            error "patch list: register $register_name of the clock row of $net_name is on [[$clock_pin getNet] getName]"
+        }
+        dict set clock_registers $net_name [$clock_pin getNet]
     }
-    set changed {}
+
+    set moves {}
     foreach row $rows {
         lassign $row kind name
         if {$kind eq "clock"} continue
@@ -45,7 +58,6 @@ proc apply_patch_list {block rows} {
                     error "patch list: pin $pin of $name is not listed"
                 }
             }
-            $inst setDoNotTouch 0
         } else {
             set pins [lindex $row 2]
             if {[$inst isDoNotTouch]} { error "patch list: $name is marked do-not-touch" }
@@ -55,24 +67,79 @@ proc apply_patch_list {block rows} {
             if {$iterm eq "NULL"} { error "patch list: $name has no pin $pin" }
             set net [$block findNet $net_name]
             if {$net eq "NULL" && [dict exists $clock_registers $net_name]} {
-                set register [$block findInst [dict get $clock_registers $net_name]]
-                if {$register eq "NULL"} { error "patch list: no register [dict get $clock_registers $net_name]" }
-                set net [[$register findITerm CLK] getNet]
+                set net [dict get $clock_registers $net_name]
             }
-            if {$net eq "NULL"} {
-                if {![string match eco_* $net_name]} { error "patch list: no net $net_name" }
-                set net [odb::dbNet_create $block $net_name]
-            }
-            set old [$iterm getNet]
-            if {$old ne "NULL"} {
-                if {[$old getName] eq [$net getName]} continue
-                if {[string match "${::spare_prefix}_*_low" [$old getName]]} { $old setDoNotTouch 0 }
-                lappend changed [$old getName]
-                $iterm disconnect
-            }
-            $iterm connect $net
-            lappend changed [$net getName]
+            if {$net eq "NULL" && ![string match eco_* $net_name]} { error "patch list: no net $net_name" }
+            lappend moves [list $kind $inst $iterm $net_name $net]
         }
+    }
+
+    # DRIVERS
+    # Every new net needs exactly one driver among the listed pins, and an output moved onto a net
+    # must not meet a driver that stays there.
+    set moved {}
+    set drivers {}
+    set new_loads {}
+    foreach move $moves {
+        lassign $move kind inst iterm net_name net
+        dict set moved $iterm 1
+        if {[$iterm isOutputSignal]} {
+            dict lappend drivers $net_name "[$inst getName] [[$iterm getMTerm] getName]"
+        } elseif {$net eq "NULL"} {
+            dict incr new_loads $net_name
+        }
+    }
+    foreach move $moves {
+        lassign $move kind inst iterm net_name net
+        if {$net ne "NULL"} continue
+        if {![dict exists $drivers $net_name]} { error "patch list: new net $net_name has no driver in the list" }
+        if {![dict exists $new_loads $net_name]} { error "patch list: new net $net_name has no load in the list" }
+    }
+    dict for {net_name names} $drivers {
+        if {[llength $names] > 1} { error "patch list: net $net_name gets [llength $names] drivers, [join $names {, }]" }
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" && [dict exists $clock_registers $net_name]} { set net [dict get $clock_registers $net_name] }
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && ![dict exists $moved $other]} {
+                error "patch list: [lindex $names 0] would drive $net_name, which [[$other getInst] getName] [[$other getMTerm] getName] drives"
+            }
+        }
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                error "patch list: [lindex $names 0] would drive $net_name, which port [$port getName] drives"
+            }
+        }
+    }
+    return $moves
+}
+
+# The checks alone, for a stage that must refuse a list before it starts.
+proc check_patch_list {block rows} {
+    patch_list_moves $block $rows
+    return
+}
+
+# Every net that gains or loses a pin is returned, so that its wires can be routed again.
+proc apply_patch_list {block rows} {
+    set moves [patch_list_moves $block $rows]
+    set changed {}
+    foreach move $moves {
+        lassign $move kind inst iterm net_name net
+        if {$kind eq "spare"} { $inst setDoNotTouch 0 }
+        if {$net eq "NULL"} {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
+        }
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            if {[$old getName] eq [$net getName]} continue
+            if {[string match "${::spare_prefix}_*_low" [$old getName]]} { $old setDoNotTouch 0 }
+            lappend changed [$old getName]
+            $iterm disconnect
+        }
+        $iterm connect $net
+        lappend changed [$net getName]
     }
     return [lsort -unique $changed]
 }

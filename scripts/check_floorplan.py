@@ -45,7 +45,7 @@ def read_settings(path):
     needed = ["tech_lef", "cell_lef", "sram_lef", "sram_master", "utilization", "macro_halo",
               "signal_layers", "clock_layers", "tap_master", "scan_enable_port",
               "sram_top_pitch", "sram_top_offset", "aspect_ratio", "die_width", "die_height",
-              "core_margin_x", "core_margin_y", "core_margin_floor", "spare_prefix"]
+              "core_margin_x", "core_margin_y", "core_margin_floor", "spare_prefix", "spare_islands"]
     missing = [name for name in needed if name not in values]
     if missing:
         raise Failure(f"{path}: settings missing: {', '.join(missing)}")
@@ -184,7 +184,7 @@ def overlaps(a, b):
 
 
 # CHECKS
-def check(settings, floorplan, placed, sizes, lef_pins, outputs, listed=frozenset()):
+def check(settings, floorplan, placed, sizes, lef_pins, outputs, listed=None):
     problems = []
     sram_master = settings["sram_master"]
     halo = float(settings["macro_halo"])
@@ -202,7 +202,7 @@ def check(settings, floorplan, placed, sizes, lef_pins, outputs, listed=frozense
     for label, design in (("floorplan", floorplan), ("placement", placed)):
         if design is None:
             continue
-        patched = listed if label == "placement" or placed is None else frozenset()
+        patched = (listed or frozenset()) if label == "placement" or placed is None else frozenset()
         die = design["die"]
         xs = [row[0] / design["scale"] for row in design["rows"]]
         ys = [row[1] / design["scale"] for row in design["rows"]]
@@ -404,7 +404,8 @@ def check(settings, floorplan, placed, sizes, lef_pins, outputs, listed=frozense
                     problems.append(f"{label}: listed spare flop {name} has SCE off {scan_enable}")
             elif SCAN_FLOP.match(component["master"]) and name.startswith(settings["spare_prefix"] + "_"):
                 if name in enabled:
-                    problems.append(f"{label}: spare flop {name} has SCE on {scan_enable}")
+                    unnamed = "no patch list is given" if listed is None else "the patch list does not name it"
+                    problems.append(f"{label}: spare flop {name} has SCE on {scan_enable}, but {unnamed}")
             elif SCAN_FLOP.match(component["master"]):
                 scan_flops += 1
                 if name not in enabled:
@@ -423,9 +424,9 @@ def main():
     args = parser.parse_args()
     try:
         settings = read_settings(args.settings)
-        listed = set()
+        listed = None
         if args.patch_list:
-            listed = set(patch_list.read(args.patch_list, settings["spare_prefix"])["spares"])
+            listed = set(patch_list.read(args.patch_list, settings["spare_prefix"], settings["spare_islands"].split())["spares"])
         sizes, lef_pins, outputs = read_lef([settings["tech_lef"], settings["cell_lef"], settings["sram_lef"]])
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed) if args.placed else None

@@ -72,6 +72,10 @@ def check_clocks(path, layout, problems):
     note = re.compile(r"^\s+earliest \S+, latest \S+$")
     spares = re.compile(r"^(func|shift): \d+ spare register clock pins tied low, on no clock$")
     used = re.compile(r"^(func|shift): (\d+) of (\d+) listed spare flops clocked$")
+    # A report made with a patch list counts the listed flops on a clock in each mode.
+    head = path.read_text().splitlines()
+    listed = any(line.startswith("Patch list: ") for line in head[:head.index("")])
+    counted_modes = set()
     met = set()
     for line in body[1:]:
         found = row.match(line)
@@ -81,10 +85,16 @@ def check_clocks(path, layout, problems):
             if result == "met" and corner == "ss_100C_1v60":
                 met.add(clock)
         elif counted:
-            if counted.group(2) != counted.group(3):
+            counted_modes.add(counted.group(1))
+            if not listed:
+                problems.append(f"{path.name}: {line}, but the report names no patch list")
+            elif counted.group(2) != counted.group(3):
                 problems.append(f"{path.name}: {line}")
         elif not note.match(line) and not spares.match(line) and not check_faults(path.name, line, problems):
             problems.append(f"{path.name}: unparsed line: {line}")
+    for mode in ("func", "shift"):
+        if listed and mode not in counted_modes:
+            problems.append(f"{path.name}: names a patch list, but no line counts the listed spare flops of mode {mode}")
     for clock in JUDGED_CLOCKS:
         if clock not in met:
             problems.append(f"{path.name}: {clock} is not met at ss_100C_1v60")

@@ -26,12 +26,18 @@ set clock_rows {}
 set patch_file ""
 if {[info exists ::env(CHECK_PATCH_LIST)] && $::env(CHECK_PATCH_LIST) ne ""} {
     set patch_file $::env(CHECK_PATCH_LIST)
-    set patches [patch_list::load $patch_file $spare_prefix]
+    set patches [patch_list::load $patch_file $spare_prefix $spare_islands]
     set listed [dict get $patches spares]
     set clock_rows [dict get $patches clocks]
 }
 proc plain_name {name} {
     regsub -all {\\(.)} $name {\1}
+}
+# An open pin gives the net NULL, which has no name.
+proc net_name_of {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || $net eq "NULL"} { return "" }
+    get_full_name $net
 }
 
 # LATENCIES
@@ -42,21 +48,27 @@ set faults {}
 set misses {}
 dict for {mode clocks} $domains {
     set_mode $mode
-    # Spare flops hang on no clock by design, their clock pins tied low by the island's tie net.
+    # Spare flops hang on no clock by design, their clock pins tied low by the island's tie net. A
+    # spare flop off that net is used, and must be in the patch list.
     set registers {}
     set spare_pins 0
     set listed_pins {}
     set register_pins {}
     foreach pin [all_registers -clock_pins] {
-        set net [get_nets -quiet -of_objects $pin]
+        set net_name [net_name_of $pin]
         regsub {/[^/]+$} [get_full_name $pin] {} inst
         dict set register_pins $inst $pin
         if {[dict exists $listed $inst]} {
             dict set listed_pins $inst $pin
             continue
         }
-        if {[string match "${spare_prefix}_*" [get_full_name $pin]] && [string match "${spare_prefix}_*_low" [get_full_name $net]]} {
-            incr spare_pins
+        if {[string match "${spare_prefix}_*" [get_full_name $pin]]} {
+            if {[string match "${spare_prefix}_*_low" $net_name]} {
+                incr spare_pins
+            } else {
+                set unnamed [expr {$patch_file eq "" ? "no patch list is given" : "the patch list does not name it"}]
+                lappend faults "spare flop [get_full_name $pin] is on [expr {$net_name eq {} ? {no net} : $net_name}] in mode $mode, but $unnamed"
+            }
             continue
         }
         lappend registers $pin
@@ -130,8 +142,7 @@ dict for {mode clocks} $domains {
     set listed_clocked 0
     dict for {inst pin} $listed_pins {
         set name [get_full_name $pin]
-        set net [get_nets -quiet -of_objects $pin]
-        set net_name [expr {[llength $net] ? [get_full_name $net] : ""}]
+        set net_name [net_name_of $pin]
         if {![dict exists $clocked $name]} {
             if {$net_name eq ""} {
                 lappend faults "listed spare flop $name is not connected in mode $mode"

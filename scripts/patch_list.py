@@ -26,8 +26,9 @@ def split_words(text):
     return words
 
 
-def read(path, prefix="spare"):
-    """Spares by instance, rewired pins and clocks of the list, with the line that gave each."""
+def read(path, prefix="spare", islands=None):
+    """Spares by instance, rewired pins and clocks of the list, with the line that gave each. With
+    islands given, a spare of any other island is refused."""
     spare_name = re.compile(rf"^{re.escape(prefix)}_(.+)_(\d+)$")
     spares = {}
     rewires = {}
@@ -35,7 +36,7 @@ def read(path, prefix="spare"):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
-        raise PatchListError(f"patch list {path}: {error.strerror}") from None
+        raise PatchListError(f"patch list {path} cannot be read: {error.strerror}") from None
 
     for number, line in enumerate(lines, 1):
         where = f"{path}:{number}"
@@ -55,6 +56,8 @@ def read(path, prefix="spare"):
             match = spare_name.match(instance)
             if not match:
                 raise PatchListError(f"{where}: {instance} is not a spare, {prefix}_<island>_<n>")
+            if islands is not None and match.group(1) not in islands:
+                raise PatchListError(f"{where}: {instance} is in island {match.group(1)}, which is not a planned island")
             if instance in spares:
                 raise PatchListError(f"{where}: {instance} is listed again, first on line {spares[instance]['line']}")
             pins = {}

@@ -19,8 +19,8 @@ proc patch_list::words {text} {
 }
 
 # Spares by instance (island, cell, function, pins and line), rewired pins by instance and pin, and
-# clock registers by net.
-proc patch_list::load {path prefix} {
+# clock registers by net. With islands given, a spare of any other island is refused.
+proc patch_list::load {path prefix {islands {}}} {
     if {![file readable $path]} { error "patch list $path cannot be read" }
     set channel [open $path]
     set lines [split [read $channel] \n]
@@ -45,6 +45,9 @@ proc patch_list::load {path prefix} {
                 lassign $words -> instance cell function
                 if {![regexp $spare_pattern $instance -> island]} {
                     error "$where: $instance is not a spare, ${prefix}_<island>_<n>"
+                }
+                if {[llength $islands] && $island ni $islands} {
+                    error "$where: $instance is in island $island, which is not a planned island"
                 }
                 if {[dict exists $spares $instance]} {
                     error "$where: $instance is listed again, first on line [dict get $spares $instance line]"

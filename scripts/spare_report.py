@@ -666,7 +666,7 @@ def main():
                 raise Failure(f"{args.netlist}: no LEF for {master}")
         used = None
         if args.patch_list:
-            patches = patch_list.read(args.patch_list, settings["prefix"])
+            patches = patch_list.read(args.patch_list, settings["prefix"], settings["islands"])
             used = {def_name(name): dict(row, pins={pin: def_name(net) for pin, net in row["pins"].items()})
                     for name, row in patches["spares"].items()}
         faults = []

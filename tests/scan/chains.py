@@ -110,15 +110,28 @@ def main():
             raise Failure(f"listed spare {missing[0]} is not in the netlist")
         listed_flops = {name for name in listed if "SCD" in instances[name][1]}
         chains = [walk(instances, loads, chain) for chain in range(CHAINS)]
-        scan_flops = {name for name, (master, pins, _, _) in instances.items() if "SCD" in pins and (name in listed
-                      or not (SPARE.match(name) and SPARE_TIE.match(pins["SCD"]) and SPARE_TIE.match(pins.get("SCE", ""))))}
-        on_chains = {flop for flops, _ in chains for flop in flops}
-        if listed_flops - on_chains:
-            example = sorted(listed_flops - on_chains)[0]
-            raise Failure(f"{len(listed_flops - on_chains)} listed spare flops are on no chain, for example {example}")
-        if scan_flops - on_chains:
-            example = sorted(scan_flops - on_chains)[0]
-            raise Failure(f"{len(scan_flops - on_chains)} scan flops are on no chain, for example {example}")
+        place = {flop: (chain, index) for chain, (flops, _) in enumerate(chains) for index, flop in enumerate(flops)}
+
+        # SPARE FLOPS
+        # A spare flop off its tie net is used, so the patch list must name it.
+        unnamed = "no patch list is given" if not args.patch_list else "the patch list does not name it"
+        faults = []
+        spare_flops = {name for name, (_, pins, _, _) in instances.items() if "SCD" in pins and SPARE.match(name)}
+        for name in sorted(spare_flops - listed):
+            pins = instances[name][1]
+            if name in place:
+                faults.append(f"spare flop {name} is on chain {place[name][0]}, but {unnamed}")
+            elif not (SPARE_TIE.match(pins["SCD"]) and SPARE_TIE.match(pins.get("SCE", ""))):
+                faults.append(f"spare flop {name} has SCD on {pins['SCD'] or 'no net'} and SCE on "
+                              f"{pins.get('SCE') or 'no net'}, not on its tie net, but {unnamed}")
+        scan_flops = {name for name, (_, pins, _, _) in instances.items() if "SCD" in pins and name not in spare_flops - listed}
+        for name in sorted(listed_flops - set(place)):
+            faults.append(f"listed spare flop {name} is on no chain")
+        off_chains = sorted(scan_flops - listed_flops - set(place))
+        if off_chains:
+            faults.append(f"{len(off_chains)} scan flops are on no chain, for example {off_chains[0]}")
+        if faults:
+            raise Failure("\n".join(faults))
         if args.broken:
             flops = chains[args.break_chain][0]
             victim = flops[len(flops) // 2]
@@ -126,7 +139,8 @@ def main():
                 out.write(break_link(text, instances, victim))
             print(f"Broken copy: chain {args.break_chain} opened at the SCD pin of {victim}")
     except (OSError, Failure, patch_list.PatchListError, IndexError) as error:
-        print(f"SCAN CHAIN ERROR: {error}")
+        for line in str(error).splitlines():
+            print(f"SCAN CHAIN ERROR: {line}")
         return 2
 
     print(f"{'chain':>5} {'flops':>6} {'inverted':>9}  first flop")
@@ -134,6 +148,9 @@ def main():
         print(f"{chain:5d} {len(flops):6d} {'yes' if inverted else 'no':>9}  {flops[0] if flops else '-'}")
     print(f"Scan flops: {len(scan_flops)}, all on chains")
     if args.patch_list:
+        for name in sorted(listed_flops):
+            chain, index = place[name]
+            print(f"Listed spare flop {name}: flop {index + 1} of {len(chains[chain][0])} on chain {chain}")
         print(f"Listed spare flops: {len(listed_flops)}, all on chains")
     with open(args.plusargs, "w") as out:
         out.write(" ".join(f"+length{chain}={len(flops)} +inverted{chain}={int(inverted)}"

@@ -1,0 +1,248 @@
+#!/usr/bin/env python3
+"""Write a test patch list for the final layout at hand, the DEF and netlist patched as it gives, and bad lists for the checks and the patch-list readers."""
+
+import argparse
+import os
+import re
+import sys
+
+from spare_bad import def_connect, split_nets, verilog_connect
+
+FLOP = "sky130_fd_sc_hd__sdfrtp_1"
+INVERTER = "sky130_fd_sc_hd__inv_2"
+FLOP_PINS = ("CLK", "RESET_B", "D", "SCD", "SCE")
+SRAM = "u_store1.u_bank1.u_macro"
+SHADOW = "eco_case_shadow"
+UNCLOCKED = "eco_case_unclocked"
+
+
+# SETTINGS
+def setting(path, name):
+    match = re.search(rf"^set {name} (\{{[^}}]*\}}|\S+)", open(path).read(), re.M)
+    if not match:
+        sys.exit(f"patch_list_case.py: {path} sets no {name}")
+    return match.group(1).strip("{}").split()
+
+
+# DEF
+def read_layout(layout):
+    """Place and master of every component, and the terms of every net with the net of every pin."""
+    components = {}
+    body = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", layout, re.M | re.S).group(1)
+    for name, master, x, y in re.findall(r"^ *- (\S+) (\S+) [^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", body, re.M):
+        components[name] = (master, int(x), int(y))
+    _, _, nets_text, _ = split_nets(layout)
+    nets = {}
+    pin_net = {}
+    for statement in nets_text.split(";"):
+        head = statement.split(" + ")[0]
+        name = re.match(r"\s*- (\S+)", head)
+        if not name:
+            continue
+        terms = re.findall(r"\( (\S+) (\S+) \)", head)
+        nets[name.group(1)] = terms
+        for term in terms:
+            pin_net[term] = name.group(1)
+    return components, nets, pin_net
+
+
+def strip_wires(layout):
+    """The DEF without the wires of its signal nets, so that a check times it on the placement estimate."""
+    before, count, nets, after = split_nets(layout)
+    return before + f"NETS {count} ;\n" + re.sub(r"\s*\+ ROUTED [^;]*", " ", nets) + after
+
+
+def def_disconnect(layout, inst, pin):
+    before, count, nets, after = split_nets(layout)
+    nets, found = re.subn(rf" ?\( {re.escape(inst)} {pin} \)", "", nets)
+    if found != 1:
+        sys.exit(f"patch_list_case.py: {inst} {pin} is on {found} nets")
+    return before + f"NETS {count} ;\n" + nets + after
+
+
+def netlist_pins(netlist, inst, pins):
+    """The netlist connection of some pins of an instance named as in the DEF."""
+    name = re.sub(r"\\(.)", r"\1", inst)
+    instance = re.search(rf"^ *\S+ \\?{re.escape(name)}\s*\((.*?)\);", netlist, re.M | re.S)
+    if not instance:
+        sys.exit(f"patch_list_case.py: no instance {name} in the netlist")
+    found = {}
+    for pin in pins:
+        connection = re.search(rf"\.{pin}\((\\\S+ |[^\s()]+)\)", instance.group(1))
+        if not connection:
+            sys.exit(f"patch_list_case.py: {name} {pin} is not connected in the netlist")
+        found[pin] = connection.group(1)
+    return found
+
+
+# CHOICES
+def free_spares(components, pin_net, prefix, master):
+    """Spares of a master whose inputs are all on their island's tie net and whose output is open."""
+    spares = []
+    for name, (cell, x, y) in components.items():
+        match = re.match(rf"^{re.escape(prefix)}_(.+)_(\d+)$", name)
+        if not match or cell != master:
+            continue
+        low = f"{prefix}_{match.group(1)}_low"
+        inputs = FLOP_PINS if master == FLOP else ("A",)
+        output = "Q" if master == FLOP else "Y"
+        if all(pin_net.get((name, pin)) == low for pin in inputs) and (name, output) not in pin_net:
+            spares.append((name, match.group(1), x, y))
+    return sorted(spares, key=lambda spare: (spare[1], int(spare[0].rsplit("_", 1)[1])))
+
+
+def choose_register(components, nets, pin_net, prefix, spares, placed_pin_net):
+    """A register whose output feeds one scan input on its own clock leaf, beside the nearest free spare
+    flop. Its reset, scan enable and output nets must have the same names in the placement."""
+    best = None
+    for name, (cell, x, y) in components.items():
+        if cell != FLOP or name.startswith(prefix + "_"):
+            continue
+        pins = {pin: pin_net.get((name, pin)) for pin in FLOP_PINS + ("Q",)}
+        if None in pins.values() or any(placed_pin_net.get((name, pin)) != pins[pin] for pin in ("RESET_B", "SCE", "Q")):
+            continue
+        scan_loads = [inst for inst, pin in nets[pins["Q"]] if pin == "SCD" and inst != name]
+        if len(scan_loads) != 1 or pin_net.get((scan_loads[0], "CLK")) != pins["CLK"]:
+            continue
+        for spare, island, spare_x, spare_y in spares:
+            distance = abs(spare_x - x) + abs(spare_y - y)
+            if best is None or (distance, name, spare) < best[:3]:
+                best = (distance, name, spare, island, scan_loads[0], pins)
+    if best is None:
+        sys.exit("patch_list_case.py: no register of the layout feeds a single scan input on its own clock leaf")
+    return best[1:]
+
+
+def spare_row(name, cell, function, pins):
+    return f'spare {name} {cell} "{function}" ' + " ".join(f"{pin}={net}" for pin, net in pins.items())
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("settings", help="flow settings (flow/settings.tcl)")
+    parser.add_argument("layout", help="final DEF")
+    parser.add_argument("netlist", help="final netlist")
+    parser.add_argument("placed", help="DEF of the placement, to which the list must apply too")
+    parser.add_argument("folder", help="folder for the lists, the patched DEF and netlist and the table of refusals")
+    args = parser.parse_args()
+    prefix = setting(args.settings, "spare_prefix")[0]
+    if "nowhere" in setting(args.settings, "spare_islands"):
+        sys.exit("patch_list_case.py: the plan has an island named nowhere, which the bad lists take for a missing one")
+    layout = strip_wires(open(args.layout).read())
+    netlist = open(args.netlist).read()
+    components, nets, pin_net = read_layout(layout)
+    _, _, placed_pin_net = read_layout(strip_wires(open(args.placed).read()))
+
+    # SHADOW FLOP
+    # The free spare flop nearest to a register takes the register's output on its clock leaf, and
+    # joins the register's scan chain right behind it. Its output only feeds the scan input of the
+    # next flop, so the function of the design stays as it was.
+    flops = free_spares(components, pin_net, prefix, FLOP)
+    register, shadow, island, follower, pins = choose_register(components, nets, pin_net, prefix, flops, placed_pin_net)
+    wiring = {"CLK": pins["CLK"], "RESET_B": pins["RESET_B"], "D": pins["Q"], "SCD": pins["Q"], "SCE": pins["SCE"], "Q": SHADOW}
+    shadow_rows = [spare_row(shadow, "sdfrtp_1", f"shadow of {register}", wiring),
+                   f"clock {pins['CLK']} {register}",
+                   f'rewire {follower} SCD {SHADOW} "the chain passes through the shadow"']
+    left = next(name for name, at, _, _ in flops if at == island and name != shadow)
+    inverter = next(name for name, at, _, _ in free_spares(components, pin_net, prefix, INVERTER) if at == island)
+    elsewhere = sorted(name for name, (cell, _, _) in components.items() if cell == FLOP and not name.startswith(prefix + "_")
+                       and pin_net.get((name, "CLK")) not in (None, pins["CLK"]))[0]
+
+    # PATCHED COPY
+    connections = netlist_pins(netlist, register, ("CLK", "RESET_B", "Q", "SCE"))
+    netlist_wiring = {"CLK": connections["CLK"], "RESET_B": connections["RESET_B"], "D": connections["Q"],
+                      "SCD": connections["Q"], "SCE": connections["SCE"], "Q": SHADOW}
+    patched = layout
+    for pin, net in wiring.items():
+        patched = def_connect(patched, shadow, pin, net)
+        netlist = verilog_connect(netlist, shadow, pin, netlist_wiring[pin])
+    patched = def_connect(patched, follower, "SCD", SHADOW)
+    netlist = verilog_connect(netlist, follower, "SCD", SHADOW)
+
+    # BAD COPY
+    # Beside the shadow, one SRAM clock pin is left open and one register is clocked by a net
+    # without a driver, so that the clock report's own checks are seen to hold with a list.
+    bad = def_disconnect(patched, SRAM, "clk1")
+    bad = def_connect(bad, elsewhere, "CLK", UNCLOCKED)
+
+    os.makedirs(args.folder, exist_ok=True)
+
+    def write(name, text):
+        with open(os.path.join(args.folder, name), "w") as output:
+            output.write(text)
+
+    title = [f"# Made by patch_list_case.py from {args.layout}, a test of the checks and no fix.", ""]
+    write("patched.def", patched)
+    write("patched.v", netlist)
+    write("bad.def", bad)
+    write("shadow.txt", "\n".join(title + shadow_rows) + "\n")
+
+    # The shadow is used but not listed, and another flop of its island is listed but left tied.
+    left_rows = [spare_row(left, "sdfrtp_1", "listed and left tied", dict(wiring, Q="eco_case_left")),
+                 f"clock {pins['CLK']} {register}"]
+    write("unlisted.txt", "\n".join(title + left_rows) + "\n")
+
+    # REFUSALS
+    # Lists that both readers refuse, and lists that they read but that do not fit the layout,
+    # which the ECO stage must refuse before it moves a pin.
+    spare, clock, rewire = shadow_rows
+    reader = [
+        ("unparsed", [f'spare {shadow} sdfrtp_1 "shadow CLK={pins["CLK"]}'], "unparsed line"),
+        ("kind", [spare.replace("spare ", "spares ", 1)], "unknown row kind spares"),
+        ("short", [f'spare {shadow} sdfrtp_1 "shadow"'], "a spare row is"),
+        ("not_spare", [spare_row(register, "sdfrtp_1", "a register", {"D": pins["D"]})], f"{register} is not a spare"),
+        ("island", [spare_row(f"{prefix}_nowhere_3", "inv_2", "no island", {"A": pins["Q"], "Y": "eco_case_x"})],
+         f"{prefix}_nowhere_3 is in island nowhere, which is not a planned island"),
+        ("tie", [spare_row(f"{prefix}_{island}_tie", "conb_1", "the tie cell", {"LO": "eco_case_x"})],
+         f"{prefix}_{island}_tie is not a spare"),
+        ("twice", [spare, spare], f"{shadow} is listed again, first on line 3"),
+        ("pin_form", [spare + " CLK"], f"pin CLK of {shadow} is not PIN=NET"),
+        ("pin_twice", [spare + f" CLK={pins['CLK']}"], f"pin CLK of {shadow} is listed twice"),
+        ("rewire_form", [spare, rewire.rsplit(' "', 1)[0]], "a rewire row is"),
+        ("rewire_spare", [spare, f'rewire {shadow} D {pins["D"]} "a spare pin"'], f"{shadow} is a spare, whose pins its spare row lists"),
+        ("rewire_pin", [spare, f'rewire {follower} SCD={SHADOW} {SHADOW} "pin and net joined"'], "rewire takes PIN NET"),
+        ("rewire_twice", [spare, rewire, rewire], f"{follower} SCD is rewired again, first on line 4"),
+        ("clock_form", [spare, f"clock {pins['CLK']}"], "a clock row is"),
+        ("clock_twice", [spare, clock, clock], f"clock net {pins['CLK']} is listed again, first on line 4"),
+    ]
+    missing = f"{prefix}_{island}_99"
+    other_clock = pin_net[(elsewhere, "CLK")]
+    fits = [
+        ("no_spare", [spare_row(missing, "inv_2", "no such spare", {"A": pins["Q"], "Y": SHADOW}), rewire],
+         f"patch list: no instance {missing}"),
+        ("cell", [spare.replace(" sdfrtp_1 ", " inv_2 ", 1), rewire], f"patch list: {shadow} is a {FLOP}, not a {INVERTER}"),
+        ("pin_left", [spare.replace(f" RESET_B={pins['RESET_B']}", ""), rewire], f"patch list: pin RESET_B of {shadow} is not listed"),
+        ("pin_unknown", [spare + f" A={pins['Q']}", rewire], f"patch list: {shadow} has no pin A"),
+        ("net", [spare.replace(f" D={pins['Q']}", " D=case_missing_net"), rewire], "patch list: no net case_missing_net"),
+        ("clock_register", [spare, rewire, f"clock {pins['CLK']} case_missing_register"],
+         f"patch list: no register case_missing_register of the clock row of {pins['CLK']}"),
+        ("clock_leaf", [spare, rewire, f"clock {pins['CLK']} {elsewhere}"],
+         f"patch list: register {elsewhere} of the clock row of {pins['CLK']} is on {other_clock}"),
+        ("no_driver", shadow_rows + [f'rewire {elsewhere} SCD eco_case_typo "a net that no spare drives"'],
+         "patch list: new net eco_case_typo has no driver in the list"),
+        ("no_load", [spare, clock], f"patch list: new net {SHADOW} has no load in the list"),
+        ("driven", [spare.replace(f"Q={SHADOW}", f"Q={pins['Q']}")],
+         f"patch list: {shadow} Q would drive {pins['Q']}, which {register} Q drives"),
+        ("two_drivers", shadow_rows + [spare_row(inverter, "inv_2", "a second driver", {"A": pins["Q"], "Y": SHADOW})],
+         f"patch list: net {SHADOW} gets 2 drivers"),
+        ("no_cell", [spare, f'rewire case_missing_cell A {SHADOW} "no such cell"'], "patch list: no instance case_missing_cell"),
+    ]
+    os.makedirs(os.path.join(args.folder, "refusals"), exist_ok=True)
+    table = []
+    for kind, cases in (("reader", reader), ("layout", fits)):
+        for name, rows, expected in cases:
+            path = os.path.join(args.folder, "refusals", f"{name}.txt")
+            with open(path, "w") as output:
+                output.write("\n".join(title + rows) + "\n")
+            table.append(f"{kind}\t{path}\t{expected}")
+    table.append(f"reader\t{os.path.join(args.folder, 'refusals', 'absent.txt')}\tcannot be read")
+    write("refusals.tsv", "\n".join(table) + "\n")
+
+    print(f"Shadow: {shadow} behind {register} on {pins['CLK']}, ahead of {follower} on its chain; "
+          f"{left} listed and left tied; {SRAM} clk1 open and {elsewhere} on {UNCLOCKED} in bad.def; "
+          f"{len(reader) + 1} lists for the readers and {len(fits)} for the layout")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
