@@ -716,3 +716,66 @@ eco-handoff: $(ECO)/6_final.gds $(ECO)/reports/final_timing.rpt flow/handoff.tcl
 	cp $(ECO)/handoff_checks/clock_tree.rpt $(ECO_HANDOFF)/clock_tree.rpt
 	python3 scripts/check_handoff.py $(ECO_HANDOFF) --layout $(ECO)/6_final.def --views $(HANDOFF_VIEWS)
 	ls -l $(ECO_HANDOFF)
+
+# POWER AND AREA BY CLASS
+# Sign-off's power of every instance of a layout and the area of its cells, by class: clock cells,
+# hold cells by kind, repair, the flow's own trees, spares, the logic of each unit, macros and
+# physical cells. The totals must match sign-off's report of the same run, less the specified power
+# of the macros. With HOLD_KINDS empty the hold cells are counted as one class.
+POWER_DIR ?= build/signoff/$(DESIGN)/power
+SYNTH_NETLIST ?= $(NETLIST)
+HOLD_KINDS ?= $(CHECKS)/hold_kinds.tsv
+POWER_CLASSES ?= $(CHECKS)/power_classes
+SIGNOFF_RUN = $(dir $(patsubst %/,%,$(POWER_DIR)))
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+power_classes = python3 scripts/power_breakdown.py --power $(1)/instances.tsv --signoff-report $(2) --def $(3) \
+	--lef $(CELL_LEF) --lef $(KIT_SRAM_LEF) --synthesis $(SYNTH_NETLIST) $(if $(HOLD_KINDS),--hold-kinds $(HOLD_KINDS)) \
+	--limits signoff/$(DESIGN).limits.toml --table $(4).tsv > $(4).rpt
+
+.PHONY: power-classes power-classes-case hold-kinds
+
+power-classes: $(POWER_DIR)/instances.tsv $(FINAL_DEF) $(SYNTH_NETLIST) $(HOLD_KINDS) scripts/power_breakdown.py \
+		signoff/$(DESIGN).limits.toml flow/settings.tcl
+	mkdir -p $(POWER_CLASSES)
+	$(call power_classes,$(POWER_DIR),$(SIGNOFF_RUN)report.json,$(FINAL_DEF),$(POWER_CLASSES)/power_classes); \
+	status=$$?; cat $(POWER_CLASSES)/power_classes.rpt; exit $$status
+
+# A power table cut off in the middle of a line, a DEF without one hold cell and a report whose
+# power_mw is 1 mW must each fail for its own reason.
+power-classes-case: $(POWER_DIR)/instances.tsv $(FINAL_DEF) $(SYNTH_NETLIST) $(HOLD_KINDS) scripts/power_breakdown.py \
+		signoff/$(DESIGN).limits.toml flow/settings.tcl
+	rm -rf $(POWER_CLASSES)/case && mkdir -p $(POWER_CLASSES)/case/cut
+	head -n 100000 $(POWER_DIR)/instances.tsv > $(POWER_CLASSES)/case/cut/instances.tsv
+	sed -n 100001p $(POWER_DIR)/instances.tsv | cut -c 1-20 | tr -d '\n' >> $(POWER_CLASSES)/case/cut/instances.tsv
+	awk '!done && /^ *- hold[0-9]+ /{done = 1; next} 1' $(FINAL_DEF) > $(POWER_CLASSES)/case/no_hold.def
+	sed -E 's/"power_mw": [0-9.]+/"power_mw": 1.0/' $(SIGNOFF_RUN)report.json > $(POWER_CLASSES)/case/report.json
+	( $(call power_classes,$(POWER_CLASSES)/case/cut,$(SIGNOFF_RUN)report.json,$(FINAL_DEF),$(POWER_CLASSES)/case/cut) ); \
+	status=$$?; cat $(POWER_CLASSES)/case/cut.rpt; \
+	test $$status -eq 1 && grep -Eq "^POWER CLASSES FAIL: .*instances.tsv:[0-9]+: cannot parse" $(POWER_CLASSES)/case/cut.rpt \
+		|| { echo "the cut power table was not rejected as expected"; exit 1; }
+	( $(call power_classes,$(POWER_DIR),$(SIGNOFF_RUN)report.json,$(POWER_CLASSES)/case/no_hold.def,$(POWER_CLASSES)/case/no_hold) ); \
+	status=$$?; cat $(POWER_CLASSES)/case/no_hold.rpt; \
+	test $$status -eq 1 && grep -Eq "^POWER CLASSES FAIL: 1 power lines name no placed instance, for example hold[0-9]+" \
+		$(POWER_CLASSES)/case/no_hold.rpt || { echo "the DEF without a hold cell was not rejected as expected"; exit 1; }
+	( $(call power_classes,$(POWER_DIR),$(POWER_CLASSES)/case/report.json,$(FINAL_DEF),$(POWER_CLASSES)/case/report) ); \
+	status=$$?; tail -n 13 $(POWER_CLASSES)/case/report.rpt; \
+	test $$status -eq 1 && grep -q "^power_mw less the specified macro power: sign-off -47.000000, .* DIFFERS" \
+		$(POWER_CLASSES)/case/report.rpt && grep -q "^POWER CLASSES FAIL: 1 figures differ" $(POWER_CLASSES)/case/report.rpt \
+		|| { echo "the report with another power_mw was not rejected as expected"; exit 1; }
+
+# The hold cells of a routed layout by the paths that need them, timed at the fast corner in each
+# mode with sign-off's SPEF. A path needs a cell when its hold slack less the cell's own delay is
+# under the margin, the flow's hold_margin unless HOLD_MARGIN gives the one the layout was repaired to.
+HOLD_SPEF = $(SIGNOFF_RUN)parasitics/ff_n40C_1v95.spef
+HOLD_MARGIN ?=
+
+hold-kinds: $(HOLD_KINDS)
+
+$(HOLD_KINDS): $(FINAL_DEF) $(HOLD_SPEF) scripts/hold_kinds.tcl scripts/hold_kinds.py flow/settings.tcl $(CONSTRAINTS)
+	mkdir -p $(@D)
+	HOLD_DEF=$(FINAL_DEF) HOLD_SPEF=$(HOLD_SPEF) HOLD_MODE=func HOLD_PATHS=$(@D)/hold_paths_func.tsv \
+		$(call run_layout,scripts/hold_kinds.tcl,$(@D)/hold_kinds_func.log)
+	HOLD_DEF=$(FINAL_DEF) HOLD_SPEF=$(HOLD_SPEF) HOLD_MODE=shift HOLD_PATHS=$(@D)/hold_paths_shift.tsv \
+		$(call run_layout,scripts/hold_kinds.tcl,$(@D)/hold_kinds_shift.log)
+	grep -h "^Hold kinds:" $(@D)/hold_kinds_func.log $(@D)/hold_kinds_shift.log
+	python3 scripts/hold_kinds.py $(@D)/hold_paths_func.tsv $(@D)/hold_paths_shift.tsv $@ $(if $(HOLD_MARGIN),--margin $(HOLD_MARGIN))
