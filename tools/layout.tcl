@@ -7,11 +7,19 @@
 # keeps the setting in the database.
 proc hook_design_settings {} {
     set_signoff_parts -noise_cures 0
+    set_opt_config -spend_slack 1
 }
 
 # The tree builder's skew and leaf slew limits. The flow copies the clock gates itself, and the
 # lane trees must not wait for the core tree.
 set hook_tree_options [list -max_skew $clock_max_skew -max_slew $clock_max_slew -no_tree_balance -no_gate_clones]
+
+# Hold repair pads only the ends under the flow's margin, and keeps nothing in hand at the others.
+set hook_hold_options [list -hold_missed_only]
+
+# Setup repair changes only the cells of the paths under the margin. By default it sized every cell
+# together, most of them on paths that met.
+set hook_setup_options [list -few_cells]
 
 # Opens the rings of wire that detailed routing leaves.
 proc hook_finish_route {} {
