@@ -779,3 +779,42 @@ $(HOLD_KINDS): $(FINAL_DEF) $(HOLD_SPEF) scripts/hold_kinds.tcl scripts/hold_kin
 		$(call run_layout,scripts/hold_kinds.tcl,$(@D)/hold_kinds_shift.log)
 	grep -h "^Hold kinds:" $(@D)/hold_kinds_func.log $(@D)/hold_kinds_shift.log
 	python3 scripts/hold_kinds.py $(@D)/hold_paths_func.tsv $(@D)/hold_paths_shift.tsv $@ $(if $(HOLD_MARGIN),--margin $(HOLD_MARGIN))
+
+# FLOW POWER
+# Power at ss on the workload from a stage database, so that a layout can be judged before it is
+# routed. The bench runs the workload once on the RTL, and its dump is renamed as the flat netlist
+# names its nets and the pins of the kit cells that the RTL places. STAGE is place, cts,
+# global_route or final, the last on the routed layout with extracted wires. The database is read as
+# it stands and never rebuilt here. POWER_THREADS, where given, replaces the flow's thread count.
+WORKLOAD_ACTIVITY := $(BUILD)/activity/workload.vcd
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+BENCH_DUT := $(BENCH_TOP).dut
+KIT_CELL_MODELS := $(KIT_LIB)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_LIB)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+KIT_SRAM_MODEL := $(KIT_LIB)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+STAGE ?= place
+POWER_THREADS ?=
+
+.PHONY: flow-activity flow-power
+
+flow-activity: $(WORKLOAD_ACTIVITY)
+
+# The cell models run without unit delays, so the clock muxes and gates of the RTL delay no edge.
+# The SRAM model's copy has its message on every access turned off.
+$(WORKLOAD_ACTIVITY): $(RTL_FILES) $(BENCH_FILES) tests/cases/workload.hex scripts/flat_vcd.py tools/tools.mk
+	@test -n "$(BENCH_TOP)" && test -n "$(BENCH_FILES)" || { echo "no bench in design.json"; exit 1; }
+	rm -rf $(@D) && mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $(KIT_SRAM_MODEL) > $(@D)/sram_model.v
+	grep -q "parameter VERBOSE = 0 ;" $(@D)/sram_model.v || { echo "the SRAM model's access messages are still on"; exit 1; }
+	printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(foreach model,$(KIT_CELL_MODELS) $(@D)/sram_model.v,"-v $(model)") \
+		$(RTL_FILES) $(BENCH_FILES) > $(@D)/workload.f
+	$(call simulate_dump,$(@D)/workload.f,$(BENCH_TOP),$(@D)/workload.log,$(@D)/rtl.vcd,+case=workload)
+	grep -q "^BENCH PASS" $(@D)/workload.log
+	python3 scripts/flat_vcd.py $(@D)/rtl.vcd $(BENCH_DUT) $@
+	rm $(@D)/rtl.vcd
+
+flow-power: $(WORKLOAD_ACTIVITY)
+	mkdir -p $(BUILD)/logs && rm -f $(BUILD)/reports/$(STAGE)_power.rpt
+	POWER_STAGE=$(STAGE) POWER_ACTIVITY=$(WORKLOAD_ACTIVITY) POWER_SCOPE=$(BENCH_DUT) POWER_THREADS=$(POWER_THREADS) \
+		$(call run_layout,flow/report_power.tcl,$(BUILD)/logs/$(STAGE)_power.log)
+	cat $(BUILD)/reports/$(STAGE)_power.rpt
