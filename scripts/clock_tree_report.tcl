@@ -30,6 +30,38 @@ if {[info exists ::env(CHECK_PATCH_LIST)] && $::env(CHECK_PATCH_LIST) ne ""} {
     set listed [dict get $patches spares]
     set clock_rows [dict get $patches clocks]
 }
+# GATED SINKS
+# A sink is behind a gate when its clock net, traced back through the tree's buffers and inverters,
+# is driven by a clock gate. The answer is kept for every net on the way.
+set gate_of {}
+proc gate_of_net {net} {
+    global gate_of
+    set trail {}
+    set gate ""
+    while {$net ne "NULL"} {
+        set name [$net getName]
+        if {[dict exists $gate_of $name]} {
+            set gate [dict get $gate_of $name]
+            break
+        }
+        lappend trail $name
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *sdlclkp* $master]} {
+            set gate [$inst getName]
+            break
+        }
+        if {![regexp {clkbuf|clkinv|__buf_|__inv_} $master]} break
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    foreach name $trail { dict set gate_of $name $gate }
+    return $gate
+}
 proc plain_name {name} {
     regsub -all {\\(.)} $name {\1}
 }
@@ -44,6 +76,7 @@ proc net_name_of {pin} {
 # Each sink's latency is the arrival of the rising edge at its clock pin. Insertion is the latest late
 # arrival, and skew is that less the earliest early arrival, so the derates count in both.
 set rows {}
+set gated_rows {}
 set faults {}
 set misses {}
 dict for {mode clocks} $domains {
@@ -80,9 +113,23 @@ dict for {mode clocks} $domains {
             continue
         }
         set sinks [all_registers -clock $clock -clock_pins]
+        set gated 0
+        set gates {}
         foreach pin $sinks {
             dict lappend clocked [get_full_name $pin] $clock
+            set iterm [$block findITerm [get_full_name $pin]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                lappend faults "sink [get_full_name $pin] of $clock is not found on a net in the layout"
+                continue
+            }
+            set gate [gate_of_net [$iterm getNet]]
+            if {$gate ne ""} {
+                incr gated
+                dict set gates $gate 1
+            }
         }
+        lappend gated_rows [format "%s: %s has %d sinks, %d of them behind %d clock gates" $mode $clock \
+            [llength $sinks] $gated [dict size $gates]]
         foreach scene [lmap scene [get_scenes -modes $mode] { get_name $scene }] {
             set earliest {}
             set latest {}
@@ -136,7 +183,8 @@ dict for {mode clocks} $domains {
     # Every register of the mode must hang on one of its clocks.
     set unclocked [llength [lmap pin $registers { if {[dict exists $clocked [get_full_name $pin]]} continue else { set pin } }]]
     if {$unclocked} { lappend faults "$unclocked register clock pins in mode $mode are on none of its clocks" }
-    lappend rows "$mode: $spare_pins spare register clock pins tied low, on no clock"
+    lappend rows "$mode: $spare_pins spare register clock pins tied low, on no clock" {*}$gated_rows
+    set gated_rows {}
 
     # LISTED SPARE FLOPS
     set listed_clocked 0
