@@ -19,7 +19,6 @@ source flow/constraints.tcl
 # CLOCK ROOTS
 # Each clock mux moves beside its own clock pin, so that every tree starts at its pin: the core
 # tree from the south edge, the lane and fabric trees from the north edge above their registers.
-# The builder may still move a mux toward its registers, the core mux by up to 370 um.
 set clock_roots {u_core_clock_mux core_clk u_lane0_clock_mux lane0_clk u_lane1_clock_mux lane1_clk
     u_lane2_clock_mux lane2_clk u_lane3_clock_mux lane3_clk u_hclk_clock_mux hclk}
 foreach {mux port} $clock_roots {
@@ -34,16 +33,16 @@ foreach {mux port} $clock_roots {
 }
 
 # CLOCK GATES
-# A gate's registers lie spread over its whole unit, so every gate is copied until each copy drives
-# a few registers close together, and it sits among them. The gated nets then need no tree, and a
-# gated register is only the gate's delay later than its neighbours.
+# Each gate drives a tree of its own, which the builder makes beneath it and balances against the
+# ungated registers. A gate whose registers spread wider than one subtree reaches is copied, and
+# each copy stands at the middle of its share.
 proc split_by_place {loads} {
-    global clock_gate_loads clock_gate_span dbu
+    global clock_gate_span dbu
     set xs [lmap load $loads { lindex $load 0 }]
     set ys [lmap load $loads { lindex $load 1 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] <= $clock_gate_loads && $width + $height <= $clock_gate_span * $dbu} {
+    if {[llength $loads] == 1 || $width + $height <= $clock_gate_span * $dbu} {
         return [list $loads]
     }
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
@@ -92,16 +91,23 @@ foreach gate $gates {
         }
         $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $driver setPlacementStatus PLACED
-        # Timing repair would shrink a gate on paths with slack, and its net has no tree to make
-        # up for a weak driver.
+        # The builder balances each subtree against the gate's own delay, which a later resize
+        # would change.
         $driver setDoNotTouch 1
         lappend gated_nets [$net getName]
         incr copy
     }
 }
-puts "Clock gates: [llength $gates] gates drive [llength $gated_nets] local groups"
+puts "Clock gates: [llength $gates] gates, [llength $gated_nets] with copies"
 global_connect
 legalize
+
+# The builder would move each mux toward the middle of its registers. The core mux then stood near
+# the die centre, its pin net took two inverters, and the tree ran up from the south pin and down
+# again to the south registers, so the muxes stay at their pins for the build.
+foreach {mux port} $clock_roots {
+    [$block findInst $mux.u_cell] setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 
 # CLOCK TREES
@@ -127,8 +133,10 @@ foreach region [$block getRegions] {
         [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$region getRegionInsts]]
     odb::dbRegion_destroy $region
 }
-set_cts_config -skip_nets $gated_nets
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_sink_cluster {*}$hook_tree_options
+foreach {mux port} $clock_roots {
+    [$block findInst $mux.u_cell] setPlacementStatus PLACED
+}
 
 foreach band $lane_bands {
     lassign $band name type box members
@@ -152,12 +160,10 @@ foreach band $lane_bands {
 }
 
 # SRAM CLOCK PINS
-# A pin near a register joins that register's leaf net. A far pin gets a pair of inverters, fed
-# from the nearest net above a buffer leaf, so that it passes as many stages as the registers do
-# and the same edge. The first inverter stands at the tap and drives the long wire, the second
-# stands beside the macro and drives the pin. A single buffer beside the macro left up to 700 um
-# of wire on a net that also feeds about 30 clock gates, whose registers then came 0.2 ns late at
-# ss and set the core skew. The same buffer at the tap left 180 ps of slew at the pin at tt.
+# A pin near an ungated register joins that register's leaf net. A far pin gets a branch of its own,
+# three buffers from a trunk net of the registers' edge (see below). Branches fed from the nets
+# above the leaves loaded those nets, and with the gated trees their registers and the far pins came
+# up to 0.13 ns after the rest at ss, which set the core skew.
 proc nearest_net {nets x y} {
     set best_net NULL
     set best_distance inf
@@ -185,21 +191,75 @@ proc add_clock_cell {master name input_net output_name x y} {
     set net [odb::dbNet_create $block $output_name]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
-    [$inst findITerm Y] connect $net
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     return $net
 }
 
+# Leaves behind a clock gate are off limits, since the SRAMs must see every edge.
+set gated_tree {}
+set pending [lmap inst [$block getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]] && ![is_spare $inst]} { [$inst findITerm GCLK] getNet } else continue
+}]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $gated_tree [$net getName]]} continue
+    dict set gated_tree [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {clkbuf|clkinv} [[[$iterm getInst] getMaster] getName]]} {
+            lappend pending [output_net [$iterm getInst]]
+        }
+    }
+}
 set leaves [dict create]
 foreach pin [all_registers -clock core_clk -clock_pins] {
-    set driver [[[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput] getInst]
+    set net [[$block findITerm [get_full_name $pin]] getNet]
+    if {[dict exists $gated_tree [$net getName]]} continue
+    set driver [[$net getFirstOutput] getInst]
     if {[string match *clkbuf* [[$driver getMaster] getName]]} { dict set leaves [$driver getName] $driver }
 }
 set leaf_nets [lmap driver [dict values $leaves] { [$driver findITerm X] getNet }]
-set upper_nets [lsort -unique [lmap driver [dict values $leaves] { [$driver findITerm A] getNet }]]
-set sram_inverter_master [[ord::get_db] findMaster $sram_clock_inverter]
+lassign [lmap cell $sram_clock_branch { [ord::get_db] findMaster $cell }] sram_tap_master sram_wire_master sram_pin_master
+
+# Far pins are fed from the trunk, where one more small buffer input hardly moves the heavy nets, and
+# not from the nets above the leaves, whose registers it slowed. Only nets of the registers' own
+# edge and well ahead of them qualify, and delay cells then bring each pin to the registers.
+estimate_parasitics -placement
+set register_pins [lmap pin [all_registers -clock core_clk -clock_pins] {
+    if {[[[$block findITerm [get_full_name $pin]] getInst] getMaster] eq $sram_master} continue
+    set pin
+}]
+proc register_median {} {
+    global register_pins
+    set arrivals [lsort -real [lmap pin $register_pins { get_property $pin arrival_max_rise }]]
+    lindex $arrivals [expr {[llength $arrivals] / 2}]
+}
+set target [register_median]
+set trunk_nets {}
+set pending [list [list $core_net 0]]
+while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net inversions
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {clkbuf|clkinv} $master]} continue
+        set out [output_net $inst]
+        if {$out eq "NULL"} continue
+        set flips [expr {$inversions + [regexp {clkinv} $master]}]
+        lappend pending [list $out $flips]
+        if {$flips % 2 == 0 && [get_property [get_pins [$inst getName]/[[[$out getFirstOutput] getMTerm] getName]] \
+                arrival_max_rise] <= $target - $sram_clock_lead} {
+            lappend trunk_nets $out
+        }
+    }
+}
 set index 0
+set sram_far_pins {}
 foreach iterm $sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
     set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -209,15 +269,41 @@ foreach iterm $sram_clock_pins {
         puts [format "SRAM clock: %s joins %s, %.0f um away" $pin_name [$net getName] [expr {$distance / $dbu}]]
         continue
     }
-    lassign [nearest_net $upper_nets $x $y] net distance tap_x tap_y
-    set wire [add_clock_cell $sram_inverter_master sram_clock_tap$index $net sram_clock_wire$index $tap_x $tap_y]
-    set leaf_net [add_clock_cell $sram_inverter_master sram_clock_driver$index $wire sram_clock_net$index $x $y]
+    lassign [nearest_net $trunk_nets $x $y] net distance tap_x tap_y
+    set tap [add_clock_cell $sram_tap_master sram_clock_tap$index $net sram_clock_tap_net$index $tap_x $tap_y]
+    set wire [add_clock_cell $sram_wire_master sram_clock_wire$index $tap sram_clock_wire_net$index $tap_x $tap_y]
+    set leaf_net [add_clock_cell $sram_pin_master sram_clock_driver$index $wire sram_clock_net$index $x $y]
     $iterm connect $leaf_net
-    puts [format "SRAM clock: %s gets two inverters on %s, %.0f um away" $pin_name [$net getName] [expr {$distance / $dbu}]]
+    puts [format "SRAM clock: %s gets a branch from %s, %.0f um away" $pin_name [$net getName] [expr {$distance / $dbu}]]
+    lappend sram_far_pins $pin_name
     incr index
 }
 global_connect
 legalize
+
+# A far pin gets a delay cell a pass while it is more than the tolerance ahead of the registers'
+# median arrival at ss, as the scan clock branches do.
+for {set pass 0} {$pass < $scan_clock_passes} {incr pass} {
+    estimate_parasitics -placement
+    set target [register_median]
+    set padded 0
+    foreach pin_name $sram_far_pins {
+        set short [expr {$target - [get_property [get_pins $pin_name] arrival_max_rise]}]
+        if {$short < $sram_clock_tolerance} continue
+        set cell [expr {$short > $scan_clock_coarse ? $scan_clock_delay : $scan_clock_fine}]
+        set name sram_clock_delay[llength [get_cells -quiet sram_clock_delay*]]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] -buffer_name $name -net_name ${name}_net
+        incr padded
+    }
+    if {$padded == 0} break
+    legalize
+}
+# Repair after the tree would resize the branches out of balance.
+set_dont_touch [get_cells -quiet sram_clock_*]
+foreach pin_name $sram_far_pins {
+    puts [format "SRAM clock: %s at %.3f ns at %s, median register %.3f ns" $pin_name \
+        [get_property [get_pins $pin_name] arrival_max_rise] $slow_corner $target]
+}
 
 # SCAN CLOCK
 # In shift mode scan_clk runs through all six clock muxes. Repeaters carry it from its pin to each
@@ -325,8 +411,10 @@ source flow/report_clocks.tcl
 # REPAIR
 # Setup and hold are repaired at the slow and the fast corner of both modes at once.
 with_test_ports_free { repair_design }
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hook_hold_options
+# The slack beyond the setup margin goes to smaller cells, for area and power.
+repair_timing -recover_power 100 -setup_margin $setup_margin
 legalize
 check_placement
 
@@ -360,6 +448,7 @@ foreach {clock target} $clock_skew_targets {
     if {$result ne "met"} { lappend missed $clock }
 }
 if {[llength $missed]} {
+    write_def $build/4_cts_missed.def
     error "clock trees over their skew target at $slow_corner: $missed"
 }
 write_db $build/4_cts.odb

@@ -13,6 +13,7 @@ source flow/sram_inputs.tcl
 # Only new and resized cells may move, and every net whose pins changed loses its wires.
 set touched_nets {}
 set moved_cells {}
+set sram_eco_delays {}
 proc eco_hold_buffer {pin_name cell} {
     global block touched_nets moved_cells
     set pin [get_pins $pin_name]
@@ -38,13 +39,65 @@ source flow/eco_changes.tcl
 # SLEW REPAIR
 # A few nets of the routed design exceed the slew limit on their extracted wires alone, most of them
 # hold buffers on nets that only shift mode drives. Limits are repaired once more on the extraction,
-# and every cell that is new or resized joins the changes.
+# and every cell that is new or resized, here or in the setup repair below, joins the changes.
 source flow/extract.tcl
 set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 with_test_ports_free { repair_design -slew_margin $eco_slew_margin }
+
+# SETUP REPAIR
+# Global routes read setup up to 0.7 ns worse than the extraction, so the setup margin is repaired
+# here, on the extracted wires, where only a few paths still lie under it.
+repair_timing -setup -setup_margin $setup_margin {*}$hook_setup_options
+
+# HOLD REPAIR
+# The extraction reads hold within 0.04 ns of sign-off on ordinary ends, where global routes were up
+# to 0.14 ns optimistic, so the last hold repair is made here to a margin of its own.
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hook_hold_options
+
+# SRAM CLOCK PINS
+# The branches of the far SRAM clock pins were balanced on placement estimates. On the extracted
+# wires a pin that comes more than the tolerance before the registers' median arrival at ss gets
+# one more delay cell, whose nets are routed again with the rest.
+# Both modes are loaded, so the arrival is read from the functional scene at ss.
+proc core_arrival {pin} {
+    global slow_corner
+    with_output_to_variable text { report_arrival -scene $slow_corner -digits 4 $pin }
+    if {![regexp {\(core_clk \^\) r \S+:(\S+)} $text -> late]} {
+        error "no rising edge of core_clk at [get_full_name $pin]"
+    }
+    return $late
+}
+set_mode func
+set sram_pins {}
+set register_arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {[[[$iterm getInst] getMaster] getName] eq $sram_master} {
+        lappend sram_pins $pin
+    } else {
+        lappend register_arrivals [core_arrival $pin]
+    }
+}
+set register_arrivals [lsort -real $register_arrivals]
+set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+foreach pin $sram_pins {
+    set net [[$block findITerm [get_full_name $pin]] getNet]
+    if {![string match sram_clock_* [[[$net getFirstOutput] getInst] getName]]} continue
+    set arrival [core_arrival $pin]
+    set short [expr {$target - $arrival}]
+    if {$short < $sram_clock_tolerance} continue
+    set cell [expr {$short > $scan_clock_coarse ? $scan_clock_delay : $scan_clock_fine}]
+    set name sram_clock_eco_delay[llength $sram_eco_delays]
+    lappend touched_nets [$net getName]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net]
+    lappend sram_eco_delays [get_name $buffer]
+    lappend touched_nets [get_name [get_nets -of_objects $pin]]
+    set_dont_touch $buffer
+    puts [format "ECO: %s at %.3f ns, median register %.3f ns, gets %s" [get_full_name $pin] $arrival $target $cell]
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue

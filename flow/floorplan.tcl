@@ -104,9 +104,42 @@ foreach {left right} $channel_edges {
     }
 }
 
-# LANE REGIONS
+# REGIONS
+# Synthesis flattens the units' gates under generated names, so a region also takes each gate whose
+# outputs feed only the region, working back from its flops.
+proc add_region_cone {region depth} {
+    set block [ord::get_db_block]
+    set name [$region getName]
+    set members 0
+    for {set pass 0} {$pass < $depth} {incr pass} {
+        foreach inst [$block getInsts] {
+            if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            set outputs 0
+            set inside 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                incr outputs
+                set net [$iterm getNet]
+                if {[llength [$net getBTerms]] > 0} { set inside 0 }
+                foreach sink [$net getITerms] {
+                    if {$sink eq $iterm} continue
+                    set sink_region [[$sink getInst] getRegion]
+                    if {$sink_region eq "NULL" || [$sink_region getName] ne $name} { set inside 0 }
+                }
+            }
+            if {$outputs > 0 && $inside} {
+                $region addInst $inst
+                incr members
+            }
+        }
+    }
+    return $members
+}
+
 # Capture, packing and both ends of each elastic buffer stay in the north band under the lane's own
 # pins, with the lane's clock mux, so that the lane clock tree stays short for the input hold window.
+# Left out, the packing and read multiplexers sat in the channel mouth below and overflowed global
+# routing there.
 set band_bottom [expr {$row1_top + $macro_halo}]
 foreach lane {0 1 2 3} {
     set region [odb::dbRegion_create $block lane${lane}_band]
@@ -123,34 +156,30 @@ foreach lane {0 1 2 3} {
         }
     }
     if {$members == 0} { error "no instance of lane $lane for its region" }
-
-    # Synthesis flattens the receiver's gates under generated names, so the region also takes each
-    # gate whose outputs feed only the region, working back from the flops. Left out, the packing
-    # and read multiplexers sat in the channel mouth below and overflowed global routing there.
-    for {set pass 0} {$pass < $region_logic_depth} {incr pass} {
-        foreach inst [$block getInsts] {
-            if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
-            set outputs 0
-            set inside 1
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-                incr outputs
-                set net [$iterm getNet]
-                if {[llength [$net getBTerms]] > 0} { set inside 0 }
-                foreach sink [$net getITerms] {
-                    if {$sink eq $iterm} continue
-                    set sink_region [[$sink getInst] getRegion]
-                    if {$sink_region eq "NULL" || [$sink_region getName] ne "lane${lane}_band"} { set inside 0 }
-                }
-            }
-            if {$outputs > 0 && $inside} {
-                $region addInst $inst
-                incr members
-            }
-        }
-    }
+    incr members [add_region_cone $region $region_logic_depth]
     puts "Lane $lane region: $members instances"
 }
+
+# out_ready comes 5.8 ns into the cycle and reaches the output registers' load enable, the FIFO pop
+# and the credit count. These stay at the top of channel 4, the free corner nearest the output
+# pins. Without a region, placement drew them toward the read multiplexer in channel 3, up to
+# 1,500 um from the pin.
+set region [odb::dbRegion_create $block framer_output]
+$region setRegionType INCLUSIVE
+set x0 [expr {[lindex $column_x 3] + $macro_width + $macro_halo}]
+set y1 [expr {$row1_top - $macro_halo}]
+odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round(($y1 - $framer_region_height) * $dbu)}] \
+    [expr {round(($x0 + $framer_region_width) * $dbu)}] [expr {round($y1 * $dbu)}]
+set members 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_framer\.(out_\w+_q|pending_q|credit_q|fifo_(head|tail|count)_q)} [$inst getName]]} {
+        $region addInst $inst
+        incr members
+    }
+}
+if {$members == 0} { error "no output register of the framer for its region" }
+incr members [add_region_cone $region $region_logic_depth]
+puts "Framer output region: $members instances"
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo

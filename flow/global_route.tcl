@@ -24,8 +24,10 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 with_test_ports_free { repair_design -slew_margin $route_slew_margin }
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin {*}$hook_setup_options
+repair_timing -hold -hold_margin $hold_margin {*}$hook_hold_options
+# The slack beyond the setup margin goes to smaller cells, for area and power.
+repair_timing -recover_power 100 -setup_margin $setup_margin
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 check_placement

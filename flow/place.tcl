@@ -42,7 +42,7 @@ global_connect
 # Timing repair also sizes and removes buffers on paths that meet, so slew and load are repaired again after it.
 estimate_parasitics -placement
 with_test_ports_free { repair_design }
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 with_test_ports_free { repair_design }
 
 # DETAILED PLACEMENT

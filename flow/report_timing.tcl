@@ -44,6 +44,22 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         -fields {fanout cap slew} -digits 3 >> $report
 }
 report_checks -path_delay max -to [all_outputs] -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $report
+# CLOCK GATE ENABLES
+# A gate stands above its own subtree, so its clock comes earlier than its registers' and the
+# enable has less of the cycle.
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ *sdlclkp*" *] -filter "name == GATE"]
+set gate_enables [lmap pin $gate_enables { if {[string match ${spare_prefix}_* [get_full_name $pin]]} continue else { set pin } }]
+set channel [open $report a]
+puts $channel "\nWORST CLOCK GATE ENABLES"
+close $channel
+if {[llength $gate_enables] && $slow_corner in [lmap scene [get_scenes] { get_name $scene }]} {
+    report_checks -path_delay max -scenes $slow_corner -to $gate_enables -group_path_count 3 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $report
+    set gate_path [lindex [find_timing_paths -path_delay max -scenes $slow_corner -to $gate_enables -group_path_count 1] 0]
+    lappend summary [format "Clock gates: worst enable setup slack %.3f ns at %s in %s" \
+        [get_property $gate_path slack] [get_full_name [get_property $gate_path endpoint]] $slow_corner]
+    puts [lindex $summary end]
+}
 set channel [open $report a]
 puts $channel "\nWORST HOLD PATHS"
 close $channel

@@ -64,14 +64,15 @@ set spare_mix {
     sky130_fd_sc_hd__sdlclkp_2 1
 }
 # Islands by place: laneNw and laneNe in the west and east half of lane N's band, ne east of the
-# lane bands, chNrMs and chNrMn in the south and north half of channel N beside macro row M,
-# chNgap where channel N crosses the gap band, gapN and southN under column N.
+# lane bands, chNrMs and chNrMn in the south and north half of channel N beside macro row M, ch3r1m
+# among the register file's read mux and status registers, chNgap where channel N crosses the gap
+# band, gapN and southN under column N.
 set spare_islands {
     lane0w lane0e lane1w lane1e lane2w lane2e lane3w lane3e ne
     ch0r1s ch0r1n ch0r2s ch0r2n ch0gap
     ch1r1s ch1r1n ch1r2s ch1r2n ch1gap
     ch2r1s ch2r1n ch2r2s ch2r2n ch2gap
-    ch3r1s ch3r1n ch3r2s ch3r2n ch3gap
+    ch3r1s ch3r1m ch3r2s ch3r2n ch3gap
     ch4r1s ch4r1n ch4r2s ch4r2n ch4gap
     gap0 gap1 gap2 gap3 south0 south1 south2 south3
 }
@@ -95,6 +96,8 @@ set place_density 0.55
 set mouth_margin 30.0
 set mouth_density 25.0
 set region_logic_depth 4
+set framer_region_width 150.0
+set framer_region_height 150.0
 set tie_pins {sky130_fd_sc_hd__conb_1/HI sky130_fd_sc_hd__conb_1/LO}
 set tie_separation 5.0
 set fanout_tree_threshold 400
@@ -114,10 +117,10 @@ set scan_port_offset 12.0
 # CLOCK TREE
 set clock_root_offset 12.0
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
-# A gate copy with six registers clocked them about 70 ps later at ss than one with a single
-# register, while the tree reaches every copy at about the same time, so a copy drives three.
-set clock_gate_loads 3
-set clock_gate_span 60.0
+# A gate is copied only where its registers span more than this, width and height added. The tree
+# that the builder puts beneath a gate, an inverter pair and a leaf level, covers that much within
+# its slew aim, and a span of 300 um gave 179 gates and no shallower core tree (run power-2).
+set clock_gate_span 600.0
 # A clock buffer spends about 0.17 ns inside itself at ss before its load counts, and an inverter
 # under 0.07 ns, so the tree may use both.
 set clock_buffers {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -131,8 +134,12 @@ set clock_skew_targets {core_clk 0.54 lane0_clk 0.45 lane1_clk 0.45 lane2_clk 0.
 # runs at 0.6 times ss.
 set clock_max_slew 0.15
 set clock_sink_cluster 24
-set sram_clock_inverter sky130_fd_sc_hd__clkinv_8
+# A far SRAM clock pin's branch: a small buffer at its tap on the trunk, whose input barely loads
+# it, a strong one beside it for the long wire, and one beside the macro for the pin.
+set sram_clock_branch {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set sram_clock_reach 100.0
+set sram_clock_tolerance 0.05
+set sram_clock_lead 1.0
 set scan_clock_root sky130_fd_sc_hd__clkbuf_16
 set scan_clock_repeater sky130_fd_sc_hd__clkbuf_8
 set scan_clock_step 400.0
@@ -143,8 +150,17 @@ set scan_clock_fine sky130_fd_sc_hd__clkbuf_2
 set scan_clock_coarse 0.9
 set scan_clock_tolerance 0.15
 set scan_clock_passes 12
-# A hold margin of 0.15 ns held hold at the fast corner on sky130hd blocks of this size.
-set hold_margin 0.15
+# Every setup repair keeps release 1.2's +1.29 ns at ss in hand for a faster speed grade, with 60 ps
+# for the gap to sign-off. Slack beyond it goes to area and power.
+set setup_margin 1.35
+# Hold margin at ff: sign-off's 0.05 ns aim, the worst amount by which the flow's global-route hold
+# slack exceeded sign-off's on the ends within 0.1 ns of its margin (0.044 ns in func, 0.037 ns in
+# shift, release 1.1), and about 0.03 ns for the change between layouts.
+set hold_margin 0.12
+# On the extracted wires of the ECO stage: 0.05 ns, the worst amount by which the flow's final hold
+# slack exceeded sign-off's on ordinary ends (0.037 ns in shift, 0.023 ns in func, release 1.1) and
+# 0.02 ns for the change between layouts.
+set eco_hold_margin 0.11
 
 # ROUTING
 set signal_layers met1-met4

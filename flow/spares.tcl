@@ -58,9 +58,9 @@ foreach island $spare_islands {
     } elseif {$island eq "ne"} {
         set box [lindex [[$block findRegion lane3_band] getBoundaries] 0]
         dict set island_centre $island [list [expr {([um [$box xMax]] + $core_right) / 2}] [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]]
-    } elseif {[regexp {^ch(\d)r(\d)([sn])$} $island -> channel row side]} {
+    } elseif {[regexp {^ch(\d)r(\d)([snm])$} $island -> channel row side]} {
         lassign [dict get $row_box $row] y0 y1
-        set share [expr {$side eq "s" ? 0.25 : 0.75}]
+        set share [dict get {s 0.25 n 0.75 m 0.6} $side]
         dict set island_centre $island [list [middle [dict get $channel_span $channel]] [expr {$y0 + $share * ($y1 - $y0)}]]
     } elseif {[regexp {^ch(\d)gap$} $island -> channel]} {
         dict set island_centre $island [list [middle [dict get $channel_span $channel]] $gap_y]
