@@ -259,6 +259,7 @@ while {[llength $pending]} {
     }
 }
 set index 0
+set diodes 0
 set sram_far_pins {}
 foreach iterm $sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
@@ -266,6 +267,15 @@ foreach iterm $sram_clock_pins {
     lassign [nearest_net $leaf_nets $x $y] net distance
     if {$distance <= $sram_clock_reach * $dbu} {
         $iterm connect $net
+        # A leaf net's met3 branch into the pin can reach it from the met4 alone, with nothing below
+        # met4 to join it to the driver, and one such branch broke the side-area limit of sign-off's
+        # antenna check (462 against 400). A diode beside the pin protects it.
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] sram_clock_diode$diodes]
+        [$diode findITerm DIODE] connect $net
+        $diode setLocation [expr {round($x)}] [expr {round($y)}]
+        $diode setPlacementStatus PLACED
+        $diode setDoNotTouch 1
+        incr diodes
         puts [format "SRAM clock: %s joins %s, %.0f um away" $pin_name [$net getName] [expr {$distance / $dbu}]]
         continue
     }

@@ -55,7 +55,10 @@ close $channel
 if {[llength $gate_enables] && $slow_corner in [lmap scene [get_scenes] { get_name $scene }]} {
     report_checks -path_delay max -scenes $slow_corner -to $gate_enables -group_path_count 3 -endpoint_path_count 1 \
         -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $report
-    set gate_path [lindex [find_timing_paths -path_delay max -scenes $slow_corner -to $gate_enables -group_path_count 1] 0]
+    set gate_path ""
+    foreach path [find_timing_paths -path_delay max -scenes $slow_corner -to $gate_enables -group_path_count 1] {
+        if {$gate_path eq "" || [get_property $path slack] < [get_property $gate_path slack]} { set gate_path $path }
+    }
     lappend summary [format "Clock gates: worst enable setup slack %.3f ns at %s in %s" \
         [get_property $gate_path slack] [get_full_name [get_property $gate_path endpoint]] $slow_corner]
     puts [lindex $summary end]
