@@ -72,6 +72,7 @@ def check_clocks(path, layout, problems):
     note = re.compile(r"^\s+earliest \S+, latest \S+$")
     spares = re.compile(r"^(func|shift): \d+ spare register clock pins tied low, on no clock$")
     used = re.compile(r"^(func|shift): (\d+) of (\d+) listed spare flops clocked$")
+    gated = re.compile(r"^(func|shift): \S+ has \d+ sinks, \d+ of them behind \d+ clock gates$")
     # A report made with a patch list counts the listed flops on a clock in each mode.
     head = path.read_text().splitlines()
     listed = any(line.startswith("Patch list: ") for line in head[:head.index("")])
@@ -90,7 +91,8 @@ def check_clocks(path, layout, problems):
                 problems.append(f"{path.name}: {line}, but the report names no patch list")
             elif counted.group(2) != counted.group(3):
                 problems.append(f"{path.name}: {line}")
-        elif not note.match(line) and not spares.match(line) and not check_faults(path.name, line, problems):
+        elif not note.match(line) and not spares.match(line) and not gated.match(line) \
+                and not check_faults(path.name, line, problems):
             problems.append(f"{path.name}: unparsed line: {line}")
     for mode in ("func", "shift"):
         if listed and mode not in counted_modes:
