@@ -27,7 +27,8 @@ FAMILIES = [
 # NAMES OF THE FLOW
 # The layout scripts and the router's repair name the cells they add, as below.
 NAMED = [
-    ("clock", "SRAM clock inverter pairs", r"^sram_clock_(tap|driver)\d+$"),
+    ("clock", "SRAM clock branches", r"^sram_clock_(tap|wire|driver|delay|eco_delay)\d+$"),
+    ("clock", "diodes at SRAM clock pins", r"^sram_clock_diode\d+$"),
     ("clock", "scan clock root and repeaters", r"^scan_clk_(root_buffer|\w+_repeater\d+)$"),
     ("clock", "scan clock delay cells", r"^scan_clk_\w+_delay\d+$"),
     ("flow", "fanout trees of the placement", r"^fanout\d+_(tree_|inverter|inverted_)"),
@@ -387,6 +388,36 @@ def classify(args):
     trees = clock_trees(netlist, muxes, classes)
     for name, clock in trees.items():
         put(name, "clock", f"clock tree of {clock}")
+
+    # The router's antenna loads hang open-ended on nets, and sign-off counts those on clock nets as
+    # clock cells.
+    for name, (group, label) in list(classes.items()):
+        if label != "antenna buffers":
+            continue
+        drivers = [netlist.drivers[net][0] for net in netlist.inputs[name] if net in netlist.drivers]
+        if any(driver in trees or classes.get(driver, ("", ""))[0] == "clock" for driver in drivers):
+            classes[name] = ("clock", "antenna loads on clock nets")
+
+    # Trees beneath the clock gates, by the clock of the tree that reaches the gate
+    for gate, (group, label) in sorted(classes.items()):
+        if not label.startswith(("clock gates", "copies of the clock gates")):
+            continue
+        net = netlist.pin_net.get((gate, "CLK"))
+        driver = netlist.drivers.get(net, ("PIN", None))[0] if net else "PIN"
+        if driver in trees:
+            clock = trees[driver]
+        elif CLOCK_MUX.search(driver):
+            clock = clock_of_mux(netlist, driver)[0]
+        else:
+            raise Failure(f"clock gate {gate} is reached from {driver}, which is on no clock tree")
+        pending = deque(netlist.outputs[gate])
+        while pending:
+            net = pending.popleft()
+            for inst, pin in netlist.loads[net]:
+                if inst in classes or not REPEATER.match(netlist.masters[inst]):
+                    continue
+                put(inst, "clock", f"clock trees beneath the gates of {clock}")
+                pending.extend(netlist.outputs[inst])
 
     # Ties, resized cells and the logic of each unit
     unit_of = {}
