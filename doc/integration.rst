@@ -7,13 +7,14 @@ the output serializer, which abut its north edge, and it is fed, clocked and
 reset by the chip. These notes give the chip team what it needs to place,
 power, clock, reset, time and test the block.
 
-This is release 1.2, which makes revision 1.2 of the interface specification
-(``ERROR.word_drop`` and ``ID`` 0x4353_4D32) in metal alone on the layout of
-release 1.1 (see ECO of release 1.2). Cells, places, pins, outline and grid
-are those of release 1.1. Figures come from the hand-off run handoff-3
-(``make handoff``) on the layout of the whole sign-off signoff-4 at commit
-12b538b, unless a row names another run. The ECO section gives the figures
-of release 1.2 and shows which of the others moved.
+This is release 1.3, which lays out revision 1.2 of the interface
+specification (``ERROR.word_drop`` and ``ID`` 0x4353_4D32) anew, with the
+change in the RTL, clock gates that each drive a tree of their own, and less
+power and area than release 1.2. The outline, the pins and their order, the
+grid and the spare islands' count are those of release 1.2; the cells and
+their places are new. Figures come from the hand-off run handoff-5
+(``make handoff``) on the layout of the whole sign-off signoff-6 at commit
+4505255, unless a row names another run.
 
 Outline and pins
 ----------------
@@ -94,11 +95,20 @@ more drop than the figures below, and that case has not been analyzed.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity
-     - 106.67 mW
-     - Whole sign-off signoff-4, commit 12b538b
+     - 103.84 mW (106.67 mW in release 1.2)
+     - Whole sign-off signoff-6, commit 4505255
+   * - Of it, the clock network / registers / other logic / SRAMs
+     - 7.82 / 7.85 / 1.85 / 86.33 mW
+     - Whole sign-off signoff-6
    * - Static IR drop at that feed, worst rail
-     - 1.17% (18.7 mV) of 1.60 V, limit 3%
-     - Whole sign-off signoff-4, commit 12b538b
+     - 1.16% (18.6 mV) of 1.60 V, limit 3%
+     - Whole sign-off signoff-6
+
+The SRAM figure is their Liberty clock-pin energy, which the view charges on
+every edge of both clocks whether a macro is selected or not (38.33 mW), and
+the specification's 6 mW per macro. The clock network's share fell by
+2.85 mW against release 1.2 because the registers behind a clock gate now
+hang on a tree beneath it, which toggles only while the gate is enabled.
 
 Both figures rest on the SRAM power that Liberty and the specification's
 6 mW per macro give, so they are estimates.
@@ -146,37 +156,48 @@ arrival that the port budgets count from.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 2.435 / 2.919 / 0.484 / 2.647
-     - 1.352 / 1.651 / 0.298 / 1.482
-     - 0.907 / 1.122 / 0.215 / 1.005
+     - 2.844 / 3.379 / 0.535 / 3.103
+     - 1.547 / 1.851 / 0.304 / 1.710
+     - 1.034 / 1.235 / 0.201 / 1.144
    * - ``lane0_clk``
-     - 1.345 / 1.608 / 0.264 / 1.482
-     - 0.723 / 0.879 / 0.157 / 0.811
-     - 0.481 / 0.589 / 0.108 / 0.544
+     - 1.668 / 1.899 / 0.231 / 1.776
+     - 0.892 / 1.038 / 0.146 / 0.952
+     - 0.591 / 0.694 / 0.103 / 0.634
    * - ``lane1_clk``
-     - 1.330 / 1.551 / 0.221 / 1.442
-     - 0.721 / 0.851 / 0.130 / 0.790
-     - 0.484 / 0.582 / 0.098 / 0.532
+     - 1.621 / 1.835 / 0.214 / 1.731
+     - 0.867 / 0.986 / 0.119 / 0.925
+     - 0.574 / 0.655 / 0.081 / 0.616
    * - ``lane2_clk``
-     - 1.385 / 1.642 / 0.256 / 1.500
-     - 0.753 / 0.895 / 0.142 / 0.821
-     - 0.504 / 0.600 / 0.096 / 0.552
+     - 1.577 / 1.851 / 0.274 / 1.731
+     - 0.862 / 0.988 / 0.126 / 0.926
+     - 0.573 / 0.655 / 0.082 / 0.614
    * - ``lane3_clk``
-     - 1.393 / 1.674 / 0.281 / 1.539
-     - 0.732 / 0.897 / 0.165 / 0.827
-     - 0.484 / 0.598 / 0.114 / 0.552
+     - 1.583 / 1.788 / 0.205 / 1.685
+     - 0.830 / 0.964 / 0.133 / 0.886
+     - 0.545 / 0.637 / 0.092 / 0.582
    * - ``hclk``
-     - 1.285 / 1.479 / 0.194 / 1.379
-     - 0.679 / 0.786 / 0.107 / 0.732
-     - 0.447 / 0.522 / 0.075 / 0.484
+     - 2.011 / 2.338 / 0.327 / 2.174
+     - 1.086 / 1.242 / 0.156 / 1.158
+     - 0.718 / 0.817 / 0.099 / 0.763
    * - ``scan_clk`` (shift)
-     - 4.060 / 5.052 / 0.992 / not reported
+     - 4.931 / 5.904 / 0.973 / not reported
      - not reported
-     - 1.455 / 1.905 / 0.449 / not reported
+     - 1.795 / 2.204 / 0.408 / not reported
 
-The ss and ff figures are those of the clock-tree report of handoff-3 and
+The ss and ff figures are those of the clock-tree report of handoff-5 and
 agree to the picosecond with the hand-off timing reports of the same run,
 which also give the tt column and the means.
+
+Of the 4,744 registers, 2,301 hang behind the design's 93 clock gates and
+12 copies: 1,065 of ``core_clk`` (67 gates), 288 of each lane clock (8 gates
+each, one for each elastic buffer entry) and 84 of ``hclk`` (6 gates). Each
+gate drives a tree of its own, and the tree builder balanced those trees
+against the ungated registers. A gated tree takes about 1.0 ns at ss from its
+gate's clock pin to its registers, so every tree is deeper than in release
+1.2: the ``core_clk`` mean arrival at ss rose from 2.647 to 3.103 ns, the
+lanes' from about 1.48 to about 1.73 ns and ``hclk``'s from 1.379 to
+2.174 ns. The gates themselves see their clock about 0.9 ns before their
+registers, which the timing models contain.
 
 The lane inputs are timed against the lane clock at the block's pin, and the
 lane trees are inside the timing models. The chip therefore balances each
@@ -184,10 +205,11 @@ forwarded lane clock against its own data only, from the link layer to the
 pins, and never against ``core_clk``. The merged output, ``out_ready`` and
 the AHB-Lite ports count from the mean arrival of ``core_clk`` or ``hclk``
 inside the block. The chip's registers on those ports should be clocked
-near that mean, about 2.65 ns for ``core_clk`` and 1.38 ns for ``hclk`` at
+near that mean, about 3.10 ns for ``core_clk`` and 2.17 ns for ``hclk`` at
 ss, or the budgets below move by the difference. In the read-back of
-handoff-3, a register clocked at the port with no tree of its own missed hold
-on ``out_ready`` by 0.297 ns at ss and 0.286 ns at ff.
+handoff-5, a register clocked at the port with no tree of its own missed hold
+on ``out_ready`` by 1.12 ns at ss and 0.54 ns at ff (0.30 and 0.29 ns in
+release 1.2).
 
 Resets
 ------
@@ -242,7 +264,7 @@ Port timing
 
 The budgets outside the block are those of the functional constraints. The
 slack is what the routed block leaves inside those budgets, from the hand-off
-timing reports of handoff-3 (functional mode, derates included).
+timing reports of handoff-5 (functional mode, derates included).
 
 .. list-table::
    :header-rows: 1
@@ -255,52 +277,52 @@ timing reports of handoff-3 (functional mode, derates included).
    * - Lane 0 inputs
      - 7.0 / 1.5
      - ``lane0_clk`` at the pin
-     - 3.308 / 5.127
-     - 1.027 / 1.207
+     - 2.085 / 4.870
+     - 0.653 / 1.095
    * - Lane 1 inputs
      - 7.0 / 1.5
      - ``lane1_clk`` at the pin
-     - 2.768 / 4.968
-     - 1.130 / 1.249
+     - 1.911 / 4.819
+     - 0.759 / 1.140
    * - Lane 2 inputs
      - 7.0 / 1.5
      - ``lane2_clk`` at the pin
-     - 2.633 / 5.004
-     - 1.033 / 1.207
+     - 2.596 / 4.940
+     - 0.796 / 1.149
    * - Lane 3 inputs
      - 7.0 / 1.5
      - ``lane3_clk`` at the pin
-     - 2.701 / 4.908
-     - 1.267 / 1.336
+     - 2.283 / 4.847
+     - 0.906 / 1.207
    * - Merged output
      - 5.2 / 0.0
      - Mean ``core_clk`` arrival
-     - 2.736 / 4.960
-     - 1.336 / 0.403
+     - 3.681 / 5.202
+     - 0.989 / 0.339
    * - ``out_ready``
      - 5.8 / 0.0
      - Mean ``core_clk`` arrival
-     - 1.228 / 4.109
-     - 1.303 / 0.385
+     - 1.577 / 4.343
+     - 1.220 / 0.309
    * - AHB-Lite inputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.827 / 9.598
-     - 1.077 / 0.309
+     - 6.877 / 9.325
+     - 0.899 / 0.263
    * - ``hresetn`` (recovery, removal)
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 8.338 / 9.625
-     - 1.163 / 0.448
+     - 7.748 / 9.445
+     - 1.610 / 0.577
    * - AHB-Lite outputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.872 / 9.548
-     - 1.310 / 0.445
+     - 7.871 / 9.574
+     - 1.308 / 0.425
    * - ``rst_n``
      - at most 8.0 to the reset synchronizers
      - Asynchronous
-     - 4.737 / 6.859
+     - 4.324 / 6.760
      - not checked
    * - ``scan_in``, ``scan_out`` (idle)
      - 2.0 / 0.0
@@ -309,8 +331,9 @@ timing reports of handoff-3 (functional mode, derates included).
      - not reported
 
 With the slack above spent, the data of the worst lane at ss may change as
-early as 0.47 ns and settle as late as 9.63 ns after its clock edge at the
-pin. ``hresp`` is tied to OKAY and has no timing arc.
+early as 0.85 ns and settle as late as 8.91 ns after its clock edge at the
+pin. The lanes' worst setup paths end at the enable of a buffer entry's
+clock gate, whose clock comes about 0.9 ns before the entry's registers. ``hresp`` is tied to OKAY and has no timing arc.
 
 The timing models leave out the exceptions that end on inner pins, so they
 time ``rst_n`` as a synchronous input of ``core_clk`` and the lane clocks,
@@ -326,8 +349,8 @@ The block has two modes. Every exception below has its reason written above
 it in the block's constraints, and the hand-off carries each mode as the
 timer resolved it. Neither mode has clock groups, multicycle paths or a
 blanket false path. The crossing check, the timing and the electrical checks
-named as covers passed in the whole sign-off signoff-4. The Gray-bus report
-is that of handoff-3, and the bench runs are the top-level bench's.
+named as covers passed in the whole sign-off signoff-6. The Gray-bus report
+is that of handoff-5, and the bench runs are the top-level bench's.
 
 Functional mode (``func``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -555,19 +578,17 @@ arrays.
      - 91
    * - 5, 6, 7
      - ``core_clk``
-     - 1,117, 1,118, 1,118
+     - 1,118, 1,117, 1,118
 
-The chains hold all 4,743 flops of release 1.1 and, in chain 7, the spare
-flop that holds ``ERROR.word_drop`` in release 1.2 (see ECO of release 1.2).
-No other spare flop is on a chain (scan chain report of the ECO layout, run
-signoff-5).
+The chains hold all 4,744 flops of revision 1.2, ``ERROR.word_drop``'s among
+them, and no spare flop (scan chain report of run signoff-6).
 The chip connects each ``scan_in`` and ``scan_out`` to its test controller,
 drives ``scan_clk``, ``scan_en`` and ``test_mode`` from it, and holds
 ``test_mode`` and ``scan_en`` low in functional operation. In the flow's
-final timing report of signoff-4's layout, shift mode leaves 15.760 ns of
-setup slack and 0.452 ns of hold slack at ss, and 17.556 ns and 0.142 ns at
-ff. The scan shift simulation passed on every chain of commit 12b538b's final
-netlist (run signoff-4).
+final timing report of signoff-6's layout, shift mode leaves 16.290 ns of
+setup slack and 0.485 ns of hold slack at ss, and 17.730 ns and 0.115 ns at
+ff; sign-off reads +0.075 ns of hold at ff. The scan shift simulation passed
+on every chain of commit 4505255's final netlist (run signoff-6).
 
 Shift mode times the functional data pins too, because the scan flops'
 hold checks on D have no condition in the kit's Liberty, and with every
@@ -587,8 +608,8 @@ has the same 17 spares and one ``conb_1`` tie cell, 211.5 um² in three rows
 of about 45 x 8 um. Every spare input is tied to the island's tie cell
 through one net from its low output, and every spare output is open. The
 spares are fixed in place, lie on no clock tree and no scan chain, and take
-part in no timing path, except the 12 that release 1.2 uses (see ECO of
-release 1.2). The Vitebsk-CSM implementation plan, Spare cells,
+part in no timing path. All of them are free in release 1.3; release 1.2
+used 12 (see ECO of release 1.2). The Vitebsk-CSM implementation plan, Spare cells,
 derives the mix, the count and the places.
 
 .. list-table::
@@ -643,8 +664,12 @@ over the outline, the macros and the lane bands, with their names.
        ``lane3e`` 2,687.9, ``ne`` 2,920.4
    * - Channels beside macro row 1, upper
      - 1,471.4
-     - ``ch0r1n`` 139.7, ``ch1r1n`` 822.7, ``ch2r1n`` 1,499.4, ``ch3r1n``
-       2,176.4, ``ch4r1n`` 2,857.4
+     - ``ch0r1n`` 139.7, ``ch1r1n`` 822.7, ``ch2r1n`` 1,499.4, ``ch4r1n``
+       2,857.4
+   * - Register file, beside macro row 1
+     - 1,370.7
+     - ``ch3r1m`` 2,178.1, among the read mux and the status registers, in
+       place of release 1.2's ``ch3r1n``
    * - Channels beside macro row 1, lower
      - 1,131.4
      - ``ch0r1s`` 139.3, ``ch1r1s`` 824.4, ``ch2r1s`` 1,501.2, ``ch3r1s``
@@ -669,7 +694,7 @@ over the outline, the macros and the lane bands, with their names.
 
 The x and y figures are the mean of the lower-left corners of the island's
 cells. Every register lies within 300 um of an island centre, counted along
-x and y (275 um at most in the spare-cell report of run signoff-4).
+x and y (291.9 um at most in the spare-cell report of run signoff-6).
 
 Connecting a spare
 ~~~~~~~~~~~~~~~~~~
@@ -715,6 +740,10 @@ Only the metal and via layers of the nets that the fix touches may change.
 
 ECO of release 1.2
 ------------------
+
+This section describes release 1.2, for a chip that still carries it.
+Release 1.3 has the same function from its RTL, on a new layout whose spares
+are all free. The figures below are those of release 1.2's layout.
 
 Release 1.2 adds ``ERROR`` bit 4, ``word_drop`` (W1C), set by every word drop
 that ``DROP_COUNT[N]`` counts, and reads ``ID`` as 0x4353_4D32, where release
@@ -860,9 +889,9 @@ or when the Gray-bus or clock-tree report shows a fault or a missed limit.
      - The Gray-bus and clock-tree reports of the routed layout, and each
        corner's clock arrivals and port slack
 
-In the read-back of handoff-3 the block's 5% derates were applied at the top,
+In the read-back of handoff-5 the block's 5% derates were applied at the top,
 to the models as to any cell, and the models then matched the routed netlist
-within 9 ps at ss and 3 ps at ff. The chip should apply its derates to the
+within 8 ps at ss and 2 ps at ff. The chip should apply its derates to the
 models the same way.
 
 The following were not checked.

@@ -367,23 +367,41 @@ Each domain's clock passes a ``csm_clock_mux`` at its root, which selects
 register banks are written through ``csm_clock_gate`` cells, whose scan
 enable comes from ``scan_en``.
 
-The trees are built in ``func`` alone. Each clock gate is first copied until
-a copy drives at most three registers within 60 um, and each copy sits among
-its registers, so the gated nets need no tree. A copy's delay grows with the
-registers it drives, and the tree reaches every copy at about the same time,
-so small copies keep the gated registers close to the others.
-The copies have a cost. In the release 1.0 layout (run signoff-3) the
-89 gates of the RTL and 4 more that synthesis made became 1,165
-``sdlclkp_4`` cells, 1,072 of them copies. They take 26,238 um², 9% of the
-cell area, where 93 gates would take 2,095 um². At ss with the workload's
-activity they draw 2.22 mW, 21% of the 10.67 mW of clock power and 2% of the
-block's 106.78 mW. The copies are of drive 4 because each drives its leaf
-net without a tree. Swapped to ``sdlclkp_2`` or ``sdlclkp_1`` in sign-off's
-power run of the same layout, they would save 2,915 or 4,373 um² and only
-0.18 or 0.21 mW, without a check of slew or skew. Of the gates' 2.22 mW,
-2.13 mW is internal power, which a smaller drive hardly changes, so power
-would come back only with fewer copies. We keep the copies as built in this
-release.
+The trees are built in ``func`` alone. Each clock gate drives a tree of its
+own, which the tree builder makes beneath it, an inverter pair and a leaf
+level, and balances against the ungated registers by counting the gate and
+its tree. A gate is copied only where its registers span more than 600 um,
+width and height added, and each copy stands at the middle of its share. In
+the layout of release 1.3 the 93 gates of the RTL and 12 copies drive 2,301
+of the 4,744 registers (1,065 of ``core_clk``, 288 of each lane clock and 84
+of ``hclk``). The clock muxes stay at their pins while the trees are built,
+so that each tree starts there. The builder would move the core mux toward
+the die centre, and the tree then ran up from the south pin and down again
+to the registers of the south.
+
+A gated tree takes about 1.0 ns at ss from the gate's clock pin to its
+registers, against 0.35 ns for an ungated leaf, so the builder delays the
+ungated branches to match, and the core tree reaches about 3.2 ns of
+insertion at ss where the copies of release 1.2 had 2.9 ns. A gate that
+stands above its tree also sees its clock about 1.0 ns before its
+registers, and its enable has that much less of the cycle. The worst enable
+path at ss in ``func`` keeps over 3.5 ns of slack (Power and area recovery).
+The gates are kept at ``sdlclkp_4`` and out of later repair, because the
+builder balanced each tree against the gate's delay. With ``sdlclkp_2`` the
+gated trees came 0.3 ns later and the core tree missed its target.
+
+The 16 SRAM clock pins join the core tree after it is built. A pin within
+100 um of an ungated register joins that register's leaf net, with a diode
+beside the pin: a met3 branch of such a net reached ``clk0`` of an SRAM from
+the net's met4 alone and broke sign-off's side-area antenna limit (462
+against 400), which the flow's own antenna check did not report. A far pin gets
+a branch of its own, a ``clkbuf_1`` on a trunk net of the registers' edge at
+least 1.0 ns ahead of them, a ``clkbuf_8`` beside it for the long wire and a
+``clkbuf_4`` beside the macro, and then delay cells until it lies within
+0.05 ns of the registers' median arrival at ss. The ECO stage repeats the
+padding on the extracted wires. Branches fed from the nets above the leaves,
+as in release 1.2, loaded those nets, and their registers and the far pins
+came up to 0.13 ns late and set the core skew.
 
 ``scan_clk`` gets a buffer at its pin and a chain of repeaters about 400 um
 apart to each of the six muxes. Delay cells on the shorter branches then
@@ -401,9 +419,14 @@ limit, so that placement changes and routing do not take it over. The
 targets are 0.54 ns for ``core_clk`` and 0.45 ns for each lane clock, at ss,
 counted as the clock report counts them: the latest late arrival at a sink
 less the earliest early one. The 5% derates make that count exceed the
-spread of the tree by a tenth of its mean insertion, about 0.25 ns on
-``core_clk`` and 0.15 ns on a lane clock, so a shorter tree also has less
-skew. The clock tree stage stops when a tree misses its target.
+spread of the tree by a tenth of its mean insertion, about 0.32 ns on
+``core_clk`` with the gated trees and 0.17 ns on a lane clock, so a shorter
+tree also has less skew. The clock tree stage stops when a tree misses its
+target. With the gated trees the core tree has less room than before: in the
+trial layouts it met its target at 0.47 to 0.53 ns, missed it at 0.55 to
+0.72 ns before the SRAM branches were changed, and routing added up to
+0.16 ns, which the padding of the far SRAM pins on the extracted wires takes
+back in part (run power-2).
 
 Crossings
 ---------
@@ -518,7 +541,8 @@ the lane inputs count from the lane clock at the pin.
      - 5.4 ns
      - 11.574 - 0.348 - 5.8
      - Drives the output register's load enable and the FIFO pop directly.
-       The worst setup path of ``func`` at ss, +1.29 ns (run signoff-4)
+       +1.62 ns at ss into the credit count (run signoff-6), +1.29 ns in
+       release 1.1 (run signoff-4)
    * - AHB-Lite inputs and outputs
      - 10.4 ns
      - 20 - 0.6 - 9.0
@@ -536,23 +560,34 @@ the lane inputs count from the lane clock at the pin.
      - 11.574 - 0.348 - 6.4, less the capture setup
      - Capture register beside the macro, a buffer at each data pin
 
-``out_ready`` is the path that a faster core clock would miss first. It
-enters at 5.8 ns after the mean clock arrival and passes the input buffer,
-four inverting stages and two full adders of the framer's credit count into
-``u_framer.credit_q``, whose clock arrives 0.25 ns before the mean. In run
-signoff-4 its data path takes 3.24 ns and leaves +1.29 ns at ss. In release
-1.0 (run signoff-3) the same cone ended in ``u_framer.pending_q[1]`` through
-two full adders with +1.614 ns. The full adders alone take about 1.8 ns at
-ss, so a faster core clock needs this count moved off the ``out_ready``
-path rather than sized.
+``out_ready`` enters at 5.8 ns after the mean clock arrival and passes the
+input buffer, four inverting stages and two full adders of the framer's
+credit count into ``u_framer.credit_q``. In release 1.0 (run signoff-3) the
+cone stood beside the pin and ended in ``u_framer.pending_q[1]`` with
++1.614 ns at ss. In release 1.1 placement drew the credit and pending
+registers and their adders to about (2,094, 1,430) um in ch3, and in the
+first layout of revision 1.2 to (2,210, 898) um, 1,500 um from the pin,
+beside the read multiplexer that feeds the FIFO. The data path grew to
+3.24 ns and the slack fell to +1.29 ns, and in that first layout to
++1.06 ns on the flow's extraction (run power-2, trial 1).
+
+The cone's registers (the output registers, the FIFO pointers and the
+pending and credit counts) now stand in a region of 150 x 150 um at the top
+of ch4, the free corner nearest the output pins, with every gate that feeds
+only them. Its data path takes 2.80 ns at ss and the path keeps +1.62 ns
+(run signoff-6), back above release 1.0's +1.614 ns. The worst setup path of
+``func`` at ss is now in the pacer, +1.598 ns. The full adders alone take
+about 1.8 ns at ss, so a faster core clock still needs this count moved off
+the ``out_ready`` path rather than sized.
 
 The lane hold check needs the capture clock's insertion plus 0.05 ns to stay
 under 1.5 ns plus the input path, at each corner. At the 3.0 ns insertion
 target every one of the 76 lane inputs would need an input path of about
 1.55 ns or more, so we hold the lane insertion near 1.2 ns instead. The
-routed lane trees came to 1.63 to 1.89 ns at ss (run clock-3) and to 1.55
-to 1.67 ns in release 1.1 (run signoff-4), above that plan, and hold repair pads the lane inputs for the difference. Their worst
-hold slack at ff is +0.152 ns.
+routed lane trees came to 1.63 to 1.89 ns at ss (run clock-3), to 1.55 to
+1.67 ns in release 1.1 (run signoff-4) and, with a tree beneath each buffer
+entry's gate, to 1.79 to 1.90 ns in release 1.3 (run signoff-6), above that
+plan, and hold repair pads the lane inputs for the difference.
 
 The SRAM figures are estimates, because the macro has a typical timing view
 only and is derated by 10% at every corner. Read data follows the falling
@@ -674,7 +709,9 @@ lane n's pins.
      - Write registers of lanes 2 and 3
    * - ch4
      - Column 3 and east edge
-     - Read side of lane 3
+     - Read side of lane 3, and at its top the framer's output registers,
+       FIFO pointers and credit count in a region of 150 x 150 um beside
+       the output pins
 
 At the planned outline the five channels have about 1,284 um between them,
 and the three bands about 474 um of height. The macros block met1 to met4, so
@@ -758,15 +795,17 @@ gets its own buffer tree.
 
 Case analysis holds ``test_mode`` and ``scan_en`` in both modes, so the timer
 gives their cones no slew. Sign-off still judges the slew of every net, and
-the copies of each clock gate spread the leaves of the ``scan_en`` tree over
-the gate's unit. Slew and load repair therefore runs with both ports free,
+the clock gates' test enables spread the leaves of the ``scan_en`` tree over
+the units. Slew and load repair therefore runs with both ports free,
 and the case analysis is set again for timing repair.
 
 Hold repair
 -----------
 
-Hold is repaired after the clock tree and again at global route, at ss and
-ff of both modes at once, to a margin of 0.15 ns. Shift mode defines only
+Hold is repaired at ss and ff of both modes at once, after the clock tree
+and at global route, and a last time on the extracted wires of the ECO stage.
+Each repair pads only the ends under its margin and keeps nothing in hand at
+the others. Shift mode defines only
 ``scan_clk``, which clocks every domain. The scan flops' data pins keep
 their hold checks while ``scan_en`` is high, because the kit's Liberty gives
 those checks no condition. Shift mode therefore times every crossing of
@@ -775,64 +814,166 @@ those checks no condition. Shift mode therefore times every crossing of
 paths in a capture cycle with every domain on ``scan_clk`` (``test_mode``
 high, ``scan_en`` low), which the constraints do not time on their own.
 
-We accounted for every hold cell of the release 1.0 layout (run signoff-3)
-by the paths that need it. A cell counts as needed by a path when the path's
-hold slack without it falls below the 0.15 ns margin, at ff in every case.
+The margins come from the measured gap between the flow's hold slack and
+sign-off's at ff, end by end, on release 1.1's layout. Over the ends that the
+flow saw within 0.1 ns of its margin on global routes, the flow read hold up
+to 0.044 ns more optimistic than sign-off in ``func`` and 0.037 ns in
+``shift``; on the flow's own extraction the gap was at most 0.023 and
+0.037 ns on ordinary ends. With sign-off's aim of +0.05 ns and about 0.03 and
+0.02 ns for the change between layouts, the margin is 0.12 ns on global
+routes and 0.11 ns on the extraction. Over all ends the gap reached 0.135 ns
+on global routes, where the flow prices wires with one set of values at both
+corners, but those ends had more slack, and a margin set from them (0.23 ns)
+would have padded 1,379 ends that sign-off passes. Output holds of ``hrdata``
+in ``shift`` read about 0.16 ns worse in the flow than at sign-off, which
+times them against the early arrival at the port's reference pin where the
+flow takes the late one.
+
+Sign-off's hold WNS of release 1.3 is +0.075 ns (``shift`` at ff). The hold
+cells of its layout (run signoff-6) are accounted for below by the paths that
+need them at the flow's 0.12 ns margin, timed at ff with sign-off's
+parasitics and sign-off's way of timing output holds. A cell counts as needed
+by a path when the path's hold slack without it falls below the margin.
 
 .. list-table::
    :header-rows: 1
 
    * - Cells
      - Paths that need them
-     - Without them
-   * - 45 (24 ``dlygate4sd3_1``, 11 ``clkbuf_1``, 10 ``clkdlybuf4s50_1``)
-     - ``func``: 32 on AHB-Lite inputs into ``hclk`` registers, 6 on reset
-       removal (two on ``hresetn``), 7 on scan hops
-     - ``func`` fails hold at every corner, -0.158 ns at ff
-   * - 86 (58 ``dlygate4sd3_1``, 24 ``clkdlybuf4s50_1``, 4 others)
-     - ``shift`` only: 38 on ``hclk`` to ``core_clk`` crossings (held
-       address, strobes, write data and request), 38 on lane to ``core_clk``
-       crossings (buffer entries into the word registers), 8 on ``hrdata``
-       outputs, 2 on lane inputs
-     - ``shift`` fails hold at ff on 40 crossings, -0.151 ns
-   * - 302 (232 ``clkbuf_1``, 43 ``buf_2``, 12 ``buf_1`` and others)
-     - The same kinds of paths, mostly in ``shift``. No single one is needed
-       for the margin
-     - Worst ``shift`` hold at ff falls from 0.140 to 0.029 ns, and nothing
-       fails
-   * - 0
-     - No path of any mode
-     -
+     - Added at
+   * - 11
+     - ``func`` paths
+     - 4 at the clock tree, 7 on global routes
+   * - 145
+     - ``shift`` paths alone, most of them the crossings that ``shift``
+       times as paths of one clock
+     - 53 at the clock tree, 69 on global routes, 23 on the extraction
+   * - 151
+     - No path at the margin
+     - 103 at the clock tree, 41 on global routes, 7 on the extraction
 
-The cells named in the review of release 1.0 are of the second kind. The
-0.98 ns ``dlygate4sd3_1`` ahead of ``u_lane1_rx.word_tag_q[0]`` leaves that
-shift-mode path 0.473 ns at ff, and 0.126 ns without it. The delay gates on
-``u_regs.u_bridge.held_wdata`` hold the ``hclk`` to ``core_clk`` paths of
-shift mode, and 37 of those 38 cells are needed for sign-off to pass at all.
-No hold cell serves a path that no mode times, so none was removed. Note
-that the repair did not reach its own margin either. With every cell in
-place the worst shift-mode hold at ff is 0.140 ns, under the 0.15 ns aim, so
-the cells of the third kind buy margin on timed paths rather than none.
+No hold cell stands on a path that no mode times. The 151 of the last row
+were added where the flow's timing read an end under its margin and
+sign-off's does not, two thirds of them by the repair after the clock tree,
+on placement estimates. A trial without that repair (run power-2, trial 18)
+had 253 hold cells and a sign-off hold WNS of +0.066 ns, but its routed core skew
+rose to 0.593 ns against the 0.6 ns limit, and it was not taken.
 
-The release 1.1 layout (run signoff-4) has 411 hold cells, accounted for
-the same way. 46 are needed by ``func`` paths, 89 by ``shift`` paths alone
-(39 on the ``hclk`` to ``core_clk`` crossings and 40 on the lane to
-``core_clk`` crossings among them), 276 serve the margin alone and none
-stands on a path that no mode times. No spare cell lies on any hold path.
-Without the second kind, shift-mode hold at ff fails on 41 endpoints
-(-0.099 ns), and without the third it falls to 0.034 ns. The delay gate
-ahead of ``u_lane1_rx.word_tag_q[0]`` is gone in this layout. 33 delay cells
-stand on the lane word registers' data inputs, 30 of them needed by the
-shift-mode crossings, and the 24 cells on the paths from
-``u_regs.u_bridge.held_wdata`` into the core are all needed for shift mode to
-pass.
+Release 1.1's layout (run signoff-4) had 411 hold cells: 46 needed by
+``func`` paths, 89 by ``shift`` paths alone and 276 by no path at its
+0.15 ns margin, because the repair also padded ends that already met it
+(run power-1).
 
-The third kind comes from the repair itself, which also pads endpoints that
-just meet the margin. A repair that pads only endpoints under the margin
-left 201 hold cells instead of 433 on a rerun of the release 1.0 flow, with
-``func`` unchanged and the worst shift-mode hold at ff down from 0.140 to
-0.085 ns. That trade is left for a later release, because it spends hold
-margin on the shift-mode crossings.
+Power and area recovery
+-----------------------
+
+Release 1.3 lays out revision 1.2 anew and recovers the power and area that
+release 1.0 spent on clock gate copies and hold repair, at the same 86.4 MHz
+and with no setup margin given away. Release 1.2's layout draws 106.67 mW at
+ss with the workload and takes 295,601 um² of cells (run power-1). Of the
+power, 86.33 mW is the SRAMs' (their Liberty clock-pin energy and the
+specification's 6 mW each), 10.67 mW the clock network, 7.85 mW the
+registers and 1.82 mW the other logic. The 93 gates and their 1,089 copies
+take 26,620 um² and 2.26 mW, and the 411 hold cells 2,500 um². The goals are
+at most 104.5 mW, 9.0 mW of clock power and 280,000 um², with setup at ss in
+``func`` no worse than release 1.2's +1.290 ns and sign-off's hold WNS at
+least +0.05 ns at every corner of both modes. They stand as goals in the
+sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Saving
+     - Expected from run power-1
+     - Cost
+   * - Clock gates with a tree beneath each, copied only past a 600 um
+       span (Clocks and modes)
+     - About 1,080 fewer gate cells, 24,000 um² less gate area against
+       about 6,000 um² of tree buffers beneath the gates, and 2 to 3 mW less
+       clock power: the copies' 2.26 mW, and most of the 2.00 mW that the
+       main tree's nets switched into 1,089 gate clock pins, since a gated
+       tree switches only while its gate is enabled
+     - The core tree 0.3 to 0.5 ns deeper at ss, about 0.03 to 0.05 ns more
+       of the skew count from the derates, and skew targets met with less
+       room. Each gate sees its clock about 1.0 ns before its registers, so
+       its enable has that much less of the cycle. Deeper lane trees
+       (1.6 to 1.8 ns) widen the lane inputs' hold padding
+   * - Hold padded only under a margin derived from the measured gap to
+       sign-off (Hold repair)
+     - The 276 cells that served the 0.15 ns margin alone, about 1,200 um²
+       and 0.01 mW
+     - Sign-off's hold WNS falls from +0.118 ns towards the +0.05 ns goal,
+       and the last repair moves to the ECO stage on extracted wires
+   * - Setup repair that changes only the cells of failing paths on global
+       routes, the slack beyond the margin given to area and power, and
+       setup repaired to the margin on the extracted wires
+     - Part of the 29,745 um² and 1.02 mW of cells of drive 4 and more off
+       the clock tree, 2,088 of them timing repair buffers, which the
+       repair sized on paths that met
+     - None beyond the margin: every repair keeps 1.35 ns at ss in hand
+   * - ``out_ready``'s cone at its pin (Port budgets)
+     - No power or area; back towards release 1.0's +1.614 ns on that path
+     - Up to 19 core registers more in the north-east corner, the farthest
+       from the core clock's pin
+
+Each idea was judged after the clock tree, by the tree stage's skew count
+and sign-off's power check on the routed trial (run power-2). The flow's own
+power report on the workload (``make flow-power``) came later. On the layout
+of release 1.3 it reads 103.28 mW after the clock tree and 103.81 mW on
+global routes, against sign-off's 103.84 mW (run signoff-6).
+
+The result, from run signoff-6 against run signoff-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Power at ss, workload (mW)
+     - 106.671
+     - 103.844
+   * - Clock power (mW)
+     - 10.670
+     - 7.815
+   * - Cell area (um²)
+     - 295,601
+     - 277,828
+   * - Clock gate cells (area, um²)
+     - 1,182 (26,620)
+     - 105 (2,365)
+   * - Hold cells
+     - 411
+     - 307
+   * - Setup WNS at ss in ``func`` (ns)
+     - +1.290
+     - +1.598
+   * - Hold WNS, worst corner and mode (ns)
+     - +0.118
+     - +0.075 (``shift`` at ff)
+
+The gates and their copies now draw 0.205 mW, and the trees beneath them
+0.170 mW, since they toggle only while their gates are enabled. The core
+tree above the gates draws 6.22 mW, against 6.41 mW in release 1.2, and the
+far SRAM pins' branches 0.40 mW, against 0.18 mW for the pairs of release
+1.2. Sign-off's hold WNS of +0.075 ns is in ``shift`` at ff, on a crossing
+that shift mode times as a path of one clock. The worst clock-gate enable
+path at ss in ``func`` runs from ``lane1_ctrl[0]``, 7.0 ns into the lane
+cycle, into the gate of ``u_lane1_rx.g_entry[4]``, whose clock arrives at
+0.82 ns, about 0.9 ns before the lane's registers, and keeps +2.045 ns. The
+worst enable of a core gate, in store 2's descriptor queue, keeps +3.65 ns
+on the flow's extraction.
+
+The repair changes gave no area of their own. The saving of area is the
+gates' (24,255 um²) less the trees beneath them (6,414 um²), and the
+repair's cells grew by 1,461 um² with the setup margin (run signoff-6, the
+classes of run power-1 measured again).
+
+Not taken: the SRAMs' clock pins draw 38.18 mW of internal power, 4.77 mW a
+macro, because the view charges both clock pins on every edge whether the
+macro is selected or not. Only the RTL can recover it, with a clock gate on
+each macro's clocks enabled by its chip selects, which changes the SRAM
+timing and the RTL and is left for a later release.
 
 Spare cells
 -----------
@@ -948,15 +1089,21 @@ a ``buf_2`` or by a ``nand2_1``:
      - 0.99 ns
 
 We set the reach to 300 um, counted along x and y from a register to the
-centre of its nearest island. From a driver of drive 2 or more, a fix at that
+centre of its nearest island. The same reach holds for a tap, the point of an
+existing net that a fix connects to a spare, counted from the tap's driver
+to the island, since the branch costs the same there. The ECO of release 1.2
+tapped lane 1's drop event 402 um from its ``inv_4``, past the reach, because
+no point of that net lay nearer (Vitebsk-CSM design review, DR-23); such a
+fix takes the net behind a repeater nearer the island, or its own ``buf_4``
+relay. From a driver of drive 2 or more, a fix at that
 distance costs about 0.8 ns at ss and keeps the slew of the new branch under
 the 0.6 ns that the routing repair aims at (a fifth inside the 0.75 ns
 limit). The table counts the branch alone. A tapped net that already drives
 a long wire ends higher: three ``inv_2`` nets of the release 1.2 ECO reached
 0.60 to 0.62 ns at 119 to 263 um, still inside the limit (Vitebsk-CSM design
-review, DR-24). That fits in
-the worst setup slack of ``core_clk`` (the ``out_ready`` path, see Port
-budgets), and the lane domains have over 2.5 ns.
+review, DR-24). That fits in the worst setup slack of ``core_clk``
+(+1.598 ns at ss in release 1.3, see Port budgets), and the lane domains have
+over 2.5 ns.
 
 Most of the design's gates are of drive 1, and a drive-1 driver breaks the
 slew limit on a branch of 300 um. A fix that taps a net of a drive-1 driver
@@ -994,6 +1141,11 @@ places from the macros and lane bands as placed.
      - Channels ch0 to ch4 (read control and capture, write registers,
        pacer and deskew in ch2)
      - Channel centre, a quarter and three quarters up each macro row
+   * - ``ch3r1m``, in place of ``ch3r1n``
+     - The register file's read mux and status registers (``ERROR``, the
+       drop, bad-chunk and frame counters), which placement puts in ch3
+       beside row 1
+     - Channel centre, 0.6 of the way up row 1
    * - ``ch0gap`` to ``ch4gap``
      - Channel crossings of the gap band
      - Channel centre, middle of the gap
@@ -1006,10 +1158,16 @@ places from the macros and lane bands as placed.
 
 The lane bands, the channels and the gap hold almost every register, and
 the south islands and the ch0 and ch4 islands serve places with few
-registers today, where a fix could still need cells. In the routed layout of
-run signoff-4 every register lies within 275 um of an island, against the
-reach of 300 um. The farthest are capture registers of store 2 beside
-``ch2r2n``. The picture ``doc/images/spares.png`` shows the islands.
+registers today, where a fix could still need cells. The ECO of release 1.2
+took its 12 spares from ``ch3r1s`` and ``ch3gap`` beside the register file,
+and ``ne`` served none of it (see ECO of revision 1.2). In release 1.3 the
+register file's status registers lie about (2,150 to 2,280, 1,280 to
+1,480) um, so ``ch3r1m`` at (2,180, 1,372) um stands among them in place of
+``ch3r1n`` at the top of the channel, and ``ne`` stays for the AHB-Lite
+bridge and the framer's output registers in the north-east. Every register
+lies within 292 um of an island in the routed layout of run signoff-6,
+against the reach of 300 um; the farthest is a capture register of store 1
+beside ``ch2r2s``. The picture ``doc/images/spares.png`` shows the islands.
 
 .. image:: images/spares.png
 
@@ -1092,10 +1250,13 @@ ECO of revision 1.2
 ~~~~~~~~~~~~~~~~~~~
 
 Revision 1.2 adds ``ERROR.word_drop`` and reads ``ID`` as 0x4353_4D32 (see
-the interface specification). Release 1.2 makes that change in metal alone
-on the routed database of release 1.1, with 12 spares of two islands. The
-patch list ``eco/patch_list.txt`` names each spare, its function and the net
-of every pin.
+the interface specification). Release 1.2 made that change in metal alone
+on the routed database of release 1.1, with 12 spares of two islands, and
+its patch list named each spare, its function and the net of every pin
+(``eco/patch_list.txt`` of release 1.2's commit). Release 1.3 has the change
+in the RTL and lays it out anew, so every spare is free again, and the ECO
+stage and the checks that read a patch list keep their bad cases in
+``make checks-cases`` for the next metal-only fix.
 
 We began with the north-east island, beside the AHB-Lite bridge, the access
 registers and ``read_data``. It does not serve. The flag's inputs and the

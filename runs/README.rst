@@ -230,6 +230,46 @@ area without taps and macros.
      - 0
      - 25,215
      - 295,601
+   * - power-2
+     - 2bc2302 to e1bd052
+     - nineteen trial layouts of revision 1.2 with gated clock trees and repair to margins, working checkout
+     - +1.004 to +1.882 (flow)
+     - 0
+     - not run before trial 14
+     - not reported
+     - 0
+     - 23,694 to 25,602
+     - 276,325 to 300,292
+   * - signoff-6
+     - 4505255
+     - revision 1.2 laid out anew, whole sign-off with the power, area, setup and hold goals and own checks, clean checkout
+     - +1.598
+     - 0
+     - +0.075
+     - not reported
+     - 0
+     - 24,125
+     - 277,828
+   * - handoff-5
+     - 4505255
+     - hand-off views, read back, on the signoff-6 layout
+     - +1.598
+     - 0
+     - +0.075
+     - not reported
+     - 0
+     - 24,125
+     - 277,828
+   * - release-4
+     - 4505255
+     - release run on the signoff-6 layout
+     - +1.598
+     - 0
+     - +0.075
+     - not reported
+     - 0
+     - 24,125
+     - 277,828
 
 Records
 -------
@@ -256,3 +296,9 @@ Records
 - signoff-5.rst: release 1.1 rebuilt and the ECO signed off, from a clean checkout.
 - handoff-4.rst: hand-off views on the ECO layout, and the views read back.
 - release-3.rst: the release run of version 1.2.
+- power-1.rst: the power and area of release 1.2 by class of cell, the baseline of release 1.3.
+- power-2.rst: the trial layouts of revision 1.2 with gated clock trees, SRAM clock branches and
+  repair to margins.
+- signoff-6.rst: revision 1.2 laid out anew and signed off with the goals, from a clean checkout.
+- handoff-5.rst: hand-off views on the signoff-6 layout, and the views read back.
+- release-4.rst: the release run of version 1.3.
