@@ -913,8 +913,8 @@ sign-off configuration.
      - None beyond the margin: every repair keeps 1.35 ns at ss in hand
    * - ``out_ready``'s cone at its pin (Port budgets)
      - No power or area; back towards release 1.0's +1.614 ns on that path
-     - Up to 19 core registers more in the north-east corner, the farthest
-       from the core clock's pin
+     - The framer's 46 output, FIFO pointer and count registers in the
+       north-east corner, the farthest from the core clock's pin
 
 Each idea was judged after the clock tree, by the tree stage's skew count
 and sign-off's power check on the routed trial (run power-2). The flow's own
@@ -964,10 +964,26 @@ cycle, into the gate of ``u_lane1_rx.g_entry[4]``, whose clock arrives at
 worst enable of a core gate, in store 2's descriptor queue, keeps +3.65 ns
 on the flow's extraction.
 
-The repair changes gave no area of their own. The saving of area is the
-gates' (24,255 um²) less the trees beneath them (6,414 um²), and the
-repair's cells grew by 1,461 um² with the setup margin (run signoff-6, the
-classes of run power-1 measured again).
+The saving of area is the gates' (24,255 um²) less the trees beneath them
+(6,414 um²); the repair's cells grew by 1,461 um² with the setup margin (run
+signoff-6, the classes of run power-1 measured again). The oversized cells
+that run power-1 found off the clock tree were not made smaller, class by
+class:
+
+- Timing repair buffers (4,969 in release 1.2, 5,115 now, 29,000 to
+  31,000 um², 0.93 mW). Most are the placer's own slew repair on long nets
+  across the channels, where a smaller buffer breaks the slew limit.
+  Power recovery after repair took 612 um² on the global routes of trial 9
+  (run power-2) and runs in the flow after each repair; a setup repair that
+  sized every cell together, most of them on paths that met, is what the
+  margin would have added, and the repair on global routes now changes only
+  the cells of failing paths.
+- Resized synthesis cells (1,153 and 9,057 um², now 1,198 and 10,057 um²).
+  They grew with the setup margin of 1.35 ns, which this release keeps.
+- Port buffers (0.39 mW). The port budgets count from the pins, and the
+  buffers stay.
+- Clock tree cells. The builder sizes them by load within its slew aim, and
+  gates below ``sdlclkp_4`` made the gated trees 0.3 ns later.
 
 Not taken: the SRAMs' clock pins draw 38.18 mW of internal power, 4.77 mW a
 macro, because the view charges both clock pins on every edge whether the
@@ -1326,8 +1342,14 @@ engineer other than the RTL's author.
        ±300 ppm lanes in bursts and spread, with some words under cut-through,
        and prints ``FIGURE line_cycles`` (goal at most 2,000) and
        ``FIGURE latency_cycles`` (goal at most 10). The other runs cover the
-       design review's cases
+       design review's cases. The testbench is locked from release 1.3 on
      - CI, and sign-off on RTL and netlists
+   * - Assertions in the register file (``rtl/csm_reg_file.sv``)
+     - That an event sets its ``ERROR`` bit on the next edge, with or
+       without a W1C clear in its cycle, and that a clear alone clears it.
+       They stand in the RTL because sign-off's design check bars a bench
+       from reaching inside the design, and they add no logic
+     - Every bench run; sign-off's planted faults
    * - Full 720-line frame
      - No underflow and a steady pacer model over a whole frame
      - Outside CI
@@ -1348,8 +1370,14 @@ engineer other than the RTL's author.
      - No control output is unknown after reset
      - ``make signoff``
    * - Clock skew and insertion
-     - Each domain against its targets, SRAM clock pins included
+     - Each domain against its targets, SRAM clock pins included, and the
+       sinks behind clock gates counted
      - ``make signoff``
+   * - Power by stage and by class
+     - The flow's power on the workload from a stage database
+       (``make flow-power``), and sign-off's power and area of each cell by
+       class, matched to sign-off's totals (``make power-classes``)
+     - By hand, on a layout
    * - Gray-bus report
      - Every Gray pointer bit and spread on the routed design at both corners
      - ``make signoff``

@@ -188,6 +188,9 @@ Known weaknesses, none of them a failing check:
 - The flow's own antenna check did not see the side-area fault on an SRAM clock pin's met3 branch
   that sign-off's found in a first clean run of release 1.3; the diodes beside the SRAM clock
   pins cure that one case, and nothing in the flow checks side-area ratios.
+- The oversized cells off the clock tree that run power-1 found (timing repair buffers, resized
+  cells, port buffers) were not made smaller beyond what the flow's power recovery took; the
+  plan, Power and area recovery, gives the reason for each class.
 - The SRAMs' clock pins draw 38.2 mW of the 103.8 mW, on every edge whether selected or not;
   only an RTL clock gate per macro could recover it, and it is left for a later release.
 - The spare-cell report judges the reach from registers to islands, not the distance of a tap
