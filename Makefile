@@ -38,7 +38,7 @@ FORCE:
 
 .DELETE_ON_ERROR:
 .PHONY: signoff handoff handoff-case read-back synth floorplan global-place scan place cts global-route route eco final gds timing layout picture power-sources \
-	check-floorplan check-floorplan-case ci-flow equiv early ci sources signoff-timing clean-flow model proofs
+	design-grade design-grade-case check-floorplan check-floorplan-case ci-flow equiv early ci sources signoff-timing clean-flow model proofs
 
 # LIBRARIES
 $(SRAM_LIB): scripts/sram_liberty.py
@@ -227,14 +227,29 @@ signoff-timing: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 # SIGN-OFF OF THE SOURCES
 # The lock, design.json and every bench run, in a folder of their own. Misses listed in
 # tb/pending leave the verdict open rather than failed.
+# The 100 MHz grade's design description is made from design.json, and its lock, design and bench
+# checks run beside the 86.4 MHz grade's; coverage and mutants are the same RTL and bench.
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
+GRADE_CHECKS ?= lock,design,bench
 
-sources:
+sources: design-grade
 	signoff run signoff/$(DESIGN).toml --only $(SOURCE_CHECKS) --out build/sources
+	signoff run signoff/$(DESIGN)_100.toml --only $(GRADE_CHECKS) --out build/sources_100
+
+design-grade: design.json design_100.json scripts/design_grade.py
+	python3 scripts/design_grade.py --check design.json design_100.json
+
+design-grade-case: design.json design_100.json scripts/design_grade.py
+	mkdir -p build/cases
+	sed 's/"period_ns": 10.0/"period_ns": 10.5/' design_100.json > build/cases/design_100_bad.json
+	if python3 scripts/design_grade.py --check design.json build/cases/design_100_bad.json; then \
+		echo "design grade case: the check passed a description with another period"; exit 1; fi
+	echo "design grade case: failed as expected"
 
 # SIGN-OFF CONSTRAINTS AND TAPS
 early: $(BUILD)/3_place.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def --out build/early
+	signoff run signoff/$(DESIGN)_100.toml --early $(BUILD)/3_place.def --out build/early_100
 
 ci: sources check-floorplan-case ci-flow equiv early
 
@@ -304,6 +319,7 @@ read-back: scripts/read_back.tcl tests/cases/handoff_top.v tests/cases/handoff_t
 signoff: layout
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(if $(RECORD),--record) || status=1; \
+	signoff run signoff/$(DESIGN)_100.toml $(if $(RECORD),--record) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
@@ -528,7 +544,7 @@ checks: gray-report clock-report scan-sim four-state utilization spare-report
 # About three minutes on four cores, one and a half of them in eco-case.
 checks-cases: gray-report-case clock-report-case scan-sim-case four-state-case utilization-case spare-report-case \
 	handoff-case clock-report-patch-case scan-sim-patch-case check-floorplan-patch-case handoff-patch-case \
-	patch-list-case eco-case
+	patch-list-case eco-case design-grade-case
 
 # METAL-ONLY ECO
 # A later fix in metal alone: its RTL and case changes are patches in eco/, applied to a copy of the

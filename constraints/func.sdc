@@ -1,11 +1,17 @@
 # CLOCKS
-create_clock -name core_clk -period 11.574 [get_ports core_clk]
+# The core period is the speed grade's, set by each sign-off configuration and by the flow as
+# CORE_PERIOD_NS: 11.574 ns for 86.4 MHz, 10.0 ns for 100 MHz. Its setup uncertainty is 3% of the
+# period, rounded up to a picosecond (0.348 ns and 0.300 ns).
+if {![info exists ::env(CORE_PERIOD_NS)]} { error "CORE_PERIOD_NS is not set" }
+set core_period $::env(CORE_PERIOD_NS)
+set core_setup_uncertainty [expr {ceil(30.0 * $core_period - 1.0e-6) / 1000.0}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 foreach lane {0 1 2 3} {
     create_clock -name lane${lane}_clk -period 13.329 [get_ports lane${lane}_clk]
 }
 create_clock -name hclk -period 20.0 [get_ports hclk]
 
-set_clock_uncertainty -setup 0.348 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 0.400 [get_clocks lane*_clk]
 set_clock_uncertainty -setup 0.600 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -1,6 +1,11 @@
 # DESIGN
 set design vitebsk_csm
 set thread_count 8
+# The layout closes at the faster speed grade, 100 MHz, and serves 86.4 MHz as it stands. The
+# constraints read the core period from CORE_PERIOD_NS; a report that times the layout at the other
+# grade sets it again after this file.
+set core_period_ns 10.0
+set ::env(CORE_PERIOD_NS) $core_period_ns
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
 
@@ -150,9 +155,9 @@ set scan_clock_fine sky130_fd_sc_hd__clkbuf_2
 set scan_clock_coarse 0.9
 set scan_clock_tolerance 0.15
 set scan_clock_passes 12
-# Every setup repair keeps release 1.2's +1.29 ns at ss in hand for a faster speed grade, with 60 ps
-# for the gap to sign-off. Slack beyond it goes to area and power.
-set setup_margin 1.35
+# Every setup repair works at 100 MHz to 0.15 ns above zero at ss: 60 ps for the gap to sign-off
+# and the rest for the change between stages. Slack beyond it goes to area and power.
+set setup_margin 0.15
 # Hold margin at ff: sign-off's 0.05 ns aim, the worst amount by which the flow's global-route hold
 # slack exceeded sign-off's on the ends within 0.1 ns of its margin (0.044 ns in func, 0.037 ns in
 # shift, release 1.1), and about 0.03 ns for the change between layouts.

@@ -1,18 +1,30 @@
+# The 86.4 MHz grade: core_clk at 11.574 ns. It judges the layout that closes at 100 MHz.
 include = ["signoff/vitebsk_csm.limits.toml", "signoff/vitebsk_csm_common.toml"]
 design = "design.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "11.574" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/flow/synth/vitebsk_csm.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
-# POWER AND AREA
-# Release 1.3 recovers power and area against release 1.2 (106.67 mW, 295,601 um2 of cells, run
-# signoff-5) and keeps its timing: setup at ss in func no worse than release 1.2's +1.290 ns, and
-# hold at least the specification's 50 ps hold uncertainty again above zero at every corner.
+# GOALS
+# Release 1.4 closes the layout at 100 MHz. At 86.4 MHz it keeps release 1.2's +1.290 ns of setup
+# slack at ss in func, hold at least the specification's 50 ps hold uncertainty above zero at every
+# corner, and power within 106.0 mW (release 1.3's 103.84 mW and the sizing that the faster grade
+# needs). The cell area bound is the same for both grades, since they share one layout.
 [[goal]]
 figure = "power_mw"
-max = 104.5
+max = 106.0
 
 [[goal]]
 figure = "clock_power_mw"
@@ -20,7 +32,7 @@ max = 9.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 280000
+max = 288000
 
 [[goal]]
 figure = "setup_slack_func_ss_100C_1v60_ns"
@@ -29,12 +41,3 @@ min = 1.290
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.05
-
-# FAULTS
-[[fault]]
-patch = "tests/faults/word_drop_lane3.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/word_drop_clear_wins.patch"
-fails = "bench"

@@ -1,11 +1,6 @@
 # MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Each configuration gives the modes with its own core period, which the constraints read as
+# CORE_PERIOD_NS.
 
 # MACROS
 [[macro]]
@@ -50,6 +45,16 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name = ["u_store*.u_bank*.u_macro/addr0*", "u_store*.u_bank*.u_macro/addr1*", "u_store*.u_bank*.u_macro/wmask0*"]
 reason = "the SRAM's 0.04 ns input slew limit is met by no sky130hd cell at ss; the constraints hold these pins to 0.75 ns"
+
+# FAULTS
+# Planted faults that the bench must catch, at both grades.
+[[fault]]
+patch = "tests/faults/word_drop_lane3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/word_drop_clear_wins.patch"
+fails = "bench"
 
 # STRUCTURE
 [[allow]]

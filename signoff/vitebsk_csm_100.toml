@@ -1,0 +1,39 @@
+# The 100 MHz grade: core_clk at 10.0 ns. Every other clock, port budget and limit is the 86.4 MHz
+# grade's, and it judges the same netlist, DEF and GDS.
+include = ["signoff/vitebsk_csm_100.limits.toml", "signoff/vitebsk_csm_common.toml"]
+design = "design_100.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "10.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[files]
+synth = "build/flow/synth/vitebsk_csm.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+# GOALS
+# Release 1.3's 103.84 mW at 86.4 MHz, scaled by 100/86.4, is 120.2 mW; the rest is the sizing that
+# the grade needs. Hold stays at least the specification's 50 ps hold uncertainty above zero at
+# every corner, and the cell area bound is the 86.4 MHz grade's, on the same layout.
+[[goal]]
+figure = "power_mw"
+max = 123.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 10.4
+
+[[goal]]
+figure = "cell_area_um2"
+max = 288000
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
