@@ -2,9 +2,9 @@
 """Write the 100 MHz grade's design description from design.json.
 
 design_100.json is made by this script and committed with it. It is design.json with core_clk at
-10.0 ns (period and target) and +period_ns=10.0 in every bench run's plusargs; everything else is
-the same. With --check it writes nothing and fails when the committed file differs from what it
-would write.
+10.0 ns (period and target), and with bench runs that read the grade's own cases from
+tests/cases/grade100 with +period_ns=10.0; everything else is the same. With --check it writes
+nothing and fails when the committed file differs from what it would write.
 
     python3 scripts/design_grade.py [--check] [design.json] [design_100.json]
 """
@@ -14,6 +14,8 @@ import sys
 
 CLOCK = "core_clk"
 PERIOD_NS = 10.0
+CASES = "tests/cases"
+GRADE_CASES = "tests/cases/grade100"
 
 
 def grade(design):
@@ -28,9 +30,15 @@ def grade(design):
     if not runs:
         raise ValueError("design.json has no bench runs")
     for index, run in enumerate(runs):
-        if "+period_ns=" in run:
-            raise ValueError(f"bench run '{run}' already sets the period")
-        runs[index] = f"{run} +period_ns={PERIOD_NS}"
+        if "+period_ns=" in run or "+case_dir=" in run:
+            raise ValueError(f"bench run '{run}' already sets the period or the case folder")
+        runs[index] = f"{run} +case_dir={GRADE_CASES} +period_ns={PERIOD_NS}"
+    data = design["bench"]["data"]
+    for index, path in enumerate(data):
+        folder, _, name = path.rpartition("/")
+        if folder != CASES or not name.endswith(".hex"):
+            raise ValueError(f"bench data '{path}' is not a case file in {CASES}")
+        data[index] = f"{GRADE_CASES}/{name}"
     return design
 
 

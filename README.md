@@ -22,7 +22,8 @@ mutant checks on the sources, the flow through placement with its constraint, ma
 checks, the floorplan and scan rules script and its bad case, the equivalence proof of the placed
 netlist against the RTL, and sign-off's early checks on the placed DEF. It took 2 minutes 41
 seconds at commit 4505255. The bench's case files in `tests/cases/` are made by
-`python3 model/gen_cases.py`.
+`python3 model/gen_cases.py`, and those of the 100 MHz grade in `tests/cases/grade100/` by
+`python3 model/gen_cases.py --period-ns 10.0 --out tests/cases/grade100`.
 
 Other targets: `make layout` (synthesis to GDS and final timing, about 2 minutes on 8 threads),
 `make signoff` (the layout, the whole sign-off and the project's own checks, about 16 minutes;
