@@ -544,7 +544,36 @@ checks: gray-report clock-report scan-sim four-state utilization spare-report
 # About three minutes on four cores, one and a half of them in eco-case.
 checks-cases: gray-report-case clock-report-case scan-sim-case four-state-case utilization-case spare-report-case \
 	handoff-case clock-report-patch-case scan-sim-patch-case check-floorplan-patch-case handoff-patch-case \
-	patch-list-case eco-case design-grade-case
+	patch-list-case eco-case design-grade-case speed-classes-case
+
+# SPEED CLASSES
+# The endpoints of a sign-off run's layout under a slack bound at one core period, with the depth,
+# cell and wire delay and skew of each path, and the worst path of each class. One session a corner.
+SPEED_RUN ?= build/signoff/$(DESIGN)_100
+SPEED_PERIOD ?= 10.0
+SPEED_BOUND ?= 2.5
+SPEED := build/speed
+SPEED_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: speed-classes speed-classes-case
+speed-classes: scripts/speed_paths.tcl scripts/speed_classes.py flow/settings.tcl constraints/func.sdc
+	@for corner in $(SPEED_CORNERS); do \
+		mkdir -p $(SPEED)/$$corner; \
+		SPEED_DEF=$(SPEED_RUN)/layout/final.def SPEED_SPEF=$(SPEED_RUN)/parasitics/$$corner.spef \
+		SPEED_LIB=$(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib SPEED_PERIOD_NS=$(SPEED_PERIOD) \
+		SPEED_SLACK_NS=$(SPEED_BOUND) SPEED_OUT=$(SPEED)/$$corner \
+		$(PNR) -exit scripts/speed_paths.tcl > $(SPEED)/$$corner/paths.log 2>&1 || { tail -5 $(SPEED)/$$corner/paths.log; exit 1; }; \
+		tail -1 $(SPEED)/$$corner/paths.log; \
+		python3 scripts/speed_classes.py $(SPEED)/$$corner/paths.tsv --rest > $(SPEED)/$$corner/classes.txt || { cat $(SPEED)/$$corner/classes.txt; exit 1; }; \
+		echo "$$corner"; head -10 $(SPEED)/$$corner/classes.txt; \
+	done
+
+speed-classes-case: scripts/speed_classes.py
+	mkdir -p build/cases
+	printf 'endpoint\tstartpoint\tslack_ns\n' > build/cases/speed_bad.tsv
+	if python3 scripts/speed_classes.py build/cases/speed_bad.tsv; then \
+		echo "speed classes case: a table without its columns was read"; exit 1; fi
+	echo "speed classes case: failed as expected"
 
 # METAL-ONLY ECO
 # A later fix in metal alone: its RTL and case changes are patches in eco/, applied to a copy of the

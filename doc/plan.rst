@@ -332,8 +332,8 @@ Clocks and modes
      - Skew / insertion target
      - Reaches
    * - ``core_clk``
-     - 11.574 ns (86.4 MHz)
-     - 0.348 / 0.05 ns
+     - 11.574 ns (86.4 MHz), or 10.0 ns (100 MHz) in the faster grade
+     - 0.348 / 0.05 ns, or 0.300 / 0.05 ns
      - ``func``
      - 0.6 / 3.5 ns
      - The whole die and the 16 SRAM clock pins
@@ -990,6 +990,187 @@ macro, because the view charges both clock pins on every edge whether the
 macro is selected or not. Only the RTL can recover it, with a clock gate on
 each macro's clocks enabled by its chip selects, which changes the SRAM
 timing and the RTL and is left for a later release.
+
+Speed grade of 100 MHz
+----------------------
+
+Release 1.4 adds a grade that runs ``core_clk`` at 10.0 ns (100 MHz) with
+0.300 ns of setup uncertainty, 3% of the period. The lanes, ``hclk``, scan,
+the port budgets outside the block and every other limit stay as they are.
+One routed layout serves both grades. The flow closes it at 10.0 ns, and
+sign-off judges it in two configurations, one for each period. At 11.574 ns
+the layout must keep the +1.290 ns goal at ss in ``func``.
+
+Budgets at 10.0 ns
+~~~~~~~~~~~~~~~~~~
+
+Derived as in Port budgets, at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 86.4 MHz
+     - 100 MHz
+     - Derivation at 100 MHz
+   * - Core register to register, for clock-to-output, logic and setup
+     - 11.23 ns
+     - 9.70 ns
+     - 10.0 - 0.300
+   * - Merged output
+     - 6.03 ns
+     - 4.50 ns
+     - 10.0 - 0.300 - 5.2
+   * - ``out_ready``
+     - 5.43 ns
+     - 3.90 ns
+     - 10.0 - 0.300 - 5.8
+   * - SRAM read data to the capture register (estimate)
+     - About 4.6 ns
+     - About 3.9 ns
+     - 10.0 - 0.300 - 5.6, less the capture setup. Read data follows the
+       falling edge, now at 5.0 ns
+   * - AHB-Lite, lane inputs, Gray pointers and handshakes
+     - As before
+     - As before
+     - Other clocks, or bounds in ns that do not follow the period
+
+The mux-D registers take 0.45 to 0.66 ns of setup at ss, so a core path has
+about 9.0 ns for its clock-to-output and logic when launch and capture
+clocks arrive together. Latency, the line time and the pacer count core
+cycles, so their budgets do not move. The 2,000-cycle line lasts 20.0 us, in
+which a lane clock ticks about 1,500 times, and a lane line of 481
+half-words keeps a lane busy for 32% of it. The bench's cases for this grade
+are written by the model at 10.0 ns, with lane lines every 20.0 us.
+
+Release 1.3 at 10.0 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Timed at 10.0 ns by sign-off on release 1.3's routed layout (run speed-1),
+``func`` keeps +0.072 ns at ss, +2.097 ns at tt and +2.814 ns at ff, and
+hold is unchanged. Fifteen endpoints lie under +0.3 ns, all at ss. The worst
+path of each class at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Under +0.3 ns
+     - Worst slack
+     - Depth
+     - Cell / wire delay
+     - Skew seen
+   * - Pacer slice count into fullness, underflow and grant
+     - 7
+     - +0.072 ns
+     - 21
+     - 8.80 / 0.01 ns
+     - -0.403 ns
+   * - ``out_ready`` into the credit count and output enable
+     - 1
+     - +0.214 ns
+     - 7
+     - 2.65 / 0.12 ns
+     - -0.260 ns
+   * - SRAM read data into the capture registers
+     - 0
+     - +1.994 ns
+     - 4
+     - 1.75 / 0.16 ns
+     - -0.487 ns
+   * - Store word select back to the framer
+     - 1
+     - +0.271 ns
+     - 17
+     - 8.49 / 0.26 ns
+     - -0.369 ns
+   * - Register file read mux
+     - 0
+     - +0.957 ns
+     - 19
+     - 7.88 / 0.17 ns
+     - -0.413 ns
+   * - Output ports
+     - 0
+     - +2.269 ns
+     - 4
+     - 2.27 / 0.03 ns
+     - +0.065 ns
+   * - Clock-gate enables
+     - 0
+     - +2.045 ns
+     - 10
+     - 4.18 / 0.23 ns
+     - +0.821 ns
+   * - The rest: the stores' backlog check, the register file's error
+       update, the stores' read pointers
+     - 6
+     - +0.104 ns
+     - 19
+     - 8.53 / 0.17 ns
+     - -0.350 ns
+
+Depth counts the cells after the launch register. The timer puts a wire's
+load into its driver's delay, so wire delay here is only the delay along
+the wires. The skew is the capture clock's network delay less the launch
+clock's, and for ``out_ready`` the capture register's against the mean
+arrival that the input delay counts from.
+
+Every class under +0.3 ns launches late and captures early on the core
+tree. Its worst paths start at registers reached at 3.35 to 3.45 ns and end
+at registers reached at 2.98 to 3.12 ns, across a routed skew of 0.535 ns.
+At zero skew every class would keep at least +0.45 ns (the stores' backlog
+check +0.454 ns, ``out_ready`` +0.474 ns, the pacer +0.475 ns), so no class
+fails on logic depth. Release 1.3's flow repaired setup only to 1.35 ns at
+11.574 ns, which is -0.176 ns at 10.0 ns by the flow's own count, and the
+cones of these classes still hold many cells of the smallest drive.
+
+Fixes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Classes
+     - Expected gain
+     - Cost
+   * - Synthesis and every setup repair at 10.0 ns, to 0.15 ns above zero
+       (60 ps for the gap to sign-off, the rest for the change between
+       stages)
+     - Pacer, word select, the rest, ``out_ready``
+     - About 0.33 ns more repair than release 1.3's flow asked for, enough
+       for +0.1 to +0.2 ns at sign-off on the pacer and the stores' backlog
+       check
+     - 2,000 to 5,000 um² of larger cells and about 0.5 mW, inside the
+       288,000 um² goal
+   * - The core tree kept at its 0.54 ns target, checked after every change
+       of placement
+     - All
+     - None planned. Release 1.3's trials at lower targets missed them
+     - None
+   * - If repair falls short, the capture registers of the failing cones
+       get their clocks later by a delay cell on their leaf nets after the
+       tree
+     - Pacer, stores' backlog check, register file error update
+     - Up to the 0.3 to 0.4 ns of skew the paths see
+     - Hold on those registers' other inputs, and port paths that must stay
+       within sign-off's window
+   * - If a class then fails on depth, the RTL: ``out_ready`` selecting at
+       the credit register between next counts computed beforehand, and the
+       pacer's fullness from terms for each slice with one-hot selects
+     - ``out_ready``, pacer
+     - About 1.5 ns on ``out_ready`` (two adders off the path), 1 to 2 ns on
+       the pacer
+     - A new netlist, proofs and bench runs, and more registers and area
+
+The grade's goals stand in its sign-off configuration: at most 123.0 mW and
+10.4 mW of clock power at 100 MHz, 106.0 mW and 9.0 mW at 86.4 MHz, and
+288,000 um² for both. Sign-off's power on release 1.3's layout with the
+workload at 10.0 ns is 112.07 mW and 8.90 mW of clock power (run speed-1).
+It rises less than 100/86.4 because 48 mW of it is the specification's fixed
+6 mW for each SRAM. The repair above and the faster switching of the gated
+trees are expected to add about 1 mW.
 
 Spare cells
 -----------
