@@ -13,7 +13,10 @@ and routed netlists and the trial ECO layouts by a reader who had no part in
 it, after the first trial routes (run eco-1) and before the layout of run
 signoff-5 was built, which added DR-23 to DR-27. After release 1.2, a planted
 fault that the bench passed added DR-28, and a drop timing that the RTL does
-not keep added DR-29. Every fix below is now in the Vitebsk-CSM implementation
+not keep added DR-29. The plan's section on the 100 MHz grade was read by a
+reader who had no part in it, against the requirements and the
+specification, before its fixes were made in a layout, which added DR-30 to
+DR-39. Every fix below is now in the Vitebsk-CSM implementation
 plan, the Vitebsk-CSM interface specification or, for DR-28, the RTL's assertions.
 
 The last column names the run that must cover each finding. The runs named
@@ -381,3 +384,103 @@ are the top-level bench's, and all of them pass.
        ``ERROR.word_drop`` and of ``DROP_COUNT2``.
      - Run case=collide (``ERROR.word_drop`` set and ``DROP_COUNT2`` from 2
        to 8 after the clears behind the stops)
+   * - DR-30
+     - 100 MHz grade silent on the panel's line time
+     - The grade keeps the reset values of ``LINE_TOTAL`` (2,000) and
+       ``LINE_ACTIVE``. A panel that keeps 23.15 us lines sends a chunk
+       every 2,315 cycles at 100 MHz while the pacer drains 3,840 bits every
+       2,000, about 520 bits a line short, and ``ERROR.underflow`` is set
+       within about ten lines.
+     - serious
+     - The specification states that the core clock is half the pixel
+       clock, so the grade's 2,000-cycle line lasts 20.0 us, and that a
+       panel with longer lines sets ``LINE_TOTAL`` up to 4,095
+       (Vitebsk-CSM interface specification, introduction; plan, Speed
+       grade of 100 MHz).
+     - The grade's runs with lane lines every 20.0 us. The 2,315-cycle
+       setting is covered by no run (the bench has twelve)
+   * - DR-31
+     - SRAM read budget at 10.0 ns before the setup
+     - 10.0 - 0.300 - 5.6 = 4.1 ns is the figure before the capture setup
+       that the same row subtracts, while the 86.4 MHz row takes 0.2 ns off
+       (4.83 to 4.6 ns).
+     - minor
+     - About 3.9 ns (plan, Speed grade of 100 MHz, Budgets at 10.0 ns).
+     - Run speed-1 (+1.994 ns, estimate on the typical view)
+   * - DR-32
+     - ``out_ready`` at 10.0 ns against the earlier plan
+     - Port budgets said that a faster clock needs the credit count moved
+       off the ``out_ready`` path rather than sized, while the fixes size it
+       and keep the RTL change as a fallback. Shifting signoff-6's flow
+       figure by 1.526 ns gives +0.09 ns, not the table's +0.214 ns.
+     - minor
+     - The table's figure is sign-off's own at 10.0 ns (run speed-1). The
+       +1.62 ns was the flow's figure, and sign-off read +1.740 ns at
+       11.574 ns on that layout, 1.526 ns above. Port budgets now
+       says that sizing serves the grade and the RTL change stays the
+       fallback.
+     - Run speed-1, and the grade's sign-off
+   * - DR-33
+     - Expected repair gain overstated
+     - The repair aims at +0.15 ns with 60 ps for the gap, so sign-off
+       reads about +0.09 ns at the least, not +0.1 to +0.2 ns.
+     - minor
+     - The plan gives at least +0.09 ns and does not count on the 0.25 ns
+       by which release 1.3's worst path read better than the flow's aim.
+     - The grade's sign-off
+   * - DR-34
+     - Later clocks on capture registers also move their launches
+     - Grant and fullness registers launch paths too. A grant register
+       clocked 0.35 ns later takes word select from +0.271 ns to about
+       -0.08 ns.
+     - serious
+     - The cost column names the paths that those registers launch, to be
+       checked before any such delay.
+     - Not needed by the layout (no delay was inserted)
+   * - DR-35
+     - Zero-skew margin misstated
+     - The stores' backlog check keeps 0.104 + 0.350 = +0.454 ns at zero
+       skew and ``out_ready`` +0.474 ns, below the pacer's +0.475 ns, and
+       the backlog check had no RTL fallback.
+     - minor
+     - The plan gives each figure and adds the backlog check to the RTL
+       fallback.
+     - Run speed-1
+   * - DR-36
+     - Power goals against the measured basis
+     - 103.84 x 100/86.4 = 120.2 mW also scales the 48 mW of fixed SRAM
+       power. From the measured 112.07 mW and the repair's 1 mW the grade
+       needs about 113 mW, so the 123.0 mW goal leaves about 10 mW of
+       unexplained growth room. The fixed 6 mW per SRAM is sign-off's power
+       setting, not the interface specification's.
+     - minor
+     - The plan explains the 8.2 mW rise (6.0 mW of SRAM clock pins) and
+       the fixed power's source. The goals stay as the grade's targets, and
+       the run records compare the measured power with about 113 mW.
+     - The grade's sign-off
+   * - DR-37
+     - Lane figures in core cycles not restated
+     - At 100 MHz a burst line takes about 641 cycles (555), slice A is
+       complete after about 321 (278), and the elastic buffer delivers a
+       word every 2.67 cycles (2.3), while the specification gave only the
+       86.4 MHz core clock.
+     - minor
+     - The specification names both grades and the figures that grow by
+       100/86.4 in cycles; the plan gives them for the grade.
+     - The grade's bench runs
+   * - DR-38
+     - Run speed-1 not on record
+     - The section cited run speed-1 while runs/ had no record of it, the
+       analysis log ended on an unknown command, and the SRAM row was not
+       marked as an estimate.
+     - minor
+     - runs/speed-1.rst gives the runs, commands and reports. The SRAM row
+       is marked as an estimate.
+     - Run speed-1
+   * - DR-39
+     - IR drop at 100 MHz not stated
+     - Power rises by about 8%, so IR drop grows from signoff-6's 18.6 mV
+       to about 20 mV, which the section did not give.
+     - minor
+     - The plan gives sign-off's 1.24% (19.9 mV) on release 1.3 at 10.0 ns.
+     - Runs speed-1 and the grade's sign-off

@@ -13,6 +13,16 @@ Times are in core clock cycles unless a unit is given. It describes revision
 1.2 of the block, which adds the ``ERROR.word_drop`` flag and reads a new
 ``ID``. Revision 1.1 differs only there (see Revision 1.1).
 
+The block comes in two speed grades, with the core clock at 86.4 MHz or at
+100 MHz. The core clock is half the panel's pixel clock, so a 2,000-cycle line
+lasts 23.15 us in the first grade and 20.0 us in the second, and the lanes
+must deliver a line in that time. Everything in core cycles holds in both
+grades. Figures that follow from the 75 MHz lane clock grow in core cycles by
+100/86.4 in the faster grade: a lane line sent as a burst takes about 641
+cycles instead of 555, and the elastic buffer delivers a word every 2.67
+cycles instead of 2.3. A panel with longer lines at 100 MHz can set
+``LINE_TOTAL`` up to 4,095, which no testbench run covers.
+
 Ports
 -----
 
@@ -99,7 +109,7 @@ The core and test ports enter from the south.
      - in
      - 1
      -
-     - Core clock, 86.4 MHz
+     - Core clock, 86.4 MHz, or 100 MHz in the faster grade
    * - ``rst_n``
      - in
      - 1

@@ -577,8 +577,9 @@ of ch4, the free corner nearest the output pins, with every gate that feeds
 only them. Its data path takes 2.80 ns at ss and the path keeps +1.62 ns
 (run signoff-6), back above release 1.0's +1.614 ns. The worst setup path of
 ``func`` at ss is now in the pacer, +1.598 ns. The full adders alone take
-about 1.8 ns at ss, so a faster core clock still needs this count moved off
-the ``out_ready`` path rather than sized.
+about 1.4 ns at ss. At 10.0 ns the path keeps +0.214 ns on release 1.3's
+layout (run speed-1), so sizing serves the faster grade, and moving the count
+off the ``out_ready`` path stays the fallback (Speed grade of 100 MHz).
 
 The lane hold check needs the capture clock's insertion plus 0.05 ns to stay
 under 1.5 ns plus the input path, at each corner. At the 3.0 ns insertion
@@ -1038,10 +1039,17 @@ Derived as in Port budgets, at ss:
 The mux-D registers take 0.45 to 0.66 ns of setup at ss, so a core path has
 about 9.0 ns for its clock-to-output and logic when launch and capture
 clocks arrive together. Latency, the line time and the pacer count core
-cycles, so their budgets do not move. The 2,000-cycle line lasts 20.0 us, in
-which a lane clock ticks about 1,500 times, and a lane line of 481
-half-words keeps a lane busy for 32% of it. The bench's cases for this grade
-are written by the model at 10.0 ns, with lane lines every 20.0 us.
+cycles, so their budgets do not move. The core clock is half the panel's
+pixel clock, so the grade serves a 200 MHz pixel clock, whose 2,000-cycle line
+lasts 20.0 us. In that time a lane clock ticks about 1,500 times, and a lane
+line of 481 half-words keeps a lane busy for 32% of it. A burst line takes
+about 641 cycles instead of 555, and slice A is complete about 321 cycles
+after the marker. The bench's cases for this grade are written by the model
+at 10.0 ns, with lane lines every 20.0 us. A panel that keeps 23.15 us lines
+at 100 MHz would need ``LINE_TOTAL`` at 2,315, or the pacer drains about 520
+bits a line more than a chunk brings and reports a false underflow within
+about ten lines. No run covers that setting, since the bench has no thirteenth
+run.
 
 Release 1.3 at 10.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1072,7 +1080,7 @@ path of each class at ss:
      - 7
      - 2.65 / 0.12 ns
      - -0.260 ns
-   * - SRAM read data into the capture registers
+   * - SRAM read data into the capture registers (estimate, typical view)
      - 0
      - +1.994 ns
      - 4
@@ -1139,9 +1147,10 @@ Fixes
        (60 ps for the gap to sign-off, the rest for the change between
        stages)
      - Pacer, word select, the rest, ``out_ready``
-     - About 0.33 ns more repair than release 1.3's flow asked for, enough
-       for +0.1 to +0.2 ns at sign-off on the pacer and the stores' backlog
-       check
+     - About 0.33 ns more repair than release 1.3's flow asked for. The
+       repair stops at its margin, so sign-off should read at least +0.09
+       ns. Release 1.3's worst path read 0.25 ns above the flow's aim, which
+       this does not count on
      - 2,000 to 5,000 um² of larger cells and about 0.5 mW, inside the
        288,000 um² goal
    * - The core tree kept at its 0.54 ns target, checked after every change
@@ -1154,12 +1163,15 @@ Fixes
        tree
      - Pacer, stores' backlog check, register file error update
      - Up to the 0.3 to 0.4 ns of skew the paths see
-     - Hold on those registers' other inputs, and port paths that must stay
-       within sign-off's window
+     - Hold on those registers' other inputs, the paths that those registers
+       launch (a grant register 0.35 ns later takes word select from +0.271
+       to about -0.08 ns), and port paths that must stay within sign-off's
+       window
    * - If a class then fails on depth, the RTL: ``out_ready`` selecting at
        the credit register between next counts computed beforehand, and the
        pacer's fullness from terms for each slice with one-hot selects
-     - ``out_ready``, pacer
+     - ``out_ready``, pacer, and the stores' backlog check by terms
+       registered a cycle ahead where the latency bound allows
      - About 1.5 ns on ``out_ready`` (two adders off the path), 1 to 2 ns on
        the pacer
      - A new netlist, proofs and bench runs, and more registers and area
@@ -1167,10 +1179,13 @@ Fixes
 The grade's goals stand in its sign-off configuration: at most 123.0 mW and
 10.4 mW of clock power at 100 MHz, 106.0 mW and 9.0 mW at 86.4 MHz, and
 288,000 um² for both. Sign-off's power on release 1.3's layout with the
-workload at 10.0 ns is 112.07 mW and 8.90 mW of clock power (run speed-1).
-It rises less than 100/86.4 because 48 mW of it is the specification's fixed
-6 mW for each SRAM. The repair above and the faster switching of the gated
-trees are expected to add about 1 mW.
+workload at 10.0 ns is 112.07 mW and 8.90 mW of clock power, and IR drop
+1.24% (run speed-1). Power rises by 8.2 mW, less than 100/86.4 would give,
+because 48 mW of it is the fixed 6 mW for each SRAM that sign-off's power
+configuration sets. The SRAMs' clock pins, which follow the core clock, give
+6.0 mW of the rise, and the lanes, ``hclk`` and leakage do not move. The
+repair above is expected to add about 1 mW. The goals leave about 10 mW above
+that, and 5,000 to 8,000 um² of area.
 
 Spare cells
 -----------

@@ -14,18 +14,3 @@ vitebsk_csm,setup_slack_ns,1.59766
 vitebsk_csm,synth_cells,15389
 vitebsk_csm,timed_endpoints,25020
 vitebsk_csm,wire_length_um,2.17487e+06
-vitebsk_csm_eco,bench_latency_cycles,8
-vitebsk_csm_eco,bench_line_cycles,1338
-vitebsk_csm_eco,cell_area_um2,295601
-vitebsk_csm_eco,core_area_um2,5.50561e+06
-vitebsk_csm_eco,die_area_um2,5.60818e+06
-vitebsk_csm_eco,excepted_endpoints,564
-vitebsk_csm_eco,exceptions,24
-vitebsk_csm_eco,hold_slack_ns,0.117775
-vitebsk_csm_eco,max_delays_ns,8
-vitebsk_csm_eco,period_ns,11.574
-vitebsk_csm_eco,power_mw,106.671
-vitebsk_csm_eco,setup_slack_ns,1.29016
-vitebsk_csm_eco,synth_cells,15389
-vitebsk_csm_eco,timed_endpoints,27174
-vitebsk_csm_eco,wire_length_um,2.21306e+06
