@@ -263,16 +263,21 @@ HANDOFF_CHECKS := $(BUILD)/checks
 HANDOFF_GRAY ?= $(HANDOFF_CHECKS)/gray_bus.rpt
 HANDOFF_CLOCKS ?= $(HANDOFF_CHECKS)/clock_tree.rpt
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_GRADES := 100 86
 HANDOFF_VIEWS := 6_final.odb 6_final.def vitebsk_csm.gds vitebsk_csm.v vitebsk_csm.lef \
-	vitebsk_csm_func.sdc vitebsk_csm_shift.sdc gray_bus.rpt clock_tree.rpt \
-	$(foreach corner,$(HANDOFF_CORNERS),vitebsk_csm_$(corner).lib vitebsk_csm_$(corner).spef timing_$(corner).rpt)
+	$(foreach grade,$(HANDOFF_GRADES),vitebsk_csm_func_$(grade).sdc) vitebsk_csm_shift.sdc gray_bus.rpt clock_tree.rpt \
+	$(foreach corner,$(HANDOFF_CORNERS),vitebsk_csm_$(corner).lib vitebsk_csm_$(corner).spef \
+		$(foreach grade,$(HANDOFF_GRADES),timing_$(corner)_$(grade).rpt))
 
 handoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_timing.rpt flow/handoff.tcl scripts/check_handoff.py
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	$(MAKE) --no-print-directory gray-report clock-report CHECKS=$(HANDOFF_CHECKS)
-	HANDOFF_CORNER=slow $(call run_layout,flow/handoff.tcl,$(BUILD)/logs/handoff_slow.log)
-	HANDOFF_CORNER=typical $(call run_layout,flow/handoff.tcl,$(BUILD)/logs/handoff_typical.log)
-	HANDOFF_CORNER=fast $(call run_layout,flow/handoff.tcl,$(BUILD)/logs/handoff_fast.log)
+	for grade in $(HANDOFF_GRADES); do \
+		for corner in slow typical fast; do \
+			HANDOFF_GRADE=$$grade HANDOFF_CORNER=$$corner \
+				$(call run_layout,flow/handoff.tcl,$(BUILD)/logs/handoff_$${corner}_$$grade.log); \
+		done; \
+	done
 	cp $(BUILD)/6_final.odb $(BUILD)/6_final.def $(HANDOFF)/
 	cp $(BUILD)/6_final.gds $(HANDOFF)/vitebsk_csm.gds
 	cp $(BUILD)/6_final.v $(HANDOFF)/vitebsk_csm.v
@@ -295,22 +300,24 @@ handoff-case: gray-report-case clock-report-case scripts/check_handoff.py
 		|| { echo "the bad reports were not rejected by the hand-off check as expected"; exit 1; }
 
 # VIEWS READ BACK
-# A one-time reading outside CI. The test top in tests/cases is timed at ss and ff once with the
-# hand-off's abstract LEF and Liberty model, as the level above reads them, and once with the routed
-# netlist and its SPEF, and the slacks at its test registers are set side by side with the wire
-# delay of each port net in the routed database.
+# A one-time reading outside CI. The test top in tests/cases is timed at ss and ff, at the core period
+# of each grade, once with the hand-off's abstract LEF and Liberty model, as the level above reads
+# them, and once with the routed netlist and its SPEF, and the slacks at its test registers are set
+# side by side with the wire delay of each port net in the routed database.
 READ_BACK := $(BUILD)/read_back
 
 read-back: scripts/read_back.tcl tests/cases/handoff_top.v tests/cases/handoff_top.sdc
 	@test -s $(HANDOFF)/vitebsk_csm.lef || { echo "no hand-off views in $(HANDOFF), make handoff first"; exit 1; }
 	rm -rf $(READ_BACK) && mkdir -p $(READ_BACK)
-	for corner in slow fast; do \
-		for view in block netlist model; do \
-			HANDOFF_DIR=$(HANDOFF) READ_BACK_DIR=$(READ_BACK) READ_BACK_VIEW=$$view READ_BACK_CORNER=$$corner \
-				$(call run_layout,scripts/read_back.tcl,$(READ_BACK)/$${view}_$$corner.log); \
+	for grade in $(HANDOFF_GRADES); do \
+		for corner in slow fast; do \
+			for view in block netlist model; do \
+				HANDOFF_DIR=$(HANDOFF) READ_BACK_DIR=$(READ_BACK) READ_BACK_VIEW=$$view READ_BACK_CORNER=$$corner \
+				READ_BACK_GRADE=$$grade $(call run_layout,scripts/read_back.tcl,$(READ_BACK)/$${view}_$${corner}_$$grade.log); \
+			done; \
 		done; \
 	done
-	cat $(READ_BACK)/compare_ss_100C_1v60.txt $(READ_BACK)/compare_ff_n40C_1v95.txt
+	cat $(foreach grade,$(HANDOFF_GRADES),$(READ_BACK)/compare_ss_100C_1v60_$(grade).txt $(READ_BACK)/compare_ff_n40C_1v95_$(grade).txt)
 
 # WHOLE SIGN-OFF
 # Every sign-off check on the layout that make builds, in sign-off's own folder, and then the
@@ -748,9 +755,12 @@ eco-handoff: $(ECO)/6_final.gds $(ECO)/reports/final_timing.rpt flow/handoff.tcl
 	rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)
 	$(MAKE) --no-print-directory gray-report clock-report CHECKS=$(ECO)/handoff_checks FINAL_DEF=$(ECO)/6_final.def \
 		PATCH_LIST=$(PATCH_LIST_FILE)
-	FLOW_BUILD=$(ECO) HANDOFF_CORNER=slow $(call run_layout,flow/handoff.tcl,$(ECO)/logs/handoff_slow.log)
-	FLOW_BUILD=$(ECO) HANDOFF_CORNER=typical $(call run_layout,flow/handoff.tcl,$(ECO)/logs/handoff_typical.log)
-	FLOW_BUILD=$(ECO) HANDOFF_CORNER=fast $(call run_layout,flow/handoff.tcl,$(ECO)/logs/handoff_fast.log)
+	for grade in $(HANDOFF_GRADES); do \
+		for corner in slow typical fast; do \
+			FLOW_BUILD=$(ECO) HANDOFF_GRADE=$$grade HANDOFF_CORNER=$$corner \
+				$(call run_layout,flow/handoff.tcl,$(ECO)/logs/handoff_$${corner}_$$grade.log); \
+		done; \
+	done
 	cp $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO_HANDOFF)/
 	cp $(ECO)/6_final.gds $(ECO_HANDOFF)/vitebsk_csm.gds
 	cp $(ECO)/6_final.v $(ECO_HANDOFF)/vitebsk_csm.v

@@ -5,6 +5,16 @@ set timing_corners $::env(HANDOFF_CORNER)
 set typical_corner tt_025C_1v80
 set typical_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$typical_corner.lib
 source flow/setup.tcl
+
+# SPEED GRADE
+# HANDOFF_GRADE 100 or 86 picks the core period of the constraints and port timing. The Liberty
+# model, the abstract and the typical SPEF come from the 100 MHz session alone, since the model's
+# arcs and checks do not depend on the period, so one model is read with either grade's SDC.
+set grade $::env(HANDOFF_GRADE)
+set grade_periods {100 10.0 86 11.574}
+if {![dict exists $grade_periods $grade]} { error "HANDOFF_GRADE is $grade, not 100 or 86" }
+set ::env(CORE_PERIOD_NS) [dict get $grade_periods $grade]
+set first_grade [expr {$grade eq "100"}]
 read_db $build/6_final.odb
 hook_design_settings
 set ::clock_tree_built 1
@@ -16,9 +26,11 @@ file mkdir $handoff
 # The slow and fast corners take the final report's extraction. The typical one is extracted here
 # with the kit's nominal rules.
 if {$timing_corners eq "typical"} {
-    extract_parasitics -ext_model_file $extraction_rules_dir/rules.openrcx.sky130A.nom.calibre
     set spef $handoff/vitebsk_csm_$corner.spef
-    write_spef $spef
+    if {$first_grade} {
+        extract_parasitics -ext_model_file $extraction_rules_dir/rules.openrcx.sky130A.nom.calibre
+        write_spef $spef
+    }
 } else {
     set spef $build/parasitics/final_$corner.spef
 }
@@ -37,8 +49,9 @@ foreach scene [lmap scene [get_scenes] { get_name $scene }] {
     read_spef -corner $scene $spef
 }
 if {$timing_corners eq "slow"} {
-    foreach mode_name {func shift} {
-        write_sdc -mode $mode_name -map_hpins -no_timestamp $handoff/vitebsk_csm_$mode_name.sdc
+    write_sdc -mode func -map_hpins -no_timestamp $handoff/vitebsk_csm_func_$grade.sdc
+    if {$first_grade} {
+        write_sdc -mode shift -map_hpins -no_timestamp $handoff/vitebsk_csm_shift.sdc
     }
 }
 set_mode func
@@ -54,7 +67,7 @@ proc rising_edge_arrival {pin clock scene} {
     }
     list $early $late
 }
-set lines [list "Hand-off timing at $corner" "Parasitics: [file tail $spef]" \
+set lines [list "Hand-off timing at $corner, core_clk at $::env(CORE_PERIOD_NS) ns" "Parasitics: [file tail $spef]" \
     "Constraints: constraints/func.sdc, functional mode. Times in ns, derates included." "" \
     [format "%-10s %6s  %8s  %9s  %6s  %6s" clock sinks earliest insertion skew mean]]
 foreach clock {core_clk lane0_clk lane1_clk lane2_clk lane3_clk hclk} {
@@ -107,10 +120,11 @@ foreach {name side ports} $interfaces {
     }
     lappend lines [format "%-16s %s  %-66s %s  %s" $name {*}$figures]
 }
-set channel [open $handoff/timing_$corner.rpt w]
+set channel [open $handoff/timing_${corner}_$grade.rpt w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
+if {!$first_grade} { exit }
 
 # TIMING MODEL
 # The model gets a mode of its own, read from the functional SDC without its driving cells, so that

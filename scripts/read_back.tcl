@@ -6,6 +6,10 @@ set corner [set ${timing_corner}_corner]
 set handoff $::env(HANDOFF_DIR)
 set results $::env(READ_BACK_DIR)
 file mkdir $results
+set grade $::env(READ_BACK_GRADE)
+set grade_periods {100 10.0 86 11.574}
+if {![dict exists $grade_periods $grade]} { error "READ_BACK_GRADE is $grade, not 100 or 86" }
+set ::env(CORE_PERIOD_NS) [dict get $grade_periods $grade]
 
 # LIBRARIES
 # The model view is what the level above gets: the abstract LEF and the Liberty model beside the
@@ -79,7 +83,7 @@ if {$view eq "model"} {
 if {$view eq "block"} {
     read_sdc constraints/func.sdc
     read_spef $handoff/vitebsk_csm_$corner.spef
-    set channel [open $results/block_$corner.txt w]
+    set channel [open $results/block_${corner}_$grade.txt w]
     foreach {pin register side} $probes {
         set direction [expr {$side eq "from" ? "in" : "out"}]
         with_output_to_variable text {
@@ -114,7 +118,7 @@ foreach {pin register side} $probes {
     }
     lappend rows $row
 }
-set channel [open $results/${view}_$corner.txt w]
+set channel [open $results/${view}_${corner}_$grade.txt w]
 foreach row $rows {
     puts $channel [join $row \t]
 }
@@ -133,9 +137,9 @@ proc read_table {path} {
     return $table
 }
 if {$view eq "model"} {
-    set reference [read_table $results/netlist_$corner.txt]
-    set wires [read_table $results/block_$corner.txt]
-    set lines [list "Read-back at $corner: slack in ns from or to the test register on each port" \
+    set reference [read_table $results/netlist_${corner}_$grade.txt]
+    set wires [read_table $results/block_${corner}_$grade.txt]
+    set lines [list "Read-back at $corner, core_clk at $::env(CORE_PERIOD_NS) ns: slack in ns from or to the test register on each port" \
         "Model view: abstract LEF and vitebsk_csm_$corner.lib. Netlist view: vitebsk_csm.v with vitebsk_csm_$corner.spef." \
         "Differences are model less netlist. The port wire is the block's port net in its own timing, late." \
         "" {*}$placement_lines "" \
@@ -150,7 +154,7 @@ if {$view eq "model"} {
             [expr {1000 * [lindex [dict get $wires $pin] 0]}]]
         lappend lines [format "%14s setup at %s, hold at %s in the netlist" "" $setup_netlist_end $hold_netlist_end]
     }
-    set channel [open $results/compare_$corner.txt w]
+    set channel [open $results/compare_${corner}_$grade.txt w]
     puts $channel [join $lines \n]
     close $channel
     puts [join $lines \n]
