@@ -7,14 +7,15 @@ the output serializer, which abut its north edge, and it is fed, clocked and
 reset by the chip. These notes give the chip team what it needs to place,
 power, clock, reset, time and test the block.
 
-This is release 1.3, which lays out revision 1.2 of the interface
-specification (``ERROR.word_drop`` and ``ID`` 0x4353_4D32) anew, with the
-change in the RTL, clock gates that each drive a tree of their own, and less
-power and area than release 1.2. The outline, the pins and their order, the
-grid and the spare islands' count are those of release 1.2; the cells and
-their places are new. Figures come from the hand-off run handoff-5
-(``make handoff``) on the layout of the whole sign-off signoff-6 at commit
-4505255, unless a row names another run.
+This is release 1.4, which adds a 100 MHz speed grade of the core clock
+beside the 86.4 MHz one. One layout, closed at 100 MHz, serves both grades,
+and both are signed off on it. The RTL, the function and the interface are
+those of release 1.3 (revision 1.2 of the interface specification). The
+outline, the pins and their order, the grid and the spare islands' count
+are those of release 1.3; the cells and their places are new. Figures come
+from the hand-off run handoff-6 (``make handoff``) on the layout of the
+whole sign-off signoff-7 at commit 5736798, unless a row names another run.
+Where a figure depends on the grade, both are given.
 
 Outline and pins
 ----------------
@@ -94,24 +95,30 @@ more drop than the figures below, and that case has not been analyzed.
    * - Figure
      - Value
      - Source
-   * - Power at ss_100C_1v60, workload activity
-     - 103.84 mW (106.67 mW in release 1.2)
-     - Whole sign-off signoff-6, commit 4505255
+   * - Power at ss_100C_1v60, workload activity, 86.4 MHz
+     - 103.93 mW (103.84 mW in release 1.3)
+     - Whole sign-off signoff-7, commit 5736798
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 7.82 / 7.85 / 1.85 / 86.33 mW
-     - Whole sign-off signoff-6
-   * - Static IR drop at that feed, worst rail
-     - 1.16% (18.6 mV) of 1.60 V, limit 3%
-     - Whole sign-off signoff-6
+     - 7.95 / 7.85 / 1.80 / 86.33 mW
+     - Whole sign-off signoff-7
+   * - Power at ss_100C_1v60, workload activity, 100 MHz
+     - 112.42 mW
+     - Whole sign-off signoff-7
+   * - Of it, the clock network / registers / other logic / SRAMs
+     - 9.06 / 9.00 / 2.01 / 92.34 mW
+     - Whole sign-off signoff-7
+   * - Static IR drop at that feed, worst rail, 86.4 / 100 MHz
+     - 1.16% (18.6 mV) / 1.24% (19.9 mV) of 1.60 V, limit 3%
+     - Whole sign-off signoff-7
 
 The SRAM figure is their Liberty clock-pin energy, which the view charges on
-every edge of both clocks whether a macro is selected or not (38.33 mW), and
-the specification's 6 mW per macro. The clock network's share fell by
-2.85 mW against release 1.2 because the registers behind a clock gate now
-hang on a tree beneath it, which toggles only while the gate is enabled.
+every edge of both clocks whether a macro is selected or not (38.33 mW at
+86.4 MHz), and the fixed 6 mW per macro of sign-off's power settings. The
+fixed part does not follow the clock, so the 100 MHz grade draws less than
+100/86.4 times the 86.4 MHz figure.
 
-Both figures rest on the SRAM power that Liberty and the specification's
-6 mW per macro give, so they are estimates.
+Both figures rest on the SRAM power that Liberty and the fixed 6 mW per
+macro give, so they are estimates.
 
 Clocks
 ------
@@ -125,7 +132,7 @@ Clocks
      - Relation
    * - ``core_clk``
      - The chip, at the south edge
-     - 11.574 ns (86.4 MHz)
+     - 11.574 ns (86.4 MHz), or 10.0 ns (100 MHz) in the faster grade
      - Asynchronous to every other clock
    * - ``lane0_clk`` to ``lane3_clk``
      - Recovered by the link layer and forwarded with the lane's data, at
@@ -156,48 +163,54 @@ arrival that the port budgets count from.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 2.844 / 3.379 / 0.535 / 3.103
-     - 1.547 / 1.851 / 0.304 / 1.710
-     - 1.034 / 1.235 / 0.201 / 1.144
+     - 2.776 / 3.324 / 0.547 / 3.012
+     - 1.518 / 1.820 / 0.302 / 1.658
+     - 1.017 / 1.220 / 0.204 / 1.114
    * - ``lane0_clk``
-     - 1.668 / 1.899 / 0.231 / 1.776
-     - 0.892 / 1.038 / 0.146 / 0.952
-     - 0.591 / 0.694 / 0.103 / 0.634
+     - 1.646 / 1.866 / 0.220 / 1.754
+     - 0.875 / 1.002 / 0.127 / 0.938
+     - 0.580 / 0.666 / 0.087 / 0.623
    * - ``lane1_clk``
-     - 1.621 / 1.835 / 0.214 / 1.731
-     - 0.867 / 0.986 / 0.119 / 0.925
-     - 0.574 / 0.655 / 0.081 / 0.616
+     - 1.599 / 1.800 / 0.202 / 1.695
+     - 0.844 / 0.984 / 0.140 / 0.904
+     - 0.560 / 0.659 / 0.099 / 0.602
    * - ``lane2_clk``
-     - 1.577 / 1.851 / 0.274 / 1.731
-     - 0.862 / 0.988 / 0.126 / 0.926
-     - 0.573 / 0.655 / 0.082 / 0.614
+     - 1.710 / 1.966 / 0.256 / 1.849
+     - 0.915 / 1.068 / 0.153 / 0.982
+     - 0.601 / 0.702 / 0.102 / 0.645
    * - ``lane3_clk``
-     - 1.583 / 1.788 / 0.205 / 1.685
-     - 0.830 / 0.964 / 0.133 / 0.886
-     - 0.545 / 0.637 / 0.092 / 0.582
+     - 1.587 / 1.814 / 0.227 / 1.692
+     - 0.849 / 0.981 / 0.132 / 0.906
+     - 0.564 / 0.659 / 0.094 / 0.605
    * - ``hclk``
-     - 2.011 / 2.338 / 0.327 / 2.174
-     - 1.086 / 1.242 / 0.156 / 1.158
-     - 0.718 / 0.817 / 0.099 / 0.763
+     - 1.564 / 1.818 / 0.255 / 1.688
+     - 0.841 / 0.959 / 0.118 / 0.896
+     - 0.554 / 0.630 / 0.076 / 0.591
    * - ``scan_clk`` (shift)
-     - 4.931 / 5.904 / 0.973 / not reported
+     - 4.436 / 5.439 / 1.003 / not reported
      - not reported
-     - 1.795 / 2.204 / 0.408 / not reported
+     - 1.580 / 2.020 / 0.440 / not reported
 
-The ss and ff figures are those of the clock-tree report of handoff-5 and
+The ss and ff figures are those of the clock-tree report of handoff-6 and
 agree to the picosecond with the hand-off timing reports of the same run,
-which also give the tt column and the means.
+which also give the tt column and the means. The trees do not depend on the
+grade.
 
 Of the 4,744 registers, 2,301 hang behind the design's 93 clock gates and
-12 copies: 1,065 of ``core_clk`` (67 gates), 288 of each lane clock (8 gates
-each, one for each elastic buffer entry) and 84 of ``hclk`` (6 gates). Each
-gate drives a tree of its own, and the tree builder balanced those trees
-against the ungated registers. A gated tree takes about 1.0 ns at ss from its
-gate's clock pin to its registers, so every tree is deeper than in release
-1.2: the ``core_clk`` mean arrival at ss rose from 2.647 to 3.103 ns, the
-lanes' from about 1.48 to about 1.73 ns and ``hclk``'s from 1.379 to
-2.174 ns. The gates themselves see their clock about 0.9 ns before their
-registers, which the timing models contain.
+5 copies: 1,065 of ``core_clk`` (63 gate cells), 288 of each lane clock (8
+gates each, one for each elastic buffer entry) and 84 of ``hclk`` (3 gate
+cells). Each gate drives a tree of its own, and the tree builder balanced
+those trees against the ungated registers. A gated tree takes about 1.0 ns
+at ss from its gate's clock pin to its registers, so the trees are deeper
+than in release 1.2.
+
+The insertion that the chip sees moved with each release. At ss the
+``core_clk`` mean arrival was 2.647 ns in release 1.2 and 3.103 ns in
+release 1.3, and is 3.012 ns now; that of ``hclk`` was 1.379 ns, then
+2.174 ns, and is 1.688 ns now. The lanes' means went from about 1.48 ns to
+about 1.73 ns in release 1.3 and lie at 1.69 to 1.85 ns now. The gates
+themselves see their clock about 0.9 ns before their registers, which the
+timing models contain.
 
 The lane inputs are timed against the lane clock at the block's pin, and the
 lane trees are inside the timing models. The chip therefore balances each
@@ -205,11 +218,11 @@ forwarded lane clock against its own data only, from the link layer to the
 pins, and never against ``core_clk``. The merged output, ``out_ready`` and
 the AHB-Lite ports count from the mean arrival of ``core_clk`` or ``hclk``
 inside the block. The chip's registers on those ports should be clocked
-near that mean, about 3.10 ns for ``core_clk`` and 2.17 ns for ``hclk`` at
+near that mean, about 3.01 ns for ``core_clk`` and 1.69 ns for ``hclk`` at
 ss, or the budgets below move by the difference. In the read-back of
-handoff-5, a register clocked at the port with no tree of its own missed hold
-on ``out_ready`` by 1.12 ns at ss and 0.54 ns at ff (0.30 and 0.29 ns in
-release 1.2).
+handoff-6, a register clocked at the port with no tree of its own missed hold
+on ``out_ready`` by 1.18 ns at ss and 0.55 ns at ff, at either grade (1.12
+and 0.54 ns in release 1.3).
 
 Resets
 ------
@@ -262,9 +275,11 @@ The chip should keep this order.
 Port timing
 -----------
 
-The budgets outside the block are those of the functional constraints. The
-slack is what the routed block leaves inside those budgets, from the hand-off
-timing reports of handoff-5 (functional mode, derates included).
+The budgets outside the block are those of the functional constraints, and
+they are the same in both grades. The slack is what the routed block leaves
+inside those budgets, from the hand-off timing reports of handoff-6
+(functional mode, derates included), one for each grade. Only the paths of
+``core_clk`` change with the grade, and hold does not.
 
 .. list-table::
    :header-rows: 1
@@ -272,68 +287,81 @@ timing reports of handoff-5 (functional mode, derates included).
    * - Interface
      - Budget outside, max / min (ns)
      - Counted from
-     - Setup slack, ss / ff (ns)
+     - Setup slack at 86.4 MHz, ss / ff (ns)
+     - Setup slack at 100 MHz, ss / ff (ns)
      - Hold slack, ss / ff (ns)
    * - Lane 0 inputs
      - 7.0 / 1.5
      - ``lane0_clk`` at the pin
-     - 2.085 / 4.870
-     - 0.653 / 1.095
+     - 2.030 / 4.778
+     - the same
+     - 0.796 / 1.153
    * - Lane 1 inputs
      - 7.0 / 1.5
      - ``lane1_clk`` at the pin
-     - 1.911 / 4.819
-     - 0.759 / 1.140
+     - 1.559 / 4.709
+     - the same
+     - 0.795 / 1.156
    * - Lane 2 inputs
      - 7.0 / 1.5
      - ``lane2_clk`` at the pin
-     - 2.596 / 4.940
-     - 0.796 / 1.149
+     - 1.591 / 4.673
+     - the same
+     - 0.640 / 1.107
    * - Lane 3 inputs
      - 7.0 / 1.5
      - ``lane3_clk`` at the pin
-     - 2.283 / 4.847
-     - 0.906 / 1.207
+     - 1.407 / 4.550
+     - the same
+     - 0.976 / 1.199
    * - Merged output
      - 5.2 / 0.0
      - Mean ``core_clk`` arrival
-     - 3.681 / 5.202
-     - 0.989 / 0.339
+     - 3.785 / 5.284
+     - 2.259 / 3.758
+     - 1.048 / 0.304
    * - ``out_ready``
      - 5.8 / 0.0
      - Mean ``core_clk`` arrival
-     - 1.577 / 4.343
-     - 1.220 / 0.309
+     - 1.859 / 4.340
+     - 0.333 / 2.814
+     - 0.957 / 0.291
    * - AHB-Lite inputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 6.877 / 9.325
-     - 0.899 / 0.263
+     - 7.042 / 9.394
+     - the same
+     - 1.065 / 0.306
    * - ``hresetn`` (recovery, removal)
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.748 / 9.445
-     - 1.610 / 0.577
+     - 7.898 / 9.500
+     - the same
+     - 1.504 / 0.542
    * - AHB-Lite outputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.871 / 9.574
-     - 1.308 / 0.425
+     - 8.598 / 9.831
+     - the same
+     - 0.949 / 0.277
    * - ``rst_n``
      - at most 8.0 to the reset synchronizers
      - Asynchronous
-     - 4.324 / 6.760
+     - 4.112 / 6.611
+     - the same
      - not checked
    * - ``scan_in``, ``scan_out`` (idle)
      - 2.0 / 0.0
      - Mean arrival of the chain's clock
      - not reported
      - not reported
+     - not reported
 
 With the slack above spent, the data of the worst lane at ss may change as
-early as 0.85 ns and settle as late as 8.91 ns after its clock edge at the
+early as 0.86 ns and settle as late as 8.41 ns after its clock edge at the
 pin. The lanes' worst setup paths end at the enable of a buffer entry's
-clock gate, whose clock comes about 0.9 ns before the entry's registers. ``hresp`` is tied to OKAY and has no timing arc.
+clock gate, whose clock comes about 0.9 ns before the entry's registers.
+``hresp`` is tied to OKAY and has no timing arc.
 
 The timing models leave out the exceptions that end on inner pins, so they
 time ``rst_n`` as a synchronous input of ``core_clk`` and the lane clocks,
@@ -349,8 +377,11 @@ The block has two modes. Every exception below has its reason written above
 it in the block's constraints, and the hand-off carries each mode as the
 timer resolved it. Neither mode has clock groups, multicycle paths or a
 blanket false path. The crossing check, the timing and the electrical checks
-named as covers passed in the whole sign-off signoff-6. The Gray-bus report
-is that of handoff-5, and the bench runs are the top-level bench's.
+named as covers passed in the whole sign-off signoff-7, at both grades. The
+Gray-bus report is that of handoff-6, and the bench runs are the top-level
+bench's. The functional constraints take the core period as
+``CORE_PERIOD_NS`` (11.574 or 10.0), with setup uncertainty at 3% of it
+(0.348 or 0.300 ns), and nothing else in them depends on the grade.
 
 Functional mode (``func``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -581,14 +612,14 @@ arrays.
      - 1,118, 1,117, 1,118
 
 The chains hold all 4,744 flops of revision 1.2, ``ERROR.word_drop``'s among
-them, and no spare flop (scan chain report of run signoff-6).
+them, and no spare flop (scan chain report of run signoff-7).
 The chip connects each ``scan_in`` and ``scan_out`` to its test controller,
 drives ``scan_clk``, ``scan_en`` and ``test_mode`` from it, and holds
 ``test_mode`` and ``scan_en`` low in functional operation. In the flow's
-final timing report of signoff-6's layout, shift mode leaves 16.290 ns of
-setup slack and 0.485 ns of hold slack at ss, and 17.730 ns and 0.115 ns at
-ff; sign-off reads +0.075 ns of hold at ff. The scan shift simulation passed
-on every chain of commit 4505255's final netlist (run signoff-6).
+final timing report of signoff-7's layout, shift mode leaves 16.159 ns of
+setup slack and 0.473 ns of hold slack at ss, and 17.721 ns and 0.112 ns at
+ff; sign-off reads +0.080 ns of hold at ff. The scan shift simulation passed
+on every chain of commit 5736798's final netlist (run signoff-7).
 
 Shift mode times the functional data pins too, because the scan flops'
 hold checks on D have no condition in the kit's Liberty, and with every
@@ -608,7 +639,7 @@ has the same 17 spares and one ``conb_1`` tie cell, 211.5 um² in three rows
 of about 45 x 8 um. Every spare input is tied to the island's tie cell
 through one net from its low output, and every spare output is open. The
 spares are fixed in place, lie on no clock tree and no scan chain, and take
-part in no timing path. All of them are free in release 1.3; release 1.2
+part in no timing path. All of them are free in releases 1.3 and 1.4; release 1.2
 used 12 (see ECO of release 1.2). The Vitebsk-CSM implementation plan, Spare cells,
 derives the mix, the count and the places.
 
@@ -694,7 +725,7 @@ over the outline, the macros and the lane bands, with their names.
 
 The x and y figures are the mean of the lower-left corners of the island's
 cells. Every register lies within 300 um of an island centre, counted along
-x and y (291.9 um at most in the spare-cell report of run signoff-6).
+x and y (291.2 um at most in the spare-cell report of run signoff-7).
 
 Connecting a spare
 ~~~~~~~~~~~~~~~~~~
@@ -873,25 +904,38 @@ or when the Gray-bus or clock-tree report shows a fault or a missed limit.
      - ``vitebsk_csm.lef``
      - The hand-off session at ss, every used layer obstructed
    * - Constraints
-     - ``vitebsk_csm_func.sdc``, ``vitebsk_csm_shift.sdc``
-     - The hand-off session at ss, as the timer resolved them, with the mean
-       clock arrivals turned into reference pins
+     - ``vitebsk_csm_func_86.sdc`` (86.4 MHz), ``vitebsk_csm_func_100.sdc``
+       (100 MHz), ``vitebsk_csm_shift.sdc``
+     - The hand-off sessions at ss, one for each grade, as the timer
+       resolved them, with the mean clock arrivals turned into reference
+       pins. The two functional files differ only in the core period and its
+       setup uncertainty
    * - Timing models
      - ``vitebsk_csm_ss_100C_1v60.lib``, ``vitebsk_csm_tt_025C_1v80.lib``,
        ``vitebsk_csm_ff_n40C_1v95.lib``
-     - One session a corner, functional mode, without the driving cells
+     - One session a corner, functional mode at 100 MHz, without the driving
+       cells. One model serves both grades, read with either grade's
+       constraints
    * - Parasitics
      - ``vitebsk_csm_ss_100C_1v60.spef``, ``vitebsk_csm_tt_025C_1v80.spef``,
        ``vitebsk_csm_ff_n40C_1v95.spef``
      - The kit's maximum, nominal and minimum extraction rules
    * - Reports
-     - ``gray_bus.rpt``, ``clock_tree.rpt``, ``timing_*.rpt``
+     - ``gray_bus.rpt``, ``clock_tree.rpt``, ``timing_CORNER_86.rpt``,
+       ``timing_CORNER_100.rpt``
      - The Gray-bus and clock-tree reports of the routed layout, and each
-       corner's clock arrivals and port slack
+       corner's clock arrivals and port slack at each grade
 
-In the read-back of handoff-5 the block's 5% derates were applied at the top,
+A model's arcs and checks at the block's pins do not depend on the core
+period. A model written at 11.574 ns differed from the 100 MHz one only in
+its ``minimum_period`` on ``core_clk`` (9.329 ns against 9.281 ns at ss, the
+48 ps of setup uncertainty), and both lie below either period. The chip
+therefore reads the one model of a corner with the functional constraints of
+its grade.
+
+In the read-back of handoff-6 the block's 5% derates were applied at the top,
 to the models as to any cell, and the models then matched the routed netlist
-within 8 ps at ss and 2 ps at ff. The chip should apply its derates to the
+within 11 ps at ss and 3 ps at ff, at both grades. The chip should apply its derates to the
 models the same way.
 
 The following were not checked.

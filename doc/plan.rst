@@ -1187,6 +1187,52 @@ configuration sets. The SRAMs' clock pins, which follow the core clock, give
 repair above is expected to add about 1 mW. The goals leave about 10 mW above
 that, and 5,000 to 8,000 um² of area.
 
+Result
+~~~~~~
+
+One layout took the first fix alone, and no RTL changed (runs signoff-7 and
+speed-2). Synthesis at 10.0 ns gave the pacer's fullness update shallower
+adders, and the repair at 10.0 ns sized the cones. The flow read +0.325 ns
+at ss in ``func`` on its extraction, and sign-off +0.391 ns. The core tree
+came to 0.547 ns of skew at ss (own report), 53 ps inside its limit, so the
+later clocks on capture registers were not needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class, worst path at ss at 10.0 ns
+     - Release 1.3 (speed-1)
+     - Release 1.4 (speed-2)
+   * - Pacer
+     - +0.072 ns, depth 21
+     - +0.930 ns, depth 21
+   * - ``out_ready``
+     - +0.214 ns, depth 7
+     - +0.391 ns, depth 11
+   * - SRAM read data (estimate)
+     - +1.994 ns
+     - +1.815 ns
+   * - Store word select
+     - +0.271 ns
+     - above +2.5 ns
+   * - Register file read mux
+     - +0.957 ns
+     - +1.917 ns
+   * - Output ports
+     - +2.269 ns
+     - +2.414 ns
+   * - Clock-gate enables (lane clocks)
+     - +2.045 ns
+     - +1.451 ns
+   * - The rest
+     - +0.104 ns
+     - +1.037 ns
+
+``out_ready`` is now the worst path of the grade. Its credit register
+arrives 0.22 ns before the mean that the input delay counts from, and
+synthesis at the shorter period mapped its count with eleven cells instead of
+seven, at about the same delay. The RTL change for it stays the fallback.
+
 Spare cells
 -----------
 

@@ -270,6 +270,46 @@ area without taps and macros.
      - 0
      - 24,125
      - 277,828
+   * - speed-1
+     - 4505255 with the constraints of 3fcccdf
+     - signoff-6 layout timed at 10.0 ns
+     - +0.072 at 10.0 ns
+     - 0
+     - +0.075
+     - not reported
+     - not run
+     - 24,125
+     - 277,828
+   * - signoff-7
+     - 5736798
+     - GDS and whole sign-off of both grades, from a clean checkout
+     - +0.391 at 10.0 ns, +1.451 at 11.574 ns (lane clock)
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 24,191
+     - 278,894
+   * - handoff-6
+     - 5736798
+     - hand-off views of both grades on the signoff-7 layout
+     - +0.391 at 10.0 ns
+     - 0
+     - +0.080
+     - not reported
+     - 0
+     - 24,191
+     - 278,894
+   * - release-5
+     - 5736798
+     - release runs of both grades on the signoff-7 layout
+     - +0.391 at 10.0 ns, +1.451 at 11.574 ns (lane clock)
+     - 0
+     - +0.080
+     - not reported
+     - 0
+     - 24,191
+     - 278,894
 
 Records
 -------
@@ -302,3 +342,8 @@ Records
 - signoff-6.rst: revision 1.2 laid out anew and signed off with the goals, from a clean checkout.
 - handoff-5.rst: hand-off views on the signoff-6 layout, and the views read back.
 - release-4.rst: the release run of version 1.3.
+- speed-1.rst: release 1.3's layout timed at 10.0 ns, its endpoints by class of path.
+- signoff-7.rst: one layout closed at 100 MHz and signed off at 100 and 86.4 MHz, from a clean
+  checkout.
+- handoff-6.rst: hand-off views of both grades on the signoff-7 layout, and the views read back.
+- release-5.rst: the release runs of version 1.4.

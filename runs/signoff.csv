@@ -1,16 +1,31 @@
 name,figure,value
 vitebsk_csm,bench_latency_cycles,8
 vitebsk_csm,bench_line_cycles,1338
-vitebsk_csm,cell_area_um2,277828
+vitebsk_csm,cell_area_um2,278894
 vitebsk_csm,core_area_um2,5.50561e+06
 vitebsk_csm,die_area_um2,5.60818e+06
 vitebsk_csm,excepted_endpoints,564
 vitebsk_csm,exceptions,24
-vitebsk_csm,hold_slack_ns,0.074502
+vitebsk_csm,hold_slack_ns,0.079995
 vitebsk_csm,max_delays_ns,8
 vitebsk_csm,period_ns,11.574
-vitebsk_csm,power_mw,103.844
-vitebsk_csm,setup_slack_ns,1.59766
-vitebsk_csm,synth_cells,15389
-vitebsk_csm,timed_endpoints,25020
-vitebsk_csm,wire_length_um,2.17487e+06
+vitebsk_csm,power_mw,103.929
+vitebsk_csm,setup_slack_ns,1.45086
+vitebsk_csm,synth_cells,15426
+vitebsk_csm,timed_endpoints,25006
+vitebsk_csm,wire_length_um,2.12898e+06
+vitebsk_csm_100,bench_latency_cycles,7
+vitebsk_csm_100,bench_line_cycles,1383
+vitebsk_csm_100,cell_area_um2,278894
+vitebsk_csm_100,core_area_um2,5.50561e+06
+vitebsk_csm_100,die_area_um2,5.60818e+06
+vitebsk_csm_100,excepted_endpoints,564
+vitebsk_csm_100,exceptions,24
+vitebsk_csm_100,hold_slack_ns,0.079995
+vitebsk_csm_100,max_delays_ns,8
+vitebsk_csm_100,period_ns,10
+vitebsk_csm_100,power_mw,112.419
+vitebsk_csm_100,setup_slack_ns,0.39064
+vitebsk_csm_100,synth_cells,15426
+vitebsk_csm_100,timed_endpoints,25006
+vitebsk_csm_100,wire_length_um,2.12898e+06

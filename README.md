@@ -18,23 +18,26 @@ them). Runs that decided something are recorded in `runs/`.
     make ci
 
 `.ci/run` calls it on a clean checkout. It runs sign-off's lock, design, bench, coverage and
-mutant checks on the sources, the flow through placement with its constraint, macro and supply
-checks, the floorplan and scan rules script and its bad case, the equivalence proof of the placed
-netlist against the RTL, and sign-off's early checks on the placed DEF. It took 2 minutes 41
-seconds at commit 4505255. The bench's case files in `tests/cases/` are made by
+mutant checks on the sources and the lock, design and bench checks of the 100 MHz grade, the
+check of the grade's design description, the flow through placement with its constraint, macro
+and supply checks, the floorplan and scan rules script and its bad case, the equivalence proof
+of the placed netlist against the RTL, and sign-off's early checks of both grades on the placed
+DEF. It took 4 minutes 18 seconds at commit 5736798, beside a layout run. The bench's case files in `tests/cases/` are made by
 `python3 model/gen_cases.py`, and those of the 100 MHz grade in `tests/cases/grade100/` by
 `python3 model/gen_cases.py --period-ns 10.0 --out tests/cases/grade100`.
 
 Other targets: `make layout` (synthesis to GDS and final timing, about 2 minutes on 8 threads),
-`make signoff` (the layout, the whole sign-off and the project's own checks, about 16 minutes;
+`make signoff` (the layout, the whole sign-off of both grades and the project's own checks,
+about 33 minutes;
 `RECORD=1` renews `runs/signoff.csv`), `make handoff` and `make read-back` (the hand-off set),
 `make checks` and `make checks-cases` (the project's own checks and their bad inputs, about 3
-minutes, the ECO stage's and the patch-list checks' cases among them), `make flow-power
+minutes, the ECO stage's and the patch-list checks' cases among them), `make speed-classes`
+(a sign-off run's endpoints under a slack bound at a core period, by class of path), `make flow-power
 STAGE=cts` (the flow's own power on the workload at a stage), `make power-classes` and
 `make hold-kinds` (power and area by class of cell and the hold cells by the paths that need
 them, from a sign-off run), `make model` (the store's protocol models) and `make proofs` (the
 proofs in `formal/`), both outside CI, and `make picture`. The `eco-*` targets apply a later
-metal-only fix, a patch list in `eco/` with its RTL patches, to the routed layout; release 1.3
+metal-only fix, a patch list in `eco/` with its RTL patches, to the routed layout; release 1.4
 has none.
 
 ## Tools
@@ -45,87 +48,88 @@ signed off. Synthesis, layout, simulation and equivalence run on the team's tool
 merges the GDS. The store's protocol models run on rumur, and the proofs in `formal/` on
 SymbiYosys with Yices. The block is flat, so there is no flat timing across a hierarchy to run.
 
-## Release 1.3
+## Release 1.4
 
-This is release 1.3 of the block. It lays out revision 1.2 of the interface specification
-(`ERROR.word_drop` and `ID` 0x4353_4D32, as release 1.2 made in metal) anew from its RTL, and
-recovers the power and area that release 1.0 spent on clock gate copies and hold repair, at the
-same 86.4 MHz and with more setup slack than release 1.2. Its figures come from commit 4505255:
-`make signoff RECORD=1` from a clean checkout with an empty build folder (run `signoff-6`,
-SIGNOFF PASS, 29 checks passed, the goals and both planted faults among them, recorded in
-`runs/signoff.csv` and `runs/signoff-6.rst`), the hand-off and read-back in that checkout (run
-`handoff-5`) and `signoff run --release` there (run `release-4`), unless a row says otherwise.
-`runs/power-1.rst` measures release 1.2 by class of cell, and `runs/power-2.rst` records the
-trial layouts that led to this one.
+This is release 1.4 of the block. It adds a 100 MHz speed grade of `core_clk` (10.0 ns, 0.300 ns
+of setup uncertainty) beside the 86.4 MHz one, with every other clock, port budget and limit as
+before. One layout, closed by the flow at 10.0 ns, serves both grades, and each grade has its own
+sign-off configuration on it: `signoff/vitebsk_csm.toml` (86.4 MHz) and
+`signoff/vitebsk_csm_100.toml` (100 MHz), which share `signoff/vitebsk_csm_common.toml` and the
+functional constraints, whose core period is a variable. The RTL and the function are release
+1.3's (revision 1.2 of the interface specification). Its figures come from commit 5736798:
+`make signoff RECORD=1` from a clean checkout with an empty build folder (run `signoff-7`, SIGNOFF
+PASS for both configurations, 29 checks passed each, the goals and both planted faults among
+them, recorded in `runs/signoff.csv` and `runs/signoff-7.rst`), the hand-off and read-back in
+that checkout (run `handoff-6`) and `signoff run --release` on both configurations there (run
+`release-5`), unless a row says otherwise. `runs/speed-1.rst` times release 1.3 at 10.0 ns, before
+any change.
 
-| Target | Specification | Measured | State |
-|---|---|---|---|
-| Power, workload activity at ss | at most 104.5 mW (goal) | 103.84 mW (106.67 mW in release 1.2) | met |
-| Clock power at ss | at most 9.0 mW (goal) | 7.82 mW (10.67 mW) | met |
-| Cell area | at most 280,000 um² (goal) | 277,828 um² (295,601 um²) | met |
-| Setup WNS, func, ss | at least +1.290 ns (goal), 0 or better in every mode | +1.598 ns; shift +16.268 ns | met |
-| Hold WNS, both modes, ss, tt and ff | at least +0.05 ns (goal) | +0.075 ns (shift, ff); func +0.109 ns at ff | met |
-| `out_ready` into the credit count, ss | back towards release 1.0's +1.614 ns | +1.62 ns (+1.29 ns in release 1.1 and 1.2) | met |
-| core_clk insertion / skew at ss | at most 3.5 / 0.6 ns, flow target 0.54 ns | 3.379 / 0.535 ns routed, 3.321 / 0.479 ns at the tree stage (own clock report) | met |
-| Lane clock insertion / skew at ss | at most 3.0 / 0.5 ns, flow target 0.45 ns | 1.788 to 1.899 / 0.205 to 0.274 ns | met |
-| Clock slew at register pins, tt | at most 150 ps | 104.4 ps | met |
-| Clock gates | each drives a tree beneath it, copied only past the plan's span | 93 gates and 12 copies (1,182 gate cells in release 1.2) over 2,301 registers | met |
-| Worst clock-gate enable path, func, ss | reported | +2.045 ns, `lane1_ctrl[0]` into a lane 1 buffer entry's gate | reported |
-| Hold cells | padded only under a margin from the measured gap to sign-off, each accounted for | 307 (411): 11 for func, 145 for shift alone, 151 for no path at the 0.12 ns margin | met |
-| Placed standard cells | about 37,000 (plan corrected to about 23,000), at most 74,000 | 24,125 placed, 756 of them spare and tie cells; 15,378 synthesized | met |
-| Spare cells | 42 islands, all free, every register within 300 um, one among the register file's status registers | 42 islands, 714 free, every register within 291.9 um, `ch3r1m` among them | met |
-| Outline | 1.6:1, 46% at the floorplan, die at most 5,608,200 um² | 2,988.16 x 1,876.80 um (5,608,179 um²), 46.18% at the floorplan, 47.32% final | met |
-| Pins and their order | as release 1.2 | unchanged (floorplan script and abstract of handoff-5) | met |
-| Gray-bus delay / spread, ss and ff | at most 8.0 / 1.5 ns | 2.452 / 0.671 ns (ss), 0.784 / 0.241 ns (ff) | met |
-| line_cycles / latency_cycles | at most 2,000 / 10 | 1,338 / 8 | met |
-| Bench runs | 12, all passing | 12 pass on the locked bench, the RTL's ERROR assertions in every run | met |
-| Coverage, lines / branches | 90% / 90% | 99.7% / 99.2% | met |
-| Mutants | 26 of 30 and 14 of 20, no lower than release 1.2 | 29 of 30 and 19 of 20 | met |
-| Planted faults | the bench fails | both fail it: a lane 3 drop that does not set `word_drop`, a clear that wins over a drop | met |
-| Gate simulation | every run on both netlists | 24 of 24 pass | met |
-| Static IR drop | at most 3% a rail | 1.16% (18.6 mV) | met |
-| Slew, capacitance and fanout | within limits | no pin over | met |
-| Antenna, routing DRC, DRC deck, LVS | clean | pass | met |
-| Scan shift of the final netlist | every chain | 8 chains, 4,744 flops, pass | met |
-| Four-state reset check | no unknown control output | pass | met |
+| Target | Specification | 86.4 MHz | 100 MHz | State |
+|---|---|---|---|---|
+| Setup WNS, func, ss / tt / ff | 0 or better; at 86.4 MHz at least +1.290 ns at ss (goal) | +1.451 / +3.685 / +4.246 ns | +0.391 / +2.172 / +2.836 ns | met |
+| Setup WNS, shift, ss / tt / ff | 0 or better | +16.099 / +17.224 / +17.688 ns | the same | met |
+| Hold WNS, both modes, every corner | at least +0.05 ns (goal, both grades) | +0.080 ns (shift, ff); func +0.123 ns at ff | the same | met |
+| Worst path at ss | reported | lane 3's gate enable, +1.451 ns (lane clock) | `out_ready` into the credit count, +0.391 ns | reported |
+| Power, workload activity at ss | at most 106.0 mW / 123.0 mW (goals) | 103.93 mW | 112.42 mW | met |
+| Clock power at ss | at most 9.0 mW / 10.4 mW (goals) | 7.95 mW | 9.06 mW | met |
+| Cell area | at most 288,000 um² (goal, both) | 278,894 um² (277,828 um² in release 1.3) | the same layout | met |
+| Static IR drop | at most 3% a rail | 1.16% (18.6 mV) | 1.24% (19.9 mV) | met |
+| core_clk insertion / skew at ss | at most 3.5 / 0.6 ns, flow target 0.54 ns | 3.324 / 0.547 ns routed (own clock report) | the same tree | met |
+| Lane clock insertion / skew at ss | at most 3.0 / 0.5 ns, flow target 0.45 ns | 1.800 to 1.966 / 0.202 to 0.256 ns | the same | met |
+| Clock slew at register pins, tt | at most 150 ps | 105.1 ps | the same | met |
+| Registers on port paths | within sign-off's window of the mean | core_clk 0.149 ns (at most 0.5) | the same | met |
+| Gray-bus delay / spread, ss and ff | at most 8.0 / 1.5 ns | 2.159 / 1.201 ns (ss), 0.698 / 0.394 ns (ff) | lane clocks, the same | met |
+| line_cycles / latency_cycles | at most 2,000 / 10 | 1,338 / 8 | 1,383 / 7 | met |
+| Bench runs on the locked bench | 12, all passing | 12 pass (`tests/cases`) | 12 pass (`tests/cases/grade100`, model at 10.0 ns) | met |
+| Gate simulation, both netlists | every run | 24 of 24 | 24 of 24 | met |
+| Coverage, lines / branches | 90% / 90%, no lower than release 1.3 | 99.7% / 99.2% | 99.7% / 99.2% | met |
+| Mutants | 26 of 30 and 14 of 20, no lower than release 1.3 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | met |
+| Planted faults | the bench fails | both caught | both caught | met |
+| Clock gates | each drives a tree beneath it, copied only past the plan's span | 93 gates and 5 copies (12 in release 1.3) over 2,301 registers | the same | met |
+| Hold cells | padded only under a margin from the measured gap to sign-off | 304 (307 in release 1.3) | the same | met |
+| Placed standard cells | at most 74,000 | 24,191 placed, 756 of them spare and tie cells; 15,426 synthesized | the same | met |
+| Spare cells | 42 islands, all free, every register within 300 um, one among the register file's status registers | 42 islands, 714 free, every register within 291.2 um, `ch3r1m` among them | the same | met |
+| Outline | 1.6:1, 46% at the floorplan, die at most 5,608,200 um² | 2,988.16 x 1,876.80 um (5,608,179 um²), 46.18% at the floorplan, 47.34% final | the same | met |
+| Pins and their order | as release 1.3 | unchanged (floorplan script and abstract of handoff-6) | the same | met |
+| Slew, capacitance and fanout | within limits | no pin over | no pin over | met |
+| Antenna, routing DRC, DRC deck, LVS | clean | pass | pass | met |
+| Scan shift of the final netlist | every chain | 8 chains (325 x 4, 91, 1,118, 1,117, 1,118), 4,744 flops, pass | the same | met |
+| Four-state reset check | no unknown control output | pass | the same | met |
 
-The SRAM has a typical timing view only, derated by 10% at every corner, so every figure on a
-path through an SRAM is an estimate. Power and IR drop rest on the SRAM power that Liberty and
-the 6 mW per macro of the specification give, and are estimates too.
+The synthesized cell count is sign-off's `synth_cells`, the kit's standard cells of the
+synthesized netlist. The synthesis report counts the eight SRAM macros as well (15,434). The SRAM
+has a typical timing view only, derated by 10% at every corner, so every figure on a path through
+an SRAM is an estimate. Power and IR drop rest on the SRAM power that Liberty and the fixed 6 mW
+per macro of sign-off's power settings give, and are estimates too. The fixed part does not follow
+the clock, so the 100 MHz power is 8.2% above the 86.4 MHz figure, not 15.7%.
 
-### Changes from release 1.2
+### Changes from release 1.3
 
-- The RTL holds revision 1.2 (`eco/rtl.patch` and `eco/model.patch` of release 1.2, applied),
-  and the register file carries assertions that an event sets its `ERROR` bit with or without
-  a W1C clear in its cycle. The testbench is locked and unchanged; a bench file bound into the
-  register file was refused by sign-off's design check, which bars a bench from reaching inside
-  the design, so the assertions stand in the RTL and add no logic. The sign-off configuration
-  plants a clear that wins over a drop, which the bench now catches, beside the lane 3 fault.
-- The interface specification counts a drop or bad chunk from the edge that reads the word from
-  its elastic buffer, one word per cycle, which also holds while a buffer is backed up; the
-  model and case=collide follow (design review, DR-28 and DR-29).
-- Each clock gate drives a tree that the tree builder makes beneath it, and a gate is copied
-  only where its registers span more than 600 um. The clock muxes stay at their pins for the
-  build, and the far SRAM clock pins get branches of their own from the trunk, padded to the
-  registers' median arrival at the tree stage and again on the extraction, with a diode beside
-  each SRAM clock pin that joins a leaf net.
-- Hold is padded only where an end lies under the margin, 0.12 ns on global routes and 0.11 ns
-  on the extraction of the ECO stage, both derived from the measured gap to sign-off. Setup is
-  repaired to a 1.35 ns margin, on global routes only in the cells of failing paths and once more
-  on the extraction, and the slack beyond it goes to area and power.
-- `out_ready`'s cone sits in a region at the top of channel 4 beside the output pins, and the
-  island `ch3r1m` replaces `ch3r1n` among the register file's status registers.
-- The power, area, setup and hold goals stand in `signoff/vitebsk_csm.toml`, and the open list
-  is `tb/pending`, which is empty.
-- New tools of the project: the flow's own power report on the workload (`make flow-power`), the
-  power and area by class of cell (`make power-classes`), the hold cells by the paths that need
-  them (`make hold-kinds`), the count of sinks behind gates in the clock-tree report, and bad
-  cases for the ECO stage and every check that reads a patch list in `make checks-cases`.
-- Release 1.2's ECO configuration, patch list and path report left main; the ECO targets stay
-  for a later metal-only fix.
+- The functional constraints read the core period as `CORE_PERIOD_NS`, which each configuration
+  sets, with setup uncertainty at 3% of it. The flow sets 10.0 ns in `flow/settings.tcl`;
+  synthesis and every setup repair work at 10.0 ns, to a margin of 0.15 ns. The layout meets
+  the 86.4 MHz grade as it stands.
+- `design_100.json` is the 100 MHz grade's design description, made from `design.json` by
+  `scripts/design_grade.py` (`make design-grade` checks it). Its bench runs read the cases in
+  `tests/cases/grade100`, which the model writes at 10.0 ns (`--period-ns`).
+- The 86.4 MHz case files fail three runs at 10.0 ns, none of them a fault of the design: the
+  pacing and spread cases send lane lines at the 86.4 MHz line time, and ahb's idle repeats no
+  longer move `core_clk` against `hclk` (runs/signoff-7.rst).
+- No RTL changed. Release 1.3 timed at 10.0 ns kept +0.072 ns at ss, and every class of path
+  would keep at least +0.45 ns at zero skew, so none failed on logic depth (run speed-1, plan,
+  Speed grade of 100 MHz). `make speed-classes` sorts a run's endpoints by class with their depth,
+  cell and wire delay and skew.
+- The hand-off carries the functional constraints and port timing of each grade, and one Liberty
+  model per corner read with either grade's constraints; the read-back runs at both periods.
+- CI runs the lock, design and bench checks of both configurations and sign-off's early checks
+  of both.
+- The runs table lost release 1.2's rows of a configuration that main no longer has.
 
 ## Earlier releases
 
+Release 1.3 is commit 450b37a, with figures from commit 4505255 (runs `signoff-6`, `handoff-5`,
+`release-4`): revision 1.2 laid out anew with clock gates that drive trees of their own, less
+power and area.
 Release 1.2 is commit 9c34415, with figures from commit 76ead15 (runs `signoff-5`,
 `handoff-4`, `release-3`): revision 1.2 as a metal-only ECO on 12 spares of release 1.1's
 layout. Release 1.1 is commit 47c9727, with figures from commit 12b538b (runs `signoff-4`,
@@ -136,24 +140,27 @@ commit with `make signoff`.
 ## Hand-off set
 
 `make handoff` builds the hand-off set in `build/flow/handoff`: the routed database and its DEF,
-the GDS, the netlist, the abstract LEF, the resolved constraints of both modes, a Liberty model,
-SPEF and port timing report at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the Gray-bus and
-clock-tree reports of the routed design. The target fails when a view is missing or empty, or
+the GDS, the netlist, the abstract LEF, the resolved constraints of both modes with the
+functional ones for each grade, a Liberty model and SPEF at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95, a port timing report for each grade and corner, and the Gray-bus and clock-tree
+reports of the routed design. One Liberty model per corner serves both grades, read with the
+grade's constraints: a model written at 11.574 ns differs only in its minimum period. The target fails when a view is missing or empty, or
 when either report shows a fault or a missed limit. `doc/integration.rst` is written for the chip
 team (outline, pins, power, clocks, resets, port timing, constraints by mode with the reason and
 cover of each exception, scan, spares, views). `make read-back` times a test top against the
-abstract and models and against the routed netlist: they agreed within 8 ps at ss and 2 ps at ff
-(run handoff-5, record `runs/handoff-5.rst`). The block's clock trees are deeper than in release
-1.2, so the mean `core_clk` arrival at ss that the port budgets count from is 3.10 ns (2.65 ns)
-and that of `hclk` 2.17 ns (1.38 ns); a chip register clocked at the port with no tree of its own
-misses hold on `out_ready` by 1.12 ns at ss.
+abstract and models and against the routed netlist at both periods: they agreed within
+11 ps at ss and 3 ps at ff (run handoff-6, record `runs/handoff-6.rst`). The mean
+`core_clk` arrival at ss that the port budgets count from is 3.01 ns (3.10 ns in release 1.3,
+2.65 ns in release 1.2) and that of `hclk` 1.69 ns (2.17 ns, 1.38 ns); a chip register clocked
+at the port with no tree of its own misses hold on `out_ready` by 1.18 ns at ss.
 
 ## RTL freeze
 
 The RTL was frozen at commit 44b7547. Two changes followed, each with its reason in its commit:
 revision 1.2 of the specification, applied from release 1.2's patches (commit 0716fd4), and
 assertions in the register file for the planted fault that the bench passed (design review,
-DR-28; commit 2bc2302), which left the synthesized netlist byte for byte the same. A later RTL
+DR-28; commit 2bc2302), which left the synthesized netlist byte for byte the same. Release 1.4
+changed no RTL, since no class of path failed on logic depth at 10.0 ns (run speed-1). A later RTL
 change needs a reason from a report, a review or a failing test, and its commit message names
 it. Coverage runs in CI.
 
@@ -165,10 +172,12 @@ constraints of both modes, the flow from synthesis to GDS with a scripted ECO st
 outline, the gated clock trees against skew targets a tenth inside their limits, the hold and
 setup margins derived from measured gaps, the power, area, setup and hold goals, the spare-cell
 islands with their plan and integration notes, the ECO stage and the checks that read a patch
-list with their bad cases, the hand-off set, the whole sign-off of release 1.3's layout (SIGNOFF
-PASS) and the release run, and the project's own checks (Gray buses, clock trees with the sinks
+list with their bad cases, the hand-off set with the constraints of both grades, the whole
+sign-off of release 1.4's layout at both grades (SIGNOFF PASS twice) and the release runs, the
+100 MHz grade's cases written by the model at 10.0 ns, and the project's own checks (Gray buses, clock trees with the sinks
 behind gates, scan shift, four-state reset, utilization, floorplan rules, spare cells, power and
-area by class), each seen failing on its bad case. The proofs in `formal/` (`make proofs`,
+area by class, the grade's design description, the class report), each seen failing on its bad
+case. The proofs in `formal/` (`make proofs`,
 outside CI) show that the surviving framer mutant changes no output in functional mode and that
 the elastic buffer pointers change one bit per edge.
 
@@ -176,23 +185,35 @@ Nothing is open in `tb/pending`.
 
 Known weaknesses, none of them a failing check:
 
-- The gated trees leave the core tree less room than before. The clock tree stage met its
-  0.54 ns target at 0.479 ns, and the routed skew of 0.535 ns lies 65 ps inside the 0.6 ns limit
-  and the insertion of 3.379 ns 121 ps inside 3.5 ns. Of the trial layouts (run power-2), five
-  missed the stage's target; the skew depends on the placement, so a change elsewhere may need
-  the trees looked at again.
-- 151 of the 307 hold cells are needed by no path at the 0.12 ns margin in sign-off's timing.
-  103 of them come from the repair after the clock tree, on placement estimates; a layout without
-  that repair had 253 hold cells and +0.066 ns of hold, but a routed core skew of 0.593 ns, and
-  was not taken (run power-2, trial 18). The flow times output holds of `hrdata` in shift mode
-  about 0.16 ns worse than sign-off.
+- The core tree has little room. Its routed skew of 0.547 ns at ss lies 53 ps inside the 0.6 ns
+  limit (65 ps in release 1.3) and its insertion of 3.324 ns 176 ps inside 3.5 ns. Sign-off's
+  own skew figure, over every clock pin, reads 0.582 ns. The skew depends on the placement, so a
+  change elsewhere may need the trees looked at again.
+- The worst path of the 100 MHz grade, `out_ready` into the framer's credit count, keeps
+  +0.391 ns at ss; its credit register is clocked 0.22 ns before the mean arrival that the input
+  delay counts from. Moving the count off the `out_ready` path in the RTL stays the fallback.
+- The 100 MHz grade assumes a panel line of 2,000 core cycles (20.0 us, a 200 MHz pixel clock).
+  A panel that keeps 23.15 us lines would need `LINE_TOTAL` at 2,315, which no bench run covers,
+  since the bench has twelve runs at most (design review, DR-30).
+- At 10.0 ns `hclk` is two core periods, and the bench's core clock can be held only by half
+  periods, so case=ahb of the grade reaches the rst_n window's held outcomes only with core
+  edges that coincide with `hclk` edges. Which edge acts first is then the simulator's order;
+  the window accepts either outcome, and the case passes with 16 held cuts. At 9.6 and 10.4 ns
+  the same case passed with one and with eight held cuts. A bench that can shift the core clock's
+  phase would test it without coincident edges; the bench is locked.
+- The Gray read pointer of lane 3 has a spread of 1.201 ns at ss (0.671 ns worst in release 1.3),
+  0.3 ns inside the 1.5 ns limit, and nothing in the flow guards a Gray bus against repair.
+- 102 of the 304 hold cells are needed by no path at the 0.12 ns margin in sign-off's timing
+  (151 of 307 in release 1.3), most of them from the repair after the clock tree, on placement
+  estimates. The flow times output holds of `hrdata` in shift mode about 0.16 ns worse than
+  sign-off.
 - The flow's own antenna check did not see the side-area fault on an SRAM clock pin's met3 branch
   that sign-off's found in a first clean run of release 1.3; the diodes beside the SRAM clock
   pins cure that one case, and nothing in the flow checks side-area ratios.
 - The oversized cells off the clock tree that run power-1 found (timing repair buffers, resized
   cells, port buffers) were not made smaller beyond what the flow's power recovery took; the
   plan, Power and area recovery, gives the reason for each class.
-- The SRAMs' clock pins draw 38.2 mW of the 103.8 mW, on every edge whether selected or not;
+- The SRAMs' clock pins draw 38.3 mW of the 103.9 mW at 86.4 MHz, on every edge whether selected or not;
   only an RTL clock gate per macro could recover it, and it is left for a later release.
 - The spare-cell report judges the reach from registers to islands, not the distance of a tap
   from its driver, which the plan now bounds as well (DR-23).
@@ -224,7 +245,7 @@ Known weaknesses, none of them a failing check:
   pacer's grant register. The lane receiver's soft reset flop left unreset is believed to be
   invisible at the ports (it reloads 0 while the core reset holds the lane), which has not been
   proved.
-- The routed lane trees have 1.79 to 1.90 ns of insertion at ss, above the plan's 1.2 ns. Hold
+- The routed lane trees have 1.80 to 1.97 ns of insertion at ss, above the plan's 1.2 ns. Hold
   repair pads the lane inputs for it.
 - The hand-off views at tt were written but not read back, shift mode has no timing model, and
   the GDS, DEF and database were not read by another tool.
