@@ -22,7 +22,7 @@ mutant checks on the sources and the lock, design and bench checks of the 100 MH
 check of the grade's design description, the flow through placement with its constraint, macro
 and supply checks, the floorplan and scan rules script and its bad case, the equivalence proof
 of the placed netlist against the RTL, and sign-off's early checks of both grades on the placed
-DEF. It took 4 minutes 18 seconds at commit 5736798, beside a layout run. The bench's case files in `tests/cases/` are made by
+DEF. It took 4 minutes 10 seconds at commit c157e7e. The bench's case files in `tests/cases/` are made by
 `python3 model/gen_cases.py`, and those of the 100 MHz grade in `tests/cases/grade100/` by
 `python3 model/gen_cases.py --period-ns 10.0 --out tests/cases/grade100`.
 
