@@ -1714,3 +1714,290 @@ its ``logic_cells`` leaves out the 9 buffers and 2 tie cells among them,
 15,365. Placed cells are sign-off's ``placed_cells``, the standard cells of
 the final layout without taps and fill, and they include the clock trees,
 repair buffers, scan buffers and, from release 1.1, the spare islands.
+
+Derivative in a square slot
+---------------------------
+
+A second chip places the block in a square slot of 2,160.00 x 2,160.00 um
+(4,665,600 um², 16.8% less than the 1.6:1 die), with the link PHYs on its
+west side and the timing controller on its east side. The derivative is
+``vitebsk_csm_sq``. It is release 1.4's RTL, netlist source, testbench and
+function at the 100 MHz grade only (``core_clk`` 10.0 ns, 0.300 ns of setup
+uncertainty), with the locked limits of that grade and the die goal of the
+slot. Its layout has its own block settings, pins, regions and spare plan in
+the flow, its own build folder and its own sign-off configuration
+(``signoff/vitebsk_csm_sq.toml``). The 1.6:1 layout and its two grades stay
+as released, and every other flow setting is shared.
+
+Outline and macros
+~~~~~~~~~~~~~~~~~~
+
+The core keeps the 10 um margin of the 1.6:1 die, rounded to a site and a
+row (10.12 and 10.88 um), so it is 2,139.76 x 2,138.24 um. Synthesis gives
+the same 15,434 instances as release 1.4, and at the floorplan cells, taps,
+spares and macros fill 55.2% of the core, against 46.2% in the 1.6:1 die.
+
+The macros stay in four columns of two, turned a quarter, with store n in
+column n, bank 0 in the north row and bank 1 in the south row. As in the
+1.6:1 die the floorplan takes the orientation from the pin edges of the
+macro. Each macro of columns 0 and 2 turns its write port east, each of
+columns 1 and 3 west, so that the write ports face channels 1 and 3 and the
+read ports face channels 0, 2 and 4. The clock pins face south. Four rows of
+unturned macros, one row per lane, do not route here. A write channel would
+carry bank 1's write bus of 43 nets beside bank 0, the written-word counts
+to the read side and clock, reset and scan, about 110 nets along 1,366 um of
+macro, against about 109 met3 tracks once the 10 um halos are taken off
+(Vitebsk-CSM design review, R13).
+
+The five channels share 2,139.76 - 4 x 416.54 = 473.6 um, 94.7 um each. The
+bands share 2,138.24 - 2 x 683.10 = 772.0 um. The two rows stay a whole
+number of met5 pitches apart (35 x 27.6 um), and each top edge stays 1.1 um
+above a multiple of 6.9 um, so the gap is 282.9 um, the north band 243.6 um
+and the south band 245.5 um.
+
+Channels and bands
+~~~~~~~~~~~~~~~~~~
+
+The channels keep pin-local traffic only: each macro's write or read
+registers, capture registers, pin drivers and the bank's address copy. The
+captured words and the write buses leave the channels at the gap and run
+along the gap and the bands. The count below takes the nets that must pass
+the busiest cross-section of each channel and band, from the ports of the
+units in the RTL, against its tracks on met1 to met4 between the halos. The
+channels run north to south on met2 (0.46 um pitch) and met4 (0.92 um,
+less about three tracks for each met4 strap). The bands run west to east on
+met3 (0.68 um) and on a quarter of met1 (0.34 um), since the cell rows take
+the rest of met1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel or band
+     - Width between halos (um)
+     - Tracks along it
+     - Nets at the busiest section
+     - Share
+   * - ch0, read side of column 0
+     - 84.8
+     - 267
+     - 86 (store 0's two captured words and two read addresses)
+     - 32%
+   * - ch1, write sides of columns 0 and 1
+     - 74.5
+     - 235
+     - 86 (two 43-net write streams, one per row)
+     - 37%
+   * - ch2, read sides of columns 1 and 2
+     - 74.5
+     - 235
+     - 86 (two captured words and read addresses per row)
+     - 37%
+   * - ch3, write sides of columns 2 and 3
+     - 74.5
+     - 235
+     - 86
+     - 37%
+   * - ch4, read side of column 3
+     - 84.8
+     - 267
+     - 43
+     - 16%
+   * - North band
+     - 233.6
+     - 515
+     - about 250 (about 210 configuration and status nets of the
+       register file, lane 0's write bus of 36)
+     - 49%
+   * - Gap
+     - 262.9
+     - 579
+     - about 340 (the captured words of stores 0 to 2, 192 nets, lane 2's
+       write bus of 36, stores' status and grants of about 92, clock,
+       reset and scan)
+     - 59%
+   * - South band
+     - 235.5
+     - 519
+     - about 80 (lane 3's write bus, clock trunk, resets, scan)
+     - 15%
+
+A store's write stream is the word, tag and valid of its lane (36 nets)
+and, at the macro, 32 data, 9 address and 2 enable nets. Its read side
+returns 64 captured nets, both banks' words, since the framer selects the
+bank. The count gives the gap the largest share, and the south band the
+least. The met5 pitch fixes the gap at 255.3 or 282.9 um, so we take 282.9
+um and split the rest evenly. With 94.7 um channels the pin-local traffic
+uses about 37% of their tracks, while the 1.6:1 rules, which send the
+captured words up the read channels and put the pacer and deskew unit in
+ch2, would need about 180 climbing nets and the pacer's cells there against
+243 tracks (Vitebsk-CSM design review, R14). Global route of the derivative
+confirms the count with no overflow.
+
+Pins
+~~~~
+
+Each interface keeps release 1.4's order within its group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+     - Place
+   * - West, met3
+     - lane 0 to lane 3, north to south, each ``laneN_clk``, ``laneN_data[0:15]``,
+       ``laneN_ctrl[0:1]``, ``laneN_valid``
+     - lane 0 beside the north band, lanes 1 and 2 beside the upper and lower
+       half of the gap, lane 3 beside the south band, at most 10 um apart
+   * - East, met3
+     - ``out_data[0:31]``, ``out_valid``, ``out_ready``, ``out_sof``,
+       ``out_eol``, north to south
+     - centred on the gap
+   * - North, met2
+     - ``hclk``, ``hresetn``, then AHB-Lite in release 1.4's order, west to east
+     - 8 um apart, centred on the die
+   * - South, met2
+     - ``core_clk``, ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``,
+       ``scan_in[0:7]``, ``scan_out[0:7]``, west to east
+     - 10 um apart, under channel 2
+
+Regions
+~~~~~~~
+
+The data flow runs west to east, and placement regions follow it. Each is a
+fence with the unit's registers and every gate that feeds only the region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Place (um)
+   * - ``lane0_band`` to ``lane3_band``
+     - each lane receiver, both ends of its elastic buffer and its clock mux
+     - at the lane's pins: lane 0 300 x 234 in the north band, lanes 1 and 2
+       600 x 121 in the two halves of the gap with a 20 um street between
+       them, lane 3 300 x 236 in the south band
+   * - ``framer_output``
+     - the framer's output registers, FIFO pointers, pending and credit counts
+     - 150 x 150 at the east end of the gap, beside the output pins
+   * - ``framer``
+     - the rest of the framer
+     - the gap above column 3, west of ``framer_output``
+   * - ``pacer``
+     - the pacer and the parameter rewrite
+     - the gap above column 2
+   * - ``deskew``
+     - the deskew unit
+     - the gap above the east half of column 1
+   * - ``register_file``
+     - the AHB-Lite bridge and the register file
+     - 700 um of the north band under the AHB-Lite pins
+
+The regions leave the channels and their crossings of the gap free, so that
+repair and the tree can put buffers on the nets along them. The stores'
+descriptor queues and counters are left to placement, which keeps them
+near their own macros and lanes.
+
+Power
+~~~~~
+
+The grid is that of the 1.6:1 die: met1 rails, met4 straps of 1.6 um every
+27.14 um, and met5 pairs every 27.6 um landing on the macros' bars, fed at
+both ends of each met5 strap at the die edge. The block's power does not
+change with the outline, so the current density rises by the ratio of the
+areas, 1.2, while the straps shorten from 2,968 to 2,140 um. The drop along a
+strap fed at both ends goes with the density and the square of its length,
+so we expect about 1.24% x 1.2 x 0.52, or about 0.8%, against release 1.4's
+1.24% at 100 MHz and the 3% limit.
+
+Clocks
+~~~~~~
+
+The roots stay at their pins: ``core_clk`` and ``scan_clk`` at the south
+edge under channel 2, the lane clocks at the west edge among their data
+pins, ``hclk`` at the north edge. The core tree runs up to about 2,150 um
+from its root to the register file and lane 0's read side, against about
+1,870 um in the 1.6:1 die, and across about 1,070 um, against 1,480 um. We
+expect the same insertion of about 3.2 ns at ss and a skew near 0.54 ns, so
+the room to the 0.6 ns limit stays about 50 ps. The targets are those of the
+1.6:1 layout (0.54 ns core, 0.45 ns lanes, 150 ps of slew at tt).
+
+The lane regions are smaller than the 1.6:1 bands (about 70,000 against
+107,000 um²), and each root stands at the region's edge. Most of the lane
+insertion is the gated trees beneath the buffer entries' gates, about 1.0
+ns at ss, which the smaller region does not shorten. We therefore expect
+1.5 to 1.7 ns against the plan's 1.2 ns (release 1.4 has 1.80 to 1.97 ns),
+and hold repair still pads the lane inputs for the difference.
+
+Spare cells
+~~~~~~~~~~~
+
+The islands keep the mix of the 1.6:1 die and stand on a grid of the
+channels and bands: one in the middle of each channel beside each macro
+row (``chNr1c``, ``chNr2c``), one where each channel crosses each band
+(``chNnorth``, ``chNgap``, ``chNsouth``), one in each band above, between
+and under each column (``northN``, ``gapN``, ``southN``), and
+``region_register_file`` in the middle of the register file's region among
+its status registers, which also serves the top of channel 2. That is 37
+islands, 629 spares and 37 tie cells. The grid is about 511 um wide and 470 to
+483 um high. A register in a channel lies at most 37 um from its middle
+line, and a register in a band at most about 122 um from the band's middle,
+so the farthest register should lie about 260 um from an island, within the
+300 um reach.
+
+Scan
+~~~~
+
+The chains follow release 1.4: chains 0 to 3 hold one lane domain each,
+chain 4 the ``hclk`` domain, and chains 5 to 7 the core domain cut west to
+east into equal parts. Each chain runs up and down 40 um columns from west to
+east. With the receivers at the west edge, the lane chains stay within
+their regions.
+
+Gray buses
+~~~~~~~~~~
+
+The derivative's flow keeps repair off the eight pointer buses: placement
+marks the 32 nets from the pointer registers as not to be touched before the
+first repair, so each bit keeps one unbuffered wire between the two ends of
+its buffer, which share a region. Release 1.4 has no such guard, and its
+spread reaches 1.201 ns on lane 3's read pointer. With the guard the spread
+should be the difference of clock-to-output and of a few tens of um of
+wire, under 0.3 ns at ss.
+
+Expected timing
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class at ss, 10.0 ns
+     - Release 1.4 (signoff-7)
+     - Derivative
+     - Reason
+   * - ``out_ready`` into the credit count
+     - +0.391 ns
+     - about +0.4 ns
+     - the count stays within 150 um of its pin, as in the 1.6:1 die
+   * - SRAM read capture
+     - +1.815 ns
+     - about +1.8 ns
+     - the capture registers stay within the 75 um of the read channel
+   * - Pacer
+     - +0.930 ns
+     - about +0.9 ns
+     - the fullness update lies inside its region, and its grants to store 0
+       run about 1,100 um
+   * - Lane gate enables (lane clock)
+     - +2.045 / +1.451 ns at 11.574 ns; the lane clock does not change
+     - about +1.5 ns
+     - the receivers stay at their pins
+   * - Output ports
+     - +2.414 ns
+     - about +2.4 ns
+     - the output registers stand beside the east pins
+   * - Register file to the stores (rest)
+     - +1.037 ns
+     - +0.3 to +0.6 ns
+     - up to about 1,700 um from the register file to store 0's logic
