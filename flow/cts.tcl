@@ -17,17 +17,24 @@ set mode func
 source flow/constraints.tcl
 
 # CLOCK ROOTS
-# Each clock mux moves beside its own clock pin, so that every tree starts at its pin: the core
-# tree from the south edge, the lane and fabric trees from the north edge above their registers.
+# Each clock mux moves beside its own clock pin, so that every tree starts at its pin and the lane
+# and fabric trees start beside their registers.
 set clock_roots {u_core_clock_mux core_clk u_lane0_clock_mux lane0_clk u_lane1_clock_mux lane1_clk
     u_lane2_clock_mux lane2_clk u_lane3_clock_mux lane3_clk u_hclk_clock_mux hclk}
+set die [$block getDieArea]
 foreach {mux port} $clock_roots {
     set box [[$block findBTerm $port] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {[$box yMin] == 0} {
-        set y [expr {[$box yMax] + round($clock_root_offset * $dbu)}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set offset [expr {round($clock_root_offset * $dbu)}]
+    if {[$box yMin] == [$die yMin]} {
+        set y [expr {[$box yMax] + $offset}]
+    } elseif {[$box yMax] == [$die yMax]} {
+        set y [expr {[$box yMin] - $offset}]
+    } elseif {[$box xMin] == [$die xMin]} {
+        set x [expr {[$box xMax] + $offset}]
     } else {
-        set y [expr {[$box yMin] - round($clock_root_offset * $dbu)}]
+        set x [expr {[$box xMin] - $offset}]
     }
     [$block findInst $mux.u_cell] setLocation $x $y
 }

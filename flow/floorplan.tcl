@@ -136,50 +136,7 @@ proc add_region_cone {region depth} {
     return $members
 }
 
-# Capture, packing and both ends of each elastic buffer stay in the north band under the lane's own
-# pins, with the lane's clock mux, so that the lane clock tree stays short for the input hold window.
-# Left out, the packing and read multiplexers sat in the channel mouth below and overflowed global
-# routing there.
-set band_bottom [expr {$row1_top + $macro_halo}]
-foreach lane {0 1 2 3} {
-    set region [odb::dbRegion_create $block lane${lane}_band]
-    $region setRegionType INCLUSIVE
-    set x0 [expr {[lindex $column_x $lane] - $channel / 2}]
-    set x1 [expr {[lindex $column_x $lane] + $macro_width + $channel / 2}]
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($band_bottom * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
-    set members 0
-    foreach inst [$block getInsts] {
-        if {[string match "u_lane${lane}_rx.*" [$inst getName]] || [string match "u_lane${lane}_clock_mux.*" [$inst getName]]} {
-            $region addInst $inst
-            incr members
-        }
-    }
-    if {$members == 0} { error "no instance of lane $lane for its region" }
-    incr members [add_region_cone $region $region_logic_depth]
-    puts "Lane $lane region: $members instances"
-}
-
-# out_ready comes 5.8 ns into the cycle and reaches the output registers' load enable, the FIFO pop
-# and the credit count. These stay at the top of channel 4, the free corner nearest the output
-# pins. Without a region, placement drew them toward the read multiplexer in channel 3, up to
-# 1,500 um from the pin.
-set region [odb::dbRegion_create $block framer_output]
-$region setRegionType INCLUSIVE
-set x0 [expr {[lindex $column_x 3] + $macro_width + $macro_halo}]
-set y1 [expr {$row1_top - $macro_halo}]
-odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round(($y1 - $framer_region_height) * $dbu)}] \
-    [expr {round(($x0 + $framer_region_width) * $dbu)}] [expr {round($y1 * $dbu)}]
-set members 0
-foreach inst [$block getInsts] {
-    if {[regexp {^u_framer\.(out_\w+_q|pending_q|credit_q|fifo_(head|tail|count)_q)} [$inst getName]]} {
-        $region addInst $inst
-        incr members
-    }
-}
-if {$members == 0} { error "no output register of the framer for its region" }
-incr members [add_region_cone $region $region_logic_depth]
-puts "Framer output region: $members instances"
+source $block_dir/regions.tcl
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -197,28 +154,17 @@ proc place_row {names x0 pitch y} {
         set x [expr {$x + $pitch}]
     }
 }
-
-# Each lane's pins span the middle of its own column, clock first as in the port list.
-set lane_pitch 12.0
-foreach lane {0 1 2 3} {
-    set names [concat lane${lane}_clk [port_bits lane${lane}_data*] [port_bits lane${lane}_ctrl*] lane${lane}_valid]
-    set center [expr {[lindex $column_x $lane] + $macro_width / 2}]
-    place_row $names [expr {$center - $lane_pitch * ([llength $names] - 1) / 2}] $lane_pitch $die_y1
-    set lane_end [expr {$center + $lane_pitch * ([llength $names] - 1) / 2}]
+proc place_column {names x y0 pitch} {
+    global side_pin_layer side_pin_width pin_depth
+    set y $y0
+    foreach name $names {
+        place_pin -pin_name $name -layer $side_pin_layer -location [list $x $y] \
+            -pin_size [list $pin_depth $side_pin_width] -force_to_die_boundary
+        set y [expr {$y - $pitch}]
+    }
 }
 
-# The merged output and AHB-Lite share the rest of the north edge, east of lane 3.
-set names [concat [port_bits out_data*] out_valid out_ready out_sof out_eol]
-lappend names hclk hresetn hsel {*}[port_bits haddr*] {*}[port_bits htrans*] hwrite {*}[port_bits hsize*] \
-    {*}[port_bits hburst*] {*}[port_bits hprot*] {*}[port_bits hwdata*] hready hreadyout hresp {*}[port_bits hrdata*]
-set x0 [expr {$lane_end + 2 * $lane_pitch}]
-set pitch [expr {($core_x1 - $x0) / [llength $names]}]
-place_row $names $x0 $pitch $die_y1
-
-# Core, reset and test pins enter from the south, under the central channel.
-set names [concat core_clk rst_n scan_clk test_mode scan_en [port_bits scan_in*] [port_bits scan_out*]]
-set south_pitch 10.0
-place_row $names [expr {($core_x0 + $core_x1) / 2 - $south_pitch * ([llength $names] - 1) / 2}] $south_pitch 0
+source $block_dir/pins.tcl
 
 # POWER GRID
 source flow/pdn.tcl

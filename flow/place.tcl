@@ -38,6 +38,20 @@ foreach tie_pin $tie_pins {
 buffer_ports -inputs -outputs
 global_connect
 
+# GRAY BUSES
+# With the guard on, repair leaves the pointer buses of the elastic buffers unbuffered, so that
+# every bit keeps its own short wire between the two ends of the buffer.
+if {$gray_bus_guard} {
+    set guarded 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_lane\d_rx\.(write|read)_pointer_q\\?\[\d\\?\](\$\S*)?$} [$inst getName]]} continue
+        [[$inst findITerm Q] getNet] setDoNotTouch 1
+        incr guarded
+    }
+    if {$guarded != 32} { error "the Gray-bus guard found $guarded pointer bits, not 32" }
+    puts "Gray buses: $guarded pointer nets kept from repair"
+}
+
 # REPAIR
 # Timing repair also sizes and removes buffers on paths that meet, so slew and load are repaired again after it.
 estimate_parasitics -placement

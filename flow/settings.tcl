@@ -26,12 +26,6 @@ set dont_use {
 }
 
 # FLOORPLAN
-set utilization 0.46
-set aspect_ratio 1.6
-# The outline of the frozen netlist, fixed at RTL freeze: 46% of cells, taps and macros at 1.6:1,
-# on the site and row grid, with a 10 um core margin rounded up to a site and a row.
-set die_width 2988.16
-set die_height 1876.80
 set core_margin_floor 10.0
 set core_margin_x 10.12
 set core_margin_y 10.88
@@ -40,8 +34,6 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set macro_halo 10.0
 set mouth_depth 30.0
-set north_band_share 0.45
-set gap_band_share 0.25
 # SRAM columns have routed best with each top edge 0.8 to 1.5 um above a multiple of 6.9 um.
 set sram_top_pitch 6.9
 set sram_top_offset 1.1
@@ -68,19 +60,6 @@ set spare_mix {
     sky130_fd_sc_hd__sdfxtp_1 1
     sky130_fd_sc_hd__sdlclkp_2 1
 }
-# Islands by place: laneNw and laneNe in the west and east half of lane N's band, ne east of the
-# lane bands, chNrMs and chNrMn in the south and north half of channel N beside macro row M, ch3r1m
-# among the register file's read mux and status registers, chNgap where channel N crosses the gap
-# band, gapN and southN under column N.
-set spare_islands {
-    lane0w lane0e lane1w lane1e lane2w lane2e lane3w lane3e ne
-    ch0r1s ch0r1n ch0r2s ch0r2n ch0gap
-    ch1r1s ch1r1n ch1r2s ch1r2n ch1gap
-    ch2r1s ch2r1n ch2r2s ch2r2n ch2gap
-    ch3r1s ch3r1m ch3r2s ch3r2n ch3gap
-    ch4r1s ch4r1n ch4r2s ch4r2n ch4gap
-    gap0 gap1 gap2 gap3 south0 south1 south2 south3
-}
 set spare_island_rows 3
 # No register may lie further than this from the centre of an island, counted along x and y.
 set spare_reach 300.0
@@ -101,8 +80,6 @@ set place_density 0.55
 set mouth_margin 30.0
 set mouth_density 25.0
 set region_logic_depth 4
-set framer_region_width 150.0
-set framer_region_height 150.0
 set tie_pins {sky130_fd_sc_hd__conb_1/HI sky130_fd_sc_hd__conb_1/LO}
 set tie_separation 5.0
 set fanout_tree_threshold 400
@@ -189,3 +166,10 @@ set fast_extraction_rules $extraction_rules_dir/rules.openrcx.sky130A.min.calibr
 
 # FILL
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# BLOCK
+# Each layout's outline, pins, regions and spare islands are in its own folder of the flow.
+set block_name vitebsk_csm
+if {[info exists ::env(FLOW_BLOCK)]} { set block_name $::env(FLOW_BLOCK) }
+set block_dir flow/blocks/$block_name
+source $block_dir/settings.tcl

@@ -38,6 +38,7 @@ foreach lane {0 1 2 3} {
 dict set channel_span 4 [list $west $core_right]
 set gap_y [expr {([lindex [dict get $row_box 2] 1] + [lindex [dict get $row_box 1] 0]) / 2}]
 set south_y [expr {($core_bottom + [lindex [dict get $row_box 2] 0] - $macro_halo) / 2}]
+set north_y [expr {([lindex [dict get $row_box 1] 1] + $macro_halo + [um [$core yMax]]) / 2}]
 
 # ISLAND CENTRES
 proc middle {span} {
@@ -58,18 +59,37 @@ foreach island $spare_islands {
     } elseif {$island eq "ne"} {
         set box [lindex [[$block findRegion lane3_band] getBoundaries] 0]
         dict set island_centre $island [list [expr {([um [$box xMax]] + $core_right) / 2}] [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]]
-    } elseif {[regexp {^ch(\d)r(\d)([snm])$} $island -> channel row side]} {
+    } elseif {[regexp {^ch(\d)r(\d)([snmc])$} $island -> channel row side]} {
         lassign [dict get $row_box $row] y0 y1
-        set share [dict get {s 0.25 n 0.75 m 0.6} $side]
+        set share [dict get {s 0.25 n 0.75 m 0.6 c 0.5} $side]
         dict set island_centre $island [list [middle [dict get $channel_span $channel]] [expr {$y0 + $share * ($y1 - $y0)}]]
     } elseif {[regexp {^ch(\d)gap$} $island -> channel]} {
         dict set island_centre $island [list [middle [dict get $channel_span $channel]] $gap_y]
+    } elseif {[regexp {^ch(\d)(north|south)$} $island -> channel band]} {
+        dict set island_centre $island [list [middle [dict get $channel_span $channel]] [set ${band}_y]]
+    } elseif {[regexp {^north(\d)$} $island -> lane]} {
+        dict set island_centre $island [list [middle [dict get $column_box $lane]] $north_y]
+    } elseif {[regexp {^region_(\w+)$} $island -> name]} {
+        set region [$block findRegion $name]
+        if {$region eq "NULL"} { error "no region $name for island $island" }
+        set box [lindex [$region getBoundaries] 0]
+        dict set island_centre $island [list [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}] [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]]
     } elseif {[regexp {^gap(\d)$} $island -> lane]} {
         dict set island_centre $island [list [middle [dict get $column_box $lane]] $gap_y]
     } elseif {[regexp {^south(\d)$} $island -> lane]} {
         dict set island_centre $island [list [middle [dict get $column_box $lane]] $south_y]
     } else {
         error "spare island $island has no planned place"
+    }
+    # Regions are fences, so an island inside one joins it.
+    if {![dict exists $island_region $island]} {
+        lassign [dict get $island_centre $island] x y
+        foreach region [$block getRegions] {
+            set box [lindex [$region getBoundaries] 0]
+            if {$x > [um [$box xMin]] && $x < [um [$box xMax]] && $y > [um [$box yMin]] && $y < [um [$box yMax]]} {
+                dict set island_region $island $region
+            }
+        }
     }
 }
 

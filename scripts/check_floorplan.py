@@ -32,16 +32,29 @@ class Failure(Exception):
 
 
 # SETTINGS
+def expand(value, values):
+    value = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ.get(m.group(1), ""), value)
+    return re.sub(r"\$(\w+)", lambda m: values.get(m.group(1), m.group(0)), value)
+
+
+def read_values(path, values):
+    """'set NAME VALUE' lines in order, and the block settings that a 'source' line reads."""
+    text = open(path).read()
+    for match in re.finditer(r"^(?:set (\w+) (\{[^}]*\}|\S+)|source (\S+))", text, re.M):
+        name, value, sourced = match.groups()
+        if sourced:
+            read_values(expand(sourced, values), values)
+            continue
+        value = expand(value.strip("{}").strip(), values)
+        if name == "block_name":
+            value = os.environ.get("FLOW_BLOCK", value)
+        values[name] = value
+
+
 def read_settings(path):
     """Plain 'set NAME VALUE' lines of the flow settings, with $VAR and $::env(VAR) expanded."""
     values = {}
-    text = open(path).read()
-    for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)", text, re.M):
-        name, value = match.groups()
-        value = value.strip("{}").strip()
-        value = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ.get(m.group(1), ""), value)
-        value = re.sub(r"\$(\w+)", lambda m: values.get(m.group(1), m.group(0)), value)
-        values[name] = value
+    read_values(path, values)
     needed = ["tech_lef", "cell_lef", "sram_lef", "sram_master", "utilization", "macro_halo",
               "signal_layers", "clock_layers", "tap_master", "scan_enable_port",
               "sram_top_pitch", "sram_top_offset", "aspect_ratio", "die_width", "die_height",

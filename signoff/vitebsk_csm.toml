@@ -1,5 +1,5 @@
 # The 86.4 MHz grade: core_clk at 11.574 ns. It judges the layout that closes at 100 MHz.
-include = ["signoff/vitebsk_csm.limits.toml", "signoff/vitebsk_csm_common.toml"]
+include = ["signoff/vitebsk_csm.limits.toml", "signoff/vitebsk_csm_common.toml", "signoff/vitebsk_csm_layout.toml"]
 design = "design.json"
 
 # MODES

@@ -1,6 +1,6 @@
 # The 100 MHz grade: core_clk at 10.0 ns. Every other clock, port budget and limit is the 86.4 MHz
 # grade's, and it judges the same netlist, DEF and GDS.
-include = ["signoff/vitebsk_csm_100.limits.toml", "signoff/vitebsk_csm_common.toml"]
+include = ["signoff/vitebsk_csm_100.limits.toml", "signoff/vitebsk_csm_common.toml", "signoff/vitebsk_csm_layout.toml"]
 design = "design_100.json"
 
 # MODES

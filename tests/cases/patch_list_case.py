@@ -18,7 +18,9 @@ UNCLOCKED = "eco_case_unclocked"
 
 # SETTINGS
 def setting(path, name):
-    match = re.search(rf"^set {name} (\{{[^}}]*\}}|\S+)", open(path).read(), re.M)
+    block = os.path.join(os.path.dirname(path), "blocks", os.environ.get("FLOW_BLOCK", "vitebsk_csm"), "settings.tcl")
+    text = open(path).read() + (open(block).read() if os.path.exists(block) else "")
+    match = re.search(rf"^set {name} (\{{[^}}]*\}}|\S+)", text, re.M)
     if not match:
         sys.exit(f"patch_list_case.py: {path} sets no {name}")
     return match.group(1).strip("{}").split()
