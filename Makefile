@@ -1,8 +1,20 @@
 include tools/tools.mk
 
 DESIGN := vitebsk_csm
+
+# LAYOUTS
+# Each layout of the design is a block with its own outline, pins, regions and spares in
+# flow/blocks/$(BLOCK), and its own build folder and sign-off configuration.
+BLOCK ?= vitebsk_csm
+export FLOW_BLOCK := $(BLOCK)
+BLOCK_FILES := $(wildcard flow/blocks/$(BLOCK)/*.tcl)
+ifeq ($(BLOCK),vitebsk_csm)
 BUILD := build/flow
+else
+BUILD := build/$(BLOCK)
+endif
 export FLOW_BUILD := $(BUILD)
+SETTINGS := flow/settings.tcl $(BLOCK_FILES)
 ifeq ($(origin RTL_FILES),undefined)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 endif
@@ -19,7 +31,7 @@ SRAM_LEF := $(BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 KIT_SRAM_LEF := $(KIT_LIB)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl flow/constraints.tcl tools/layout.tcl $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF)
+LAYOUT_COMMON := flow/settings.tcl $(BLOCK_FILES) flow/setup.tcl flow/constraints.tcl tools/layout.tcl $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF)
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/modes.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/sram_inputs.tcl
 
 # CONTENT STAMPS
@@ -52,7 +64,7 @@ $(SRAM_LEF): scripts/sram_lef.py
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(wildcard design.json) tools/synth.tcl flow/settings.tcl $(CONSTRAINTS) $(SRAM_LIB)
+$(NETLIST): $(RTL_FILES) $(wildcard design.json) tools/synth.tcl $(SETTINGS) $(CONSTRAINTS) $(SRAM_LIB)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call synthesize,$(@D),constraints/func.sdc,$(SRAM_LIB),$(RTL_FILES))
@@ -159,7 +171,7 @@ $(BUILD)/reports/shift_timing.rpt: $(call stamp,$(BUILD)/3_place.odb flow/check_
 # POWER SOURCES
 # Sign-off's feed points, at both ends of every met5 strap, are written into the sign-off settings.
 power-sources: $(BUILD)/2_floorplan.def scripts/power_sources.py
-	python3 scripts/power_sources.py $(BUILD)/2_floorplan.def signoff/$(DESIGN)_common.toml
+	python3 scripts/power_sources.py $(BUILD)/2_floorplan.def signoff/$(BLOCK)_layout.toml
 
 # PICTURE
 picture: doc/images/placed.png doc/images/routed.png doc/images/spares.png
@@ -235,6 +247,7 @@ GRADE_CHECKS ?= lock,design,bench
 sources: design-grade
 	signoff run signoff/$(DESIGN).toml --only $(SOURCE_CHECKS) --out build/sources
 	signoff run signoff/$(DESIGN)_100.toml --only $(GRADE_CHECKS) --out build/sources_100
+	signoff run signoff/$(DESIGN)_sq.toml --only lock,design --out build/sources_sq
 
 design-grade: design.json design_100.json scripts/design_grade.py
 	python3 scripts/design_grade.py --check design.json design_100.json
@@ -248,10 +261,17 @@ design-grade-case: design.json design_100.json scripts/design_grade.py
 
 # SIGN-OFF CONSTRAINTS AND TAPS
 early: $(BUILD)/3_place.def
+ifeq ($(BLOCK),vitebsk_csm)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def --out build/early
 	signoff run signoff/$(DESIGN)_100.toml --early $(BUILD)/3_place.def --out build/early_100
+else
+	signoff run signoff/$(BLOCK).toml --early $(BUILD)/3_place.def --out build/early_$(BLOCK)
+endif
 
+# The derivative in the square slot: its flow through placement, its floorplan rules and their bad
+# cases, and sign-off's early checks on its placed DEF.
 ci: sources check-floorplan-case ci-flow equiv early
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_sq check-floorplan-case ci-flow early
 
 # HAND-OFF VIEWS
 # The routed database and its DEF, GDS, netlist and abstract LEF, the constraints of both modes, a
@@ -324,10 +344,13 @@ read-back: scripts/read_back.tcl tests/cases/handoff_top.v tests/cases/handoff_t
 # project's own checks. Both always run, and the target fails if either fails. With RECORD=1 the
 # run also renews runs/signoff.csv.
 signoff: layout
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_sq layout
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(if $(RECORD),--record) || status=1; \
 	signoff run signoff/$(DESIGN)_100.toml $(if $(RECORD),--record) || status=1; \
+	signoff run signoff/$(DESIGN)_sq.toml $(if $(RECORD),--record) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_sq checks || status=1; \
 	exit $$status
 
 clean-flow:
@@ -341,7 +364,7 @@ clean-flow:
 CHECKS := $(BUILD)/checks
 FINAL_DEF ?= $(BUILD)/6_final.def
 FINAL_NETLIST ?= $(BUILD)/6_final.v
-LAYOUT_CHECK := scripts/load_layout.tcl flow/settings.tcl $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF)
+LAYOUT_CHECK := scripts/load_layout.tcl $(SETTINGS) $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF)
 
 .PHONY: gray-report gray-report-case clock-report clock-report-case scan-sim scan-sim-case \
 	four-state four-state-case utilization utilization-case spare-report spare-report-case checks checks-cases \
@@ -420,18 +443,18 @@ four-state-case: $(RTL_FILES) tests/four_state/four_state.f tests/four_state/fou
 		&& grep -q "out_valid is x after reset has acted" $(CHECKS)/four_state_case/sim.log \
 		|| { echo "the bench without reset was not rejected as expected"; exit 1; }
 
-utilization: $(BUILD)/2_floorplan.def scripts/utilization.py flow/settings.tcl
+utilization: $(BUILD)/2_floorplan.def scripts/utilization.py $(SETTINGS)
 	python3 scripts/utilization.py flow/settings.tcl --floorplan $(BUILD)/2_floorplan.def \
 		$(sort $(wildcard $(BUILD)/3_place.def $(BUILD)/4_cts.def $(FINAL_DEF)))
 
-utilization-case: tests/cases/utilization_bad.def scripts/utilization.py flow/settings.tcl
+utilization-case: tests/cases/utilization_bad.def scripts/utilization.py $(SETTINGS)
 	mkdir -p $(CHECKS)
 	python3 scripts/utilization.py flow/settings.tcl --floorplan tests/cases/utilization_bad.def \
 		> $(CHECKS)/utilization_case.out; status=$$?; cat $(CHECKS)/utilization_case.out; \
 	test $$status -eq 1 && grep -q "is not within 1 point of 46%" $(CHECKS)/utilization_case.out \
 		|| { echo "the bad floorplan utilization was not rejected as expected"; exit 1; }
 
-spare-report: $(FINAL_DEF) $(FINAL_NETLIST) scripts/spare_report.py scripts/patch_list.py flow/settings.tcl $(PATCH_LIST)
+spare-report: $(FINAL_DEF) $(FINAL_NETLIST) scripts/spare_report.py scripts/patch_list.py $(SETTINGS) $(PATCH_LIST)
 	mkdir -p $(CHECKS) && rm -f $(CHECKS)/spare_cells.rpt
 	python3 scripts/spare_report.py flow/settings.tcl --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
 		--report $(CHECKS)/spare_cells.rpt $(if $(PATCH_LIST),--patch-list $(PATCH_LIST))
@@ -440,7 +463,7 @@ spare-report: $(FINAL_DEF) $(FINAL_NETLIST) scripts/spare_report.py scripts/patc
 # the halo of an SRAM, in the DEF and netlist of the final layout. The patched pair adds a patch list
 # to those faults: two spares wired as it gives, which must pass, three listed spares left open,
 # half wired or named as another cell, and one more spare used off the list.
-spare-report-case: $(FINAL_DEF) $(FINAL_NETLIST) tests/cases/spare_bad.py scripts/spare_report.py scripts/patch_list.py flow/settings.tcl
+spare-report-case: $(FINAL_DEF) $(FINAL_NETLIST) tests/cases/spare_bad.py scripts/spare_report.py scripts/patch_list.py $(SETTINGS)
 	rm -rf $(CHECKS)/spare_case && mkdir -p $(CHECKS)/spare_case
 	python3 tests/cases/spare_bad.py $(FINAL_DEF) $(FINAL_NETLIST) $(CHECKS)/spare_case
 	python3 scripts/spare_report.py flow/settings.tcl --def $(CHECKS)/spare_case/bad.def --netlist $(CHECKS)/spare_case/bad.v \
@@ -473,7 +496,7 @@ spare-report-case: $(FINAL_DEF) $(FINAL_NETLIST) tests/cases/spare_bad.py script
 PATCH_CASE := $(CHECKS)/patch_case
 PATCH_CASE_FILES := $(addprefix $(PATCH_CASE)/,shadow.txt unlisted.txt patched.def patched.v bad.def refusals.tsv)
 
-$(PATCH_CASE_FILES) &: $(FINAL_DEF) $(FINAL_NETLIST) $(BUILD)/3_place.def tests/cases/patch_list_case.py tests/cases/spare_bad.py flow/settings.tcl
+$(PATCH_CASE_FILES) &: $(FINAL_DEF) $(FINAL_NETLIST) $(BUILD)/3_place.def tests/cases/patch_list_case.py tests/cases/spare_bad.py $(SETTINGS)
 	rm -rf $(PATCH_CASE) && mkdir -p $(PATCH_CASE)
 	python3 tests/cases/patch_list_case.py flow/settings.tcl $(FINAL_DEF) $(FINAL_NETLIST) $(BUILD)/3_place.def $(PATCH_CASE)
 
@@ -514,7 +537,7 @@ scan-sim-patch-case: $(PATCH_CASE_FILES) tests/scan/chains.py scripts/patch_list
 		|| { echo "the spare flops off the patch list were not rejected as expected"; exit 1; }
 
 # The floorplan and the patched DEF pass with the list, and fail on both flops with unlisted.txt.
-check-floorplan-patch-case: $(BUILD)/2_floorplan.def $(PATCH_CASE_FILES) scripts/check_floorplan.py scripts/patch_list.py flow/settings.tcl
+check-floorplan-patch-case: $(BUILD)/2_floorplan.def $(PATCH_CASE_FILES) scripts/check_floorplan.py scripts/patch_list.py $(SETTINGS)
 	rm -rf $(CHECKS)/floorplan_patch && mkdir -p $(CHECKS)/floorplan_patch
 	python3 scripts/check_floorplan.py flow/settings.tcl $(BUILD)/2_floorplan.def $(PATCH_CASE)/patched.def \
 		--patch-list $(PATCH_CASE)/shadow.txt
@@ -563,7 +586,7 @@ SPEED := build/speed
 SPEED_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 .PHONY: speed-classes speed-classes-case
-speed-classes: scripts/speed_paths.tcl scripts/speed_classes.py flow/settings.tcl constraints/func.sdc
+speed-classes: scripts/speed_paths.tcl scripts/speed_classes.py $(SETTINGS) constraints/func.sdc
 	@for corner in $(SPEED_CORNERS); do \
 		mkdir -p $(SPEED)/$$corner; \
 		SPEED_DEF=$(SPEED_RUN)/layout/final.def SPEED_SPEF=$(SPEED_RUN)/parasitics/$$corner.spef \
@@ -615,7 +638,7 @@ ECO_NETLIST := $(ECO)/synth/$(DESIGN).v
 
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(ECO)/design.json tools/synth.tcl flow/settings.tcl $(CONSTRAINTS) $(SRAM_LIB)
+$(ECO_NETLIST): $(ECO)/design.json tools/synth.tcl $(SETTINGS) $(CONSTRAINTS) $(SRAM_LIB)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call synthesize,$(@D),constraints/func.sdc,$(SRAM_LIB),$(ECO_RTL_FILES))
 
@@ -826,7 +849,7 @@ HOLD_MARGIN ?=
 
 hold-kinds: $(HOLD_KINDS)
 
-$(HOLD_KINDS): $(FINAL_DEF) $(HOLD_SPEF) scripts/hold_kinds.tcl scripts/hold_kinds.py flow/settings.tcl $(CONSTRAINTS)
+$(HOLD_KINDS): $(FINAL_DEF) $(HOLD_SPEF) scripts/hold_kinds.tcl scripts/hold_kinds.py $(SETTINGS) $(CONSTRAINTS)
 	mkdir -p $(@D)
 	HOLD_DEF=$(FINAL_DEF) HOLD_SPEF=$(HOLD_SPEF) HOLD_MODE=func HOLD_PATHS=$(@D)/hold_paths_func.tsv \
 		$(call run_layout,scripts/hold_kinds.tcl,$(@D)/hold_kinds_func.log)

@@ -1,0 +1,45 @@
+# OUTLINE
+# The square slot of the second chip, 2,160.00 x 2,160.00 um, with the 10 um core margin of the
+# 1.6:1 die. Cells, taps and macros fill about 56% of its core.
+set utilization 0.552
+set aspect_ratio 1.0
+set die_width 2160.00
+set die_height 2160.00
+
+# MACRO ROWS
+# The north band, the gap and the south band share 772 um, split by the nets that run along them.
+# The gap is 35 met5 pitches less one macro.
+set north_band_share 0.315
+set gap_band_share 0.35
+
+# PINS
+# Pins on the west and east edges are on met3, the first horizontal layer above the rails.
+set side_pin_layer met3
+set side_pin_width 0.3
+set ahb_pin_pitch 8.0
+set lane_pin_margin 20.0
+
+# REGIONS
+set lane_region_width 300.0
+set lane_street 20.0
+set framer_region_width 150.0
+set framer_region_height 150.0
+set register_region_width 700.0
+
+# GRAY BUSES
+set gray_bus_guard 1
+
+# SPARE CELLS
+# Islands by place: chNrMc in the middle of channel N beside macro row M, chNnorth, chNgap and
+# chNsouth where channel N crosses a band, northN, gapN and southN above, between and under
+# column N, and region_register_file among the register file's status registers, which also
+# serves the top of channel 2.
+set spare_islands {
+    ch0north ch0r1c ch0gap ch0r2c ch0south
+    ch1north ch1r1c ch1gap ch1r2c ch1south
+    ch2r1c ch2gap ch2r2c ch2south
+    ch3north ch3r1c ch3gap ch3r2c ch3south
+    ch4north ch4r1c ch4gap ch4r2c ch4south
+    north0 north1 north2 north3 gap0 gap1 gap2 gap3 south0 south1 south2 south3
+    region_register_file
+}
