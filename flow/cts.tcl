@@ -429,7 +429,7 @@ source flow/report_clocks.tcl
 # Setup and hold are repaired at the slow and the fast corner of both modes at once.
 with_test_ports_free { repair_design }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hook_hold_options
+with_gray_buses_open { repair_timing -hold -hold_margin $hold_margin {*}$hook_hold_options }
 # The slack beyond the setup margin goes to smaller cells, for area and power.
 repair_timing -recover_power 100 -setup_margin $setup_margin
 legalize

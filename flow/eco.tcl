@@ -55,7 +55,7 @@ repair_timing -setup -setup_margin $setup_margin {*}$hook_setup_options
 # HOLD REPAIR
 # The extraction reads hold within 0.04 ns of sign-off on ordinary ends, where global routes were up
 # to 0.14 ns optimistic, so the last hold repair is made here to a margin of its own.
-repair_timing -hold -hold_margin $eco_hold_margin {*}$hook_hold_options
+with_gray_buses_open { repair_timing -hold -hold_margin $eco_hold_margin {*}$hook_hold_options }
 
 # SRAM CLOCK PINS
 # The branches of the far SRAM clock pins were balanced on placement estimates. On the extracted
@@ -98,6 +98,61 @@ foreach pin $sram_pins {
     set_dont_touch $buffer
     puts [format "ECO: %s at %.3f ns, median register %.3f ns, gets %s" [get_full_name $pin] $arrival $target $cell]
 }
+# REGISTER CLOCK LEAVES
+# With leaf padding on, a leaf of the core tree whose registers come earlier than the skew target
+# allows before the latest register gets a small clock buffer at its input. Routing lengthens the
+# long branches more than the short ones, so the leaves beside the root come out early on the
+# extracted wires.
+if {$eco_leaf_padding} {
+    set leaf_early {}
+    set leaf_late {}
+    set latest 0.0
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        if {[[[$iterm getInst] getMaster] getName] eq $sram_master} continue
+        with_output_to_variable text { report_arrival -scene $slow_corner -digits 4 $pin }
+        if {![regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} {
+            error "no rising edge of core_clk at [get_full_name $pin]"
+        }
+        set latest [expr {max($latest, $late)}]
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        set name [$driver getName]
+        if {![dict exists $leaf_early $name] || $early < [dict get $leaf_early $name]} { dict set leaf_early $name $early }
+        if {![dict exists $leaf_late $name] || $late > [dict get $leaf_late $name]} { dict set leaf_late $name $late }
+    }
+    set floor [expr {$latest - [dict get $clock_skew_targets core_clk]}]
+    set padded 0
+    foreach name [dict keys $leaf_early] {
+        set early [dict get $leaf_early $name]
+        set late [dict get $leaf_late $name]
+        if {$early >= $floor} continue
+        if {![string match *clkbuf* [[[$block findInst $name] getMaster] getName]]} {
+            # Padding the inverter leaves of the gated trees made the tree later by up to 0.24 ns.
+            puts [format "ECO: sinks of %s left early, %.3f to %.3f ns" $name $early $late]
+            continue
+        }
+        # A leaf whose latest register would become the latest of the tree takes the finer buffer.
+        set cell ""
+        foreach {master delay} [list $eco_leaf_buffer $eco_leaf_delay_ns $eco_leaf_fine_buffer $eco_leaf_fine_delay_ns] {
+            if {$late + $delay <= $latest} {
+                set cell $master
+                break
+            }
+        }
+        if {$cell eq ""} {
+            puts [format "ECO: leaf %s left early, %.3f to %.3f ns" $name $early $late]
+            continue
+        }
+        set pin [get_pins $name/A]
+        lappend touched_nets [get_name [get_nets -of_objects $pin]]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_leaf_delay$padded -net_name eco_leaf_delay_net$padded]
+        lappend touched_nets [get_name [get_nets -of_objects $pin]]
+        set_dont_touch $buffer
+        incr padded
+    }
+    puts [format "ECO: %d core clock leaves padded, latest register %.3f ns, earliest allowed %.3f ns" $padded $latest $floor]
+}
+
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue

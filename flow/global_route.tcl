@@ -25,7 +25,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 with_test_ports_free { repair_design -slew_margin $route_slew_margin }
 repair_timing -setup -setup_margin $setup_margin {*}$hook_setup_options
-repair_timing -hold -hold_margin $hold_margin {*}$hook_hold_options
+with_gray_buses_open { repair_timing -hold -hold_margin $hold_margin {*}$hook_hold_options }
 # The slack beyond the setup margin goes to smaller cells, for area and power.
 repair_timing -recover_power 100 -setup_margin $setup_margin
 legalize

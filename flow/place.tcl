@@ -9,6 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The resets reach thousands of registers. Each net of more loads than the threshold, clocks aside,
 # gets a tree by location from its driver.
 source flow/fanout_tree.tcl
+source flow/legalize.tcl
 set dbu [$block getDefUnits]
 set wide_nets {}
 foreach net [$block getNets] {
@@ -40,15 +41,57 @@ global_connect
 
 # GRAY BUSES
 # With the guard on, repair leaves the pointer buses of the elastic buffers unbuffered, so that
-# every bit keeps its own short wire between the two ends of the buffer.
+# every bit keeps its own short wire between the two ends of the buffer. Each synchronizer bit is
+# tied straight to its pointer register, and the register's other loads, the buffer's own logic and
+# the scan link, move behind a buffer of their own.
 if {$gray_bus_guard} {
+    set synchronizer_bits {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(u_lane\d_rx)\.u_(w|r)ptr_sync\.meta_q\\?\[(\d)\\?\]} [$inst getName] -> rx side bit]} {
+            dict set synchronizer_bits $rx.$side.$bit [$inst findITerm D]
+        }
+    }
     set guarded 0
     foreach inst [$block getInsts] {
-        if {![regexp {^u_lane\d_rx\.(write|read)_pointer_q\\?\[\d\\?\](\$\S*)?$} [$inst getName]]} continue
-        [[$inst findITerm Q] getNet] setDoNotTouch 1
+        if {![regexp {^(u_lane\d_rx)\.(w|r)\w+_pointer_q\\?\[(\d)\\?\](\$\S*)?$} [$inst getName] -> rx side bit]} continue
+        if {![dict exists $synchronizer_bits $rx.$side.$bit]} { error "no synchronizer bit for [$inst getName]" }
+        set sync [dict get $synchronizer_bits $rx.$side.$bit]
+        set net [[$inst findITerm Q] getNet]
+        set old_net [$sync getNet]
+        if {$old_net ne $net} {
+            $sync disconnect
+            $sync connect $net
+            # Buffers left without a load on the old branch go.
+            while {$old_net ne "NULL" && $old_net ne $net && [llength [$old_net getITerms]] == 1} {
+                set driver [[$old_net getFirstOutput] getInst]
+                if {![regexp {__(buf|inv|clkbuf)_} [[$driver getMaster] getName]]} break
+                set upstream [[$driver findITerm A] getNet]
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $old_net
+                set old_net $upstream
+            }
+        }
+        set others [lmap iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || $iterm eq $sync} continue
+            set iterm
+        }]
+        if {[llength $others]} {
+            set split [odb::dbInst_create $block [[ord::get_db] findMaster $gray_bus_split_buffer] gray_split$guarded]
+            set split_net [odb::dbNet_create $block gray_split_net$guarded]
+            [$split findITerm A] connect $net
+            [$split findITerm X] connect $split_net
+            foreach iterm $others {
+                $iterm disconnect
+                $iterm connect $split_net
+            }
+            $split setLocation {*}[$inst getLocation]
+            $split setPlacementStatus PLACED
+        }
         incr guarded
     }
     if {$guarded != 32} { error "the Gray-bus guard found $guarded pointer bits, not 32" }
+    foreach net [gray_bus_nets] { $net setDoNotTouch 1 }
+    global_connect
     puts "Gray buses: $guarded pointer nets kept from repair"
 }
 
@@ -62,10 +105,12 @@ with_test_ports_free { repair_design }
 # DETAILED PLACEMENT
 # Legalizing and the swaps of improve_placement move cells far from some loads, so limits are repaired
 # once more on the legal placement and the new buffers are legalized.
+if {$region_join} { join_regions }
 detailed_placement
 improve_placement
 estimate_parasitics -placement
 with_test_ports_free { repair_design }
+if {$region_join} { join_regions }
 detailed_placement
 check_placement
 

@@ -14,6 +14,10 @@ set gap_band_share 0.25
 set framer_region_width 150.0
 set framer_region_height 150.0
 
+# REGIONS AND REPAIR
+# With region_join, repair buffers inside a region join it before each legalization.
+set region_join 0
+
 # GRAY BUSES
 set gray_bus_guard 0
 
@@ -31,3 +35,7 @@ set spare_islands {
     ch4r1s ch4r1n ch4r2s ch4r2n ch4gap
     gap0 gap1 gap2 gap3 south0 south1 south2 south3
 }
+
+# CLOCK TREE
+# With eco_leaf_padding, the ECO stage delays core tree leaves that come out early on the extracted wires.
+set eco_leaf_padding 0
