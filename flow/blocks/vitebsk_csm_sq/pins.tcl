@@ -19,10 +19,11 @@ set pitch [span_pitch [llength $names] [expr {$row1_y - $row2_top}]]
 place_column $names $die_x1 [expr {$gap_middle + $pitch * ([llength $names] - 1) / 2}] $pitch
 
 # AHB-LITE
-# North edge, centred over the register file.
+# North edge, centred over column 1 and the register file beneath it.
 set names [list hclk hresetn hsel {*}[port_bits haddr*] {*}[port_bits htrans*] hwrite {*}[port_bits hsize*] \
     {*}[port_bits hburst*] {*}[port_bits hprot*] {*}[port_bits hwdata*] hready hreadyout hresp {*}[port_bits hrdata*]]
-place_row $names [expr {$die_x1 / 2 - $ahb_pin_pitch * ([llength $names] - 1) / 2}] $ahb_pin_pitch $die_y1
+set centre [expr {[lindex $column_x 1] + $macro_width / 2}]
+place_row $names [expr {$centre - $ahb_pin_pitch * ([llength $names] - 1) / 2}] $ahb_pin_pitch $die_y1
 
 # CORE, RESET AND TEST
 # South edge, under the central channel.

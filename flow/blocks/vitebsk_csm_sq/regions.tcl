@@ -23,7 +23,7 @@ proc fill_region {region pattern} {
     global block region_logic_depth
     set members 0
     foreach inst [$block getInsts] {
-        if {[regexp $pattern [$inst getName]]} {
+        if {[$inst getRegion] eq "NULL" && [regexp $pattern [$inst getName]]} {
             $region addInst $inst
             incr members
         }
@@ -56,18 +56,26 @@ set region [fence framer_output [expr {$core_x1 - $framer_region_width}] [expr {
 fill_region $region {^u_framer\.(out_\w+_q|pending_q|credit_q|fifo_(head|tail|count)_q)}
 
 # UNITS IN THE BANDS
-# The channels are 94.7 um wide and keep the SRAMs' own registers and drivers. The framer, the pacer
-# with the parameter rewrite and the deskew unit sit in the gap, between the lane receivers and the
-# output pins, each above a macro column so that the channels' crossings of the gap stay free for
-# the buffers of the nets along them. The register file sits under the AHB-Lite pins.
+# The channels are 94.7 um wide. Every unit with a region sits in a band above or below a macro
+# column, so that the channels' crossings of the bands stay
+# free for the buffers of the nets along them. The pacer trades about 256 nets of configuration,
+# fullness and events with the register file, so both sit in the north band, the register file
+# under the AHB-Lite pins and the pacer east of channel 2. The pacer keeps a street from the
+# channel, where its nets from the register file cross the channel's own. The deskew unit sits in the gap among
+# the stores, and the parameter rewrite with the framer, which takes its words. The stores' own
+# logic is left to placement.
 set gap_box [list [expr {$row2_top + $macro_halo}] [expr {$row1_y - $macro_halo}]]
-set region [fence framer [lindex $column_x 3] [lindex $gap_box 0] [expr {$core_x1 - $framer_region_width}] [lindex $gap_box 1]]
-fill_region $region {^u_framer\.}
-set region [fence pacer [lindex $column_x 2] [lindex $gap_box 0] [expr {[lindex $column_x 2] + $macro_width}] [lindex $gap_box 1]]
-fill_region $region {^u_(pacer|rewrite)\.}
-set region [fence deskew [expr {[lindex $column_x 1] + $macro_width / 2}] [lindex $gap_box 0] \
-    [expr {[lindex $column_x 1] + $macro_width}] [lindex $gap_box 1]]
-fill_region $region {^u_deskew\.}
-set region [fence register_file [expr {$die_x1 / 2 - $register_region_width / 2}] [expr {$row1_top + $macro_halo}] \
-    [expr {$die_x1 / 2 + $register_region_width / 2}] $core_y1]
+set north_box [list [expr {$row1_top + $macro_halo}] $core_y1]
+set south_box [list $core_y0 [expr {[dict get $row_y 1] - $macro_halo}]]
+proc over_column {column {from 0.0} {to 1.0}} {
+    global column_x macro_width
+    list [expr {[lindex $column_x $column] + $from * $macro_width}] [expr {[lindex $column_x $column] + $to * $macro_width}]
+}
+set region [fence register_file [lindex [over_column 1] 0] [lindex $north_box 0] [lindex [over_column 1] 1] [lindex $north_box 1]]
 fill_region $region {^u_regs\.}
+set region [fence pacer [expr {[lindex [over_column 2] 0] + $pacer_inset}] [lindex $north_box 0] [lindex [over_column 2] 1] [lindex $north_box 1]]
+fill_region $region {^u_pacer\.}
+set region [fence deskew [lindex [over_column 1 0.5] 0] [lindex $gap_box 0] [lindex [over_column 1] 1] [lindex $gap_box 1]]
+fill_region $region {^u_deskew\.}
+set region [fence framer [lindex [over_column 3] 0] [lindex $gap_box 0] [expr {$core_x1 - $framer_region_width}] [lindex $gap_box 1]]
+fill_region $region {^u_(framer|rewrite)\.}

@@ -16,30 +16,43 @@ set gap_band_share 0.35
 # Pins on the west and east edges are on met3, the first horizontal layer above the rails.
 set side_pin_layer met3
 set side_pin_width 0.3
-set ahb_pin_pitch 8.0
+set ahb_pin_pitch 5.0
 set lane_pin_margin 20.0
 
 # REGIONS
 set lane_region_width 300.0
 set lane_street 20.0
 set framer_region_width 150.0
+set pacer_inset 20.0
 set framer_region_height 150.0
-set register_region_width 700.0
+
+# REGIONS AND REPAIR
+# With region_join, repair buffers inside a region join it before each legalization.
+set region_join 1
 
 # GRAY BUSES
 set gray_bus_guard 1
+set gray_bus_split_buffer sky130_fd_sc_hd__buf_2
 
 # SPARE CELLS
 # Islands by place: chNrMc in the middle of channel N beside macro row M, chNnorth, chNgap and
 # chNsouth where channel N crosses a band, northN, gapN and southN above, between and under
-# column N, and region_register_file among the register file's status registers, which also
-# serves the top of channel 2.
+# column N, and region_register_file among the register file's status registers in place of
+# north1.
 set spare_islands {
     ch0north ch0r1c ch0gap ch0r2c ch0south
     ch1north ch1r1c ch1gap ch1r2c ch1south
-    ch2r1c ch2gap ch2r2c ch2south
+    ch2north ch2r1c ch2gap ch2r2c ch2south
     ch3north ch3r1c ch3gap ch3r2c ch3south
     ch4north ch4r1c ch4gap ch4r2c ch4south
-    north0 north1 north2 north3 gap0 gap1 gap2 gap3 south0 south1 south2 south3
+    north0 north2 north3 gap0 gap1 gap2 gap3 south0 south1 south2 south3
     region_register_file
 }
+
+# CLOCK TREE
+# With eco_leaf_padding, the ECO stage delays core tree leaves that come out early on the extracted wires.
+set eco_leaf_padding 1
+set eco_leaf_buffer sky130_fd_sc_hd__clkbuf_2
+set eco_leaf_delay_ns 0.2
+set eco_leaf_fine_buffer sky130_fd_sc_hd__clkbuf_1
+set eco_leaf_fine_delay_ns 0.12
