@@ -174,21 +174,33 @@ power-sources: $(BUILD)/2_floorplan.def scripts/power_sources.py
 	python3 scripts/power_sources.py $(BUILD)/2_floorplan.def signoff/$(BLOCK)_layout.toml
 
 # PICTURE
+# The derivative's pictures carry its block name, and it adds a map of its global-route congestion.
+ifeq ($(BLOCK),vitebsk_csm)
+IMAGES := doc/images/
 picture: doc/images/placed.png doc/images/routed.png doc/images/spares.png
+else
+IMAGES := doc/images/$(BLOCK)_
+picture: $(IMAGES)placed.png $(IMAGES)routed.png $(IMAGES)spares.png $(IMAGES)congestion.png
+endif
 
-doc/images/routed.png: $(BUILD)/6_final.def flow/picture_routed.tcl
+$(IMAGES)routed.png: $(BUILD)/6_final.def flow/picture_routed.tcl
 	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit flow/picture_routed.tcl > $(BUILD)/logs/picture_routed.log 2>&1
 	@test -s $@ && test $$(stat -c %s $@) -lt 512000 || { echo "$@ is missing or over 500 KB"; exit 1; }
 
 # The islands are too small to see among the cells, so they are drawn as marks over the outline.
-doc/images/spares.png: $(BUILD)/6_final.def scripts/picture_spares.py
+$(IMAGES)spares.png: $(BUILD)/6_final.def scripts/picture_spares.py
 	python3 scripts/picture_spares.py $(BUILD)/6_final.def $@
 	@test -s $@ && test $$(stat -c %s $@) -lt 307200 || { echo "$@ is missing or over 300 KB"; exit 1; }
 
-doc/images/placed.png: $(BUILD)/3_place.def flow/picture.tcl
+$(IMAGES)placed.png: $(BUILD)/3_place.def flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	@test -s $@ && test $$(stat -c %s $@) -lt 307200 || { echo "$@ is missing or over 300 KB"; exit 1; }
+
+$(IMAGES)congestion.png: $(BUILD)/5_1_global_route.guide $(BUILD)/5_1_global_route.def scripts/picture_congestion.py
+	python3 scripts/picture_congestion.py $(BUILD)/5_1_global_route.guide $(BUILD)/5_1_global_route.def \
+		$(BUILD)/reports/congestion_repair.rpt $@
 	@test -s $@ && test $$(stat -c %s $@) -lt 307200 || { echo "$@ is missing or over 300 KB"; exit 1; }
 
 # CHECKS
@@ -196,7 +208,17 @@ check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def $(PATCH_LIST)
 	python3 scripts/check_floorplan.py flow/settings.tcl $(BUILD)/2_floorplan.def $(BUILD)/3_place.def \
 		$(if $(PATCH_LIST),--patch-list $(PATCH_LIST))
 
-# The deliberately bad floorplan must fail with violations, not with an unreadable input.
+# $(1) bad DEF of the square slot, $(2) floorplan DEF beside it or nothing, $(3) expected message (extended grep)
+define floorplan_case
+python3 scripts/check_floorplan.py flow/settings.tcl $(2) $(CHECKS)/floorplan_case/$(1).def > $(CHECKS)/floorplan_case/$(1).out; \
+	status=$$?; cat $(CHECKS)/floorplan_case/$(1).out; \
+	test $$status -eq 1 && grep -Eq "$(3)" $(CHECKS)/floorplan_case/$(1).out \
+		|| { echo "the bad floorplan $(1).def was not rejected as expected"; exit 1; }
+endef
+
+# The deliberately bad floorplan must fail with violations, not with an unreadable input. In the
+# square slot, bad copies of its own floorplan and placement must fail, one for each family of its rules.
+ifeq ($(BLOCK),vitebsk_csm)
 check-floorplan-case:
 	mkdir -p $(BUILD)
 	python3 scripts/check_floorplan.py flow/settings.tcl tests/cases/floorplan_bad.def tests/cases/floorplan_bad.def \
@@ -206,6 +228,30 @@ check-floorplan-case:
 		&& grep -q "is a plain flop" $(BUILD)/floorplan_case.out \
 		&& grep -q "is not the outline" $(BUILD)/floorplan_case.out \
 		|| { echo "the bad floorplan case was not rejected as expected"; exit 1; }
+else
+check-floorplan-case: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def tests/cases/floorplan_sq_bad.py scripts/check_floorplan.py $(SETTINGS)
+	rm -rf $(CHECKS)/floorplan_case && mkdir -p $(CHECKS)/floorplan_case
+	python3 tests/cases/floorplan_sq_bad.py $(BUILD)/2_floorplan.def $(BUILD)/3_place.def $(CHECKS)/floorplan_case
+	$(call floorplan_case,die,,^floorplan: die 2160.00 x 2200.00 um is not the outline 2160.00 x 2160.00 um)
+	$(call floorplan_case,north_pin,,^floorplan: lane0_data\[3\] is not on the west edge)
+	$(call floorplan_case,swapped,,^floorplan: west pin lane1_data\[4\] is not north of lane1_data\[5\])
+	$(call floorplan_case,interleaved,,^floorplan: west pins of lane 1 are not all north of lane 2)
+	grep -q "^floorplan: lane2_clk lies among the west pins of lane 1" $(CHECKS)/floorplan_case/interleaved.out \
+		|| { echo "the bad floorplan interleaved.def was not rejected as expected"; exit 1; }
+	$(call floorplan_case,layer,,^floorplan: out_sof is on met4)
+	$(call floorplan_case,lane_band,,^floorplan: pins of lane 0 leave the north band)
+	$(call floorplan_case,output_band,,^floorplan: pins of merged output leave the gap)
+	$(call floorplan_case,channel,,^floorplan: region pacer reaches into channel ch3)
+	$(call floorplan_case,missing,,^floorplan: region deskew is missing)
+	$(call floorplan_case,regions,,^floorplan: region lane3_band does not touch the west core edge)
+	grep -q "^floorplan: region framer_output does not touch the east core edge" $(CHECKS)/floorplan_case/regions.out \
+		&& grep -q "^floorplan: region lane1_band leaves the upper half of the gap" $(CHECKS)/floorplan_case/regions.out \
+		&& grep -q "^floorplan: region register_file is not under the AHB-Lite pins" $(CHECKS)/floorplan_case/regions.out \
+		|| { echo "the bad floorplan regions.def was not rejected as expected"; exit 1; }
+	$(call floorplan_case,registers,$(BUILD)/2_floorplan.def,^placement: u_lane2_rx\.[^ ]+ lies outside region lane2_band)
+	grep -Eq "^placement: u_lane1_rx\.[^ ]+ is not in region lane1_band" $(CHECKS)/floorplan_case/registers.out \
+		|| { echo "the bad placement registers.def was not rejected as expected"; exit 1; }
+endif
 
 ci-flow: check-floorplan $(BUILD)/reports/shift_timing.rpt
 
@@ -271,7 +317,7 @@ endif
 # The derivative in the square slot: its flow through placement, its floorplan rules and their bad
 # cases, and sign-off's early checks on its placed DEF.
 ci: sources check-floorplan-case ci-flow equiv early
-	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_sq check-floorplan-case ci-flow early
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_sq check-floorplan-case ci-flow equiv early
 
 # HAND-OFF VIEWS
 # The routed database and its DEF, GDS, netlist and abstract LEF, the constraints of both modes, a
@@ -283,7 +329,11 @@ HANDOFF_CHECKS := $(BUILD)/checks
 HANDOFF_GRAY ?= $(HANDOFF_CHECKS)/gray_bus.rpt
 HANDOFF_CLOCKS ?= $(HANDOFF_CHECKS)/clock_tree.rpt
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+ifeq ($(BLOCK),vitebsk_csm)
 HANDOFF_GRADES := 100 86
+else
+HANDOFF_GRADES := 100
+endif
 HANDOFF_VIEWS := 6_final.odb 6_final.def vitebsk_csm.gds vitebsk_csm.v vitebsk_csm.lef \
 	$(foreach grade,$(HANDOFF_GRADES),vitebsk_csm_func_$(grade).sdc) vitebsk_csm_shift.sdc gray_bus.rpt clock_tree.rpt \
 	$(foreach corner,$(HANDOFF_CORNERS),vitebsk_csm_$(corner).lib vitebsk_csm_$(corner).spef \

@@ -12,6 +12,8 @@ import patch_list
 UTILIZATION_TOLERANCE = 0.005
 OUTLINE_TOLERANCE = 0.005
 MIN_CHANNEL_UM = 100.0
+# In the square slot the five channels share 473.6 um, 94.7 um each.
+MIN_SLOT_CHANNEL_UM = 90.0
 TURNED = {"W", "E", "FW", "FE"}
 MIRROR_PAIRS = {("W", "FW"), ("FW", "W"), ("E", "FE"), ("FE", "E")}
 SRAM_NAME = re.compile(r"^u_store(\d)\.u_bank(\d)\.u_macro$")
@@ -22,9 +24,29 @@ AHB_PORTS = ["hclk", "hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "h
 SOUTH_PORTS = ["core_clk", "rst_n", "scan_clk", "test_mode", "scan_en", "scan_in", "scan_out"]
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__e?df[a-z]+_\d+$")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e?)df[a-z]+_\d+$")
+REGISTER = re.compile(r"^sky130_fd_sc_hd__s?e?df[a-z]+_\d+$")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(clk)?buf_\d+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(clk)?inv_\d+$")
 REPORTED_PER_RULE = 10
+
+# SQUARE SLOT
+LANE_BANDS = ["north band", "upper half of the gap", "lower half of the gap", "south band"]
+# Each interface by edge, in release 1.4's order within it, and the band its pins face.
+SLOT_PINS = [(f"lane {lane}", [port.format(n=lane) for port in LANE_PORTS], "west", band) for lane, band in enumerate(LANE_BANDS)]
+SLOT_PINS += [("merged output", OUTPUT_PORTS, "east", "gap"), ("AHB-Lite", AHB_PORTS, "north", None),
+              ("core and test", SOUTH_PORTS, "south", None)]
+AHEAD = {"west": "north", "east": "north", "north": "west", "south": "west"}
+FRAMER_OUTPUT = r"(out_\w+_q|pending_q|credit_q|fifo_(head|tail|count)_q)"
+# Region, the band it lies in, the core edge it touches, whether it keeps out of the channels, and
+# the registers it holds.
+SLOT_REGIONS = [(f"lane{lane}_band", band, "west", False, rf"^u_lane{lane}_rx\.") for lane, band in enumerate(LANE_BANDS)]
+SLOT_REGIONS += [
+    ("framer_output", "gap", "east", False, rf"^u_framer\.{FRAMER_OUTPUT}"),
+    ("framer", "gap", None, True, rf"^u_(framer\.(?!{FRAMER_OUTPUT})|rewrite\.)"),
+    ("pacer", "north band", None, True, r"^u_pacer\."),
+    ("deskew", "gap", None, True, r"^u_deskew\."),
+    ("register_file", "north band", None, False, r"^u_regs\."),
+]
 
 
 class Failure(Exception):
@@ -120,13 +142,43 @@ def read_def(path):
             raise Failure(f"{path}: unreadable component: {statement[:80]}")
         name, master, rest = match.groups()
         place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        region = re.search(r"\+\s+REGION\s+(\S+)", rest)
         design["components"][name] = {
             "master": master,
             "status": place.group(1) if place else "UNPLACED",
             "x": int(place.group(2)) / scale if place else None,
             "y": int(place.group(3)) / scale if place else None,
             "orient": place.group(4) if place else None,
+            "region": region.group(1) if region else None,
         }
+
+    design["regions"] = {}
+    regions = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
+    if regions:
+        for statement in statements(regions.group(1)):
+            name = statement.split()[1]
+            boxes = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement.split("+")[0])
+            if not boxes:
+                raise Failure(f"{path}: region {name} has no box")
+            design["regions"][name] = [tuple(int(v) / scale for v in box) for box in boxes]
+    # A group gives its components a region by name patterns, where * stands for any characters and
+    # % for one.
+    groups = re.search(r"^GROUPS \d+ ;(.*?)^END GROUPS", text, re.M | re.S)
+    if groups:
+        for statement in statements(groups.group(1)):
+            words = statement.split("+")[0].split()[2:]
+            region = re.search(r"\+\s+REGION\s+(\S+)", statement)
+            if not region:
+                continue
+            for word in words:
+                if "*" not in word and "%" not in word:
+                    if word in design["components"]:
+                        design["components"][word]["region"] = region.group(1)
+                    continue
+                pattern = re.compile(re.escape(word).replace(r"\*", ".*").replace("%", "."))
+                for name, component in design["components"].items():
+                    if pattern.fullmatch(name):
+                        component["region"] = region.group(1)
 
     pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
     if not pins:
@@ -196,12 +248,168 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def inside(box, outer, tolerance=1e-3):
+    return box[0] >= outer[0] - tolerance and box[1] >= outer[1] - tolerance \
+        and box[2] <= outer[2] + tolerance and box[3] <= outer[3] + tolerance
+
+
+def edge_of(die, x, y):
+    """The die edge that a pin lies on, or None."""
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    edge = min(distances, key=distances.get)
+    return edge if distances[edge] <= 2.0 else None
+
+
+def along(edge, place):
+    """Place of a pin along its edge, growing in the order that the pins run."""
+    x, y = place
+    return -y if edge in ("west", "east") else x
+
+
+# PINS
+def port_of(pin):
+    return re.sub(r"\[\d+\]$", "", pin)
+
+
+def in_order(pins, ports):
+    """The pins of the ports in release 1.4's order: port by port, each bus from bit 0."""
+    def key(pin):
+        bit = re.search(r"\[(\d+)\]$", pin)
+        return ports.index(port_of(pin)), int(bit.group(1)) if bit else -1
+    return sorted((pin for pin in pins if port_of(pin) in ports), key=key)
+
+
+def north_pins(label, design, boxes):
+    """Pins of the 1.6:1 layout: lanes, merged output and AHB-Lite west to east on the north edge, each
+    lane over its column and each interface in release 1.4's order, and core and test pins south."""
+    problems = []
+    die = design["die"]
+    groups = [[p.format(n=lane) for p in LANE_PORTS] for lane in range(4)] + [OUTPUT_PORTS, AHB_PORTS]
+    spans = []
+    for group in groups:
+        names = [pin for pin in design["pins"] if port_of(pin) in group]
+        if not names:
+            problems.append(f"{label}: no pins of {group[0]}")
+            spans.append(None)
+            continue
+        for pin in names:
+            layer, x, y = design["pins"][pin]
+            if abs(y - die[3]) > 2.0:
+                problems.append(f"{label}: {pin} is not on the north edge")
+        spans.append((min(design["pins"][p][1] for p in names), max(design["pins"][p][1] for p in names)))
+        north = [pin for pin in in_order(names, group) if abs(design["pins"][pin][2] - die[3]) <= 2.0]
+        for first, second in zip(north, north[1:]):
+            if design["pins"][first][1] >= design["pins"][second][1]:
+                problems.append(f"{label}: north pin {first} is not west of {second}")
+    titles = ["lane 0", "lane 1", "lane 2", "lane 3", "merged output", "AHB-Lite"]
+    present = [(title, span) for title, span in zip(titles, spans) if span]
+    for (title, span), (next_title, next_span) in zip(present, present[1:]):
+        if span[1] >= next_span[0]:
+            problems.append(f"{label}: north pins of {title} are not all west of {next_title}")
+    for lane in range(4):
+        if spans[lane] and len(boxes) == 8:
+            column = boxes[(lane, 0)]
+            if spans[lane][1] < column[0] or spans[lane][0] > column[2]:
+                problems.append(f"{label}: lane {lane} pins are not over column {lane}")
+    for pin, (layer, x, y) in design["pins"].items():
+        if port_of(pin) in SOUTH_PORTS and abs(y - die[1]) > 2.0:
+            problems.append(f"{label}: {pin} is not on the south edge")
+    return problems
+
+
+def slot_pins(label, design, settings, bands):
+    """Pins of the square slot: each interface on its own edge and layer, in order, whole, and at its band."""
+    problems = []
+    die = design["die"]
+    edges = {pin: edge_of(die, x, y) for pin, (layer, x, y) in design["pins"].items()}
+    spans = []
+    for title, ports, edge, band in SLOT_PINS:
+        names = in_order(design["pins"], ports)
+        if not names:
+            problems.append(f"{label}: no pins of {ports[0]}")
+            continue
+        layer_wanted = settings["side_pin_layer"] if edge in ("west", "east") else settings["pin_layer"]
+        placed = []
+        for pin in names:
+            layer, x, y = design["pins"][pin]
+            if edges[pin] != edge:
+                problems.append(f"{label}: {pin} is not on the {edge} edge")
+                continue
+            if layer != layer_wanted:
+                problems.append(f"{label}: {pin} is on {layer}, not {layer_wanted}")
+            placed.append(pin)
+        if not placed:
+            continue
+        place = {pin: along(edge, design["pins"][pin][1:]) for pin in placed}
+        for first, second in zip(placed, placed[1:]):
+            if place[first] >= place[second]:
+                problems.append(f"{label}: {edge} pin {first} is not {AHEAD[edge]} of {second}")
+        low, high = min(place.values()), max(place.values())
+        for pin, pin_edge in edges.items():
+            if pin_edge == edge and pin not in place and low < along(edge, design["pins"][pin][1:]) < high:
+                problems.append(f"{label}: {pin} lies among the {edge} pins of {title}")
+        spans.append((title, edge, low, high))
+        if band and bands:
+            y0, y1 = bands[band]
+            if any(not y0 - 1e-3 <= design["pins"][pin][2] <= y1 + 1e-3 for pin in placed):
+                problems.append(f"{label}: pins of {title} leave the {band} (y {y0:.2f} to {y1:.2f} um)")
+    for (title, edge, low, high), (next_title, next_edge, next_low, next_high) in zip(spans, spans[1:]):
+        if edge == next_edge and high >= next_low:
+            problems.append(f"{label}: {edge} pins of {title} are not all {AHEAD[edge]} of {next_title}")
+    return problems
+
+
+# REGIONS
+def slot_regions(label, design, sizes, core, bands, channels, members):
+    """Regions of the square slot where the plan puts them, and their registers in them."""
+    problems = []
+    ahb = [x for pin, (layer, x, y) in design["pins"].items()
+           if port_of(pin) in AHB_PORTS and edge_of(design["die"], x, y) == "north"]
+    for name, band, edge, clear, registers in SLOT_REGIONS:
+        boxes = design["regions"].get(name)
+        if not boxes:
+            problems.append(f"{label}: region {name} is missing")
+            continue
+        x0, x1 = min(box[0] for box in boxes), max(box[2] for box in boxes)
+        y0, y1 = bands[band]
+        if not all(inside(box, (core[0], y0, core[2], y1)) for box in boxes):
+            problems.append(f"{label}: region {name} leaves the {band} (y {y0:.2f} to {y1:.2f} um)")
+        if edge == "west" and abs(x0 - core[0]) > OUTLINE_TOLERANCE:
+            problems.append(f"{label}: region {name} does not touch the west core edge")
+        if edge == "east" and abs(x1 - core[2]) > OUTLINE_TOLERANCE:
+            problems.append(f"{label}: region {name} does not touch the east core edge")
+        if clear:
+            for index, (left, right) in enumerate(channels):
+                if any(box[0] < right - 1e-3 and left + 1e-3 < box[2] for box in boxes):
+                    problems.append(f"{label}: region {name} reaches into channel ch{index}")
+        if name == "register_file" and not (ahb and x0 < max(ahb) and min(ahb) < x1):
+            problems.append(f"{label}: region {name} is not under the AHB-Lite pins")
+        if not members:
+            continue
+        held = [(register, component) for register, component in design["components"].items()
+                if REGISTER.match(component["master"]) and re.match(registers, register)]
+        if not held:
+            problems.append(f"{label}: no register for region {name} matches {registers}")
+        for register, component in held:
+            if component["region"] != name:
+                problems.append(f"{label}: {register} is not in region {name}")
+            elif component["x"] is not None:
+                width, height = sizes[component["master"]]
+                box = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+                if not any(inside(box, outer) for outer in boxes):
+                    problems.append(f"{label}: {register} lies outside region {name}")
+    return problems
+
+
 # CHECKS
 def check(settings, floorplan, placed, sizes, lef_pins, outputs, listed=None):
     problems = []
     sram_master = settings["sram_master"]
     halo = float(settings["macro_halo"])
     row_height = sizes[settings["tap_master"]][1]
+    # Only the layout in the square slot has pins on its west and east edges, and it has rules of its own.
+    slot = "side_pin_layer" in settings
+    min_channel = MIN_SLOT_CHANNEL_UM if slot else MIN_CHANNEL_UM
 
     # ROUTING LAYERS
     if settings["signal_layers"] != "met1-met4":
@@ -232,8 +440,11 @@ def check(settings, floorplan, placed, sizes, lef_pins, outputs, listed=None):
             problems.append(f"settings: outline {width:.2f} x {height:.2f} um is not {settings['aspect_ratio']}:1")
         margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
         wanted = (float(settings["core_margin_x"]), float(settings["core_margin_y"])) * 2
-        for side, margin, value in zip(("west", "south", "east", "north"), margins, wanted):
-            if abs(margin - value) > OUTLINE_TOLERANCE:
+        # The slot's die is no whole number of sites and rows, so its rows stop short of the east and
+        # north margins by less than a site and a row.
+        slack = (0.0, 0.0, design["rows"][0][4] / design["scale"], row_height) if slot else (0.0,) * 4
+        for side, margin, value, extra in zip(("west", "south", "east", "north"), margins, wanted, slack):
+            if not value - OUTLINE_TOLERANCE <= margin <= value + extra + OUTLINE_TOLERANCE:
                 problems.append(f"{label}: core margin {margin:.2f} um on the {side} is not {value:.2f} um")
             if margin < float(settings["core_margin_floor"]) - OUTLINE_TOLERANCE:
                 problems.append(f"{label}: core margin {margin:.2f} um on the {side} is under {settings['core_margin_floor']} um")
@@ -300,8 +511,8 @@ def check(settings, floorplan, placed, sizes, lef_pins, outputs, listed=None):
             edges = [core[0]] + [v for lane in range(4) for v in (boxes[(lane, 0)][0], boxes[(lane, 0)][2])] + [core[2]]
             for index in range(5):
                 width = edges[2 * index + 1] - edges[2 * index]
-                if width < MIN_CHANNEL_UM:
-                    problems.append(f"{label}: channel ch{index} is {width:.1f} um wide, under {MIN_CHANNEL_UM}")
+                if width < min_channel:
+                    problems.append(f"{label}: channel ch{index} is {width:.1f} um wide, under {min_channel}")
             for index in range(5):
                 for bank in range(2):
                     bottom = boxes[(0, bank)][1]
@@ -338,37 +549,41 @@ def check(settings, floorplan, placed, sizes, lef_pins, outputs, listed=None):
             if any(overlaps(box, keep_out) for keep_out in halos):
                 problems.append(f"{label}: {name} lies in an SRAM halo")
 
+        # BANDS
+        # The slot's core is its die less the margins, which its rows fill to the last whole site and row.
+        bands = None
+        if slot and len(boxes) == 8:
+            margin_x, margin_y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
+            outline_core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+            row1 = (min(boxes[(lane, 0)][1] for lane in range(4)), max(boxes[(lane, 0)][3] for lane in range(4)))
+            row2 = (min(boxes[(lane, 1)][1] for lane in range(4)), max(boxes[(lane, 1)][3] for lane in range(4)))
+            middle = (row2[1] + row1[0]) / 2
+            bands = {
+                "north band": (row1[1], outline_core[3]),
+                "gap": (row2[1], row1[0]),
+                "upper half of the gap": (middle, row1[0]),
+                "lower half of the gap": (row2[1], middle),
+                "south band": (outline_core[1], row2[0]),
+            }
+            channels = [(edges[2 * index], edges[2 * index + 1]) for index in range(5)]
+        elif slot:
+            problems.append(f"{label}: no bands without the 8 placed SRAMs")
+
         # PINS
-        groups = [[p.format(n=lane) for p in LANE_PORTS] for lane in range(4)] + [OUTPUT_PORTS, AHB_PORTS]
-        spans = []
-        for group in groups:
-            names = [pin for pin in design["pins"] if re.sub(r"\[\d+\]$", "", pin) in group]
-            if not names:
-                problems.append(f"{label}: no pins of {group[0]}")
-                spans.append(None)
-                continue
-            for pin in names:
-                layer, x, y = design["pins"][pin]
-                if abs(y - die[3]) > 2.0:
-                    problems.append(f"{label}: {pin} is not on the north edge")
-            spans.append((min(design["pins"][p][1] for p in names), max(design["pins"][p][1] for p in names)))
-        titles = ["lane 0", "lane 1", "lane 2", "lane 3", "merged output", "AHB-Lite"]
-        present = [(title, span) for title, span in zip(titles, spans) if span]
-        for (title, span), (next_title, next_span) in zip(present, present[1:]):
-            if span[1] >= next_span[0]:
-                problems.append(f"{label}: north pins of {title} are not all west of {next_title}")
-        for lane in range(4):
-            if spans[lane] and len(boxes) == 8:
-                column = boxes[(lane, 0)]
-                if spans[lane][1] < column[0] or spans[lane][0] > column[2]:
-                    problems.append(f"{label}: lane {lane} pins are not over column {lane}")
-        for pin, (layer, x, y) in design["pins"].items():
-            if re.sub(r"\[\d+\]$", "", pin) in SOUTH_PORTS and abs(y - die[1]) > 2.0:
-                problems.append(f"{label}: {pin} is not on the south edge")
+        if slot:
+            problems.extend(slot_pins(label, design, settings, bands))
+        else:
+            problems.extend(north_pins(label, design, boxes))
         known = set(SOUTH_PORTS + OUTPUT_PORTS + AHB_PORTS + [p.format(n=n) for p in LANE_PORTS for n in range(4)])
         for pin in design["pins"]:
             if re.sub(r"\[\d+\]$", "", pin) not in known:
                 problems.append(f"{label}: pin {pin} belongs to no interface")
+
+        # REGIONS
+        # Region boxes hold in both DEFs, and their registers in the last one given.
+        if slot and bands:
+            members = design is (placed or floorplan)
+            problems.extend(slot_regions(label, design, sizes, outline_core, bands, channels, members))
 
         # LAYERS
         allowed = {"met1", "met2", "met3", "met4"}
