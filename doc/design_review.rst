@@ -16,8 +16,14 @@ fault that the bench passed added DR-28, and a drop timing that the RTL does
 not keep added DR-29. The plan's section on the 100 MHz grade was read by a
 reader who had no part in it, against the requirements and the
 specification, before its fixes were made in a layout, which added DR-30 to
-DR-39. Every fix below is now in the Vitebsk-CSM implementation
-plan, the Vitebsk-CSM interface specification or, for DR-28, the RTL's assertions.
+DR-39. The plan of the derivative in the square slot carries the two
+findings of the slot's own review (DR-40 and DR-41). Its section was read by
+a reader who had no part in it, against the locked limits, the requirements
+and the specification, after the first trial placements of the derivative and
+before the layout that was signed off, which added DR-42 to DR-48. Every fix
+below is now in the Vitebsk-CSM implementation plan, the Vitebsk-CSM interface
+specification, the Vitebsk-CSM integration notes or, for DR-28, the RTL's
+assertions.
 
 The last column names the run that must cover each finding. The runs named
 are the top-level bench's, and all of them pass.
@@ -484,3 +490,108 @@ are the top-level bench's, and all of them pass.
      - minor
      - The plan gives sign-off's 1.24% (19.9 mV) on release 1.3 at 10.0 ns.
      - Runs speed-1 and the grade's sign-off
+   * - DR-40
+     - Four rows of unturned macros do not route in the square slot
+     - With one row of two macros per lane, bank 1's write bus of 43 nets,
+       the written-word counts and clock, reset and scan, about 110 nets,
+       run along 1,366 um of macro in a 94 um write channel, against about
+       109 met3 tracks with 10 um halos.
+     - major
+     - The derivative keeps four columns of two turned macros, as in the
+       1.6:1 die.
+     - The plan's track count per channel, and global route of
+       ``vitebsk_csm_sq``
+   * - DR-41
+     - The four columns' traffic must leave the channels
+     - With the 1.6:1 rules, ch2 of 94.7 um would carry about 140 climbing
+       captured-word nets and the pacer and deskew unit's 40 nets and
+       cells, against 243 vertical tracks with halos, and the framer's
+       region would not fit in ch4.
+     - major
+     - The channels keep pin-local traffic. Captured words and write buses
+       run through the gap and the bands, the framer, pacer and deskew unit
+       sit in the bands, and the pin groups face the bands (lane 0 the north
+       band, lanes 1 and 2 the gap, lane 3 the south band, the output group
+       the east end of the gap).
+     - The plan's track count per channel and band, the floorplan rules
+       script with its bad cases, and global route of ``vitebsk_csm_sq``
+   * - DR-42
+     - Register nets across macro row 1 not counted
+     - The register file in the north band and the pacer, deskew unit and
+       parameter rewrite in the gap trade 341 nets, which must pass macro
+       row 1 in a channel. Through ch2 they need 86 + 341 = 427 of 235
+       tracks. The first trial global route overflowed at ch2 (4,633 gcell
+       edges, up to 472% near (1,007, 1,863) um).
+     - major
+     - The pacer, which trades 269 of those nets, sits beside the register
+       file in the north band. The plan counts every net across a macro row
+       against the channel it passes, per channel and row, with the SRAM
+       inputs against met2 alone.
+     - The plan's count, and global route of ``vitebsk_csm_sq``
+   * - DR-43
+     - Fences in the gap cover the control ends of six macros
+     - The lane, pacer and framer fences began at the halo in front of the
+       control ends of stores 0, 2 and 3. 36 of the 144 switching address
+       pins lay 79 to 195 um from a site where a driver could stand, and the
+       lane fences covered the gap crossings of ch0 and ch1.
+     - major
+     - A repair or hold buffer placed inside a fence joins it before each
+       legalization, so a driver can stand beside any pin. The pacer left the
+       gap. The plan states which crossings the lane fences cover.
+     - Sign-off's electrical check of ``vitebsk_csm_sq`` and the flow's
+       report of the SRAM pins' slew
+   * - DR-44
+     - IR estimate assumes a feed that the slot may not give
+     - The estimate of 0.77% assumes that both ends of every met5 strap are
+       fed at the west and east edges, where the link PHYs and the timing
+       controller stand. Fed from one edge, the same scaling gives 3.1%,
+       over the 3% limit, and the drop in rails, met4 and vias grows by 1.2
+       with the current density.
+     - major
+     - The plan and the integration notes state that the chip must carry
+       met5 to both ends of every strap across the west and east margins,
+       and the plan splits the estimate into the strap part and the rest.
+     - Sign-off's IR check of ``vitebsk_csm_sq`` with those feed points
+   * - DR-45
+     - Core size and die rule do not follow
+     - 2,139.76 um is no whole number of sites, nor 2,138.24 um of rows. The
+       core is 4,651 sites by 786 rows, 2,139.46 x 2,137.92 um. The locked
+       limits cap only the die area, which a 2,400 x 1,944 um die meets.
+     - minor
+     - The plan gives the core by sites and rows with its margins, and the
+       floorplan rules script holds the derivative's die at exactly
+       2,160.00 x 2,160.00 um, with a bad case.
+     - The floorplan rules script on ``vitebsk_csm_sq``
+   * - DR-46
+     - Spare island count and reach do not follow from the grid
+     - The list gave 38 islands, not 37, and the farthest register on the
+       grid lies 283 um from an island, at the core edge of ch0 or ch4, not
+       about 260 um. If ``north1`` gives way to the register file's island
+       and the region is centred on the die, a register lies 371 um from
+       ``ch1north``.
+     - minor
+     - The register file's region stands above column 1, its island takes
+       the place of ``north1`` there, and the plan gives 37 islands and the
+       worst reach from the grid.
+     - The spare-cell report of ``vitebsk_csm_sq``
+   * - DR-47
+     - Clock pins do not all face south
+     - ``clk1`` stands on the read side, 28.7 um below each macro's top edge,
+       about 1,030 um by route from its own ``clk0``, so the tree needs a
+       branch to the north end of every read channel.
+     - minor
+     - The plan states where both clock pins stand, and the tree reaches
+       all 16.
+     - The clock-tree report of ``vitebsk_csm_sq`` with all 16 SRAM clock
+       pins
+   * - DR-48
+     - Specification and integration notes keep the north pin edge
+     - Both documents placed the lane and output ports at the north edge and
+       gave the 1.6:1 outline, so a chip team would put the link PHYs at the
+       north edge of the derivative.
+     - minor
+     - The specification gives the derivative's outline and pins by edge,
+       layer, order and place, and the integration notes get a section on
+       ``vitebsk_csm_sq``.
+     - The floorplan rules script's pin checks with their bad cases, and the
+       derivative's hand-off

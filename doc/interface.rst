@@ -28,7 +28,8 @@ Ports
 
 The link layer and the output serializer abut the north edge, so the lane,
 output and AHB-Lite ports sit there, west to east in the order of the table.
-The core and test ports enter from the south.
+The core and test ports enter from the south. The derivative in the square
+slot places the same ports on other edges (see Derivative in a square slot).
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +137,52 @@ The core and test ports enter from the south.
      - 8
      - ``scan_clk``
      - Scan chains 0 to 7
+
+Derivative in a square slot
+---------------------------
+
+``vitebsk_csm_sq`` is the same block, with the same ports, registers and
+function, laid out for a square slot of a second chip at the 100 MHz grade
+only. The link PHYs sit on the west side of the slot and the timing
+controller on its east side, so the pins change edge. Each group keeps the
+order of the table above.
+
+The outline is 2,160.00 x 2,160.00 um with the origin at the south-west
+corner, and the core is 2,139.76 x 2,138.24 um inside a margin of 10.12 um
+west and east and 10.88 um south and north. Pins on the west and east edges
+are 0.30 x 1.00 um on met3, and those on the north and south edges 0.28 x
+1.00 um on met2, each at the die edge. The hand-off's abstract gives every
+pin's exact place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+     - Place
+   * - West
+     - ``lane0_*`` to ``lane3_*``, north to south, each group as ``laneN_clk``,
+       ``laneN_data[0]`` to ``[15]``, ``laneN_ctrl[0]`` and ``[1]``,
+       ``laneN_valid``
+     - lane 0 within y = 1,905 to 2,149 um at a 10.0 um pitch, lanes 1 and 2
+       within y = 1,081 to 1,222 um and 940 to 1,081 um at 5.3 um, lane 3
+       within y = 11 to 256 um at 10.0 um
+   * - East
+     - ``out_data[0]`` to ``[31]``, ``out_valid``, ``out_ready``, ``out_sof``,
+       ``out_eol``, north to south
+     - centred on y = 1,081 um at a 6.9 um pitch
+   * - North
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``,
+       ``hsize``, ``hburst``, ``hprot``, ``hwdata``, ``hready``, ``hreadyout``,
+       ``hresp``, ``hrdata``, west to east, each bus from bit 0
+     - centred on x = 824 um at a 5.0 um pitch
+   * - South
+     - ``core_clk``, ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``,
+       ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``, west to east
+     - centred on x = 1,080 um at a 10.0 um pitch
+
+The port timing, clock periods and limits of the 100 MHz grade hold as
+stated above.
 
 Lane stream
 -----------

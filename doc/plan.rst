@@ -1732,17 +1732,25 @@ as released, and every other flow setting is shared.
 Outline and macros
 ~~~~~~~~~~~~~~~~~~
 
-The core keeps the 10 um margin of the 1.6:1 die, rounded to a site and a
-row (10.12 and 10.88 um), so it is 2,139.76 x 2,138.24 um. Synthesis gives
-the same 15,434 instances as release 1.4, and at the floorplan cells, taps,
-spares and macros fill 55.2% of the core, against 46.2% in the 1.6:1 die.
+The core starts at the 10 um margin of the 1.6:1 die, rounded up to a site
+and a row (10.12 and 10.88 um). The slot is no whole number of sites and
+rows, so the core holds 4,651 sites by 786 rows, 2,139.46 x 2,137.92 um, and
+the margins are 10.42 um east and 11.20 um north. The floorplan rules script
+holds the die at exactly 2,160.00 x 2,160.00 um, since the locked limits cap
+only its area. Synthesis gives the same 15,434 instances as release 1.4, and
+at the floorplan cells, taps, spares and macros fill 55.2% of the core,
+against 46.2% in the 1.6:1 die.
 
 The macros stay in four columns of two, turned a quarter, with store n in
 column n, bank 0 in the north row and bank 1 in the south row. As in the
 1.6:1 die the floorplan takes the orientation from the pin edges of the
 macro. Each macro of columns 0 and 2 turns its write port east, each of
 columns 1 and 3 west, so that the write ports face channels 1 and 3 and the
-read ports face channels 0, 2 and 4. The clock pins face south. Four rows of
+read ports face channels 0, 2 and 4. Each macro's ``clk0`` stands at its
+write-control end, which faces south, and its ``clk1`` on the read side,
+28.7 um below the macro's top edge, so the eight ``clk1`` pins stand at the
+north ends of the read channels, about 1,030 um by route from their
+``clk0``. The tree reaches all 16 pins (see Clocks). Four rows of
 unturned macros, one row per lane, do not route here. A write channel would
 carry bank 1's write bus of 43 nets beside bank 0, the written-word counts
 to the read side and clock, reset and scan, about 110 nets along 1,366 um of
@@ -1761,77 +1769,101 @@ Channels and bands
 The channels keep pin-local traffic only: each macro's write or read
 registers, capture registers, pin drivers and the bank's address copy. The
 captured words and the write buses leave the channels at the gap and run
-along the gap and the bands. The count below takes the nets that must pass
-the busiest cross-section of each channel and band, from the ports of the
-units in the RTL, against its tracks on met1 to met4 between the halos. The
-channels run north to south on met2 (0.46 um pitch) and met4 (0.92 um,
-less about three tracks for each met4 strap). The bands run west to east on
-met3 (0.68 um) and on a quarter of met1 (0.34 um), since the cell rows take
-the rest of met1.
+along the gap and the bands. Every net between units on opposite sides of a
+macro row must still pass that row in a channel, since the macros block met1
+to met4. The count below takes, from the ports of the units in the RTL, the
+nets that pass each channel beside each macro row and the busiest
+cross-section of each band, against the tracks between the halos. The
+channels run north to south on met2 (0.46 um pitch) and met4 (0.92 um, less
+about three tracks for each met4 strap). The SRAM inputs keep off long met4
+runs for the antenna limit (see Routing and power grid), so the write
+streams count against met2 alone. The bands run west to east on met3 (0.68
+um) and a quarter of met1 (0.34 um), since the cell rows take the rest of
+met1.
+
+The register file sits in the north band under the AHB-Lite pins. The pacer
+trades 269 nets with it (97 configuration nets in, 160 fullness and 12 event
+nets out) and only 33 with the stores and the deskew unit, so the pacer sits
+beside it in the north band. The nets that must still cross macro row 1 are
+those of the register file to the deskew unit (27), the parameter rewrite
+(45), the lanes and the stores (about 40), and those of the pacer to the
+stores and the deskew unit (33), about 145 in all, which share channels 1 to
+3. Store 3 and lane 3 sit below macro row 2, and about 60 nets of theirs
+cross it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Channel or band
+   * - Channel beside a macro row
+     - Tracks
+     - Pin-local nets
+     - Crossing nets
+     - Share
+   * - ch0, read side of column 0, row 1 or row 2
+     - 267
+     - 43
+     - up to 20
+     - 24%
+   * - ch1 and ch3, write sides, row 1
+     - 162 on met2, 235 in all
+     - 86 (two write streams of 43)
+     - about 50
+     - 53% of met2, 58% in all
+   * - ch2, read sides, row 1
+     - 235
+     - 86 (two captured words and read addresses)
+     - about 50
+     - 58%
+   * - ch1 to ch3, row 2
+     - 235
+     - 86
+     - about 20
+     - 45%
+   * - ch4, read side of column 3
+     - 267
+     - 43
+     - up to 20
+     - 24%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
      - Width between halos (um)
      - Tracks along it
      - Nets at the busiest section
      - Share
-   * - ch0, read side of column 0
-     - 84.8
-     - 267
-     - 86 (store 0's two captured words and two read addresses)
-     - 32%
-   * - ch1, write sides of columns 0 and 1
-     - 74.5
-     - 235
-     - 86 (two 43-net write streams, one per row)
-     - 37%
-   * - ch2, read sides of columns 1 and 2
-     - 74.5
-     - 235
-     - 86 (two captured words and read addresses per row)
-     - 37%
-   * - ch3, write sides of columns 2 and 3
-     - 74.5
-     - 235
-     - 86
-     - 37%
-   * - ch4, read side of column 3
-     - 84.8
-     - 267
-     - 43
-     - 16%
    * - North band
      - 233.6
      - 515
-     - about 250 (about 210 configuration and status nets of the
-       register file, lane 0's write bus of 36)
-     - 49%
+     - about 300 (the register file's 269 nets to the pacer, lane 0's write
+       bus of 36)
+     - 58%
    * - Gap
      - 262.9
      - 579
      - about 340 (the captured words of stores 0 to 2, 192 nets, lane 2's
-       write bus of 36, stores' status and grants of about 92, clock,
+       write bus of 36, the stores' status and grants of about 92, clock,
        reset and scan)
      - 59%
    * - South band
      - 235.5
      - 519
-     - about 80 (lane 3's write bus, clock trunk, resets, scan)
-     - 15%
+     - about 120 (lane 3's write bus, store 3's status, clock trunk, resets,
+       scan)
+     - 23%
 
 A store's write stream is the word, tag and valid of its lane (36 nets)
 and, at the macro, 32 data, 9 address and 2 enable nets. Its read side
 returns 64 captured nets, both banks' words, since the framer selects the
-bank. The count gives the gap the largest share, and the south band the
-least. The met5 pitch fixes the gap at 255.3 or 282.9 um, so we take 282.9
-um and split the rest evenly. With 94.7 um channels the pin-local traffic
-uses about 37% of their tracks, while the 1.6:1 rules, which send the
+bank. Each store has one write data register for both banks, so the data
+nets of a write channel run the length of both rows. The count gives the gap
+the largest share. The met5 pitch fixes the gap at 255.3 or 282.9 um, so we
+take 282.9 um and split the rest evenly. The 1.6:1 rules, which send the
 captured words up the read channels and put the pacer and deskew unit in
 ch2, would need about 180 climbing nets and the pacer's cells there against
 243 tracks (Vitebsk-CSM design review, R14). Global route of the derivative
-confirms the count with no overflow.
+checks the count.
 
 Pins
 ~~~~
@@ -1855,7 +1887,7 @@ Each interface keeps release 1.4's order within its group.
      - centred on the gap
    * - North, met2
      - ``hclk``, ``hresetn``, then AHB-Lite in release 1.4's order, west to east
-     - 8 um apart, centred on the die
+     - 5 um apart, centred over column 1
    * - South, met2
      - ``core_clk``, ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``,
        ``scan_in[0:7]``, ``scan_out[0:7]``, west to east
@@ -1866,6 +1898,9 @@ Regions
 
 The data flow runs west to east, and placement regions follow it. Each is a
 fence with the unit's registers and every gate that feeds only the region.
+A repair or hold buffer that the flow places inside a fence joins it before
+each legalization, so a driver can stand beside any pin that a fence
+covers, and the nets inside a region stay short.
 
 .. list-table::
    :header-rows: 1
@@ -1882,34 +1917,47 @@ fence with the unit's registers and every gate that feeds only the region.
      - the framer's output registers, FIFO pointers, pending and credit counts
      - 150 x 150 at the east end of the gap, beside the output pins
    * - ``framer``
-     - the rest of the framer
+     - the rest of the framer and the parameter rewrite, which takes the
+       stores' bank 1 words
      - the gap above column 3, west of ``framer_output``
-   * - ``pacer``
-     - the pacer and the parameter rewrite
-     - the gap above column 2
    * - ``deskew``
      - the deskew unit
      - the gap above the east half of column 1
    * - ``register_file``
      - the AHB-Lite bridge and the register file
-     - 700 um of the north band under the AHB-Lite pins
+     - the north band above column 1, under the AHB-Lite pins
+   * - ``pacer``
+     - the pacer
+     - the north band above column 2, from 20 um east of channel 2's halo
 
-The regions leave the channels and their crossings of the gap free, so that
-repair and the tree can put buffers on the nets along them. The stores'
-descriptor queues and counters are left to placement, which keeps them
-near their own macros and lanes.
+The regions leave the crossings of channels 2 to 4 with every band free,
+so that repair and the tree can put buffers on the nets along them. The lane
+fences cover the gap crossings of channels 0 and 1, whose nets are the lanes'
+own and those of store 0's and store 1's macros, and buffers placed there
+join the fence. The pacer keeps a 20 um street from channel 2, where its
+nets from the register file cross the channel's own. The stores' descriptor
+queues and counters are left to placement, which keeps them near their own
+macros and lanes. The address pins' slew is held by the constraints to 0.75
+ns, which sign-off's electrical check and the flow's report of the SRAM pins
+measure.
 
 Power
 ~~~~~
 
 The grid is that of the 1.6:1 die: met1 rails, met4 straps of 1.6 um every
 27.14 um, and met5 pairs every 27.6 um landing on the macros' bars, fed at
-both ends of each met5 strap at the die edge. The block's power does not
-change with the outline, so the current density rises by the ratio of the
-areas, 1.2, while the straps shorten from 2,968 to 2,140 um. The drop along a
-strap fed at both ends goes with the density and the square of its length,
-so we expect about 1.24% x 1.2 x 0.52, or about 0.8%, against release 1.4's
-1.24% at 100 MHz and the 3% limit.
+both ends of each met5 strap at the die edge. The chip must carry its met5
+to both ends of every strap, across the 10.12 um west and 10.42 um east
+margins beside the link PHYs and the timing controller, and sign-off feeds
+the block there. The block's power does not change with the outline, so the
+current density rises by the ratio of the areas, 1.2, while the straps
+shorten from 2,968 to 2,140 um. The drop along a strap fed at both ends goes
+with the density and the square of its length (1.2 x 0.52 = 0.62), while the
+drop in the rails, the met4 straps and the vias grows with the density alone.
+If all of release 1.4's 1.24% at 100 MHz were strap drop we would expect
+0.8%, and if all of it were local, 1.5%, both under the 3% limit. A strap fed
+from one end alone would have four times its drop, which could exceed the
+limit, so the feed at both ends is a condition of the slot.
 
 Clocks
 ~~~~~~
@@ -1921,14 +1969,33 @@ from its root to the register file and lane 0's read side, against about
 1,870 um in the 1.6:1 die, and across about 1,070 um, against 1,480 um. We
 expect the same insertion of about 3.2 ns at ss and a skew near 0.54 ns, so
 the room to the 0.6 ns limit stays about 50 ps. The targets are those of the
-1.6:1 layout (0.54 ns core, 0.45 ns lanes, 150 ps of slew at tt).
+1.6:1 layout (0.54 ns core, 0.45 ns lanes, 150 ps of slew at tt). The 16
+SRAM clock pins stand at the south ends of the write channels (``clk0``) and
+the north ends of the read channels (``clk1``), and each gets a leaf of the
+register tree within 100 um or a branch of its own, as in the 1.6:1 die.
 
 The lane regions are smaller than the 1.6:1 bands (about 70,000 against
 107,000 um²), and each root stands at the region's edge. Most of the lane
 insertion is the gated trees beneath the buffer entries' gates, about 1.0
 ns at ss, which the smaller region does not shorten. We therefore expect
-1.5 to 1.7 ns against the plan's 1.2 ns (release 1.4 has 1.80 to 1.97 ns),
-and hold repair still pads the lane inputs for the difference.
+1.5 to 1.7 ns against the plan's 1.2 ns (release 1.4 has 1.80 to 1.97 ns).
+Run gate-1 found no hold cell on any lane input path of release 1.3 or 1.4,
+since the lane inputs keep over +1.09 ns of hold at ff without one, so the
+difference costs no pads.
+
+Lane gate enables
+~~~~~~~~~~~~~~~~~
+
+Run gate-1 traced the 0.6 ns that the lane gate enables lost from release
+1.3 to 1.4 to the flow's setup margin. Every setup repair spends the slack
+above the margin on smaller cells, and with the margin cut from 1.35 to 0.15
+ns for the 100 MHz grade it resized the lane paths too, although the lane
+clock did not change. Release 1.3 laid out again with only the margin
+lowered lost 0.368 ns of the 0.594 ns. On lane 3 the run of about 800 um from
+its pins to its receiver went from one ``buf_12`` to five smaller cells
+(+0.639 ns). Hold pads, the gates' clock arrival and placement did not move
+the class. In the derivative the receivers stand at their pins, so that run
+is gone, and we expect the class near +2.5 ns at ss with the same margin.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1938,13 +2005,13 @@ channels and bands: one in the middle of each channel beside each macro
 row (``chNr1c``, ``chNr2c``), one where each channel crosses each band
 (``chNnorth``, ``chNgap``, ``chNsouth``), one in each band above, between
 and under each column (``northN``, ``gapN``, ``southN``), and
-``region_register_file`` in the middle of the register file's region among
-its status registers, which also serves the top of channel 2. That is 37
+``region_register_file`` in the middle of the register file's region above
+column 1 among its status registers, in place of ``north1``. That is 37
 islands, 629 spares and 37 tie cells. The grid is about 511 um wide and 470 to
 483 um high. A register in a channel lies at most 37 um from its middle
 line, and a register in a band at most about 122 um from the band's middle,
-so the farthest register should lie about 260 um from an island, within the
-300 um reach.
+so the farthest register on the grid lies 283 um from an island, at the core
+edge of ch0 or ch4, within the 300 um reach.
 
 Scan
 ~~~~
@@ -1991,8 +2058,9 @@ Expected timing
        run about 1,100 um
    * - Lane gate enables (lane clock)
      - +2.045 / +1.451 ns at 11.574 ns; the lane clock does not change
-     - about +1.5 ns
-     - the receivers stay at their pins
+     - about +2.5 ns
+     - the receivers stand at their pins, without release 1.4's 800 um run
+       from lane 3's pins (run gate-1)
    * - Output ports
      - +2.414 ns
      - about +2.4 ns
