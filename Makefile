@@ -323,7 +323,8 @@ ci: sources check-floorplan-case ci-flow equiv early
 # The routed database and its DEF, GDS, netlist and abstract LEF, the constraints of both modes, a
 # Liberty model, SPEF and port timing at ss, tt and ff, and the Gray-bus and clock-tree reports of the
 # routed layout, in $(BUILD)/handoff. The target fails on a missing or empty view, and on a fault or a
-# missed limit in either report. HANDOFF_GRAY and HANDOFF_CLOCKS can point it at other reports.
+# missed limit in either report, which the check reads after every view is written. HANDOFF_GRAY and
+# HANDOFF_CLOCKS can point it at other reports.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECKS := $(BUILD)/checks
 HANDOFF_GRAY ?= $(HANDOFF_CHECKS)/gray_bus.rpt
@@ -341,7 +342,7 @@ HANDOFF_VIEWS := 6_final.odb 6_final.def vitebsk_csm.gds vitebsk_csm.v vitebsk_c
 
 handoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_timing.rpt flow/handoff.tcl scripts/check_handoff.py
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	$(MAKE) --no-print-directory gray-report clock-report CHECKS=$(HANDOFF_CHECKS)
+	-$(MAKE) --no-print-directory gray-report clock-report CHECKS=$(HANDOFF_CHECKS)
 	for grade in $(HANDOFF_GRADES); do \
 		for corner in slow typical fast; do \
 			HANDOFF_GRADE=$$grade HANDOFF_CORNER=$$corner \

@@ -45,6 +45,75 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+# REGISTER CLOCK LEAVES
+# With leaf padding on, a leaf of the core tree whose registers come earlier than the skew target
+# allows before the latest register gets a small clock buffer at its input. Routing lengthens the
+# long branches more than the short ones, so the leaves beside the root come out early on the
+# extracted wires.
+if {$eco_leaf_padding} {
+    set leaf_early {}
+    set leaf_late {}
+    set latest 0.0
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        if {[[[$iterm getInst] getMaster] getName] eq $sram_master} continue
+        with_output_to_variable text { report_arrival -scene $slow_corner -digits 4 $pin }
+        if {![regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} {
+            error "no rising edge of core_clk at [get_full_name $pin]"
+        }
+        set latest [expr {max($latest, $late)}]
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        set name [$driver getName]
+        if {![dict exists $leaf_early $name] || $early < [dict get $leaf_early $name]} { dict set leaf_early $name $early }
+        if {![dict exists $leaf_late $name] || $late > [dict get $leaf_late $name]} { dict set leaf_late $name $late }
+    }
+    set floor [expr {$latest - [dict get $clock_skew_targets core_clk]}]
+    set padded 0
+    foreach name [dict keys $leaf_early] {
+        set early [dict get $leaf_early $name]
+        set late [dict get $leaf_late $name]
+        if {$early >= $floor} continue
+        set master [[[$block findInst $name] getMaster] getName]
+        if {![regexp {clkbuf|clkinv|sdlclkp} $master]} {
+            puts [format "ECO: sinks of %s left early, %.3f to %.3f ns" $name $early $late]
+            continue
+        }
+        # A leaf whose latest register would become the latest of the tree takes the finer buffer.
+        # The inverter leaves of the gated trees have a large input, which only a stronger buffer
+        # drives at about the same delay. A clock gate that drives its registers directly is
+        # delayed at its clock pin.
+        set choices [list $eco_leaf_buffer $eco_leaf_delay_ns $eco_leaf_fine_buffer $eco_leaf_fine_delay_ns]
+        set input A
+        if {[string match *clkinv* $master]} {
+            set choices [list $eco_leaf_strong_buffer $eco_leaf_strong_delay_ns]
+        } elseif {[string match *sdlclkp* $master]} {
+            set input CLK
+        }
+        set cell ""
+        foreach {master delay} $choices {
+            if {$late + $delay <= $latest} {
+                set cell $master
+                break
+            }
+        }
+        if {$cell eq ""} {
+            puts [format "ECO: leaf %s left early, %.3f to %.3f ns" $name $early $late]
+            continue
+        }
+        set pin [get_pins $name/$input]
+        set leaf [$block findInst $name]
+        set kept [$leaf isDoNotTouch]
+        $leaf setDoNotTouch 0
+        lappend touched_nets [get_name [get_nets -of_objects $pin]]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_leaf_delay$padded -net_name eco_leaf_delay_net$padded]
+        lappend touched_nets [get_name [get_nets -of_objects $pin]]
+        $leaf setDoNotTouch $kept
+        set_dont_touch $buffer
+        incr padded
+    }
+    puts [format "ECO: %d core clock leaves padded, latest register %.3f ns, earliest allowed %.3f ns" $padded $latest $floor]
+}
+
 with_test_ports_free { repair_design -slew_margin $eco_slew_margin }
 
 # SETUP REPAIR
@@ -98,61 +167,6 @@ foreach pin $sram_pins {
     set_dont_touch $buffer
     puts [format "ECO: %s at %.3f ns, median register %.3f ns, gets %s" [get_full_name $pin] $arrival $target $cell]
 }
-# REGISTER CLOCK LEAVES
-# With leaf padding on, a leaf of the core tree whose registers come earlier than the skew target
-# allows before the latest register gets a small clock buffer at its input. Routing lengthens the
-# long branches more than the short ones, so the leaves beside the root come out early on the
-# extracted wires.
-if {$eco_leaf_padding} {
-    set leaf_early {}
-    set leaf_late {}
-    set latest 0.0
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-        set iterm [$block findITerm [get_full_name $pin]]
-        if {[[[$iterm getInst] getMaster] getName] eq $sram_master} continue
-        with_output_to_variable text { report_arrival -scene $slow_corner -digits 4 $pin }
-        if {![regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} {
-            error "no rising edge of core_clk at [get_full_name $pin]"
-        }
-        set latest [expr {max($latest, $late)}]
-        set driver [[[$iterm getNet] getFirstOutput] getInst]
-        set name [$driver getName]
-        if {![dict exists $leaf_early $name] || $early < [dict get $leaf_early $name]} { dict set leaf_early $name $early }
-        if {![dict exists $leaf_late $name] || $late > [dict get $leaf_late $name]} { dict set leaf_late $name $late }
-    }
-    set floor [expr {$latest - [dict get $clock_skew_targets core_clk]}]
-    set padded 0
-    foreach name [dict keys $leaf_early] {
-        set early [dict get $leaf_early $name]
-        set late [dict get $leaf_late $name]
-        if {$early >= $floor} continue
-        if {![string match *clkbuf* [[[$block findInst $name] getMaster] getName]]} {
-            # Padding the inverter leaves of the gated trees made the tree later by up to 0.24 ns.
-            puts [format "ECO: sinks of %s left early, %.3f to %.3f ns" $name $early $late]
-            continue
-        }
-        # A leaf whose latest register would become the latest of the tree takes the finer buffer.
-        set cell ""
-        foreach {master delay} [list $eco_leaf_buffer $eco_leaf_delay_ns $eco_leaf_fine_buffer $eco_leaf_fine_delay_ns] {
-            if {$late + $delay <= $latest} {
-                set cell $master
-                break
-            }
-        }
-        if {$cell eq ""} {
-            puts [format "ECO: leaf %s left early, %.3f to %.3f ns" $name $early $late]
-            continue
-        }
-        set pin [get_pins $name/A]
-        lappend touched_nets [get_name [get_nets -of_objects $pin]]
-        set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_leaf_delay$padded -net_name eco_leaf_delay_net$padded]
-        lappend touched_nets [get_name [get_nets -of_objects $pin]]
-        set_dont_touch $buffer
-        incr padded
-    }
-    puts [format "ECO: %d core clock leaves padded, latest register %.3f ns, earliest allowed %.3f ns" $padded $latest $floor]
-}
-
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue

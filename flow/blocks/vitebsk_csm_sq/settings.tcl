@@ -56,3 +56,5 @@ set eco_leaf_buffer sky130_fd_sc_hd__clkbuf_2
 set eco_leaf_delay_ns 0.2
 set eco_leaf_fine_buffer sky130_fd_sc_hd__clkbuf_1
 set eco_leaf_fine_delay_ns 0.12
+set eco_leaf_strong_buffer sky130_fd_sc_hd__clkbuf_4
+set eco_leaf_strong_delay_ns 0.25
