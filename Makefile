@@ -180,6 +180,7 @@ IMAGES := doc/images/
 picture: doc/images/placed.png doc/images/routed.png doc/images/spares.png
 else
 IMAGES := doc/images/$(BLOCK)_
+PICTURE_WIDTH := PICTURE_WIDTH=400
 picture: $(IMAGES)placed.png $(IMAGES)routed.png $(IMAGES)spares.png $(IMAGES)congestion.png
 endif
 
@@ -194,7 +195,7 @@ $(IMAGES)spares.png: $(BUILD)/6_final.def scripts/picture_spares.py
 	@test -s $@ && test $$(stat -c %s $@) -lt 307200 || { echo "$@ is missing or over 300 KB"; exit 1; }
 
 $(IMAGES)placed.png: $(BUILD)/3_place.def flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen $(PICTURE_WIDTH) \
 		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	@test -s $@ && test $$(stat -c %s $@) -lt 307200 || { echo "$@ is missing or over 300 KB"; exit 1; }
 
@@ -514,19 +515,29 @@ spare-report: $(FINAL_DEF) $(FINAL_NETLIST) scripts/spare_report.py scripts/patc
 # the halo of an SRAM, in the DEF and netlist of the final layout. The patched pair adds a patch list
 # to those faults: two spares wired as it gives, which must pass, three listed spares left open,
 # half wired or named as another cell, and one more spare used off the list.
+# The islands that the bad case breaks differ by layout.
+ifeq ($(BLOCK),vitebsk_csm)
+SPARE_CASE_DRIVER := lane1w
+SPARE_CASE_MOVED := ch1r1s
+else
+SPARE_CASE_DRIVER := ch0gap
+SPARE_CASE_MOVED := ch1r1c
+endif
+
 spare-report-case: $(FINAL_DEF) $(FINAL_NETLIST) tests/cases/spare_bad.py scripts/spare_report.py scripts/patch_list.py $(SETTINGS)
 	rm -rf $(CHECKS)/spare_case && mkdir -p $(CHECKS)/spare_case
-	python3 tests/cases/spare_bad.py $(FINAL_DEF) $(FINAL_NETLIST) $(CHECKS)/spare_case
+	python3 tests/cases/spare_bad.py $(FINAL_DEF) $(FINAL_NETLIST) $(CHECKS)/spare_case \
+		--driver-island $(SPARE_CASE_DRIVER) --moved-island $(SPARE_CASE_MOVED)
 	python3 scripts/spare_report.py flow/settings.tcl --def $(CHECKS)/spare_case/bad.def --netlist $(CHECKS)/spare_case/bad.v \
 		> $(CHECKS)/spare_case/spare_cells.rpt; status=$$?; cat $(CHECKS)/spare_case/spare_cells.rpt; \
 	test $$status -eq 1 && grep -q "DEF: island ch2gap is missing" $(CHECKS)/spare_case/spare_cells.rpt \
-		&& grep -q "DEF: spare_lane1w_0 Y drives net" $(CHECKS)/spare_case/spare_cells.rpt \
-		&& grep -q "netlist: spare_lane1w_0 Y drives net" $(CHECKS)/spare_case/spare_cells.rpt \
-		&& grep -q "DEF: spare_ch1r1s_0 lies in the halo of u_store1.u_bank0.u_macro" $(CHECKS)/spare_case/spare_cells.rpt \
+		&& grep -q "DEF: spare_$(SPARE_CASE_DRIVER)_0 Y drives net" $(CHECKS)/spare_case/spare_cells.rpt \
+		&& grep -q "netlist: spare_$(SPARE_CASE_DRIVER)_0 Y drives net" $(CHECKS)/spare_case/spare_cells.rpt \
+		&& grep -q "DEF: spare_$(SPARE_CASE_MOVED)_0 lies in the halo of u_store1.u_bank0.u_macro" $(CHECKS)/spare_case/spare_cells.rpt \
 		|| { echo "the bad spare islands were not rejected as expected"; exit 1; }
 	python3 scripts/spare_report.py flow/settings.tcl --def $(CHECKS)/spare_case/patched.def --netlist $(CHECKS)/spare_case/patched.v \
 		--patch-list $(CHECKS)/spare_case/patch_list.txt > $(CHECKS)/spare_case/spare_use.rpt; status=$$?; cat $(CHECKS)/spare_case/spare_use.rpt; \
-	test $$status -eq 1 && grep -q "DEF: spare_lane1w_0 is used but not in the patch list (Y drives" $(CHECKS)/spare_case/spare_use.rpt \
+	test $$status -eq 1 && grep -q "DEF: spare_$(SPARE_CASE_DRIVER)_0 is used but not in the patch list (Y drives" $(CHECKS)/spare_case/spare_use.rpt \
 		&& grep -q "netlist: spare_gap3_8 is used but not in the patch list (A on" $(CHECKS)/spare_case/spare_use.rpt \
 		&& grep -q "DEF: spare_gap2_5 A is still on the tie net spare_gap2_low" $(CHECKS)/spare_case/spare_use.rpt \
 		&& grep -q "netlist: spare_gap2_5 Y is not connected" $(CHECKS)/spare_case/spare_use.rpt \

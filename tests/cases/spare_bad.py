@@ -7,7 +7,7 @@ import re
 import sys
 
 GONE = "ch2gap"
-DRIVER = ("spare_lane1w_0", "Y")
+DRIVER = ["spare_lane1w_0", "Y"]
 MOVED = "spare_ch1r1s_0"
 SRAM = "u_store1.u_bank0.u_macro"
 REGISTER = "sky130_fd_sc_hd__sdfxtp_1"
@@ -92,7 +92,12 @@ def main():
     parser.add_argument("layout", help="good final DEF")
     parser.add_argument("netlist", help="good final netlist")
     parser.add_argument("folder", help="folder for the bad and patched DEF and netlist and the patch list")
+    parser.add_argument("--driver-island", default="lane1w", help="island whose first spare drives a net")
+    parser.add_argument("--moved-island", default="ch1r1s", help="island whose first spare moves into a halo")
     args = parser.parse_args()
+    global MOVED
+    DRIVER[0] = f"spare_{args.driver_island}_0"
+    MOVED = f"spare_{args.moved_island}_0"
     layout = open(args.layout).read()
     netlist = open(args.netlist).read()
 
