@@ -7,7 +7,6 @@ import re
 import sys
 
 # RULES
-TARGET = 0.46
 TOLERANCE = 0.01
 FILLER = re.compile(r"^sky130_fd_sc_hd__(fill|decap)_\d+$")
 TAP = re.compile(r"^sky130_fd_sc_hd__tap\w*_\d+$")
@@ -27,6 +26,15 @@ def lef_paths(settings_path):
         return [values["tech_lef"], values["cell_lef"], values["sram_lef"]]
     except KeyError as error:
         raise Failure(f"{settings_path} does not set {error}")
+
+
+def planned_utilization(settings_path):
+    block = os.environ.get("FLOW_BLOCK", "vitebsk_csm")
+    path = os.path.join(os.path.dirname(settings_path), "blocks", block, "settings.tcl")
+    match = re.search(r"^set utilization (\S+)", open(path).read(), re.M)
+    if not match:
+        raise Failure(f"{path} does not set utilization")
+    return float(match.group(1))
 
 
 def read_lef(paths):
@@ -109,6 +117,7 @@ def main():
     rows = []
     missed = []
     try:
+        target = planned_utilization(args.settings)
         sizes, sites, macros = read_lef(lef_paths(args.settings))
         stages = ([(args.floorplan, True)] if args.floorplan else []) + [(path, False) for path in args.layouts]
         for path, judged in stages:
@@ -116,10 +125,10 @@ def main():
             share = sum(areas.values()) / core_area
             result = "reported"
             if judged:
-                result = "met" if abs(share - TARGET) <= TOLERANCE + 1e-9 else "MISSED"
+                result = "met" if abs(share - target) <= TOLERANCE + 1e-9 else "MISSED"
                 if result == "MISSED":
                     missed.append(f"{path}: utilization {100 * share:.2f}% is not within "
-                                  f"{100 * TOLERANCE:.0f} point of {100 * TARGET:.0f}%")
+                                  f"{100 * TOLERANCE:.0f} point of {100 * target:g}%")
             rows.append(f"{path:32} {core_area:12.0f} {areas['cells']:11.0f} {areas['taps']:9.0f} "
                         f"{areas['macros']:11.0f} {fillers:8d} {100 * share:7.2f}%  {result}")
     except (OSError, Failure, ValueError) as error:
@@ -128,7 +137,7 @@ def main():
 
     print("Core utilization: standard cells, taps and macros over the core area (um2). Fill and decap cells are "
           "left out and only counted.")
-    print(f"Start value {100 * TARGET:.0f}% within {100 * TOLERANCE:.0f} point, judged at the floorplan only.")
+    print(f"Start value {100 * target:g}% within {100 * TOLERANCE:.0f} point, judged at the floorplan only.")
     print(f"{'layout':32} {'core':>12} {'cells':>11} {'taps':>9} {'macros':>11} {'fillers':>8} {'util':>8}  result")
     print("\n".join(rows))
     for line in missed:
