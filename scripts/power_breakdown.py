@@ -31,6 +31,7 @@ NAMED = [
     ("clock", "diodes at SRAM clock pins", r"^sram_clock_diode\d+$"),
     ("clock", "scan clock root and repeaters", r"^scan_clk_(root_buffer|\w+_repeater\d+)$"),
     ("clock", "scan clock delay cells", r"^scan_clk_\w+_delay\d+$"),
+    ("flow", "Gray-bus split buffers", r"^gray_split\d+$"),
     ("flow", "fanout trees of the placement", r"^fanout\d+_(tree_|inverter|inverted_)"),
     ("flow", "scan_en tree", r"^scan_en_(tree_|inverter|inverted_)"),
     ("flow", "scan port buffers", r"^scan_(in|out)_buffer\d+$"),
