@@ -7,8 +7,10 @@ the output serializer, which abut its north edge, and it is fed, clocked and
 reset by the chip. These notes give the chip team what it needs to place,
 power, clock, reset, time and test the block.
 
-This is release 1.4, which adds a 100 MHz speed grade of the core clock
-beside the 86.4 MHz one. One layout, closed at 100 MHz, serves both grades,
+This is release 1.5. It keeps release 1.4's layout and its two grades, and
+adds the derivative ``vitebsk_csm_sq`` for a square slot, described in its
+own section at the end. Release 1.4 added a 100 MHz speed grade of the core
+clock beside the 86.4 MHz one. One layout, closed at 100 MHz, serves both grades,
 and both are signed off on it. The RTL, the function and the interface are
 those of release 1.3 (revision 1.2 of the interface specification). The
 outline, the pins and their order, the grid and the spare islands' count
@@ -946,3 +948,191 @@ The following were not checked.
 - The GDS, DEF and database were not read by another tool.
 - The read-back covered one port of each interface, with no wire of the test
   top estimated.
+
+Derivative in the square slot
+-----------------------------
+
+``vitebsk_csm_sq`` is the layout of the same netlist for a square slot of
+a second chip, with the link PHYs on its west side and the timing controller
+on its east side. It runs at the 100 MHz grade only, with the limits of that
+grade, and it is signed off with ``signoff/vitebsk_csm_sq.toml``. The RTL,
+the function, the registers, the port timing budgets, the modes and their
+exceptions, the scan chains and the resets are those of ``vitebsk_csm`` above.
+The GDS cell and the netlist module keep the name ``vitebsk_csm``, so a chip
+that carries both layouts must rename one. Figures come from the hand-off
+run handoff-7 (``make handoff BLOCK=vitebsk_csm_sq``) on the layout of the
+whole sign-off signoff-8, whose layout it is byte for byte, unless a row names another run.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 2,160.00 x 2,160.00 um, placed unrotated. The core holds 4,651
+sites by 786 rows and lies 10.12 um inside the west edge, 10.42 um inside the
+east edge, 10.88 um inside the south edge and 11.20 um inside the north edge.
+The pins on the west and east edges are met3 rectangles 0.30 um tall and 1.0
+um deep, and those on the north and south edges met2 rectangles 0.28 um wide
+and 1.0 um deep. Positions are pin centres from the block's lower-left
+corner, read from the abstract LEF of handoff-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+     - Count
+     - Position (um)
+   * - West
+     - ``lane0_clk``, ``lane0_data[0..15]``, ``lane0_ctrl[0..1]``,
+       ``lane0_valid``, north to south
+     - 20
+     - y = 2,122.62 to 1,932.22
+   * - West
+     - Lane 1, in the same order
+     - 20
+     - y = 1,201.90 to 1,101.26
+   * - West
+     - Lane 2, in the same order
+     - 20
+     - y = 1,060.46 to 959.82
+   * - West
+     - Lane 3, in the same order
+     - 20
+     - y = 228.82 to 38.42
+   * - East
+     - ``out_data[0..31]``, ``out_valid``, ``out_ready``, ``out_sof``,
+       ``out_eol``, north to south
+     - 36
+     - y = 1,201.90 to 960.50
+   * - North
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[0..11]``, ``htrans[0..1]``,
+       ``hwrite``, ``hsize[0..2]``, ``hburst[0..2]``, ``hprot[0..3]``,
+       ``hwdata[0..31]``, ``hready``, ``hreadyout``, ``hresp``,
+       ``hrdata[0..31]``, west to east
+     - 95
+     - x = 589.03 to 1,059.15
+   * - South
+     - ``core_clk``, ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``,
+       ``scan_in[0..7]``, ``scan_out[0..7]``, west to east
+     - 21
+     - x = 980.03 to 1,180.13
+
+The routing layers, the grid and the abstract's obstructions are those of
+``vitebsk_csm``.
+
+Power
+~~~~~
+
+The supply pins are 77 met5 straps for ``VDD`` and 77 for ``VSS``, each from
+x = 10.12 um to x = 2,149.58 um. The chip must carry its met5 to both ends of
+every strap, across the west margin beside the link PHYs and the east margin
+beside the timing controller. Sign-off feeds each supply at exactly those 154
+points. A strap fed from one end alone has about four times the drop of a
+strap fed at both, which could exceed the 3% limit, and that case has not been
+analyzed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Power at ss_100C_1v60, workload activity, 100 MHz
+     - 111.24 mW (112.42 mW for ``vitebsk_csm``)
+     - Whole sign-off signoff-8
+   * - Clock network power
+     - 8.26 mW (9.06 mW)
+     - Whole sign-off signoff-8
+   * - Static IR drop at that feed, worst rail
+     - 1.25% (20.0 mV) of 1.60 V, limit 3%
+     - Whole sign-off signoff-8
+
+Clocks
+~~~~~~
+
+The clock roots stand at their pins: ``core_clk`` and ``scan_clk`` at the
+south edge, each lane clock at the west edge among its own pins, ``hclk`` at
+the north edge. The lane receivers and both ends of each elastic buffer stand
+at their lane's pins, so the Gray pointer buses are short and carry no
+repair buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Earliest / insertion / skew at ss (ns)
+     - Mean arrival at ss (ns)
+     - Insertion / skew at ff (ns)
+   * - ``core_clk``
+     - 2.624 / 3.216 / 0.592
+     - 2.897
+     - 1.189 / 0.233
+   * - ``lane0_clk`` to ``lane3_clk``
+     - 1.438 to 1.624 / 1.673 to 1.823 / 0.195 to 0.238
+     - 1.545 to 1.722
+     - 0.581 to 0.659 / 0.075 to 0.092
+   * - ``hclk``
+     - 1.509 / 1.725 / 0.216
+     - 1.619
+     - 0.602 / 0.070
+
+The core tree keeps 8 ps of its 0.6 ns skew limit at ss, so its clock is
+balanced on the extracted wires by the flow's ECO stage, which delays the
+leaves that routing left early (Vitebsk-CSM implementation plan, Derivative
+in a square slot). The port budgets count from the mean arrivals above.
+
+Port timing
+~~~~~~~~~~~
+
+Slack at the ports at 10.0 ns, functional mode, from ``timing_ss_100C_1v60_100.rpt``
+and ``timing_ff_n40C_1v95_100.rpt`` of handoff-7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup at ss (ns)
+     - Hold at ff (ns)
+     - Worst setup path at ss
+   * - Lane 0 to 3 inputs
+     - +2.883 to +3.416
+     - +1.088 to +1.325
+     - ``lane2_valid`` into ``u_lane2_rx.g_entry[7].u_gate``
+   * - Merged outputs
+     - +2.733
+     - +0.218
+     - ``u_framer.out_valid_q`` to ``out_valid``
+   * - ``out_ready``
+     - +0.348
+     - +0.247
+     - ``out_ready`` into ``u_framer.credit_q``
+   * - AHB-Lite inputs, ``hresetn``
+     - +7.139, +8.225
+     - +0.288, +0.485
+     - ``haddr[0]`` into ``u_regs.u_bridge.address_strobe_q[2]``
+   * - AHB-Lite outputs
+     - +7.982
+     - +0.364
+     - ``u_regs.u_bridge.hrdata[8]`` to ``hrdata[8]``
+   * - ``rst_n``
+     - +3.446
+     - no timed path
+     - ``rst_n`` into ``u_lane0_reset_sync.sync_q``
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative holds 37 islands with the mix of ``vitebsk_csm``, 629 spares
+and 37 tie cells, on a grid of the channels and bands
+(``chNr1c``, ``chNr2c``, ``chNnorth``, ``chNgap``, ``chNsouth``,
+``northN``, ``gapN``, ``southN``) and ``region_register_file`` among the
+register file's status registers. All of them are free, and every register lies within 284.0 um of an island (spare-cell report of signoff-8).
+
+Views
+~~~~~
+
+``make handoff BLOCK=vitebsk_csm_sq`` writes the views of the table above
+into ``build/vitebsk_csm_sq/handoff``, with the constraints and port timing
+of the 100 MHz grade only (``vitebsk_csm_func_100.sdc``,
+``timing_CORNER_100.rpt``), 18 views in all. ``make read-back
+BLOCK=vitebsk_csm_sq`` timed the test top against the abstract and models and
+against the routed netlist: they agreed within 4 ps at ss and 1 ps at ff.

@@ -2069,3 +2069,51 @@ Expected timing
      - +1.037 ns
      - +0.3 to +0.6 ns
      - up to about 1,700 um from the register file to store 0's logic
+
+Result
+~~~~~~
+
+Run square-1 records the trial layouts. The first, with the pacer and the
+deskew unit in the gap and the register file centred in the north band,
+overflowed global routing on 4,633 gcell edges at the top and the gap mouth
+of ch2, where the 269 nets between the register file and the pacer climbed
+row 1 beside the read channel's own (Vitebsk-CSM design review, DR-42).
+With the pacer beside the register file the overflow fell to 109 met1
+edges, and the register file's event counters then missed setup by 1.1 ns,
+because the legalizer had moved their repair buffers out of the fence. Once
+such buffers joined the fence they stand in, the overflow fell to a few met1
+edges and setup was met. Fencing each store's control logic in a band cost
+1.35 ns at placement and was dropped, so the stores are left to placement.
+
+The signed-off layout leaves 3 gcell edges of global routing one track over
+on met1, at the pacer's west edge and at the south-west corner of
+``u_store2.u_bank0``'s halo (capacity 5, use 6), which detailed routing
+clears with no violation. The channels of the count stay below about 80% in
+the congestion map (``doc/images/vitebsk_csm_sq_congestion.png``), with the
+row 1 part of ch2 the busiest, as the count expects.
+
+On the extracted wires the core tree came out with a skew of 0.658 ns at ss
+by the project's clock report, against the tree stage's 0.513 ns, because
+routing lengthens the long branches to the north band more than the short
+ones beside the root. The ECO stage delays each leaf whose registers come
+more than 0.54 ns before the latest, with a ``clkbuf_2`` before a leaf
+buffer, a ``clkbuf_4`` before an inverter leaf of a gated tree (a small
+buffer there added 0.3 ns) and at the clock pin of a gate that drives its
+registers directly, ahead of the last hold repair. The skew is then 0.592
+ns, 8 ps inside the limit, with an insertion of 3.216 ns.
+
+Sign-off of the derivative (run signoff-8) passed every check at 10.0 ns.
+Against the expected timing: ``out_ready`` +0.341 ns (about +0.4 expected),
+the SRAM read capture +1.173 ns (about +1.8), the pacer +0.366 ns (about
++0.9), the lane gate enables +2.883 ns (about +2.5) and the output ports
++2.733 ns (about +2.4). The pacer and the read capture lost more than
+expected to skew, their capture registers being clocked 0.35 to 0.67 ns
+before their launch registers, and the pacer's fullness update took 0.57 ns
+more of cells. The register file's paths to the stores keep +0.354 ns. Power
+is 111.24 mW and the clock network 8.26 mW, against 112.42 and 9.06 mW for the
+1.6:1 layout at 100 MHz, through shorter wires and fewer repeaters. IR drop is
+1.25%, which is the local case of the estimate. The Gray-bus spread is 0.462
+ns at ss, against 1.201 ns in release 1.4 and the 0.3 ns expected. The lane
+trees came to 1.67 to 1.82 ns, 0.13 ns shorter than in release 1.4. The
+spares reach every register within 284.0 um. The derivative needs 430 hold
+cells against 304, 152 of them needed by no path at the margin.

@@ -311,6 +311,57 @@ area without taps and macros.
      - 24,191
      - 278,894
 
+   * - gate-1
+     - 450b37a and 5736798, two trials
+     - release 1.3 rebuilt and timed, lane gate enables traced
+     - +1.598 at 11.574 ns (release 1.3)
+     - 0
+     - not reported
+     - not reported
+     - not run
+     - 24,125
+     - 277,828
+   * - square-1
+     - 9fa9c1e to 93a4d79 (working checkout)
+     - trial layouts of ``vitebsk_csm_sq`` to GDS, judged at global route
+     - from -1.351 at placement to +0.148 (flow) at 10.0 ns
+     - 0 in the kept trials
+     - +0.105 (flow, shift ff)
+     - 4,633 edges down to 3
+     - 0
+     - 23,878
+     - 271,035
+   * - signoff-8
+     - 93a4d79, checks of the derivative at b74060e
+     - GDS and whole sign-off of both layouts and three configurations, from a clean checkout
+     - +0.391 (1.6:1) and +0.341 (derivative) at 10.0 ns
+     - 0
+     - +0.080 (1.6:1), +0.059 (derivative)
+     - 0 (1.6:1), 3 met1 edges (derivative)
+     - 0
+     - 24,191 and 23,878
+     - 278,894 and 271,035
+   * - handoff-7
+     - 93a4d79 (working checkout, layout byte for byte signoff-8's)
+     - hand-off views of the derivative
+     - +0.341 at 10.0 ns
+     - 0
+     - +0.059
+     - not reported
+     - 0
+     - 23,878
+     - 271,035
+   * - release-6
+     - b74060e
+     - release runs of the three configurations on the signoff-8 layouts
+     - +0.391 (1.6:1) and +0.341 (derivative) at 10.0 ns
+     - 0
+     - +0.080 (1.6:1), +0.059 (derivative)
+     - not reported
+     - 0
+     - 24,191 and 23,878
+     - 278,894 and 271,035
+
 Records
 -------
 
@@ -347,3 +398,9 @@ Records
   checkout.
 - handoff-6.rst: hand-off views of both grades on the signoff-7 layout, and the views read back.
 - release-5.rst: the release runs of version 1.4.
+- gate-1.rst: why the lane gate enables lost 0.6 ns of setup from release 1.3 to 1.4.
+- square-1.rst: the trial layouts of the derivative in the square slot.
+- signoff-8.rst: release 1.4's layout at both grades and the derivative, signed off from a clean
+  checkout.
+- handoff-7.rst: hand-off views of the derivative, and the views read back.
+- release-6.rst: the release runs of version 1.5.

@@ -29,3 +29,18 @@ vitebsk_csm_100,setup_slack_ns,0.39064
 vitebsk_csm_100,synth_cells,15426
 vitebsk_csm_100,timed_endpoints,25006
 vitebsk_csm_100,wire_length_um,2.12898e+06
+vitebsk_csm_sq,bench_latency_cycles,7
+vitebsk_csm_sq,bench_line_cycles,1383
+vitebsk_csm_sq,cell_area_um2,271035
+vitebsk_csm_sq,core_area_um2,4.57399e+06
+vitebsk_csm_sq,die_area_um2,4.6656e+06
+vitebsk_csm_sq,excepted_endpoints,564
+vitebsk_csm_sq,exceptions,24
+vitebsk_csm_sq,hold_slack_ns,0.059329
+vitebsk_csm_sq,max_delays_ns,8
+vitebsk_csm_sq,period_ns,10
+vitebsk_csm_sq,power_mw,111.241
+vitebsk_csm_sq,setup_slack_ns,0.340969
+vitebsk_csm_sq,synth_cells,15426
+vitebsk_csm_sq,timed_endpoints,24996
+vitebsk_csm_sq,wire_length_um,1.94002e+06
