@@ -4,9 +4,12 @@ Vitebsk-CSM is the four-link DSC 1.2b stream merger of an automotive display des
 lane receivers with elastic buffers feed deskew, four chunk stores of two 512x32 SRAMs each,
 parameter rewrite, a rate pacer and an output framer, with AHB-Lite registers. It is one flat
 sky130hd block, `vitebsk_csm`, with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros, a
-86.4 MHz core clock, four 75 MHz lane clocks, a 50 MHz fabric clock and a 25 MHz scan clock.
+86.4 MHz core clock and a 100 MHz grade of it, four 75 MHz lane clocks, a 50 MHz fabric clock and
+a 25 MHz scan clock. It has two layouts: the 1.6:1 block and the derivative `vitebsk_csm_sq` for
+a square slot of 2,160 x 2,160 um.
 
 ![Routed layout](doc/images/routed.png)
+![Routed layout of the derivative](doc/images/vitebsk_csm_sq_routed.png)
 
 The documents are in `doc/`: the Vitebsk-CSM interface specification (ports, lane stream,
 merged stream, registers, resets), the Vitebsk-CSM implementation plan (units, memories, clocks,
@@ -24,7 +27,7 @@ and supply checks, the floorplan and scan rules script and its bad case, the equ
 of the placed netlist against the RTL, and sign-off's early checks of both grades on the placed
 DEF, and for the derivative its lock and design checks, its flow through placement, its floorplan
 rules script with its bad cases, the equivalence proof of its placed netlist and sign-off's
-early checks on its placed DEF. It took «CI» at commit «CICOMMIT». The bench's case files in `tests/cases/` are made by
+early checks on its placed DEF. It took 6 minutes 37 seconds at commit 8aab5ba. The bench's case files in `tests/cases/` are made by
 `python3 model/gen_cases.py`, and those of the 100 MHz grade in `tests/cases/grade100/` by
 `python3 model/gen_cases.py --period-ns 10.0 --out tests/cases/grade100`.
 
