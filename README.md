@@ -55,7 +55,7 @@ SymbiYosys with Yices. The block is flat, so there is no flat timing across a hi
 
 ## Release 1.5
 
-This is release 1.5 of the block. It adds the derivative `vitebsk_csm_sq`, release 1.4's RTL,
+This is release 1.5 of the block, released at commit 30bdd40. It adds the derivative `vitebsk_csm_sq`, release 1.4's RTL,
 netlist source, locked testbench and function laid out for a square slot of 2,160.00 x 2,160.00 um
 at the 100 MHz grade only, with the lanes on the west edge and the merged stream on the east.
 Release 1.4's 1.6:1 layout and its two grades stay as they were, byte for byte, and are signed
