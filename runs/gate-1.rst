@@ -47,7 +47,7 @@ and ff.
 
 ::
 
-   scripts/gate/run_gate_paths.sh $W      # gate_paths.tcl, 8 sessions, 8 min
+   scripts/gate/run_gate_paths.sh $W $R14  # gate_paths.tcl, 8 sessions, 8 min
    python3 scripts/gate/compare_gates.py $W/out r13 r14 r13m r14s
    python3 scripts/gate/stage_cells.py $W/out/r14_ss/cells.tsv r14 gate_enable \
        3_place.def 4_cts.def 5_1_global_route.def 6_final.def --lane 3
@@ -424,4 +424,4 @@ The scripts of this run (``gate_paths.tcl`` with ``gate_setup.tcl``,
 ``run_gate_paths.sh``, ``synth_paths.tcl``, ``stage_cells.py`` and
 ``compare_gates.py``) are in ``scripts/gate``. ``$W`` stands for the run's
 own folder outside the repository, which held the clones, their build
-folders and the outputs.
+folders and the outputs, and ``$R14`` for the clean checkout of signoff-7.

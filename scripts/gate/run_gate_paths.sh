@@ -1,13 +1,13 @@
 #!/bin/sh
 # Time every layout of this run at ss and ff with gate_paths.tcl, one session at a time.
-#   scripts/run_gate_paths.sh WORK_DIR
+#   scripts/gate/run_gate_paths.sh WORK_DIR RELEASE14_CHECKOUT
 # Each layout is a sign-off output folder and the checkout whose constraints it was timed with:
 # r13 release 1.3, r14 release 1.4, r13m release 1.3 with a setup margin of 0.15 ns, r14s release
 # 1.4's synthesis laid out at 11.574 ns.
 set -e
-work=$1
+work=${1:?work folder}
+release14=${2:?clean checkout of release 1.4 with its sign-off run}
 here=$(cd "$(dirname "$0")" && pwd)
-release14=/var/cache/vitebsk_csm/clean16
 for layout in r13 r14 r13m r14s; do
     case $layout in
         r13) run=$work/so13; root=$work/rel13 ;;
