@@ -2117,3 +2117,209 @@ ns at ss, against 1.201 ns in release 1.4 and the 0.3 ns expected. The lane
 trees came to 1.67 to 1.82 ns, 0.13 ns shorter than in release 1.4. The
 spares reach every register within 284.0 um. The derivative needs 430 hold
 cells against 304, 152 of them needed by no path at the margin.
+
+Clock gates on the SRAM clocks
+------------------------------
+
+The SRAMs' own power is 38.18 mW of the 103.93 mW at 86.4 MHz (run
+power-1), because the Liberty view charges 13.81 pJ at each of the 16 clock
+pins on every edge, whether the port is selected or not, and sign-off's
+power check counts clock-pin activity on the workload. Release 1.6 gates
+each SRAM clock pin with its port's select. The ports, registers, function,
+``ID`` and the locked bench stay as they are (revision 1.2 of the interface
+specification). Both layouts are laid out anew from the new netlist with
+their outlines, pins, regions, spare islands and chains.
+
+Select duty
+~~~~~~~~~~~
+
+``scripts/select_duty.py`` counts, on the flow's activity dump of the
+workload (``make flow-activity``, the bench's ``workload`` case on the RTL),
+the rising ``core_clk`` edges at which each port's select stands low, which
+are the edges its gate will pass. The workload runs 28,686 core cycles and
+two frames of four lines. Steady operation assumes the same selects a line
+with 2,000-cycle lines back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Selects in the workload
+     - Duty, workload
+     - Selects a line
+     - Duty, 2,000-cycle lines
+   * - ``u_bank0`` of each store, write and read (8 ports)
+     - 1,024 each
+     - 3.57%
+     - 128
+     - 6.40%
+   * - ``u_bank1`` of each store, write and read (8 ports)
+     - 960 each
+     - 3.35%
+     - 120
+     - 6.00%
+   * - All 16 ports
+     - 15,872
+     - 3.46%
+     - 124
+     - 6.20%
+
+Each word is written once and read once, so a port's write and read counts
+are equal, and bank 0 takes the odd word of a slice.
+
+Expected power
+~~~~~~~~~~~~~~
+
+The SRAMs' Liberty power then scales with the duty: 38.18 mW x 3.46% plus
+0.14 mW of leakage, about 1.5 mW at 86.4 MHz, and about 1.7 mW of 44.2 mW at
+100 MHz. The 16 gates switch their clock pins on every edge, about 0.3 mW in
+all. The fixed 6 mW a macro of the limits stays, so the macro figure is
+about 49.5 mW (86.4 MHz) and 49.7 mW (100 MHz). The new trees change the
+rest by a few tenths of a milliwatt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Power, release 1.5
+     - Expected power
+     - Expected macro power
+     - Expected clock power
+     - Goals (power / macro / clock)
+   * - ``vitebsk_csm`` (86.4 MHz)
+     - 103.93 mW
+     - about 67.5 mW
+     - about 49.5 mW
+     - 8.0 to 8.4 mW (7.95)
+     - 75.0 / 52.0 / 9.0 mW
+   * - ``vitebsk_csm_100``
+     - 112.42 mW
+     - about 70.5 mW
+     - about 49.7 mW
+     - 9.1 to 9.6 mW (9.06)
+     - 79.0 / 52.5 / 10.4 mW
+   * - ``vitebsk_csm_sq``
+     - 111.24 mW
+     - about 69.5 mW
+     - about 49.7 mW
+     - 8.3 to 8.8 mW (8.26)
+     - 78.0 / 52.5 / 9.3 mW
+
+The clock figure grows by the gates' own power and the branch buffers of the
+16 gates (release 1.5 gave branches to 6 far pins and let 10 join leaf
+nets), and loses the SRAM clock pins' net switching. In steady operation the
+SRAMs' own power would be about 6.2% of 38.18 mW, 2.5 mW at 86.4 MHz.
+
+Gate and test input
+~~~~~~~~~~~~~~~~~~~
+
+Each gate is the project's clock gate, ``csm_clock_gate`` on the kit's
+``sdlclkp`` (a latch open while the clock is low, and an AND), as for the
+93 register gates, and the flow sizes it to ``sdlclkp_4`` with them. In
+``csm_sram`` ``clk0`` passes a gate enabled by ``write_enable & ~scan_en``
+and ``clk1`` one enabled by ``read_enable & ~scan_en``, the same terms that
+drive ``csb0`` and ``csb1`` low. Both selects are registered in the chunk
+store one edge ahead (``write_enable_q`` and ``bank_enable_q``, cleared by
+reset), so a gate passes exactly the edges at which its port is selected.
+The read capture stays on the edge after the read edge. ``capture_q`` loads
+every edge, and the framer uses only the word loaded on that edge, so
+nothing uses ``dout1`` at any other edge. The kit's model leaves ``dout1``
+unknown after every ungated edge, and with the gate it holds its last word
+while the port is idle. An assertion in ``csm_sram`` checks at every core
+edge that a selected port has its gate enabled and an unselected port does
+not.
+
+Scan shift
+~~~~~~~~~~
+
+The gate's test input is ``scan_en``. In shift mode it is 1, so both SRAM
+clocks run on ``scan_clk`` as in release 1.5, and the selects are held off
+by the same ``scan_en`` term, so shifting never writes or reads an array.
+Shift timing therefore sees the SRAM pins as before, one gate later, and the
+gate's enable and test input are constants of both modes by case analysis,
+so no gating check of a gate is timed in shift. The four-state check starts
+from reset, which clears the selects, so each latch holds a known 0 and the
+gated clocks stay low until a select.
+
+Place
+~~~~~
+
+Each gate stands beside its macro's clock pin, outside the halo, within
+about 50 um, and drives that pin alone: ``clk0`` on the macro's west edge
+41.5 um above its south edge, ``clk1`` on its north edge 29 um from its east
+end, mirrored with the macro. The clock tree stage moves each SRAM gate to
+its pin before legalizing.
+
+Tree (design review, R15)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM pins are core sinks in the project's clock report, so each must
+land near the registers' median, not the gate's clock pin. The gate at one
+SRAM pin adds about 0.3 ns at ss. The tree stage therefore takes each SRAM
+gate's clock pin off the core net before the build, as release 1.5 took the
+SRAM pins, and after the build gives each gate a branch of its own from a
+trunk net (the release 1.5 branch: ``clkbuf_1`` on the trunk, ``clkbuf_8``
+beside it, ``clkbuf_4`` beside the gate) whose output is at least 1.35 ns,
+the branch's 1.0 ns and the gate's delay, ahead of the registers' median.
+No gate joins a leaf net, which would put its SRAM pin about 0.3 ns late.
+Delay cells at the gate's clock pin then bring the SRAM pin within 0.05 ns
+of the median at ss, and the ECO stage repeats that padding on the
+extracted wires, measured at the SRAM pin and placed at the gate's clock
+pin, so that the gate still drives the SRAM pin alone. The flow's clock
+report and the project's clock report list each SRAM pin's arrival against
+the registers' median, at the tree stage and on the routed layout.
+
+Enable path and SRAM input hold at 10.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The enable runs from the select register, clocked near the median, to the
+gate within about 100 um, and the gate's clock is about 0.3 ns ahead of the
+median. At ss the path has 10.0 ns less the 0.3 ns lead, the register's
+clock-to-output (about 0.5 ns), the wire and an inverter (about 0.3 ns), the
+latch setup (about 0.3 ns) and the 0.300 ns uncertainty: about +8.5 ns of
+slack (+10.1 ns at 11.574 ns). Its hold gains the lead: about +0.5 ns at ss
+and +0.3 ns at ff, so no hold cell is expected on an enable.
+
+The SRAM input paths (address, data, selects) keep their clocks: each SRAM
+pin lands within 0.05 ns of the median as in release 1.5, so their setup
+(release 1.5's SRAM classes: +1.004 ns word select, +1.871 ns read mux at
+ss in the derivative) and their hold stay within about 0.05 ns of release
+1.5's, and the count of hold cells on SRAM inputs stays within a few of
+release 1.5's. The run record counts them in both layouts against release
+1.5 (the hold cells by kind, on SRAM inputs among them).
+
+Room, routing, Gray buses and hold cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new trees reopen four items of release 1.5:
+
+- The core tree keeps at least 40 ps of room to the 0.6 ns skew limit at ss
+  by the project's clock report, in both layouts (0.547 and 0.592 ns in
+  release 1.5).
+- Global route has no overflow in either layout. The derivative's 3 met1
+  edges in release 1.5 stood at the pacer's west edge and the south-west
+  corner of ``u_store2.u_bank0``'s halo, where the row 1 part of ch2 takes
+  the register file's nets to the pacer beside the read channel's own.
+- The cause of the derivative's Gray-bus spread, 0.462 ns at ss on lane 0's
+  write pointer with bit 2 0.41 ns early, against the 0.3 ns expected, is
+  traced and recorded.
+- The hold cells that no path needs at the margin (102 and 152 in release
+  1.5) are counted again. The ECO stage removes, on the extracted wires,
+  each hold cell whose worst hold slack less its own delay is at least the
+  ECO stage's hold margin (0.11 ns) in both modes, ahead of the last hold
+  repair, which pads again any path that then falls under the margin.
+  Sign-off then shows whether every hold stays at +0.05 ns or better.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+- Power, macro and clock power as in the table above, every goal met.
+- SRAM pins within 0.05 ns of the registers' median at the tree stage and
+  within about 0.08 ns on the routed layout; core skew at most 0.56 ns at
+  ss in both layouts, insertion near release 1.5's 3.2 to 3.3 ns.
+- Setup at ss: the classes of release 1.5 within a few tens of picoseconds
+  (+1.290 ns or better at 86.4 MHz), the enable paths about +8.5 ns at
+  10.0 ns.
+- Hold at least +0.05 ns everywhere, the enables about +0.3 ns at ff.
+- Cell area up by the 16 gates and about 50 clock cells, about 1,000 um²,
+  within 288,000 um².
