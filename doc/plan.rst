@@ -2165,7 +2165,7 @@ with 2,000-cycle lines back to back.
      - 6.20%
 
 Each word is written once and read once, so a port's write and read counts
-are equal, and bank 0 takes the odd word of a slice.
+are equal. Bank 0 takes 64 more words than bank 1 over the run.
 
 Expected power
 ~~~~~~~~~~~~~~
