@@ -10,16 +10,38 @@ module csm_sram (
   output logic [31:0] read_data
 );
 
-  logic write_select_n;
-  logic read_select_n;
+  logic write_select;
+  logic read_select;
+  logic write_clock;
+  logic read_clock;
 
   // Scan shifting toggles every flop, so both chip selects are held off to keep the array intact.
-  assign write_select_n = ~(write_enable & ~scan_en);
-  assign read_select_n  = ~(read_enable & ~scan_en);
+  assign write_select = write_enable & ~scan_en;
+  assign read_select  = read_enable & ~scan_en;
+
+  // CLOCK GATES
+
+  // The macro's view charges every clock edge, selected or not, so each port is clocked only on
+  // the edges that select it. The selects are registered one edge ahead of their use.
+  csm_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_select),
+    .scan_en   (scan_en),
+    .gated_clk (write_clock)
+  );
+
+  csm_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_select),
+    .scan_en   (scan_en),
+    .gated_clk (read_clock)
+  );
+
+  // MACRO
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
-    .csb0   (write_select_n),
+    .clk0   (write_clock),
+    .csb0   (~write_select),
     .web0   (1'b0),
     .wmask0 (4'hF),
     .addr0  (write_address),
@@ -27,10 +49,19 @@ module csm_sram (
     /* verilator lint_off PINCONNECTEMPTY */
     .dout0  (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .clk1   (clk),
-    .csb1   (read_select_n),
+    .clk1   (read_clock),
+    .csb1   (~read_select),
     .addr1  (read_address),
     .dout1  (read_data)
   );
+
+  // INVARIANTS
+
+  // In each high phase a gated clock is high exactly when its port was selected for that edge. The
+  // selects are unknown only before reset.
+  assert property (@(negedge clk) disable iff (scan_en !== 1'b0)
+                   !$isunknown($past(write_select)) |-> write_clock === $past(write_select));
+  assert property (@(negedge clk) disable iff (scan_en !== 1'b0)
+                   !$isunknown($past(read_select)) |-> read_clock === $past(read_select));
 
 endmodule

@@ -31,8 +31,11 @@ def main():
     args = parser.parse_args()
 
     wanted = {args.clock: "clock"}
+    active_low = {}
     for store, bank, port in PORTS:
-        wanted[f"u_store{store}.u_bank{bank}.{port}_select_n"] = (store, bank, port)
+        for suffix in ("", "_n"):
+            name = f"u_store{store}.u_bank{bank}.{port}_select{suffix}"
+            wanted[name] = (store, bank, port, suffix)
 
     codes = {}
     try:
@@ -47,15 +50,22 @@ def main():
                     fail(f"{args.vcd}:{number}: cannot parse {line.strip()}")
                 code, name = fields[3], fields[4]
                 if name in wanted:
-                    codes.setdefault(code, []).append(wanted[name])
+                    key = wanted[name]
+                    if key != "clock":
+                        if key[:3] in active_low:
+                            fail(f"{args.vcd}: port {name} is named both active high and active low")
+                        active_low[key[:3]] = key[3] == "_n"
+                        key = key[:3]
+                    codes.setdefault(code, []).append(key)
             elif line.startswith("$enddefinitions"):
                 break
         found = {key for keys in codes.values() for key in keys}
-        missing = [name for name, key in wanted.items() if key not in found]
+        missing = [name for name, key in wanted.items() if key == "clock" and key not in found]
+        missing += [f"u_store{key[0]}.u_bank{key[1]}.{key[2]}_select" for key in PORTS if key not in found]
         if missing:
             fail(f"{args.vcd}: no signal {', '.join(missing[:3])}{' ...' if len(missing) > 3 else ''}")
 
-        value = {key: "x" for key in wanted.values()}
+        value = {key: "x" for key in ["clock"] + PORTS}
         selects = {key: 0 for key in PORTS}
         edges = 0
         pending = {}
@@ -68,7 +78,7 @@ def main():
                 # The selects as they stood before this time step: the registers that drive them
                 # change at the same edge.
                 for key in PORTS:
-                    if value[key] == "0":
+                    if value[key] == ("0" if active_low[key] else "1"):
                         selects[key] += 1
             for key, new in pending.items():
                 value[key] = new
