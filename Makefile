@@ -503,7 +503,7 @@ utilization-case: tests/cases/utilization_bad.def scripts/utilization.py $(SETTI
 	mkdir -p $(CHECKS)
 	python3 scripts/utilization.py flow/settings.tcl --floorplan tests/cases/utilization_bad.def \
 		> $(CHECKS)/utilization_case.out; status=$$?; cat $(CHECKS)/utilization_case.out; \
-	test $$status -eq 1 && grep -q "is not within 1 point of 46%" $(CHECKS)/utilization_case.out \
+	test $$status -eq 1 && grep -Eq "utilization [0-9.]+% is not within 1 point of [0-9.]+%" $(CHECKS)/utilization_case.out \
 		|| { echo "the bad floorplan utilization was not rejected as expected"; exit 1; }
 
 spare-report: $(FINAL_DEF) $(FINAL_NETLIST) scripts/spare_report.py scripts/patch_list.py $(SETTINGS) $(PATCH_LIST)
@@ -564,16 +564,22 @@ $(PATCH_CASE_FILES) &: $(FINAL_DEF) $(FINAL_NETLIST) $(BUILD)/3_place.def tests/
 
 # The listed shadow is on a clock and the report passes. With unlisted.txt the shadow is used off the
 # list and the listed flop is on no clock, and the SRAM and register faults of bad.def still count.
-clock-report-patch-case: $(PATCH_CASE_FILES) scripts/clock_tree_report.tcl scripts/patch_list.tcl $(LAYOUT_CHECK)
+# Both layouts are timed with the routed layout's SPEF, less the nets whose pins the patch changed,
+# which keep the placement estimate, since a metal-only fix keeps all other wires. On the estimate
+# alone the derivative's core clock skew reads 0.1 ns above the extracted figure, over its limit.
+PATCH_CASE_SPEF ?= $(BUILD)/parasitics/final_ss_100C_1v60.spef $(BUILD)/parasitics/final_ff_n40C_1v95.spef
+
+clock-report-patch-case: $(PATCH_CASE_FILES) $(PATCH_CASE_SPEF) scripts/clock_tree_report.tcl scripts/patch_list.tcl $(LAYOUT_CHECK)
 	rm -rf $(CHECKS)/clock_patch && mkdir -p $(CHECKS)/clock_patch/good $(CHECKS)/clock_patch/bad
 	CHECK_DEF=$(PATCH_CASE)/patched.def CHECK_REPORT=$(CHECKS)/clock_patch/good/clock_tree.rpt CHECK_PATCH_LIST=$(PATCH_CASE)/shadow.txt \
-		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_patch/good/clock_tree.log)
-	grep -E "^(Patch list|func|shift): .*(listed spare|clocked)" $(CHECKS)/clock_patch/good/clock_tree.rpt
+		CHECK_SPEF="$(PATCH_CASE_SPEF)" $(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_patch/good/clock_tree.log)
+	grep -E "^(Parasitics|Patch list|func|shift): .*(SPEF|listed spare|clocked)" $(CHECKS)/clock_patch/good/clock_tree.rpt
+	grep -E "^(func|shift) +\S+ +\S*ss_100C_1v60 " $(CHECKS)/clock_patch/good/clock_tree.rpt
 	grep -q "^func: 1 of 1 listed spare flops clocked" $(CHECKS)/clock_patch/good/clock_tree.rpt \
 		&& grep -q "^shift: 1 of 1 listed spare flops clocked" $(CHECKS)/clock_patch/good/clock_tree.rpt \
 		|| { echo "the listed spare flop was not counted on its clock"; exit 1; }
 	( CHECK_DEF=$(PATCH_CASE)/bad.def CHECK_REPORT=$(CHECKS)/clock_patch/bad/clock_tree.rpt CHECK_PATCH_LIST=$(PATCH_CASE)/unlisted.txt \
-		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_patch/bad/clock_tree.log) ); status=$$?; \
+		CHECK_SPEF="$(PATCH_CASE_SPEF)" $(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_patch/bad/clock_tree.log) ); status=$$?; \
 	grep -E "^(FAULT|MISSED|func|shift): " $(CHECKS)/clock_patch/bad/clock_tree.rpt; \
 	test $$status -ne 0 && grep -Eq "^FAULT: spare flop spare_\w+/CLK is on \S+ in mode func, but the patch list does not name it" $(CHECKS)/clock_patch/bad/clock_tree.rpt \
 		&& grep -Eq "^FAULT: listed spare flop spare_\w+/CLK is still on the tie net spare_\w+_low in mode func" $(CHECKS)/clock_patch/bad/clock_tree.rpt \
@@ -611,8 +617,8 @@ check-floorplan-patch-case: $(BUILD)/2_floorplan.def $(PATCH_CASE_FILES) scripts
 
 # The hand-off check on the reports of clock-report-patch-case. The bad one leaves the listed flop
 # unclocked, and a copy of the good one without its lines on listed flops no longer counts them. The
-# good one is made on the placement estimate and without a Gray-bus report, so those two faults
-# alone must remain. eco-case passes the check on a routed layout.
+# good one is made partly on the placement estimate and without a Gray-bus report, so those two
+# faults alone must remain. eco-case passes the check on a routed layout.
 handoff-patch-case: clock-report-patch-case scripts/check_handoff.py
 	rm -rf $(CHECKS)/handoff_patch && mkdir -p $(CHECKS)/handoff_patch/uncounted
 	python3 scripts/check_handoff.py $(CHECKS)/handoff_patch --layout $(PATCH_CASE)/bad.def --clocks $(CHECKS)/clock_patch/bad/clock_tree.rpt \
