@@ -20,7 +20,11 @@ DR-39. The plan of the derivative in the square slot carries the two
 findings of the slot's own review (DR-40 and DR-41). Its section was read by
 a reader who had no part in it, against the locked limits, the requirements
 and the specification, after the first trial placements of the derivative and
-before the layout that was signed off, which added DR-42 to DR-48. Every fix
+before the layout that was signed off, which added DR-42 to DR-48. The plan's
+section on the clock gates of the SRAM clocks carries the item of its own
+review (DR-49), and was read by a reader who had no part in it, against the
+specification, the limits and the configurations, after the RTL change and
+before the first trial layout, which added DR-50 to DR-57. Every fix
 below is now in the Vitebsk-CSM implementation plan, the Vitebsk-CSM interface
 specification, the Vitebsk-CSM integration notes or, for DR-28, the RTL's
 assertions.
@@ -595,3 +599,112 @@ are the top-level bench's, and all of them pass.
        ``vitebsk_csm_sq``.
      - The floorplan rules script's pin checks with their bad cases, and the
        derivative's hand-off
+   * - DR-49
+     - A gate joined as a plain leaf makes every SRAM clock pin late
+     - The gate's own clock pin is balanced with the registers, and a gate
+       with one SRAM pin adds about 0.3 ns at ss. The SRAM pins, which the
+       project's clock report counts as core sinks, move to about 0.3 ns
+       after the registers' median, so skew rises to about 0.69 ns in the
+       1.6:1 layout and 0.74 ns in the derivative, against 0.6 ns, and the
+       416 switching SRAM inputs lose about 0.3 ns of hold at ss.
+     - serious
+     - The tree balances the SRAM pin and counts the gate's delay: each
+       gate's clock pin leaves the core net for the build and gets a branch
+       from a trunk net early enough for its distance and the gate, and
+       delay cells at the gate's clock pin bring the SRAM pin to the
+       registers' median at ss, at the tree stage and again on the extracted
+       wires.
+     - The clock reports' listing of each SRAM pin against the median at the
+       tree stage and on the routed layout, core skew with at least 40 ps of
+       room in both layouts, and the hold cells on SRAM inputs counted
+       against release 1.5
+   * - DR-50
+     - Sixteen branches risk the skew target
+     - Run power-2 records that branches of their own for all 16 SRAM pins
+       missed the tree stage's target at 0.578 ns on one trial, where six
+       branches gave 0.479 ns. With a fixed lead of 1.35 ns the trees offer
+       few trunk nets, the branch wires grow to 2 mm, and a branch that comes
+       out late stays late, since delay cells only delay.
+     - serious
+     - The tap's lead follows the branch length (0.8 ns for the branch,
+       0.35 ns for the gate and 0.6 ns a millimetre), nets of the falling
+       edge are tapped by a small inverter, and the tree stage lists every
+       SRAM pin against the median, early or late.
+     - The tree stage's listing of the 16 SRAM pins and the skew target in
+       both layouts, and the project's clock report on the routed layouts
+   * - DR-51
+     - SRAM input hold not held by balancing alone
+     - Ten SRAM pins shared a leaf net with nearby registers in release 1.5
+       and now leave the tree at a trunk tap, so about 1.35 ns more of their
+       clock path is not common with their launch registers, which the 5%
+       derates turn into about 0.1 ns more hold pessimism at ss. The ECO
+       stage also padded SRAM pins after the last hold repair, with 0.2 or
+       0.8 ns cells against a one-sided 0.05 ns tolerance.
+     - moderate
+     - The ECO stage pads the SRAM pins ahead of its hold repair, with the
+       cell of 0.12, 0.2 or 0.8 ns that lands the pin nearest the median,
+       and only where that is nearer than the pin stands.
+     - Hold cells by kind in both layouts against release 1.5, with those on
+       SRAM inputs counted, and sign-off's hold of +0.05 ns or better
+   * - DR-52
+     - Clock power omits the new branches
+     - Ten pins that joined leaf nets in release 1.5 now get three-buffer
+       branches and delay cells, about 0.07 mW a branch from release 1.3's
+       figures, so the clock figure could reach 9.0 to 9.2 mW in the
+       derivative against its 9.3 mW goal.
+     - moderate
+     - The plan's clock estimate counts the 16 branches and their delay
+       cells.
+     - The flow's power on the workload at the tree stage and sign-off's
+       clock power in the release runs
+   * - DR-53
+     - Power goals not in the configurations
+     - The plan's goals appear in no sign-off configuration, which still
+       allow 106, 123 and 114 mW and have no macro goal, so sign-off would
+       pass a layout in which the gates save nothing.
+     - moderate
+     - The three configurations hold power within 75.0, 79.0 and 78.0 mW,
+       macro power within 52.0, 52.5 and 52.5 mW and clock power within
+       9.0, 10.4 and 9.3 mW.
+     - Sign-off's goals in the release runs
+   * - DR-54
+     - Steady duty counts PPS words as a line rate
+     - Bank 1's 120 selects a line include the 8 PPS words of the workload's
+       four-line frames. With 720-line frames the ports average about 120
+       selects a line, 6.0% of the edges of 2,000-cycle lines, not 6.2%.
+     - minor
+     - The plan and the integration notes give the steady duty for 720-line
+       frames and both power figures.
+     - The select duty table and the integration notes' power table
+   * - DR-55
+     - Figures of the power, enable and setup paragraphs
+     - The 16 gates' own clock pins take about 0.05 mW, not 0.3 mW. The
+       enable budget adds up to about +8.3 ns at 10.0 ns. Word select and
+       the register file's read mux are not SRAM paths: the SRAM read class
+       is ``sram_read``, the SRAM inputs fall in the rest class, and the new
+       enables join the gate enables.
+     - minor
+     - The plan's figures and class names are corrected.
+     - The speed classes of both layouts in the sign-off record
+   * - DR-56
+     - No antenna cover on the gated nets
+     - Release 1.5 kept a diode beside every SRAM clock pin that joined a
+       leaf net, after a met3 branch into ``clk0`` broke sign-off's
+       side-area antenna limit while the flow's own check passed it. The
+       plan gave the gated nets none.
+     - minor
+     - Each of the 16 gated nets keeps a ``diode_2`` beside its SRAM pin.
+     - Sign-off's antenna check of both layouts
+   * - DR-57
+     - Stale text and pin places
+     - Clocks and modes and the derivative's Clocks paragraph still describe
+       release 1.5's leaf joins and far branches. The section gave the pin
+       places in the macro's own frame, though both layouts turn the
+       macros. It said the SRAM pins come one gate later in shift mode,
+       where the same branches balance them, and that the enables are
+       constants in both modes, where in ``func`` they are data timed by the
+       gating check.
+     - minor
+     - The plan's older paragraphs and the section are corrected, and the
+       pin places are given as laid out.
+     - A reading of the revised plan

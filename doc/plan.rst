@@ -390,18 +390,20 @@ The gates are kept at ``sdlclkp_4`` and out of later repair, because the
 builder balanced each tree against the gate's delay. With ``sdlclkp_2`` the
 gated trees came 0.3 ns later and the core tree missed its target.
 
-The 16 SRAM clock pins join the core tree after it is built. A pin within
-100 um of an ungated register joins that register's leaf net, with a diode
-beside the pin: a met3 branch of such a net reached ``clk0`` of an SRAM from
-the net's met4 alone and broke sign-off's side-area antenna limit (462
-against 400), which the flow's own antenna check did not report. A far pin gets
-a branch of its own, a ``clkbuf_1`` on a trunk net of the registers' edge at
-least 1.0 ns ahead of them, a ``clkbuf_8`` beside it for the long wire and a
-``clkbuf_4`` beside the macro, and then delay cells until it lies within
-0.05 ns of the registers' median arrival at ss. The ECO stage repeats the
-padding on the extracted wires. Branches fed from the nets above the leaves,
-as in release 1.2, loaded those nets, and their registers and the far pins
-came up to 0.13 ns late and set the core skew.
+Each of the 16 SRAM clock pins stands behind its own clock gate from release
+1.6 on (Clock gates on the SRAM clocks). The gates' clock pins join the core
+tree after it is built, each by a branch of its own: a ``clkbuf_1`` (or a
+``clkinv_1`` on a net of the falling edge) on a trunk net early enough for the
+branch's length and the gate, a ``clkbuf_8`` beside it for the long wire and
+a ``clkbuf_4`` beside the gate, and then delay cells at the gate's clock pin
+until the SRAM pin lies within 0.05 ns of the registers' median arrival at
+ss. The ECO stage repeats the padding on the extracted wires. Branches fed
+from the nets above the leaves, as in release 1.2, loaded those nets, and
+their registers and the far pins came up to 0.13 ns late and set the core
+skew. Each SRAM pin keeps a diode beside it: a met3 branch of a leaf net
+once reached ``clk0`` of an SRAM from the net's met4 alone and broke
+sign-off's side-area antenna limit (462 against 400), which the flow's own
+antenna check did not report.
 
 ``scan_clk`` gets a buffer at its pin and a chain of repeaters about 400 um
 apart to each of the six muxes. Delay cells on the shorter branches then
@@ -1971,8 +1973,10 @@ expect the same insertion of about 3.2 ns at ss and a skew near 0.54 ns, so
 the room to the 0.6 ns limit stays about 50 ps. The targets are those of the
 1.6:1 layout (0.54 ns core, 0.45 ns lanes, 150 ps of slew at tt). The 16
 SRAM clock pins stand at the south ends of the write channels (``clk0``) and
-the north ends of the read channels (``clk1``), and each gets a leaf of the
-register tree within 100 um or a branch of its own, as in the 1.6:1 die.
+the north ends of the read channels (``clk1``). In release 1.5 each got a
+leaf of the register tree within 100 um or a branch of its own, and from
+release 1.6 on each is driven by its clock gate, whose clock pin gets a
+branch of its own (Clock gates on the SRAM clocks).
 
 The lane regions are smaller than the 1.6:1 bands (about 70,000 against
 107,000 um²), and each root stands at the region's edge. Most of the lane
@@ -2137,8 +2141,8 @@ Select duty
 workload (``make flow-activity``, the bench's ``workload`` case on the RTL),
 the rising ``core_clk`` edges at which each port's select stands low, which
 are the edges its gate will pass. The workload runs 28,686 core cycles and
-two frames of four lines. Steady operation assumes the same selects a line
-with 2,000-cycle lines back to back.
+two frames of four lines. Steady operation counts 2,000-cycle lines back to
+back in 720-line frames, where the few PPS words of a frame no longer count.
 
 .. list-table::
    :header-rows: 1
@@ -2156,24 +2160,25 @@ with 2,000-cycle lines back to back.
    * - ``u_bank1`` of each store, write and read (8 ports)
      - 960 each
      - 3.35%
-     - 120
-     - 6.00%
+     - 120 (112 without the PPS words)
+     - 5.60%
    * - All 16 ports
      - 15,872
      - 3.46%
-     - 124
-     - 6.20%
+     - 124 (120 without the PPS words)
+     - 6.00%
 
 Each word is written once and read once, so a port's write and read counts
-are equal. Bank 0 takes 64 more words than bank 1 over the run.
+are equal. Bank 1's count includes the workload's 64 PPS words, 8 a line
+in its four-line frames, which a 720-line frame spreads to almost none.
 
 Expected power
 ~~~~~~~~~~~~~~
 
 The SRAMs' Liberty power then scales with the duty: 38.18 mW x 3.46% plus
 0.14 mW of leakage, about 1.5 mW at 86.4 MHz, and about 1.7 mW of 44.2 mW at
-100 MHz. The 16 gates switch their clock pins on every edge, about 0.3 mW in
-all. The fixed 6 mW a macro of the limits stays, so the macro figure is
+100 MHz. The 16 gates switch their clock pins on every edge, about 0.05 mW
+in all. The fixed 6 mW a macro of the limits stays, so the macro figure is
 about 49.5 mW (86.4 MHz) and 49.7 mW (100 MHz). The new trees change the
 rest by a few tenths of a milliwatt.
 
@@ -2205,10 +2210,11 @@ rest by a few tenths of a milliwatt.
      - 8.3 to 8.8 mW (8.26)
      - 78.0 / 52.5 / 9.3 mW
 
-The clock figure grows by the gates' own power and the branch buffers of the
-16 gates (release 1.5 gave branches to 6 far pins and let 10 join leaf
-nets), and loses the SRAM clock pins' net switching. In steady operation the
-SRAMs' own power would be about 6.2% of 38.18 mW, 2.5 mW at 86.4 MHz.
+The clock figure grows by the branch buffers and delay cells of the 16 gates
+(release 1.5 gave branches to 6 far pins and let 10 join leaf nets), about
+0.07 mW a branch, and by the gates' own 0.05 mW, and loses the SRAM clock
+pins' net switching. In steady operation the SRAMs' own power would be about
+6.0% of 38.18 mW, 2.4 mW at 86.4 MHz and 2.8 mW at 100 MHz.
 
 Gate and test input
 ~~~~~~~~~~~~~~~~~~~
@@ -2235,9 +2241,10 @@ Scan shift
 The gate's test input is ``scan_en``. In shift mode it is 1, so both SRAM
 clocks run on ``scan_clk`` as in release 1.5, and the selects are held off
 by the same ``scan_en`` term, so shifting never writes or reads an array.
-Shift timing therefore sees the SRAM pins as before, one gate later, and the
-gate's enable and test input are constants of both modes by case analysis,
-so no gating check of a gate is timed in shift. The four-state check starts
+The same branches balance the SRAM pins in both modes, since ``scan_clk``
+runs through the core tree. The test input is a constant of both modes by
+case analysis. The enable is held low in shift, so no gating check is timed
+there, and in ``func`` it is data, timed by the gating check. The four-state check starts
 from reset, which clears the selects, so each latch holds a known 0 and the
 gated clocks stay low until a select.
 
@@ -2245,13 +2252,15 @@ Place
 ~~~~~
 
 Each gate stands beside its macro's clock pin, outside the halo, within
-about 50 um, and drives that pin alone: ``clk0`` on the macro's west edge
-41.5 um above its south edge, ``clk1`` on its north edge 29 um from its east
-end, mirrored with the macro. The clock tree stage moves each SRAM gate to
-its pin before legalizing.
+about 50 um, and drives that pin alone, with a ``diode_2`` beside the pin
+(design review, DR-56). Both layouts turn the macros a quarter, so ``clk0``
+stands on the macro's south edge, at the south end of its write channel,
+and ``clk1`` on its side edge facing the read channel, 28.7 um below the top
+edge. The clock tree stage moves each SRAM gate to its pin before
+legalizing.
 
-Tree (design review, R15)
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Tree (design review, DR-49)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SRAM pins are core sinks in the project's clock report, so each must
 land near the registers' median, not the gate's clock pin. The gate at one
@@ -2276,16 +2285,20 @@ The enable runs from the select register, clocked near the median, to the
 gate within about 100 um, and the gate's clock is about 0.3 ns ahead of the
 median. At ss the path has 10.0 ns less the 0.3 ns lead, the register's
 clock-to-output (about 0.5 ns), the wire and an inverter (about 0.3 ns), the
-latch setup (about 0.3 ns) and the 0.300 ns uncertainty: about +8.5 ns of
-slack (+10.1 ns at 11.574 ns). Its hold gains the lead: about +0.5 ns at ss
+latch setup (about 0.3 ns) and the 0.300 ns uncertainty: about +8.3 ns of
+slack (+9.8 ns at 11.574 ns) before derates. The enables join the gate
+enable class of the speed classes. Its hold gains the lead: about +0.5 ns at ss
 and +0.3 ns at ff, so no hold cell is expected on an enable.
 
 The SRAM input paths (address, data, selects) keep their clocks: each SRAM
 pin lands within 0.05 ns of the median as in release 1.5, so their setup
-(release 1.5's SRAM classes: +1.004 ns word select, +1.871 ns read mux at
-ss in the derivative) and their hold stay within about 0.05 ns of release
-1.5's, and the count of hold cells on SRAM inputs stays within a few of
-release 1.5's. The run record counts them in both layouts against release
+(the rest class) and the read capture (the ``sram_read`` class, +1.815 ns in
+the 1.6:1 layout and +1.173 ns in the derivative at ss in release 1.5) stay
+near release 1.5's. Their hold loses a little: ten pins shared a leaf net
+with nearby registers in release 1.5, and a branch from the trunk leaves
+about 1.35 ns more of each clock path uncommon with its launch registers,
+which the 5% derates turn into up to about 0.1 ns of hold at ss (design
+review, DR-51). The run record counts them in both layouts against release
 1.5 (the hold cells by kind, on SRAM inputs among them).
 
 Room, routing, Gray buses and hold cells
