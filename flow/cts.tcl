@@ -58,9 +58,54 @@ proc split_by_place {loads} {
 }
 
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
-set gates [lmap inst [$block getInsts] {
-    if {[string match *sdlclkp* [[$inst getMaster] getName]] && ![is_spare $inst]} { set inst } else continue
-}]
+set gates {}
+set sram_gates {}
+foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]] || [is_spare $inst]} continue
+    set sram_pin NULL
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $sram_master} { set sram_pin $iterm }
+    }
+    if {$sram_pin eq "NULL"} {
+        lappend gates $inst
+    } else {
+        lappend sram_gates [list $inst $sram_pin]
+    }
+}
+
+# SRAM CLOCK GATES
+# Each gate stands outside the halo beside its macro's clock pin and drives that pin alone. Its own
+# clock pin gets a branch after the tree is built (see below).
+foreach entry $sram_gates {
+    lassign $entry gate iterm
+    if {[llength [[[$gate findITerm GCLK] getNet] getITerms]] != 2} {
+        error "[$gate getName] drives more than its SRAM clock pin"
+    }
+    $gate swapMaster $gate_master
+    lassign [$iterm getAvgXY] found x y
+    set macro [[$iterm getInst] getBBox]
+    set offset [expr {round(($macro_halo + $sram_gate_offset) * $dbu)}]
+    set distances [list [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}] [expr {$y - [$macro yMin]}] [expr {[$macro yMax] - $y}]]
+    switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+        0 { set x [expr {[$macro xMin] - $offset - [[$gate getBBox] getDX]}] }
+        1 { set x [expr {[$macro xMax] + $offset}] }
+        2 { set y [expr {[$macro yMin] - $offset - [[$gate getBBox] getDY]}] }
+        3 { set y [expr {[$macro yMax] + $offset}] }
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+
+    # The router may reach the pin from met4 with nothing below met4 to join it to the gate, which
+    # broke sign-off's side-area antenna limit once on an SRAM clock pin. A diode beside the pin
+    # protects it.
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] sram_clock_diode[lsearch $sram_gates $entry]]
+    [$diode findITerm DIODE] connect [$iterm getNet]
+    $diode setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $diode setPlacementStatus PLACED
+    $diode setDoNotTouch 1
+}
+puts "SRAM clock gates: [llength $sram_gates]"
 set gated_nets {}
 foreach gate $gates {
     $gate swapMaster $gate_master
@@ -121,12 +166,18 @@ estimate_parasitics -placement
 # Built with the SRAM clock pins on it, the core tree reached them about 0.08 ns before the
 # registers on average and set its skew. The pins leave the core net for the build and join the
 # register tree afterwards.
+# The SRAM pins now stand behind their gates, and the gates' clock pins leave the core net instead:
+# balanced as plain sinks, each would put its SRAM pin a gate's delay after the registers.
 set core_net [[[$block findInst u_core_clock_mux.u_cell] findITerm X] getNet]
-set sram_clock_pins [lmap iterm [$core_net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $sram_master} { set iterm } else continue
-}]
-foreach iterm $sram_clock_pins {
-    $iterm disconnect
+set sram_clock_pins {}
+foreach entry $sram_gates {
+    lassign $entry gate iterm
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] ne $core_net} {
+        error "[$gate getName] is not clocked from the core clock mux"
+    }
+    $clock_pin disconnect
+    lappend sram_clock_pins [list $clock_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
 # The lane bands are fences, and the builder puts new cells on legal sites only, so with the bands
@@ -167,10 +218,10 @@ foreach band $lane_bands {
 }
 
 # SRAM CLOCK PINS
-# A pin near an ungated register joins that register's leaf net. A far pin gets a branch of its own,
-# three buffers from a trunk net of the registers' edge (see below). Branches fed from the nets
-# above the leaves loaded those nets, and with the gated trees their registers and the far pins came
-# up to 0.13 ns after the rest at ss, which set the core skew.
+# Each SRAM gate's clock pin gets a branch of its own, three buffers from a trunk net of the
+# registers' edge (see below). Branches fed from the nets above the leaves loaded those nets, and
+# with the gated trees their registers and the far pins came up to 0.13 ns after the rest at ss,
+# which set the core skew.
 proc nearest_net {nets x y} {
     set best_net NULL
     set best_distance inf
@@ -206,32 +257,11 @@ proc add_clock_cell {master name input_net output_name x y} {
     return $net
 }
 
-# Leaves behind a clock gate are off limits, since the SRAMs must see every edge.
-set gated_tree {}
-set pending [lmap inst [$block getInsts] {
-    if {[string match *sdlclkp* [[$inst getMaster] getName]] && ![is_spare $inst]} { [$inst findITerm GCLK] getNet } else continue
-}]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {$net eq "NULL" || [dict exists $gated_tree [$net getName]]} continue
-    dict set gated_tree [$net getName] 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {clkbuf|clkinv} [[[$iterm getInst] getMaster] getName]]} {
-            lappend pending [output_net [$iterm getInst]]
-        }
-    }
-}
-set leaves [dict create]
-foreach pin [all_registers -clock core_clk -clock_pins] {
-    set net [[$block findITerm [get_full_name $pin]] getNet]
-    if {[dict exists $gated_tree [$net getName]]} continue
-    set driver [[$net getFirstOutput] getInst]
-    if {[string match *clkbuf* [[$driver getMaster] getName]]} { dict set leaves [$driver getName] $driver }
-}
-set leaf_nets [lmap driver [dict values $leaves] { [$driver findITerm X] getNet }]
 lassign [lmap cell $sram_clock_branch { [ord::get_db] findMaster $cell }] sram_tap_master sram_wire_master sram_pin_master
+set sram_inverter_master [[ord::get_db] findMaster $sram_tap_inverter]
+set sram_long_wire_master [[ord::get_db] findMaster $sram_clock_long_wire_cell]
 
-# Far pins are fed from the trunk, where one more small buffer input hardly moves the heavy nets, and
+# Branches are fed from the trunk, where one more small buffer input hardly moves the heavy nets, and
 # not from the nets above the leaves, whose registers it slowed. Only nets of the registers' own
 # edge and well ahead of them qualify, and delay cells then bring each pin to the registers.
 estimate_parasitics -placement
@@ -259,67 +289,88 @@ while {[llength $pending]} {
         if {$out eq "NULL"} continue
         set flips [expr {$inversions + [regexp {clkinv} $master]}]
         lappend pending [list $out $flips]
-        if {$flips % 2 == 0 && [get_property [get_pins [$inst getName]/[[[$out getFirstOutput] getMTerm] getName]] \
-                arrival_max_rise] <= $target - $sram_clock_lead} {
-            lappend trunk_nets $out
+        set output_pin [get_pins [$inst getName]/[[[$out getFirstOutput] getMTerm] getName]]
+        set arrival [get_property $output_pin [expr {$flips % 2 ? "arrival_max_fall" : "arrival_max_rise"}]]
+        if {$arrival <= $target - $sram_clock_lead - $sram_gate_delay} {
+            lappend trunk_nets [list $out $arrival [expr {$flips % 2}]]
         }
     }
 }
-set index 0
-set diodes 0
-set sram_far_pins {}
-foreach iterm $sram_clock_pins {
-    lassign [$iterm getAvgXY] found x y
-    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    lassign [nearest_net $leaf_nets $x $y] net distance
-    if {$distance <= $sram_clock_reach * $dbu} {
-        $iterm connect $net
-        # A leaf net's met3 branch into the pin can reach it from the met4 alone, with nothing below
-        # met4 to join it to the driver, and one such branch broke the side-area limit of sign-off's
-        # antenna check (462 against 400). A diode beside the pin protects it.
-        set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] sram_clock_diode$diodes]
-        [$diode findITerm DIODE] connect $net
-        $diode setLocation [expr {round($x)}] [expr {round($y)}]
-        $diode setPlacementStatus PLACED
-        $diode setDoNotTouch 1
-        incr diodes
-        puts [format "SRAM clock: %s joins %s, %.0f um away" $pin_name [$net getName] [expr {$distance / $dbu}]]
-        continue
+# Every gate gets a branch, since a leaf net would bring its SRAM pin a gate's delay late. The trunk
+# net must lead the median by the branch, its wire and the gate, so the nearest net that is early
+# enough for its distance feeds the branch.
+proc branch_source {x y} {
+    global trunk_nets target sram_clock_lead sram_gate_delay sram_clock_lead_per_mm dbu
+    set best [list NULL inf 0 0]
+    set least_late [list NULL inf 0 0]
+    set least_lateness inf
+    foreach entry $trunk_nets {
+        lassign $entry net arrival inverted
+        lassign [nearest_net [list $net] $x $y] found distance pin_x pin_y
+        set lead [expr {$sram_clock_lead + $sram_gate_delay + $sram_clock_lead_per_mm * $distance / $dbu / 1000.0}]
+        set lateness [expr {$arrival + $lead - $target}]
+        if {$lateness <= 0 && $distance < [lindex $best 1]} { set best [list $net $distance $pin_x $pin_y $inverted $arrival] }
+        if {$lateness < $least_lateness} {
+            set least_lateness $lateness
+            set least_late [list $net $distance $pin_x $pin_y $inverted $arrival]
+        }
     }
-    lassign [nearest_net $trunk_nets $x $y] net distance tap_x tap_y
-    set tap [add_clock_cell $sram_tap_master sram_clock_tap$index $net sram_clock_tap_net$index $tap_x $tap_y]
-    set wire [add_clock_cell $sram_wire_master sram_clock_wire$index $tap sram_clock_wire_net$index $tap_x $tap_y]
+    # Where no net is early enough, the one that comes least late feeds the branch.
+    if {[lindex $best 0] eq "NULL"} { return $least_late }
+    return $best
+}
+set index 0
+set sram_gate_pins {}
+foreach entry $sram_clock_pins {
+    lassign $entry iterm pin_name
+    lassign [$iterm getAvgXY] found x y
+    lassign [branch_source $x $y] net distance tap_x tap_y inverted arrival
+    # A net of the falling edge is tapped by an inverter.
+    set tap [add_clock_cell [expr {$inverted ? $sram_inverter_master : $sram_tap_master}] sram_clock_tap$index $net \
+        sram_clock_tap_net$index $tap_x $tap_y]
+    # A branch of over sram_clock_long_wire drives its wire with the stronger cell, within the slew limit.
+    set wire_master [expr {$distance > $sram_clock_long_wire * $dbu ? $sram_long_wire_master : $sram_wire_master}]
+    set wire [add_clock_cell $wire_master sram_clock_wire$index $tap sram_clock_wire_net$index $tap_x $tap_y]
     set leaf_net [add_clock_cell $sram_pin_master sram_clock_driver$index $wire sram_clock_net$index $x $y]
     $iterm connect $leaf_net
-    puts [format "SRAM clock: %s gets a branch from %s, %.0f um away" $pin_name [$net getName] [expr {$distance / $dbu}]]
-    lappend sram_far_pins $pin_name
+    set gate_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    puts [format "SRAM clock: %s, gate %s, gets a branch from %s at %.3f ns, %.0f um away" $pin_name [[$iterm getInst] getName] \
+        [$net getName] $arrival [expr {$distance / $dbu}]]
+    lappend sram_gate_pins $pin_name $gate_pin
     incr index
 }
 global_connect
 legalize
+estimate_parasitics -placement
+foreach {pin_name gate_pin} $sram_gate_pins {
+    puts [format "SRAM clock: %s at %.3f ns before padding" $pin_name [get_property [get_pins $pin_name] arrival_max_rise]]
+}
 
-# A far pin gets a delay cell a pass while it is more than the tolerance ahead of the registers'
-# median arrival at ss, as the scan clock branches do.
+# A branch gets a delay cell at its gate's clock pin a pass while the SRAM pin is more than the
+# tolerance ahead of the registers' median arrival at ss, as the scan clock branches do.
 for {set pass 0} {$pass < $scan_clock_passes} {incr pass} {
     estimate_parasitics -placement
     set target [register_median]
     set padded 0
-    foreach pin_name $sram_far_pins {
+    foreach {pin_name gate_pin} $sram_gate_pins {
         set short [expr {$target - [get_property [get_pins $pin_name] arrival_max_rise]}]
         if {$short < $sram_clock_tolerance} continue
         set cell [expr {$short > $scan_clock_coarse ? $scan_clock_delay : $scan_clock_fine}]
         set name sram_clock_delay[llength [get_cells -quiet sram_clock_delay*]]
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] -buffer_name $name -net_name ${name}_net
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $gate_pin] -buffer_name $name -net_name ${name}_net
         incr padded
     }
     if {$padded == 0} break
     legalize
 }
-# Repair after the tree would resize the branches out of balance.
+# Repair after the tree would resize the branches and gates out of balance.
 set_dont_touch [get_cells -quiet sram_clock_*]
-foreach pin_name $sram_far_pins {
-    puts [format "SRAM clock: %s at %.3f ns at %s, median register %.3f ns" $pin_name \
-        [get_property [get_pins $pin_name] arrival_max_rise] $slow_corner $target]
+foreach entry $sram_gates {
+    [lindex $entry 0] setDoNotTouch 1
+}
+foreach {pin_name gate_pin} $sram_gate_pins {
+    puts [format "SRAM clock: %s at %.3f ns at %s, median register %.3f ns, gate clock %.3f ns" $pin_name \
+        [get_property [get_pins $pin_name] arrival_max_rise] $slow_corner $target [get_property [get_pins $gate_pin] arrival_max_rise]]
 }
 
 # SCAN CLOCK

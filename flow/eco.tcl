@@ -49,69 +49,273 @@ foreach inst [$block getInsts] {
 # With leaf padding on, a leaf of the core tree whose registers come earlier than the skew target
 # allows before the latest register gets a small clock buffer at its input. Routing lengthens the
 # long branches more than the short ones, so the leaves beside the root come out early on the
-# extracted wires.
-if {$eco_leaf_padding} {
-    set leaf_early {}
-    set leaf_late {}
-    set latest 0.0
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-        set iterm [$block findITerm [get_full_name $pin]]
-        if {[[[$iterm getInst] getMaster] getName] eq $sram_master} continue
-        with_output_to_variable text { report_arrival -scene $slow_corner -digits 4 $pin }
-        if {![regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} {
-            error "no rising edge of core_clk at [get_full_name $pin]"
-        }
-        set latest [expr {max($latest, $late)}]
-        set driver [[[$iterm getNet] getFirstOutput] getInst]
-        set name [$driver getName]
-        if {![dict exists $leaf_early $name] || $early < [dict get $leaf_early $name]} { dict set leaf_early $name $early }
-        if {![dict exists $leaf_late $name] || $late > [dict get $leaf_late $name]} { dict set leaf_late $name $late }
+# extracted wires. A buffer's delay depends on the leaf it drives (a clkbuf_1 took 0.28 ns before a
+# clkbuf_16), so each one is timed once in place, and taken out again if it would make its
+# registers the latest.
+proc clock_pin_late {pin} {
+    global slow_corner
+    with_output_to_variable text { report_arrival -scene $slow_corner -digits 4 $pin }
+    if {![regexp {\(core_clk \^\) [rf] \S+:(\S+)} $text -> late]} {
+        error "no edge of core_clk at [get_full_name $pin]"
     }
-    set floor [expr {$latest - [dict get $clock_skew_targets core_clk]}]
-    set padded 0
-    foreach name [dict keys $leaf_early] {
-        set early [dict get $leaf_early $name]
-        set late [dict get $leaf_late $name]
-        if {$early >= $floor} continue
-        set master [[[$block findInst $name] getMaster] getName]
-        if {![regexp {clkbuf|clkinv|sdlclkp} $master]} {
-            puts [format "ECO: sinks of %s left early, %.3f to %.3f ns" $name $early $late]
-            continue
+    return $late
+}
+# Pads the clock input pin of an instance with the first of the cells that keeps its registers,
+# latest at late, no later than latest. Gives the delay added, or nothing.
+proc pad_clock_input {inst_name input cells late latest} {
+    global block touched_nets padded
+    set pin [get_pins $inst_name/$input]
+    set before [clock_pin_late $pin]
+    set inst [$block findInst $inst_name]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set net [get_name [get_nets -of_objects $pin]]
+    foreach cell $cells {
+        set name eco_leaf_delay$padded
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name eco_leaf_delay_net$padded]
+        set added [expr {[clock_pin_late $pin] - $before}]
+        if {$late + $added <= $latest + $::eco_leaf_overshoot} {
+            lappend touched_nets $net [get_name [get_nets -of_objects $pin]]
+            set_dont_touch $buffer
+            $inst setDoNotTouch $kept
+            incr padded
+            return $added
         }
-        # A leaf whose latest register would become the latest of the tree takes the finer buffer.
-        # The inverter leaves of the gated trees have a large input, which only a stronger buffer
-        # drives at about the same delay. A clock gate that drives its registers directly is
-        # delayed at its clock pin.
-        set choices [list $eco_leaf_buffer $eco_leaf_delay_ns $eco_leaf_fine_buffer $eco_leaf_fine_delay_ns]
-        set input A
-        if {[string match *clkinv* $master]} {
-            set choices [list $eco_leaf_strong_buffer $eco_leaf_strong_delay_ns]
-        } elseif {[string match *sdlclkp* $master]} {
-            set input CLK
+        undo_buffer [get_name $buffer]
+    }
+    $inst setDoNotTouch $kept
+    return ""
+}
+# Takes a trial buffer out again and gives its loads back to its input net. The remover leaves
+# buffers of clock nets in place.
+proc undo_buffer {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    # The input net's wires no longer reach the loads given back, so it is routed again.
+    lappend ::touched_nets [$input_net getName]
+    if {[$block findInst $name] ne "NULL"} { error "the trial buffer $name was not taken out" }
+}
+# The clock gate above a leaf, through the buffers and inverters of its tree
+proc leaf_gate {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    while {1} {
+        set input [lindex [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
+        if {$input eq "" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} { return "" }
+        set inst [[[$input getNet] getFirstOutput] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *sdlclkp* $master]} { return [$inst getName] }
+        if {![regexp {clkbuf|clkinv} $master]} { return "" }
+    }
+}
+proc pad_early_leaves {} {
+    uplevel #0 {
+        if {$eco_leaf_padding} {
+            set leaf_early {}
+            set leaf_late {}
+            set latest 0.0
+            foreach pin [all_registers -clock core_clk -clock_pins] {
+                set iterm [$block findITerm [get_full_name $pin]]
+                if {[[[$iterm getInst] getMaster] getName] eq $sram_master} continue
+                with_output_to_variable text { report_arrival -scene $slow_corner -digits 4 $pin }
+                if {![regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} {
+                    error "no rising edge of core_clk at [get_full_name $pin]"
+                }
+                set latest [expr {max($latest, $late)}]
+                set driver [[[$iterm getNet] getFirstOutput] getInst]
+                set name [$driver getName]
+                if {![dict exists $leaf_early $name] || $early < [dict get $leaf_early $name]} { dict set leaf_early $name $early }
+                if {![dict exists $leaf_late $name] || $late > [dict get $leaf_late $name]} { dict set leaf_late $name $late }
+            }
+            set floor [expr {$latest - $eco_leaf_skew_target}]
+            set padded 0
+            set gates_padded 0
+            set inverter_leaves {}
+            set gate_leaves {}
+            foreach name [dict keys $leaf_early] {
+                set gate [leaf_gate $name]
+                if {$gate ne ""} { dict lappend gate_leaves $gate $name }
+            }
+
+            # A buffer leaf takes a buffer at its input. A clock gate that drives its registers directly is
+            # delayed at its clock pin.
+            foreach name [dict keys $leaf_early] {
+                set early [dict get $leaf_early $name]
+                set late [dict get $leaf_late $name]
+                if {$early >= $floor} continue
+                set master [[[$block findInst $name] getMaster] getName]
+                if {[string match *clkinv* $master]} {
+                    lappend inverter_leaves $name
+                    continue
+                }
+                if {![regexp {clkbuf|sdlclkp} $master]} {
+                    puts [format "ECO: sinks of %s left early, %.3f to %.3f ns" $name $early $late]
+                    continue
+                }
+                set input [expr {[string match *sdlclkp* $master] ? "CLK" : "A"}]
+                set added [pad_clock_input $name $input $eco_leaf_buffers $late $latest]
+                if {$added eq ""} {
+                    puts [format "ECO: leaf %s left early, %.3f to %.3f ns" $name $early $late]
+                    continue
+                }
+                dict set leaf_late $name [expr {$late + $added}]
+            }
+
+            # The inverter leaves of the gated trees have a large input, which a small buffer drives slowly,
+            # so their gate's clock pin is padded instead, which moves every register behind it alike.
+            set done_gates {}
+            foreach name $inverter_leaves {
+                set gate [leaf_gate $name]
+                if {$gate eq ""} {
+                    set added [pad_clock_input $name A $eco_leaf_strong_buffers [dict get $leaf_late $name] $latest]
+                    if {$added eq ""} {
+                        puts [format "ECO: leaf %s left early, %.3f to %.3f ns" $name [dict get $leaf_early $name] [dict get $leaf_late $name]]
+                    }
+                    continue
+                }
+                if {[dict exists $done_gates $gate]} continue
+                dict set done_gates $gate 1
+                set late [tcl::mathfunc::max {*}[lmap leaf [dict get $gate_leaves $gate] { dict get $leaf_late $leaf }]]
+                set added [pad_clock_input $gate CLK $eco_leaf_buffers $late $latest]
+                if {$added eq ""} {
+                    puts [format "ECO: gate %s left early, its registers up to %.3f ns" $gate $late]
+                    continue
+                }
+                incr gates_padded
+            }
+            puts [format "ECO: %d core clock leaves padded, %d of them at a gate's clock pin, latest register %.3f ns, earliest allowed %.3f ns" \
+                $padded $gates_padded $latest $floor]
         }
-        set cell ""
-        foreach {master delay} $choices {
-            if {$late + $delay <= $latest} {
-                set cell $master
-                break
+
+    }
+}
+pad_early_leaves
+
+# SRAM CLOCK PINS
+# The branches of the SRAM clock gates were balanced on placement estimates. On the extracted wires
+# an SRAM pin that comes more than the tolerance before the registers' median arrival at ss gets
+# one more delay cell at its gate's clock pin, whose nets are routed again with the rest. This
+# comes ahead of the hold repair, which then sees the SRAM inputs as clocked.
+# Both modes are loaded, so the arrival is read from the functional scene at ss.
+proc core_arrival {pin} {
+    global slow_corner
+    with_output_to_variable text { report_arrival -scene $slow_corner -digits 4 $pin }
+    if {![regexp {\(core_clk \^\) r \S+:(\S+)} $text -> late]} {
+        error "no rising edge of core_clk at [get_full_name $pin]"
+    }
+    return $late
+}
+proc pad_sram_clocks {} {
+    uplevel #0 {
+        set_mode func
+        set sram_pins {}
+        set register_arrivals {}
+        foreach pin [all_registers -clock core_clk -clock_pins] {
+            set iterm [$block findITerm [get_full_name $pin]]
+            if {[[[$iterm getInst] getMaster] getName] eq $sram_master} {
+                lappend sram_pins $pin
+            } else {
+                lappend register_arrivals [core_arrival $pin]
             }
         }
-        if {$cell eq ""} {
-            puts [format "ECO: leaf %s left early, %.3f to %.3f ns" $name $early $late]
+        set register_arrivals [lsort -real $register_arrivals]
+        set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+        foreach pin $sram_pins {
+            set gate [[[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput] getInst]
+            if {![string match *sdlclkp* [[$gate getMaster] getName]]} {
+                error "[get_full_name $pin] is not driven by its clock gate"
+            }
+            set arrival [core_arrival $pin]
+            # Cells in a row at the gate's clock pin, the largest first that keeps the pin within the
+            # tolerance past the median, each timed in place
+            set cells {}
+            set gate_pin [get_pins [$gate getName]/CLK]
+            while {$target - [core_arrival $pin] >= $sram_clock_tolerance} {
+                set kept ""
+                foreach cell $sram_eco_delay_cells {
+                    set name sram_clock_eco_delay[llength $sram_eco_delays]
+                    set net [get_name [get_nets -of_objects $gate_pin]]
+                    $gate setDoNotTouch 0
+                    set buffer [insert_buffer -buffer_cell $cell -load_pins $gate_pin -buffer_name $name -net_name ${name}_net]
+                    $gate setDoNotTouch 1
+                    if {[core_arrival $pin] <= $target + $sram_clock_tolerance} {
+                        set kept $cell
+                        lappend sram_eco_delays [get_name $buffer]
+                        lappend touched_nets $net [get_name [get_nets -of_objects $gate_pin]]
+                        set_dont_touch $buffer
+                        break
+                    }
+                    $gate setDoNotTouch 0
+                    undo_buffer [get_name $buffer]
+                    $gate setDoNotTouch 1
+                }
+                if {$kept eq ""} break
+                lappend cells $kept
+            }
+            if {![llength $cells]} continue
+            puts [format "ECO: %s at %.3f ns, median register %.3f ns, gets %s" [get_full_name $pin] $arrival $target [join $cells " and "]]
+        }
+    }
+}
+pad_sram_clocks
+
+# HOLD CELLS NO PATH NEEDS
+# Hold cells inserted on earlier estimates can end up on paths with hold to spare. A cell whose worst
+# path at every scene keeps the removal margin without the cell's own delay is taken out. A cell
+# on no timed path serves nothing and goes too. The slew repair below then sees the nets that the
+# removal joined.
+set spare_hold_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(eco_)?hold\d+$} $name] || [$inst isDoNotTouch]} continue
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set least inf
+    foreach scene [get_scenes] {
+        foreach path [find_timing_paths -through $output -path_delay min -scenes $scene -group_path_count 1] {
+            set previous ""
+            set delay ""
+            foreach point [get_property $path points] {
+                set arrival [get_property $point arrival]
+                if {[get_full_name [get_property $point pin]] eq [get_full_name $output]} {
+                    set delay [expr {$arrival - $previous}]
+                    break
+                }
+                set previous $arrival
+            }
+            if {$delay eq ""} { error "the worst hold path through $name does not pass it" }
+            set least [expr {min($least, [get_property $path slack] - $delay)}]
+        }
+    }
+    if {$least >= $eco_hold_removal_margin} {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend nets [[$iterm getNet] getName] }
+        }
+        lappend spare_hold_cells $name $nets
+    }
+}
+if {[llength $spare_hold_cells]} {
+    set names [dict keys $spare_hold_cells]
+    with_gray_buses_open { remove_buffers {*}$names }
+    set kept {}
+    foreach name $names {
+        if {[$block findInst $name] ne "NULL"} {
+            lappend kept $name
             continue
         }
-        set pin [get_pins $name/$input]
-        set leaf [$block findInst $name]
-        set kept [$leaf isDoNotTouch]
-        $leaf setDoNotTouch 0
-        lappend touched_nets [get_name [get_nets -of_objects $pin]]
-        set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_leaf_delay$padded -net_name eco_leaf_delay_net$padded]
-        lappend touched_nets [get_name [get_nets -of_objects $pin]]
-        $leaf setDoNotTouch $kept
-        set_dont_touch $buffer
-        incr padded
+        lappend touched_nets {*}[dict get $spare_hold_cells $name]
     }
-    puts [format "ECO: %d core clock leaves padded, latest register %.3f ns, earliest allowed %.3f ns" $padded $latest $floor]
+    puts "ECO: [expr {[llength $names] - [llength $kept]}] hold cells needed by no path at the margin removed, kept by the remover: [llength $kept] $kept"
+} else {
+    puts "ECO: no hold cell is needed by no path at the margin"
 }
 
 with_test_ports_free { repair_design -slew_margin $eco_slew_margin }
@@ -126,82 +330,66 @@ repair_timing -setup -setup_margin $setup_margin {*}$hook_setup_options
 # to 0.14 ns optimistic, so the last hold repair is made here to a margin of its own.
 with_gray_buses_open { repair_timing -hold -hold_margin $eco_hold_margin {*}$hook_hold_options }
 
-# SRAM CLOCK PINS
-# The branches of the far SRAM clock pins were balanced on placement estimates. On the extracted
-# wires a pin that comes more than the tolerance before the registers' median arrival at ss gets
-# one more delay cell, whose nets are routed again with the rest.
-# Both modes are loaded, so the arrival is read from the functional scene at ss.
-proc core_arrival {pin} {
-    global slow_corner
-    with_output_to_variable text { report_arrival -scene $slow_corner -digits 4 $pin }
-    if {![regexp {\(core_clk \^\) r \S+:(\S+)} $text -> late]} {
-        error "no rising edge of core_clk at [get_full_name $pin]"
+proc route_changes {} {
+    uplevel #0 {
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
+            lappend moved_cells $name
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                    lappend touched_nets [[$iterm getNet] getName]
+                }
+            }
+        }
+        if {[llength $moved_cells] == 0 && [llength $touched_nets] == 0} {
+            global_route -end_incremental
+            puts "ECO: no changes, the routed database is kept as it is"
+        } else {
+            set locked {}
+            foreach inst [$block getInsts] {
+                if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moved_cells} {
+                    $inst setPlacementStatus LOCKED
+                    lappend locked $inst
+                }
+            }
+            legalize
+            foreach inst $locked {
+                $inst setPlacementStatus PLACED
+            }
+            foreach name [lsort -unique $touched_nets] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            }
+            global_connect
+            global_route -end_incremental
+            detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+            hook_finish_route
+            puts "ECO: [llength $moved_cells] cells changed, [llength [lsort -unique $touched_nets]] nets routed again, [detailed_route_num_drvs] violations"
+        }
+
     }
-    return $late
 }
-set_mode func
-set sram_pins {}
-set register_arrivals {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-    set iterm [$block findITerm [get_full_name $pin]]
-    if {[[[$iterm getInst] getMaster] getName] eq $sram_master} {
-        lappend sram_pins $pin
-    } else {
-        lappend register_arrivals [core_arrival $pin]
-    }
-}
-set register_arrivals [lsort -real $register_arrivals]
-set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
-foreach pin $sram_pins {
-    set net [[$block findITerm [get_full_name $pin]] getNet]
-    if {![string match sram_clock_* [[[$net getFirstOutput] getInst] getName]]} continue
-    set arrival [core_arrival $pin]
-    set short [expr {$target - $arrival}]
-    if {$short < $sram_clock_tolerance} continue
-    set cell [expr {$short > $scan_clock_coarse ? $scan_clock_delay : $scan_clock_fine}]
-    set name sram_clock_eco_delay[llength $sram_eco_delays]
-    lappend touched_nets [$net getName]
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net]
-    lappend sram_eco_delays [get_name $buffer]
-    lappend touched_nets [get_name [get_nets -of_objects $pin]]
-    set_dont_touch $buffer
-    puts [format "ECO: %s at %.3f ns, median register %.3f ns, gets %s" [get_full_name $pin] $arrival $target $cell]
-}
+route_changes
+
+# SECOND ROUND
+# Routing the first round's changes moves the leaves by up to 0.07 ns, so the clock leaves and SRAM
+# pins are measured again on the new extraction, and any that came out early are padded and routed
+# once more, with the hold repair after them. No leaf may now come after the latest register.
+source flow/extract.tcl
+set touched_nets {}
+set moved_cells {}
+set masters_before [dict create]
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
-    lappend moved_cells $name
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-            lappend touched_nets [[$iterm getNet] getName]
-        }
-    }
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-if {[llength $moved_cells] == 0} {
-    global_route -end_incremental
-    puts "ECO: no changes, the routed database is kept as it is"
-} else {
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moved_cells} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    legalize
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    foreach name [lsort -unique $touched_nets] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_connect
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-    hook_finish_route
-    puts "ECO: [llength $moved_cells] cells changed, [llength [lsort -unique $touched_nets]] nets routed again, [detailed_route_num_drvs] violations"
-}
+global_route -start_incremental
+set eco_leaf_overshoot 0.0
+pad_early_leaves
+pad_sram_clocks
+with_test_ports_free { repair_design -slew_margin $eco_slew_margin }
+with_gray_buses_open { repair_timing -hold -hold_margin $eco_hold_margin {*}$hook_hold_options }
+route_changes
 
 # TIMING
 source flow/extract.tcl

@@ -115,13 +115,27 @@ set clock_skew_targets {core_clk 0.54 lane0_clk 0.45 lane1_clk 0.45 lane2_clk 0.
 # Clock pins may see 150 ps at tt. Routed leaves came out about 1.6 times their aim at ss, and tt
 # runs at 0.6 times ss.
 set clock_max_slew 0.15
-set clock_sink_cluster 24
-# A far SRAM clock pin's branch: a small buffer at its tap on the trunk, whose input barely loads
-# it, a strong one beside it for the long wire, and one beside the macro for the pin.
+# Clusters of 24 sinks gave 285 heavily loaded leaves on release 1.6's placement, and the core tree
+# came 0.23 ns deeper than release 1.5's with 3.66 ns of insertion. Clusters of 16 gave 370 leaves
+# and 3.26 ns.
+set clock_sink_cluster 16
+# An SRAM clock gate's branch: a small buffer at its tap on the trunk, whose input barely loads it,
+# a strong one beside it for the long wire, and one beside the gate. A net of the falling edge is
+# tapped by a small inverter. The gate stands this far outside the macro's halo, and adds about
+# sram_gate_delay at ss with its one SRAM pin. A branch's tap must lead the registers' median by
+# the branch, its wire and the gate.
 set sram_clock_branch {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
-set sram_clock_reach 100.0
+set sram_gate_offset 2.0
+set sram_gate_delay 0.35
 set sram_clock_tolerance 0.05
-set sram_clock_lead 1.0
+# Delay cells of the ECO stage's SRAM padding, largest first
+set sram_eco_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+set sram_clock_lead 0.8
+set sram_clock_lead_per_mm 0.6
+set sram_tap_inverter sky130_fd_sc_hd__clkinv_1
+# A clkbuf_8 drove a 2,041 um branch to 0.88 ns of slew at ss, over the 0.75 ns limit.
+set sram_clock_long_wire 1200.0
+set sram_clock_long_wire_cell sky130_fd_sc_hd__clkbuf_16
 set scan_clock_root sky130_fd_sc_hd__clkbuf_16
 set scan_clock_repeater sky130_fd_sc_hd__clkbuf_8
 set scan_clock_step 400.0
@@ -143,6 +157,13 @@ set hold_margin 0.12
 # slack exceeded sign-off's on ordinary ends (0.037 ns in shift, 0.023 ns in func, release 1.1) and
 # 0.02 ns for the change between layouts.
 set eco_hold_margin 0.11
+# Buffers that the ECO stage tries at an early clock leaf or gate, slowest first, and at an inverter
+# leaf outside the gated trees
+set eco_leaf_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set eco_leaf_strong_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# The ECO stage takes out each hold cell whose paths keep this much hold slack without it, at every
+# scene, and its last hold repair pads again any path that then falls under the margin.
+set eco_hold_removal_margin 0.11
 
 # ROUTING
 set signal_layers met1-met4

@@ -136,6 +136,8 @@ dict for {mode clocks} $domains {
             set earliest_late {}
             set unread 0
             set srams 0
+            set sram_late {}
+            set register_late {}
             foreach pin $sinks {
                 lassign [clock_arrivals $pin $clock $scene] early late
                 if {![string is double -strict $early] || ![string is double -strict $late]} {
@@ -143,7 +145,12 @@ dict for {mode clocks} $domains {
                     if {$unread <= 5} { lappend faults "no rising edge of $clock at [get_full_name $pin] in $scene" }
                     continue
                 }
-                if {$pin in $sram_pins} { incr srams }
+                if {$pin in $sram_pins} {
+                    incr srams
+                    dict set sram_late [get_full_name $pin] $late
+                } else {
+                    lappend register_late $late
+                }
                 if {$earliest eq "" || $early < [lindex $earliest 0]} { set earliest [list $early [get_full_name $pin]] }
                 if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late [get_full_name $pin]] }
                 if {$earliest_late eq "" || $late < $earliest_late} { set earliest_late $late }
@@ -177,6 +184,20 @@ dict for {mode clocks} $domains {
             lappend rows [format "%-6s %-10s %-19s %6d %5d  %8.3f  %9.3f  %6.3f  %6.3f  %-10s %s" $mode $clock $scene \
                 [llength $sinks] $srams [lindex $earliest 0] $insertion $skew $late_spread $limit $result]
             lappend rows [format "%49s earliest %s, latest %s" "" [lindex $earliest 1] [lindex $latest 1]]
+
+            # SRAM pins against the registers' median late arrival, at the slow corner
+            if {[dict size $sram_late] && [llength $register_late] && [string match *$slow_corner $scene]} {
+                set register_late [lsort -real $register_late]
+                set median [lindex $register_late [expr {[llength $register_late] / 2}]]
+                if {[dict exists $limits $clock]} {
+                    lappend rows [format "%49s room to the skew limit %.3f ns" "" [expr {$max_skew - $skew}]]
+                }
+                lappend rows [format "%49s SRAM clock pins against the registers' median late arrival %.3f ns:" "" $median]
+                foreach name [lsort -dictionary [dict keys $sram_late]] {
+                    set late [dict get $sram_late $name]
+                    lappend rows [format "%49s %-32s %8.3f  %+7.3f" "" $name $late [expr {$late - $median}]]
+                }
+            }
         }
     }
 

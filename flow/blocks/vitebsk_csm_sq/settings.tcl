@@ -52,9 +52,5 @@ set spare_islands {
 # CLOCK TREE
 # With eco_leaf_padding, the ECO stage delays core tree leaves that come out early on the extracted wires.
 set eco_leaf_padding 1
-set eco_leaf_buffer sky130_fd_sc_hd__clkbuf_2
-set eco_leaf_delay_ns 0.2
-set eco_leaf_fine_buffer sky130_fd_sc_hd__clkbuf_1
-set eco_leaf_fine_delay_ns 0.12
-set eco_leaf_strong_buffer sky130_fd_sc_hd__clkbuf_4
-set eco_leaf_strong_delay_ns 0.25
+set eco_leaf_skew_target 0.54
+set eco_leaf_overshoot 0.0
