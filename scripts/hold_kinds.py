@@ -8,6 +8,8 @@ import sys
 COLUMNS = ["cell", "master", "mode", "slack_ns", "cell_delay_ns", "startpoint", "endpoint"]
 MODES = ("func", "shift")
 FIELDS = ("slack_ns", "cell_delay_ns", "without_ns", "startpoint", "endpoint")
+SRAM_INPUT = re.compile(r"\.u_macro/(addr|din|csb|web|wmask)\d*(\[\d+\])?$")
+sram_cells = {}
 
 
 def fail(message):
@@ -35,6 +37,8 @@ def read_paths(path, mode):
             except ValueError:
                 fail(f"{path}:{number}: cannot parse {line.strip()!r}")
             without = slack - delay
+            if SRAM_INPUT.search(end):
+                sram_cells.setdefault(cell, set()).add(mode)
             if cell not in worst or without < worst[cell][2]:
                 worst[cell] = (slack, delay, without, start, end)
     if not masters:
@@ -91,6 +95,13 @@ def main():
             out.write("\t".join(fields) + "\n")
     print(f"Hold kinds: {len(masters)} hold cells at a margin of {margin} ns: "
           + ", ".join(f"{kind} {count}" for kind, count in counts.items()))
+    # Cells with a timed path into an SRAM input, by the modes of those paths
+    by_modes = {}
+    for modes in sram_cells.values():
+        key = " and ".join(sorted(modes))
+        by_modes[key] = by_modes.get(key, 0) + 1
+    print(f"Hold kinds: {len(sram_cells)} hold cells on paths into SRAM inputs"
+          + "".join(f", {count} in {key}" for key, count in sorted(by_modes.items())))
 
 
 if __name__ == "__main__":
