@@ -18,13 +18,18 @@ def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
 # GOALS
-# Release 1.4 closes the layout at 100 MHz. At 86.4 MHz it keeps release 1.2's +1.290 ns of setup
-# slack at ss in func, hold at least the specification's 50 ps hold uncertainty above zero at every
-# corner, and power within 106.0 mW (release 1.3's 103.84 mW and the sizing that the faster grade
-# needs). The cell area bound is the same for both grades, since they share one layout.
+# Release 1.6 gates the SRAM clocks, and the SRAMs' Liberty power falls with their select duty
+# (3.46% of the workload's edges) from 38.18 mW to about 1.5 mW. Power is then held within 75.0 mW
+# and the macros within 52.0 mW, the limits' fixed 48 mW among them. Setup at ss in func keeps
+# release 1.2's +1.290 ns, and hold at least the specification's 50 ps hold uncertainty above zero
+# at every corner. The cell area bound is the same for both grades, since they share one layout.
 [[goal]]
 figure = "power_mw"
-max = 106.0
+max = 75.0
+
+[[goal]]
+figure = "macro_power_mw"
+max = 52.0
 
 [[goal]]
 figure = "clock_power_mw"

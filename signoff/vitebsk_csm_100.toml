@@ -19,12 +19,17 @@ def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
 # GOALS
-# Release 1.3's 103.84 mW at 86.4 MHz, scaled by 100/86.4, is 120.2 mW; the rest is the sizing that
-# the grade needs. Hold stays at least the specification's 50 ps hold uncertainty above zero at
-# every corner, and the cell area bound is the 86.4 MHz grade's, on the same layout.
+# With the SRAM clocks gated, power is held within 79.0 mW and the macros within 52.5 mW at 100 MHz,
+# the limits' fixed 48 mW among them. Hold stays at least the specification's 50 ps hold
+# uncertainty above zero at every corner, and the cell area bound is the 86.4 MHz grade's, on the
+# same layout.
 [[goal]]
 figure = "power_mw"
-max = 123.0
+max = 79.0
+
+[[goal]]
+figure = "macro_power_mw"
+max = 52.5
 
 [[goal]]
 figure = "clock_power_mw"

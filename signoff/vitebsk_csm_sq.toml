@@ -19,12 +19,16 @@ def = "build/vitebsk_csm_sq/6_final.def"
 gds = "build/vitebsk_csm_sq/6_final.gds"
 
 # GOALS
-# Release 1.4's 1.6:1 layout at 100 MHz draws 112.42 mW and 9.06 mW of clock power. The smaller die
-# should shorten the trees and wires. Hold stays at least the specification's 50 ps hold uncertainty
-# above zero at every corner.
+# With the SRAM clocks gated, the derivative's power is held within 78.0 mW and its macros within
+# 52.5 mW, the limits' fixed 48 mW among them. Hold stays at least the specification's 50 ps hold
+# uncertainty above zero at every corner.
 [[goal]]
 figure = "power_mw"
-max = 114.0
+max = 78.0
+
+[[goal]]
+figure = "macro_power_mw"
+max = 52.5
 
 [[goal]]
 figure = "clock_power_mw"
