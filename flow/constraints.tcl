@@ -13,6 +13,19 @@ if {[regexp {\[(WARNING|ERROR) STA-} $sdc_messages]} {
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
+# LANE CLOCK RESERVE
+# The lane clocks keep their period at both grades, and the 86.4 MHz grade's goal asks +1.290 ns of
+# setup at ss of every functional path. The flow repairs to its setup margin only, which left a lane
+# gate enable at +1.03 ns, so the lane clocks carry a reserve beyond the constraints' uncertainty
+# while the stages after the tree repair (lane_reserve set). Placement keeps the constraints' own
+# figure: with the reserve it placed the 1.6:1 layout anew and its core tree missed the skew target.
+# Reports and hand-off views keep it too.
+if {$mode eq "func" && [info exists ::lane_reserve] && $::lane_reserve} {
+    foreach {clock uncertainty} $lane_setup_uncertainty {
+        set_clock_uncertainty -setup $uncertainty [get_clocks $clock]
+    }
+}
+
 # CONSTANT CONES
 # Case analysis holds test_mode and scan_en in every mode, so the timer gives their cones no slew,
 # and repair and the limit report pass over them, while sign-off judges the slew and load of every

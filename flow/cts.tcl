@@ -471,6 +471,7 @@ set_dont_touch [get_cells scan_clk_*]
 # CONSTRAINTS AFTER THE TREE
 # The port delays now count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
+set ::lane_reserve 1
 source flow/modes.tcl
 estimate_parasitics -placement
 set stage clock_tree

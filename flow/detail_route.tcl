@@ -3,6 +3,7 @@ source flow/setup.tcl
 read_db $build/5_1_global_route.odb
 hook_design_settings
 set ::clock_tree_built 1
+set ::lane_reserve 1
 source flow/modes.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]

@@ -4,6 +4,7 @@ read_db $build/5_2_route.odb
 hook_design_settings
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+set ::lane_reserve 1
 source flow/modes.tcl
 source flow/legalize.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -267,6 +268,17 @@ proc pad_sram_clocks {} {
 }
 pad_sram_clocks
 
+# SRAM OUTPUTS
+# Sign-off's extraction gave an SRAM output 28.2 fF against the flow's 20.5 fF, over the view's
+# 27.56 fF limit, so the repair below holds SRAM outputs to 0.7 of it.
+set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == output"]
+set sram_output_cap [expr {0.7 * 0.02756}]
+foreach mode_name {func shift} {
+    set_mode $mode_name
+    set_max_capacitance $sram_output_cap $sram_outputs
+}
+set_mode func
+
 # HOLD CELLS NO PATH NEEDS
 # Hold cells inserted on earlier estimates can end up on paths with hold to spare. A cell whose worst
 # path at every scene keeps the removal margin without the cell's own delay is taken out. A cell
@@ -318,7 +330,7 @@ if {[llength $spare_hold_cells]} {
     puts "ECO: no hold cell is needed by no path at the margin"
 }
 
-with_test_ports_free { repair_design -slew_margin $eco_slew_margin }
+with_test_ports_free { repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin }
 
 # SETUP REPAIR
 # Global routes read setup up to 0.7 ns worse than the extraction, so the setup margin is repaired
@@ -387,7 +399,7 @@ global_route -start_incremental
 set eco_leaf_overshoot 0.0
 pad_early_leaves
 pad_sram_clocks
-with_test_ports_free { repair_design -slew_margin $eco_slew_margin }
+with_test_ports_free { repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin }
 with_gray_buses_open { repair_timing -hold -hold_margin $eco_hold_margin {*}$hook_hold_options }
 route_changes
 

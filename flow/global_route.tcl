@@ -4,6 +4,7 @@ read_db $build/4_cts.odb
 hook_design_settings
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+set ::lane_reserve 1
 source flow/modes.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/legalize.tcl

@@ -149,21 +149,24 @@ set scan_clock_passes 12
 # Every setup repair works at 100 MHz to 0.15 ns above zero at ss: 60 ps for the gap to sign-off
 # and the rest for the change between stages. Slack beyond it goes to area and power.
 set setup_margin 0.15
+# The lane clocks' setup uncertainty in the flow: the constraints' 0.4 ns and 1.2 ns of reserve,
+# so that repair to the margin keeps the goal's +1.290 ns with 60 ps in hand.
+set lane_setup_uncertainty {lane0_clk 1.6 lane1_clk 1.6 lane2_clk 1.6 lane3_clk 1.6}
 # Hold margin at ff: sign-off's 0.05 ns aim, the worst amount by which the flow's global-route hold
 # slack exceeded sign-off's on the ends within 0.1 ns of its margin (0.044 ns in func, 0.037 ns in
 # shift, release 1.1), and about 0.03 ns for the change between layouts.
 set hold_margin 0.12
-# On the extracted wires of the ECO stage: 0.05 ns, the worst amount by which the flow's final hold
-# slack exceeded sign-off's on ordinary ends (0.037 ns in shift, 0.023 ns in func, release 1.1) and
-# 0.02 ns for the change between layouts.
-set eco_hold_margin 0.11
+# On the extracted wires of the ECO stage: 0.05 ns, and the worst amount by which the ECO stage's
+# hold slack exceeded sign-off's, 0.088 ns on a lane path in shift mode at ff (release 1.6's trials;
+# 0.037 ns in release 1.1).
+set eco_hold_margin 0.15
 # Buffers that the ECO stage tries at an early clock leaf or gate, slowest first, and at an inverter
 # leaf outside the gated trees
 set eco_leaf_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set eco_leaf_strong_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # The ECO stage takes out each hold cell whose paths keep this much hold slack without it, at every
 # scene, and its last hold repair pads again any path that then falls under the margin.
-set eco_hold_removal_margin 0.11
+set eco_hold_removal_margin 0.15
 
 # ROUTING
 set signal_layers met1-met4
@@ -176,6 +179,9 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 # repair keeps a fifth of the limit in hand.
 set route_slew_margin 20
 set eco_slew_margin 10
+# An SRAM output 2% over its 27.56 fF limit in sign-off's extraction passed the flow's own, so the
+# last repair keeps a tenth of every capacitance limit in hand.
+set eco_cap_margin 10
 set antenna_ratio_margin 30
 
 # PARASITICS
