@@ -57,11 +57,16 @@ module csm_sram (
 
   // INVARIANTS
 
-  // In each high phase a gated clock is high exactly when its port was selected for that edge. The
-  // selects are unknown only before reset.
+  // Every edge that reaches a port is one that selects it, and every selected edge reaches it while
+  // the select stays. A reset in the low phase clears the select before the edge, which the gate
+  // then holds back.
+  assert property (@(posedge write_clock) disable iff (scan_en !== 1'b0)
+                   !$isunknown(write_select) |-> write_select);
+  assert property (@(posedge read_clock) disable iff (scan_en !== 1'b0)
+                   !$isunknown(read_select) |-> read_select);
   assert property (@(negedge clk) disable iff (scan_en !== 1'b0)
-                   !$isunknown($past(write_select)) |-> write_clock === $past(write_select));
+                   $past(write_select) === 1'b1 |-> write_clock === 1'b1 || write_select !== 1'b1);
   assert property (@(negedge clk) disable iff (scan_en !== 1'b0)
-                   !$isunknown($past(read_select)) |-> read_clock === $past(read_select));
+                   $past(read_select) === 1'b1 |-> read_clock === 1'b1 || read_select !== 1'b1);
 
 endmodule
