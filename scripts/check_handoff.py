@@ -73,6 +73,9 @@ def check_clocks(path, layout, problems):
     spares = re.compile(r"^(func|shift): \d+ spare register clock pins tied low, on no clock$")
     used = re.compile(r"^(func|shift): (\d+) of (\d+) listed spare flops clocked$")
     gated = re.compile(r"^(func|shift): \S+ has \d+ sinks, \d+ of them behind \d+ clock gates$")
+    room = re.compile(rf"^\s+room to the skew limit {NUMBER} ns$")
+    sram_head = re.compile(rf"^\s+SRAM clock pins against the registers' median late arrival {NUMBER} ns:$")
+    sram_pin = re.compile(rf"^\s+u_store[0-3]\.u_bank[01]\.u_macro/clk[01]\s+{NUMBER}\s+[+-]\d+\.\d+$")
     # A report made with a patch list counts the listed flops on a clock in each mode.
     head = path.read_text().splitlines()
     listed = any(line.startswith("Patch list: ") for line in head[:head.index("")])
@@ -91,7 +94,7 @@ def check_clocks(path, layout, problems):
                 problems.append(f"{path.name}: {line}, but the report names no patch list")
             elif counted.group(2) != counted.group(3):
                 problems.append(f"{path.name}: {line}")
-        elif not note.match(line) and not spares.match(line) and not gated.match(line) \
+        elif not any(pattern.match(line) for pattern in (note, spares, gated, room, sram_head, sram_pin)) \
                 and not check_faults(path.name, line, problems):
             problems.append(f"{path.name}: unparsed line: {line}")
     for mode in ("func", "shift"):
