@@ -399,6 +399,48 @@ global_route -start_incremental
 set eco_leaf_overshoot 0.0
 pad_early_leaves
 pad_sram_clocks
+
+# GRAY BUSES
+# Hold repair pads each pointer bit to its own need in shift mode, and in the 1.6:1 layout one bit
+# of lane 2's read pointer came 2.2 ns after the others, over the 1.5 ns spread limit. A bit more
+# than the aim ahead of its bus's latest gets delay cells at its synchronizer's D pin, each timed
+# in place and kept only while the bit stays no later than the latest.
+proc data_late {pin} {
+    global slow_corner
+    with_output_to_variable text { report_arrival -scene $slow_corner -digits 4 $pin }
+    set late 0.0
+    foreach {-> value} [regexp -all -inline {[rf] \S+:(\S+)} $text] {
+        if {[string is double -strict $value]} { set late [expr {max($late, $value)}] }
+    }
+    return $late
+}
+set_mode func
+set gray_pads 0
+foreach lane {0 1 2 3} {
+    foreach target [list u_lane${lane}_rx.u_wptr_sync.meta_q u_lane${lane}_rx.u_rptr_sync.meta_q] {
+        set pins [get_pins -quiet $target*/D]
+        if {[llength $pins] != 4} { error "found [llength $pins] D pins of $target, not 4" }
+        set latest [tcl::mathfunc::max {*}[lmap pin $pins { data_late $pin }]]
+        foreach pin $pins {
+            while {$latest - [data_late $pin] > $gray_spread_aim} {
+                set kept ""
+                foreach cell $gray_pad_cells {
+                    set net [get_name [get_nets -of_objects $pin]]
+                    with_gray_buses_open { set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name gray_pad -net_name gray_pad_net] }
+                    if {[data_late $pin] <= $latest} {
+                        set kept $cell
+                        lappend touched_nets $net [get_name [get_nets -of_objects $pin]]
+                        break
+                    }
+                    with_gray_buses_open { undo_buffer [get_name $buffer] }
+                }
+                if {$kept eq ""} break
+                incr gray_pads
+            }
+        }
+    }
+}
+puts "ECO: $gray_pads delay cells on Gray-bus bits"
 with_test_ports_free { repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin }
 with_gray_buses_open { repair_timing -hold -hold_margin $eco_hold_margin {*}$hook_hold_options }
 route_changes

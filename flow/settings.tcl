@@ -182,6 +182,10 @@ set eco_slew_margin 10
 # An SRAM output 2% over its 27.56 fF limit in sign-off's extraction passed the flow's own, so the
 # last repair keeps a tenth of every capacitance limit in hand.
 set eco_cap_margin 10
+# Gray-bus bits more than this ahead of their bus's latest bit get delay cells in the ECO stage,
+# largest first.
+set gray_spread_aim 0.6
+set gray_pad_cells {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__buf_2}
 set antenna_ratio_margin 30
 
 # PARASITICS
