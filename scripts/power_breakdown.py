@@ -32,6 +32,7 @@ NAMED = [
     ("clock", "scan clock root and repeaters", r"^scan_clk_(root_buffer|\w+_repeater\d+)$"),
     ("clock", "scan clock delay cells", r"^scan_clk_\w+_delay\d+$"),
     ("flow", "Gray-bus split buffers", r"^gray_split\d+$"),
+    ("flow", "Gray-bus delay cells", r"^gray_pad\d+$"),
     ("flow", "fanout trees of the placement", r"^fanout\d+_(tree_|inverter|inverted_)"),
     ("flow", "scan_en tree", r"^scan_en_(tree_|inverter|inverted_)"),
     ("flow", "scan port buffers", r"^scan_(in|out)_buffer\d+$"),
@@ -405,6 +406,10 @@ def classify(args):
             continue
         net = netlist.pin_net.get((gate, "CLK"))
         driver = netlist.drivers.get(net, ("PIN", None))[0] if net else "PIN"
+        # An SRAM clock gate hangs on a branch of its own, which is traced back to the tree it taps.
+        while classes.get(driver, ("", ""))[1] == "SRAM clock branches":
+            inputs = [net for net in netlist.inputs[driver] if net in netlist.drivers]
+            driver = netlist.drivers[inputs[0]][0] if inputs else "PIN"
         if driver in trees:
             clock = trees[driver]
         elif CLOCK_MUX.search(driver):
