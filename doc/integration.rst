@@ -7,17 +7,21 @@ the output serializer, which abut its north edge, and it is fed, clocked and
 reset by the chip. These notes give the chip team what it needs to place,
 power, clock, reset, time and test the block.
 
-This is release 1.5. It keeps release 1.4's layout and its two grades, and
-adds the derivative ``vitebsk_csm_sq`` for a square slot, described in its
-own section at the end. Release 1.4 added a 100 MHz speed grade of the core
-clock beside the 86.4 MHz one. One layout, closed at 100 MHz, serves both grades,
-and both are signed off on it. The RTL, the function and the interface are
-those of release 1.3 (revision 1.2 of the interface specification). The
-outline, the pins and their order, the grid and the spare islands' count
-are those of release 1.3; the cells and their places are new. Figures come
-from the hand-off run handoff-6 (``make handoff``) on the layout of the
-whole sign-off signoff-7 at commit 5736798, unless a row names another run.
-Where a figure depends on the grade, both are given.
+This is release 1.6. It adds a clock gate on each of the 16 SRAM clock
+pins, enabled by its port's select, so that an SRAM port is clocked only on
+the edges that select it (see Power and Clocks). The ports, the registers,
+the function and the interface are those of release 1.3 (revision 1.2 of the
+interface specification). Both layouts, this block's and the derivative
+``vitebsk_csm_sq`` for a square slot (release 1.5, described in its own
+section at the end), are laid out anew from the new netlist. The outline, the
+pins and their order, the grid, the spare islands' count and the scan chains
+are those of release 1.5; the cells and their places are new. Release 1.4
+added a 100 MHz speed grade of the core clock beside the 86.4 MHz one. One
+layout, closed at 100 MHz, serves both grades, and both are signed off on it.
+Figures come from the hand-off run handoff-8 (``make handoff``) on the layout
+of the whole sign-off signoff-9 at commit 3aa7378, whose layout it is byte
+for byte, unless a row or a sentence names another run. Where a figure
+depends on the grade, both are given.
 
 Outline and pins
 ----------------
@@ -98,25 +102,33 @@ more drop than the figures below, and that case has not been analyzed.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity, 86.4 MHz
-     - 103.93 mW (103.84 mW in release 1.3)
-     - Whole sign-off signoff-7, commit 5736798
+     - 67.31 mW (103.93 mW in release 1.5)
+     - Whole sign-off signoff-9, commit 3aa7378
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 7.95 / 7.85 / 1.80 / 86.33 mW
-     - Whole sign-off signoff-7
+     - 8.24 / 7.85 / 1.75 / 49.47 mW
+     - Whole sign-off signoff-9
    * - Power at ss_100C_1v60, workload activity, 100 MHz
-     - 112.42 mW
-     - Whole sign-off signoff-7
+     - 70.04 mW (112.42 mW in release 1.5)
+     - Whole sign-off signoff-9
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 9.06 / 9.00 / 2.01 / 92.34 mW
-     - Whole sign-off signoff-7
+     - 9.40 / 9.01 / 1.96 / 49.68 mW
+     - Whole sign-off signoff-9
    * - Static IR drop at that feed, worst rail, 86.4 / 100 MHz
-     - 1.16% (18.6 mV) / 1.24% (19.9 mV) of 1.60 V, limit 3%
-     - Whole sign-off signoff-7
+     - 0.68% (10.8 mV) / 0.68% (10.9 mV) of 1.60 V, limit 3%
+     - Whole sign-off signoff-9
 
-The SRAM figure is their Liberty clock-pin energy, which the view charges on
-every edge of both clocks whether a macro is selected or not (38.33 mW at
-86.4 MHz), and the fixed 6 mW per macro of sign-off's power settings. The
-fixed part does not follow the clock, so the 100 MHz grade draws less than
+The SRAM figure is their Liberty power and the fixed 6 mW per macro of
+sign-off's power settings. The view charges 13.81 pJ on every clock edge at
+each of the 16 clock pins, whether the port is selected or not. Each SRAM
+clock pin now passes a clock gate enabled by its port's select, so the
+SRAMs' own power follows the select duty. On the workload the 16 ports are
+selected on 3.46% of the edges, and the SRAMs' Liberty power is 1.47 mW at
+86.4 MHz and 1.68 mW at 100 MHz (38.33 mW at 86.4 MHz in release 1.5, run
+signoff-7). Steady operation, with 720-line frames of 2,000-cycle lines,
+would select about 6.0% of the edges, and so about 2.4 mW at 86.4 MHz and
+2.8 mW at 100 MHz of SRAM Liberty power instead of the workload's figure
+(Vitebsk-CSM implementation plan, Clock gates on the SRAM clocks). The fixed
+part does not follow the clock, so the 100 MHz grade draws less than
 100/86.4 times the 86.4 MHz figure.
 
 Both figures rest on the SRAM power that Liberty and the fixed 6 mW per
@@ -165,54 +177,61 @@ arrival that the port budgets count from.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 2.776 / 3.324 / 0.547 / 3.012
-     - 1.518 / 1.820 / 0.302 / 1.658
-     - 1.017 / 1.220 / 0.204 / 1.114
+     - 2.862 / 3.454 / 0.593 / 3.151
+     - 1.534 / 1.897 / 0.363 / 1.728
+     - 1.002 / 1.271 / 0.269 / 1.155
    * - ``lane0_clk``
-     - 1.646 / 1.866 / 0.220 / 1.754
-     - 0.875 / 1.002 / 0.127 / 0.938
-     - 0.580 / 0.666 / 0.087 / 0.623
+     - 1.664 / 1.865 / 0.201 / 1.763
+     - 0.882 / 1.006 / 0.124 / 0.938
+     - 0.583 / 0.672 / 0.089 / 0.620
    * - ``lane1_clk``
-     - 1.599 / 1.800 / 0.202 / 1.695
-     - 0.844 / 0.984 / 0.140 / 0.904
-     - 0.560 / 0.659 / 0.099 / 0.602
+     - 1.524 / 1.741 / 0.217 / 1.623
+     - 0.802 / 0.932 / 0.130 / 0.859
+     - 0.528 / 0.616 / 0.087 / 0.567
    * - ``lane2_clk``
-     - 1.710 / 1.966 / 0.256 / 1.849
-     - 0.915 / 1.068 / 0.153 / 0.982
-     - 0.601 / 0.702 / 0.102 / 0.645
+     - 1.524 / 1.806 / 0.282 / 1.692
+     - 0.822 / 0.953 / 0.131 / 0.896
+     - 0.543 / 0.627 / 0.084 / 0.589
    * - ``lane3_clk``
-     - 1.587 / 1.814 / 0.227 / 1.692
-     - 0.849 / 0.981 / 0.132 / 0.906
-     - 0.564 / 0.659 / 0.094 / 0.605
+     - 1.620 / 1.828 / 0.208 / 1.722
+     - 0.855 / 0.991 / 0.135 / 0.912
+     - 0.563 / 0.661 / 0.099 / 0.602
    * - ``hclk``
-     - 1.564 / 1.818 / 0.255 / 1.688
-     - 0.841 / 0.959 / 0.118 / 0.896
-     - 0.554 / 0.630 / 0.076 / 0.591
+     - 1.591 / 1.785 / 0.194 / 1.688
+     - 0.840 / 0.960 / 0.121 / 0.893
+     - 0.549 / 0.636 / 0.087 / 0.586
    * - ``scan_clk`` (shift)
-     - 4.436 / 5.439 / 1.003 / not reported
+     - 4.624 / 5.673 / 1.048 / not reported
      - not reported
-     - 1.580 / 2.020 / 0.440 / not reported
+     - 1.645 / 2.130 / 0.484 / not reported
 
-The ss and ff figures are those of the clock-tree report of handoff-6 and
+The ss and ff figures are those of the clock-tree report of handoff-8 and
 agree to the picosecond with the hand-off timing reports of the same run,
 which also give the tt column and the means. The trees do not depend on the
-grade.
+grade. The core tree keeps 7 ps of its 0.6 ns skew limit at ss.
 
-Of the 4,744 registers, 2,301 hang behind the design's 93 clock gates and
-5 copies: 1,065 of ``core_clk`` (63 gate cells), 288 of each lane clock (8
-gates each, one for each elastic buffer entry) and 84 of ``hclk`` (3 gate
-cells). Each gate drives a tree of its own, and the tree builder balanced
-those trees against the ungated registers. A gated tree takes about 1.0 ns
-at ss from its gate's clock pin to its registers, so the trees are deeper
-than in release 1.2.
+Of the 4,744 registers and the 16 SRAM clock pins, 2,317 sinks hang behind
+the design's 109 clock gates and 1 copy: 1,081 of ``core_clk`` (75 gate
+cells), 288 of each lane clock (8 gates each, one for each elastic buffer
+entry) and 84 of ``hclk`` (3 gate cells). Release 1.6 adds 16 of those
+gates, one on each SRAM clock pin, enabled by its port's select. Each SRAM
+gate stands beside its macro's clock pin and drives that pin alone, on a
+branch of its own from the core tree (Vitebsk-CSM implementation plan, Clock
+gates on the SRAM clocks). At ss the SRAM clock pins arrive 0.118 ns before
+to 0.055 ns after the registers' median late arrival of 3.305 ns. Each
+register gate drives a tree of its own, and the tree builder balanced those
+trees against the ungated registers. A gated tree takes about 1.0 ns at ss
+from its gate's clock pin to its registers, so the trees are deeper than in
+release 1.2.
 
 The insertion that the chip sees moved with each release. At ss the
-``core_clk`` mean arrival was 2.647 ns in release 1.2 and 3.103 ns in
-release 1.3, and is 3.012 ns now; that of ``hclk`` was 1.379 ns, then
-2.174 ns, and is 1.688 ns now. The lanes' means went from about 1.48 ns to
-about 1.73 ns in release 1.3 and lie at 1.69 to 1.85 ns now. The gates
-themselves see their clock about 0.9 ns before their registers, which the
-timing models contain.
+``core_clk`` mean arrival was 2.647 ns in release 1.2, 3.103 ns in release
+1.3 and 3.012 ns in releases 1.4 and 1.5, and is 3.151 ns now; that of
+``hclk`` was 1.379 ns, then 2.174 ns, then 1.688 ns, and is 1.688 ns again
+now. The lanes' means went from about 1.48 ns to about 1.73 ns in release
+1.3, lay at 1.69 to 1.85 ns in releases 1.4 and 1.5, and lie at 1.62 to
+1.76 ns now. The register gates see their clock about 0.9 ns before their
+registers, which the timing models contain.
 
 The lane inputs are timed against the lane clock at the block's pin, and the
 lane trees are inside the timing models. The chip therefore balances each
@@ -220,11 +239,11 @@ forwarded lane clock against its own data only, from the link layer to the
 pins, and never against ``core_clk``. The merged output, ``out_ready`` and
 the AHB-Lite ports count from the mean arrival of ``core_clk`` or ``hclk``
 inside the block. The chip's registers on those ports should be clocked
-near that mean, about 3.01 ns for ``core_clk`` and 1.69 ns for ``hclk`` at
+near that mean, about 3.15 ns for ``core_clk`` and 1.69 ns for ``hclk`` at
 ss, or the budgets below move by the difference. In the read-back of
-handoff-6, a register clocked at the port with no tree of its own missed hold
-on ``out_ready`` by 1.18 ns at ss and 0.55 ns at ff, at either grade (1.12
-and 0.54 ns in release 1.3).
+handoff-8, a register clocked at the port with no tree of its own missed hold
+on ``out_ready`` by 1.22 ns at ss and 0.58 ns at ff, at either grade (1.18
+and 0.55 ns in releases 1.4 and 1.5).
 
 Resets
 ------
@@ -279,7 +298,7 @@ Port timing
 
 The budgets outside the block are those of the functional constraints, and
 they are the same in both grades. The slack is what the routed block leaves
-inside those budgets, from the hand-off timing reports of handoff-6
+inside those budgets, from the hand-off timing reports of handoff-8
 (functional mode, derates included), one for each grade. Only the paths of
 ``core_clk`` change with the grade, and hold does not.
 
@@ -295,61 +314,61 @@ inside those budgets, from the hand-off timing reports of handoff-6
    * - Lane 0 inputs
      - 7.0 / 1.5
      - ``lane0_clk`` at the pin
-     - 2.030 / 4.778
+     - 1.602 / 4.699
      - the same
-     - 0.796 / 1.153
+     - 0.609 / 1.095
    * - Lane 1 inputs
      - 7.0 / 1.5
      - ``lane1_clk`` at the pin
-     - 1.559 / 4.709
+     - 2.103 / 4.851
      - the same
-     - 0.795 / 1.156
+     - 0.844 / 1.178
    * - Lane 2 inputs
      - 7.0 / 1.5
      - ``lane2_clk`` at the pin
-     - 1.591 / 4.673
+     - 1.551 / 4.737
      - the same
-     - 0.640 / 1.107
+     - 0.715 / 1.130
    * - Lane 3 inputs
      - 7.0 / 1.5
      - ``lane3_clk`` at the pin
-     - 1.407 / 4.550
+     - 2.017 / 4.884
      - the same
-     - 0.976 / 1.199
+     - 0.697 / 1.117
    * - Merged output
      - 5.2 / 0.0
      - Mean ``core_clk`` arrival
-     - 3.785 / 5.284
-     - 2.259 / 3.758
-     - 1.048 / 0.304
+     - 3.714 / 5.297
+     - 2.188 / 3.771
+     - 1.000 / 0.305
    * - ``out_ready``
      - 5.8 / 0.0
      - Mean ``core_clk`` arrival
-     - 1.859 / 4.340
-     - 0.333 / 2.814
-     - 0.957 / 0.291
+     - 1.834 / 4.190
+     - 0.308 / 2.664
+     - 0.961 / 0.269
    * - AHB-Lite inputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.042 / 9.394
+     - 7.898 / 9.580
      - the same
-     - 1.065 / 0.306
+     - 0.659 / 0.160
    * - ``hresetn`` (recovery, removal)
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.898 / 9.500
+     - 8.658 / 9.802
      - the same
-     - 1.504 / 0.542
+     - 0.856 / 0.279
    * - AHB-Lite outputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 8.598 / 9.831
+     - 7.651 / 9.486
      - the same
-     - 0.949 / 0.277
+     - 1.482 / 0.493
    * - ``rst_n``
      - at most 8.0 to the reset synchronizers
      - Asynchronous
-     - 4.112 / 6.611
+     - 4.539 / 6.823
      - the same
      - not checked
    * - ``scan_in``, ``scan_out`` (idle)
@@ -360,9 +379,10 @@ inside those budgets, from the hand-off timing reports of handoff-6
      - not reported
 
 With the slack above spent, the data of the worst lane at ss may change as
-early as 0.86 ns and settle as late as 8.41 ns after its clock edge at the
-pin. The lanes' worst setup paths end at the enable of a buffer entry's
-clock gate, whose clock comes about 0.9 ns before the entry's registers.
+early as 0.89 ns and settle as late as 8.55 ns after its clock edge at the
+pin. The worst setup paths of lanes 0, 2 and 3 end at the enable of a buffer
+entry's clock gate, whose clock comes about 0.9 ns before the entry's
+registers, and that of lane 1 at an entry register.
 ``hresp`` is tied to OKAY and has no timing arc.
 
 The timing models leave out the exceptions that end on inner pins, so they
@@ -929,16 +949,17 @@ or when the Gray-bus or clock-tree report shows a fault or a missed limit.
        corner's clock arrivals and port slack at each grade
 
 A model's arcs and checks at the block's pins do not depend on the core
-period. A model written at 11.574 ns differed from the 100 MHz one only in
-its ``minimum_period`` on ``core_clk`` (9.329 ns against 9.281 ns at ss, the
-48 ps of setup uncertainty), and both lie below either period. The chip
-therefore reads the one model of a corner with the functional constraints of
-its grade.
+period. In release 1.4 a model written at 11.574 ns differed from the
+100 MHz one only in its ``minimum_period`` on ``core_clk`` (9.329 ns against
+9.281 ns at ss, the 48 ps of setup uncertainty), and both lay below either
+period. The ss model of handoff-8 gives 9.904 ns, still below either period.
+The chip therefore reads the one model of a corner with the functional
+constraints of its grade.
 
-In the read-back of handoff-6 the block's 5% derates were applied at the top,
+In the read-back of handoff-8 the block's 5% derates were applied at the top,
 to the models as to any cell, and the models then matched the routed netlist
-within 11 ps at ss and 3 ps at ff, at both grades. The chip should apply its derates to the
-models the same way.
+within 7 ps at ss and 4 ps at ff, at both grades (11 and 3 ps in releases
+1.4 and 1.5). The chip should apply its derates to the models the same way.
 
 The following were not checked.
 
@@ -960,8 +981,9 @@ the function, the registers, the port timing budgets, the modes and their
 exceptions, the scan chains and the resets are those of ``vitebsk_csm`` above.
 The GDS cell and the netlist module keep the name ``vitebsk_csm``, so a chip
 that carries both layouts must rename one. Figures come from the hand-off
-run handoff-7 (``make handoff BLOCK=vitebsk_csm_sq``) on the layout of the
-whole sign-off signoff-8, whose layout it is byte for byte, unless a row names another run.
+run handoff-8 (``make handoff BLOCK=vitebsk_csm_sq``) on the layout of the
+whole sign-off signoff-9, whose layout it is byte for byte, unless a row or a
+sentence names another run.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -972,7 +994,7 @@ east edge, 10.88 um inside the south edge and 11.20 um inside the north edge.
 The pins on the west and east edges are met3 rectangles 0.30 um tall and 1.0
 um deep, and those on the north and south edges met2 rectangles 0.28 um wide
 and 1.0 um deep. Positions are pin centres from the block's lower-left
-corner, read from the abstract LEF of handoff-7.
+corner, read from the abstract LEF of handoff-8.
 
 .. list-table::
    :header-rows: 1
@@ -1037,14 +1059,20 @@ analyzed.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity, 100 MHz
-     - 111.24 mW (112.42 mW for ``vitebsk_csm``)
-     - Whole sign-off signoff-8
-   * - Clock network power
-     - 8.26 mW (9.06 mW)
-     - Whole sign-off signoff-8
+     - 69.48 mW (70.04 mW for ``vitebsk_csm``; 111.24 mW in release 1.5)
+     - Whole sign-off signoff-9
+   * - Of it, the clock network / registers / other logic / SRAMs
+     - 9.13 / 8.99 / 1.68 / 49.68 mW (9.40 / 9.01 / 1.96 / 49.68 mW)
+     - Whole sign-off signoff-9
    * - Static IR drop at that feed, worst rail
-     - 1.25% (20.0 mV) of 1.60 V, limit 3%
-     - Whole sign-off signoff-8
+     - 0.70% (11.2 mV) of 1.60 V, limit 3% (1.25% in release 1.5)
+     - Whole sign-off signoff-9
+
+The SRAM figure is made up as for ``vitebsk_csm`` (see Power above): the
+SRAMs' Liberty power, 1.68 mW on the workload now that each clock pin is
+gated by its port's select, and the fixed 6 mW per macro, which does not
+follow the clock. Steady operation with 720-line frames of 2,000-cycle lines
+would give about 2.8 mW of SRAM Liberty power instead.
 
 Clocks
 ~~~~~~
@@ -1063,28 +1091,34 @@ repair buffer.
      - Mean arrival at ss (ns)
      - Insertion / skew at ff (ns)
    * - ``core_clk``
-     - 2.624 / 3.216 / 0.592
-     - 2.897
-     - 1.189 / 0.233
+     - 2.907 / 3.439 / 0.532
+     - 3.171
+     - 1.300 / 0.247
    * - ``lane0_clk`` to ``lane3_clk``
-     - 1.438 to 1.624 / 1.673 to 1.823 / 0.195 to 0.238
-     - 1.545 to 1.722
-     - 0.581 to 0.659 / 0.075 to 0.092
+     - 1.559 to 1.883 / 1.758 to 2.119 / 0.200 to 0.240
+     - 1.661 to 2.001
+     - 0.626 to 0.770 / 0.074 to 0.095
    * - ``hclk``
-     - 1.509 / 1.725 / 0.216
-     - 1.619
-     - 0.602 / 0.070
+     - 1.536 / 1.712 / 0.176
+     - 1.623
+     - 0.617 / 0.083
 
-The core tree keeps 8 ps of its 0.6 ns skew limit at ss, so its clock is
-balanced on the extracted wires by the flow's ECO stage, which delays the
-leaves that routing left early (Vitebsk-CSM implementation plan, Derivative
-in a square slot). The port budgets count from the mean arrivals above.
+The figures at ss and ff are those of the clock-tree report of handoff-8,
+and the means those of its timing report at ss. The core tree keeps 68 ps
+of its 0.6 ns skew limit at ss (8 ps in release 1.5). Its clock is balanced
+on the extracted wires by the flow's ECO stage, which delays the leaves that
+routing left early (Vitebsk-CSM implementation plan, Derivative in a square
+slot). As in ``vitebsk_csm``, each of the 16 SRAM clock pins has a gate of
+its own: 1,081 ``core_clk`` sinks hang behind 74 gates, and 2,317 sinks of
+all clocks behind 109. At ss the SRAM clock pins arrive 0.104 ns before to
+0.094 ns after the registers' median late arrival of 3.317 ns. The port
+budgets count from the mean arrivals above.
 
 Port timing
 ~~~~~~~~~~~
 
-Slack at the ports at 10.0 ns, functional mode, from ``timing_ss_100C_1v60_100.rpt``
-and ``timing_ff_n40C_1v95_100.rpt`` of handoff-7:
+Slack at the ports at 10.0 ns, functional mode, from the hand-off timing
+reports of handoff-8 at ss and ff:
 
 .. list-table::
    :header-rows: 1
@@ -1094,29 +1128,29 @@ and ``timing_ff_n40C_1v95_100.rpt`` of handoff-7:
      - Hold at ff (ns)
      - Worst setup path at ss
    * - Lane 0 to 3 inputs
-     - +2.883 to +3.416
-     - +1.088 to +1.325
-     - ``lane2_valid`` into ``u_lane2_rx.g_entry[7].u_gate``
+     - +2.426 to +3.294
+     - +0.985 to +1.144
+     - ``lane1_ctrl[1]`` into ``u_lane1_rx.g_entry[7].u_gate``
    * - Merged outputs
-     - +2.733
-     - +0.218
-     - ``u_framer.out_valid_q`` to ``out_valid``
+     - +2.768
+     - +0.258
+     - ``u_framer.out_sof_q`` to ``out_sof``
    * - ``out_ready``
-     - +0.348
-     - +0.247
-     - ``out_ready`` into ``u_framer.credit_q``
+     - +0.290
+     - +0.225
+     - ``out_ready`` into ``u_framer.out_data_q[9]``
    * - AHB-Lite inputs, ``hresetn``
-     - +7.139, +8.225
-     - +0.288, +0.485
-     - ``haddr[0]`` into ``u_regs.u_bridge.address_strobe_q[2]``
+     - +8.229, +8.392
+     - +0.176, +0.410
+     - ``hsize[1]`` into ``u_regs.u_bridge.address_strobe_q[2]``
    * - AHB-Lite outputs
-     - +7.982
-     - +0.364
-     - ``u_regs.u_bridge.hrdata[8]`` to ``hrdata[8]``
+     - +7.994
+     - +0.461
+     - ``u_regs.u_bridge.hrdata[21]`` to ``hrdata[21]``
    * - ``rst_n``
-     - +3.446
+     - +3.787
      - no timed path
-     - ``rst_n`` into ``u_lane0_reset_sync.sync_q``
+     - ``rst_n`` into ``u_lane0_reset_sync.meta_q``
 
 Spare cells
 ~~~~~~~~~~~
@@ -1135,4 +1169,8 @@ into ``build/vitebsk_csm_sq/handoff``, with the constraints and port timing
 of the 100 MHz grade only (``vitebsk_csm_func_100.sdc``,
 ``timing_CORNER_100.rpt``), 18 views in all. ``make read-back
 BLOCK=vitebsk_csm_sq`` timed the test top against the abstract and models and
-against the routed netlist: they agreed within 4 ps at ss and 1 ps at ff.
+against the routed netlist. In the read-back of handoff-8 they agreed within
+4 ps at ss and 1 ps at ff, as in release 1.5. A register clocked at the port
+with no tree of its own missed hold on ``out_ready`` by 1.54 ns at ss and
+0.69 ns at ff, and one launching ``lane1_ctrl[1]`` with no delay outside,
+below the lanes' 1.5 ns minimum budget, missed hold by 0.05 ns at ff.

@@ -2336,3 +2336,53 @@ Expected figures
 - Hold at least +0.05 ns everywhere, the enables about +0.3 ns at ff.
 - Cell area up by the 16 gates and about 50 clock cells, about 1,000 um²,
   within 288,000 um².
+
+Result
+~~~~~~
+
+Run sram-1 records the trials and run signoff-9 the signed-off layouts. The
+tree stage put every SRAM pin within -0.04 to +0.08 ns of the registers'
+median at ss once the tap's lead followed the branch length, and the
+branches came within 0.15 ns of that lead. The gated netlist placed both
+layouts anew, and with release 1.5's clusters of 24 sinks the 1.6:1 core
+tree came 0.34 ns deeper, over the 3.5 ns insertion limit. Clusters of 16
+gave 3.26 ns and a skew of 0.485 ns at the tree stage, and the derivative
+3.43 / 0.50 ns.
+
+Routing moved the trees as in the derivative of release 1.5, so the ECO
+stage pads early leaves in both layouts now, each buffer timed in place,
+in two rounds. The smallest buffer adds 0.26 to 0.28 ns at ss before a leaf
+or a gate, which is more than many early leaves lie below the latest, and
+routing each round moves leaves by up to 0.07 ns. The 1.6:1 layout came to
+a core skew of 0.593 ns, 7 ps inside the limit and not the 40 ps aimed at,
+and the derivative to 0.532 ns, 68 ps. On the routed layouts the SRAM pins
+lie 0.12 ns before to 0.09 ns after the median: a pin less than 0.26 ns
+early cannot be padded.
+
+The first sign-off checks of the routed layouts found three faults that the
+plan had not foreseen. A lane gate enable kept only +1.03 ns at ss against
+the 86.4 MHz goal of +1.290 ns, since the flow repairs to its 0.15 ns
+margin and the lane clocks keep their period at both grades, so the stages
+after the tree repair with 1.2 ns of reserve on the lane clocks. The ECO
+stage's hold margin of 0.11 ns left +0.028 ns at ff in sign-off, and is
+now 0.15 ns from the gap measured there. An SRAM output read 28.2 fF in
+sign-off's extraction against its 27.56 fF limit, 20.5 fF in the flow's, so
+the ECO stage holds SRAM outputs to 0.7 of the limit.
+
+The cause of the derivative's Gray-bus spread in release 1.5 (0.462 ns on
+lane 0's write pointer) is the hold repair, not the wires: each bit is one
+short wire under the guard (wire delay at most 1 ps, launch clocks within
+2 ps), but in shift mode the core leaves come 0.28 ns after the lane leaves
+at ff, and the repair pads each bit to its own need in steps of a delay
+cell. Bits 0, 1 and 3 got a ``dlygate4sd3_1`` and bit 2 a ``buf_2`` and a
+``dlygate4sd2_1``, 0.18 ns less at ff and 0.44 ns less at ss. In release
+1.6 the same cause took one bit of lane 2's read pointer in the 1.6:1
+layout to a spread of 2.230 ns, over the 1.5 ns limit. The ECO stage now
+pads the early bits of each bus at the synchronizer's D pin, with eight
+delay cells in the 1.6:1 layout and none in the derivative.
+
+Global routing ends with 2 gcell edges one track over in the 1.6:1 layout
+and 3 in the derivative, in the gcell rows that the row-1 SRAMs' bottom
+edges leave a 1.1 um strip under the halo and, in the derivative, in the
+pacer region above channel 2 (run sram-1). Detailed routing clears them
+with no violation. The edges stay listed.

@@ -361,6 +361,47 @@ area without taps and macros.
      - 0
      - 24,191 and 23,878
      - 278,894 and 271,035
+   * - sram-1
+     - d208ee0 to 3aa7378 (working checkout)
+     - trial layouts of both layouts with the SRAM clock gates, judged at the tree stage and by
+       sign-off's checks on the routed layouts
+     - from +1.028 to +1.692 at 11.574 ns (lane gate enable)
+     - 0
+     - from +0.028 to +0.094 (shift, ff)
+     - 2 and 3 edges
+     - 0
+     - 24,208 and 23,987
+     - 277,487 and 274,561
+   * - signoff-9
+     - 3aa7378
+     - GDS and whole sign-off of both layouts and three configurations, from a clean checkout
+     - +1.692 at 11.574 ns, +0.302 (1.6:1) and +0.355 (derivative) at 10.0 ns
+     - 0
+     - +0.094 (1.6:1), +0.122 (derivative)
+     - 2 met1 edges (1.6:1), 3 edges (derivative)
+     - 0
+     - 24,208 and 23,987
+     - 277,487 and 274,561
+   * - handoff-8
+     - 3aa7378 (working checkout, layouts byte for byte signoff-9's)
+     - hand-off views of both layouts
+     - as signoff-9
+     - 0
+     - as signoff-9
+     - not reported
+     - 0
+     - 24,208 and 23,987
+     - 277,487 and 274,561
+   * - release-7
+     - 3aa7378 with signoff-9's runs/signoff.csv
+     - release runs of the three configurations on the signoff-9 layouts
+     - as signoff-9
+     - 0
+     - as signoff-9
+     - not reported
+     - 0
+     - 24,208 and 23,987
+     - 277,487 and 274,561
 
 Records
 -------
@@ -404,3 +445,7 @@ Records
   checkout.
 - handoff-7.rst: hand-off views of the derivative, and the views read back.
 - release-6.rst: the release runs of version 1.5.
+- sram-1.rst: the trial layouts with the SRAM clock gates.
+- signoff-9.rst: both layouts with the SRAM clock gates, signed off from a clean checkout.
+- handoff-8.rst: hand-off views of both layouts, and the views read back.
+- release-7.rst: the release runs of version 1.6.

@@ -42,7 +42,7 @@ STAGE=cts` (the flow's own power on the workload at a stage), `make power-classe
 `make hold-kinds` (power and area by class of cell and the hold cells by the paths that need
 them, from a sign-off run), `make model` (the store's protocol models) and `make proofs` (the
 proofs in `formal/`), both outside CI, and `make picture`. The `eco-*` targets apply a later
-metal-only fix, a patch list in `eco/` with its RTL patches, to the routed layout; release 1.5
+metal-only fix, a patch list in `eco/` with its RTL patches, to the routed layout; release 1.6
 has none. `BLOCK=vitebsk_csm_sq` runs a layout, check or hand-off target on the derivative.
 
 ## Tools
@@ -53,156 +53,69 @@ signed off. Synthesis, layout, simulation and equivalence run on the team's tool
 merges the GDS. The store's protocol models run on rumur, and the proofs in `formal/` on
 SymbiYosys with Yices. The block is flat, so there is no flat timing across a hierarchy to run.
 
-## Release 1.5
+## Release 1.6
 
-This is release 1.5 of the block, released at commit 30bdd40. It adds the derivative `vitebsk_csm_sq`, release 1.4's RTL,
-netlist source, locked testbench and function laid out for a square slot of 2,160.00 x 2,160.00 um
-at the 100 MHz grade only, with the lanes on the west edge and the merged stream on the east.
-Release 1.4's 1.6:1 layout and its two grades stay as they were, byte for byte, and are signed
-off again beside it. The derivative has its own block settings, pins, regions and spare islands in
-`flow/blocks/vitebsk_csm_sq`, its own build folder (`build/vitebsk_csm_sq`, `make layout
-BLOCK=vitebsk_csm_sq`) and its own sign-off configuration, `signoff/vitebsk_csm_sq.toml`, with the
-locked limits of `signoff/vitebsk_csm_sq.limits.toml`. No RTL changed.
+This is release 1.6 of the block. It gates each of the 16 SRAM clock pins with its port's
+select, so that a port is clocked only on the edges that select it, and lays out both layouts
+anew from the new netlist: the 1.6:1 block, signed off at 86.4 MHz (`signoff/vitebsk_csm.toml`)
+and 100 MHz (`signoff/vitebsk_csm_100.toml`), and the derivative `vitebsk_csm_sq` in the square
+slot at 100 MHz (`signoff/vitebsk_csm_sq.toml`). The ports, registers, function, `ID` and the
+locked bench stay as they were (revision 1.2 of the interface specification). The RTL change is
+in `csm_sram` alone, made after freeze for the reason that run power-1's report gives: the SRAMs'
+own Liberty power was 38.18 mW of 103.93 mW at 86.4 MHz, charged at every clock edge.
 
-Its figures come from commit 93a4d79: `make signoff RECORD=1` from a clean checkout with an empty
-build folder (run `signoff-8`, SIGNOFF PASS for `vitebsk_csm`, `vitebsk_csm_100` and
-`vitebsk_csm_sq`, 29 checks passed each, the goals and both planted faults among them, recorded
-in `runs/signoff.csv` and `runs/signoff-8.rst`), with the derivative's own checks rerun in that
-checkout at commit b74060e on the same layout after a fix of the utilization check, the
-derivative's hand-off and read-back (run `handoff-7`) and `signoff run --release` on all three
-configurations at b74060e (run `release-6`), unless a row says otherwise. `runs/square-1.rst`
-records the derivative's trial layouts and `runs/gate-1.rst` the cause of the lane gate enables'
-lost setup in release 1.4.
+Its figures come from commit 3aa7378: `make signoff RECORD=1` from a clean checkout with an empty
+build folder (run `signoff-9`, recorded in `runs/signoff.csv` and `runs/signoff-9.rst`), the
+hand-off and read-back of both layouts in the working checkout on the same layouts (run
+`handoff-8`) and `signoff run --release` on all three configurations (run `release-7`), unless a
+row says otherwise. `runs/sram-1.rst` records the trial layouts.
 
-| Target | Specification | Release 1.4's layout at 100 MHz | Derivative `vitebsk_csm_sq` | State |
-|---|---|---|---|---|
-| Die | 1.6:1 at most 5,608,200 um²; the slot exactly 2,160.00 x 2,160.00 um (at most 4,665,600 um²) | 2,988.16 x 1,876.80 um | 2,160.00 x 2,160.00 um | met |
-| Pins by edge and order | the slot: lanes west at band heights, output east at the gap, AHB-Lite north, core and test south, each group in release 1.4's order | all on the north and south edges | as specified (floorplan rules script and its eleven bad cases) | met |
-| Setup WNS, func, ss / tt / ff | 0 or better | +0.391 / +2.172 / +2.836 ns | +0.341 / +2.176 / +2.866 ns | met |
-| Setup WNS, shift, ss / tt / ff | 0 or better | +16.099 / +17.224 / +17.688 ns | +15.380 / +16.820 / +17.400 ns | met |
-| Hold WNS, both modes, every corner | at least +0.05 ns (goal) | +0.080 ns (shift, ff) | +0.059 ns (shift, ff); func +0.078 ns at ff | met |
-| Worst path at ss | reported | `out_ready` into the credit count, +0.391 ns | `out_ready` into the credit count, +0.341 ns | reported |
-| Power, workload activity at ss | at most 123.0 / 114.0 mW (goals) | 112.42 mW | 111.24 mW | met |
-| Clock power at ss | at most 10.4 / 9.3 mW (goals) | 9.06 mW | 8.26 mW | met |
-| Cell area | at most 288,000 um² (goal) | 278,894 um² | 271,035 um² | met |
-| Static IR drop | at most 3% a rail | 1.24% (19.9 mV) | 1.25% (20.0 mV), fed at both ends of every met5 strap | met |
-| core_clk insertion / skew at ss | at most 3.5 / 0.6 ns | 3.324 / 0.547 ns (own clock report) | 3.216 / 0.592 ns (own clock report, 8 ps of room) | met |
-| Lane clock insertion / skew at ss | at most 3.0 / 0.5 ns | 1.800 to 1.966 / 0.202 to 0.256 ns | 1.673 to 1.823 / 0.195 to 0.238 ns | met |
-| Clock slew at register pins, tt | at most 150 ps | 105.1 ps | 100.3 ps | met |
-| Registers on port paths | within sign-off's window of the mean | core_clk 0.149 ns (at most 0.5) | core_clk 0.158 ns | met |
-| Gray-bus delay / spread, ss and ff | at most 8.0 / 1.5 ns | 2.159 / 1.201 ns (ss), 0.698 / 0.394 ns (ff) | 2.076 / 0.462 ns (ss), 0.652 / 0.162 ns (ff), every bit one unbuffered wire | met |
-| Global route | no overflow (plan's track count) | no overflow | 3 met1 gcell edges one track over, cleared by detailed routing | missed, listed below |
-| Slew, capacitance and fanout | within limits | no pin over | no pin over | met |
-| Antenna, routing DRC, DRC deck, LVS | clean | pass | pass | met |
-| Scan shift of the final netlist, four-state check | every chain; no unknown control output | 8 chains (325 x 4, 91, 1,118, 1,117, 1,118), pass | the same chains, pass | met |
-| Spare cells | every register within 300 um of a free island, one among the register file's status registers | 42 islands, 714 free, 291.2 um, `ch3r1m` | 37 islands, 629 free, 284.0 um, `region_register_file` | met |
-| Hold cells | padded only under a margin from the measured gap to sign-off | 304 (5 func, 197 shift, 102 margin) | 430 (40 func, 238 shift, 152 margin) | reported |
-| Utilization, floorplan / final | as planned (46% / 55.2%) | 46.18% / 47.34% | 55.22% / 56.46% | met |
-| Bench, gate simulation, coverage, mutants, faults | as release 1.4 | 12 of 12, 24 of 24, 99.7% / 99.2%, 29/30 and 19/20, both caught | the same bench and grade, 24 of 24 on its netlist, both caught | met |
+| Target | Specification or goal | 1.6:1 at 86.4 MHz | 1.6:1 at 100 MHz | Derivative `vitebsk_csm_sq` | State |
+|---|---|---|---|---|---|
+| Setup WNS, func, ss / tt / ff | 0 or better; at 86.4 MHz at least +1.290 ns at ss (goal) | +1.692 / +3.577 / +4.222 ns (release 1.5: +1.451 at ss) | +0.302 / +2.051 / +2.696 ns (+0.391) | +0.355 / +2.055 / +2.730 ns (+0.341) | met |
+| Setup WNS, shift, ss | 0 or better | +21.391 ns | the same | +17.091 ns | met |
+| Hold WNS, both modes, every corner | at least +0.05 ns (goal) | +0.094 ns (shift, ff; +0.080 in release 1.5) | the same | +0.122 ns (shift, ff; +0.059 in release 1.5) | met |
+| Power, workload activity at ss | at most 75.0 / 79.0 / 78.0 mW (goals) | 67.31 mW (103.93) | 70.04 mW (112.42) | 69.48 mW (111.24) | met |
+| Macro power, the fixed 48 mW included | at most 52.0 / 52.5 / 52.5 mW (goals) | 49.47 mW (86.18) | 49.68 mW (92.34) | 49.68 mW | met |
+| Clock power at ss | at most 9.0 / 10.4 / 9.3 mW (goals) | 8.24 mW (7.95) | 9.40 mW (9.06) | 9.13 mW (8.26) | met |
+| Cell area | at most 288,000 um² (goal) | 277,487 um² (278,894) | the same | 274,561 um² (271,035) | met |
+| Static IR drop | at most 3% a rail | 0.68% (1.16%) | 0.68% (1.24%) | 0.70% (1.25%) | met |
+| core_clk insertion / skew at ss, own clock report | at most 3.5 / 0.6 ns; at least 40 ps of room | 3.454 / 0.593 ns, 7 ps of room (0.547 ns) | the same tree | 3.439 / 0.532 ns, 68 ps of room (0.592 ns) | limits met; room missed in the 1.6:1 layout |
+| SRAM pins against the registers' median at ss | within about 0.05 ns at the tree stage | -0.03 to +0.11 ns at the tree stage, -0.12 to +0.06 ns routed | the same | -0.05 to +0.11 / -0.10 to +0.09 ns | reported |
+| Lane clock insertion / skew at ss | at most 3.0 / 0.5 ns | 1.741 to 1.865 / 0.201 to 0.282 ns | the same | 1.758 to 2.119 / 0.200 to 0.240 ns | met |
+| Gray-bus delay / spread, ss | at most 8.0 / 1.5 ns | 3.364 / 0.588 ns (2.159 / 1.201) | the same | 1.996 / 0.374 ns (2.076 / 0.462) | met |
+| Global route | no overflow | 2 met1 gcell edges one track over | the same layout | 3 edges one track over (3) | missed, listed below |
+| Hold cells | padded only under a margin from the measured gap; those no path needs removed | 234: 41 func, 153 shift, 40 margin, none on SRAM inputs (304: 5, 197, 102) | the same | 270: 46 func, 176 shift, 48 margin, none on SRAM inputs (430: 40, 238, 152) | reported |
+| Slew, capacitance, fanout, antenna, routing DRC, DRC deck, LVS | clean | pass | pass | pass | met |
+| Bench, gate simulation, coverage, mutants, faults | 12 runs (21 with the grade's), 24 of 24, no lower than 99.7% / 99.2%, 29 of 30 and 19 of 20 | 21 of 21 bench runs, 24 of 24, 99.7% / 99.2%, 29 of 30 and 19 of 20, both caught | the same | the same netlist | met |
+| Scan chains, four-state check, spares | every chain; no unknown control output; every register within 300 um of a free island | 8 chains, pass; pass; 42 islands, 714 free, 292.1 um | the same | 8 chains, pass; pass; 37 islands, 629 free, 286.0 um | met |
 
-### Release 1.4's layout at both grades
+### Changes from release 1.5
 
-Release 1.4 added a 100 MHz speed grade of `core_clk` (10.0 ns, 0.300 ns
-of setup uncertainty) beside the 86.4 MHz one, with every other clock, port budget and limit as
-before. One layout, closed by the flow at 10.0 ns, serves both grades, and each grade has its own
-sign-off configuration on it: `signoff/vitebsk_csm.toml` (86.4 MHz) and
-`signoff/vitebsk_csm_100.toml` (100 MHz), which share `signoff/vitebsk_csm_common.toml` and the
-functional constraints, whose core period is a variable. The RTL and the function are release
-1.3's (revision 1.2 of the interface specification). Its figures came from commit 5736798, and signoff-8 at 93a4d79 gives the same figures on the same final DEF:
-`make signoff RECORD=1` from a clean checkout with an empty build folder (run `signoff-7`, SIGNOFF
-PASS for both configurations, 29 checks passed each, the goals and both planted faults among
-them, recorded in `runs/signoff.csv` and `runs/signoff-7.rst`), the hand-off and read-back in
-that checkout (run `handoff-6`) and `signoff run --release` on both configurations there (run
-`release-5`), unless a row says otherwise. `runs/speed-1.rst` times release 1.3 at 10.0 ns, before
-any change.
-
-| Target | Specification | 86.4 MHz | 100 MHz | State |
-|---|---|---|---|---|
-| Setup WNS, func, ss / tt / ff | 0 or better; at 86.4 MHz at least +1.290 ns at ss (goal) | +1.451 / +3.685 / +4.246 ns | +0.391 / +2.172 / +2.836 ns | met |
-| Setup WNS, shift, ss / tt / ff | 0 or better | +16.099 / +17.224 / +17.688 ns | the same | met |
-| Hold WNS, both modes, every corner | at least +0.05 ns (goal, both grades) | +0.080 ns (shift, ff); func +0.123 ns at ff | the same | met |
-| Worst path at ss | reported | lane 3's gate enable, +1.451 ns (lane clock) | `out_ready` into the credit count, +0.391 ns | reported |
-| Power, workload activity at ss | at most 106.0 mW / 123.0 mW (goals) | 103.93 mW | 112.42 mW | met |
-| Clock power at ss | at most 9.0 mW / 10.4 mW (goals) | 7.95 mW | 9.06 mW | met |
-| Cell area | at most 288,000 um² (goal, both) | 278,894 um² (277,828 um² in release 1.3) | the same layout | met |
-| Static IR drop | at most 3% a rail | 1.16% (18.6 mV) | 1.24% (19.9 mV) | met |
-| core_clk insertion / skew at ss | at most 3.5 / 0.6 ns, flow target 0.54 ns | 3.324 / 0.547 ns routed (own clock report) | the same tree | met |
-| Lane clock insertion / skew at ss | at most 3.0 / 0.5 ns, flow target 0.45 ns | 1.800 to 1.966 / 0.202 to 0.256 ns | the same | met |
-| Clock slew at register pins, tt | at most 150 ps | 105.1 ps | the same | met |
-| Registers on port paths | within sign-off's window of the mean | core_clk 0.149 ns (at most 0.5) | the same | met |
-| Gray-bus delay / spread, ss and ff | at most 8.0 / 1.5 ns | 2.159 / 1.201 ns (ss), 0.698 / 0.394 ns (ff) | lane clocks, the same | met |
-| line_cycles / latency_cycles | at most 2,000 / 10 | 1,338 / 8 | 1,383 / 7 | met |
-| Bench runs on the locked bench | 12, all passing | 12 pass (`tests/cases`) | 12 pass (`tests/cases/grade100`, model at 10.0 ns) | met |
-| Gate simulation, both netlists | every run | 24 of 24 | 24 of 24 | met |
-| Coverage, lines / branches | 90% / 90%, no lower than release 1.3 | 99.7% / 99.2% | 99.7% / 99.2% | met |
-| Mutants | 26 of 30 and 14 of 20, no lower than release 1.3 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | met |
-| Planted faults | the bench fails | both caught | both caught | met |
-| Clock gates | each drives a tree beneath it, copied only past the plan's span | 93 gates and 5 copies (12 in release 1.3) over 2,301 registers | the same | met |
-| Hold cells | padded only under a margin from the measured gap to sign-off | 304 (307 in release 1.3) | the same | met |
-| Placed standard cells | at most 74,000 | 24,191 placed, 756 of them spare and tie cells; 15,426 synthesized | the same | met |
-| Spare cells | 42 islands, all free, every register within 300 um, one among the register file's status registers | 42 islands, 714 free, every register within 291.2 um, `ch3r1m` among them | the same | met |
-| Outline | 1.6:1, 46% at the floorplan, die at most 5,608,200 um² | 2,988.16 x 1,876.80 um (5,608,179 um²), 46.18% at the floorplan, 47.34% final | the same | met |
-| Pins and their order | as release 1.3 | unchanged (floorplan script and abstract of handoff-6) | the same | met |
-| Slew, capacitance and fanout | within limits | no pin over | no pin over | met |
-| Antenna, routing DRC, DRC deck, LVS | clean | pass | pass | met |
-| Scan shift of the final netlist | every chain | 8 chains (325 x 4, 91, 1,118, 1,117, 1,118), 4,744 flops, pass | the same | met |
-| Four-state reset check | no unknown control output | pass | the same | met |
-
-The synthesized cell count is sign-off's `synth_cells`, the kit's standard cells of the
-synthesized netlist. The synthesis report counts the eight SRAM macros as well (15,434). The SRAM
-has a typical timing view only, derated by 10% at every corner, so every figure on a path through
-an SRAM is an estimate. Power and IR drop rest on the SRAM power that Liberty and the fixed 6 mW
-per macro of sign-off's power settings give, and are estimates too. The fixed part does not follow
-the clock, so the 100 MHz power is 8.2% above the 86.4 MHz figure, not 15.7%.
-
-### Changes from release 1.4
-
-- Each layout is a block of the flow: `flow/blocks/vitebsk_csm` and `flow/blocks/vitebsk_csm_sq`
-  hold the outline, macro rows, pins, regions, spare islands and the settings that differ, and
-  the stage scripts and every shared setting stay in one place. `make ... BLOCK=vitebsk_csm_sq`
-  runs any target on the derivative. The 1.6:1 layout rebuilds byte for byte.
-- The derivative's flow settings switch on three steps that the 1.6:1 layout leaves off: repair
-  buffers join the fence they stand in before each legalization, a guard ties each Gray pointer
-  bit straight to its synchronizer and keeps repair off it (hold repair may pad it and its pads are
-  guarded too), and the ECO stage delays the core-tree leaves that routing left early.
-- The plan's section "Derivative in a square slot" gives the track count per channel and band,
-  the regions, pins, grid, trees, spares, scan, Gray-bus guard and expected timing, and its result.
-  The design review gains DR-40 and DR-41 (the slot's own findings) and DR-42 to DR-48 from a
-  reading of that section, each with its fix. The interface specification gives the derivative's
-  outline and pins by edge, and the integration notes have a section on it.
-- The floorplan rules script holds the derivative to its die, pin edges, order and band heights
-  and its regions, with eleven bad cases in CI, and the 1.6:1 pin order is now checked too. The
-  utilization check reads each layout's planned figure.
-- The sign-off settings of each layout's macro view and supply feed points are in
-  `signoff/vitebsk_csm_layout.toml` and `signoff/vitebsk_csm_sq_layout.toml`.
-- `make handoff BLOCK=vitebsk_csm_sq` writes the derivative's views at the 100 MHz grade, and the
-  hand-off now writes every view before its check judges the reports. `make picture
-  BLOCK=vitebsk_csm_sq` draws the derivative and a map of its global-route congestion.
-
-### Changes in release 1.4
-
-- The functional constraints read the core period as `CORE_PERIOD_NS`, which each configuration
-  sets, with setup uncertainty at 3% of it. The flow sets 10.0 ns in `flow/settings.tcl`;
-  synthesis and every setup repair work at 10.0 ns, to a margin of 0.15 ns. The layout meets
-  the 86.4 MHz grade as it stands.
-- `design_100.json` is the 100 MHz grade's design description, made from `design.json` by
-  `scripts/design_grade.py` (`make design-grade` checks it). Its bench runs read the cases in
-  `tests/cases/grade100`, which the model writes at 10.0 ns (`--period-ns`).
-- The 86.4 MHz case files fail three runs at 10.0 ns, none of them a fault of the design: the
-  pacing and spread cases send lane lines at the 86.4 MHz line time, and ahb's idle repeats no
-  longer move `core_clk` against `hclk` (runs/signoff-7.rst).
-- No RTL changed. Release 1.3 timed at 10.0 ns kept +0.072 ns at ss, and every class of path
-  would keep at least +0.45 ns at zero skew, so none failed on logic depth (run speed-1, plan,
-  Speed grade of 100 MHz). `make speed-classes` sorts a run's endpoints by class with their depth,
-  cell and wire delay and skew.
-- The hand-off carries the functional constraints and port timing of each grade, and one Liberty
-  model per corner read with either grade's constraints; the read-back runs at both periods.
-- CI runs the lock, design and bench checks of both configurations and sign-off's early checks
-  of both.
-- The runs table lost release 1.2's rows of a configuration that main no longer has.
+- `csm_sram` clocks each port through the project's clock gate, enabled by the registered select
+  that drives its chip select, with assertions that every edge reaching a port selects it and
+  every selected edge reaches it. The plan's section "Clock gates on the SRAM clocks" gives the
+  select duty (3.46% of the workload's edges, about 6.0% in steady operation), the expected power
+  and the tree; the design review gains DR-49 to DR-57.
+- The clock tree stage places each SRAM gate beside its pin with a diode, takes the gates' clock
+  pins off the core net for the build and gives each a branch from a trunk net early enough for
+  its length and the gate, padded at the gate's clock pin to the registers' median. Sink clusters
+  are 16 (24 before).
+- The ECO stage pads early leaves in both layouts now, with each buffer timed in place, in two
+  rounds, pads the SRAM pins ahead of its hold repair, removes the hold cells that no path needs
+  at its margin, holds SRAM outputs to 0.7 of their capacitance limit and pads the early bits of
+  each Gray bus. Its hold margin is 0.15 ns, and the lane clocks carry 1.2 ns of setup reserve in
+  the stages after the tree.
+- The goals hold power within 75.0, 79.0 and 78.0 mW and macro power within 52.0, 52.5 and
+  52.5 mW.
+- The clock reports list each SRAM pin against the registers' median, the hold-cell count gives
+  the cells on SRAM input paths, and the clock report's patch case times its good layout on the
+  routed SPEF as a real patch is timed.
 
 ## Earlier releases
 
+Release 1.5 is commit 30bdd40, with figures from commit 93a4d79 (runs `signoff-8`, `handoff-7`,
+`release-6`): the derivative `vitebsk_csm_sq` beside release 1.4's layout.
 Release 1.4 is commit c157e7e, with figures from commit 5736798 (runs `signoff-7`, `handoff-6`,
 `release-5`): a 100 MHz speed grade beside the 86.4 MHz one on one layout.
 Release 1.3 is commit 450b37a, with figures from commit 4505255 (runs `signoff-6`, `handoff-5`,
@@ -226,17 +139,17 @@ grade's constraints: a model written at 11.574 ns differs only in its minimum pe
 when either report shows a fault or a missed limit. `doc/integration.rst` is written for the chip
 team (outline, pins, power, clocks, resets, port timing, constraints by mode with the reason and
 cover of each exception, scan, spares, views). `make read-back` times a test top against the
-abstract and models and against the routed netlist at both periods: they agreed within
-11 ps at ss and 3 ps at ff (run handoff-6, record `runs/handoff-6.rst`). The mean
-`core_clk` arrival at ss that the port budgets count from is 3.01 ns (3.10 ns in release 1.3,
-2.65 ns in release 1.2) and that of `hclk` 1.69 ns (2.17 ns, 1.38 ns); a chip register clocked
-at the port with no tree of its own misses hold on `out_ready` by 1.18 ns at ss.
+abstract and models and against the routed netlist at both periods: they agreed within 7 ps at
+ss and 4 ps at ff (run handoff-8, record `runs/handoff-8.rst`). The mean `core_clk` arrival at ss
+that the port budgets count from is 3.151 ns (3.01 ns in release 1.5) and that of `hclk`
+1.688 ns (1.69 ns); a chip register clocked at the port with no tree of its own misses hold on
+`out_ready` by 1.22 ns at ss.
 
 `make handoff BLOCK=vitebsk_csm_sq` builds the derivative's set in `build/vitebsk_csm_sq/handoff`
 with the same views at the 100 MHz grade only, 18 in all, and `make read-back BLOCK=vitebsk_csm_sq`
-found the models within 4 ps of the routed netlist at ss and 1 ps at ff (run handoff-7). Its mean
-`core_clk` arrival at ss is 2.897 ns and that of `hclk` 1.619 ns. The derivative's GDS cell and
-netlist module keep the name `vitebsk_csm`.
+found the models within 4 ps of the routed netlist at ss and 1 ps at ff (run handoff-8). Its mean
+`core_clk` arrival at ss is 3.171 ns. The derivative's GDS cell and netlist module keep the name
+`vitebsk_csm`.
 
 ## RTL freeze
 
@@ -245,26 +158,29 @@ revision 1.2 of the specification, applied from release 1.2's patches (commit 07
 assertions in the register file for the planted fault that the bench passed (design review,
 DR-28; commit 2bc2302), which left the synthesized netlist byte for byte the same. Release 1.4
 changed no RTL, since no class of path failed on logic depth at 10.0 ns (run speed-1), and
-release 1.5 changed none, since the derivative meets every limit with release 1.4's netlist. A later RTL
+release 1.5 changed none, since the derivative meets every limit with release 1.4's netlist.
+Release 1.6 gates the SRAM clocks in `csm_sram` (commit d208ee0, reason: run power-1's report of
+38.18 mW of SRAM clock-pin power) and corrects that module's assertions (commit 7df6c9b). A later RTL
 change needs a reason from a report, a review or a failing test, and its commit message names
 it. Coverage runs in CI.
 
 ## Closed and open
 
 Closed: the specification and review table, the store's protocol models, the reference model
-and the twelve bench runs on the locked bench, the RTL of every unit at full size, the
-constraints of both modes, the flow from synthesis to GDS with a scripted ECO stage on the fixed
-outline, the gated clock trees against skew targets a tenth inside their limits, the hold and
-setup margins derived from measured gaps, the power, area, setup and hold goals, the spare-cell
-islands with their plan and integration notes, the ECO stage and the checks that read a patch
-list with their bad cases, the hand-off set with the constraints of both grades, the whole
-sign-off of release 1.4's layout at both grades and of the derivative in the square slot (SIGNOFF
-PASS three times) with the release runs, the derivative's plan, floorplan rules, layout and
-hand-off, the cause of the lane gate enables' lost setup (run gate-1), the
-100 MHz grade's cases written by the model at 10.0 ns, and the project's own checks (Gray buses, clock trees with the sinks
-behind gates, scan shift, four-state reset, utilization, floorplan rules, spare cells, power and
-area by class, the grade's design description, the class report), each seen failing on its bad
-case. The proofs in `formal/` (`make proofs`,
+and the twelve bench runs on the locked bench, the RTL of every unit at full size with the SRAM
+clocks gated by their selects, the constraints of both modes, the flow from synthesis to GDS with
+a scripted ECO stage on the fixed outline, the gated clock trees against skew targets a tenth
+inside their limits with the SRAM gates balanced at the SRAM pins, the hold and setup margins
+derived from measured gaps, the power, macro power, clock power, area, setup and hold goals, the
+spare-cell islands with their plan and integration notes, the ECO stage and the checks that read
+a patch list with their bad cases, the hand-off set of both layouts, the whole sign-off of both
+layouts and three configurations (SIGNOFF PASS three times) with the release runs, the cause of
+the derivative's Gray-bus spread, the hold cells recounted by kind with those no path needs
+removed, the 100 MHz grade's cases written by the model at 10.0 ns, and the project's own checks
+(Gray buses, clock trees with the sinks behind gates and the SRAM pins against the median, scan
+shift, four-state reset, utilization, floorplan rules, spare cells, power and area by class, the
+grade's design description, the class report), each seen failing on its bad case, all of them
+passing for both layouts with `make checks-cases`. The proofs in `formal/` (`make proofs`,
 outside CI) show that the surviving framer mutant changes no output in functional mode and that
 the elastic buffer pointers change one bit per edge.
 
@@ -272,36 +188,42 @@ Nothing is open in `tb/pending`.
 
 Open, each listed with its reason:
 
-- Global route of the derivative leaves 3 gcell edges one track over on met1, at the pacer's west
-  edge and at the south-west corner of `u_store2.u_bank0`'s halo, where a gcell keeps 5 tracks
-  for 6 nets. The plan covers its findings DR-40 to DR-42 with a global route without overflow.
-  A street of 10, 20 and 40 um between channel 2 and the pacer and the framer's output registers
-  kept in their region brought it from 8 edges to between 1 and 3, and two of those trials broke
-  the core tree's skew target; detailed routing clears every one with no violation, and sign-off's
-  routing check passes.
-- `make checks-cases BLOCK=vitebsk_csm_sq` fails in `clock-report-patch-case`: its "good" patched
-  layout, a spare flop on a leaf of the core tree timed on the final DEF without wires, reads a
-  core skew of 0.694 ns. Every other case of the derivative is rejected as expected; the case
-  runs outside CI and sign-off, and the 1.6:1 layout's cases pass.
+- The 1.6:1 core tree keeps 7 ps of room to the 0.6 ns skew limit at ss (0.593 ns, own clock
+  report), where 40 ps was asked; the derivative keeps 68 ps. The ECO stage pads early leaves in
+  two rounds, but the smallest buffer adds 0.26 to 0.28 ns at ss, more than many early leaves lie
+  below the latest, and routing each round moves leaves by up to 0.07 ns; over the last trials
+  the figure moved between 0.558 and 0.605 ns with changes that touched no tree setting (run
+  sram-1).
+- Global route leaves 2 gcell edges one track over in the 1.6:1 layout and 3 in the derivative,
+  all with free tracks, in the gcell rows that the row-1 SRAMs' bottom edges leave a 1.1 um strip
+  under the halo and, in the derivative, in the pacer region above channel 2. Four trials of the
+  router's capacity settings did not clear them (run sram-1); detailed routing clears every one
+  with no violation, and sign-off's routing check passes.
 
 Known weaknesses, none of them a failing check:
 
-- The derivative's core tree keeps 8 ps of room to the 0.6 ns skew limit at ss (own clock report),
-  after the ECO stage delays 112 early leaves on the extracted wires (run square-1). A change that
-  moves any tree cell, a metal-only fix that adds a register among them, needs the tree looked at
-  again.
-- The derivative needs 430 hold cells (304 in the 1.6:1 layout), 152 of them needed by no path at
-  the margin, and its worst hold is +0.059 ns, 9 ps above the goal, in shift mode at ff.
-- The derivative's Gray-bus spread is 0.462 ns at ss on lane 0's write pointer, where the plan
-  expected under 0.3 ns; bit 2 arrives 0.41 ns before the other three and the cause was not traced.
-  The 1.6:1 layout keeps release 1.4's flow, without the guard.
+- On the routed layouts the SRAM clock pins lie from 0.118 ns before to 0.094 ns after the
+  registers' median at ss, where the tree stage held them within about 0.1 ns: a pin less early
+  than the 0.26 ns that the smallest buffer adds is left as it is.
+- 40 hold cells in the 1.6:1 layout and 48 in the derivative are needed by no path at the flow's
+  0.12 ns margin in sign-off's timing. They are needed at the ECO stage's 0.15 ns, which the gap
+  measured in release 1.6's trials sets, so they stay; the ECO stage removed 46 and 55 cells that
+  no path needed at 0.15 ns. None lies on an SRAM input path.
+- The Gray-bus spread comes from the hold repair, which pads each pointer bit to its own need in
+  shift mode, where the core leaves come about 0.28 ns after the lane leaves at ff (plan, Clock
+  gates on the SRAM clocks, Result). The ECO stage pads the early bits of each bus afterwards,
+  which took lane 2's read pointer in the 1.6:1 layout from 2.230 ns to 0.374 ns of spread; the
+  worst is now 0.588 ns (lane 3's read pointer). The 1.6:1 layout keeps its Gray-bus guard off.
+- The SRAM gate assertions accept a gated clock that misses the last selected edge of a burst
+  when the select falls in the same cycle, since a reset in the low phase gives the same picture;
+  every selected edge within a burst, and every edge that reaches a port, is checked. With the
+  write gate enabled by the read select they fail 16 times on the workload.
+- The SRAMs' power follows the workload's select duty (3.46% of edges). With 720-line frames of
+  2,000-cycle lines each port is selected on about 6.0% of edges, and the SRAMs' Liberty part
+  would be about 2.4 mW at 86.4 MHz instead of 1.47 mW.
 - The derivative needs the chip to feed both ends of every met5 strap, across the west and east
   margins beside the link PHYs and the timing controller. A feed from one edge was not analyzed.
 
-- The 1.6:1 core tree has little room. Its routed skew of 0.547 ns at ss lies 53 ps inside the 0.6 ns
-  limit (65 ps in release 1.3) and its insertion of 3.324 ns 176 ps inside 3.5 ns. Sign-off's
-  own skew figure, over every clock pin, reads 0.582 ns. The skew depends on the placement, so a
-  change elsewhere may need the trees looked at again.
 - The worst path of the 100 MHz grade, `out_ready` into the framer's credit count, keeps
   +0.391 ns at ss; its credit register is clocked 0.22 ns before the mean arrival that the input
   delay counts from. Moving the count off the `out_ready` path in the RTL stays the fallback.
@@ -314,21 +236,12 @@ Known weaknesses, none of them a failing check:
   the window accepts either outcome, and the case passes with 16 held cuts. At 9.6 and 10.4 ns
   the same case passed with one and with eight held cuts. A bench that can shift the core clock's
   phase would test it without coincident edges; the bench is locked.
-- In the 1.6:1 layout the Gray read pointer of lane 3 has a spread of 1.201 ns at ss (0.671 ns
-  worst in release 1.3), 0.3 ns inside the 1.5 ns limit, and its flow keeps the Gray-bus guard off
-  so that the layout stays as released.
-- 102 of the 304 hold cells are needed by no path at the 0.12 ns margin in sign-off's timing
-  (151 of 307 in release 1.3), most of them from the repair after the clock tree, on placement
-  estimates. The flow times output holds of `hrdata` in shift mode about 0.16 ns worse than
-  sign-off.
 - The flow's own antenna check did not see the side-area fault on an SRAM clock pin's met3 branch
   that sign-off's found in a first clean run of release 1.3; the diodes beside the SRAM clock
   pins cure that one case, and nothing in the flow checks side-area ratios.
 - The oversized cells off the clock tree that run power-1 found (timing repair buffers, resized
   cells, port buffers) were not made smaller beyond what the flow's power recovery took; the
   plan, Power and area recovery, gives the reason for each class.
-- The SRAMs' clock pins draw 38.3 mW of the 103.9 mW at 86.4 MHz, on every edge whether selected or not;
-  only an RTL clock gate per macro could recover it, and it is left for a later release.
 - The spare-cell report judges the reach from registers to islands, not the distance of a tap
   from its driver, which the plan now bounds as well (DR-23).
 - The equivalence proof in CI covers the placed netlist with `scan_en` held low; scan paths rest
