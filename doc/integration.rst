@@ -399,8 +399,8 @@ The block has two modes. Every exception below has its reason written above
 it in the block's constraints, and the hand-off carries each mode as the
 timer resolved it. Neither mode has clock groups, multicycle paths or a
 blanket false path. The crossing check, the timing and the electrical checks
-named as covers passed in the whole sign-off signoff-7, at both grades. The
-Gray-bus report is that of handoff-6, and the bench runs are the top-level
+named as covers passed in the whole sign-off signoff-9, at both grades and in
+the derivative. The Gray-bus report is that of handoff-8, and the bench runs are the top-level
 bench's. The functional constraints take the core period as
 ``CORE_PERIOD_NS`` (11.574 or 10.0), with setup uncertainty at 3% of it
 (0.348 or 0.300 ns), and nothing else in them depends on the grade.
@@ -634,14 +634,14 @@ arrays.
      - 1,118, 1,117, 1,118
 
 The chains hold all 4,744 flops of revision 1.2, ``ERROR.word_drop``'s among
-them, and no spare flop (scan chain report of run signoff-7).
+them, and no spare flop (scan chain report of run signoff-9).
 The chip connects each ``scan_in`` and ``scan_out`` to its test controller,
 drives ``scan_clk``, ``scan_en`` and ``test_mode`` from it, and holds
 ``test_mode`` and ``scan_en`` low in functional operation. In the flow's
-final timing report of signoff-7's layout, shift mode leaves 16.159 ns of
-setup slack and 0.473 ns of hold slack at ss, and 17.721 ns and 0.112 ns at
-ff; sign-off reads +0.080 ns of hold at ff. The scan shift simulation passed
-on every chain of commit 5736798's final netlist (run signoff-7).
+final timing report of signoff-9's 1.6:1 layout, shift mode leaves 16.244 ns
+of setup slack and 0.260 ns of hold slack at ss, and 17.725 ns and 0.112 ns
+at ff; sign-off reads +0.094 ns of hold at ff. The scan shift simulation passed
+on every chain of commit 3aa7378's final netlists, both layouts (run signoff-9).
 
 Shift mode times the functional data pins too, because the scan flops'
 hold checks on D have no condition in the kit's Liberty, and with every
@@ -661,7 +661,7 @@ has the same 17 spares and one ``conb_1`` tie cell, 211.5 um² in three rows
 of about 45 x 8 um. Every spare input is tied to the island's tie cell
 through one net from its low output, and every spare output is open. The
 spares are fixed in place, lie on no clock tree and no scan chain, and take
-part in no timing path. All of them are free in releases 1.3 and 1.4; release 1.2
+part in no timing path. All of them are free in releases 1.3 to 1.6; release 1.2
 used 12 (see ECO of release 1.2). The Vitebsk-CSM implementation plan, Spare cells,
 derives the mix, the count and the places.
 
@@ -747,7 +747,7 @@ over the outline, the macros and the lane bands, with their names.
 
 The x and y figures are the mean of the lower-left corners of the island's
 cells. Every register lies within 300 um of an island centre, counted along
-x and y (291.2 um at most in the spare-cell report of run signoff-7).
+x and y (292.1 um at most in the spare-cell report of run signoff-9).
 
 Connecting a spare
 ~~~~~~~~~~~~~~~~~~
@@ -1159,7 +1159,7 @@ The derivative holds 37 islands with the mix of ``vitebsk_csm``, 629 spares
 and 37 tie cells, on a grid of the channels and bands
 (``chNr1c``, ``chNr2c``, ``chNnorth``, ``chNgap``, ``chNsouth``,
 ``northN``, ``gapN``, ``southN``) and ``region_register_file`` among the
-register file's status registers. All of them are free, and every register lies within 284.0 um of an island (spare-cell report of signoff-8).
+register file's status registers. All of them are free, and every register lies within 286.0 um of an island (spare-cell report of signoff-9).
 
 Views
 ~~~~~
