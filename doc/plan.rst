@@ -427,8 +427,8 @@ tree also has less skew. The clock tree stage stops when a tree misses its
 target. With the gated trees the core tree has less room than before: in the
 trial layouts it met its target at 0.47 to 0.53 ns, missed it at 0.55 to
 0.72 ns before the SRAM branches were changed, and routing added up to
-0.16 ns, which the padding of the far SRAM pins on the extracted wires takes
-back in part (run power-2).
+0.16 ns, which the padding on the extracted wires took back in part in
+release 1.3 (run power-2).
 
 Crossings
 ---------
@@ -2267,14 +2267,18 @@ land near the registers' median, not the gate's clock pin. The gate at one
 SRAM pin adds about 0.3 ns at ss. The tree stage therefore takes each SRAM
 gate's clock pin off the core net before the build, as release 1.5 took the
 SRAM pins, and after the build gives each gate a branch of its own from a
-trunk net (the release 1.5 branch: ``clkbuf_1`` on the trunk, ``clkbuf_8``
-beside it, ``clkbuf_4`` beside the gate) whose output is at least 1.35 ns,
-the branch's 1.0 ns and the gate's delay, ahead of the registers' median.
-No gate joins a leaf net, which would put its SRAM pin about 0.3 ns late.
-Delay cells at the gate's clock pin then bring the SRAM pin within 0.05 ns
-of the median at ss, and the ECO stage repeats that padding on the
-extracted wires, measured at the SRAM pin and placed at the gate's clock
-pin, so that the gate still drives the SRAM pin alone. The flow's clock
+trunk net (the release 1.5 branch: ``clkbuf_1`` on the trunk, or a
+``clkinv_1`` on a net of the falling edge, ``clkbuf_8`` beside it, or a
+``clkbuf_16`` for a branch over 1,200 um, and ``clkbuf_4`` beside the gate).
+The nearest trunk net serves whose output leads the registers' median by
+0.8 ns for the branch, 0.35 ns for the gate and 0.6 ns a millimetre of
+branch (design review, DR-50). No gate joins a leaf net, which would put
+its SRAM pin about 0.3 ns late. Delay cells at the gate's clock pin then
+bring the SRAM pin within 0.05 ns of the median at ss. The ECO stage
+repeats that padding on the extracted wires ahead of its hold repair, each
+cell timed in place and kept only where the pin stays within 0.05 ns past
+the median, measured at the SRAM pin and placed at the gate's clock pin, so
+that the gate still drives the SRAM pin alone (DR-51). The flow's clock
 report and the project's clock report list each SRAM pin's arrival against
 the registers' median, at the tree stage and on the routed layout.
 
@@ -2319,8 +2323,9 @@ The new trees reopen four items of release 1.5:
 - The hold cells that no path needs at the margin (102 and 152 in release
   1.5) are counted again. The ECO stage removes, on the extracted wires,
   each hold cell whose worst hold slack less its own delay is at least the
-  ECO stage's hold margin (0.11 ns) in both modes, ahead of the last hold
+  ECO stage's hold margin in both modes, ahead of the last hold
   repair, which pads again any path that then falls under the margin.
+  The ECO stage's margin became 0.15 ns (Result).
   Sign-off then shows whether every hold stays at +0.05 ns or better.
 
 Expected figures
@@ -2331,7 +2336,7 @@ Expected figures
   within about 0.08 ns on the routed layout; core skew at most 0.56 ns at
   ss in both layouts, insertion near release 1.5's 3.2 to 3.3 ns.
 - Setup at ss: the classes of release 1.5 within a few tens of picoseconds
-  (+1.290 ns or better at 86.4 MHz), the enable paths about +8.5 ns at
+  (+1.290 ns or better at 86.4 MHz), the enable paths about +8.3 ns at
   10.0 ns.
 - Hold at least +0.05 ns everywhere, the enables about +0.3 ns at ff.
 - Cell area up by the 16 gates and about 50 clock cells, about 1,000 um²,
@@ -2341,23 +2346,35 @@ Result
 ~~~~~~
 
 Run sram-1 records the trials and run signoff-9 the signed-off layouts. The
-tree stage put every SRAM pin within -0.04 to +0.08 ns of the registers'
+tree stage put every SRAM pin within -0.045 to +0.114 ns of the registers'
 median at ss once the tap's lead followed the branch length, and the
 branches came within 0.15 ns of that lead. The gated netlist placed both
 layouts anew, and with release 1.5's clusters of 24 sinks the 1.6:1 core
-tree came 0.34 ns deeper, over the 3.5 ns insertion limit. Clusters of 16
-gave 3.26 ns and a skew of 0.485 ns at the tree stage, and the derivative
-3.43 / 0.50 ns.
+tree's median came 0.34 ns later than release 1.5's and its insertion
+reached 3.664 ns, over the 3.5 ns limit. Clusters of 16 gave 3.26 ns and a
+skew of 0.485 ns at the tree stage, and the derivative 3.43 / 0.50 ns.
+Routed, the insertion is 3.454 ns and 3.439 ns.
+
+Power came out as expected: 67.31 mW at 86.4 MHz, 70.04 mW at 100 MHz and
+69.48 mW in the derivative, with the SRAMs' Liberty part at 1.47 and
+1.68 mW. The clock network took 8.24, 9.40 and 9.13 mW, the derivative's
+0.3 mW above the expected range and 0.17 mW under its goal, since the 16
+branches and their delay cells draw 0.69 to 0.80 mW (92 and 111 cells, not
+the 50 expected). The SRAM read capture gained 0.18 ns (+1.998 ns at
+10.0 ns), and the 1.6:1 layout's worst path at 100 MHz lost 0.09 ns
+(+0.302 ns, store 3's issue into the pacer). The enables of the SRAM gates
+keep over +2.5 ns at 10.0 ns.
 
 Routing moved the trees as in the derivative of release 1.5, so the ECO
 stage pads early leaves in both layouts now, each buffer timed in place,
 in two rounds. The smallest buffer adds 0.26 to 0.28 ns at ss before a leaf
 or a gate, which is more than many early leaves lie below the latest, and
-routing each round moves leaves by up to 0.07 ns. The 1.6:1 layout came to
+routing each round moves leaves by up to 0.07 ns (runs sram-1 and
+signoff-9). The 1.6:1 layout came to
 a core skew of 0.593 ns, 7 ps inside the limit and not the 40 ps aimed at,
 and the derivative to 0.532 ns, 68 ps. On the routed layouts the SRAM pins
-lie 0.12 ns before to 0.09 ns after the median: a pin less than 0.26 ns
-early cannot be padded.
+lie 0.118 ns before to 0.094 ns after the median: a pin less than 0.26 ns
+early cannot be padded, since no delay cell adds less at ss.
 
 The first sign-off checks of the routed layouts found three faults that the
 plan had not foreseen. A lane gate enable kept only +1.03 ns at ss against

@@ -127,6 +127,20 @@ which touched no tree setting, because the second round's routing and the
 changes' own moves shift leaves by up to 0.07 ns while the smallest
 padding step is 0.26 ns. The 40 ps of room is not met in the 1.6:1 layout.
 
+Gray buses
+----------
+
+``make gray-report`` on the layouts of the three changes above failed in the
+1.6:1 layout: lane 2's read pointer reached a spread of 2.230 ns at ss
+(bits at 3.364, 1.208, 1.132 and 1.755 ns), over the 1.5 ns limit, with the
+hold margin at 0.15 ns. The hold repair had padded bit 0 far more than the
+others in shift mode, the cause also found in release 1.5's derivative
+(plan, Clock gates on the SRAM clocks, Result). The ECO stage's second
+round now pads the early bits of each bus at the synchronizer's D pin,
+each cell timed in place: 8 delay cells in the 1.6:1 layout, after which
+that bus has 0.405 ns and the worst bus 0.588 ns at ss; none in the
+derivative. No other figure moved.
+
 Global route
 ------------
 
