@@ -232,6 +232,12 @@ Gray buses, utilization, routing
      - 0.68% at 86.4 MHz and 100 MHz (1.16%, 1.24%)
      - 0.70% (1.25%)
 
+Each SRAM gate lies within 22 um of its pin's diode, measured between the
+cells' origins, but three: ``u_store3.u_bank0.u_read_gate`` in the 1.6:1
+layout (130 um) and the write gates of ``u_store0.u_bank0`` and
+``u_store3.u_bank0`` in the derivative (62 and 48 um). Each drives its SRAM
+pin and diode alone.
+
 What was not run
 ----------------
 

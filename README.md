@@ -27,7 +27,7 @@ and supply checks, the floorplan and scan rules script and its bad case, the equ
 of the placed netlist against the RTL, and sign-off's early checks of both grades on the placed
 DEF, and for the derivative its lock and design checks, its flow through placement, its floorplan
 rules script with its bad cases, the equivalence proof of its placed netlist and sign-off's
-early checks on its placed DEF. It took 6 minutes 37 seconds at commit 8aab5ba. The bench's case files in `tests/cases/` are made by
+early checks on its placed DEF. It took 6 minutes 7 seconds at commit cc89cae. The bench's case files in `tests/cases/` are made by
 `python3 model/gen_cases.py`, and those of the 100 MHz grade in `tests/cases/grade100/` by
 `python3 model/gen_cases.py --period-ns 10.0 --out tests/cases/grade100`.
 
@@ -194,6 +194,13 @@ Open, each listed with its reason:
   below the latest, and routing each round moves leaves by up to 0.07 ns; over the last trials
   the figure moved between 0.558 and 0.605 ns with changes that touched no tree setting (run
   sram-1).
+- Each SRAM gate stands within 22 um of its SRAM clock pin (gate and pin diode, Manhattan) but
+  three: `u_store3.u_bank0.u_read_gate` in the 1.6:1 layout at 130 um, and the write gates of
+  `u_store0.u_bank0` and `u_store3.u_bank0` in the derivative at 62 and 48 um, where about 50 um
+  was asked. The tree stage puts each gate just outside the halo beside its pin; beside `clk1`
+  the legalizer moved it out of the channel-mouth blockage. Each gate still drives its pin alone,
+  and its branch is padded to the SRAM pin, so the timing counts the longer net; a fix would place
+  those gates along the free edge of the blockage.
 - Global route leaves 2 gcell edges one track over in the 1.6:1 layout and 3 in the derivative,
   all with free tracks, in the gcell rows that the row-1 SRAMs' bottom edges leave a 1.1 um strip
   under the halo and, in the derivative, in the pacer region above channel 2. Four trials of the
