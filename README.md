@@ -82,6 +82,7 @@ row says otherwise. `runs/sram-1.rst` records the trial layouts.
 | Static IR drop | at most 3% a rail | 0.68% (1.16%) | 0.68% (1.24%) | 0.70% (1.25%) | met |
 | core_clk insertion / skew at ss, own clock report | at most 3.5 / 0.6 ns; at least 40 ps of room | 3.454 / 0.593 ns, 7 ps of room (0.547 ns) | the same tree | 3.439 / 0.532 ns, 68 ps of room (0.592 ns) | limits met; room missed in the 1.6:1 layout |
 | SRAM pins against the registers' median at ss | within about 0.05 ns at the tree stage | -0.03 to +0.11 ns at the tree stage, -0.12 to +0.06 ns routed | the same | -0.05 to +0.11 / -0.10 to +0.09 ns | reported |
+| SRAM clock gates | one a pin, within about 50 um, driving it alone | 16, each alone; 15 within 22 um, one at 130 um | the same | 16, each alone; 14 within 22 um, two at 62 and 48 um | missed for three, listed below |
 | Lane clock insertion / skew at ss | at most 3.0 / 0.5 ns | 1.741 to 1.865 / 0.201 to 0.282 ns | the same | 1.758 to 2.119 / 0.200 to 0.240 ns | met |
 | Gray-bus delay / spread, ss | at most 8.0 / 1.5 ns | 3.364 / 0.588 ns (2.159 / 1.201) | the same | 1.996 / 0.374 ns (2.076 / 0.462) | met |
 | Global route | no overflow | 2 met1 gcell edges one track over | the same layout | 3 edges one track over (3) | missed, listed below |
