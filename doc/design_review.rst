@@ -24,7 +24,8 @@ before the layout that was signed off, which added DR-42 to DR-48. The plan's
 section on the clock gates of the SRAM clocks carries the item of its own
 review (DR-49), and was read by a reader who had no part in it, against the
 specification, the limits and the configurations, after the RTL change and
-before the first trial layout, which added DR-50 to DR-57. Every fix
+while the first trial layouts ran, which added DR-50 to DR-57; a second
+reading of the revised section checked their fixes. Every fix
 below is now in the Vitebsk-CSM implementation plan, the Vitebsk-CSM interface
 specification, the Vitebsk-CSM integration notes or, for DR-28, the RTL's
 assertions.
