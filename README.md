@@ -31,9 +31,9 @@ early checks on its placed DEF. It took 6 minutes 7 seconds at commit cc89cae. T
 `python3 model/gen_cases.py`, and those of the 100 MHz grade in `tests/cases/grade100/` by
 `python3 model/gen_cases.py --period-ns 10.0 --out tests/cases/grade100`.
 
-Other targets: `make layout` (synthesis to GDS and final timing, about 2 minutes on 8 threads),
+Other targets: `make layout` (synthesis to GDS and final timing, about 10 minutes on 8 threads),
 `make signoff` (both layouts, the whole sign-off of all three configurations and the project's
-own checks of both layouts, about 57 minutes;
+own checks of both layouts, about 52 minutes;
 `RECORD=1` renews `runs/signoff.csv`), `make handoff` and `make read-back` (the hand-off set),
 `make checks` and `make checks-cases` (the project's own checks and their bad inputs, about 3
 minutes, the ECO stage's and the patch-list checks' cases among them), `make speed-classes`
