@@ -55,7 +55,7 @@ SymbiYosys with Yices. The block is flat, so there is no flat timing across a hi
 
 ## Release 1.6
 
-This is release 1.6 of the block, released with the commit that records its release runs
+This is release 1.6 of the block, released at commit 3104d24, which records its release runs
 (`runs/release-7.rst`: SIGNOFF PASS for all three configurations, 30 checks each, record 17 of
 17). It gates each of the 16 SRAM clock pins with its port's
 select, so that a port is clocked only on the edges that select it, and lays out both layouts
