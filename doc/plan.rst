@@ -2403,3 +2403,238 @@ and 3 in the derivative, in the gcell rows that the row-1 SRAMs' bottom
 edges leave a 1.1 um strip under the halo and, in the derivative, in the
 pacer region above channel 2 (run sram-1). Detailed routing clears them
 with no violation. The edges stay listed.
+
+Core clock trees with margin
+----------------------------
+
+Release 1.6 signs off with the core tree at the edge of both clock limits.
+By the project's clock report on the routed layouts at ss (run signoff-9)
+the 1.6:1 tree reaches its sinks between 2.862 and 3.454 ns, 7 ps inside
+the 0.6 ns skew limit and 46 ps inside the 3.5 ns insertion limit, and the
+derivative's between 2.907 and 3.439 ns (68 ps and 61 ps). A metal-only fix
+that touches a leaf net, or a spare cell wired in beside one, could break a
+limit. Release 1.7 rebuilds the core trees of both layouts and changes
+nothing else: RTL, netlist, outlines, pins, regions, macros, spare islands
+and chains stay as in release 1.6. The targets, by the project's clock
+report on the routed layouts at ss with derates, are the same in both
+layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - ``core_clk`` insertion, the 16 SRAM clock pins counted
+     - at most 3.20 ns
+   * - ``core_clk`` skew, the 16 SRAM clock pins counted
+     - at most 0.50 ns
+   * - Each SRAM clock pin against the registers' median late arrival
+     - within 0.08 ns
+   * - Each lane tree
+     - within 3.0 / 0.5 ns and no worse than release 1.6
+   * - Global-route overflow
+     - none
+   * - Each SRAM clock gate to its pin
+     - within 50 um, driving it alone
+
+Every figure below is a late arrival at ss with the 5% derate, as the
+clock report counts it, from the tree stage's placement estimate unless
+said otherwise.
+
+Where the time goes in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core tree of release 1.6 is one builder tree from the core mux with the
+59 register gates as sinks. The builder balanced every ungated register
+against the gated ones, which sit a gate and a two-level tree deeper, so an
+ungated register passes up to four added buffer levels. On the routed
+layouts of signoff-9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, sink
+     - Arrival
+     - Mux
+     - Tree
+     - Trims
+     - Branch, gate
+     - Leaf
+   * - 1.6:1, earliest (``u_store1.issue_bank_q``)
+     - 3.163
+     - 0.424
+     - 2.385 (7 levels)
+     -
+     -
+     - 0.354
+   * - 1.6:1, latest (``u_lane0_rx.word_data_q[22]``)
+     - 3.455
+     - 0.424
+     - 2.292 (7 levels)
+     - 0.423 (two ECO leaf buffers)
+     -
+     - 0.316
+   * - Derivative, earliest (SRAM ``u_store0.u_bank1`` ``clk0``)
+     - 3.213
+     - 0.554
+     - 1.478 (5 levels)
+     - 0.181
+     - 0.674, 0.325
+     -
+   * - Derivative, latest (``u_pacer.fullness_q[4][17]``)
+     - 3.439
+     - 0.554
+     - 2.495 (7 levels)
+     -
+     -
+     - 0.384
+
+The clock buffers at the lower levels spend 0.35 to 0.45 ns a level against
+0.2 to 0.3 ns for an inverter level, and the ECO stage's smallest leaf
+buffer adds 0.19 to 0.28 ns, more than most early leaves lie below the
+latest.
+
+Insertion budget (design review, DR-58)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget follows the Liberty tables with each driver's load, wire
+included, as the flow's estimate prices it. The core mux (``mux2_2``) takes
+0.44 to 0.56 ns with the tree's first inverter on its output. A
+``clkinv_16`` that drives 300 to 900 um of met3 and met4 wire and two to
+four inverter inputs of 20 to 38 fF takes 0.21 to 0.49 ns, 0.26 ns on
+average, and a leaf ``clkinv_8`` or ``clkinv_16`` with 12 to 17 registers
+0.15 to 0.20 ns. A register tree of inverters alone, with no gates in it,
+then needs eight levels to 2,288 ungated registers in clusters of 16:
+
+- 1.6:1: mux 0.555, seven tree levels 2.051, leaf 0.199, the median
+  register at 2.805 ns (tree-stage trial on release 1.6's placement).
+- Derivative: mux 0.441, seven tree levels 2.307, leaf 0.193, at 2.943 ns
+  with clusters of 24. Clusters of 16 gave ten levels and 3.08 ns on this
+  outline, and 24 in the 1.6:1 outline 3.10 ns, so each block's settings
+  name its own cluster size.
+
+A register gate with its tree beneath takes 0.28 to 0.96 ns at ss (0.65 to
+0.81 ns for the queue gates, 0.95 ns for the shadow register's). Fed from
+the register tree's second level through a tap, a gated register comes to
+the same arrival: in the 1.6:1 trial mux 0.555, tree 0.774, tap 0.466,
+trim 0.260, gate 0.388, subtree 0.247, leaf 0.182, 2.875 ns. Insertion is
+then about 2.9 to 3.0 ns in both layouts, 0.2 to 0.3 ns inside 3.20 ns.
+
+Skew budget (design review, DR-59)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The report's skew is the latest late arrival less the earliest early one,
+1.05 L - 0.95 E = 0.1 L + 0.95 (L - E) for arrivals L and E without derates. At
+2.85 ns of insertion without derates the derates take 0.29 ns of the 0.50 ns, so
+the routed tree's own spread must stay within 0.22 ns. Routing moved the
+skew by -0.01 to +0.13 ns in earlier releases, so the tree stage aims at
+about 0.36 to 0.40 ns in the report's count and stops the flow above
+0.45 ns. The trims below are timed on the estimate, and the ECO stage pads
+on the extracted wires what routing left early.
+
+Register tree, gate taps and trims (design review, DR-60)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage (``flow/core_trunk.tcl``, ``flow/core_feeds.tcl``) works in
+these steps, every set found by query:
+
+1. The lane and fabric trees are built first from their sources, with the
+   core registers held off the core net, and come out as in release 1.6.
+2. The core gates leave the core net, and the builder makes the register
+   tree from the core mux, inverters alone, for the ungated registers.
+3. The builder makes the tree beneath each gate, and a clock of the
+   stage's own on the gates' clock pins times each gate's latency beneath.
+4. Gates that stand within 600 um of each other, latency counted as 1 um a
+   picosecond, form a group. The group with the least time to spare
+   chooses first, and its tap, a ``clkbuf_8`` (a ``clkbuf_16`` beyond
+   800 um of wire), stands at the pin of the rising register-tree net that
+   reaches the group first, a wire counted as 0.3 ns a millimetre. A net
+   takes 14 taps at most: gates hung straight on the tree, or a tap on
+   every net, slowed the registers beneath by up to 0.26 ns.
+5. Delay cells then bring each group and each gate to the ungated
+   registers' median: at a tap's input for its latest gate, and at a gate's
+   clock pin for the rest, each the cell whose added delay comes nearest
+   the shortfall, tried in place. A trim changes its net's load, and with
+   it the median, so a feed that comes more than 0.1 ns late later loses
+   its last trim.
+6. A delay cell adds at least 0.18 ns, so a gate still more than 15 ps off
+   the median tries ``sdlclkp_2`` and ``sdlclkp_4`` and the sizes of the
+   first inverter beneath it, steps of 0.02 to 0.1 ns, within its tree's
+   register slew.
+
+Run clock-2's hand-built trunk fed eight taps from a hub and left the
+builder's tap trees (0.89 to 2.09 ns) unbalanced. Here the registers'
+tree is one balanced build, and only the gates, whose latency is measured
+first, are placed against it. A trunk of the gates' own from the core mux
+reached the gates' middle 0.5 ns after the register tree's first level, and
+a binary trunk of inverters to 32 register taps left the taps 2.78 to
+3.40 ns out, both later than the builder's tree, and neither is used
+(run clock-4).
+
+Clock power (design review, DR-61)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By the flow's power report at the tree stage on the workload (``make
+flow-power STAGE=cts``), release 1.6's trees take 7.743 mW (1.6:1) and
+7.893 mW (derivative). The derivative's sign-off figure was 9.13 mW against
+its 9.3 mW goal, so its tree-stage budget is release 1.6's figure plus
+0.1 mW, about 8.0 mW, and the 1.6:1 tree's the same rule, about 7.85 mW.
+The register tree drops the added buffer levels, and the taps (about 20),
+trims (40 to 50 cells, each before a single input) and SRAM branches are
+counted in that figure. The trials came to 7.696 and 7.957 mW.
+
+SRAM pins (design review, DR-62)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM gate keeps its branch (small tap on a tree net, wire driver, pin
+driver) and drives its pin alone. The branch's source is the tree net that
+leads the registers' median least among those early enough, a millimetre
+costed as 0.5 ns of lead, with a lead of 1.0 ns and 0.4 ns a millimetre
+(the trial measured 0.94 ns at 19 um to 1.80 ns at 2,174 um). Each pin
+is then trimmed inside its branch: the wire driver takes ``clkbuf_4``,
+``clkbuf_8`` or ``clkbuf_16`` and the pin driver ``clkbuf_1`` to
+``clkbuf_8``, the pair nearest the median whose slews stay within 0.4 ns,
+and a pin still early gets a delay cell at its gate's clock pin, after
+which the drivers are sized again. A pin that a delay cell made late by
+more than 0.1 ns loses the cell, and a pin late at its fastest sizes moves
+its tap one tree level earlier, once. The ECO stage repeats the padding on
+the extracted wires.
+
+Spare clock gates (design review, DR-63)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare island holds an ``sdlclkp_2``, which adds 0.33 to 0.43 ns at ss.
+Wired from a leaf net, it would put a bank of added registers up to 0.43 ns
+after the latest register. A spare gate therefore takes its clock from a
+net of the register tree that leads the registers' median by the gate's
+delay and the wire to its registers. The tree stage lists, for each
+island, the nearest such net with its lead, the hand-off carries the list,
+and the clock report's patch case wires a spare gate that way.
+
+Scan shift and hold
+~~~~~~~~~~~~~~~~~~~
+
+``scan_clk`` enters the core tree through the core mux, so shift mode runs
+on the same tree, taps and trims. The shift-only hold cells (153 and 176 in
+release 1.6) sit on crossings whose clocks part at the ``scan_clk`` root,
+above the muxes, so the new tree leaves them. The functional hold cells (41
+and 46) may fall, since the core tree's spread at ff shrinks with it.
+
+Routing and SRAM gate sites
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gcell edges that global route leaves one track over are found by the
+cells and pins beneath them, and cured there by a partial blockage or by
+the placement density of that spot. The SRAM gates that the legalizer
+moved out of a channel-mouth blockage get a site kept beside their pins.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+- ``core_clk`` insertion 2.9 to 3.1 ns and skew 0.40 to 0.47 ns routed, in
+  both layouts; SRAM pins within 0.08 ns of the median.
+- Lane trees as in release 1.6, within a few picoseconds.
+- Clock power within 0.1 mW of release 1.6's at the tree stage, so 9.0,
+  10.4 and 9.3 mW hold at sign-off.
+- Setup and hold as in release 1.6 within a few tens of picoseconds, fewer
+  functional hold cells.
