@@ -100,7 +100,7 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: \
 # CLOCK TREES
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/legalize.tcl flow/fanout_tree.tcl $(ROUTE_COMMON))
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/core_trunk.tcl flow/core_feeds.tcl flow/clock_edits.tcl flow/legalize.tcl flow/fanout_tree.tcl $(ROUTE_COMMON))
 	$(call run_layout,flow/cts.tcl,$(BUILD)/logs/4_cts.log)
 	head -n 15 $(BUILD)/reports/cts_timing.rpt
 
@@ -124,7 +124,7 @@ $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.def &: \
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.def &: \
-		$(call stamp,$(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_changes.tcl flow/extract.tcl flow/legalize.tcl $(ROUTE_COMMON))
+		$(call stamp,$(BUILD)/5_2_route.odb flow/eco.tcl flow/clock_edits.tcl flow/eco_changes.tcl flow/extract.tcl flow/legalize.tcl $(ROUTE_COMMON))
 	$(call run_layout,flow/eco.tcl,$(BUILD)/logs/5_3_eco.log)
 	grep "^ECO:" $(BUILD)/logs/5_3_eco.log
 

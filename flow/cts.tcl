@@ -7,6 +7,7 @@ set dbu [$block getDefUnits]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/legalize.tcl
 source flow/fanout_tree.tcl
+source flow/clock_edits.tcl
 
 # FUNCTIONAL MODE
 # The trees are built in functional mode alone. With shift mode loaded the builder also buffers
@@ -191,7 +192,7 @@ foreach region [$block getRegions] {
         [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$region getRegionInsts]]
     odb::dbRegion_destroy $region
 }
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_sink_cluster {*}$hook_tree_options
+source flow/core_trunk.tcl
 foreach {mux port} $clock_roots {
     [$block findInst $mux.u_cell] setPlacementStatus PLACED
 }
@@ -217,45 +218,14 @@ foreach band $lane_bands {
     puts "Clock tree: $joined tree cells stand in $name"
 }
 
+source flow/core_feeds.tcl
+
 # SRAM CLOCK PINS
 # Each SRAM gate's clock pin gets a branch of its own, three buffers from a trunk net of the
 # registers' edge (see below). Branches fed from the nets above the leaves loaded those nets, and
 # with the gated trees their registers and the far pins came up to 0.13 ns after the rest at ss,
 # which set the core skew.
-proc nearest_net {nets x y} {
-    set best_net NULL
-    set best_distance inf
-    set best_x 0
-    set best_y 0
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found pin_x pin_y
-            if {!$found} continue
-            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-            if {$distance < $best_distance} {
-                set best_net $net
-                set best_distance $distance
-                set best_x $pin_x
-                set best_y $pin_y
-            }
-        }
-    }
-    list $best_net $best_distance $best_x $best_y
-}
 
-proc add_clock_cell {master name input_net output_name x y} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $output_name]
-    $net setSigType CLOCK
-    [$inst findITerm A] connect $input_net
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { $iterm connect $net }
-    }
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    $inst setPlacementStatus PLACED
-    return $net
-}
 
 lassign [lmap cell $sram_clock_branch { [ord::get_db] findMaster $cell }] sram_tap_master sram_wire_master sram_pin_master
 set sram_inverter_master [[ord::get_db] findMaster $sram_tap_inverter]
@@ -284,7 +254,7 @@ while {[llength $pending]} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {![regexp {clkbuf|clkinv} $master]} continue
+        if {![regexp {clkbuf|clkinv} $master] || [string match core_* [$inst getName]]} continue
         set out [output_net $inst]
         if {$out eq "NULL"} continue
         set flips [expr {$inversions + [regexp {clkinv} $master]}]
@@ -297,19 +267,25 @@ while {[llength $pending]} {
     }
 }
 # Every gate gets a branch, since a leaf net would bring its SRAM pin a gate's delay late. The trunk
-# net must lead the median by the branch, its wire and the gate, so the nearest net that is early
-# enough for its distance feeds the branch.
+# net must lead the median by the branch, its wire and the gate, and of the nets early enough the one
+# that leads least, a wire's length costed as delay, feeds the branch.
 proc branch_source {x y} {
-    global trunk_nets target sram_clock_lead sram_gate_delay sram_clock_lead_per_mm dbu
+    global trunk_nets target sram_clock_lead sram_gate_delay sram_clock_lead_per_mm dbu core_feed_distance_cost
     set best [list NULL inf 0 0]
+    set best_score inf
     set least_late [list NULL inf 0 0]
     set least_lateness inf
     foreach entry $trunk_nets {
         lassign $entry net arrival inverted
         lassign [nearest_net [list $net] $x $y] found distance pin_x pin_y
-        set lead [expr {$sram_clock_lead + $sram_gate_delay + $sram_clock_lead_per_mm * $distance / $dbu / 1000.0}]
+        set millimetres [expr {$distance / $dbu / 1000.0}]
+        set lead [expr {$sram_clock_lead + $sram_gate_delay + $sram_clock_lead_per_mm * $millimetres}]
         set lateness [expr {$arrival + $lead - $target}]
-        if {$lateness <= 0 && $distance < [lindex $best 1]} { set best [list $net $distance $pin_x $pin_y $inverted $arrival] }
+        set score [expr {-$lateness + $core_feed_distance_cost * $millimetres}]
+        if {$lateness <= 0 && $score < $best_score} {
+            set best_score $score
+            set best [list $net $distance $pin_x $pin_y $inverted $arrival]
+        }
         if {$lateness < $least_lateness} {
             set least_lateness $lateness
             set least_late [list $net $distance $pin_x $pin_y $inverted $arrival]
@@ -346,23 +322,149 @@ foreach {pin_name gate_pin} $sram_gate_pins {
     puts [format "SRAM clock: %s at %.3f ns before padding" $pin_name [get_property [get_pins $pin_name] arrival_max_rise]]
 }
 
-# A branch gets a delay cell at its gate's clock pin a pass while the SRAM pin is more than the
-# tolerance ahead of the registers' median arrival at ss, as the scan clock branches do.
-for {set pass 0} {$pass < $scan_clock_passes} {incr pass} {
-    estimate_parasitics -placement
-    set target [register_median]
-    set padded 0
-    foreach {pin_name gate_pin} $sram_gate_pins {
-        set short [expr {$target - [get_property [get_pins $pin_name] arrival_max_rise]}]
-        if {$short < $sram_clock_tolerance} continue
-        set cell [expr {$short > $scan_clock_coarse ? $scan_clock_delay : $scan_clock_fine}]
-        set name sram_clock_delay[llength [get_cells -quiet sram_clock_delay*]]
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $gate_pin] -buffer_name $name -net_name ${name}_net
-        incr padded
+# SRAM PIN TRIMS
+# A pin later than the tolerance after the registers' median moves its tap one trunk stage earlier,
+# to the nearest pin of the net above its tap's net. An early pin tries its branch's wire and pin
+# drivers at other sizes, which differ by 0.03 to 0.09 ns, each timed in place, and keeps the best
+# whose slews stay within sram_branch_max_slew. A pin still early gets a delay cell at its gate's
+# clock pin, and the next pass sizes the drivers again.
+proc tap_source {index} {
+    [[[ord::get_db_block] findInst sram_clock_tap$index] findITerm A] getNet
+}
+proc retap {index net} {
+    global block sram_tap_master sram_inverter_master trunk_parity
+    set old [$block findInst sram_clock_tap$index]
+    set output_net [[cell_pin $old 1] getNet]
+    lassign [[cell_pin [$block findInst sram_clock_wire$index] 0] getAvgXY] found x y
+    odb::dbInst_destroy $old
+    lassign [nearest_net [list $net] $x $y] net distance tap_x tap_y
+    set tap [odb::dbInst_create $block [expr {[dict get $trunk_parity [$net getName]] ? $sram_inverter_master : $sram_tap_master}] sram_clock_tap$index]
+    [cell_pin $tap 0] connect $net
+    [cell_pin $tap 1] connect $output_net
+    $tap setLocation [expr {round($tap_x)}] [expr {round($tap_y)}]
+    $tap setPlacementStatus PLACED
+    [$block findInst sram_clock_wire$index] setLocation [expr {round($tap_x)}] [expr {round($tap_y)}]
+}
+proc sram_offset {pin_name} {
+    expr {[get_property [get_pins $pin_name] arrival_max_rise] - [register_median]}
+}
+set trunk_parity [dict create [$core_net getName] 0]
+foreach entry $trunk_nets {
+    lassign $entry net arrival inverted
+    dict set trunk_parity [$net getName] $inverted
+}
+set pending [list $core_net]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {clkbuf|clkinv} $master] || [string match core_* [$inst getName]]} continue
+        set out [output_net $inst]
+        if {$out eq "NULL" || [dict exists $trunk_parity [$out getName]]} continue
+        dict set trunk_parity [$out getName] [expr {[dict get $trunk_parity [$net getName]] ^ [string match *clkinv* $master]}]
+        lappend pending $out
     }
-    if {$padded == 0} break
+}
+set driver_masters [lmap cell $sram_driver_sizes { [ord::get_db] findMaster $cell }]
+set wire_masters [lmap cell $sram_wire_sizes { [ord::get_db] findMaster $cell }]
+
+# Sizes the wire and pin drivers of a branch for the offset nearest zero within the slew limit, and
+# gives that offset.
+proc size_branch {index pin_name gate_pin} {
+    global block wire_masters driver_masters sram_branch_max_slew
+    set wire [$block findInst sram_clock_wire$index]
+    set pin_driver [$block findInst sram_clock_driver$index]
+    estimate_parasitics -placement
+    set best [list [expr {abs([sram_offset $pin_name])}] [$wire getMaster] [$pin_driver getMaster] [sram_offset $pin_name]]
+    foreach wire_master $wire_masters {
+        $wire swapMaster $wire_master
+        foreach driver_master $driver_masters {
+            $pin_driver swapMaster $driver_master
+            estimate_parasitics -placement
+            set trial [sram_offset $pin_name]
+            set slew [tcl::mathfunc::max {*}[lmap pin [list sram_clock_driver$index/A $gate_pin] {
+                get_property [get_pins $pin] slew_max_rise }]]
+            if {$slew <= $sram_branch_max_slew && abs($trial) < [lindex $best 0]} {
+                set best [list [expr {abs($trial)}] $wire_master $driver_master $trial]
+            }
+        }
+    }
+    lassign $best residue wire_master driver_master offset
+    $wire swapMaster $wire_master
+    $pin_driver swapMaster $driver_master
+    return $offset
+}
+
+set sram_delays {}
+set sram_settled {}
+for {set pass 0} {$pass < $sram_trim_passes} {incr pass} {
+    estimate_parasitics -placement
+    set changed 0
+    set index 0
+    foreach {pin_name gate_pin} $sram_gate_pins {
+        set offset [sram_offset $pin_name]
+        set delays [expr {[dict exists $sram_delays $index] ? [dict get $sram_delays $index] : {}}]
+        set gate [$block findInst [file dirname $gate_pin]]
+        if {abs($offset) <= $sram_clock_tolerance || [dict exists $sram_settled $index]} {
+            incr index
+            continue
+        }
+        # A pin that a delay cell made late is sized again, and loses the cell if still late. It keeps its
+        # best size from then on.
+        if {$offset > $sram_clock_tolerance && [llength $delays]} {
+            set offset [size_branch $index $pin_name $gate_pin]
+            if {$offset > 2 * $sram_clock_tolerance} {
+                $gate setDoNotTouch 0
+                undo_buffer [lindex $delays end]
+                $gate setDoNotTouch 1
+                dict set sram_delays $index [lrange $delays 0 end-1]
+                set offset [size_branch $index $pin_name $gate_pin]
+                dict set sram_settled $index 1
+                puts [format "SRAM clock: %s, delay cell taken out, %+.3f ns" $pin_name $offset]
+            }
+            incr changed
+            incr index
+            continue
+        }
+        set offset [size_branch $index $pin_name $gate_pin]
+        if {$offset < -$sram_clock_tolerance} {
+            # Still early: the largest delay cell at the gate's clock pin that does not overshoot, or
+            # else the smallest, whose overshoot the next pass takes back by faster drivers.
+            $gate setDoNotTouch 0
+            set buffer [pad_input [get_pins $gate_pin] $core_trim_cells [expr {-$offset}] [list sram_offset $pin_name] sram_clock_delay]
+            if {$buffer eq ""} {
+                set buffer sram_clock_delay$trim_index
+                set_dont_touch [insert_buffer -buffer_cell [lindex $core_trim_cells end] -load_pins [get_pins $gate_pin] \
+                    -buffer_name $buffer -net_name ${buffer}_net]
+                set buffer [get_name [get_cells $buffer*]]
+                incr trim_index
+            }
+            $gate setDoNotTouch 1
+            dict lappend sram_delays $index $buffer
+            puts [format "SRAM clock: %s %+.3f ns after sizing, gate clock pin takes %s" $pin_name $offset $buffer]
+            incr changed
+        } elseif {$offset > $sram_clock_tolerance && ![llength $delays]} {
+            # Late at the fastest sizes: the tap moves one trunk stage earlier, once.
+            set source [tap_source $index]
+            set driver [$source getFirstOutput]
+            if {$driver ne "NULL" && [[cell_pin [$driver getInst] 0] getNet] ne "NULL" &&
+                [dict exists $trunk_parity [[[cell_pin [$driver getInst] 0] getNet] getName]]} {
+                set upper [[cell_pin [$driver getInst] 0] getNet]
+                retap $index $upper
+                [$block findInst sram_clock_wire$index] swapMaster $sram_long_wire_master
+                puts [format "SRAM clock: %s %+.3f ns after sizing, tap moves from %s to %s" $pin_name $offset [$source getName] [$upper getName]]
+                incr changed
+            }
+            dict set sram_settled $index 1
+        }
+        incr index
+    }
+    if {$changed == 0} break
+    global_connect
     legalize
 }
+
 # Repair after the tree would resize the branches and gates out of balance.
 set_dont_touch [get_cells -quiet sram_clock_*]
 foreach entry $sram_gates {

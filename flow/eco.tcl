@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 set ::lane_reserve 1
 source flow/modes.tcl
 source flow/legalize.tcl
+source flow/clock_edits.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/sram_inputs.tcl
 
@@ -56,10 +57,13 @@ foreach inst [$block getInsts] {
 proc clock_pin_late {pin} {
     global slow_corner
     with_output_to_variable text { report_arrival -scene $slow_corner -digits 4 $pin }
-    if {![regexp {\(core_clk \^\) [rf] \S+:(\S+)} $text -> late]} {
+    # The input of an inverter leaf carries the source's rising edge as a falling one.
+    if {![regexp {\(core_clk \^\) r \S+:(\S+) f \S+:(\S+)} $text -> rise fall]} {
         error "no edge of core_clk at [get_full_name $pin]"
     }
-    return $late
+    if {[string is double -strict $rise]} { return $rise }
+    if {[string is double -strict $fall]} { return $fall }
+    error "no arrival of core_clk's rising edge at [get_full_name $pin]"
 }
 # Pads the clock input pin of an instance with the first of the cells that keeps its registers,
 # latest at late, no later than latest. Gives the delay added, or nothing.
@@ -86,24 +90,6 @@ proc pad_clock_input {inst_name input cells late latest} {
     }
     $inst setDoNotTouch $kept
     return ""
-}
-# Takes a trial buffer out again and gives its loads back to its input net. The remover leaves
-# buffers of clock nets in place.
-proc undo_buffer {name} {
-    set block [ord::get_db_block]
-    set inst [$block findInst $name]
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm X] getNet]
-    foreach iterm [$output_net getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        $iterm disconnect
-        $iterm connect $input_net
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
-    # The input net's wires no longer reach the loads given back, so it is routed again.
-    lappend ::touched_nets [$input_net getName]
-    if {[$block findInst $name] ne "NULL"} { error "the trial buffer $name was not taken out" }
 }
 # The clock gate above a leaf, through the buffers and inverters of its tree
 proc leaf_gate {name} {
@@ -201,10 +187,12 @@ proc pad_early_leaves {} {
 pad_early_leaves
 
 # SRAM CLOCK PINS
-# The branches of the SRAM clock gates were balanced on placement estimates. On the extracted wires
-# an SRAM pin that comes more than the tolerance before the registers' median arrival at ss gets
-# one more delay cell at its gate's clock pin, whose nets are routed again with the rest. This
-# comes ahead of the hold repair, which then sees the SRAM inputs as clocked.
+# The branches of the SRAM clock gates were balanced on placement estimates, and routed branches came
+# up to 0.31 ns early. On the extracted wires an SRAM pin more than the tolerance off the registers'
+# median at ss has its branch's drivers sized again, and then gets the delay cell at its gate's clock
+# pin that comes nearest the median, or loses the one that this stage gave it, and the changed nets
+# are routed again with the rest. This comes ahead of the hold repair, which then sees the SRAM
+# inputs as clocked.
 # Both modes are loaded, so the arrival is read from the functional scene at ss.
 proc core_arrival {pin} {
     global slow_corner
@@ -235,34 +223,88 @@ proc pad_sram_clocks {} {
                 error "[get_full_name $pin] is not driven by its clock gate"
             }
             set arrival [core_arrival $pin]
-            # Cells in a row at the gate's clock pin, the largest first that keeps the pin within the
-            # tolerance past the median, each timed in place
-            set cells {}
+            if {abs($arrival - $target) <= $sram_clock_tolerance} continue
             set gate_pin [get_pins [$gate getName]/CLK]
-            while {$target - [core_arrival $pin] >= $sram_clock_tolerance} {
-                set kept ""
+            set changes {}
+            # A pin that an earlier delay cell of this stage made late loses it.
+            set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+            if {$arrival > $target + $sram_clock_tolerance && $driver ne "NULL" &&
+                [lsearch -exact $sram_eco_delays [[$driver getInst] getName]] >= 0} {
+                set name [[$driver getInst] getName]
+                lappend touched_nets [get_name [get_nets -of_objects $gate_pin]]
+                $gate setDoNotTouch 0
+                undo_buffer $name
+                $gate setDoNotTouch 1
+                set sram_eco_delays [lsearch -all -inline -not -exact $sram_eco_delays $name]
+                lappend changes "loses $name"
+            }
+            # The branch's wire and pin drivers at the sizes that bring the pin nearest the median,
+            # each pair timed in place on the extracted wires, within the slew limit
+            set pin_driver [$gate findITerm CLK]
+            set pin_driver [[[$pin_driver getNet] getFirstOutput] getInst]
+            set wire NULL
+            if {[string match sram_clock_driver* [$pin_driver getName]]} {
+                set wire [[[[$pin_driver findITerm A] getNet] getFirstOutput] getInst]
+            }
+            if {$wire ne "NULL" && [string match sram_clock_wire* [$wire getName]]} {
+                $wire setDoNotTouch 0
+                $pin_driver setDoNotTouch 0
+                set kept [list [[$wire getMaster] getName] [[$pin_driver getMaster] getName]]
+                set best [list [expr {abs([core_arrival $pin] - $target)}] {*}$kept]
+                foreach wire_cell $sram_wire_sizes {
+                    replace_cell [$wire getName] $wire_cell
+                    foreach driver_cell $sram_driver_sizes {
+                        replace_cell [$pin_driver getName] $driver_cell
+                        set miss [expr {abs([core_arrival $pin] - $target)}]
+                        set slew [tcl::mathfunc::max {*}[lmap name [list [$pin_driver getName]/A [$gate getName]/CLK] {
+                            get_property [get_pins $name] slew_max_rise }]]
+                        if {$slew <= $sram_branch_max_slew && $miss < [lindex $best 0]} {
+                            set best [list $miss $wire_cell $driver_cell]
+                        }
+                    }
+                }
+                replace_cell [$wire getName] [lindex $kept 0]
+                replace_cell [$pin_driver getName] [lindex $kept 1]
+                if {[lindex $best 1] ne [lindex $kept 0]} { eco_resize [$wire getName] [lindex $best 1] }
+                if {[lindex $best 2] ne [lindex $kept 1]} { eco_resize [$pin_driver getName] [lindex $best 2] }
+                if {[lrange $best 1 2] ne $kept} { lappend changes "takes [join [lrange $best 1 2] { and }]" }
+                $wire setDoNotTouch 1
+                $pin_driver setDoNotTouch 1
+            }
+            # Still early: the delay cell at the gate's clock pin that comes nearest the median, tried
+            # in place
+            set short [expr {$target - [core_arrival $pin]}]
+            if {$short > $sram_clock_tolerance} {
+                set before [core_arrival $pin]
+                set best_cell ""
+                set best_miss $short
                 foreach cell $sram_eco_delay_cells {
-                    set name sram_clock_eco_delay[llength $sram_eco_delays]
-                    set net [get_name [get_nets -of_objects $gate_pin]]
+                    set name sram_clock_eco_delay_trial
                     $gate setDoNotTouch 0
                     set buffer [insert_buffer -buffer_cell $cell -load_pins $gate_pin -buffer_name $name -net_name ${name}_net]
-                    $gate setDoNotTouch 1
-                    if {[core_arrival $pin] <= $target + $sram_clock_tolerance} {
-                        set kept $cell
-                        lappend sram_eco_delays [get_name $buffer]
-                        lappend touched_nets $net [get_name [get_nets -of_objects $gate_pin]]
-                        set_dont_touch $buffer
-                        break
-                    }
-                    $gate setDoNotTouch 0
+                    set miss [expr {abs([core_arrival $pin] - $target)}]
                     undo_buffer [get_name $buffer]
                     $gate setDoNotTouch 1
+                    if {$miss < $best_miss} {
+                        set best_miss $miss
+                        set best_cell $cell
+                    }
                 }
-                if {$kept eq ""} break
-                lappend cells $kept
+                if {$best_cell ne ""} {
+                    set name sram_clock_eco_delay[llength [get_cells -quiet sram_clock_eco_delay*]]
+                    set net [get_name [get_nets -of_objects $gate_pin]]
+                    $gate setDoNotTouch 0
+                    set buffer [insert_buffer -buffer_cell $best_cell -load_pins $gate_pin -buffer_name $name -net_name ${name}_net]
+                    $gate setDoNotTouch 1
+                    set_dont_touch $buffer
+                    lappend sram_eco_delays [get_name $buffer]
+                    lappend touched_nets $net [get_name [get_nets -of_objects $gate_pin]]
+                    lappend changes "gets $best_cell"
+                }
             }
-            if {![llength $cells]} continue
-            puts [format "ECO: %s at %.3f ns, median register %.3f ns, gets %s" [get_full_name $pin] $arrival $target [join $cells " and "]]
+            if {![llength $changes]} continue
+            puts [format "ECO: %s at %.3f ns, median register %.3f ns, %s, now %.3f ns" [get_full_name $pin] $arrival $target \
+                [join $changes ", "] [core_arrival $pin]]
         }
     }
 }

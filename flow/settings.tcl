@@ -111,7 +111,7 @@ set clock_buffers {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_f
 set clock_max_skew 0.3
 # Skew targets at ss as the clock report counts them, a tenth inside the specification's 0.6 and
 # 0.5 ns. The clock tree stage stops on a miss.
-set clock_skew_targets {core_clk 0.54 lane0_clk 0.45 lane1_clk 0.45 lane2_clk 0.45 lane3_clk 0.45}
+set clock_skew_targets {core_clk 0.45 lane0_clk 0.45 lane1_clk 0.45 lane2_clk 0.45 lane3_clk 0.45}
 # Clock pins may see 150 ps at tt. Routed leaves came out about 1.6 times their aim at ss, and tt
 # runs at 0.6 times ss.
 set clock_max_slew 0.15
@@ -119,6 +119,36 @@ set clock_max_slew 0.15
 # came 0.23 ns deeper than release 1.5's with 3.66 ns of insertion. Clusters of 16 gave 370 leaves
 # and 3.26 ns.
 set clock_sink_cluster 16
+# The core registers' tree is built of inverters alone (see flow/core_trunk.tcl).
+set core_clock_buffers {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set core_sink_cluster 16
+# A tap for each group of register gates within core_gate_group_span um, on the rising net of the
+# register tree that reaches the group first, a wire counted as core_feed_wire_delay a millimetre.
+set core_gate_tap sky130_fd_sc_hd__clkbuf_8
+set core_gate_long_tap_buffer sky130_fd_sc_hd__clkbuf_16
+set core_gate_long_tap 800.0
+set core_gate_group_span 600.0
+set core_taps_per_net 14
+set core_feed_wire_delay 0.3
+# A millimetre of wire to a tap costs as much as this much earliness in the choice of net.
+set core_feed_distance_cost 0.5
+# The latency beneath each gate is timed from this slew at its clock pin.
+set core_feed_slew 0.1
+# Feeds more than the tolerance early get the delay cell that comes nearest a pass.
+set core_trim_tolerance 0.03
+set core_trim_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set core_trim_passes 8
+# Half the smallest delay cell, so that the fine trims take up the rest
+set core_trim_removal 0.1
+# Sizes for the fine trims of a gate and of the first cell beneath it, within this tolerance and a
+# register clock slew of core_fine_slew at ss, or the gate's own if higher
+set core_fine_tolerance 0.015
+set core_fine_slew 0.2
+set core_gate_sizes {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set core_tree_inverter_sizes {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set core_tree_buffer_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # An SRAM clock gate's branch: a small buffer at its tap on the trunk, whose input barely loads it,
 # a strong one beside it for the long wire, and one beside the gate. A net of the falling edge is
 # tapped by a small inverter. The gate stands this far outside the macro's halo, and adds about
@@ -128,10 +158,17 @@ set sram_clock_branch {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_8 sky13
 set sram_gate_offset 2.0
 set sram_gate_delay 0.35
 set sram_clock_tolerance 0.05
-# Delay cells of the ECO stage's SRAM padding, largest first
-set sram_eco_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
-set sram_clock_lead 0.8
-set sram_clock_lead_per_mm 0.6
+# Sizes that an SRAM branch's wire and pin drivers may take in its trims
+set sram_wire_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set sram_driver_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set sram_trim_passes 6
+# A clkbuf_4 trial on a 1,906 um branch gave a slew that put its SRAM pin 2.7 ns late.
+set sram_branch_max_slew 0.4
+# Delay cells that the ECO stage tries at an SRAM gate's clock pin
+set sram_eco_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set sram_clock_lead 0.65
+set sram_clock_lead_per_mm 0.4
 set sram_tap_inverter sky130_fd_sc_hd__clkinv_1
 # A clkbuf_8 drove a 2,041 um branch to 0.88 ns of slew at ss, over the 0.75 ns limit.
 set sram_clock_long_wire 1200.0

@@ -43,7 +43,7 @@ set spare_islands {
 set eco_leaf_padding 1
 # Leaves are padded up to this skew below the latest register at ss. The 1.6:1 tree came out of
 # routing with 0.61 ns of skew when padded to the tree stage's 0.54 ns target, so it aims lower.
-set eco_leaf_skew_target 0.48
+set eco_leaf_skew_target 0.42
 # A padded leaf may come this much after the latest register. A buffer adds at least 0.26 ns before
 # a large leaf, more than many early leaves of this tree had below the latest.
 set eco_leaf_overshoot 0.03

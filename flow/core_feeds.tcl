@@ -1,0 +1,262 @@
+# GATE FEEDS
+proc registers_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {clkbuf|clkinv|sdlclkp} [[$inst getMaster] getName]]} {
+            lappend pins {*}[registers_below [[cell_pin $inst 1] getNet]]
+        } else {
+            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+proc mean_arrival {pins} {
+    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+proc median_arrival {pins} {
+    set arrivals [lsort -real [lmap pin $pins { get_property $pin arrival_max_rise }]]
+    lindex $arrivals [expr {[llength $arrivals] / 2}]
+}
+set feeds {}
+foreach gate $core_gates {
+    dict set feeds $gate [registers_below [[$gate findITerm GCLK] getNet]]
+}
+proc clock_pin {gate} {
+    get_pins [$gate getName]/CLK
+}
+set ungated_registers [registers_below $core_net]
+
+# LATENCY BENEATH THE GATES
+# A clock of its own on the gates' clock pins, with a slew like the tree's, gives the latency of each
+# gate and its tree at ss.
+estimate_parasitics -placement
+create_clock -name core_gate_probe -period 10.0 [lmap gate $core_gates { clock_pin $gate }]
+set_propagated_clock [get_clocks core_gate_probe]
+set_clock_transition $core_feed_slew [get_clocks core_gate_probe]
+set feed_latency {}
+dict for {gate pins} $feeds {
+    dict set feed_latency $gate [mean_arrival $pins]
+}
+delete_clock [get_clocks core_gate_probe]
+
+# GATE TAPS
+# Each group of gates that stand close together with similar latency gets a tap, a buffer at the
+# pin of the rising net of the register tree that reaches the group first, which drives the wire to
+# the gates. The registers' target is met later by delay cells, at a tap for its whole group and at a
+# gate for the rest. Gates hung straight on the tree, or taps on every net, loaded the early nets and
+# slowed the registers beneath them by up to 0.26 ns, so a net takes core_taps_per_net taps at most,
+# and a trunk of the gates' own from the core mux came 0.5 ns later than the tree's first levels. A
+# tap's input is kept small, since a delay cell in front of it changes the tree net's load.
+proc split_gates {entries} {
+    global core_gate_group_span
+    if {[llength $entries] == 1} { return [list $entries] }
+    set spans {}
+    foreach axis {0 1 2} {
+        set values [lmap entry $entries { lindex $entry $axis }]
+        lappend spans [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    }
+    if {[tcl::mathop::+ {*}$spans] <= $core_gate_group_span} { return [list $entries] }
+    set axis [lsearch $spans [tcl::mathfunc::max {*}$spans]]
+    set sorted [lsort -real -index $axis $entries]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_gates [lrange $sorted 0 $half-1]] [split_gates [lrange $sorted $half end]]
+}
+
+# Every net of the register tree that carries the rising edge, with its arrival at the driver
+proc tree_arrivals {} {
+    global core_net
+    set arrivals {}
+    set pending [list [list $core_net 0]]
+    while {[llength $pending]} {
+        set pending [lassign $pending entry]
+        lassign $entry net inverted
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp {clkbuf|clkinv} $master] || [string match core_* [$inst getName]]} continue
+            set output [cell_pin $inst 1]
+            set flipped [expr {$inverted ^ [string match *clkinv* $master]}]
+            lappend pending [list [$output getNet] $flipped]
+            if {!$flipped} {
+                dict set arrivals [[$output getNet] getName] \
+                    [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
+            }
+        }
+    }
+    return $arrivals
+}
+
+set entries {}
+foreach gate $core_gates {
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    lappend entries [list [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {[dict get $feed_latency $gate] * 1000.0}] $gate]
+}
+set tap_buffer [[ord::get_db] findMaster $core_gate_tap]
+set long_tap_buffer [[ord::get_db] findMaster $core_gate_long_tap_buffer]
+estimate_parasitics -placement
+set tree_arrival [tree_arrivals]
+set taps_on_net {}
+set taps {}
+set index 0
+# The group with the least time to spare chooses first: the registers' median, less its deepest
+# gate's latency and the earliest reach of any net.
+proc earliest_reach {x y} {
+    global block dbu core_feed_wire_delay tree_arrival
+    set reach inf
+    dict for {name arrival} $tree_arrival {
+        lassign [nearest_net [list [$block findNet $name]] $x $y] net distance
+        set reach [expr {min($reach, $arrival + $core_feed_wire_delay * $distance / $dbu / 1000.0)}]
+    }
+    return $reach
+}
+set target [median_arrival $ungated_registers]
+set groups {}
+foreach group [split_gates $entries] {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / [llength $group] * $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group] * $dbu}]
+    set latency [expr {[tcl::mathfunc::max {*}[lmap entry $group { lindex $entry 2 }]] / 1000.0}]
+    lappend groups [list [expr {$target - $latency - [earliest_reach $x $y]}] $group]
+}
+set groups [lmap entry [lsort -real -index 0 $groups] { lindex $entry 1 }]
+foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / [llength $group] * $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group] * $dbu}]
+    set best_reach inf
+    dict for {name arrival} $tree_arrival {
+        if {[dict exists $taps_on_net $name] && [dict get $taps_on_net $name] >= $core_taps_per_net} continue
+        lassign [nearest_net [list [$block findNet $name]] $x $y] net distance pin_x pin_y
+        set reach [expr {$arrival + $core_feed_wire_delay * $distance / $dbu / 1000.0}]
+        if {$reach < $best_reach} {
+            set best_reach $reach
+            set source [list $net $arrival $pin_x $pin_y [expr {$distance / $dbu}]]
+        }
+    }
+    lassign $source net arrival pin_x pin_y distance
+    dict incr taps_on_net [$net getName]
+    set master [expr {$distance > $core_gate_long_tap ? $long_tap_buffer : $tap_buffer}]
+    set tap_net [add_clock_cell $master core_gate_tap$index $net core_gate_tap_net$index $pin_x $pin_y]
+    set gates [lmap entry $group { lindex $entry 3 }]
+    foreach gate $gates {
+        move_pin [$gate findITerm CLK] $tap_net
+    }
+    lappend taps core_gate_tap$index $gates
+    puts [format "Core tree: gate tap %d, %d gates at %.0f %.0f um, %.3f to %.3f ns beneath, on %s at %.3f ns, %.0f um away" \
+        $index [llength $gates] [expr {$x / $dbu}] [expr {$y / $dbu}] \
+        [tcl::mathfunc::min {*}[lmap gate $gates { dict get $feed_latency $gate }]] \
+        [tcl::mathfunc::max {*}[lmap gate $gates { dict get $feed_latency $gate }]] [$net getName] $arrival $distance]
+    incr index
+}
+global_connect
+legalize
+
+# TRIMS
+# A tap whose gates' registers all come early gets a delay cell at its input a pass, timed in place,
+# until its latest gate is within the tolerance of the ungated registers' median, and each gate then
+# gets its own for the rest. A trim changes the load of the tree net that it stands on, and so the
+# median, so a feed that has come more than core_trim_removal late since loses its last trim.
+proc latest_gate {gates} {
+    global feeds
+    tcl::mathfunc::max {*}[lmap gate $gates { mean_arrival [dict get $feeds $gate] }]
+}
+set trims {}
+proc trim_feed {pin late measure prefix} {
+    global trims core_trim_tolerance core_trim_cells core_trim_removal
+    set name [get_full_name $pin]
+    if {$late > $core_trim_removal && [dict exists $trims $name] && [llength [dict get $trims $name]]} {
+        set kept [dict get $trims $name]
+        undo_buffer [lindex $kept end]
+        dict set trims $name [lrange $kept 0 end-1]
+        return 1
+    }
+    if {$late >= -$core_trim_tolerance} { return 0 }
+    set buffer [pad_input $pin $core_trim_cells [expr {-$late}] $measure $prefix]
+    if {$buffer eq ""} { return 0 }
+    dict lappend trims $name $buffer
+    return 1
+}
+for {set pass 0} {$pass < $core_trim_passes} {incr pass} {
+    estimate_parasitics -placement
+    set target [median_arrival $ungated_registers]
+    set changed 0
+    foreach {tap gates} $taps {
+        incr changed [trim_feed [get_pins $tap/A] [expr {[latest_gate $gates] - $target}] [list latest_gate $gates] core_tap_trim]
+    }
+    dict for {gate pins} $feeds {
+        set kept [$gate isDoNotTouch]
+        $gate setDoNotTouch 0
+        incr changed [trim_feed [clock_pin $gate] [expr {[mean_arrival $pins] - $target}] [list mean_arrival $pins] core_trim]
+        $gate setDoNotTouch $kept
+    }
+    puts [format "Core tree: trim pass %d, ungated median %.3f ns, %d feeds trimmed" $pass $target $changed]
+    if {$changed == 0} break
+    legalize
+}
+foreach {tap gates} $taps {
+    puts [format "Core tree: %s at %.3f ns, gates' registers %.3f to %.3f ns on average" $tap \
+        [get_property [get_pins $tap/X] arrival_max_rise] \
+        [tcl::mathfunc::min {*}[lmap gate $gates { mean_arrival [dict get $feeds $gate] }]] \
+        [tcl::mathfunc::max {*}[lmap gate $gates { mean_arrival [dict get $feeds $gate] }]]]
+}
+
+# FINE TRIMS
+# A delay cell adds at least 0.18 ns, so a gate still off the median by more than the fine tolerance
+# tries its own size and the size of the first cell of its tree, each step 0.02 to 0.1 ns, and keeps
+# the pair nearest the median whose slews stay within the tree's.
+proc size_choices {master} {
+    global core_gate_sizes core_tree_inverter_sizes core_tree_buffer_sizes
+    set name [$master getName]
+    foreach list [list $core_gate_sizes $core_tree_inverter_sizes $core_tree_buffer_sizes] {
+        if {$name in $list} { return [lmap cell $list { [ord::get_db] findMaster $cell }] }
+    }
+    return [list $master]
+}
+proc register_slew {pins} {
+    tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]
+}
+estimate_parasitics -placement
+set target [median_arrival $ungated_registers]
+set sized 0
+dict for {gate pins} $feeds {
+    set offset [expr {[mean_arrival $pins] - $target}]
+    if {abs($offset) <= $core_fine_tolerance} continue
+    set first [[lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getInst]
+    set slew_limit [expr {max($core_fine_slew, [register_slew $pins])}]
+    set kept [list [$gate getMaster] [$first getMaster]]
+    set best [list [expr {abs($offset)}] {*}$kept]
+    $gate setDoNotTouch 0
+    foreach gate_master [size_choices [$gate getMaster]] {
+        $gate swapMaster $gate_master
+        foreach first_master [size_choices [lindex $kept 1]] {
+            $first swapMaster $first_master
+            estimate_parasitics -placement
+            set trial [expr {abs([mean_arrival $pins] - $target)}]
+            if {$trial < [lindex $best 0] && [register_slew $pins] <= $slew_limit} {
+                set best [list $trial $gate_master $first_master]
+            }
+        }
+    }
+    $gate swapMaster [lindex $best 1]
+    $first swapMaster [lindex $best 2]
+    $gate setDoNotTouch 1
+    if {[lindex $best 1] ne [lindex $kept 0] || [lindex $best 2] ne [lindex $kept 1]} {
+        incr sized
+        puts [format "Core tree: gate %s %+.3f ns, takes %s and %s below it, %.3f ns off" [$gate getName] $offset \
+            [[lindex $best 1] getName] [[lindex $best 2] getName] [lindex $best 0]]
+    }
+}
+puts "Core tree: $sized gates sized"
+
+# GATE LIST
+estimate_parasitics -placement
+set arrivals [lsort -real [lmap pin $ungated_registers { get_property $pin arrival_max_rise }]]
+puts [format "Core tree: ungated registers at %.3f to %.3f ns, median %.3f ns" [lindex $arrivals 0] [lindex $arrivals end] \
+    [lindex $arrivals [expr {[llength $arrivals] / 2}]]]
+dict for {gate pins} $feeds {
+    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+    puts [format "Core gate: %s at %.3f ns, %.3f ns beneath, %d registers at %.3f to %.3f ns" [$gate getName] \
+        [get_property [clock_pin $gate] arrival_max_rise] [dict get $feed_latency $gate] [llength $pins] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}

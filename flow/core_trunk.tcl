@@ -1,0 +1,46 @@
+# CORE TREE
+# In one tree with the register gates as sinks, the builder brought every ungated register down to
+# the gated ones' depth, a gate and the tree beneath it later, with up to four added buffer levels.
+# The gates therefore leave the core net for the build, and the tree is built for the ungated
+# registers alone. The trees beneath the gates are built next, and each gate is then fed from the
+# net of the core tree whose arrival plus the latency beneath the gate meets the registers.
+set core_gates {}
+set core_loads {}
+foreach iterm [$core_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend core_gates $inst
+    } else {
+        lappend core_loads $iterm
+    }
+}
+foreach gate $core_gates {
+    move_pin [$gate findITerm CLK] NULL
+}
+
+# The lane and fabric trees are built first, from their sources, with the core registers held off
+# the core net.
+set held_net [odb::dbNet_create $block core_clock_held]
+foreach iterm $core_loads {
+    move_pin $iterm $held_net
+}
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_sink_cluster {*}$hook_tree_options
+foreach iterm $core_loads {
+    move_pin $iterm $core_net
+}
+odb::dbNet_destroy $held_net
+
+# The core tree is built of inverters alone, since a clock buffer spent 0.37 to 0.45 ns a level at
+# the two lowest levels of a mixed tree.
+clock_tree_synthesis -clk_nets [get_nets [$core_net getName]] -buf_list $core_clock_buffers \
+    -sink_clustering_size $core_sink_cluster {*}$hook_tree_options
+
+# Listed nets alone get trees, so the gated nets of the core are listed one by one.
+set gated_nets [lmap gate $core_gates { [[$gate findITerm GCLK] getNet] getName }]
+set gated_net_objects [get_nets $gated_nets]
+if {[llength $gated_net_objects] != [llength $gated_nets]} {
+    error "found [llength $gated_net_objects] of [llength $gated_nets] gated nets"
+}
+clock_tree_synthesis -clk_nets $gated_net_objects -buf_list $clock_buffers -sink_clustering_size $clock_sink_cluster {*}$hook_tree_options
+puts "Core tree: [llength $core_gates] register gates built apart"
