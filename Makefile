@@ -100,7 +100,7 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: \
 # CLOCK TREES
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/core_trunk.tcl flow/core_feeds.tcl flow/clock_edits.tcl flow/legalize.tcl flow/fanout_tree.tcl $(ROUTE_COMMON))
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/core_trunk.tcl flow/core_feeds.tcl flow/clock_edits.tcl flow/spare_clocks.tcl flow/legalize.tcl flow/fanout_tree.tcl $(ROUTE_COMMON))
 	$(call run_layout,flow/cts.tcl,$(BUILD)/logs/4_cts.log)
 	head -n 15 $(BUILD)/reports/cts_timing.rpt
 

@@ -37,6 +37,16 @@ proc move_pin {iterm net} {
     $inst setDoNotTouch $kept
 }
 
+# The sizes that a clock gate, inverter or buffer of the tree may take in a trim
+proc size_choices {master} {
+    global core_gate_sizes core_tree_inverter_sizes core_tree_buffer_sizes
+    set name [$master getName]
+    foreach list [list $core_gate_sizes $core_tree_inverter_sizes $core_tree_buffer_sizes] {
+        if {$name in $list} { return [lmap cell $list { [ord::get_db] findMaster $cell }] }
+    }
+    return [list $master]
+}
+
 # A clock cell at a place, from an input net to a new output net
 proc add_clock_cell {master name input_net output_name x y} {
     set block [ord::get_db_block]
@@ -97,4 +107,17 @@ proc pad_input {pin cells short measure prefix} {
     set_dont_touch $buffer
     incr trim_index
     return [get_name $buffer]
+}
+
+# The late arrival at ss of a clock's rising source edge at a pin, in the mode loaded. The input of an
+# inverter carries that edge as a falling one.
+proc clock_late {pin clock} {
+    global slow_corner
+    with_output_to_variable text { report_arrival -scene $slow_corner -digits 4 $pin }
+    if {![regexp [format {\(%s \^\) r \S+:(\S+) f \S+:(\S+)} $clock] $text -> rise fall]} {
+        error "no edge of $clock at [get_full_name $pin]"
+    }
+    if {[string is double -strict $rise]} { return $rise }
+    if {[string is double -strict $fall]} { return $fall }
+    error "no arrival of the rising edge of $clock at [get_full_name $pin]"
 }

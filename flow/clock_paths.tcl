@@ -1,11 +1,11 @@
 # CLOCK PATHS
-# The cells from a clock's mux to a sink, each with its kind and the late arrival at its output in the
-# mode loaded, the slowest corner's. A path's stages are the root (the mux and the cells up to the first tree net), the tree, a
-# tap, trims, an SRAM branch, the gate, the subtree beneath the gate, the leaf cell and the leaf wire.
+# The cells from a clock's mux to a sink, each with its kind and the late arrival at ss of the clock's
+# rising source edge at its output. A path's stages are the mux, the tree, a tap, trims, an SRAM
+# branch, the gate, the subtree beneath the gate, the leaf cell and the leaf wire.
 proc clock_cell_kind {inst_name master below_gate} {
     if {[string match *clock_mux* $inst_name]} { return mux }
     if {[string match *sdlclkp* $master]} { return gate }
-    if {[regexp {^core_(tap_)?trim|^sram_clock_delay|^eco_leaf_delay} $inst_name]} { return trim }
+    if {[regexp {^core_(tap_)?trim|^sram_clock_(eco_)?delay} $inst_name]} { return trim }
     if {[string match core_gate_tap* $inst_name]} { return tap }
     if {[string match sram_clock_* $inst_name]} { return branch }
     if {[string match scan_clk_* $inst_name]} { return scan }
@@ -15,7 +15,7 @@ proc clock_cell_kind {inst_name master below_gate} {
 
 # Gives a list of {cell master kind arrival} from the mux to the sink's driver, and the sink's own
 # arrival last as {pin - wire arrival}.
-proc clock_path_stages {pin_name} {
+proc clock_path_stages {pin_name clock} {
     set block [ord::get_db_block]
     set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL"} { error "no pin $pin_name" }
@@ -38,22 +38,14 @@ proc clock_path_stages {pin_name} {
         }
         if {$iterm eq "NULL"} break
     }
-    # The sink sees the rising edge, and each inverter below a cell turns the edge at its output.
-    set edges {}
-    set falling 0
-    foreach entry $cells {
-        lappend edges $falling
-        if {[string match *clkinv* [[[lindex $entry 0] getMaster] getName]]} { set falling [expr {!$falling}] }
-    }
     set stages {}
     set below_gate 0
-    foreach entry [lreverse $cells] falling [lreverse $edges] {
+    foreach entry [lreverse $cells] {
         lassign $entry inst mterm
         set master [[$inst getMaster] getName]
         set kind [clock_cell_kind [$inst getName] $master $below_gate]
         if {$kind eq "gate"} { set below_gate 1 }
-        set output [get_pins [$inst getName]/[$mterm getName]]
-        set arrival [get_property $output [expr {$falling ? "arrival_max_fall" : "arrival_max_rise"}]]
+        set arrival [clock_late [get_pins [$inst getName]/[$mterm getName]] $clock]
         lappend stages [list [$inst getName] [regsub {^sky130_fd_sc_hd__} $master ""] $kind $arrival]
     }
     if {[llength $stages]} {
@@ -61,17 +53,17 @@ proc clock_path_stages {pin_name} {
         lset stages end 2 leaf
         if {[lindex $last 2] in {gate mux}} { lset stages end 2 [lindex $last 2] }
     }
-    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    set arrival [clock_late [get_pins $pin_name] $clock]
     lappend stages [list $pin_name - wire $arrival]
     return $stages
 }
 
 # Lines that give each stage's delay and the sum by kind
-proc clock_path_lines {pin_name indent} {
+proc clock_path_lines {pin_name clock indent} {
     set lines {}
     set previous 0.0
     set sums {}
-    foreach stage [clock_path_stages $pin_name] {
+    foreach stage [clock_path_stages $pin_name $clock] {
         lassign $stage name master kind arrival
         set delay [expr {$arrival - $previous}]
         set previous $arrival

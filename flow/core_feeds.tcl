@@ -205,14 +205,6 @@ foreach {tap gates} $taps {
 # A delay cell adds at least 0.18 ns, so a gate still off the median by more than the fine tolerance
 # tries its own size and the size of the first cell of its tree, each step 0.02 to 0.1 ns, and keeps
 # the pair nearest the median whose slews stay within the tree's.
-proc size_choices {master} {
-    global core_gate_sizes core_tree_inverter_sizes core_tree_buffer_sizes
-    set name [$master getName]
-    foreach list [list $core_gate_sizes $core_tree_inverter_sizes $core_tree_buffer_sizes] {
-        if {$name in $list} { return [lmap cell $list { [ord::get_db] findMaster $cell }] }
-    }
-    return [list $master]
-}
 proc register_slew {pins} {
     tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]
 }

@@ -32,9 +32,29 @@ foreach iterm $core_loads {
 odb::dbNet_destroy $held_net
 
 # The core tree is built of inverters alone, since a clock buffer spent 0.37 to 0.45 ns a level at
-# the two lowest levels of a mixed tree.
-clock_tree_synthesis -clk_nets [get_nets [$core_net getName]] -buf_list $core_clock_buffers \
-    -sink_clustering_size $core_sink_cluster {*}$hook_tree_options
+# the two lowest levels of a mixed tree. The builder's depth follows the leaf clusters' size by no
+# rule that held from one placement to the next (clusters of 24 gave eight levels in one layout and
+# ten in the other), so each size is tried and the one with the earliest median register kept.
+proc build_register_tree {cluster} {
+    global core_net core_clock_buffers hook_tree_options
+    clock_tree_synthesis -clk_nets [get_nets [$core_net getName]] -buf_list $core_clock_buffers \
+        -sink_clustering_size $cluster {*}$hook_tree_options
+}
+set tree_trials {}
+foreach cluster $core_sink_clusters {
+    begin_trial
+    build_register_tree $cluster
+    estimate_parasitics -placement
+    set arrivals [lsort -real [lmap pin [all_registers -clock core_clk -clock_pins] { get_property $pin arrival_max_rise }]]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    puts [format "Core tree: clusters of %d, ungated registers at %.3f to %.3f ns, median %.3f ns" $cluster \
+        [lindex $arrivals 0] [lindex $arrivals end] $median]
+    lappend tree_trials [list $cluster $median]
+    end_trial -undo
+}
+set core_sink_cluster [lindex [lsort -real -index 1 $tree_trials] 0 0]
+build_register_tree $core_sink_cluster
+puts "Core tree: clusters of $core_sink_cluster kept"
 
 # Listed nets alone get trees, so the gated nets of the core are listed one by one.
 set gated_nets [lmap gate $core_gates { [[$gate findITerm GCLK] getNet] getName }]

@@ -93,8 +93,49 @@ foreach entry $sram_gates {
         2 { set y [expr {[$macro yMin] - $offset - [[$gate getBBox] getDY]}] }
         3 { set y [expr {[$macro yMax] + $offset}] }
     }
+    # The legalizer moved gates that stood in a channel mouth's blockage up to 165 um from their pins,
+    # so each gate takes a free row site at its place, the nearest along the row with two sites clear
+    # on each side, and keeps it.
+    set status PLACED
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
+        lassign [$row getOrigin] row_x row_y
+        set site_width [[$row getSite] getWidth]
+        set width [[$gate getMaster] getWidth]
+        set height [[$gate getMaster] getHeight]
+        set near {}
+        foreach inst [$block getInsts] {
+            if {$inst eq $gate} continue
+            set other [$inst getBBox]
+            if {[$other xMax] < $x - 40 * $site_width - $width || [$other xMin] > $x + 40 * $site_width + $width ||
+                [$other yMax] <= $row_y || [$other yMin] >= $row_y + $height} continue
+            lappend near [list [$other xMin] [$other xMax]]
+        }
+        set base [expr {$row_x + round(double($x - $row_x) / $site_width) * $site_width}]
+        foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 16 -16 20 -20 24 -24 30 -30} {
+            set left [expr {$base + $step * $site_width}]
+            if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+            set clear 1
+            foreach span $near {
+                lassign $span other_left other_right
+                if {$other_right > $left - 2 * $site_width && $other_left < $left + $width + 2 * $site_width} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                set x $left
+                set y $row_y
+                $gate setOrient [$row getOrient]
+                set status FIRM
+                break
+            }
+        }
+        break
+    }
     $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
+    $gate setPlacementStatus $status
 
     # The router may reach the pin from met4 with nothing below met4 to join it to the gate, which
     # broke sign-off's side-area antenna limit once on an SRAM clock pin. A diode beside the pin
@@ -398,6 +439,7 @@ proc size_branch {index pin_name gate_pin} {
 
 set sram_delays {}
 set sram_settled {}
+set sram_retapped {}
 for {set pass 0} {$pass < $sram_trim_passes} {incr pass} {
     estimate_parasitics -placement
     set changed 0
@@ -444,8 +486,9 @@ for {set pass 0} {$pass < $sram_trim_passes} {incr pass} {
             dict lappend sram_delays $index $buffer
             puts [format "SRAM clock: %s %+.3f ns after sizing, gate clock pin takes %s" $pin_name $offset $buffer]
             incr changed
-        } elseif {$offset > $sram_clock_tolerance && ![llength $delays]} {
-            # Late at the fastest sizes: the tap moves one trunk stage earlier, once.
+        } elseif {$offset > $sram_clock_tolerance && ![llength $delays] && ![dict exists $sram_retapped $index]} {
+            # Late at the fastest sizes: the tap moves one trunk stage earlier, once, and later passes
+            # size and pad the branch again.
             set source [tap_source $index]
             set driver [$source getFirstOutput]
             if {$driver ne "NULL" && [[cell_pin [$driver getInst] 0] getNet] ne "NULL" &&
@@ -456,7 +499,7 @@ for {set pass 0} {$pass < $sram_trim_passes} {incr pass} {
                 puts [format "SRAM clock: %s %+.3f ns after sizing, tap moves from %s to %s" $pin_name $offset [$source getName] [$upper getName]]
                 incr changed
             }
-            dict set sram_settled $index 1
+            dict set sram_retapped $index 1
         }
         incr index
     }
@@ -465,8 +508,19 @@ for {set pass 0} {$pass < $sram_trim_passes} {incr pass} {
     legalize
 }
 
-# Repair after the tree would resize the branches and gates out of balance.
+# Repair after the tree would resize the branches and gates out of balance, and resized cells of the
+# register tree put its registers up to 0.1 ns apart before routing.
 set_dont_touch [get_cells -quiet sram_clock_*]
+set pending [list $core_net]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {clkbuf|clkinv|clkdlybuf|sdlclkp} [[$inst getMaster] getName]]} continue
+        $inst setDoNotTouch 1
+        lappend pending [[cell_pin $inst 1] getNet]
+    }
+}
 foreach entry $sram_gates {
     [lindex $entry 0] setDoNotTouch 1
 }
@@ -594,6 +648,8 @@ estimate_parasitics -placement
 set stage cts
 source flow/report_timing.tcl
 source flow/report_clocks.tcl
+set_mode func
+source flow/spare_clocks.tcl
 
 # SKEW TARGETS
 # Each tree is measured at ss as the clock report measures the routed layout, the latest late

@@ -47,144 +47,6 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-# REGISTER CLOCK LEAVES
-# With leaf padding on, a leaf of the core tree whose registers come earlier than the skew target
-# allows before the latest register gets a small clock buffer at its input. Routing lengthens the
-# long branches more than the short ones, so the leaves beside the root come out early on the
-# extracted wires. A buffer's delay depends on the leaf it drives (a clkbuf_1 took 0.28 ns before a
-# clkbuf_16), so each one is timed once in place, and taken out again if it would make its
-# registers the latest.
-proc clock_pin_late {pin} {
-    global slow_corner
-    with_output_to_variable text { report_arrival -scene $slow_corner -digits 4 $pin }
-    # The input of an inverter leaf carries the source's rising edge as a falling one.
-    if {![regexp {\(core_clk \^\) r \S+:(\S+) f \S+:(\S+)} $text -> rise fall]} {
-        error "no edge of core_clk at [get_full_name $pin]"
-    }
-    if {[string is double -strict $rise]} { return $rise }
-    if {[string is double -strict $fall]} { return $fall }
-    error "no arrival of core_clk's rising edge at [get_full_name $pin]"
-}
-# Pads the clock input pin of an instance with the first of the cells that keeps its registers,
-# latest at late, no later than latest. Gives the delay added, or nothing.
-proc pad_clock_input {inst_name input cells late latest} {
-    global block touched_nets padded
-    set pin [get_pins $inst_name/$input]
-    set before [clock_pin_late $pin]
-    set inst [$block findInst $inst_name]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    set net [get_name [get_nets -of_objects $pin]]
-    foreach cell $cells {
-        set name eco_leaf_delay$padded
-        set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name eco_leaf_delay_net$padded]
-        set added [expr {[clock_pin_late $pin] - $before}]
-        if {$late + $added <= $latest + $::eco_leaf_overshoot} {
-            lappend touched_nets $net [get_name [get_nets -of_objects $pin]]
-            set_dont_touch $buffer
-            $inst setDoNotTouch $kept
-            incr padded
-            return $added
-        }
-        undo_buffer [get_name $buffer]
-    }
-    $inst setDoNotTouch $kept
-    return ""
-}
-# The clock gate above a leaf, through the buffers and inverters of its tree
-proc leaf_gate {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    while {1} {
-        set input [lindex [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
-        if {$input eq "" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} { return "" }
-        set inst [[[$input getNet] getFirstOutput] getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match *sdlclkp* $master]} { return [$inst getName] }
-        if {![regexp {clkbuf|clkinv} $master]} { return "" }
-    }
-}
-proc pad_early_leaves {} {
-    uplevel #0 {
-        if {$eco_leaf_padding} {
-            set leaf_early {}
-            set leaf_late {}
-            set latest 0.0
-            foreach pin [all_registers -clock core_clk -clock_pins] {
-                set iterm [$block findITerm [get_full_name $pin]]
-                if {[[[$iterm getInst] getMaster] getName] eq $sram_master} continue
-                with_output_to_variable text { report_arrival -scene $slow_corner -digits 4 $pin }
-                if {![regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} {
-                    error "no rising edge of core_clk at [get_full_name $pin]"
-                }
-                set latest [expr {max($latest, $late)}]
-                set driver [[[$iterm getNet] getFirstOutput] getInst]
-                set name [$driver getName]
-                if {![dict exists $leaf_early $name] || $early < [dict get $leaf_early $name]} { dict set leaf_early $name $early }
-                if {![dict exists $leaf_late $name] || $late > [dict get $leaf_late $name]} { dict set leaf_late $name $late }
-            }
-            set floor [expr {$latest - $eco_leaf_skew_target}]
-            set padded 0
-            set gates_padded 0
-            set inverter_leaves {}
-            set gate_leaves {}
-            foreach name [dict keys $leaf_early] {
-                set gate [leaf_gate $name]
-                if {$gate ne ""} { dict lappend gate_leaves $gate $name }
-            }
-
-            # A buffer leaf takes a buffer at its input. A clock gate that drives its registers directly is
-            # delayed at its clock pin.
-            foreach name [dict keys $leaf_early] {
-                set early [dict get $leaf_early $name]
-                set late [dict get $leaf_late $name]
-                if {$early >= $floor} continue
-                set master [[[$block findInst $name] getMaster] getName]
-                if {[string match *clkinv* $master]} {
-                    lappend inverter_leaves $name
-                    continue
-                }
-                if {![regexp {clkbuf|sdlclkp} $master]} {
-                    puts [format "ECO: sinks of %s left early, %.3f to %.3f ns" $name $early $late]
-                    continue
-                }
-                set input [expr {[string match *sdlclkp* $master] ? "CLK" : "A"}]
-                set added [pad_clock_input $name $input $eco_leaf_buffers $late $latest]
-                if {$added eq ""} {
-                    puts [format "ECO: leaf %s left early, %.3f to %.3f ns" $name $early $late]
-                    continue
-                }
-                dict set leaf_late $name [expr {$late + $added}]
-            }
-
-            # The inverter leaves of the gated trees have a large input, which a small buffer drives slowly,
-            # so their gate's clock pin is padded instead, which moves every register behind it alike.
-            set done_gates {}
-            foreach name $inverter_leaves {
-                set gate [leaf_gate $name]
-                if {$gate eq ""} {
-                    set added [pad_clock_input $name A $eco_leaf_strong_buffers [dict get $leaf_late $name] $latest]
-                    if {$added eq ""} {
-                        puts [format "ECO: leaf %s left early, %.3f to %.3f ns" $name [dict get $leaf_early $name] [dict get $leaf_late $name]]
-                    }
-                    continue
-                }
-                if {[dict exists $done_gates $gate]} continue
-                dict set done_gates $gate 1
-                set late [tcl::mathfunc::max {*}[lmap leaf [dict get $gate_leaves $gate] { dict get $leaf_late $leaf }]]
-                set added [pad_clock_input $gate CLK $eco_leaf_buffers $late $latest]
-                if {$added eq ""} {
-                    puts [format "ECO: gate %s left early, its registers up to %.3f ns" $gate $late]
-                    continue
-                }
-                incr gates_padded
-            }
-            puts [format "ECO: %d core clock leaves padded, %d of them at a gate's clock pin, latest register %.3f ns, earliest allowed %.3f ns" \
-                $padded $gates_padded $latest $floor]
-        }
-
-    }
-}
-pad_early_leaves
 
 # SRAM CLOCK PINS
 # The branches of the SRAM clock gates were balanced on placement estimates, and routed branches came
@@ -201,6 +63,41 @@ proc core_arrival {pin} {
         error "no rising edge of core_clk at [get_full_name $pin]"
     }
     return $late
+}
+# Sizes an SRAM branch's wire and pin drivers for the pin's arrival nearest the median, each pair timed
+# in place on the extracted wires, within the slew limit.
+proc size_sram_branch {gate pin target} {
+    global sram_wire_sizes sram_driver_sizes sram_branch_max_slew
+    set pin_driver [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    while {[regexp {^sram_clock_(eco_)?delay} [$pin_driver getName]]} {
+        set pin_driver [[[[$pin_driver findITerm A] getNet] getFirstOutput] getInst]
+    }
+    if {![string match sram_clock_driver* [$pin_driver getName]]} return
+    set wire [[[[$pin_driver findITerm A] getNet] getFirstOutput] getInst]
+    if {![string match sram_clock_wire* [$wire getName]]} return
+    $wire setDoNotTouch 0
+    $pin_driver setDoNotTouch 0
+    set kept [list [[$wire getMaster] getName] [[$pin_driver getMaster] getName]]
+    set best [list [expr {abs([core_arrival $pin] - $target)}] {*}$kept]
+    foreach wire_cell $sram_wire_sizes {
+        replace_cell [$wire getName] $wire_cell
+        foreach driver_cell $sram_driver_sizes {
+            replace_cell [$pin_driver getName] $driver_cell
+            set miss [expr {abs([core_arrival $pin] - $target)}]
+            set slew [tcl::mathfunc::max {*}[lmap name [list [$pin_driver getName]/A [$gate getName]/CLK] {
+                get_property [get_pins $name] slew_max_rise }]]
+            if {$slew <= $sram_branch_max_slew && $miss < [lindex $best 0]} {
+                set best [list $miss $wire_cell $driver_cell]
+            }
+        }
+    }
+    replace_cell [$wire getName] [lindex $kept 0]
+    replace_cell [$pin_driver getName] [lindex $kept 1]
+    if {[lindex $best 1] ne [lindex $kept 0]} { eco_resize [$wire getName] [lindex $best 1] }
+    if {[lindex $best 2] ne [lindex $kept 1]} { eco_resize [$pin_driver getName] [lindex $best 2] }
+    if {[lrange $best 1 2] ne $kept} { uplevel 1 [list lappend changes "takes [join [lrange $best 1 2] { and }]"] }
+    $wire setDoNotTouch 1
+    $pin_driver setDoNotTouch 1
 }
 proc pad_sram_clocks {} {
     uplevel #0 {
@@ -226,10 +123,10 @@ proc pad_sram_clocks {} {
             if {abs($arrival - $target) <= $sram_clock_tolerance} continue
             set gate_pin [get_pins [$gate getName]/CLK]
             set changes {}
-            # A pin that an earlier delay cell of this stage made late loses it.
+            # A late pin loses the delay cell in front of its gate, the tree stage's or this stage's.
             set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
             if {$arrival > $target + $sram_clock_tolerance && $driver ne "NULL" &&
-                [lsearch -exact $sram_eco_delays [[$driver getInst] getName]] >= 0} {
+                [regexp {^sram_clock_(eco_)?delay} [[$driver getInst] getName]]} {
                 set name [[$driver getInst] getName]
                 lappend touched_nets [get_name [get_nets -of_objects $gate_pin]]
                 $gate setDoNotTouch 0
@@ -238,39 +135,7 @@ proc pad_sram_clocks {} {
                 set sram_eco_delays [lsearch -all -inline -not -exact $sram_eco_delays $name]
                 lappend changes "loses $name"
             }
-            # The branch's wire and pin drivers at the sizes that bring the pin nearest the median,
-            # each pair timed in place on the extracted wires, within the slew limit
-            set pin_driver [$gate findITerm CLK]
-            set pin_driver [[[$pin_driver getNet] getFirstOutput] getInst]
-            set wire NULL
-            if {[string match sram_clock_driver* [$pin_driver getName]]} {
-                set wire [[[[$pin_driver findITerm A] getNet] getFirstOutput] getInst]
-            }
-            if {$wire ne "NULL" && [string match sram_clock_wire* [$wire getName]]} {
-                $wire setDoNotTouch 0
-                $pin_driver setDoNotTouch 0
-                set kept [list [[$wire getMaster] getName] [[$pin_driver getMaster] getName]]
-                set best [list [expr {abs([core_arrival $pin] - $target)}] {*}$kept]
-                foreach wire_cell $sram_wire_sizes {
-                    replace_cell [$wire getName] $wire_cell
-                    foreach driver_cell $sram_driver_sizes {
-                        replace_cell [$pin_driver getName] $driver_cell
-                        set miss [expr {abs([core_arrival $pin] - $target)}]
-                        set slew [tcl::mathfunc::max {*}[lmap name [list [$pin_driver getName]/A [$gate getName]/CLK] {
-                            get_property [get_pins $name] slew_max_rise }]]
-                        if {$slew <= $sram_branch_max_slew && $miss < [lindex $best 0]} {
-                            set best [list $miss $wire_cell $driver_cell]
-                        }
-                    }
-                }
-                replace_cell [$wire getName] [lindex $kept 0]
-                replace_cell [$pin_driver getName] [lindex $kept 1]
-                if {[lindex $best 1] ne [lindex $kept 0]} { eco_resize [$wire getName] [lindex $best 1] }
-                if {[lindex $best 2] ne [lindex $kept 1]} { eco_resize [$pin_driver getName] [lindex $best 2] }
-                if {[lrange $best 1 2] ne $kept} { lappend changes "takes [join [lrange $best 1 2] { and }]" }
-                $wire setDoNotTouch 1
-                $pin_driver setDoNotTouch 1
-            }
+            size_sram_branch $gate $pin $target
             # Still early: the delay cell at the gate's clock pin that comes nearest the median, tried
             # in place
             set short [expr {$target - [core_arrival $pin]}]
@@ -300,6 +165,28 @@ proc pad_sram_clocks {} {
                     lappend sram_eco_delays [get_name $buffer]
                     lappend touched_nets $net [get_name [get_nets -of_objects $gate_pin]]
                     lappend changes "gets $best_cell"
+                    size_sram_branch $gate $pin $target
+                } else {
+                    # No cell alone comes nearer, so the smallest one is tried with the drivers sized
+                    # again after it, and kept if the pair comes nearer.
+                    set cell [lindex $sram_eco_delay_cells end]
+                    set name sram_clock_eco_delay[llength [get_cells -quiet sram_clock_eco_delay*]]
+                    set net [get_name [get_nets -of_objects $gate_pin]]
+                    $gate setDoNotTouch 0
+                    set buffer [insert_buffer -buffer_cell $cell -load_pins $gate_pin -buffer_name $name -net_name ${name}_net]
+                    $gate setDoNotTouch 1
+                    size_sram_branch $gate $pin $target
+                    if {abs([core_arrival $pin] - $target) < $short} {
+                        set_dont_touch $buffer
+                        lappend sram_eco_delays [get_name $buffer]
+                        lappend touched_nets $net [get_name [get_nets -of_objects $gate_pin]]
+                        lappend changes "gets $cell"
+                    } else {
+                        $gate setDoNotTouch 0
+                        undo_buffer [get_name $buffer]
+                        $gate setDoNotTouch 1
+                        size_sram_branch $gate $pin $target
+                    }
                 }
             }
             if {![llength $changes]} continue
@@ -309,6 +196,90 @@ proc pad_sram_clocks {} {
     }
 }
 pad_sram_clocks
+
+# REGISTER GATES
+# Routing moved the registers behind a gate by up to 0.15 ns against the rest. A gate whose sampled
+# registers lie more than the tolerance off the median on the extracted wires takes the gate and
+# first-cell sizes that bring them nearest the median, each pair timed in place. Sizing leaves the
+# nets as extracted, where a cell taken out or put in left its nets' timing unreliable until routed
+# again (a gate read 0.38 ns later after losing a delay cell).
+proc gate_registers {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {clkbuf|clkinv} [[$inst getMaster] getName]]} {
+            lappend pins {*}[gate_registers [[cell_pin $inst 1] getNet]]
+        } else {
+            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+proc sample_late {pins} {
+    set sample [lrange $pins 0 2]
+    expr {[tcl::mathop::+ {*}[lmap pin $sample { core_arrival $pin }]] / [llength $sample]}
+}
+proc size_gate {gate pins target} {
+    global eco_gate_max_slew
+    set first [[lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getInst]
+    set kept [list [[$gate getMaster] getName] [[$first getMaster] getName]]
+    set slew_limit [expr {max($eco_gate_max_slew, [tcl::mathfunc::max {*}[lmap pin [lrange $pins 0 2] { get_property $pin slew_max_rise }]])}]
+    set best [list [expr {abs([sample_late $pins] - $target)}] {*}$kept]
+    set first_kept [$first isDoNotTouch]
+    $first setDoNotTouch 0
+    foreach gate_master [size_choices [$gate getMaster]] {
+        replace_cell [$gate getName] [$gate_master getName]
+        foreach first_master [size_choices [$first getMaster]] {
+            replace_cell [$first getName] [$first_master getName]
+            set miss [expr {abs([sample_late $pins] - $target)}]
+            set slew [tcl::mathfunc::max {*}[lmap pin [lrange $pins 0 2] { get_property $pin slew_max_rise }]]
+            if {$miss < [lindex $best 0] - 0.005 && $slew <= $slew_limit} {
+                set best [list $miss [$gate_master getName] [$first_master getName]]
+            }
+        }
+    }
+    replace_cell [$gate getName] [lindex $kept 0]
+    replace_cell [$first getName] [lindex $kept 1]
+    if {[lindex $best 1] ne [lindex $kept 0]} { eco_resize [$gate getName] [lindex $best 1] }
+    if {[lindex $best 2] ne [lindex $kept 1]} { eco_resize [$first getName] [lindex $best 2] }
+    $first setDoNotTouch $first_kept
+    if {[lrange $best 1 2] ne $kept} { uplevel 1 [list lappend changes "takes [join [lrange $best 1 2] { and }]"] }
+}
+proc trim_core_gates {} {
+    uplevel #0 {
+        set_mode func
+        set register_arrivals [lsort -real [lmap pin [all_registers -clock core_clk -clock_pins] {
+            if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} continue
+            core_arrival $pin
+        }]]
+        set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+        set trimmed 0
+        foreach gate [$block getInsts] {
+            if {![string match *sdlclkp* [[$gate getMaster] getName]] || [string match "${spare_prefix}_*" [$gate getName]]} continue
+            set clock_net [[$gate findITerm CLK] getNet]
+            if {$clock_net eq "NULL"} continue
+            set pins [gate_registers [[$gate findITerm GCLK] getNet]]
+            if {![llength $pins] || [get_property [get_cells -of_objects [lindex $pins 0]] ref_name] eq $sram_master} continue
+            # The lane and fabric gates have no core clock edge.
+            if {[catch {core_arrival [lindex $pins 0]}]} continue
+            set arrival [sample_late $pins]
+            if {abs($arrival - $target) <= $eco_gate_tolerance} continue
+            set changes {}
+            set kept [$gate isDoNotTouch]
+            $gate setDoNotTouch 0
+            size_gate $gate $pins $target
+            $gate setDoNotTouch $kept
+            if {![llength $changes]} continue
+            incr trimmed
+            puts [format "ECO: gate %s at %.3f ns, median register %.3f ns, %s, now %.3f ns" [$gate getName] $arrival $target \
+                [join $changes ", "] [sample_late $pins]]
+        }
+        puts "ECO: $trimmed register gates trimmed"
+    }
+}
+trim_core_gates
 
 # SRAM OUTPUTS
 # Sign-off's extraction gave an SRAM output 28.2 fF against the flow's 20.5 fF, over the view's
@@ -427,9 +398,10 @@ proc route_changes {} {
 route_changes
 
 # SECOND ROUND
-# Routing the first round's changes moves the leaves by up to 0.07 ns, so the clock leaves and SRAM
-# pins are measured again on the new extraction, and any that came out early are padded and routed
-# once more, with the hold repair after them. No leaf may now come after the latest register.
+# Routing the first round's changes moves the SRAM pins by up to 0.07 ns, so they are measured again
+# on the new extraction, trimmed and routed once more, with the hold repair after them. The register
+# tree is left as routed: sizing its leaves on the extracted wires moved 73 cells and their nets, and
+# the rerouted tree came out 0.15 ns wider than before (run clock-4).
 source flow/extract.tcl
 set touched_nets {}
 set moved_cells {}
@@ -438,9 +410,8 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-set eco_leaf_overshoot 0.0
-pad_early_leaves
 pad_sram_clocks
+trim_core_gates
 
 # GRAY BUSES
 # Hold repair pads each pointer bit to its own need in shift mode, and in the 1.6:1 layout one bit

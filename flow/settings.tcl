@@ -63,6 +63,10 @@ set spare_mix {
 set spare_island_rows 3
 # No register may lie further than this from the centre of an island, counted along x and y.
 set spare_reach 300.0
+# A spare clock gate's clock comes from a tree net that leads its registers' median by the gate's
+# delay, 0.33 to 0.43 ns at ss, and a little wire.
+set spare_gate_lead_min 0.33
+set spare_gate_lead_max 0.6
 
 # POWER GRID
 set rail_width 0.48
@@ -121,7 +125,7 @@ set clock_max_slew 0.15
 set clock_sink_cluster 16
 # The core registers' tree is built of inverters alone (see flow/core_trunk.tcl).
 set core_clock_buffers {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
-set core_sink_cluster 16
+set core_sink_clusters {16 24}
 # A tap for each group of register gates within core_gate_group_span um, on the rising net of the
 # register tree that reaches the group first, a wire counted as core_feed_wire_delay a millimetre.
 set core_gate_tap sky130_fd_sc_hd__clkbuf_8
@@ -164,7 +168,11 @@ set sram_driver_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky13
 set sram_trim_passes 6
 # A clkbuf_4 trial on a 1,906 um branch gave a slew that put its SRAM pin 2.7 ns late.
 set sram_branch_max_slew 0.4
-# Delay cells that the ECO stage tries at an SRAM gate's clock pin
+# The ECO stage trims a register gate whose registers lie more than this off the median on the
+# extracted wires, keeping their clock slew within eco_gate_max_slew at ss or their own if higher.
+set eco_gate_tolerance 0.04
+set eco_gate_max_slew 0.25
+# Delay cells that the ECO stage tries at an SRAM or register gate's clock pin
 set sram_eco_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_1
     sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set sram_clock_lead 0.65
@@ -197,10 +205,6 @@ set hold_margin 0.12
 # hold slack exceeded sign-off's, 0.088 ns on a lane path in shift mode at ff (release 1.6's trials;
 # 0.037 ns in release 1.1).
 set eco_hold_margin 0.15
-# Buffers that the ECO stage tries at an early clock leaf or gate, slowest first, and at an inverter
-# leaf outside the gated trees
-set eco_leaf_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-set eco_leaf_strong_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # The ECO stage takes out each hold cell whose paths keep this much hold slack without it, at every
 # scene, and its last hold repair pads again any path that then falls under the margin.
 set eco_hold_removal_margin 0.15

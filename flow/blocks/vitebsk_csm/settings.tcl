@@ -36,14 +36,3 @@ set spare_islands {
     gap0 gap1 gap2 gap3 south0 south1 south2 south3
 }
 
-# CLOCK TREE
-# With eco_leaf_padding, the ECO stage delays core tree leaves that come out early on the extracted wires.
-# Release 1.6's tree came out of routing with 0.39 ns between its late arrivals, so the 1.6:1 layout
-# pads its early leaves as the derivative does.
-set eco_leaf_padding 1
-# Leaves are padded up to this skew below the latest register at ss. The 1.6:1 tree came out of
-# routing with 0.61 ns of skew when padded to the tree stage's 0.54 ns target, so it aims lower.
-set eco_leaf_skew_target 0.42
-# A padded leaf may come this much after the latest register. A buffer adds at least 0.26 ns before
-# a large leaf, more than many early leaves of this tree had below the latest.
-set eco_leaf_overshoot 0.03

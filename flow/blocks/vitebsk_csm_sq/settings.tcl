@@ -49,11 +49,3 @@ set spare_islands {
     region_register_file
 }
 
-# CLOCK TREE
-# With eco_leaf_padding, the ECO stage delays core tree leaves that come out early on the extracted wires.
-set eco_leaf_padding 1
-set eco_leaf_skew_target 0.42
-set eco_leaf_overshoot 0.0
-# The register tree: clusters of 16 gave ten inverter levels and 3.08 ns at the ungated registers on
-# this outline, clusters of 24 eight levels and 2.93 ns (the 1.6:1 outline took 3.10 ns with 24).
-set core_sink_cluster 24
