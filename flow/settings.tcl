@@ -112,6 +112,15 @@ set clock_max_skew 0.3
 # Skew targets at ss as the clock report counts them, a tenth inside the specification's 0.6 and
 # 0.5 ns. The clock tree stage stops on a miss.
 set clock_skew_targets {core_clk 0.45 lane0_clk 0.45 lane1_clk 0.45 lane2_clk 0.45 lane3_clk 0.45}
+# Goals of release 1.7, judged by the clock report at ss in functional mode with derates. The core
+# tree's figures count the 16 SRAM clock pins among its sinks.
+set core_insertion_goal 3.20
+set core_skew_goal 0.50
+set sram_pin_goal 0.08 ;# each SRAM clock pin against the registers' median late arrival
+set sram_gate_goal 50.0 ;# each SRAM gate's GCLK pin to its SRAM pin in um, Manhattan
+# Routing moves a lane tree by a few picoseconds, so a lane may exceed release 1.6's skew and
+# insertion (lane_baseline in the block settings) by this much.
+set lane_clock_noise 0.005
 # Clock pins may see 150 ps at tt. Routed leaves came out about 1.6 times their aim at ss, and tt
 # runs at 0.6 times ss.
 set clock_max_slew 0.15

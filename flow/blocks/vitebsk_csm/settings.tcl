@@ -47,3 +47,5 @@ set eco_leaf_skew_target 0.42
 # A padded leaf may come this much after the latest register. A buffer adds at least 0.26 ns before
 # a large leaf, more than many early leaves of this tree had below the latest.
 set eco_leaf_overshoot 0.03
+# Release 1.6's lane skew and insertion at ss (run signoff-9). A lane over either by more than 5 ps misses.
+set lane_baseline {lane0_clk {0.201 1.865} lane1_clk {0.217 1.741} lane2_clk {0.282 1.806} lane3_clk {0.208 1.828}}

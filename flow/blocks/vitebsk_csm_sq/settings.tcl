@@ -57,3 +57,5 @@ set eco_leaf_overshoot 0.0
 # The register tree: clusters of 16 gave ten inverter levels and 3.08 ns at the ungated registers on
 # this outline, clusters of 24 eight levels and 2.93 ns (the 1.6:1 outline took 3.10 ns with 24).
 set core_sink_cluster 24
+# Release 1.6's lane skew and insertion at ss (run signoff-9). A lane over either by more than 5 ps misses.
+set lane_baseline {lane0_clk {0.200 1.758} lane1_clk {0.212 1.864} lane2_clk {0.240 1.804} lane3_clk {0.237 2.119}}
