@@ -417,6 +417,8 @@ CHECKS := $(BUILD)/checks
 FINAL_DEF ?= $(BUILD)/6_final.def
 FINAL_NETLIST ?= $(BUILD)/6_final.v
 LAYOUT_CHECK := scripts/load_layout.tcl $(SETTINGS) $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF)
+# The clock report judges the overflow that global route left. A metal-only fix keeps it.
+GLOBAL_ROUTE_LOG ?= $(BUILD)/logs/5_1_global_route.log
 
 .PHONY: gray-report gray-report-case clock-report clock-report-case scan-sim scan-sim-case \
 	four-state four-state-case utilization utilization-case spare-report spare-report-case checks checks-cases \
@@ -446,7 +448,7 @@ gray-report-case: $(BUILD)/4_cts.def tests/cases/gray_bus_bad.tcl scripts/gray_b
 clock-report: $(FINAL_DEF) scripts/clock_tree_report.tcl scripts/patch_list.tcl $(LAYOUT_CHECK) $(PATCH_LIST)
 	mkdir -p $(CHECKS) && rm -f $(CHECKS)/clock_tree.rpt
 	( CHECK_DEF=$(FINAL_DEF) CHECK_REPORT=$(CHECKS)/clock_tree.rpt CHECK_ROUTED=1 $(if $(PATCH_LIST),CHECK_PATCH_LIST=$(PATCH_LIST)) \
-		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_tree.log) ); status=$$?; \
+		CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) $(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_tree.log) ); status=$$?; \
 	cat $(CHECKS)/clock_tree.rpt 2>/dev/null; exit $$status
 
 # One SRAM clock pin is cut off its tree and one core register is clocked straight from the port.
@@ -454,7 +456,7 @@ clock-report-case: $(BUILD)/4_cts.def tests/cases/clock_tree_bad.tcl scripts/clo
 	rm -rf $(CHECKS)/clock_case && mkdir -p $(CHECKS)/clock_case
 	CHECK_SOURCE_DEF=$(BUILD)/4_cts.def CHECK_DEF=$(CHECKS)/clock_case/bad.def \
 		$(call run_layout,tests/cases/clock_tree_bad.tcl,$(CHECKS)/clock_case/bad.log)
-	( CHECK_DEF=$(CHECKS)/clock_case/bad.def CHECK_REPORT=$(CHECKS)/clock_case/clock_tree.rpt \
+	( CHECK_DEF=$(CHECKS)/clock_case/bad.def CHECK_REPORT=$(CHECKS)/clock_case/clock_tree.rpt CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) \
 		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_case/clock_tree.log) ); status=$$?; \
 	cat $(CHECKS)/clock_case/clock_tree.rpt 2>/dev/null; \
 	test $$status -ne 0 && grep -q "FAULT: core_clk reaches 15 of the 16 SRAM clock pins in ss_100C_1v60" $(CHECKS)/clock_case/clock_tree.rpt \
@@ -572,14 +574,16 @@ PATCH_CASE_SPEF ?= $(BUILD)/parasitics/final_ss_100C_1v60.spef $(BUILD)/parasiti
 clock-report-patch-case: $(PATCH_CASE_FILES) $(PATCH_CASE_SPEF) scripts/clock_tree_report.tcl scripts/patch_list.tcl $(LAYOUT_CHECK)
 	rm -rf $(CHECKS)/clock_patch && mkdir -p $(CHECKS)/clock_patch/good $(CHECKS)/clock_patch/bad
 	CHECK_DEF=$(PATCH_CASE)/patched.def CHECK_REPORT=$(CHECKS)/clock_patch/good/clock_tree.rpt CHECK_PATCH_LIST=$(PATCH_CASE)/shadow.txt \
-		CHECK_SPEF="$(PATCH_CASE_SPEF)" $(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_patch/good/clock_tree.log)
+		CHECK_SPEF="$(PATCH_CASE_SPEF)" CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) \
+		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_patch/good/clock_tree.log)
 	grep -E "^(Parasitics|Patch list|func|shift): .*(SPEF|listed spare|clocked)" $(CHECKS)/clock_patch/good/clock_tree.rpt
 	grep -E "^(func|shift) +\S+ +\S*ss_100C_1v60 " $(CHECKS)/clock_patch/good/clock_tree.rpt
 	grep -q "^func: 1 of 1 listed spare flops clocked" $(CHECKS)/clock_patch/good/clock_tree.rpt \
 		&& grep -q "^shift: 1 of 1 listed spare flops clocked" $(CHECKS)/clock_patch/good/clock_tree.rpt \
 		|| { echo "the listed spare flop was not counted on its clock"; exit 1; }
 	( CHECK_DEF=$(PATCH_CASE)/bad.def CHECK_REPORT=$(CHECKS)/clock_patch/bad/clock_tree.rpt CHECK_PATCH_LIST=$(PATCH_CASE)/unlisted.txt \
-		CHECK_SPEF="$(PATCH_CASE_SPEF)" $(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_patch/bad/clock_tree.log) ); status=$$?; \
+		CHECK_SPEF="$(PATCH_CASE_SPEF)" CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) \
+		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_patch/bad/clock_tree.log) ); status=$$?; \
 	grep -E "^(FAULT|MISSED|func|shift): " $(CHECKS)/clock_patch/bad/clock_tree.rpt; \
 	test $$status -ne 0 && grep -Eq "^FAULT: spare flop spare_\w+/CLK is on \S+ in mode func, but the patch list does not name it" $(CHECKS)/clock_patch/bad/clock_tree.rpt \
 		&& grep -Eq "^FAULT: listed spare flop spare_\w+/CLK is still on the tie net spare_\w+_low in mode func" $(CHECKS)/clock_patch/bad/clock_tree.rpt \

@@ -76,15 +76,22 @@ def check_clocks(path, layout, problems):
     room = re.compile(rf"^\s+room to the skew limit {NUMBER} ns$")
     sram_head = re.compile(rf"^\s+SRAM clock pins against the registers' median late arrival {NUMBER} ns:$")
     sram_pin = re.compile(rf"^\s+u_store[0-3]\.u_bank[01]\.u_macro/clk[01]\s+{NUMBER}\s+[+-]\d+\.\d+$")
+    goal = re.compile(r"^GOAL (met|MISSED): ")
     # A report made with a patch list counts the listed flops on a clock in each mode.
     head = path.read_text().splitlines()
     listed = any(line.startswith("Patch list: ") for line in head[:head.index("")])
     counted_modes = set()
     met = set()
+    goals = 0
     for line in body[1:]:
         found = row.match(line)
         counted = used.match(line)
-        if found:
+        judged = goal.match(line)
+        if judged:
+            goals += 1
+            if judged.group(1) == "MISSED":
+                problems.append(f"{path.name}: {line}")
+        elif found:
             mode, clock, corner, result = found.groups()
             if result == "met" and corner == "ss_100C_1v60":
                 met.add(clock)
@@ -103,6 +110,8 @@ def check_clocks(path, layout, problems):
     for clock in JUDGED_CLOCKS:
         if clock not in met:
             problems.append(f"{path.name}: {clock} is not met at ss_100C_1v60")
+    if goals == 0:
+        problems.append(f"{path.name}: no goal is judged")
 
 
 # FOLDER

@@ -79,6 +79,7 @@ set rows {}
 set gated_rows {}
 set faults {}
 set misses {}
+set slow_ends {}
 dict for {mode clocks} $domains {
     set_mode $mode
     # Spare flops hang on no clock by design, their clock pins tied low by the island's tie net. A
@@ -166,6 +167,9 @@ dict for {mode clocks} $domains {
             set insertion [lindex $latest 0]
             set skew [expr {$insertion - [lindex $earliest 0]}]
             set late_spread [expr {$insertion - $earliest_late}]
+            if {$mode eq "func" && $scene eq $slow_corner} {
+                dict set slow_ends $clock [list [lindex $earliest 1] [lindex $latest 1] $insertion $skew]
+            }
             set limit "-"
             set result "reported"
             if {[dict exists $limits $clock]} {
@@ -193,6 +197,10 @@ dict for {mode clocks} $domains {
                     lappend rows [format "%49s room to the skew limit %.3f ns" "" [expr {$max_skew - $skew}]]
                 }
                 lappend rows [format "%49s SRAM clock pins against the registers' median late arrival %.3f ns:" "" $median]
+                if {$mode eq "func" && $clock eq "core_clk"} {
+                    set core_median $median
+                    set core_sram_late $sram_late
+                }
                 foreach name [lsort -dictionary [dict keys $sram_late]] {
                     set late [dict get $sram_late $name]
                     lappend rows [format "%49s %-32s %8.3f  %+7.3f" "" $name $late [expr {$late - $median}]]
@@ -249,6 +257,122 @@ dict for {inst row} $listed {
     if {[$block findInst $inst] eq "NULL"} { lappend faults "listed spare $inst is not in the layout" }
 }
 
+# GOALS
+# Release 1.7's goals at ss in functional mode. Times are compared in whole picoseconds, as printed.
+set goal_lines {}
+set goal_misses {}
+proc judge {met text} {
+    global goal_lines goal_misses
+    lappend goal_lines "GOAL [expr {$met ? {met} : {MISSED}}]: $text"
+    if {!$met} { lappend goal_misses $text }
+}
+proc ps {time} { expr {round($time * 1000)} }
+
+# Core tree
+if {[dict exists $slow_ends core_clk]} {
+    lassign [dict get $slow_ends core_clk] -> -> insertion skew
+    judge [expr {[ps $insertion] <= [ps $core_insertion_goal]}] \
+        [format "core_clk insertion %.3f ns in %s (goal at most %.2f ns)" $insertion $slow_corner $core_insertion_goal]
+    judge [expr {[ps $skew] <= [ps $core_skew_goal]}] \
+        [format "core_clk skew %.3f ns in %s (goal at most %.2f ns)" $skew $slow_corner $core_skew_goal]
+} else {
+    lappend faults "core_clk has no insertion or skew in $slow_corner to judge its goals by"
+}
+
+# SRAM pins against the median
+set sram_names [lsort -dictionary [lmap pin $sram_pins { get_full_name $pin }]]
+if {[info exists core_median]} {
+    foreach name $sram_names {
+        if {![dict exists $core_sram_late $name]} {
+            judge 0 [format "%s has no late arrival of core_clk in %s (goal within %.2f ns of the registers' median)" \
+                $name $slow_corner $sram_pin_goal]
+            continue
+        }
+        set offset [expr {[dict get $core_sram_late $name] - $core_median}]
+        judge [expr {abs([ps $offset]) <= [ps $sram_pin_goal]}] \
+            [format "%s %+.3f ns from the registers' median late arrival %.3f ns in %s (goal within %.2f ns)" \
+                $name $offset $core_median $slow_corner $sram_pin_goal]
+    }
+} else {
+    lappend faults "core_clk has no registers' median in $slow_corner to judge the SRAM clock pins by"
+}
+
+# Lane trees against release 1.6
+foreach clock {lane0_clk lane1_clk lane2_clk lane3_clk} {
+    if {![info exists lane_baseline] || ![dict exists $lane_baseline $clock]} {
+        lappend faults "the block settings give no release 1.6 figures for $clock in lane_baseline"
+        continue
+    }
+    if {![dict exists $slow_ends $clock]} {
+        lappend faults "$clock has no insertion or skew in $slow_corner to judge its goal by"
+        continue
+    }
+    lassign [dict get $lane_baseline $clock] base_skew base_insertion
+    lassign [dict get $slow_ends $clock] -> -> insertion skew
+    set noise [ps $lane_clock_noise]
+    judge [expr {[ps $insertion] <= [ps $base_insertion] + $noise && [ps $skew] <= [ps $base_skew] + $noise}] \
+        [format "%s insertion %.3f ns, skew %.3f ns in %s (goal at most release 1.6's %.3f and %.3f ns, %d ps more allowed)" \
+            $clock $insertion $skew $slow_corner $base_insertion $base_skew $noise]
+}
+
+# SRAM gates
+# Each SRAM clock pin is driven by a clock gate of its own, whose GCLK net carries nothing else but
+# diode cells. The distance runs from the gate's GCLK pin to the SRAM pin.
+set units [$block getDbUnitsPerMicron]
+foreach name $sram_names {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+        lappend faults "SRAM clock pin $name is not found in the layout"
+        continue
+    }
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match *sdlclkp* [[[$driver getInst] getMaster] getName]]} {
+        set source [expr {$driver eq "NULL" ? "nothing" : [plain_name [[$driver getInst] getName]]}]
+        judge 0 [format "%s is driven by %s, not by a clock gate (goal a gate within %.0f um that drives it alone)" \
+            $name $source $sram_gate_goal]
+        continue
+    }
+    set gate [plain_name [[$driver getInst] getName]]
+    lassign [$driver getAvgXY] -> gate_x gate_y
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set distance [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($units)}]
+    judge [expr {$distance <= $sram_gate_goal}] \
+        [format "SRAM gate %s %.1f um from %s (goal within %.0f um)" $gate $distance $name $sram_gate_goal]
+    set others {}
+    foreach load [$net getITerms] {
+        if {$load eq $driver || $load eq $iterm} continue
+        if {[string match *diode* [[[$load getInst] getMaster] getName]]} continue
+        lappend others [plain_name [[$load getInst] getName]]/[[$load getMTerm] getName]
+    }
+    foreach port [$net getBTerms] { lappend others [$port getName] }
+    if {[llength $others]} {
+        judge 0 [format "SRAM gate %s drives %s and %s (goal no load but the SRAM pin and diodes)" \
+            $gate $name [join $others {, }]]
+    } else {
+        judge 1 [format "SRAM gate %s drives %s alone (goal no load but the SRAM pin and diodes)" $gate $name]
+    }
+}
+
+# Global-route overflow
+# The last overflow line of the global route is its result, after the router's extra passes.
+set route_log [expr {[info exists ::env(CHECK_GLOBAL_ROUTE_LOG)] ? $::env(CHECK_GLOBAL_ROUTE_LOG) : ""}]
+if {$route_log eq ""} {
+    lappend faults "no global-route log is given in CHECK_GLOBAL_ROUTE_LOG"
+} elseif {![file readable $route_log]} {
+    lappend faults "no global-route log at $route_log"
+} else {
+    set channel [open $route_log]
+    set overflow [regexp -all -line -inline {Overflow: (\d+) tracks on (\d+) gcell edges} [read $channel]]
+    close $channel
+    if {![llength $overflow]} {
+        lappend faults "$route_log has no line of the form 'Overflow: <n> tracks on <m> gcell edges'"
+    } else {
+        lassign [lrange $overflow end-1 end] tracks edges
+        judge [expr {$edges == 0}] "global-route overflow of $tracks tracks on $edges gcell edges in $route_log (goal none)"
+    }
+}
+
 # REPORT
 set lines [list "Clock trees" "Layout: $layout" "Parasitics: $parasitics"]
 if {$patch_file ne ""} { lappend lines "Patch list: $patch_file, [dict size $listed] listed spares" }
@@ -257,7 +381,7 @@ lappend lines \
     "Insertion is the latest late arrival at a sink, skew is that less the earliest early arrival." \
     "The late column is the latest less the earliest late arrival, without the early and late derate split. It is not judged." \
     "" [format "%-6s %-10s %-19s %6s %5s  %8s  %9s  %6s  %6s  %-10s %s" mode clock corner sinks SRAMs earliest insertion skew late limits result]
-lappend lines {*}$rows
+lappend lines {*}$rows "" {*}$goal_lines
 if {[llength $faults]} { lappend lines "" {*}[lmap fault $faults { string cat "FAULT: " $fault }] }
 if {[llength $misses]} { lappend lines "" {*}[lmap miss $misses { string cat "MISSED: " $miss }] }
 set channel [open $report_file w]
@@ -265,7 +389,7 @@ puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
 
-if {[llength $faults] || [llength $misses]} {
-    error "clock tree report: [llength $faults] faults and [llength $misses] limits missed, see $report_file"
+if {[llength $faults] || [llength $misses] || [llength $goal_misses]} {
+    error "clock tree report: [llength $faults] faults, [llength $misses] limits missed and [llength $goal_misses] goals missed, see $report_file"
 }
-puts "Clock tree report: core and lane clocks met at $slow_corner"
+puts "Clock tree report: core and lane clocks and every goal met at $slow_corner"
