@@ -445,14 +445,14 @@ gray-report-case: $(BUILD)/4_cts.def tests/cases/gray_bus_bad.tcl scripts/gray_b
 		&& grep -q "MISSED: u_lane1_rx.write_pointer_q in .*spread" $(CHECKS)/gray_case/gray_bus.rpt \
 		|| { echo "the bad Gray-bus layout was not rejected as expected"; exit 1; }
 
-clock-report: $(FINAL_DEF) scripts/clock_tree_report.tcl scripts/patch_list.tcl $(LAYOUT_CHECK) $(PATCH_LIST)
+clock-report: $(FINAL_DEF) scripts/clock_tree_report.tcl flow/clock_paths.tcl scripts/patch_list.tcl $(LAYOUT_CHECK) $(PATCH_LIST)
 	mkdir -p $(CHECKS) && rm -f $(CHECKS)/clock_tree.rpt
 	( CHECK_DEF=$(FINAL_DEF) CHECK_REPORT=$(CHECKS)/clock_tree.rpt CHECK_ROUTED=1 $(if $(PATCH_LIST),CHECK_PATCH_LIST=$(PATCH_LIST)) \
 		CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) $(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_tree.log) ); status=$$?; \
 	cat $(CHECKS)/clock_tree.rpt 2>/dev/null; exit $$status
 
 # One SRAM clock pin is cut off its tree and one core register is clocked straight from the port.
-clock-report-case: $(BUILD)/4_cts.def tests/cases/clock_tree_bad.tcl scripts/clock_tree_report.tcl $(LAYOUT_CHECK)
+clock-report-case: $(BUILD)/4_cts.def tests/cases/clock_tree_bad.tcl scripts/clock_tree_report.tcl flow/clock_paths.tcl $(LAYOUT_CHECK)
 	rm -rf $(CHECKS)/clock_case && mkdir -p $(CHECKS)/clock_case
 	CHECK_SOURCE_DEF=$(BUILD)/4_cts.def CHECK_DEF=$(CHECKS)/clock_case/bad.def \
 		$(call run_layout,tests/cases/clock_tree_bad.tcl,$(CHECKS)/clock_case/bad.log)
@@ -571,7 +571,7 @@ $(PATCH_CASE_FILES) &: $(FINAL_DEF) $(FINAL_NETLIST) $(BUILD)/3_place.def tests/
 # alone the derivative's core clock skew reads 0.1 ns above the extracted figure, over its limit.
 PATCH_CASE_SPEF ?= $(BUILD)/parasitics/final_ss_100C_1v60.spef $(BUILD)/parasitics/final_ff_n40C_1v95.spef
 
-clock-report-patch-case: $(PATCH_CASE_FILES) $(PATCH_CASE_SPEF) scripts/clock_tree_report.tcl scripts/patch_list.tcl $(LAYOUT_CHECK)
+clock-report-patch-case: $(PATCH_CASE_FILES) $(PATCH_CASE_SPEF) scripts/clock_tree_report.tcl flow/clock_paths.tcl scripts/patch_list.tcl $(LAYOUT_CHECK)
 	rm -rf $(CHECKS)/clock_patch && mkdir -p $(CHECKS)/clock_patch/good $(CHECKS)/clock_patch/bad
 	CHECK_DEF=$(PATCH_CASE)/patched.def CHECK_REPORT=$(CHECKS)/clock_patch/good/clock_tree.rpt CHECK_PATCH_LIST=$(PATCH_CASE)/shadow.txt \
 		CHECK_SPEF="$(PATCH_CASE_SPEF)" CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) \

@@ -77,6 +77,15 @@ def check_clocks(path, layout, problems):
     sram_head = re.compile(rf"^\s+SRAM clock pins against the registers' median late arrival {NUMBER} ns:$")
     sram_pin = re.compile(rf"^\s+u_store[0-3]\.u_bank[01]\.u_macro/clk[01]\s+{NUMBER}\s+[+-]\d+\.\d+$")
     goal = re.compile(r"^GOAL (met|MISSED): ")
+    listings = (
+        re.compile(r"^Gate taps of core_clk in \S+(: none|, late arrivals in ns\. .*)$"),
+        re.compile(r"^tap\s+master\s+source net\s+output\s+gates\s+registers\s+latency$"),
+        re.compile(rf"^core_gate_tap\d+\s+\S+\s+\S+\s+{NUMBER}\s+\d+\s+\d+\s+(?:{NUMBER}|-)$"),
+        re.compile(r"^Clock paths in \S+: .*$"),
+        re.compile(r"^(core_clk|lane[0-3]_clk|hclk) (earliest|latest) \S+$"),
+        re.compile(rf"^\s+(mux|tree|tap|trim|branch|gate|subtree|scan|leaf|wire)\s+\S+\s+{NUMBER}\s+{NUMBER}\s+\S+$"),
+        re.compile(r"^\s+by kind: .*$"),
+    )
     # A report made with a patch list counts the listed flops on a clock in each mode.
     head = path.read_text().splitlines()
     listed = any(line.startswith("Patch list: ") for line in head[:head.index("")])
@@ -101,7 +110,7 @@ def check_clocks(path, layout, problems):
                 problems.append(f"{path.name}: {line}, but the report names no patch list")
             elif counted.group(2) != counted.group(3):
                 problems.append(f"{path.name}: {line}")
-        elif not any(pattern.match(line) for pattern in (note, spares, gated, room, sram_head, sram_pin)) \
+        elif not any(pattern.match(line) for pattern in (note, spares, gated, room, sram_head, sram_pin, *listings)) \
                 and not check_faults(path.name, line, problems):
             problems.append(f"{path.name}: unparsed line: {line}")
     for mode in ("func", "shift"):

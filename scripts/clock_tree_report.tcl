@@ -1,5 +1,6 @@
 source scripts/load_layout.tcl
 source scripts/patch_list.tcl
+source flow/clock_paths.tcl
 
 # LIMITS
 # Skew and insertion in ns, judged at the slow corner. The fabric and scan clocks are only reported.
@@ -79,6 +80,7 @@ set rows {}
 set gated_rows {}
 set faults {}
 set misses {}
+set sink_late {}
 set slow_ends {}
 dict for {mode clocks} $domains {
     set_mode $mode
@@ -152,6 +154,7 @@ dict for {mode clocks} $domains {
                 } else {
                     lappend register_late $late
                 }
+                if {$mode eq "func" && $scene eq $slow_corner} { dict set sink_late $clock [get_full_name $pin] $late }
                 if {$earliest eq "" || $early < [lindex $earliest 0]} { set earliest [list $early [get_full_name $pin]] }
                 if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late [get_full_name $pin]] }
                 if {$earliest_late eq "" || $late < $earliest_late} { set earliest_late $late }
@@ -373,6 +376,71 @@ if {$route_log eq ""} {
     }
 }
 
+# LISTINGS
+# Arrival properties take the latest arrival over every scene of both modes, and the scan clock
+# runs later than every functional one. Its port is cut in shift mode while the clock paths are
+# read, and each listed path must end at its sink's late arrival at ss.
+set_mode shift
+set_disable_timing [get_ports scan_clk]
+set_mode func
+
+# Gate taps
+set tap_registers {}
+set tap_gates {}
+if {[dict exists $sink_late core_clk]} {
+    dict for {name late} [dict get $sink_late core_clk] {
+        if {$name in $sram_names} continue
+        set tap ""
+        set gate ""
+        foreach stage [clock_path_stages $name] {
+            lassign $stage cell master kind
+            if {$kind eq "tap"} { set tap $cell }
+            if {$kind eq "gate"} { set gate $cell }
+        }
+        if {$tap eq ""} continue
+        dict lappend tap_registers $tap $late
+        if {$gate ne ""} { dict set tap_gates $tap $gate 1 }
+    }
+}
+set taps [lsort -dictionary [lmap cell [get_cells -quiet core_gate_tap*] { get_full_name $cell }]]
+set tap_rows [list "Gate taps of core_clk in $slow_corner, late arrivals in ns. The latency runs from the tap's input to the mean of its registers."]
+if {![llength $taps]} {
+    lset tap_rows 0 "Gate taps of core_clk in $slow_corner: none"
+} else {
+    lappend tap_rows [format "%-18s %-10s %-36s %7s %6s %10s %8s" tap master "source net" output gates registers latency]
+}
+foreach tap $taps {
+    set master [regsub {^sky130_fd_sc_hd__} [get_property [get_cells $tap] ref_name] ""]
+    set source [net_name_of [get_pins $tap/A]]
+    lassign [clock_arrivals [get_pins $tap/A] core_clk $slow_corner] -> input
+    lassign [clock_arrivals [get_pins $tap/X] core_clk $slow_corner] -> output
+    if {![string is double -strict $input] || ![string is double -strict $output]} {
+        lappend faults "no rising edge of core_clk through gate tap $tap in $slow_corner"
+        continue
+    }
+    set lates [expr {[dict exists $tap_registers $tap] ? [dict get $tap_registers $tap] : {}}]
+    set gates [expr {[dict exists $tap_gates $tap] ? [dict size [dict get $tap_gates $tap]] : 0}]
+    set latency -
+    if {[llength $lates]} { set latency [format %.3f [expr {[tcl::mathop::+ {*}$lates] / [llength $lates] - $input}]] }
+    lappend tap_rows [format "%-18s %-10s %-36s %7.3f %6d %10d %8s" $tap $master $source $output $gates [llength $lates] $latency]
+}
+
+# Earliest and latest sink of each functional clock
+set path_rows [list "Clock paths in $slow_corner: kind, cell, its delay and the late arrival at its output in ns, name"]
+foreach clock [dict get $domains func] {
+    if {![dict exists $slow_ends $clock]} continue
+    lassign [dict get $slow_ends $clock] earliest latest
+    foreach end {earliest latest} name [list $earliest $latest] {
+        lappend path_rows "$clock $end $name"
+        lappend path_rows {*}[clock_path_lines $name "    "]
+        set listed_late [lindex [clock_path_stages $name] end 3]
+        set late [dict get $sink_late $clock $name]
+        if {abs($listed_late - $late) > 0.002} {
+            lappend faults [format "the clock path of %s ends at %.3f ns, not at its late arrival %.3f ns in %s" $name $listed_late $late $slow_corner]
+        }
+    }
+}
+
 # REPORT
 set lines [list "Clock trees" "Layout: $layout" "Parasitics: $parasitics"]
 if {$patch_file ne ""} { lappend lines "Patch list: $patch_file, [dict size $listed] listed spares" }
@@ -381,7 +449,7 @@ lappend lines \
     "Insertion is the latest late arrival at a sink, skew is that less the earliest early arrival." \
     "The late column is the latest less the earliest late arrival, without the early and late derate split. It is not judged." \
     "" [format "%-6s %-10s %-19s %6s %5s  %8s  %9s  %6s  %6s  %-10s %s" mode clock corner sinks SRAMs earliest insertion skew late limits result]
-lappend lines {*}$rows "" {*}$goal_lines
+lappend lines {*}$rows "" {*}$goal_lines "" {*}$tap_rows "" {*}$path_rows
 if {[llength $faults]} { lappend lines "" {*}[lmap fault $faults { string cat "FAULT: " $fault }] }
 if {[llength $misses]} { lappend lines "" {*}[lmap miss $misses { string cat "MISSED: " $miss }] }
 set channel [open $report_file w]
