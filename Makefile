@@ -32,7 +32,7 @@ KIT_SRAM_LEF := $(KIT_LIB)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x51
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl $(BLOCK_FILES) flow/setup.tcl flow/constraints.tcl tools/layout.tcl $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF)
-ROUTE_COMMON := $(LAYOUT_COMMON) flow/modes.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/sram_inputs.tcl
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/modes.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/clock_paths.tcl flow/sram_inputs.tcl
 
 # CONTENT STAMPS
 # Layout stages depend on checksums of their inputs, so a stage is redone only when the content of

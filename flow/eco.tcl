@@ -491,6 +491,7 @@ route_changes
 source flow/extract.tcl
 set stage eco
 source flow/report_timing.tcl
+source flow/report_clocks.tcl
 check_antennas -report_file $build/reports/antenna_eco.rpt
 
 write_db $build/5_3_eco.odb

@@ -40,3 +40,72 @@ foreach entry [lsort -dictionary -index 0 $sram_lines] {
     puts $line
 }
 close $channel
+
+# GATE TAPS AND CLOCK PATHS
+# Arrival properties take the latest arrival over every scene of both modes, and the scan clock
+# runs later than every functional one. Its port is cut in shift mode while they are read, so that
+# they give the late arrival at ss in functional mode.
+source flow/clock_paths.tcl
+set_mode shift
+set_disable_timing [get_ports scan_clk]
+set_mode func
+
+# Registers beneath each tap
+set tap_registers {}
+set tap_gates {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set stages [clock_path_stages [get_full_name $pin]]
+    set tap ""
+    set gate ""
+    foreach stage $stages {
+        lassign $stage cell master kind
+        if {$kind eq "tap"} { set tap $cell }
+        if {$kind eq "gate"} { set gate $cell }
+    }
+    if {$tap eq ""} continue
+    dict lappend tap_registers $tap [lindex $stages end 3]
+    if {$gate ne ""} { dict set tap_gates $tap $gate 1 }
+}
+set listing {}
+set taps [lsort -dictionary [lmap cell [get_cells -quiet core_gate_tap*] { get_full_name $cell }]]
+if {![llength $taps]} { lappend listing "Gate taps: none" }
+foreach tap $taps {
+    set input [get_property [get_pins $tap/A] arrival_max_rise]
+    set output [get_property [get_pins $tap/X] arrival_max_rise]
+    set lates [expr {[dict exists $tap_registers $tap] ? [dict get $tap_registers $tap] : {}}]
+    set gates [expr {[dict exists $tap_gates $tap] ? [dict size [dict get $tap_gates $tap]] : 0}]
+    set latency -
+    if {[llength $lates]} {
+        set latency [format "%.3f ns" [expr {[tcl::mathop::+ {*}$lates] / [llength $lates] - $input}]]
+    }
+    lappend listing [format "Gate tap: %s (%s) on %s, output at %.3f ns, gates %d, registers %d, latency %s" $tap \
+        [regsub {^sky130_fd_sc_hd__} [get_property [get_cells $tap] ref_name] ""] [get_name [get_nets -of_objects [get_pins $tap/A]]] \
+        $output $gates [llength $lates] $latency]
+}
+
+# Earliest and latest sink of each functional clock by late arrival
+foreach clock {core_clk lane0_clk lane1_clk lane2_clk lane3_clk hclk} {
+    set earliest {}
+    set latest {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $late] || abs($late) > 1e6} continue
+        if {$earliest eq "" || $late < [lindex $earliest 0]} { set earliest [list $late [get_full_name $pin]] }
+        if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late [get_full_name $pin]] }
+    }
+    if {$earliest eq ""} {
+        lappend listing "Clock path: $clock has no timed sink"
+        continue
+    }
+    foreach end {earliest latest} entry [list $earliest $latest] {
+        lappend listing [format "Clock path: %s %s %s, %.3f ns at %s" $clock $end [lindex $entry 1] [lindex $entry 0] $slow_corner]
+        lappend listing {*}[clock_path_lines [lindex $entry 1] "    "]
+    }
+}
+set_mode shift
+unset_disable_timing [get_ports scan_clk]
+set_mode func
+set channel [open $clock_report a]
+puts $channel [join $listing \n]
+close $channel
+puts [join $listing \n]
