@@ -451,17 +451,45 @@ clock-report: $(FINAL_DEF) scripts/clock_tree_report.tcl flow/clock_paths.tcl sc
 		CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) $(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_tree.log) ); status=$$?; \
 	cat $(CHECKS)/clock_tree.rpt 2>/dev/null; exit $$status
 
-# One SRAM clock pin is cut off its tree and one core register is clocked straight from the port.
-clock-report-case: $(BUILD)/4_cts.def tests/cases/clock_tree_bad.tcl scripts/clock_tree_report.tcl flow/clock_paths.tcl $(LAYOUT_CHECK)
-	rm -rf $(CHECKS)/clock_case && mkdir -p $(CHECKS)/clock_case
-	CHECK_SOURCE_DEF=$(BUILD)/4_cts.def CHECK_DEF=$(CHECKS)/clock_case/bad.def \
-		$(call run_layout,tests/cases/clock_tree_bad.tcl,$(CHECKS)/clock_case/bad.log)
-	( CHECK_DEF=$(CHECKS)/clock_case/bad.def CHECK_REPORT=$(CHECKS)/clock_case/clock_tree.rpt CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) \
-		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_case/clock_tree.log) ); status=$$?; \
-	cat $(CHECKS)/clock_case/clock_tree.rpt 2>/dev/null; \
-	test $$status -ne 0 && grep -q "FAULT: core_clk reaches 15 of the 16 SRAM clock pins in ss_100C_1v60" $(CHECKS)/clock_case/clock_tree.rpt \
-		&& grep -Eq "MISSED: core_clk in ss_100C_1v60: skew [2-9]\.[0-9]+ ns" $(CHECKS)/clock_case/clock_tree.rpt \
-		|| { echo "the bad clock tree was not rejected as expected"; exit 1; }
+# The clock tree stage's layout is reported first, and must show no fault. In the bad copy one SRAM
+# clock pin is cut off its tree, one core register is clocked straight from the port, one SRAM
+# gate's clock and one lane 3 register's clock are delayed, one SRAM gate stands 200 um from its
+# pin and another drives a second load, and the report reads a global-route log with overflow. The
+# copy must fail for every reason in clock_tree_bad.reasons, none of which the source shows, and
+# for no other reason that the source does not show too, times left aside. Without a global-route
+# log the report must fault.
+CLOCK_CASE := $(CHECKS)/clock_case
+case_reasons = sed -E 's/[-+]?[0-9]+\.[0-9]+/N/g' $(1) | grep -E "^(FAULT|MISSED|GOAL MISSED): " | sort -u
+
+clock-report-case: $(BUILD)/4_cts.def tests/cases/clock_tree_bad.tcl tests/cases/clock_tree_bad.reasons tests/cases/global_route_overflow.log \
+		scripts/clock_tree_report.tcl flow/clock_paths.tcl $(LAYOUT_CHECK)
+	rm -rf $(CLOCK_CASE) && mkdir -p $(CLOCK_CASE)/source $(CLOCK_CASE)/no_log
+	( CHECK_DEF=$(BUILD)/4_cts.def CHECK_REPORT=$(CLOCK_CASE)/source/clock_tree.rpt CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) \
+		$(call run_layout,scripts/clock_tree_report.tcl,$(CLOCK_CASE)/source/clock_tree.log) ); \
+	grep -E "^(FAULT|MISSED|GOAL MISSED): " $(CLOCK_CASE)/source/clock_tree.rpt; \
+	grep -q "^GOAL " $(CLOCK_CASE)/source/clock_tree.rpt && ! grep -q "^FAULT: " $(CLOCK_CASE)/source/clock_tree.rpt \
+		|| { echo "the clock report faulted on the source of the bad clock tree"; exit 1; }
+	CHECK_SOURCE_DEF=$(BUILD)/4_cts.def CHECK_DEF=$(CLOCK_CASE)/bad.def \
+		$(call run_layout,tests/cases/clock_tree_bad.tcl,$(CLOCK_CASE)/bad.log)
+	( CHECK_DEF=$(CLOCK_CASE)/bad.def CHECK_REPORT=$(CLOCK_CASE)/clock_tree.rpt CHECK_GLOBAL_ROUTE_LOG=tests/cases/global_route_overflow.log \
+		$(call run_layout,scripts/clock_tree_report.tcl,$(CLOCK_CASE)/clock_tree.log) ); status=$$?; \
+	grep -E "^(FAULT|MISSED|GOAL MISSED): " $(CLOCK_CASE)/clock_tree.rpt; \
+	test $$status -ne 0 || { echo "the bad clock tree passed"; exit 1; }
+	$(call case_reasons,$(CLOCK_CASE)/source/clock_tree.rpt) > $(CLOCK_CASE)/source/reasons.txt
+	$(call case_reasons,$(CLOCK_CASE)/clock_tree.rpt) | comm -13 $(CLOCK_CASE)/source/reasons.txt - \
+		| grep -Ev -f tests/cases/clock_tree_bad.reasons | sed 's/^/unexpected: /' > $(CLOCK_CASE)/reasons.txt; \
+	while read -r reason; do \
+		grep -Eq "$$reason" $(CLOCK_CASE)/clock_tree.rpt || echo "not failed: $$reason"; \
+		! grep -Eq "$$reason" $(CLOCK_CASE)/source/clock_tree.rpt || echo "failed on the source too: $$reason"; \
+	done < tests/cases/clock_tree_bad.reasons >> $(CLOCK_CASE)/reasons.txt; \
+	cat $(CLOCK_CASE)/reasons.txt; test ! -s $(CLOCK_CASE)/reasons.txt \
+		|| { echo "the bad clock tree was not rejected for exactly the expected reasons"; exit 1; }
+	( CHECK_DEF=$(CLOCK_CASE)/bad.def CHECK_REPORT=$(CLOCK_CASE)/no_log/clock_tree.rpt CHECK_GLOBAL_ROUTE_LOG=$(CLOCK_CASE)/no_log/global_route.log \
+		$(call run_layout,scripts/clock_tree_report.tcl,$(CLOCK_CASE)/no_log/clock_tree.log) ); status=$$?; \
+	grep -E "global-route" $(CLOCK_CASE)/no_log/clock_tree.rpt; \
+	test $$status -ne 0 && grep -qx "FAULT: no global-route log at $(CLOCK_CASE)/no_log/global_route.log" $(CLOCK_CASE)/no_log/clock_tree.rpt \
+		&& ! grep -q "^GOAL .*global-route overflow" $(CLOCK_CASE)/no_log/clock_tree.rpt \
+		|| { echo "the clock report did not fault without a global-route log"; exit 1; }
 
 scan-sim: $(FINAL_NETLIST) tests/scan/chains.py scripts/patch_list.py tests/scan/scan_shift.f tests/scan/scan_shift_tb.sv $(PATCH_LIST)
 	rm -rf $(CHECKS)/scan && mkdir -p $(CHECKS)/scan
