@@ -32,7 +32,7 @@ KIT_SRAM_LEF := $(KIT_LIB)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x51
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl $(BLOCK_FILES) flow/setup.tcl flow/constraints.tcl tools/layout.tcl $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF)
-ROUTE_COMMON := $(LAYOUT_COMMON) flow/modes.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/sram_inputs.tcl
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/modes.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/clock_paths.tcl flow/sram_inputs.tcl
 
 # CONTENT STAMPS
 # Layout stages depend on checksums of their inputs, so a stage is redone only when the content of
@@ -417,6 +417,8 @@ CHECKS := $(BUILD)/checks
 FINAL_DEF ?= $(BUILD)/6_final.def
 FINAL_NETLIST ?= $(BUILD)/6_final.v
 LAYOUT_CHECK := scripts/load_layout.tcl $(SETTINGS) $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF)
+# The clock report judges the overflow that global route left. A metal-only fix keeps it.
+GLOBAL_ROUTE_LOG ?= $(BUILD)/logs/5_1_global_route.log
 
 .PHONY: gray-report gray-report-case clock-report clock-report-case scan-sim scan-sim-case \
 	four-state four-state-case utilization utilization-case spare-report spare-report-case checks checks-cases \
@@ -443,23 +445,51 @@ gray-report-case: $(BUILD)/4_cts.def tests/cases/gray_bus_bad.tcl scripts/gray_b
 		&& grep -q "MISSED: u_lane1_rx.write_pointer_q in .*spread" $(CHECKS)/gray_case/gray_bus.rpt \
 		|| { echo "the bad Gray-bus layout was not rejected as expected"; exit 1; }
 
-clock-report: $(FINAL_DEF) scripts/clock_tree_report.tcl scripts/patch_list.tcl $(LAYOUT_CHECK) $(PATCH_LIST)
+clock-report: $(FINAL_DEF) scripts/clock_tree_report.tcl flow/clock_paths.tcl scripts/patch_list.tcl $(LAYOUT_CHECK) $(PATCH_LIST)
 	mkdir -p $(CHECKS) && rm -f $(CHECKS)/clock_tree.rpt
 	( CHECK_DEF=$(FINAL_DEF) CHECK_REPORT=$(CHECKS)/clock_tree.rpt CHECK_ROUTED=1 $(if $(PATCH_LIST),CHECK_PATCH_LIST=$(PATCH_LIST)) \
-		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_tree.log) ); status=$$?; \
+		CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) $(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_tree.log) ); status=$$?; \
 	cat $(CHECKS)/clock_tree.rpt 2>/dev/null; exit $$status
 
-# One SRAM clock pin is cut off its tree and one core register is clocked straight from the port.
-clock-report-case: $(BUILD)/4_cts.def tests/cases/clock_tree_bad.tcl scripts/clock_tree_report.tcl $(LAYOUT_CHECK)
-	rm -rf $(CHECKS)/clock_case && mkdir -p $(CHECKS)/clock_case
-	CHECK_SOURCE_DEF=$(BUILD)/4_cts.def CHECK_DEF=$(CHECKS)/clock_case/bad.def \
-		$(call run_layout,tests/cases/clock_tree_bad.tcl,$(CHECKS)/clock_case/bad.log)
-	( CHECK_DEF=$(CHECKS)/clock_case/bad.def CHECK_REPORT=$(CHECKS)/clock_case/clock_tree.rpt \
-		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_case/clock_tree.log) ); status=$$?; \
-	cat $(CHECKS)/clock_case/clock_tree.rpt 2>/dev/null; \
-	test $$status -ne 0 && grep -q "FAULT: core_clk reaches 15 of the 16 SRAM clock pins in ss_100C_1v60" $(CHECKS)/clock_case/clock_tree.rpt \
-		&& grep -Eq "MISSED: core_clk in ss_100C_1v60: skew [2-9]\.[0-9]+ ns" $(CHECKS)/clock_case/clock_tree.rpt \
-		|| { echo "the bad clock tree was not rejected as expected"; exit 1; }
+# The clock tree stage's layout is reported first, and must show no fault. In the bad copy one SRAM
+# clock pin is cut off its tree, one core register is clocked straight from the port, one SRAM
+# gate's clock and one lane 3 register's clock are delayed, one SRAM gate stands 200 um from its
+# pin and another drives a second load, and the report reads a global-route log with overflow. The
+# copy must fail for every reason in clock_tree_bad.reasons, none of which the source shows, and
+# for no other reason that the source does not show too, times left aside. Without a global-route
+# log the report must fault.
+CLOCK_CASE := $(CHECKS)/clock_case
+case_reasons = sed -E 's/[-+]?[0-9]+\.[0-9]+/N/g' $(1) | grep -E "^(FAULT|MISSED|GOAL MISSED): " | sort -u
+
+clock-report-case: $(BUILD)/4_cts.def tests/cases/clock_tree_bad.tcl tests/cases/clock_tree_bad.reasons tests/cases/global_route_overflow.log \
+		scripts/clock_tree_report.tcl flow/clock_paths.tcl $(LAYOUT_CHECK)
+	rm -rf $(CLOCK_CASE) && mkdir -p $(CLOCK_CASE)/source $(CLOCK_CASE)/no_log
+	( CHECK_DEF=$(BUILD)/4_cts.def CHECK_REPORT=$(CLOCK_CASE)/source/clock_tree.rpt CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) \
+		$(call run_layout,scripts/clock_tree_report.tcl,$(CLOCK_CASE)/source/clock_tree.log) ); \
+	grep -E "^(FAULT|MISSED|GOAL MISSED): " $(CLOCK_CASE)/source/clock_tree.rpt; \
+	grep -q "^GOAL " $(CLOCK_CASE)/source/clock_tree.rpt && ! grep -q "^FAULT: " $(CLOCK_CASE)/source/clock_tree.rpt \
+		|| { echo "the clock report faulted on the source of the bad clock tree"; exit 1; }
+	CHECK_SOURCE_DEF=$(BUILD)/4_cts.def CHECK_DEF=$(CLOCK_CASE)/bad.def \
+		$(call run_layout,tests/cases/clock_tree_bad.tcl,$(CLOCK_CASE)/bad.log)
+	( CHECK_DEF=$(CLOCK_CASE)/bad.def CHECK_REPORT=$(CLOCK_CASE)/clock_tree.rpt CHECK_GLOBAL_ROUTE_LOG=tests/cases/global_route_overflow.log \
+		$(call run_layout,scripts/clock_tree_report.tcl,$(CLOCK_CASE)/clock_tree.log) ); status=$$?; \
+	grep -E "^(FAULT|MISSED|GOAL MISSED): " $(CLOCK_CASE)/clock_tree.rpt; \
+	test $$status -ne 0 || { echo "the bad clock tree passed"; exit 1; }
+	$(call case_reasons,$(CLOCK_CASE)/source/clock_tree.rpt) > $(CLOCK_CASE)/source/reasons.txt
+	$(call case_reasons,$(CLOCK_CASE)/clock_tree.rpt) | comm -13 $(CLOCK_CASE)/source/reasons.txt - \
+		| grep -Ev -f tests/cases/clock_tree_bad.reasons | sed 's/^/unexpected: /' > $(CLOCK_CASE)/reasons.txt; \
+	while read -r reason; do \
+		grep -Eq "$$reason" $(CLOCK_CASE)/clock_tree.rpt || echo "not failed: $$reason"; \
+		! grep -Eq "$$reason" $(CLOCK_CASE)/source/clock_tree.rpt || echo "failed on the source too: $$reason"; \
+	done < tests/cases/clock_tree_bad.reasons >> $(CLOCK_CASE)/reasons.txt; \
+	cat $(CLOCK_CASE)/reasons.txt; test ! -s $(CLOCK_CASE)/reasons.txt \
+		|| { echo "the bad clock tree was not rejected for exactly the expected reasons"; exit 1; }
+	( CHECK_DEF=$(CLOCK_CASE)/bad.def CHECK_REPORT=$(CLOCK_CASE)/no_log/clock_tree.rpt CHECK_GLOBAL_ROUTE_LOG=$(CLOCK_CASE)/no_log/global_route.log \
+		$(call run_layout,scripts/clock_tree_report.tcl,$(CLOCK_CASE)/no_log/clock_tree.log) ); status=$$?; \
+	grep -E "global-route" $(CLOCK_CASE)/no_log/clock_tree.rpt; \
+	test $$status -ne 0 && grep -qx "FAULT: no global-route log at $(CLOCK_CASE)/no_log/global_route.log" $(CLOCK_CASE)/no_log/clock_tree.rpt \
+		&& ! grep -q "^GOAL .*global-route overflow" $(CLOCK_CASE)/no_log/clock_tree.rpt \
+		|| { echo "the clock report did not fault without a global-route log"; exit 1; }
 
 scan-sim: $(FINAL_NETLIST) tests/scan/chains.py scripts/patch_list.py tests/scan/scan_shift.f tests/scan/scan_shift_tb.sv $(PATCH_LIST)
 	rm -rf $(CHECKS)/scan && mkdir -p $(CHECKS)/scan
@@ -569,17 +599,19 @@ $(PATCH_CASE_FILES) &: $(FINAL_DEF) $(FINAL_NETLIST) $(BUILD)/3_place.def tests/
 # alone the derivative's core clock skew reads 0.1 ns above the extracted figure, over its limit.
 PATCH_CASE_SPEF ?= $(BUILD)/parasitics/final_ss_100C_1v60.spef $(BUILD)/parasitics/final_ff_n40C_1v95.spef
 
-clock-report-patch-case: $(PATCH_CASE_FILES) $(PATCH_CASE_SPEF) scripts/clock_tree_report.tcl scripts/patch_list.tcl $(LAYOUT_CHECK)
+clock-report-patch-case: $(PATCH_CASE_FILES) $(PATCH_CASE_SPEF) scripts/clock_tree_report.tcl flow/clock_paths.tcl scripts/patch_list.tcl $(LAYOUT_CHECK)
 	rm -rf $(CHECKS)/clock_patch && mkdir -p $(CHECKS)/clock_patch/good $(CHECKS)/clock_patch/bad
 	CHECK_DEF=$(PATCH_CASE)/patched.def CHECK_REPORT=$(CHECKS)/clock_patch/good/clock_tree.rpt CHECK_PATCH_LIST=$(PATCH_CASE)/shadow.txt \
-		CHECK_SPEF="$(PATCH_CASE_SPEF)" $(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_patch/good/clock_tree.log)
+		CHECK_SPEF="$(PATCH_CASE_SPEF)" CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) \
+		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_patch/good/clock_tree.log)
 	grep -E "^(Parasitics|Patch list|func|shift): .*(SPEF|listed spare|clocked)" $(CHECKS)/clock_patch/good/clock_tree.rpt
 	grep -E "^(func|shift) +\S+ +\S*ss_100C_1v60 " $(CHECKS)/clock_patch/good/clock_tree.rpt
 	grep -q "^func: 1 of 1 listed spare flops clocked" $(CHECKS)/clock_patch/good/clock_tree.rpt \
 		&& grep -q "^shift: 1 of 1 listed spare flops clocked" $(CHECKS)/clock_patch/good/clock_tree.rpt \
 		|| { echo "the listed spare flop was not counted on its clock"; exit 1; }
 	( CHECK_DEF=$(PATCH_CASE)/bad.def CHECK_REPORT=$(CHECKS)/clock_patch/bad/clock_tree.rpt CHECK_PATCH_LIST=$(PATCH_CASE)/unlisted.txt \
-		CHECK_SPEF="$(PATCH_CASE_SPEF)" $(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_patch/bad/clock_tree.log) ); status=$$?; \
+		CHECK_SPEF="$(PATCH_CASE_SPEF)" CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) \
+		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_patch/bad/clock_tree.log) ); status=$$?; \
 	grep -E "^(FAULT|MISSED|func|shift): " $(CHECKS)/clock_patch/bad/clock_tree.rpt; \
 	test $$status -ne 0 && grep -Eq "^FAULT: spare flop spare_\w+/CLK is on \S+ in mode func, but the patch list does not name it" $(CHECKS)/clock_patch/bad/clock_tree.rpt \
 		&& grep -Eq "^FAULT: listed spare flop spare_\w+/CLK is still on the tie net spare_\w+_low in mode func" $(CHECKS)/clock_patch/bad/clock_tree.rpt \

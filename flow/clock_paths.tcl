@@ -75,3 +75,30 @@ proc clock_path_lines {pin_name clock indent} {
     lappend lines "${indent}by kind: $split"
     return $lines
 }
+
+# The register clock pins beneath a cell of a tree, through its buffers, inverters, delay cells and
+# gates, and the number of gates on the way
+proc registers_beneath {inst_name} {
+    set block [ord::get_db_block]
+    set pins {}
+    set gates 0
+    set pending [list [$block findInst $inst_name]]
+    while {[llength $pending]} {
+        set pending [lassign $pending inst]
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach iterm [[$output getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {[regexp {clkbuf|clkinv|clkdlybuf|sdlclkp} $master]} {
+                    if {[string match *sdlclkp* $master]} { incr gates }
+                    lappend pending $load
+                } else {
+                    lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+    }
+    list $pins $gates
+}

@@ -36,3 +36,6 @@ set spare_islands {
     gap0 gap1 gap2 gap3 south0 south1 south2 south3
 }
 
+# CLOCK TREE
+# Release 1.6's lane skew and insertion at ss (run signoff-9). A lane over either by more than 5 ps misses.
+set lane_baseline {lane0_clk {0.201 1.865} lane1_clk {0.217 1.741} lane2_clk {0.282 1.806} lane3_clk {0.208 1.828}}

@@ -49,3 +49,6 @@ set spare_islands {
     region_register_file
 }
 
+# CLOCK TREE
+# Release 1.6's lane skew and insertion at ss (run signoff-9). A lane over either by more than 5 ps misses.
+set lane_baseline {lane0_clk {0.200 1.758} lane1_clk {0.212 1.864} lane2_clk {0.240 1.804} lane3_clk {0.237 2.119}}
