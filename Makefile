@@ -32,7 +32,7 @@ KIT_SRAM_LEF := $(KIT_LIB)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x51
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings.tcl $(BLOCK_FILES) flow/setup.tcl flow/constraints.tcl tools/layout.tcl $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF)
-ROUTE_COMMON := $(LAYOUT_COMMON) flow/modes.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/clock_paths.tcl flow/sram_inputs.tcl
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/modes.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/clock_paths.tcl flow/clock_edits.tcl flow/sram_inputs.tcl
 
 # CONTENT STAMPS
 # Layout stages depend on checksums of their inputs, so a stage is redone only when the content of
@@ -341,7 +341,7 @@ HANDOFF_VIEWS := 6_final.odb 6_final.def vitebsk_csm.gds vitebsk_csm.v vitebsk_c
 	$(foreach corner,$(HANDOFF_CORNERS),vitebsk_csm_$(corner).lib vitebsk_csm_$(corner).spef \
 		$(foreach grade,$(HANDOFF_GRADES),timing_$(corner)_$(grade).rpt))
 
-handoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_timing.rpt flow/handoff.tcl scripts/check_handoff.py
+handoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_timing.rpt flow/handoff.tcl flow/spare_clocks.tcl flow/clock_edits.tcl scripts/check_handoff.py
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	-$(MAKE) --no-print-directory gray-report clock-report CHECKS=$(HANDOFF_CHECKS)
 	for grade in $(HANDOFF_GRADES); do \
@@ -874,7 +874,7 @@ ECO_HANDOFF := $(ECO)/handoff
 
 .PHONY: eco-handoff
 
-eco-handoff: $(ECO)/6_final.gds $(ECO)/reports/final_timing.rpt flow/handoff.tcl scripts/check_handoff.py
+eco-handoff: $(ECO)/6_final.gds $(ECO)/reports/final_timing.rpt flow/handoff.tcl flow/spare_clocks.tcl flow/clock_edits.tcl scripts/check_handoff.py
 	rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)
 	$(MAKE) --no-print-directory gray-report clock-report CHECKS=$(ECO)/handoff_checks FINAL_DEF=$(ECO)/6_final.def \
 		PATCH_LIST=$(PATCH_LIST_FILE)

@@ -762,6 +762,14 @@ A fix connects spares in metal alone.
   tree near the island, its reset from the domain's reset tree, and joins
   its domain's scan chain by its SCD and SCE pins (SCE to ``scan_en``), so
   the chains stay inside their domains.
+- A spare clock gate (``spare_ISLAND_16``, ``sdlclkp_2``) adds 0.33 to
+  0.43 ns at ss, so it never takes its clock from a leaf net: registers
+  behind it would come up to 0.43 ns after the latest register and break
+  the core clock's skew. It takes the net of its domain's tree that carries
+  the rising edge and leads the registers' median by about the gate's
+  delay. The hand-off's ``spare_clocks.rpt`` names that net for each
+  island, with its distance and lead on the routed layout, and its SCE pin
+  goes to ``scan_en``.
 - An input left unused in the fix stays on the tie net, and an unused output
   stays open.
 - The spares and their tie nets carry a do-not-touch mark, which the fix

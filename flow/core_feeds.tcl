@@ -177,9 +177,11 @@ proc trim_feed {pin late measure prefix} {
     dict lappend trims $name $buffer
     return 1
 }
+# The gated registers aim core_gate_bias before the median, the amount by which routing later moved
+# the tap-fed registers against the ungated ones in this layout.
 for {set pass 0} {$pass < $core_trim_passes} {incr pass} {
     estimate_parasitics -placement
-    set target [median_arrival $ungated_registers]
+    set target [expr {[median_arrival $ungated_registers] - $core_gate_bias}]
     set changed 0
     foreach {tap gates} $taps {
         incr changed [trim_feed [get_pins $tap/A] [expr {[latest_gate $gates] - $target}] [list latest_gate $gates] core_tap_trim]
@@ -209,7 +211,7 @@ proc register_slew {pins} {
     tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]
 }
 estimate_parasitics -placement
-set target [median_arrival $ungated_registers]
+set target [expr {[median_arrival $ungated_registers] - $core_gate_bias}]
 set sized 0
 dict for {gate pins} $feeds {
     set offset [expr {[mean_arrival $pins] - $target}]

@@ -364,7 +364,7 @@ foreach {pin_name gate_pin} $sram_gate_pins {
 }
 
 # SRAM PIN TRIMS
-# A pin later than the tolerance after the registers' median moves its tap one trunk stage earlier,
+# A pin later than sram_retap_lateness after the registers' median moves its tap one trunk stage earlier,
 # to the nearest pin of the net above its tap's net. An early pin tries its branch's wire and pin
 # drivers at other sizes, which differ by 0.03 to 0.09 ns, each timed in place, and keeps the best
 # whose slews stay within sram_branch_max_slew. A pin still early gets a delay cell at its gate's
@@ -486,7 +486,7 @@ for {set pass 0} {$pass < $sram_trim_passes} {incr pass} {
             dict lappend sram_delays $index $buffer
             puts [format "SRAM clock: %s %+.3f ns after sizing, gate clock pin takes %s" $pin_name $offset $buffer]
             incr changed
-        } elseif {$offset > $sram_clock_tolerance && ![llength $delays] && ![dict exists $sram_retapped $index]} {
+        } elseif {$offset > $sram_retap_lateness && ![llength $delays] && ![dict exists $sram_retapped $index]} {
             # Late at the fastest sizes: the tap moves one trunk stage earlier, once, and later passes
             # size and pad the branch again.
             set source [tap_source $index]

@@ -124,6 +124,15 @@ set channel [open $handoff/timing_${corner}_$grade.rpt w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
+
+# SPARE CLOCK SOURCES
+# The net of the routed trees that each spare clock gate takes its clock from, with its lead
+if {$first_grade && $timing_corners eq "slow"} {
+    source flow/clock_edits.tcl
+    set stage handoff
+    source flow/spare_clocks.tcl
+    file copy -force $build/reports/handoff_spare_clocks.rpt $handoff/spare_clocks.rpt
+}
 if {!$first_grade} { exit }
 
 # TIMING MODEL

@@ -44,6 +44,7 @@ close $channel
 # GATE TAPS AND CLOCK PATHS
 # Arrivals are read from the functional scene at ss, since arrival properties take the latest over
 # every scene of both modes.
+if {[info commands clock_late] eq ""} { source flow/clock_edits.tcl }
 source flow/clock_paths.tcl
 set_mode func
 

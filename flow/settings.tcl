@@ -149,6 +149,9 @@ set core_feed_distance_cost 0.5
 set core_feed_slew 0.1
 # Feeds more than the tolerance early get the delay cell that comes nearest a pass.
 set core_trim_tolerance 0.03
+# Routing moved the tap-fed registers against the ungated ones by -0.047 ns (1.6:1) and +0.066 ns
+# (derivative) in run clock-4, so each block may aim its gated registers that much early.
+set core_gate_bias 0.0
 set core_trim_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_1
     sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -170,7 +173,9 @@ set core_tree_buffer_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 
 set sram_clock_branch {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set sram_gate_offset 2.0
 set sram_gate_delay 0.35
-set sram_clock_tolerance 0.05
+set sram_clock_tolerance 0.03
+# A pin this late at its fastest sizes moves its tap one tree level earlier, about 0.3 ns.
+set sram_retap_lateness 0.1
 # Sizes that an SRAM branch's wire and pin drivers may take in its trims
 set sram_wire_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set sram_driver_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}

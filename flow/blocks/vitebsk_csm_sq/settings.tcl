@@ -50,5 +50,7 @@ set spare_islands {
 }
 
 # CLOCK TREE
+# Routing made the tap-fed registers 0.066 ns later than the ungated ones in run clock-4.
+set core_gate_bias 0.06
 # Release 1.6's lane skew and insertion at ss (run signoff-9). A lane over either by more than 5 ps misses.
 set lane_baseline {lane0_clk {0.200 1.758} lane1_clk {0.212 1.864} lane2_clk {0.240 1.804} lane3_clk {0.237 2.119}}
