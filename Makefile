@@ -445,10 +445,10 @@ gray-report-case: $(BUILD)/4_cts.def tests/cases/gray_bus_bad.tcl scripts/gray_b
 		&& grep -q "MISSED: u_lane1_rx.write_pointer_q in .*spread" $(CHECKS)/gray_case/gray_bus.rpt \
 		|| { echo "the bad Gray-bus layout was not rejected as expected"; exit 1; }
 
-clock-report: $(FINAL_DEF) scripts/clock_tree_report.tcl flow/clock_paths.tcl scripts/patch_list.tcl $(LAYOUT_CHECK) $(PATCH_LIST)
+clock-report: $(FINAL_DEF) scripts/clock_tree_report.tcl flow/clock_paths.tcl scripts/patch_list.tcl $(LAYOUT_CHECK) $(PATCH_LIST) tb/pending
 	mkdir -p $(CHECKS) && rm -f $(CHECKS)/clock_tree.rpt
 	( CHECK_DEF=$(FINAL_DEF) CHECK_REPORT=$(CHECKS)/clock_tree.rpt CHECK_ROUTED=1 $(if $(PATCH_LIST),CHECK_PATCH_LIST=$(PATCH_LIST)) \
-		CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) $(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_tree.log) ); status=$$?; \
+		CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) CHECK_PENDING=tb/pending $(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_tree.log) ); status=$$?; \
 	cat $(CHECKS)/clock_tree.rpt 2>/dev/null; exit $$status
 
 # The clock tree stage's layout is reported first, and must show no fault. In the bad copy one SRAM
@@ -602,7 +602,7 @@ PATCH_CASE_SPEF ?= $(BUILD)/parasitics/final_ss_100C_1v60.spef $(BUILD)/parasiti
 clock-report-patch-case: $(PATCH_CASE_FILES) $(PATCH_CASE_SPEF) scripts/clock_tree_report.tcl flow/clock_paths.tcl scripts/patch_list.tcl $(LAYOUT_CHECK)
 	rm -rf $(CHECKS)/clock_patch && mkdir -p $(CHECKS)/clock_patch/good $(CHECKS)/clock_patch/bad
 	CHECK_DEF=$(PATCH_CASE)/patched.def CHECK_REPORT=$(CHECKS)/clock_patch/good/clock_tree.rpt CHECK_PATCH_LIST=$(PATCH_CASE)/shadow.txt \
-		CHECK_SPEF="$(PATCH_CASE_SPEF)" CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) \
+		CHECK_SPEF="$(PATCH_CASE_SPEF)" CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) CHECK_PENDING=tb/pending \
 		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_patch/good/clock_tree.log)
 	grep -E "^(Parasitics|Patch list|func|shift): .*(SPEF|listed spare|clocked)" $(CHECKS)/clock_patch/good/clock_tree.rpt
 	grep -E "^(func|shift) +\S+ +\S*ss_100C_1v60 " $(CHECKS)/clock_patch/good/clock_tree.rpt

@@ -198,7 +198,8 @@ proc pad_sram_clocks {} {
 pad_sram_clocks
 
 # REGISTER GATES
-# Routing moved the registers behind a gate by up to 0.15 ns against the rest. A gate whose sampled
+# Routing moved the registers behind a gate by up to 0.15 ns against the rest of its clock's. A core
+# or lane gate whose sampled
 # registers lie more than the tolerance off the median on the extracted wires takes the gate and
 # first-cell sizes that bring them nearest the median, each pair timed in place. Sizing leaves the
 # nets as extracted, where a cell taken out or put in left its nets' timing unreliable until routed
@@ -216,24 +217,24 @@ proc gate_registers {net} {
     }
     return $pins
 }
-proc sample_late {pins} {
+proc sample_late {pins {clock core_clk}} {
     set sample [lrange $pins 0 2]
-    expr {[tcl::mathop::+ {*}[lmap pin $sample { core_arrival $pin }]] / [llength $sample]}
+    expr {[tcl::mathop::+ {*}[lmap pin $sample { clock_late $pin $clock }]] / [llength $sample]}
 }
-proc size_gate {gate pins target} {
+proc size_gate {gate pins target clock} {
     global eco_gate_max_slew
     set first [[lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getInst]
     set kept [list [[$gate getMaster] getName] [[$first getMaster] getName]]
     set slew_limit [expr {max($eco_gate_max_slew, [tcl::mathfunc::max {*}[lmap pin [lrange $pins 0 2] { get_property $pin slew_max_rise }]])}]
-    set best [list [expr {abs([sample_late $pins] - $target)}] {*}$kept]
+    set best [list [expr {abs([sample_late $pins $clock] - $target)}] {*}$kept]
     set first_kept [$first isDoNotTouch]
     $first setDoNotTouch 0
     foreach gate_master [size_choices [$gate getMaster]] {
         replace_cell [$gate getName] [$gate_master getName]
         foreach first_master [size_choices [$first getMaster]] {
             replace_cell [$first getName] [$first_master getName]
-            set miss [expr {abs([sample_late $pins] - $target)}]
+            set miss [expr {abs([sample_late $pins $clock] - $target)}]
             set slew [tcl::mathfunc::max {*}[lmap pin [lrange $pins 0 2] { get_property $pin slew_max_rise }]]
             if {$miss < [lindex $best 0] - 0.005 && $slew <= $slew_limit} {
                 set best [list $miss [$gate_master getName] [$first_master getName]]
@@ -247,39 +248,49 @@ proc size_gate {gate pins target} {
     $first setDoNotTouch $first_kept
     if {[lrange $best 1 2] ne $kept} { uplevel 1 [list lappend changes "takes [join [lrange $best 1 2] { and }]"] }
 }
-proc trim_core_gates {} {
+proc trim_gates {} {
     uplevel #0 {
         set_mode func
-        set register_arrivals [lsort -real [lmap pin [all_registers -clock core_clk -clock_pins] {
-            if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} continue
-            core_arrival $pin
-        }]]
-        set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+        set targets {}
+        foreach clock {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
+            set arrivals [lsort -real [lmap pin [all_registers -clock $clock -clock_pins] {
+                if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} continue
+                clock_late $pin $clock
+            }]]
+            dict set targets $clock [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+        }
         set trimmed 0
         foreach gate [$block getInsts] {
             if {![string match *sdlclkp* [[$gate getMaster] getName]] || [string match "${spare_prefix}_*" [$gate getName]]} continue
-            set clock_net [[$gate findITerm CLK] getNet]
-            if {$clock_net eq "NULL"} continue
+            if {[[$gate findITerm CLK] getNet] eq "NULL"} continue
             set pins [gate_registers [[$gate findITerm GCLK] getNet]]
             if {![llength $pins] || [get_property [get_cells -of_objects [lindex $pins 0]] ref_name] eq $sram_master} continue
-            # The lane and fabric gates have no core clock edge.
-            if {[catch {core_arrival [lindex $pins 0]}]} continue
-            set arrival [sample_late $pins]
+            # The gate's clock is the one whose rising edge reaches its registers; the fabric's gates have none of these.
+            set clock ""
+            foreach name [dict keys $targets] {
+                if {![catch {clock_late [lindex $pins 0] $name}]} {
+                    set clock $name
+                    break
+                }
+            }
+            if {$clock eq ""} continue
+            set target [dict get $targets $clock]
+            set arrival [sample_late $pins $clock]
             if {abs($arrival - $target) <= $eco_gate_tolerance} continue
             set changes {}
             set kept [$gate isDoNotTouch]
             $gate setDoNotTouch 0
-            size_gate $gate $pins $target
+            size_gate $gate $pins $target $clock
             $gate setDoNotTouch $kept
             if {![llength $changes]} continue
             incr trimmed
-            puts [format "ECO: gate %s at %.3f ns, median register %.3f ns, %s, now %.3f ns" [$gate getName] $arrival $target \
-                [join $changes ", "] [sample_late $pins]]
+            puts [format "ECO: gate %s at %.3f ns, median %s register %.3f ns, %s, now %.3f ns" [$gate getName] $arrival $clock $target \
+                [join $changes ", "] [sample_late $pins $clock]]
         }
         puts "ECO: $trimmed register gates trimmed"
     }
 }
-trim_core_gates
+trim_gates
 
 # SRAM OUTPUTS
 # Sign-off's extraction gave an SRAM output 28.2 fF against the flow's 20.5 fF, over the view's
@@ -411,7 +422,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 pad_sram_clocks
-trim_core_gates
+trim_gates
 
 # GRAY BUSES
 # Hold repair pads each pointer bit to its own need in shift mode, and in the 1.6:1 layout one bit

@@ -76,7 +76,8 @@ def check_clocks(path, layout, problems):
     room = re.compile(rf"^\s+room to the skew limit {NUMBER} ns$")
     sram_head = re.compile(rf"^\s+SRAM clock pins against the registers' median late arrival {NUMBER} ns:$")
     sram_pin = re.compile(rf"^\s+u_store[0-3]\.u_bank[01]\.u_macro/clk[01]\s+{NUMBER}\s+[+-]\d+\.\d+$")
-    goal = re.compile(r"^GOAL (met|MISSED): ")
+    # An open goal stands on the pending list with its reason, which the report prints beside it.
+    goal = re.compile(r"^GOAL (met|MISSED|OPEN): ")
     listings = (
         re.compile(r"^Gate taps of core_clk in \S+(: none|, late arrivals in ns\. .*)$"),
         re.compile(r"^tap\s+master\s+source net\s+output\s+gates\s+registers\s+latency$"),

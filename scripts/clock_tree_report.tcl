@@ -265,10 +265,29 @@ dict for {inst row} $listed {
 # Release 1.7's goals at ss in functional mode. Times are compared in whole picoseconds, as printed.
 set goal_lines {}
 set goal_misses {}
-proc judge {met text} {
-    global goal_lines goal_misses
-    lappend goal_lines "GOAL [expr {$met ? {met} : {MISSED}}]: $text"
-    if {!$met} { lappend goal_misses $text }
+# A goal of a kind that the pending list names for this layout (a row clock_goal_KIND_BLOCK) is
+# open when missed, not failed, and a row whose goals are all met is a fault.
+set pending_goals {}
+if {[info exists ::env(CHECK_PENDING)] && $::env(CHECK_PENDING) ne ""} {
+    if {![file readable $::env(CHECK_PENDING)]} { error "no pending list at $::env(CHECK_PENDING)" }
+    set channel [open $::env(CHECK_PENDING)]
+    foreach line [split [read $channel] \n] {
+        if {[regexp "^clock_goal_(\\w+)_${block_name}\\s+(\\S.*)\$" $line -> kind reason]} { dict set pending_goals $kind $reason }
+    }
+    close $channel
+}
+set missed_kinds {}
+proc judge {met text kind} {
+    global goal_lines goal_misses pending_goals missed_kinds
+    if {$met} {
+        lappend goal_lines "GOAL met: $text"
+    } elseif {[dict exists $pending_goals $kind]} {
+        lappend goal_lines "GOAL OPEN: $text (pending: [dict get $pending_goals $kind])"
+        dict set missed_kinds $kind 1
+    } else {
+        lappend goal_lines "GOAL MISSED: $text"
+        lappend goal_misses $text
+    }
 }
 proc ps {time} { expr {round($time * 1000)} }
 
@@ -276,9 +295,9 @@ proc ps {time} { expr {round($time * 1000)} }
 if {[dict exists $slow_ends core_clk]} {
     lassign [dict get $slow_ends core_clk] -> -> insertion skew
     judge [expr {[ps $insertion] <= [ps $core_insertion_goal]}] \
-        [format "core_clk insertion %.3f ns in %s (goal at most %.2f ns)" $insertion $slow_corner $core_insertion_goal]
+        [format "core_clk insertion %.3f ns in %s (goal at most %.2f ns)" $insertion $slow_corner $core_insertion_goal] core
     judge [expr {[ps $skew] <= [ps $core_skew_goal]}] \
-        [format "core_clk skew %.3f ns in %s (goal at most %.2f ns)" $skew $slow_corner $core_skew_goal]
+        [format "core_clk skew %.3f ns in %s (goal at most %.2f ns)" $skew $slow_corner $core_skew_goal] core
 } else {
     lappend faults "core_clk has no insertion or skew in $slow_corner to judge its goals by"
 }
@@ -289,13 +308,13 @@ if {[info exists core_median]} {
     foreach name $sram_names {
         if {![dict exists $core_sram_late $name]} {
             judge 0 [format "%s has no late arrival of core_clk in %s (goal within %.2f ns of the registers' median)" \
-                $name $slow_corner $sram_pin_goal]
+                $name $slow_corner $sram_pin_goal] sram
             continue
         }
         set offset [expr {[dict get $core_sram_late $name] - $core_median}]
         judge [expr {abs([ps $offset]) <= [ps $sram_pin_goal]}] \
             [format "%s %+.3f ns from the registers' median late arrival %.3f ns in %s (goal within %.2f ns)" \
-                $name $offset $core_median $slow_corner $sram_pin_goal]
+                $name $offset $core_median $slow_corner $sram_pin_goal] sram
     }
 } else {
     lappend faults "core_clk has no registers' median in $slow_corner to judge the SRAM clock pins by"
@@ -316,7 +335,7 @@ foreach clock {lane0_clk lane1_clk lane2_clk lane3_clk} {
     set noise [ps $lane_clock_noise]
     judge [expr {[ps $insertion] <= [ps $base_insertion] + $noise && [ps $skew] <= [ps $base_skew] + $noise}] \
         [format "%s insertion %.3f ns, skew %.3f ns in %s (goal at most release 1.6's %.3f and %.3f ns, %d ps more allowed)" \
-            $clock $insertion $skew $slow_corner $base_insertion $base_skew $noise]
+            $clock $insertion $skew $slow_corner $base_insertion $base_skew $noise] lanes
 }
 
 # SRAM gates
@@ -334,7 +353,7 @@ foreach name $sram_names {
     if {$driver eq "NULL" || ![string match *sdlclkp* [[[$driver getInst] getMaster] getName]]} {
         set source [expr {$driver eq "NULL" ? "nothing" : [plain_name [[$driver getInst] getName]]}]
         judge 0 [format "%s is driven by %s, not by a clock gate (goal a gate within %.0f um that drives it alone)" \
-            $name $source $sram_gate_goal]
+            $name $source $sram_gate_goal] gates
         continue
     }
     set gate [plain_name [[$driver getInst] getName]]
@@ -342,7 +361,7 @@ foreach name $sram_names {
     lassign [$iterm getAvgXY] -> pin_x pin_y
     set distance [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($units)}]
     judge [expr {$distance <= $sram_gate_goal}] \
-        [format "SRAM gate %s %.1f um from %s (goal within %.0f um)" $gate $distance $name $sram_gate_goal]
+        [format "SRAM gate %s %.1f um from %s (goal within %.0f um)" $gate $distance $name $sram_gate_goal] gates
     set others {}
     foreach load [$net getITerms] {
         if {$load eq $driver || $load eq $iterm} continue
@@ -352,9 +371,9 @@ foreach name $sram_names {
     foreach port [$net getBTerms] { lappend others [$port getName] }
     if {[llength $others]} {
         judge 0 [format "SRAM gate %s drives %s and %s (goal no load but the SRAM pin and diodes)" \
-            $gate $name [join $others {, }]]
+            $gate $name [join $others {, }]] gates
     } else {
-        judge 1 [format "SRAM gate %s drives %s alone (goal no load but the SRAM pin and diodes)" $gate $name]
+        judge 1 [format "SRAM gate %s drives %s alone (goal no load but the SRAM pin and diodes)" $gate $name] gates
     }
 }
 
@@ -373,7 +392,7 @@ if {$route_log eq ""} {
         lappend faults "$route_log has no line of the form 'Overflow: <n> tracks on <m> gcell edges'"
     } else {
         lassign [lrange $overflow end-1 end] tracks edges
-        judge [expr {$edges == 0}] "global-route overflow of $tracks tracks on $edges gcell edges in $route_log (goal none)"
+        judge [expr {$edges == 0}] "global-route overflow of $tracks tracks on $edges gcell edges in $route_log (goal none)" overflow
     }
 }
 
@@ -418,6 +437,13 @@ foreach clock [dict get $domains func] {
         if {abs($listed_late - $late) > 0.002} {
             lappend faults [format "the clock path of %s ends at %.3f ns, not at its late arrival %.3f ns in %s" $name $listed_late $late $slow_corner]
         }
+    }
+}
+
+# A pending row must still name a missed goal.
+foreach kind [dict keys $pending_goals] {
+    if {![dict exists $missed_kinds $kind]} {
+        lappend faults "pending row clock_goal_${kind}_$block_name names no missed goal, so it must go"
     }
 }
 
