@@ -25,7 +25,12 @@ section on the clock gates of the SRAM clocks carries the item of its own
 review (DR-49), and was read by a reader who had no part in it, against the
 specification, the limits and the configurations, after the RTL change and
 while the first trial layouts ran, which added DR-50 to DR-57; a second
-reading of the revised section checked their fixes. Every fix
+reading of the revised section checked their fixes. The plan's section on
+the core clock trees with margin carries the six items of its own review
+(DR-58 to DR-63), and was read by a reader who had no part in it, against
+the specification, the limits and release 1.6's run records, after the
+tree-stage trials and before the layouts that were signed off, which added
+DR-64 to DR-73. Every fix
 below is now in the Vitebsk-CSM implementation plan, the Vitebsk-CSM interface
 specification, the Vitebsk-CSM integration notes or, for DR-28, the RTL's
 assertions.
@@ -709,3 +714,149 @@ are the top-level bench's, and all of them pass.
      - The plan's older paragraphs and the section are corrected, and the
        pin places are given as laid out.
      - A reading of the revised plan
+   * - DR-58
+     - Trunk costed at half its delay
+     - The section counted 0.17 ns a buffer and 0.02 ns a millimetre of
+       wire RC, and left out the charge of the wire's own capacitance. A
+       ``clkbuf_16`` takes 0.40 to 0.47 ns into a millimetre of met4, so the
+       far path came to 2.9 to 3.6 ns derated.
+     - serious
+     - The budget is taken from the Liberty with each driver's load, wire
+       included: inverter levels take 0.21 to 0.49 ns, and the register
+       tree is built of inverters alone.
+     - The plan's stage split of the earliest and latest sinks, and the
+       clock report's insertion goal on both routed layouts (run
+       signoff-10)
+   * - DR-59
+     - Skew target leaves about 0.2 ns for the tree
+     - The report's skew is 0.1 L + 0.95 (L - E). At 3.2 ns the derates take
+       0.32 ns of 0.50 ns, against release 1.6's 0.277 and 0.215 ns of
+       routed spread.
+     - serious
+     - The tree stage stops above 0.45 ns, the trims aim at the ungated
+       registers' median, and the ECO stage trims the SRAM branches and
+       sizes the gates on the extracted wires.
+     - The clock report's skew goal on both routed layouts (run signoff-10)
+   * - DR-60
+     - Trunk repeats a dropped trial
+     - Run clock-2's eight taps from a hub left the builder's tap trees 0.89
+       to 2.09 ns apart, and nothing in the section balanced its taps.
+     - serious
+     - The ungated registers get one balanced tree, the gates' latency is
+       measured first and each group of gates is tapped where the register
+       tree reaches it first, with delay cells and sizes for the rest. The
+       lane trees are built in a call of their own.
+     - The tap listing of the tree stage and of the clock report, and each
+       lane's goal against release 1.6
+   * - DR-61
+     - The derivative's clock power has 0.17 mW of room
+     - Feeding 59 gates by branches of their own would add about 2.6 mW,
+       and 24 delay cells would use the room.
+     - serious
+     - A tree-stage budget by the flow's power report, within 0.1 mW of
+       release 1.6's, the gates fed by about 20 shared taps.
+     - The flow's power at the tree stage (run clock-4) and sign-off's clock
+       power goal (run signoff-10)
+   * - DR-62
+     - SRAM pins have no fine trim
+     - The smallest delay cell adds 0.26 ns, and leaf sizing does not reach a
+       pin whose only driver is its gate.
+     - moderate
+     - The branch's wire and pin drivers are sized, timed in place, before
+       and after any delay cell, at the tree stage and on the extracted
+       wires, and a late pin loses its delay cell.
+     - The clock report's SRAM pin goal on both routed layouts
+   * - DR-63
+     - A spare clock gate on a leaf breaks skew
+     - A spare ``sdlclkp_2`` adds 0.33 to 0.43 ns, so registers behind it on a
+       leaf net come up to 0.43 ns after the latest.
+     - moderate
+     - The integration notes give the rule, and the tree stage and the
+       hand-off list for each spare gate the nearest tree net of the rising
+       edge that leads by the gate's delay.
+     - The spare clock listing of the hand-off (run handoff-9) and the
+       clock report's patch case
+   * - DR-64
+     - Skew budget does not close with routing's movement
+     - With +0.108 to +0.19 ns from routing, the tree stage at 0.392 and
+       0.415 ns lands at 0.50 to 0.60 ns, and the ECO stage's leaf padding
+       acts only above 0.46 ns.
+     - serious
+     - The leaf padding is dropped. The routed trees are evened out by SRAM
+       branch trims and gate sizes on the extracted wires, and the
+       derivative aims its gated registers 0.06 ns early for the drift
+       measured there.
+     - The clock report's skew goal (runs clock-4 and signoff-10)
+   * - DR-65
+     - SRAM pins cannot be held within 0.08 ns
+     - A pin that routes 0.08 to 0.16 ns early either keeps its error or gets
+       a cell that overshoots, since no cell adds less than about 0.23 ns.
+     - serious
+     - The trims aim within 0.03 ns, the drivers are sized again after a
+       delay cell, and the smallest cell is kept with new sizes where the
+       pair comes nearer.
+     - The SRAM pin goal on both routed layouts
+   * - DR-66
+     - Tap-fed registers come early at ff
+     - Taps, trims and gates scale by 0.30 to 0.37 from ss to ff against 0.42
+       for inverter levels, so gated registers balanced at ss lead by 0.05
+       to 0.12 ns at ff.
+     - moderate
+     - No change to the tree. The hold repair at ff keeps its margin, and
+       the functional hold cells are counted against release 1.6's.
+     - Sign-off's hold at ff in both modes, and the hold cells by kind in
+       the run record
+   * - DR-67
+     - Scan branch of the core rebuilt
+     - The core tree's delay changed, so its ``scan_clk`` branch gets other
+       delay cells and the core's shift arrival moves against the lanes'.
+     - moderate
+     - The plan states that the shift branch follows the new tree. Shift
+       hold and the Gray-bus spread are judged anew.
+     - Sign-off's shift hold and the Gray-bus report of both layouts
+   * - DR-68
+     - Clock power gap assumed constant
+     - The new tree's switching part rose by 30 to 37%, and the gap to
+       sign-off could grow with it, to 9.65 mW in the derivative.
+     - moderate
+     - Sign-off's clock power is the judge, per configuration.
+     - Sign-off's clock power goal (run signoff-10)
+   * - DR-69
+     - Spare gate rule not implemented
+     - No list per island, a rule that did not say the edge, and no source
+       for the lane-band islands.
+     - moderate
+     - The listing names nets of the rising edge only, on the lane's tree for
+       an island in a lane band, at the tree stage and in the hand-off.
+     - The hand-off's spare clock listing
+   * - DR-70
+     - Overflow and SRAM gate sites not implemented
+     - The section named cures that no commit made, and release 1.6's gate
+       130 um from its pin would recur.
+     - moderate
+     - Each SRAM gate takes a free row site beside its pin and keeps it. Two
+       placement cures for the overflow were tried and did not clear it.
+     - The SRAM gate goal; the overflow stays open with its attempts (run
+       clock-4)
+   * - DR-71
+     - The derivative's insertion near 3.20 ns
+     - The trial sat at 3.013 ns before routing, and routing and the ECO
+       stage moved release 1.6's latest sink by up to 0.19 ns.
+     - moderate
+     - The insertion goal is judged on the routed layout.
+     - The clock report's insertion goal (run signoff-10)
+   * - DR-72
+     - Records and quoted figures
+     - Run clock-4 had no record, and some quoted figures and ranges did not
+       match the logs.
+     - minor
+     - Run clock-4 is recorded and the figures corrected.
+     - The run records
+   * - DR-73
+     - Lane trees as in release 1.6 not shown
+     - Lane 0 already came to 1.870 ns at the tree stage, above release
+       1.6's routed 1.865 ns.
+     - minor
+     - Each lane is judged against release 1.6's routed figures in the clock
+       report. The lanes that routing moves over them stay open.
+     - The clock report's lane goals

@@ -2556,7 +2556,9 @@ these steps, every set found by query:
    clock pin for the rest, each the cell whose added delay comes nearest
    the shortfall, tried in place. A trim changes its net's load, and with
    it the median, so a feed that comes more than 0.1 ns late later loses
-   its last trim.
+   its last trim. The derivative aims its gated registers 0.06 ns before
+   the median, since routing moved them 0.066 ns later than the ungated
+   ones there (run clock-4, design review, DR-64).
 6. A delay cell adds at least 0.18 ns, so a gate still more than 15 ps off
    the median tries ``sdlclkp_2`` and ``sdlclkp_4`` and the sizes of the
    first inverter beneath it, steps of 0.02 to 0.1 ns, within its tree's
@@ -2587,7 +2589,8 @@ SRAM pins (design review, DR-62)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each SRAM gate keeps its branch (small tap on a tree net, wire driver, pin
-driver) and drives its pin alone. The branch's source is the tree net that
+driver) and drives its pin alone, from a free row site beside its pin that
+it keeps (DR-70). The branch's source is the tree net that
 leads the registers' median least among those early enough, a millimetre
 costed as 0.5 ns of lead, with a lead of 1.0 ns and 0.4 ns a millimetre
 (the trial measured 0.94 ns at 19 um to 1.80 ns at 2,174 um). Each pin
@@ -2595,10 +2598,13 @@ is then trimmed inside its branch: the wire driver takes ``clkbuf_4``,
 ``clkbuf_8`` or ``clkbuf_16`` and the pin driver ``clkbuf_1`` to
 ``clkbuf_8``, the pair nearest the median whose slews stay within 0.4 ns,
 and a pin still early gets a delay cell at its gate's clock pin, after
-which the drivers are sized again. A pin that a delay cell made late by
-more than 0.1 ns loses the cell, and a pin late at its fastest sizes moves
-its tap one tree level earlier, once. The ECO stage repeats the padding on
-the extracted wires.
+which the drivers are sized again, until each pin is within 0.03 ns. A pin
+that a delay cell made late by more than 0.06 ns loses the cell, and a pin
+more than 0.1 ns late at its fastest sizes moves its tap one tree level
+earlier, once. The ECO stage repeats the trims on the extracted wires: the
+drivers are sized, a late pin loses its delay cell, and an early one gets
+the cell that comes nearest, or the smallest with the drivers sized again
+after it (DR-65).
 
 Spare clock gates (design review, DR-63)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2615,10 +2621,13 @@ Scan shift and hold
 ~~~~~~~~~~~~~~~~~~~
 
 ``scan_clk`` enters the core tree through the core mux, so shift mode runs
-on the same tree, taps and trims. The shift-only hold cells (153 and 176 in
+on the same tree, taps and trims. The delay cells of the core's ``scan_clk``
+branch, which bring the core's shift arrival to the lanes', follow the new
+tree's delay, so the shift hold and the Gray-bus spread are judged anew
+(DR-67). The shift-only hold cells (153 and 176 in
 release 1.6) sit on crossings whose clocks part at the ``scan_clk`` root,
 above the muxes, so the new tree leaves them. The functional hold cells (41
-and 46) may fall, since the core tree's spread at ff shrinks with it.
+and 46) may grow, since the tap-fed registers lead at ff (DR-66).
 
 Routing and SRAM gate sites
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2636,5 +2645,6 @@ Expected figures
 - Lane trees as in release 1.6, within a few picoseconds.
 - Clock power within 0.1 mW of release 1.6's at the tree stage, so 9.0,
   10.4 and 9.3 mW hold at sign-off.
-- Setup and hold as in release 1.6 within a few tens of picoseconds, fewer
-  functional hold cells.
+- Setup and hold as in release 1.6 within a few tens of picoseconds. The
+  tap-fed registers lead the ungated ones by 0.05 to 0.12 ns at ff, so the
+  functional hold cells may grow (DR-66).
