@@ -19,10 +19,25 @@ proc read_patch_list {path} {
 }
 
 # CONNECTIONS
-# A net of the list is found by name. A clock leaf that the database lacks, as before the tree
-# is built, is the net at the clock pin of the register that its clock row names. A new net is
-# made only under the eco_ prefix. Every row is checked before any pin is moved, so that a list
-# refused on one row leaves the database as it was.
+# A net of the list is found by name. A clock net that the database lacks, as before the tree
+# is built, is the net at the clock pin of the register that its clock row names. That register
+# is on the net or beneath it in the tree, as for a spare clock gate fed from a net above the
+# leaves. A new net is made only under the eco_ prefix. Every row is checked before any pin is
+# moved, so that a list refused on one row leaves the database as it was.
+proc clock_nets_above {net} {
+    set names {}
+    while {$net ne "NULL" && [llength $names] < 64} {
+        lappend names [$net getName]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {clkbuf|clkinv|clkdlybuf|__buf_|__inv_} [[[$driver getInst] getMaster] getName]]} break
+        set net NULL
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return $names
+}
+
 proc patch_list_moves {block rows} {
     set clock_registers {}
     foreach row $rows {
@@ -35,7 +50,7 @@ proc patch_list_moves {block rows} {
             error "patch list: register $register_name of the clock row of $net_name has no clock net"
         }
         set net [$block findNet $net_name]
-        if {$net ne "NULL" && [[$clock_pin getNet] getName] ne $net_name} {
+        if {$net ne "NULL" && $net_name ni [clock_nets_above [$clock_pin getNet]]} {
             error "patch list: register $register_name of the clock row of $net_name is on [[$clock_pin getNet] getName]"
         }
         dict set clock_registers $net_name [$clock_pin getNet]
