@@ -85,6 +85,8 @@ def check_clocks(path, layout, problems):
         re.compile(r"^(core_clk|lane[0-3]_clk|hclk) (earliest|latest) \S+$"),
         re.compile(rf"^\s+(mux|tree|tap|trim|branch|gate|subtree|scan|leaf|wire)\s+\S+\s+{NUMBER}\s+{NUMBER}\s+\S+$"),
         re.compile(r"^\s+by kind: .*$"),
+        re.compile(rf"^Listed spare flop \S+: \S+ late arrival {NUMBER} ns in \S+, {NUMBER} ns after the earliest sink's early arrival, "
+                   r"clock from (nothing|\S+ \(\S+\))$"),
     )
     # A report made with a patch list counts the listed flops on a clock in each mode.
     head = path.read_text().splitlines()

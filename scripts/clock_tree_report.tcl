@@ -83,6 +83,7 @@ set faults {}
 set misses {}
 set sink_late {}
 set slow_ends {}
+set listed_flops {}
 dict for {mode clocks} $domains {
     set_mode $mode
     # Spare flops hang on no clock by design, their clock pins tied low by the island's tie net. A
@@ -236,9 +237,16 @@ dict for {mode clocks} $domains {
         }
         incr listed_clocked
         set spare_clocks [lsort [dict get $clocked $name]]
+        if {$mode eq "func"} { lappend listed_flops [list $name $spare_clocks] }
         set clock_pin [lindex [split $name /] end]
         if {![dict exists $listed $inst pins $clock_pin]} continue
         set leaf [dict get $listed $inst pins $clock_pin]
+        # A flop behind a listed spare gate answers to the clock row of the gate's clock net.
+        dict for {gate row} $listed {
+            if {[dict exists $row pins GCLK] && [dict get $row pins GCLK] eq $leaf && [dict exists $row pins CLK]} {
+                set leaf [dict get $row pins CLK]
+            }
+        }
         if {![dict exists $clock_rows $leaf]} continue
         set register [plain_name [dict get $clock_rows $leaf register]]
         if {![dict exists $register_pins $register]} {
@@ -421,6 +429,28 @@ foreach clock [dict get $domains func] {
     }
 }
 
+# Listed spare flops, with the cell that drives each clock pin
+set spare_rows {}
+foreach entry $listed_flops {
+    lassign $entry name clocks
+    set net [[$block findITerm $name] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    set source nothing
+    if {$driver ne "NULL"} {
+        set source "[plain_name [[$driver getInst] getName]] ([regsub {^sky130_fd_sc_hd__} [[[$driver getInst] getMaster] getName] {}])"
+    }
+    foreach clock $clocks {
+        if {![dict exists $sink_late $clock $name] || ![dict exists $slow_ends $clock]} {
+            lappend faults "listed spare flop $name has no late arrival of $clock in $slow_corner"
+            continue
+        }
+        lassign [dict get $slow_ends $clock] -> -> insertion skew
+        set late [dict get $sink_late $clock $name]
+        lappend spare_rows [format "Listed spare flop %s: %s late arrival %.3f ns in %s, %.3f ns after the earliest sink's early arrival, clock from %s" \
+            $name $clock $late $slow_corner [expr {$late - $insertion + $skew}] $source]
+    }
+}
+
 # REPORT
 set lines [list "Clock trees" "Layout: $layout" "Parasitics: $parasitics"]
 if {$patch_file ne ""} { lappend lines "Patch list: $patch_file, [dict size $listed] listed spares" }
@@ -430,6 +460,7 @@ lappend lines \
     "The late column is the latest less the earliest late arrival, without the early and late derate split. It is not judged." \
     "" [format "%-6s %-10s %-19s %6s %5s  %8s  %9s  %6s  %6s  %-10s %s" mode clock corner sinks SRAMs earliest insertion skew late limits result]
 lappend lines {*}$rows "" {*}$goal_lines "" {*}$tap_rows "" {*}$path_rows
+if {[llength $spare_rows]} { lappend lines "" {*}$spare_rows }
 if {[llength $faults]} { lappend lines "" {*}[lmap fault $faults { string cat "FAULT: " $fault }] }
 if {[llength $misses]} { lappend lines "" {*}[lmap miss $misses { string cat "MISSED: " $miss }] }
 set channel [open $report_file w]
