@@ -580,38 +580,66 @@ spare-report-case: $(FINAL_DEF) $(FINAL_NETLIST) tests/cases/spare_bad.py script
 
 # A test patch list for the final layout at hand, which applies to its placement too. The free spare
 # flop nearest to a register that feeds a single scan input on its own clock leaf takes the register's
-# clock, reset and output, and joins the chain right behind it, so the function stays as it was. The
-# final DEF, without its wires, and the netlist are patched as the list gives. unlisted.txt names
-# another flop of the island, left tied, and not the shadow, and bad.def adds an open SRAM clock pin
-# and a register on a net without a driver. refusals.tsv names bad lists for the readers and for the
-# layout.
+# reset and output, and joins the chain right behind it, so the function stays as it was. Its clock
+# comes through the island's spare clock gate, from the tree net that the tree stage lists for the
+# island. The final DEF, without its wires, and the netlist are patched as the list gives, and the
+# DEF is kept unpatched too. leaf_gate.txt and leaf_gate.def feed the gate from the register's leaf
+# instead. unlisted.txt names another flop of the island, left tied, and neither the shadow nor its
+# gate, and bad.def adds an open SRAM clock pin and a register on a net without a driver.
+# refusals.tsv names bad lists for the readers and for the layout.
 PATCH_CASE := $(CHECKS)/patch_case
-PATCH_CASE_FILES := $(addprefix $(PATCH_CASE)/,shadow.txt unlisted.txt patched.def patched.v bad.def refusals.tsv)
+PATCH_CASE_FILES := $(addprefix $(PATCH_CASE)/,shadow.txt leaf_gate.txt unlisted.txt unpatched.def patched.def patched.v leaf_gate.def \
+	bad.def refusals.tsv)
+SPARE_CLOCKS := $(BUILD)/reports/cts_spare_clocks.rpt
 
-$(PATCH_CASE_FILES) &: $(FINAL_DEF) $(FINAL_NETLIST) $(BUILD)/3_place.def tests/cases/patch_list_case.py tests/cases/spare_bad.py $(SETTINGS)
+$(PATCH_CASE_FILES) &: $(FINAL_DEF) $(FINAL_NETLIST) $(BUILD)/3_place.def $(SPARE_CLOCKS) tests/cases/patch_list_case.py tests/cases/spare_bad.py $(SETTINGS)
 	rm -rf $(PATCH_CASE) && mkdir -p $(PATCH_CASE)
-	python3 tests/cases/patch_list_case.py flow/settings.tcl $(FINAL_DEF) $(FINAL_NETLIST) $(BUILD)/3_place.def $(PATCH_CASE)
+	python3 tests/cases/patch_list_case.py flow/settings.tcl $(FINAL_DEF) $(FINAL_NETLIST) $(BUILD)/3_place.def $(SPARE_CLOCKS) $(PATCH_CASE)
 
-# The listed shadow is on a clock and the report passes. With unlisted.txt the shadow is used off the
-# list and the listed flop is on no clock, and the SRAM and register faults of bad.def still count.
-# Both layouts are timed with the routed layout's SPEF, less the nets whose pins the patch changed,
-# which keep the placement estimate, since a metal-only fix keeps all other wires. On the estimate
-# alone the derivative's core clock skew reads 0.1 ns above the extracted figure, over its limit.
+# The listed shadow is on a clock through its gate, and the report finds no fault and misses no goal
+# or limit that it does not miss on the unpatched layout too, whose own misses clock-report judges.
+# The core tree's goals must be met with the shadow counted. With leaf_gate.txt the gate's delay
+# takes the shadow beyond the rest of the core tree, which must miss its skew goal for that reason
+# alone. With unlisted.txt the shadow is used off the list and the listed flop is on no clock, and
+# the SRAM and register faults of bad.def still count. Every layout is timed with the routed
+# layout's SPEF, less the nets whose pins the patch changed, which keep the placement estimate,
+# since a metal-only fix keeps all other wires. On the estimate alone the derivative's core clock
+# skew reads 0.1 ns above the extracted figure, over its limit.
 PATCH_CASE_SPEF ?= $(BUILD)/parasitics/final_ss_100C_1v60.spef $(BUILD)/parasitics/final_ff_n40C_1v95.spef
 
+# A clock report of the patch case, with the reasons it fails for in the file reasons beside it. A
+# report that fails for no reason has crashed or timed out.
+# $(1) DEF, $(2) patch list or nothing, $(3) folder
+patch_case_clocks = ( CHECK_DEF=$(1) CHECK_REPORT=$(3)/clock_tree.rpt $(if $(2),CHECK_PATCH_LIST=$(2)) CHECK_SPEF="$(PATCH_CASE_SPEF)" \
+	CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) $(call run_layout,scripts/clock_tree_report.tcl,$(3)/clock_tree.log) ); status=$$?; \
+	$(call case_reasons,$(3)/clock_tree.rpt) > $(3)/reasons; \
+	test $$status -eq 0 -o -s $(3)/reasons || { echo "the clock report in $(3) failed for no reason"; exit 1; }
+
 clock-report-patch-case: $(PATCH_CASE_FILES) $(PATCH_CASE_SPEF) scripts/clock_tree_report.tcl flow/clock_paths.tcl scripts/patch_list.tcl $(LAYOUT_CHECK)
-	rm -rf $(CHECKS)/clock_patch && mkdir -p $(CHECKS)/clock_patch/good $(CHECKS)/clock_patch/bad
-	CHECK_DEF=$(PATCH_CASE)/patched.def CHECK_REPORT=$(CHECKS)/clock_patch/good/clock_tree.rpt CHECK_PATCH_LIST=$(PATCH_CASE)/shadow.txt \
-		CHECK_SPEF="$(PATCH_CASE_SPEF)" CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) \
-		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_patch/good/clock_tree.log)
+	rm -rf $(CHECKS)/clock_patch && mkdir -p $(addprefix $(CHECKS)/clock_patch/,unpatched good leaf_gate bad)
+	$(call patch_case_clocks,$(PATCH_CASE)/unpatched.def,,$(CHECKS)/clock_patch/unpatched)
+	$(call patch_case_clocks,$(PATCH_CASE)/patched.def,$(PATCH_CASE)/shadow.txt,$(CHECKS)/clock_patch/good)
 	grep -E "^(Parasitics|Patch list|func|shift): .*(SPEF|listed spare|clocked)" $(CHECKS)/clock_patch/good/clock_tree.rpt
 	grep -E "^(func|shift) +\S+ +\S*ss_100C_1v60 " $(CHECKS)/clock_patch/good/clock_tree.rpt
-	grep -q "^func: 1 of 1 listed spare flops clocked" $(CHECKS)/clock_patch/good/clock_tree.rpt \
+	grep -E "^(GOAL \S+: core_clk (insertion|skew)|Listed spare flop) " $(CHECKS)/clock_patch/good/clock_tree.rpt
+	comm -23 $(CHECKS)/clock_patch/good/reasons $(CHECKS)/clock_patch/unpatched/reasons > $(CHECKS)/clock_patch/good/added; \
+	cat $(CHECKS)/clock_patch/good/added; test ! -s $(CHECKS)/clock_patch/good/added \
+		&& grep -q "^func: 1 of 1 listed spare flops clocked" $(CHECKS)/clock_patch/good/clock_tree.rpt \
 		&& grep -q "^shift: 1 of 1 listed spare flops clocked" $(CHECKS)/clock_patch/good/clock_tree.rpt \
-		|| { echo "the listed spare flop was not counted on its clock"; exit 1; }
-	( CHECK_DEF=$(PATCH_CASE)/bad.def CHECK_REPORT=$(CHECKS)/clock_patch/bad/clock_tree.rpt CHECK_PATCH_LIST=$(PATCH_CASE)/unlisted.txt \
-		CHECK_SPEF="$(PATCH_CASE_SPEF)" CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) \
-		$(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/clock_patch/bad/clock_tree.log) ); status=$$?; \
+		&& grep -q "^GOAL met: core_clk insertion " $(CHECKS)/clock_patch/good/clock_tree.rpt \
+		&& grep -q "^GOAL met: core_clk skew " $(CHECKS)/clock_patch/good/clock_tree.rpt \
+		&& grep -Eq "^Listed spare flop spare_\w+/CLK: core_clk late arrival .*, clock from spare_\w+_16 \(sdlclkp_2\)$$" $(CHECKS)/clock_patch/good/clock_tree.rpt \
+		|| { echo "the listed spare flop was not clocked through its gate within the core tree's goals"; exit 1; }
+	$(call patch_case_clocks,$(PATCH_CASE)/leaf_gate.def,$(PATCH_CASE)/leaf_gate.txt,$(CHECKS)/clock_patch/leaf_gate); \
+	grep -E "^(GOAL MISSED: core_clk|MISSED|Listed spare flop|core_clk latest) " $(CHECKS)/clock_patch/leaf_gate/clock_tree.rpt; \
+	comm -23 $(CHECKS)/clock_patch/leaf_gate/reasons $(CHECKS)/clock_patch/unpatched/reasons > $(CHECKS)/clock_patch/leaf_gate/added; \
+	shadow=$$(sed -n 's|^Listed spare flop \(spare_[a-z0-9]*_[0-9]*\)/CLK: core_clk .*, clock from spare_[a-z0-9]*_16 (sdlclkp_2)$$|\1|p' \
+		$(CHECKS)/clock_patch/leaf_gate/clock_tree.rpt); \
+	test $$status -ne 0 && test -n "$$shadow" && grep -qx "core_clk latest $$shadow/CLK" $(CHECKS)/clock_patch/leaf_gate/clock_tree.rpt \
+		&& grep -q "^GOAL MISSED: core_clk skew " $(CHECKS)/clock_patch/leaf_gate/added \
+		&& ! grep -Ev "^(GOAL MISSED: core_clk (skew|insertion) |MISSED: core_clk in ss_100C_1v60: )" $(CHECKS)/clock_patch/leaf_gate/added \
+		|| { echo "the spare gate on a leaf net did not miss the core skew goal for its shadow alone"; exit 1; }
+	$(call patch_case_clocks,$(PATCH_CASE)/bad.def,$(PATCH_CASE)/unlisted.txt,$(CHECKS)/clock_patch/bad); \
 	grep -E "^(FAULT|MISSED|func|shift): " $(CHECKS)/clock_patch/bad/clock_tree.rpt; \
 	test $$status -ne 0 && grep -Eq "^FAULT: spare flop spare_\w+/CLK is on \S+ in mode func, but the patch list does not name it" $(CHECKS)/clock_patch/bad/clock_tree.rpt \
 		&& grep -Eq "^FAULT: listed spare flop spare_\w+/CLK is still on the tie net spare_\w+_low in mode func" $(CHECKS)/clock_patch/bad/clock_tree.rpt \
