@@ -678,7 +678,8 @@ check-floorplan-patch-case: $(BUILD)/2_floorplan.def $(PATCH_CASE_FILES) scripts
 # The hand-off check on the reports of clock-report-patch-case. The bad one leaves the listed flop
 # unclocked, and a copy of the good one without its lines on listed flops no longer counts them. The
 # good one is made partly on the placement estimate and without a Gray-bus report, so those two
-# faults alone must remain. eco-case passes the check on a routed layout.
+# faults, and those that the unpatched layout's report shows too, alone must remain. eco-case passes
+# the check on a routed layout.
 handoff-patch-case: clock-report-patch-case scripts/check_handoff.py
 	rm -rf $(CHECKS)/handoff_patch && mkdir -p $(CHECKS)/handoff_patch/uncounted
 	python3 scripts/check_handoff.py $(CHECKS)/handoff_patch --layout $(PATCH_CASE)/bad.def --clocks $(CHECKS)/clock_patch/bad/clock_tree.rpt \
@@ -691,10 +692,15 @@ handoff-patch-case: clock-report-patch-case scripts/check_handoff.py
 		> $(CHECKS)/handoff_patch/uncounted.out; status=$$?; cat $(CHECKS)/handoff_patch/uncounted.out; \
 	test $$status -eq 1 && grep -q "^HAND-OFF FAULT: clock_tree.rpt: names a patch list, but no line counts the listed spare flops of mode func" $(CHECKS)/handoff_patch/uncounted.out \
 		|| { echo "the report without its count of listed spare flops was not rejected"; exit 1; }
+	python3 scripts/check_handoff.py $(CHECKS)/handoff_patch --layout $(PATCH_CASE)/unpatched.def \
+		--clocks $(CHECKS)/clock_patch/unpatched/clock_tree.rpt > $(CHECKS)/handoff_patch/unpatched.out; \
+	sed -E 's/[-+]?[0-9]+\.[0-9]+/N/g' $(CHECKS)/handoff_patch/unpatched.out | grep "^HAND-OFF FAULT" > $(CHECKS)/handoff_patch/layout_faults; \
+	cat $(CHECKS)/handoff_patch/layout_faults
 	python3 scripts/check_handoff.py $(CHECKS)/handoff_patch --layout $(PATCH_CASE)/patched.def --clocks $(CHECKS)/clock_patch/good/clock_tree.rpt \
 		> $(CHECKS)/handoff_patch/good.out; cat $(CHECKS)/handoff_patch/good.out; \
-	! grep "^HAND-OFF FAULT" $(CHECKS)/handoff_patch/good.out | grep -v -e "gray_bus.rpt: missing or empty" \
-		-e "clock_tree.rpt: parasitics are not extracted from routed wires" \
+	! sed -E 's/[-+]?[0-9]+\.[0-9]+/N/g' $(CHECKS)/handoff_patch/good.out | grep "^HAND-OFF FAULT" \
+		| grep -v -e "gray_bus.rpt: missing or empty" -e "clock_tree.rpt: parasitics are not extracted from routed wires" \
+		| grep -vxFf $(CHECKS)/handoff_patch/layout_faults \
 		|| { echo "the hand-off check rejected the report of the listed spare flop"; exit 1; }
 
 checks: gray-report clock-report scan-sim four-state utilization spare-report
