@@ -596,15 +596,15 @@ $(PATCH_CASE_FILES) &: $(FINAL_DEF) $(FINAL_NETLIST) $(BUILD)/3_place.def $(SPAR
 	rm -rf $(PATCH_CASE) && mkdir -p $(PATCH_CASE)
 	python3 tests/cases/patch_list_case.py flow/settings.tcl $(FINAL_DEF) $(FINAL_NETLIST) $(BUILD)/3_place.def $(SPARE_CLOCKS) $(PATCH_CASE)
 
-# The listed shadow is on a clock through its gate, and the report finds no fault and misses no goal
-# or limit that it does not miss on the unpatched layout too, whose own misses clock-report judges.
-# The core tree's goals must be met with the shadow counted. With leaf_gate.txt the gate's delay
-# takes the shadow beyond the rest of the core tree, which must miss its skew goal for that reason
-# alone. With unlisted.txt the shadow is used off the list and the listed flop is on no clock, and
-# the SRAM and register faults of bad.def still count. Every layout is timed with the routed
-# layout's SPEF, less the nets whose pins the patch changed, which keep the placement estimate,
-# since a metal-only fix keeps all other wires. On the estimate alone the derivative's core clock
-# skew reads 0.1 ns above the extracted figure, over its limit.
+# The listed shadow is on a clock through its gate, and the core tree's goals are met with the shadow
+# counted. Its report may fail only for reasons that the unpatched layout's report gives too, since
+# the routed layout's own misses are for clock-report to judge. With leaf_gate.txt the gate's delay
+# takes the shadow beyond the rest of the core tree, which must then miss its skew goal for that
+# reason alone. With unlisted.txt the shadow is used off the list and the listed flop is on no
+# clock, and the SRAM and register faults of bad.def still count. Every layout is timed with the
+# routed layout's SPEF, less the nets whose pins the patch changed, which keep the placement
+# estimate, since a metal-only fix keeps all other wires. On the estimate alone the derivative's
+# core clock skew reads 0.1 ns above the extracted figure, over its limit.
 PATCH_CASE_SPEF ?= $(BUILD)/parasitics/final_ss_100C_1v60.spef $(BUILD)/parasitics/final_ff_n40C_1v95.spef
 
 # A clock report of the patch case, with the reasons it fails for in the file reasons beside it. A
