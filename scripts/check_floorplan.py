@@ -25,7 +25,8 @@ SOUTH_PORTS = ["core_clk", "rst_n", "scan_clk", "test_mode", "scan_en", "scan_in
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__e?df[a-z]+_\d+$")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e?)df[a-z]+_\d+$")
 REGISTER = re.compile(r"^sky130_fd_sc_hd__s?e?df[a-z]+_\d+$")
-BUFFER = re.compile(r"^sky130_fd_sc_hd__(clk)?buf_\d+$")
+# The repair may put a double buffer (bufbuf) on a scan enable net.
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(clkbuf|buf|bufbuf)_\d+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(clk)?inv_\d+$")
 REPORTED_PER_RULE = 10
 
