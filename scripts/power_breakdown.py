@@ -29,6 +29,7 @@ FAMILIES = [
 NAMED = [
     ("clock", "SRAM clock branches", r"^sram_clock_(tap|wire|driver|delay|eco_delay)\d+$"),
     ("clock", "diodes at SRAM clock pins", r"^sram_clock_diode\d+$"),
+    ("clock", "core tree trims", r"^core_(tap_)?trim\d+$"),
     ("clock", "scan clock root and repeaters", r"^scan_clk_(root_buffer|\w+_repeater\d+)$"),
     ("clock", "scan clock delay cells", r"^scan_clk_\w+_delay\d+$"),
     ("flow", "Gray-bus split buffers", r"^gray_split\d+$"),
@@ -253,8 +254,13 @@ def clock_of_mux(netlist, mux):
 
 # Buffers and inverters ahead of each clock mux, and those reached from it through buffers and
 # inverters alone.
+# Delay cells that trim a feed within a tree are named by the flow and pass the clock on.
+PASS_THROUGH = {"SRAM clock branches", "core tree trims"}
+
+
 def clock_trees(netlist, muxes, taken):
     trees = {}
+    passed = set()
     for mux in muxes:
         clock, repeaters = clock_of_mux(netlist, mux)
         for inst in repeaters:
@@ -265,7 +271,13 @@ def clock_trees(netlist, muxes, taken):
         while pending:
             net = pending.popleft()
             for inst, pin in netlist.loads[net]:
-                if inst in trees or inst in taken or not REPEATER.match(netlist.masters[inst]):
+                if inst in trees:
+                    continue
+                if inst in taken and taken[inst][1] in PASS_THROUGH and inst not in passed:
+                    passed.add(inst)
+                    pending.extend(netlist.outputs[inst])
+                    continue
+                if inst in taken or not REPEATER.match(netlist.masters[inst]):
                     continue
                 trees[inst] = clock
                 pending.extend(netlist.outputs[inst])
@@ -406,8 +418,9 @@ def classify(args):
             continue
         net = netlist.pin_net.get((gate, "CLK"))
         driver = netlist.drivers.get(net, ("PIN", None))[0] if net else "PIN"
-        # An SRAM clock gate hangs on a branch of its own, which is traced back to the tree it taps.
-        while classes.get(driver, ("", ""))[1] == "SRAM clock branches":
+        # An SRAM clock gate hangs on a branch of its own, and a gate's feed may pass a trim; either is
+        # traced back to the tree it taps.
+        while classes.get(driver, ("", ""))[1] in PASS_THROUGH:
             inputs = [net for net in netlist.inputs[driver] if net in netlist.drivers]
             driver = netlist.drivers[inputs[0]][0] if inputs else "PIN"
         if driver in trees:
