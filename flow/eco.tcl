@@ -248,6 +248,35 @@ proc size_gate {gate pins target clock} {
     $first setDoNotTouch $first_kept
     if {[lrange $best 1 2] ne $kept} { uplevel 1 [list lappend changes "takes [join [lrange $best 1 2] { and }]"] }
 }
+# A gate still off its median after sizing, whose clock pin hangs on a trim of the tree stage, tries
+# that trim at each size of the trim cells. A trim at the far end of a long tap carries that tap's
+# wire, and its size moves the gate by up to 0.1 ns where the gate itself is at its largest size.
+proc size_trim {gate pins target clock} {
+    global core_trim_cells eco_gate_max_slew
+    set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match core_trim* [[$driver getInst] getName]]} return
+    set trim [[$driver getInst] getName]
+    set kept [get_property [get_cells $trim] ref_name]
+    set slew_limit [expr {max($eco_gate_max_slew, [tcl::mathfunc::max {*}[lmap pin [lrange $pins 0 2] { get_property $pin slew_max_rise }]])}]
+    set best [list [expr {abs([sample_late $pins $clock] - $target)}] $kept]
+    set inst [[ord::get_db_block] findInst $trim]
+    set trim_kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach cell $core_trim_cells {
+        replace_cell $trim $cell
+        set miss [expr {abs([sample_late $pins $clock] - $target)}]
+        set slew [tcl::mathfunc::max {*}[lmap pin [lrange $pins 0 2] { get_property $pin slew_max_rise }]]
+        if {$miss < [lindex $best 0] - 0.005 && $slew <= $slew_limit} {
+            set best [list $miss $cell]
+        }
+    }
+    replace_cell $trim $kept
+    if {[lindex $best 1] ne $kept} {
+        eco_resize $trim [lindex $best 1]
+        uplevel 1 [list lappend changes "its trim $trim takes [lindex $best 1]"]
+    }
+    $inst setDoNotTouch $trim_kept
+}
 proc trim_gates {} {
     uplevel #0 {
         set_mode func
@@ -281,6 +310,9 @@ proc trim_gates {} {
             set kept [$gate isDoNotTouch]
             $gate setDoNotTouch 0
             size_gate $gate $pins $target $clock
+            if {abs([sample_late $pins $clock] - $target) > $eco_gate_tolerance} {
+                size_trim $gate $pins $target $clock
+            }
             $gate setDoNotTouch $kept
             if {![llength $changes]} continue
             incr trimmed
