@@ -158,3 +158,63 @@ derivative along the pacer region's west edge.
 Attempts 1 and 2 each drew the placement anew and took the register tree
 over its targets, and none cleared the last edge, so the flow keeps
 attempt 3. Detailed routing clears the edges with no violation.
+
+Clock power of the derivative
+-----------------------------
+
+The first clean-checkout run of this release (run signoff-10) gave the
+derivative 9.393 mW of clock power at 100 MHz, over its 9.3 mW goal, on the
+layout that the table above ends with (3.000 / 0.439 ns routed). Sign-off's
+instance power, sorted by ``make power-classes``, put 0.282 mW in the
+tree's 42 trims, nine of them ``clkbuf_16`` and four ``clkbuf_8``, each
+chosen for its short delay before one gate's clock pin, and 0.690 mW in
+the 16 SRAM branch wire drivers (eight ``clkbuf_16``, five branches over
+900 um, one of 1,912 um). Release 1.6's branches drew 0.43 mW there. The
+ECO stage then also tries each late gate's trim at the other trim sizes.
+
+Each trial below is a whole routed layout of the derivative in a worktree
+of its own, with the project's clock report and sign-off's power check;
+power is sign-off's clock power at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Clock power
+     - core_clk insertion / skew
+     - Other goals
+   * - 14
+     - None (run signoff-10's first attempt)
+     - 9.393 mW
+     - 3.000 / 0.439 ns
+     - lane 0 1.764 ns, 6 ps over release 1.6 (pending)
+   * - 15
+     - Trims without ``clkbuf_8`` and ``clkbuf_16``, a millimetre of branch
+       costed 1.5 ns, branch wires ``clkbuf_4`` or ``clkbuf_8``
+     - 9.164 mW
+     - 3.067 / 0.517 ns
+     - skew missed: a ``clkbuf_1`` trim at the end of a 1,000 um tap put
+       the register file's read data 0.158 ns after the median
+   * - 16
+     - Trial 15 with all trim cells
+     - 9.260 mW
+     - 2.968 / 0.417 ns
+     - an SRAM pin 0.083 ns early
+   * - 17
+     - Trial 15 with ``clkbuf_8`` among the trims
+     - 9.191 mW
+     - 3.032 / 0.468 ns
+     - an SRAM pin 0.082 ns late
+   * - 18
+     - Trial 17 with a millimetre of branch costed 3.0 ns
+     - 9.152 mW
+     - 3.034 / 0.471 ns
+     - all met; lane 0 within release 1.6's figure; 6 gcell edges one
+       track over at global route
+
+The flow keeps trial 18 for the derivative, in its own settings. A tree
+stage trial that let far gate groups on one net share a tap (one
+``clkbuf_16`` and its wire for 26 gates) was not routed: the shared tap
+came 0.1 ns later, and the register file's shadow registers 0.3 ns after
+the median (3.199 / 0.683 ns at the tree stage).

@@ -54,3 +54,16 @@ set spare_islands {
 set core_gate_bias 0.06
 # Release 1.6's lane skew and insertion at ss (run signoff-9). A lane over either by more than 5 ps misses.
 set lane_baseline {lane0_clk {0.200 1.758} lane1_clk {0.212 1.864} lane2_clk {0.240 1.804} lane3_clk {0.237 2.119}}
+# Clock power. The first clean-checkout run of this release gave the derivative 9.393 mW of clock
+# power at 100 MHz, over its 9.3 mW goal. Sign-off's instance power put 0.28 mW in the tree's 42
+# trims, nine of them clkbuf_16 and four clkbuf_8, each chosen for its short delay before one
+# gate's clock pin, and 0.69 mW in the 16 SRAM branch wire drivers, eight of them clkbuf_16 and
+# five on branches over 900 um. So the derivative's trims leave out clkbuf_16, a millimetre of
+# branch costs 3.0 ns of lead, and a branch wire takes clkbuf_4 or clkbuf_8 unless it is longer
+# than sram_clock_long_wire. Routed, that gave 9.152 mW with the tree at 3.034 / 0.471 ns; the
+# trials and the choice are in run clock-4.
+set core_trim_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8}
+set core_feed_distance_cost 3.0
+set sram_wire_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
