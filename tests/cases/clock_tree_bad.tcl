@@ -60,8 +60,9 @@ insert_cell [$register findITerm CLK] clkbuf_2 case_lane_delay
 
 # DISTANT SRAM GATE
 # One SRAM gate moves 200 um along x, towards the middle of the die. The wire puts its SRAM pin about
-# 0.2 ns late as well.
+# 0.2 ns late as well. The tree stage keeps the gate's site as FIRM, which forbids the move.
 set gate [sram_gate u_store2.u_bank0.u_macro clk0]
+$gate setPlacementStatus PLACED
 lassign [$gate getLocation] x y
 set step [expr {200 * $units}]
 if {$x > [[$block getDieArea] xCenter]} { set step [expr {-$step}] }
