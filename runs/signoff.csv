@@ -1,46 +1,46 @@
 name,figure,value
 vitebsk_csm,bench_latency_cycles,8
 vitebsk_csm,bench_line_cycles,1338
-vitebsk_csm,cell_area_um2,277487
+vitebsk_csm,cell_area_um2,277735
 vitebsk_csm,core_area_um2,5.50561e+06
 vitebsk_csm,die_area_um2,5.60818e+06
 vitebsk_csm,excepted_endpoints,564
 vitebsk_csm,exceptions,24
-vitebsk_csm,hold_slack_ns,0.093948
+vitebsk_csm,hold_slack_ns,0.087069
 vitebsk_csm,max_delays_ns,8
 vitebsk_csm,period_ns,11.574
-vitebsk_csm,power_mw,67.308
-vitebsk_csm,setup_slack_ns,1.69219
+vitebsk_csm,power_mw,66.9944
+vitebsk_csm,setup_slack_ns,1.71987
 vitebsk_csm,synth_cells,15412
 vitebsk_csm,timed_endpoints,24358
-vitebsk_csm,wire_length_um,2.10296e+06
+vitebsk_csm,wire_length_um,2.11217e+06
 vitebsk_csm_100,bench_latency_cycles,7
 vitebsk_csm_100,bench_line_cycles,1383
-vitebsk_csm_100,cell_area_um2,277487
+vitebsk_csm_100,cell_area_um2,277735
 vitebsk_csm_100,core_area_um2,5.50561e+06
 vitebsk_csm_100,die_area_um2,5.60818e+06
 vitebsk_csm_100,excepted_endpoints,564
 vitebsk_csm_100,exceptions,24
-vitebsk_csm_100,hold_slack_ns,0.093948
+vitebsk_csm_100,hold_slack_ns,0.087069
 vitebsk_csm_100,max_delays_ns,8
 vitebsk_csm_100,period_ns,10
-vitebsk_csm_100,power_mw,70.0443
-vitebsk_csm_100,setup_slack_ns,0.302275
+vitebsk_csm_100,power_mw,69.6847
+vitebsk_csm_100,setup_slack_ns,0.365335
 vitebsk_csm_100,synth_cells,15412
 vitebsk_csm_100,timed_endpoints,24358
-vitebsk_csm_100,wire_length_um,2.10296e+06
+vitebsk_csm_100,wire_length_um,2.11217e+06
 vitebsk_csm_sq,bench_latency_cycles,7
 vitebsk_csm_sq,bench_line_cycles,1383
-vitebsk_csm_sq,cell_area_um2,274561
+vitebsk_csm_sq,cell_area_um2,275049
 vitebsk_csm_sq,core_area_um2,4.57399e+06
 vitebsk_csm_sq,die_area_um2,4.6656e+06
 vitebsk_csm_sq,excepted_endpoints,564
 vitebsk_csm_sq,exceptions,24
-vitebsk_csm_sq,hold_slack_ns,0.122294
+vitebsk_csm_sq,hold_slack_ns,0.063526
 vitebsk_csm_sq,max_delays_ns,8
 vitebsk_csm_sq,period_ns,10
-vitebsk_csm_sq,power_mw,69.4786
-vitebsk_csm_sq,setup_slack_ns,0.355223
+vitebsk_csm_sq,power_mw,69.5018
+vitebsk_csm_sq,setup_slack_ns,0.289297
 vitebsk_csm_sq,synth_cells,15412
 vitebsk_csm_sq,timed_endpoints,24356
-vitebsk_csm_sq,wire_length_um,1.94173e+06
+vitebsk_csm_sq,wire_length_um,1.95185e+06
