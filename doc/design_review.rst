@@ -819,7 +819,11 @@ are the top-level bench's, and all of them pass.
      - The new tree's switching part rose by 30 to 37%, and the gap to
        sign-off could grow with it, to 9.65 mW in the derivative.
      - moderate
-     - Sign-off's clock power is the judge, per configuration.
+     - Sign-off's clock power is the judge, per configuration. The first
+       clean-checkout run gave the derivative 9.393 mW against 9.3 mW; its
+       trims now leave out ``clkbuf_16``, its SRAM branches cost distance at
+       3.0 ns a millimetre and drive their wires with ``clkbuf_4`` or
+       ``clkbuf_8`` (9.152 mW routed, run clock-4).
      - Sign-off's clock power goal (run signoff-10)
    * - DR-69
      - Spare gate rule not implemented

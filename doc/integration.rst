@@ -7,20 +7,21 @@ the output serializer, which abut its north edge, and it is fed, clocked and
 reset by the chip. These notes give the chip team what it needs to place,
 power, clock, reset, time and test the block.
 
-This is release 1.6. It adds a clock gate on each of the 16 SRAM clock
-pins, enabled by its port's select, so that an SRAM port is clocked only on
-the edges that select it (see Power and Clocks). The ports, the registers,
-the function and the interface are those of release 1.3 (revision 1.2 of the
-interface specification). Both layouts, this block's and the derivative
-``vitebsk_csm_sq`` for a square slot (release 1.5, described in its own
-section at the end), are laid out anew from the new netlist. The outline, the
-pins and their order, the grid, the spare islands' count and the scan chains
-are those of release 1.5; the cells and their places are new. Release 1.4
-added a 100 MHz speed grade of the core clock beside the 86.4 MHz one. One
-layout, closed at 100 MHz, serves both grades, and both are signed off on it.
-Figures come from the hand-off run handoff-8 (``make handoff``) on the layout
-of the whole sign-off signoff-9 at commit 3aa7378, whose layout it is byte
-for byte, unless a row or a sentence names another run. Where a figure
+This is release 1.7. It rebuilds the core clock tree (``core_clk``) of both
+layouts with room to its limits and changes nothing else (see Clocks). The
+RTL, the netlist, the ports, the outlines, the pins, the regions, the macros,
+the spare islands and the scan chains are those of release 1.6, which added a
+clock gate on each of the 16 SRAM clock pins, enabled by its port's select,
+so that an SRAM port is clocked only on the edges that select it (see Power).
+The registers, the function and the interface are those of release 1.3
+(revision 1.2 of the interface specification). The derivative
+``vitebsk_csm_sq`` for a square slot (release 1.5) is described in its own
+section at the end. Release 1.4 added a 100 MHz speed grade of the core
+clock beside the 86.4 MHz one. One layout, closed at 100 MHz, serves both
+grades, and both are signed off on it. Figures come from the hand-off run
+handoff-9 (``make handoff`` and ``make read-back``) at commit 8b0a7f4, on a
+layout identical to that of the whole sign-off signoff-10 of the same
+commit, unless a row or a sentence names another run. Where a figure
 depends on the grade, both are given.
 
 Outline and pins
@@ -102,25 +103,28 @@ more drop than the figures below, and that case has not been analyzed.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity, 86.4 MHz
-     - 67.31 mW (103.93 mW in release 1.5)
-     - Whole sign-off signoff-9, commit 3aa7378
+     - 66.99 mW (67.31 mW in release 1.6)
+     - Whole sign-off signoff-10, commit 8b0a7f4
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 8.24 / 7.85 / 1.75 / 49.47 mW
-     - Whole sign-off signoff-9
+     - 7.92 / 7.85 / 1.75 / 49.47 mW (8.24 / 7.85 / 1.75 / 49.47 mW in
+       release 1.6)
+     - Whole sign-off signoff-10
    * - Power at ss_100C_1v60, workload activity, 100 MHz
-     - 70.04 mW (112.42 mW in release 1.5)
-     - Whole sign-off signoff-9
+     - 69.68 mW (70.04 mW in release 1.6)
+     - Whole sign-off signoff-10
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 9.40 / 9.01 / 1.96 / 49.68 mW
-     - Whole sign-off signoff-9
+     - 9.04 / 9.01 / 1.96 / 49.68 mW (9.40 / 9.01 / 1.96 / 49.68 mW in
+       release 1.6)
+     - Whole sign-off signoff-10
    * - Static IR drop at that feed, worst rail, 86.4 / 100 MHz
-     - 0.68% (10.8 mV) / 0.68% (10.9 mV) of 1.60 V, limit 3%
-     - Whole sign-off signoff-9
+     - 0.67% (10.8 mV) / 0.68% (10.9 mV) of 1.60 V, limit 3%
+       (0.68% / 0.68% in release 1.6)
+     - Whole sign-off signoff-10
 
 The SRAM figure is their Liberty power and the fixed 6 mW per macro of
 sign-off's power settings. The view charges 13.81 pJ on every clock edge at
 each of the 16 clock pins, whether the port is selected or not. Each SRAM
-clock pin now passes a clock gate enabled by its port's select, so the
+clock pin passes a clock gate enabled by its port's select, so the
 SRAMs' own power follows the select duty. On the workload the 16 ports are
 selected on 3.46% of the edges, and the SRAMs' Liberty power is 1.47 mW at
 86.4 MHz and 1.68 mW at 100 MHz (38.33 mW at 86.4 MHz in release 1.5, run
@@ -177,60 +181,70 @@ arrival that the port budgets count from.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 2.862 / 3.454 / 0.593 / 3.151
-     - 1.534 / 1.897 / 0.363 / 1.728
-     - 1.002 / 1.271 / 0.269 / 1.155
+     - 2.528 / 2.968 / 0.440 / 2.749
+     - 1.371 / 1.662 / 0.291 / 1.529
+     - 0.898 / 1.138 / 0.240 / 1.039
    * - ``lane0_clk``
-     - 1.664 / 1.865 / 0.201 / 1.763
-     - 0.882 / 1.006 / 0.124 / 0.938
-     - 0.583 / 0.672 / 0.089 / 0.620
+     - 1.661 / 1.861 / 0.200 / 1.760
+     - 0.880 / 1.008 / 0.128 / 0.937
+     - 0.581 / 0.672 / 0.091 / 0.619
    * - ``lane1_clk``
-     - 1.524 / 1.741 / 0.217 / 1.623
-     - 0.802 / 0.932 / 0.130 / 0.859
-     - 0.528 / 0.616 / 0.087 / 0.567
+     - 1.515 / 1.752 / 0.237 / 1.630
+     - 0.804 / 0.933 / 0.129 / 0.863
+     - 0.529 / 0.619 / 0.089 / 0.570
    * - ``lane2_clk``
-     - 1.524 / 1.806 / 0.282 / 1.692
-     - 0.822 / 0.953 / 0.131 / 0.896
-     - 0.543 / 0.627 / 0.084 / 0.589
+     - 1.523 / 1.805 / 0.282 / 1.691
+     - 0.822 / 0.952 / 0.130 / 0.895
+     - 0.542 / 0.626 / 0.084 / 0.589
    * - ``lane3_clk``
-     - 1.620 / 1.828 / 0.208 / 1.722
-     - 0.855 / 0.991 / 0.135 / 0.912
-     - 0.563 / 0.661 / 0.099 / 0.602
+     - 1.579 / 1.791 / 0.212 / 1.677
+     - 0.831 / 0.970 / 0.139 / 0.887
+     - 0.548 / 0.645 / 0.098 / 0.587
    * - ``hclk``
-     - 1.591 / 1.785 / 0.194 / 1.688
-     - 0.840 / 0.960 / 0.121 / 0.893
-     - 0.549 / 0.636 / 0.087 / 0.586
+     - 1.594 / 1.799 / 0.205 / 1.695
+     - 0.841 / 0.968 / 0.127 / 0.896
+     - 0.550 / 0.641 / 0.091 / 0.588
    * - ``scan_clk`` (shift)
-     - 4.624 / 5.673 / 1.048 / not reported
+     - 4.639 / 5.687 / 1.048 / not reported
      - not reported
-     - 1.645 / 2.130 / 0.484 / not reported
+     - 1.655 / 2.175 / 0.520 / not reported
 
-The ss and ff figures are those of the clock-tree report of handoff-8 and
+The ss and ff figures are those of the clock-tree report of handoff-9 and
 agree to the picosecond with the hand-off timing reports of the same run,
 which also give the tt column and the means. The trees do not depend on the
-grade. The core tree keeps 7 ps of its 0.6 ns skew limit at ss.
+grade. The core tree keeps 160 ps of its 0.6 ns skew limit at ss (7 ps in
+release 1.6) and 532 ps of its 3.5 ns insertion limit.
 
 Of the 4,744 registers and the 16 SRAM clock pins, 2,317 sinks hang behind
 the design's 109 clock gates and 1 copy: 1,081 of ``core_clk`` (75 gate
 cells), 288 of each lane clock (8 gates each, one for each elastic buffer
-entry) and 84 of ``hclk`` (3 gate cells). Release 1.6 adds 16 of those
+entry) and 84 of ``hclk`` (3 gate cells). Release 1.6 added 16 of those
 gates, one on each SRAM clock pin, enabled by its port's select. Each SRAM
 gate stands beside its macro's clock pin and drives that pin alone, on a
 branch of its own from the core tree (Vitebsk-CSM implementation plan, Clock
-gates on the SRAM clocks). At ss the SRAM clock pins arrive 0.118 ns before
-to 0.055 ns after the registers' median late arrival of 3.305 ns. Each
-register gate drives a tree of its own, and the tree builder balanced those
-trees against the ungated registers. A gated tree takes about 1.0 ns at ss
-from its gate's clock pin to its registers, so the trees are deeper than in
-release 1.2.
+gates on the SRAM clocks), and keeps that branch in release 1.7. At ss the
+SRAM clock pins arrive 0.058 ns before to 0.076 ns after the registers'
+median late arrival of 2.888 ns (0.118 ns before to 0.055 ns after 3.305 ns
+in release 1.6).
+
+Release 1.7 builds the core tree for the ungated registers alone, of
+inverters, so they no longer pass the added buffer levels that balanced
+them against the gated trees. Each of the 59 register gates of ``core_clk``
+still drives a tree of its own, and takes its clock from one of 20 taps
+(19 ``clkbuf_8`` and one ``clkbuf_16``) on early rising nets of the
+register tree. Delay cells ahead of the taps and gates, where needed, bring
+the gated registers to the ungated registers' median (Vitebsk-CSM
+implementation plan, Core clock trees with margin). The clock-tree report
+lists every tap with its source net and the latency beneath it.
 
 The insertion that the chip sees moved with each release. At ss the
 ``core_clk`` mean arrival was 2.647 ns in release 1.2, 3.103 ns in release
-1.3 and 3.012 ns in releases 1.4 and 1.5, and is 3.151 ns now; that of
-``hclk`` was 1.379 ns, then 2.174 ns, then 1.688 ns, and is 1.688 ns again
-now. The lanes' means went from about 1.48 ns to about 1.73 ns in release
-1.3, lay at 1.69 to 1.85 ns in releases 1.4 and 1.5, and lie at 1.62 to
-1.76 ns now. The register gates see their clock about 0.9 ns before their
+1.3, 3.012 ns in releases 1.4 and 1.5 and 3.151 ns in release 1.6, and is
+2.749 ns now. That of ``hclk`` was 1.379 ns, then 2.174 ns, then 1.688 ns
+in releases 1.4 to 1.6, and is 1.695 ns now. The lanes' means went from
+about 1.48 ns to about 1.73 ns in release 1.3, lay at 1.69 to 1.85 ns in
+releases 1.4 and 1.5 and at 1.62 to 1.76 ns in release 1.6, and lie at 1.63
+to 1.76 ns now. The register gates see their clock about 0.9 ns before their
 registers, which the timing models contain.
 
 The lane inputs are timed against the lane clock at the block's pin, and the
@@ -239,11 +253,11 @@ forwarded lane clock against its own data only, from the link layer to the
 pins, and never against ``core_clk``. The merged output, ``out_ready`` and
 the AHB-Lite ports count from the mean arrival of ``core_clk`` or ``hclk``
 inside the block. The chip's registers on those ports should be clocked
-near that mean, about 3.15 ns for ``core_clk`` and 1.69 ns for ``hclk`` at
+near that mean, about 2.75 ns for ``core_clk`` and 1.70 ns for ``hclk`` at
 ss, or the budgets below move by the difference. In the read-back of
-handoff-8, a register clocked at the port with no tree of its own missed hold
-on ``out_ready`` by 1.22 ns at ss and 0.58 ns at ff, at either grade (1.18
-and 0.55 ns in releases 1.4 and 1.5).
+handoff-9, a register clocked at the port with no tree of its own missed hold
+on ``out_ready`` by 0.72 ns at ss and 0.47 ns at ff, at either grade (1.22
+and 0.58 ns in release 1.6).
 
 Resets
 ------
@@ -298,7 +312,7 @@ Port timing
 
 The budgets outside the block are those of the functional constraints, and
 they are the same in both grades. The slack is what the routed block leaves
-inside those budgets, from the hand-off timing reports of handoff-8
+inside those budgets, from the hand-off timing reports of handoff-9
 (functional mode, derates included), one for each grade. Only the paths of
 ``core_clk`` change with the grade, and hold does not.
 
@@ -314,61 +328,61 @@ inside those budgets, from the hand-off timing reports of handoff-8
    * - Lane 0 inputs
      - 7.0 / 1.5
      - ``lane0_clk`` at the pin
-     - 1.602 / 4.699
+     - 1.707 / 4.714
      - the same
-     - 0.609 / 1.095
+     - 0.620 / 1.098
    * - Lane 1 inputs
      - 7.0 / 1.5
      - ``lane1_clk`` at the pin
-     - 2.103 / 4.851
+     - 1.700 / 4.723
      - the same
-     - 0.844 / 1.178
+     - 0.910 / 1.203
    * - Lane 2 inputs
      - 7.0 / 1.5
      - ``lane2_clk`` at the pin
-     - 1.551 / 4.737
+     - 2.274 / 4.905
      - the same
-     - 0.715 / 1.130
+     - 0.731 / 1.137
    * - Lane 3 inputs
      - 7.0 / 1.5
      - ``lane3_clk`` at the pin
-     - 2.017 / 4.884
+     - 1.593 / 4.768
      - the same
-     - 0.697 / 1.117
+     - 0.812 / 1.160
    * - Merged output
      - 5.2 / 0.0
      - Mean ``core_clk`` arrival
-     - 3.714 / 5.297
-     - 2.188 / 3.771
-     - 1.000 / 0.305
+     - 3.844 / 5.285
+     - 2.318 / 3.759
+     - 1.062 / 0.309
    * - ``out_ready``
      - 5.8 / 0.0
      - Mean ``core_clk`` arrival
-     - 1.834 / 4.190
-     - 0.308 / 2.664
-     - 0.961 / 0.269
+     - 1.811 / 4.270
+     - 0.285 / 2.744
+     - 1.022 / 0.264
    * - AHB-Lite inputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.898 / 9.580
+     - 7.920 / 9.664
      - the same
-     - 0.659 / 0.160
+     - 0.743 / 0.171
    * - ``hresetn`` (recovery, removal)
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 8.658 / 9.802
+     - 8.663 / 9.804
      - the same
-     - 0.856 / 0.279
+     - 0.834 / 0.272
    * - AHB-Lite outputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.651 / 9.486
+     - 7.901 / 9.559
      - the same
-     - 1.482 / 0.493
+     - 1.607 / 0.495
    * - ``rst_n``
      - at most 8.0 to the reset synchronizers
      - Asynchronous
-     - 4.539 / 6.823
+     - 4.240 / 6.670
      - the same
      - not checked
    * - ``scan_in``, ``scan_out`` (idle)
@@ -379,10 +393,10 @@ inside those budgets, from the hand-off timing reports of handoff-8
      - not reported
 
 With the slack above spent, the data of the worst lane at ss may change as
-early as 0.89 ns and settle as late as 8.55 ns after its clock edge at the
+early as 0.88 ns and settle as late as 8.59 ns after its clock edge at the
 pin. The worst setup paths of lanes 0, 2 and 3 end at the enable of a buffer
 entry's clock gate, whose clock comes about 0.9 ns before the entry's
-registers, and that of lane 1 at an entry register.
+registers, and that of lane 1 at a bit of its write pointer.
 ``hresp`` is tied to OKAY and has no timing arc.
 
 The timing models leave out the exceptions that end on inner pins, so they
@@ -399,11 +413,11 @@ The block has two modes. Every exception below has its reason written above
 it in the block's constraints, and the hand-off carries each mode as the
 timer resolved it. Neither mode has clock groups, multicycle paths or a
 blanket false path. The crossing check, the timing and the electrical checks
-named as covers passed in the whole sign-off signoff-9, at both grades and in
-the derivative. The Gray-bus report is that of handoff-8, and the bench runs are the top-level
-bench's. The functional constraints take the core period as
-``CORE_PERIOD_NS`` (11.574 or 10.0), with setup uncertainty at 3% of it
-(0.348 or 0.300 ns), and nothing else in them depends on the grade.
+named as covers passed in the whole sign-off signoff-10, at both grades and
+in the derivative. The Gray-bus report is that of handoff-9, and the bench
+runs are the top-level bench's. The functional constraints take the core
+period as ``CORE_PERIOD_NS`` (11.574 or 10.0), with setup uncertainty at 3%
+of it (0.348 or 0.300 ns), and nothing else in them depends on the grade.
 
 Functional mode (``func``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -634,14 +648,14 @@ arrays.
      - 1,118, 1,117, 1,118
 
 The chains hold all 4,744 flops of revision 1.2, ``ERROR.word_drop``'s among
-them, and no spare flop (scan chain report of run signoff-9).
+them, and no spare flop (scan chain report of run signoff-10).
 The chip connects each ``scan_in`` and ``scan_out`` to its test controller,
 drives ``scan_clk``, ``scan_en`` and ``test_mode`` from it, and holds
 ``test_mode`` and ``scan_en`` low in functional operation. In the flow's
-final timing report of signoff-9's 1.6:1 layout, shift mode leaves 16.244 ns
-of setup slack and 0.260 ns of hold slack at ss, and 17.725 ns and 0.112 ns
-at ff; sign-off reads +0.094 ns of hold at ff. The scan shift simulation passed
-on every chain of commit 3aa7378's final netlists, both layouts (run signoff-9).
+final timing report of signoff-10's 1.6:1 layout, shift mode leaves 16.112 ns
+of setup slack and 0.373 ns of hold slack at ss, and 17.704 ns and 0.098 ns
+at ff; sign-off reads +0.087 ns of hold at ff. The scan shift simulation passed
+on every chain of commit 8b0a7f4's final netlists, both layouts (run signoff-10).
 
 Shift mode times the functional data pins too, because the scan flops'
 hold checks on D have no condition in the kit's Liberty, and with every
@@ -661,7 +675,7 @@ has the same 17 spares and one ``conb_1`` tie cell, 211.5 um² in three rows
 of about 45 x 8 um. Every spare input is tied to the island's tie cell
 through one net from its low output, and every spare output is open. The
 spares are fixed in place, lie on no clock tree and no scan chain, and take
-part in no timing path. All of them are free in releases 1.3 to 1.6; release 1.2
+part in no timing path. All of them are free in releases 1.3 to 1.7; release 1.2
 used 12 (see ECO of release 1.2). The Vitebsk-CSM implementation plan, Spare cells,
 derives the mix, the count and the places.
 
@@ -747,7 +761,7 @@ over the outline, the macros and the lane bands, with their names.
 
 The x and y figures are the mean of the lower-left corners of the island's
 cells. Every register lies within 300 um of an island centre, counted along
-x and y (292.1 um at most in the spare-cell report of run signoff-9).
+x and y (292.1 um at most in the spare-cell report of run signoff-10).
 
 Connecting a spare
 ~~~~~~~~~~~~~~~~~~
@@ -951,23 +965,24 @@ or when the Gray-bus or clock-tree report shows a fault or a missed limit.
        ``vitebsk_csm_ff_n40C_1v95.spef``
      - The kit's maximum, nominal and minimum extraction rules
    * - Reports
-     - ``gray_bus.rpt``, ``clock_tree.rpt``, ``timing_CORNER_86.rpt``,
-       ``timing_CORNER_100.rpt``
-     - The Gray-bus and clock-tree reports of the routed layout, and each
-       corner's clock arrivals and port slack at each grade
+     - ``gray_bus.rpt``, ``clock_tree.rpt``, ``spare_clocks.rpt``,
+       ``timing_CORNER_86.rpt``, ``timing_CORNER_100.rpt``
+     - The Gray-bus and clock-tree reports of the routed layout, the tree
+       net for each island's spare clock gate (see Connecting a spare), and
+       each corner's clock arrivals and port slack at each grade
 
 A model's arcs and checks at the block's pins do not depend on the core
 period. In release 1.4 a model written at 11.574 ns differed from the
 100 MHz one only in its ``minimum_period`` on ``core_clk`` (9.329 ns against
 9.281 ns at ss, the 48 ps of setup uncertainty), and both lay below either
-period. The ss model of handoff-8 gives 9.904 ns, still below either period.
+period. The ss model of handoff-9 gives 9.754 ns, still below either period.
 The chip therefore reads the one model of a corner with the functional
 constraints of its grade.
 
-In the read-back of handoff-8 the block's 5% derates were applied at the top,
+In the read-back of handoff-9 the block's 5% derates were applied at the top,
 to the models as to any cell, and the models then matched the routed netlist
-within 7 ps at ss and 4 ps at ff, at both grades (11 and 3 ps in releases
-1.4 and 1.5). The chip should apply its derates to the models the same way.
+within 9 ps at ss and 3 ps at ff, at both grades (7 and 4 ps in release
+1.6). The chip should apply its derates to the models the same way.
 
 The following were not checked.
 
@@ -988,10 +1003,12 @@ grade, and it is signed off with ``signoff/vitebsk_csm_sq.toml``. The RTL,
 the function, the registers, the port timing budgets, the modes and their
 exceptions, the scan chains and the resets are those of ``vitebsk_csm`` above.
 The GDS cell and the netlist module keep the name ``vitebsk_csm``, so a chip
-that carries both layouts must rename one. Figures come from the hand-off
-run handoff-8 (``make handoff BLOCK=vitebsk_csm_sq``) on the layout of the
-whole sign-off signoff-9, whose layout it is byte for byte, unless a row or a
-sentence names another run.
+that carries both layouts must rename one. Release 1.7 rebuilds its core
+clock tree as in ``vitebsk_csm`` and changes nothing else. Figures come from
+the hand-off run handoff-9 (``make handoff BLOCK=vitebsk_csm_sq`` and ``make
+read-back BLOCK=vitebsk_csm_sq``) at commit 8b0a7f4, on a layout identical to
+that of the whole sign-off signoff-10, unless a row or a sentence names
+another run.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1002,7 +1019,7 @@ east edge, 10.88 um inside the south edge and 11.20 um inside the north edge.
 The pins on the west and east edges are met3 rectangles 0.30 um tall and 1.0
 um deep, and those on the north and south edges met2 rectangles 0.28 um wide
 and 1.0 um deep. Positions are pin centres from the block's lower-left
-corner, read from the abstract LEF of handoff-8.
+corner, read from the abstract LEF of handoff-9.
 
 .. list-table::
    :header-rows: 1
@@ -1067,14 +1084,15 @@ analyzed.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity, 100 MHz
-     - 69.48 mW (70.04 mW for ``vitebsk_csm``; 111.24 mW in release 1.5)
-     - Whole sign-off signoff-9
+     - 69.50 mW (69.68 mW for ``vitebsk_csm``, 69.48 mW in release 1.6)
+     - Whole sign-off signoff-10
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 9.13 / 8.99 / 1.68 / 49.68 mW (9.40 / 9.01 / 1.96 / 49.68 mW)
-     - Whole sign-off signoff-9
+     - 9.15 / 8.99 / 1.68 / 49.68 mW (9.04 / 9.01 / 1.96 / 49.68 mW for
+       ``vitebsk_csm``, 9.13 / 8.99 / 1.68 / 49.68 mW in release 1.6)
+     - Whole sign-off signoff-10
    * - Static IR drop at that feed, worst rail
-     - 0.70% (11.2 mV) of 1.60 V, limit 3% (1.25% in release 1.5)
-     - Whole sign-off signoff-9
+     - 0.70% (11.2 mV) of 1.60 V, limit 3% (0.70% in release 1.6)
+     - Whole sign-off signoff-10
 
 The SRAM figure is made up as for ``vitebsk_csm`` (see Power above): the
 SRAMs' Liberty power, 1.68 mW on the workload now that each clock pin is
@@ -1099,34 +1117,38 @@ repair buffer.
      - Mean arrival at ss (ns)
      - Insertion / skew at ff (ns)
    * - ``core_clk``
-     - 2.907 / 3.439 / 0.532
-     - 3.171
-     - 1.300 / 0.247
+     - 2.563 / 3.034 / 0.471
+     - 2.798
+     - 1.154 / 0.251
    * - ``lane0_clk`` to ``lane3_clk``
-     - 1.559 to 1.883 / 1.758 to 2.119 / 0.200 to 0.240
-     - 1.661 to 2.001
-     - 0.626 to 0.770 / 0.074 to 0.095
+     - 1.449 to 1.654 / 1.655 to 1.864 / 0.199 to 0.241
+     - 1.557 to 1.753
+     - 0.584 to 0.675 / 0.074 to 0.094
    * - ``hclk``
-     - 1.536 / 1.712 / 0.176
-     - 1.623
-     - 0.617 / 0.083
+     - 1.537 / 1.711 / 0.174
+     - 1.622
+     - 0.618 / 0.083
 
-The figures at ss and ff are those of the clock-tree report of handoff-8,
-and the means those of its timing report at ss. The core tree keeps 68 ps
-of its 0.6 ns skew limit at ss (8 ps in release 1.5). Its clock is balanced
-on the extracted wires by the flow's ECO stage, which delays the leaves that
-routing left early (Vitebsk-CSM implementation plan, Derivative in a square
-slot). As in ``vitebsk_csm``, each of the 16 SRAM clock pins has a gate of
-its own: 1,081 ``core_clk`` sinks hang behind 74 gates, and 2,317 sinks of
-all clocks behind 109. At ss the SRAM clock pins arrive 0.104 ns before to
-0.094 ns after the registers' median late arrival of 3.317 ns. The port
-budgets count from the mean arrivals above.
+The figures at ss and ff are those of the clock-tree report of handoff-9,
+and the means those of its timing report at ss. The core tree keeps 129 ps
+of its 0.6 ns skew limit at ss (68 ps in release 1.6) and 466 ps of its
+3.5 ns insertion limit. As in ``vitebsk_csm``, each of the 16 SRAM clock
+pins has a gate of its own: 1,081 ``core_clk`` sinks hang behind 74 gates,
+and 2,317 sinks of all clocks behind 109. The 58 register gates of
+``core_clk`` take their clock from 10 taps (five ``clkbuf_8`` and five
+``clkbuf_16``) on the register tree of inverters. The clock is balanced on
+the extracted wires by the flow's ECO stage, which pads what routing left
+early and resizes the trims of the register gates and the SRAM branches
+(Vitebsk-CSM implementation plan, Core clock trees with margin). At ss the
+SRAM clock pins arrive 0.030 ns before to 0.050 ns after the registers'
+median late arrival of 2.934 ns (0.104 ns before to 0.094 ns after 3.317 ns
+in release 1.6). The port budgets count from the mean arrivals above.
 
 Port timing
 ~~~~~~~~~~~
 
 Slack at the ports at 10.0 ns, functional mode, from the hand-off timing
-reports of handoff-8 at ss and ff:
+reports of handoff-9 at ss and ff:
 
 .. list-table::
    :header-rows: 1
@@ -1136,27 +1158,27 @@ reports of handoff-8 at ss and ff:
      - Hold at ff (ns)
      - Worst setup path at ss
    * - Lane 0 to 3 inputs
-     - +2.426 to +3.294
-     - +0.985 to +1.144
-     - ``lane1_ctrl[1]`` into ``u_lane1_rx.g_entry[7].u_gate``
+     - +2.459 to +2.959
+     - +1.035 to +1.144
+     - ``lane0_ctrl[1]`` into ``u_lane0_rx.g_entry[2].u_gate``
    * - Merged outputs
-     - +2.768
-     - +0.258
-     - ``u_framer.out_sof_q`` to ``out_sof``
+     - +2.690
+     - +0.247
+     - ``u_framer.out_valid_q`` to ``out_valid``
    * - ``out_ready``
-     - +0.290
-     - +0.225
-     - ``out_ready`` into ``u_framer.out_data_q[9]``
+     - +0.301
+     - +0.243
+     - ``out_ready`` into ``u_framer.pending_q[2]``
    * - AHB-Lite inputs, ``hresetn``
-     - +8.229, +8.392
-     - +0.176, +0.410
+     - +8.197, +8.416
+     - +0.175, +0.406
      - ``hsize[1]`` into ``u_regs.u_bridge.address_strobe_q[2]``
    * - AHB-Lite outputs
-     - +7.994
-     - +0.461
-     - ``u_regs.u_bridge.hrdata[21]`` to ``hrdata[21]``
+     - +7.736
+     - +0.483
+     - ``u_regs.u_bridge.hrdata[26]`` to ``hrdata[26]``
    * - ``rst_n``
-     - +3.787
+     - +3.869
      - no timed path
      - ``rst_n`` into ``u_lane0_reset_sync.meta_q``
 
@@ -1167,7 +1189,7 @@ The derivative holds 37 islands with the mix of ``vitebsk_csm``, 629 spares
 and 37 tie cells, on a grid of the channels and bands
 (``chNr1c``, ``chNr2c``, ``chNnorth``, ``chNgap``, ``chNsouth``,
 ``northN``, ``gapN``, ``southN``) and ``region_register_file`` among the
-register file's status registers. All of them are free, and every register lies within 286.0 um of an island (spare-cell report of signoff-9).
+register file's status registers. All of them are free, and every register lies within 286.0 um of an island (spare-cell report of signoff-10).
 
 Views
 ~~~~~
@@ -1175,10 +1197,11 @@ Views
 ``make handoff BLOCK=vitebsk_csm_sq`` writes the views of the table above
 into ``build/vitebsk_csm_sq/handoff``, with the constraints and port timing
 of the 100 MHz grade only (``vitebsk_csm_func_100.sdc``,
-``timing_CORNER_100.rpt``), 18 views in all. ``make read-back
+``timing_CORNER_100.rpt``), 19 files in all. ``make read-back
 BLOCK=vitebsk_csm_sq`` timed the test top against the abstract and models and
-against the routed netlist. In the read-back of handoff-8 they agreed within
-4 ps at ss and 1 ps at ff, as in release 1.5. A register clocked at the port
-with no tree of its own missed hold on ``out_ready`` by 1.54 ns at ss and
-0.69 ns at ff, and one launching ``lane1_ctrl[1]`` with no delay outside,
-below the lanes' 1.5 ns minimum budget, missed hold by 0.05 ns at ff.
+against the routed netlist. In the read-back of handoff-9 they agreed within
+4 ps at ss and 1 ps at ff, as in releases 1.5 and 1.6. A register clocked at
+the port with no tree of its own missed hold on ``out_ready`` by 1.09 ns at
+ss and 0.56 ns at ff (1.54 and 0.69 ns in release 1.6), and one launching
+``lane1_ctrl[1]`` with no delay outside, below the lanes' 1.5 ns minimum
+budget, missed hold by 0.06 ns at ff.

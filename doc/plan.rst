@@ -2585,6 +2585,16 @@ The register tree drops the added buffer levels, and the taps (about 20),
 trims (40 to 50 cells, each before a single input) and SRAM branches are
 counted in that figure. The trials came to 7.696 and 7.957 mW.
 
+The rule did not hold for the derivative. Its first clean-checkout layout
+came to 9.393 mW at sign-off from 8.00 mW at the tree stage, since its long
+taps and SRAM branches grew more in routing than the placement estimate
+showed (DR-68). Sign-off's instance power put 0.28 mW in the tree's trims,
+nine of them ``clkbuf_16``, and 0.69 mW in the SRAM branch wire drivers, five
+of them on branches over 900 um. The derivative's own settings therefore
+leave ``clkbuf_16`` out of its trims, cost a millimetre of SRAM branch as
+3.0 ns of lead and drive branch wires with ``clkbuf_4`` or ``clkbuf_8``,
+which gave 9.152 mW routed (run clock-4).
+
 SRAM pins (design review, DR-62)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
