@@ -402,6 +402,47 @@ area without taps and macros.
      - 0
      - 24,208 and 23,987
      - 277,487 and 274,561
+   * - clock-4
+     - db43a95 to 8b0a7f4 (working checkout)
+     - trial core trees of both layouts at the tree stage, routed trials to GDS, the derivative's
+       clock power trials
+     - not recorded
+     - 0
+     - not recorded
+     - 2 and 7 edges down to 1 in the overflow attempts; 5 and 6 in the layouts kept
+     - 0
+     - not recorded
+     - not recorded
+   * - signoff-10
+     - 8b0a7f4
+     - GDS and whole sign-off of both layouts and three configurations, from a clean checkout
+     - +1.720 at 11.574 ns, +0.365 (1.6:1) and +0.289 (derivative) at 10.0 ns
+     - 0
+     - +0.087 (1.6:1), +0.064 (derivative)
+     - 5 met1 edges (1.6:1), 6 edges (derivative)
+     - 0
+     - 24,013 and 24,000
+     - 277,735 and 275,049
+   * - handoff-9
+     - 8b0a7f4 (working checkout, layouts byte for byte signoff-10's)
+     - hand-off views of both layouts
+     - as signoff-10
+     - 0
+     - as signoff-10
+     - not reported
+     - 0
+     - 24,013 and 24,000
+     - 277,735 and 275,049
+   * - release-8
+     - 8b0a7f4 with signoff-10's runs/signoff.csv
+     - release runs of the three configurations on the signoff-10 layouts
+     - as signoff-10
+     - 0
+     - as signoff-10
+     - not reported
+     - 0
+     - 24,013 and 24,000
+     - 277,735 and 275,049
 
 Records
 -------
@@ -449,3 +490,8 @@ Records
 - signoff-9.rst: both layouts with the SRAM clock gates, signed off from a clean checkout.
 - handoff-8.rst: hand-off views of both layouts, and the views read back.
 - release-7.rst: the release runs of version 1.6.
+- clock-4.rst: the trial core trees with margin, the routed trials, the overflow attempts and the
+  derivative's clock power trials.
+- signoff-10.rst: both layouts with the new core trees, signed off from a clean checkout.
+- handoff-9.rst: hand-off views of both layouts, and the views read back.
+- release-8.rst: the release runs of version 1.7.
