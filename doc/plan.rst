@@ -2658,3 +2658,39 @@ Expected figures
 - Setup and hold as in release 1.6 within a few tens of picoseconds. The
   tap-fed registers lead the ungated ones by 0.05 to 0.12 ns at ff, so the
   functional hold cells may grow (DR-66).
+
+Result
+~~~~~~
+
+Run signoff-10 (clean checkout of 8b0a7f4) signed off all three
+configurations. By the project's clock report on the routed layouts at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.6:1
+     - Derivative
+   * - ``core_clk`` insertion / skew
+     - 2.968 / 0.440 ns (tree stage 2.878 / 0.392)
+     - 3.034 / 0.471 ns (tree stage 2.998 / 0.427)
+   * - SRAM pins against the median
+     - -0.058 to +0.076 ns
+     - -0.030 to +0.050 ns
+   * - SRAM gates to their pins
+     - 13.7 to 33.6 um, each alone
+     - 14.8 to 30.6 um, each alone
+   * - Lane trees
+     - lane 1 1.752 / 0.237 ns against 1.741 / 0.217 ns, open
+     - each within release 1.6's figure
+   * - Global-route overflow
+     - 5 edges one track over, open
+     - 6 edges, open
+   * - Clock power
+     - 7.92 mW at 86.4 MHz, 9.04 mW at 100 MHz
+     - 9.15 mW
+
+Routing moved the trees by +0.09 and +0.04 ns of skew from the tree stage,
+within the 0.36 ns aimed at. The derivative's clock power needed its own
+settings (Clock power above). Its worst hold fell to +0.064 ns in shift mode
+at ff, and its functional hold cells rose from 46 to 65, as DR-66 expected.

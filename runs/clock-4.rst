@@ -218,3 +218,19 @@ stage trial that let far gate groups on one net share a tap (one
 ``clkbuf_16`` and its wire for 26 gates) was not routed: the shared tap
 came 0.1 ns later, and the register file's shadow registers 0.3 ns after
 the median (3.199 / 0.683 ns at the tree stage).
+
+Lane trees
+----------
+
+The lane trees are built first, in a call of their own, with the core
+registers held off, as in release 1.6, and judged against release 1.6's
+routed figures with 5 ps allowed. One attempt was made on the lane that
+misses: the ECO stage sizes the lane gates and their first inverters on the
+extracted wires as it does the core gates. Lane 1 of the 1.6:1 layout stayed
+at 1.752 / 0.237 ns (1.741 / 0.217 ns in release 1.6), since its gates are
+already ``sdlclkp_4``. The derivative's lane 0, 6 ps over at first, came to
+1.763 / 0.199 ns after trial 18 without a change to its tree, as the routing
+round it moved.
+
+No second or third attempt was made in this release, so lane 1 of the 1.6:1
+layout stays open in ``tb/pending`` with one attempt.
