@@ -55,7 +55,7 @@ SymbiYosys with Yices. The block is flat, so there is no flat timing across a hi
 
 ## Release 1.7
 
-This is release 1.7 of the block, released at commit RELEASE_COMMIT, which records its release
+This is release 1.7 of the block, released at commit 12b1575, which records its release
 runs (`runs/release-8.rst`: SIGNOFF PASS for all three configurations, 30 checks each, record 17
 of 17). It rebuilds the core clock tree of both layouts with room to the clock limits and changes
 nothing else: RTL, netlist, bench (locked), outlines, pins, regions, macros, spare islands and
