@@ -27,7 +27,7 @@ and supply checks, the floorplan and scan rules script and its bad case, the equ
 of the placed netlist against the RTL, and sign-off's early checks of both grades on the placed
 DEF, and for the derivative its lock and design checks, its flow through placement, its floorplan
 rules script with its bad cases, the equivalence proof of its placed netlist and sign-off's
-early checks on its placed DEF. It took 6 minutes 7 seconds at commit cc89cae. The bench's case files in `tests/cases/` are made by
+early checks on its placed DEF. It took 5 minutes 48 seconds at commit 97f5a6a. The bench's case files in `tests/cases/` are made by
 `python3 model/gen_cases.py`, and those of the 100 MHz grade in `tests/cases/grade100/` by
 `python3 model/gen_cases.py --period-ns 10.0 --out tests/cases/grade100`.
 
