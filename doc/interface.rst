@@ -29,7 +29,9 @@ Ports
 The link layer and the output serializer abut the north edge, so the lane,
 output and AHB-Lite ports sit there, west to east in the order of the table.
 The core and test ports enter from the south. The derivative in the square
-slot places the same ports on other edges (see Derivative in a square slot).
+slot places the same ports on other edges (see Derivative in a square slot),
+and the deep-store derivative keeps this placement (see Deep-store
+derivative).
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +185,58 @@ pin's exact place.
 
 The port timing, clock periods and limits of the 100 MHz grade hold as
 stated above.
+
+Deep-store derivative
+---------------------
+
+``vitebsk_csm_deep`` is the block built with ``DESC_ENTRIES`` of 12 instead of
+8, which deepens each lane's store and widens the deskew window. It has the
+same ports in the same order as the block, the same registers and the same
+function apart from the figures below, and runs at the 86.4 MHz grade only
+(``core_clk`` period 11.574 ns). It is laid out on a 1.6:1 outline of its own,
+whose size is fixed when the layout is frozen. The port timing, clock periods
+and limits of the 86.4 MHz grade hold as stated above, and so do the bounds of
+Throughput and latency (at most 10 cycles of latency and 2,000 cycles per
+merged line).
+
+A lane's store needs 12 x 120 + 32 = 1,472 words for its chunk slots and its
+PPS, more than the 1,024 words of the block's two SRAMs a lane. Each lane of
+the derivative therefore has three 512x32 SRAMs (1,536 words), and the
+derivative has twelve sky130_sram_2kbyte_1rw1r_32x512_8 macros where the block
+has eight. This is a departure from the block's memory count (Vitebsk-CSM
+implementation plan, Memories).
+
+The deskew rules of Line order and deskew apply with W = 4 lines. A lane held
+back by exactly 4 line times is never dropped. When a compared lane's depth
+reaches 6, every compared lane whose depth is 6 or more below it is dropped.
+
+No register field depends on the entry count, because no field holds a depth,
+a slot count or a store address. The following items do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Block (8 entries)
+     - Derivative (12 entries)
+   * - Deskew window W
+     - 2 lines
+     - 4 lines
+   * - Drop threshold W + 2
+     - 4 lines
+     - 6 lines
+   * - Lead of another lane at which a stopped lane is dropped
+     - 4 lines
+     - 6 lines
+   * - Store capacity of a lane
+     - 8 chunks (4 lines) and the PPS
+     - 12 chunks (6 lines) and the PPS
+   * - SRAMs a lane, macros in all
+     - 2, 8
+     - 3, 12
+   * - Depth of a lane, in lines
+     - at most 4
+     - at most 6
 
 Lane stream
 -----------
