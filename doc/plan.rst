@@ -2694,3 +2694,372 @@ Routing moved the trees by +0.09 and +0.04 ns of skew from the tree stage,
 within the 0.36 ns aimed at. The derivative's clock power needed its own
 settings (Clock power above). Its worst hold fell to +0.064 ns in shift mode
 at ff, and its functional hold cells rose from 46 to 65, as DR-66 expected.
+
+Deep-store derivative
+---------------------
+
+The deskew window is W = floor((``DESC_ENTRIES`` - 3) / 2) lines, and two
+banks a lane cap ``DESC_ENTRIES`` at 8, so the block accepts two line times
+of lane skew. The derivative ``vitebsk_csm_deep`` builds ``DESC_ENTRIES`` =
+12: W = 4 lines, a drop threshold of W + 2 = 6 lines, and 12 x 120 + 32 =
+1,472 words a lane. That takes three banks of the same macro (1,536 words),
+twelve macros in all. The block has two SRAMs a lane and eight macros, so
+the derivative departs from the specification's memory count, and the
+interface specification's section "Deep-store derivative" says so before
+any of its RTL (design review, R22). The 1.6:1 block with its two grades
+and the square derivative keep eight macros and stay as released in 1.7.
+
+The derivative runs at 86.4 MHz only, with the same ports in the same
+order as the 1.6:1 block, on a 1.6:1 outline of its own. Its limits are
+the 86.4 MHz limits of the 1.6:1 block without the die goal, since that
+goal is the 1.6:1 die. Its own die goal is derived from its netlist at its
+freeze and stands in its configuration as a goal (design review, R23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+   * - Level, configuration and layout
+     - ``vitebsk_csm_deep``, ``BLOCK=vitebsk_csm_deep``
+   * - Module and GDS cell
+     - ``vitebsk_csm``
+   * - ``DESC_ENTRIES``
+     - 12, set by the define ``CSM_DESC_ENTRIES`` in the derivative's
+       design description. The top's default stays 8.
+   * - Bench cases
+     - the twelve names of the 1.6:1 block, in ``tests/cases/deep``
+
+Banks and address map
+~~~~~~~~~~~~~~~~~~~~~
+
+The store alone changes. The bank count follows from ``DESC_ENTRIES``: two
+banks up to 8 entries, three from 9 to 12. With three banks the ring
+address has 11 bits and bits 10:9 select the bank. Value 3 never occurs,
+and an assertion says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Bank and word
+     - Holds
+   * - 0 to 479
+     - bank 0, 0 to 479
+     - slots 0 to 3
+   * - 480 to 599
+     - bank 0, 480 to 511, and bank 1, 0 to 87
+     - slot 4, across the first bank edge
+   * - 600 to 959
+     - bank 1, 88 to 447
+     - slots 5 to 7
+   * - 960 to 1,079
+     - bank 1, 448 to 511, and bank 2, 0 to 55
+     - slot 8, across the second bank edge
+   * - 1,080 to 1,439
+     - bank 2, 56 to 415
+     - slots 9 to 11
+   * - 1,440 to 1,471
+     - bank 2, 416 to 447
+     - PPS
+
+A slot that straddles a bank edge is written and read word by word as
+before, since the bank is taken from each word's address. The write and
+read pointers step by one word, so a chunk's words leave one bank and enter
+the next between two cycles. The bank of a read is registered with its
+address. The capture register of word 0 loads bank 0, and that of word 1
+loads bank 1 or bank 2 by the bank registered with the read, so the
+store's ports and the framer stay as they are. A PPS read goes to the bank
+that holds the PPS, bank 2 here and bank 1 in the block.
+
+Each bank keeps its own write and read address registers and enables,
+whose strong drivers stand within 50 um of the bank's 22 limited pins
+(``addr0``, ``addr1`` and ``wmask0``), and its two gated clock pins. The
+derivative has 24 SRAM clock pins. The descriptor queues hold 12 entries
+with 4-bit pointers, and the 4-bit depth counts up to 12.
+
+The 8-entry build must come out of synthesis identical to release 1.7's
+netlist, instance and net names included, because the floorplan, spare
+and ECO scripts find the banks by name. A bank loop that renamed
+``u_bank0`` to ``g_bank[0].u_bank`` would pass logical equivalence and
+still stop the 1.6:1 floorplan. The third bank therefore stands in a
+generate branch of its own, and every width is a parameter that gives
+release 1.7's width at 8 entries. The three configurations of release 1.7
+must then rebuild to the final DEFs of run signoff-10 (design review, R26).
+
+No rule of the store's protocol models depends on the slot count: a slot
+is freed, written and read by the same messages at any depth. The models
+are not run again.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model takes ``DESC_ENTRIES`` and writes the derivative's
+cases at 12 entries into ``tests/cases/deep``, with the twelve names of the
+1.6:1 block, within the bench's twelve runs and 40 s. ``deskew`` carries a
+lane held back by exactly 4 line times and kept and, in a later frame, a
+lane at least 5 line times late and dropped. ``backpressure`` stalls the
+output for over 7 line times in a frame of at least 8 lines, so that the
+store fills its 12 slots. The locked bench runs them unchanged (design
+review, R24). Coverage and mutants are counted on the derivative's own
+build, where the third bank's logic is live.
+
+Outline
+~~~~~~~
+
+The outline follows the 1.6:1 block's rule: a 1.6:1 rectangle, long side
+north, at 46% utilization counting cells, taps and macros, on the site and
+row grid, with the 10 um core margin rounded up to a site and a row. The
+twelve macros take 12 x 683.1 x 416.54 = 3.414 mm², which alone need
+7.42 mm² at 46%. About 150 cells per entry and lane, and about 100 cells
+for each third bank's registers, drivers and gates, add about 2,800 cells
+to the 1.6:1 build, so the derivative is planned at about 27,000 placed
+cells and 226,000 um² of cells after the scan swap. With cells and taps the
+core comes to about 8.0 mm², about 3,590 x 2,240 um. The die is derived
+from the netlist at its freeze, the floorplan takes it as given, and the
+die goal of the derivative's configuration holds it (design review, R23).
+
+Floorplan
+~~~~~~~~~
+
+Column n holds lane n's three banks under lane n's pins, bank 0 in row 1
+(north), bank 1 in row 2 and bank 2 in row 3, so the data flow stays north
+to south as in the 1.6:1 block. Turned a quarter, three rows would need
+3 x 683.1 = 2,049 um of the core's height and leave too little for the
+bands and gaps. The macros therefore stay unturned, 683.1 um wide and
+416.5 um tall. The four columns take 2,732 um of the width and leave five
+channels, and the three rows take 1,250 um of the height and leave the
+north band, two gaps and the south band.
+
+Unturned, the macro's long edges face the bands and gaps and its short
+edges the channels. Every control end faces west, so each channel holds
+the write controls of the column east of it and the read controls of the
+column west of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro edge as drawn
+     - Pins
+     - Layer
+   * - South (long)
+     - ``din0``, ``wmask0``, ``addr0[1:0]``, ``addr1[8:7]`` (40 used,
+       ``dout0`` open)
+     - met4
+   * - North (long)
+     - ``dout1``, ``addr1[1:0]``, ``clk1`` (35)
+     - met4
+   * - West (short)
+     - ``addr0[8:2]``, ``csb0``, ``web0``, ``clk0`` (10)
+     - met3
+   * - East (short)
+     - ``addr1[6:2]``, ``csb1`` (6)
+     - met3
+
+Two arrangements of the rows were counted. Unmirrored, each gap holds the
+write side of the bank above and the read side of the bank below, the
+north band bank 0's read side and the south band bank 2's write side. The
+word of bank 2 then climbs a row of channel to its capture register beside
+bank 1's read side, 32 SRAM outputs on wires of about 450 um against the
+macro's 27.56 fF output limit. Mirroring the middle row about its
+horizontal axis puts the write sides of banks 0 and 1 in gap 1 and the read
+sides of banks 1 and 2 in gap 2, so one write bus serves both edges of gap
+1 and the capture of word 1 takes both its words within gap 2. The control
+ends stay west. We mirror the middle row.
+
+.. code-block:: text
+
+   north  | lane 0 | lane 1 | lane 2 | lane 3 | output | AHB-Lite |
+   band N   lane receivers under their pins, framer and registers (NE),
+            bank 0 read sides and word 0 capture
+            ch0    col 0   ch1     col 1   ch2     col 2   ch3     col 3   ch4
+   row 1    W      L0B0    R W     L1B0    R W     L2B0    R W     L3B0    R
+   gap 1    write sides of banks 0 and 1, one write bus a lane
+   row 2    W      L0B1    R W     L1B1    R W     L2B1    R W     L3B1    R
+            (mirrored)
+   gap 2    read sides of banks 1 and 2, word 1 capture
+   row 3    W      L0B2    R W     L1B2    R W     L2B2    R W     L3B2    R
+   band S   bank 2 write sides, core clock root, scan muxes, reset synchronizers
+   south  | core_clk rst_n scan_clk test_mode scan_en scan_in scan_out |
+
+W marks a column's write-control end and R its read-control end.
+
+The count below is of signal nets along each space, against its tracks on
+met1 to met4 at the planned outline (channels 172 um wide and 152 um
+between halos, bands and gaps from the shares of the free height below).
+Horizontal tracks are met1 (0.34 um pitch, 5% kept for pin access) and met3
+(0.68 um), vertical tracks met2 (0.46 um) and met4 (0.92 um), less the met4
+straps of the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Space
+     - Nets along it
+     - Tracks
+     - Share
+   * - Channel 1 to 3, beside rows 1 and 2
+     - lane n's write bus to gaps 1 and the south band (32), its write
+       addresses and enables for three banks (30), lane n - 1's read
+       addresses and enables (30), lane n - 1's captured word 1 climbing
+       from gap 2 (32), clocks, resets and scan (10): 134
+     - 330 met2 and 150 met4
+     - 28%
+   * - Channel 0 and 4
+     - one column's write or read side (72), and in channel 4 the framer's
+       output registers at its top
+     - 480
+     - 15%
+   * - Gap 1, under each column (200 um between halos)
+     - write data to both edges (32), wmask ties (8), ``addr0[1:0]`` and
+       ``addr1[8:7]`` of two banks (8), nets passing east and west (about
+       50): about 100
+     - 560 met1 and 290 met3
+     - 12%
+   * - Gap 2, under each column
+     - two banks' read words (64), ``addr1[1:0]`` and ``clk1`` of two banks
+       (6), the captured word out (32), nets passing (about 50): about 150
+     - 850
+     - 18%
+   * - Band N at its east end (330 um)
+     - captured words of four lanes to the framer (256), register file and
+       pacer (256), merged output (36): about 550
+     - 920 met1 and 480 met3
+     - 39%
+   * - Band S (about 200 um)
+     - bank 2 write sides (40 a column), clock root, scan and resets (60):
+       about 100 at any point
+     - 560 met1 and 290 met3
+     - 12%
+
+Every space stays under 40% of its tracks, against the 1.6:1 block's
+north band at about 45%, so the six-column fallback (two turned macros a
+column, the lanes' banks in pin order) is not needed. Global route
+confirms the count with no overflow before detailed routing. The north
+band takes 34% of the free height, each gap 22% and the south band the
+rest, rounded so that each SRAM top edge keeps the 6.9 um grid and the met5
+phase. The macros' met4 supply bars run north and south, so every met5
+strap pair crosses them and the grid needs no phase of its own.
+
+The pins are those of the 1.6:1 block in the same order and on the same
+edges: each lane's 20 pins centred over its column on the north edge, the
+merged output and AHB-Lite east of lane 3, and the core, reset and test
+pins on the south edge under the middle channel. The lane receivers keep
+their regions in the north band under their pins, and the framer's output
+registers their region at the top of channel 4. A read word leaves the SRAM
+about 1 ns after the clock's falling edge, so each capture register must
+stand at its read side: word 0's registers in a strip 40 um deep along bank
+0's read pins in the north band, and word 1's, with the select between
+banks 1 and 2, in a strip along the middle of gap 2. The lane bands then
+take the northern 220 um of the north band. Spare islands stand in the
+lane bands, east of them, in each channel beside each row, where each
+channel crosses each gap, in each gap under each column and in the south
+band, 51 in all, so that every register lies within 300 um of one. The
+floorplan rules script holds the die, its shape and margins, the pin sides
+and order, the macro orientation, the mirrored middle row and the halos,
+and a bad copy of the floorplan must fail it.
+
+Store path
+~~~~~~~~~~
+
+Lane 0's word 1 is captured in gap 2, about 0.55 mm from the west edge and
+0.7 mm above the south edge, and goes to the framer at the north-east,
+about 1.5 mm north and 2.7 mm east, against about 2.9 mm in the 1.6:1 die.
+At about 0.45 ns a millimetre buffered at ss, the wire takes under 2 ns of
+the 11.574 ns cycle. Release 1.7 keeps +1.720 ns of setup at 86.4 MHz on
+the layout that closes at 10.0 ns, and the extra 1.3 mm costs about
+0.6 ns, so no stage is added and the latency bound of 10 cycles holds. The
+derivative's layout also closes at 10.0 ns, which leaves its goal of
++0.5 ns at 86.4 MHz about 1.5 ns of room.
+
+Clock
+~~~~~
+
+The core root stays at the south pins. The farthest sinks sit about
+1.8 mm east or west and 2.2 mm north of it, about 0.7 mm more than in the
+1.6:1 die, which adds about 0.2 ns of trunk to release 1.7's 2.97 ns.
+Release 1.7's core tree method is reused with the derivative's goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target, by the clock report on the routed layout at ss
+     - Goal
+     - Limit
+   * - ``core_clk`` insertion, the 24 SRAM clock pins counted
+     - at most 3.30 ns
+     - 3.5 ns
+   * - ``core_clk`` skew, the 24 SRAM clock pins counted
+     - at most 0.50 ns
+     - 0.6 ns
+   * - Each SRAM clock pin against the registers' median
+     - within 0.08 ns
+     -
+   * - Each SRAM clock gate to its pin
+     - within 50 um, driving it alone
+     -
+   * - Each lane tree
+     - within 3.0 / 0.5 ns
+     - 3.0 / 0.5 ns
+   * - Global-route overflow
+     - none
+     -
+
+The report's skew is 0.1 L + 0.95 (L - E) for arrivals L and E without
+derates. Release 1.7's tree stage aims at 0.12 ns of real spread, and
+routing moves leaves by up to 0.07 ns, which at 3.30 ns gives
+0.33 + 0.95 x 0.19 = 0.511 ns, over the goal. The derivative's tree stage
+aims at 0.10 ns, 0.33 + 0.95 x 0.10 = 0.425 ns in the report's count at the
+tree stage, and 0.33 + 0.95 x 0.17 = 0.49 ns routed (design review, R25).
+
+Power and area
+~~~~~~~~~~~~~~
+
+The limits fix 6 mW a macro, 72 mW for twelve. The SRAMs' Liberty part
+stays near release 1.7's 1.47 mW, since the same words are written and
+read and only leakage grows with the bank count. Logic and clock grow by
+about 10% with the larger die and the deeper stores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ss on the workload
+     - 1.6:1 at 86.4 MHz (run signoff-10)
+     - Derivative, expected
+     - Goal
+   * - Power
+     - 66.99 mW
+     - about 94 mW
+     - at most 100.0 mW
+   * - Macro power
+     - 49.47 mW
+     - about 73.5 mW
+     - at most 76.0 mW
+   * - Clock power
+     - 7.92 mW
+     - about 8.8 mW
+     - at most 10.5 mW
+   * - Cell area
+     - 277,735 um²
+     - about 305,000 um²
+     - at most 330,000 um²
+   * - Setup at ss, func
+     - +1.720 ns
+     - about +1.0 ns
+     - at least +0.5 ns
+   * - Hold
+     - +0.087 ns
+     - above +0.05 ns
+     - at least +0.05 ns
+
+IR drop stays within 3% a rail with about 94 mW over 8.2 mm², on the grid
+of the 1.6:1 block, which gave 0.67% there.
+
+Every structural rule of the 1.6:1 block holds: eight scan chains, clock
+gates with trees beneath them, spare islands within 300 um of every
+register, the Gray-bus limits at both corners, the four-state check, the
+floorplan rules script with its bad case, and a hand-off set at 86.4 MHz.
+CI adds the derivative's lock, design and bench checks, its flow through
+placement with its constraint, macro and supply checks, its floorplan rules
+script and bad case, the equivalence proof of its placed netlist and the
+early check on its placed DEF, and stays under 20 minutes.
