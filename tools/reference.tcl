@@ -4,7 +4,12 @@ source flow/settings.tcl
 
 read_liberty $slow_lib
 read_liberty $sram_lib
-read_rtl -top $design {*}$rtl_files
+# A derivative sets its defines in RTL_DEFINES, as NAME=VALUE words.
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach word $::env(RTL_DEFINES) { lappend defines -define $word }
+}
+read_rtl -top $design {*}$defines {*}$rtl_files
 link_design
 # The chains drive scan_out only after layout, so the port is compared on neither side.
 remove_ports scan_out

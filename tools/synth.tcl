@@ -16,7 +16,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top $design {*}$rtl_files
+# A derivative sets its defines in RTL_DEFINES, as NAME=VALUE words.
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach word $::env(RTL_DEFINES) { lappend defines -define $word }
+}
+read_rtl -top $design {*}$defines {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # BUILD
