@@ -1,4 +1,4 @@
-// Chunk store of one lane, a ring over two SRAM banks with its write and read sides.
+// Chunk store of one lane, a ring over two or three SRAM banks with its write and read sides.
 module csm_chunk_store #(
   parameter int DESC_ENTRIES = 8
 ) (
@@ -48,8 +48,24 @@ module csm_chunk_store #(
 );
 
   localparam int POINTER_WIDTH = $clog2(DESC_ENTRIES);
+  localparam int CODES         = 1 << POINTER_WIDTH;
   localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(DESC_ENTRIES - 1);
   localparam logic [6:0]    LAST_WORD  = 7'd119;
+
+  // RING LAYOUT
+
+  // Bits 9 and up of a ring address select the bank, and the PPS area follows the last slot.
+  localparam int BANKS         = (DESC_ENTRIES > 8) ? 3 : 2;
+  localparam int ADDRESS_WIDTH = (BANKS == 3) ? 11 : 10;
+  localparam int BANK_WIDTH    = ADDRESS_WIDTH - 9;
+  localparam int PPS_BASE      = 120 * DESC_ENTRIES;
+  localparam int PPS_BANK      = PPS_BASE / 512;
+  localparam logic [8:0] PPS_WORD = 9'(PPS_BASE % 512);
+
+  // The framer takes PPS words from the second capture register, so the area may not sit in bank 0.
+  if (DESC_ENTRIES > 12 || PPS_BANK == 0 || PPS_BASE % 512 + 32 > 512) begin : g_bad_entries
+    $error("csm_chunk_store: DESC_ENTRIES %0d has no ring layout", DESC_ENTRIES);
+  end
 
   typedef enum logic [1:0] {
     PHASE_IDLE,
@@ -62,8 +78,12 @@ module csm_chunk_store #(
   endfunction
 
   // Slot n of the ring starts at word 120 n.
-  function automatic logic [9:0] base_of(input logic [POINTER_WIDTH-1:0] entry);
-    return 10'(entry) * 10'd120;
+  function automatic logic [ADDRESS_WIDTH-1:0] base_of(input logic [POINTER_WIDTH-1:0] entry);
+    return ADDRESS_WIDTH'(entry) * ADDRESS_WIDTH'(120);
+  endfunction
+
+  function automatic logic [BANK_WIDTH-1:0] bank_of(input logic [ADDRESS_WIDTH-1:0] address);
+    return address[ADDRESS_WIDTH-1:9];
   endfunction
 
   // TAG DECODE
@@ -111,7 +131,7 @@ module csm_chunk_store #(
   logic [5:0]    pps_count_q;
   logic          frame_q;
   logic          live_frame_q;
-  logic [9:0]    address_q;
+  logic [ADDRESS_WIDTH-1:0] address_q;
   logic [11:0]   idle_q;
   logic [3:0]    bad_backlog_q;
 
@@ -125,10 +145,10 @@ module csm_chunk_store #(
   logic [11:0]   line_next;
   logic [5:0]    pps_count_next;
   logic          frame_next;
-  logic [9:0]    address_next;
+  logic [ADDRESS_WIDTH-1:0] address_next;
 
   logic          write_now;
-  logic [9:0]    write_address;
+  logic [ADDRESS_WIDTH-1:0] write_address;
   logic          close_now;
   logic          alloc_first_now;
   logic          alloc_second_now;
@@ -140,7 +160,7 @@ module csm_chunk_store #(
   logic [1:0]    bad_now;
 
   logic [DESC_ENTRIES-1:0] valid;
-  logic [DESC_ENTRIES-1:0] occupied;
+  logic [CODES-1:0] occupied;
   logic          protect;
   logic [POINTER_WIDTH-1:0] read_entry;
   logic          free_first;
@@ -239,7 +259,7 @@ module csm_chunk_store #(
     end else if (in_pps) begin
       if (phase_q == PHASE_IDLE && !pps_count_q[5]) begin
         write_now      = 1'b1;
-        write_address  = {5'b11110, pps_count_q[4:0]};
+        write_address  = ADDRESS_WIDTH'(PPS_BASE) + ADDRESS_WIDTH'(pps_count_q[4:0]);
         pps_count_next = pps_count_q + 6'd1;
       end else begin
         drop_now  = 1'b1;
@@ -255,7 +275,7 @@ module csm_chunk_store #(
       first_slice_b_now = 1'b1;
       write_now         = 1'b1;
       write_address     = base_of(next_entry_q);
-      address_next      = base_of(next_entry_q) + 10'd1;
+      address_next      = base_of(next_entry_q) + ADDRESS_WIDTH'(1);
       phase_next        = PHASE_B;
       open_next         = 1'b1;
       words_next        = 7'd1;
@@ -264,7 +284,7 @@ module csm_chunk_store #(
     end else if (in_slice_a || in_slice_b) begin
       if (open_q && (in_slice_b == (phase_q == PHASE_B))) begin
         write_now    = 1'b1;
-        address_next = address_q + 10'd1;
+        address_next = address_q + ADDRESS_WIDTH'(1);
         words_next   = words_q + 7'd1;
         close_now    = words_q == LAST_WORD;
         open_next    = ~close_now;
@@ -327,8 +347,8 @@ module csm_chunk_store #(
   logic [11:0]   command_second_line_q;
   logic          command_frame_q;
   logic          command_flush_q;
-  logic [1:0]    write_enable_q;
-  logic [8:0]    write_address_q [2];
+  logic [BANKS-1:0] write_enable_q;
+  logic [8:0]    write_address_q [BANKS];
   logic [31:0]   write_data_q;
   logic          full_drop_q;
   logic          event_drop_q;
@@ -370,7 +390,9 @@ module csm_chunk_store #(
       command_second_line_q   <= in_data[11:0];
       command_frame_q         <= frame_q;
       command_flush_q         <= flush_request | no_room;
-      write_enable_q          <= {write_now & write_address[9], write_now & ~write_address[9]};
+      for (int bank = 0; bank < BANKS; bank++) begin
+        write_enable_q[bank]  <= write_now & (bank_of(write_address) == BANK_WIDTH'(bank));
+      end
       full_drop_q             <= full_now;
       event_drop_q            <= drop_now;
       event_bad_q             <= bad_total != '0;
@@ -382,11 +404,10 @@ module csm_chunk_store #(
     if (write_now) begin
       write_data_q <= in_data;
     end
-    if (write_now && !write_address[9]) begin
-      write_address_q[0] <= write_address[8:0];
-    end
-    if (write_now && write_address[9]) begin
-      write_address_q[1] <= write_address[8:0];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (write_now && bank_of(write_address) == BANK_WIDTH'(bank)) begin
+        write_address_q[bank] <= write_address[8:0];
+      end
     end
   end
 
@@ -447,13 +468,14 @@ module csm_chunk_store #(
   logic          pad_mode_q;
   logic [POINTER_WIDTH-1:0] read_entry_q;
   logic [6:0]    read_index_q;
-  logic [9:0]    read_pointer_q;
+  logic [ADDRESS_WIDTH-1:0] read_pointer_q;
+  logic [BANK_WIDTH-1:0] read_bank;
   logic          grant_store;
   logic          stored_word;
   logic          issue;
   logic          last;
-  logic [1:0]    bank_enable_q;
-  logic [8:0]    bank_address_q [2];
+  logic [BANKS-1:0] bank_enable_q;
+  logic [8:0]    bank_address_q [BANKS];
   logic          issue_valid_q;
   logic          issue_pad_q;
   logic          issue_bank_q;
@@ -464,13 +486,14 @@ module csm_chunk_store #(
   assign grant_store  = grant & ~grant_pad;
   assign protect      = (reading_q & ~pad_mode_q) | grant_store;
   assign read_entry   = reading_q ? read_entry_q : head;
-  assign occupied     = valid | ({{(DESC_ENTRIES-1){1'b0}}, protect} << read_entry);
+  assign occupied     = CODES'(valid) | (CODES'(protect) << read_entry);
 
   // The read waits for the written count, so a word is never read in the cycle of its write.
   assign stored_word  = ~pad_mode_q & (read_index_q < read_count);
   assign issue        = reading_q & read_enable & (pad_mode_q | stored_word | read_closed);
   assign last         = read_index_q == LAST_WORD;
   assign release_read = issue & last & ~pad_mode_q;
+  assign read_bank    = bank_of(read_pointer_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -486,11 +509,13 @@ module csm_chunk_store #(
       issue_last_q   <= 1'b0;
       chunk_done_q   <= 1'b0;
     end else begin
-      bank_enable_q[0] <= issue & stored_word & ~read_pointer_q[9];
-      bank_enable_q[1] <= (issue & stored_word & read_pointer_q[9]) | pps_read;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        bank_enable_q[bank] <= (issue & stored_word & (read_bank == BANK_WIDTH'(bank)))
+                               | (pps_read & (bank == PPS_BANK));
+      end
       issue_valid_q    <= issue;
       issue_pad_q      <= ~stored_word;
-      issue_bank_q     <= read_pointer_q[9];
+      issue_bank_q     <= read_bank != '0;
       issue_last_q     <= last;
       chunk_done_q     <= issue & last;
       if (core_reset) begin
@@ -504,25 +529,24 @@ module csm_chunk_store #(
       end else if (issue) begin
         reading_q      <= ~last;
         read_index_q   <= read_index_q + 7'd1;
-        read_pointer_q <= read_pointer_q + {9'd0, stored_word};
+        read_pointer_q <= read_pointer_q + ADDRESS_WIDTH'(stored_word);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue && stored_word && !read_pointer_q[9]) begin
-      bank_address_q[0] <= read_pointer_q[8:0];
-    end
-    if (pps_read) begin
-      bank_address_q[1] <= {4'b1110, pps_index};
-    end else if (issue && stored_word && read_pointer_q[9]) begin
-      bank_address_q[1] <= read_pointer_q[8:0];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (pps_read && bank == PPS_BANK) begin
+        bank_address_q[bank] <= PPS_WORD + 9'(pps_index);
+      end else if (issue && stored_word && read_bank == BANK_WIDTH'(bank)) begin
+        bank_address_q[bank] <= read_pointer_q[8:0];
+      end
     end
   end
 
   // BANKS
 
-  logic [1:0][31:0] bank_data;
+  logic [BANKS-1:0][31:0] bank_data;
   logic [1:0][31:0] capture_q;
 
   csm_sram u_bank0 (
@@ -547,9 +571,82 @@ module csm_chunk_store #(
     .read_data     (bank_data[1])
   );
 
+  // The third bank is built from the parts of csm_sram in a block of the same instance name, since
+  // an instance inside a generate block would take the block's name as a prefix. It must be kept
+  // in step with csm_sram.
+  if (BANKS == 3) begin : u_bank2
+    logic write_select;
+    logic read_select;
+    logic write_clock;
+    logic read_clock;
+
+    assign write_select = write_enable_q[2] & ~scan_en;
+    assign read_select  = bank_enable_q[2] & ~scan_en;
+
+    csm_clock_gate u_write_gate (
+      .clk       (clk),
+      .enable    (write_select),
+      .scan_en   (scan_en),
+      .gated_clk (write_clock)
+    );
+
+    csm_clock_gate u_read_gate (
+      .clk       (clk),
+      .enable    (read_select),
+      .scan_en   (scan_en),
+      .gated_clk (read_clock)
+    );
+
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+      .clk0   (write_clock),
+      .csb0   (~write_select),
+      .web0   (1'b0),
+      .wmask0 (4'hF),
+      .addr0  (write_address_q[2]),
+      .din0   (write_data_q),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .dout0  (),
+      /* verilator lint_on PINCONNECTEMPTY */
+      .clk1   (read_clock),
+      .csb1   (~read_select),
+      .addr1  (bank_address_q[2]),
+      .dout1  (bank_data[2])
+    );
+
+    assert property (@(posedge write_clock) disable iff (scan_en !== 1'b0)
+                     !$isunknown(write_select) |-> write_select);
+    assert property (@(posedge read_clock) disable iff (scan_en !== 1'b0)
+                     !$isunknown(read_select) |-> read_select);
+    assert property (@(negedge clk) disable iff (scan_en !== 1'b0)
+                     $past(write_select) === 1'b1 |-> write_clock === 1'b1 || write_select !== 1'b1);
+    assert property (@(negedge clk) disable iff (scan_en !== 1'b0)
+                     $past(read_select) === 1'b1 |-> read_clock === 1'b1 || read_select !== 1'b1);
+  end
+
+  // CAPTURE
+
   // Capture registers sit beside the macros and load every cycle, and the framer picks the valid word.
-  always_ff @(posedge clk) begin
-    capture_q <= bank_data;
+  if (BANKS == 3) begin : g_capture
+    // Banks 1 and 2 share the second capture register. Its select follows the bank 2 enable by one
+    // edge, so that it matches the macro's read edge and not the address edge.
+    logic bank2_read_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank2_read_q <= 1'b0;
+      end else begin
+        bank2_read_q <= bank_enable_q[2];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      capture_q[0] <= bank_data[0];
+      capture_q[1] <= bank2_read_q ? bank_data[2] : bank_data[1];
+    end
+  end else begin : g_capture
+    always_ff @(posedge clk) begin
+      capture_q <= bank_data;
+    end
   end
 
   // STATUS
@@ -594,5 +691,25 @@ module csm_chunk_store #(
     !(pps_read && issue));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bad_total < 5'd15);
+
+  // Slot pointers stay below DESC_ENTRIES, which matters when it is not a power of two.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    int'(head) < DESC_ENTRIES && int'(read_entry_q) < DESC_ENTRIES
+    && int'(next_entry_q) < DESC_ENTRIES && int'(current_q) < DESC_ENTRIES);
+
+  // BANK INVARIANTS
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !write_now || int'(bank_of(write_address)) < BANKS);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(issue && stored_word) || int'(read_bank) < BANKS);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (bank_enable_q & (bank_enable_q - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !$past(pps_read) || bank_enable_q == (BANKS'(1) << PPS_BANK));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !write_now || in_pps || int'(write_address) < PPS_BASE);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(issue && stored_word) || int'(read_pointer_q) < PPS_BASE);
 
 endmodule

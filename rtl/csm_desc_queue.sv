@@ -41,14 +41,16 @@ module csm_desc_queue #(
 );
 
   localparam int POINTER_WIDTH = $clog2(ENTRIES);
+  localparam int CODES         = 1 << POINTER_WIDTH;
   localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(ENTRIES - 1);
 
   logic [ENTRIES-1:0] valid_q;
-  logic [ENTRIES-1:0] slice_b;
-  logic [ENTRIES-1:0] closed;
-  logic [ENTRIES-1:0] frame;
-  logic [11:0]        line   [ENTRIES];
-  logic [6:0]         count  [ENTRIES];
+  logic [CODES-1:0]   valid_code;
+  logic [CODES-1:0]   slice_b;
+  logic [CODES-1:0]   closed;
+  logic [CODES-1:0]   frame;
+  logic [11:0]        line   [CODES];
+  logic [6:0]         count  [CODES];
   logic [POINTER_WIDTH-1:0]      head_q;
   logic               line_open_q;
 
@@ -129,6 +131,18 @@ module csm_desc_queue #(
     end
   end
 
+  // Pointer values past the last entry read as an empty entry, so that no read is undefined
+  // when ENTRIES is not a power of two.
+  for (genvar index = ENTRIES; index < CODES; index++) begin : g_spare
+    assign slice_b[index] = 1'b0;
+    assign closed[index]  = 1'b0;
+    assign frame[index]   = 1'b0;
+    assign line[index]    = '0;
+    assign count[index]   = '0;
+  end
+
+  assign valid_code = CODES'(valid_q);
+
   // HEAD
 
   // Valid entries always form one run ending at the newest, so the head steps over emptied
@@ -136,7 +150,7 @@ module csm_desc_queue #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_q <= '0;
-    end else if (!valid_q[head_q] && (|valid_q)) begin
+    end else if (!valid_code[head_q] && (|valid_q)) begin
       head_q <= (head_q == LAST_ENTRY) ? '0 : head_q + 1'b1;
     end
   end
@@ -167,7 +181,7 @@ module csm_desc_queue #(
 
   assign valid        = valid_q;
   assign head         = head_q;
-  assign head_valid   = valid_q[head_q];
+  assign head_valid   = valid_code[head_q];
   assign head_slice_b = slice_b[head_q];
   assign head_line    = line[head_q];
   assign head_count   = count[head_q];

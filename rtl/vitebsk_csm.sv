@@ -1,6 +1,10 @@
 // Top level of Vitebsk-CSM, the four-link DSC stream merger.
+`ifndef CSM_DESC_ENTRIES
+`define CSM_DESC_ENTRIES 8
+`endif
+
 module vitebsk_csm #(
-  parameter int DESC_ENTRIES = 8
+  parameter int DESC_ENTRIES = `CSM_DESC_ENTRIES
 ) (
   input  logic        lane0_clk,
   input  logic [15:0] lane0_data,
