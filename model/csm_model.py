@@ -16,8 +16,27 @@ CHUNK_HALF_WORDS = 2 * CHUNK_WORDS
 CHUNK_BITS = 32 * CHUNK_WORDS
 PPS_WORDS = 32
 PPS_HALF_WORDS = 2 * PPS_WORDS
-SLOTS = 8
+SLICES = 8
 FRAME_START = 0x8000
+
+# STORE DEPTH
+DESC_ENTRIES = 8             # chunk slots in each lane's store, as built
+
+
+def deskew_window(entries=DESC_ENTRIES):
+    """Lines W by which a lane can be held back and kept."""
+    return (entries - 3) // 2
+
+
+def drop_depth(entries=DESC_ENTRIES):
+    """Depth difference at which a lane is dropped by the deskew window."""
+    return deskew_window(entries) + 2
+
+
+def full_store_lines(entries=DESC_ENTRIES):
+    """Whole lines that an unread store holds when the next line start finds it full."""
+    return entries // 2
+
 
 # REGISTER MAP
 REG = {
@@ -40,7 +59,7 @@ REG = {
 for _n in range(4):
     REG[f"DROP_COUNT{_n}"] = 0x050 + 4 * _n
     REG[f"BAD_COUNT{_n}"] = 0x060 + 4 * _n
-for _s in range(SLOTS):
+for _s in range(SLICES):
     REG[f"FULLNESS{_s}"] = 0x080 + 4 * _s
 
 ID_VALUE = 0x43534D32
@@ -65,7 +84,7 @@ RESET_VALUE = {
 for _n in range(4):
     RESET_VALUE[f"DROP_COUNT{_n}"] = (0, 0)
     RESET_VALUE[f"BAD_COUNT{_n}"] = (0, 0)
-for _s in range(SLOTS):
+for _s in range(SLICES):
     RESET_VALUE[f"FULLNESS{_s}"] = (0, 0)
 
 # ERROR fields
@@ -289,6 +308,7 @@ class Chunk:
 class Line:
     number: int
     chunks: dict = field(default_factory=dict)
+    time_ns: float = None        # entry of its line-start marker into the elastic buffer
 
 
 @dataclass
@@ -332,8 +352,10 @@ class LaneEvents:
 class Receiver:
     """Packing, chunk length and line rules of one lane, with its counters."""
 
-    def __init__(self, line_total=2000, core_period_ns=11.574, events=None, lane_period_ns=13.329):
+    def __init__(self, line_total=2000, core_period_ns=11.574, events=None, lane_period_ns=13.329,
+                 desc_entries=DESC_ENTRIES):
         self.line_total = line_total
+        self.desc_entries = desc_entries
         self.timeout_ns = line_total * core_period_ns
         self.core_period_ns = core_period_ns
         self.lane_period_ns = lane_period_ns
@@ -473,7 +495,7 @@ class Receiver:
         the lane."""
         if self.events.unread_from is None or self.now < self.events.unread_from:
             return True
-        if self.slots_used + slots > SLOTS:
+        if self.slots_used + slots > self.desc_entries:
             if self.frame is not None:
                 self.frame.ended = True
             self.wait_for_frame()
@@ -549,7 +571,7 @@ class Receiver:
                     return
                 self.end_line()
                 self.in_pps = False
-                self.line = Line(item.data & 0xFFF)
+                self.line = Line(item.data & 0xFFF, time_ns=entry)
                 self.frame.lines.append(self.line)
             return
 
@@ -653,6 +675,16 @@ class Receiver:
             self.time_out()
         self.pending = None
         self.end_line()
+
+
+# DESKEW
+def drop_ns(frame, entries=DESC_ENTRIES):
+    """Time at which a lane frame of which no line has been sent reaches the drop depth, so
+    that a lane still at depth 0 is dropped, or None if it never does."""
+    depth = drop_depth(entries)
+    if len(frame.lines) < depth:
+        return None
+    return frame.lines[depth - 1].time_ns
 
 
 # MERGE

@@ -11,6 +11,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import csm_model as m  # noqa: E402
 
 CORE_NS = 11.574
+DESC_ENTRIES = m.DESC_ENTRIES
 # The half-word gaps of spread lines are written for this core period. At another period they
 # scale with the line time, rounded down, so that a spread line never takes a larger share of it.
 GAP_CORE_NS = 11.574
@@ -166,8 +167,9 @@ class Case:
         return True
 
     def receive(self):
-        self.receivers = [m.Receiver(self.line_total, CORE_NS, events, program.period_ps / 1000.0)
-                          .run(program.expand()) for program, events in zip(self.lanes, self.events)]
+        self.receivers = [m.Receiver(self.line_total, CORE_NS, events, program.period_ps / 1000.0,
+                                     DESC_ENTRIES).run(program.expand())
+                          for program, events in zip(self.lanes, self.events)]
         return self.receivers
 
     # EVENTS THAT THE RECEIVERS SEE
@@ -294,7 +296,7 @@ class Case:
             self.read(f"DROP_COUNT{lane}", drop[lane])
         self.read("ERROR", error)
         if fullness_zero:
-            for slot in range(m.SLOTS):
+            for slot in range(m.SLICES):
                 self.read(f"FULLNESS{slot}", 0)
         self.read("STATUS", 0, 0x100)
 
@@ -392,7 +394,7 @@ def case_pacing():
     room = m.room_cycle(m.CHUNK_BITS, held["RB_SIZE"], drain_bits, 1000, held["LINE_ACTIVE"],
                         held["FRAME_LINES"])
     earliest = held["PACE_START"] + room - PORT_SLACK
-    windows = {(1, slot): (earliest, None) for slot in range(m.SLOTS)}
+    windows = {(1, slot): (earliest, None) for slot in range(m.SLICES)}
     windows[(1, 0)] = (earliest, held["PACE_START"] + room + GRANT_CYCLES + PORT_SLACK)
     held_fullness = held["FRAME_LINES"] * (m.CHUNK_BITS - held["LINE_ACTIVE"] * drain_bits)
 
@@ -423,28 +425,36 @@ def case_pacing():
     held_end = timer_end_ns(held_at + 0.2 * t_line, held["FRAME_LINES"], held["PACE_START"], 1000)
     case.at(held_end + 2000)
     case.final_counters(2, fullness_zero=False)
-    for slot in range(m.SLOTS):
+    for slot in range(m.SLICES):
         case.read(f"FULLNESS{slot}", held_fullness)
     case.watchdog(held_at + 10 * t_line)
     case.finish()
     return case
 
 
-def case_deskew(frame_lines=4):
-    """Skew of exactly two line times both ways, then a lane beyond the window."""
+def case_deskew():
+    """Skew of exactly W line times both ways, then a lane beyond the window."""
     case = Case("deskew")
     t_line = case.line_ns
+    window = m.deskew_window(DESC_ENTRIES)
+    # The early lane of the last frame must reach the drop depth within the frame.
+    frame_lines = window + 2
     offsets = [
-        [2.0, 1.0, 0.5, 0.0],        # lane 0 late, lane 3 early
-        [0.0, 0.5, 1.0, 2.0],        # the reverse
-        [3.5, 0.5, 1.0, 0.0],        # lane 0 beyond the window
+        [window, window / 2, window / 4, 0.0],         # lane 0 late, lane 3 early
+        [0.0, window / 4, window / 2, window],         # the reverse
+        [window + 1.5, 0.5, 1.0, 0.0],                 # lane 0 beyond the window
     ]
-    frame_at = [0.0, 6.5, 13.0]
+    spacing = frame_lines + window + 0.5
+    frame_at = [0.0, spacing, 2 * spacing]
     for frame, lane_offsets in enumerate(offsets):
         for lane in range(4):
             lines = 2 if frame == 2 and lane == 0 else frame_lines
             case.send_frame(lane, frame, START_NS + (frame_at[frame] + lane_offsets[lane]) * t_line,
                             lines, spread(14))
+    case.receive()
+    dropped_at = m.drop_ns(case.receivers[3].frames[2], DESC_ENTRIES)
+    if dropped_at is None or dropped_at >= case.receivers[0].frames[2].lines[0].time_ns:
+        raise ValueError("lane 0 reaches its frame before the window drops it")
     regs = m.Registers(frame_lines=frame_lines)
     case.merge(m.FramePlan({n: 0 for n in range(4)}, measure=True), regs)
     case.merge(m.FramePlan({n: 1 for n in range(4)}, measure=True), regs)
@@ -458,23 +468,29 @@ def case_deskew(frame_lines=4):
     case.wait_expect(case.line_index[2][1])
     case.read("STATUS", 0x10E, 0x10F)
     case.wait_done()
-    case.at(timer_end_ns(START_NS + (frame_at[2] + 3.0) * t_line, frame_lines) + 2000)
+    case.at(timer_end_ns(START_NS + (frame_at[2] + window + 1.0) * t_line, frame_lines) + 2000)
     # Lane 0 is not live in frame 2, so no lane is compared.
     mismatch = 0
     for merged in case.frames:
         mismatch |= merged.pps_mismatch
     case.final_counters(3, error=m.error_skew(0) | mismatch)
-    case.watchdog(START_NS + (frame_at[2] + 10) * t_line)
+    case.watchdog(START_NS + (frame_at[2] + window + frame_lines + 4) * t_line)
     case.finish()
     return case
 
 
-def case_spread(frame_lines=3):
+def case_spread():
     """Spread lines: zero skew, a lane behind with a backlog, and cut-through of trickling lanes."""
     case = Case("spread")
     t_line = case.line_ns
+    # Lane 1 takes two slots a line, and the frames are made long enough for its cut-through
+    # chunk in line 1 of frame 2 to fall in the last slot of its store.
+    frame_lines = 3
+    while (4 * frame_lines + 3) % DESC_ENTRIES != DESC_ENTRIES - 1:
+        frame_lines += 1
     whole_line = spread(14)
-    frame_at = [0.0, 5.0, 10.0]
+    spacing = frame_lines + 2.0
+    frame_at = [0.0, spacing, 2 * spacing]
     for lane in range(4):
         case.send_frame(lane, 0, START_NS, frame_lines, whole_line)
     backlog = [0.0, 300 * CORE_NS / t_line, 0.0, -0.3]
@@ -501,17 +517,21 @@ def case_spread(frame_lines=3):
     case.wait_done()
     case.at(timer_end_ns(START_NS + (frame_at[2] + 0.5) * t_line, frame_lines) + 2000)
     case.final_counters(3)
-    case.watchdog(START_NS + (frame_at[2] + 8) * t_line)
+    case.watchdog(START_NS + (frame_at[2] + frame_lines + 5) * t_line)
     case.finish()
     return case
 
 
-def case_resets(frame_lines=4):
+def case_resets():
     """rst_n in mid-frame, a transfer held through rst_n, and a reset between skewed frame starts."""
     case = Case("resets")
     t_line = case.line_ns
+    window = m.deskew_window(DESC_ENTRIES)
+    # Lane 3 alone must reach the drop depth within frame 2.
+    frame_lines = window + 2
+    period = frame_lines + 2.0
     # Frame 2 starts late, once lanes 0 to 2 are dropped, so frame 3 waits for its line timer.
-    frame_at = [0.0, 6.0, 12.0, 23.0]
+    frame_at = [0.0, period, 2 * period, 2 * period + window + frame_lines + 5]
     skews = [
         [0.0, 0.3, 0.6, 0.2],
         [0.0, 0.3, 0.6, 0.2],
@@ -523,6 +543,10 @@ def case_resets(frame_lines=4):
             lines = 1 if frame == 3 and lane in (1, 2) else frame_lines
             case.send_frame(lane, frame, START_NS + (frame_at[frame] + skews[frame][lane]) * t_line,
                             lines, spread(14) if lane % 2 else {"gap": 4})
+    case.receive()
+    dropped_at = m.drop_ns(case.receivers[3].frames[2], DESC_ENTRIES)
+    if dropped_at is None or timer_end_ns(dropped_at, frame_lines) >= START_NS + frame_at[3] * t_line:
+        raise ValueError("frame 2 does not start and time its lines ahead of frame 3")
     regs = m.Registers(frame_lines=frame_lines)
     case.merge(m.FramePlan({n: 0 for n in range(4)}), regs)
     case.cut(1)
@@ -548,6 +572,11 @@ def case_resets(frame_lines=4):
     case.at(START_NS + (frame_at[2] + 1.0) * t_line)
     case.pair("FRAME_LINES", frame_lines, kind=PAIR_AFTER_RST)
     case.write("CTRL", 0xF1)
+    # A deeper store than the block's own has not yet dropped lanes 0 to 2 once lane 3 has
+    # reached the block's drop depth, so frame 2 has not started.
+    if m.drop_depth(DESC_ENTRIES) > m.drop_depth():
+        case.at(START_NS + (frame_at[2] + skews[2][3] + m.drop_depth() + 0.5) * t_line)
+        case.read("STATUS", 0, 0x10F)
     case.wait_expect(case.line_index[2][1])
     case.read("STATUS", 0x108, 0x10F)
     # Only lane 3 is live in frame 2, so no lane is compared with lane 0.
@@ -559,23 +588,29 @@ def case_resets(frame_lines=4):
     case.wait_done()
     case.at(timer_end_ns(START_NS + (frame_at[3] + 0.2) * t_line, frame_lines) + 2000)
     case.final_counters(2, error=mismatch | case.frames[3].pps_mismatch)
-    case.watchdog(START_NS + (frame_at[3] + 9) * t_line)
+    case.watchdog(START_NS + (frame_at[3] + frame_lines + 5) * t_line)
     case.finish()
     return case
 
 
-def case_lane_reset(frame_lines=3):
+def case_lane_reset():
     """A lane reset in mid-frame, a reset of a stopped lane, a core reset in mid-frame and lines
     without slice B after them."""
     case = Case("lane_reset")
     t_line = case.line_ns
+    # The reset of lane 1 in mid-chunk moves its later chunks one slot along the store's ring, so
+    # in frame 3 its short slice A chunks fall in odd slots, and those after the first follow a
+    # missing slice B. Lane 1 takes two slots a line, three in frame 1 up to its reset and four
+    # in frame 2 up to the core reset. The frames are made long enough for frame 3 to start in
+    # the slot after the middle of the ring, so that its chunks run through the last slot and
+    # wrap to slot 1.
+    frame_lines = 3
+    while (2 * frame_lines + 7) % DESC_ENTRIES != DESC_ENTRIES // 2 + 1:
+        frame_lines += 1
     period = frame_lines + 2.5
     skew = [0.0, 0.3, 0.5, 0.2]
     stopped = {"gap": 14, 1: {"gap": 14, "stop_a": 120, "stop_ns": 0.6 * t_line},
-               2: {"gap": 14, "late_ok": True}}
-    # The reset of lane 1 in mid-chunk moves its later chunks one slot along the store's ring, so
-    # in frame 3 the slice A chunks that follow a missing slice B fall in odd slots, the last one
-    # included.
+               **{number: {"gap": 14, "late_ok": True} for number in range(2, frame_lines)}}
     short_a_only = {"gap": 14, "count_a": 100, "no_b": True}
     for frame in range(4):
         for lane in range(4):
@@ -772,7 +807,7 @@ def case_ahb(frame_lines=3):
     case.wait_done()
     case.at(timer_end_ns(start + (frame_at[1] + 0.6) * t_line, frame_lines) + 2000)
     case.final_counters(2, fullness_zero=False)
-    for slot in range(m.SLOTS):
+    for slot in range(m.SLICES):
         case.read(f"FULLNESS{slot}", 2 * frame_lines * m.CHUNK_WORDS * 32)
     case.watchdog(start + (frame_at[1] + 8) * t_line)
     case.finish()
@@ -924,9 +959,11 @@ def case_backpressure(frame_lines=3):
                         {"gap": 4} if lane % 2 == 0 else spread(12))
     first_end = timer_end_ns(START_NS + 0.7 * t_line, frame_lines)
 
-    # Frame 1 holds out_ready low from line 1 for over five line times. Each store then holds
-    # four lines when a fifth begins, so every lane is dropped as full and padded to the end.
-    full_lines = 6
+    # Frame 1 holds out_ready low from merged line 1 until a line time after the last lane has
+    # filled its store. Each store holds lines 1 to held when the next line begins, so every lane
+    # is dropped as full in the last line of the frame and padded to the end.
+    held = m.full_store_lines(DESC_ENTRIES)
+    full_lines = held + 2
     full_at = first_end + 20000
     for lane in range(4):
         case.send_frame(lane, 1, full_at + skew[lane] * t_line, full_lines, {"gap": 4})
@@ -955,12 +992,17 @@ def case_backpressure(frame_lines=3):
     case.ready(READY_HIGH)
     case.wait_expect(case.line_index[1][1])
     case.ready(READY_LOW)
-    case.at(full_at + (skew[3] + 6.0) * t_line)
+    # A store deeper than the block's own keeps every lane live after the line in which the
+    # block's stores would all have filled, until half a line before lane 0's fills.
+    if held > m.full_store_lines():
+        case.at(full_at + (held + 0.5) * t_line)
+        case.read("STATUS", 0x10F, 0x10F)
+    case.at(full_at + (skew[3] + full_lines) * t_line)
     case.read("STATUS", 0x100, 0x1FF)
     case.ready(READY_HIGH)
     case.wait_done()
     case.at(timer_end_ns(full_at + 0.7 * t_line, full_lines) + 2000)
-    # Five line times without a read drain every slice below zero.
+    # The stall drains every slice below zero.
     case.final_counters(2, error=m.ERROR_SKEW | m.ERROR_UNDERFLOW, fullness_zero=False)
     case.watchdog(full_at + (full_lines + 8) * t_line)
     case.finish()
@@ -1085,14 +1127,17 @@ def case_collide(frame_lines=2):
         drop_words(stall_lane, m.BUFFER_WORDS)
         case.plan_core_stop(*stall)
 
-    # Saturation: with the merge off, each round is a frame-start marker, six chunk words before
-    # any line-start marker, which are dropped, and five line-start markers. The second to fourth
-    # markers each end the line before with two bad chunks (an empty slice A and a pad slice B).
-    # The fifth finds the store full, so the lane is dropped without a count and waits for the
-    # next round. A round thus counts 6 drops and 6 bad chunks, and the counters pass 65,535 in
-    # the second burst.
+    # Saturation: with the merge off, each round is a frame-start marker, chunk words before any
+    # line-start marker, which are dropped, and line-start markers until one finds the store full.
+    # The markers between the first and the last each end the line before with two bad chunks (an
+    # empty slice A and a pad slice B). The last drops the lane without a count, and the lane
+    # waits for the next round. A round sends as many words as it counts bad chunks, and the
+    # counters pass 65,535 in the second burst.
     saturate_at = START_NS + (frame_lines + 6) * t_line
-    bursts = [(saturate_at, 10900), (None, 100), (None, 50)]
+    markers = m.full_store_lines(DESC_ENTRIES) + 1
+    words = 2 * (markers - 2)
+    body = 1 + words + markers
+    bursts = [(saturate_at, 65400 // words), (None, 100), (None, 50)]
     lane_ns = LANE_FAST_PS / 1000.0
     checks = []
     time_ns = saturate_at
@@ -1101,12 +1146,12 @@ def case_collide(frame_lines=2):
         for program in case.lanes:
             program.at(time_ns)
             program.frame_start()
-            for position in range(6):
+            for position in range(words):
                 program.word(position % 2, 0x0101 * (position + 1))
-            for number in range(5):
+            for number in range(markers):
                 program.line_start(number)
-            program.repeat(12, rounds)
-        time_ns += rounds * 12 * lane_ns
+            program.repeat(body, rounds)
+        time_ns += rounds * body * lane_ns
         checks.append(time_ns + 1000.0)
     for events in case.events:
         events.unread_from = saturate_at - 1000.0
@@ -1262,11 +1307,16 @@ def case_collide(frame_lines=2):
     return case
 
 
-def case_stalls(frame_lines=3):
+def case_stalls():
     """A lane silent after a line marker with short frames, and a lane reset under a held grant."""
     case = Case("stalls")
     t_line = case.line_ns
-    period = frame_lines + 3.0
+    window = m.deskew_window(DESC_ENTRIES)
+    # Once merged line 0 has gone, the other lanes hold frame_lines - 1 lines of frame 0, so
+    # line 1 of frame 1 takes them to the drop depth. The pause between frames lets the slices
+    # drain the backlog of frame 0 before frame 2.
+    frame_lines = window + 1
+    period = frame_lines + window + 1.0
     skew = [0.0, 0.3, 0.0, 0.5]
     # lane 0 ends with a slice B chunk 1,050 words too long
     long_last = {**spread(12), frame_lines - 1: {"gap": 4, "count_b": m.CHUNK_HALF_WORDS + 2100}}
@@ -1279,8 +1329,8 @@ def case_stalls(frame_lines=3):
     # lane 2 stops for good right after its first line-start marker
     case.send_frame(2, 0, START_NS, 1, {"marker_only": True})
     case.lanes[2].idle(100.0)
-    # Lane 2 is dropped by the deskew window before line 1. Lane 1 is reset while its slice A
-    # chunk of line 1 is granted, between its bursts of lines 1 and 2.
+    # Lane 2 is dropped by the deskew window before merged line 1. Lane 1 is reset while its
+    # slice A chunk of line 1 of frame 2 is granted, between its bursts of lines 1 and 2.
     frame_start = START_NS + 2 * period * t_line + HEADER_NS
     case.plan_reset([1], frame_start + 1.85 * t_line, frame_start + 2.25 * t_line, 0.35 * t_line)
     regs = m.Registers(frame_lines=frame_lines)
@@ -1289,6 +1339,11 @@ def case_stalls(frame_lines=3):
     case.merge(m.FramePlan({0: 2, 1: 2, 2: None, 3: 2}, pad_from={1: (1, m.KIND_B)}), regs)
 
     case.power_up(frame_lines)
+    # A deeper store than the block's own still holds lane 2 once lane 0 has gone the block's
+    # drop depth ahead of it.
+    if m.drop_depth(DESC_ENTRIES) > m.drop_depth():
+        case.at(START_NS + (m.drop_depth() + 1.0) * t_line)
+        case.read("ERROR", 0, m.ERROR_SKEW)
     # The silent lane holds no frame, so it is disabled once frame 1 runs. Its skew drop
     # while no frame was in progress is not relied on for later frame starts.
     case.wait_expect(case.frame_index[1] + 1)
@@ -1330,11 +1385,14 @@ CASES = {
 
 
 def main():
-    global CORE_NS
+    global CORE_NS, DESC_ENTRIES
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--period-ns", type=float, default=CORE_NS,
                         help="core clock period that the cases are timed for")
+    parser.add_argument("--desc-entries", type=int, default=DESC_ENTRIES, choices=(8, 12),
+                        help="chunk slots in each lane's store: 8 in the block, 12 in the deep "
+                        "derivative")
     parser.add_argument("--full-frame", action="store_true",
                         help="write workload_full (720 lines) instead of the listed cases")
     parser.add_argument("names", nargs="*")
@@ -1342,9 +1400,12 @@ def main():
     options = []
     if args.period_ns != CORE_NS:
         options += ["--period-ns", str(args.period_ns)]
+    if args.desc_entries != DESC_ENTRIES:
+        options += ["--desc-entries", str(args.desc_entries)]
     if args.out != parser.get_default("out"):
         options += ["--out", args.out]
     CORE_NS = args.period_ns
+    DESC_ENTRIES = args.desc_entries
     pathlib.Path(args.out).mkdir(parents=True, exist_ok=True)
     if args.full_frame:
         print(case_workload(frame_lines=720, frames=1).write_file(args.out, options))
