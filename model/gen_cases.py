@@ -631,12 +631,41 @@ def case_lane_reset():
     case.plan_reset([2], lane_reset_at[0], lane_reset_at[0] + 600.0)
     case.plan_reset([1], lane_reset_at[1], lane_reset_at[1] + 400.0)
     case.plan_reset(range(4), core_reset_at, core_reset_at + 700.0)
+
+    # The deep store alone has frames 4 and 5, so the block's case is left as it was released.
+    # A core reset in slice A of line 0 of frame 4, on every lane at once, moves each ring one
+    # slot along. In frame 5 lane 0 misses its frame start and the other lanes send lines without
+    # slice B, so each of their slice A chunks after line 0 is allocated with the pad slice B of
+    # the line before, in a slot that held a slice B in frame 3. One line short of the drop depth
+    # they hold four such chunks, and lane 0 must still be kept.
+    deep = DESC_ENTRIES > m.DESC_ENTRIES
+    depth = m.drop_depth(DESC_ENTRIES)
+    if deep:
+        if frame_lines < depth:
+            raise ValueError("frame 5 does not reach the drop depth")
+        shift_at = 4 * period
+        shift_skew = [0.0, 0.1, 0.2, 0.15]
+        for lane in range(4):
+            case.send_frame(lane, 4, START_NS + (shift_at + shift_skew[lane]) * t_line, 1, spread(14))
+        missed_at = shift_at + 1.5
+        for lane in (1, 2, 3):
+            case.send_frame(lane, 5, START_NS + (missed_at + skew[lane]) * t_line, frame_lines,
+                            {"gap": 14, "no_b": True})
+        shift_reset_at = START_NS + (shift_at + 0.3) * t_line + HEADER_NS
+        case.plan_reset(range(4), shift_reset_at, shift_reset_at + 700.0)
+        last_start = START_NS + (missed_at + max(skew) + depth - 1) * t_line + HEADER_NS
+
     regs = m.Registers(frame_lines=frame_lines)
     case.merge(m.FramePlan({n: 0 for n in range(4)}, pad_from={2: (1, m.KIND_A)}), regs)
     case.merge(m.FramePlan({n: 1 for n in range(4)}, pad_from={1: (1, m.KIND_A)}), regs)
     case.merge(m.FramePlan({n: 2 for n in range(4)}, pad_from={n: (2, m.KIND_A) for n in range(4)}), regs)
     case.cut(1)
     case.merge(m.FramePlan({n: 3 for n in range(4)}), regs)
+    if deep:
+        case.merge(m.FramePlan({n: 4 for n in range(4)}, pad_from={n: (0, m.KIND_A) for n in range(4)}),
+                   regs)
+        case.cut(2)
+        case.merge(m.FramePlan({0: None, 1: 5, 2: 5, 3: 5}), regs)
 
     case.power_up(frame_lines)
     case.at(lane_reset_at[0])
@@ -657,10 +686,28 @@ def case_lane_reset():
     case.write("CTRL", 0x10F1)
     case.read("STATUS", 0, 0x1FF)
     case.pair("CTRL", 0xF1)
+
+    # ring shift and the missed frame start
+    if deep:
+        case.wait_expect(case.frame_index[4])
+        case.at(shift_reset_at)
+        case.announce_cut(2, CUT_CORE)
+        case.write("CTRL", 0x10F1)
+        case.write("CTRL", 0xF1)
+        # lanes 1 to 3 one line short of the drop depth, with lane 0 kept and no frame started
+        case.at(START_NS + (missed_at + max(skew) + depth - 2 + 0.35) * t_line + HEADER_NS)
+        case.read("ERROR", 0, m.ERROR_SKEW)
+        case.read("STATUS", 0x0E0, 0x1FF)
+
     case.wait_done()
-    case.at(timer_end_ns(START_NS + (3 * period + 0.5) * t_line, frame_lines) + 2000)
-    chunk_expectations(case)
-    case.watchdog(START_NS + (4 * period + 4) * t_line)
+    if deep:
+        case.at(timer_end_ns(last_start, frame_lines) + 2000)
+        chunk_expectations(case, extra=m.error_skew(0))
+        case.watchdog(last_start + (frame_lines + 6) * t_line)
+    else:
+        case.at(timer_end_ns(START_NS + (3 * period + 0.5) * t_line, frame_lines) + 2000)
+        chunk_expectations(case)
+        case.watchdog(START_NS + (4 * period + 4) * t_line)
     case.finish()
     return case
 
