@@ -19,10 +19,18 @@ set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 set die_x1 $die_width
 set die_y1 $die_height
-# Turned a quarter, each SRAM is as wide as its LEF outline is tall.
+# Turned a quarter, each SRAM is as wide as its LEF outline is tall. A block may keep its SRAMs
+# unturned, in more than two rows.
+if {![info exists sram_turned]} { set sram_turned 1 }
+if {![info exists sram_rows]} { set sram_rows 2 }
 set sram [[ord::get_db] findMaster $sram_master]
-set macro_width [expr {double([$sram getHeight]) / $dbu}]
-set macro_height [expr {double([$sram getWidth]) / $dbu}]
+if {$sram_turned} {
+    set macro_width [expr {double([$sram getHeight]) / $dbu}]
+    set macro_height [expr {double([$sram getWidth]) / $dbu}]
+} else {
+    set macro_width [expr {double([$sram getWidth]) / $dbu}]
+    set macro_height [expr {double([$sram getHeight]) / $dbu}]
+}
 set site_width [expr {double([[[[ord::get_db] findMaster $tap_master] getSite] getWidth]) / $dbu}]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
@@ -47,13 +55,17 @@ foreach inst [$block getInsts] {
     }
     dict set srams $lane $bank $inst
 }
-if {[dict size $srams] != 4 || [llength [concat {*}[dict values $srams]]] != 16} {
-    error "expected 8 SRAMs in u_store0..3 banks 0 and 1"
+set banks {}
+for {set bank 0} {$bank < $sram_rows} {incr bank} { lappend banks $bank }
+if {[dict size $srams] != 4 || [llength [concat {*}[dict values $srams]]] != 8 * $sram_rows} {
+    error "expected [expr {4 * $sram_rows}] SRAMs in u_store0..3 banks $banks"
 }
 
-# Columns sit under their lane's pins with five equal channels. Write sides face ch1 and ch3.
+# Columns sit under their lane's pins with five equal channels. Turned, write sides face ch1 and
+# ch3. Unturned, each row's write sides face the band or gap that the block settings name, and
+# every control end faces west.
 set channel [expr {($core_width - 4 * $macro_width) / 5.0}]
-set free_height [expr {$core_height - 2 * $macro_height}]
+set free_height [expr {$core_height - $sram_rows * $macro_height}]
 set north_band [expr {$north_band_share * $free_height}]
 set gap_band [expr {$gap_band_share * $free_height}]
 set row1_top [expr {$core_y1 - $north_band}]
@@ -62,24 +74,35 @@ set row1_y [expr {$row1_top - $macro_height}]
 # Both rows keep the phase of the met5 pitch, which is a multiple of the top-edge grid.
 set row_step [expr {round(($macro_height + $gap_band) / $met5_pitch) * $met5_pitch}]
 set row2_y [expr {$row1_y - $row_step}]
-set row_y [dict create 0 $row1_y 1 $row2_y]
+set row_y [dict create]
+foreach bank $banks {
+    dict set row_y $bank [expr {$row1_y - $bank * $row_step}]
+}
 
 set column_x {}
 foreach lane {0 1 2 3} {
     set x [expr {$core_x0 + $channel + $lane * ($macro_width + $channel)}]
     lappend column_x [expr {round($x / $site_width) * $site_width}]
-    set write_side [expr {$lane % 2 == 0 ? "east" : "west"}]
-    foreach bank {0 1} {
+    if {$sram_turned} {
+        set write_side [expr {$lane % 2 == 0 ? "east" : "west"}]
+        set control_side south
+        set orients {R90 R270 MXR90 MYR90}
+    } else {
+        set control_side west
+        set orients {R0 MX MY R180}
+    }
+    foreach bank $banks {
         set inst [dict get $srams $lane $bank]
+        if {!$sram_turned} { set write_side [lindex $sram_write_sides $bank] }
         set chosen ""
-        foreach orient {R90 R270 MXR90 MYR90} {
+        foreach orient $orients {
             $inst setOrient $orient
-            if {[side_of $inst {din0[0]}] eq $write_side && [side_of $inst clk0] eq "south"} {
+            if {[side_of $inst {din0[0]}] eq $write_side && [side_of $inst clk0] eq $control_side} {
                 set chosen $orient
                 break
             }
         }
-        if {$chosen eq ""} { error "no quarter turn of $sram_master puts its write side $write_side" }
+        if {$chosen eq ""} { error "no orientation of $sram_master puts its write side $write_side" }
         place_macro -macro_name [$inst getName] -location [list [lindex $column_x end] [dict get $row_y $bank]] \
             -orientation $chosen -exact
         $inst setPlacementStatus FIRM
@@ -93,7 +116,7 @@ foreach x $column_x {
 }
 lappend channel_edges $core_x1
 foreach {left right} $channel_edges {
-    foreach bank {0 1} {
+    foreach bank $banks {
         set bottom [dict get $row_y $bank]
         set top [expr {$bottom + $macro_height}]
         foreach {y0 y1} [list $bottom [expr {$bottom + $mouth_depth}] [expr {$top - $mouth_depth}] $top] {

@@ -8,13 +8,14 @@ source flow/setup.tcl
 
 # SPEED GRADE
 # HANDOFF_GRADE 100 or 86 picks the core period of the constraints and port timing. The Liberty
-# model, the abstract and the typical SPEF come from the 100 MHz session alone, since the model's
-# arcs and checks do not depend on the period, so one model is read with either grade's SDC.
+# model, the abstract and the typical SPEF come from the session of the layout's first grade alone,
+# HANDOFF_FIRST_GRADE (100 MHz where a layout has both), since the model's arcs and checks do not
+# depend on the period, so one model is read with either grade's SDC.
 set grade $::env(HANDOFF_GRADE)
 set grade_periods {100 10.0 86 11.574}
 if {![dict exists $grade_periods $grade]} { error "HANDOFF_GRADE is $grade, not 100 or 86" }
 set ::env(CORE_PERIOD_NS) [dict get $grade_periods $grade]
-set first_grade [expr {$grade eq "100"}]
+set first_grade [expr {$grade eq ([info exists ::env(HANDOFF_FIRST_GRADE)] ? $::env(HANDOFF_FIRST_GRADE) : "100")}]
 read_db $build/6_final.odb
 hook_design_settings
 set ::clock_tree_built 1

@@ -10,7 +10,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # MET5 PHASE
 # The met5 pairs land on the lowest vssd1 and vccd1 met4 bars of every turned SRAM. Both
-# rows sit a whole number of met5 pitches apart, so one offset serves all eight macros.
+# rows sit a whole number of met5 pitches apart, so one offset serves all eight macros. An
+# unturned SRAM's met4 bars run north and south, and every met5 pair crosses them.
+if {![info exists sram_turned]} { set sram_turned 1 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} {
         set sram_inst $inst
@@ -25,9 +27,13 @@ foreach shape [[$sram_inst findITerm vssd1] getGeometries] {
         set bar_bottom [list [$box yMin] [$box yMax]]
     }
 }
-if {$bar_bottom eq ""} { error "no horizontal met4 vssd1 bar on [$sram_inst getName]" }
-set bar_center [expr {([lindex $bar_bottom 0] + [lindex $bar_bottom 1]) / 2.0 / $dbu}]
-set met5_offset [expr {fmod($bar_center - $core_y0, $met5_pitch)}]
+if {!$sram_turned} {
+    set met5_offset [expr {$met5_pitch / 2}]
+} else {
+    if {$bar_bottom eq ""} { error "no horizontal met4 vssd1 bar on [$sram_inst getName]" }
+    set bar_center [expr {([lindex $bar_bottom 0] + [lindex $bar_bottom 1]) / 2.0 / $dbu}]
+    set met5_offset [expr {fmod($bar_center - $core_y0, $met5_pitch)}]
+}
 
 # CORE GRID
 define_pdn_grid -name core_grid -voltage_domains CORE -pins met5

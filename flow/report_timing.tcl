@@ -82,8 +82,9 @@ puts [lindex $summary end]
 set worst_slew 0.0
 set worst_pin ""
 set sram_pins [get_pins {*.u_macro/addr* *.u_macro/wmask*}]
-if {[llength $sram_pins] != 8 * 22} {
-    error "found [llength $sram_pins] SRAM address and mask pins, expected 176"
+set sram_count [llength [get_cells -quiet -filter "ref_name == $sram_master" *]]
+if {$sram_count == 0 || [llength $sram_pins] != $sram_count * 22} {
+    error "found [llength $sram_pins] SRAM address and mask pins, expected [expr {$sram_count * 22}] on $sram_count SRAMs"
 }
 foreach pin $sram_pins {
     set slew [get_property $pin slew_max]

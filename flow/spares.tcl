@@ -19,8 +19,9 @@ foreach inst [$block getInsts] {
     dict set column_box $lane [list [um [$box xMin]] [um [$box xMax]]]
     dict set row_box [expr {$bank + 1}] [list [um [$box yMin]] [um [$box yMax]]]
 }
-if {[dict size $column_box] != 4 || [dict size $row_box] != 2} {
-    error "spare islands need four SRAM columns in two rows"
+set last_row [dict size $row_box]
+if {[dict size $column_box] != 4 || $last_row < 2 || $last_row > 3} {
+    error "spare islands need four SRAM columns in two or three rows"
 }
 set core [$block getCoreArea]
 set core_left [um [$core xMin]]
@@ -36,8 +37,13 @@ foreach lane {0 1 2 3} {
     set west [expr {$x1 + $macro_halo}]
 }
 dict set channel_span 4 [list $west $core_right]
-set gap_y [expr {([lindex [dict get $row_box 2] 1] + [lindex [dict get $row_box 1] 0]) / 2}]
-set south_y [expr {($core_bottom + [lindex [dict get $row_box 2] 0] - $macro_halo) / 2}]
+# Gap n runs under row n.
+set gap_ys {}
+for {set row 1} {$row < $last_row} {incr row} {
+    dict set gap_ys $row [expr {([lindex [dict get $row_box [expr {$row + 1}]] 1] + [lindex [dict get $row_box $row] 0]) / 2}]
+}
+set gap_y [dict get $gap_ys 1]
+set south_y [expr {($core_bottom + [lindex [dict get $row_box $last_row] 0] - $macro_halo) / 2}]
 set north_y [expr {([lindex [dict get $row_box 1] 1] + $macro_halo + [um [$core yMax]]) / 2}]
 
 # ISLAND CENTRES
@@ -65,6 +71,10 @@ foreach island $spare_islands {
         dict set island_centre $island [list [middle [dict get $channel_span $channel]] [expr {$y0 + $share * ($y1 - $y0)}]]
     } elseif {[regexp {^ch(\d)gap$} $island -> channel]} {
         dict set island_centre $island [list [middle [dict get $channel_span $channel]] $gap_y]
+    } elseif {[regexp {^ch(\d)gap(\d)$} $island -> channel gap]} {
+        dict set island_centre $island [list [middle [dict get $channel_span $channel]] [dict get $gap_ys $gap]]
+    } elseif {[regexp {^gap(\d)c(\d)$} $island -> gap lane]} {
+        dict set island_centre $island [list [middle [dict get $column_box $lane]] [dict get $gap_ys $gap]]
     } elseif {[regexp {^ch(\d)(north|south)$} $island -> channel band]} {
         dict set island_centre $island [list [middle [dict get $channel_span $channel]] [set ${band}_y]]
     } elseif {[regexp {^north(\d)$} $island -> lane]} {

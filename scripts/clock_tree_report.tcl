@@ -15,9 +15,10 @@ set limits {
 set domains {func {core_clk lane0_clk lane1_clk lane2_clk lane3_clk hclk} shift {scan_clk}}
 
 # SRAM CLOCK PINS
+if {![info exists sram_pin_count]} { set sram_pin_count 16 }
 set sram_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $sram_master" *] -filter "name =~ clk*"]
-if {[llength $sram_pins] != 16} {
-    error "found [llength $sram_pins] SRAM clock pins, expected 16 (clk0 and clk1 of 8 macros)"
+if {[llength $sram_pins] != $sram_pin_count} {
+    error "found [llength $sram_pins] SRAM clock pins, expected $sram_pin_count (clk0 and clk1 of [expr {$sram_pin_count / 2}] macros)"
 }
 
 # PATCH LIST
@@ -162,8 +163,8 @@ dict for {mode clocks} $domains {
                 if {$earliest_late eq "" || $late < $earliest_late} { set earliest_late $late }
             }
             if {$unread > 5} { lappend faults "[expr {$unread - 5}] more sinks of $clock without a rising edge in $scene" }
-            if {$clock in {core_clk scan_clk} && $srams != 16} {
-                lappend faults "$clock reaches $srams of the 16 SRAM clock pins in $scene"
+            if {$clock in {core_clk scan_clk} && $srams != $sram_pin_count} {
+                lappend faults "$clock reaches $srams of the $sram_pin_count SRAM clock pins in $scene"
             }
             if {![llength $sinks] || $latest eq ""} {
                 lappend faults "$clock has no timed sink in $scene"
@@ -328,8 +329,20 @@ if {[info exists core_median]} {
     lappend faults "core_clk has no registers' median in $slow_corner to judge the SRAM clock pins by"
 }
 
-# Lane trees against release 1.6
+# Lane trees against release 1.6, or against a block's own goal
 foreach clock {lane0_clk lane1_clk lane2_clk lane3_clk} {
+    if {[info exists lane_goal]} {
+        if {![dict exists $slow_ends $clock]} {
+            lappend faults "$clock has no insertion or skew in $slow_corner to judge its goal by"
+            continue
+        }
+        lassign $lane_goal goal_skew goal_insertion
+        lassign [dict get $slow_ends $clock] -> -> insertion skew
+        judge [expr {[ps $insertion] <= [ps $goal_insertion] && [ps $skew] <= [ps $goal_skew]}] \
+            [format "%s insertion %.3f ns, skew %.3f ns in %s (goal at most %.2f and %.2f ns)" \
+                $clock $insertion $skew $slow_corner $goal_insertion $goal_skew] lanes
+        continue
+    }
     if {![info exists lane_baseline] || ![dict exists $lane_baseline $clock]} {
         lappend faults "the block settings give no release 1.6 figures for $clock in lane_baseline"
         continue
