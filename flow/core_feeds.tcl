@@ -29,6 +29,29 @@ proc clock_pin {gate} {
 }
 set ungated_registers [registers_below $core_net]
 
+# TREE LAG
+# A block that sets core_tree_lag_cell puts that cell in front of each tree cell below the register
+# tree's first rising net, so that the ungated registers come later by its delay while the taps on
+# that net do not.
+if {[info exists core_tree_lag_cell]} {
+    set root_net [[cell_pin [[lindex [lmap iterm [$core_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getInst] 1] getNet]
+    set lagged 0
+    foreach root_load [$root_net getITerms] {
+        if {![$root_load isInputSignal]} continue
+        set first_net [[cell_pin [$root_load getInst] 1] getNet]
+        foreach load [$first_net getITerms] {
+            if {![$load isInputSignal] || ![regexp {clkinv|clkbuf} [[[$load getInst] getMaster] getName]]} continue
+            set name tree_lag$lagged
+            insert_buffer -buffer_cell $core_tree_lag_cell -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+                -buffer_name $name -net_name ${name}_net
+            set_dont_touch [get_cells $name]
+            incr lagged
+        }
+    }
+    estimate_parasitics -placement
+    puts [format "Core tree: %d lag cells below the first level, ungated median %.3f ns" $lagged [median_arrival $ungated_registers]]
+}
+
 # LATENCY BENEATH THE GATES
 # A clock of its own on the gates' clock pins, with a slew like the tree's, gives the latency of each
 # gate and its tree at ss.
@@ -101,6 +124,10 @@ set tree_arrival [tree_arrivals]
 set taps_on_net {}
 set taps {}
 set index 0
+# A block that sets core_tap_input puts a small buffer of that name in front of each tap, so that
+# the register tree sees its small input, and the tap's trims, in place of the tap's own.
+set tap_inputs [info exists core_tap_input]
+if {$tap_inputs} { set tap_input_buffer [[ord::get_db] findMaster $core_tap_input] }
 # The group with the least time to spare chooses first: the registers' median, less its deepest
 # gate's latency and the earliest reach of any net.
 proc earliest_reach {x y} {
@@ -137,7 +164,20 @@ foreach group $groups {
     lassign $source net arrival pin_x pin_y distance
     dict incr taps_on_net [$net getName]
     set master [expr {$distance > $core_gate_long_tap ? $long_tap_buffer : $tap_buffer}]
+    if {$tap_inputs} {
+        set net [add_clock_cell $tap_input_buffer core_tap_input$index $net core_tap_input_net$index $pin_x $pin_y]
+    }
     set tap_net [add_clock_cell $master core_gate_tap$index $net core_gate_tap_net$index $pin_x $pin_y]
+    # A block that sets core_tap_repeat_length puts repeaters of the long tap's size along a tap wire
+    # longer than that, evenly, so that the gates' clock pins keep their slew.
+    if {[info exists core_tap_repeat_length] && $distance > $core_tap_repeat_length} {
+        set spans [expr {int(ceil($distance / $core_tap_repeat_length))}]
+        for {set step 1} {$step < $spans} {incr step} {
+            set share [expr {double($step) / $spans}]
+            set tap_net [add_clock_cell $long_tap_buffer core_tap_repeater${index}_$step $tap_net core_tap_repeater_net${index}_$step \
+                [expr {$pin_x + $share * ($x - $pin_x)}] [expr {$pin_y + $share * ($y - $pin_y)}]]
+        }
+    }
     set gates [lmap entry $group { lindex $entry 3 }]
     foreach gate $gates {
         move_pin [$gate findITerm CLK] $tap_net
@@ -242,6 +282,49 @@ dict for {gate pins} $feeds {
     }
 }
 puts "Core tree: $sized gates sized"
+
+# TRIM SIZES
+# A block that sets core_trim_sizing then swaps the last trim of each feed still off the median for
+# the delay cell or clock buffer that brings it nearest, in steps of 0.02 to 0.1 ns that the delay
+# cells alone lack. Taps go first, since each moves all its gates.
+if {[info exists core_trim_sizing] && $core_trim_sizing} {
+    set resized 0
+    foreach round {taps gates} {
+        estimate_parasitics -placement
+        set target [expr {[median_arrival $ungated_registers] - $core_gate_bias}]
+        set feed_list {}
+        if {$round eq "taps"} {
+            foreach {tap gates} $taps { lappend feed_list [get_full_name [get_pins $tap/A]] [list latest_gate $gates] }
+        } else {
+            dict for {gate pins} $feeds { lappend feed_list [get_full_name [clock_pin $gate]] [list mean_arrival $pins] }
+        }
+        foreach {name measure} $feed_list {
+            if {![dict exists $trims $name] || ![llength [dict get $trims $name]]} continue
+            set offset [expr {[{*}$measure] - $target}]
+            if {abs($offset) <= $core_fine_tolerance} continue
+            set trim [[ord::get_db_block] findInst [lindex [dict get $trims $name] end]]
+            set kept [$trim getMaster]
+            set best [list [expr {abs($offset)}] $kept]
+            $trim setDoNotTouch 0
+            foreach cell $core_trim_cells {
+                $trim swapMaster [[ord::get_db] findMaster $cell]
+                estimate_parasitics -placement
+                set trial [expr {abs([{*}$measure] - $target)}]
+                if {$trial < [lindex $best 0]} { set best [list $trial [$trim getMaster]] }
+            }
+            $trim swapMaster [lindex $best 1]
+            $trim setDoNotTouch 1
+            if {[lindex $best 1] ne $kept} {
+                incr resized
+                puts [format "Core tree: trim %s of %s %+.3f ns, takes %s, %.3f ns off" [$trim getName] $name $offset \
+                    [[lindex $best 1] getName] [lindex $best 0]]
+            }
+        }
+    }
+    puts "Core tree: $resized trims resized"
+    legalize
+}
+
 
 # GATE LIST
 estimate_parasitics -placement

@@ -440,6 +440,7 @@ proc size_branch {index pin_name gate_pin} {
 set sram_delays {}
 set sram_settled {}
 set sram_retapped {}
+set sram_pad_cells {}
 for {set pass 0} {$pass < $sram_trim_passes} {incr pass} {
     estimate_parasitics -placement
     set changed 0
@@ -457,12 +458,20 @@ for {set pass 0} {$pass < $sram_trim_passes} {incr pass} {
         if {$offset > $sram_clock_tolerance && [llength $delays]} {
             set offset [size_branch $index $pin_name $gate_pin]
             if {$offset > 2 * $sram_clock_tolerance} {
+                set removed [[[$block findInst [lindex $delays end]] getMaster] getName]
                 $gate setDoNotTouch 0
                 undo_buffer [lindex $delays end]
                 $gate setDoNotTouch 1
                 dict set sram_delays $index [lrange $delays 0 end-1]
                 set offset [size_branch $index $pin_name $gate_pin]
-                dict set sram_settled $index 1
+                # A block that sets sram_repad pads a pin still early again with the cells smaller than
+                # the one taken out, and settles it only when none is left.
+                set smaller [lrange $core_trim_cells [expr {[lsearch -exact $core_trim_cells $removed] + 1}] end]
+                if {[info exists sram_repad] && $sram_repad && $offset < -$sram_clock_tolerance && [llength $smaller]} {
+                    dict set sram_pad_cells $index $smaller
+                } else {
+                    dict set sram_settled $index 1
+                }
                 puts [format "SRAM clock: %s, delay cell taken out, %+.3f ns" $pin_name $offset]
             }
             incr changed
@@ -474,10 +483,11 @@ for {set pass 0} {$pass < $sram_trim_passes} {incr pass} {
             # Still early: the largest delay cell at the gate's clock pin that does not overshoot, or
             # else the smallest, whose overshoot the next pass takes back by faster drivers.
             $gate setDoNotTouch 0
-            set buffer [pad_input [get_pins $gate_pin] $core_trim_cells [expr {-$offset}] [list sram_offset $pin_name] sram_clock_delay]
+            set pad_cells [expr {[dict exists $sram_pad_cells $index] ? [dict get $sram_pad_cells $index] : $core_trim_cells}]
+            set buffer [pad_input [get_pins $gate_pin] $pad_cells [expr {-$offset}] [list sram_offset $pin_name] sram_clock_delay]
             if {$buffer eq ""} {
                 set buffer sram_clock_delay$trim_index
-                set_dont_touch [insert_buffer -buffer_cell [lindex $core_trim_cells end] -load_pins [get_pins $gate_pin] \
+                set_dont_touch [insert_buffer -buffer_cell [lindex $pad_cells end] -load_pins [get_pins $gate_pin] \
                     -buffer_name $buffer -net_name ${buffer}_net]
                 set buffer [get_name [get_cells $buffer*]]
                 incr trim_index
