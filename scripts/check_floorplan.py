@@ -15,6 +15,8 @@ MIN_CHANNEL_UM = 100.0
 # In the square slot the five channels share 473.6 um, 94.7 um each.
 MIN_SLOT_CHANNEL_UM = 90.0
 TURNED = {"W", "E", "FW", "FE"}
+SIDE_LETTER = {"south": "S", "north": "N", "west": "W", "east": "E"}
+SIDE_NAME = {letter: side for side, letter in SIDE_LETTER.items()}
 MIRROR_PAIRS = {("W", "FW"), ("FW", "W"), ("E", "FE"), ("FE", "E")}
 SRAM_NAME = re.compile(r"^u_store(\d)\.u_bank(\d)\.u_macro$")
 LANE_PORTS = ["lane{n}_clk", "lane{n}_data", "lane{n}_ctrl", "lane{n}_valid"]
@@ -280,9 +282,10 @@ def in_order(pins, ports):
     return sorted((pin for pin in pins if port_of(pin) in ports), key=key)
 
 
-def north_pins(label, design, boxes):
+def north_pins(label, design, columns, each_pin=False):
     """Pins of the 1.6:1 layout: lanes, merged output and AHB-Lite west to east on the north edge, each
-    lane over its column and each interface in release 1.4's order, and core and test pins south."""
+    lane over its column and each interface in release 1.4's order, and core and test pins south.
+    Columns are the SRAM outlines of bank 0 by lane, or empty while any SRAM is missing."""
     problems = []
     die = design["die"]
     groups = [[p.format(n=lane) for p in LANE_PORTS] for lane in range(4)] + [OUTPUT_PORTS, AHB_PORTS]
@@ -308,10 +311,15 @@ def north_pins(label, design, boxes):
         if span[1] >= next_span[0]:
             problems.append(f"{label}: north pins of {title} are not all west of {next_title}")
     for lane in range(4):
-        if spans[lane] and len(boxes) == 8:
-            column = boxes[(lane, 0)]
+        if spans[lane] and columns:
+            column = columns[lane]
             if spans[lane][1] < column[0] or spans[lane][0] > column[2]:
                 problems.append(f"{label}: lane {lane} pins are not over column {lane}")
+            if not each_pin:
+                continue
+            for pin in in_order(design["pins"], groups[lane]):
+                if not column[0] <= design["pins"][pin][1] <= column[2]:
+                    problems.append(f"{label}: {pin} is not over column {lane}")
     for pin, (layer, x, y) in design["pins"].items():
         if port_of(pin) in SOUTH_PORTS and abs(y - die[1]) > 2.0:
             problems.append(f"{label}: {pin} is not on the south edge")
@@ -385,20 +393,73 @@ def slot_regions(label, design, sizes, core, bands, channels, members):
                     problems.append(f"{label}: region {name} reaches into channel ch{index}")
         if name == "register_file" and not (ahb and x0 < max(ahb) and min(ahb) < x1):
             problems.append(f"{label}: region {name} is not under the AHB-Lite pins")
-        if not members:
+        if members:
+            problems.extend(region_members(label, design, sizes, name, boxes, registers))
+    return problems
+
+
+def deep_regions(label, design, sizes, settings, core, columns, rows, members):
+    """Regions of the deep-store derivative: each lane band at the north core edge over its own column
+    and half of each channel beside it, the framer's output registers at the top of channel 4, each
+    column's capture strips along the read sides in the north band and in gap 2, and the register file's
+    core side in the middle of gap 1 under column 2."""
+    problems = []
+    halo = float(settings["macro_halo"])
+    site = design["rows"][0][4] / design["scale"]
+    channel = (core[2] - core[0] - sum(x1 - x0 for x0, x1 in columns)) / 5
+    row1_top = rows[0][1]
+    gap2_middle = (rows[1][0] + rows[2][1]) / 2
+    inset, strip = float(settings["capture_strip_inset"]), float(settings["capture_strip_height"])
+    wanted = {}
+    for lane, (x0, x1) in enumerate(columns):
+        wanted[f"lane{lane}_band"] = ((x0 - channel / 2, core[3] - float(settings["lane_band_height"]), x1 + channel / 2, core[3]),
+                                      f"the band over column {lane}", rf"^u_lane{lane}_rx\.")
+    x0 = columns[3][1] + halo
+    wanted["framer_output"] = ((x0, row1_top - halo - float(settings["framer_region_height"]),
+                                min(x0 + float(settings["framer_region_width"]), core[2]), row1_top - halo),
+                               "the top of channel 4", rf"^u_framer\.{FRAMER_OUTPUT}")
+    for lane, (x0, x1) in enumerate(columns):
+        for word, (y0, y1) in enumerate([(row1_top + halo, row1_top + halo + strip),
+                                         (gap2_middle - strip / 2, gap2_middle + strip / 2)]):
+            bits = "|".join(str(bit) for bit in range(32 * word, 32 * word + 32))
+            place = "the north band" if word == 0 else "gap 2"
+            wanted[f"capture{word}_lane{lane}"] = ((x0 + inset, y0, x1 - inset, y1), f"the read side of column {lane} in {place}",
+                                                   rf"^u_store{lane}\.capture_q\\?\[({bits})\\?\]")
+    clearance = float(settings["register_file_clearance"])
+    wanted["register_file"] = ((columns[2][0], rows[1][1] + halo + clearance, columns[2][1], rows[0][0] - halo - clearance),
+                               "the middle of gap 1 under column 2", r"^u_regs\.u_file\.")
+    # The bands' east and west edges may fall on either side of a channel's middle by up to a site,
+    # since the columns stand on whole sites and the channels do not.
+    for name, (box, where, registers) in wanted.items():
+        boxes = design["regions"].get(name)
+        if not boxes:
+            problems.append(f"{label}: region {name} is missing")
             continue
-        held = [(register, component) for register, component in design["components"].items()
-                if REGISTER.match(component["master"]) and re.match(registers, register)]
-        if not held:
-            problems.append(f"{label}: no register for region {name} matches {registers}")
-        for register, component in held:
-            if component["region"] != name:
-                problems.append(f"{label}: {register} is not in region {name}")
-            elif component["x"] is not None:
-                width, height = sizes[component["master"]]
-                box = (component["x"], component["y"], component["x"] + width, component["y"] + height)
-                if not any(inside(box, outer) for outer in boxes):
-                    problems.append(f"{label}: {register} lies outside region {name}")
+        found = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+        if len(boxes) > 1 or any(abs(a - b) > site for a, b in zip(found, box)):
+            problems.append(f"{label}: region {name} is not at {where} (x {found[0]:.2f} to {found[2]:.2f}, "
+                            f"y {found[1]:.2f} to {found[3]:.2f} um, wanted x {box[0]:.2f} to {box[2]:.2f}, "
+                            f"y {box[1]:.2f} to {box[3]:.2f} um)")
+        if members:
+            problems.extend(region_members(label, design, sizes, name, boxes, registers))
+    return problems
+
+
+def region_members(label, design, sizes, name, boxes, registers):
+    """Registers whose names match a region's pattern, each in the region and inside its boxes."""
+    problems = []
+    held = [(register, component) for register, component in design["components"].items()
+            if REGISTER.match(component["master"]) and re.match(registers, register)]
+    if not held:
+        problems.append(f"{label}: no register for region {name} matches {registers}")
+    for register, component in held:
+        if component["region"] != name:
+            problems.append(f"{label}: {register} is not in region {name}")
+        elif component["x"] is not None:
+            width, height = sizes[component["master"]]
+            box = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+            if not any(inside(box, outer) for outer in boxes):
+                problems.append(f"{label}: {register} lies outside region {name}")
     return problems
 
 
@@ -411,6 +472,22 @@ def check(settings, floorplan, placed, sizes, lef_pins, outputs, listed=None):
     # Only the layout in the square slot has pins on its west and east edges, and it has rules of its own.
     slot = "side_pin_layer" in settings
     min_channel = MIN_SLOT_CHANNEL_UM if slot else MIN_CHANNEL_UM
+    # The deep-store derivative keeps twelve SRAMs unturned in three rows, and each row's write sides
+    # face the band or gap that its settings name.
+    deep = settings.get("sram_rows") == "3"
+    rows = 3 if deep else 2
+    write_sides = settings.get("sram_write_sides", "").split()
+    if deep:
+        missing = [name for name in ("sram_turned", "sram_write_sides", "lane_band_height", "capture_strip_inset",
+                                     "capture_strip_height", "framer_region_width", "framer_region_height",
+                                     "register_file_clearance")
+                   if name not in settings]
+        if missing:
+            raise Failure(f"settings of the three SRAM rows missing: {', '.join(missing)}")
+    if deep and settings.get("sram_turned") != "0":
+        problems.append("settings: the three SRAM rows are turned a quarter")
+    if deep and (len(write_sides) != rows or not set(write_sides) <= {"south", "north"}):
+        problems.append(f"settings: sram_write_sides {write_sides} does not give south or north for each of the {rows} rows")
 
     # ROUTING LAYERS
     if settings["signal_layers"] != "met1-met4":
@@ -460,8 +537,10 @@ def check(settings, floorplan, placed, sizes, lef_pins, outputs, listed=None):
                 problems.append(f"{label}: SRAM {name} is not u_store<n>.u_bank<b>.u_macro")
                 continue
             srams[(int(match.group(1)), int(match.group(2)))] = (name, component)
-        if sorted(srams) != [(lane, bank) for lane in range(4) for bank in range(2)]:
-            problems.append(f"{label}: expected the 8 SRAMs of u_store0..3 banks 0 and 1, found {sorted(srams)}")
+        expected = [(lane, bank) for lane in range(4) for bank in range(rows)]
+        if sorted(srams) != expected:
+            banks = ", ".join(str(bank) for bank in range(rows - 1)) + f" and {rows - 1}"
+            problems.append(f"{label}: expected the {len(expected)} SRAMs of u_store0..3 banks {banks}, found {sorted(srams)}")
             continue
         boxes = {}
         for key, (name, component) in srams.items():
@@ -475,15 +554,23 @@ def check(settings, floorplan, placed, sizes, lef_pins, outputs, listed=None):
             for value in (component["x"], component["y"]):
                 if abs(value * 200 - round(value * 200)) > 1e-6:
                     problems.append(f"{label}: {name} is off the 0.005 um manufacturing grid")
-            if component["orient"] not in TURNED:
+            if not deep and component["orient"] not in TURNED:
                 problems.append(f"{label}: {name} is {component['orient']}, not turned a quarter")
                 continue
+            if deep and component["orient"] in TURNED:
+                problems.append(f"{label}: {name} is {component['orient']}, turned a quarter")
+                continue
             write_side = pin_side(component, sizes, lef_pins[(sram_master, "din0[0]")])
-            wanted = "E" if key[0] % 2 == 0 else "W"
+            if deep:
+                wanted = SIDE_LETTER.get(write_sides[key[1]], "?") if key[1] < len(write_sides) else "?"
+                control = "W"
+            else:
+                wanted = "E" if key[0] % 2 == 0 else "W"
+                control = "S"
             if write_side != wanted:
                 problems.append(f"{label}: {name} has its write side {write_side}, wanted {wanted}")
-            if pin_side(component, sizes, lef_pins[(sram_master, "clk0")]) != "S":
-                problems.append(f"{label}: {name} has its write controls off the south edge")
+            if pin_side(component, sizes, lef_pins[(sram_master, "clk0")]) != control:
+                problems.append(f"{label}: {name} has its write controls off the {SIDE_NAME[control]} edge")
             top = box[3]
             phase = top % float(settings["sram_top_pitch"])
             if not 0.8 - 1e-6 <= phase <= 1.5 + 1e-6:
@@ -493,20 +580,26 @@ def check(settings, floorplan, placed, sizes, lef_pins, outputs, listed=None):
             for second in keys[index + 1:]:
                 if overlaps(boxes[first], boxes[second]):
                     problems.append(f"{label}: SRAMs {first} and {second} overlap")
-        if len(boxes) == 8:
+        complete = len(boxes) == len(expected)
+        if complete:
             for lane in range(4):
-                if srams[(lane, 0)][1]["orient"] != srams[(lane, 1)][1]["orient"]:
-                    problems.append(f"{label}: column {lane} banks differ in orientation")
-                if boxes[(lane, 0)][1] <= boxes[(lane, 1)][1]:
-                    problems.append(f"{label}: column {lane} bank 0 is not north of bank 1")
-                if abs(boxes[(lane, 0)][0] - boxes[(lane, 1)][0]) > 1e-6:
+                for bank in range(rows - 1):
+                    if not deep and srams[(lane, bank)][1]["orient"] != srams[(lane, bank + 1)][1]["orient"]:
+                        problems.append(f"{label}: column {lane} banks differ in orientation")
+                    if boxes[(lane, bank)][1] <= boxes[(lane, bank + 1)][1]:
+                        problems.append(f"{label}: column {lane} bank {bank} is not north of bank {bank + 1}")
+                if any(abs(boxes[(lane, 0)][0] - boxes[(lane, bank)][0]) > 1e-6 for bank in range(1, rows)):
                     problems.append(f"{label}: column {lane} banks are not aligned")
             for lane in range(3):
                 pair = (srams[(lane, 0)][1]["orient"], srams[(lane + 1, 0)][1]["orient"])
-                if pair not in MIRROR_PAIRS:
+                if not deep and pair not in MIRROR_PAIRS:
                     problems.append(f"{label}: columns {lane} and {lane + 1} are not mirrored ({pair})")
                 if boxes[(lane, 0)][0] >= boxes[(lane + 1, 0)][0]:
                     problems.append(f"{label}: column {lane} is not west of column {lane + 1}")
+            if deep:
+                for bank in range(rows):
+                    if any(abs(boxes[(lane, bank)][1] - boxes[(0, bank)][1]) > 1e-6 for lane in range(1, 4)):
+                        problems.append(f"{label}: row {bank + 1} is not aligned across the columns")
 
             # CHANNELS
             edges = [core[0]] + [v for lane in range(4) for v in (boxes[(lane, 0)][0], boxes[(lane, 0)][2])] + [core[2]]
@@ -515,7 +608,7 @@ def check(settings, floorplan, placed, sizes, lef_pins, outputs, listed=None):
                 if width < min_channel:
                     problems.append(f"{label}: channel ch{index} is {width:.1f} um wide, under {min_channel}")
             for index in range(5):
-                for bank in range(2):
+                for bank in range(rows):
                     bottom = boxes[(0, bank)][1]
                     top = boxes[(0, bank)][3]
                     left, right = edges[2 * index], edges[2 * index + 1]
@@ -571,10 +664,11 @@ def check(settings, floorplan, placed, sizes, lef_pins, outputs, listed=None):
             problems.append(f"{label}: no bands without the 8 placed SRAMs")
 
         # PINS
+        columns = [boxes[(lane, 0)] for lane in range(4)] if complete else []
         if slot:
             problems.extend(slot_pins(label, design, settings, bands))
         else:
-            problems.extend(north_pins(label, design, boxes))
+            problems.extend(north_pins(label, design, columns, each_pin=deep))
         known = set(SOUTH_PORTS + OUTPUT_PORTS + AHB_PORTS + [p.format(n=n) for p in LANE_PORTS for n in range(4)])
         for pin in design["pins"]:
             if re.sub(r"\[\d+\]$", "", pin) not in known:
@@ -582,9 +676,18 @@ def check(settings, floorplan, placed, sizes, lef_pins, outputs, listed=None):
 
         # REGIONS
         # Region boxes hold in both DEFs, and their registers in the last one given.
+        members = design is (placed or floorplan)
         if slot and bands:
-            members = design is (placed or floorplan)
             problems.extend(slot_regions(label, design, sizes, outline_core, bands, channels, members))
+        if deep and complete:
+            margin_x, margin_y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
+            outline_core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+            spans = [(min(boxes[(lane, bank)][1] for lane in range(4)), max(boxes[(lane, bank)][3] for lane in range(4)))
+                     for bank in range(rows)]
+            problems.extend(deep_regions(label, design, sizes, settings, outline_core,
+                                         [(box[0], box[2]) for box in columns], spans, members))
+        elif deep:
+            problems.append(f"{label}: no regions checked without the 12 placed SRAMs")
 
         # LAYERS
         allowed = {"met1", "met2", "met3", "met4"}
