@@ -15,9 +15,17 @@ BUILD := build/$(BLOCK)
 endif
 export FLOW_BUILD := $(BUILD)
 SETTINGS := flow/settings.tcl $(BLOCK_FILES)
-ifeq ($(origin RTL_FILES),undefined)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# The deep-store derivative builds twelve descriptor entries through a define of its own design
+# description, which synthesis and the equivalence reference read as RTL_DEFINES.
+ifeq ($(BLOCK),vitebsk_csm_deep)
+DESIGN_FILE := design_deep.json
+else
+DESIGN_FILE := design.json
 endif
+ifeq ($(origin RTL_FILES),undefined)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null)
+endif
+export RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines") or []))' 2>/dev/null)
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -64,7 +72,7 @@ $(SRAM_LEF): scripts/sram_lef.py
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(wildcard design.json) tools/synth.tcl $(SETTINGS) $(CONSTRAINTS) $(SRAM_LIB)
+$(NETLIST): $(RTL_FILES) $(wildcard $(DESIGN_FILE)) tools/synth.tcl $(SETTINGS) $(CONSTRAINTS) $(SRAM_LIB)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call synthesize,$(@D),constraints/func.sdc,$(SRAM_LIB),$(RTL_FILES))
@@ -209,7 +217,7 @@ check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def $(PATCH_LIST)
 	python3 scripts/check_floorplan.py flow/settings.tcl $(BUILD)/2_floorplan.def $(BUILD)/3_place.def \
 		$(if $(PATCH_LIST),--patch-list $(PATCH_LIST))
 
-# $(1) bad DEF of the square slot, $(2) floorplan DEF beside it or nothing, $(3) expected message (extended grep)
+# $(1) bad DEF of a derivative, $(2) floorplan DEF beside it or nothing, $(3) expected message (extended grep)
 define floorplan_case
 python3 scripts/check_floorplan.py flow/settings.tcl $(2) $(CHECKS)/floorplan_case/$(1).def > $(CHECKS)/floorplan_case/$(1).out; \
 	status=$$?; cat $(CHECKS)/floorplan_case/$(1).out; \
@@ -217,8 +225,8 @@ python3 scripts/check_floorplan.py flow/settings.tcl $(2) $(CHECKS)/floorplan_ca
 		|| { echo "the bad floorplan $(1).def was not rejected as expected"; exit 1; }
 endef
 
-# The deliberately bad floorplan must fail with violations, not with an unreadable input. In the
-# square slot, bad copies of its own floorplan and placement must fail, one for each family of its rules.
+# The deliberately bad floorplan must fail with violations, not with an unreadable input. In each
+# derivative, bad copies of its own floorplan and placement must fail, one for each family of its rules.
 ifeq ($(BLOCK),vitebsk_csm)
 check-floorplan-case:
 	mkdir -p $(BUILD)
@@ -229,6 +237,35 @@ check-floorplan-case:
 		&& grep -q "is a plain flop" $(BUILD)/floorplan_case.out \
 		&& grep -q "is not the outline" $(BUILD)/floorplan_case.out \
 		|| { echo "the bad floorplan case was not rejected as expected"; exit 1; }
+else ifeq ($(BLOCK),vitebsk_csm_deep)
+check-floorplan-case: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def tests/cases/floorplan_deep_bad.py tests/cases/floorplan_sq_bad.py \
+		scripts/check_floorplan.py $(SETTINGS)
+	rm -rf $(CHECKS)/floorplan_case && mkdir -p $(CHECKS)/floorplan_case
+	python3 tests/cases/floorplan_deep_bad.py $(BUILD)/2_floorplan.def $(BUILD)/3_place.def $(CHECKS)/floorplan_case
+	$(call floorplan_case,die,,^floorplan: die [0-9.]+ x [0-9.]+ um is not the outline)
+	$(call floorplan_case,mirror,,^floorplan: u_store1\.u_bank1\.u_macro has its write side S. wanted N)
+	$(call floorplan_case,turned,,^floorplan: u_store2\.u_bank1\.u_macro is W. turned a quarter)
+	$(call floorplan_case,bank_order,,^floorplan: column 2 bank 0 is not north of bank 1)
+	grep -q "^floorplan: row 1 is not aligned across the columns" $(CHECKS)/floorplan_case/bank_order.out \
+		|| { echo "the bad floorplan bank_order.def was not rejected as expected"; exit 1; }
+	$(call floorplan_case,channel,,^floorplan: channel ch1 is [0-9.]+ um wide. under 100)
+	$(call floorplan_case,grid,,^floorplan: u_store0\.u_bank2\.u_macro top edge [0-9.]+ um is 0\.100 um above the 6\.9 um grid)
+	$(call floorplan_case,off_column,,^floorplan: lane1_valid is not over column 1)
+	$(call floorplan_case,order,,^floorplan: north pin lane1_data\[4\] is not west of lane1_data\[5\])
+	$(call floorplan_case,edge,,^floorplan: scan_en is not on the south edge)
+	grep -q "^floorplan: hready is not on the north edge" $(CHECKS)/floorplan_case/edge.out \
+		|| { echo "the bad floorplan edge.def was not rejected as expected"; exit 1; }
+	$(call floorplan_case,missing,,^floorplan: region framer_output is missing)
+	$(call floorplan_case,regions,,^floorplan: region lane2_band is not at the band over column 2)
+	grep -q "^floorplan: region framer_output is not at the top of channel 4" $(CHECKS)/floorplan_case/regions.out \
+		&& grep -q "^floorplan: region capture1_lane3 is not at the read side of column 3 in gap 2" $(CHECKS)/floorplan_case/regions.out \
+		|| { echo "the bad floorplan regions.def was not rejected as expected"; exit 1; }
+	$(call floorplan_case,registers,$(BUILD)/2_floorplan.def,^placement: u_lane2_rx\.[^ ]+ lies outside region lane2_band)
+	grep -Eq "^placement: u_lane1_rx\.[^ ]+ is not in region lane1_band" $(CHECKS)/floorplan_case/registers.out \
+		&& grep -Eq "^placement: u_store3\.capture_q[^ ]+ lies outside region capture[01]_lane3" $(CHECKS)/floorplan_case/registers.out \
+		|| { echo "the bad placement registers.def was not rejected as expected"; exit 1; }
+	$(call floorplan_case,halo,$(BUILD)/2_floorplan.def,^placement: [^ ]+ lies in an SRAM halo)
+	$(call floorplan_case,plain_flop,$(BUILD)/2_floorplan.def,^placement: [^ ]+ is a plain flop)
 else
 check-floorplan-case: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def tests/cases/floorplan_sq_bad.py scripts/check_floorplan.py $(SETTINGS)
 	rm -rf $(CHECKS)/floorplan_case && mkdir -p $(CHECKS)/floorplan_case
@@ -295,6 +332,7 @@ sources: design-grade
 	signoff run signoff/$(DESIGN).toml --only $(SOURCE_CHECKS) --out build/sources
 	signoff run signoff/$(DESIGN)_100.toml --only $(GRADE_CHECKS) --out build/sources_100
 	signoff run signoff/$(DESIGN)_sq.toml --only lock,design --out build/sources_sq
+	signoff run signoff/$(DESIGN)_deep.toml --only $(GRADE_CHECKS) --out build/sources_deep
 
 design-grade: design.json design_100.json scripts/design_grade.py
 	python3 scripts/design_grade.py --check design.json design_100.json
@@ -319,6 +357,7 @@ endif
 # cases, and sign-off's early checks on its placed DEF.
 ci: sources check-floorplan-case ci-flow equiv early
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_sq check-floorplan-case ci-flow equiv early
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_deep check-floorplan-case ci-flow equiv early
 
 # HAND-OFF VIEWS
 # The routed database and its DEF, GDS, netlist and abstract LEF, the constraints of both modes, a
@@ -333,6 +372,8 @@ HANDOFF_CLOCKS ?= $(HANDOFF_CHECKS)/clock_tree.rpt
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ifeq ($(BLOCK),vitebsk_csm)
 HANDOFF_GRADES := 100 86
+else ifeq ($(BLOCK),vitebsk_csm_deep)
+HANDOFF_GRADES := 86
 else
 HANDOFF_GRADES := 100
 endif
@@ -346,7 +387,7 @@ handoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_timing.rpt flow/handoff.tcl
 	-$(MAKE) --no-print-directory gray-report clock-report CHECKS=$(HANDOFF_CHECKS)
 	for grade in $(HANDOFF_GRADES); do \
 		for corner in slow typical fast; do \
-			HANDOFF_GRADE=$$grade HANDOFF_CORNER=$$corner \
+			HANDOFF_GRADE=$$grade HANDOFF_FIRST_GRADE=$(firstword $(HANDOFF_GRADES)) HANDOFF_CORNER=$$corner \
 				$(call run_layout,flow/handoff.tcl,$(BUILD)/logs/handoff_$${corner}_$$grade.log); \
 		done; \
 	done
@@ -397,12 +438,15 @@ read-back: scripts/read_back.tcl tests/cases/handoff_top.v tests/cases/handoff_t
 # run also renews runs/signoff.csv.
 signoff: layout
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_sq layout
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_deep layout
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(if $(RECORD),--record) || status=1; \
 	signoff run signoff/$(DESIGN)_100.toml $(if $(RECORD),--record) || status=1; \
 	signoff run signoff/$(DESIGN)_sq.toml $(if $(RECORD),--record) || status=1; \
+	signoff run signoff/$(DESIGN)_deep.toml $(if $(RECORD),--record) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_sq checks || status=1; \
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_deep checks || status=1; \
 	exit $$status
 
 clean-flow:
