@@ -209,6 +209,11 @@ implementation plan, Memories).
 The deskew rules of Line order and deskew apply with W = 4 lines. A lane held
 back by exactly 4 line times is never dropped. When a compared lane's depth
 reaches 6, every compared lane whose depth is 6 or more below it is dropped.
+A lane that keeps sending while it is late by between about 4.67 and 5.0
+line times, with its lines spread over the line time, never lets the depth
+difference reach 6, and the on-time lanes' stores fill first, so the
+full-store rule drops on-time lanes and can keep the late one. The block
+has the same band between about 2.67 and 3.0 line times.
 
 No register field depends on the entry count, because no field holds a depth,
 a slot count or a store address. The following items do.
