@@ -30,7 +30,11 @@ the core clock trees with margin carries the six items of its own review
 (DR-58 to DR-63), and was read by a reader who had no part in it, against
 the specification, the limits and release 1.6's run records, after the
 tree-stage trials and before the layouts that were signed off, which added
-DR-64 to DR-73. Every fix
+DR-64 to DR-73. The plan's section on the deep-store derivative carries the
+five items of its own review (DR-74 to DR-78, its R22 to R26), and was read
+by a reader who had no part in it, against the requirements and the
+specification, after the RTL change and the first trial placements and
+before the first routed layout, which added DR-79 to DR-88. Every fix
 below is now in the Vitebsk-CSM implementation plan, the Vitebsk-CSM interface
 specification, the Vitebsk-CSM integration notes or, for DR-28, the RTL's
 assertions.
@@ -864,3 +868,173 @@ are the top-level bench's, and all of them pass.
      - Each lane is judged against release 1.6's routed figures in the clock
        report. The lanes that routing moves over them stay open.
      - The clock report's lane goals
+   * - DR-74
+     - Twelve macros depart from the memory count (R22)
+     - The specification gives each lane two 512x32 SRAMs, eight macros in
+       all. At 12 entries a lane needs 12 x 120 + 32 = 1,472 words against
+       1,024 in two banks.
+     - serious
+     - The interface specification's section on the deep-store derivative
+       names three SRAMs a lane, twelve macros, W = 4 lines and the drop
+       threshold of 6 as a departure, before the derivative's RTL. The
+       1.6:1 block and the square derivative keep eight macros.
+     - The specification's section, and the derivative's sign-off on its
+       own design description (run signoff-11)
+   * - DR-75
+     - The 1.6:1 limits carry the 1.6:1 die goal (R23)
+     - The 1.6:1 limits cap the die at 5,608,200 um², and the derivative's
+       die is about 8.2 mm², so every full sign-off of it would fail. A
+       reader also asked that the derivative's die join its limits at RTL
+       freeze, as the 1.6:1 die did.
+     - serious
+     - The derivative's limits are the 86.4 MHz limits without the die goal.
+       Its die is derived from its netlist at freeze by the 46% rule,
+       3,623.42 x 2,273.92 um, and stands in its configuration as a goal of
+       at most 8,239,400 um², written beside its derivation.
+     - The die goal in every sign-off of the derivative (run signoff-11)
+   * - DR-76
+     - New cases overrun the bench's twelve runs (R24)
+     - The design description already lists twelve runs, the most the bench
+       allows. At 12 entries the old ``deskew`` lead of 3.5 lines is kept,
+       not dropped, and ``backpressure`` never fills 12 slots.
+     - serious
+     - The derivative's cases keep the twelve names in a directory of their
+       own. ``deskew`` keeps a lane 4 line times late and drops one 5.5 late,
+       and ``backpressure`` holds the output about 7.5 line times in an
+       8-line frame, so that every store fills its 12 slots. Five of the
+       twelve cases fail on the 8-entry build.
+     - The derivative's bench, coverage and mutants (run signoff-11)
+   * - DR-77
+     - Skew goal and the reused tree aim disagree (R25)
+     - The report's skew is 0.1 L + 0.95 (L - E). With release 1.7's aim of
+       0.12 ns of real spread and 0.07 ns moved by routing, 3.30 ns of
+       insertion gives 0.511 ns, over the 0.50 ns goal.
+     - moderate
+     - The derivative's tree stage aims its gates at the median with the
+       finer steps of DR-84, toward 0.10 ns of real spread.
+     - The clock report's skew goal on the routed derivative (run
+       signoff-11)
+   * - DR-78
+     - The 8-entry check named the wrong builds (R26)
+     - A bank loop that renames ``u_bank0`` to ``g_bank[0].u_bank`` passes
+       logical equivalence, yet the floorplan script, which finds banks by
+       instance name, then stops on the 1.6:1 layout.
+     - serious
+     - The third bank stands in a generate branch named ``u_bank2`` and
+       every width is a parameter with release 1.7's width at 8 entries. The
+       8-entry netlist is byte-identical to release 1.7's (md5 53c54535...),
+       and the three configurations of release 1.7 rebuild to signoff-10's
+       final DEFs.
+     - The netlist comparison and the DEF comparison (runs deep-1 and
+       signoff-11)
+   * - DR-79
+     - North band counted with too much met1
+     - The plan counted 95% of met1 in the north band, where the square
+       derivative's section counts a quarter, since the cell rows take the
+       rest. By that rule the band's east end has 728 tracks, and with the
+       pacer, deskew and rewrite nets that the count left out it carries
+       about 700 to 750 nets.
+     - serious
+     - The plan's count uses a quarter of met1 and names the nets left out.
+       The captured words may climb the channels and run east along the
+       gaps as well as the north band, and global route judges the
+       floorplan before detailed routing.
+     - Global-route overflow of the derivative (runs deep-1 and signoff-11)
+   * - DR-80
+     - A late lane that keeps sending fills the others' stores
+     - At 12 entries with lines spread evenly, a lane late by about 4.6 to
+       5.0 line times that keeps sending never lets the depth difference
+       reach 6, while the on-time lanes fill their 12 slots and are dropped
+       by the full-store rule. The 8-entry block has the same band from
+       about 2.6 to 3.0 line times.
+     - serious
+     - A simulation of the specification's rules on the model's traffic,
+       and bench runs of the RTL at 13 points, found the band from 4.67 to
+       5.0 line times at 12 entries and from 2.67 to 3.0 at 8, lane 3 first
+       since its chunks are read last. The derivative's section of the
+       specification states it, the rules stay as they are for both builds,
+       and the derivative's ``deskew`` case drops its late lane at 5.5 line
+       times, clear of the band. No case runs inside the band.
+     - Run deep-1's record of the band, and the derivative's ``deskew``
+       case
+   * - DR-81
+     - The derivative writes its own die goal
+     - The 1.6:1 limits' die goal is left out of the derivative's limits,
+       and the derivative's die goal is set in its own configuration.
+     - serious
+     - As DR-75: the derivative's limits are the locked file, which leaves
+       the die goal out, and the die goal comes from the derivative's own
+       netlist by the 1.6:1 block's rule.
+     - The die goal in the derivative's sign-off (run signoff-11)
+   * - DR-82
+     - The 8-entry identity covers more than widths
+     - Logic written for any entry count could change the 8-entry netlist's
+       structure and names, and code dead at 8 entries could add
+       unreachable branches and equivalent mutants to the block's counts.
+     - moderate
+     - The bank select, capture select and third bank stand in generate
+       branches or in parameters that fold at 8 entries. The 8-entry
+       netlist is compared byte for byte, and the block's coverage and
+       mutants are counted as before.
+     - The netlist comparison (run deep-1), and the block's coverage and
+       mutant checks in CI
+   * - DR-83
+     - Word select with a two-bit bank
+     - Slot 9's first word is at address 1,080, whose bit 9 is 0 in bank 2.
+       A select kept as release 1.7's bit 9 would take bank 0's stale word
+       for every bank 2 read and every PPS read.
+     - moderate
+     - The store's ``issue_bank`` is the registered bank of the read not
+       equal to 0, and word 1's capture takes bank 2 by the bank registered
+       with the read, so the framer stays as it is.
+     - The derivative's bench, whose every case reads the PPS from bank 2
+       (run signoff-11)
+   * - DR-84
+     - Core tree on the larger die
+     - Release 1.7 reached 0.124 and 0.149 ns of real spread at the tree
+       stage, and routing added up to 0.13 ns on long north branches, which
+       at the derivative's insertion gives 0.52 to 0.58 ns of skew.
+     - moderate
+     - The derivative's tree stage was tried on its own floorplan. Each tap
+       stands behind a ``clkbuf_4``, every group may tap the first level,
+       the last trim of each feed is sized, a far SRAM pin is padded again
+       with smaller cells, and the gates may take ``sdlclkp_1``.
+     - The clock report at the tree stage and on the routed derivative
+       (runs deep-1 and signoff-11)
+   * - DR-85
+     - Unturned macros' met4 pins
+     - The 75 met4 pins of each long edge face the gaps and bands, where
+       the met4 straps end, and the write data of the two banks of gap 1
+       share their x, inviting long met4 runs into ``din0``.
+     - moderate
+     - Nets into SRAM inputs keep to met1 to met3 but for the way into the
+       pin, as in the 1.6:1 block, and antenna repair runs on every stage.
+     - Sign-off's antenna and DRC checks on the derivative (run
+       signoff-11)
+   * - DR-86
+     - Spare islands short of the capture strips
+     - A word 0 capture register at the west end of lane 0's strip lies
+       332 um from the nearest island of the listed places.
+     - moderate
+     - Islands ``north0`` to ``north3`` stand over each column in the north
+       band, 55 islands in all.
+     - The spare report's reach check on the routed derivative (run
+       signoff-11)
+   * - DR-87
+     - Bench and CI time not budgeted
+     - The regenerated ``deskew`` and ``backpressure`` cases run longer than
+       the workload, against the bench's 40 s for twelve runs, and CI gains a
+       third layout through placement.
+     - moderate
+     - The derivative's twelve runs take 28 to 32 s of simulation, and
+       every sign-off tool reads its define from its design description.
+       CI's time is measured at the release commit.
+     - The derivative's bench check and CI (run signoff-11)
+   * - DR-88
+     - Slips in the section
+     - Only the write-control ends face west, three banks' write addresses
+       and enables are 33 nets, the setup figures disagreed, and the cell
+       area per added cell was taken as 7 um² against the netlist's 13.4.
+     - minor
+     - The section is corrected.
+     - The plan
