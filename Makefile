@@ -408,7 +408,7 @@ handoff-case: gray-report-case clock-report-case scripts/check_handoff.py
 	python3 scripts/check_handoff.py $(CHECKS) --layout $(FINAL_DEF) --gray $(CHECKS)/gray_case/gray_bus.rpt \
 		--clocks $(CHECKS)/clock_case/clock_tree.rpt > $(CHECKS)/handoff_case.out; status=$$?; cat $(CHECKS)/handoff_case.out; \
 	test $$status -eq 1 && grep -q "gray_bus.rpt: MISSED: u_lane1_rx.write_pointer_q" $(CHECKS)/handoff_case.out \
-		&& grep -q "clock_tree.rpt: FAULT: core_clk reaches 15 of the 16 SRAM clock pins" $(CHECKS)/handoff_case.out \
+		&& grep -q "clock_tree.rpt: FAULT: core_clk reaches $(CLOCK_CASE_SRAM_PINS) SRAM clock pins" $(CHECKS)/handoff_case.out \
 		&& grep -q "gray_bus.rpt: made from .*gray_case/bad.def" $(CHECKS)/handoff_case.out \
 		|| { echo "the bad reports were not rejected by the hand-off check as expected"; exit 1; }
 
@@ -499,13 +499,25 @@ clock-report: $(FINAL_DEF) scripts/clock_tree_report.tcl flow/clock_paths.tcl sc
 # clock pin is cut off its tree, one core register is clocked straight from the port, one SRAM
 # gate's clock and one lane 3 register's clock are delayed, one SRAM gate stands 200 um from its
 # pin and another drives a second load, and the report reads a global-route log with overflow. The
-# copy must fail for every reason in clock_tree_bad.reasons, none of which the source shows, and
+# copy must fail for every reason in the layout's reasons file, none of which the source shows, and
 # for no other reason that the source does not show too, times left aside. Without a global-route
 # log the report must fault.
 CLOCK_CASE := $(CHECKS)/clock_case
 case_reasons = sed -E 's/[-+]?[0-9]+\.[0-9]+/N/g' $(1) | grep -E "^(FAULT|MISSED|GOAL MISSED): " | sort -u
 
-clock-report-case: $(BUILD)/4_cts.def tests/cases/clock_tree_bad.tcl tests/cases/clock_tree_bad.reasons tests/cases/global_route_overflow.log \
+# The deep-store derivative has twelve SRAMs, its source already misses the core tree's goals, and
+# its lane goal equals the lane limits, so its reasons have a file of their own. Its source can miss
+# the goal of the delayed SRAM pin by a few ps, so that reason asks for 0.4 ns or more. Reasons are
+# matched both against the report and against its lines with every time as N, so it also takes N.
+ifeq ($(BLOCK),vitebsk_csm_deep)
+CLOCK_CASE_REASONS := tests/cases/clock_tree_bad_deep.reasons
+CLOCK_CASE_SRAM_PINS := 23 of the 24
+else
+CLOCK_CASE_REASONS := tests/cases/clock_tree_bad.reasons
+CLOCK_CASE_SRAM_PINS := 15 of the 16
+endif
+
+clock-report-case: $(BUILD)/4_cts.def tests/cases/clock_tree_bad.tcl $(CLOCK_CASE_REASONS) tests/cases/global_route_overflow.log \
 		scripts/clock_tree_report.tcl flow/clock_paths.tcl $(LAYOUT_CHECK)
 	rm -rf $(CLOCK_CASE) && mkdir -p $(CLOCK_CASE)/source $(CLOCK_CASE)/no_log
 	( CHECK_DEF=$(BUILD)/4_cts.def CHECK_REPORT=$(CLOCK_CASE)/source/clock_tree.rpt CHECK_GLOBAL_ROUTE_LOG=$(GLOBAL_ROUTE_LOG) \
@@ -521,11 +533,11 @@ clock-report-case: $(BUILD)/4_cts.def tests/cases/clock_tree_bad.tcl tests/cases
 	test $$status -ne 0 || { echo "the bad clock tree passed"; exit 1; }
 	$(call case_reasons,$(CLOCK_CASE)/source/clock_tree.rpt) > $(CLOCK_CASE)/source/reasons.txt
 	$(call case_reasons,$(CLOCK_CASE)/clock_tree.rpt) | comm -13 $(CLOCK_CASE)/source/reasons.txt - \
-		| grep -Ev -f tests/cases/clock_tree_bad.reasons | sed 's/^/unexpected: /' > $(CLOCK_CASE)/reasons.txt; \
+		| grep -Ev -f $(CLOCK_CASE_REASONS) | sed 's/^/unexpected: /' > $(CLOCK_CASE)/reasons.txt; \
 	while read -r reason; do \
 		grep -Eq "$$reason" $(CLOCK_CASE)/clock_tree.rpt || echo "not failed: $$reason"; \
 		! grep -Eq "$$reason" $(CLOCK_CASE)/source/clock_tree.rpt || echo "failed on the source too: $$reason"; \
-	done < tests/cases/clock_tree_bad.reasons >> $(CLOCK_CASE)/reasons.txt; \
+	done < $(CLOCK_CASE_REASONS) >> $(CLOCK_CASE)/reasons.txt; \
 	cat $(CLOCK_CASE)/reasons.txt; test ! -s $(CLOCK_CASE)/reasons.txt \
 		|| { echo "the bad clock tree was not rejected for exactly the expected reasons"; exit 1; }
 	( CHECK_DEF=$(CLOCK_CASE)/bad.def CHECK_REPORT=$(CLOCK_CASE)/no_log/clock_tree.rpt CHECK_GLOBAL_ROUTE_LOG=$(CLOCK_CASE)/no_log/global_route.log \
@@ -589,22 +601,39 @@ spare-report: $(FINAL_DEF) $(FINAL_NETLIST) scripts/spare_report.py scripts/patc
 # the halo of an SRAM, in the DEF and netlist of the final layout. The patched pair adds a patch list
 # to those faults: two spares wired as it gives, which must pass, three listed spares left open,
 # half wired or named as another cell, and one more spare used off the list.
-# The islands that the bad case breaks differ by layout.
+# The islands that the bad case breaks differ by layout. The deep-store derivative has two gaps,
+# so its gap islands of the patched pair all lie in the first.
+SPARE_CASE_GONE := ch2gap
+SPARE_CASE_COPY := gap1
+SPARE_CASE_OPEN := gap2
+SPARE_CASE_UNLISTED := gap3
 ifeq ($(BLOCK),vitebsk_csm)
 SPARE_CASE_DRIVER := lane1w
 SPARE_CASE_MOVED := ch1r1s
+else ifeq ($(BLOCK),vitebsk_csm_deep)
+SPARE_CASE_DRIVER := ch0gap1
+SPARE_CASE_MOVED := ch1r1c
+SPARE_CASE_GONE := ch2gap1
+SPARE_CASE_COPY := gap1c1
+SPARE_CASE_OPEN := gap1c2
+SPARE_CASE_UNLISTED := gap1c3
 else
 SPARE_CASE_DRIVER := ch0gap
 SPARE_CASE_MOVED := ch1r1c
+endif
+SPARE_CASE_ISLANDS := --driver-island $(SPARE_CASE_DRIVER) --moved-island $(SPARE_CASE_MOVED)
+ifeq ($(BLOCK),vitebsk_csm_deep)
+SPARE_CASE_ISLANDS += --gone-island $(SPARE_CASE_GONE) --copy-island $(SPARE_CASE_COPY) \
+	--open-island $(SPARE_CASE_OPEN) --unlisted-island $(SPARE_CASE_UNLISTED)
 endif
 
 spare-report-case: $(FINAL_DEF) $(FINAL_NETLIST) tests/cases/spare_bad.py scripts/spare_report.py scripts/patch_list.py $(SETTINGS)
 	rm -rf $(CHECKS)/spare_case && mkdir -p $(CHECKS)/spare_case
 	python3 tests/cases/spare_bad.py $(FINAL_DEF) $(FINAL_NETLIST) $(CHECKS)/spare_case \
-		--driver-island $(SPARE_CASE_DRIVER) --moved-island $(SPARE_CASE_MOVED)
+		$(SPARE_CASE_ISLANDS)
 	python3 scripts/spare_report.py flow/settings.tcl --def $(CHECKS)/spare_case/bad.def --netlist $(CHECKS)/spare_case/bad.v \
 		> $(CHECKS)/spare_case/spare_cells.rpt; status=$$?; cat $(CHECKS)/spare_case/spare_cells.rpt; \
-	test $$status -eq 1 && grep -q "DEF: island ch2gap is missing" $(CHECKS)/spare_case/spare_cells.rpt \
+	test $$status -eq 1 && grep -q "DEF: island $(SPARE_CASE_GONE) is missing" $(CHECKS)/spare_case/spare_cells.rpt \
 		&& grep -q "DEF: spare_$(SPARE_CASE_DRIVER)_0 Y drives net" $(CHECKS)/spare_case/spare_cells.rpt \
 		&& grep -q "netlist: spare_$(SPARE_CASE_DRIVER)_0 Y drives net" $(CHECKS)/spare_case/spare_cells.rpt \
 		&& grep -q "DEF: spare_$(SPARE_CASE_MOVED)_0 lies in the halo of u_store1.u_bank0.u_macro" $(CHECKS)/spare_case/spare_cells.rpt \
@@ -612,14 +641,14 @@ spare-report-case: $(FINAL_DEF) $(FINAL_NETLIST) tests/cases/spare_bad.py script
 	python3 scripts/spare_report.py flow/settings.tcl --def $(CHECKS)/spare_case/patched.def --netlist $(CHECKS)/spare_case/patched.v \
 		--patch-list $(CHECKS)/spare_case/patch_list.txt > $(CHECKS)/spare_case/spare_use.rpt; status=$$?; cat $(CHECKS)/spare_case/spare_use.rpt; \
 	test $$status -eq 1 && grep -q "DEF: spare_$(SPARE_CASE_DRIVER)_0 is used but not in the patch list (Y drives" $(CHECKS)/spare_case/spare_use.rpt \
-		&& grep -q "netlist: spare_gap3_8 is used but not in the patch list (A on" $(CHECKS)/spare_case/spare_use.rpt \
-		&& grep -q "DEF: spare_gap2_5 A is still on the tie net spare_gap2_low" $(CHECKS)/spare_case/spare_use.rpt \
-		&& grep -q "netlist: spare_gap2_5 Y is not connected" $(CHECKS)/spare_case/spare_use.rpt \
-		&& grep -q "DEF: spare_gap2_7 B is not in the patch list" $(CHECKS)/spare_case/spare_use.rpt \
-		&& grep -q "netlist: spare_gap2_7 X drives eco_case_open, which has no load" $(CHECKS)/spare_case/spare_use.rpt \
-		&& grep -q "DEF: the patch list gives spare_gap2_9 as or2_2, but it is xor2_2" $(CHECKS)/spare_case/spare_use.rpt \
-		&& grep -q "DEF: island ch2gap is missing" $(CHECKS)/spare_case/spare_use.rpt \
-		&& ! grep -Eq "^(DEF|netlist): .*spare_gap1_" $(CHECKS)/spare_case/spare_use.rpt \
+		&& grep -q "netlist: spare_$(SPARE_CASE_UNLISTED)_8 is used but not in the patch list (A on" $(CHECKS)/spare_case/spare_use.rpt \
+		&& grep -q "DEF: spare_$(SPARE_CASE_OPEN)_5 A is still on the tie net spare_$(SPARE_CASE_OPEN)_low" $(CHECKS)/spare_case/spare_use.rpt \
+		&& grep -q "netlist: spare_$(SPARE_CASE_OPEN)_5 Y is not connected" $(CHECKS)/spare_case/spare_use.rpt \
+		&& grep -q "DEF: spare_$(SPARE_CASE_OPEN)_7 B is not in the patch list" $(CHECKS)/spare_case/spare_use.rpt \
+		&& grep -q "netlist: spare_$(SPARE_CASE_OPEN)_7 X drives eco_case_open, which has no load" $(CHECKS)/spare_case/spare_use.rpt \
+		&& grep -q "DEF: the patch list gives spare_$(SPARE_CASE_OPEN)_9 as or2_2, but it is xor2_2" $(CHECKS)/spare_case/spare_use.rpt \
+		&& grep -q "DEF: island $(SPARE_CASE_GONE) is missing" $(CHECKS)/spare_case/spare_use.rpt \
+		&& ! grep -Eq "^(DEF|netlist): .*spare_$(SPARE_CASE_COPY)_" $(CHECKS)/spare_case/spare_use.rpt \
 		|| { echo "the bad use of spares was not rejected as expected"; exit 1; }
 
 # A test patch list for the final layout at hand, which applies to its placement too. The free spare
@@ -688,7 +717,7 @@ clock-report-patch-case: $(PATCH_CASE_FILES) $(PATCH_CASE_SPEF) scripts/clock_tr
 	test $$status -ne 0 && grep -Eq "^FAULT: spare flop spare_\w+/CLK is on \S+ in mode func, but the patch list does not name it" $(CHECKS)/clock_patch/bad/clock_tree.rpt \
 		&& grep -Eq "^FAULT: listed spare flop spare_\w+/CLK is still on the tie net spare_\w+_low in mode func" $(CHECKS)/clock_patch/bad/clock_tree.rpt \
 		&& grep -q "^func: 0 of 1 listed spare flops clocked" $(CHECKS)/clock_patch/bad/clock_tree.rpt \
-		&& grep -q "^FAULT: core_clk reaches 15 of the 16 SRAM clock pins in ss_100C_1v60" $(CHECKS)/clock_patch/bad/clock_tree.rpt \
+		&& grep -q "^FAULT: core_clk reaches $(CLOCK_CASE_SRAM_PINS) SRAM clock pins in ss_100C_1v60" $(CHECKS)/clock_patch/bad/clock_tree.rpt \
 		&& grep -q "^FAULT: 1 register clock pins in mode func are on none of its clocks" $(CHECKS)/clock_patch/bad/clock_tree.rpt \
 		|| { echo "the spare flops off the patch list were not rejected as expected"; exit 1; }
 
@@ -750,9 +779,21 @@ handoff-patch-case: clock-report-patch-case scripts/check_handoff.py
 checks: gray-report clock-report scan-sim four-state utilization spare-report
 
 # About three minutes on four cores, one and a half of them in eco-case.
+# The deep-store derivative leaves out the cases of a patch on its routed layout whose good half
+# needs the core tree's goals met and room to the skew limit, which that layout does not have.
+ifeq ($(BLOCK),vitebsk_csm_deep)
+CLOCK_PATCH_CASE :=
+HANDOFF_PATCH_CASE :=
+ECO_CASE :=
+else
+CLOCK_PATCH_CASE := clock-report-patch-case
+HANDOFF_PATCH_CASE := handoff-patch-case
+ECO_CASE := eco-case
+endif
+
 checks-cases: gray-report-case clock-report-case scan-sim-case four-state-case utilization-case spare-report-case \
-	handoff-case clock-report-patch-case scan-sim-patch-case check-floorplan-patch-case handoff-patch-case \
-	patch-list-case eco-case design-grade-case speed-classes-case
+	handoff-case $(CLOCK_PATCH_CASE) scan-sim-patch-case check-floorplan-patch-case $(HANDOFF_PATCH_CASE) \
+	patch-list-case $(ECO_CASE) design-grade-case speed-classes-case
 
 # SPEED CLASSES
 # The endpoints of a sign-off run's layout under a slack bound at one core period, with the depth,

@@ -75,7 +75,7 @@ def check_clocks(path, layout, problems):
     gated = re.compile(r"^(func|shift): \S+ has \d+ sinks, \d+ of them behind \d+ clock gates$")
     room = re.compile(rf"^\s+room to the skew limit {NUMBER} ns$")
     sram_head = re.compile(rf"^\s+SRAM clock pins against the registers' median late arrival {NUMBER} ns:$")
-    sram_pin = re.compile(rf"^\s+u_store[0-3]\.u_bank[01]\.u_macro/clk[01]\s+{NUMBER}\s+[+-]\d+\.\d+$")
+    sram_pin = re.compile(rf"^\s+u_store[0-3]\.u_bank[0-2]\.u_macro/clk[01]\s+{NUMBER}\s+[+-]\d+\.\d+$")
     # An open goal stands on the pending list with its reason, which the report prints beside it.
     goal = re.compile(r"^GOAL (met|MISSED|OPEN): ")
     listings = (

@@ -53,10 +53,12 @@ insert_cell [$gate findITerm CLK] clkdlybuf4s50_1 case_sram_delay
 
 # LATE LANE REGISTER
 # A clock buffer of about 0.2 ns before one lane 3 register, enough to pass release 1.6's skew but
-# not the 0.5 ns limit
+# not the 0.5 ns limit. Where the block sets its own lane goal, the goal equals the limits and the
+# buffer meets both, so there the register takes the 0.8 ns delay cell instead.
 set register [$block findInst {u_lane3_rx.g_entry\[3\].entry_q\[16\]$_DFF_P_}]
 if {$register eq "NULL"} { error "no u_lane3_rx.g_entry\[3\].entry_q\[16\] register" }
-insert_cell [$register findITerm CLK] clkbuf_2 case_lane_delay
+set lane_delay_cell [expr {[info exists lane_goal] ? "clkdlybuf4s50_1" : "clkbuf_2"}]
+insert_cell [$register findITerm CLK] $lane_delay_cell case_lane_delay
 
 # DISTANT SRAM GATE
 # One SRAM gate moves 200 um along x, towards the middle of the die. The wire puts its SRAM pin about

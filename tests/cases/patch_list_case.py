@@ -18,8 +18,9 @@ SRAM = "u_store1.u_bank1.u_macro"
 SHADOW = "eco_case_shadow"
 SHADOW_CLOCK = "eco_case_shadow_clk"
 UNCLOCKED = "eco_case_unclocked"
-SOURCE = re.compile(r"^Spare clock: (\S+) of island (\S+) at -?\d+ -?\d+ um (?:takes (\S+) of the (\w+) tree at -?\d+ -?\d+ um, "
-                    r"\d+ um away, lead \d+\.\d+ ns on the registers' median \d+\.\d+ ns|has no net of the (\w+) tree .*)$")
+SOURCE = re.compile(r"^Spare clock: (\S+) of island (\S+) (?:at -?\d+ -?\d+ um takes (\S+) of the (\w+) tree at -?\d+ -?\d+ um, "
+                    r"\d+ um away, lead \d+\.\d+ ns on the registers' median \d+\.\d+ ns"
+                    r"|has no net of the (\w+) tree with a lead of \d+\.\d+ to \d+\.\d+ ns)$")
 
 
 # SETTINGS
@@ -112,19 +113,24 @@ def registers_beneath(components, nets, pin_net, net):
     return registers
 
 
-def spare_clock(path, island):
-    """The gate and the tree net that the tree stage's listing gives for an island's spare clock gate."""
+def spare_clocks(path):
+    """The lines of the tree stage's listing of spare clock gates, by island."""
     if not os.path.exists(path):
         sys.exit(f"patch_list_case.py: no spare clock listing at {path}")
-    found = []
+    listing = {}
     for line in open(path).read().splitlines():
         if not line.strip():
             continue
         match = SOURCE.match(line)
         if not match:
             sys.exit(f"patch_list_case.py: {path}: unparsed line: {line[:100]}")
-        if match.group(2) == island:
-            found.append(match)
+        listing.setdefault(match.group(2), []).append(match)
+    return listing
+
+
+def spare_clock(path, listing, island):
+    """The gate and the tree net that the listing gives for an island's spare clock gate."""
+    found = listing.get(island, [])
     if len(found) != 1:
         sys.exit(f"patch_list_case.py: {path} has {len(found)} lines for island {island}, not one")
     gate, _, net, tree, missing = found[0].groups()
@@ -148,9 +154,10 @@ def free_spares(components, pin_net, prefix, master):
     return sorted(spares, key=lambda spare: (spare[1], int(spare[0].rsplit("_", 1)[1])))
 
 
-def choose_register(components, nets, pin_net, prefix, spares, placed_pin_net):
+def choose_register(components, nets, pin_net, prefix, spares, placed_pin_net, clock_fits):
     """A register whose output feeds one scan input on its own clock leaf, beside the nearest free spare
-    flop. Its reset, scan enable and output nets must have the same names in the placement."""
+    flop whose island can clock it. Its reset, scan enable and output nets must have the same names
+    in the placement."""
     best = None
     for name, (cell, x, y) in components.items():
         if cell != FLOP or name.startswith(prefix + "_"):
@@ -163,10 +170,11 @@ def choose_register(components, nets, pin_net, prefix, spares, placed_pin_net):
             continue
         for spare, island, spare_x, spare_y in spares:
             distance = abs(spare_x - x) + abs(spare_y - y)
-            if best is None or (distance, name, spare) < best[:3]:
+            if (best is None or (distance, name, spare) < best[:3]) and clock_fits(name, pins["CLK"], island):
                 best = (distance, name, spare, island, scan_loads[0], pins)
     if best is None:
-        sys.exit("patch_list_case.py: no register of the layout feeds a single scan input on its own clock leaf")
+        sys.exit("patch_list_case.py: no register of the layout feeds a single scan input on its own clock leaf "
+                 "beneath the tree net of a spare flop's island")
     return best[1:]
 
 
@@ -194,16 +202,39 @@ def main():
     # SHADOW FLOP
     # The free spare flop nearest to a register takes the register's output, and joins the
     # register's scan chain right behind it. Its output only feeds the scan input of the next flop,
-    # so the function of the design stays as it was.
-    gates = {island: name for name, island, _, _ in free_spares(components, pin_net, prefix, GATE)}
+    # so the function of the design stays as it was. An island whose gate the listing gives no tree
+    # net for cannot clock a shadow (the lane islands of the deep-store derivative), so it is skipped.
+    listing = spare_clocks(args.spare_clocks)
+    sources = {island: next((match.group(3) for match in matches if match.group(3)), None) for island, matches in listing.items()}
+    gates = {island: name for name, island, _, _ in free_spares(components, pin_net, prefix, GATE) if sources.get(island)}
     flops = [flop for flop in free_spares(components, pin_net, prefix, FLOP) if flop[1] in gates]
-    register, shadow, island, follower, pins = choose_register(components, nets, pin_net, prefix, flops, placed_pin_net)
+
+    # The register's leaf must hang from the island's net, below it and not behind a clock gate, and
+    # a register beneath that net must share the register's placed clock net, as the clock row needs.
+    roots = {}
+    placed_clocks = {}
+
+    def root(net):
+        if net not in roots:
+            roots[net] = nets_above(components, nets, pin_net, net)[-1]
+        return roots[net]
+
+    def clock_fits(register, leaf, island):
+        source = sources[island]
+        if source not in nets or source == leaf or root(source) != root(leaf):
+            return False
+        if source not in placed_clocks:
+            placed_clocks[source] = {placed_pin_net.get((name, "CLK")) for name in registers_beneath(components, nets, pin_net, source)
+                                     if not name.startswith(prefix + "_")}
+        return placed_pin_net.get((register, "CLK")) in placed_clocks[source]
+
+    register, shadow, island, follower, pins = choose_register(components, nets, pin_net, prefix, flops, placed_pin_net, clock_fits)
 
     # SHADOW CLOCK
     # The island's spare gate clocks the shadow from the tree net that the listing names. The gate
     # opens while the register is high, so the shadow sets once the register has been high and
     # holds until reset. Scan enable opens it in shift, so the chain still shifts through it.
-    gate, source, tree = spare_clock(args.spare_clocks, island)
+    gate, source, tree = spare_clock(args.spare_clocks, listing, island)
     if gate != gates[island]:
         sys.exit(f"patch_list_case.py: {args.spare_clocks} gives {gate} for island {island}, whose free clock gate is {gates[island]}")
     leaf_root = nets_above(components, nets, pin_net, pins["CLK"])[-1]

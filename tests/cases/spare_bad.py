@@ -6,18 +6,9 @@ import os
 import re
 import sys
 
-GONE = "ch2gap"
-DRIVER = ["spare_lane1w_0", "Y"]
-MOVED = "spare_ch1r1s_0"
 SRAM = "u_store1.u_bank0.u_macro"
 REGISTER = "sky130_fd_sc_hd__sdfxtp_1"
 COPIED = "sky130_fd_sc_hd__sdfrtp_1"
-COPY = "spare_gap1_13"
-COMPARE = "spare_gap1_3"
-LEFT = "spare_gap2_5"
-HALF = "spare_gap2_7"
-MISNAMED = "spare_gap2_9"
-UNLISTED = "spare_gap3_8"
 
 
 def once(pattern, replace, text):
@@ -94,10 +85,20 @@ def main():
     parser.add_argument("folder", help="folder for the bad and patched DEF and netlist and the patch list")
     parser.add_argument("--driver-island", default="lane1w", help="island whose first spare drives a net")
     parser.add_argument("--moved-island", default="ch1r1s", help="island whose first spare moves into a halo")
+    parser.add_argument("--gone-island", default="ch2gap", help="island taken out")
+    parser.add_argument("--copy-island", default="gap1", help="island whose flop and NAND are wired as listed")
+    parser.add_argument("--open-island", default="gap2", help="island whose listed gates are left open, half wired or misnamed")
+    parser.add_argument("--unlisted-island", default="gap3", help="island whose OR gate is used off the list")
     args = parser.parse_args()
-    global MOVED
-    DRIVER[0] = f"spare_{args.driver_island}_0"
+    GONE = args.gone_island
+    DRIVER = [f"spare_{args.driver_island}_0", "Y"]
     MOVED = f"spare_{args.moved_island}_0"
+    COPY = f"spare_{args.copy_island}_13"
+    COMPARE = f"spare_{args.copy_island}_3"
+    LEFT = f"spare_{args.open_island}_5"
+    HALF = f"spare_{args.open_island}_7"
+    MISNAMED = f"spare_{args.open_island}_9"
+    UNLISTED = f"spare_{args.unlisted_island}_8"
     layout = open(args.layout).read()
     netlist = open(args.netlist).read()
 
