@@ -53,6 +53,12 @@ foreach cluster $core_sink_clusters {
     end_trial -undo
 }
 set core_sink_cluster [lindex [lsort -real -index 1 $tree_trials] 0 0]
+# A block that sets core_tree_median_aim keeps the size whose median comes nearest that aim instead,
+# since its gated registers cannot meet an earlier tree.
+if {[info exists core_tree_median_aim]} {
+    set core_sink_cluster [lindex [lsort -real -index 1 [lmap trial $tree_trials {
+        list [lindex $trial 0] [expr {abs([lindex $trial 1] - $core_tree_median_aim)}] }]] 0 0]
+}
 build_register_tree $core_sink_cluster
 puts "Core tree: clusters of $core_sink_cluster kept"
 
