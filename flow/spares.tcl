@@ -75,6 +75,10 @@ foreach island $spare_islands {
         dict set island_centre $island [list [middle [dict get $channel_span $channel]] [dict get $gap_ys $gap]]
     } elseif {[regexp {^gap(\d)c(\d)$} $island -> gap lane]} {
         dict set island_centre $island [list [middle [dict get $column_box $lane]] [dict get $gap_ys $gap]]
+    } elseif {[regexp {^gap(\d)c(\d)([we])$} $island -> gap lane side]} {
+        lassign [dict get $column_box $lane] x0 x1
+        set share [expr {$side eq "w" ? 0.25 : 0.75}]
+        dict set island_centre $island [list [expr {$x0 + $share * ($x1 - $x0)}] [dict get $gap_ys $gap]]
     } elseif {[regexp {^ch(\d)(north|south)$} $island -> channel band]} {
         dict set island_centre $island [list [middle [dict get $channel_span $channel]] [set ${band}_y]]
     } elseif {[regexp {^north(\d)$} $island -> lane]} {
