@@ -2706,14 +2706,14 @@ of lane skew. The derivative ``vitebsk_csm_deep`` builds ``DESC_ENTRIES`` =
 twelve macros in all. The block has two SRAMs a lane and eight macros, so
 the derivative departs from the specification's memory count, and the
 interface specification's section "Deep-store derivative" says so before
-any of its RTL (design review, R22). The 1.6:1 block with its two grades
+any of its RTL (design review, DR-74). The 1.6:1 block with its two grades
 and the square derivative keep eight macros and stay as released in 1.7.
 
 The derivative runs at 86.4 MHz only, with the same ports in the same
 order as the 1.6:1 block, on a 1.6:1 outline of its own. Its limits are
 the 86.4 MHz limits of the 1.6:1 block without the die goal, since that
 goal is the 1.6:1 die. Its own die goal is derived from its netlist at its
-freeze and stands in its configuration as a goal (design review, R23).
+freeze and stands in its configuration as a goal (design review, DR-75).
 
 .. list-table::
    :header-rows: 1
@@ -2785,7 +2785,7 @@ and ECO scripts find the banks by name. A bank loop that renamed
 still stop the 1.6:1 floorplan. The third bank therefore stands in a
 generate branch of its own, and every width is a parameter that gives
 release 1.7's width at 8 entries. The three configurations of release 1.7
-must then rebuild to the final DEFs of run signoff-10 (design review, R26).
+must then rebuild to the final DEFs of run signoff-10 (design review, DR-78).
 
 No rule of the store's protocol models depends on the slot count: a slot
 is freed, written and read by the same messages at any depth. The models
@@ -2801,7 +2801,7 @@ lane held back by exactly 4 line times and kept and, in a later frame, a
 lane at least 5 line times late and dropped. ``backpressure`` stalls the
 output for over 7 line times in a frame of at least 8 lines, so that the
 store fills its 12 slots. The locked bench runs them unchanged (design
-review, R24). Coverage and mutants are counted on the derivative's own
+review, DR-76). Coverage and mutants are counted on the derivative's own
 build, where the third bank's logic is live.
 
 Outline
@@ -2813,11 +2813,21 @@ row grid, with the 10 um core margin rounded up to a site and a row. The
 twelve macros take 12 x 683.1 x 416.54 = 3.414 mm², which alone need
 7.42 mm² at 46%. About 150 cells per entry and lane, and about 100 cells
 for each third bank's registers, drivers and gates, add about 2,800 cells
-to the 1.6:1 build, so the derivative is planned at about 27,000 placed
-cells and 226,000 um² of cells after the scan swap. With cells and taps the
-core comes to about 8.0 mm², about 3,590 x 2,240 um. The die is derived
-from the netlist at its freeze, the floorplan takes it as given, and the
-die goal of the derivative's configuration holds it (design review, R23).
+to the 1.6:1 build, about 35,000 um² at the netlist's 13.4 um² a cell.
+With cells and taps the core comes to about 8.0 mm², about 3,590 x
+2,240 um. The die is derived from the netlist at its freeze, the floorplan
+takes it as given, and the die goal of the derivative's configuration holds
+it (design review, DR-75).
+
+The netlist at its freeze has 245,035 um² of cells after the scan swap,
+spares included, against 215,518 um² in the 1.6:1 floorplan. The taps take
+1.657% of the core outside the macros and their halos (74,129 um² at the
+final core), so the core in which cells, taps and macros come to 46% is
+8,115,183 um². At 1.6:1 on the 0.46 um site and the 2.72 um row it is
+3,603.18 x 2,252.16 um, 7,833 sites by 828 rows, and with the 1.6:1
+block's margins the die is 3,623.42 x 2,273.92 um, or 8,239,368 um². The
+floorplan gives 46.01%. The derivative's configuration caps the die at
+8,239,400 um².
 
 Floorplan
 ~~~~~~~~~
@@ -2832,9 +2842,9 @@ channels, and the three rows take 1,250 um of the height and leave the
 north band, two gaps and the south band.
 
 Unturned, the macro's long edges face the bands and gaps and its short
-edges the channels. Every control end faces west, so each channel holds
-the write controls of the column east of it and the read controls of the
-column west of it.
+edges the channels. Every write-control end faces west and every
+read-control end east, so each channel holds the write controls of the
+column east of it and the read controls of the column west of it.
 
 .. list-table::
    :header-rows: 1
@@ -2887,9 +2897,10 @@ W marks a column's write-control end and R its read-control end.
 The count below is of signal nets along each space, against its tracks on
 met1 to met4 at the planned outline (channels 172 um wide and 152 um
 between halos, bands and gaps from the shares of the free height below).
-Horizontal tracks are met1 (0.34 um pitch, 5% kept for pin access) and met3
-(0.68 um), vertical tracks met2 (0.46 um) and met4 (0.92 um), less the met4
-straps of the grid.
+Horizontal tracks are a quarter of met1 (0.34 um pitch), since the cell
+rows take the rest, as in the square derivative's count, and met3
+(0.68 um). Vertical tracks are met2 (0.46 um) and met4 (0.92 um), less the
+met4 straps of the grid (design review, DR-79).
 
 .. list-table::
    :header-rows: 1
@@ -2900,11 +2911,11 @@ straps of the grid.
      - Share
    * - Channel 1 to 3, beside rows 1 and 2
      - lane n's write bus to gaps 1 and the south band (32), its write
-       addresses and enables for three banks (30), lane n - 1's read
-       addresses and enables (30), lane n - 1's captured word 1 climbing
-       from gap 2 (32), clocks, resets and scan (10): 134
+       addresses and enables for three banks (33), lane n - 1's read
+       addresses and enables (33), lane n - 1's captured word 1 climbing
+       from gap 2 (32), clocks, resets and scan (10): 140
      - 330 met2 and 150 met4
-     - 28%
+     - 29%
    * - Channel 0 and 4
      - one column's write or read side (72), and in channel 4 the framer's
        output registers at its top
@@ -2914,28 +2925,34 @@ straps of the grid.
      - write data to both edges (32), wmask ties (8), ``addr0[1:0]`` and
        ``addr1[8:7]`` of two banks (8), nets passing east and west (about
        50): about 100
-     - 560 met1 and 290 met3
-     - 12%
+     - 147 met1 and 290 met3
+     - 23%
    * - Gap 2, under each column
      - two banks' read words (64), ``addr1[1:0]`` and ``clk1`` of two banks
        (6), the captured word out (32), nets passing (about 50): about 150
-     - 850
-     - 18%
+     - 437
+     - 34%
    * - Band N at its east end (330 um)
      - captured words of four lanes to the framer (256), register file and
-       pacer (256), merged output (36): about 550
-     - 920 met1 and 480 met3
-     - 39%
+       pacer (256), merged output (36), the register file's nets to the
+       deskew unit, the rewrite, the lanes and the stores, the pacer's to
+       the stores, and the stores' status and grants (about 230): about
+       750
+     - 243 met1 and 485 met3
+     - about 100%
    * - Band S (about 200 um)
      - bank 2 write sides (40 a column), clock root, scan and resets (60):
        about 100 at any point
-     - 560 met1 and 290 met3
-     - 12%
+     - 147 met1 and 290 met3
+     - 23%
 
-Every space stays under 40% of its tracks, against the 1.6:1 block's
-north band at about 45%, so the six-column fallback (two turned macros a
-column, the lanes' banks in pin order) is not needed. Global route
-confirms the count with no overflow before detailed routing. The north
+The channels, gaps and south band stay under 35% of their tracks. The
+north band's east end would be full if every captured word ran east along
+it, but words 1 of lanes 0 to 2 start in gap 2 and can run east along the
+gaps, which keep two thirds of their tracks free, before they climb
+channel 4, so we keep four columns and judge the count at global route.
+The six-column fallback (two turned macros a column, the lanes' banks in
+pin order) stays the answer if global route overflows in the north band. The north
 band takes 34% of the free height, each gap 22% and the south band the
 rest, rounded so that each SRAM top edge keeps the 6.9 um grid and the met5
 phase. The macros' met4 supply bars run north and south, so every met5
@@ -2952,19 +2969,29 @@ stand at its read side: word 0's registers in a strip 40 um deep along bank
 0's read pins in the north band, and word 1's, with the select between
 banks 1 and 2, in a strip along the middle of gap 2. The lane bands then
 take the northern 220 um of the north band. Spare islands stand in the
-lane bands, east of them, in each channel beside each row, where each
-channel crosses each gap, in each gap under each column and in the south
-band, 51 in all, so that every register lies within 300 um of one. The
+lane bands, east of them, over each column in the north band, which
+reaches the ends of the capture strips (design review, DR-86), in each
+channel beside each row, where each channel crosses each gap, in each gap
+under each column and in the south band, 55 in all, so that every register
+lies within 300 um of one. The
 floorplan rules script holds the die, its shape and margins, the pin sides
 and order, the macro orientation, the mirrored middle row and the halos,
 and a bad copy of the floorplan must fail it.
+
+Placed freely, the register file's core side went to the north-east corner
+beside the AHB-Lite pins, 3.7 mm from the core clock root, where its gates'
+taps of 2.3 mm broke the 0.75 ns clock slew limit. It stands instead in the
+middle of gap 1 under column 2, 55 um clear of the SRAM pins' drivers on
+each side, 2.1 mm from the root and among the units that read its fields.
+The handshake with the AHB-Lite bridge at the pins crosses clock domains, so
+the longer wire costs no timing.
 
 Store path
 ~~~~~~~~~~
 
 Lane 0's word 1 is captured in gap 2, about 0.55 mm from the west edge and
 0.7 mm above the south edge, and goes to the framer at the north-east,
-about 1.5 mm north and 2.7 mm east, against about 2.9 mm in the 1.6:1 die.
+about 1.5 mm north and 2.7 mm east, against about 2.7 mm in the 1.6:1 die.
 At about 0.45 ns a millimetre buffered at ss, the wire takes under 2 ns of
 the 11.574 ns cycle. Release 1.7 keeps +1.720 ns of setup at 86.4 MHz on
 the layout that closes at 10.0 ns, and the extra 1.3 mm costs about
@@ -3010,7 +3037,7 @@ derates. Release 1.7's tree stage aims at 0.12 ns of real spread, and
 routing moves leaves by up to 0.07 ns, which at 3.30 ns gives
 0.33 + 0.95 x 0.19 = 0.511 ns, over the goal. The derivative's tree stage
 aims at 0.10 ns, 0.33 + 0.95 x 0.10 = 0.425 ns in the report's count at the
-tree stage, and 0.33 + 0.95 x 0.17 = 0.49 ns routed (design review, R25).
+tree stage, and 0.33 + 0.95 x 0.17 = 0.49 ns routed (design review, DR-77).
 
 Power and area
 ~~~~~~~~~~~~~~
@@ -3045,7 +3072,7 @@ about 10% with the larger die and the deeper stores.
      - at most 330,000 um²
    * - Setup at ss, func
      - +1.720 ns
-     - about +1.0 ns
+     - about +1.5 ns
      - at least +0.5 ns
    * - Hold
      - +0.087 ns
@@ -3063,3 +3090,56 @@ CI adds the derivative's lock, design and bench checks, its flow through
 placement with its constraint, macro and supply checks, its floorplan rules
 script and bad case, the equivalence proof of its placed netlist and the
 early check on its placed DEF, and stays under 20 minutes.
+
+Result
+~~~~~~
+
+Run deep-1 records the trials, and the figures below come from the routed
+layout of the working checkout at commit 0d60eb8 (final DEF MD5 c1996a7e...).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Result
+   * - Die
+     - about 3,610 x 2,262 um
+     - 3,623.42 x 2,273.92 um, 46.01%
+   * - ``core_clk`` insertion / skew at ss, 24 SRAM pins counted
+     - at most 3.30 / 0.50 ns
+     - 3.297 / 0.496 ns
+   * - SRAM pins against the median, SRAM gates to their pins
+     - within 0.08 ns, within 50 um
+     - met
+   * - Lane trees
+     - within 3.0 / 0.5 ns
+     - met
+   * - Global-route overflow
+     - none
+     - one gcell edge one track over, cleared by detailed routing, open
+   * - Clock power at ss
+     - about 8.8 mW, goal 10.5 mW
+     - 10.33 mW
+   * - Power, macro power at ss
+     - about 94 and 73.5 mW
+     - 93.97 and 73.54 mW
+   * - Setup at ss, hold
+     - about +1.5 ns, above +0.05 ns
+     - +1.905 ns, +0.081 ns
+   * - Spare islands
+     - 55, every register within 300 um
+     - 68, every register within 298.9 um
+
+The clock power came 1.5 mW over the plan's estimate: the register tree
+and its leaves take about 7.9 mW on the larger die against the 10% growth
+that the budget assumed. The core tree needed four changes to release 1.7's
+method before it met its goals. Each tap stands behind a ``clkbuf_4`` at its
+tree net, so that 22 taps on the register tree's single first-level net do
+not slow the ungated registers, the last trim of each feed is sized, a far
+SRAM pin is padded again with smaller delay cells, and the register tree's
+cluster size is the one of five whose median comes nearest 3.15 ns, where
+the gated registers can meet it. The goals are met by 3 and 4 ps, and the
+trials moved the routed skew by up to 0.23 ns between placements, so the
+margin to the 0.6 ns limit (104 ps) is what a later change can count on.
+
