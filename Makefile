@@ -505,8 +505,8 @@ clock-report: $(FINAL_DEF) scripts/clock_tree_report.tcl flow/clock_paths.tcl sc
 CLOCK_CASE := $(CHECKS)/clock_case
 case_reasons = sed -E 's/[-+]?[0-9]+\.[0-9]+/N/g' $(1) | grep -E "^(FAULT|MISSED|GOAL MISSED): " | sort -u
 
-# The deep-store derivative has twelve SRAMs, its source already misses the core tree's goals, and
-# its lane goal equals the lane limits, so its reasons have a file of their own. Its source can miss
+# The deep-store derivative has twelve SRAMs and its lane goal equals the lane limits, so its
+# reasons have a file of their own. Its source can miss
 # the goal of the delayed SRAM pin by a few ps, so that reason asks for 0.4 ns or more. Reasons are
 # matched both against the report and against its lines with every time as N, so it also takes N.
 ifeq ($(BLOCK),vitebsk_csm_deep)
