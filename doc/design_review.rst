@@ -995,10 +995,13 @@ are the top-level bench's, and all of them pass.
        stage, and routing added up to 0.13 ns on long north branches, which
        at the derivative's insertion gives 0.52 to 0.58 ns of skew.
      - moderate
-     - The derivative's tree stage was tried on its own floorplan. Each tap
-       stands behind a ``clkbuf_4``, every group may tap the first level,
-       the last trim of each feed is sized, a far SRAM pin is padded again
-       with smaller cells, and the gates may take ``sdlclkp_1``.
+     - The derivative's tree stage was tried on its own floorplan, 20 times.
+       Each tap stands behind a ``clkbuf_4``, every group may tap the first
+       level, the last trim of each feed is sized, a far SRAM pin is padded
+       again with smaller cells, the gates may take ``sdlclkp_1``, the
+       register file stands in gap 1, and the register tree's cluster size
+       is the one of five whose median comes nearest 3.15 ns. The routed
+       tree meets 3.30 / 0.50 ns by 3 and 4 ps.
      - The clock report at the tree stage and on the routed derivative
        (runs deep-1 and signoff-11)
    * - DR-85
@@ -1017,7 +1020,9 @@ are the top-level bench's, and all of them pass.
        332 um from the nearest island of the listed places.
      - moderate
      - Islands ``north0`` to ``north3`` stand over each column in the north
-       band, 55 islands in all.
+       band, ``ch0north`` to ``ch4north`` where the channels meet it, and two
+       islands in each gap under each column, 68 in all. Every register lies
+       within 298.9 um of one.
      - The spare report's reach check on the routed derivative (run
        signoff-11)
    * - DR-87
