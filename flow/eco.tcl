@@ -393,6 +393,13 @@ with_test_ports_free { repair_design -slew_margin $eco_slew_margin -cap_margin $
 # here, on the extracted wires, where only a few paths still lie under it.
 repair_timing -setup -setup_margin $setup_margin {*}$hook_setup_options
 
+# AREA RECOVERY
+# A block that sets eco_recover_power gives the slack beyond the setup margin to smaller cells once
+# more, on the extracted wires.
+if {[info exists eco_recover_power]} {
+    repair_timing -recover_power $eco_recover_power -setup_margin $setup_margin
+}
+
 # HOLD REPAIR
 # The extraction reads hold within 0.04 ns of sign-off on ordinary ends, where global routes were up
 # to 0.14 ns optimistic, so the last hold repair is made here to a margin of its own.

@@ -110,3 +110,8 @@ set sram_wire_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set core_feed_wire_delay 0.5
 set core_sink_clusters {16 20 24 28 32}
 set core_tree_median_aim 3.15
+# AREA
+# The first clean-checkout sign-off gave 330,762 um2 of cells against the 330,000 um2 goal, 52,166
+# um2 of them repair buffers and 14,379 um2 spares (run signoff-11), so the ECO stage recovers area
+# once more on the extracted wires.
+set eco_recover_power 100
