@@ -7,7 +7,7 @@ the output serializer, which abut its north edge, and it is fed, clocked and
 reset by the chip. These notes give the chip team what it needs to place,
 power, clock, reset, time and test the block.
 
-This is release 1.7. It rebuilds the core clock tree (``core_clk``) of both
+This is release 1.8, which adds the deep-store derivative. Release 1.7 rebuilt the core clock tree (``core_clk``) of both
 layouts with room to its limits and changes nothing else (see Clocks). The
 RTL, the netlist, the ports, the outlines, the pins, the regions, the macros,
 the spare islands and the scan chains are those of release 1.6, which added a
@@ -15,8 +15,10 @@ clock gate on each of the 16 SRAM clock pins, enabled by its port's select,
 so that an SRAM port is clocked only on the edges that select it (see Power).
 The registers, the function and the interface are those of release 1.3
 (revision 1.2 of the interface specification). The derivative
-``vitebsk_csm_sq`` for a square slot (release 1.5) is described in its own
-section at the end. Release 1.4 added a 100 MHz speed grade of the core
+``vitebsk_csm_sq`` for a square slot (release 1.5) and the deep-store
+derivative ``vitebsk_csm_deep`` (release 1.8) are described in sections of
+their own at the end. Release 1.8 leaves the 1.6:1 block and the square
+derivative as they were in release 1.7. Release 1.4 added a 100 MHz speed grade of the core
 clock beside the 86.4 MHz one. One layout, closed at 100 MHz, serves both
 grades, and both are signed off on it. Figures come from the hand-off run
 handoff-9 (``make handoff`` and ``make read-back``) at commit 8b0a7f4, on a
@@ -1205,3 +1207,220 @@ the port with no tree of its own missed hold on ``out_ready`` by 1.09 ns at
 ss and 0.56 ns at ff (1.54 and 0.69 ns in release 1.6), and one launching
 ``lane1_ctrl[1]`` with no delay outside, below the lanes' 1.5 ns minimum
 budget, missed hold by 0.06 ns at ff.
+
+Deep-store derivative
+---------------------
+
+``vitebsk_csm_deep`` builds the block with twelve descriptor entries a lane
+instead of eight, so its deskew window is 4 line times instead of 2 (see the
+interface specification, Deep-store derivative). Each lane's store has three
+SRAMs, twelve sky130_sram_2kbyte_1rw1r_32x512_8 macros in all. It runs at the
+86.4 MHz grade only, with the limits of that grade, and it is signed off with
+``signoff/vitebsk_csm_deep.toml``. The registers, the function apart from the
+window, the port timing budgets, the modes and their exceptions, the scan
+chains and the resets are those of ``vitebsk_csm`` above. The GDS cell and the
+netlist module keep the name ``vitebsk_csm``, so a chip that carries more than
+one layout must rename the others. Figures come from the hand-off run
+handoff-10 (``make handoff BLOCK=vitebsk_csm_deep`` and ``make read-back
+BLOCK=vitebsk_csm_deep``) at commit d677b05, on a layout identical to that of
+the whole sign-off signoff-11, unless a row names another run.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 3,623.42 x 2,273.92 um (8.24 mm²), placed unrotated, long side
+north. The core holds 7,833 sites by 828 rows and lies 10.12 um inside the
+west and east edges and 10.88 um inside the south and north edges. The pins
+are met2 rectangles 0.28 um wide and 1.0 um deep on the north and south
+edges, in the order of the 1.6:1 block. Positions are pin centres from the
+block's lower-left corner, read from the abstract LEF of handoff-10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+     - Count
+     - Position (um)
+   * - North
+     - Lane 0: ``lane0_clk``, ``lane0_data[0..15]``, ``lane0_ctrl[0..1]``,
+       ``lane0_valid``, west to east, at a 12.0 um pitch
+     - 20
+     - x = 411.93 to 640.09
+   * - North
+     - Lane 1, in the same order
+     - 20
+     - x = 1,268.91 to 1,497.07
+   * - North
+     - Lane 2, in the same order
+     - 20
+     - x = 2,126.35 to 2,354.51
+   * - North
+     - Lane 3, in the same order
+     - 20
+     - x = 2,983.33 to 3,211.49
+   * - North
+     - ``out_data[0..31]``, ``out_valid``, ``out_ready``, ``out_sof``,
+       ``out_eol``, west to east
+     - 36
+     - x = 3,235.41 to 3,336.15
+   * - North
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[0..11]``, ``htrans[0..1]``,
+       ``hwrite``, ``hsize[0..2]``, ``hburst[0..2]``, ``hprot[0..3]``,
+       ``hwdata[0..31]``, ``hready``, ``hreadyout``, ``hresp``,
+       ``hrdata[0..31]``, west to east
+     - 95
+     - x = 3,339.37 to 3,610.31
+   * - South
+     - ``core_clk``, ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``,
+       ``scan_in[0..7]``, ``scan_out[0..7]``, west to east
+     - 21
+     - x = 1,711.89 to 1,911.53
+
+The twelve macros stand unturned in four columns of three, lane n's banks
+under lane n's pins, with the middle row mirrored about its horizontal
+axis. The routing layers, the grid and the abstract's obstructions are those
+of ``vitebsk_csm``.
+
+Power
+~~~~~
+
+The supply pins are 81 met5 straps for ``VDD`` and 82 for ``VSS``, each from
+x = 10.12 um to x = 3,613.30 um. As for the other layouts, the chip must carry
+its met5 to both ends of every strap, and sign-off feeds each supply at
+exactly those 326 points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Power at ss_100C_1v60, workload activity, 86.4 MHz
+     - 93.91 mW
+     - Whole sign-off signoff-11
+   * - Of it, the clock network / SRAMs
+     - 10.33 / 73.54 mW
+     - Whole sign-off signoff-11
+   * - Static IR drop at that feed, worst rail
+     - 0.36% (5.7 mV) of 1.60 V, limit 3%
+     - Whole sign-off signoff-11
+
+The SRAM figure is the SRAMs' Liberty power on the workload with each clock
+pin gated by its port's select, and the fixed 6 mW per macro, 72 mW for
+twelve.
+
+Clocks
+~~~~~~
+
+The clock roots stand at their pins as in ``vitebsk_csm``. Each of the 24
+SRAM clock pins has a gate of its own within 50 um of it. The register file's
+core side stands in the middle of the gap between the first and second macro
+rows under column 2, 2.1 mm from the ``core_clk`` root, and its handshake with
+the AHB-Lite bridge at the north-east crosses clock domains as in the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Earliest / insertion / skew at ss (ns)
+     - Mean arrival at ss (ns)
+     - Insertion / skew at ff (ns)
+   * - ``core_clk``
+     - 2.796 / 3.297 / 0.501
+     - 3.023
+     - 1.241 / 0.258
+   * - ``lane0_clk`` to ``lane3_clk``
+     - 1.618 to 1.683 / 1.830 to 1.901 / 0.203 to 0.218
+     - 1.721 to 1.786
+     - 0.655 to 0.688 / 0.079 to 0.092
+   * - ``hclk``
+     - 2.370 / 2.691 / 0.321
+     - 2.535
+     - 0.958 / 0.121
+
+The figures are those of the clock-tree report of handoff-10 and the means
+those of its timing report at ss. The skew is 1 ps over the derivative's
+0.50 ns goal, which ``tb/pending`` lists. The core tree keeps 99 ps of its 0.6 ns
+skew limit and 203 ps of its 3.5 ns insertion limit at ss, and the SRAM clock
+pins arrive within 0.08 ns of the registers' median late arrival. The port
+budgets count from the mean arrivals above, which are later than the 1.6:1
+block's (2.749 ns for ``core_clk``, 1.695 ns for ``hclk``).
+
+Port timing
+~~~~~~~~~~~
+
+Slack at the ports at 11.574 ns, functional mode, from the hand-off timing
+reports of handoff-10 at ss and ff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup at ss (ns)
+     - Hold at ff (ns)
+     - Worst setup path at ss
+   * - Lane 0 to 3 inputs
+     - +2.441 to +3.272
+     - +1.044 to +1.075
+     - ``lane2_ctrl[0]`` into ``u_lane2_rx.g_entry[0].u_gate``
+   * - Merged outputs
+     - +3.367
+     - +0.328
+     - ``u_framer.out_data_q[7]`` to ``out_data[7]``
+   * - ``out_ready``
+     - +1.771
+     - +0.347
+     - ``out_ready`` into ``u_framer.fifo_count_q[2]``
+   * - AHB-Lite inputs, ``hresetn``
+     - +7.047, +8.531
+     - +0.144, +0.246
+     - ``haddr[0]`` into ``u_regs.u_bridge.address_strobe_q[0]``
+   * - AHB-Lite outputs
+     - +7.386
+     - +0.615
+     - ``u_regs.u_bridge.hrdata[11]`` to ``hrdata[11]``
+   * - ``rst_n``
+     - +4.123
+     - no timed path
+     - ``rst_n`` into ``u_lane3_reset_sync.sync_q``
+
+Store depth and window
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane stores 12 chunks of 120 words and its 32-word PPS in three banks,
+1,472 of 1,536 words. A lane held back by exactly 4 line times is kept, and
+a lane is dropped when another reaches a depth of 6 lines more than it. A
+lane that keeps sending while it is 4.67 to 5.0 line times late lets the
+on-time lanes' stores fill first, so the full-store rule can drop on-time
+lanes instead (the block has the same band at 2.67 to 3.0 line times).
+Software that watches ``ERROR.skew`` should expect this within the band.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative holds 68 islands with the mix of ``vitebsk_csm``, 1,156
+spares and 68 tie cells: in the lane bands, over each column and where each
+channel meets the north band, beside each macro row and where each channel
+crosses each gap, in the west and east half of each gap under each column,
+and in the south band. Every register lies within 298.9 um of an island
+(spare-cell report of signoff-11). ``spare_clocks.rpt`` names a
+source net for 62 of the 68 islands' clock gates. For six lane-band
+islands no net of their lane tree leads its registers by 0.33 to 0.60 ns,
+so a spare flop there must take its clock as a metal fix decides.
+
+Views
+~~~~~
+
+``make handoff BLOCK=vitebsk_csm_deep`` writes the views of the table above
+into ``build/vitebsk_csm_deep/handoff`` with the constraints and port timing
+of the 86.4 MHz grade only (``vitebsk_csm_func_86.sdc``,
+``timing_CORNER_86.rpt``), 18 files in all, and its Liberty model and abstract
+come from that grade's session. ``make read-back BLOCK=vitebsk_csm_deep``
+timed the test top against the abstract and models and against the routed
+netlist. In the read-back of handoff-10 they agreed within 12 ps at ss and
+6 ps at ff. A register clocked at the port with no tree of its own missed
+hold on ``out_ready`` by 0.87 ns at ss and 0.52 ns at ff, and one launching
+``lane1_ctrl[1]`` with no delay outside, below the lanes' 1.5 ns minimum
+budget, missed hold by 0.02 ns at ss and 0.12 ns at ff.
+

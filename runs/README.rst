@@ -443,6 +443,46 @@ area without taps and macros.
      - 0
      - 24,013 and 24,000
      - 277,735 and 275,049
+   * - deep-1
+     - 81281e5 to d677b05 (working checkout and two copies)
+     - the deep-store derivative's outline, capture strips and 20 tree-stage and routed trials
+     - +0.353 at 10.0 ns at placement after the capture strips (-0.609 before)
+     - 0
+     - not recorded
+     - 1 or 2 edges in every routed trial
+     - 0
+     - not recorded
+     - 323,130 to 330,762
+   * - signoff-11
+     - 0d60eb8, and d677b05 for the deep-store layout
+     - GDS and whole sign-off of three layouts and four configurations, from a clean checkout
+     - +1.720 (1.6:1) and +1.850 (deep-store) at 11.574 ns, +0.365 (1.6:1) and +0.289 (square) at 10.0 ns
+     - 0
+     - +0.087 (1.6:1), +0.064 (square), +0.076 (deep-store)
+     - 5, 6 and 1 edges
+     - 0
+     - 24,013, 24,000 and 29,291
+     - 277,735, 275,049 and 322,875
+   * - handoff-10
+     - d677b05 (working checkout, layout byte for byte signoff-11's)
+     - hand-off views of the deep-store layout at 86.4 MHz
+     - as signoff-11
+     - 0
+     - as signoff-11
+     - not reported
+     - 0
+     - 29,291
+     - 322,875
+   * - release-9
+     - 0d60eb8 and d677b05 with signoff-11's runs/signoff.csv
+     - release runs of the four configurations on the signoff-11 layouts
+     - as signoff-11
+     - 0
+     - as signoff-11
+     - not reported
+     - 0
+     - as signoff-11
+     - as signoff-11
 
 Records
 -------
@@ -495,3 +535,8 @@ Records
 - signoff-10.rst: both layouts with the new core trees, signed off from a clean checkout.
 - handoff-9.rst: hand-off views of both layouts, and the views read back.
 - release-8.rst: the release runs of version 1.7.
+- deep-1.rst: the deep-store derivative's outline, capture strips, tree-stage and routed trials,
+  and the deskew band.
+- signoff-11.rst: three layouts and four configurations, signed off from a clean checkout.
+- handoff-10.rst: hand-off views of the deep-store derivative, and the views read back.
+- release-9.rst: the release runs of version 1.8.

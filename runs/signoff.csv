@@ -29,6 +29,21 @@ vitebsk_csm_100,setup_slack_ns,0.365335
 vitebsk_csm_100,synth_cells,15412
 vitebsk_csm_100,timed_endpoints,24358
 vitebsk_csm_100,wire_length_um,2.11217e+06
+vitebsk_csm_deep,bench_latency_cycles,8
+vitebsk_csm_deep,bench_line_cycles,1338
+vitebsk_csm_deep,cell_area_um2,322875
+vitebsk_csm_deep,core_area_um2,8.11494e+06
+vitebsk_csm_deep,die_area_um2,8.23937e+06
+vitebsk_csm_deep,excepted_endpoints,564
+vitebsk_csm_deep,exceptions,24
+vitebsk_csm_deep,hold_slack_ns,0.075525
+vitebsk_csm_deep,max_delays_ns,8
+vitebsk_csm_deep,period_ns,11.574
+vitebsk_csm_deep,power_mw,93.9089
+vitebsk_csm_deep,setup_slack_ns,1.85035
+vitebsk_csm_deep,synth_cells,18051
+vitebsk_csm_deep,timed_endpoints,27506
+vitebsk_csm_deep,wire_length_um,2.68636e+06
 vitebsk_csm_sq,bench_latency_cycles,7
 vitebsk_csm_sq,bench_line_cycles,1383
 vitebsk_csm_sq,cell_area_um2,275049
