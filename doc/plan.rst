@@ -3094,8 +3094,9 @@ early check on its placed DEF, and stays under 20 minutes.
 Result
 ~~~~~~
 
-Run deep-1 records the trials, and the figures below come from the routed
-layout of the working checkout at commit 0d60eb8 (final DEF MD5 c1996a7e...).
+Run deep-1 records the trials, and the figures below come from run
+signoff-11 on the layout of commit d677b05 (final DEF MD5 44734d43...),
+after the ECO stage's area recovery.
 
 .. list-table::
    :header-rows: 1
@@ -3108,7 +3109,7 @@ layout of the working checkout at commit 0d60eb8 (final DEF MD5 c1996a7e...).
      - 3,623.42 x 2,273.92 um, 46.01%
    * - ``core_clk`` insertion / skew at ss, 24 SRAM pins counted
      - at most 3.30 / 0.50 ns
-     - 3.297 / 0.496 ns
+     - 3.297 / 0.501 ns, the skew open
    * - SRAM pins against the median, SRAM gates to their pins
      - within 0.08 ns, within 50 um
      - met
@@ -3123,10 +3124,13 @@ layout of the working checkout at commit 0d60eb8 (final DEF MD5 c1996a7e...).
      - 10.33 mW
    * - Power, macro power at ss
      - about 94 and 73.5 mW
-     - 93.97 and 73.54 mW
+     - 93.91 and 73.54 mW
    * - Setup at ss, hold
      - about +1.5 ns, above +0.05 ns
-     - +1.905 ns, +0.081 ns
+     - +1.850 ns, +0.076 ns
+   * - Cell area
+     - about 305,000 um², goal 330,000 um²
+     - 322,875 um² (330,762 before the recovery)
    * - Spare islands
      - 55, every register within 300 um
      - 68, every register within 298.9 um
@@ -3139,7 +3143,10 @@ tree net, so that 22 taps on the register tree's single first-level net do
 not slow the ungated registers, the last trim of each feed is sized, a far
 SRAM pin is padded again with smaller delay cells, and the register tree's
 cluster size is the one of five whose median comes nearest 3.15 ns, where
-the gated registers can meet it. The goals are met by 3 and 4 ps, and the
-trials moved the routed skew by up to 0.23 ns between placements, so the
-margin to the 0.6 ns limit (104 ps) is what a later change can count on.
+the gated registers can meet it. That layout met the goals by 3 and 4 ps,
+but missed the cell area goal by 762 um² in the first clean-checkout run, and
+the ECO stage's area recovery that fixed it moved the skew to 0.501 ns, 1 ps
+over its goal. The trials moved the routed skew by up to 0.23 ns between
+placements, so the margin to the 0.6 ns limit (99 ps) is what a later change
+can count on.
 
