@@ -1001,7 +1001,8 @@ are the top-level bench's, and all of them pass.
        again with smaller cells, the gates may take ``sdlclkp_1``, the
        register file stands in gap 1, and the register tree's cluster size
        is the one of five whose median comes nearest 3.15 ns. The routed
-       tree meets 3.30 / 0.50 ns by 3 and 4 ps.
+       tree met 3.30 / 0.50 ns by 3 and 4 ps, and came to 3.297 / 0.501 ns
+       after the area recovery, the skew open.
      - The clock report at the tree stage and on the routed derivative
        (runs deep-1 and signoff-11)
    * - DR-85

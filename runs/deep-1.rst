@@ -154,7 +154,10 @@ Core tree trials
        goal met, every register within 298.9 um of an island
 
 Trial 20 is the derivative's layout (final DEF MD5
-c1996a7eecfb8dcef895aadefec9d03b in the working checkout). It meets the
+c1996a7eecfb8dcef895aadefec9d03b in the working checkout), with the area
+recovery that signoff-11 called for added to its ECO stage (final DEF MD5
+44734d43f918a45efe0887770f926e49, 3.297 / 0.501 ns, 322,875 um² of cells).
+Before the recovery it met the
 3.30 / 0.50 ns goals by 3 and 4 ps, and keeps 203 ps of the 3.5 ns insertion
 limit and 104 ps of the 0.6 ns skew limit. The trials show how far the core
 tree moves with the placement: routing and the ECO stage moved the skew by
