@@ -61,7 +61,7 @@ SymbiYosys with Yices. The block is flat, so there is no flat timing across a hi
 
 ## Release 1.8
 
-This is release 1.8 of the block, released at the commit that records its release
+This is release 1.8 of the block, released at commit 8d696f1, which records its release
 runs (`runs/release-9.rst`: SIGNOFF PASS for all four configurations). It adds the deep-store
 derivative `vitebsk_csm_deep`: `DESC_ENTRIES` = 12, a deskew window of 4 lines and a drop
 threshold of 6, three 512x32 SRAMs a lane and twelve macros, at 86.4 MHz on a 1.6:1 outline of
