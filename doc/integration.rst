@@ -26,6 +26,17 @@ layout identical to that of the whole sign-off signoff-10 of the same
 commit, unless a row or a sentence names another run. Where a figure
 depends on the grade, both are given.
 
+Lane traffic
+------------
+
+The rate pacer's line timer runs ``PACE_START`` + ``FRAME_LINES`` x
+``LINE_TOTAL`` core cycles from a frame's first PPS read, and the next
+frame's first PPS read cuts it off. A frame's first PPS read must therefore
+come at least that long after the previous frame's, so the lanes must leave
+at least about ``PACE_START`` cycles between frames. With less blanking the
+drain cycles cut off stay in ``FULLNESS`` and grow with every frame (Vitebsk-CSM
+interface specification, Grant and pacing).
+
 Outline and pins
 ----------------
 

@@ -308,10 +308,11 @@ Chunk length
 
 Every stored chunk is exactly 120 words long.
 
-- A chunk ends early when a half-word of another kind or a marker arrives
-  after its first word, or when the lane is reset. The missing words are
-  sent as pad words (``32'h0000_0000``), the chunk is counted as bad in
-  ``BAD_COUNT`` and ``ERROR.bad_chunk`` is set.
+- A chunk ends early when a marker arrives after its first word, or when
+  the lane is reset. A half-word of another kind ends the chunk when it
+  leaves the receiver as a word, with its pair or with the next marker. The
+  missing words are sent as pad words (``32'h0000_0000``), the chunk is
+  counted as bad in ``BAD_COUNT`` and ``ERROR.bad_chunk`` is set.
 - A line ends early when no word arrives from the lane for ``LINE_TOTAL``
   core cycles while its slice B chunk is not complete. Its open chunk is
   closed as above, and a missing slice B chunk is made of pad. A half-word
@@ -326,7 +327,8 @@ Every stored chunk is exactly 120 words long.
   shorter than 32 words is completed with zero words.
 - Words that fit no place in the stream (a PPS word inside a line, a chunk
   word before the first line-start marker, a slice A word after slice B in
-  the same line, a word of a line that has ended by the time-out) are
+  the same line, a chunk word after its chunk has closed early, a word of a
+  line that has ended by the time-out) are
   dropped and counted in ``DROP_COUNT``. Such a word still ends an open
   chunk of another kind.
 - A lane reset that cuts an open chunk counts it as bad, and
@@ -336,8 +338,9 @@ Every stored chunk is exactly 120 words long.
   chunks.
 
 Every chunk that the store counts as bad, closed early or made of pad, also
-sets the lane's ``ERROR.bad_chunk`` bit. The pad chunks of a skipped line (see
-Line order and deskew) count in ``BAD_COUNT`` only.
+sets the lane's ``ERROR.bad_chunk`` bit. Pad chunks of a skipped line (see Line
+order and deskew) count in ``BAD_COUNT`` only, when they are granted, and
+only while the lane is live.
 
 Merged stream
 -------------
@@ -402,10 +405,15 @@ of the PPS holds bytes 4k to 4k+3, byte 4k in bits 31:24.
      - ``DEC_DELAY[15:0]``
 
 The original PPS words of lanes 1 to 3 are compared with lane 0's original
-words. Any difference sets that lane's ``ERROR.pps_mismatch`` bit. The merge
+words. Any difference sets that lane's ``ERROR.pps_mismatch`` bit on the
+fourth rising edge of ``core_clk`` after the read of the first differing word.
+A PPS word is read on the edge that takes its store address, and the reads
+wait while the output is held, so a held output delays the bit. The merge
 goes on with lane 0's PPS. A lane that is not live at the frame start is not
 compared. When lane 0 is not live at the frame start, the PPS is sent as
-zero words with the three fields replaced, and no lane is compared.
+zero words with the three fields replaced, and no lane is compared. If lane
+0 is reset or dropped while the PPS is read, the rest of it is sent as zero
+words with the three fields replaced, and no lane is compared from then on.
 
 Merge rules
 -----------
@@ -417,7 +425,8 @@ Each lane is in one of three states, seen in ``STATUS``.
 
 - Waiting: after a reset of the lane, after it is dropped, and while
   ``CTRL.lane_enable`` is clear, the lane's words are discarded until its next
-  frame-start marker. Its store is empty.
+  frame-start marker. Its store is empty. A disabled lane discards
+  frame-start markers too, and takes the first one after it is enabled.
 - Stored: the lane has seen a frame-start marker and stores its PPS and
   chunks.
 - Live: the lane is part of the merged frame in progress. A lane becomes live
@@ -433,9 +442,18 @@ Frame start
 With ``CTRL.enable`` set and no frame in progress, a merged frame starts as
 soon as every enabled lane either has its complete PPS and a first line
 stored (the frame-start marker was followed by the PPS and at least one
-line-start marker) or is dropped, and at least one enabled lane has. Lanes
-with a stored frame become live. Chunks left over from an earlier frame ahead
-of the frame start are discarded.
+line-start marker) or is dropped, and at least one enabled lane has. The
+first PPS word is read on the fifth rising edge of ``core_clk`` after the
+edge that reads, from its elastic buffer, the line-start marker that
+completes the rule. Lanes with a stored frame become live. A lane whose first
+line completes in between is not live in that frame. Chunks left over from an earlier frame ahead
+of the frame start are discarded. A lane that takes a second frame-start
+marker before a merged frame has used the first keeps the later frame, and
+what it stored before that marker is discarded at the frame start.
+
+A lane dropped by the deskew window counts as dropped until its next
+frame-start marker, also through a lane reset. A lane dropped by the
+full-store rule is waited for.
 
 Line order and deskew
 ~~~~~~~~~~~~~~~~~~~~~
@@ -450,12 +468,14 @@ stored line decides:
 - its number is smaller than L: the line is discarded;
 - it belongs to the lane's next frame (a frame-start marker came before line
   ``FRAME_LINES`` - 1): the lane has ended, and pad chunks are sent for the rest
-  of the merged frame.
+  of the merged frame. A live lane ends, and leaves ``STATUS.live``, once its
+  oldest stored item belongs to its next frame.
 
 The deskew window is W = floor((``DESC_ENTRIES`` - 3) / 2) lines, which is 2
 for the built ``DESC_ENTRIES`` of 8. The depth of a lane is the number of
 lines it holds that have not been sent (a line counts from its line-start
-marker). A waiting lane has depth 0. The lanes compared are the live lanes
+marker until its slice B chunk has been read). A waiting lane has depth 0.
+The rule is checked in every cycle. The lanes compared are the live lanes
 while a frame is in progress, and every enabled lane while none is. When a
 compared lane's depth reaches W + 2, every compared lane whose depth is
 W + 2 or more below it is dropped: its ``ERROR.skew`` bit is set, its store
@@ -473,7 +493,9 @@ and PPS are discarded, and it waits for its next frame-start marker.
 - A lane whose store is full when a chunk or a frame starts is dropped,
   and its ``ERROR.skew`` bit is set. The marker or word that finds the store
   full is discarded with it. A slice B word counts in ``DROP_COUNT``, a marker
-  does not.
+  does not. A marker finds the store full when no slot is free for the
+  chunks it opens (the pad of a missing slice B and, for a line start, the
+  new slice A). It then ends nothing and counts nothing.
 - While ``CTRL.enable`` is clear no frame starts, so stored lanes fill their
   stores and are dropped by these rules. Software that enables the merge
   should therefore clear ``ERROR.skew`` after the first merged frame has
@@ -488,15 +510,19 @@ Grant and pacing
 The rate pacer models the rate buffer of each slice's decoder with a fullness
 in bits (20 bits wide, unsigned).
 
-- Fill: each word of the slice read from its store (pad words included) adds
-  32. The fullness is cleared only by a reset of the core, not at a frame
-  start.
+- Fill: each word sent for the slice, pad words of a lane that is not live
+  included, adds 32. The fullness is cleared only by a reset of the core,
+  not at a frame start.
 - Drain: a line timer starts ``PACE_START`` cycles after the cycle in which
   the first PPS word of the frame is read. It counts ``LINE_TOTAL`` cycles per
   line for ``FRAME_LINES`` lines and then stops until the next frame. In the
   first ``LINE_ACTIVE`` cycles of each line every slice's fullness falls by
   ``DRAIN_BITS``. The first PPS read of the next frame stops a timer that
-  still runs, and the drain cycles it had left are not taken.
+  still runs, and the drain cycles it had left are not taken. A frame's
+  first PPS read must therefore come at least ``PACE_START`` +
+  ``FRAME_LINES`` x ``LINE_TOTAL`` cycles after the previous frame's. The
+  lanes must leave at least about ``PACE_START`` cycles between frames, or
+  the drain cycles cut off stay in ``FULLNESS``.
 - Underflow: a slice whose fullness is below ``DRAIN_BITS`` in a drain cycle
   sets its ``ERROR.underflow`` bit, and its fullness becomes 0.
 
@@ -532,7 +558,7 @@ frame whose lanes are within the deskew window, at the reset register values.
   last, whether each lane sends its line in one burst or spreads it evenly
   over the line time. A lane that bursts its slice A chunk and then spreads
   its slice B chunk over the rest of the line can stretch a merged line to
-  about 2,560 cycles.
+  at most 2,560 cycles.
 - A chunk word whose slice holds the grant reaches ``out_data`` with
   ``out_valid`` at most 10 cycles after it is read from its lane's elastic
   buffer.
@@ -558,12 +584,17 @@ it. A transfer after another waits until the previous handshake has returned
 to idle. Unmapped addresses read as zero and ignore writes.
 
 The core carries out a transfer on the third to fifth rising edge of
-``core_clk`` after the first rising edge of ``hclk`` in its data phase, as the
-request synchronizer resolves. A transfer that waits for the previous
-handshake to return to idle is carried out as many ``hclk`` cycles later. A
-write takes effect on that edge, and a read returns the values held just
+``core_clk`` after the first rising edge of ``hclk`` that follows the edge
+ending its address phase (the edge that samples ``hwdata``), as the request
+synchronizer resolves. The handshake is idle again on the second rising edge
+of ``hclk`` after the edge that completes a transfer (the edge that samples
+``hreadyout`` high), at both grades. A transfer that waits for it starts its
+handshake on the next ``hclk`` edge, the third, and is carried out on the
+third to fifth rising edge of ``core_clk`` after that edge. A write takes
+effect on the edge that carries it out, and a read returns the values held just
 before it. Counters marked saturating stop at 0xFFFF and hold there until they
-are cleared.
+are cleared. Any write to a counter's address clears it, whatever its size
+and byte lanes.
 
 A drop or bad chunk that a lane word causes is counted on the third rising edge
 of ``core_clk`` after the edge that reads the word from its elastic buffer. The
@@ -577,7 +608,8 @@ during the stop is counted on the (k + 4)-th to (k + 6)-th core edge after the
 clock runs again. A marker that ends a pairing, or that follows such a marker
 on the next lane edge, enters the buffer one lane edge after the edge that
 takes it. Bad chunks are counted one per cycle, so the second of two that one
-word closes is counted one core edge after the first.
+word closes is counted one core edge after the first. A drop whose count is
+in flight when its lane is reset or disabled is neither counted nor flagged.
 
 Every word drop that ``DROP_COUNT[N]`` counts also sets ``ERROR.word_drop`` on
 the same edge. A drop sets it as well while the counter is saturated, or when
@@ -585,7 +617,8 @@ a write clears the counter in the same cycle and the drop is not counted. Like
 every ``ERROR`` bit, ``word_drop`` is cleared by writing 1 to it, is reset by
 ``rst_n`` and is left by ``CTRL.core_reset``.
 
-Fields marked F in the table are copied into the datapath at each merged frame
+Bits outside the fields read as 0 and ignore writes. Fields marked F in the
+table are copied into the datapath at each merged frame
 start and at once while no frame is in progress, so a change during a frame
 takes effect at the next frame.
 
@@ -639,7 +672,8 @@ takes effect at the next frame.
      - 7:4
      - RO
      -
-     - ``stored[3:0]``: lane has a stored frame start
+     - ``stored[3:0]``: lane has taken a frame-start marker since it last
+       waited, live lanes included
    * -
      -
      - 8
@@ -747,7 +781,7 @@ takes effect at the next frame.
      - 11:0
      - RW, F
      - 720
-     - Lines per frame
+     - Lines per frame, 1 to 4,095; 0 is not allowed
    * - 0x040
      - ``FRAME_COUNT``
      - 15:0

@@ -1658,14 +1658,17 @@ interface specification did not state, and fails without each of them
   for several line times. The RTL also ends a line whose lane is silent for
   ``LINE_TOTAL`` cycles, which the model does not have.
 
-Writing the models settled these points, now in the interface
-specification: a drop counts for the frame-start rule only if no frame is in
-progress; a live lane whose next frame-start marker has arrived is padded
-for the rest of the frame; a line counts toward its lane's depth until its
-slice B chunk has been read; a pad chunk for a missing slice takes a
-descriptor; a cut-through grant needs the chunk's first word; a slot is
-released when its last read is issued; an early close takes effect with the
-written count. formal/README.rst gives the sizes, run times and what the
+Writing the models settled how the store keeps its state. A line stays in
+its lane's depth until its slice B chunk has been read. A pad chunk for
+a missing slice takes a descriptor entry like a stored chunk. A cut-through
+grant waits for the chunk's first word. A slot is released when its last
+read is issued, and an early close takes effect with the count of words
+written. The models differ from the design in two points, and the interface
+specification (Frame start, Line order and deskew) gives the design's rules.
+In the models a drop counts for the frame start only while no frame is in
+progress, and a live lane whose next frame-start marker has arrived is padded
+at once, where the design still sends the lines stored before that marker.
+formal/README.rst gives the sizes, run times and what the
 models leave out (timing, pauses, resets in the pipeline model, the second
 bank and the latency bound).
 
