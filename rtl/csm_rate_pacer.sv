@@ -36,6 +36,7 @@ module csm_rate_pacer (
 
   // Every comparison of the grant and the drain runs against these registered copies.
   logic [20:0] room_limit_q;
+  logic [3:0]  drain_bits_q;
   logic [6:0]  fill_drain_q;
   logic [6:0]  drain_only_q;
   logic [11:0] total_last_q;
@@ -45,15 +46,25 @@ module csm_rate_pacer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      room_limit_q  <= '0;
+      room_limit_q <= '0;
+    end else begin
+      room_limit_q <= {1'b0, rb_size} - CHUNK_BITS;
+    end
+  end
+
+  // The timer runs on after the frame has ended, while the frame copies follow the registers
+  // again, so it takes its own copy at the first PPS read and keeps it until it stops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_bits_q  <= '0;
       fill_drain_q  <= '0;
       drain_only_q  <= '0;
       total_last_q  <= '0;
       active_last_q <= '0;
       active_zero_q <= 1'b0;
       lines_last_q  <= '0;
-    end else begin
-      room_limit_q  <= {1'b0, rb_size} - CHUNK_BITS;
+    end else if (pps_first) begin
+      drain_bits_q  <= drain_bits;
       fill_drain_q  <= 7'd32 - {3'd0, drain_bits};
       drain_only_q  <= 7'd0 - {3'd0, drain_bits};
       total_last_q  <= line_total - 12'd1;
@@ -202,7 +213,7 @@ module csm_rate_pacer (
     logic [6:0] delta;
 
     assign fill  = (state_q == GRANT_READ) & (slice_q == slice) & issue_valid[slice / 2];
-    assign below = (fullness_q[slice][19:4] == '0) & (fullness_q[slice][3:0] < drain_bits);
+    assign below = (fullness_q[slice][19:4] == '0) & (fullness_q[slice][3:0] < drain_bits_q);
 
     always_comb begin
       case ({fill, drain_q})
