@@ -54,14 +54,19 @@ module csm_deskew #(
   logic [11:0]  last_line_q;
   logic [1:0]   settle_q;
   logic [3:0]   skip_q;
+  logic         idle_q;
 
   // WINDOW
 
   // Before a frame every enabled lane is compared, so one that missed its frame start is dropped.
+  // The frame copies of CTRL load on the edge after a frame ends, so the first idle cycle compares
+  // only the live lanes, which are none by then.
+  logic       idle;
   logic [3:0] compared;
   logic [3:0] window_drop;
 
-  assign compared = ((state_q == MERGE_IDLE) ? (cfg_lane_enable & ~dropped_q) : live_q) & ~drop_q;
+  assign idle     = (state_q == MERGE_IDLE) & idle_q;
+  assign compared = (idle ? (cfg_lane_enable & ~dropped_q) : live_q) & ~drop_q;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -116,7 +121,7 @@ module csm_deskew #(
   assign skip    = live_q & valid_q & ~next_frame_q & ~less_q & ~equal_q;
   assign send    = live_q & valid_q & ~next_frame_q & equal_q & closed_q;
 
-  assign start = (state_q == MERGE_IDLE) & cfg_enable
+  assign start = idle & cfg_enable
                  & (&(~cfg_lane_enable | frame_ready | dropped_q))
                  & (|(cfg_lane_enable & frame_ready));
 
@@ -137,6 +142,7 @@ module csm_deskew #(
       last_line_q <= '0;
       settle_q    <= '0;
       skip_q      <= '0;
+      idle_q      <= 1'b0;
       go_live_q   <= '0;
       discard_q   <= '0;
       pps_start_q <= 1'b0;
@@ -151,6 +157,7 @@ module csm_deskew #(
       pps_start_q <= 1'b0;
       line_go_q   <= 1'b0;
     end else begin
+      idle_q      <= state_q == MERGE_IDLE;
       drop_q      <= window_drop;
       dropped_q   <= (dropped_q & ~stored) | drop_q;
       last_line_q <= cfg_frame_lines - 12'd1;
