@@ -127,7 +127,6 @@ module csm_deskew #(
 
   // SEQUENCE
 
-  logic [3:0] go_live_q;
   logic [3:0] discard_q;
   logic       pps_start_q;
   logic       line_go_q;
@@ -143,7 +142,6 @@ module csm_deskew #(
       settle_q    <= '0;
       skip_q      <= '0;
       idle_q      <= 1'b0;
-      go_live_q   <= '0;
       discard_q   <= '0;
       pps_start_q <= 1'b0;
       line_go_q   <= 1'b0;
@@ -152,7 +150,6 @@ module csm_deskew #(
       live_q      <= '0;
       dropped_q   <= '0;
       drop_q      <= '0;
-      go_live_q   <= '0;
       discard_q   <= '0;
       pps_start_q <= 1'b0;
       line_go_q   <= 1'b0;
@@ -162,7 +159,6 @@ module csm_deskew #(
       dropped_q   <= (dropped_q & ~stored) | drop_q;
       last_line_q <= cfg_frame_lines - 12'd1;
       live_q      <= live_q & stored & ~drop_q & ~full_drop & ~ended;
-      go_live_q   <= '0;
       discard_q   <= stale;
       pps_start_q <= 1'b0;
       line_go_q   <= 1'b0;
@@ -175,7 +171,6 @@ module csm_deskew #(
           if (start) begin
             state_q     <= MERGE_PPS;
             live_q      <= cfg_lane_enable & frame_ready;
-            go_live_q   <= cfg_lane_enable & frame_ready;
             pps_start_q <= 1'b1;
           end
         end
@@ -212,7 +207,9 @@ module csm_deskew #(
 
   // OUTPUTS
 
-  assign go_live           = go_live_q;
+  // A store goes live on the edge of the start decision, before a later frame-start marker can
+  // move it to its next frame.
+  assign go_live           = {4{start}} & cfg_lane_enable & frame_ready;
   assign discard_head      = discard_q;
   assign drop              = drop_q;
   assign pps_start         = pps_start_q;
