@@ -346,6 +346,7 @@ module csm_chunk_store #(
   logic [11:0]   command_first_line_q;
   logic [11:0]   command_second_line_q;
   logic          command_frame_q;
+  logic          command_marker_q;
   logic          command_flush_q;
   logic [BANKS-1:0] write_enable_q;
   logic [8:0]    write_address_q [BANKS];
@@ -371,6 +372,7 @@ module csm_chunk_store #(
       command_first_line_q    <= '0;
       command_second_line_q   <= '0;
       command_frame_q         <= 1'b0;
+      command_marker_q        <= 1'b0;
       command_flush_q         <= 1'b0;
       write_enable_q          <= '0;
       full_drop_q             <= 1'b0;
@@ -389,6 +391,7 @@ module csm_chunk_store #(
       command_first_line_q    <= first_line_now;
       command_second_line_q   <= in_data[11:0];
       command_frame_q         <= frame_q;
+      command_marker_q        <= frame_next ^ frame_q;
       command_flush_q         <= flush_request | no_room;
       for (int bank = 0; bank < BANKS; bank++) begin
         write_enable_q[bank]  <= write_now & (bank_of(write_address) == BANK_WIDTH'(bank));
@@ -448,7 +451,7 @@ module csm_chunk_store #(
     .protect       (protect),
     .discard_head  (discard_head),
     .discard_old   (go_live),
-    .frame_bit     (frame_q),
+    .frame_marker  (command_marker_q),
     .valid         (valid),
     .head          (head),
     .head_valid    (queue_head_valid),

@@ -25,7 +25,7 @@ module csm_desc_queue #(
   input  logic                       protect,
   input  logic                       discard_head,
   input  logic                       discard_old,
-  input  logic                       frame_bit,
+  input  logic                       frame_marker,
 
   output logic [ENTRIES-1:0]         valid,
   output logic [$clog2(ENTRIES)-1:0] head,
@@ -45,6 +45,7 @@ module csm_desc_queue #(
   localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(ENTRIES - 1);
 
   logic [ENTRIES-1:0] valid_q;
+  logic [ENTRIES-1:0] old_q;
   logic [CODES-1:0]   valid_code;
   logic [CODES-1:0]   slice_b;
   logic [CODES-1:0]   closed;
@@ -125,8 +126,21 @@ module csm_desc_queue #(
         valid_q[index] <= (valid_q[index]
                            & ~released
                            & ~(discard_head & (head_q == index))
-                           & ~(discard_old & (frame[index] != frame_bit)))
+                           & ~(discard_old & old_q[index]))
                           | first_here | second_here;
+      end
+    end
+
+    // A frame-start marker marks every entry as old, those allocated with its own command too,
+    // and the frame start then discards them. The frame tag cannot do this, since it repeats
+    // every second marker.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        old_q[index] <= 1'b0;
+      end else if (frame_marker) begin
+        old_q[index] <= 1'b1;
+      end else if (first_here || second_here) begin
+        old_q[index] <= 1'b0;
       end
     end
   end
