@@ -54,16 +54,20 @@ module csm_chunk_store #(
 
   // RING LAYOUT
 
-  // Bits 9 and up of a ring address select the bank, and the PPS area follows the last slot.
+  // Bits 9 and up of a ring address select the bank. One PPS area follows the last slot and the
+  // other takes the last 32 words of the ring.
   localparam int BANKS         = (DESC_ENTRIES > 8) ? 3 : 2;
   localparam int ADDRESS_WIDTH = (BANKS == 3) ? 11 : 10;
   localparam int BANK_WIDTH    = ADDRESS_WIDTH - 9;
   localparam int PPS_BASE      = 120 * DESC_ENTRIES;
+  localparam int PPS_SPARE     = 512 * BANKS - 32;
   localparam int PPS_BANK      = PPS_BASE / 512;
-  localparam logic [8:0] PPS_WORD = 9'(PPS_BASE % 512);
+  localparam logic [8:0] PPS_WORD       = 9'(PPS_BASE % 512);
+  localparam logic [8:0] PPS_SPARE_WORD = 9'(PPS_SPARE % 512);
+  localparam bit PPS_FITS = PPS_SPARE / 512 == PPS_BANK && PPS_BASE + 32 <= PPS_SPARE;
 
-  // The framer takes PPS words from the second capture register, so the area may not sit in bank 0.
-  if (DESC_ENTRIES > 12 || PPS_BANK == 0 || PPS_BASE % 512 + 32 > 512) begin : g_bad_entries
+  // The framer takes PPS words from the second capture register, so the areas may not sit in bank 0.
+  if (DESC_ENTRIES > 12 || PPS_BANK == 0 || !PPS_FITS) begin : g_bad_entries
     $error("csm_chunk_store: DESC_ENTRIES %0d has no ring layout", DESC_ENTRIES);
   end
 
@@ -129,6 +133,9 @@ module csm_chunk_store #(
   logic [POINTER_WIDTH-1:0] next_entry_q;
   logic [11:0]   line_q;
   logic [5:0]    pps_count_q;
+  logic          pps_area_q;     // area of the newest PPS
+  logic          live_area_q;    // area of the live frame's PPS
+  logic [5:0]    live_count_q;   // words of the live frame's PPS
   logic          frame_q;
   logic          live_frame_q;
   logic [ADDRESS_WIDTH-1:0] address_q;
@@ -144,6 +151,7 @@ module csm_chunk_store #(
   logic [POINTER_WIDTH-1:0] next_entry_next;
   logic [11:0]   line_next;
   logic [5:0]    pps_count_next;
+  logic          pps_area_next;
   logic          frame_next;
   logic [ADDRESS_WIDTH-1:0] address_next;
 
@@ -170,6 +178,7 @@ module csm_chunk_store #(
   logic          pad_needed;
   logic [POINTER_WIDTH-1:0] line_entry;
   logic          line_room;
+  logic          live_area;
 
   assign free_first      = ~occupied[next_entry_q];
   assign free_second     = ~occupied[next_of(next_entry_q)];
@@ -178,6 +187,9 @@ module csm_chunk_store #(
   assign pad_needed      = phase_q == PHASE_A;
   assign line_entry      = pad_needed ? next_of(next_entry_q) : next_entry_q;
   assign line_room       = pad_needed ? (free_first & (free_second | ~in_line)) : (free_first | ~in_line);
+
+  // A new PPS goes to the area that the live frame does not read, so a read in progress keeps its words.
+  assign live_area       = go_live ? pps_area_q : live_area_q;
 
   // WRITE DECISION
 
@@ -199,6 +211,7 @@ module csm_chunk_store #(
     next_entry_next   = next_entry_q;
     line_next         = line_q;
     pps_count_next    = pps_count_q;
+    pps_area_next     = pps_area_q;
     frame_next        = frame_q;
     address_next      = address_q;
     write_now         = 1'b0;
@@ -228,6 +241,7 @@ module csm_chunk_store #(
         stored_next    = 1'b1;
         pending_next   = 1'b1;
         pps_count_next = '0;
+        pps_area_next  = ~live_area;
         frame_next     = ~frame_q;
       end
     end else if (line_end) begin
@@ -252,6 +266,7 @@ module csm_chunk_store #(
         phase_next      = PHASE_IDLE;
         pending_next    = 1'b1;
         pps_count_next  = '0;
+        pps_area_next   = ~live_area;
         frame_next      = ~frame_q;
       end else begin
         phase_next      = PHASE_B;
@@ -259,7 +274,8 @@ module csm_chunk_store #(
     end else if (in_pps) begin
       if (phase_q == PHASE_IDLE && !pps_count_q[5]) begin
         write_now      = 1'b1;
-        write_address  = ADDRESS_WIDTH'(PPS_BASE) + ADDRESS_WIDTH'(pps_count_q[4:0]);
+        write_address  = ADDRESS_WIDTH'(pps_area_q ? PPS_SPARE : PPS_BASE)
+                         + ADDRESS_WIDTH'(pps_count_q[4:0]);
         pps_count_next = pps_count_q + 6'd1;
       end else begin
         drop_now  = 1'b1;
@@ -310,6 +326,9 @@ module csm_chunk_store #(
       next_entry_q  <= '0;
       line_q        <= '0;
       pps_count_q   <= '0;
+      pps_area_q    <= 1'b0;
+      live_area_q   <= 1'b0;
+      live_count_q  <= '0;
       frame_q       <= 1'b0;
       live_frame_q  <= 1'b0;
       address_q     <= '0;
@@ -324,11 +343,14 @@ module csm_chunk_store #(
       next_entry_q  <= next_entry_next;
       line_q        <= line_next;
       pps_count_q   <= pps_count_next;
+      pps_area_q    <= pps_area_next;
       frame_q       <= frame_next;
       address_q     <= address_next;
       idle_q        <= (in_valid || !line_incomplete) ? '0 : idle_q + 12'd1;
       if (go_live) begin
         live_frame_q <= frame_q;
+        live_area_q  <= pps_area_q;
+        live_count_q <= pps_count_q;
       end
     end
   end
@@ -540,7 +562,7 @@ module csm_chunk_store #(
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (pps_read && bank == PPS_BANK) begin
-        bank_address_q[bank] <= PPS_WORD + 9'(pps_index);
+        bank_address_q[bank] <= (live_area_q ? PPS_SPARE_WORD : PPS_WORD) + 9'(pps_index);
       end else if (issue && stored_word && read_bank == BANK_WIDTH'(bank)) begin
         bank_address_q[bank] <= read_pointer_q[8:0];
       end
@@ -667,7 +689,7 @@ module csm_chunk_store #(
   assign stored          = stored_q;
   assign frame_ready     = stored_q & pending_q & (phase_q != PHASE_IDLE) & ~soft_reset;
   assign depth           = depth_q;
-  assign pps_count       = pps_count_q;
+  assign pps_count       = live_count_q;
   assign head_valid      = queue_head_valid;
   assign head_closed     = queue_head_valid & queue_head_closed;
   assign head_few_words  = queue_head_valid & queue_head_slice_b & (queue_head_count <= 7'd3);
@@ -712,6 +734,8 @@ module csm_chunk_store #(
     !$past(pps_read) || bank_enable_q == (BANKS'(1) << PPS_BANK));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !write_now || in_pps || int'(write_address) < PPS_BASE);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !write_now || !in_pps || pps_area_q != live_area_q);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(issue && stored_word) || int'(read_pointer_q) < PPS_BASE);
 
