@@ -711,11 +711,15 @@ module csm_chunk_store #(
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !alloc_first_now || !occupied[next_entry_q]);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !grant_store || queue_head_valid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(pps_read && issue));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bad_total < 5'd15);
+
+  // A grant follows the head flags by one edge, on which a lane reset or a full-store drop may
+  // clear the head entry. The grant still reads the entry that the pacer saw, and protects it.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !grant_store || ($past(queue_head_valid) && head == $past(head)
+                     && (queue_head_valid || $past(command_flush_q))));
 
   // Slot pointers stay below DESC_ENTRIES, which matters when it is not a power of two.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
