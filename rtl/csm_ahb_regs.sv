@@ -30,7 +30,7 @@ module csm_ahb_regs (
   input  logic [3:0]       event_skew,
   input  logic [3:1]       event_pps_mismatch,
   input  logic [7:0]       event_underflow,
-  input  logic [3:0]       event_bad_close,
+  input  logic [3:0][1:0]  event_bad_close,
   input  logic [3:0]       event_bad_skip,
   input  logic [3:0]       event_overflow,
   input  logic [3:0]       event_drop,

@@ -43,7 +43,7 @@ module csm_chunk_store #(
   output logic             chunk_done,
   output logic [1:0][31:0] read_word,
 
-  output logic             event_bad_close,
+  output logic [1:0]       event_bad_close,   // bad chunks counted this cycle
   output logic             event_drop
 );
 
@@ -140,7 +140,6 @@ module csm_chunk_store #(
   logic          live_frame_q;
   logic [ADDRESS_WIDTH-1:0] address_q;
   logic [11:0]   idle_q;
-  logic [3:0]    bad_backlog_q;
 
   logic          stored_next;
   logic          pending_next;
@@ -375,11 +374,11 @@ module csm_chunk_store #(
   logic [31:0]   write_data_q;
   logic          full_drop_q;
   logic          event_drop_q;
-  logic          event_bad_q;
-  logic [4:0]    bad_total;
+  logic [1:0]    event_bad_q;
+  logic          bad_second_q;
 
-  // A line end can report two bad chunks in one cycle, so the surplus waits in a backlog.
-  assign bad_total = {1'b0, bad_backlog_q} + {3'd0, bad_now};
+  // A line end can close two bad chunks. The second is counted on the next edge, beside the first
+  // of the next word, because a backlog counted at one a cycle can grow without bound.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -399,8 +398,8 @@ module csm_chunk_store #(
       write_enable_q          <= '0;
       full_drop_q             <= 1'b0;
       event_drop_q            <= 1'b0;
-      event_bad_q             <= 1'b0;
-      bad_backlog_q           <= '0;
+      event_bad_q             <= '0;
+      bad_second_q            <= 1'b0;
     end else begin
       command_write_q         <= write_now & ~in_pps & ~alloc_first_now;
       command_close_q         <= close_now;
@@ -420,8 +419,8 @@ module csm_chunk_store #(
       end
       full_drop_q             <= full_now;
       event_drop_q            <= drop_now;
-      event_bad_q             <= bad_total != '0;
-      bad_backlog_q           <= 4'(bad_total - {4'd0, bad_total != '0});
+      event_bad_q             <= {1'b0, bad_second_q} + {1'b0, bad_now != '0};
+      bad_second_q            <= bad_now == 2'd2;
     end
   end
 
@@ -713,7 +712,7 @@ module csm_chunk_store #(
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(pps_read && issue));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    bad_total < 5'd15);
+    bad_now <= 2'd2);
 
   // A grant follows the head flags by one edge, on which a lane reset or a full-store drop may
   // clear the head entry. The grant still reads the entry that the pacer saw, and protects it.

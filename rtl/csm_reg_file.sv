@@ -18,7 +18,7 @@ module csm_reg_file (
   input  logic [3:0]       event_skew,
   input  logic [3:1]       event_pps_mismatch,
   input  logic [7:0]       event_underflow,
-  input  logic [3:0]       event_bad_close,
+  input  logic [3:0][1:0]  event_bad_close,   // 0 to 2 a cycle
   input  logic [3:0]       event_bad_skip,
   input  logic [3:0]       event_overflow,
   input  logic [3:0]       event_drop,
@@ -189,6 +189,11 @@ module csm_reg_file (
 
   logic [22:0] error_q;
   logic [22:0] error_clear;
+  logic [3:0]  event_bad_chunk;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_bad_chunk
+    assign event_bad_chunk[lane] = event_bad_close[lane] != '0;
+  end
 
   // A new event wins over a clear of the same bit in the same cycle.
   assign error_clear = {access_wdata[23:16] & {8{access_strobe[2]}},
@@ -201,7 +206,7 @@ module csm_reg_file (
     if (!core_rst_n) begin
       error_q <= '0;
     end else begin
-      error_q <= {event_overflow, event_bad_close, event_underflow, event_pps_mismatch, event_skew}
+      error_q <= {event_overflow, event_bad_chunk, event_underflow, event_pps_mismatch, event_skew}
                | (error_q & ~error_clear);
     end
   end
@@ -250,7 +255,7 @@ module csm_reg_file (
 
     assign drop_count_clear[lane] = write_access & (access_word == {QUAD_DROP_COUNT, 2'(lane)});
     assign bad_count_clear[lane]  = write_access & (access_word == {QUAD_BAD_COUNT, 2'(lane)});
-    assign bad_increment          = {1'b0, event_bad_close[lane]} + {1'b0, event_bad_skip[lane]};
+    assign bad_increment          = event_bad_close[lane] + {1'b0, event_bad_skip[lane]};
     assign bad_sum                = {1'b0, bad_count_q[lane]} + {15'd0, bad_increment};
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -322,13 +327,13 @@ module csm_reg_file (
   // a clear with no event clears it. The clear is taken from the write itself.
   for (genvar flag = 0; flag < 24; flag++) begin : g_error_rules
     assert property (@(posedge core_clk) disable iff (!core_rst_n)
-                     ({event_overflow, event_bad_close, event_underflow, event_pps_mismatch, |event_drop,
+                     ({event_overflow, event_bad_chunk, event_underflow, event_pps_mismatch, |event_drop,
                        event_skew} >> flag) & 24'd1
                      |=> ({error_q[22:4], word_drop_q, error_q[3:0]} >> flag) & 24'd1);
 
     assert property (@(posedge core_clk) disable iff (!core_rst_n)
                      write_access && access_word == WORD_ERROR && access_strobe[flag / 8] && access_wdata[flag]
-                     && !(({event_overflow, event_bad_close, event_underflow, event_pps_mismatch, |event_drop,
+                     && !(({event_overflow, event_bad_chunk, event_underflow, event_pps_mismatch, |event_drop,
                            event_skew} >> flag) & 24'd1)
                      |=> !(({error_q[22:4], word_drop_q, error_q[3:0]} >> flag) & 24'd1));
   end

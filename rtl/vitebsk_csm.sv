@@ -212,7 +212,7 @@ module vitebsk_csm #(
   logic [3:0]            issue_last;
   logic [3:0]            chunk_done;
   logic [3:0][1:0][31:0] read_word;
-  logic [3:0]            event_bad_close;
+  logic [3:0][1:0]       event_bad_close;
   logic [3:0]            event_drop;
 
   csm_chunk_store #(.DESC_ENTRIES(DESC_ENTRIES)) u_store0 (
