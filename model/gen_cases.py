@@ -339,6 +339,60 @@ def spread(gap=14):
     return {"gap": gap}
 
 
+def burst_frame(program, frame, numbers, start_ns=None):
+    """A frame-start marker, the PPS and whole lines, each sent on the lane edge after the last."""
+    if start_ns is not None:
+        program.at(start_ns)
+    program.frame_start()
+    program.pps(frame)
+    for number in numbers:
+        program.line_start(number)
+        program.send(m.KIND_A, frame, number, m.CHUNK_HALF_WORDS)
+        program.send(m.KIND_B, frame, number, m.CHUNK_HALF_WORDS)
+
+
+def frame_of(receiver, frame):
+    """Index of the stored lane frame whose PPS is the test content of frame."""
+    for index, lane_frame in enumerate(receiver.frames):
+        if lane_frame.pps and lane_frame.pps[0].idents[0][0] == frame:
+            return index
+    raise ValueError(f"no lane frame carries the PPS of frame {frame}")
+
+
+def restart_core(case, at_ns, frame_lines):
+    """A core reset at at_ns, FRAME_LINES, a drain that empties every slice within its line, and
+    ERROR and the counters cleared. Every slice then underflows in each frame."""
+    case.at(at_ns)
+    case.write("CTRL", 0x10F1)
+    case.write("CTRL", 0xF1)
+    case.write("FRAME_LINES", frame_lines)
+    case.write("PACE_START", 16)
+    case.write("DRAIN_BITS", 15)
+    case.write("ERROR", m.ERROR_ALL)
+    case.write("FRAME_COUNT", 0)
+    for lane in range(4):
+        case.write(f"BAD_COUNT{lane}", 0)
+        case.write(f"DROP_COUNT{lane}", 0)
+
+
+def scenario_counters(case, frames, start_ns, end_ns, error):
+    """FRAME_COUNT, lane counters and ERROR at end_ns for the last frames merged since a core
+    reset at start_ns, which cleared them."""
+    merged = case.frames[-frames:]
+    case.read("FRAME_COUNT", frames)
+    for lane, receiver in enumerate(case.receivers):
+        drop, bad = (after - before for after, before in zip(receiver.counts_at(end_ns),
+                                                              receiver.counts_at(start_ns)))
+        case.read(f"BAD_COUNT{lane}", bad + sum(frame.skipped_bad[lane] for frame in merged))
+        case.read(f"DROP_COUNT{lane}", drop)
+        error |= m.error_bad_chunk(lane) if bad else 0
+        error |= m.ERROR_WORD_DROP if drop else 0
+    for frame in merged:
+        error |= frame.pps_mismatch
+    case.read("ERROR", error | m.ERROR_UNDERFLOW)
+    case.read("STATUS", 0, 0x100)
+
+
 # CASES
 def case_workload(frame_lines=4, frames=2):
     """Four skewed lanes with both clock offsets, burst and spread lines and cut-through."""
@@ -433,7 +487,8 @@ def case_pacing():
 
 
 def case_deskew():
-    """Skew of exactly W line times both ways, then a lane beyond the window."""
+    """Skew of exactly W line times both ways, a lane beyond the window, and a line left over
+    from two frame starts back."""
     case = Case("deskew")
     t_line = case.line_ns
     window = m.deskew_window(DESC_ENTRIES)
@@ -451,6 +506,20 @@ def case_deskew():
             lines = 2 if frame == 2 and lane == 0 else frame_lines
             case.send_frame(lane, frame, START_NS + (frame_at[frame] + lane_offsets[lane]) * t_line,
                             lines, spread(14))
+
+    # Leftover line: after a core reset every lane sends a one-line frame, and lane 1 sends its
+    # line twice, so the repeat stays in its store once the frame has ended. The other lanes fall
+    # silent. Lane 1 sends a frame of W - 1 lines, which they hold back, and then another, whose
+    # second line drops them. Two frame-start markers have passed since the repeat, and the frame
+    # that starts then must begin with the last frame's line 0.
+    leftover_at = timer_end_ns(START_NS + (frame_at[2] + window + 1.0) * t_line, frame_lines) + 20000
+    case.plan_reset(range(4), leftover_at, leftover_at + 600.0)
+    first_at = leftover_at + 5000.0
+    for lane, program in enumerate(case.lanes):
+        burst_frame(program, 16, [0, 0] if lane == 1 else [0], first_at + 200.0 * lane)
+    burst_frame(case.lanes[1], 17, range(window - 1), first_at + 25000.0)
+    burst_frame(case.lanes[1], 18, range(2))
+    leftover_end = first_at + 70000.0
     case.receive()
     dropped_at = m.drop_ns(case.receivers[3].frames[2], DESC_ENTRIES)
     if dropped_at is None or dropped_at >= case.receivers[0].frames[2].lines[0].time_ns:
@@ -459,6 +528,10 @@ def case_deskew():
     case.merge(m.FramePlan({n: 0 for n in range(4)}, measure=True), regs)
     case.merge(m.FramePlan({n: 1 for n in range(4)}, measure=True), regs)
     case.merge(m.FramePlan({0: None, 1: 2, 2: 2, 3: 2}), regs)
+    receivers = case.receivers
+    short = m.Registers(frame_lines=1)
+    case.merge(m.FramePlan({n: frame_of(receivers[n], 16) for n in range(4)}), short)
+    case.merge(m.FramePlan({0: None, 1: frame_of(receivers[1], 18), 2: None, 3: None}), short)
 
     case.power_up(frame_lines)
     case.flags(FLAG_LIMITS)
@@ -467,14 +540,21 @@ def case_deskew():
     case.read("FRAME_COUNT", 2)
     case.wait_expect(case.line_index[2][1])
     case.read("STATUS", 0x10E, 0x10F)
-    case.wait_done()
+    case.wait_expect(case.frame_index[3])
     case.at(timer_end_ns(START_NS + (frame_at[2] + window + 1.0) * t_line, frame_lines) + 2000)
     # Lane 0 is not live in frame 2, so no lane is compared.
     mismatch = 0
-    for merged in case.frames:
+    for merged in case.frames[:3]:
         mismatch |= merged.pps_mismatch
     case.final_counters(3, error=m.error_skew(0) | mismatch)
-    case.watchdog(START_NS + (frame_at[2] + window + frame_lines + 4) * t_line)
+
+    # leftover line
+    restart_core(case, leftover_at, 1)
+    case.wait_done()
+    case.at(leftover_end)
+    scenario_counters(case, 2, leftover_at, leftover_end,
+                      m.error_skew(0) | m.error_skew(2) | m.error_skew(3))
+    case.watchdog(leftover_end + 10000.0)
     case.finish()
     return case
 
