@@ -560,7 +560,8 @@ def case_deskew():
 
 
 def case_spread():
-    """Spread lines: zero skew, a lane behind with a backlog, and cut-through of trickling lanes."""
+    """Spread lines: zero skew, a lane behind with a backlog, cut-through of trickling lanes, and
+    a late lane's frame start that meets another lane's next frame-start marker."""
     case = Case("spread")
     t_line = case.line_ns
     # Lane 1 takes two slots a line, and the frames are made long enough for its cut-through
@@ -588,16 +589,61 @@ def case_spread():
         offset = 0.5 if lane < 2 else 0.0
         case.send_frame(lane, 2, START_NS + (frame_at[2] + offset) * t_line, frame_lines,
                         styles[lane])
+
+    # Late lane: after a core reset lanes 0, 2 and 3 hold a one-line frame and lane 1 misses it.
+    # In each round lane 1 sends its frame late, and its line-start marker completes the frame
+    # start rule. Lane 3's next frame-start marker follows, and lanes 0 and 2 send theirs 2 us
+    # later. Lanes 1 and 3 run at one period with their edges 3.4 ns apart, so lane 3's marker
+    # lands one lane cycle and 3.4 ns after lane 1's, or rarely one cycle more, whatever the
+    # rounding of the period.
+    # That is more than a core cycle, so the marker always belongs to the next frame, and in
+    # some phases of the core clock it is read one cycle after lane 1's.
+    late_at = timer_end_ns(START_NS + (frame_at[2] + 0.5) * t_line, frame_lines) + 20000
+    case.plan_reset(range(4), late_at, late_at + 600.0)
+    for lane in (0, 2, 3):
+        burst_frame(case.lanes[lane], 20, [0], late_at + 5000.0)
+    # Each round moves lane 1's marker by 0.2 to 0.3 of a core cycle against the core clock, and
+    # a picosecond of rounding in the lane period changes that by about a tenth.
+    lane_ns = LANE_SLOW_PS / 1000.0
+    round_edges = round(16000.0 / lane_ns)
+    while not 0.2 < (round_edges * lane_ns / CORE_NS) % 1.0 < 0.3:
+        round_edges += 1
+    round_at = [late_at + 20000.0 + number * round_edges * lane_ns for number in range(10)]
+    for number, marker_at in enumerate(round_at):
+        program = case.lanes[1]
+        program.at(marker_at - 1000.0)
+        program.frame_start()
+        program.pps(20 + number)
+        program.at(marker_at)
+        program.line_start(0)
+        program.send(m.KIND_A, 20 + number, 0, m.CHUNK_HALF_WORDS)
+        program.send(m.KIND_B, 20 + number, 0, m.CHUNK_HALF_WORDS)
+        burst_frame(case.lanes[3], 21 + number, [0], round(marker_at) + 17)
+        for lane in (0, 2):
+            burst_frame(case.lanes[lane], 21 + number, [0], marker_at + 2000.0)
+    late_end = round_at[-1] + 30000.0
+
     regs = m.Registers(frame_lines=frame_lines)
     for frame in range(3):
         case.merge(m.FramePlan({n: frame for n in range(4)}, measure=True), regs)
+    receivers = case.receivers
+    for number in range(len(round_at)):
+        case.merge(m.FramePlan({n: frame_of(receivers[n], 20 + number) for n in range(4)}),
+                   m.Registers(frame_lines=1))
 
     case.power_up(frame_lines)
     case.flags(FLAG_LIMITS)
-    case.wait_done()
+    case.wait_expect(case.frame_index[3])
     case.at(timer_end_ns(START_NS + (frame_at[2] + 0.5) * t_line, frame_lines) + 2000)
     case.final_counters(3)
-    case.watchdog(START_NS + (frame_at[2] + frame_lines + 5) * t_line)
+
+    # late lane
+    restart_core(case, late_at, 1)
+    case.wait_done()
+    case.at(late_end)
+    scenario_counters(case, len(round_at), late_at, late_end, 0)
+    case.read("STATUS", 0x0F0, 0x1FF)
+    case.watchdog(late_end + 10000.0)
     case.finish()
     return case
 
