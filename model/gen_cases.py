@@ -359,12 +359,12 @@ def frame_of(receiver, frame):
     raise ValueError(f"no lane frame carries the PPS of frame {frame}")
 
 
-def restart_core(case, at_ns, frame_lines):
+def restart_core(case, at_ns, frame_lines, ctrl=0xF1):
     """A core reset at at_ns, FRAME_LINES, a drain that empties every slice within its line, and
     ERROR and the counters cleared. Every slice then underflows in each frame."""
     case.at(at_ns)
-    case.write("CTRL", 0x10F1)
-    case.write("CTRL", 0xF1)
+    case.write("CTRL", 0x1000 | ctrl)
+    case.write("CTRL", ctrl)
     case.write("FRAME_LINES", frame_lines)
     case.write("PACE_START", 16)
     case.write("DRAIN_BITS", 15)
@@ -1016,7 +1016,8 @@ def chunk_expectations(case, pps=None, extra=0, cleared=0, fullness_zero=True):
 
 
 def case_chunks(frame_lines=4):
-    """Short, long, missing and early chunks, a skipped line, unused marker bits and PPS faults."""
+    """Short, long, missing and early chunks, a skipped line, unused marker bits, PPS faults, and
+    a PPS that the next frame's PPS must not overwrite while it is read."""
     case = Case("chunks")
     t_line = case.line_ns
     skew = [0.0, 0.3, 0.6, 0.2]
@@ -1047,6 +1048,39 @@ def case_chunks(frame_lines=4):
     # The spec ends a lane on its oldest stored line, so the next frame carries one.
     case.send_frame(3, 2, START_NS + (frame_at + skew[3] + 2) * t_line + HEADER_NS, 1,
                     {"gap": 4, 0: too_long})
+
+    # Held PPS: after a core reset with the merge off every lane stores a one-line frame. The
+    # merge is enabled 180 cycles before every lane's next frame-start marker, and out_ready is
+    # held low from the first PPS word for a quarter of a line, so the next PPS is stored while
+    # the frame's own is still to be read.
+    pps_at = timer_end_ns(START_NS + (frame_at + 0.6) * t_line, frame_lines) + 20000
+    case.plan_reset(range(4), pps_at, pps_at + 600.0)
+    next_at = pps_at + 30000.0
+    for program in case.lanes:
+        burst_frame(program, 30, [0], pps_at + 5000.0)
+        burst_frame(program, 31, [0], next_at)
+
+    # Early lane: lanes 0, 1 and 3 hold a one-line frame and lane 2 misses it. In each round lane
+    # 2 sends its frame late, and the other lanes' next frame-start markers follow its line-start
+    # marker by 4, 12 and 20 core cycles, while the frame's PPS is read. The held frame is sent
+    # once frame 31 has started, because a frame-start marker that follows a stored frame before
+    # its frame start has that frame discarded.
+    for lane in (0, 1, 3):
+        burst_frame(case.lanes[lane], 32, [0], next_at + 25000.0)
+    round_at = [next_at + 40000.0 + 16000.0 * number for number in range(3)]
+    for number, marker_at in enumerate(round_at):
+        program = case.lanes[2]
+        program.at(marker_at - 1000.0)
+        program.frame_start()
+        program.pps(40 + number)
+        program.at(marker_at)
+        program.line_start(0)
+        program.send(m.KIND_A, 40 + number, 0, m.CHUNK_HALF_WORDS)
+        program.send(m.KIND_B, 40 + number, 0, m.CHUNK_HALF_WORDS)
+        for lane in (0, 1, 3):
+            burst_frame(case.lanes[lane], 33 + number, [0], marker_at + (4 + 8 * number) * CORE_NS)
+    pps_end = round_at[-1] + 30000.0
+
     regs = m.Registers(frame_lines=frame_lines)
     first = case.merge(m.FramePlan({n: 0 for n in range(4)}), regs)
     second = case.merge(m.FramePlan({n: 1 for n in range(4)}), regs)
@@ -1056,10 +1090,32 @@ def case_chunks(frame_lines=4):
     case.read("ERROR", first.pps_mismatch, m.ERROR_PPS)
     case.write("ERROR", m.ERROR_PPS)
     case.read("ERROR", 0, m.ERROR_PPS)
-    case.wait_done()
+    case.wait_expect(len(case.expect))
     case.at(timer_end_ns(START_NS + (frame_at + 0.6) * t_line, frame_lines) + 2000)
     chunk_expectations(case, pps=second.pps_mismatch)
-    case.watchdog(START_NS + (frame_at + 8) * t_line)
+
+    # held PPS
+    # These frames are merged after the case's own counts, which take the first two frames.
+    receivers = case.receivers
+    short = m.Registers(frame_lines=1)
+    for number in (30, 31):
+        case.merge(m.FramePlan({n: frame_of(receivers[n], number) for n in range(4)}), short)
+    restart_core(case, pps_at, 1, ctrl=0xF0)
+    case.ready(READY_LOW)
+    enable_at = next_at - 180 * CORE_NS - 60.0
+    case.at(enable_at)
+    case.write("CTRL", 0xF1)
+    case.at(enable_at + 0.25 * t_line)
+    case.ready(READY_HIGH)
+
+    # early lane
+    for number in range(len(round_at)):
+        lanes = {n: frame_of(receivers[n], 32 + number) for n in (0, 1, 3)}
+        case.merge(m.FramePlan({**lanes, 2: frame_of(receivers[2], 40 + number)}), short)
+    case.wait_done()
+    case.at(pps_end)
+    scenario_counters(case, 2 + len(round_at), pps_at, pps_end, 0)
+    case.watchdog(pps_end + 10000.0)
     case.finish()
     return case
 
