@@ -1399,8 +1399,8 @@ reports of handoff-10 at ss and ff:
 Store depth and window
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane stores 12 chunks of 120 words and its 32-word PPS in three banks,
-1,472 of 1,536 words. A lane held back by exactly 4 line times is kept, and
+Each lane stores 12 chunks of 120 words and the 32-word PPS of two frames in
+three banks, 1,504 of 1,536 words. A lane held back by exactly 4 line times is kept, and
 a lane is dropped when another reaches a depth of 6 lines more than it. A
 lane that keeps sending while it is 4.67 to 5.0 line times late lets the
 on-time lanes' stores fill first, so the full-store rule can drop on-time

@@ -199,11 +199,11 @@ and limits of the 86.4 MHz grade hold as stated above, and so do the bounds of
 Throughput and latency (at most 10 cycles of latency and 2,000 cycles per
 merged line).
 
-A lane's store needs 12 x 120 + 32 = 1,472 words for its chunk slots and its
-PPS, more than the 1,024 words of the block's two SRAMs a lane. Each lane of
-the derivative therefore has three 512x32 SRAMs (1,536 words), and the
-derivative has twelve sky130_sram_2kbyte_1rw1r_32x512_8 macros where the block
-has eight. This is a departure from the block's memory count (Vitebsk-CSM
+A lane's store needs 12 x 120 + 2 x 32 = 1,504 words for its chunk slots and
+the PPS of two frames, more than the 1,024 words of the block's two SRAMs a
+lane. Each lane of the derivative therefore has three 512x32 SRAMs (1,536
+words), and the derivative has twelve sky130_sram_2kbyte_1rw1r_32x512_8
+macros where the block has eight. This is a departure from the block's memory count (Vitebsk-CSM
 implementation plan, Memories).
 
 The deskew rules of Line order and deskew apply with W = 4 lines. A lane held
@@ -445,7 +445,8 @@ stored (the frame-start marker was followed by the PPS and at least one
 line-start marker) or is dropped, and at least one enabled lane has. The
 first PPS word is read on the fifth rising edge of ``core_clk`` after the
 edge that reads, from its elastic buffer, the line-start marker that
-completes the rule. Lanes with a stored frame become live. A lane whose first
+completes the rule, and no earlier than the fourth edge after the edge on
+which ``STATUS.frame_active`` falls. Lanes with a stored frame become live. A lane whose first
 line completes in between is not live in that frame. Chunks left over from an earlier frame ahead
 of the frame start are discarded. A lane that takes a second frame-start
 marker before a merged frame has used the first keeps the later frame, and
@@ -475,7 +476,7 @@ The deskew window is W = floor((``DESC_ENTRIES`` - 3) / 2) lines, which is 2
 for the built ``DESC_ENTRIES`` of 8. The depth of a lane is the number of
 lines it holds that have not been sent (a line counts from its line-start
 marker until its slice B chunk has been read). A waiting lane has depth 0.
-The rule is checked in every cycle. The lanes compared are the live lanes
+The rule is checked in every cycle except the first after a frame ends. The lanes compared are the live lanes
 while a frame is in progress, and every enabled lane while none is. When a
 compared lane's depth reaches W + 2, every compared lane whose depth is
 W + 2 or more below it is dropped: its ``ERROR.skew`` bit is set, its store
@@ -597,7 +598,8 @@ are cleared. Any write to a counter's address clears it, whatever its size
 and byte lanes.
 
 A drop or bad chunk that a lane word causes is counted on the third rising edge
-of ``core_clk`` after the edge that reads the word from its elastic buffer. The
+of ``core_clk`` after the edge that reads the word from its elastic buffer, and
+the second of two bad chunks that one word closes on the fourth. The
 core reads a word on the second to fourth rising edge of ``core_clk`` after the
 edge of ``laneN_clk`` on which the word enters the buffer, as the write pointer
 synchronizer resolves, and never on the same edge as the word before it. With
@@ -607,9 +609,9 @@ one word per cycle. After a stop of ``core_clk``, the k-th word that entered
 during the stop is counted on the (k + 4)-th to (k + 6)-th core edge after the
 clock runs again. A marker that ends a pairing, or that follows such a marker
 on the next lane edge, enters the buffer one lane edge after the edge that
-takes it. Bad chunks are counted one per cycle, so the second of two that one
-word closes is counted one core edge after the first. A drop whose count is
-in flight when its lane is reset or disabled is neither counted nor flagged.
+takes it. The second bad chunk of one word and the first of the next can be
+counted on the same edge, so ``BAD_COUNT`` can rise by more than one on one
+edge. A drop whose count is in flight when its lane is reset or disabled is neither counted nor flagged.
 
 Every word drop that ``DROP_COUNT[N]`` counts also sets ``ERROR.word_drop`` on
 the same edge. A drop sets it as well while the counter is saturated, or when
@@ -618,9 +620,11 @@ every ``ERROR`` bit, ``word_drop`` is cleared by writing 1 to it, is reset by
 ``rst_n`` and is left by ``CTRL.core_reset``.
 
 Bits outside the fields read as 0 and ignore writes. Fields marked F in the
-table are copied into the datapath at each merged frame
-start and at once while no frame is in progress, so a change during a frame
-takes effect at the next frame.
+table are copied into the datapath at each merged frame start and at once
+while no frame is in progress, so a change during a frame takes effect at the
+next frame. The line timer keeps the ``LINE_TOTAL``, ``LINE_ACTIVE``,
+``DRAIN_BITS`` and ``FRAME_LINES`` of its frame from the frame's first PPS
+read until it stops, also after the frame has ended.
 
 .. list-table::
    :header-rows: 1

@@ -163,12 +163,14 @@ of which bit 9 selects the bank.
    * - 120i to 120i + 119 (i = 0 to ``DESC_ENTRIES`` - 1)
      - Chunk slot i
    * - 960 to 991
-     - The lane's PPS
+     - PPS area 0
    * - 992 to 1023
-     - Not used
+     - PPS area 1
 
 A chunk slot is taken when the chunk's first word arrives and is freed when
-its read finishes.
+its read finishes. A frame's PPS stays in its area until its read ends, and
+the lane's next PPS goes to the other area. When a lane goes live, its store
+keeps the area and the word count of that frame's PPS for the read.
 
 Descriptor entries and the deskew window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,8 +189,8 @@ store, which is a lane k lines ahead of the latest lane while the latest lane
 
 The peak is therefore 2k + 3 chunks, and a window of W lines needs
 2W + 3 entries, so W = floor((``DESC_ENTRIES`` - 3) / 2). The ring bounds the
-entries from above, since 120 x ``DESC_ENTRIES`` + 32 words must fit in
-1,024.
+entries from above, since 120 x ``DESC_ENTRIES`` + 2 x 32 words must fit
+in 1,024.
 
 .. list-table::
    :header-rows: 1
@@ -199,23 +201,23 @@ entries from above, since 120 x ``DESC_ENTRIES`` + 32 words must fit in
      - Meets the 2-line skew and the ring
    * - 6
      - 1
-     - 752
+     - 784
      - no
    * - 7
      - 2
-     - 872
+     - 904
      - yes
    * - 8
      - 2
-     - 992
+     - 1,024
      - yes
    * - 9
      - 3
-     - 1,112
+     - 1,144
      - no
 
 Of the accepted range of 6 to 12 entries, only 7 and 8 meet both limits. We
-build 8, which uses 8 x 120 + 32 = 992 of the 1,024 words and keeps one slot
+build 8, which uses all 1,024 words (8 x 120 + 2 x 32) and keeps one slot
 beyond the 2W + 3 peak (see below).
 
 The drop threshold sits at a depth difference of W + 2 (Vitebsk-CSM interface
@@ -1112,7 +1114,7 @@ path of each class at ss:
      - 10
      - 4.18 / 0.23 ns
      - +0.821 ns
-   * - The rest: the stores' backlog check, the register file's error
+   * - The rest: the stores' bad-chunk count, the register file's error
        update, the stores' read pointers
      - 6
      - +0.104 ns
@@ -1129,8 +1131,8 @@ arrival that the input delay counts from.
 Every class under +0.3 ns launches late and captures early on the core
 tree. Its worst paths start at registers reached at 3.35 to 3.45 ns and end
 at registers reached at 2.98 to 3.12 ns, across a routed skew of 0.535 ns.
-At zero skew every class would keep at least +0.45 ns (the stores' backlog
-check +0.454 ns, ``out_ready`` +0.474 ns, the pacer +0.475 ns), so no class
+At zero skew every class would keep at least +0.45 ns (the stores' bad-chunk
+count +0.454 ns, ``out_ready`` +0.474 ns, the pacer +0.475 ns), so no class
 fails on logic depth. Release 1.3's flow repaired setup only to 1.35 ns at
 11.574 ns, which is -0.176 ns at 10.0 ns by the flow's own count, and the
 cones of these classes still hold many cells of the smallest drive.
@@ -1163,7 +1165,7 @@ Fixes
    * - If repair falls short, the capture registers of the failing cones
        get their clocks later by a delay cell on their leaf nets after the
        tree
-     - Pacer, stores' backlog check, register file error update
+     - Pacer, stores' bad-chunk count, register file error update
      - Up to the 0.3 to 0.4 ns of skew the paths see
      - Hold on those registers' other inputs, the paths that those registers
        launch (a grant register 0.35 ns later takes word select from +0.271
@@ -1172,7 +1174,7 @@ Fixes
    * - If a class then fails on depth, the RTL: ``out_ready`` selecting at
        the credit register between next counts computed beforehand, and the
        pacer's fullness from terms for each slice with one-hot selects
-     - ``out_ready``, pacer, and the stores' backlog check by terms
+     - ``out_ready``, pacer, and the stores' bad-chunk count by terms
        registered a cycle ahead where the latency bound allows
      - About 1.5 ns on ``out_ready`` (two adders off the path), 1 to 2 ns on
        the pacer
@@ -2704,8 +2706,8 @@ Deep-store derivative
 The deskew window is W = floor((``DESC_ENTRIES`` - 3) / 2) lines, and two
 banks a lane cap ``DESC_ENTRIES`` at 8, so the block accepts two line times
 of lane skew. The derivative ``vitebsk_csm_deep`` builds ``DESC_ENTRIES`` =
-12: W = 4 lines, a drop threshold of W + 2 = 6 lines, and 12 x 120 + 32 =
-1,472 words a lane. That takes three banks of the same macro (1,536 words),
+12: W = 4 lines, a drop threshold of W + 2 = 6 lines, and 12 x 120 +
+2 x 32 = 1,504 words a lane. That takes three banks of the same macro (1,536 words),
 twelve macros in all. The block has two SRAMs a lane and eight macros, so
 the derivative departs from the specification's memory count, and the
 interface specification's section "Deep-store derivative" says so before
@@ -2764,7 +2766,10 @@ and an assertion says so.
      - slots 9 to 11
    * - 1,440 to 1,471
      - bank 2, 416 to 447
-     - PPS
+     - PPS area 0
+   * - 1,504 to 1,535
+     - bank 2, 480 to 511
+     - PPS area 1
 
 A slot that straddles a bank edge is written and read word by word as
 before, since the bank is taken from each word's address. The write and
@@ -2773,7 +2778,7 @@ the next between two cycles. The bank of a read is registered with its
 address. The capture register of word 0 loads bank 0, and that of word 1
 loads bank 1 or bank 2 by the bank registered with the read, so the
 store's ports and the framer stay as they are. A PPS read goes to the bank
-that holds the PPS, bank 2 here and bank 1 in the block.
+that holds both PPS areas, bank 2 here and bank 1 in the block.
 
 Each bank keeps its own write and read address registers and enables,
 whose strong drivers stand within 50 um of the bank's 22 limited pins
