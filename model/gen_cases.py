@@ -426,7 +426,8 @@ def case_workload(frame_lines=4, frames=2):
 
 
 def case_pacing():
-    """Short lines with a tight pacer start, then a rate buffer too small for a second line."""
+    """Short lines with a tight pacer start, a rate buffer too small for a second line, and line
+    timer fields written while a frame is sent."""
     frame_lines = 12
     case = Case("pacing", line_total=1000)
     t_line = case.line_ns
@@ -452,9 +453,32 @@ def case_pacing():
     windows[(1, 0)] = (earliest, held["PACE_START"] + room + GRANT_CYCLES + PORT_SLACK)
     held_fullness = held["FRAME_LINES"] * (m.CHUNK_BITS - held["LINE_ACTIVE"] * drain_bits)
 
+    # Frames 2 on write one timer field each while the frame is sent. The timer runs on after the
+    # frame's last line has been read, and must keep the values it started with to the end.
+    timer = {"LINE_TOTAL": 1200, "LINE_ACTIVE": 480, "DRAIN_BITS": drain_bits, "PACE_START": 2400,
+             "FRAME_LINES": 3, "RB_SIZE": 32768}
+    timer_writes = [("FRAME_LINES", 2), ("FRAME_LINES", 1), ("LINE_ACTIVE", 1065),
+                    ("DRAIN_BITS", 8), ("LINE_TOTAL", 400)]
+    timer_line = timer["LINE_TOTAL"] * CORE_NS
+    timer_cycles = timer["PACE_START"] + timer["FRAME_LINES"] * timer["LINE_TOTAL"]
+    timer_fullness = timer["FRAME_LINES"] * (m.CHUNK_BITS - timer["LINE_ACTIVE"] * drain_bits)
+    held_end = timer_end_ns(held_at + 0.2 * t_line, held["FRAME_LINES"], held["PACE_START"], 1000)
+    timer_at = [held_end + 12000 + round * (timer_cycles * CORE_NS + 12000)
+                for round in range(len(timer_writes))]
+    # Lane 0 holds its last line back, so that the frame ends in line 1 of the timer.
+    last_held = {"gap": 4, timer["FRAME_LINES"] - 1: {"gap": 4, "lead_ns": 800 * CORE_NS}}
+    for round, start in enumerate(timer_at):
+        for lane in range(4):
+            case.send_frame(lane, 2 + round, start + skew[lane] * timer_line, timer["FRAME_LINES"],
+                            last_held if lane == 0 else {"gap": 4})
+        case.plan_reset(range(4), start - 3000, start - 2400)
+
     case.merge(m.FramePlan({n: 0 for n in range(4)}), m.Registers(frame_lines=frame_lines))
     case.merge(m.FramePlan({n: 1 for n in range(4)}, windows=windows),
                m.Registers(frame_lines=held["FRAME_LINES"]))
+    for round in range(len(timer_writes)):
+        case.merge(m.FramePlan({n: 2 + round for n in range(4)}),
+                   m.Registers(frame_lines=timer["FRAME_LINES"]))
 
     settings = [("LINE_TOTAL", 1000), ("LINE_ACTIVE", 960), ("DRAIN_BITS", drain_bits),
                 ("PACE_START", 1400)]
@@ -475,13 +499,30 @@ def case_pacing():
     for name, value in held.items():
         case.write(name, value)
         case.read(name, value)
-    case.wait_done()
-    held_end = timer_end_ns(held_at + 0.2 * t_line, held["FRAME_LINES"], held["PACE_START"], 1000)
+    case.wait_expect(case.frame_index[2])
     case.at(held_end + 2000)
     case.final_counters(2, fullness_zero=False)
     for slot in range(m.SLICES):
         case.read(f"FULLNESS{slot}", held_fullness)
-    case.watchdog(held_at + 10 * t_line)
+
+    # timer fields written during the frame, each after a core reset that clears the fullness
+    for round, (name, value) in enumerate(timer_writes):
+        case.at(timer_at[round] - 3000)
+        case.write("CTRL", 0x10F1)
+        case.write("CTRL", 0xF1)
+        for setting, setting_value in timer.items():
+            case.write(setting, setting_value)
+        case.wait_expect(case.line_index[2 + round][1])
+        case.write(name, value)
+        case.read("STATUS", 0x100, 0x100)
+        case.at(timer_end_ns(timer_at[round] + 0.2 * timer_line, timer["FRAME_LINES"],
+                             timer["PACE_START"], timer["LINE_TOTAL"]) + 2000)
+        case.read("ERROR", 0, m.ERROR_UNDERFLOW)
+        for slot in range(m.SLICES):
+            case.read(f"FULLNESS{slot}", timer_fullness)
+    case.wait_done()
+    case.read("FRAME_COUNT", 2 + len(timer_writes))
+    case.watchdog(timer_at[-1] + timer_cycles * CORE_NS + 10000)
     case.finish()
     return case
 
