@@ -965,7 +965,8 @@ def rst_n_cuts(case, value=0x5D41):
 
 
 def case_ahb(frame_lines=3):
-    """Register map, back-to-back transfers, fabric resets during traffic and handshakes."""
+    """Register map, back-to-back transfers, fabric resets during traffic and handshakes, and a lane
+    disabled for a frame that starts as the one before ends."""
     case = Case("ahb")
     t_line = case.line_ns
     start = 60000.0
@@ -975,10 +976,24 @@ def case_ahb(frame_lines=3):
         for lane in range(4):
             case.send_frame(lane, frame, start + (frame_at[frame] + skew[lane]) * t_line,
                             frame_lines, {"gap": 4} if lane < 2 else spread(14))
+    # Frames 2 and 3 follow each other on every lane, so frame 3 is stored when frame 2 ends and
+    # starts at once. Lane 0 is disabled during frame 2.
+    next_lines = 2
+    next_at = timer_end_ns(start + (frame_at[1] + 0.6) * t_line, frame_lines) + 12000
+    burst_ns = (2 * m.CHUNK_HALF_WORDS + 16) * LANE_SLOW_PS / 1000.0
+    for lane in range(4):
+        case.send_frame(lane, 2, next_at, next_lines, {"gap": 4})
+        case.send_frame(lane, 3, next_at + HEADER_NS + (next_lines - 1) * t_line + burst_ns,
+                        next_lines, {"gap": 4})
+    case.plan_reset(range(4), next_at - 6000, next_at - 5400)
+
     regs0 = m.Registers(frame_lines=frame_lines)
     regs1 = m.Registers(frame_lines=frame_lines, pic_width=0x1E01, xmit_delay=0x2A5, dec_delay=0xBEEF)
+    regs2 = m.Registers(frame_lines=next_lines, pic_width=0x1E01, xmit_delay=0x2A5, dec_delay=0xBEEF)
     case.merge(m.FramePlan({0: 0, 1: None, 2: 0, 3: 0}), regs0)
     case.merge(m.FramePlan({n: 1 for n in range(4)}), regs1)
+    case.merge(m.FramePlan({n: 2 for n in range(4)}), regs2)
+    case.merge(m.FramePlan({0: None, 1: 3, 2: 3, 3: 3}), regs2)
 
     case.at(100)
     case.reset(RESET_HRESET_HIGH)
@@ -1018,12 +1033,29 @@ def case_ahb(frame_lines=3):
     # lane 1 joins the next frame
     case.wait_expect(case.frame_index[1] - 10)
     case.write("CTRL", 0xF1)
-    case.wait_done()
+    case.wait_expect(case.frame_index[2])
     case.at(timer_end_ns(start + (frame_at[1] + 0.6) * t_line, frame_lines) + 2000)
     case.final_counters(2, fullness_zero=False)
     for slot in range(m.SLICES):
         case.read(f"FULLNESS{slot}", 2 * frame_lines * m.CHUNK_WORDS * 32)
-    case.watchdog(start + (frame_at[1] + 8) * t_line)
+
+    # Lane 0 disabled during frame 2 is not live in frame 3, which starts as frame 2 ends, so the
+    # PPS is sent as zero words with the fields. A core reset clears the fullness first.
+    case.at(next_at - 6000)
+    case.write("CTRL", 0x10F1)
+    case.write("CTRL", 0xF1)
+    case.write("FRAME_LINES", next_lines)
+    case.wait_expect(case.line_index[2][1])
+    case.write("CTRL", 0xE1)
+    case.read("STATUS", 0x10F, 0x10F)
+    case.wait_expect(case.line_index[3][0])
+    case.read("STATUS", 0x10E, 0x10F)
+    case.write("CTRL", 0xF1)
+    case.wait_done()
+    case.read("FRAME_COUNT", 4)
+    for slot in range(m.SLICES):
+        case.read(f"FULLNESS{slot}", 2 * next_lines * m.CHUNK_BITS)
+    case.watchdog(next_at + (2 * next_lines + 3) * t_line)
     case.finish()
     return case
 
