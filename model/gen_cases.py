@@ -1251,8 +1251,8 @@ def case_lane_stop(frame_lines=3):
 
 
 def case_backpressure(frame_lines=3):
-    """out_ready dropping at random, single cycles included, long stalls, and a stall that fills
-    every store."""
+    """out_ready dropping at random, single cycles included, long stalls, a stall that fills
+    every store, and full-store drops against a grant."""
     case = Case("backpressure")
     t_line = case.line_ns
     skew = [0.0, 0.4, 0.2, 0.7]
@@ -1273,6 +1273,43 @@ def case_backpressure(frame_lines=3):
     # other chunk from line 1 on is pad, not counted as bad. The line-start marker that finds a
     # store full is not counted in DROP_COUNT.
     pad_from = {n: (1, m.KIND_B if n == 0 else m.KIND_A) for n in range(4)}
+
+    # Full-store drops against a grant. Lanes burst their lines back to back, lane 0 a fifth of a
+    # line after the others, and line 1 waits until the drain has made room in slice 0. The line
+    # after those that fill lane 0's store drops it about when its slice A chunk of line 1 is
+    # granted, and PACE_START moves that grant by one cycle in each round. Lane 0's times are
+    # whole lane periods apart and the rounds are locked to the core clock, so the drop keeps its
+    # cycle from round to round. A core reset ends each round once lane 1's slice A chunk of
+    # line 1 is reached. Lane 0's slice A chunk of line 1 is zero words, so it reads the same sent
+    # or padded.
+    drop_lines = held + 2
+    drop_regs = {"LINE_TOTAL": 1200, "LINE_ACTIVE": 960, "DRAIN_BITS": 4,
+                 "RB_SIZE": m.CHUNK_BITS + 2587, "FRAME_LINES": drop_lines}
+    drop_line_ns = lane_periods(6800.0)
+    drop_skew = [lane_periods(0.2 * drop_line_ns), 0.0, 0.0, 0.0]
+    # Frame 1 ends once its pad lines have been read after the stall, one line of reads each.
+    full_end = (full_at + (skew[3] + full_lines) * t_line
+                + full_lines * m.SLICES * m.CHUNK_WORDS * CORE_NS)
+    drop_at = lane_periods(max(full_end, timer_end_ns(full_at + 0.7 * t_line, full_lines)) + 20000)
+    # The grant follows the room by about four cycles of the pacer.
+    room = m.room_cycle(m.CHUNK_BITS, drop_regs["RB_SIZE"], drop_regs["DRAIN_BITS"],
+                        drop_regs["LINE_TOTAL"], drop_regs["LINE_ACTIVE"], drop_lines)
+    drop_cycles = round((held + 1) * drop_line_ns / CORE_NS) - room - 4
+    drop_starts = [drop_cycles + offset for offset in range(-3, 4)]
+    drop_step = locked_step(HEADER_NS + drop_lines * drop_line_ns + 4000)
+    case.plan_reset(range(4), drop_at - 3000, drop_at - 2400)
+    for index in range(len(drop_starts)):
+        start = drop_at + index * drop_step
+        for lane in range(4):
+            case.send_frame(lane, 2 + index, start + drop_skew[lane], 1, {"gap": 4})
+            for number in range(1, drop_lines):
+                line_at = start + drop_skew[lane] + HEADER_NS + number * drop_line_ns
+                if lane == 0 and number == 1:
+                    zero_line(case.lanes[0], 2 + index, number, line_at)
+                else:
+                    case.send_line(lane, 2 + index, number, line_at, {"gap": 4})
+        case.plan_reset(range(4), start + drop_step - 2500, start + drop_step - 1900)
+
     case.merge(m.FramePlan({n: 0 for n in range(4)}), m.Registers(frame_lines=frame_lines))
     case.merge(m.FramePlan({n: 1 for n in range(4)}, pad_from=pad_from),
                m.Registers(frame_lines=full_lines))
@@ -1302,11 +1339,31 @@ def case_backpressure(frame_lines=3):
     case.at(full_at + (skew[3] + full_lines) * t_line)
     case.read("STATUS", 0x100, 0x1FF)
     case.ready(READY_HIGH)
-    case.wait_done()
+    case.wait_expect(len(case.expect))
     case.at(timer_end_ns(full_at + 0.7 * t_line, full_lines) + 2000)
     # The stall drains every slice below zero.
     case.final_counters(2, error=m.ERROR_SKEW | m.ERROR_UNDERFLOW, fullness_zero=False)
-    case.watchdog(full_at + (full_lines + 8) * t_line)
+
+    # full-store drops against a grant, each round cut by a core reset
+    drop_pad = {n: (1, m.KIND_A) for n in range(4)}
+    case.at(drop_at - 3000)
+    case.write("CTRL", 0x10F1)
+    for index, pace_start in enumerate(drop_starts):
+        case.merge(m.FramePlan({n: 2 + index for n in range(4)}, pad_from=drop_pad),
+                   m.Registers(frame_lines=drop_lines))
+        case.cut(1 + index)
+        for name, value in {**drop_regs, "PACE_START": pace_start}.items():
+            case.write(name, value)
+        case.write("CTRL", 0xF1)
+        case.wait_expect(case.line_index[2 + index][1] + 2)
+        case.read("STATUS", 0x100, 0x10F)
+        case.at(drop_at + (index + 1) * drop_step - 2500)
+        case.announce_cut(1 + index, CUT_CORE)
+        case.write("CTRL", 0x10F1)
+    case.write("CTRL", 0xF1)
+    case.final_counters(2 + len(drop_starts), error=m.ERROR_SKEW | m.ERROR_UNDERFLOW,
+                        fullness_zero=False)
+    case.watchdog(drop_at + (len(drop_starts) + 1) * drop_step)
     case.finish()
     return case
 
@@ -1373,6 +1430,42 @@ def clears_beside(drop):
     while transfer_window(after)[0] <= latest:
         after += HCLK_NS
     return before, after
+
+
+def zero_line(program, frame, number, start_ns, slice_b=True):
+    """A burst line whose slice A chunk is zero words."""
+    program.at(start_ns)
+    program.line_start(number)
+    program.word(m.KIND_A, 0)
+    program.repeat(1, m.CHUNK_HALF_WORDS)
+    if slice_b:
+        program.send(m.KIND_B, frame, number, m.CHUNK_HALF_WORDS)
+
+
+def lane_periods(time_ns, least=False):
+    """time_ns rounded to whole periods of lane 0, or up to them with least. The bench toggles lane
+    clocks every half period rounded to the picosecond, which makes lane 0's period 13.330 ns."""
+    period = 2 * int(LANE_FAST_PS / 2 + 0.5) / 1000
+    return (math.ceil if least else round)(time_ns / period - 1e-9) * period
+
+
+def locked_step(least_ns, hclk_shift=False):
+    """Round spacing of at least least_ns that is a whole number of lane 0 periods and within
+    20 ps of a whole number of core periods, so that every round meets the core clock at one
+    phase. With hclk_shift, the step also moves the core clock against hclk by about half an hclk
+    period."""
+    step = lane_periods(least_ns, least=True)
+    period = lane_periods(1.0, least=True)
+    while (min(step % CORE_NS, -step % CORE_NS) > 0.02
+           or hclk_shift and abs(round(step / CORE_NS) * CORE_NS % HCLK_NS - HCLK_NS / 2) > 1.5):
+        step += period
+    return step
+
+
+def frame_after(receiver, time_ns):
+    """Index of a lane's first stored frame whose first line starts after time_ns."""
+    return next(index for index, frame in enumerate(receiver.frames)
+                if frame.lines and frame.lines[0].time_ns > time_ns)
 
 
 def drop_words(program, words, data=0x5A00):
@@ -1610,7 +1703,8 @@ def case_collide(frame_lines=2):
 
 
 def case_stalls():
-    """A lane silent after a line marker with short frames, and a lane reset under a held grant."""
+    """A lane silent after a line marker with short frames, a lane reset under a held grant, and
+    lane resets against a grant."""
     case = Case("stalls")
     t_line = case.line_ns
     window = m.deskew_window(DESC_ENTRIES)
@@ -1635,6 +1729,32 @@ def case_stalls():
     # slice A chunk of line 1 of frame 2 is granted, between its bursts of lines 1 and 2.
     frame_start = START_NS + 2 * period * t_line + HEADER_NS
     case.plan_reset([1], frame_start + 1.85 * t_line, frame_start + 2.25 * t_line, 0.35 * t_line)
+
+    # Lane resets against a grant: frames of one line, in each of which lane 3 is reset a few
+    # cycles from the grant of its slice A chunk, one core cycle later every second round. The
+    # write reaches the core on a core edge that follows an hclk edge, so one hclk phase can skip
+    # the edge wanted. Lane 0 starts each frame last, on lane edges a whole number of core cycles
+    # apart from round to round, and that number moves the core clock by about half an hclk
+    # period, so the two rounds of a step meet hclk at phases that between them reach every edge.
+    # The chunk is zero words, so it reads the same sent or padded, and lane 3 sends no slice B
+    # after it, so the reset cuts no chunk.
+    meet_rounds = 8
+    meet_wait = 112
+    meet_step = locked_step(20000.0, hclk_shift=True)
+    meet_at = lane_periods(timer_end_ns(START_NS + (2 * period + 0.5) * t_line, frame_lines) + 12000)
+    meet_skew = [lane_periods(3000.0), 0.0, 0.0, 0.0]
+    lane_ns = LANE_SLOW_PS / 1000.0
+    for round in range(meet_rounds):
+        for lane in range(4):
+            start = meet_at + round * meet_step + meet_skew[lane]
+            if lane != 3:
+                case.send_frame(lane, 3 + round, start, 1, {"gap": 4})
+                continue
+            case.send_frame(lane, 3 + round, start, 0)
+            zero_line(case.lanes[3], 3 + round, 0, start + HEADER_NS, slice_b=False)
+            cut_at = start + HEADER_NS + (m.CHUNK_HALF_WORDS + 2) * lane_ns + 500.0
+            case.plan_reset([3], cut_at, cut_at + 20000.0, 20000.0)
+
     regs = m.Registers(frame_lines=frame_lines)
     case.merge(m.FramePlan({0: 0, 1: 0, 2: 0, 3: 0}, pad_from={2: (1, m.KIND_A)}), regs)
     case.merge(m.FramePlan({0: 1, 1: 1, 2: None, 3: 1}), regs)
@@ -1661,11 +1781,32 @@ def case_stalls():
     case.write("CTRL", 0xB1)
     case.wait_out_idle(200)
     case.ready(READY_HIGH)
-    case.wait_done()
+    case.wait_expect(len(case.expect))
     case.at(timer_end_ns(START_NS + (2 * period + 0.5) * t_line, frame_lines) + 2000)
     # While lane 2 holds frame 0 back, every slice drains below zero.
     chunk_expectations(case, extra=m.error_skew(2) | m.ERROR_UNDERFLOW, fullness_zero=False)
-    case.watchdog(START_NS + (3 * period + 6) * t_line)
+
+    # Lane 2 sends again, and the rate buffers have room for every chunk at once. No slice B is
+    # granted cut-through, so lane 3's grant follows lane 2's slice B by its 120 reads.
+    first = [frame_after(receiver, meet_at) for receiver in case.receivers]
+    meet = m.Registers(frame_lines=1)
+    for round in range(meet_rounds):
+        case.merge(m.FramePlan({n: first[n] + round for n in range(4)}, pad_from={3: (0, m.KIND_A)}),
+                   meet)
+    case.at(meet_at - 3000)
+    case.write("RB_SIZE", 0xFFFFF)
+    case.write("LOW_WATERMARK", 0)
+    case.write("FRAME_LINES", meet.frame_lines)
+    case.write("CTRL", 0xF1)
+    for round in range(meet_rounds):
+        case.wait_expect(case.line_index[3 + round][0] + 5)
+        case.wait_out_idle(meet_wait + round // 2)
+        case.write("CTRL", 0x8F1)
+        case.write("CTRL", 0xF1)
+    case.wait_done()
+    case.at(meet_at + meet_rounds * meet_step)
+    chunk_expectations(case, extra=m.error_skew(2) | m.ERROR_UNDERFLOW, fullness_zero=False)
+    case.watchdog(meet_at + (meet_rounds + 2) * meet_step)
     case.finish()
     return case
 
