@@ -1478,7 +1478,8 @@ def drop_words(program, words, data=0x5A00):
 
 def case_collide(frame_lines=2):
     """W1C and counter clears against events in the same cycles, underflow, the word drop flag of
-    each lane, drops behind a stopped core clock, and every lane counter driven to saturation."""
+    each lane, drops behind a stopped core clock, every lane counter driven to saturation, and a
+    backlog of bad chunks."""
     case = Case("collide")
     t_line = case.line_ns
     # One clock and phase for every lane keeps the lanes in step during the saturation traffic.
@@ -1548,6 +1549,19 @@ def case_collide(frame_lines=2):
             program.repeat(body, rounds)
         time_ns += rounds * body * lane_ns
         checks.append(time_ns + 1000.0)
+
+    # Bad chunk backlog: lane 0 alone sends rounds of markers only, a frame-start marker and
+    # line-start markers until one finds the store full, on consecutive lane edges. With 12 entries
+    # a round brings 10 bad chunks in 8 lane edges, more than one a core cycle.
+    backlog_at = checks[-1] + 10000.0
+    backlog_rounds = 20
+    backlog = case.lanes[0]
+    backlog.at(backlog_at)
+    backlog.frame_start()
+    for number in range(markers):
+        backlog.line_start(number)
+    backlog.repeat(1 + markers, backlog_rounds)
+    backlog_end = backlog_at + backlog_rounds * (1 + markers) * lane_ns + 1000.0
     for events in case.events:
         events.unread_from = saturate_at - 1000.0
     case.merge(m.FramePlan({n: 0 for n in range(4)}), m.Registers(frame_lines=frame_lines))
@@ -1697,7 +1711,17 @@ def case_collide(frame_lines=2):
     case.reset(RESET_RST_HIGH)
     case.read("ERROR", 0)
     case.read("ID", m.ID_VALUE)
-    case.watchdog(checks[-1] + 20000.0)
+
+    # bad chunk backlog of lane 0, every count kept
+    case.at(backlog_at - 2000.0)
+    case.write("CTRL", 0x10)
+    case.at(backlog_end)
+    drop, bad = (a - b for a, b in zip(receivers[0].counts_at(backlog_end),
+                                       receivers[0].counts_at(backlog_at)))
+    case.read("BAD_COUNT0", bad)
+    case.read("DROP_COUNT0", drop)
+    case.read("ERROR", m.error_skew(0) | m.error_bad_chunk(0))
+    case.watchdog(backlog_end + 10000.0)
     case.finish()
     return case
 
