@@ -80,7 +80,7 @@ $(NETLIST): $(RTL_FILES) $(wildcard $(DESIGN_FILE)) tools/synth.tcl $(SETTINGS) 
 # FLOORPLAN
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(call stamp,$(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/spares.tcl $(LAYOUT_COMMON))
+$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(call stamp,$(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/spares.tcl flow/sram_drivers.tcl $(LAYOUT_COMMON))
 	mkdir -p $(BUILD)/logs
 	$(call run_layout,flow/floorplan.tcl,$(BUILD)/logs/2_floorplan.log)
 	grep "^Floorplan:" $(BUILD)/logs/2_floorplan.log

@@ -195,6 +195,9 @@ source flow/pdn.tcl
 # SPARE CELLS
 source flow/spares.tcl
 
+# SRAM PIN DRIVERS
+source flow/sram_drivers.tcl
+
 # CHECKS
 foreach net {VDD VSS} {
     check_power_grid -net $net

@@ -32,6 +32,7 @@ NAMED = [
     ("clock", "core tree trims", r"^core_(tap_)?trim\d+$"),
     ("clock", "scan clock root and repeaters", r"^scan_clk_(root_buffer|\w+_repeater\d+)$"),
     ("clock", "scan clock delay cells", r"^scan_clk_\w+_delay\d+$"),
+    ("flow", "SRAM address pin drivers", r"^sram_pin_driver\d+_\d+$"),
     ("flow", "Gray-bus split buffers", r"^gray_split\d+$"),
     ("flow", "Gray-bus delay cells", r"^gray_pad\d+$"),
     ("flow", "fanout trees of the placement", r"^fanout\d+_(tree_|inverter|inverted_)"),
