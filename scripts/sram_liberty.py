@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
-"""Copy the SRAM's typical Liberty for the flow, without the 0.04 ns slew limit of its address and mask pins."""
+"""Copy the SRAM's typical Liberty for the flow, without the 0.04 ns slew limit of its address pins.
+
+Repair chases that limit, which no cell meets at ss, and on the 1.6:1 placement it added 338
+buffers and still left all 144 pins over it, so the flow's timing report holds these pins to
+their drivers' figure instead. The mask pins are tied and keep the limit.
+"""
 
 import re
 import sys
 
-LIMITED_BUSES = {"addr0", "addr1", "wmask0"}
+LIMITED_BUSES = {"addr0", "addr1"}
 
 
 def main():
