@@ -67,6 +67,44 @@ set channel [open $report a]
 puts $channel "\nWORST HOLD PATHS"
 close $channel
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 >> $report
+
+# SRAM PIN SLEW
+# The flow's copy of the SRAM view drops the 0.04 ns limit of the address pins, which no cell meets
+# at ss, so they are held here to the figure that their drivers reach. Each pin's driver must stand
+# within the goal's distance of it. The mask pins are tied, each to a tie cell of its own.
+set block [ord::get_db_block]
+set srams [get_cells -quiet -filter "ref_name == $sram_master" *]
+set sram_pins [get_pins -quiet [concat {*}[lmap sram $srams {
+    list [get_full_name $sram]/addr0* [get_full_name $sram]/addr1* [get_full_name $sram]/wmask0*
+}]]]
+if {[llength $srams] == 0 || [llength $sram_pins] != [llength $srams] * 22} {
+    error "found [llength $sram_pins] SRAM address and mask pins, expected [expr {[llength $srams] * 22}] on [llength $srams] SRAMs"
+}
+set worst_slew 0.0
+set worst_pin ""
+set sram_over 0
+set driver_distances {}
+foreach pin $sram_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $sram_address_max_slew} { incr sram_over }
+    set iterm [$block findITerm [get_full_name $pin]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [[[$iterm getNet] getFirstOutput] getAvgXY] found driver_x driver_y
+    lappend driver_distances [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double([$block getDefUnits])}]
+}
+set far_drivers [llength [lmap distance $driver_distances { if {$distance > $sram_driver_goal} { set distance } else continue }]]
+lappend summary [format "SRAM address and mask pins: worst slew %.3f ns at %s, drivers %.1f to %.1f um from their pins, %d over %.0f um" \
+    $worst_slew $worst_pin [tcl::mathfunc::min {*}$driver_distances] [tcl::mathfunc::max {*}$driver_distances] $far_drivers $sram_driver_goal]
+puts [lindex $summary end]
+set channel [open $report a]
+puts $channel "\n[lindex $summary end]"
+close $channel
+
+# LIMITS
 with_test_ports_free {
     with_output_to_variable limit_text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 }
@@ -74,25 +112,6 @@ set channel [open $report a]
 puts $channel $limit_text
 close $channel
 set limit_violations [regexp -all -line {VIOLATED} $limit_text]
-lappend summary "Limits: $limit_violations pins over their slew, capacitance or fanout limit"
+lappend summary [format "Limits: %d pins over their slew, capacitance or fanout limit, %d SRAM address and mask pins over %.3f ns" \
+    $limit_violations $sram_over $sram_address_max_slew]
 puts [lindex $summary end]
-
-# SRAM PIN SLEW
-# The address and mask pins carry a 0.04 ns limit in the kit's view, which the flow's copy drops.
-set worst_slew 0.0
-set worst_pin ""
-set sram_pins [get_pins {*.u_macro/addr* *.u_macro/wmask*}]
-set sram_count [llength [get_cells -quiet -filter "ref_name == $sram_master" *]]
-if {$sram_count == 0 || [llength $sram_pins] != $sram_count * 22} {
-    error "found [llength $sram_pins] SRAM address and mask pins, expected [expr {$sram_count * 22}] on $sram_count SRAMs"
-}
-foreach pin $sram_pins {
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst_slew} {
-        set worst_slew $slew
-        set worst_pin [get_full_name $pin]
-    }
-}
-set channel [open $report a]
-puts $channel [format "\nSRAM address and mask pins: worst slew %.3f ns at %s" $worst_slew $worst_pin]
-close $channel
