@@ -518,6 +518,13 @@ for {set pass 0} {$pass < $sram_trim_passes} {incr pass} {
     legalize
 }
 
+# The legalizer after repair once pushed a branch's pin driver 44 um from its gate through a
+# crowded corner, and its SRAM pin came 0.19 ns later than trimmed, so the pin drivers keep their
+# trimmed places.
+for {set index 0} {$index < [llength $sram_gate_pins] / 2} {incr index} {
+    [$block findInst sram_clock_driver$index] setPlacementStatus FIRM
+}
+
 # Repair after the tree would resize the branches and gates out of balance, and resized cells of the
 # register tree put its registers up to 0.1 ns apart before routing.
 set_dont_touch [get_cells -quiet sram_clock_*]

@@ -37,5 +37,8 @@ set spare_islands {
 }
 
 # CLOCK TREE
+# With the SRAM pin drivers in place the trims took a delay cell off u_store1.u_bank0.u_macro/clk0
+# and left the pin 0.101 ns early, so an early pin is padded again with the smaller cells.
+set sram_repad 1
 # Release 1.6's lane skew and insertion at ss (run signoff-9). A lane over either by more than 5 ps misses.
 set lane_baseline {lane0_clk {0.201 1.865} lane1_clk {0.217 1.741} lane2_clk {0.282 1.806} lane3_clk {0.208 1.828}}
