@@ -37,8 +37,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# The SRAM address and mask pins carry a 0.04 ns limit that no cell meets at ss, so they are
-# listed as macro pins and held to this design limit instead. It is half the cells' own 1.5 ns.
+# The design limit is half the cells' own 1.5 ns. The SRAM address pins carry a 0.04 ns limit
+# that no cell meets at ss. A transition limit can be set only on the design, its ports and its
+# clocks, so sign-off holds those pins to this one as listed macro pins, and the flow's timing
+# report holds them to what their drivers reach.
 set_max_transition 0.75 [current_design]
 
 # LANE INPUTS

@@ -24,8 +24,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# The SRAM address and mask pins are held to this design limit in place of their own 0.04 ns,
-# which no cell meets at ss. It is half the cells' own 1.5 ns.
+# The design limit is half the cells' own 1.5 ns. Sign-off holds the SRAM address pins to it in
+# place of their own 0.04 ns, which no cell meets at ss.
 set_max_transition 0.75 [current_design]
 
 # PORTS
