@@ -38,8 +38,8 @@ modes = ["shift"]
 output_ns = [0.0, 10.0]
 
 [[timing.macro_pin]]
-name = ["u_store*.u_bank*.u_macro/addr0*", "u_store*.u_bank*.u_macro/addr1*", "u_store*.u_bank*.u_macro/wmask0*"]
-reason = "the SRAM's 0.04 ns input slew limit is met by no sky130hd cell at ss; the constraints hold these pins to 0.75 ns"
+name = ["u_store*.u_bank*.u_macro/addr0*", "u_store*.u_bank*.u_macro/addr1*"]
+reason = "the SRAM's 0.04 ns input slew limit is met by no sky130hd cell at ss: a buf_2, inv_6 and inv_16 of its own within 20 um of each address pin give it at most 0.048 ns at ss and 0.031 ns at tt, and the flow's timing report holds the pins to 0.055 ns, while the constraints can limit only the whole design, to 0.75 ns"
 
 # FAULTS
 # Planted faults that the bench must catch, at both grades.
