@@ -483,6 +483,16 @@ area without taps and macros.
      - 0
      - as signoff-11
      - as signoff-11
+   * - slew-1
+     - 937623a (working checkout)
+     - final timing of the three layouts with drivers at the SRAM address pins, sign-off's slack, electrical and power checks
+     - +1.659 (1.6:1) and +1.697 (deep-store) at 11.574 ns, +0.289 (1.6:1) and +0.243 (square) at 10.0 ns
+     - 0
+     - +0.072 (1.6:1), +0.114 (square), +0.086 (deep-store)
+     - 1, 2 and 1 edges
+     - 0 router markers, no deck run
+     - 24,722, 24,628 and 30,287
+     - 284,240, 281,257 and 329,879
 
 Records
 -------
@@ -540,3 +550,5 @@ Records
 - signoff-11.rst: three layouts and four configurations, signed off from a clean checkout.
 - handoff-10.rst: hand-off views of the deep-store derivative, and the views read back.
 - release-9.rst: the release runs of version 1.8.
+- slew-1.rst: drivers at the SRAM address pins in the three layouts, their slew and what the new
+  placement did to the clock trees.
