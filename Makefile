@@ -466,7 +466,7 @@ GLOBAL_ROUTE_LOG ?= $(BUILD)/logs/5_1_global_route.log
 
 .PHONY: gray-report gray-report-case clock-report clock-report-case scan-sim scan-sim-case \
 	four-state four-state-case utilization utilization-case spare-report spare-report-case checks checks-cases \
-	clock-report-patch-case scan-sim-patch-case check-floorplan-patch-case handoff-patch-case
+	clock-report-patch-case scan-sim-patch-case check-floorplan-patch-case handoff-patch-case sram-slew sram-slew-case
 
 # A hung layout session fails like a crashed one. The limit stays off the stages that make the layouts.
 gray-report gray-report-case clock-report clock-report-case clock-report-patch-case patch-list-case: private PNR := timeout 1800 $(PNR)
@@ -776,7 +776,20 @@ handoff-patch-case: clock-report-patch-case scripts/check_handoff.py
 		| grep -vxFf $(CHECKS)/handoff_patch/layout_faults \
 		|| { echo "the hand-off check rejected the report of the listed spare flop"; exit 1; }
 
-checks: gray-report clock-report scan-sim four-state utilization spare-report
+# The SRAM address pins against the figure their drivers reach, and each driver's distance, at both
+# corners of the final timing report. The bad report has pins over the figure and a far driver.
+sram-slew: $(BUILD)/reports/final_timing.rpt scripts/sram_slew.py
+	python3 scripts/sram_slew.py $(BUILD)/reports/final_timing.rpt
+
+sram-slew-case: tests/cases/sram_slew_bad.rpt scripts/sram_slew.py
+	mkdir -p $(CHECKS)
+	python3 scripts/sram_slew.py tests/cases/sram_slew_bad.rpt > $(CHECKS)/sram_slew_case.out; status=$$?; \
+	cat $(CHECKS)/sram_slew_case.out; \
+	test $$status -eq 1 && grep -q "MISSED: ss_100C_1v60: 3 SRAM address pins over 0.055 ns" $(CHECKS)/sram_slew_case.out \
+		&& grep -q "MISSED: ff_n40C_1v95: 1 SRAM pin drivers more than 50 um" $(CHECKS)/sram_slew_case.out \
+		|| { echo "the bad SRAM slew report was not rejected as expected"; exit 1; }
+
+checks: gray-report clock-report scan-sim four-state utilization spare-report sram-slew
 
 # About three minutes on four cores, one and a half of them in eco-case.
 # The deep-store derivative leaves out the cases of a patch on its routed layout whose good half
@@ -793,7 +806,7 @@ endif
 
 checks-cases: gray-report-case clock-report-case scan-sim-case four-state-case utilization-case spare-report-case \
 	handoff-case $(CLOCK_PATCH_CASE) scan-sim-patch-case check-floorplan-patch-case $(HANDOFF_PATCH_CASE) \
-	patch-list-case $(ECO_CASE) design-grade-case speed-classes-case
+	patch-list-case $(ECO_CASE) design-grade-case speed-classes-case sram-slew-case
 
 # SPEED CLASSES
 # The endpoints of a sign-off run's layout under a slack bound at one core period, with the depth,
