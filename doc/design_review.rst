@@ -181,11 +181,13 @@ are the top-level bench's, and all of them pass.
        macro's 0.04 ns limit, and an inv_16 meets 40 ps only within about
        50 um of the pin.
      - serious
-     - A strong driver placed within 50 um of each of the 22 limited pins
-       per macro, a maximum transition in the constraints, the pins listed
-       as macro pins with that reason, and one address register copy per
-       bank.
-     - Sign-off electrical check on the routed design
+     - A strong driver placed within 50 um of each of the 18 switching
+       address pins per macro and a tie cell of its own on each mask pin,
+       the address pins held by the flow to the 0.055 ns their drivers
+       reach (the timer takes no transition limit on a pin) and listed as
+       macro pins with that reason, and one address register copy per bank.
+     - Sign-off electrical check on the routed design, and the project's
+       SRAM slew check at ss and ff (run slew-1)
    * - DR-12
      - IR limit at the wrong voltage
      - The plan gave 3% as 54 mV at 1.8 V. The targets are at ss, 1.60 V,

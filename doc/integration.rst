@@ -473,9 +473,13 @@ N is each lane, 0 to 3. Each ``set_max_delay`` has ``-ignore_clock_latency``.
    * - ``set_max_transition``
      - The design
      - 0.75 ns
-     - The SRAM address and mask pins carry a 0.04 ns limit that no cell
-       meets at ss, and are held to half of the cells' 1.5 ns instead
-     - Sign-off's electrical check, which lists those pins as macro pins
+     - Half of the cells' 1.5 ns. The SRAM address pins keep the macro's own
+       0.04 ns, which no cell meets at ss. Their own drivers give them at
+       most 0.048 ns at ss and 0.024 ns at ff, and the flow holds them to
+       0.055 ns, since no transition limit can be set on a pin
+     - Sign-off's electrical check, which holds the listed address pins to
+       this limit and the tied mask pins to the macro's own, and the
+       project's SRAM slew check on the final timing report
    * - ``set_max_delay``
      - ``u_laneN_rx.write_pointer_q*`` to ``u_laneN_rx.u_wptr_sync.meta_q*``
      - 8.0 ns

@@ -600,16 +600,23 @@ edge (5.787 ns) by 0.38 to 0.53 ns in that view, and we take about 6.4 ns
 after the rising edge at ss. Each read data pin allows 27.5 fF, which a
 buffer at the pin keeps.
 
-The macro's address and mask pins carry a 0.04 ns slew limit that no sky130hd
-cell meets at ss. The design review found that a buf_16 at the bare pin
-gives about 46 ps, and that an inv_16 meets 40 ps only within about 50 um of
-the pin. We place a strong driver within 50 um of each of the 22 limited pins
-per macro, set a maximum transition on them in the constraints and list them
-as macro pins with that reason in the sign-off configuration. Each bank gets
-its own copy of the read and write address registers. The wrapper ties the
-four mask pins high (every write is a whole word), so 18 of the 22 pins
-switch. Whether the tied pins pass the slew check is first seen at the
-electrical check on the placed design.
+The macro's address and mask pins carry a 0.04 ns slew limit that no
+sky130hd cell meets at ss. Timed alone at ss, a buf_16 gives 61 ps at the
+bare pin and an inv_16 behind an inv_6 gives 42 ps, and each 4 fF of wire
+adds about 6 ps. Each of the 18 address pins of a macro therefore gets a
+buf_2, an inv_6 and an inv_16 of its own, which the floorplan stage places on
+the free sites nearest the pin outside the halo and fixes there. The buf_2
+keeps the pair's figure whatever slew the address net brings. The inv_16
+must stand within 50 um of its pin. The worst address pin then comes to
+about 0.048 ns at ss, 0.031 ns at tt and 0.024 ns at ff (run slew-1). A
+transition limit can be set only on the design, its ports and its clocks,
+so the constraints keep the design's 0.75 ns, the sign-off configuration
+lists the address pins as macro pins held to it, and the flow's timing
+report holds them to 0.055 ns, which the project's SRAM slew check judges
+at ss and ff together with the drivers' distance. The wrapper ties the four
+mask pins high (every write is a whole word). Each has a tie cell of its own
+within 23 um, and they pass the macro's own limit at every corner. Each bank
+gets its own copy of the read and write address registers.
 
 Floorplan
 ---------
