@@ -76,6 +76,14 @@ proc clock_path_lines {pin_name clock indent} {
     return $lines
 }
 
+# A cell with a connected output
+proc driven {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 1 }
+    }
+    return 0
+}
+
 # The register clock pins beneath a cell of a tree, through its buffers, inverters, delay cells and
 # gates, and the number of gates on the way
 proc registers_beneath {inst_name} {
@@ -94,6 +102,9 @@ proc registers_beneath {inst_name} {
                 if {[regexp {clkbuf|clkinv|clkdlybuf|sdlclkp} $master]} {
                     if {[string match *sdlclkp* $master]} { incr gates }
                     lappend pending $load
+                } elseif {[regexp {__(inv|buf|diode)_\d+$} $master] && ![driven $load]} {
+                    # Antenna repair can hang a diode or a load cell with a free output on a tap net.
+                    continue
                 } else {
                     lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
                 }
