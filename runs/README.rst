@@ -552,3 +552,5 @@ Records
 - release-9.rst: the release runs of version 1.8.
 - slew-1.rst: drivers at the SRAM address pins in the three layouts, their slew and what the new
   placement did to the clock trees.
+- mend-1.rst: seven merge and store faults, their scenarios, the runs that fail before the mends
+  and pass after, and the source checks.
