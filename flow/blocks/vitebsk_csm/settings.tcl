@@ -42,3 +42,25 @@ set spare_islands {
 set sram_repad 1
 # Release 1.6's lane skew and insertion at ss (run signoff-9). A lane over either by more than 5 ps misses.
 set lane_baseline {lane0_clk {0.201 1.865} lane1_clk {0.217 1.741} lane2_clk {0.282 1.806} lane3_clk {0.208 1.828}}
+# The gate taps, clkbuf_8 and clkbuf_16 with their trims on the tree nets, slowed the ungated
+# registers from a median of 2.874 to 3.043 ns on the new RTL, and the nine on a third-level net
+# spread them over 0.127 ns where the builder had 0.039 ns. Each tap now stands behind a clkbuf_4
+# (2.1 fF), and every group may take the first rising net, which feeds the whole register tree.
+set core_tap_input sky130_fd_sc_hd__clkbuf_4
+set core_taps_per_net 24
+# Clusters of 14 gave a median of 2.706 ns, which the gated registers could not reach (3.118 /
+# 0.635 ns at the tree stage), so the size whose median comes nearest 2.87 ns is kept.
+set core_sink_clusters {12 14 16 18 20 24}
+set core_tree_median_aim 2.87
+# Register-file gates of four registers need about 0.82 ns of delay from the first net. The s50
+# delay cell overshot that by 0.146 ns and the trims swung between it and none, so the trims leave
+# it out and take two smaller cells in a row. A feed less than 0.09 ns early, half the smallest
+# step, is left to the ECO stage, which sizes gates and trims on the extracted wires.
+set core_trim_cells {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16}
+set core_trim_tolerance 0.09
+set core_trim_sizing 1
+set core_gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set eco_gate_tolerance 0.025
