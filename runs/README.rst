@@ -493,6 +493,17 @@ area without taps and macros.
      - 0 router markers, no deck run
      - 24,722, 24,628 and 30,287
      - 284,240, 281,257 and 329,879
+   * - clock-5
+     - 0351b8e to d0c849d (working checkout)
+     - trial layouts of the 1.6:1 block to the tree stage, global route or GDS; sign-off's slack,
+       electrical, power and size checks of both grades on the kept one
+     - +1.912 at 11.574 ns, +0.402 at 10.0 ns
+     - 0
+     - +0.104
+     - 142 met1 edges (85 before)
+     - 0 router markers, no deck run
+     - 24,717
+     - 285,927
 
 Records
 -------
@@ -554,3 +565,5 @@ Records
   placement did to the clock trees.
 - mend-1.rst: seven merge and store faults, their scenarios, the runs that fail before the mends
   and pass after, and the source checks.
+- clock-5.rst: the 1.6:1 core tree on the new RTL and SRAM pin drivers, with its gate taps behind
+  small buffers on the first net and finer trims, and the overflow attempts.
