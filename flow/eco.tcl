@@ -252,9 +252,17 @@ proc size_gate {gate pins target clock} {
 # that trim at each size of the trim cells. A trim at the far end of a long tap carries that tap's
 # wire, and its size moves the gate by up to 0.1 ns where the gate itself is at its largest size.
 proc size_trim {gate pins target clock} {
-    global core_trim_cells eco_gate_max_slew
+    global core_trim_cells eco_gate_max_slew eco_tap_trims
     set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match core_trim* [[$driver getInst] getName]]} return
+    if {$driver eq "NULL"} return
+    # A block that sets eco_tap_trims also tries the trim in front of a tap that feeds this gate alone.
+    set tap [$driver getInst]
+    if {[info exists eco_tap_trims] && $eco_tap_trims && [string match core_gate_tap* [$tap getName]]} {
+        set loads [lmap iterm [[$driver getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {[llength $loads] != 1} return
+        set driver [[[$tap findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match core_tap_trim* [[$driver getInst] getName]]} return
+    } elseif {![string match core_trim* [$tap getName]]} return
     set trim [[$driver getInst] getName]
     set kept [get_property [get_cells $trim] ref_name]
     set slew_limit [expr {max($eco_gate_max_slew, [tcl::mathfunc::max {*}[lmap pin [lrange $pins 0 2] { get_property $pin slew_max_rise }]])}]

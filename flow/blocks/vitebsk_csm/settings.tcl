@@ -64,3 +64,6 @@ set core_trim_tolerance 0.09
 set core_trim_sizing 1
 set core_gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set eco_gate_tolerance 0.025
+# Routed, the shadow register's gate came 0.098 ns after the median, alone behind a tap and the
+# tap's trim, which the ECO stage did not size, so it also tries the trim in front of a tap of one gate.
+set eco_tap_trims 1
