@@ -494,16 +494,16 @@ area without taps and macros.
      - 24,722, 24,628 and 30,287
      - 284,240, 281,257 and 329,879
    * - clock-5
-     - 0351b8e to d0c849d (working checkout)
+     - 0351b8e to 0669c55 (working checkout)
      - trial layouts of the 1.6:1 block to the tree stage, global route or GDS; sign-off's slack,
        electrical, power and size checks of both grades on the kept one
-     - +1.912 at 11.574 ns, +0.402 at 10.0 ns
+     - +1.911 at 11.574 ns, +0.403 at 10.0 ns
      - 0
-     - +0.104
+     - +0.108
      - 142 met1 edges (85 before)
      - 0 router markers, no deck run
-     - 24,717
-     - 285,927
+     - 24,719
+     - 285,969
 
 Records
 -------

@@ -50,16 +50,21 @@ The block settings of the 1.6:1 layout now:
   last trim of each feed;
 - leave a feed up to 0.09 ns early, half the smallest step, to the ECO
   stage, which may size gates down to ``sdlclkp_1`` and trims any gate more
-  than 25 ps off the median.
+  than 25 ps off the median;
+- let the ECO stage also size the trim in front of a tap that feeds one
+  gate. Routed, the shadow register's gate came 0.098 ns late behind tap 2
+  and its ``clkbuf_1`` trim (trial 9). This setting is new in
+  ``flow/eco.tcl`` and is off unless a block sets it.
 
 The tree stage then gives 3.043 / 0.425 ns, with the ungated registers at
 2.929 to 2.972 ns, and the routed layout:
 
 ::
 
-   func   core_clk   ss_100C_1v60          3430    16     2.730      3.193   0.464   0.176  0.6 / 3.5  met
-   GOAL met: core_clk insertion 3.193 ns in ss_100C_1v60 (goal at most 3.20 ns)
-   GOAL met: core_clk skew 0.464 ns in ss_100C_1v60 (goal at most 0.50 ns)
+   ECO: gate u_regs.u_file.u_shadow.u_gate.u_cell at 3.189 ns, median core_clk register 3.086 ns, its trim core_tap_trim09662 takes sky130_fd_sc_hd__clkbuf_2, now 3.175 ns
+   func   core_clk   ss_100C_1v60          3430    16     2.729      3.184   0.455   0.167  0.6 / 3.5  met
+   GOAL met: core_clk insertion 3.184 ns in ss_100C_1v60 (goal at most 3.20 ns)
+   GOAL met: core_clk skew 0.455 ns in ss_100C_1v60 (goal at most 0.50 ns)
 
 Trials
 ------
@@ -141,6 +146,10 @@ Trials
      - as trial 9
      - 3.202 / 0.547 ns, SRAM pins -0.067 to 0.000 ns, 90 edges, setup
        +0.018 ns at 10.0 ns, 2 pins over their limits
+   * - 16
+     - Trial 9, the ECO stage sizes a tap trim of a single gate
+     - as trial 9
+     - 3.184 / 0.455 ns, SRAM pins -0.053 to +0.063 ns, 142 edges
 
 Every placement change before the tree stage (trials 4, 10, 11 and 12) gave
 the builder a tree with a ``clkinv_16`` at its root. The core mux then took
@@ -151,21 +160,21 @@ too early for the gated registers, or above 3.0 ns.
 Results
 -------
 
-Trial 9 is kept (commit d0c849d). Its layout was built again from the
-commit with the same figures.
+Trial 16 is kept (commit 0669c55). Trial 9's layout was built again from
+its commit (d0c849d) with the same figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 0351b8e
-     - d0c849d
+     - Trial 16
    * - ``core_clk`` insertion / skew, routed
      - 3.243 / 0.514 ns
-     - 3.193 / 0.464 ns
+     - 3.184 / 0.455 ns
    * - SRAM pins against the median
      - -0.049 to +0.083 ns
-     - -0.052 to +0.064 ns
+     - -0.053 to +0.063 ns
    * - Lane 0 to lane 3
      - 1.841 / 0.197, 1.696 / 0.216, 1.870 / 0.230, 1.828 / 0.223 ns
      - 1.846 / 0.196, 1.711 / 0.218, 1.870 / 0.235, 1.827 / 0.215 ns
@@ -174,7 +183,7 @@ commit with the same figures.
      - 142 met1 edges
    * - Cells, cell area (flow)
      - 24,986, 285,366 um²
-     - 24,717, 285,927 um²
+     - 24,719, 285,969 um²
    * - Power, clock power at 86.4 MHz
      - 68.21 mW, 8.93 mW
      - 68.23 mW, 8.92 mW
@@ -183,13 +192,13 @@ commit with the same figures.
      - 71.12 mW, 10.20 mW
    * - Setup at ss, func, 86.4 MHz
      - +1.713 ns
-     - +1.912 ns
+     - +1.911 ns
    * - Setup at 10.0 ns
      - +0.249 ns (flow)
-     - +0.402 ns, +0.282 ns (flow)
+     - +0.403 ns, +0.281 ns (flow)
    * - Hold, worst corner
      - +0.087 ns
-     - +0.104 ns
+     - +0.108 ns
 
 The SRAM address pins stay at 0.049 ns at ss and 0.024 ns at ff, the
 floorplan and spare checks pass, and every Gray bus meets its limits
@@ -212,8 +221,8 @@ Misses
 - Lane 2's insertion of 1.870 ns against 1.806 ns and lane 3's skew of
   0.215 ns against 0.208 ns are listed open items. The lane trees were not
   changed.
-- Insertion is 7 ps inside its goal. Routing moved the core tree by
-  +0.150 ns of insertion and +0.039 ns of skew from the tree stage here, and
+- Insertion is 16 ps inside its goal. Routing moved the core tree by
+  +0.141 ns of insertion and +0.030 ns of skew from the tree stage here, and
   by up to 0.21 ns in the other routed trials.
 
 Not run
@@ -222,4 +231,5 @@ Not run
 Only the slack, electrical, power and size checks of sign-off ran, on the
 kept layout. Goals, DRC, LVS, IR, gate simulation, the equivalence proof of
 the placed netlist, scan simulation and the hand-off were not run. The
-derivatives were not built; their settings are unchanged.
+derivatives were not built. Their settings are unchanged, and they do not
+set the ECO stage's new tap-trim setting.
