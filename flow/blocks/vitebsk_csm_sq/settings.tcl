@@ -52,6 +52,20 @@ set spare_islands {
 # CLOCK TREE
 # Routing made the tap-fed registers 0.066 ns later than the ungated ones in run clock-4.
 set core_gate_bias 0.06
+# With the SRAM pin drivers and the mended RTL, clusters of 24 gave the earliest median, 2.591 ns,
+# while the gated registers could come no earlier than 2.81 to 2.83 ns from the first rising net, and
+# the stage stopped at 0.517 ns of skew. Five sizes are built and the median nearest 2.85 ns is kept,
+# as in the deep-store layout (clusters of 20 at 2.894 ns, run square-2).
+set core_sink_clusters {16 20 24 28 32}
+set core_tree_median_aim 2.85
+# With clusters of 20 the trims left the store 2 and 3 queue gates up to 0.09 ns after their target,
+# so the last trim of each feed is sized too.
+set core_trim_sizing 1
+# The trims took the delay cell off u_store2.u_bank1.u_macro/clk0 and left it 0.712 ns early, so an
+# early pin is padded again with the smaller cells. Two branches on clkbuf_4 and clkbuf_8 stayed
+# 0.077 and 0.089 ns late, so a pin that late moves its tap a level up.
+set sram_repad 1
+set sram_retap_lateness 0.06
 # Release 1.6's lane skew and insertion at ss (run signoff-9). A lane over either by more than 5 ps misses.
 set lane_baseline {lane0_clk {0.200 1.758} lane1_clk {0.212 1.864} lane2_clk {0.240 1.804} lane3_clk {0.237 2.119}}
 # Clock power. The first clean-checkout run of this release gave the derivative 9.393 mW of clock
