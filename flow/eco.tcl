@@ -94,7 +94,12 @@ proc size_sram_branch {gate pin target} {
     replace_cell [$wire getName] [lindex $kept 0]
     replace_cell [$pin_driver getName] [lindex $kept 1]
     if {[lindex $best 1] ne [lindex $kept 0]} { eco_resize [$wire getName] [lindex $best 1] }
-    if {[lindex $best 2] ne [lindex $kept 1]} { eco_resize [$pin_driver getName] [lindex $best 2] }
+    if {[lindex $best 2] ne [lindex $kept 1]} {
+        eco_resize [$pin_driver getName] [lindex $best 2]
+        # The pin driver keeps its site from the tree stage, and a wider size once overlapped a tap
+        # there. A block that sets eco_sram_driver_moves lets a resized driver move to a free site.
+        if {[info exists ::eco_sram_driver_moves] && $::eco_sram_driver_moves} { $pin_driver setPlacementStatus PLACED }
+    }
     if {[lrange $best 1 2] ne $kept} { uplevel 1 [list lappend changes "takes [join [lrange $best 1 2] { and }]"] }
     $wire setDoNotTouch 1
     $pin_driver setDoNotTouch 1

@@ -68,6 +68,9 @@ set sram_repad 1
 set sram_retap_lateness 0.06
 # Release 1.6's lane skew and insertion at ss (run signoff-9). A lane over either by more than 5 ps misses.
 set lane_baseline {lane0_clk {0.200 1.758} lane1_clk {0.212 1.864} lane2_clk {0.240 1.804} lane3_clk {0.237 2.119}}
+# The ECO stage sized u_store0.u_bank1.u_macro/clk1's pin driver up to a clkbuf_8 on its kept site,
+# where it overlapped a tap and the final placement check stopped the flow.
+set eco_sram_driver_moves 1
 # Clock power. The first clean-checkout run of this release gave the derivative 9.393 mW of clock
 # power at 100 MHz, over its 9.3 mW goal. Sign-off's instance power put 0.28 mW in the tree's 42
 # trims, nine of them clkbuf_16 and four clkbuf_8, each chosen for its short delay before one
