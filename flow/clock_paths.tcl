@@ -5,7 +5,7 @@
 proc clock_cell_kind {inst_name master below_gate} {
     if {[string match *clock_mux* $inst_name]} { return mux }
     if {[string match *sdlclkp* $master]} { return gate }
-    if {[regexp {^core_(tap_)?trim|^sram_clock_(eco_)?delay} $inst_name]} { return trim }
+    if {[regexp {^core_(tap_)?trim|^lane_trim|^sram_clock_(eco_)?delay} $inst_name]} { return trim }
     if {[regexp {^core_gate_tap|^core_tap_(input|repeater)} $inst_name]} { return tap }
     if {[string match sram_clock_* $inst_name]} { return branch }
     if {[string match scan_clk_* $inst_name]} { return scan }

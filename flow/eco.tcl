@@ -337,6 +337,124 @@ proc trim_gates {} {
 }
 trim_gates
 
+# LANE BRANCHES
+# Most registers of a lane sit behind its eight gates, and the builder can leave the rest a buffer
+# level apart from them. For each clock in a block's eco_lane_clocks, a branch of the lane tree that
+# reaches its registers through no gate takes a clock buffer in front or none, and the sizes of its
+# first cell and of its leaves, that bring its registers inside the gated registers' span, or nearest
+# it, within the fine trims' register slew. A delay cell adds 0.12 ns or more there. Each leaf is
+# then sized alone once more.
+proc gated_below {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *sdlclkp* $master]} { return 1 }
+        if {[regexp {clkbuf|clkinv} $master] && [gated_below [[cell_pin $inst 1] getNet]]} { return 1 }
+    }
+    return 0
+}
+proc ungated_branches {net} {
+    set branches {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {clkbuf|clkinv} [[$inst getMaster] getName]]} continue
+        set output [[cell_pin $inst 1] getNet]
+        if {[gated_below $output]} {
+            lappend branches {*}[ungated_branches $output]
+        } else {
+            lappend branches $inst
+        }
+    }
+    return $branches
+}
+# How far the registers lie outside the span, and then from its middle
+proc lane_offset {pins clock span} {
+    lassign $span low high
+    set arrivals [lmap pin $pins { clock_late $pin $clock }]
+    set outside [tcl::mathfunc::max 0.0 {*}[lmap arrival $arrivals { expr {max($low - $arrival, $arrival - $high)} }]]
+    expr {$outside + 0.001 * [tcl::mathfunc::max {*}[lmap arrival $arrivals { expr {abs($arrival - ($low + $high) / 2)} }]]}
+}
+proc lane_slew {pins} {
+    tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]
+}
+proc trim_lane_branches {} {
+    uplevel #0 {
+        set_mode func
+        foreach clock $eco_lane_clocks {
+            set mux [$block findInst u_[string map {_clk _clock_mux} $clock].u_cell]
+            set branches {}
+            set ungated {}
+            foreach branch [ungated_branches [[cell_pin $mux 1] getNet]] {
+                set pins [gate_registers [[cell_pin $branch 1] getNet]]
+                lappend branches $branch $pins
+                foreach pin $pins { dict set ungated [get_full_name $pin] 1 }
+            }
+            set gated_pins [lmap pin [all_registers -clock $clock -clock_pins] {
+                if {[dict exists $ungated [get_full_name $pin]]} continue
+                set pin
+            }]
+            set arrivals [lsort -real [lmap pin $gated_pins { clock_late $pin $clock }]]
+            set target [list [lindex $arrivals 0] [lindex $arrivals end]]
+            foreach {branch pins} $branches {
+                set before [lane_offset $pins $clock $target]
+                set input_pin [get_full_name [get_pins [$branch getName]/[[[cell_pin $branch 0] getMTerm] getName]]]
+                set leaves [lsort -unique [lmap pin $pins { [[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput] getInst }]]
+                set cells [list $branch {*}$leaves]
+                set kept [lmap cell $cells { [$cell getMaster] getName }]
+                set slew_limit [expr {max($core_fine_slew, [lane_slew $pins])}]
+                set best [list $before {} {*}$kept]
+                foreach cell $cells { $cell setDoNotTouch 0 }
+                foreach pad_cell [list {} {*}$core_tree_buffer_sizes] {
+                    if {$pad_cell ne ""} {
+                        set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $input_pin] -buffer_name lane_trim_trial -net_name lane_trim_trial_net]
+                    }
+                    foreach branch_master [size_choices [$branch getMaster]] {
+                        replace_cell [$branch getName] [$branch_master getName]
+                        foreach leaf_master [size_choices [[lindex $leaves 0] getMaster]] {
+                            foreach leaf $leaves { replace_cell [$leaf getName] [$leaf_master getName] }
+                            set trial [lane_offset $pins $clock $target]
+                            if {$trial < [lindex $best 0] && [lane_slew $pins] <= $slew_limit} {
+                                set best [list $trial $pad_cell [$branch_master getName] {*}[lrepeat [llength $leaves] [$leaf_master getName]]]
+                            }
+                        }
+                    }
+                    if {$pad_cell ne ""} { undo_buffer [get_name $pad] }
+                }
+                foreach cell $cells master $kept { replace_cell [$cell getName] $master }
+                set pad_cell [lindex $best 1]
+                if {$pad_cell ne ""} {
+                    set net [get_name [get_nets -of_objects [get_pins $input_pin]]]
+                    set name lane_trim_eco[llength [get_cells -quiet lane_trim_eco*]]
+                    set_dont_touch [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $input_pin] -buffer_name $name -net_name ${name}_net]
+                    lappend touched_nets $net [get_name [get_nets -of_objects [get_pins $input_pin]]]
+                }
+                foreach cell $cells master $kept chosen [lrange $best 2 end] {
+                    if {$chosen ne $master} { eco_resize [$cell getName] $chosen }
+                }
+                set offset [lane_offset $pins $clock $target]
+                foreach leaf $leaves {
+                    set leaf_best [list $offset [[$leaf getMaster] getName]]
+                    foreach master [size_choices [$leaf getMaster]] {
+                        replace_cell [$leaf getName] [$master getName]
+                        set trial [lane_offset $pins $clock $target]
+                        if {$trial < [lindex $leaf_best 0] && [lane_slew $pins] <= $slew_limit} { set leaf_best [list $trial [$master getName]] }
+                    }
+                    replace_cell [$leaf getName] [lindex $kept [lsearch -exact $cells $leaf]]
+                    if {[lindex $leaf_best 1] ne [lindex $kept [lsearch -exact $cells $leaf]]} { eco_resize [$leaf getName] [lindex $leaf_best 1] }
+                    set offset [lindex $leaf_best 0]
+                }
+                foreach cell $cells { $cell setDoNotTouch 1 }
+                puts [format "ECO: %s branch %s, %d registers %.3f ns outside the gated span %.3f to %.3f ns before, %.3f ns after, %s in front, %s, leaves %s" \
+                    $clock [$branch getName] [llength $pins] $before {*}$target $offset [expr {$pad_cell ne "" ? $pad_cell : "nothing"}] \
+                    [[$branch getMaster] getName] [join [lsort -unique [lmap leaf $leaves { [$leaf getMaster] getName }]] ", "]]
+            }
+        }
+    }
+}
+if {[info exists eco_lane_clocks]} { trim_lane_branches }
+
 # SRAM OUTPUTS
 # Sign-off's extraction gave an SRAM output 28.2 fF against the flow's 20.5 fF, over the view's
 # 27.56 fF limit, so the repair below holds SRAM outputs to 0.7 of it.

@@ -68,6 +68,10 @@ set sram_repad 1
 set sram_retap_lateness 0.06
 # Release 1.6's lane skew and insertion at ss (run signoff-9). A lane over either by more than 5 ps misses.
 set lane_baseline {lane0_clk {0.200 1.758} lane1_clk {0.212 1.864} lane2_clk {0.240 1.804} lane3_clk {0.237 2.119}}
+# Lane 0's 37 ungated registers came 0.1 ns before its gated ones, through a clkbuf_8 and a clkbuf_16
+# leaf, which put the lane's routed skew at 0.250 ns, so the ECO stage trims that branch. Trimmed at
+# the tree stage instead, it moved global route and the core tree's routed figures (run square-2).
+set eco_lane_clocks {lane0_clk}
 # The ECO stage sized u_store0.u_bank1.u_macro/clk1's pin driver up to a clkbuf_8 on its kept site,
 # where it overlapped a tap and the final placement check stopped the flow.
 set eco_sram_driver_moves 1
