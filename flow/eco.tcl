@@ -65,9 +65,11 @@ proc core_arrival {pin} {
     return $late
 }
 # Sizes an SRAM branch's wire and pin drivers for the pin's arrival nearest the median, each pair timed
-# in place on the extracted wires, within the slew limit.
+# in place on the extracted wires, within the slew limit. A block that sets sram_gate_sizes also tries
+# the gate at those sizes, which move the pin by 0.02 to 0.1 ns where a delay cell adds 0.17 ns or
+# more, with the SRAM pin's slew kept within the fine trims' figure or its own.
 proc size_sram_branch {gate pin target} {
-    global sram_wire_sizes sram_driver_sizes sram_branch_max_slew
+    global sram_wire_sizes sram_driver_sizes sram_branch_max_slew core_fine_slew
     set pin_driver [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
     while {[regexp {^sram_clock_(eco_)?delay} [$pin_driver getName]]} {
         set pin_driver [[[[$pin_driver findITerm A] getNet] getFirstOutput] getInst]
@@ -77,22 +79,37 @@ proc size_sram_branch {gate pin target} {
     if {![string match sram_clock_wire* [$wire getName]]} return
     $wire setDoNotTouch 0
     $pin_driver setDoNotTouch 0
-    set kept [list [[$wire getMaster] getName] [[$pin_driver getMaster] getName]]
+    set gate_kept [[$gate getMaster] getName]
+    set gate_sizes [list $gate_kept]
+    set wire_sizes $sram_wire_sizes
+    # A branch whose tap moved up keeps the long-wire size, which the gate sizes are tried with too.
+    if {[info exists ::sram_gate_sizes]} {
+        set gate_sizes $::sram_gate_sizes
+        set wire_sizes [lsort -unique [list [[$wire getMaster] getName] {*}$sram_wire_sizes]]
+    }
+    set pin_slew [expr {max($core_fine_slew, [get_property $pin slew_max_rise])}]
+    $gate setDoNotTouch 0
+    set kept [list [[$wire getMaster] getName] [[$pin_driver getMaster] getName] $gate_kept]
     set best [list [expr {abs([core_arrival $pin] - $target)}] {*}$kept]
-    foreach wire_cell $sram_wire_sizes {
-        replace_cell [$wire getName] $wire_cell
-        foreach driver_cell $sram_driver_sizes {
-            replace_cell [$pin_driver getName] $driver_cell
-            set miss [expr {abs([core_arrival $pin] - $target)}]
-            set slew [tcl::mathfunc::max {*}[lmap name [list [$pin_driver getName]/A [$gate getName]/CLK] {
-                get_property [get_pins $name] slew_max_rise }]]
-            if {$slew <= $sram_branch_max_slew && $miss < [lindex $best 0]} {
-                set best [list $miss $wire_cell $driver_cell]
+    foreach gate_cell $gate_sizes {
+        if {$gate_cell ne [[$gate getMaster] getName]} { replace_cell [$gate getName] $gate_cell }
+        foreach wire_cell $wire_sizes {
+            replace_cell [$wire getName] $wire_cell
+            foreach driver_cell $sram_driver_sizes {
+                replace_cell [$pin_driver getName] $driver_cell
+                set miss [expr {abs([core_arrival $pin] - $target)}]
+                set slew [tcl::mathfunc::max {*}[lmap name [list [$pin_driver getName]/A [$gate getName]/CLK] {
+                    get_property [get_pins $name] slew_max_rise }]]
+                if {$slew <= $sram_branch_max_slew && $miss < [lindex $best 0] &&
+                    ($gate_cell eq $gate_kept || [get_property $pin slew_max_rise] <= $pin_slew)} {
+                    set best [list $miss $wire_cell $driver_cell $gate_cell]
+                }
             }
         }
     }
     replace_cell [$wire getName] [lindex $kept 0]
     replace_cell [$pin_driver getName] [lindex $kept 1]
+    if {$gate_kept ne [[$gate getMaster] getName]} { replace_cell [$gate getName] $gate_kept }
     if {[lindex $best 1] ne [lindex $kept 0]} { eco_resize [$wire getName] [lindex $best 1] }
     if {[lindex $best 2] ne [lindex $kept 1]} {
         eco_resize [$pin_driver getName] [lindex $best 2]
@@ -100,9 +117,14 @@ proc size_sram_branch {gate pin target} {
         # there. A block that sets eco_sram_driver_moves lets a resized driver move to a free site.
         if {[info exists ::eco_sram_driver_moves] && $::eco_sram_driver_moves} { $pin_driver setPlacementStatus PLACED }
     }
-    if {[lrange $best 1 2] ne $kept} { uplevel 1 [list lappend changes "takes [join [lrange $best 1 2] { and }]"] }
+    if {[lindex $best 3] ne $gate_kept} {
+        eco_resize [$gate getName] [lindex $best 3]
+        uplevel 1 [list lappend changes "gate takes [lindex $best 3]"]
+    }
+    if {[lrange $best 1 2] ne [lrange $kept 0 1]} { uplevel 1 [list lappend changes "takes [join [lrange $best 1 2] { and }]"] }
     $wire setDoNotTouch 1
     $pin_driver setDoNotTouch 1
+    $gate setDoNotTouch 1
 }
 proc pad_sram_clocks {} {
     uplevel #0 {

@@ -75,6 +75,9 @@ set eco_lane_clocks {lane0_clk}
 # The ECO stage sized u_store0.u_bank1.u_macro/clk1's pin driver up to a clkbuf_8 on its kept site,
 # where it overlapped a tap and the final placement check stopped the flow.
 set eco_sram_driver_moves 1
+# Routed, u_store3.u_bank1.u_macro/clk1 stayed 0.079 ns early, since the smallest delay cell added
+# more than 0.16 ns there, so the ECO stage also sizes the SRAM gates.
+set sram_gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 # Clock power. The first clean-checkout run of this release gave the derivative 9.393 mW of clock
 # power at 100 MHz, over its 9.3 mW goal. Sign-off's instance power put 0.28 mW in the tree's 42
 # trims, nine of them clkbuf_16 and four clkbuf_8, each chosen for its short delay before one
