@@ -504,6 +504,17 @@ area without taps and macros.
      - 0 router markers, no deck run
      - 24,719
      - 285,969
+   * - square-2
+     - 57d9ab1 to 215da2c (working checkout)
+     - trial layouts of the square layout on the mended RTL with the SRAM pin drivers, judged at the tree stage and
+       by the clock report, sign-off's slack, electrical, power and size checks
+     - +0.127 at 10.0 ns
+     - 0
+     - +0.088
+     - 1 edge
+     - 0 router markers, no deck run
+     - 24,724
+     - 283,791
 
 Records
 -------
@@ -567,3 +578,4 @@ Records
   and pass after, and the source checks.
 - clock-5.rst: the 1.6:1 core tree on the new RTL and SRAM pin drivers, with its gate taps behind
   small buffers on the first net and finer trims, and the overflow attempts.
+- square-2.rst: the square layout on the mended RTL, its core tree, SRAM pins and lane 0.
