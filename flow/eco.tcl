@@ -359,6 +359,57 @@ proc trim_gates {} {
 }
 trim_gates
 
+# EARLY CORE LEAVES
+# A block that sets eco_core_leaf_lead gives each leaf of the core register tree whose registers come
+# more than that before the median the size that brings its earliest register nearest the median,
+# within the fine trims' register slew or its own. Routing leaves a few short leaves that far ahead,
+# and the first of them sets the core skew alone. A delay cell put in on the extracted wires read
+# 0.24 ns or more there, so the leaves are only sized.
+proc size_core_leaves {} {
+    uplevel #0 {
+        set_mode func
+        set leaves {}
+        set arrivals {}
+        foreach pin [all_registers -clock core_clk -clock_pins] {
+            set iterm [$block findITerm [get_full_name $pin]]
+            if {[[[$iterm getInst] getMaster] getName] eq $sram_master} continue
+            lappend arrivals [core_arrival $pin]
+            set driver [[[$iterm getNet] getFirstOutput] getInst]
+            if {[string match clkbuf_leaf_* [$driver getName]] && [regexp {clkinv|clkbuf} [[$driver getMaster] getName]]} {
+                dict lappend leaves [$driver getName] $pin
+            }
+        }
+        set arrivals [lsort -real $arrivals]
+        set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+        set sized 0
+        dict for {name pins} $leaves {
+            set early [tcl::mathfunc::min {*}[lmap pin $pins { core_arrival $pin }]]
+            if {$target - $early <= $eco_core_leaf_lead} continue
+            set driver [$block findInst $name]
+            set kept [[$driver getMaster] getName]
+            set slew_limit [expr {max($core_fine_slew, [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]])}]
+            set best [list [expr {$target - $early}] $kept]
+            $driver setDoNotTouch 0
+            foreach master [size_choices [$driver getMaster]] {
+                replace_cell $name [$master getName]
+                set miss [expr {abs([tcl::mathfunc::min {*}[lmap pin $pins { core_arrival $pin }]] - $target)}]
+                set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]]
+                if {$miss < [lindex $best 0] && $slew <= $slew_limit} { set best [list $miss [$master getName]] }
+            }
+            replace_cell $name $kept
+            if {[lindex $best 1] ne $kept} {
+                eco_resize $name [lindex $best 1]
+                incr sized
+                puts [format "ECO: core leaf %s, registers from %.3f ns, median %.3f ns, takes %s, now from %.3f ns" $name $early $target \
+                    [lindex $best 1] [tcl::mathfunc::min {*}[lmap pin $pins { core_arrival $pin }]]]
+            }
+            $driver setDoNotTouch 1
+        }
+        puts "ECO: $sized core leaves sized"
+    }
+}
+if {[info exists eco_core_leaf_lead]} { size_core_leaves }
+
 # LANE BRANCHES
 # Most registers of a lane sit behind its eight gates, and the builder can leave the rest a buffer
 # level apart from them. For each clock in a block's eco_lane_clocks, a branch of the lane tree that

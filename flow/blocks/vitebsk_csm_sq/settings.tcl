@@ -72,6 +72,9 @@ set lane_baseline {lane0_clk {0.200 1.758} lane1_clk {0.212 1.864} lane2_clk {0.
 # leaf, which put the lane's routed skew at 0.250 ns, so the ECO stage trims that branch. Trimmed at
 # the tree stage instead, it moved global route and the core tree's routed figures (run square-2).
 set eco_lane_clocks {lane0_clk}
+# Routed, the leaves of u_store3.write_data_q[27] and u_store3.in_data came 0.11 to 0.12 ns before the
+# core median, the next one 0.085 ns, and the first of them set the core skew at 0.490 ns.
+set eco_core_leaf_lead 0.1
 # The ECO stage sized u_store0.u_bank1.u_macro/clk1's pin driver up to a clkbuf_8 on its kept site,
 # where it overlapped a tap and the final placement check stopped the flow.
 set eco_sram_driver_moves 1
