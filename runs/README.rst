@@ -505,7 +505,7 @@ area without taps and macros.
      - 24,719
      - 285,969
    * - square-2
-     - 57d9ab1 to 215da2c (working checkout)
+     - 57d9ab1 to 84ed3f8 (working checkout)
      - trial layouts of the square layout on the mended RTL with the SRAM pin drivers, judged at the tree stage and
        by the clock report, sign-off's slack, electrical, power and size checks
      - +0.127 at 10.0 ns
@@ -513,8 +513,8 @@ area without taps and macros.
      - +0.088
      - 1 edge
      - 0 router markers, no deck run
-     - 24,724
-     - 283,791
+     - 24,720
+     - 283,797
 
 Records
 -------

@@ -8,7 +8,7 @@ one run at a time). Every trial started from the same placement, whose
 database is byte for byte that of 0351b8e (sha256 cfd9d95e...), and was
 judged at the tree stage and by the project's clock report on the routed
 layout. Sign-off's slack, electrical, power and size checks ran on trials 2,
-7 and 9. Figures are the clock report's at ss with derates unless marked as
+7, 9 and 10. Figures are the clock report's at ss with derates unless marked as
 the tree stage's or the flow's.
 
 Cause
@@ -89,7 +89,13 @@ Trials
        square layout's wire sizes, so no trial passed the slew test
    * - 9
      - Trial 8 with the kept wire size among the trials
-     - SRAM pins -0.065 to +0.056 ns, core 3.158 / 0.490 ns. Kept
+     - SRAM pins -0.065 to +0.056 ns, core 3.158 / 0.490 ns
+   * - 10
+     - Trial 9, the ECO stage sizes each core leaf whose registers come more
+       than 0.1 ns before the median
+     - ``clkbuf_leaf_8`` takes a ``clkinv_16``, which also delays its sibling
+       leaf of ``u_store3.write_data_q[27]``. Core 3.161 / 0.465 ns, SRAM pins
+       -0.066 to +0.057 ns. Kept
 
 Fix
 ---
@@ -106,19 +112,22 @@ Fix
 - The ECO stage may size a block's SRAM gates with their branch drivers,
   with a retapped branch's long-wire size among the trials, and may let a
   resized pin driver leave its kept site.
+- The ECO stage may size the core tree's leaves more than 0.1 ns before the
+  median. A delay cell put in at such a leaf read 0.24 ns or more on the
+  extracted wires, so the leaves are only sized.
 
 Each new step is off unless a block sets it. The ECO stage of commit
-215da2c, run on the routed databases of 0351b8e for the 1.6:1 and
-deep-store layouts, wrote ECO DEFs equal to those of 0351b8e. The full flow of the
-last commit gave the kept layout again (final DEF MD5
-4c80d65360e6a1fbe4c6696f8c345224).
+84ed3f8, run on the routed databases of 0351b8e for the 1.6:1 and
+deep-store layouts, wrote ECO DEFs equal to those of 0351b8e. The full flow
+of that commit gave the kept layout again (final DEF MD5
+7fbdf3b9f9fa77c01ae97f24830d3ceb).
 
 Results
 -------
 
 ::
 
-   func   core_clk   ss_100C_1v60          3430    16     2.668      3.158   0.490   0.209  0.6 / 3.5  met
+   func   core_clk   ss_100C_1v60          3430    16     2.696      3.161   0.465   0.181  0.6 / 3.5  met
    GOAL MISSED: lane0_clk insertion 1.726 ns, skew 0.229 ns in ss_100C_1v60 (goal at most release 1.6's 1.758 and 0.200 ns, 5 ps more allowed)
    GOAL OPEN: global-route overflow of 1 tracks on 1 gcell edges
 
@@ -128,17 +137,17 @@ Results
    * - Figure
      - slew-1 (old RTL)
      - 0351b8e
-     - Kept (trial 9)
+     - Kept (trial 10)
      - Goal
    * - Core insertion / skew
      - 3.027 / 0.479 ns
      - 2.885 / 0.517 ns at the tree stage, stopped
-     - 3.158 / 0.490 ns
+     - 3.161 / 0.465 ns
      - 3.20 / 0.50 ns
    * - SRAM pins against the median
      - not recorded
      - not routed
-     - -0.065 to +0.056 ns
+     - -0.066 to +0.057 ns
      - within 0.08 ns
    * - SRAM gates to their pins
      - not recorded
@@ -163,12 +172,12 @@ Results
    * - Power / macro / clock power
      - 69.58 / not recorded / 9.19 mW
      - not routed
-     - 69.66 / 49.68 / 9.12 mW
+     - 69.67 / 49.68 / 9.13 mW
      - 78.0 / 52.5 / 9.3 mW
    * - Cells, cell area
      - 24,628, 281,257 um²
      - not routed
-     - 24,724, 283,791 um²
+     - 24,720, 283,797 um²
      - 288,000 um²
    * - SRAM address pin slew at ss / ff
      - 0.048 / 0.024 ns
@@ -181,10 +190,10 @@ hold is the worst over the three corners, in shift mode at ff. The
 floorplan check, the Gray-bus report (worst spread 0.378 ns at ss) and the
 spare-cell report (every register within 281.3 um of an island) pass, as
 does the SRAM slew check. The routed core tree reaches its earliest
-register, ``u_store3.write_data_q[27]``, at 2.936 ns over ten inverter
+register, ``u_store3.write_data_q[27]``, at 2.980 ns over ten inverter
 levels, and its latest, ``u_store0.u_queue.g_entry[1].count_q[3]``, at
-3.158 ns through a tap of 0.717 ns and its gate, so it keeps 42 ps of the
-insertion goal and 10 ps of the skew goal.
+3.161 ns through a tap of 0.718 ns and its gate, so it keeps 39 ps of the
+insertion goal and 35 ps of the skew goal.
 
 Misses
 ------
