@@ -22,7 +22,13 @@ foreach blockage [$block getBlockages] {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# A block that sets global_place_resize_overflow keeps the placer's own repair passes only at or under
+# that overflow, and 0 leaves the netlist to the placement stage's repairs.
+set resize_options {}
+if {[info exists global_place_resize_overflow]} {
+    set resize_options [list -keep_resize_below_overflow $global_place_resize_overflow]
+}
+global_placement -timing_driven -density $place_density {*}$resize_options
 
 foreach blockage $partial_blockages {
     odb::dbBlockage_destroy $blockage

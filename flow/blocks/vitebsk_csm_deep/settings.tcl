@@ -57,6 +57,12 @@ set spare_islands {
     south0 south1 south2 south3
 }
 
+# PLACEMENT
+# The placer's own repair pass at overflow 0.3 buffered the half-spread netlist with 37,356 um2 of
+# cells, which the placement stage kept. Without the placer's passes the stage's own repairs on the
+# spread cells gave 309,223 um2 against 314,293 um2, and 0.086 ns more core setup slack (run deep-2).
+set global_place_resize_overflow 0
+
 # CLOCK TREE
 # The derivative's clock goals. The report's skew is 0.1 L + 0.95 (L - E) for arrivals L and E
 # without derates, so at the 3.30 ns insertion goal an aim of 0.10 ns of real spread is 0.425 ns in
