@@ -83,9 +83,10 @@ proc undo_buffer {name} {
 }
 
 # Pads a clock input with the cell whose added delay, by the measure given, comes nearest short,
-# each tried in place, where that leaves less than short. Gives the cell's name, or nothing.
+# each tried in place, where that leaves less than short. With late_limit, a cell that adds more than
+# short and that much more is passed over. Gives the cell's name, or nothing.
 set trim_index 0
-proc pad_input {pin cells short measure prefix} {
+proc pad_input {pin cells short measure prefix {late_limit ""}} {
     global trim_index
     set before [{*}$measure]
     set best ""
@@ -94,8 +95,10 @@ proc pad_input {pin cells short measure prefix} {
         set name ${prefix}$trim_index
         set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net]
         estimate_parasitics -placement
-        set miss [expr {abs([{*}$measure] - $before - $short)}]
+        set over [expr {[{*}$measure] - $before - $short}]
+        set miss [expr {abs($over)}]
         undo_buffer [get_name $buffer]
+        if {$late_limit ne "" && $over > $late_limit} continue
         if {$miss < $best_miss} {
             set best_miss $miss
             set best $cell

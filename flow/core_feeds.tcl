@@ -196,14 +196,15 @@ legalize
 # A tap whose gates' registers all come early gets a delay cell at its input a pass, timed in place,
 # until its latest gate is within the tolerance of the ungated registers' median, and each gate then
 # gets its own for the rest. A trim changes the load of the tree net that it stands on, and so the
-# median, so a feed that has come more than core_trim_removal late since loses its last trim.
+# median, so a feed that has come more than core_trim_removal late since loses its last trim. A
+# block that sets core_trim_overshoot gives no feed a trim that leaves it later than that.
 proc latest_gate {gates} {
     global feeds
     tcl::mathfunc::max {*}[lmap gate $gates { mean_arrival [dict get $feeds $gate] }]
 }
 set trims {}
 proc trim_feed {pin late measure prefix} {
-    global trims core_trim_tolerance core_trim_cells core_trim_removal
+    global trims core_trim_tolerance core_trim_cells core_trim_removal core_trim_overshoot
     set name [get_full_name $pin]
     if {$late > $core_trim_removal && [dict exists $trims $name] && [llength [dict get $trims $name]]} {
         set kept [dict get $trims $name]
@@ -212,7 +213,8 @@ proc trim_feed {pin late measure prefix} {
         return 1
     }
     if {$late >= -$core_trim_tolerance} { return 0 }
-    set buffer [pad_input $pin $core_trim_cells [expr {-$late}] $measure $prefix]
+    set overshoot [expr {[info exists core_trim_overshoot] ? $core_trim_overshoot : ""}]
+    set buffer [pad_input $pin $core_trim_cells [expr {-$late}] $measure $prefix $overshoot]
     if {$buffer eq ""} { return 0 }
     dict lappend trims $name $buffer
     return 1

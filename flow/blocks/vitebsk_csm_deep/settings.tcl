@@ -77,6 +77,10 @@ set clock_skew_targets {core_clk 0.50 lane0_clk 0.45 lane1_clk 0.45 lane2_clk 0.
 # the smallest delay cell adds about 0.18 ns and the fine step sizes only gates and the cell below,
 # so the last trim of each feed is sized too.
 set core_trim_sizing 1
+# A gate fed 0.73 ns early took a clkdlybuf4s50_1 that left its registers 0.145 ns late. The passes
+# took it out and put it back until they ran out, and its registers set the routed insertion, so a
+# trim may leave its feed 0.03 ns late at most, and a smaller cell takes the rest in the next pass.
+set core_trim_overshoot 0.03
 # Fourteen taps on the first rising net of the register tree slowed its driver to 0.52 ns, and taps on
 # the upper nets left the ungated registers 0.2 ns apart where the builder had them within 0.1 ns.
 # A clkbuf_16 tap loads its net with 7.5 fF, a clkbuf_4 with 2.1 fF, so each tap stands behind a
