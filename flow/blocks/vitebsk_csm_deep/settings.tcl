@@ -101,6 +101,10 @@ set eco_gate_tolerance 0.025
 # 0.86 ns of clock slew at ss, over the 0.75 ns limit. The register file now stands in gap 1, and a
 # tap wire still longer than 1,500 um gets a repeater each 1,500 um.
 set core_tap_repeat_length 1500.0
+# Routed, the gates behind clkbuf_8 taps on wires of 344 to 766 um saw 0.32 to 0.65 ns of clock
+# slew, against the 0.1 ns that the tree stage times them from, and the registers of a 663 um tap
+# came 0.26 ns later than the tree stage had them. Taps beyond 300 um take the long tap's clkbuf_16.
+set core_gate_long_tap 300.0
 # CLOCK POWER
 # The first sign-off of the derivative gave 11.19 mW of clock power against its 10.5 mW goal, with
 # 1.27 mW in 20 taps, most of them clkbuf_16 on wires of 1 to 2.3 mm, and 1.35 mW in the SRAM
