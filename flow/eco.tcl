@@ -626,15 +626,23 @@ proc route_changes {} {
             puts "ECO: no changes, the routed database is kept as it is"
         } else {
             set locked {}
+            set released {}
             foreach inst [$block getInsts] {
                 if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moved_cells} {
                     $inst setPlacementStatus LOCKED
                     lappend locked $inst
+                } elseif {[info exists eco_release_firm] && $eco_release_firm &&
+                          [$inst getPlacementStatus] eq "FIRM" && [$inst getName] in $moved_cells} {
+                    $inst setPlacementStatus PLACED
+                    lappend released $inst
                 }
             }
             legalize
             foreach inst $locked {
                 $inst setPlacementStatus PLACED
+            }
+            foreach inst $released {
+                $inst setPlacementStatus FIRM
             }
             foreach name [lsort -unique $touched_nets] {
                 set net [$block findNet $name]

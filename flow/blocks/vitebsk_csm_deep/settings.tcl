@@ -129,3 +129,10 @@ set core_tree_median_aim 3.15
 # um2 of them repair buffers and 14,379 um2 spares (run signoff-11), so the ECO stage recovers area
 # once more on the extracted wires.
 set eco_recover_power 100
+
+# ECO
+# The pin driver of an SRAM branch keeps its place from the tree stage on, and one that the ECO
+# stage sized up to a clkbuf_8 overlapped a locked neighbour, which the legalizer could not move,
+# and the final placement check stopped the flow. A firm cell that the stage changes may move
+# while its changes are legalized.
+set eco_release_firm 1
