@@ -222,6 +222,19 @@ proc pad_sram_clocks {} {
         }
     }
 }
+
+# CORE MUX
+# A block that sets eco_core_mux_cell gives the core clock mux that size of the same kit mux here,
+# behind trees that were balanced with it as built, so that every core sink comes earlier by about
+# the same amount.
+if {[info exists eco_core_mux_cell]} {
+    set mux [$block findInst u_core_clock_mux.u_cell]
+    set kept [$mux isDoNotTouch]
+    $mux setDoNotTouch 0
+    eco_resize u_core_clock_mux.u_cell $eco_core_mux_cell
+    $mux setDoNotTouch $kept
+    puts "ECO: core clock mux takes $eco_core_mux_cell"
+}
 pad_sram_clocks
 
 # REGISTER GATES

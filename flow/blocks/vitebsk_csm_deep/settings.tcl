@@ -136,3 +136,8 @@ set eco_recover_power 100
 # and the final placement check stopped the flow. A firm cell that the stage changes may move
 # while its changes are legalized.
 set eco_release_firm 1
+# The core mux2_2 drives the first inverter of the tree with 0.21 ns of slew at ss. A mux2_8 in its
+# place on the routed layout of run deep-2 brought every core sink 0.137 ns earlier, the latest from
+# 3.419 to 3.282 ns. Given before the tree was built, it changed the builder's trees by 0.19 to
+# 0.27 ns and the cluster size kept, so the ECO stage sizes the mux behind the finished trees.
+set eco_core_mux_cell sky130_fd_sc_hd__mux2_8
