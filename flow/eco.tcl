@@ -195,20 +195,27 @@ proc pad_sram_clocks {} {
                     size_sram_branch $gate $pin $target
                 } else {
                     # No cell alone comes nearer, so the smallest one is tried with the drivers sized
-                    # again after it, and kept if the pair comes nearer.
-                    set cell [lindex $sram_eco_delay_cells end]
-                    set name sram_clock_eco_delay[llength [get_cells -quiet sram_clock_eco_delay*]]
-                    set net [get_name [get_nets -of_objects $gate_pin]]
-                    $gate setDoNotTouch 0
-                    set buffer [insert_buffer -buffer_cell $cell -load_pins $gate_pin -buffer_name $name -net_name ${name}_net]
-                    $gate setDoNotTouch 1
-                    size_sram_branch $gate $pin $target
-                    if {abs([core_arrival $pin] - $target) < $short} {
-                        set_dont_touch $buffer
-                        lappend sram_eco_delays [get_name $buffer]
-                        lappend touched_nets $net [get_name [get_nets -of_objects $gate_pin]]
-                        lappend changes "gets $cell"
-                    } else {
+                    # again after it, and kept if the pair comes nearer. A block that sets
+                    # sram_eco_pair_cells tries every delay cell so, from the smallest up, and keeps
+                    # the first pair that comes nearer.
+                    set candidates [lindex $sram_eco_delay_cells end]
+                    if {[info exists sram_eco_pair_cells] && $sram_eco_pair_cells} {
+                        set candidates [lreverse $sram_eco_delay_cells]
+                    }
+                    foreach cell $candidates {
+                        set name sram_clock_eco_delay[llength [get_cells -quiet sram_clock_eco_delay*]]
+                        set net [get_name [get_nets -of_objects $gate_pin]]
+                        $gate setDoNotTouch 0
+                        set buffer [insert_buffer -buffer_cell $cell -load_pins $gate_pin -buffer_name $name -net_name ${name}_net]
+                        $gate setDoNotTouch 1
+                        size_sram_branch $gate $pin $target
+                        if {abs([core_arrival $pin] - $target) < $short} {
+                            set_dont_touch $buffer
+                            lappend sram_eco_delays [get_name $buffer]
+                            lappend touched_nets $net [get_name [get_nets -of_objects $gate_pin]]
+                            lappend changes "gets $cell"
+                            break
+                        }
                         $gate setDoNotTouch 0
                         undo_buffer [get_name $buffer]
                         $gate setDoNotTouch 1

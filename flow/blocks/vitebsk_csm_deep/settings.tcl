@@ -141,3 +141,8 @@ set eco_release_firm 1
 # 3.419 to 3.282 ns. Given before the tree was built, it changed the builder's trees by 0.19 to
 # 0.27 ns and the cluster size kept, so the ECO stage sizes the mux behind the finished trees.
 set eco_core_mux_cell sky130_fd_sc_hd__mux2_8
+# With the faster mux the read pin of u_store0.u_bank1 stayed 0.075 ns early at the ECO stage and
+# came 0.088 ns early routed: every delay cell alone adds 0.15 ns or more at its gate, and the
+# smallest one with the branch sized again did not come nearer. Every delay cell is tried with the
+# branch sized again after it.
+set sram_eco_pair_cells 1
