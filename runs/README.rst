@@ -515,6 +515,16 @@ area without taps and macros.
      - 0 router markers, no deck run
      - 24,720
      - 283,797
+   * - deep-2
+     - a048e82 to 78c2922 (working checkout)
+     - eight trial layouts of the deep-store derivative on the mended RTL, sign-off's slack, electrical, power and size checks
+     - +1.806 at 11.574 ns
+     - 0
+     - +0.102 (shift, ff)
+     - 2 edges
+     - 0 router markers, no deck run
+     - 28,838
+     - 327,044
 
 Records
 -------
@@ -579,3 +589,5 @@ Records
 - clock-5.rst: the 1.6:1 core tree on the new RTL and SRAM pin drivers, with its gate taps behind
   small buffers on the first net and finer trims, and the overflow attempts.
 - square-2.rst: the square layout on the mended RTL, its core tree, SRAM pins and lane 0.
+- deep-2.rst: the deep-store layout under its area goal with the mended RTL and the SRAM pin
+  drivers, and its core tree trials.
