@@ -738,6 +738,75 @@ foreach lane {0 1 2 3} {
 puts "ECO: $gray_pads delay cells on Gray-bus bits"
 with_test_ports_free { repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin }
 with_gray_buses_open { repair_timing -hold -hold_margin $eco_hold_margin {*}$hook_hold_options }
+
+# SPARE ISLANDS
+# A block that sets eco_spare_shift moves each island it names by the offset given in um, rounded to
+# whole sites and rows. The island keeps its shape and goes only onto free sites, one site clear of
+# every neighbour and outside the SRAM halos, so that no other cell moves, and its tie net is routed
+# again with the rest.
+if {[info exists eco_spare_shift]} {
+    set first_row [lindex [$block getRows] 0]
+    set site_step [[$first_row getSite] getWidth]
+    set row_height [[$first_row getSite] getHeight]
+    set row_orient {}
+    foreach row [$block getRows] {
+        dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+    }
+    set dbu [$block getDefUnits]
+    foreach {island offset} $eco_spare_shift {
+        lassign $offset shift_x shift_y
+        set dx [expr {round($shift_x * $dbu / $site_step) * $site_step}]
+        set dy [expr {round($shift_y * $dbu / $row_height) * $row_height}]
+        set members [lmap inst [$block getInsts] {
+            if {[regexp "^${spare_prefix}_${island}_(\\d+|tie)\$" [$inst getName]]} { set inst } else continue
+        }]
+        if {[llength $members] == 0} { error "no spare island $island to move" }
+
+        set targets {}
+        foreach inst $members {
+            set box [$inst getBBox]
+            lappend targets [list $inst [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+        }
+        set x0 [tcl::mathfunc::min {*}[lmap target $targets { lindex $target 1 }]]
+        set y0 [tcl::mathfunc::min {*}[lmap target $targets { lindex $target 2 }]]
+        set x1 [tcl::mathfunc::max {*}[lmap target $targets { lindex $target 3 }]]
+        set y1 [tcl::mathfunc::max {*}[lmap target $targets { lindex $target 4 }]]
+        foreach inst [$block getInsts] {
+            if {$inst in $members || ![$inst isPlaced]} continue
+            set box [$inst getBBox]
+            if {[[$inst getMaster] isBlock]} {
+                set margin_x [expr {round($macro_halo * $dbu)}]
+                set margin_y $margin_x
+            } else {
+                set margin_x $site_step
+                set margin_y 0
+            }
+            if {[$box xMax] + $margin_x <= $x0 || [$box xMin] - $margin_x >= $x1 ||
+                [$box yMax] + $margin_y <= $y0 || [$box yMin] - $margin_y >= $y1} continue
+            foreach target $targets {
+                lassign $target member tx0 ty0 tx1 ty1
+                if {[$box xMax] + $margin_x > $tx0 && [$box xMin] - $margin_x < $tx1 &&
+                    [$box yMax] + $margin_y > $ty0 && [$box yMin] - $margin_y < $ty1} {
+                    error "spare island $island cannot move: [$member getName] would meet [$inst getName]"
+                }
+            }
+        }
+
+        foreach target $targets {
+            lassign $target inst tx0 ty0
+            if {![dict exists $row_orient $ty0]} { error "spare island $island would leave the rows" }
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
+            $inst setOrient [dict get $row_orient $ty0]
+            $inst setLocation $tx0 $ty0
+            $inst setPlacementStatus $status
+        }
+        lappend touched_nets ${spare_prefix}_${island}_low
+        puts [format "ECO: spare island %s moved by (%.2f, %.2f) um" $island \
+            [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]]
+    }
+}
 route_changes
 
 # TIMING

@@ -146,3 +146,10 @@ set eco_core_mux_cell sky130_fd_sc_hd__mux2_8
 # smallest one with the branch sized again did not come nearer. Every delay cell is tried with the
 # branch sized again after it.
 set sram_eco_pair_cells 1
+
+# SPARE ISLANDS
+# Placed just north of the framer's output region, u_framer.fifo[0][31] lay 302.5 um from island
+# ch4north, over the 300 um reach. The ECO stage moves that island six rows (16.32 um) south onto
+# free sites once the trees and routes are settled, and every register then lies within 295.0 um
+# of an island (run deep-2).
+set eco_spare_shift {ch4north {0.0 -16.32}}
