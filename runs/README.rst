@@ -516,8 +516,8 @@ area without taps and macros.
      - 24,720
      - 283,797
    * - deep-2
-     - a048e82 to 78c2922 (working checkout)
-     - eight trial layouts of the deep-store derivative on the mended RTL, sign-off's slack, electrical, power and size checks
+     - a048e82 to 0a6369f (working checkout)
+     - nine trial layouts of the deep-store derivative on the mended RTL, sign-off's slack, electrical, power and size checks
      - +1.806 at 11.574 ns
      - 0
      - +0.102 (shift, ff)
@@ -590,4 +590,4 @@ Records
   small buffers on the first net and finer trims, and the overflow attempts.
 - square-2.rst: the square layout on the mended RTL, its core tree, SRAM pins and lane 0.
 - deep-2.rst: the deep-store layout under its area goal with the mended RTL and the SRAM pin
-  drivers, and its core tree trials.
+  drivers, its core tree trials, and a spare island moved at the ECO stage.

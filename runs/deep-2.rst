@@ -104,11 +104,17 @@ Trials
      - 3.308 / 0.459 ns
      - 3.289 / 0.522 ns, one SRAM pin -0.088 ns
      - 327,032 um²
-   * - 8 (kept)
+   * - 8
      - trial 7 with every delay cell tried at an early SRAM pin, the branch
        sized after it
      - 3.308 / 0.459 ns
      - 3.289 / 0.522 ns, every SRAM pin met, 2 edges over
+     - 327,044 um²
+   * - 9 (kept)
+     - trial 8 with island ``ch4north`` moved six rows south at the ECO
+       stage
+     - 3.308 / 0.459 ns
+     - 3.289 / 0.522 ns, every SRAM pin met, 2 edges over, spares met
      - 327,044 um²
 
 Trial 2 stopped at the final stage. The ECO stage sized the pin driver of an
@@ -151,6 +157,40 @@ Fix
 - An early SRAM pin that no delay cell alone brings nearer tries every delay
   cell with its branch sized after it (``sram_eco_pair_cells``). The read pin
   of ``u_store0.u_bank1`` went from -0.088 to +0.024 ns.
+- The ECO stage moves island ``ch4north`` 16.32 um (six rows) south before its
+  last routing pass (``eco_spare_shift``), see below.
+
+Spare island
+~~~~~~~~~~~~
+
+Trial 8 left ``u_framer.fifo[0][31]`` 302.5 um from island ``ch4north``. The
+register stands just north of the framer's output region, and the island sits
+where channel 4 meets the north band. An island moved or added at the
+floorplan changes the whole placement, and trials 3 and 4 showed what that
+does to the tree. The island is therefore moved at the ECO stage, once the
+trees and routes are settled. It keeps its shape and goes only onto free
+sites, one site clear of every neighbour, and no other cell moves. On trial
+8's layout we checked every offset from 40 sites west to 11 east and from six
+rows south to two north. The few that fit within 15 um led east or north, away
+from the register (one row south met a tap), and the smallest that fit and met
+the reach were 28 sites west with one row up or down (15.6 um) and six rows
+south (16.32 um). The six rows south keep every cell's orientation. The ECO
+stage logged:
+
+::
+
+   ECO: spare island ch4north moved by (0.00, -16.32) um
+   ECO: 132 cells changed, 122 nets routed again, 0 violations
+
+The layout up to the ECO stage was the same as trial 8 byte for byte
+(``4_cts.def`` and ``5_2_route.def``), and the last pass routed the island's
+tie net with the 121 nets of trial 8. The register median at ss moved by 1 ps,
+and every SRAM pin by 1 ps at most.
+
+::
+
+   Worst register u_store2.capture_q[25]$_DFF_P_, 295.0 um from island north2 (reach 300.0 um)
+   Spare cells: PASS, 68 islands, 1224 cells (1156 spares and 68 tie cells), 5305 registers within 295.0 um of an island (reach 300.0 um)
 
 Each change is a setting of the deep-store block. Unset, the shared scripts run
 as before. The square layout, laid out from the same netlist with the scripts of
@@ -162,8 +202,8 @@ Results
 -------
 
 Sign-off's figures come from ``signoff run signoff/vitebsk_csm_deep.toml
---only slack,electrical,power,size`` on trial 2b and trial 8. All four checks
-passed on both. Nothing of sign-off ran on trial 0.
+--only slack,electrical,power,size`` on trials 2b, 8 and 9. All four checks
+passed on each. Nothing of sign-off ran on trial 0.
 
 ::
 
@@ -179,19 +219,23 @@ passed on both. Nothing of sign-off ran on trial 0.
      - Trial 0
      - Trial 2b
      - Trial 8
+     - Trial 9
    * - Cell area
      - at most 330,000 um²
      - 330,976 um²
      - 326,909 um²
+     - 327,044 um²
      - 327,044 um²
    * - Power at ss
      - at most 100.0 mW
      - not run
      - 93.66 mW
      - 93.68 mW
+     - 93.68 mW
    * - Macro power
      - at most 76.0 mW
      - not run
+     - 73.54 mW
      - 73.54 mW
      - 73.54 mW
    * - Clock power at ss
@@ -199,29 +243,35 @@ passed on both. Nothing of sign-off ran on trial 0.
      - not run
      - 9.82 mW
      - 9.84 mW
+     - 9.84 mW
    * - Setup at ss, func
      - at least +0.5 ns
      - not run
      - +1.829 ns
+     - +1.806 ns
      - +1.806 ns
    * - Hold, worst corner
      - at least +0.05 ns
      - not run
      - +0.108 ns
      - +0.102 ns (shift, ff)
+     - +0.102 ns (shift, ff)
    * - Core insertion / skew
      - at most 3.30 / 0.50 ns
      - 3.435 / 0.566 ns
      - 3.419 / 0.536 ns
+     - 3.289 / 0.522 ns
      - 3.289 / 0.522 ns
    * - SRAM clock pins against the median
      - within 0.08 ns
      - -0.070 to +0.082 ns
      - -0.080 to +0.067 ns
      - -0.061 to +0.063 ns
+     - -0.060 to +0.064 ns
    * - Lane trees, worst
      - within 3.0 / 0.5 ns
      - 1.887 / 0.225 ns
+     - 1.908 / 0.214 ns
      - 1.908 / 0.214 ns
      - 1.908 / 0.214 ns
    * - Global-route overflow
@@ -229,8 +279,10 @@ passed on both. Nothing of sign-off ran on trial 0.
      - 1 edge
      - 2 edges
      - 2 edges
+     - 2 edges
    * - SRAM address pin slew at ss / ff
      - 0.055 ns
+     - 0.047 / 0.024 ns
      - 0.047 / 0.024 ns
      - 0.047 / 0.024 ns
      - 0.047 / 0.024 ns
@@ -239,11 +291,14 @@ passed on both. Nothing of sign-off ran on trial 0.
      - 303.1 um
      - 302.5 um
      - 302.5 um
+     - 295.0 um
 
-In trial 8 every SRAM gate stands within 32.1 um of its pin, the floorplan
-check passes and every Gray bus meets its limits. Hold at every corner is
-+0.107 ns or more in func and +0.102 ns or more in shift. The flow's core setup
-at 10.0 ns is +0.122 ns against +0.120 ns in trial 0.
+In trials 8 and 9 every SRAM gate stands within 32.1 um of its pin, the
+floorplan check passes and every Gray bus meets its limits. Hold at every
+corner is +0.107 ns or more in func and +0.102 ns or more in shift. On trial 9
+the floorplan and spare checks' own fault cases were also run and rejected
+their bad layouts as expected. The flow's core setup at 10.0 ns is +0.122 ns
+against +0.120 ns in trial 0.
 
 Misses
 ------
@@ -257,10 +312,6 @@ Misses
   tightest gcell stands at 2,553 x 1,918 um, at the foot of the north band
   where channel 3 opens into it. Detailed routing cleared them with no
   violation, and no trial aimed at them.
-- The spare check fails on ``u_framer.fifo[0][31]``, 302.5 um from island
-  ``ch4north``, as trial 0 failed on ``u_store3.capture_q[10]`` at 303.1 um.
-  An island in the framer region passed the check in trial 3, but that
-  placement missed the area goal and two SRAM pins.
 
 Not run
 -------
@@ -268,4 +319,5 @@ Not run
 Sign-off's other checks, among them goals, equivalence, DRC and LVS, did not
 run, nor did the hand-off, the scan simulation and the equivalence proof of
 the placed netlist. The 1.6:1 layout was not laid out again on these scripts,
-and the square one only up to its tree stage.
+and the square one only up to its tree stage. Neither sets ``eco_spare_shift``,
+and the island move was run on the deep-store layout alone.
