@@ -34,7 +34,11 @@ DR-64 to DR-73. The plan's section on the deep-store derivative carries the
 five items of its own review (DR-74 to DR-78, its R22 to R26), and was read
 by a reader who had no part in it, against the requirements and the
 specification, after the RTL change and the first trial placements and
-before the first routed layout, which added DR-79 to DR-88. Every fix
+before the first routed layout, which added DR-79 to DR-88. The plan and
+specification of release 1.9, with its seven mends of the merge and the
+stores and its SRAM address drivers, were read by a reader who had no part
+in them, against the requirements, after the layouts were made and before
+their sign-off, which added DR-89 to DR-96. Every fix
 below is now in the Vitebsk-CSM implementation plan, the Vitebsk-CSM interface
 specification, the Vitebsk-CSM integration notes or, for DR-28, the RTL's
 assertions.
@@ -1046,3 +1050,84 @@ are the top-level bench's, and all of them pass.
      - minor
      - The section is corrected.
      - The plan
+   * - DR-89
+     - A third PPS over a held read
+     - A live lane 0 whose PPS read is held by ``out_ready`` takes two more
+       frame-start markers. As the plan put it, the next PPS went to the
+       other area, so the third came back to the area being read and frame
+       N+2's words went out as frame N's from word 4.
+     - serious
+     - The plan states what the store does: every later PPS of the lane
+       goes to the area that the read does not hold, and an assertion in
+       the store checks that no PPS word is written into the live frame's
+       area.
+     - The store's assertion in every bench run; no scenario sends three
+       markers during a held read
+   * - DR-90
+     - Lanes 1 to 3 reset during the PPS
+     - Lane 2 is dropped or reset while the PPS is read. The specification
+       said for lane 0 alone whether later words are compared.
+     - minor
+     - The specification states that such a lane is not compared from then
+       on, as the rewrite does, which compares only live lanes.
+     - Reading of the RTL; no scenario
+   * - DR-91
+     - Underflow threshold and the timer's copy
+     - The plan registered the ``DRAIN_BITS`` threshold when the F fields
+       load, which they do at once between frames, so a write of 8 in the
+       drain tail of a frame run at 2 would flag underflow on every slice.
+     - serious
+     - The plan states that the underflow test takes ``DRAIN_BITS`` from
+       the timer's copy, which the pacer loads at the first PPS read.
+     - pacing case (run mend-1)
+   * - DR-92
+     - Blanking between frames understated
+     - A lane lagging W lines in frame N and disabled before frame N + 1
+       needs about ``PACE_START`` + W x ``LINE_TOTAL`` cycles of blanking,
+       not ``PACE_START``.
+     - minor
+     - The specification and the integration notes add the lag of the
+       latest lane and a start delayed by a held output.
+     - The specification's rule on the first PPS reads
+   * - DR-93
+     - The old flag was undocumented
+     - The discard at a frame start rests on a flag that no document
+       described, so a pad allocated by a frame-start marker, or two
+       markers in a live frame, could not be checked.
+     - minor
+     - The plan describes the flag and the frame tag, and that two
+       frame-start markers with no line between them while a lane is live
+       bring the tag back to the live frame's value, which the README lists
+       as a weakness.
+     - deskew case (run mend-1); the two-marker case has no scenario
+   * - DR-94
+     - Stale statements after the mends
+     - The derivative table gave one PPS a lane, the bank paragraph gave
+       drivers on 22 pins, and the 8-entry build was still held to release
+       1.7's netlist.
+     - minor
+     - The sections are corrected.
+     - The plan and the specification
+   * - DR-95
+     - SRAM pin figures disagree
+     - DR-11 gives 46 ps for a ``buf_16`` and 40 ps for an ``inv_16`` at the
+       pin, where run slew-1 measured 61 and 42 ps; the 0.055 ns hold is
+       judged by the project's own check alone.
+     - minor
+     - Run slew-1's figures stand in the plan. Sign-off holds a listed
+       macro pin to the constraints' design-wide limit, since the timer takes
+       no limit on a pin, so the 0.055 ns is a target that sign-off does not
+       measure and the project's check judges it, and the macro's 0.04 ns
+       miss stands in the pending list.
+     - Run slew-1 and the SRAM slew check
+   * - DR-96
+     - Edges and counts left open
+     - A start completed by a drop has no line-start marker to count from, a
+       reset of lane 0 between the start and the first PPS read fits
+       neither rule, the frame end is not tied to a port, and the
+       specification does not say whether a bad chunk in flight at a lane
+       reset is counted or whether ``ERROR.bad_chunk`` is set while
+       ``BAD_COUNT`` is saturated.
+     - minor
+     - None in this release; the README lists them as open.
+     - None

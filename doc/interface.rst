@@ -234,8 +234,8 @@ a slot count or a store address. The following items do.
      - 4 lines
      - 6 lines
    * - Store capacity of a lane
-     - 8 chunks (4 lines) and the PPS
-     - 12 chunks (6 lines) and the PPS
+     - 8 chunks (4 lines) and the PPS of two frames
+     - 12 chunks (6 lines) and the PPS of two frames
    * - SRAMs a lane, macros in all
      - 2, 8
      - 3, 12
@@ -414,6 +414,8 @@ compared. When lane 0 is not live at the frame start, the PPS is sent as
 zero words with the three fields replaced, and no lane is compared. If lane
 0 is reset or dropped while the PPS is read, the rest of it is sent as zero
 words with the three fields replaced, and no lane is compared from then on.
+A lane 1 to 3 that is reset or dropped while the PPS is read is not compared
+from then on.
 
 Merge rules
 -----------
@@ -522,8 +524,9 @@ in bits (20 bits wide, unsigned).
   still runs, and the drain cycles it had left are not taken. A frame's
   first PPS read must therefore come at least ``PACE_START`` +
   ``FRAME_LINES`` x ``LINE_TOTAL`` cycles after the previous frame's. The
-  lanes must leave at least about ``PACE_START`` cycles between frames, or
-  the drain cycles cut off stay in ``FULLNESS``.
+  lanes must leave at least about ``PACE_START`` cycles between frames, and
+  more by the lag of the latest lane and by a start that a held output
+  delays, or the drain cycles cut off stay in ``FULLNESS``.
 - Underflow: a slice whose fullness is below ``DRAIN_BITS`` in a drain cycle
   sets its ``ERROR.underflow`` bit, and its fullness becomes 0.
 

@@ -168,9 +168,23 @@ of which bit 9 selects the bank.
      - PPS area 1
 
 A chunk slot is taken when the chunk's first word arrives and is freed when
-its read finishes. A frame's PPS stays in its area until its read ends, and
-the lane's next PPS goes to the other area. When a lane goes live, its store
-keeps the area and the word count of that frame's PPS for the read.
+its read finishes. A frame's PPS stays in its area until its read ends.
+When a lane goes live, its store keeps the area and the word count of that
+frame's PPS for the read, and every later PPS of the lane goes to the other
+area, where the newest is kept. An assertion in the store checks that no
+PPS word is written into the live frame's area.
+
+Each descriptor entry carries a frame tag and an old flag. The tag is one
+bit that toggles at each frame-start marker, and tells a live lane's next
+frame from its own: a live lane has ended once its oldest entry's tag
+differs from the live frame's. The old flag is set on every entry present
+at a frame-start marker, the pad of a missing slice B that the marker
+allocates included, and an entry allocated after the marker starts clear.
+The frame start discards the flagged entries, so nothing stored ahead of
+the frame's own frame-start marker survives, however many markers came
+between. Two frame-start markers with no line between them while the lane
+is live bring the tag back to the live frame's value, so the later frame's
+lines would be taken as the live frame's.
 
 Descriptor entries and the deskew window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,7 +286,11 @@ never has.
 Fullness update, underflow test and grant close in one core cycle. To keep
 that path short, every comparison runs on the registered fullness against
 thresholds that are registered when the F fields are loaded
-(``RB_SIZE`` - 3,840, ``LOW_WATERMARK`` and ``DRAIN_BITS``).
+(``RB_SIZE`` - 3,840 and ``LOW_WATERMARK``). The line timer's own copies of
+``LINE_TOTAL``, ``LINE_ACTIVE``, ``DRAIN_BITS`` and ``FRAME_LINES``, with
+the drain terms made from ``DRAIN_BITS``, are loaded at the first PPS read
+and held until the timer stops, and the underflow test takes ``DRAIN_BITS``
+from them.
 
 The first drain cycle comes ``PACE_START`` cycles after the first PPS word is
 read, and by then every slice must have started to receive its line 0 chunk.
@@ -579,11 +597,12 @@ The cone's registers (the output registers, the FIFO pointers and the
 pending and credit counts) now stand in a region of 150 x 150 um at the top
 of ch4, the free corner nearest the output pins, with every gate that feeds
 only them. Its data path takes 2.80 ns at ss and the path keeps +1.62 ns
-(run signoff-6), back above release 1.0's +1.614 ns. The worst setup path of
-``func`` at ss is now in the pacer, +1.598 ns. The full adders alone take
-about 1.4 ns at ss. At 10.0 ns the path keeps +0.214 ns on release 1.3's
-layout (run speed-1), so sizing serves the faster grade, and moving the count
-off the ``out_ready`` path stays the fallback (Speed grade of 100 MHz).
+(run signoff-6), back above release 1.0's +1.614 ns. In that layout the
+worst setup path of ``func`` at ss is in the pacer, +1.598 ns. The full
+adders alone take about 1.4 ns at ss. At 10.0 ns the path keeps +0.214 ns
+on release 1.3's layout (run speed-1), so sizing serves the faster grade,
+and moving the count off the ``out_ready`` path stays the fallback (Speed
+grade of 100 MHz).
 
 The lane hold check needs the capture clock's insertion plus 0.05 ns to stay
 under 1.5 ns plus the input path, at each corner. At the 3.0 ns insertion
@@ -1434,9 +1453,10 @@ register file's status registers lie about (2,150 to 2,280, 1,280 to
 1,480) um, so ``ch3r1m`` at (2,180, 1,372) um stands among them in place of
 ``ch3r1n`` at the top of the channel, and ``ne`` stays for the AHB-Lite
 bridge and the framer's output registers in the north-east. Every register
-lies within 292 um of an island in the routed layout of run signoff-6,
-against the reach of 300 um; the farthest is a capture register of store 1
-beside ``ch2r2s``. The picture ``doc/images/spares.png`` shows the islands.
+lies within 292.6 um of an island in the routed layout of release 1.9 (run
+handoff-11), against the reach of 300 um. The farthest is
+``u_store3.in_data[2]``, beside ``ch4r1s``. The picture
+``doc/images/spares.png`` shows the islands.
 
 .. image:: images/spares.png
 
@@ -2522,8 +2542,11 @@ then needs eight levels to 2,288 ungated registers in clusters of 16:
   register at 2.805 ns (tree-stage trial on release 1.6's placement).
 - Derivative: mux 0.441, seven tree levels 2.307, leaf 0.193, at 2.943 ns
   with clusters of 24. Clusters of 16 gave ten levels and 3.08 ns on this
-  outline, and 24 in the 1.6:1 outline 3.10 ns, so each block's settings
-  name its own cluster size.
+  outline, and 24 in the 1.6:1 outline 3.10 ns, so each block builds
+  several cluster sizes and keeps the one whose median comes nearest its
+  own aim: 2.87 ns in the 1.6:1 layout (clusters of 16 kept), 2.85 ns in
+  the square layout (20) and 3.15 ns in the deep-store layout (16), where
+  the gated registers can meet it (runs clock-5, square-2 and deep-2).
 
 A register gate with its tree beneath takes 0.28 to 0.96 ns at ss (0.65 to
 0.81 ns for the queue gates, 0.95 ns for the shadow register's). Fed from
@@ -2531,6 +2554,13 @@ the register tree's second level through a tap, a gated register comes to
 the same arrival: in the 1.6:1 trial mux 0.555, tree 0.774, tap 0.466,
 trim 0.260, gate 0.388, subtree 0.247, leaf 0.182, 2.875 ns. Insertion is
 then about 2.9 to 3.0 ns in both layouts, 0.2 to 0.3 ns inside 3.20 ns.
+
+In the deep-store layout the core mux drives the tree's first inverter with
+0.21 ns of slew at ss, so the ECO stage sizes it from ``mux2_2`` to
+``mux2_8`` behind the finished trees, which brought every core sink
+0.137 ns earlier on a routed trial (run deep-2). A ``mux2_8`` given before
+the build moved the builder's cluster medians by 0.19 to 0.27 ns, not by one
+amount, and changed the cluster size kept.
 
 Skew budget (design review, DR-59)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2575,6 +2605,39 @@ these steps, every set found by query:
    the median tries ``sdlclkp_2`` and ``sdlclkp_4`` and the sizes of the
    first inverter beneath it, steps of 0.02 to 0.1 ns, within its tree's
    register slew.
+
+Each layout's settings change some of these steps (runs clock-5, square-2
+and deep-2):
+
+- In the 1.6:1 and deep-store layouts each tap stands behind a
+  ``clkbuf_4`` at its net (2.1 fF of input against 7.5 fF for a
+  ``clkbuf_16``), every group may take the first rising net, which feeds
+  the whole register tree, and a net takes 24 taps. Taps hung on the tree
+  nets themselves slowed the 1.6:1 layout's ungated registers from a
+  median of 2.874 to 3.043 ns.
+- The deep-store layout gives a tap beyond 300 um of wire the
+  ``clkbuf_16`` and counts a tap's wire as 0.5 ns a millimetre. Gates
+  behind ``clkbuf_8`` taps on 344 to 766 um of wire saw 0.32 to 0.65 ns of
+  clock slew routed, against the 0.1 ns that the stage times them from.
+- Every layout sizes the last trim of each feed. The deep-store layout
+  lets a trim leave its feed 0.03 ns late at most and a smaller cell take
+  the rest in the next pass, because a gate whose ``clkdlybuf4s50_1`` was
+  taken out and put back in each pass ran out of passes 0.145 ns late.
+- The 1.6:1 layout leaves ``clkdlybuf4s50`` out of its trims, so that a
+  long shortfall takes two smaller cells in a row, and adds the delay cells
+  of drive 2. Register-file gates of four registers need about 0.82 ns from
+  the first net, which the s50 cell overshot by 0.146 ns. A feed up to
+  0.09 ns early, half the smallest step, is left to the ECO stage.
+- The 1.6:1 and deep-store layouts let a gate take ``sdlclkp_1`` as well,
+  and their ECO stage trims each gate more than 25 ps off the median on the
+  extracted wires. The 1.6:1 layout's ECO stage also sizes the trim in front
+  of a tap that feeds one gate, since the shadow register's gate came
+  0.098 ns late behind such a trim.
+- The square layout's ECO stage sizes each core leaf whose registers come
+  more than 0.1 ns before the median. A delay cell at such a leaf read
+  0.24 ns or more on the extracted wires, so the leaves are only sized. The
+  same stage trims lane 0's branch to the 37 registers that no gate clocks,
+  so that they fall in the span of the gated ones.
 
 Run clock-2's hand-built trunk fed eight taps from a hub and left the
 builder's tap trees (0.89 to 2.09 ns) unbalanced. Here the registers'
@@ -2628,6 +2691,18 @@ drivers are sized, a late pin loses its delay cell, and an early one gets
 the cell that comes nearest, or the smallest with the drivers sized again
 after it (DR-65).
 
+In all three layouts a pin that the trims left early is padded again with
+the smaller delay cells, since a trim that took a delay cell off a far pin
+left it up to 0.74 ns early. The square layout moves the tap of a pin
+0.06 ns late, and its ECO stage also sizes the SRAM gates (``sdlclkp_1`` to
+``sdlclkp_4``) with their branch drivers, a retapped branch keeping its
+long-wire size among the trials, and lets a resized pin driver leave its
+kept site. The deep-store layout's ECO stage tries every delay cell at an
+early pin with the branch sized again after it, since every cell alone
+added 0.15 ns or more at the read pin of ``u_store0.u_bank1``, and lets
+the firm cells that it changes move while they are legalized (runs
+square-2 and deep-2).
+
 Spare clock gates (design review, DR-63)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2674,8 +2749,9 @@ Expected figures
 Result
 ~~~~~~
 
-Run signoff-10 (clean checkout of 8b0a7f4) signed off all three
-configurations. By the project's clock report on the routed layouts at ss:
+Run release-10 signs off the layouts of release 1.9 from a clean checkout.
+The figures below are the clock report's at ss on the routed layouts (run
+handoff-11) and, for clock power, sign-off's (run release-10):
 
 .. list-table::
    :header-rows: 1
@@ -2684,28 +2760,36 @@ configurations. By the project's clock report on the routed layouts at ss:
      - 1.6:1
      - Derivative
    * - ``core_clk`` insertion / skew
-     - 2.968 / 0.440 ns (tree stage 2.878 / 0.392)
-     - 3.034 / 0.471 ns (tree stage 2.998 / 0.427)
+     - 3.184 / 0.455 ns (tree stage 3.043 / 0.425)
+     - 3.161 / 0.465 ns (tree stage 3.034 / 0.437)
    * - SRAM pins against the median
-     - -0.058 to +0.076 ns
-     - -0.030 to +0.050 ns
+     - -0.053 to +0.063 ns
+     - -0.066 to +0.057 ns
    * - SRAM gates to their pins
      - 13.7 to 33.6 um, each alone
-     - 14.8 to 30.6 um, each alone
+     - 15.1 to 25.6 um, each alone
    * - Lane trees
-     - lane 1 1.752 / 0.237 ns against 1.741 / 0.217 ns, open
-     - each within release 1.6's figure
+     - lane 2 1.870 / 0.235 ns against 1.806 / 0.282 ns and lane 3
+       1.827 / 0.215 ns against 1.828 / 0.208 ns, open
+     - lane 0 1.726 / 0.229 ns against 1.758 / 0.200 ns, open
    * - Global-route overflow
-     - 5 edges one track over, open
-     - 6 edges, open
+     - 142 met1 edges one track over, open
+     - 1 met1 edge, open
    * - Clock power
-     - 7.92 mW at 86.4 MHz, 9.04 mW at 100 MHz
-     - 9.15 mW
+     - 8.92 mW at 86.4 MHz, 10.20 mW at 100 MHz
+     - 9.13 mW
 
-Routing moved the trees by +0.09 and +0.04 ns of skew from the tree stage,
-within the 0.36 ns aimed at. The derivative's clock power needed its own
-settings (Clock power above). Its worst hold fell to +0.064 ns in shift mode
-at ff, and its functional hold cells rose from 46 to 65, as DR-66 expected.
+From the tree stage, routing and the ECO stage moved the skew by +0.030 ns
+in the 1.6:1 layout and +0.028 ns in the derivative, and the insertion by
++0.141 and +0.127 ns, so the insertion keeps 16 and 39 ps of its goal. The
+1.6:1 layout's overflowed edges lie in the gap band at the south-east corner
+of ``u_store2.u_bank0``, where the bank's write nets turn up channel 3, and
+the derivative's at the south-west corner of the same bank's halo. Detailed
+routing clears them with no violation. The derivative's clock power needs
+its own settings (Clock power above). Setup at ss in ``func`` is +1.911 ns
+at 86.4 MHz and +0.403 ns at 100 MHz in the 1.6:1 layout and +0.127 ns in
+the derivative, and the worst hold, in shift mode at ff, is +0.108 and
++0.088 ns (run release-10).
 
 Deep-store derivative
 ---------------------
@@ -2788,19 +2872,19 @@ store's ports and the framer stay as they are. A PPS read goes to the bank
 that holds both PPS areas, bank 2 here and bank 1 in the block.
 
 Each bank keeps its own write and read address registers and enables,
-whose strong drivers stand within 50 um of the bank's 22 limited pins
-(``addr0``, ``addr1`` and ``wmask0``), and its two gated clock pins. The
+whose strong drivers stand within 50 um of the bank's 18 address pins
+(``addr0`` and ``addr1``), the four tied mask pins and its two gated clock
+pins. The
 derivative has 24 SRAM clock pins. The descriptor queues hold 12 entries
 with 4-bit pointers, and the 4-bit depth counts up to 12.
 
-The 8-entry build must come out of synthesis identical to release 1.7's
-netlist, instance and net names included, because the floorplan, spare
-and ECO scripts find the banks by name. A bank loop that renamed
-``u_bank0`` to ``g_bank[0].u_bank`` would pass logical equivalence and
-still stop the 1.6:1 floorplan. The third bank therefore stands in a
-generate branch of its own, and every width is a parameter that gives
-release 1.7's width at 8 entries. The three configurations of release 1.7
-must then rebuild to the final DEFs of run signoff-10 (design review, DR-78).
+The 8-entry build must keep the bank instance and net names of the
+two-bank store, because the floorplan, spare and ECO scripts find the banks
+by name. A bank loop that renamed ``u_bank0`` to ``g_bank[0].u_bank`` would
+pass logical equivalence and still stop the 1.6:1 floorplan. The third bank
+therefore stands in a generate branch of its own, and every width is a
+parameter that gives the two-bank width at 8 entries (design review,
+DR-78).
 
 No rule of the store's protocol models depends on the slot count: a slot
 is freed, written and read by the same messages at any depth. The models
@@ -3109,9 +3193,10 @@ early check on its placed DEF, and stays under 20 minutes.
 Result
 ~~~~~~
 
-Run deep-1 records the trials, and the figures below come from run
-signoff-11 on the layout of commit d677b05 (final DEF MD5 44734d43...),
-after the ECO stage's area recovery.
+Runs deep-1 and deep-2 record the trials. The figures below are those of
+the layout of release 1.9: sign-off's from run release-10, and the clock
+report's, the spare-cell report's and the cell area from the same routed
+layout (run handoff-11).
 
 .. list-table::
    :header-rows: 1
@@ -3121,47 +3206,68 @@ after the ECO stage's area recovery.
      - Result
    * - Die
      - about 3,610 x 2,262 um
-     - 3,623.42 x 2,273.92 um, 46.01%
+     - 3,623.42 x 2,273.92 um, 46.18% at the floorplan
    * - ``core_clk`` insertion / skew at ss, 24 SRAM pins counted
      - at most 3.30 / 0.50 ns
-     - 3.297 / 0.501 ns, the skew open
+     - 3.289 / 0.522 ns, the skew open (tree stage 3.308 / 0.459)
    * - SRAM pins against the median, SRAM gates to their pins
      - within 0.08 ns, within 50 um
-     - met
+     - -0.060 to +0.064 ns, 14.2 to 32.1 um, each alone
    * - Lane trees
      - within 3.0 / 0.5 ns
-     - met
+     - met, the worst 1.908 / 0.214 ns
    * - Global-route overflow
      - none
-     - one gcell edge one track over, cleared by detailed routing, open
+     - 2 gcell edges one track over, cleared by detailed routing, open
    * - Clock power at ss
      - about 8.8 mW, goal 10.5 mW
-     - 10.33 mW
+     - 9.84 mW
    * - Power, macro power at ss
      - about 94 and 73.5 mW
-     - 93.91 and 73.54 mW
+     - 93.68 and 73.54 mW
    * - Setup at ss, hold
      - about +1.5 ns, above +0.05 ns
-     - +1.850 ns, +0.076 ns
+     - +1.806 ns, +0.102 ns (shift, ff)
    * - Cell area
      - about 305,000 um², goal 330,000 um²
-     - 322,875 um² (330,762 before the recovery)
+     - 327,044 um²
    * - Spare islands
      - 55, every register within 300 um
-     - 68, every register within 298.9 um
+     - 68, every register within 295.0 um
 
-The clock power came 1.5 mW over the plan's estimate: the register tree
-and its leaves take about 7.9 mW on the larger die against the 10% growth
-that the budget assumed. The core tree needed four changes to release 1.7's
-method before it met its goals. Each tap stands behind a ``clkbuf_4`` at its
-tree net, so that 22 taps on the register tree's single first-level net do
-not slow the ungated registers, the last trim of each feed is sized, a far
-SRAM pin is padded again with smaller delay cells, and the register tree's
-cluster size is the one of five whose median comes nearest 3.15 ns, where
-the gated registers can meet it. That layout met the goals by 3 and 4 ps,
-but missed the cell area goal by 762 um² in the first clean-checkout run, and
-the ECO stage's area recovery that fixed it moved the skew to 0.501 ns, 1 ps
-over its goal. The trials moved the routed skew by up to 0.23 ns between
-placements, so the margin to the 0.6 ns limit (99 ps) is what a later change
-can count on.
+The clock power is 1.0 mW over the plan's estimate and within its goal. The
+layout takes these settings beyond release 1.7's method:
 
+- Global placement keeps none of the placer's own repair passes. At
+  overflow 0.3 such a pass buffered the half-spread netlist with 37,356 um²
+  of cells, which the placement stage kept, and without it the stage's own
+  repairs on the spread cells end placement at 309,223 um² against
+  314,293 um².
+- Each gate tap stands behind a ``clkbuf_4`` at its tree net, so that 22
+  taps on the register tree's single first-level net do not slow the
+  ungated registers, and a tap beyond 300 um takes a ``clkbuf_16``.
+- The register tree's cluster size is the one of five whose median comes
+  nearest 3.15 ns, where the gated registers can meet it.
+- The last trim of each feed is sized and may leave its feed 0.03 ns late
+  at most.
+- A far SRAM pin is padded again with smaller delay cells, and at the ECO
+  stage an early pin tries every delay cell with its branch sized after it.
+- The ECO stage sizes the core mux from ``mux2_2`` to ``mux2_8`` behind the
+  finished trees (Insertion budget), recovers area once more on the
+  extracted wires, and lets the firm cells that it changes move while they
+  are legalized.
+- The ECO stage moves spare island ``ch4north`` six rows (16.32 um) south
+  onto free sites before its last routing pass, and no other cell moves.
+  Where the floorplan puts it, ``u_framer.fifo[0][31]``, just north of the
+  framer's output region, lies 302.5 um from it. An island moved at the
+  floorplan changes the whole placement and the tree with it. The farthest
+  register is ``u_store2.capture_q[25]``, 295.0 um from ``north2``.
+
+The skew of 0.522 ns misses its 0.50 ns goal and keeps 78 ps to the 0.6 ns
+limit. Its ends are ungated registers, the earliest in the capture strip of
+``u_store2`` in gap 2 and the latest in ``u_store0`` in gap 1, where routing
+puts the registers 0.06 to 0.08 ns later on average than the tree stage has
+them, and up to 0.15 ns. The ECO stage trims gates and SRAM pins only. The
+trials moved the routed skew by up to 0.23 ns between placements (run
+deep-1), so the margin to the 0.6 ns limit is what a later change can
+count on.
