@@ -525,6 +525,16 @@ area without taps and macros.
      - 0 router markers, no deck run
      - 28,838
      - 327,044
+   * - handoff-11
+     - 8f1f505 and 9577a87 (working checkout, layouts byte for byte release-10's)
+     - hand-off views of the three layouts, the 1.6:1 block at both grades
+     - as release-10
+     - 0
+     - as release-10
+     - not reported
+     - 0
+     - 24,719, 24,720 and 28,838
+     - 285,969, 283,797 and 327,044
 
 Records
 -------
@@ -591,3 +601,4 @@ Records
 - square-2.rst: the square layout on the mended RTL, its core tree, SRAM pins and lane 0.
 - deep-2.rst: the deep-store layout under its area goal with the mended RTL and the SRAM pin
   drivers, its core tree trials, and a spare island moved at the ECO stage.
+- handoff-11.rst: hand-off views of the three layouts of release 1.9, and the views read back.
