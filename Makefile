@@ -507,7 +507,9 @@ case_reasons = sed -E 's/[-+]?[0-9]+\.[0-9]+/N/g' $(1) | grep -E "^(FAULT|MISSED
 
 # The deep-store derivative has twelve SRAMs and its lane goal equals the lane limits, so its
 # reasons have a file of their own. Its source can miss
-# the goal of the delayed SRAM pin by a few ps, so that reason asks for 0.4 ns or more. Reasons are
+# the goal of the delayed SRAM pin by a few ps, so that reason asks for 0.4 ns or more. Its tree
+# stage leaves the core insertion above the goal for the ECO stage's mux sizing, so the source
+# misses that goal too and the file leaves it out; the other layouts' case covers it. Reasons are
 # matched both against the report and against its lines with every time as N, so it also takes N.
 ifeq ($(BLOCK),vitebsk_csm_deep)
 CLOCK_CASE_REASONS := tests/cases/clock_tree_bad_deep.reasons
