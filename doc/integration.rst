@@ -7,23 +7,18 @@ the output serializer, which abut its north edge, and it is fed, clocked and
 reset by the chip. These notes give the chip team what it needs to place,
 power, clock, reset, time and test the block.
 
-This is release 1.8, which adds the deep-store derivative. Release 1.7 rebuilt the core clock tree (``core_clk``) of both
-layouts with room to its limits and changes nothing else (see Clocks). The
-RTL, the netlist, the ports, the outlines, the pins, the regions, the macros,
-the spare islands and the scan chains are those of release 1.6, which added a
-clock gate on each of the 16 SRAM clock pins, enabled by its port's select,
-so that an SRAM port is clocked only on the edges that select it (see Power).
-The registers, the function and the interface are those of release 1.3
-(revision 1.2 of the interface specification). The derivative
-``vitebsk_csm_sq`` for a square slot (release 1.5) and the deep-store
-derivative ``vitebsk_csm_deep`` (release 1.8) are described in sections of
-their own at the end. Release 1.8 leaves the 1.6:1 block and the square
-derivative as they were in release 1.7. Release 1.4 added a 100 MHz speed grade of the core
-clock beside the 86.4 MHz one. One layout, closed at 100 MHz, serves both
-grades, and both are signed off on it. Figures come from the hand-off run
-handoff-9 (``make handoff`` and ``make read-back``) at commit 8b0a7f4, on a
-layout identical to that of the whole sign-off signoff-10 of the same
-commit, unless a row or a sentence names another run. Where a figure
+This is release 1.9. It mends seven faults of the pacer, the deskew and the
+chunk stores, gives every switching SRAM address pin a driver chain of its
+own, and lays out the 1.6:1 block and both derivatives again with retuned
+clock trees. The function and the registers are those of revision 1.2 of the
+interface specification. The derivative ``vitebsk_csm_sq`` for a square slot
+and the deep-store derivative ``vitebsk_csm_deep`` are described in sections
+of their own at the end. The core clock has an 86.4 MHz grade and a 100 MHz
+grade. One layout, closed at 100 MHz, serves both grades, and both are
+signed off on it. Figures come from the hand-off run handoff-11 (``make
+handoff`` and ``make read-back``) and from the sign-off run release-10,
+which builds the same layouts byte for byte in a clean checkout of commit
+d7ae2eb, unless a row or a sentence names another run. Where a figure
 depends on the grade, both are given.
 
 Lane traffic
@@ -33,7 +28,8 @@ The rate pacer's line timer runs ``PACE_START`` + ``FRAME_LINES`` x
 ``LINE_TOTAL`` core cycles from a frame's first PPS read, and the next
 frame's first PPS read cuts it off. A frame's first PPS read must therefore
 come at least that long after the previous frame's, so the lanes must leave
-at least about ``PACE_START`` cycles between frames. With less blanking the
+at least about ``PACE_START`` cycles between frames, and more by the lag of
+the latest lane and by a start that a held output delays. With less blanking the
 drain cycles cut off stay in ``FULLNESS`` and grow with every frame (Vitebsk-CSM
 interface specification, Grant and pacing).
 
@@ -116,23 +112,20 @@ more drop than the figures below, and that case has not been analyzed.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity, 86.4 MHz
-     - 66.99 mW (67.31 mW in release 1.6)
-     - Whole sign-off signoff-10, commit 8b0a7f4
+     - 68.23 mW
+     - Sign-off run release-10
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 7.92 / 7.85 / 1.75 / 49.47 mW (8.24 / 7.85 / 1.75 / 49.47 mW in
-       release 1.6)
-     - Whole sign-off signoff-10
+     - 8.92 / 8.05 / 1.79 / 49.47 mW
+     - Sign-off run release-10
    * - Power at ss_100C_1v60, workload activity, 100 MHz
-     - 69.68 mW (70.04 mW in release 1.6)
-     - Whole sign-off signoff-10
+     - 71.12 mW
+     - Sign-off run release-10
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 9.04 / 9.01 / 1.96 / 49.68 mW (9.40 / 9.01 / 1.96 / 49.68 mW in
-       release 1.6)
-     - Whole sign-off signoff-10
+     - 10.20 / 9.24 / 2.00 / 49.68 mW
+     - Sign-off run release-10
    * - Static IR drop at that feed, worst rail, 86.4 / 100 MHz
-     - 0.67% (10.8 mV) / 0.68% (10.9 mV) of 1.60 V, limit 3%
-       (0.68% / 0.68% in release 1.6)
-     - Whole sign-off signoff-10
+     - 0.69% (11.0 mV) / 0.70% (11.3 mV) of 1.60 V, limit 3%
+     - Sign-off run release-10
 
 The SRAM figure is their Liberty power and the fixed 6 mW per macro of
 sign-off's power settings. The view charges 13.81 pJ on every clock edge at
@@ -140,9 +133,8 @@ each of the 16 clock pins, whether the port is selected or not. Each SRAM
 clock pin passes a clock gate enabled by its port's select, so the
 SRAMs' own power follows the select duty. On the workload the 16 ports are
 selected on 3.46% of the edges, and the SRAMs' Liberty power is 1.47 mW at
-86.4 MHz and 1.68 mW at 100 MHz (38.33 mW at 86.4 MHz in release 1.5, run
-signoff-7). Steady operation, with 720-line frames of 2,000-cycle lines,
-would select about 6.0% of the edges, and so about 2.4 mW at 86.4 MHz and
+86.4 MHz and 1.68 mW at 100 MHz. Steady operation, with 720-line frames of
+2,000-cycle lines, would select about 6.0% of the edges, and so about 2.4 mW at 86.4 MHz and
 2.8 mW at 100 MHz of SRAM Liberty power instead of the workload's figure
 (Vitebsk-CSM implementation plan, Clock gates on the SRAM clocks). The fixed
 part does not follow the clock, so the 100 MHz grade draws less than
@@ -194,71 +186,64 @@ arrival that the port budgets count from.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 2.528 / 2.968 / 0.440 / 2.749
-     - 1.371 / 1.662 / 0.291 / 1.529
-     - 0.898 / 1.138 / 0.240 / 1.039
+     - 2.729 / 3.184 / 0.455 / 2.952
+     - 1.476 / 1.762 / 0.286 / 1.624
+     - 0.957 / 1.199 / 0.242 / 1.094
    * - ``lane0_clk``
-     - 1.661 / 1.861 / 0.200 / 1.760
-     - 0.880 / 1.008 / 0.128 / 0.937
-     - 0.581 / 0.672 / 0.091 / 0.619
+     - 1.650 / 1.846 / 0.196 / 1.746
+     - 0.874 / 1.004 / 0.130 / 0.928
+     - 0.577 / 0.671 / 0.095 / 0.614
    * - ``lane1_clk``
-     - 1.515 / 1.752 / 0.237 / 1.630
-     - 0.804 / 0.933 / 0.129 / 0.863
-     - 0.529 / 0.619 / 0.089 / 0.570
+     - 1.494 / 1.711 / 0.218 / 1.600
+     - 0.792 / 0.914 / 0.123 / 0.845
+     - 0.521 / 0.608 / 0.087 / 0.557
    * - ``lane2_clk``
-     - 1.523 / 1.805 / 0.282 / 1.691
-     - 0.822 / 0.952 / 0.130 / 0.895
-     - 0.542 / 0.626 / 0.084 / 0.589
+     - 1.635 / 1.870 / 0.235 / 1.753
+     - 0.877 / 1.009 / 0.133 / 0.934
+     - 0.579 / 0.671 / 0.092 / 0.618
    * - ``lane3_clk``
-     - 1.579 / 1.791 / 0.212 / 1.677
-     - 0.831 / 0.970 / 0.139 / 0.887
-     - 0.548 / 0.645 / 0.098 / 0.587
+     - 1.613 / 1.827 / 0.215 / 1.718
+     - 0.863 / 0.999 / 0.136 / 0.923
+     - 0.573 / 0.668 / 0.095 / 0.615
    * - ``hclk``
-     - 1.594 / 1.799 / 0.205 / 1.695
-     - 0.841 / 0.968 / 0.127 / 0.896
-     - 0.550 / 0.641 / 0.091 / 0.588
+     - 1.472 / 1.665 / 0.194 / 1.565
+     - 0.770 / 0.885 / 0.115 / 0.822
+     - 0.505 / 0.587 / 0.082 / 0.540
    * - ``scan_clk`` (shift)
-     - 4.639 / 5.687 / 1.048 / not reported
+     - 4.422 / 5.399 / 0.977 / not reported
      - not reported
-     - 1.655 / 2.175 / 0.520 / not reported
+     - 1.604 / 2.057 / 0.452 / not reported
 
-The ss and ff figures are those of the clock-tree report of handoff-9 and
+The ss and ff figures are those of the clock-tree report of handoff-11 and
 agree to the picosecond with the hand-off timing reports of the same run,
 which also give the tt column and the means. The trees do not depend on the
-grade. The core tree keeps 160 ps of its 0.6 ns skew limit at ss (7 ps in
-release 1.6) and 532 ps of its 3.5 ns insertion limit.
+grade. The core tree keeps 145 ps of its 0.6 ns skew limit at ss and 316 ps
+of its 3.5 ns insertion limit.
 
-Of the 4,744 registers and the 16 SRAM clock pins, 2,317 sinks hang behind
+Of the 4,805 registers and the 16 SRAM clock pins, 2,317 sinks hang behind
 the design's 109 clock gates and 1 copy: 1,081 of ``core_clk`` (75 gate
 cells), 288 of each lane clock (8 gates each, one for each elastic buffer
-entry) and 84 of ``hclk`` (3 gate cells). Release 1.6 added 16 of those
-gates, one on each SRAM clock pin, enabled by its port's select. Each SRAM
-gate stands beside its macro's clock pin and drives that pin alone, on a
+entry) and 84 of ``hclk`` (3 gate cells). Sixteen of the gates stand one
+on each SRAM clock pin, enabled by its port's select. Each SRAM gate lies
+13.7 to 33.6 um from its macro's clock pin and drives that pin alone, on a
 branch of its own from the core tree (Vitebsk-CSM implementation plan, Clock
-gates on the SRAM clocks), and keeps that branch in release 1.7. At ss the
-SRAM clock pins arrive 0.058 ns before to 0.076 ns after the registers'
-median late arrival of 2.888 ns (0.118 ns before to 0.055 ns after 3.305 ns
-in release 1.6).
+gates on the SRAM clocks). At ss the SRAM clock pins arrive 0.053 ns before
+to 0.063 ns after the registers' median late arrival of 3.096 ns.
 
-Release 1.7 builds the core tree for the ungated registers alone, of
-inverters, so they no longer pass the added buffer levels that balanced
-them against the gated trees. Each of the 59 register gates of ``core_clk``
-still drives a tree of its own, and takes its clock from one of 20 taps
-(19 ``clkbuf_8`` and one ``clkbuf_16``) on early rising nets of the
-register tree. Delay cells ahead of the taps and gates, where needed, bring
-the gated registers to the ungated registers' median (Vitebsk-CSM
-implementation plan, Core clock trees with margin). The clock-tree report
-lists every tap with its source net and the latency beneath it.
+The core tree is built of inverters for the ungated registers alone. Each of
+the 59 register gates of ``core_clk`` drives a tree of its own and takes its
+clock from one of 23 taps (17 ``clkbuf_8`` and six ``clkbuf_16``). Every tap
+hangs on the first rising net, which feeds the whole register tree, through
+a ``clkbuf_4`` of its own, so that the taps' small load falls on the trunk
+that every register shares. Delay cells behind that buffer and ahead of the
+gates, where needed, bring the gated registers to the ungated registers'
+median (Vitebsk-CSM implementation plan, Core clock trees with margin). The
+clock-tree report lists every tap with its source net and the latency
+beneath it.
 
-The insertion that the chip sees moved with each release. At ss the
-``core_clk`` mean arrival was 2.647 ns in release 1.2, 3.103 ns in release
-1.3, 3.012 ns in releases 1.4 and 1.5 and 3.151 ns in release 1.6, and is
-2.749 ns now. That of ``hclk`` was 1.379 ns, then 2.174 ns, then 1.688 ns
-in releases 1.4 to 1.6, and is 1.695 ns now. The lanes' means went from
-about 1.48 ns to about 1.73 ns in release 1.3, lay at 1.69 to 1.85 ns in
-releases 1.4 and 1.5 and at 1.62 to 1.76 ns in release 1.6, and lie at 1.63
-to 1.76 ns now. The register gates see their clock about 0.9 ns before their
-registers, which the timing models contain.
+The taps' outputs arrive at 1.887 to 2.405 ns at ss, so the register gates
+see their clock 0.7 to 1.2 ns before the registers' median, which the
+timing models contain.
 
 The lane inputs are timed against the lane clock at the block's pin, and the
 lane trees are inside the timing models. The chip therefore balances each
@@ -266,11 +251,10 @@ forwarded lane clock against its own data only, from the link layer to the
 pins, and never against ``core_clk``. The merged output, ``out_ready`` and
 the AHB-Lite ports count from the mean arrival of ``core_clk`` or ``hclk``
 inside the block. The chip's registers on those ports should be clocked
-near that mean, about 2.75 ns for ``core_clk`` and 1.70 ns for ``hclk`` at
+near that mean, about 2.95 ns for ``core_clk`` and 1.57 ns for ``hclk`` at
 ss, or the budgets below move by the difference. In the read-back of
-handoff-9, a register clocked at the port with no tree of its own missed hold
-on ``out_ready`` by 0.72 ns at ss and 0.47 ns at ff, at either grade (1.22
-and 0.58 ns in release 1.6).
+handoff-11, a register clocked at the port with no tree of its own missed
+hold on ``out_ready`` by 1.00 ns at ss and 0.54 ns at ff, at either grade.
 
 Resets
 ------
@@ -325,7 +309,7 @@ Port timing
 
 The budgets outside the block are those of the functional constraints, and
 they are the same in both grades. The slack is what the routed block leaves
-inside those budgets, from the hand-off timing reports of handoff-9
+inside those budgets, from the hand-off timing reports of handoff-11
 (functional mode, derates included), one for each grade. Only the paths of
 ``core_clk`` change with the grade, and hold does not.
 
@@ -341,61 +325,61 @@ inside those budgets, from the hand-off timing reports of handoff-9
    * - Lane 0 inputs
      - 7.0 / 1.5
      - ``lane0_clk`` at the pin
-     - 1.707 / 4.714
+     - 2.218 / 4.816
      - the same
-     - 0.620 / 1.098
+     - 0.543 / 1.069
    * - Lane 1 inputs
      - 7.0 / 1.5
      - ``lane1_clk`` at the pin
-     - 1.700 / 4.723
+     - 2.553 / 4.913
      - the same
-     - 0.910 / 1.203
+     - 0.951 / 1.210
    * - Lane 2 inputs
      - 7.0 / 1.5
      - ``lane2_clk`` at the pin
-     - 2.274 / 4.905
+     - 1.776 / 4.825
      - the same
-     - 0.731 / 1.137
+     - 0.595 / 1.084
    * - Lane 3 inputs
      - 7.0 / 1.5
      - ``lane3_clk`` at the pin
-     - 1.593 / 4.768
+     - 1.731 / 4.742
      - the same
-     - 0.812 / 1.160
+     - 0.774 / 1.135
    * - Merged output
      - 5.2 / 0.0
      - Mean ``core_clk`` arrival
-     - 3.844 / 5.285
-     - 2.318 / 3.759
-     - 1.062 / 0.309
+     - 3.945 / 5.346
+     - 2.419 / 3.820
+     - 1.126 / 0.345
    * - ``out_ready``
      - 5.8 / 0.0
      - Mean ``core_clk`` arrival
-     - 1.811 / 4.270
-     - 0.285 / 2.744
-     - 1.022 / 0.264
+     - 1.835 / 4.320
+     - 0.309 / 2.794
+     - 1.073 / 0.289
    * - AHB-Lite inputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.920 / 9.664
+     - 7.765 / 9.538
      - the same
-     - 0.743 / 0.171
+     - 0.798 / 0.215
    * - ``hresetn`` (recovery, removal)
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 8.663 / 9.804
+     - 8.581 / 9.784
      - the same
-     - 0.834 / 0.272
+     - 0.940 / 0.301
    * - AHB-Lite outputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.901 / 9.559
+     - 8.244 / 9.650
      - the same
-     - 1.607 / 0.495
+     - 1.293 / 0.425
    * - ``rst_n``
      - at most 8.0 to the reset synchronizers
      - Asynchronous
-     - 4.240 / 6.670
+     - 3.838 / 6.530
      - the same
      - not checked
    * - ``scan_in``, ``scan_out`` (idle)
@@ -406,18 +390,18 @@ inside those budgets, from the hand-off timing reports of handoff-9
      - not reported
 
 With the slack above spent, the data of the worst lane at ss may change as
-early as 0.88 ns and settle as late as 8.59 ns after its clock edge at the
-pin. The worst setup paths of lanes 0, 2 and 3 end at the enable of a buffer
+early as 0.96 ns and settle as late as 8.73 ns after its clock edge at the
+pin. The worst setup paths of lanes 0, 1 and 3 end at the enable of a buffer
 entry's clock gate, whose clock comes about 0.9 ns before the entry's
-registers, and that of lane 1 at a bit of its write pointer.
+registers, and that of lane 2 at a bit of its write pointer.
 ``hresp`` is tied to OKAY and has no timing arc.
 
 The timing models leave out the exceptions that end on inner pins, so they
 time ``rst_n`` as a synchronous input of ``core_clk`` and the lane clocks,
 with setup and hold checks. At the chip, give the block's ``rst_n`` pin
 ``set_false_path -hold`` and a ``set_max_delay`` bound, as the block does
-inside, or the hold check against ``core_clk`` asks up to 1.49 ns at ss
-(models of handoff-2) that the reset does not need.
+inside, or the hold check against ``core_clk`` asks up to 2.08 ns at ss
+(ss model of handoff-11) that the reset does not need.
 
 Constraints by mode
 -------------------
@@ -426,8 +410,8 @@ The block has two modes. Every exception below has its reason written above
 it in the block's constraints, and the hand-off carries each mode as the
 timer resolved it. Neither mode has clock groups, multicycle paths or a
 blanket false path. The crossing check, the timing and the electrical checks
-named as covers passed in the whole sign-off signoff-10, at both grades and
-in the derivative. The Gray-bus report is that of handoff-9, and the bench
+named as covers passed in the sign-off run release-10, in all four
+configurations. The Gray-bus report is that of handoff-11, and the bench
 runs are the top-level bench's. The functional constraints take the core
 period as ``CORE_PERIOD_NS`` (11.574 or 10.0), with setup uncertainty at 3%
 of it (0.348 or 0.300 ns), and nothing else in them depends on the grade.
@@ -662,17 +646,18 @@ arrays.
      - 91
    * - 5, 6, 7
      - ``core_clk``
-     - 1,118, 1,117, 1,118
+     - 1,138 each
 
-The chains hold all 4,744 flops of revision 1.2, ``ERROR.word_drop``'s among
-them, and no spare flop (scan chain report of run signoff-10).
+The chains hold all 4,805 flops, ``ERROR.word_drop``'s among them, and no
+spare flop (scan chain report of run release-10).
 The chip connects each ``scan_in`` and ``scan_out`` to its test controller,
 drives ``scan_clk``, ``scan_en`` and ``test_mode`` from it, and holds
 ``test_mode`` and ``scan_en`` low in functional operation. In the flow's
-final timing report of signoff-10's 1.6:1 layout, shift mode leaves 16.112 ns
-of setup slack and 0.373 ns of hold slack at ss, and 17.704 ns and 0.098 ns
-at ff; sign-off reads +0.087 ns of hold at ff. The scan shift simulation passed
-on every chain of commit 8b0a7f4's final netlists, both layouts (run signoff-10).
+final timing report of the 1.6:1 layout (run release-10), shift mode leaves
+16.129 ns of setup slack and 0.440 ns of hold slack at ss, and 17.755 ns and
+0.121 ns at ff. Sign-off reads +0.108 ns of hold at ff. The scan shift
+simulation passed on every chain of the final netlists of all three layouts
+(run release-10).
 
 Shift mode times the functional data pins too, because the scan flops'
 hold checks on D have no condition in the kit's Liberty, and with every
@@ -692,9 +677,9 @@ has the same 17 spares and one ``conb_1`` tie cell, 211.5 um² in three rows
 of about 45 x 8 um. Every spare input is tied to the island's tie cell
 through one net from its low output, and every spare output is open. The
 spares are fixed in place, lie on no clock tree and no scan chain, and take
-part in no timing path. All of them are free in releases 1.3 to 1.7; release 1.2
-used 12 (see ECO of release 1.2). The Vitebsk-CSM implementation plan, Spare cells,
-derives the mix, the count and the places.
+part in no timing path. All of them are free. Release 1.2 used 12 (see ECO
+of release 1.2). The Vitebsk-CSM implementation plan, Spare cells, derives
+the mix, the count and the places.
 
 .. list-table::
    :header-rows: 1
@@ -752,7 +737,7 @@ over the outline, the macros and the lane bands, with their names.
        2,857.4
    * - Register file, beside macro row 1
      - 1,370.7
-     - ``ch3r1m`` 2,178.1, among the read mux and the status registers, in
+     - ``ch3r1m`` 2,178.2, among the read mux and the status registers, in
        place of release 1.2's ``ch3r1n``
    * - Channels beside macro row 1, lower
      - 1,131.4
@@ -778,7 +763,7 @@ over the outline, the macros and the lane bands, with their names.
 
 The x and y figures are the mean of the lower-left corners of the island's
 cells. Every register lies within 300 um of an island centre, counted along
-x and y (292.1 um at most in the spare-cell report of run signoff-10).
+x and y (292.6 um at most in the spare-cell report of run release-10).
 
 Connecting a spare
 ~~~~~~~~~~~~~~~~~~
@@ -798,9 +783,13 @@ A fix connects spares in metal alone.
   behind it would come up to 0.43 ns after the latest register and break
   the core clock's skew. It takes the net of its domain's tree that carries
   the rising edge and leads the registers' median by about the gate's
-  delay. The hand-off's ``spare_clocks.rpt`` names that net for each
-  island, with its distance and lead on the routed layout, and its SCE pin
-  goes to ``scan_en``.
+  delay. The hand-off's ``spare_clocks.rpt`` names that net, with its
+  distance and lead on the routed layout, for 40 of the 42 islands. Eight
+  of them lie 809 to 1,261 um from their net (``ch0r2s`` the farthest),
+  where the wire takes a good part of the lead. For ``lane3w`` and
+  ``lane3e`` no net of the lane 3 tree leads its registers by 0.33 to
+  0.60 ns, so a gate there takes its clock as the fix decides (run
+  handoff-11). The gate's SCE pin goes to ``scan_en``.
 - An input left unused in the fix stays on the tie net, and an unused output
   stays open.
 - The spares and their tie nets carry a do-not-touch mark, which the fix
@@ -937,6 +926,13 @@ The SRAM macro has a typical timing view only, and the block derates it by
 10% at every corner. Every figure on a path through a macro, and every arc
 of the timing models that passes one, is therefore an estimate.
 
+Each switching address pin is driven by a ``buf_2``, ``inv_6`` and
+``inv_16`` chain of its own, whose last cell stands 11.1 to 20.0 um from the
+pin in the 1.6:1 layout, 11.1 to 23.0 um in the square derivative and 11.7
+to 19.6 um in the deep-store derivative (final timing reports of run
+release-10). The tied mask pins have tie cells of their own. The slew these
+pins see is given with the transition limit under Constraints by mode.
+
 Hand-off views
 --------------
 
@@ -989,17 +985,16 @@ or when the Gray-bus or clock-tree report shows a fault or a missed limit.
        each corner's clock arrivals and port slack at each grade
 
 A model's arcs and checks at the block's pins do not depend on the core
-period. In release 1.4 a model written at 11.574 ns differed from the
-100 MHz one only in its ``minimum_period`` on ``core_clk`` (9.329 ns against
-9.281 ns at ss, the 48 ps of setup uncertainty), and both lay below either
-period. The ss model of handoff-9 gives 9.754 ns, still below either period.
-The chip therefore reads the one model of a corner with the functional
-constraints of its grade.
+period. A model written at 11.574 ns differs from the 100 MHz one only in
+its ``minimum_period`` on ``core_clk``, by the 48 ps of setup uncertainty
+(run handoff-6). The ss model of handoff-11 gives 9.719 ns, below either
+period. The chip therefore reads the one model of a corner with the
+functional constraints of its grade.
 
-In the read-back of handoff-9 the block's 5% derates were applied at the top,
-to the models as to any cell, and the models then matched the routed netlist
-within 9 ps at ss and 3 ps at ff, at both grades (7 and 4 ps in release
-1.6). The chip should apply its derates to the models the same way.
+In the read-back of handoff-11 the block's 5% derates were applied at the
+top, to the models as to any cell, and the models then matched the routed
+netlist within 11 ps at ss and 3 ps at ff, at both grades. The chip should
+apply its derates to the models the same way.
 
 The following were not checked.
 
@@ -1020,12 +1015,10 @@ grade, and it is signed off with ``signoff/vitebsk_csm_sq.toml``. The RTL,
 the function, the registers, the port timing budgets, the modes and their
 exceptions, the scan chains and the resets are those of ``vitebsk_csm`` above.
 The GDS cell and the netlist module keep the name ``vitebsk_csm``, so a chip
-that carries both layouts must rename one. Release 1.7 rebuilds its core
-clock tree as in ``vitebsk_csm`` and changes nothing else. Figures come from
-the hand-off run handoff-9 (``make handoff BLOCK=vitebsk_csm_sq`` and ``make
-read-back BLOCK=vitebsk_csm_sq``) at commit 8b0a7f4, on a layout identical to
-that of the whole sign-off signoff-10, unless a row or a sentence names
-another run.
+that carries both layouts must rename one. Figures come from the hand-off
+run handoff-11 (``make handoff BLOCK=vitebsk_csm_sq`` and ``make read-back
+BLOCK=vitebsk_csm_sq``) and from the sign-off run release-10 on the same
+layout, unless a row or a sentence names another run.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1036,7 +1029,7 @@ east edge, 10.88 um inside the south edge and 11.20 um inside the north edge.
 The pins on the west and east edges are met3 rectangles 0.30 um tall and 1.0
 um deep, and those on the north and south edges met2 rectangles 0.28 um wide
 and 1.0 um deep. Positions are pin centres from the block's lower-left
-corner, read from the abstract LEF of handoff-9.
+corner, read from the abstract LEF of handoff-11.
 
 .. list-table::
    :header-rows: 1
@@ -1101,15 +1094,15 @@ analyzed.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity, 100 MHz
-     - 69.50 mW (69.68 mW for ``vitebsk_csm``, 69.48 mW in release 1.6)
-     - Whole sign-off signoff-10
+     - 69.67 mW (71.12 mW for ``vitebsk_csm``)
+     - Sign-off run release-10
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 9.15 / 8.99 / 1.68 / 49.68 mW (9.04 / 9.01 / 1.96 / 49.68 mW for
-       ``vitebsk_csm``, 9.13 / 8.99 / 1.68 / 49.68 mW in release 1.6)
-     - Whole sign-off signoff-10
+     - 9.13 / 9.22 / 1.64 / 49.68 mW (10.20 / 9.24 / 2.00 / 49.68 mW for
+       ``vitebsk_csm``)
+     - Sign-off run release-10
    * - Static IR drop at that feed, worst rail
-     - 0.70% (11.2 mV) of 1.60 V, limit 3% (0.70% in release 1.6)
-     - Whole sign-off signoff-10
+     - 0.70% (11.3 mV) of 1.60 V, limit 3%
+     - Sign-off run release-10
 
 The SRAM figure is made up as for ``vitebsk_csm`` (see Power above): the
 SRAMs' Liberty power, 1.68 mW on the workload now that each clock pin is
@@ -1134,38 +1127,38 @@ repair buffer.
      - Mean arrival at ss (ns)
      - Insertion / skew at ff (ns)
    * - ``core_clk``
-     - 2.563 / 3.034 / 0.471
-     - 2.798
-     - 1.154 / 0.251
+     - 2.696 / 3.161 / 0.465
+     - 2.920
+     - 1.204 / 0.251
    * - ``lane0_clk`` to ``lane3_clk``
-     - 1.449 to 1.654 / 1.655 to 1.864 / 0.199 to 0.241
-     - 1.557 to 1.753
-     - 0.584 to 0.675 / 0.074 to 0.094
+     - 1.497 to 1.654 / 1.726 to 1.867 / 0.192 to 0.229
+     - 1.599 to 1.764
+     - 0.615 to 0.672 / 0.084 to 0.106
    * - ``hclk``
-     - 1.537 / 1.711 / 0.174
-     - 1.622
-     - 0.618 / 0.083
+     - 1.458 / 1.658 / 0.200
+     - 1.564
+     - 0.575 / 0.068
 
-The figures at ss and ff are those of the clock-tree report of handoff-9,
-and the means those of its timing report at ss. The core tree keeps 129 ps
-of its 0.6 ns skew limit at ss (68 ps in release 1.6) and 466 ps of its
-3.5 ns insertion limit. As in ``vitebsk_csm``, each of the 16 SRAM clock
-pins has a gate of its own: 1,081 ``core_clk`` sinks hang behind 74 gates,
-and 2,317 sinks of all clocks behind 109. The 58 register gates of
-``core_clk`` take their clock from 10 taps (five ``clkbuf_8`` and five
-``clkbuf_16``) on the register tree of inverters. The clock is balanced on
-the extracted wires by the flow's ECO stage, which pads what routing left
-early and resizes the trims of the register gates and the SRAM branches
-(Vitebsk-CSM implementation plan, Core clock trees with margin). At ss the
-SRAM clock pins arrive 0.030 ns before to 0.050 ns after the registers'
-median late arrival of 2.934 ns (0.104 ns before to 0.094 ns after 3.317 ns
-in release 1.6). The port budgets count from the mean arrivals above.
+The figures at ss and ff are those of the clock-tree report of handoff-11,
+and the means those of its timing report at ss. The core tree keeps 135 ps
+of its 0.6 ns skew limit at ss and 339 ps of its 3.5 ns insertion limit. As
+in ``vitebsk_csm``, each of the 16 SRAM clock pins has a gate of its own,
+15.1 to 25.6 um from it: 1,081 ``core_clk`` sinks hang behind 76 gates, and
+2,317 sinks of all clocks behind 111. The 60 register gates of ``core_clk``
+take their clock from 13 ``clkbuf_8`` taps on the register tree of
+inverters. The clock is balanced on the extracted wires by the flow's ECO
+stage, which pads what routing left early, resizes the register gates'
+trims, the SRAM gates with their branch drivers and the earliest core
+leaves, and trims lane 0's ungated branch (Vitebsk-CSM implementation plan,
+Core clock trees with margin, and run square-2). At ss the SRAM clock pins arrive
+0.066 ns before to 0.057 ns after the registers' median late arrival of
+3.066 ns. The port budgets count from the mean arrivals above.
 
 Port timing
 ~~~~~~~~~~~
 
 Slack at the ports at 10.0 ns, functional mode, from the hand-off timing
-reports of handoff-9 at ss and ff:
+reports of handoff-11 at ss and ff:
 
 .. list-table::
    :header-rows: 1
@@ -1175,27 +1168,27 @@ reports of handoff-9 at ss and ff:
      - Hold at ff (ns)
      - Worst setup path at ss
    * - Lane 0 to 3 inputs
-     - +2.459 to +2.959
-     - +1.035 to +1.144
-     - ``lane0_ctrl[1]`` into ``u_lane0_rx.g_entry[2].u_gate``
+     - +2.463 to +3.300
+     - +1.032 to +1.112
+     - ``lane1_ctrl[0]`` into ``u_lane1_rx.g_entry[0].u_gate``
    * - Merged outputs
      - +2.690
-     - +0.247
+     - +0.217
      - ``u_framer.out_valid_q`` to ``out_valid``
    * - ``out_ready``
-     - +0.301
-     - +0.243
-     - ``out_ready`` into ``u_framer.pending_q[2]``
+     - +0.164
+     - +0.327
+     - ``out_ready`` into ``u_framer.credit_q``
    * - AHB-Lite inputs, ``hresetn``
-     - +8.197, +8.416
-     - +0.175, +0.406
-     - ``hsize[1]`` into ``u_regs.u_bridge.address_strobe_q[2]``
+     - +8.148, +8.371
+     - +0.199, +0.424
+     - ``hready`` into the enable of ``u_regs.u_bridge.u_address_gate``
    * - AHB-Lite outputs
-     - +7.736
-     - +0.483
-     - ``u_regs.u_bridge.hrdata[26]`` to ``hrdata[26]``
+     - +7.847
+     - +0.464
+     - ``u_regs.u_bridge.hrdata[11]`` to ``hrdata[11]``
    * - ``rst_n``
-     - +3.869
+     - +3.917
      - no timed path
      - ``rst_n`` into ``u_lane0_reset_sync.meta_q``
 
@@ -1206,7 +1199,11 @@ The derivative holds 37 islands with the mix of ``vitebsk_csm``, 629 spares
 and 37 tie cells, on a grid of the channels and bands
 (``chNr1c``, ``chNr2c``, ``chNnorth``, ``chNgap``, ``chNsouth``,
 ``northN``, ``gapN``, ``southN``) and ``region_register_file`` among the
-register file's status registers. All of them are free, and every register lies within 286.0 um of an island (spare-cell report of signoff-10).
+register file's status registers. All of them are free, and every register
+lies within 281.3 um of an island (spare-cell report of release-10). The
+hand-off's ``spare_clocks.rpt`` names a ``core_clk`` net for the clock gate
+of every island but ``region_register_file``, and four islands lie 871 to
+955 um from theirs.
 
 Views
 ~~~~~
@@ -1216,12 +1213,11 @@ into ``build/vitebsk_csm_sq/handoff``, with the constraints and port timing
 of the 100 MHz grade only (``vitebsk_csm_func_100.sdc``,
 ``timing_CORNER_100.rpt``), 19 files in all. ``make read-back
 BLOCK=vitebsk_csm_sq`` timed the test top against the abstract and models and
-against the routed netlist. In the read-back of handoff-9 they agreed within
-4 ps at ss and 1 ps at ff, as in releases 1.5 and 1.6. A register clocked at
-the port with no tree of its own missed hold on ``out_ready`` by 1.09 ns at
-ss and 0.56 ns at ff (1.54 and 0.69 ns in release 1.6), and one launching
-``lane1_ctrl[1]`` with no delay outside, below the lanes' 1.5 ns minimum
-budget, missed hold by 0.06 ns at ff.
+against the routed netlist. In the read-back of handoff-11 they agreed within
+4 ps at ss and 1 ps at ff. A register clocked at the port with no tree of
+its own missed hold on ``out_ready`` by 1.00 ns at ss and 0.55 ns at ff, and
+one launching ``lane1_ctrl[1]`` with no delay outside, below the lanes'
+1.5 ns minimum budget, missed hold by 0.03 ns at ss and 0.13 ns at ff.
 
 Deep-store derivative
 ---------------------
@@ -1236,9 +1232,9 @@ window, the port timing budgets, the modes and their exceptions, the scan
 chains and the resets are those of ``vitebsk_csm`` above. The GDS cell and the
 netlist module keep the name ``vitebsk_csm``, so a chip that carries more than
 one layout must rename the others. Figures come from the hand-off run
-handoff-10 (``make handoff BLOCK=vitebsk_csm_deep`` and ``make read-back
-BLOCK=vitebsk_csm_deep``) at commit d677b05, on a layout identical to that of
-the whole sign-off signoff-11, unless a row names another run.
+handoff-11 (``make handoff BLOCK=vitebsk_csm_deep`` and ``make read-back
+BLOCK=vitebsk_csm_deep``) and from the sign-off run release-10 on the same
+layout, unless a row or a sentence names another run.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1248,7 +1244,7 @@ north. The core holds 7,833 sites by 828 rows and lies 10.12 um inside the
 west and east edges and 10.88 um inside the south and north edges. The pins
 are met2 rectangles 0.28 um wide and 1.0 um deep on the north and south
 edges, in the order of the 1.6:1 block. Positions are pin centres from the
-block's lower-left corner, read from the abstract LEF of handoff-10.
+block's lower-left corner, read from the abstract LEF of handoff-11.
 
 .. list-table::
    :header-rows: 1
@@ -1312,14 +1308,14 @@ exactly those 326 points.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity, 86.4 MHz
-     - 93.91 mW
-     - Whole sign-off signoff-11
-   * - Of it, the clock network / SRAMs
-     - 10.33 / 73.54 mW
-     - Whole sign-off signoff-11
+     - 93.68 mW
+     - Sign-off run release-10
+   * - Of it, the clock network / registers / other logic / SRAMs
+     - 9.84 / 8.49 / 1.81 / 73.54 mW
+     - Sign-off run release-10
    * - Static IR drop at that feed, worst rail
-     - 0.36% (5.7 mV) of 1.60 V, limit 3%
-     - Whole sign-off signoff-11
+     - 0.37% (5.9 mV) of 1.60 V, limit 3%
+     - Sign-off run release-10
 
 The SRAM figure is the SRAMs' Liberty power on the workload with each clock
 pin gated by its port's select, and the fixed 6 mW per macro, 72 mW for
@@ -1329,10 +1325,11 @@ Clocks
 ~~~~~~
 
 The clock roots stand at their pins as in ``vitebsk_csm``. Each of the 24
-SRAM clock pins has a gate of its own within 50 um of it. The register file's
-core side stands in the middle of the gap between the first and second macro
-rows under column 2, 2.1 mm from the ``core_clk`` root, and its handshake with
-the AHB-Lite bridge at the north-east crosses clock domains as in the block.
+SRAM clock pins has a gate of its own, 14.2 to 32.1 um from it. The register
+file's core side stands in the middle of the gap between the first and
+second macro rows under column 2, 2.1 mm from the ``core_clk`` root, and its
+handshake with the AHB-Lite bridge at the north-east crosses clock domains
+as in the block.
 
 .. list-table::
    :header-rows: 1
@@ -1342,31 +1339,35 @@ the AHB-Lite bridge at the north-east crosses clock domains as in the block.
      - Mean arrival at ss (ns)
      - Insertion / skew at ff (ns)
    * - ``core_clk``
-     - 2.796 / 3.297 / 0.501
-     - 3.023
-     - 1.241 / 0.258
+     - 2.767 / 3.289 / 0.522
+     - 3.020
+     - 1.268 / 0.270
    * - ``lane0_clk`` to ``lane3_clk``
-     - 1.618 to 1.683 / 1.830 to 1.901 / 0.203 to 0.218
-     - 1.721 to 1.786
-     - 0.655 to 0.688 / 0.079 to 0.092
+     - 1.627 to 1.694 / 1.833 to 1.908 / 0.199 to 0.214
+     - 1.727 to 1.800
+     - 0.667 to 0.692 / 0.095 to 0.102
    * - ``hclk``
-     - 2.370 / 2.691 / 0.321
-     - 2.535
-     - 0.958 / 0.121
+     - 2.098 / 2.360 / 0.262
+     - 2.231
+     - 0.838 / 0.097
 
-The figures are those of the clock-tree report of handoff-10 and the means
-those of its timing report at ss. The skew is 1 ps over the derivative's
-0.50 ns goal, which ``tb/pending`` lists. The core tree keeps 99 ps of its 0.6 ns
-skew limit and 203 ps of its 3.5 ns insertion limit at ss, and the SRAM clock
-pins arrive within 0.08 ns of the registers' median late arrival. The port
-budgets count from the mean arrivals above, which are later than the 1.6:1
-block's (2.749 ns for ``core_clk``, 1.695 ns for ``hclk``).
+The figures are those of the clock-tree report of handoff-11 and the means
+those of its timing report at ss. The skew is 22 ps over the derivative's
+0.50 ns goal, which ``tb/pending`` lists. The core tree keeps 78 ps of its
+0.6 ns skew limit and 211 ps of its 3.5 ns insertion limit at ss, and the
+SRAM clock pins arrive 0.060 ns before to 0.064 ns after the registers'
+median late arrival of 3.163 ns. 1,441 ``core_clk`` sinks hang behind 99
+gates, and the 75 register gates take their clock from 12 taps (nine
+``clkbuf_16`` and three ``clkbuf_8``). The port budgets count from the mean
+arrivals above, which are later than the 1.6:1 block's (2.952 ns for
+``core_clk``, 1.565 ns for ``hclk``). The cause of the later ``hclk`` tree
+was not looked into.
 
 Port timing
 ~~~~~~~~~~~
 
 Slack at the ports at 11.574 ns, functional mode, from the hand-off timing
-reports of handoff-10 at ss and ff:
+reports of handoff-11 at ss and ff:
 
 .. list-table::
    :header-rows: 1
@@ -1376,27 +1377,27 @@ reports of handoff-10 at ss and ff:
      - Hold at ff (ns)
      - Worst setup path at ss
    * - Lane 0 to 3 inputs
-     - +2.441 to +3.272
-     - +1.044 to +1.075
-     - ``lane2_ctrl[0]`` into ``u_lane2_rx.g_entry[0].u_gate``
+     - +2.256 to +2.938
+     - +1.063 to +1.111
+     - ``lane2_ctrl[1]`` into ``u_lane2_rx.g_entry[7].u_gate``
    * - Merged outputs
-     - +3.367
-     - +0.328
-     - ``u_framer.out_data_q[7]`` to ``out_data[7]``
+     - +3.362
+     - +0.319
+     - ``u_framer.out_data_q[31]`` to ``out_data[31]``
    * - ``out_ready``
-     - +1.771
-     - +0.347
-     - ``out_ready`` into ``u_framer.fifo_count_q[2]``
+     - +1.669
+     - +0.357
+     - ``out_ready`` into ``u_framer.fifo_count_q[0]``
    * - AHB-Lite inputs, ``hresetn``
-     - +7.047, +8.531
-     - +0.144, +0.246
-     - ``haddr[0]`` into ``u_regs.u_bridge.address_strobe_q[0]``
+     - +7.253, +8.587
+     - +0.176, +0.269
+     - ``hwdata[2]`` into ``u_regs.u_bridge.held_wdata[2]``
    * - AHB-Lite outputs
-     - +7.386
-     - +0.615
-     - ``u_regs.u_bridge.hrdata[11]`` to ``hrdata[11]``
+     - +7.378
+     - +0.578
+     - ``u_regs.u_bridge.hrdata[6]`` to ``hrdata[6]``
    * - ``rst_n``
-     - +4.123
+     - +4.495
      - no timed path
      - ``rst_n`` into ``u_lane3_reset_sync.sync_q``
 
@@ -1418,11 +1419,11 @@ The derivative holds 68 islands with the mix of ``vitebsk_csm``, 1,156
 spares and 68 tie cells: in the lane bands, over each column and where each
 channel meets the north band, beside each macro row and where each channel
 crosses each gap, in the west and east half of each gap under each column,
-and in the south band. Every register lies within 298.9 um of an island
-(spare-cell report of signoff-11). ``spare_clocks.rpt`` names a
-source net for 62 of the 68 islands' clock gates. For six lane-band
-islands no net of their lane tree leads its registers by 0.33 to 0.60 ns,
-so a spare flop there must take its clock as a metal fix decides.
+and in the south band. Island ``ch4north`` stands 16.32 um (six rows) south
+of its planned place (run deep-2), and every register lies within 295.0 um
+of an island (spare-cell report of release-10). ``spare_clocks.rpt`` names
+a source net for the clock gate of every one of the 68 islands, and 15 of
+them lie 706 to 1,179 um from theirs (``ch4south`` the farthest).
 
 Views
 ~~~~~
@@ -1430,12 +1431,13 @@ Views
 ``make handoff BLOCK=vitebsk_csm_deep`` writes the views of the table above
 into ``build/vitebsk_csm_deep/handoff`` with the constraints and port timing
 of the 86.4 MHz grade only (``vitebsk_csm_func_86.sdc``,
-``timing_CORNER_86.rpt``), 18 files in all, and its Liberty model and abstract
+``timing_CORNER_86.rpt``), 19 files in all, and its Liberty model and abstract
 come from that grade's session. ``make read-back BLOCK=vitebsk_csm_deep``
 timed the test top against the abstract and models and against the routed
-netlist. In the read-back of handoff-10 they agreed within 12 ps at ss and
-6 ps at ff. A register clocked at the port with no tree of its own missed
-hold on ``out_ready`` by 0.87 ns at ss and 0.52 ns at ff, and one launching
+netlist. In the read-back of handoff-11 they agreed within 17 ps at ss and
+5 ps at ff. A register clocked at the port with no tree of its own missed
+hold on ``out_ready`` by 0.87 ns at ss and 0.50 ns at ff. At ff one launching
 ``lane1_ctrl[1]`` with no delay outside, below the lanes' 1.5 ns minimum
-budget, missed hold by 0.02 ns at ss and 0.12 ns at ff.
+budget, missed hold by 0.08 ns, and one launching ``haddr[2]`` by 0.04 ns,
+against the late ``hclk`` tree. Both met hold at ss.
 
