@@ -525,6 +525,16 @@ area without taps and macros.
      - 0 router markers, no deck run
      - 28,838
      - 327,044
+   * - release-10
+     - d7ae2eb (clean checkout) with its renewed runs/signoff.csv
+     - three layouts, their checks, recorded figures and release runs of the four configurations
+     - +1.911 and +1.806 at 11.574 ns, +0.403 (1.6:1) and +0.127 (square) at 10.0 ns
+     - 0
+     - +0.108, +0.108, +0.088 and +0.102
+     - 142, 1 and 2 edges
+     - 0
+     - 24,719, 24,720 and 28,838
+     - 285,969, 283,797 and 327,044
    * - handoff-11
      - 8f1f505 and 9577a87 (working checkout, layouts byte for byte release-10's)
      - hand-off views of the three layouts, the 1.6:1 block at both grades
@@ -601,4 +611,6 @@ Records
 - square-2.rst: the square layout on the mended RTL, its core tree, SRAM pins and lane 0.
 - deep-2.rst: the deep-store layout under its area goal with the mended RTL and the SRAM pin
   drivers, its core tree trials, and a spare island moved at the ECO stage.
+- release-10.rst: the three layouts of release 1.9 built, checked and signed off from a clean
+  checkout, with the release runs of the four configurations.
 - handoff-11.rst: hand-off views of the three layouts of release 1.9, and the views read back.
