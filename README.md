@@ -61,8 +61,8 @@ SymbiYosys with Yices. The block is flat, so there is no flat timing across a hi
 
 ## Release 1.9
 
-This is release 1.9 of the block, released at commit d1be816, which records
-its release runs (`runs/release-10.rst`: SIGNOFF PASS for all four configurations). It mends seven faults of the
+This is release 1.9 of the block, released at commit d1be816, which records its release runs
+(`runs/release-10.rst`: SIGNOFF PASS for all four configurations). It mends seven faults of the
 merge and the stores that broke the interface specification in release 1.8, five of them with
 wrong data at the output, places a driver of its own within 50 um of each switching SRAM address
 pin, and lays out the 1.6:1 block, the square derivative and the deep-store derivative again.
