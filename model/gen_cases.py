@@ -528,8 +528,9 @@ def case_pacing():
 
 
 def case_deskew():
-    """Skew of exactly W line times both ways, a lane beyond the window, and a line left over
-    from two frame starts back."""
+    """Skew of exactly W line times both ways, a lane beyond the window, a line left over from
+    two frame starts back, and a live lane that takes two frame-start markers with no line
+    between them."""
     case = Case("deskew")
     t_line = case.line_ns
     window = m.deskew_window(DESC_ENTRIES)
@@ -561,6 +562,44 @@ def case_deskew():
     burst_frame(case.lanes[1], 17, range(window - 1), first_at + 25000.0)
     burst_frame(case.lanes[1], 18, range(2))
     leftover_end = first_at + 70000.0
+
+    # Two markers in a live frame: after a core reset every lane sends a two-line frame in
+    # bursts, except lane 2, which sends its line 0 and then, with no line between them, two
+    # frame-start markers, each with its PPS, and the later frame's two lines. Lane 2 has ended
+    # once its line 0 is read, so its line 1 is pad and the later frame goes whole into the next
+    # merged frame, beside the other lanes' next frame. A last frame from every lane follows.
+    twice_at = leftover_end + 20000.0
+    case.plan_reset(range(4), twice_at, twice_at + 600.0)
+    twice_base = twice_at + 5000.0
+    twice_lane = 2
+
+    def burst_lines(lane, frame, start_ns, numbers):
+        for position, number in enumerate(numbers):
+            case.send_line(lane, frame, number, start_ns + position * t_line, {})
+
+    for lane, program in enumerate(case.lanes):
+        program.at(twice_base)
+        program.frame_start()
+        program.pps(20)
+        burst_lines(lane, 20, twice_base + t_line / 8, [0] if lane == twice_lane else [0, 1])
+    twice = case.lanes[twice_lane]
+    twice.at(twice_base + 7 * t_line / 8)
+    twice.frame_start()
+    twice.pps(21)
+    twice.frame_start()
+    twice.pps(22)
+    burst_lines(twice_lane, 22, twice_base + 9 * t_line / 8, [0, 1])
+    for lane, program in enumerate(case.lanes):
+        if lane != twice_lane:
+            program.at(twice_base + 4 * t_line)
+            program.frame_start()
+            program.pps(22)
+            burst_lines(lane, 22, twice_base + 33 * t_line / 8, [0, 1])
+        program.at(twice_base + 8 * t_line)
+        program.frame_start()
+        program.pps(23)
+        burst_lines(lane, 23, twice_base + 65 * t_line / 8, [0, 1])
+    twice_end = twice_base + 11 * t_line
     case.receive()
     dropped_at = m.drop_ns(case.receivers[3].frames[2], DESC_ENTRIES)
     if dropped_at is None or dropped_at >= case.receivers[0].frames[2].lines[0].time_ns:
@@ -573,6 +612,11 @@ def case_deskew():
     short = m.Registers(frame_lines=1)
     case.merge(m.FramePlan({n: frame_of(receivers[n], 16) for n in range(4)}), short)
     case.merge(m.FramePlan({0: None, 1: frame_of(receivers[1], 18), 2: None, 3: None}), short)
+    pair = m.Registers(frame_lines=2)
+    if not receivers[twice_lane].frames[frame_of(receivers[twice_lane], 20)].ended:
+        raise ValueError("the lane with two markers has not ended its first frame")
+    for frame in (20, 22, 23):
+        case.merge(m.FramePlan({n: frame_of(receivers[n], frame) for n in range(4)}), pair)
 
     case.power_up(frame_lines)
     case.flags(FLAG_LIMITS)
@@ -591,11 +635,17 @@ def case_deskew():
 
     # leftover line
     restart_core(case, leftover_at, 1)
-    case.wait_done()
+    case.wait_expect(case.frame_index[5])
     case.at(leftover_end)
     scenario_counters(case, 2, leftover_at, leftover_end,
                       m.error_skew(0) | m.error_skew(2) | m.error_skew(3))
-    case.watchdog(leftover_end + 10000.0)
+
+    # two markers in a live frame
+    restart_core(case, twice_at, 2)
+    case.wait_done()
+    case.at(twice_end)
+    scenario_counters(case, 3, twice_at, twice_end, 0)
+    case.watchdog(twice_end + 10000.0)
     case.finish()
     return case
 
