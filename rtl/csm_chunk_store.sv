@@ -136,8 +136,7 @@ module csm_chunk_store #(
   logic          pps_area_q;     // area of the newest PPS
   logic          live_area_q;    // area of the live frame's PPS
   logic [5:0]    live_count_q;   // words of the live frame's PPS
-  logic          frame_q;
-  logic          live_frame_q;
+  logic          ahead_q;        // a frame-start marker came after the lane went live
   logic [ADDRESS_WIDTH-1:0] address_q;
   logic [11:0]   idle_q;
 
@@ -151,7 +150,7 @@ module csm_chunk_store #(
   logic [11:0]   line_next;
   logic [5:0]    pps_count_next;
   logic          pps_area_next;
-  logic          frame_next;
+  logic          marker_now;
   logic [ADDRESS_WIDTH-1:0] address_next;
 
   logic          write_now;
@@ -211,7 +210,7 @@ module csm_chunk_store #(
     line_next         = line_q;
     pps_count_next    = pps_count_q;
     pps_area_next     = pps_area_q;
-    frame_next        = frame_q;
+    marker_now        = 1'b0;
     address_next      = address_q;
     write_now         = 1'b0;
     write_address     = address_q;
@@ -241,7 +240,7 @@ module csm_chunk_store #(
         pending_next   = 1'b1;
         pps_count_next = '0;
         pps_area_next  = ~live_area;
-        frame_next     = ~frame_q;
+        marker_now     = 1'b1;
       end
     end else if (line_end) begin
       // close the line, pad a missing slice B
@@ -266,7 +265,7 @@ module csm_chunk_store #(
         pending_next    = 1'b1;
         pps_count_next  = '0;
         pps_area_next   = ~live_area;
-        frame_next      = ~frame_q;
+        marker_now      = 1'b1;
       end else begin
         phase_next      = PHASE_B;
       end
@@ -328,8 +327,7 @@ module csm_chunk_store #(
       pps_area_q    <= 1'b0;
       live_area_q   <= 1'b0;
       live_count_q  <= '0;
-      frame_q       <= 1'b0;
-      live_frame_q  <= 1'b0;
+      ahead_q       <= 1'b0;
       address_q     <= '0;
       idle_q        <= '0;
     end else begin
@@ -343,11 +341,13 @@ module csm_chunk_store #(
       line_q        <= line_next;
       pps_count_q   <= pps_count_next;
       pps_area_q    <= pps_area_next;
-      frame_q       <= frame_next;
+      // Items stored after a frame-start marker that comes once the lane has gone live belong to
+      // a later frame, however many markers follow. A marker on the edge of the start decision
+      // counts, since the lane goes live with the frame before it.
+      ahead_q       <= marker_now | (ahead_q & ~go_live);
       address_q     <= address_next;
       idle_q        <= (in_valid || !line_incomplete) ? '0 : idle_q + 12'd1;
       if (go_live) begin
-        live_frame_q <= frame_q;
         live_area_q  <= pps_area_q;
         live_count_q <= pps_count_q;
       end
@@ -366,7 +366,7 @@ module csm_chunk_store #(
   logic          command_first_slice_b_q;
   logic [11:0]   command_first_line_q;
   logic [11:0]   command_second_line_q;
-  logic          command_frame_q;
+  logic          command_ahead_q;
   logic          command_marker_q;
   logic          command_flush_q;
   logic [BANKS-1:0] write_enable_q;
@@ -392,7 +392,7 @@ module csm_chunk_store #(
       command_first_slice_b_q <= 1'b0;
       command_first_line_q    <= '0;
       command_second_line_q   <= '0;
-      command_frame_q         <= 1'b0;
+      command_ahead_q         <= 1'b0;
       command_marker_q        <= 1'b0;
       command_flush_q         <= 1'b0;
       write_enable_q          <= '0;
@@ -411,8 +411,8 @@ module csm_chunk_store #(
       command_first_slice_b_q <= first_slice_b_now;
       command_first_line_q    <= first_line_now;
       command_second_line_q   <= in_data[11:0];
-      command_frame_q         <= frame_q;
-      command_marker_q        <= frame_next ^ frame_q;
+      command_ahead_q         <= ahead_q & ~go_live;
+      command_marker_q        <= marker_now;
       command_flush_q         <= flush_request | no_room;
       for (int bank = 0; bank < BANKS; bank++) begin
         write_enable_q[bank]  <= write_now & (bank_of(write_address) == BANK_WIDTH'(bank));
@@ -437,12 +437,16 @@ module csm_chunk_store #(
 
   // DESCRIPTOR QUEUE
 
+  // Each entry is allocated with the lane's ahead flag, and the frame start clears every entry's
+  // flag, since the entries that it keeps are the live frame's. The command of the start
+  // decision's own cycle is the live frame's too.
+
   logic [POINTER_WIDTH-1:0] head;
   logic          queue_head_valid;
   logic          queue_head_slice_b;
   logic [6:0]    queue_head_count;
   logic          queue_head_closed;
-  logic          queue_head_frame;
+  logic          queue_head_ahead;
   logic [6:0]    read_count;
   logic          read_closed;
   logic [3:0]    lines;
@@ -465,7 +469,7 @@ module csm_chunk_store #(
     .first_slice_b (command_first_slice_b_q),
     .first_line    (command_first_line_q),
     .second_line   (command_second_line_q),
-    .alloc_frame   (command_frame_q),
+    .alloc_ahead   (command_ahead_q),
     .flush         (command_flush_q),
     .release_read  (release_read),
     .read_entry    (read_entry),
@@ -480,7 +484,7 @@ module csm_chunk_store #(
     .head_line     (head_line),
     .head_count    (queue_head_count),
     .head_closed   (queue_head_closed),
-    .head_frame    (queue_head_frame),
+    .head_ahead    (queue_head_ahead),
     .read_count    (read_count),
     .read_closed   (read_closed),
     .lines         (lines)
@@ -692,7 +696,7 @@ module csm_chunk_store #(
   assign head_valid      = queue_head_valid;
   assign head_closed     = queue_head_valid & queue_head_closed;
   assign head_few_words  = queue_head_valid & queue_head_slice_b & (queue_head_count <= 7'd3);
-  assign head_next_frame = queue_head_valid & (queue_head_frame != live_frame_q);
+  assign head_next_frame = queue_head_valid & queue_head_ahead;
   assign full_drop       = full_drop_q;
   assign issue_valid     = issue_valid_q;
   assign issue_pad       = issue_pad_q;

@@ -17,7 +17,7 @@ module csm_desc_queue #(
   input  logic                       first_slice_b,
   input  logic [11:0]                first_line,
   input  logic [11:0]                second_line,
-  input  logic                       alloc_frame,
+  input  logic                       alloc_ahead,
   input  logic                       flush,
 
   input  logic                       release_read,
@@ -34,7 +34,7 @@ module csm_desc_queue #(
   output logic [11:0]                head_line,
   output logic [6:0]                 head_count,
   output logic                       head_closed,
-  output logic                       head_frame,
+  output logic                       head_ahead,
   output logic [6:0]                 read_count,
   output logic                       read_closed,
   output logic [3:0]                 lines
@@ -46,10 +46,11 @@ module csm_desc_queue #(
 
   logic [ENTRIES-1:0] valid_q;
   logic [ENTRIES-1:0] old_q;
+  logic [ENTRIES-1:0] ahead_q;
   logic [CODES-1:0]   valid_code;
   logic [CODES-1:0]   slice_b;
   logic [CODES-1:0]   closed;
-  logic [CODES-1:0]   frame;
+  logic [CODES-1:0]   ahead;
   logic [11:0]        line   [CODES];
   logic [6:0]         count  [CODES];
   logic [POINTER_WIDTH-1:0]      head_q;
@@ -78,7 +79,6 @@ module csm_desc_queue #(
 
     logic        slice_b_q;
     logic        closed_q;
-    logic        frame_q;
     logic [11:0] line_q;
     logic [6:0]  count_q;
 
@@ -86,19 +86,16 @@ module csm_desc_queue #(
       if (!rst_n) begin
         slice_b_q <= 1'b0;
         closed_q  <= 1'b0;
-        frame_q   <= 1'b0;
         line_q    <= '0;
         count_q   <= '0;
       end else if (first_here) begin
         slice_b_q <= first_slice_b;
         closed_q  <= first_pad;
-        frame_q   <= alloc_frame;
         line_q    <= first_line;
         count_q   <= {6'd0, first_slice_b & ~first_pad};
       end else if (second_here) begin
         slice_b_q <= 1'b0;
         closed_q  <= 1'b0;
-        frame_q   <= alloc_frame;
         line_q    <= second_line;
         count_q   <= '0;
       end else begin
@@ -109,7 +106,7 @@ module csm_desc_queue #(
 
     assign slice_b[index] = slice_b_q;
     assign closed[index]  = closed_q;
-    assign frame[index]   = frame_q;
+    assign ahead[index]   = ahead_q[index];
     assign line[index]    = line_q;
     assign count[index]   = count_q;
 
@@ -132,8 +129,7 @@ module csm_desc_queue #(
     end
 
     // A frame-start marker marks every entry as old, those allocated with its own command too,
-    // and the frame start then discards them. The frame tag cannot do this, since it repeats
-    // every second marker.
+    // and the frame start then discards them.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         old_q[index] <= 1'b0;
@@ -143,6 +139,18 @@ module csm_desc_queue #(
         old_q[index] <= 1'b0;
       end
     end
+
+    // The ahead flag tells a live lane's later frames from its own. The frame start clears it,
+    // the entry allocated on its edge included.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ahead_q[index] <= 1'b0;
+      end else if (discard_old) begin
+        ahead_q[index] <= 1'b0;
+      end else if (first_here || second_here) begin
+        ahead_q[index] <= alloc_ahead;
+      end
+    end
   end
 
   // Pointer values past the last entry read as an empty entry, so that no read is undefined
@@ -150,7 +158,7 @@ module csm_desc_queue #(
   for (genvar index = ENTRIES; index < CODES; index++) begin : g_spare
     assign slice_b[index] = 1'b0;
     assign closed[index]  = 1'b0;
-    assign frame[index]   = 1'b0;
+    assign ahead[index]   = 1'b0;
     assign line[index]    = '0;
     assign count[index]   = '0;
   end
@@ -200,7 +208,7 @@ module csm_desc_queue #(
   assign head_line    = line[head_q];
   assign head_count   = count[head_q];
   assign head_closed  = closed[head_q];
-  assign head_frame   = frame[head_q];
+  assign head_ahead   = ahead[head_q];
   assign read_count   = count[read_entry];
   assign read_closed  = closed[read_entry];
 
