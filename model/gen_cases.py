@@ -529,7 +529,7 @@ def case_pacing():
 
 def case_deskew():
     """Skew of exactly W line times both ways, a lane beyond the window, a line left over from
-    two frame starts back, and a live lane that takes two frame-start markers with no line
+    two frame starts back, and live lanes that take two frame-start markers with no line
     between them."""
     case = Case("deskew")
     t_line = case.line_ns
@@ -567,7 +567,11 @@ def case_deskew():
     # bursts, except lane 2, which sends its line 0 and then, with no line between them, two
     # frame-start markers, each with its PPS, and the later frame's two lines. Lane 2 has ended
     # once its line 0 is read, so its line 1 is pad and the later frame goes whole into the next
-    # merged frame, beside the other lanes' next frame. A last frame from every lane follows.
+    # merged frame, beside the other lanes' next frame. In four rounds of three-line frames every
+    # lane sends lines 0 and 1 and then two markers while the output is held, so that each store
+    # holds its live line 1 behind them and has ended at line 2. A round takes ten slots of each
+    # store, so over the four rounds the later frame's first line comes to every second slot of
+    # an 8-entry ring.
     twice_at = leftover_end + 20000.0
     case.plan_reset(range(4), twice_at, twice_at + 600.0)
     twice_base = twice_at + 5000.0
@@ -595,11 +599,22 @@ def case_deskew():
             program.frame_start()
             program.pps(22)
             burst_lines(lane, 22, twice_base + 33 * t_line / 8, [0, 1])
-        program.at(twice_base + 8 * t_line)
-        program.frame_start()
-        program.pps(23)
-        burst_lines(lane, 23, twice_base + 65 * t_line / 8, [0, 1])
-    twice_end = twice_base + 11 * t_line
+    second_at = twice_base + 8 * t_line
+    rounds = [(second_at + 4.5 * t_line * index, 23 + 3 * index) for index in range(4)]
+    for round_at, frame in rounds:
+        for lane, program in enumerate(case.lanes):
+            program.at(round_at)
+            program.frame_start()
+            program.pps(frame)
+            case.send_line(lane, frame, 0, round_at + 3000.0, {})
+            case.send_line(lane, frame, 1, round_at + 11000.0, {})
+            program.at(round_at + 18500.0)
+            program.frame_start()
+            program.pps(frame + 1)
+            program.frame_start()
+            program.pps(frame + 2)
+            burst_lines(lane, frame + 2, round_at + 9 * t_line / 8, [0, 1, 2])
+    twice_end = rounds[-1][0] + 4.5 * t_line
     case.receive()
     dropped_at = m.drop_ns(case.receivers[3].frames[2], DESC_ENTRIES)
     if dropped_at is None or dropped_at >= case.receivers[0].frames[2].lines[0].time_ns:
@@ -612,11 +627,12 @@ def case_deskew():
     short = m.Registers(frame_lines=1)
     case.merge(m.FramePlan({n: frame_of(receivers[n], 16) for n in range(4)}), short)
     case.merge(m.FramePlan({0: None, 1: frame_of(receivers[1], 18), 2: None, 3: None}), short)
-    pair = m.Registers(frame_lines=2)
     if not receivers[twice_lane].frames[frame_of(receivers[twice_lane], 20)].ended:
         raise ValueError("the lane with two markers has not ended its first frame")
-    for frame in (20, 22, 23):
-        case.merge(m.FramePlan({n: frame_of(receivers[n], frame) for n in range(4)}), pair)
+    twice_frames = [(20, 2), (22, 2)] + [(frame + later, 3) for _, frame in rounds for later in (0, 2)]
+    for frame, lines in twice_frames:
+        case.merge(m.FramePlan({n: frame_of(receivers[n], frame) for n in range(4)}),
+                   m.Registers(frame_lines=lines))
 
     case.power_up(frame_lines)
     case.flags(FLAG_LIMITS)
@@ -642,9 +658,17 @@ def case_deskew():
 
     # two markers in a live frame
     restart_core(case, twice_at, 2)
+    case.wait_expect(case.frame_index[7])
+    case.at(second_at - t_line / 2)
+    case.write("FRAME_LINES", 3)
+    for round_at, _ in rounds:
+        case.at(round_at + 5000.0)
+        case.ready(READY_LOW)
+        case.at(round_at + 21000.0)
+        case.ready(READY_HIGH)
     case.wait_done()
     case.at(twice_end)
-    scenario_counters(case, 3, twice_at, twice_end, 0)
+    scenario_counters(case, len(twice_frames), twice_at, twice_end, 0)
     case.watchdog(twice_end + 10000.0)
     case.finish()
     return case
