@@ -64,6 +64,25 @@ proc core_arrival {pin} {
     }
     return $late
 }
+# A block that sets eco_sram_driver_fit sizes an SRAM pin driver only to cells that fit on its site
+# from the tree stage, between its neighbours in the row. A driver widened past them and let move took
+# the nearest free site 111 um away in the 1.6:1 layout, and its pin came 0.09 ns later than timed.
+proc driver_fits {driver cell} {
+    global block
+    if {![info exists ::eco_sram_driver_fit] || !$::eco_sram_driver_fit} { return 1 }
+    set box [$driver getBBox]
+    set x0 [$box xMin]
+    set x1 [expr {$x0 + [[[ord::get_db] findMaster $cell] getWidth]}]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    foreach inst [$block getInsts] {
+        if {$inst eq $driver} continue
+        set other [$inst getBBox]
+        if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1} { return 0 }
+    }
+    if {[[$block getCoreArea] xMax] < $x1} { return 0 }
+    return 1
+}
 # Sizes an SRAM branch's wire and pin drivers for the pin's arrival nearest the median, each pair timed
 # in place on the extracted wires, within the slew limit. A block that sets sram_gate_sizes also tries
 # the gate at those sizes, which move the pin by 0.02 to 0.1 ns where a delay cell adds 0.17 ns or
@@ -96,6 +115,7 @@ proc size_sram_branch {gate pin target} {
         foreach wire_cell $wire_sizes {
             replace_cell [$wire getName] $wire_cell
             foreach driver_cell $sram_driver_sizes {
+                if {$driver_cell ne [lindex $kept 1] && ![driver_fits $pin_driver $driver_cell]} continue
                 replace_cell [$pin_driver getName] $driver_cell
                 set miss [expr {abs([core_arrival $pin] - $target)}]
                 set slew [tcl::mathfunc::max {*}[lmap name [list [$pin_driver getName]/A [$gate getName]/CLK] {

@@ -49,9 +49,7 @@ set lane_baseline {lane0_clk {0.201 1.865} lane1_clk {0.217 1.741} lane2_clk {0.
 set core_tap_input sky130_fd_sc_hd__clkbuf_4
 set core_taps_per_net 24
 # Clusters of 14 gave a median of 2.706 ns, which the gated registers could not reach (3.118 /
-# 0.635 ns at the tree stage), so the size whose median comes nearest 2.87 ns is kept.
-set core_sink_clusters {12 14 16 18 20 24}
-set core_tree_median_aim 2.87
+# 0.635 ns at the tree stage, run clock-5). The cluster size is now set below.
 # Register-file gates of four registers need about 0.82 ns of delay from the first net. The s50
 # delay cell overshot that by 0.146 ns and the trims swung between it and none, so the trims leave
 # it out and take two smaller cells in a row. A feed less than 0.09 ns early, half the smallest
@@ -67,3 +65,18 @@ set eco_gate_tolerance 0.025
 # Routed, the shadow register's gate came 0.098 ns after the median, alone behind a tap and the
 # tap's trim, which the ECO stage did not size, so it also tries the trim in front of a tap of one gate.
 set eco_tap_trims 1
+# On the RTL of the ahead flags the tree stage stopped at 3.246 / 0.564 ns. The register file's read
+# gate and the shadow register's gate came 0.13 and 0.26 ns after the median: the first behind a
+# clkbuf_16 on a 1,962 um wire from the first rising net to the north-east corner, the second behind
+# a clkbuf_8 that drove four gates over 546 um in 0.557 ns. Taps beyond 300 um now take the long
+# tap's clkbuf_16, and gates within 900 um share a tap, so that fewer taps load the first net. With
+# clusters of 24, the size whose median came nearest 2.87 ns, the first net came at 1.124 ns, and the
+# read gate's registers no earlier than 3.10 ns. Clusters of 20 give 2.982 / 0.416 ns at the tree
+# stage and 3.104 / 0.450 ns routed (run clock-6, where the other sizes and repeaters on the long tap
+# are compared).
+set core_gate_long_tap 300.0
+set core_gate_group_span 900.0
+set core_sink_clusters {20}
+# The ECO stage widened an SRAM pin driver past its neighbours: kept on its site it overlapped them,
+# and let move it took a site 111 um away, 0.09 ns later. Drivers now take only the sizes that fit.
+set eco_sram_driver_fit 1
