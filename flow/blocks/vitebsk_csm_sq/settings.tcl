@@ -94,3 +94,10 @@ set core_trim_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf
     sky130_fd_sc_hd__clkbuf_8}
 set core_feed_distance_cost 3.0
 set sram_wire_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+# On the RTL of the ahead flags the tree stage stopped at 2.987 / 0.522 ns: its 14 clkbuf_8 taps hung
+# on the first rising net loaded one half of the register tree, whose registers came up to 0.14 ns
+# after the median, and taps of 500 to 776 um drove their gates late. As in the 1.6:1 and deep-store
+# layouts, each tap now stands behind a clkbuf_4, and taps beyond 300 um take the long tap's
+# clkbuf_16 (2.977 / 0.423 ns at the tree stage, 3.154 / 0.493 ns routed, run clock-6).
+set core_tap_input sky130_fd_sc_hd__clkbuf_4
+set core_gate_long_tap 300.0
