@@ -1095,11 +1095,10 @@ are the top-level bench's, and all of them pass.
        described, so a pad allocated by a frame-start marker, or two
        markers in a live frame, could not be checked.
      - minor
-     - The plan describes the flag and the frame tag, and that two
-       frame-start markers with no line between them while a lane is live
-       bring the tag back to the live frame's value, which the README lists
-       as a weakness.
-     - deskew case (run mend-1); the two-marker case has no scenario
+     - The plan describes the old flag and the ahead flag that tells a
+       live lane's later frames from its own, whatever the number of
+       frame-start markers between two stored items.
+     - deskew case (runs mend-1 and mend-2)
    * - DR-94
      - Stale statements after the mends
      - The derivative table gave one PPS a lane, the bank paragraph gave
