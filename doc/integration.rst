@@ -459,8 +459,9 @@ N is each lane, 0 to 3. Each ``set_max_delay`` has ``-ignore_clock_latency``.
      - 0.75 ns
      - Half of the cells' 1.5 ns. The SRAM address pins keep the macro's own
        0.04 ns, which no cell meets at ss. Their own drivers give them at
-       most 0.048 ns at ss and 0.024 ns at ff, and the flow holds them to
-       0.055 ns, since no transition limit can be set on a pin
+       most 0.048 ns at ss and 0.024 ns at ff in the 1.6:1 layout as
+       released, and 0.047 and 0.024 ns in the derivatives, and the flow
+       holds them to 0.055 ns, since no transition limit can be set on a pin
      - Sign-off's electrical check, which holds the listed address pins to
        this limit and the tied mask pins to the macro's own, and the
        project's SRAM slew check on the final timing report

@@ -630,7 +630,8 @@ buf_2, an inv_6 and an inv_16 of its own, which the floorplan stage places on
 the free sites nearest the pin outside the halo and fixes there. The buf_2
 keeps the pair's figure whatever slew the address net brings. The inv_16
 must stand within 50 um of its pin. The worst address pin then comes to
-about 0.048 ns at ss, 0.031 ns at tt and 0.024 ns at ff (run slew-1). A
+0.048 ns at ss and 0.024 ns at ff in the 1.6:1 layout as released, and to
+0.047 and 0.024 ns in the derivatives (run release-11). A
 transition limit can be set only on the design, its ports and its clocks,
 so the constraints keep the design's 0.75 ns, the sign-off configuration
 lists the address pins as macro pins held to it, and the flow's timing
@@ -1974,9 +1975,8 @@ own and those of store 0's and store 1's macros, and buffers placed there
 join the fence. The pacer keeps a 20 um street from channel 2, where its
 nets from the register file cross the channel's own. The stores' descriptor
 queues and counters are left to placement, which keeps them near their own
-macros and lanes. The address pins' slew is held by the constraints to 0.75
-ns, which sign-off's electrical check and the flow's report of the SRAM pins
-measure.
+macros and lanes. The SRAM address pins' drivers and slew are as the section
+on memories states.
 
 Power
 ~~~~~

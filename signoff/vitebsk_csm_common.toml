@@ -39,7 +39,7 @@ output_ns = [0.0, 10.0]
 
 [[timing.macro_pin]]
 name = ["u_store*.u_bank*.u_macro/addr0*", "u_store*.u_bank*.u_macro/addr1*"]
-reason = "the SRAM's 0.04 ns input slew limit is met by no sky130hd cell at ss: a buf_2, inv_6 and inv_16 of its own within 20 um of each address pin give it at most 0.048 ns at ss and 0.031 ns at tt, and the flow's timing report holds the pins to 0.055 ns, while the constraints can limit only the whole design, to 0.75 ns"
+reason = "the SRAM's 0.04 ns input slew limit is met by no sky130hd cell at ss: a buf_2, inv_6 and inv_16 of its own within 20 um of each address pin give it at most 0.048 ns at ss and 0.024 ns at ff in the 1.6:1 layout as released (0.047 ns at ss in the derivatives), and the flow's timing report holds the pins to 0.055 ns, while the constraints can limit only the whole design, to 0.75 ns"
 
 # FAULTS
 # Planted faults that the bench must catch, at both grades.
