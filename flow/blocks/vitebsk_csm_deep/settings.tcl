@@ -151,5 +151,6 @@ set sram_eco_pair_cells 1
 # Placed just north of the framer's output region, u_framer.fifo[0][31] lay 302.5 um from island
 # ch4north, over the 300 um reach. The ECO stage moves that island six rows (16.32 um) south onto
 # free sites once the trees and routes are settled, and every register then lies within 295.0 um
-# of an island (run deep-2).
-set eco_spare_shift {ch4north {0.0 -16.32}}
+# of an island (run deep-2). On the RTL of the ahead flags u_store3.capture_q[7] lay 300.9 um from
+# island north3, which moves two rows (5.44 um) south for it; three rows met a tap cell (run clock-6).
+set eco_spare_shift {ch4north {0.0 -16.32} north3 {0.0 -5.44}}
