@@ -348,6 +348,16 @@ foreach entry $sram_clock_pins {
     # A branch of over sram_clock_long_wire drives its wire with the stronger cell, within the slew limit.
     set wire_master [expr {$distance > $sram_clock_long_wire * $dbu ? $sram_long_wire_master : $sram_wire_master}]
     set wire [add_clock_cell $wire_master sram_clock_wire$index $tap sram_clock_wire_net$index $tap_x $tap_y]
+    # A block that sets sram_branch_repeat_length puts repeaters of the long wire's cell evenly along a
+    # branch longer than that, so that the pin driver keeps its input slew within the limit.
+    if {[info exists sram_branch_repeat_length] && $distance > $sram_branch_repeat_length * $dbu} {
+        set spans [expr {int(ceil($distance / $dbu / $sram_branch_repeat_length))}]
+        for {set step 1} {$step < $spans} {incr step} {
+            set share [expr {double($step) / $spans}]
+            set wire [add_clock_cell $sram_long_wire_master sram_clock_repeater${index}_$step $wire sram_clock_repeater_net${index}_$step \
+                [expr {$tap_x + $share * ($x - $tap_x)}] [expr {$tap_y + $share * ($y - $tap_y)}]]
+        }
+    }
     set leaf_net [add_clock_cell $sram_pin_master sram_clock_driver$index $wire sram_clock_net$index $x $y]
     $iterm connect $leaf_net
     set gate_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]

@@ -95,7 +95,7 @@ proc size_sram_branch {gate pin target} {
     }
     if {![string match sram_clock_driver* [$pin_driver getName]]} return
     set wire [[[[$pin_driver findITerm A] getNet] getFirstOutput] getInst]
-    if {![string match sram_clock_wire* [$wire getName]]} return
+    if {![regexp {^sram_clock_(wire|repeater)} [$wire getName]]} return
     $wire setDoNotTouch 0
     $pin_driver setDoNotTouch 0
     set gate_kept [[$gate getMaster] getName]

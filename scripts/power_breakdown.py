@@ -27,7 +27,7 @@ FAMILIES = [
 # NAMES OF THE FLOW
 # The layout scripts and the router's repair name the cells they add, as below.
 NAMED = [
-    ("clock", "SRAM clock branches", r"^sram_clock_(tap|wire|driver|delay|eco_delay)\d+$"),
+    ("clock", "SRAM clock branches", r"^sram_clock_(tap|wire|driver|delay|eco_delay)\d+$|^sram_clock_repeater\d+_\d+$"),
     ("clock", "diodes at SRAM clock pins", r"^sram_clock_diode\d+$"),
     ("clock", "core tree trims", r"^core_(tap_)?trim\d+$"),
     ("clock", "scan clock root and repeaters", r"^scan_clk_(root_buffer|\w+_repeater\d+)$"),

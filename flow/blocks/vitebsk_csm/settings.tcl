@@ -80,3 +80,9 @@ set core_sink_clusters {20}
 # The ECO stage widened an SRAM pin driver past its neighbours: kept on its site it overlapped them,
 # and let move it took a site 111 um away, 0.09 ns later. Drivers now take only the sizes that fit.
 set eco_sram_driver_fit 1
+# Sign-off's electrical check found 0.817 ns of slew at the pin driver of u_store0.u_bank0.u_macro/clk1,
+# over the 0.75 ns limit, at the end of a 2,429 um branch from the tree's first net, which the pin
+# needs to be on time. A branch over 1,500 um gets a clkbuf_16 repeater each 1,500 um (this one and
+# the 1,630 um branch of u_store0.u_bank1.u_macro/clk1); repeaters every 2,000 um left the core tree at
+# 3.102 / 0.458 ns against 3.083 / 0.428 ns (run clock-6).
+set sram_branch_repeat_length 1500.0
