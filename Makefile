@@ -511,9 +511,14 @@ case_reasons = sed -E 's/[-+]?[0-9]+\.[0-9]+/N/g' $(1) | grep -E "^(FAULT|MISSED
 # stage leaves the core insertion above the goal for the ECO stage's mux sizing, so the source
 # misses that goal too and the file leaves it out; the other layouts' case covers it. Reasons are
 # matched both against the report and against its lines with every time as N, so it also takes N.
+# The square layout's tree stage already leaves every lane over release 1.6's trees, so its reasons
+# leave out the late lane 3 register, which the 1.6:1 layout's case covers.
 ifeq ($(BLOCK),vitebsk_csm_deep)
 CLOCK_CASE_REASONS := tests/cases/clock_tree_bad_deep.reasons
 CLOCK_CASE_SRAM_PINS := 23 of the 24
+else ifeq ($(BLOCK),vitebsk_csm_sq)
+CLOCK_CASE_REASONS := tests/cases/clock_tree_bad_sq.reasons
+CLOCK_CASE_SRAM_PINS := 15 of the 16
 else
 CLOCK_CASE_REASONS := tests/cases/clock_tree_bad.reasons
 CLOCK_CASE_SRAM_PINS := 15 of the 16
@@ -794,9 +799,11 @@ sram-slew-case: tests/cases/sram_slew_bad.rpt scripts/sram_slew.py
 checks: gray-report clock-report scan-sim four-state utilization spare-report sram-slew
 
 # About three minutes on four cores, one and a half of them in eco-case.
-# The deep-store derivative leaves out the cases of a patch on its routed layout whose good half
-# needs the core tree's goals met and room to the skew limit, which that layout does not have.
-ifeq ($(BLOCK),vitebsk_csm_deep)
+# The derivatives leave out the cases of a patch on their routed layout whose good half needs the
+# core tree's goals met with room for a patched spare register. The deep-store layout has no room to
+# the skew limit, and in the square layout a patched spare register took the core skew from 0.493 to
+# 0.502 ns, past the 0.50 ns goal.
+ifneq ($(filter $(BLOCK),vitebsk_csm_deep vitebsk_csm_sq),)
 CLOCK_PATCH_CASE :=
 HANDOFF_PATCH_CASE :=
 ECO_CASE :=
