@@ -97,7 +97,10 @@ set sram_wire_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 # On the RTL of the ahead flags the tree stage stopped at 2.987 / 0.522 ns: its 14 clkbuf_8 taps hung
 # on the first rising net loaded one half of the register tree, whose registers came up to 0.14 ns
 # after the median, and taps of 500 to 776 um drove their gates late. As in the 1.6:1 and deep-store
-# layouts, each tap now stands behind a clkbuf_4, and taps beyond 300 um take the long tap's
-# clkbuf_16 (2.977 / 0.423 ns at the tree stage, 3.154 / 0.493 ns routed, run clock-6).
+# layouts, each tap now stands behind a clkbuf_4. Taps beyond 300 um on clkbuf_16 met the tree's
+# goals but brought the clock power to 9.61 mW, over the 9.3 mW goal, most of it in the switching of
+# the tap wires, so only taps beyond 600 um take the long tap's clkbuf_16, and gates within 900 um
+# share a tap: 3.116 / 0.480 ns routed and 9.20 mW (run clock-6).
 set core_tap_input sky130_fd_sc_hd__clkbuf_4
-set core_gate_long_tap 300.0
+set core_gate_long_tap 600.0
+set core_gate_group_span 900.0
