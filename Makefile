@@ -799,11 +799,9 @@ sram-slew-case: tests/cases/sram_slew_bad.rpt scripts/sram_slew.py
 checks: gray-report clock-report scan-sim four-state utilization spare-report sram-slew
 
 # About three minutes on four cores, one and a half of them in eco-case.
-# The derivatives leave out the cases of a patch on their routed layout whose good half needs the
-# core tree's goals met with room for a patched spare register. The deep-store layout has no room to
-# the skew limit, and in the square layout a patched spare register took the core skew from 0.493 to
-# 0.502 ns, past the 0.50 ns goal.
-ifneq ($(filter $(BLOCK),vitebsk_csm_deep vitebsk_csm_sq),)
+# The deep-store derivative leaves out the cases of a patch on its routed layout whose good half
+# needs the core tree's goals met and room to the skew limit, which that layout does not have.
+ifeq ($(BLOCK),vitebsk_csm_deep)
 CLOCK_PATCH_CASE :=
 HANDOFF_PATCH_CASE :=
 ECO_CASE :=
