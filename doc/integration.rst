@@ -15,11 +15,11 @@ interface specification. The derivative ``vitebsk_csm_sq`` for a square slot
 and the deep-store derivative ``vitebsk_csm_deep`` are described in sections
 of their own at the end. The core clock has an 86.4 MHz grade and a 100 MHz
 grade. One layout, closed at 100 MHz, serves both grades, and both are
-signed off on it. Figures come from the hand-off run handoff-11 (``make
-handoff`` and ``make read-back``) and from the sign-off run release-10,
-which builds the same layouts byte for byte in a clean checkout of commit
-d7ae2eb, unless a row or a sentence names another run. Where a figure
-depends on the grade, both are given.
+signed off on it. Figures come from the hand-off run handoff-12 (``make
+handoff`` and ``make read-back``) and from the sign-off run release-11 on
+the same layouts, both in a clean checkout of commit 4841221, unless a row
+or a sentence names another run. Where a figure depends on the grade, both
+are given.
 
 Lane traffic
 ------------
@@ -112,20 +112,20 @@ more drop than the figures below, and that case has not been analyzed.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity, 86.4 MHz
-     - 68.23 mW
-     - Sign-off run release-10
+     - 68.06 mW
+     - Sign-off run release-11
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 8.92 / 8.05 / 1.79 / 49.47 mW
-     - Sign-off run release-10
+     - 8.68 / 8.14 / 1.77 / 49.47 mW
+     - Sign-off run release-11
    * - Power at ss_100C_1v60, workload activity, 100 MHz
-     - 71.12 mW
-     - Sign-off run release-10
+     - 70.92 mW
+     - Sign-off run release-11
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 10.20 / 9.24 / 2.00 / 49.68 mW
-     - Sign-off run release-10
+     - 9.92 / 9.34 / 1.98 / 49.68 mW
+     - Sign-off run release-11
    * - Static IR drop at that feed, worst rail, 86.4 / 100 MHz
-     - 0.69% (11.0 mV) / 0.70% (11.3 mV) of 1.60 V, limit 3%
-     - Sign-off run release-10
+     - 0.68% (10.8 mV) / 0.70% (11.3 mV) of 1.60 V, limit 3%
+     - Sign-off runs release-11 (86.4 MHz) and release-10 (100 MHz)
 
 The SRAM figure is their Liberty power and the fixed 6 mW per macro of
 sign-off's power settings. The view charges 13.81 pJ on every clock edge at
@@ -186,64 +186,65 @@ arrival that the port budgets count from.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 2.729 / 3.184 / 0.455 / 2.952
-     - 1.476 / 1.762 / 0.286 / 1.624
-     - 0.957 / 1.199 / 0.242 / 1.094
+     - 2.654 / 3.104 / 0.450 / 2.859
+     - 1.425 / 1.720 / 0.295 / 1.585
+     - 0.939 / 1.168 / 0.229 / 1.074
    * - ``lane0_clk``
-     - 1.650 / 1.846 / 0.196 / 1.746
-     - 0.874 / 1.004 / 0.130 / 0.928
-     - 0.577 / 0.671 / 0.095 / 0.614
+     - 1.724 / 1.988 / 0.265 / 1.874
+     - 0.930 / 1.066 / 0.136 / 0.995
+     - 0.610 / 0.704 / 0.094 / 0.656
    * - ``lane1_clk``
-     - 1.494 / 1.711 / 0.218 / 1.600
-     - 0.792 / 0.914 / 0.123 / 0.845
-     - 0.521 / 0.608 / 0.087 / 0.557
+     - 1.633 / 1.866 / 0.233 / 1.735
+     - 0.865 / 1.012 / 0.147 / 0.925
+     - 0.572 / 0.671 / 0.100 / 0.614
    * - ``lane2_clk``
-     - 1.635 / 1.870 / 0.235 / 1.753
-     - 0.877 / 1.009 / 0.133 / 0.934
-     - 0.579 / 0.671 / 0.092 / 0.618
+     - 1.544 / 1.859 / 0.315 / 1.717
+     - 0.840 / 0.992 / 0.153 / 0.912
+     - 0.558 / 0.659 / 0.102 / 0.602
    * - ``lane3_clk``
-     - 1.613 / 1.827 / 0.215 / 1.718
-     - 0.863 / 0.999 / 0.136 / 0.923
-     - 0.573 / 0.668 / 0.095 / 0.615
+     - 1.633 / 1.863 / 0.230 / 1.737
+     - 0.858 / 1.005 / 0.147 / 0.920
+     - 0.563 / 0.664 / 0.101 / 0.607
    * - ``hclk``
-     - 1.472 / 1.665 / 0.194 / 1.565
-     - 0.770 / 0.885 / 0.115 / 0.822
-     - 0.505 / 0.587 / 0.082 / 0.540
+     - 1.451 / 1.636 / 0.185 / 1.543
+     - 0.761 / 0.866 / 0.104 / 0.812
+     - 0.501 / 0.574 / 0.073 / 0.535
    * - ``scan_clk`` (shift)
-     - 4.422 / 5.399 / 0.977 / not reported
+     - 4.490 / 5.497 / 1.008 / not reported
      - not reported
-     - 1.604 / 2.057 / 0.452 / not reported
+     - 1.621 / 2.089 / 0.469 / not reported
 
-The ss and ff figures are those of the clock-tree report of handoff-11 and
+The ss and ff figures are those of the clock-tree report of handoff-12 and
 agree to the picosecond with the hand-off timing reports of the same run,
 which also give the tt column and the means. The trees do not depend on the
-grade. The core tree keeps 145 ps of its 0.6 ns skew limit at ss and 316 ps
+grade. The core tree keeps 150 ps of its 0.6 ns skew limit at ss and 396 ps
 of its 3.5 ns insertion limit.
 
-Of the 4,805 registers and the 16 SRAM clock pins, 2,317 sinks hang behind
-the design's 109 clock gates and 1 copy: 1,081 of ``core_clk`` (75 gate
+Of the 4,801 registers and the 16 SRAM clock pins, 2,285 sinks hang behind
+the design's 109 clock gates and 1 copy: 1,049 of ``core_clk`` (75 gate
 cells), 288 of each lane clock (8 gates each, one for each elastic buffer
 entry) and 84 of ``hclk`` (3 gate cells). Sixteen of the gates stand one
 on each SRAM clock pin, enabled by its port's select. Each SRAM gate lies
 13.7 to 33.6 um from its macro's clock pin and drives that pin alone, on a
 branch of its own from the core tree (Vitebsk-CSM implementation plan, Clock
-gates on the SRAM clocks). At ss the SRAM clock pins arrive 0.053 ns before
-to 0.063 ns after the registers' median late arrival of 3.096 ns.
+gates on the SRAM clocks). At ss the SRAM clock pins arrive 0.039 ns before
+to 0.080 ns after the registers' median late arrival of 2.994 ns.
 
 The core tree is built of inverters for the ungated registers alone. Each of
 the 59 register gates of ``core_clk`` drives a tree of its own and takes its
-clock from one of 23 taps (17 ``clkbuf_8`` and six ``clkbuf_16``). Every tap
-hangs on the first rising net, which feeds the whole register tree, through
-a ``clkbuf_4`` of its own, so that the taps' small load falls on the trunk
-that every register shares. Delay cells behind that buffer and ahead of the
-gates, where needed, bring the gated registers to the ungated registers'
-median (Vitebsk-CSM implementation plan, Core clock trees with margin). The
-clock-tree report lists every tap with its source net and the latency
-beneath it.
+clock from one of 14 taps (13 ``clkbuf_16`` and one ``clkbuf_8``). Gates
+within 900 um of each other share a tap, and a tap that reaches beyond
+300 um is a ``clkbuf_16``. Every tap hangs on the first rising net, which
+feeds the whole register tree, through a ``clkbuf_4`` of its own, so that
+the taps' small load falls on the trunk that every register shares. Delay
+cells behind that buffer and ahead of the gates, where needed, bring the
+gated registers to the ungated registers' median (Vitebsk-CSM
+implementation plan, Core clock trees with margin). The clock-tree report
+lists every tap with its source net and the latency beneath it.
 
-The taps' outputs arrive at 1.887 to 2.405 ns at ss, so the register gates
-see their clock 0.7 to 1.2 ns before the registers' median, which the
-timing models contain.
+The taps' outputs arrive at 1.841 to 2.344 ns at ss, so the register gates
+see their clock about 0.65 to 1.15 ns before the registers' median, which
+the timing models contain.
 
 The lane inputs are timed against the lane clock at the block's pin, and the
 lane trees are inside the timing models. The chip therefore balances each
@@ -251,10 +252,10 @@ forwarded lane clock against its own data only, from the link layer to the
 pins, and never against ``core_clk``. The merged output, ``out_ready`` and
 the AHB-Lite ports count from the mean arrival of ``core_clk`` or ``hclk``
 inside the block. The chip's registers on those ports should be clocked
-near that mean, about 2.95 ns for ``core_clk`` and 1.57 ns for ``hclk`` at
+near that mean, about 2.86 ns for ``core_clk`` and 1.54 ns for ``hclk`` at
 ss, or the budgets below move by the difference. In the read-back of
-handoff-11, a register clocked at the port with no tree of its own missed
-hold on ``out_ready`` by 1.00 ns at ss and 0.54 ns at ff, at either grade.
+handoff-12, a register clocked at the port with no tree of its own missed
+hold on ``out_ready`` by 0.79 ns at ss and 0.47 ns at ff, at either grade.
 
 Resets
 ------
@@ -309,7 +310,7 @@ Port timing
 
 The budgets outside the block are those of the functional constraints, and
 they are the same in both grades. The slack is what the routed block leaves
-inside those budgets, from the hand-off timing reports of handoff-11
+inside those budgets, from the hand-off timing reports of handoff-12
 (functional mode, derates included), one for each grade. Only the paths of
 ``core_clk`` change with the grade, and hold does not.
 
@@ -325,61 +326,61 @@ inside those budgets, from the hand-off timing reports of handoff-11
    * - Lane 0 inputs
      - 7.0 / 1.5
      - ``lane0_clk`` at the pin
-     - 2.218 / 4.816
+     - 1.604 / 4.738
      - the same
-     - 0.543 / 1.069
+     - 0.485 / 1.060
    * - Lane 1 inputs
      - 7.0 / 1.5
      - ``lane1_clk`` at the pin
-     - 2.553 / 4.913
+     - 1.834 / 4.755
      - the same
-     - 0.951 / 1.210
+     - 0.716 / 1.130
    * - Lane 2 inputs
      - 7.0 / 1.5
      - ``lane2_clk`` at the pin
-     - 1.776 / 4.825
+     - 1.505 / 4.639
      - the same
-     - 0.595 / 1.084
+     - 0.763 / 1.138
    * - Lane 3 inputs
      - 7.0 / 1.5
      - ``lane3_clk`` at the pin
-     - 1.731 / 4.742
+     - 1.648 / 4.589
      - the same
-     - 0.774 / 1.135
+     - 0.714 / 1.132
    * - Merged output
      - 5.2 / 0.0
      - Mean ``core_clk`` arrival
-     - 3.945 / 5.346
-     - 2.419 / 3.820
-     - 1.126 / 0.345
+     - 3.814 / 5.296
+     - 2.288 / 3.770
+     - 1.020 / 0.331
    * - ``out_ready``
      - 5.8 / 0.0
      - Mean ``core_clk`` arrival
-     - 1.835 / 4.320
-     - 0.309 / 2.794
-     - 1.073 / 0.289
+     - 1.531 / 4.178
+     - 0.005 / 2.652
+     - 1.243 / 0.341
    * - AHB-Lite inputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.765 / 9.538
+     - 8.109 / 9.682
      - the same
-     - 0.798 / 0.215
+     - 0.731 / 0.171
    * - ``hresetn`` (recovery, removal)
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 8.581 / 9.784
+     - 8.722 / 9.812
      - the same
-     - 0.940 / 0.301
+     - 0.837 / 0.285
    * - AHB-Lite outputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 8.244 / 9.650
+     - 7.948 / 9.578
      - the same
-     - 1.293 / 0.425
+     - 1.368 / 0.439
    * - ``rst_n``
      - at most 8.0 to the reset synchronizers
      - Asynchronous
-     - 3.838 / 6.530
+     - 4.406 / 6.800
      - the same
      - not checked
    * - ``scan_in``, ``scan_out`` (idle)
@@ -390,18 +391,18 @@ inside those budgets, from the hand-off timing reports of handoff-11
      - not reported
 
 With the slack above spent, the data of the worst lane at ss may change as
-early as 0.96 ns and settle as late as 8.73 ns after its clock edge at the
-pin. The worst setup paths of lanes 0, 1 and 3 end at the enable of a buffer
+early as 1.015 ns and settle as late as 8.505 ns after its clock edge at the
+pin. The worst setup path of every lane ends at the enable of a buffer
 entry's clock gate, whose clock comes about 0.9 ns before the entry's
-registers, and that of lane 2 at a bit of its write pointer.
+registers.
 ``hresp`` is tied to OKAY and has no timing arc.
 
 The timing models leave out the exceptions that end on inner pins, so they
 time ``rst_n`` as a synchronous input of ``core_clk`` and the lane clocks,
 with setup and hold checks. At the chip, give the block's ``rst_n`` pin
 ``set_false_path -hold`` and a ``set_max_delay`` bound, as the block does
-inside, or the hold check against ``core_clk`` asks up to 2.08 ns at ss
-(ss model of handoff-11) that the reset does not need.
+inside, or the hold check against ``core_clk`` asks up to 2.25 ns at ss
+(ss model of handoff-12) that the reset does not need.
 
 Constraints by mode
 -------------------
@@ -411,7 +412,7 @@ it in the block's constraints, and the hand-off carries each mode as the
 timer resolved it. Neither mode has clock groups, multicycle paths or a
 blanket false path. The crossing check, the timing and the electrical checks
 named as covers passed in the sign-off run release-10, in all four
-configurations. The Gray-bus report is that of handoff-11, and the bench
+configurations. The Gray-bus report is that of handoff-12, and the bench
 runs are the top-level bench's. The functional constraints take the core
 period as ``CORE_PERIOD_NS`` (11.574 or 10.0), with setup uncertainty at 3%
 of it (0.348 or 0.300 ns), and nothing else in them depends on the grade.
@@ -645,20 +646,24 @@ arrays.
    * - 4
      - ``hclk``
      - 91
-   * - 5, 6, 7
+   * - 5, 7
      - ``core_clk``
-     - 1,138 each
+     - 1,137 each
+   * - 6
+     - ``core_clk``
+     - 1,136
 
-The chains hold all 4,805 flops, ``ERROR.word_drop``'s among them, and no
-spare flop (scan chain report of run release-10).
+The chains hold all 4,801 flops, ``ERROR.word_drop``'s among them, and no
+spare flop (scan chain report of run release-11).
 The chip connects each ``scan_in`` and ``scan_out`` to its test controller,
 drives ``scan_clk``, ``scan_en`` and ``test_mode`` from it, and holds
 ``test_mode`` and ``scan_en`` low in functional operation. In the flow's
-final timing report of the 1.6:1 layout (run release-10), shift mode leaves
-16.129 ns of setup slack and 0.440 ns of hold slack at ss, and 17.755 ns and
-0.121 ns at ff. Sign-off reads +0.108 ns of hold at ff. The scan shift
-simulation passed on every chain of the final netlists of all three layouts
-(run release-10).
+final timing report of the 1.6:1 layout (run release-11), shift mode leaves
+15.969 ns of setup slack and 0.330 ns of hold slack at ss, and 17.677 ns and
+0.102 ns at ff. Sign-off reads +0.096 ns of hold at ff. The scan shift
+simulation passed on every chain of the final netlists of the 1.6:1 and
+square layouts (run release-11), and of the deep-store layout in run
+release-10.
 
 Shift mode times the functional data pins too, because the scan flops'
 hold checks on D have no condition in the kit's Liberty, and with every
@@ -764,7 +769,7 @@ over the outline, the macros and the lane bands, with their names.
 
 The x and y figures are the mean of the lower-left corners of the island's
 cells. Every register lies within 300 um of an island centre, counted along
-x and y (292.6 um at most in the spare-cell report of run release-10).
+x and y (291.9 um at most in the spare-cell report of run release-11).
 
 Connecting a spare
 ~~~~~~~~~~~~~~~~~~
@@ -785,12 +790,10 @@ A fix connects spares in metal alone.
   the core clock's skew. It takes the net of its domain's tree that carries
   the rising edge and leads the registers' median by about the gate's
   delay. The hand-off's ``spare_clocks.rpt`` names that net, with its
-  distance and lead on the routed layout, for 40 of the 42 islands. Eight
-  of them lie 809 to 1,261 um from their net (``ch0r2s`` the farthest),
-  where the wire takes a good part of the lead. For ``lane3w`` and
-  ``lane3e`` no net of the lane 3 tree leads its registers by 0.33 to
-  0.60 ns, so a gate there takes its clock as the fix decides (run
-  handoff-11). The gate's SCE pin goes to ``scan_en``.
+  distance and lead on the routed layout, for every one of the 42 islands
+  (run handoff-12). Eight of them lie 802 to 1,221 um from their net
+  (``ch0r2s`` the farthest), where the wire takes a good part of the lead.
+  The gate's SCE pin goes to ``scan_en``.
 - An input left unused in the fix stays on the tie net, and an unused output
   stays open.
 - The spares and their tie nets carry a do-not-touch mark, which the fix
@@ -929,10 +932,11 @@ of the timing models that passes one, is therefore an estimate.
 
 Each switching address pin is driven by a ``buf_2``, ``inv_6`` and
 ``inv_16`` chain of its own, whose last cell stands 11.1 to 20.0 um from the
-pin in the 1.6:1 layout, 11.1 to 23.0 um in the square derivative and 11.7
-to 19.6 um in the deep-store derivative (final timing reports of run
-release-10). The tied mask pins have tie cells of their own. The slew these
-pins see is given with the transition limit under Constraints by mode.
+pin in the 1.6:1 layout and 11.3 to 19.7 um in the square derivative (final
+timing reports of run release-11), and 11.7 to 19.6 um in the deep-store
+derivative (run release-10). The tied mask pins have tie cells of their
+own. The slew these pins see is given with the transition limit under
+Constraints by mode.
 
 Hand-off views
 --------------
@@ -988,11 +992,11 @@ or when the Gray-bus or clock-tree report shows a fault or a missed limit.
 A model's arcs and checks at the block's pins do not depend on the core
 period. A model written at 11.574 ns differs from the 100 MHz one only in
 its ``minimum_period`` on ``core_clk``, by the 48 ps of setup uncertainty
-(run handoff-6). The ss model of handoff-11 gives 9.719 ns, below either
+(run handoff-6). The ss model of handoff-12 gives 9.805 ns, below either
 period. The chip therefore reads the one model of a corner with the
 functional constraints of its grade.
 
-In the read-back of handoff-11 the block's 5% derates were applied at the
+In the read-back of handoff-12 the block's 5% derates were applied at the
 top, to the models as to any cell, and the models then matched the routed
 netlist within 11 ps at ss and 3 ps at ff, at both grades. The chip should
 apply its derates to the models the same way.
@@ -1017,8 +1021,8 @@ the function, the registers, the port timing budgets, the modes and their
 exceptions, the scan chains and the resets are those of ``vitebsk_csm`` above.
 The GDS cell and the netlist module keep the name ``vitebsk_csm``, so a chip
 that carries both layouts must rename one. Figures come from the hand-off
-run handoff-11 (``make handoff BLOCK=vitebsk_csm_sq`` and ``make read-back
-BLOCK=vitebsk_csm_sq``) and from the sign-off run release-10 on the same
+run handoff-12 (``make handoff BLOCK=vitebsk_csm_sq`` and ``make read-back
+BLOCK=vitebsk_csm_sq``) and from the sign-off run release-11 on the same
 layout, unless a row or a sentence names another run.
 
 Outline and pins
@@ -1030,7 +1034,7 @@ east edge, 10.88 um inside the south edge and 11.20 um inside the north edge.
 The pins on the west and east edges are met3 rectangles 0.30 um tall and 1.0
 um deep, and those on the north and south edges met2 rectangles 0.28 um wide
 and 1.0 um deep. Positions are pin centres from the block's lower-left
-corner, read from the abstract LEF of handoff-11.
+corner, read from the abstract LEF of handoff-12.
 
 .. list-table::
    :header-rows: 1
@@ -1095,12 +1099,12 @@ analyzed.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity, 100 MHz
-     - 69.67 mW (71.12 mW for ``vitebsk_csm``)
-     - Sign-off run release-10
+     - 70.28 mW (70.92 mW for ``vitebsk_csm``)
+     - Sign-off run release-11
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 9.13 / 9.22 / 1.64 / 49.68 mW (10.20 / 9.24 / 2.00 / 49.68 mW for
+     - 9.61 / 9.33 / 1.67 / 49.68 mW (9.92 / 9.34 / 1.98 / 49.68 mW for
        ``vitebsk_csm``)
-     - Sign-off run release-10
+     - Sign-off run release-11
    * - Static IR drop at that feed, worst rail
      - 0.70% (11.3 mV) of 1.60 V, limit 3%
      - Sign-off run release-10
@@ -1128,38 +1132,39 @@ repair buffer.
      - Mean arrival at ss (ns)
      - Insertion / skew at ff (ns)
    * - ``core_clk``
-     - 2.696 / 3.161 / 0.465
-     - 2.920
-     - 1.204 / 0.251
+     - 2.661 / 3.154 / 0.493
+     - 2.906
+     - 1.191 / 0.254
    * - ``lane0_clk`` to ``lane3_clk``
-     - 1.497 to 1.654 / 1.726 to 1.867 / 0.192 to 0.229
-     - 1.599 to 1.764
-     - 0.615 to 0.672 / 0.084 to 0.106
+     - 1.482 to 1.695 / 1.737 to 1.905 / 0.203 to 0.256
+     - 1.594 to 1.802
+     - 0.603 to 0.684 / 0.069 to 0.110
    * - ``hclk``
-     - 1.458 / 1.658 / 0.200
-     - 1.564
-     - 0.575 / 0.068
+     - 1.699 / 2.004 / 0.305
+     - 1.882
+     - 0.689 / 0.093
 
-The figures at ss and ff are those of the clock-tree report of handoff-11,
-and the means those of its timing report at ss. The core tree keeps 135 ps
-of its 0.6 ns skew limit at ss and 339 ps of its 3.5 ns insertion limit. As
+The figures at ss and ff are those of the clock-tree report of handoff-12,
+and the means those of its timing report at ss. The core tree keeps 107 ps
+of its 0.6 ns skew limit at ss and 346 ps of its 3.5 ns insertion limit. As
 in ``vitebsk_csm``, each of the 16 SRAM clock pins has a gate of its own,
-15.1 to 25.6 um from it: 1,081 ``core_clk`` sinks hang behind 76 gates, and
-2,317 sinks of all clocks behind 111. The 60 register gates of ``core_clk``
-take their clock from 13 ``clkbuf_8`` taps on the register tree of
-inverters. The clock is balanced on the extracted wires by the flow's ECO
+15.1 to 25.6 um from it: 1,049 ``core_clk`` sinks hang behind 74 gates, and
+2,285 sinks of all clocks behind 109. The 58 register gates of ``core_clk``
+take their clock from 14 ``clkbuf_16`` taps, each of which hangs on the
+first rising net of the register tree of inverters through a ``clkbuf_4``
+of its own. The clock is balanced on the extracted wires by the flow's ECO
 stage, which pads what routing left early, resizes the register gates'
 trims, the SRAM gates with their branch drivers and the earliest core
 leaves, and trims lane 0's ungated branch (Vitebsk-CSM implementation plan,
 Core clock trees with margin, and run square-2). At ss the SRAM clock pins arrive
-0.066 ns before to 0.057 ns after the registers' median late arrival of
-3.066 ns. The port budgets count from the mean arrivals above.
+0.069 ns before to 0.052 ns after the registers' median late arrival of
+3.055 ns. The port budgets count from the mean arrivals above.
 
 Port timing
 ~~~~~~~~~~~
 
 Slack at the ports at 10.0 ns, functional mode, from the hand-off timing
-reports of handoff-11 at ss and ff:
+reports of handoff-12 at ss and ff:
 
 .. list-table::
    :header-rows: 1
@@ -1169,27 +1174,27 @@ reports of handoff-11 at ss and ff:
      - Hold at ff (ns)
      - Worst setup path at ss
    * - Lane 0 to 3 inputs
-     - +2.463 to +3.300
-     - +1.032 to +1.112
-     - ``lane1_ctrl[0]`` into ``u_lane1_rx.g_entry[0].u_gate``
+     - +2.264 to +3.703
+     - +1.012 to +1.166
+     - ``lane0_ctrl[1]`` into ``u_lane0_rx.g_entry[6].u_gate``
    * - Merged outputs
-     - +2.690
-     - +0.217
+     - +2.613
+     - +0.204
      - ``u_framer.out_valid_q`` to ``out_valid``
    * - ``out_ready``
-     - +0.164
-     - +0.327
-     - ``out_ready`` into ``u_framer.credit_q``
+     - +0.180
+     - +0.303
+     - ``out_ready`` into ``u_framer.fifo_count_q[2]``
    * - AHB-Lite inputs, ``hresetn``
-     - +8.148, +8.371
-     - +0.199, +0.424
-     - ``hready`` into the enable of ``u_regs.u_bridge.u_address_gate``
+     - +8.131, +8.293
+     - +0.173, +0.442
+     - ``hready`` into ``u_regs.u_bridge.pending_q``
    * - AHB-Lite outputs
-     - +7.847
-     - +0.464
-     - ``u_regs.u_bridge.hrdata[11]`` to ``hrdata[11]``
+     - +8.005
+     - +0.519
+     - ``u_regs.u_bridge.hrdata[21]`` to ``hrdata[21]``
    * - ``rst_n``
-     - +3.917
+     - +4.159
      - no timed path
      - ``rst_n`` into ``u_lane0_reset_sync.meta_q``
 
@@ -1201,10 +1206,10 @@ and 37 tie cells, on a grid of the channels and bands
 (``chNr1c``, ``chNr2c``, ``chNnorth``, ``chNgap``, ``chNsouth``,
 ``northN``, ``gapN``, ``southN``) and ``region_register_file`` among the
 register file's status registers. All of them are free, and every register
-lies within 281.3 um of an island (spare-cell report of release-10). The
+lies within 279.5 um of an island (spare-cell report of release-11). The
 hand-off's ``spare_clocks.rpt`` names a ``core_clk`` net for the clock gate
-of every island but ``region_register_file``, and four islands lie 871 to
-955 um from theirs.
+of every island but ``region_register_file``, and four islands lie 706 to
+906 um from theirs (``south3`` the farthest).
 
 Views
 ~~~~~
@@ -1214,11 +1219,12 @@ into ``build/vitebsk_csm_sq/handoff``, with the constraints and port timing
 of the 100 MHz grade only (``vitebsk_csm_func_100.sdc``,
 ``timing_CORNER_100.rpt``), 19 files in all. ``make read-back
 BLOCK=vitebsk_csm_sq`` timed the test top against the abstract and models and
-against the routed netlist. In the read-back of handoff-11 they agreed within
-4 ps at ss and 1 ps at ff. A register clocked at the port with no tree of
-its own missed hold on ``out_ready`` by 1.00 ns at ss and 0.55 ns at ff, and
-one launching ``lane1_ctrl[1]`` with no delay outside, below the lanes'
-1.5 ns minimum budget, missed hold by 0.03 ns at ss and 0.13 ns at ff.
+against the routed netlist. In the read-back of handoff-12 they agreed within
+5 ps at ss and 1 ps at ff. A register clocked at the port with no tree of
+its own missed hold on ``out_ready`` by 1.11 ns at ss and 0.56 ns at ff, and
+on ``haddr[2]`` by 0.08 ns at ss and 0.10 ns at ff. One launching
+``lane1_ctrl[1]`` with no delay outside, below the lanes' 1.5 ns minimum
+budget, missed hold by 0.03 ns at ss and 0.13 ns at ff.
 
 Deep-store derivative
 ---------------------
