@@ -7,17 +7,21 @@ the output serializer, which abut its north edge, and it is fed, clocked and
 reset by the chip. These notes give the chip team what it needs to place,
 power, clock, reset, time and test the block.
 
-This is release 1.9. It mends seven faults of the pacer, the deskew and the
-chunk stores, gives every switching SRAM address pin a driver chain of its
-own, and lays out the 1.6:1 block and both derivatives again with retuned
-clock trees. The function and the registers are those of revision 1.2 of the
-interface specification. The derivative ``vitebsk_csm_sq`` for a square slot
-and the deep-store derivative ``vitebsk_csm_deep`` are described in sections
-of their own at the end. The core clock has an 86.4 MHz grade and a 100 MHz
+This is release 1.10. Each chunk store now tells a live lane's later frames
+from its own by an ahead flag, in place of the one-bit frame tag. The tag
+toggled at each frame-start marker, and two markers with no line between
+them while the lane was live brought it back to the live frame's value,
+after which the merge took the later frame's lines as the live frame's. The
+flag holds however many markers come. The 1.6:1 block and both derivatives
+are laid out again on this RTL.
+The function and the registers are those of revision 1.2 of the interface
+specification. The derivative ``vitebsk_csm_sq`` for a square slot and the
+deep-store derivative ``vitebsk_csm_deep`` are described in sections of
+their own at the end. The core clock has an 86.4 MHz grade and a 100 MHz
 grade. One layout, closed at 100 MHz, serves both grades, and both are
 signed off on it. Figures come from the hand-off run handoff-12 (``make
 handoff`` and ``make read-back``) and from the sign-off run release-11 on
-the same layouts, both in a clean checkout of commit 4841221, unless a row
+the same layouts, both in a clean checkout of commit ec0f8df, unless a row
 or a sentence names another run. Where a figure depends on the grade, both
 are given.
 
@@ -112,20 +116,20 @@ more drop than the figures below, and that case has not been analyzed.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity, 86.4 MHz
-     - 68.06 mW
+     - 68.02 mW
      - Sign-off run release-11
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 8.68 / 8.14 / 1.77 / 49.47 mW
+     - 8.64 / 8.14 / 1.76 / 49.47 mW
      - Sign-off run release-11
    * - Power at ss_100C_1v60, workload activity, 100 MHz
-     - 70.92 mW
+     - 70.87 mW
      - Sign-off run release-11
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 9.92 / 9.34 / 1.98 / 49.68 mW
+     - 9.88 / 9.34 / 1.97 / 49.68 mW
      - Sign-off run release-11
    * - Static IR drop at that feed, worst rail, 86.4 / 100 MHz
-     - 0.68% (10.8 mV) / 0.70% (11.3 mV) of 1.60 V, limit 3%
-     - Sign-off runs release-11 (86.4 MHz) and release-10 (100 MHz)
+     - 0.68% (10.8 mV) / 0.69% (11.0 mV) of 1.60 V, limit 3%
+     - Sign-off run release-11
 
 The SRAM figure is their Liberty power and the fixed 6 mW per macro of
 sign-off's power settings. The view charges 13.81 pJ on every clock edge at
@@ -186,38 +190,38 @@ arrival that the port budgets count from.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 2.654 / 3.104 / 0.450 / 2.859
-     - 1.425 / 1.720 / 0.295 / 1.585
-     - 0.939 / 1.168 / 0.229 / 1.074
+     - 2.655 / 3.083 / 0.428 / 2.865
+     - 1.426 / 1.732 / 0.306 / 1.589
+     - 0.926 / 1.178 / 0.252 / 1.076
    * - ``lane0_clk``
-     - 1.724 / 1.988 / 0.265 / 1.874
-     - 0.930 / 1.066 / 0.136 / 0.995
-     - 0.610 / 0.704 / 0.094 / 0.656
+     - 1.723 / 1.990 / 0.268 / 1.874
+     - 0.931 / 1.068 / 0.137 / 0.995
+     - 0.610 / 0.705 / 0.095 / 0.656
    * - ``lane1_clk``
-     - 1.633 / 1.866 / 0.233 / 1.735
-     - 0.865 / 1.012 / 0.147 / 0.925
-     - 0.572 / 0.671 / 0.100 / 0.614
+     - 1.632 / 1.870 / 0.238 / 1.737
+     - 0.866 / 1.016 / 0.149 / 0.926
+     - 0.573 / 0.673 / 0.101 / 0.615
    * - ``lane2_clk``
-     - 1.544 / 1.859 / 0.315 / 1.717
-     - 0.840 / 0.992 / 0.153 / 0.912
-     - 0.558 / 0.659 / 0.102 / 0.602
+     - 1.534 / 1.848 / 0.314 / 1.701
+     - 0.834 / 0.987 / 0.152 / 0.903
+     - 0.554 / 0.655 / 0.101 / 0.595
    * - ``lane3_clk``
-     - 1.633 / 1.863 / 0.230 / 1.737
-     - 0.858 / 1.005 / 0.147 / 0.920
-     - 0.563 / 0.664 / 0.101 / 0.607
+     - 1.633 / 1.859 / 0.226 / 1.741
+     - 0.862 / 1.004 / 0.142 / 0.923
+     - 0.566 / 0.664 / 0.098 / 0.609
    * - ``hclk``
-     - 1.451 / 1.636 / 0.185 / 1.543
-     - 0.761 / 0.866 / 0.104 / 0.812
-     - 0.501 / 0.574 / 0.073 / 0.535
+     - 1.457 / 1.642 / 0.185 / 1.549
+     - 0.765 / 0.870 / 0.105 / 0.816
+     - 0.503 / 0.577 / 0.074 / 0.537
    * - ``scan_clk`` (shift)
-     - 4.490 / 5.497 / 1.008 / not reported
+     - 4.485 / 5.477 / 0.992 / not reported
      - not reported
-     - 1.621 / 2.089 / 0.469 / not reported
+     - 1.621 / 2.099 / 0.478 / not reported
 
 The ss and ff figures are those of the clock-tree report of handoff-12 and
 agree to the picosecond with the hand-off timing reports of the same run,
 which also give the tt column and the means. The trees do not depend on the
-grade. The core tree keeps 150 ps of its 0.6 ns skew limit at ss and 396 ps
+grade. The core tree keeps 172 ps of its 0.6 ns skew limit at ss and 417 ps
 of its 3.5 ns insertion limit.
 
 Of the 4,801 registers and the 16 SRAM clock pins, 2,285 sinks hang behind
@@ -227,8 +231,13 @@ entry) and 84 of ``hclk`` (3 gate cells). Sixteen of the gates stand one
 on each SRAM clock pin, enabled by its port's select. Each SRAM gate lies
 13.7 to 33.6 um from its macro's clock pin and drives that pin alone, on a
 branch of its own from the core tree (Vitebsk-CSM implementation plan, Clock
-gates on the SRAM clocks). At ss the SRAM clock pins arrive 0.039 ns before
-to 0.080 ns after the registers' median late arrival of 2.994 ns.
+gates on the SRAM clocks). The two branches longer than 1,500 um, 2,429 um
+to ``u_store0.u_bank0.u_macro/clk1`` and 1,630 um to
+``u_store0.u_bank1.u_macro/clk1``, carry one repeater each, which keeps the
+slew at their pin drivers within the 0.75 ns transition limit. The first
+repeater is a ``clkbuf_16`` and the second a ``clkbuf_8``, as the ECO stage
+sized it. At ss the SRAM clock pins arrive 0.070 ns before to 0.023 ns after
+the registers' median late arrival of 3.005 ns.
 
 The core tree is built of inverters for the ungated registers alone. Each of
 the 59 register gates of ``core_clk`` drives a tree of its own and takes its
@@ -242,8 +251,8 @@ gated registers to the ungated registers' median (Vitebsk-CSM
 implementation plan, Core clock trees with margin). The clock-tree report
 lists every tap with its source net and the latency beneath it.
 
-The taps' outputs arrive at 1.841 to 2.344 ns at ss, so the register gates
-see their clock about 0.65 to 1.15 ns before the registers' median, which
+The taps' outputs arrive at 1.847 to 2.356 ns at ss, and the register gates
+see their clock about 0.65 to 1.16 ns before the registers' median, which
 the timing models contain.
 
 The lane inputs are timed against the lane clock at the block's pin, and the
@@ -252,10 +261,10 @@ forwarded lane clock against its own data only, from the link layer to the
 pins, and never against ``core_clk``. The merged output, ``out_ready`` and
 the AHB-Lite ports count from the mean arrival of ``core_clk`` or ``hclk``
 inside the block. The chip's registers on those ports should be clocked
-near that mean, about 2.86 ns for ``core_clk`` and 1.54 ns for ``hclk`` at
+near that mean, about 2.87 ns for ``core_clk`` and 1.55 ns for ``hclk`` at
 ss, or the budgets below move by the difference. In the read-back of
 handoff-12, a register clocked at the port with no tree of its own missed
-hold on ``out_ready`` by 0.79 ns at ss and 0.47 ns at ff, at either grade.
+hold on ``out_ready`` by 0.76 ns at ss and 0.46 ns at ff, at either grade.
 
 Resets
 ------
@@ -326,61 +335,61 @@ inside those budgets, from the hand-off timing reports of handoff-12
    * - Lane 0 inputs
      - 7.0 / 1.5
      - ``lane0_clk`` at the pin
-     - 1.604 / 4.738
+     - 1.602 / 4.739
      - the same
-     - 0.485 / 1.060
+     - 0.489 / 1.061
    * - Lane 1 inputs
      - 7.0 / 1.5
      - ``lane1_clk`` at the pin
-     - 1.834 / 4.755
+     - 2.121 / 4.814
      - the same
-     - 0.716 / 1.130
+     - 0.712 / 1.129
    * - Lane 2 inputs
      - 7.0 / 1.5
      - ``lane2_clk`` at the pin
-     - 1.505 / 4.639
+     - 1.371 / 4.646
      - the same
-     - 0.763 / 1.138
+     - 0.774 / 1.139
    * - Lane 3 inputs
      - 7.0 / 1.5
      - ``lane3_clk`` at the pin
-     - 1.648 / 4.589
+     - 1.516 / 4.618
      - the same
-     - 0.714 / 1.132
+     - 0.724 / 1.137
    * - Merged output
      - 5.2 / 0.0
      - Mean ``core_clk`` arrival
-     - 3.814 / 5.296
-     - 2.288 / 3.770
-     - 1.020 / 0.331
+     - 3.858 / 5.311
+     - 2.332 / 3.785
+     - 0.995 / 0.326
    * - ``out_ready``
      - 5.8 / 0.0
      - Mean ``core_clk`` arrival
-     - 1.531 / 4.178
-     - 0.005 / 2.652
-     - 1.243 / 0.341
+     - 1.429 / 4.171
+     - -0.097 / 2.645
+     - 1.310 / 0.348
    * - AHB-Lite inputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 8.109 / 9.682
+     - 8.093 / 9.677
      - the same
-     - 0.731 / 0.171
+     - 0.728 / 0.170
    * - ``hresetn`` (recovery, removal)
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 8.722 / 9.812
+     - 8.693 / 9.804
      - the same
-     - 0.837 / 0.285
+     - 0.860 / 0.291
    * - AHB-Lite outputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.948 / 9.578
+     - 7.773 / 9.527
      - the same
-     - 1.368 / 0.439
+     - 1.372 / 0.442
    * - ``rst_n``
      - at most 8.0 to the reset synchronizers
      - Asynchronous
-     - 4.406 / 6.800
+     - 4.595 / 6.806
      - the same
      - not checked
    * - ``scan_in``, ``scan_out`` (idle)
@@ -390,8 +399,14 @@ inside those budgets, from the hand-off timing reports of handoff-12
      - not reported
      - not reported
 
+At 100 MHz ``out_ready`` misses its budget at ss by 0.097 ns, from
+``out_ready`` into ``u_framer.fifo_count_q[2]``. The chip's path to the pin
+must therefore take at most 5.703 ns after the mean ``core_clk`` arrival in
+the 100 MHz grade, or its launching register must be clocked that much
+ahead of the mean. The 86.4 MHz grade keeps the full budget.
+
 With the slack above spent, the data of the worst lane at ss may change as
-early as 1.015 ns and settle as late as 8.505 ns after its clock edge at the
+early as 1.011 ns and settle as late as 8.371 ns after its clock edge at the
 pin. The worst setup path of every lane ends at the enable of a buffer
 entry's clock gate, whose clock comes about 0.9 ns before the entry's
 registers.
@@ -401,7 +416,7 @@ The timing models leave out the exceptions that end on inner pins, so they
 time ``rst_n`` as a synchronous input of ``core_clk`` and the lane clocks,
 with setup and hold checks. At the chip, give the block's ``rst_n`` pin
 ``set_false_path -hold`` and a ``set_max_delay`` bound, as the block does
-inside, or the hold check against ``core_clk`` asks up to 2.25 ns at ss
+inside, or the hold check against ``core_clk`` asks up to 2.20 ns at ss
 (ss model of handoff-12) that the reset does not need.
 
 Constraints by mode
@@ -411,7 +426,7 @@ The block has two modes. Every exception below has its reason written above
 it in the block's constraints, and the hand-off carries each mode as the
 timer resolved it. Neither mode has clock groups, multicycle paths or a
 blanket false path. The crossing check, the timing and the electrical checks
-named as covers passed in the sign-off run release-10, in all four
+named as covers passed in the sign-off run release-11, in all four
 configurations. The Gray-bus report is that of handoff-12, and the bench
 runs are the top-level bench's. The functional constraints take the core
 period as ``CORE_PERIOD_NS`` (11.574 or 10.0), with setup uncertainty at 3%
@@ -659,11 +674,10 @@ The chip connects each ``scan_in`` and ``scan_out`` to its test controller,
 drives ``scan_clk``, ``scan_en`` and ``test_mode`` from it, and holds
 ``test_mode`` and ``scan_en`` low in functional operation. In the flow's
 final timing report of the 1.6:1 layout (run release-11), shift mode leaves
-15.969 ns of setup slack and 0.330 ns of hold slack at ss, and 17.677 ns and
-0.102 ns at ff. Sign-off reads +0.096 ns of hold at ff. The scan shift
-simulation passed on every chain of the final netlists of the 1.6:1 and
-square layouts (run release-11), and of the deep-store layout in run
-release-10.
+16.023 ns of setup slack and 0.348 ns of hold slack at ss, and 17.692 ns and
+0.102 ns at ff. Sign-off reads +0.091 ns of hold at ff. The scan shift
+simulation passed on every chain of the final netlists of all three layouts
+(run release-11).
 
 Shift mode times the functional data pins too, because the scan flops'
 hold checks on D have no condition in the kit's Liberty, and with every
@@ -932,11 +946,10 @@ of the timing models that passes one, is therefore an estimate.
 
 Each switching address pin is driven by a ``buf_2``, ``inv_6`` and
 ``inv_16`` chain of its own, whose last cell stands 11.1 to 20.0 um from the
-pin in the 1.6:1 layout and 11.3 to 19.7 um in the square derivative (final
-timing reports of run release-11), and 11.7 to 19.6 um in the deep-store
-derivative (run release-10). The tied mask pins have tie cells of their
-own. The slew these pins see is given with the transition limit under
-Constraints by mode.
+pin in the 1.6:1 layout, 11.3 to 19.7 um in the square derivative and 11.7
+to 19.4 um in the deep-store derivative (final timing reports of run
+release-11). The tied mask pins have tie cells of their own. The slew these
+pins see is given with the transition limit under Constraints by mode.
 
 Hand-off views
 --------------
@@ -992,7 +1005,7 @@ or when the Gray-bus or clock-tree report shows a fault or a missed limit.
 A model's arcs and checks at the block's pins do not depend on the core
 period. A model written at 11.574 ns differs from the 100 MHz one only in
 its ``minimum_period`` on ``core_clk``, by the 48 ps of setup uncertainty
-(run handoff-6). The ss model of handoff-12 gives 9.805 ns, below either
+(run handoff-6). The ss model of handoff-12 gives 9.843 ns, below either
 period. The chip therefore reads the one model of a corner with the
 functional constraints of its grade.
 
@@ -1016,14 +1029,16 @@ Derivative in the square slot
 ``vitebsk_csm_sq`` is the layout of the same netlist for a square slot of
 a second chip, with the link PHYs on its west side and the timing controller
 on its east side. It runs at the 100 MHz grade only, with the limits of that
-grade, and it is signed off with ``signoff/vitebsk_csm_sq.toml``. The RTL,
-the function, the registers, the port timing budgets, the modes and their
-exceptions, the scan chains and the resets are those of ``vitebsk_csm`` above.
-The GDS cell and the netlist module keep the name ``vitebsk_csm``, so a chip
-that carries both layouts must rename one. Figures come from the hand-off
-run handoff-12 (``make handoff BLOCK=vitebsk_csm_sq`` and ``make read-back
-BLOCK=vitebsk_csm_sq``) and from the sign-off run release-11 on the same
-layout, unless a row or a sentence names another run.
+grade, and its sign-off configuration is ``signoff/vitebsk_csm_sq.toml``.
+The RTL, the function, the registers, the port timing budgets, the modes and
+their exceptions, the scan chains and the resets are those of
+``vitebsk_csm`` above. The GDS cell and the netlist module keep the name
+``vitebsk_csm``, so a chip that carries both layouts must rename one.
+Figures come from the hand-off run handoff-12 (``make handoff
+BLOCK=vitebsk_csm_sq`` and ``make read-back BLOCK=vitebsk_csm_sq``) and from
+the sign-off run release-11 on the same layout, unless a row or a sentence
+names another run. In run release-11 the square layout missed one goal of
+that configuration (see Power below) and is not signed off.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1099,15 +1114,19 @@ analyzed.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity, 100 MHz
-     - 70.28 mW (70.92 mW for ``vitebsk_csm``)
+     - 70.28 mW (70.87 mW for ``vitebsk_csm``)
      - Sign-off run release-11
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 9.61 / 9.33 / 1.67 / 49.68 mW (9.92 / 9.34 / 1.98 / 49.68 mW for
+     - 9.61 / 9.32 / 1.67 / 49.68 mW (9.88 / 9.34 / 1.97 / 49.68 mW for
        ``vitebsk_csm``)
      - Sign-off run release-11
    * - Static IR drop at that feed, worst rail
      - 0.70% (11.3 mV) of 1.60 V, limit 3%
-     - Sign-off run release-10
+     - Sign-off run release-11
+
+The clock network's 9.61 mW is over the square configuration's goal of at
+most 9.3 mW. Sign-off failed on this goal alone, and the other 29 checks of
+the release run that apply passed.
 
 The SRAM figure is made up as for ``vitebsk_csm`` (see Power above): the
 SRAMs' Liberty power, 1.68 mW on the workload now that each clock pin is
@@ -1239,8 +1258,8 @@ window, the port timing budgets, the modes and their exceptions, the scan
 chains and the resets are those of ``vitebsk_csm`` above. The GDS cell and the
 netlist module keep the name ``vitebsk_csm``, so a chip that carries more than
 one layout must rename the others. Figures come from the hand-off run
-handoff-11 (``make handoff BLOCK=vitebsk_csm_deep`` and ``make read-back
-BLOCK=vitebsk_csm_deep``) and from the sign-off run release-10 on the same
+handoff-12 (``make handoff BLOCK=vitebsk_csm_deep`` and ``make read-back
+BLOCK=vitebsk_csm_deep``) and from the sign-off run release-11 on the same
 layout, unless a row or a sentence names another run.
 
 Outline and pins
@@ -1251,7 +1270,7 @@ north. The core holds 7,833 sites by 828 rows and lies 10.12 um inside the
 west and east edges and 10.88 um inside the south and north edges. The pins
 are met2 rectangles 0.28 um wide and 1.0 um deep on the north and south
 edges, in the order of the 1.6:1 block. Positions are pin centres from the
-block's lower-left corner, read from the abstract LEF of handoff-11.
+block's lower-left corner, read from the abstract LEF of handoff-12.
 
 .. list-table::
    :header-rows: 1
@@ -1315,14 +1334,14 @@ exactly those 326 points.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity, 86.4 MHz
-     - 93.68 mW
-     - Sign-off run release-10
+     - 94.29 mW
+     - Sign-off run release-11
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 9.84 / 8.49 / 1.81 / 73.54 mW
-     - Sign-off run release-10
+     - 10.34 / 8.63 / 1.78 / 73.54 mW
+     - Sign-off run release-11
    * - Static IR drop at that feed, worst rail
      - 0.37% (5.9 mV) of 1.60 V, limit 3%
-     - Sign-off run release-10
+     - Sign-off run release-11
 
 The SRAM figure is the SRAMs' Liberty power on the workload with each clock
 pin gated by its port's select, and the fixed 6 mW per macro, 72 mW for
@@ -1332,7 +1351,7 @@ Clocks
 ~~~~~~
 
 The clock roots stand at their pins as in ``vitebsk_csm``. Each of the 24
-SRAM clock pins has a gate of its own, 14.2 to 32.1 um from it. The register
+SRAM clock pins has a gate of its own, 14.3 to 26.2 um from it. The register
 file's core side stands in the middle of the gap between the first and
 second macro rows under column 2, 2.1 mm from the ``core_clk`` root, and its
 handshake with the AHB-Lite bridge at the north-east crosses clock domains
@@ -1346,35 +1365,34 @@ as in the block.
      - Mean arrival at ss (ns)
      - Insertion / skew at ff (ns)
    * - ``core_clk``
-     - 2.767 / 3.289 / 0.522
-     - 3.020
-     - 1.268 / 0.270
+     - 2.665 / 3.160 / 0.495
+     - 2.945
+     - 1.222 / 0.237
    * - ``lane0_clk`` to ``lane3_clk``
-     - 1.627 to 1.694 / 1.833 to 1.908 / 0.199 to 0.214
-     - 1.727 to 1.800
-     - 0.667 to 0.692 / 0.095 to 0.102
+     - 1.623 to 1.690 / 1.820 to 1.890 / 0.195 to 0.215
+     - 1.719 to 1.789
+     - 0.659 to 0.684 / 0.090 to 0.098
    * - ``hclk``
-     - 2.098 / 2.360 / 0.262
-     - 2.231
-     - 0.838 / 0.097
+     - 2.067 / 2.413 / 0.346
+     - 2.246
+     - 0.846 / 0.118
 
-The figures are those of the clock-tree report of handoff-11 and the means
-those of its timing report at ss. The skew is 22 ps over the derivative's
-0.50 ns goal, which ``tb/pending`` lists. The core tree keeps 78 ps of its
-0.6 ns skew limit and 211 ps of its 3.5 ns insertion limit at ss, and the
-SRAM clock pins arrive 0.060 ns before to 0.064 ns after the registers'
-median late arrival of 3.163 ns. 1,441 ``core_clk`` sinks hang behind 99
-gates, and the 75 register gates take their clock from 12 taps (nine
-``clkbuf_16`` and three ``clkbuf_8``). The port budgets count from the mean
-arrivals above, which are later than the 1.6:1 block's (2.952 ns for
-``core_clk``, 1.565 ns for ``hclk``). The cause of the later ``hclk`` tree
-was not looked into.
+The figures are those of the clock-tree report of handoff-12 and the means
+those of its timing report at ss. The core tree meets the derivative's goals
+of 3.30 ns insertion and 0.50 ns skew. It keeps 105 ps of its 0.6 ns skew
+limit and 340 ps of its 3.5 ns insertion limit at ss, and the SRAM clock
+pins arrive 0.051 ns before to 0.046 ns after the registers' median late
+arrival of 3.096 ns. 1,393 ``core_clk`` sinks hang behind 99 gates, and the
+75 register gates take their clock from 14 taps (nine ``clkbuf_16`` and five
+``clkbuf_8``). The port budgets count from the mean arrivals above, which
+are later than the 1.6:1 block's (2.865 ns for ``core_clk``, 1.549 ns for
+``hclk``). The cause of the later ``hclk`` tree was not looked into.
 
 Port timing
 ~~~~~~~~~~~
 
 Slack at the ports at 11.574 ns, functional mode, from the hand-off timing
-reports of handoff-11 at ss and ff:
+reports of handoff-12 at ss and ff:
 
 .. list-table::
    :header-rows: 1
@@ -1384,29 +1402,29 @@ reports of handoff-11 at ss and ff:
      - Hold at ff (ns)
      - Worst setup path at ss
    * - Lane 0 to 3 inputs
-     - +2.256 to +2.938
-     - +1.063 to +1.111
-     - ``lane2_ctrl[1]`` into ``u_lane2_rx.g_entry[7].u_gate``
+     - +2.295 to +2.983
+     - +1.058 to +1.090
+     - ``lane1_ctrl[1]`` into ``u_lane1_rx.g_entry[4].u_gate``
    * - Merged outputs
-     - +3.362
-     - +0.319
-     - ``u_framer.out_data_q[31]`` to ``out_data[31]``
+     - +3.859
+     - +0.302
+     - ``u_framer.out_data_q[29]`` to ``out_data[29]``
    * - ``out_ready``
-     - +1.669
-     - +0.357
-     - ``out_ready`` into ``u_framer.fifo_count_q[0]``
+     - +1.738
+     - +0.385
+     - ``out_ready`` into ``u_framer.fifo_count_q[2]``
    * - AHB-Lite inputs, ``hresetn``
-     - +7.253, +8.587
-     - +0.176, +0.269
-     - ``hwdata[2]`` into ``u_regs.u_bridge.held_wdata[2]``
+     - +7.481, +8.482
+     - +0.157, +0.298
+     - ``htrans[1]`` into ``u_regs.u_bridge.pending_q``
    * - AHB-Lite outputs
-     - +7.378
-     - +0.578
-     - ``u_regs.u_bridge.hrdata[6]`` to ``hrdata[6]``
+     - +7.262
+     - +0.613
+     - ``u_regs.u_bridge.hrdata[17]`` to ``hrdata[17]``
    * - ``rst_n``
-     - +4.495
+     - +4.648
      - no timed path
-     - ``rst_n`` into ``u_lane3_reset_sync.sync_q``
+     - ``rst_n`` into ``u_lane3_reset_sync.meta_q``
 
 Store depth and window
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1426,11 +1444,14 @@ The derivative holds 68 islands with the mix of ``vitebsk_csm``, 1,156
 spares and 68 tie cells: in the lane bands, over each column and where each
 channel meets the north band, beside each macro row and where each channel
 crosses each gap, in the west and east half of each gap under each column,
-and in the south band. Island ``ch4north`` stands 16.32 um (six rows) south
-of its planned place (run deep-2), and every register lies within 295.0 um
-of an island (spare-cell report of release-10). ``spare_clocks.rpt`` names
-a source net for the clock gate of every one of the 68 islands, and 15 of
-them lie 706 to 1,179 um from theirs (``ch4south`` the farthest).
+and in the south band. The ECO stage moves island ``ch4north`` six rows
+(16.32 um) and island ``north3`` two rows (5.44 um) south of their planned
+places, and every register then lies within 295.4 um of an island
+(spare-cell report of release-11). ``spare_clocks.rpt`` names a source net
+for the clock gate of 66 of the 68 islands, and 13 of them lie 701 to
+1,288 um from theirs (``ch4south`` the farthest). For ``lane1w`` and
+``lane1e`` no net of the lane 1 tree leads its registers by 0.33 to
+0.60 ns, so a gate there takes its clock as the fix decides.
 
 Views
 ~~~~~
@@ -1441,10 +1462,10 @@ of the 86.4 MHz grade only (``vitebsk_csm_func_86.sdc``,
 ``timing_CORNER_86.rpt``), 19 files in all, and its Liberty model and abstract
 come from that grade's session. ``make read-back BLOCK=vitebsk_csm_deep``
 timed the test top against the abstract and models and against the routed
-netlist. In the read-back of handoff-11 they agreed within 17 ps at ss and
-5 ps at ff. A register clocked at the port with no tree of its own missed
-hold on ``out_ready`` by 0.87 ns at ss and 0.50 ns at ff. At ff one launching
+netlist. In the read-back of handoff-12 they agreed within 14 ps at ss and
+6 ps at ff. A register clocked at the port with no tree of its own missed
+hold on ``out_ready`` by 0.58 ns at ss and 0.44 ns at ff. At ff one launching
 ``lane1_ctrl[1]`` with no delay outside, below the lanes' 1.5 ns minimum
-budget, missed hold by 0.08 ns, and one launching ``haddr[2]`` by 0.04 ns,
-against the late ``hclk`` tree. Both met hold at ss.
+budget, missed hold by 0.08 ns, and it met hold at ss. One launching
+``haddr[2]`` met hold at both corners, by 0.05 ns at ff.
 
