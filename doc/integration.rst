@@ -21,9 +21,10 @@ their own at the end. The core clock has an 86.4 MHz grade and a 100 MHz
 grade. One layout, closed at 100 MHz, serves both grades, and both are
 signed off on it. Figures come from the hand-off run handoff-12 (``make
 handoff`` and ``make read-back``) and from the sign-off run release-11 on
-the same layouts, both in a clean checkout of commit ec0f8df, unless a row
-or a sentence names another run. Where a figure depends on the grade, both
-are given.
+the same layouts, unless a row or a sentence names another run. Both runs
+were made in a clean checkout of commit ec0f8df, except those of the square
+layout, which were made at commit 85b0eb6 (its bad cases at 010608e). Where
+a figure depends on the grade, both are given.
 
 Lane traffic
 ------------
@@ -1037,8 +1038,8 @@ their exceptions, the scan chains and the resets are those of
 Figures come from the hand-off run handoff-12 (``make handoff
 BLOCK=vitebsk_csm_sq`` and ``make read-back BLOCK=vitebsk_csm_sq``) and from
 the sign-off run release-11 on the same layout, unless a row or a sentence
-names another run. In run release-11 the square layout missed one goal of
-that configuration (see Power below) and is not signed off.
+names another run. The square layout met every goal of that configuration in
+run release-11 and is signed off.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1114,19 +1115,18 @@ analyzed.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity, 100 MHz
-     - 70.28 mW (70.87 mW for ``vitebsk_csm``)
+     - 69.87 mW (70.87 mW for ``vitebsk_csm``)
      - Sign-off run release-11
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 9.61 / 9.32 / 1.67 / 49.68 mW (9.88 / 9.34 / 1.97 / 49.68 mW for
+     - 9.20 / 9.32 / 1.67 / 49.68 mW (9.88 / 9.34 / 1.97 / 49.68 mW for
        ``vitebsk_csm``)
      - Sign-off run release-11
    * - Static IR drop at that feed, worst rail
      - 0.70% (11.3 mV) of 1.60 V, limit 3%
      - Sign-off run release-11
 
-The clock network's 9.61 mW is over the square configuration's goal of at
-most 9.3 mW. Sign-off failed on this goal alone, and the other 29 checks of
-the release run that apply passed.
+The clock network draws 9.20 mW, within the square configuration's goal of
+at most 9.3 mW. All 30 checks of the release run that apply passed.
 
 The SRAM figure is made up as for ``vitebsk_csm`` (see Power above): the
 SRAMs' Liberty power, 1.68 mW on the workload now that each clock pin is
@@ -1151,33 +1151,35 @@ repair buffer.
      - Mean arrival at ss (ns)
      - Insertion / skew at ff (ns)
    * - ``core_clk``
-     - 2.661 / 3.154 / 0.493
-     - 2.906
-     - 1.191 / 0.254
+     - 2.635 / 3.116 / 0.480
+     - 2.886
+     - 1.177 / 0.250
    * - ``lane0_clk`` to ``lane3_clk``
-     - 1.482 to 1.695 / 1.737 to 1.905 / 0.203 to 0.256
-     - 1.594 to 1.802
-     - 0.603 to 0.684 / 0.069 to 0.110
+     - 1.477 to 1.696 / 1.690 to 1.906 / 0.198 to 0.256
+     - 1.582 to 1.804
+     - 0.589 to 0.684 / 0.069 to 0.097
    * - ``hclk``
-     - 1.699 / 2.004 / 0.305
-     - 1.882
-     - 0.689 / 0.093
+     - 1.698 / 1.999 / 0.301
+     - 1.880
+     - 0.686 / 0.091
 
 The figures at ss and ff are those of the clock-tree report of handoff-12,
-and the means those of its timing report at ss. The core tree keeps 107 ps
-of its 0.6 ns skew limit at ss and 346 ps of its 3.5 ns insertion limit. As
+and the means those of its timing report at ss. The core tree keeps 120 ps
+of its 0.6 ns skew limit at ss and 384 ps of its 3.5 ns insertion limit. As
 in ``vitebsk_csm``, each of the 16 SRAM clock pins has a gate of its own,
-15.1 to 25.6 um from it: 1,049 ``core_clk`` sinks hang behind 74 gates, and
-2,285 sinks of all clocks behind 109. The 58 register gates of ``core_clk``
-take their clock from 14 ``clkbuf_16`` taps, each of which hangs on the
-first rising net of the register tree of inverters through a ``clkbuf_4``
-of its own. The clock is balanced on the extracted wires by the flow's ECO
+15.1 to 26.0 um from it. In all, 1,049 ``core_clk`` sinks hang behind 74
+gates, and 2,285 sinks of all clocks behind 109. The 58 register gates of
+``core_clk`` take their clock from seven taps, four ``clkbuf_16`` and three
+``clkbuf_8``. Gates within 900 um of each other share a tap, and only a tap
+that reaches beyond 600 um is a ``clkbuf_16``. Each tap hangs on the first
+rising net of the register tree of inverters through a ``clkbuf_4`` of its
+own. The clock is balanced on the extracted wires by the flow's ECO
 stage, which pads what routing left early, resizes the register gates'
 trims, the SRAM gates with their branch drivers and the earliest core
 leaves, and trims lane 0's ungated branch (Vitebsk-CSM implementation plan,
 Core clock trees with margin, and run square-2). At ss the SRAM clock pins arrive
-0.069 ns before to 0.052 ns after the registers' median late arrival of
-3.055 ns. The port budgets count from the mean arrivals above.
+0.052 ns before to 0.069 ns after the registers' median late arrival of
+3.035 ns. The port budgets count from the mean arrivals above.
 
 Port timing
 ~~~~~~~~~~~
@@ -1193,27 +1195,27 @@ reports of handoff-12 at ss and ff:
      - Hold at ff (ns)
      - Worst setup path at ss
    * - Lane 0 to 3 inputs
-     - +2.264 to +3.703
-     - +1.012 to +1.166
+     - +2.254 to +3.752
+     - +1.012 to +1.131
      - ``lane0_ctrl[1]`` into ``u_lane0_rx.g_entry[6].u_gate``
    * - Merged outputs
-     - +2.613
-     - +0.204
+     - +2.750
+     - +0.263
      - ``u_framer.out_valid_q`` to ``out_valid``
    * - ``out_ready``
-     - +0.180
-     - +0.303
+     - +0.211
+     - +0.176
      - ``out_ready`` into ``u_framer.fifo_count_q[2]``
    * - AHB-Lite inputs, ``hresetn``
-     - +8.131, +8.293
-     - +0.173, +0.442
-     - ``hready`` into ``u_regs.u_bridge.pending_q``
+     - +7.511, +8.295
+     - +0.207, +0.441
+     - ``haddr[0]`` into ``u_regs.u_bridge.address_strobe_q[2]``
    * - AHB-Lite outputs
-     - +8.005
-     - +0.519
-     - ``u_regs.u_bridge.hrdata[21]`` to ``hrdata[21]``
+     - +7.851
+     - +0.516
+     - ``u_regs.u_bridge.hrdata[27]`` to ``hrdata[27]``
    * - ``rst_n``
-     - +4.159
+     - +4.749
      - no timed path
      - ``rst_n`` into ``u_lane0_reset_sync.meta_q``
 
@@ -1240,10 +1242,10 @@ of the 100 MHz grade only (``vitebsk_csm_func_100.sdc``,
 BLOCK=vitebsk_csm_sq`` timed the test top against the abstract and models and
 against the routed netlist. In the read-back of handoff-12 they agreed within
 5 ps at ss and 1 ps at ff. A register clocked at the port with no tree of
-its own missed hold on ``out_ready`` by 1.11 ns at ss and 0.56 ns at ff, and
-on ``haddr[2]`` by 0.08 ns at ss and 0.10 ns at ff. One launching
+its own missed hold on ``out_ready`` by 1.39 ns at ss and 0.62 ns at ff, and
+on ``haddr[2]`` by 0.05 ns at ss and 0.09 ns at ff. One launching
 ``lane1_ctrl[1]`` with no delay outside, below the lanes' 1.5 ns minimum
-budget, missed hold by 0.03 ns at ss and 0.13 ns at ff.
+budget, missed hold by 0.07 ns at ss and 0.14 ns at ff.
 
 Deep-store derivative
 ---------------------
