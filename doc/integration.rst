@@ -23,8 +23,9 @@ signed off on it. Figures come from the hand-off run handoff-12 (``make
 handoff`` and ``make read-back``) and from the sign-off run release-11 on
 the same layouts, unless a row or a sentence names another run. Both runs
 were made in a clean checkout of commit ec0f8df, except those of the square
-layout, which were made at commit 85b0eb6 (its bad cases at 010608e). Where
-a figure depends on the grade, both are given.
+layout, whose layout and hand-off views were made at commit 85b0eb6 and its
+bad cases and sign-off runs at 010608e, which changes only the bad cases.
+Where a figure depends on the grade, both are given.
 
 Lane traffic
 ------------
