@@ -545,6 +545,40 @@ area without taps and macros.
      - 0
      - 24,719, 24,720 and 28,838
      - 285,969, 283,797 and 327,044
+   * - clock-6
+     - 2257ae9 to 85b0eb6 (working checkout and worktrees)
+     - trial layouts of the three layouts on the RTL of the ahead flags to the tree stage or GDS, the
+       project's checks, sign-off's electrical, slack and power checks of the kept 1.6:1 and square
+       layouts
+     - +1.471 at 11.574 ns, +0.029 (1.6:1) and +0.320 (square) at 10.0 ns
+     - 0
+     - +0.091 (1.6:1) and +0.058 (square)
+     - 2, 4 and 3 edges
+     - 0 router markers
+     - 24,695, 24,811 and 28,497
+     - 284,490, 283,110 and 327,158
+   * - release-11
+     - ec0f8df and, for the square layout, 85b0eb6 (one clean checkout) with its renewed
+       runs/signoff.csv
+     - three layouts, their checks, bad cases and hand-off views, recorded figures and release runs of
+       the four configurations
+     - +1.471 and +1.817 at 11.574 ns, +0.029 (1.6:1) and +0.320 (square) at 10.0 ns
+     - 0
+     - +0.091, +0.091, +0.058 and +0.087
+     - 2, 4 and 3 edges
+     - 0
+     - 24,695, 24,695, 24,811 and 28,497
+     - 284,490, 284,490, 283,110 and 327,158
+   * - handoff-12
+     - ec0f8df and 85b0eb6 (clean checkout of release-11, same layouts)
+     - hand-off views of the three layouts, the 1.6:1 block at both grades
+     - as release-11
+     - 0
+     - as release-11
+     - not reported
+     - 0
+     - 24,695, 24,811 and 28,497
+     - 284,490, 283,110 and 327,158
 
 Records
 -------
@@ -614,3 +648,10 @@ Records
 - release-10.rst: the three layouts of release 1.9 built, checked and signed off from a clean
   checkout, with the release runs of the four configurations.
 - handoff-11.rst: hand-off views of the three layouts of release 1.9, and the views read back.
+- mend-2.rst: a live lane's later frames told by an ahead flag in place of the one-bit frame tag,
+  the deskew scenario that fails before the mend and passes after, and the source checks.
+- clock-6.rst: the three layouts on the RTL of the ahead flags, their tree trials, SRAM pin driver
+  sizes, SRAM clock branch repeaters and a spare island moved at the ECO stage.
+- release-11.rst: the three layouts of release 1.10 built, checked and signed off from a clean
+  checkout, with the release runs of the four configurations.
+- handoff-12.rst: hand-off views of the three layouts of release 1.10, and the views read back.
