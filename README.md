@@ -62,7 +62,7 @@ SymbiYosys with Yices. The block is flat, so there is no flat timing across a hi
 
 ## Release 1.10
 
-This is release 1.10 of the block, released at this commit, which records its release runs
+This is release 1.10 of the block, released at commit 7004e4c, which records its release runs
 (`runs/release-11.rst`: SIGNOFF PASS for all four configurations). It mends the chunk store's
 one-bit frame tag, which aliased when a live lane took two frame-start markers with no line between
 them, with an ahead flag that holds whatever the number of markers, and lays out the 1.6:1 block,
