@@ -98,4 +98,8 @@ Not run and open
 
 - Store 0's entry 7 mutant survives; no scenario sends a stale line behind a
   later frame-start marker.
+- At 12 entries the deep-store derivative's release run (run release-11)
+  draws store 3's entry 4 never taking the flag, which survives too: the four
+  rounds bring the later frame's first line to four of the six even slots of
+  a 12-entry ring.
 - The store protocol models and the proofs in ``formal/`` were not run again.
