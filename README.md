@@ -30,7 +30,7 @@ with its constraint, macro and supply checks, the floorplan and scan rules scrip
 case, the equivalence proof of the placed netlist against the RTL, and sign-off's early checks
 of both grades on the placed DEF, and for each derivative its flow through placement, its
 floorplan rules script with its bad cases, the equivalence proof of its placed netlist and
-sign-off's early checks on its placed DEF. It took 10 minutes 52 seconds at commit ec0f8df, beside
+sign-off's early checks on its placed DEF. It took 8 minutes 32 seconds at commit 5be809b, beside
 layout runs. The bench's case files in `tests/cases/` are made by
 `python3 model/gen_cases.py`, those of the 100 MHz grade in `tests/cases/grade100/` by
 `python3 model/gen_cases.py --period-ns 10.0 --out tests/cases/grade100`, and those of the
