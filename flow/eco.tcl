@@ -646,8 +646,14 @@ if {[info exists eco_recover_power]} {
 
 # HOLD REPAIR
 # The extraction reads hold within 0.04 ns of sign-off on ordinary ends, where global routes were up
-# to 0.14 ns optimistic, so the last hold repair is made here to a margin of its own.
-with_gray_buses_open { repair_timing -hold -hold_margin $eco_hold_margin {*}$hook_hold_options }
+# to 0.14 ns optimistic, so the last hold repair is made here to a margin of its own. No setup repair
+# follows it, and by default it may spend setup slack down to zero. A block that sets
+# eco_hold_setup_margin has both hold repairs keep that much setup slack.
+set eco_hold_options [list -hold_margin $eco_hold_margin {*}$hook_hold_options]
+if {[info exists eco_hold_setup_margin]} {
+    lappend eco_hold_options -setup_margin $eco_hold_setup_margin
+}
+with_gray_buses_open { repair_timing -hold {*}$eco_hold_options }
 
 proc route_changes {} {
     uplevel #0 {
@@ -757,7 +763,7 @@ foreach lane {0 1 2 3} {
 }
 puts "ECO: $gray_pads delay cells on Gray-bus bits"
 with_test_ports_free { repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin }
-with_gray_buses_open { repair_timing -hold -hold_margin $eco_hold_margin {*}$hook_hold_options }
+with_gray_buses_open { repair_timing -hold {*}$eco_hold_options }
 
 # SPARE ISLANDS
 # A block that sets eco_spare_shift moves each island it names by the offset given in um, rounded to

@@ -86,3 +86,11 @@ set eco_sram_driver_fit 1
 # the 1,630 um branch of u_store0.u_bank1.u_macro/clk1); repeaters every 2,000 um left the core tree at
 # 3.102 / 0.458 ns against 3.083 / 0.428 ns (run clock-6).
 set sram_branch_repeat_length 1500.0
+
+# HOLD REPAIR
+# The ECO stage's first hold repair put a clkbuf_1 on the out_ready input net, ahead of the gate
+# that feeds both the merged output registers, short of hold in shift mode at ff, and the FIFO
+# count, whose setup fell from +0.223 to +0.051 ns at 100 MHz. Routed, the path came to -0.095 ns,
+# and no later step repairs setup. Both hold repairs now keep the setup margin, so the cell goes on
+# the output registers' branch, and the path ends the stage at +0.231 ns (run ports-1).
+set eco_hold_setup_margin $setup_margin
