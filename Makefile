@@ -57,7 +57,7 @@ $(STAMPS)/%.sha256: % FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: signoff handoff handoff-case read-back synth floorplan global-place scan place cts global-route route eco final gds timing layout picture power-sources \
+.PHONY: signoff handoff handoff-case port-timing-case read-back synth floorplan global-place scan place cts global-route route eco final gds timing layout picture power-sources \
 	design-grade design-grade-case check-floorplan check-floorplan-case ci-flow equiv early ci sources signoff-timing clean-flow model proofs
 
 # LIBRARIES
@@ -362,8 +362,9 @@ ci: sources check-floorplan-case ci-flow equiv early
 # HAND-OFF VIEWS
 # The routed database and its DEF, GDS, netlist and abstract LEF, the constraints of both modes, a
 # Liberty model, SPEF and port timing at ss, tt and ff, and the Gray-bus and clock-tree reports of the
-# routed layout, in $(BUILD)/handoff. The target fails on a missing or empty view, and on a fault or a
-# missed limit in either report, which the check reads after every view is written. HANDOFF_GRAY and
+# routed layout, in $(BUILD)/handoff. The target fails on a missing or empty view, on a fault or a
+# missed limit in either report, and on a port budget that a port timing report misses at any
+# corner and grade, which the check reads after every view is written. HANDOFF_GRAY and
 # HANDOFF_CLOCKS can point it at other reports.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECKS := $(BUILD)/checks
@@ -381,8 +382,10 @@ HANDOFF_VIEWS := 6_final.odb 6_final.def vitebsk_csm.gds vitebsk_csm.v vitebsk_c
 	$(foreach grade,$(HANDOFF_GRADES),vitebsk_csm_func_$(grade).sdc) vitebsk_csm_shift.sdc gray_bus.rpt clock_tree.rpt \
 	$(foreach corner,$(HANDOFF_CORNERS),vitebsk_csm_$(corner).lib vitebsk_csm_$(corner).spef \
 		$(foreach grade,$(HANDOFF_GRADES),timing_$(corner)_$(grade).rpt))
+HANDOFF_TIMING := $(filter timing_%,$(HANDOFF_VIEWS))
 
-handoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_timing.rpt flow/handoff.tcl flow/spare_clocks.tcl flow/clock_edits.tcl scripts/check_handoff.py
+handoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_timing.rpt flow/handoff.tcl flow/spare_clocks.tcl flow/clock_edits.tcl scripts/check_handoff.py \
+		scripts/check_port_timing.py
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	-$(MAKE) --no-print-directory gray-report clock-report CHECKS=$(HANDOFF_CHECKS)
 	for grade in $(HANDOFF_GRADES); do \
@@ -399,7 +402,7 @@ handoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_timing.rpt flow/handoff.tcl
 	done
 	cp $(HANDOFF_GRAY) $(HANDOFF)/gray_bus.rpt
 	cp $(HANDOFF_CLOCKS) $(HANDOFF)/clock_tree.rpt
-	python3 scripts/check_handoff.py $(HANDOFF) --layout $(FINAL_DEF) --views $(HANDOFF_VIEWS)
+	python3 scripts/check_handoff.py $(HANDOFF) --layout $(FINAL_DEF) --views $(HANDOFF_VIEWS) --timing $(HANDOFF_TIMING)
 	ls -l $(HANDOFF)
 
 # The hand-off check on the bad reports of gray-report-case and clock-report-case must fail on their
@@ -411,6 +414,23 @@ handoff-case: gray-report-case clock-report-case scripts/check_handoff.py
 		&& grep -q "clock_tree.rpt: FAULT: core_clk reaches $(CLOCK_CASE_SRAM_PINS) SRAM clock pins" $(CHECKS)/handoff_case.out \
 		&& grep -q "gray_bus.rpt: made from .*gray_case/bad.def" $(CHECKS)/handoff_case.out \
 		|| { echo "the bad reports were not rejected by the hand-off check as expected"; exit 1; }
+
+# The port check on release 1.10's timing report of the 1.6:1 layout at ss and 100 MHz (commit ec0f8df),
+# where out_ready missed its budget, must fail on that miss, and on a report with a row lost and a
+# line it cannot read.
+port-timing-case: tests/cases/handoff_timing_bad.rpt scripts/check_port_timing.py
+	mkdir -p $(CHECKS)/port_case
+	python3 scripts/check_port_timing.py tests/cases/handoff_timing_bad.rpt > $(CHECKS)/port_case/bad.out; status=$$?; \
+	cat $(CHECKS)/port_case/bad.out; \
+	test $$status -eq 1 && grep -qF "PORT FAULT: handoff_timing_bad.rpt: out_ready misses its budget, setup slack -0.097 ns at ss_100C_1v60, 100 MHz" \
+		$(CHECKS)/port_case/bad.out || { echo "the port budget miss was not rejected as expected"; exit 1; }
+	{ grep -v "^rst_n " tests/cases/handoff_timing_bad.rpt | sed "s/-0\.097/ 0.097/"; echo "out_ready late"; } > $(CHECKS)/port_case/timing_ss_100C_1v60_100.rpt
+	python3 scripts/check_port_timing.py $(CHECKS)/port_case/timing_ss_100C_1v60_100.rpt > $(CHECKS)/port_case/rows.out; status=$$?; \
+	cat $(CHECKS)/port_case/rows.out; \
+	test $$status -eq 1 && grep -qF "PORT FAULT: timing_ss_100C_1v60_100.rpt: no row for rst_n" $(CHECKS)/port_case/rows.out \
+		&& grep -qF "PORT FAULT: timing_ss_100C_1v60_100.rpt: unparsed line: out_ready late" $(CHECKS)/port_case/rows.out \
+		&& ! grep -q "misses its budget" $(CHECKS)/port_case/rows.out \
+		|| { echo "the report with a lost row was not rejected as expected"; exit 1; }
 
 # VIEWS READ BACK
 # A one-time reading outside CI. The test top in tests/cases is timed at ss and ff, at the core period
@@ -813,7 +833,7 @@ endif
 
 checks-cases: gray-report-case clock-report-case scan-sim-case four-state-case utilization-case spare-report-case \
 	handoff-case $(CLOCK_PATCH_CASE) scan-sim-patch-case check-floorplan-patch-case $(HANDOFF_PATCH_CASE) \
-	patch-list-case $(ECO_CASE) design-grade-case speed-classes-case sram-slew-case
+	patch-list-case $(ECO_CASE) design-grade-case speed-classes-case sram-slew-case port-timing-case
 
 # SPEED CLASSES
 # The endpoints of a sign-off run's layout under a slack bound at one core period, with the depth,
@@ -1013,7 +1033,8 @@ ECO_HANDOFF := $(ECO)/handoff
 
 .PHONY: eco-handoff
 
-eco-handoff: $(ECO)/6_final.gds $(ECO)/reports/final_timing.rpt flow/handoff.tcl flow/spare_clocks.tcl flow/clock_edits.tcl scripts/check_handoff.py
+eco-handoff: $(ECO)/6_final.gds $(ECO)/reports/final_timing.rpt flow/handoff.tcl flow/spare_clocks.tcl flow/clock_edits.tcl scripts/check_handoff.py \
+		scripts/check_port_timing.py
 	rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)
 	$(MAKE) --no-print-directory gray-report clock-report CHECKS=$(ECO)/handoff_checks FINAL_DEF=$(ECO)/6_final.def \
 		PATCH_LIST=$(PATCH_LIST_FILE)
@@ -1031,7 +1052,7 @@ eco-handoff: $(ECO)/6_final.gds $(ECO)/reports/final_timing.rpt flow/handoff.tcl
 	done
 	cp $(ECO)/handoff_checks/gray_bus.rpt $(ECO_HANDOFF)/gray_bus.rpt
 	cp $(ECO)/handoff_checks/clock_tree.rpt $(ECO_HANDOFF)/clock_tree.rpt
-	python3 scripts/check_handoff.py $(ECO_HANDOFF) --layout $(ECO)/6_final.def --views $(HANDOFF_VIEWS)
+	python3 scripts/check_handoff.py $(ECO_HANDOFF) --layout $(ECO)/6_final.def --views $(HANDOFF_VIEWS) --timing $(HANDOFF_TIMING)
 	ls -l $(ECO_HANDOFF)
 
 # POWER AND AREA BY CLASS

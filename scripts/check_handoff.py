@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Check that every hand-off view is present and that the Gray-bus and clock-tree reports are clean."""
+"""Check that every hand-off view is present, that the Gray-bus and clock-tree reports are clean and that
+every port keeps its budget in the timing reports."""
 
 import argparse
 import re
 import sys
 from pathlib import Path
+
+from check_port_timing import check_reports
 
 # EXPECTED ROWS
 GRAY_CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
@@ -134,6 +137,7 @@ def main():
     parser.add_argument("--views", nargs="*", default=[], help="files that must be in the folder and not empty")
     parser.add_argument("--gray", type=Path, help="Gray-bus report, by default gray_bus.rpt in the folder")
     parser.add_argument("--clocks", type=Path, help="clock-tree report, by default clock_tree.rpt in the folder")
+    parser.add_argument("--timing", nargs="*", default=[], help="port timing reports in the folder, each judged against the budgets")
     args = parser.parse_args()
 
     problems = []
@@ -143,13 +147,16 @@ def main():
             problems.append(f"hand-off view {view} is missing or empty")
     check_gray(args.gray or args.folder / "gray_bus.rpt", args.layout, problems)
     check_clocks(args.clocks or args.folder / "clock_tree.rpt", args.layout, problems)
+    timing = []
+    judged = check_reports([args.folder / name for name in args.timing], timing)
+    problems.extend(f"port timing: {problem}" for problem in timing)
 
     for problem in problems:
         print(f"HAND-OFF FAULT: {problem}")
     if problems:
         print(f"Hand-off: {len(problems)} faults")
         return 1
-    print(f"Hand-off: {len(args.views)} views present, Gray buses and clock trees met")
+    print(f"Hand-off: {len(args.views)} views present, Gray buses and clock trees met, port budgets met in {judged} timing reports")
     return 0
 
 
