@@ -579,6 +579,41 @@ area without taps and macros.
      - 0
      - 24,695, 24,811 and 28,497
      - 284,490, 283,110 and 327,158
+   * - ports-1
+     - ec0f8df (release-11's clean build) and 7a31eb5 (working checkout)
+     - the ECO stage probed on release 1.10's routed 1.6:1 database, then the 1.6:1 layout to GDS
+       with both hold repairs keeping the setup margin, its checks, bad cases and hand-off views,
+       and the derivatives' layouts with the new ECO stage
+     - +0.231 on ``out_ready`` at 10.0 ns in the hand-off report at ss (-0.097); flow's final
+       report +0.157 (-0.055)
+     - 0
+     - +0.102 (flow, shift mode at ff)
+     - 2 edges
+     - 0 router markers
+     - 24,695
+     - 284,490
+   * - release-12
+     - e8ea693 (one clean checkout) with its renewed runs/signoff.csv
+     - three layouts, their checks, bad cases and hand-off views, recorded figures and release runs of
+       the four configurations
+     - +1.471 and +1.817 at 11.574 ns, +0.315 (1.6:1) and +0.320 (square) at 10.0 ns
+     - 0
+     - +0.091, +0.091, +0.058 and +0.087
+     - 2, 4 and 3 edges
+     - 0
+     - 24,695, 24,695, 24,811 and 28,497
+     - 284,490, 284,490, 283,110 and 327,158
+   * - handoff-13
+     - e8ea693 (clean checkout of release-12, same layouts)
+     - hand-off views of the three layouts, the 1.6:1 block at both grades, with every port budget
+       judged
+     - as release-12
+     - 0
+     - as release-12
+     - not reported
+     - 0
+     - 24,695, 24,811 and 28,497
+     - 284,490, 283,110 and 327,158
 
 Records
 -------
@@ -655,3 +690,9 @@ Records
 - release-11.rst: the three layouts of release 1.10 built, checked and signed off from a clean
   checkout, with the release runs of the four configurations.
 - handoff-12.rst: hand-off views of the three layouts of release 1.10, and the views read back.
+- ports-1.rst: the hold cell that the 1.6:1 layout's ECO stage put on ``out_ready``, the hold
+  repairs that now keep the setup margin, and the check of the port budgets in the hand-off.
+- release-12.rst: the three layouts of release 1.11 built, checked and signed off from a clean
+  checkout, with the release runs of the four configurations.
+- handoff-13.rst: hand-off views of the three layouts of release 1.11, every port budget judged,
+  and the views read back.

@@ -6,14 +6,14 @@ vitebsk_csm,core_area_um2,5.50561e+06
 vitebsk_csm,die_area_um2,5.60818e+06
 vitebsk_csm,excepted_endpoints,564
 vitebsk_csm,exceptions,24
-vitebsk_csm,hold_slack_ns,0.091213
+vitebsk_csm,hold_slack_ns,0.091
 vitebsk_csm,max_delays_ns,8
 vitebsk_csm,period_ns,11.574
-vitebsk_csm,power_mw,68.0162
+vitebsk_csm,power_mw,68.0161
 vitebsk_csm,setup_slack_ns,1.47097
 vitebsk_csm,synth_cells,15686
 vitebsk_csm,timed_endpoints,24702
-vitebsk_csm,wire_length_um,2.17271e+06
+vitebsk_csm,wire_length_um,2.17265e+06
 vitebsk_csm_100,bench_latency_cycles,7
 vitebsk_csm_100,bench_line_cycles,1383
 vitebsk_csm_100,cell_area_um2,284490
@@ -21,14 +21,14 @@ vitebsk_csm_100,core_area_um2,5.50561e+06
 vitebsk_csm_100,die_area_um2,5.60818e+06
 vitebsk_csm_100,excepted_endpoints,564
 vitebsk_csm_100,exceptions,24
-vitebsk_csm_100,hold_slack_ns,0.091213
+vitebsk_csm_100,hold_slack_ns,0.091
 vitebsk_csm_100,max_delays_ns,8
 vitebsk_csm_100,period_ns,10
 vitebsk_csm_100,power_mw,70.8672
-vitebsk_csm_100,setup_slack_ns,0.029487
+vitebsk_csm_100,setup_slack_ns,0.315064
 vitebsk_csm_100,synth_cells,15686
 vitebsk_csm_100,timed_endpoints,24702
-vitebsk_csm_100,wire_length_um,2.17271e+06
+vitebsk_csm_100,wire_length_um,2.17265e+06
 vitebsk_csm_deep,bench_latency_cycles,8
 vitebsk_csm_deep,bench_line_cycles,1338
 vitebsk_csm_deep,cell_area_um2,327158
