@@ -7,25 +7,22 @@ the output serializer, which abut its north edge, and it is fed, clocked and
 reset by the chip. These notes give the chip team what it needs to place,
 power, clock, reset, time and test the block.
 
-This is release 1.10. Each chunk store now tells a live lane's later frames
-from its own by an ahead flag, in place of the one-bit frame tag. The tag
-toggled at each frame-start marker, and two markers with no line between
-them while the lane was live brought it back to the live frame's value,
-after which the merge took the later frame's lines as the live frame's. The
-flag holds however many markers come. The 1.6:1 block and both derivatives
-are laid out again on this RTL.
+This is release 1.11. It keeps release 1.10's RTL and the derivatives'
+layouts, and the 1.6:1 block is laid out again so that ``out_ready`` takes
+its full 5.8 ns budget at 100 MHz. In release 1.10 a hold cell on the
+``out_ready`` input net had left that path 0.097 ns short at ss. Each chunk
+store tells a live lane's later frames from its own by an ahead flag, which
+holds however many frame-start markers come.
 The function and the registers are those of revision 1.2 of the interface
 specification. The derivative ``vitebsk_csm_sq`` for a square slot and the
 deep-store derivative ``vitebsk_csm_deep`` are described in sections of
 their own at the end. The core clock has an 86.4 MHz grade and a 100 MHz
 grade. One layout, closed at 100 MHz, serves both grades, and both are
-signed off on it. Figures come from the hand-off run handoff-12 (``make
-handoff`` and ``make read-back``) and from the sign-off run release-11 on
+signed off on it. Figures come from the hand-off run handoff-13 (``make
+handoff`` and ``make read-back``) and from the sign-off run release-12 on
 the same layouts, unless a row or a sentence names another run. Both runs
-were made in a clean checkout of commit ec0f8df, except those of the square
-layout, whose layout and hand-off views were made at commit 85b0eb6 and its
-bad cases and sign-off runs at 010608e, which changes only the bad cases.
-Where a figure depends on the grade, both are given.
+were made in a clean checkout of commit e8ea693. Where a figure depends on
+the grade, both are given.
 
 Lane traffic
 ------------
@@ -119,19 +116,19 @@ more drop than the figures below, and that case has not been analyzed.
      - Source
    * - Power at ss_100C_1v60, workload activity, 86.4 MHz
      - 68.02 mW
-     - Sign-off run release-11
+     - Sign-off run release-12
    * - Of it, the clock network / registers / other logic / SRAMs
      - 8.64 / 8.14 / 1.76 / 49.47 mW
-     - Sign-off run release-11
+     - Sign-off run release-12
    * - Power at ss_100C_1v60, workload activity, 100 MHz
      - 70.87 mW
-     - Sign-off run release-11
+     - Sign-off run release-12
    * - Of it, the clock network / registers / other logic / SRAMs
      - 9.88 / 9.34 / 1.97 / 49.68 mW
-     - Sign-off run release-11
+     - Sign-off run release-12
    * - Static IR drop at that feed, worst rail, 86.4 / 100 MHz
      - 0.68% (10.8 mV) / 0.69% (11.0 mV) of 1.60 V, limit 3%
-     - Sign-off run release-11
+     - Sign-off run release-12
 
 The SRAM figure is their Liberty power and the fixed 6 mW per macro of
 sign-off's power settings. The view charges 13.81 pJ on every clock edge at
@@ -212,7 +209,7 @@ arrival that the port budgets count from.
      - 0.862 / 1.004 / 0.142 / 0.923
      - 0.566 / 0.664 / 0.098 / 0.609
    * - ``hclk``
-     - 1.457 / 1.642 / 0.185 / 1.549
+     - 1.457 / 1.641 / 0.185 / 1.549
      - 0.765 / 0.870 / 0.105 / 0.816
      - 0.503 / 0.577 / 0.074 / 0.537
    * - ``scan_clk`` (shift)
@@ -220,7 +217,7 @@ arrival that the port budgets count from.
      - not reported
      - 1.621 / 2.099 / 0.478 / not reported
 
-The ss and ff figures are those of the clock-tree report of handoff-12 and
+The ss and ff figures are those of the clock-tree report of handoff-13 and
 agree to the picosecond with the hand-off timing reports of the same run,
 which also give the tt column and the means. The trees do not depend on the
 grade. The core tree keeps 172 ps of its 0.6 ns skew limit at ss and 417 ps
@@ -238,8 +235,8 @@ to ``u_store0.u_bank0.u_macro/clk1`` and 1,630 um to
 ``u_store0.u_bank1.u_macro/clk1``, carry one repeater each, which keeps the
 slew at their pin drivers within the 0.75 ns transition limit. The first
 repeater is a ``clkbuf_16`` and the second a ``clkbuf_8``, as the ECO stage
-sized it. At ss the SRAM clock pins arrive 0.070 ns before to 0.023 ns after
-the registers' median late arrival of 3.005 ns.
+sized it. At ss the SRAM clock pins arrive 0.068 ns before to 0.025 ns after
+the registers' median late arrival of 3.003 ns.
 
 The core tree is built of inverters for the ungated registers alone. Each of
 the 59 register gates of ``core_clk`` drives a tree of its own and takes its
@@ -265,8 +262,8 @@ the AHB-Lite ports count from the mean arrival of ``core_clk`` or ``hclk``
 inside the block. The chip's registers on those ports should be clocked
 near that mean, about 2.87 ns for ``core_clk`` and 1.55 ns for ``hclk`` at
 ss, or the budgets below move by the difference. In the read-back of
-handoff-12, a register clocked at the port with no tree of its own missed
-hold on ``out_ready`` by 0.76 ns at ss and 0.46 ns at ff, at either grade.
+handoff-13, a register clocked at the port with no tree of its own missed
+hold on ``out_ready`` by 0.79 ns at ss and 0.50 ns at ff, at either grade.
 
 Resets
 ------
@@ -321,7 +318,7 @@ Port timing
 
 The budgets outside the block are those of the functional constraints, and
 they are the same in both grades. The slack is what the routed block leaves
-inside those budgets, from the hand-off timing reports of handoff-12
+inside those budgets, from the hand-off timing reports of handoff-13
 (functional mode, derates included), one for each grade. Only the paths of
 ``core_clk`` change with the grade, and hold does not.
 
@@ -355,7 +352,7 @@ inside those budgets, from the hand-off timing reports of handoff-12
    * - Lane 3 inputs
      - 7.0 / 1.5
      - ``lane3_clk`` at the pin
-     - 1.516 / 4.618
+     - 1.515 / 4.618
      - the same
      - 0.724 / 1.137
    * - Merged output
@@ -363,13 +360,13 @@ inside those budgets, from the hand-off timing reports of handoff-12
      - Mean ``core_clk`` arrival
      - 3.858 / 5.311
      - 2.332 / 3.785
-     - 0.995 / 0.326
+     - 0.996 / 0.326
    * - ``out_ready``
      - 5.8 / 0.0
      - Mean ``core_clk`` arrival
-     - 1.429 / 4.171
-     - -0.097 / 2.645
-     - 1.310 / 0.348
+     - 1.757 / 4.261
+     - 0.231 / 2.735
+     - 1.139 / 0.306
    * - AHB-Lite inputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
@@ -385,7 +382,7 @@ inside those budgets, from the hand-off timing reports of handoff-12
    * - AHB-Lite outputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.773 / 9.527
+     - 7.773 / 9.526
      - the same
      - 1.372 / 0.442
    * - ``rst_n``
@@ -401,11 +398,15 @@ inside those budgets, from the hand-off timing reports of handoff-12
      - not reported
      - not reported
 
-At 100 MHz ``out_ready`` misses its budget at ss by 0.097 ns, from
-``out_ready`` into ``u_framer.fifo_count_q[2]``. The chip's path to the pin
-must therefore take at most 5.703 ns after the mean ``core_clk`` arrival in
-the 100 MHz grade, or its launching register must be clocked that much
-ahead of the mean. The 86.4 MHz grade keeps the full budget.
+``make handoff`` fails when any interface of these reports has negative
+setup or hold slack at ss, tt or ff in either grade.
+
+The resolved functional constraints name the register that stands for the
+mean ``core_clk`` arrival (``u_store3.command_first_entry_q[1]``). It was
+chosen before the parasitics were read, and on the extracted wires its
+arrival at ss, midway between early and late, is 2.906 ns against the mean
+of 2.865 ns (run ports-1). The ``core_clk`` figures above therefore count
+from 0.041 ns after the mean at ss.
 
 With the slack above spent, the data of the worst lane at ss may change as
 early as 1.011 ns and settle as late as 8.371 ns after its clock edge at the
@@ -419,7 +420,7 @@ time ``rst_n`` as a synchronous input of ``core_clk`` and the lane clocks,
 with setup and hold checks. At the chip, give the block's ``rst_n`` pin
 ``set_false_path -hold`` and a ``set_max_delay`` bound, as the block does
 inside, or the hold check against ``core_clk`` asks up to 2.20 ns at ss
-(ss model of handoff-12) that the reset does not need.
+(ss model of handoff-13) that the reset does not need.
 
 Constraints by mode
 -------------------
@@ -428,8 +429,8 @@ The block has two modes. Every exception below has its reason written above
 it in the block's constraints, and the hand-off carries each mode as the
 timer resolved it. Neither mode has clock groups, multicycle paths or a
 blanket false path. The crossing check, the timing and the electrical checks
-named as covers passed in the sign-off run release-11, in all four
-configurations. The Gray-bus report is that of handoff-12, and the bench
+named as covers passed in the sign-off run release-12, in all four
+configurations. The Gray-bus report is that of handoff-13, and the bench
 runs are the top-level bench's. The functional constraints take the core
 period as ``CORE_PERIOD_NS`` (11.574 or 10.0), with setup uncertainty at 3%
 of it (0.348 or 0.300 ns), and nothing else in them depends on the grade.
@@ -671,15 +672,15 @@ arrays.
      - 1,136
 
 The chains hold all 4,801 flops, ``ERROR.word_drop``'s among them, and no
-spare flop (scan chain report of run release-11).
+spare flop (scan chain report of run release-12).
 The chip connects each ``scan_in`` and ``scan_out`` to its test controller,
 drives ``scan_clk``, ``scan_en`` and ``test_mode`` from it, and holds
 ``test_mode`` and ``scan_en`` low in functional operation. In the flow's
-final timing report of the 1.6:1 layout (run release-11), shift mode leaves
-16.023 ns of setup slack and 0.348 ns of hold slack at ss, and 17.692 ns and
+final timing report of the 1.6:1 layout (run release-12), shift mode leaves
+16.023 ns of setup slack and 0.347 ns of hold slack at ss, and 17.692 ns and
 0.102 ns at ff. Sign-off reads +0.091 ns of hold at ff. The scan shift
 simulation passed on every chain of the final netlists of all three layouts
-(run release-11).
+(run release-12).
 
 Shift mode times the functional data pins too, because the scan flops'
 hold checks on D have no condition in the kit's Liberty, and with every
@@ -785,7 +786,7 @@ over the outline, the macros and the lane bands, with their names.
 
 The x and y figures are the mean of the lower-left corners of the island's
 cells. Every register lies within 300 um of an island centre, counted along
-x and y (291.9 um at most in the spare-cell report of run release-11).
+x and y (291.9 um at most in the spare-cell report of run release-12).
 
 Connecting a spare
 ~~~~~~~~~~~~~~~~~~
@@ -807,7 +808,7 @@ A fix connects spares in metal alone.
   the rising edge and leads the registers' median by about the gate's
   delay. The hand-off's ``spare_clocks.rpt`` names that net, with its
   distance and lead on the routed layout, for every one of the 42 islands
-  (run handoff-12). Eight of them lie 802 to 1,221 um from their net
+  (run handoff-13). Eight of them lie 802 to 1,221 um from their net
   (``ch0r2s`` the farthest), where the wire takes a good part of the lead.
   The gate's SCE pin goes to ``scan_en``.
 - An input left unused in the fix stays on the tie net, and an unused output
@@ -950,7 +951,7 @@ Each switching address pin is driven by a ``buf_2``, ``inv_6`` and
 ``inv_16`` chain of its own, whose last cell stands 11.1 to 20.0 um from the
 pin in the 1.6:1 layout, 11.3 to 19.7 um in the square derivative and 11.7
 to 19.4 um in the deep-store derivative (final timing reports of run
-release-11). The tied mask pins have tie cells of their own. The slew these
+release-12). The tied mask pins have tie cells of their own. The slew these
 pins see is given with the transition limit under Constraints by mode.
 
 Hand-off views
@@ -1007,11 +1008,11 @@ or when the Gray-bus or clock-tree report shows a fault or a missed limit.
 A model's arcs and checks at the block's pins do not depend on the core
 period. A model written at 11.574 ns differs from the 100 MHz one only in
 its ``minimum_period`` on ``core_clk``, by the 48 ps of setup uncertainty
-(run handoff-6). The ss model of handoff-12 gives 9.843 ns, below either
+(run handoff-6). The ss model of handoff-13 gives 9.843 ns, below either
 period. The chip therefore reads the one model of a corner with the
 functional constraints of its grade.
 
-In the read-back of handoff-12 the block's 5% derates were applied at the
+In the read-back of handoff-13 the block's 5% derates were applied at the
 top, to the models as to any cell, and the models then matched the routed
 netlist within 11 ps at ss and 3 ps at ff, at both grades. The chip should
 apply its derates to the models the same way.
@@ -1036,11 +1037,11 @@ The RTL, the function, the registers, the port timing budgets, the modes and
 their exceptions, the scan chains and the resets are those of
 ``vitebsk_csm`` above. The GDS cell and the netlist module keep the name
 ``vitebsk_csm``, so a chip that carries both layouts must rename one.
-Figures come from the hand-off run handoff-12 (``make handoff
+Figures come from the hand-off run handoff-13 (``make handoff
 BLOCK=vitebsk_csm_sq`` and ``make read-back BLOCK=vitebsk_csm_sq``) and from
-the sign-off run release-11 on the same layout, unless a row or a sentence
+the sign-off run release-12 on the same layout, unless a row or a sentence
 names another run. The square layout met every goal of that configuration in
-run release-11 and is signed off.
+run release-12 and is signed off.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1051,7 +1052,7 @@ east edge, 10.88 um inside the south edge and 11.20 um inside the north edge.
 The pins on the west and east edges are met3 rectangles 0.30 um tall and 1.0
 um deep, and those on the north and south edges met2 rectangles 0.28 um wide
 and 1.0 um deep. Positions are pin centres from the block's lower-left
-corner, read from the abstract LEF of handoff-12.
+corner, read from the abstract LEF of handoff-13.
 
 .. list-table::
    :header-rows: 1
@@ -1117,14 +1118,14 @@ analyzed.
      - Source
    * - Power at ss_100C_1v60, workload activity, 100 MHz
      - 69.87 mW (70.87 mW for ``vitebsk_csm``)
-     - Sign-off run release-11
+     - Sign-off run release-12
    * - Of it, the clock network / registers / other logic / SRAMs
      - 9.20 / 9.32 / 1.67 / 49.68 mW (9.88 / 9.34 / 1.97 / 49.68 mW for
        ``vitebsk_csm``)
-     - Sign-off run release-11
+     - Sign-off run release-12
    * - Static IR drop at that feed, worst rail
      - 0.70% (11.3 mV) of 1.60 V, limit 3%
-     - Sign-off run release-11
+     - Sign-off run release-12
 
 The clock network draws 9.20 mW, within the square configuration's goal of
 at most 9.3 mW. All 30 checks of the release run that apply passed.
@@ -1164,7 +1165,7 @@ repair buffer.
      - 1.880
      - 0.686 / 0.091
 
-The figures at ss and ff are those of the clock-tree report of handoff-12,
+The figures at ss and ff are those of the clock-tree report of handoff-13,
 and the means those of its timing report at ss. The core tree keeps 120 ps
 of its 0.6 ns skew limit at ss and 384 ps of its 3.5 ns insertion limit. As
 in ``vitebsk_csm``, each of the 16 SRAM clock pins has a gate of its own,
@@ -1186,7 +1187,7 @@ Port timing
 ~~~~~~~~~~~
 
 Slack at the ports at 10.0 ns, functional mode, from the hand-off timing
-reports of handoff-12 at ss and ff:
+reports of handoff-13 at ss and ff:
 
 .. list-table::
    :header-rows: 1
@@ -1228,7 +1229,7 @@ and 37 tie cells, on a grid of the channels and bands
 (``chNr1c``, ``chNr2c``, ``chNnorth``, ``chNgap``, ``chNsouth``,
 ``northN``, ``gapN``, ``southN``) and ``region_register_file`` among the
 register file's status registers. All of them are free, and every register
-lies within 279.5 um of an island (spare-cell report of release-11). The
+lies within 279.5 um of an island (spare-cell report of release-12). The
 hand-off's ``spare_clocks.rpt`` names a ``core_clk`` net for the clock gate
 of every island but ``region_register_file``, and four islands lie 706 to
 906 um from theirs (``south3`` the farthest).
@@ -1241,7 +1242,7 @@ into ``build/vitebsk_csm_sq/handoff``, with the constraints and port timing
 of the 100 MHz grade only (``vitebsk_csm_func_100.sdc``,
 ``timing_CORNER_100.rpt``), 19 files in all. ``make read-back
 BLOCK=vitebsk_csm_sq`` timed the test top against the abstract and models and
-against the routed netlist. In the read-back of handoff-12 they agreed within
+against the routed netlist. In the read-back of handoff-13 they agreed within
 5 ps at ss and 1 ps at ff. A register clocked at the port with no tree of
 its own missed hold on ``out_ready`` by 1.39 ns at ss and 0.62 ns at ff, and
 on ``haddr[2]`` by 0.05 ns at ss and 0.09 ns at ff. One launching
@@ -1261,8 +1262,8 @@ window, the port timing budgets, the modes and their exceptions, the scan
 chains and the resets are those of ``vitebsk_csm`` above. The GDS cell and the
 netlist module keep the name ``vitebsk_csm``, so a chip that carries more than
 one layout must rename the others. Figures come from the hand-off run
-handoff-12 (``make handoff BLOCK=vitebsk_csm_deep`` and ``make read-back
-BLOCK=vitebsk_csm_deep``) and from the sign-off run release-11 on the same
+handoff-13 (``make handoff BLOCK=vitebsk_csm_deep`` and ``make read-back
+BLOCK=vitebsk_csm_deep``) and from the sign-off run release-12 on the same
 layout, unless a row or a sentence names another run.
 
 Outline and pins
@@ -1273,7 +1274,7 @@ north. The core holds 7,833 sites by 828 rows and lies 10.12 um inside the
 west and east edges and 10.88 um inside the south and north edges. The pins
 are met2 rectangles 0.28 um wide and 1.0 um deep on the north and south
 edges, in the order of the 1.6:1 block. Positions are pin centres from the
-block's lower-left corner, read from the abstract LEF of handoff-12.
+block's lower-left corner, read from the abstract LEF of handoff-13.
 
 .. list-table::
    :header-rows: 1
@@ -1338,13 +1339,13 @@ exactly those 326 points.
      - Source
    * - Power at ss_100C_1v60, workload activity, 86.4 MHz
      - 94.29 mW
-     - Sign-off run release-11
+     - Sign-off run release-12
    * - Of it, the clock network / registers / other logic / SRAMs
      - 10.34 / 8.63 / 1.78 / 73.54 mW
-     - Sign-off run release-11
+     - Sign-off run release-12
    * - Static IR drop at that feed, worst rail
      - 0.37% (5.9 mV) of 1.60 V, limit 3%
-     - Sign-off run release-11
+     - Sign-off run release-12
 
 The SRAM figure is the SRAMs' Liberty power on the workload with each clock
 pin gated by its port's select, and the fixed 6 mW per macro, 72 mW for
@@ -1380,7 +1381,7 @@ as in the block.
      - 2.246
      - 0.846 / 0.118
 
-The figures are those of the clock-tree report of handoff-12 and the means
+The figures are those of the clock-tree report of handoff-13 and the means
 those of its timing report at ss. The core tree meets the derivative's goals
 of 3.30 ns insertion and 0.50 ns skew. It keeps 105 ps of its 0.6 ns skew
 limit and 340 ps of its 3.5 ns insertion limit at ss, and the SRAM clock
@@ -1395,7 +1396,7 @@ Port timing
 ~~~~~~~~~~~
 
 Slack at the ports at 11.574 ns, functional mode, from the hand-off timing
-reports of handoff-12 at ss and ff:
+reports of handoff-13 at ss and ff:
 
 .. list-table::
    :header-rows: 1
@@ -1450,7 +1451,7 @@ crosses each gap, in the west and east half of each gap under each column,
 and in the south band. The ECO stage moves island ``ch4north`` six rows
 (16.32 um) and island ``north3`` two rows (5.44 um) south of their planned
 places, and every register then lies within 295.4 um of an island
-(spare-cell report of release-11). ``spare_clocks.rpt`` names a source net
+(spare-cell report of release-12). ``spare_clocks.rpt`` names a source net
 for the clock gate of 66 of the 68 islands, and 13 of them lie 701 to
 1,288 um from theirs (``ch4south`` the farthest). For ``lane1w`` and
 ``lane1e`` no net of the lane 1 tree leads its registers by 0.33 to
@@ -1465,7 +1466,7 @@ of the 86.4 MHz grade only (``vitebsk_csm_func_86.sdc``,
 ``timing_CORNER_86.rpt``), 19 files in all, and its Liberty model and abstract
 come from that grade's session. ``make read-back BLOCK=vitebsk_csm_deep``
 timed the test top against the abstract and models and against the routed
-netlist. In the read-back of handoff-12 they agreed within 14 ps at ss and
+netlist. In the read-back of handoff-13 they agreed within 14 ps at ss and
 6 ps at ff. A register clocked at the port with no tree of its own missed
 hold on ``out_ready`` by 0.58 ns at ss and 0.44 ns at ff. At ff one launching
 ``lane1_ctrl[1]`` with no delay outside, below the lanes' 1.5 ns minimum

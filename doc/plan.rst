@@ -849,6 +849,15 @@ those checks no condition. Shift mode therefore times every crossing of
 paths in a capture cycle with every domain on ``scan_clk`` (``test_mode``
 high, ``scan_en`` low), which the constraints do not time on their own.
 
+No setup repair follows the ECO stage's hold repairs, which by default may
+spend setup slack down to zero. In the 1.6:1 layout they keep the flow's
+0.15 ns setup margin (``eco_hold_setup_margin``). Without it the first of
+them put a hold cell on the ``out_ready`` net, ahead of the gate that feeds
+both the merged output registers, which needed the delay for hold in
+``shift`` at ff, and the FIFO count, whose path at 100 MHz then came to
+-0.097 ns at ss in the hand-off timing report (run ports-1). With the
+margin the cell stands on the output registers' branch.
+
 The margins come from the measured gap between the flow's hold slack and
 sign-off's at ff, end by end, on release 1.1's layout. Over the ends that the
 flow saw within 0.1 ns of its margin on global routes, the flow read hold up
