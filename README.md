@@ -30,8 +30,8 @@ with its constraint, macro and supply checks, the floorplan and scan rules scrip
 case, the equivalence proof of the placed netlist against the RTL, and sign-off's early checks
 of both grades on the placed DEF, and for each derivative its flow through placement, its
 floorplan rules script with its bad cases, the equivalence proof of its placed netlist and
-sign-off's early checks on its placed DEF. It took 8 minutes 32 seconds at commit 5be809b, beside
-layout runs. The bench's case files in `tests/cases/` are made by
+sign-off's early checks on its placed DEF. It took 8 minutes 33 seconds at commit e8ea693, beside
+a sign-off run. The bench's case files in `tests/cases/` are made by
 `python3 model/gen_cases.py`, those of the 100 MHz grade in `tests/cases/grade100/` by
 `python3 model/gen_cases.py --period-ns 10.0 --out tests/cases/grade100`, and those of the
 deep-store derivative in `tests/cases/deep/` by `python3 model/gen_cases.py --desc-entries 12
@@ -48,7 +48,7 @@ STAGE=cts` (the flow's own power on the workload at a stage), `make power-classe
 `make hold-kinds` (power and area by class of cell and the hold cells by the paths that need
 them, from a sign-off run), `make model` (the store's protocol models) and `make proofs` (the
 proofs in `formal/`), both outside CI, and `make picture`. The `eco-*` targets apply a later
-metal-only fix, a patch list in `eco/` with its RTL patches, to the routed layout; release 1.10
+metal-only fix, a patch list in `eco/` with its RTL patches, to the routed layout; release 1.11
 has none, and they last made a release at commit 9c34415 (release 1.2). `BLOCK=vitebsk_csm_sq` and `BLOCK=vitebsk_csm_deep` run a layout, check or hand-off
 target on a derivative.
 
@@ -60,79 +60,70 @@ signed off. Synthesis, layout, simulation and equivalence run on the team's tool
 merges the GDS. The store's protocol models run on rumur, and the proofs in `formal/` on
 SymbiYosys with Yices. The block is flat, so there is no flat timing across a hierarchy to run.
 
-## Release 1.10
+## Release 1.11
 
-This is release 1.10 of the block, released at commit 7004e4c, which records its release runs
-(`runs/release-11.rst`: SIGNOFF PASS for all four configurations). It mends the chunk store's
-one-bit frame tag, which aliased when a live lane took two frame-start markers with no line between
-them, with an ahead flag that holds whatever the number of markers, and lays out the 1.6:1 block,
-the square derivative and the deep-store derivative again on the new RTL (`runs/mend-2.rst`,
-`runs/clock-6.rst`).
+This is release 1.11 of the block, released at this commit, which records its release runs
+(`runs/release-12.rst`: SIGNOFF PASS for all four configurations). It keeps release 1.10's RTL and
+lays out the 1.6:1 block again, so that `out_ready` takes its full 5.8 ns budget at 100 MHz in the
+hand-off timing reports, where release 1.10 missed it by 0.097 ns at ss (`runs/ports-1.rst`). The
+hand-off check now judges every port budget in those reports. The square and deep-store layouts are
+release 1.10's, byte for byte.
 
-Every figure comes from one clean checkout with an empty build folder (run `release-11`): `make
-layout` for each layout, `make checks`, `make handoff`, `make read-back` and `make checks-cases` on
-each, `signoff run --record` on the checks whose figures `runs/signoff.csv` records, and `signoff
-run --release` on each configuration (run `handoff-12` for the hand-off views). The 1.6:1 and
-deep-store layouts and their three configurations ran at commit ec0f8df. The square layout, its
-checks and its hand-off views ran at commit 85b0eb6, which changes only the square layout's
-settings after its first release run failed its clock power goal (`runs/clock-6.rst`), and its bad
-cases and sign-off runs at 010608e, which changes only the bad cases. Release 1.9's figures (runs
-`release-10` and `handoff-11`) stand in parentheses.
+Every figure comes from one clean checkout of commit e8ea693 with an empty build folder (run
+`release-12`): `make layout` for each layout, `make checks`, `make handoff`, `make read-back` and
+`make checks-cases` on each, `signoff run --record` on the checks whose figures `runs/signoff.csv`
+records, and `signoff run --release` on each configuration (run `handoff-13` for the hand-off
+views). Release 1.10's figures (runs `release-11` and `handoff-12`) stand in parentheses.
 
 | Target | Specification or goal | 1.6:1 at 86.4 MHz | 1.6:1 at 100 MHz | Derivative `vitebsk_csm_sq` | Deep-store `vitebsk_csm_deep` | State |
 |---|---|---|---|---|---|---|
-| core_clk insertion / skew at ss, own clock report, SRAM pins counted | at most 3.20 / 0.50 ns, the deep-store layout 3.30 / 0.50 ns (limits 3.5 / 0.6 ns) | 3.083 / 0.428 ns (3.184 / 0.455) | the same tree | 3.116 / 0.480 ns (3.161 / 0.465) | 3.160 / 0.495 ns (3.289 / 0.522) | met |
-| Each SRAM clock pin against the registers' median at ss, routed | within 0.08 ns | -0.070 to +0.023 ns (-0.053 to +0.063) | the same | -0.052 to +0.069 ns (-0.066 to +0.057) | -0.051 to +0.046 ns (-0.060 to +0.064) | met |
-| Each SRAM clock gate to its pin | within 50 um, driving it alone | 16 of 16, 13.7 to 33.6 um (the same) | the same | 16 of 16, 15.1 to 26.0 um (15.1 to 25.6) | 24 of 24, 14.3 to 26.2 um (14.2 to 32.1) | met |
-| Each lane tree at ss | within 3.0 / 0.5 ns; the 1.6:1 and square layouts no worse than release 1.6 | all four lanes over release 1.6, 1.848 to 1.990 / 0.226 to 0.314 ns (lanes 2 and 3 over) | the same | lanes 0, 2 and 3 over release 1.6 (lane 0 over) | 1.820 to 1.890 / 0.195 to 0.215 ns (1.833 to 1.908 / 0.199 to 0.214) | within the limits; release 1.6's trees open |
-| Global route | no overflow | 2 met1 gcell edges one track over (142) | the same layout | 4 edges (1) | 3 edges (2) | open |
-| SRAM address pins, worst slew at ss / ff, own check | at most the 0.055 ns that their drivers reach, drivers within 50 um (the macro's view asks 0.04 ns) | 0.048 / 0.024 ns, drivers 11.1 to 20.0 um (0.049 / 0.024 ns) | the same | 0.047 / 0.024 ns (the same) | 0.047 / 0.024 ns (the same) | 0.04 ns missed at ss, listed; held figure met |
-| Gray buses, worst bit / spread at ss and ff, routed | each bit at most 8.0 ns, spread at most 1.5 ns | ss 3.805 / 0.535 ns, ff 1.205 / 0.172 ns (ss 2.487 / 0.579, ff 0.829 / 0.194) | the same | ss 2.122 / 0.370 ns, ff 0.662 / 0.058 ns (ss 2.454 / 0.378, ff 0.760 / 0.063) | ss 2.396 / 0.489 ns, ff 0.797 / 0.172 ns (ss 2.291 / 0.419, ff 0.752 / 0.144) | met |
-| Setup WNS, func, ss | 0 or better; at 86.4 MHz at least +1.290 ns (1.6:1) and +0.5 ns (deep-store) | +1.471 ns (+1.911) | +0.029 ns (+0.403) | +0.320 ns (+0.127) | +1.817 ns (+1.806) | met |
-| Hold WNS, both modes, every corner | at least +0.05 ns (goal) | +0.091 ns (+0.108) | the same | +0.058 ns (+0.088) | +0.087 ns (+0.102) | met |
-| Power, workload activity at ss | at most 75.0 / 79.0 / 78.0 / 100.0 mW (goals) | 68.02 mW (68.23) | 70.87 mW (71.12) | 69.87 mW (69.67) | 94.29 mW (93.68) | met |
+| Port budgets in the hand-off timing reports, every interface at ss, tt and ff, own check | setup and hold slack at least 0 | met; `out_ready` +1.757 ns at ss (+1.429) | met; `out_ready` +0.231 ns at ss (-0.097) | met; `out_ready` +0.211 ns at ss (the same) | met; `out_ready` +1.738 ns at ss (the same) | met |
+| core_clk insertion / skew at ss, own clock report, SRAM pins counted | at most 3.20 / 0.50 ns, the deep-store layout 3.30 / 0.50 ns (limits 3.5 / 0.6 ns) | 3.083 / 0.428 ns (the same) | the same tree | 3.116 / 0.480 ns (the same) | 3.160 / 0.495 ns (the same) | met |
+| Each SRAM clock pin against the registers' median at ss, routed | within 0.08 ns | -0.068 to +0.025 ns (-0.070 to +0.023) | the same | -0.052 to +0.069 ns (the same) | -0.051 to +0.046 ns (the same) | met |
+| Each SRAM clock gate to its pin | within 50 um, driving it alone | 16 of 16, 13.7 to 33.6 um (the same) | the same | 16 of 16, 15.1 to 26.0 um (the same) | 24 of 24, 14.3 to 26.2 um (the same) | met |
+| Each lane tree at ss | within 3.0 / 0.5 ns; the 1.6:1 and square layouts no worse than release 1.6 | all four lanes over release 1.6, 1.848 to 1.990 / 0.226 to 0.314 ns (the same) | the same | lanes 0, 2 and 3 over release 1.6 (the same) | 1.820 to 1.890 / 0.195 to 0.215 ns (the same) | within the limits; release 1.6's trees open |
+| Global route | no overflow | 2 met1 gcell edges one track over (the same) | the same layout | 4 edges (the same) | 3 edges (the same) | open |
+| SRAM address pins, worst slew at ss / ff, own check | at most the 0.055 ns that their drivers reach, drivers within 50 um (the macro's view asks 0.04 ns) | 0.048 / 0.024 ns, drivers 11.1 to 20.0 um (the same) | the same | 0.047 / 0.024 ns (the same) | 0.047 / 0.024 ns (the same) | 0.04 ns missed at ss, listed; held figure met |
+| Gray buses, worst bit / spread at ss and ff, routed | each bit at most 8.0 ns, spread at most 1.5 ns | ss 3.805 / 0.535 ns, ff 1.205 / 0.172 ns (the same) | the same | ss 2.122 / 0.370 ns, ff 0.662 / 0.058 ns (the same) | ss 2.396 / 0.489 ns, ff 0.797 / 0.172 ns (the same) | met |
+| Setup WNS, func, ss | 0 or better; at 86.4 MHz at least +1.290 ns (1.6:1) and +0.5 ns (deep-store) | +1.471 ns (+1.471) | +0.315 ns (+0.029) | +0.320 ns (+0.320) | +1.817 ns (+1.817) | met |
+| Hold WNS, both modes, every corner | at least +0.05 ns (goal) | +0.091 ns (+0.091) | the same | +0.058 ns (+0.058) | +0.087 ns (+0.087) | met |
+| Power, workload activity at ss | at most 75.0 / 79.0 / 78.0 / 100.0 mW (goals) | 68.02 mW (68.02) | 70.87 mW (70.87) | 69.87 mW (69.87) | 94.29 mW (94.29) | met |
 | Macro power, the limits' fixed 6 mW a macro included | at most 52.0 / 52.5 / 52.5 / 76.0 mW (goals) | 49.47 mW (49.47) | 49.68 mW (49.68) | 49.68 mW (49.68) | 73.54 mW (73.54) | met |
-| Clock power at ss | at most 9.0 / 10.4 / 9.3 / 10.5 mW (goals) | 8.64 mW (8.92) | 9.88 mW (10.20) | 9.20 mW (9.13) | 10.34 mW (9.84) | met |
-| Cell area | at most 288,000 um², the deep-store layout 330,000 um² (goals) | 284,490 um² (285,969) | the same | 283,110 um² (283,797) | 327,158 um² (327,044) | met |
+| Clock power at ss | at most 9.0 / 10.4 / 9.3 / 10.5 mW (goals) | 8.64 mW (8.64) | 9.88 mW (9.88) | 9.20 mW (9.20) | 10.34 mW (10.34) | met |
+| Cell area | at most 288,000 um², the deep-store layout 330,000 um² (goals) | 284,490 um² (284,490) | the same | 283,110 um² (283,110) | 327,158 um² (327,158) | met |
 | Die area | at most the die of the 46% rule | 5,608,179 um² (the same) | the same | 4,665,600 um² (the slot) | 8,239,367 um², at most 8,239,400 (the same) | met |
-| Static IR drop | at most 3% a rail | 0.68% (0.69%) | 0.69% (0.70%) | 0.70% (0.70%) | 0.37% (0.37%) | met |
+| Static IR drop | at most 3% a rail | 0.68% (0.68%) | 0.69% (0.69%) | 0.70% (0.70%) | 0.37% (0.37%) | met |
 | Latency / line on the bench | at most 10 / 2,000 cycles | 8 / 1,338 (8 / 1,338) | 7 / 1,383 (7 / 1,383) | 7 / 1,383 (7 / 1,383) | 8 / 1,338 (8 / 1,338) | met |
 | Slew, capacitance, fanout, antenna, routing DRC, DRC deck, LVS | clean | pass | pass | pass | pass | met |
-| Bench, gate simulation, coverage, mutants, faults | 12 runs, every gate run, no lower than 99.7% / 99.2% | 21 of 21 bench runs, 24 of 24 gate runs, 99.75% / 99.23%, 29 of 30 and 19 of 20 mutants, both faults caught (99.75% / 99.22%, 29 and 19) | 21 of 21, 24 of 24 gate runs, the same coverage and mutants, both faults caught | 21 of 21, 24 of 24 gate runs, the same netlist | 21 of 21 bench runs, 24 of 24 gate runs, 99.75% / 99.25%, 29 of 30 and 18 of 20 mutants (29 and 19), both faults caught | met |
-| Scan chains, four-state check, spares | every chain; no unknown control output; every register within 300 um of a free island | 8 chains; pass; 42 islands, 291.9 um (292.6) | the same | 8 chains; pass; 37 islands, 279.5 um (281.3) | 8 chains; pass; 68 islands, 1,156 free, 295.4 um (295.0) | met |
+| Bench, gate simulation, coverage, mutants, faults | 12 runs, every gate run, no lower than 99.7% / 99.2% | 21 of 21 bench runs, 24 of 24 gate runs, 99.75% / 99.23%, 29 of 30 and 19 of 20 mutants, both faults caught (the same) | 21 of 21, 24 of 24 gate runs, the same coverage and mutants, both faults caught | 21 of 21, 24 of 24 gate runs, the same netlist | 21 of 21 bench runs, 24 of 24 gate runs, 99.75% / 99.25%, 29 of 30 and 18 of 20 mutants (the same), both faults caught | met |
+| Scan chains, four-state check, spares | every chain; no unknown control output; every register within 300 um of a free island | 8 chains; pass; 42 islands, 291.9 um (the same) | the same | 8 chains; pass; 37 islands, 279.5 um (the same) | 8 chains; pass; 68 islands, 1,156 free, 295.4 um (the same) | met |
 
-### Changes from release 1.9
+### Changes from release 1.10
 
-The store's one-bit frame tag is gone. It toggled at each frame-start marker, so a live lane that
-took two markers with no line between them had the later frame's lines taken as the live frame's:
-an older line was discarded as stale, an equal one went out in the frame in progress, and the
-later frame lost them. Each store now keeps an ahead flag, set by a marker that comes after the
-lane went live and cleared by the frame start, and each descriptor entry takes it when allocated;
-a live lane has ended once its oldest entry is flagged, whatever the number of markers (commit
-2257ae9). The deskew case has a scenario of such a lane and four rounds of live lanes with their
-line 1 behind two markers, written by the model; it fails on release 1.9's RTL with "expected
-record 316 word 0: lane 2 slice 0 line 1 must be pad, got c76471eb" (record 364 at 12 entries)
-and passes now at both entry counts and 100 MHz (`runs/mend-2.rst`).
+In release 1.10 the 1.6:1 layout's ECO stage put a `clkbuf_1` hold cell on the `out_ready` input
+net, ahead of the `or2b_4` that feeds both the merged output registers and the framer's FIFO count.
+Only the output registers needed it, for hold in shift mode at ff. The hold repair may spend setup
+slack down to zero, and no setup repair follows it, so the path into `u_framer.fifo_count_q[2]`
+fell from +0.223 to +0.051 ns at 100 MHz, and once routed to -0.095 ns in the flow's timing and
+-0.097 ns in the hand-off timing report at ss. The clock tree, the placement and the route before
+the ECO stage are byte for byte those of release 1.10. The ECO stage's two hold repairs now keep a
+setup margin that a block may set (`eco_hold_setup_margin`), and the 1.6:1 layout sets the flow's
+0.15 ns. The hold cell then goes behind the `or2b_4`, on the output registers' branch, and the path
+keeps +0.231 ns at ss in the hand-off report (commit 7a31eb5, `runs/ports-1.rst`). The derivatives
+do not set it, and their final DEFs are unchanged (MD5 e0ca7117... and 9eb4dd5d...).
 
-The three layouts were laid out again on the new RTL (`runs/clock-6.rst`):
-
-- 1.6:1: gate taps beyond 300 um on `clkbuf_16`, gates within 900 um on one tap, clusters of 20
-  for the register tree, SRAM pin drivers sized only to the cells that fit on their sites
-  (`eco_sram_driver_fit`), and a `clkbuf_16` repeater each 1,500 um of an SRAM clock branch
-  (`sram_branch_repeat_length`), which two branches of store 0 take. Both settings are new in
-  the flow and off unless a block sets them.
-- Square: each gate tap behind a `clkbuf_4`, as in the other layouts, taps beyond 600 um on
-  `clkbuf_16` and gates within 900 um on one tap. Taps beyond 300 um on `clkbuf_16` met the trees'
-  goals but put the clock power at 9.61 mW, over its 9.3 mW goal.
-- Deep-store: release 1.9's settings, with spare island north3 moved two rows south at the ECO
-  stage. Its core tree now meets its goals, and its pending row is gone.
-
-The square layout's clock-report bad case leaves out the late lane 3 register, whose goal its
-tree stage already misses. The SRAM address pin slew is given as the released layouts' figure
-wherever it is stated.
+`make handoff` now also reads every port timing report of the hand-off
+(`scripts/check_port_timing.py`) and fails on an interface whose setup or hold slack is below zero
+at any corner and grade, on a missing row and on a line it cannot read. On release 1.10's views of
+the 1.6:1 layout it fails with "out_ready misses its budget, setup slack -0.097 ns at ss_100C_1v60,
+100 MHz". `make checks-cases` runs it on that report and on a copy with a row lost
+(`port-timing-case`, commit e8ea693). The integration notes give one `out_ready` budget, 5.8 ns,
+for both grades again.
 
 ## Earlier releases
 
+Release 1.10 is commit 7004e4c, with figures from commits ec0f8df, 85b0eb6 and 010608e (runs
+`release-11`, `handoff-12`): the chunk store's ahead flag, and the three layouts laid out again.
 Release 1.9 is commit d1be816, with figures from commit d7ae2eb (runs `release-10`,
 `handoff-11`): seven merge and store faults mended, a driver of its own at each SRAM address pin,
 and the three layouts laid out again.
@@ -164,26 +155,27 @@ functional ones for each grade, a Liberty model and SPEF at ss_100C_1v60, tt_025
 ff_n40C_1v95, a port timing report for each grade and corner, and the Gray-bus and clock-tree
 reports of the routed design. One Liberty model per corner serves both grades, read with the
 grade's constraints: a model written at 11.574 ns differs only in its minimum period. The target
-fails when a view is missing or empty, or when either report shows a fault or a missed limit.
+fails when a view is missing or empty, when either report shows a fault or a missed limit, or when
+an interface of a port timing report has negative setup or hold slack at any corner and grade.
 `doc/integration.rst` is written for the chip team (outline, pins, power, clocks, resets, port
 timing, constraints by mode with the reason and cover of each exception, scan, spares, views).
 `make read-back` times a test top against the abstract and models and against the routed netlist
-at both periods: they agreed within 11 ps at ss and 3 ps at ff (run handoff-12, record
-`runs/handoff-12.rst`). The mean `core_clk` arrival at ss that the port budgets count from is
+at both periods: they agreed within 11 ps at ss and 3 ps at ff (run handoff-13, record
+`runs/handoff-13.rst`). The mean `core_clk` arrival at ss that the port budgets count from is
 2.865 ns and that of `hclk` 1.549 ns; a chip register clocked at the port with no tree of its own
-misses hold on `out_ready` by 0.76 ns at ss. `spare_clocks.rpt` names, for each spare island's
+misses hold on `out_ready` by 0.79 ns at ss. `spare_clocks.rpt` names, for each spare island's
 clock gate, the tree net to clock it from and that net's lead on the registers.
 
 `make handoff BLOCK=vitebsk_csm_sq` builds the derivative's set in `build/vitebsk_csm_sq/handoff`
 with the same views at the 100 MHz grade only, 18 in all, and `make read-back
 BLOCK=vitebsk_csm_sq` found the models within 5 ps of the routed netlist at ss and 1 ps at ff (run
-handoff-12). Its mean `core_clk` arrival at ss is 2.886 ns and that of `hclk` 1.880 ns. The
+handoff-13). Its mean `core_clk` arrival at ss is 2.886 ns and that of `hclk` 1.880 ns. The
 derivative's GDS cell and netlist module keep the name `vitebsk_csm`.
 
 `make handoff BLOCK=vitebsk_csm_deep` builds the deep-store derivative's set in
 `build/vitebsk_csm_deep/handoff` with the same views at the 86.4 MHz grade only, 18 in all, and
 `make read-back BLOCK=vitebsk_csm_deep` found the models within 14 ps of the routed netlist at ss
-and 6 ps at ff (run handoff-12). Its mean `core_clk` arrival at ss is 2.945 ns and that of `hclk`
+and 6 ps at ff (run handoff-13). Its mean `core_clk` arrival at ss is 2.945 ns and that of `hclk`
 2.246 ns, and a chip register clocked at the port with no tree of its own misses hold on
 `out_ready` by 0.58 ns at ss. The integration notes' section "Deep-store derivative" gives its
 outline, pins, power, clocks, port timing, store depth and window, spares and views.
@@ -206,7 +198,8 @@ pacer, the deskew, the descriptor queue, the chunk store and the register file (
 4e6132a, 23a3463, f8aa934, 36a5b3e, 8901dd8 and 1bb06d3), each for a bench scenario that failed
 on release 1.8's RTL (run mend-1). Release 1.10 replaces the chunk store's one-bit frame tag by an
 ahead flag in the store and the descriptor queue (commit 2257ae9), for a bench scenario that
-failed on release 1.9's RTL (run mend-2). A later RTL change needs a reason from a report, a
+failed on release 1.9's RTL (run mend-2). Release 1.11 changed no RTL: the path it mends went
+wrong in the ECO stage of the layout. A later RTL change needs a reason from a report, a
 review or a failing test, and its commit message names it. Coverage runs in CI.
 
 ## Closed and open
@@ -225,11 +218,12 @@ the spare-cell islands of the three layouts with their plan, integration notes a
 listing, the ECO stage and the checks that read a patch list with their bad cases, the hand-off
 sets of the three layouts, the whole sign-off of the four configurations (SIGNOFF PASS four times)
 with the release runs, the 100 MHz grade's and the deep-store derivative's cases written by the
-model, and the project's own checks (Gray buses, clock trees with their goals, SRAM address slew,
-scan shift, four-state reset, utilization, floorplan rules, spare cells, the grade's design
-description, the class report), each seen failing on its bad case: `make checks-cases` passed for
-the three layouts in run release-11, without the three patch cases of the deep-store layout (see
-below). The proofs in `formal/` (`make proofs`, outside CI)
+model, every port budget of the three layouts at both grades and at ss, tt and ff in the hand-off
+timing reports, and the project's own checks (Gray buses, clock trees with their goals, SRAM
+address slew, port budgets in the hand-off, scan shift, four-state reset, utilization, floorplan
+rules, spare cells, the grade's design description, the class report), each seen failing on its
+bad case: `make checks-cases` passed for the three layouts in run release-12, without the three
+patch cases of the deep-store layout (see below). The proofs in `formal/` (`make proofs`, outside CI)
 show that the surviving framer mutant changes no output in functional mode and that the elastic
 buffer pointers change one bit per edge; they were not run again in this release.
 
@@ -249,26 +243,19 @@ buffer pointers change one bit per edge; they were not run again in this release
 - `sram_address_slew`: the SRAM address pins reach 0.048 ns at ss in the 1.6:1 layout and 0.047 ns
   in the derivatives against the macro's 0.04 ns. No sky130hd cell meets that at ss (an `inv_16`
   behind an `inv_6` gives 42 ps at the bare pin), so sign-off lists the pins as macro pins and the
-  flow holds them to 0.055 ns, which they meet at ss and ff (runs slew-1 and release-11).
+  flow holds them to 0.055 ns, which they meet at ss and ff (runs slew-1 and release-12).
 
 Open, each listed with its reason:
 
-- The 100 MHz grade keeps +0.029 ns of setup in sign-off, on `out_ready` through its input
-  buffer, a `clkbuf_1` hold cell and an `or2b_4` to `u_framer.fifo_count_q[2]` (+0.403 ns in
-  release 1.9). The hand-off timing report of the same layout, which counts the port budget from
-  the mean `core_clk` arrival, gives -0.097 ns there at ss, so a chip at 100 MHz must deliver
-  `out_ready` within 5.703 ns of that mean instead of the 5.8 ns budget; the integration notes
-  say so. The flow's own final report gives -0.055 ns at 10.0 ns. No attempt aimed at the path
-  was made.
 - The deep-store layout leaves the three cases of a patch on its routed layout
   (`clock-report-patch-case`, `handoff-patch-case`, `eco-case`) out of its `checks-cases`: their
   good half needs the core goals met with room to the skew limit for a patched spare register.
   The square layout's clock-report case leaves out the late lane 3 register, whose goal its tree
   stage already misses; the 1.6:1 layout's case covers it.
 - Two lane-band islands of the deep-store layout (`lane1w` and `lane1e`) have no tree net with
-  the lead that their spare clock gate needs, and `spare_clocks.rpt` says so (run handoff-12).
+  the lead that their spare clock gate needs, and `spare_clocks.rpt` says so (run handoff-13).
   The 1.6:1 and square listings name a net for every island.
-- In run handoff-12 a test register clocked at the port misses hold on `haddr[2]` by 0.05 ns at ss
+- In run handoff-13 a test register clocked at the port misses hold on `haddr[2]` by 0.05 ns at ss
   and 0.09 ns at ff and on `lane1_ctrl[1]` by 0.07 and 0.14 ns in the square layout, and on
   `lane1_ctrl[1]` by 0.08 ns at ff in the deep-store layout; the integration notes give the port
   windows that a chip register must keep.
@@ -291,11 +278,12 @@ Open, each listed with its reason:
   At 12 entries the same two survive with store 3's entry 4 never taking the flag (18 of 20
   control mutants): the deskew case's four rounds bring the later frame's first line to four of
   the six even slots of a 12-entry ring, not that one. Lane 1's `soft_reset_q` mutant of earlier
-  releases is not in this release's draw. No better test was written for these in this release.
+  releases is not in the draw. No better test was written for these in this release.
 - `make picture BLOCK=vitebsk_csm_deep` stops at the congestion map: the router wrote no
   congestion report at the end of the deep-store layout's global-route repair, which left no
-  overflow there. `doc/images/vitebsk_csm_deep_congestion.png` is release 1.9's map; the other
-  pictures are this release's.
+  overflow there. `doc/images/vitebsk_csm_deep_congestion.png` is release 1.9's map. The other
+  pictures show this release's layouts: the 1.6:1 routed picture was drawn again, and the rest
+  were drawn in release 1.10 from the same placements and derivative layouts.
 - The store's protocol models and the proofs in `formal/` were not run again, and the speed
   classes were not run in this release.
 
@@ -314,6 +302,15 @@ Known weaknesses, none of them a failing check:
 - The flow's own timing report passed the 1.6:1 layout of commit 4841221 at a pin slew that
   sign-off's electrical check failed (0.817 ns against 0.75 ns at the end of a 2,429 um SRAM clock
   branch); the flow does not reproduce sign-off's slew there (run clock-6).
-- The hold cells, the SRAM gate assertions, the SRAM power duty, the met5 feed and the
-  `out_ready` path are as listed for release 1.7 (commit 12b1575); their figures were not taken
-  again for the new layouts.
+- The hold cells, the SRAM gate assertions, the SRAM power duty and the met5 feed are as listed
+  for release 1.7 (commit 12b1575); their figures were not taken again for the new layouts.
+- The hand-off chooses each port's reference register when it reads the constraints, before the
+  parasitics are read, and the resolved constraints keep that register. In the 1.6:1 layout at ss
+  its midway arrival is 2.906 ns on the extracted wires against the mean of 2.865 ns, so the
+  hand-off timing reports count the `core_clk` budgets from 0.041 ns after the mean, which takes
+  that much from input setup and output hold and gives it to input hold and output setup.
+  Sign-off chooses its register on its own extraction (2.840 ns at ss). Not changed in this
+  release (run ports-1).
+- The derivatives do not set `eco_hold_setup_margin`, so their ECO stage's hold repair may still
+  spend setup slack down to zero. Their port budgets are met in the hand-off timing reports, where
+  `out_ready` keeps +0.211 ns at ss in the square layout at 100 MHz (run handoff-13).
