@@ -62,7 +62,7 @@ SymbiYosys with Yices. The block is flat, so there is no flat timing across a hi
 
 ## Release 1.11
 
-This is release 1.11 of the block, released at this commit, which records its release runs
+This is release 1.11 of the block, released at commit 7dcc36f, which records its release runs
 (`runs/release-12.rst`: SIGNOFF PASS for all four configurations). It keeps release 1.10's RTL and
 lays out the 1.6:1 block again, so that `out_ready` takes its full 5.8 ns budget at 100 MHz in the
 hand-off timing reports, where release 1.10 missed it by 0.097 ns at ss (`runs/ports-1.rst`). The
