@@ -9,10 +9,9 @@ power, clock, reset, time and test the block.
 
 This is release 1.11. It keeps release 1.10's RTL and the derivatives'
 layouts, and the 1.6:1 block is laid out again so that ``out_ready`` takes
-its full 5.8 ns budget at 100 MHz. In release 1.10 a hold cell on the
-``out_ready`` input net had left that path 0.097 ns short at ss. Each chunk
-store tells a live lane's later frames from its own by an ahead flag, which
-holds however many frame-start markers come.
+its full 5.8 ns budget at both grades. Each chunk store tells a live lane's
+later frames from its own by an ahead flag, which holds however many
+frame-start markers come.
 The function and the registers are those of revision 1.2 of the interface
 specification. The derivative ``vitebsk_csm_sq`` for a square slot and the
 deep-store derivative ``vitebsk_csm_deep`` are described in sections of
