@@ -174,16 +174,19 @@ frame's PPS for the read, and every later PPS of the lane goes to the other
 area, where the newest is kept. An assertion in the store checks that no
 PPS word is written into the live frame's area.
 
-Each descriptor entry carries an ahead flag and an old flag. The store
-sets a flag of its own at each frame-start marker, and the frame start
-clears it unless a marker comes on the start decision's edge, since the
-lane goes live with the frame before that marker. An entry takes the
-store's flag when it is allocated, and the frame start clears the flag of
-every entry that it keeps, the entry allocated on its edge included. A live
-lane's own entries are thus clear, and every entry stored after a later
-frame-start marker is flagged, however many markers came; a live lane has
-ended once its oldest entry is flagged. The old flag is set on every entry
-present at a frame-start marker, the pad of a missing slice B that the
+Each descriptor entry carries an ahead flag and an old flag. The store sets
+a flag of its own at each frame-start marker, and the frame start clears it
+unless a marker comes on the start decision's edge, since the lane goes live
+with the frame before that marker. An entry takes the store's flag when it
+is allocated, and the frame start clears the flag of every entry that it
+keeps, the entry allocated on its edge included. A live lane's own entries
+are thus clear, and every entry stored after a later frame-start marker is
+flagged, however many markers came. A live lane has ended once its oldest
+entry is flagged, or, while it holds no entry, once the store's own flag is
+set, since a later frame's PPS takes no entry. An allocation still in flight
+counts as an entry, because the pad of a missing slice B that a marker
+allocates belongs to the frame in progress. The old flag is set on every
+entry present at a frame-start marker, the pad of a missing slice B that the
 marker allocates included, and an entry allocated after the marker starts
 clear. The frame start discards the entries with the old flag, so nothing
 stored ahead of the frame's own frame-start marker survives, however many

@@ -529,8 +529,8 @@ def case_pacing():
 
 def case_deskew():
     """Skew of exactly W line times both ways, a lane beyond the window, a line left over from
-    two frame starts back, and live lanes that take two frame-start markers with no line
-    between them."""
+    two frame starts back, live lanes that take two frame-start markers with no line between
+    them, and a live lane that stores nothing but its next frame's marker and PPS."""
     case = Case("deskew")
     t_line = case.line_ns
     window = m.deskew_window(DESC_ENTRIES)
@@ -615,6 +615,29 @@ def case_deskew():
             program.pps(frame + 2)
             burst_lines(lane, frame + 2, round_at + 9 * t_line / 8, [0, 1, 2])
     twice_end = rounds[-1][0] + 4.5 * t_line
+
+    # Lane ended by its next PPS: after a core reset every lane sends a frame of W + 3 lines, one
+    # a line time, with lane 3 about ten lane edges behind the others. Lane 3 stops after line 1,
+    # and the merge waits for its line 2 while the other lanes hold W + 1 lines. Every lane then
+    # starts its next frame. Lane 3 stores only the marker and the PPS, which take no chunk slot,
+    # but its oldest item belongs to the next frame. It has ended and leaves STATUS.live before
+    # the others' line 0 takes them to the drop depth, so it is not dropped, and the next merged
+    # frame carries every lane whole.
+    ended_at = twice_end + 20000.0
+    case.plan_reset(range(4), ended_at, ended_at + 600.0)
+    ended_lines = window + 3
+    ended_lane = 3
+    ended_lag = 137.0
+    ended_starts = [ended_at + 5000.0, ended_at + 5000.0 + ended_lines * t_line]
+    for frame, marker_at in zip((40, 41), ended_starts):
+        for lane, program in enumerate(case.lanes):
+            start = marker_at + (ended_lag if lane == ended_lane else 0.0)
+            program.at(start)
+            program.frame_start()
+            program.pps(frame)
+            lines = ended_lines - window - 1 if frame == 40 and lane == ended_lane else ended_lines
+            burst_lines(lane, frame, start + t_line / 8, range(lines))
+    ended_end = ended_starts[1] + (ended_lines + 0.5) * t_line
     case.receive()
     dropped_at = m.drop_ns(case.receivers[3].frames[2], DESC_ENTRIES)
     if dropped_at is None or dropped_at >= case.receivers[0].frames[2].lines[0].time_ns:
@@ -633,6 +656,18 @@ def case_deskew():
     for frame, lines in twice_frames:
         case.merge(m.FramePlan({n: frame_of(receivers[n], frame) for n in range(4)}),
                    m.Registers(frame_lines=lines))
+    ended_first = len(case.frames)
+    ended_regs = m.Registers(frame_lines=ended_lines)
+    for frame in (40, 41):
+        case.merge(m.FramePlan({n: frame_of(receivers[n], frame) for n in range(4)}), ended_regs)
+
+    # STATUS window of the ended lane
+    pps_end = max(word.time_ns for word in case.lanes[ended_lane].expand()
+                  if word.ident and word.ident[:3] == (41, ended_lane, m.KIND_PPS))
+    line_at = min(receiver.frames[frame_of(receiver, 41)].lines[0].time_ns
+                  for lane, receiver in enumerate(receivers) if lane != ended_lane)
+    if line_at - pps_end < 1000.0:
+        raise ValueError("the ended lane's PPS leaves no time to read STATUS before line 0")
 
     case.power_up(frame_lines)
     case.flags(FLAG_LIMITS)
@@ -666,10 +701,22 @@ def case_deskew():
         case.ready(READY_LOW)
         case.at(round_at + 21000.0)
         case.ready(READY_HIGH)
-    case.wait_done()
+    case.wait_expect(case.frame_index[ended_first])
     case.at(twice_end)
     scenario_counters(case, len(twice_frames), twice_at, twice_end, 0)
-    case.watchdog(twice_end + 10000.0)
+
+    # lane ended by its next PPS
+    # STATUS is read after lane 3's PPS and before the other lanes' line 0. Any later, a drop
+    # would clear its live bit as well.
+    restart_core(case, ended_at, ended_lines)
+    case.at((pps_end + line_at) / 2)
+    case.read("STATUS", 0x107, 0x10F)
+    case.wait_expect(case.frame_index[-1])
+    case.read("ERROR", 0, m.ERROR_SKEW)
+    case.wait_done()
+    case.at(ended_end)
+    scenario_counters(case, 2, ended_at, ended_end, 0)
+    case.watchdog(ended_end + 10000.0)
     case.finish()
     return case
 

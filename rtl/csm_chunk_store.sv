@@ -696,7 +696,11 @@ module csm_chunk_store #(
   assign head_valid      = queue_head_valid;
   assign head_closed     = queue_head_valid & queue_head_closed;
   assign head_few_words  = queue_head_valid & queue_head_slice_b & (queue_head_count <= 7'd3);
-  assign head_next_frame = queue_head_valid & queue_head_ahead;
+  // A PPS takes no entry, so with the queue empty the store's own flag tells whether what it
+  // holds is a later frame's. An allocation in flight is left out, because the pad of a missing
+  // slice B that a frame-start marker allocates belongs to the frame in progress.
+  assign head_next_frame = queue_head_valid ? queue_head_ahead
+                                            : (ahead_q & ~command_first_q & ~command_second_q);
   assign full_drop       = full_drop_q;
   assign issue_valid     = issue_valid_q;
   assign issue_pad       = issue_pad_q;

@@ -116,7 +116,7 @@ module csm_deskew #(
   logic       start;
 
   assign settled = (state_q == MERGE_CHECK) & (settle_q == '0);
-  assign ended   = {4{settled}} & live_q & valid_q & next_frame_q;
+  assign ended   = {4{settled}} & live_q & next_frame_q;
   assign stale   = {4{settled}} & live_q & valid_q & ~next_frame_q & less_q & closed_q;
   assign skip    = live_q & valid_q & ~next_frame_q & ~less_q & ~equal_q;
   assign send    = live_q & valid_q & ~next_frame_q & equal_q & closed_q;
