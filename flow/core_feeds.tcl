@@ -249,84 +249,89 @@ foreach {tap gates} $taps {
 # A delay cell adds at least 0.18 ns, so a gate still off the median by more than the fine tolerance
 # tries its own size and the size of the first cell of its tree, each step 0.02 to 0.1 ns, and keeps
 # the pair nearest the median whose slews stay within the tree's.
-proc register_slew {pins} {
-    tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]
-}
-estimate_parasitics -placement
-set target [expr {[median_arrival $ungated_registers] - $core_gate_bias}]
-set sized 0
-dict for {gate pins} $feeds {
-    set offset [expr {[mean_arrival $pins] - $target}]
-    if {abs($offset) <= $core_fine_tolerance} continue
-    set first [[lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getInst]
-    set slew_limit [expr {max($core_fine_slew, [register_slew $pins])}]
-    set kept [list [$gate getMaster] [$first getMaster]]
-    set best [list [expr {abs($offset)}] {*}$kept]
-    $gate setDoNotTouch 0
-    foreach gate_master [size_choices [$gate getMaster]] {
-        $gate swapMaster $gate_master
-        foreach first_master [size_choices [lindex $kept 1]] {
-            $first swapMaster $first_master
-            estimate_parasitics -placement
-            set trial [expr {abs([mean_arrival $pins] - $target)}]
-            if {$trial < [lindex $best 0] && [register_slew $pins] <= $slew_limit} {
-                set best [list $trial $gate_master $first_master]
-            }
-        }
-    }
-    $gate swapMaster [lindex $best 1]
-    $first swapMaster [lindex $best 2]
-    $gate setDoNotTouch 1
-    if {[lindex $best 1] ne [lindex $kept 0] || [lindex $best 2] ne [lindex $kept 1]} {
-        incr sized
-        puts [format "Core tree: gate %s %+.3f ns, takes %s and %s below it, %.3f ns off" [$gate getName] $offset \
-            [[lindex $best 1] getName] [[lindex $best 2] getName] [lindex $best 0]]
-    }
-}
-puts "Core tree: $sized gates sized"
-
-# TRIM SIZES
 # A block that sets core_trim_sizing then swaps the last trim of each feed still off the median for
 # the delay cell or clock buffer that brings it nearest, in steps of 0.02 to 0.1 ns that the delay
 # cells alone lack. Taps go first, since each moves all its gates.
-if {[info exists core_trim_sizing] && $core_trim_sizing} {
-    set resized 0
-    foreach round {taps gates} {
-        estimate_parasitics -placement
-        set target [expr {[median_arrival $ungated_registers] - $core_gate_bias}]
-        set feed_list {}
-        if {$round eq "taps"} {
-            foreach {tap gates} $taps { lappend feed_list [get_full_name [get_pins $tap/A]] [list latest_gate $gates] }
-        } else {
-            dict for {gate pins} $feeds { lappend feed_list [get_full_name [clock_pin $gate]] [list mean_arrival $pins] }
-        }
-        foreach {name measure} $feed_list {
-            if {![dict exists $trims $name] || ![llength [dict get $trims $name]]} continue
-            set offset [expr {[{*}$measure] - $target}]
-            if {abs($offset) <= $core_fine_tolerance} continue
-            set trim [[ord::get_db_block] findInst [lindex [dict get $trims $name] end]]
-            set kept [$trim getMaster]
-            set best [list [expr {abs($offset)}] $kept]
-            $trim setDoNotTouch 0
-            foreach cell $core_trim_cells {
-                $trim swapMaster [[ord::get_db] findMaster $cell]
+# A block that sets core_fine_after_branches runs both again once the SRAM branches hang on the
+# trunk (see flow/cts.tcl).
+proc register_slew {pins} {
+    tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]
+}
+proc fine_trims {} {
+    global ungated_registers core_gate_bias feeds core_fine_tolerance core_fine_slew trims taps
+    global core_trim_cells core_trim_sizing
+    estimate_parasitics -placement
+    set target [expr {[median_arrival $ungated_registers] - $core_gate_bias}]
+    set sized 0
+    dict for {gate pins} $feeds {
+        set offset [expr {[mean_arrival $pins] - $target}]
+        if {abs($offset) <= $core_fine_tolerance} continue
+        set first [[lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getInst]
+        set slew_limit [expr {max($core_fine_slew, [register_slew $pins])}]
+        set kept [list [$gate getMaster] [$first getMaster]]
+        set best [list [expr {abs($offset)}] {*}$kept]
+        $gate setDoNotTouch 0
+        foreach gate_master [size_choices [$gate getMaster]] {
+            $gate swapMaster $gate_master
+            foreach first_master [size_choices [lindex $kept 1]] {
+                $first swapMaster $first_master
                 estimate_parasitics -placement
-                set trial [expr {abs([{*}$measure] - $target)}]
-                if {$trial < [lindex $best 0]} { set best [list $trial [$trim getMaster]] }
+                set trial [expr {abs([mean_arrival $pins] - $target)}]
+                if {$trial < [lindex $best 0] && [register_slew $pins] <= $slew_limit} {
+                    set best [list $trial $gate_master $first_master]
+                }
             }
-            $trim swapMaster [lindex $best 1]
-            $trim setDoNotTouch 1
-            if {[lindex $best 1] ne $kept} {
-                incr resized
-                puts [format "Core tree: trim %s of %s %+.3f ns, takes %s, %.3f ns off" [$trim getName] $name $offset \
-                    [[lindex $best 1] getName] [lindex $best 0]]
-            }
+        }
+        $gate swapMaster [lindex $best 1]
+        $first swapMaster [lindex $best 2]
+        $gate setDoNotTouch 1
+        if {[lindex $best 1] ne [lindex $kept 0] || [lindex $best 2] ne [lindex $kept 1]} {
+            incr sized
+            puts [format "Core tree: gate %s %+.3f ns, takes %s and %s below it, %.3f ns off" [$gate getName] $offset \
+                [[lindex $best 1] getName] [[lindex $best 2] getName] [lindex $best 0]]
         }
     }
-    puts "Core tree: $resized trims resized"
-    legalize
-}
+    puts "Core tree: $sized gates sized"
 
+    if {[info exists core_trim_sizing] && $core_trim_sizing} {
+        set resized 0
+        foreach round {taps gates} {
+            estimate_parasitics -placement
+            set target [expr {[median_arrival $ungated_registers] - $core_gate_bias}]
+            set feed_list {}
+            if {$round eq "taps"} {
+                foreach {tap gates} $taps { lappend feed_list [get_full_name [get_pins $tap/A]] [list latest_gate $gates] }
+            } else {
+                dict for {gate pins} $feeds { lappend feed_list [get_full_name [clock_pin $gate]] [list mean_arrival $pins] }
+            }
+            foreach {name measure} $feed_list {
+                if {![dict exists $trims $name] || ![llength [dict get $trims $name]]} continue
+                set offset [expr {[{*}$measure] - $target}]
+                if {abs($offset) <= $core_fine_tolerance} continue
+                set trim [[ord::get_db_block] findInst [lindex [dict get $trims $name] end]]
+                set kept [$trim getMaster]
+                set best [list [expr {abs($offset)}] $kept]
+                $trim setDoNotTouch 0
+                foreach cell $core_trim_cells {
+                    $trim swapMaster [[ord::get_db] findMaster $cell]
+                    estimate_parasitics -placement
+                    set trial [expr {abs([{*}$measure] - $target)}]
+                    if {$trial < [lindex $best 0]} { set best [list $trial [$trim getMaster]] }
+                }
+                $trim swapMaster [lindex $best 1]
+                $trim setDoNotTouch 1
+                if {[lindex $best 1] ne $kept} {
+                    incr resized
+                    puts [format "Core tree: trim %s of %s %+.3f ns, takes %s, %.3f ns off" [$trim getName] $name $offset \
+                        [[lindex $best 1] getName] [lindex $best 0]]
+                }
+            }
+        }
+        puts "Core tree: $resized trims resized"
+        legalize
+    }
+}
+fine_trims
 
 # GATE LIST
 estimate_parasitics -placement

@@ -535,6 +535,14 @@ for {set index 0} {$index < [llength $sram_gate_pins] / 2} {incr index} {
     [$block findInst sram_clock_driver$index] setPlacementStatus FIRM
 }
 
+# The branches load the trunk nets that they hang on, and in the square layout they moved the
+# ungated median 0.035 ns later, and the registers beneath the most loaded net 0.06 ns, after the
+# gates were trimmed to it. A block that sets core_fine_after_branches sizes the gates and their
+# last trims again for the median that the branches leave.
+if {[info exists core_fine_after_branches] && $core_fine_after_branches} {
+    fine_trims
+}
+
 # Repair after the tree would resize the branches and gates out of balance, and resized cells of the
 # register tree put its registers up to 0.1 ns apart before routing.
 set_dont_touch [get_cells -quiet sram_clock_*]

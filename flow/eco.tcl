@@ -639,9 +639,18 @@ repair_timing -setup -setup_margin $setup_margin {*}$hook_setup_options
 
 # AREA RECOVERY
 # A block that sets eco_recover_power gives the slack beyond the setup margin to smaller cells once
-# more, on the extracted wires.
+# more, on the extracted wires. The repair takes the whole recovery back when it leaves a single
+# path short of the margin, as it did by 1 ps in the deep-store layout on the RTL of the ended lane,
+# so a recovery that saved nothing runs again to a margin eco_recover_retry_margin wider, twice,
+# since a second pass there took the layout from 330,104 to 329,923 um2 of cells (run ended-1).
 if {[info exists eco_recover_power]} {
+    set area_before [rsz::design_area]
     repair_timing -recover_power $eco_recover_power -setup_margin $setup_margin
+    if {[rsz::design_area] >= $area_before} {
+        puts "ECO: area recovery taken back, run again to a setup margin of [expr {$setup_margin + $eco_recover_retry_margin}] ns"
+        repair_timing -recover_power $eco_recover_power -setup_margin [expr {$setup_margin + $eco_recover_retry_margin}]
+        repair_timing -recover_power $eco_recover_power -setup_margin [expr {$setup_margin + $eco_recover_retry_margin}]
+    }
 }
 
 # HOLD REPAIR
@@ -835,8 +844,58 @@ if {[info exists eco_spare_shift]} {
 }
 route_changes
 
-# TIMING
+# LAST ROUNDS
+# A net that the global route led round a full band came out of the router several times as long as
+# its estimate, and the slew repair of the second round buffered it without a setup repair after it,
+# which left the framer's output path 0.28 ns short at ss. In the square layout the area recovery
+# left a pacer register driving 0.89 ns of slew once routed, and the second round's padding left
+# an SRAM clock pin 0.092 ns early once routed. While the extraction finds setup missed in a scene,
+# a pin over its slew, capacitance or fanout limit, or an SRAM clock pin off the registers' median
+# by more than its goal, the SRAM pins are padded and the limits, setup and hold repaired on it,
+# and the changes routed again, at most eco_last_rounds times.
 source flow/extract.tcl
+for {set round 1} {$round <= $eco_last_rounds} {incr round} {
+    set missed {}
+    foreach scene [lmap scene [get_scenes] { get_name $scene }] {
+        foreach path [find_timing_paths -path_delay max -group_path_count 1 -scenes $scene] {
+            if {[get_property $path slack] < 0} { lappend missed $scene }
+        }
+    }
+    with_test_ports_free {
+        with_output_to_variable limit_text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    }
+    set limit_pins [regexp -all -line {VIOLATED} $limit_text]
+    set_mode func
+    set sram_arrivals {}
+    set register_arrivals {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {[[[[$block findITerm [get_full_name $pin]] getInst] getMaster] getName] eq $sram_master} {
+            lappend sram_arrivals [core_arrival $pin]
+        } else {
+            lappend register_arrivals [core_arrival $pin]
+        }
+    }
+    set register_arrivals [lsort -real $register_arrivals]
+    set median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+    set sram_off [llength [lmap arrival $sram_arrivals { if {abs($arrival - $median) > $sram_pin_goal} { set arrival } else continue }]]
+    if {[llength $missed] == 0 && $limit_pins == 0 && $sram_off == 0} break
+    puts "ECO: round $round for setup missed in [llength [lsort -unique $missed]] scenes, $limit_pins pins over their limits and $sram_off SRAM clock pins off the median"
+    set touched_nets {}
+    set moved_cells {}
+    set masters_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    pad_sram_clocks
+    with_test_ports_free { repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin }
+    repair_timing -setup -setup_margin $setup_margin {*}$hook_setup_options
+    with_gray_buses_open { repair_timing -hold {*}$eco_hold_options }
+    route_changes
+    source flow/extract.tcl
+}
+
+# TIMING
 set stage eco
 source flow/report_timing.tcl
 source flow/report_clocks.tcl

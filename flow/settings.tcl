@@ -232,6 +232,12 @@ set eco_hold_margin 0.15
 # The ECO stage takes out each hold cell whose paths keep this much hold slack without it, at every
 # scene, and its last hold repair pads again any path that then falls under the margin.
 set eco_hold_removal_margin 0.15
+# Rounds of limit, setup and hold repair on the routed extraction, each routed again, while a scene
+# misses setup or a pin is over its slew, capacitance or fanout limit
+set eco_last_rounds 2
+# Extra setup margin of an ECO area recovery that runs again after the repair took the first back:
+# the first missed the margin by 1 ps in the deep-store layout (run ended-1)
+set eco_recover_retry_margin 0.02
 
 # ROUTING
 set signal_layers met1-met4

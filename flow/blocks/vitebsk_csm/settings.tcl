@@ -54,10 +54,20 @@ set core_taps_per_net 24
 # delay cell overshot that by 0.146 ns and the trims swung between it and none, so the trims leave
 # it out and take two smaller cells in a row. A feed less than 0.09 ns early, half the smallest
 # step, is left to the ECO stage, which sizes gates and trims on the extracted wires.
+# CLOCK POWER
+# On the RTL of the ended lane the builder's register tree came with 359 leaves where release 1.11's
+# had 191, and sign-off gave 9.17 mW of clock power at 86.4 MHz against the 9.0 mW goal. As in the
+# derivatives, the trims leave out clkbuf_16, a millimetre of wire costs 3.0 ns of lead when an SRAM
+# branch chooses its net, and a branch wire takes clkbuf_4 or clkbuf_8. That gave 9.04 mW at 86.4 MHz,
+# 0.04 mW over the goal, and 10.33 mW at 100 MHz, and the routed core tree 0.513 ns of skew. A slew
+# aim of 0.165 to 0.18 ns, which the square layout takes, stopped this layout's tree stage at 0.56
+# to 0.84 ns, with the register file's gates behind long taps unable to meet the faster trees
+# (run ended-1).
 set core_trim_cells {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_1
     sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
-    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkbuf_16}
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set core_feed_distance_cost 3.0
+set sram_wire_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set core_trim_tolerance 0.09
 set core_trim_sizing 1
 set core_gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
@@ -77,6 +87,13 @@ set eco_tap_trims 1
 set core_gate_long_tap 300.0
 set core_gate_group_span 900.0
 set core_sink_clusters {20}
+# On the RTL of the ended lane the SRAM branches moved the ungated registers later once the gates
+# were trimmed, and routing brought the tap-fed registers up to 0.15 ns after the median, so that
+# the ECO stage ended at 0.558 ns of skew with the gates sized again after the branches. Aimed
+# 0.06 ns early, they gave 0.397 ns at the tree stage and 0.484 ns at the ECO stage, where 0.04 ns
+# gave 0.496 ns (run ended-1).
+set core_fine_after_branches 1
+set core_gate_bias 0.06
 # The ECO stage widened an SRAM pin driver past its neighbours: kept on its site it overlapped them,
 # and let move it took a site 111 um away, 0.09 ns later. Drivers now take only the sizes that fit.
 set eco_sram_driver_fit 1

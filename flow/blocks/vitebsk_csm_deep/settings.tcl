@@ -124,6 +124,15 @@ set sram_wire_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set core_feed_wire_delay 0.5
 set core_sink_clusters {16 20 24 28 32}
 set core_tree_median_aim 3.15
+# On the RTL of the ended lane the SRAM branches, hung on the trunk after the gates were trimmed,
+# put the registers of u_store3 up to 0.1 ns after the ungated median, and the stage stopped at 0.501 ns.
+# The gates and their last trims are sized again for the median that the branches leave, which gave
+# 0.456 ns (run ended-1). Routed, the gates' registers came up to 0.125 ns after the median and the
+# clock report gave 0.581 ns. Aimed 0.04 ns early they gave 0.479 ns at the tree stage and 0.534 ns
+# at the ECO stage, where the ungated registers now set the skew; 0.06 ns stopped the tree stage at
+# 0.536 ns (run ended-1).
+set core_fine_after_branches 1
+set core_gate_bias 0.04
 # AREA
 # The first clean-checkout sign-off gave 330,762 um2 of cells against the 330,000 um2 goal, 52,166
 # um2 of them repair buffers and 14,379 um2 spares (run signoff-11), so the ECO stage recovers area
@@ -146,6 +155,10 @@ set eco_core_mux_cell sky130_fd_sc_hd__mux2_8
 # smallest one with the branch sized again did not come nearer. Every delay cell is tried with the
 # branch sized again after it.
 set sram_eco_pair_cells 1
+# On the RTL of the ended lane the read pin of u_store0.u_bank2 came 0.087 ns early without a delay
+# cell and 0.085 ns late with the smallest, through both last rounds. As in the square layout, the
+# ECO stage also sizes the SRAM gates (run ended-1).
+set sram_gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 
 # SPARE ISLANDS
 # Placed just north of the framer's output region, u_framer.fifo[0][31] lay 302.5 um from island

@@ -50,14 +50,40 @@ set spare_islands {
 }
 
 # CLOCK TREE
-# Routing made the tap-fed registers 0.066 ns later than the ungated ones in run clock-4.
-set core_gate_bias 0.06
+# Routing made the tap-fed registers 0.066 ns later than the ungated ones in run clock-4. On the RTL
+# of the ended lane, with the gates sized again after the SRAM branches, an aim 0.06 ns early left
+# the two registers of g_config[1].g_byte[1] the earliest sinks and the stage 3 ps over its target,
+# and 0.05 ns gave 0.419 ns (run ended-1).
+set core_gate_bias 0.05
 # With the SRAM pin drivers and the mended RTL, clusters of 24 gave the earliest median, 2.591 ns,
 # while the gated registers could come no earlier than 2.81 to 2.83 ns from the first rising net, and
-# the stage stopped at 0.517 ns of skew. Five sizes are built and the median nearest 2.85 ns is kept,
-# as in the deep-store layout (clusters of 20 at 2.894 ns, run square-2).
+# the stage stopped at 0.517 ns of skew. Five sizes are built and the median nearest the aim is kept,
+# as in the deep-store layout (clusters of 20 at 2.894 ns, run square-2). On the RTL of the ended
+# lane the first rising net came at 1.28 ns, and the shadow register's 143 registers, 0.94 ns beneath
+# their gate behind a tap of 845 um, no earlier than 3.1 ns, against a median of 2.84 ns, so the
+# stage stopped at 0.602 ns. The aim is now 2.95 ns (run ended-1).
 set core_sink_clusters {16 20 24 28 32}
-set core_tree_median_aim 2.85
+set core_tree_median_aim 2.95
+# The SRAM branches moved the ungated median 0.035 ns later once the gates were trimmed to it, so
+# the gates and their last trims are sized again for the median that the branches leave.
+set core_fine_after_branches 1
+# On the RTL of the ended lane the read pin of u_store3.u_bank0 took its branch from the tree's
+# first net, 2,951 um away, and its pin driver saw 0.77 ns of slew at ss, over the 0.75 ns limit.
+# As in the 1.6:1 layout, a branch over 1,500 um gets a repeater each 1,500 um (run ended-1).
+set sram_branch_repeat_length 1500.0
+# CLOCK POWER
+# On the RTL of the ended lane sign-off gave 9.48 mW of clock power against the 9.3 mW goal, with the
+# builder's trees cut into more and smaller leaf clusters than release 1.11's under the flow's
+# 0.15 ns slew aim. Routed clock pins saw at most 118 ps at tt in the 1.6:1 layout against the
+# 150 ps limit, so the trees aim at 0.18 ns, and the tree stage's estimate of the clock power fell
+# from 8.03 to 7.16 mW (run ended-1).
+set clock_max_slew 0.18
+
+# AREA
+# On the RTL of the ended lane the placement's timing repair left 289,466 um2 of cells, over the
+# 288,000 um2 goal, with 5,069 um2 more in the resized logic than release 1.11. As in the deep-store
+# layout, the ECO stage recovers area once more on the extracted wires (run ended-1).
+set eco_recover_power 100
 # With clusters of 20 the trims left the store 2 and 3 queue gates up to 0.09 ns after their target,
 # so the last trim of each feed is sized too.
 set core_trim_sizing 1
