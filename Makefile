@@ -531,14 +531,10 @@ case_reasons = sed -E 's/[-+]?[0-9]+\.[0-9]+/N/g' $(1) | grep -E "^(FAULT|MISSED
 # stage leaves the core insertion above the goal for the ECO stage's mux sizing, so the source
 # misses that goal too and the file leaves it out; the other layouts' case covers it. Reasons are
 # matched both against the report and against its lines with every time as N, so it also takes N.
-# The square layout's tree stage already leaves every lane over release 1.6's trees, so its reasons
-# leave out the late lane 3 register, which the 1.6:1 layout's case covers.
+# The square layout's tree stage now meets lane 3's goal, so it takes the 1.6:1 layout's reasons.
 ifeq ($(BLOCK),vitebsk_csm_deep)
 CLOCK_CASE_REASONS := tests/cases/clock_tree_bad_deep.reasons
 CLOCK_CASE_SRAM_PINS := 23 of the 24
-else ifeq ($(BLOCK),vitebsk_csm_sq)
-CLOCK_CASE_REASONS := tests/cases/clock_tree_bad_sq.reasons
-CLOCK_CASE_SRAM_PINS := 15 of the 16
 else
 CLOCK_CASE_REASONS := tests/cases/clock_tree_bad.reasons
 CLOCK_CASE_SRAM_PINS := 15 of the 16
@@ -819,16 +815,18 @@ sram-slew-case: tests/cases/sram_slew_bad.rpt scripts/sram_slew.py
 checks: gray-report clock-report scan-sim four-state utilization spare-report sram-slew
 
 # About three minutes on four cores, one and a half of them in eco-case.
-# The deep-store derivative leaves out the cases of a patch on its routed layout whose good half
-# needs the core tree's goals met and room to the skew limit, which that layout does not have.
-ifeq ($(BLOCK),vitebsk_csm_deep)
-CLOCK_PATCH_CASE :=
-HANDOFF_PATCH_CASE :=
-ECO_CASE :=
-else
+# The cases of a patch on the routed layout are left out: their good half needs the core tree's
+# skew goal met and room to the limit, and every layout of release 1.12 misses that goal. They
+# ran on the 1.6:1 and square layouts of release 1.11 (commit 7dcc36f). CASES_PATCH_ROUTED=1 runs
+# them anyway.
+ifeq ($(CASES_PATCH_ROUTED),1)
 CLOCK_PATCH_CASE := clock-report-patch-case
 HANDOFF_PATCH_CASE := handoff-patch-case
 ECO_CASE := eco-case
+else
+CLOCK_PATCH_CASE :=
+HANDOFF_PATCH_CASE :=
+ECO_CASE :=
 endif
 
 checks-cases: gray-report-case clock-report-case scan-sim-case four-state-case utilization-case spare-report-case \
