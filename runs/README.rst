@@ -614,6 +614,41 @@ area without taps and macros.
      - 0
      - 24,695, 24,811 and 28,497
      - 284,490, 283,110 and 327,158
+   * - ended-1
+     - 84eeb4d to bda4904 (working checkout)
+     - the three layouts on the RTL of the ended lane: first layouts with release 1.11's flow, trials
+       of the tree stage and from the tree to the ECO stage, clock power trials, then the kept
+       layouts to GDS with their checks
+     - from -0.298 (1.6:1, 10.0 ns, first layout) to +0.191 (1.6:1), +0.159 (square) and +0.172
+       (deep-store), flow's final report at 10.0 ns
+     - 0
+     - +0.445, +0.563 and +0.584 (flow, ss)
+     - 121, 2 and 1 edges
+     - 0
+     - 24,932, 24,463 and 28,982
+     - 285,630, 277,843 and 329,581
+   * - release-13
+     - bda4904 (one clean checkout) with its renewed runs/signoff.csv; checks-cases at c63f824
+     - three layouts, their checks, bad cases and hand-off views, recorded figures and release runs of
+       the four configurations
+     - +1.843 and +1.827 at 11.574 ns, +0.317 (1.6:1) and +0.283 (square) at 10.0 ns
+     - 0
+     - +0.114, +0.114, +0.104 and +0.103
+     - 121, 2 and 1 edges
+     - 0
+     - 24,932, 24,932, 24,463 and 28,982
+     - 285,630, 285,630, 277,843 and 329,581
+   * - handoff-14
+     - bda4904 (clean checkout of release-13, same layouts)
+     - hand-off views of the three layouts, the 1.6:1 block at both grades, with every port budget
+       judged
+     - as release-13
+     - 0
+     - as release-13
+     - not reported
+     - 0
+     - 24,932, 24,463 and 28,982
+     - 285,630, 277,843 and 329,581
 
 Records
 -------
@@ -696,3 +731,10 @@ Records
   checkout, with the release runs of the four configurations.
 - handoff-13.rst: hand-off views of the three layouts of release 1.11, every port budget judged,
   and the views read back.
+- mend-3.rst: a live lane that holds only its next frame's marker and PPS ended by the store's own
+  flag, the deskew scenario that fails before the mend and passes after, and the source checks.
+- ended-1.rst: the three layouts on the RTL of the ended lane, their tree and ECO stage trials,
+  the clock power trials and the goals left open.
+- release-13.rst: the three layouts of release 1.12 built, checked and signed off from a clean
+  checkout, with the release runs of the four configurations.
+- handoff-14.rst: hand-off views of the three layouts of release 1.12, and the views read back.
