@@ -7,21 +7,29 @@ the output serializer, which abut its north edge, and it is fed, clocked and
 reset by the chip. These notes give the chip team what it needs to place,
 power, clock, reset, time and test the block.
 
-This is release 1.11. It keeps release 1.10's RTL and the derivatives'
-layouts, and the 1.6:1 block is laid out again so that ``out_ready`` takes
-its full 5.8 ns budget at both grades. Each chunk store tells a live lane's
-later frames from its own by an ahead flag, which holds however many
-frame-start markers come.
+This is release 1.12. Its deskew ends a live lane whose store holds only
+its next frame's frame-start marker and PPS, by the store's own ahead flag,
+and no longer compares that lane (Vitebsk-CSM implementation plan,
+Memories). All three layouts are laid out again on this RTL.
 The function and the registers are those of revision 1.2 of the interface
 specification. The derivative ``vitebsk_csm_sq`` for a square slot and the
 deep-store derivative ``vitebsk_csm_deep`` are described in sections of
 their own at the end. The core clock has an 86.4 MHz grade and a 100 MHz
-grade. One layout, closed at 100 MHz, serves both grades, and both are
-signed off on it. Figures come from the hand-off run handoff-13 (``make
-handoff`` and ``make read-back``) and from the sign-off run release-12 on
+grade. One layout, closed at 100 MHz, serves both grades, and sign-off
+judges both on it. Figures come from the hand-off run handoff-14 (``make
+handoff`` and ``make read-back``) and from the sign-off run release-13 on
 the same layouts, unless a row or a sentence names another run. Both runs
-were made in a clean checkout of commit e8ea693. Where a figure depends on
+were made in one clean checkout of commit bda4904. Where a figure depends on
 the grade, both are given.
+
+Some goals are open, each listed with its figure in the pending list. At
+86.4 MHz the 1.6:1 layout draws 9.037 mW of clock power against its 9.0 mW
+goal, so that configuration is open at sign-off. In the clock report the
+routed skew of the core clock at ss is
+0.513 ns in the 1.6:1 layout, 0.521 ns in the square one and 0.524 ns in
+the deep-store one, against a goal of 0.50 ns and within the 0.6 ns limit.
+In each layout one SRAM clock pin lies more than its 0.08 ns goal from the
+registers' median late arrival.
 
 Lane traffic
 ------------
@@ -114,20 +122,20 @@ more drop than the figures below, and that case has not been analyzed.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity, 86.4 MHz
-     - 68.02 mW
-     - Sign-off run release-12
+     - 68.41 mW
+     - Sign-off run release-13
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 8.64 / 8.14 / 1.76 / 49.47 mW
-     - Sign-off run release-12
+     - 9.04 / 8.14 / 1.76 / 49.47 mW
+     - Sign-off run release-13
    * - Power at ss_100C_1v60, workload activity, 100 MHz
-     - 70.87 mW
-     - Sign-off run release-12
+     - 71.32 mW
+     - Sign-off run release-13
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 9.88 / 9.34 / 1.97 / 49.68 mW
-     - Sign-off run release-12
+     - 10.33 / 9.34 / 1.97 / 49.68 mW
+     - Sign-off run release-13
    * - Static IR drop at that feed, worst rail, 86.4 / 100 MHz
-     - 0.68% (10.8 mV) / 0.69% (11.0 mV) of 1.60 V, limit 3%
-     - Sign-off run release-12
+     - 0.69% (11.0 mV) / 0.71% (11.3 mV) of 1.60 V, limit 3%
+     - Sign-off run release-13
 
 The SRAM figure is their Liberty power and the fixed 6 mW per macro of
 sign-off's power settings. The view charges 13.81 pJ on every clock edge at
@@ -188,58 +196,56 @@ arrival that the port budgets count from.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 2.655 / 3.083 / 0.428 / 2.865
-     - 1.426 / 1.732 / 0.306 / 1.589
-     - 0.926 / 1.178 / 0.252 / 1.076
+     - 2.630 / 3.143 / 0.513 / 2.866
+     - 1.403 / 1.726 / 0.324 / 1.585
+     - 0.917 / 1.178 / 0.261 / 1.074
    * - ``lane0_clk``
-     - 1.723 / 1.990 / 0.268 / 1.874
-     - 0.931 / 1.068 / 0.137 / 0.995
-     - 0.610 / 0.705 / 0.095 / 0.656
+     - 1.663 / 1.887 / 0.224 / 1.765
+     - 0.882 / 1.012 / 0.131 / 0.943
+     - 0.583 / 0.675 / 0.093 / 0.626
    * - ``lane1_clk``
-     - 1.632 / 1.870 / 0.238 / 1.737
-     - 0.866 / 1.016 / 0.149 / 0.926
-     - 0.573 / 0.673 / 0.101 / 0.615
+     - 1.645 / 1.852 / 0.207 / 1.749
+     - 0.875 / 1.010 / 0.135 / 0.933
+     - 0.575 / 0.673 / 0.098 / 0.619
    * - ``lane2_clk``
-     - 1.534 / 1.848 / 0.314 / 1.701
-     - 0.834 / 0.987 / 0.152 / 0.903
-     - 0.554 / 0.655 / 0.101 / 0.595
+     - 1.625 / 1.832 / 0.207 / 1.728
+     - 0.861 / 0.995 / 0.134 / 0.922
+     - 0.569 / 0.661 / 0.092 / 0.611
    * - ``lane3_clk``
-     - 1.633 / 1.859 / 0.226 / 1.741
-     - 0.862 / 1.004 / 0.142 / 0.923
-     - 0.566 / 0.664 / 0.098 / 0.609
+     - 1.530 / 1.741 / 0.211 / 1.628
+     - 0.798 / 0.931 / 0.133 / 0.854
+     - 0.522 / 0.614 / 0.091 / 0.561
    * - ``hclk``
-     - 1.457 / 1.641 / 0.185 / 1.549
-     - 0.765 / 0.870 / 0.105 / 0.816
-     - 0.503 / 0.577 / 0.074 / 0.537
+     - 1.556 / 1.747 / 0.191 / 1.653
+     - 0.828 / 0.940 / 0.113 / 0.876
+     - 0.547 / 0.624 / 0.077 / 0.579
    * - ``scan_clk`` (shift)
-     - 4.485 / 5.477 / 0.992 / not reported
+     - 4.495 / 5.568 / 1.072 / not reported
      - not reported
-     - 1.621 / 2.099 / 0.478 / not reported
+     - 1.621 / 2.110 / 0.489 / not reported
 
-The ss and ff figures are those of the clock-tree report of handoff-13 and
+The ss and ff figures are those of the clock-tree report of handoff-14 and
 agree to the picosecond with the hand-off timing reports of the same run,
 which also give the tt column and the means. The trees do not depend on the
-grade. The core tree keeps 172 ps of its 0.6 ns skew limit at ss and 417 ps
+grade. The core tree keeps 87 ps of its 0.6 ns skew limit at ss and 357 ps
 of its 3.5 ns insertion limit.
 
 Of the 4,801 registers and the 16 SRAM clock pins, 2,285 sinks hang behind
-the design's 109 clock gates and 1 copy: 1,049 of ``core_clk`` (75 gate
+the design's 109 clock gates and 5 copies: 1,049 of ``core_clk`` (79 gate
 cells), 288 of each lane clock (8 gates each, one for each elastic buffer
 entry) and 84 of ``hclk`` (3 gate cells). Sixteen of the gates stand one
 on each SRAM clock pin, enabled by its port's select. Each SRAM gate lies
-13.7 to 33.6 um from its macro's clock pin and drives that pin alone, on a
+13.7 to 34.8 um from its macro's clock pin and drives that pin alone, on a
 branch of its own from the core tree (Vitebsk-CSM implementation plan, Clock
-gates on the SRAM clocks). The two branches longer than 1,500 um, 2,429 um
-to ``u_store0.u_bank0.u_macro/clk1`` and 1,630 um to
-``u_store0.u_bank1.u_macro/clk1``, carry one repeater each, which keeps the
-slew at their pin drivers within the 0.75 ns transition limit. The first
-repeater is a ``clkbuf_16`` and the second a ``clkbuf_8``, as the ECO stage
-sized it. At ss the SRAM clock pins arrive 0.068 ns before to 0.025 ns after
-the registers' median late arrival of 3.003 ns.
+gates on the SRAM clocks). The one branch longer than 1,500 um, 1,901 um
+to ``u_store0.u_bank0.u_macro/clk1``, carries a ``clkbuf_16`` repeater,
+which keeps the slew at its pin driver within the 0.75 ns transition limit.
+At ss the SRAM clock pins arrive 0.068 ns before to 0.094 ns after the
+registers' median late arrival of 3.011 ns.
 
 The core tree is built of inverters for the ungated registers alone. Each of
-the 59 register gates of ``core_clk`` drives a tree of its own and takes its
-clock from one of 14 taps (13 ``clkbuf_16`` and one ``clkbuf_8``). Gates
+the 63 register gates of ``core_clk`` drives a tree of its own and takes its
+clock from one of 17 taps (15 ``clkbuf_16`` and two ``clkbuf_8``). Gates
 within 900 um of each other share a tap, and a tap that reaches beyond
 300 um is a ``clkbuf_16``. Every tap hangs on the first rising net, which
 feeds the whole register tree, through a ``clkbuf_4`` of its own, so that
@@ -249,8 +255,8 @@ gated registers to the ungated registers' median (Vitebsk-CSM
 implementation plan, Core clock trees with margin). The clock-tree report
 lists every tap with its source net and the latency beneath it.
 
-The taps' outputs arrive at 1.847 to 2.356 ns at ss, and the register gates
-see their clock about 0.65 to 1.16 ns before the registers' median, which
+The taps' outputs arrive at 1.798 to 2.270 ns at ss, and the register gates
+see their clock about 0.74 to 1.21 ns before the registers' median, which
 the timing models contain.
 
 The lane inputs are timed against the lane clock at the block's pin, and the
@@ -259,10 +265,10 @@ forwarded lane clock against its own data only, from the link layer to the
 pins, and never against ``core_clk``. The merged output, ``out_ready`` and
 the AHB-Lite ports count from the mean arrival of ``core_clk`` or ``hclk``
 inside the block. The chip's registers on those ports should be clocked
-near that mean, about 2.87 ns for ``core_clk`` and 1.55 ns for ``hclk`` at
+near that mean, about 2.87 ns for ``core_clk`` and 1.65 ns for ``hclk`` at
 ss, or the budgets below move by the difference. In the read-back of
-handoff-13, a register clocked at the port with no tree of its own missed
-hold on ``out_ready`` by 0.79 ns at ss and 0.50 ns at ff, at either grade.
+handoff-14, a register clocked at the port with no tree of its own missed
+hold on ``out_ready`` by 0.62 ns at ss and 0.44 ns at ff, at either grade.
 
 Resets
 ------
@@ -317,7 +323,7 @@ Port timing
 
 The budgets outside the block are those of the functional constraints, and
 they are the same in both grades. The slack is what the routed block leaves
-inside those budgets, from the hand-off timing reports of handoff-13
+inside those budgets, from the hand-off timing reports of handoff-14
 (functional mode, derates included), one for each grade. Only the paths of
 ``core_clk`` change with the grade, and hold does not.
 
@@ -333,61 +339,61 @@ inside those budgets, from the hand-off timing reports of handoff-13
    * - Lane 0 inputs
      - 7.0 / 1.5
      - ``lane0_clk`` at the pin
-     - 1.602 / 4.739
+     - 2.341 / 4.933
      - the same
-     - 0.489 / 1.061
+     - 0.603 / 1.096
    * - Lane 1 inputs
      - 7.0 / 1.5
      - ``lane1_clk`` at the pin
-     - 2.121 / 4.814
+     - 2.034 / 4.836
      - the same
-     - 0.712 / 1.129
+     - 0.740 / 1.125
    * - Lane 2 inputs
      - 7.0 / 1.5
      - ``lane2_clk`` at the pin
-     - 1.371 / 4.646
+     - 2.378 / 4.944
      - the same
-     - 0.774 / 1.139
+     - 0.640 / 1.098
    * - Lane 3 inputs
      - 7.0 / 1.5
      - ``lane3_clk`` at the pin
-     - 1.515 / 4.618
+     - 1.875 / 4.716
      - the same
-     - 0.724 / 1.137
+     - 0.976 / 1.228
    * - Merged output
      - 5.2 / 0.0
      - Mean ``core_clk`` arrival
-     - 3.858 / 5.311
-     - 2.332 / 3.785
-     - 0.996 / 0.326
+     - 3.833 / 5.288
+     - 2.307 / 3.762
+     - 1.113 / 0.311
    * - ``out_ready``
      - 5.8 / 0.0
      - Mean ``core_clk`` arrival
-     - 1.757 / 4.261
-     - 0.231 / 2.735
-     - 1.139 / 0.306
+     - 1.838 / 4.265
+     - 0.312 / 2.739
+     - 1.296 / 0.372
    * - AHB-Lite inputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 8.093 / 9.677
+     - 8.055 / 9.631
      - the same
-     - 0.728 / 0.170
+     - 0.757 / 0.172
    * - ``hresetn`` (recovery, removal)
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 8.693 / 9.804
+     - 8.754 / 9.826
      - the same
-     - 0.860 / 0.291
+     - 0.772 / 0.259
    * - AHB-Lite outputs
      - 9.0 / 0.0
      - Mean ``hclk`` arrival
-     - 7.773 / 9.526
+     - 7.892 / 9.537
      - the same
-     - 1.372 / 0.442
+     - 1.569 / 0.467
    * - ``rst_n``
      - at most 8.0 to the reset synchronizers
      - Asynchronous
-     - 4.595 / 6.806
+     - 4.328 / 6.687
      - the same
      - not checked
    * - ``scan_in``, ``scan_out`` (idle)
@@ -401,25 +407,24 @@ inside those budgets, from the hand-off timing reports of handoff-13
 setup or hold slack at ss, tt or ff in either grade.
 
 The resolved functional constraints name the register that stands for the
-mean ``core_clk`` arrival (``u_store3.command_first_entry_q[1]``). It was
-chosen before the parasitics were read, and on the extracted wires its
-arrival at ss, midway between early and late, is 2.906 ns against the mean
-of 2.865 ns (run ports-1). The ``core_clk`` figures above therefore count
-from 0.041 ns after the mean at ss.
+mean ``core_clk`` arrival (``u_deskew.line_q[10]``). It is chosen before the
+parasitics are read, so the ``core_clk`` figures above count from its
+arrival and not from the mean itself. How far its arrival on the extracted
+wires lies from the mean was not measured on this layout.
 
 With the slack above spent, the data of the worst lane at ss may change as
-early as 1.011 ns and settle as late as 8.371 ns after its clock edge at the
-pin. The worst setup path of every lane ends at the enable of a buffer
-entry's clock gate, whose clock comes about 0.9 ns before the entry's
-registers.
+early as 0.897 ns and settle as late as 8.875 ns after its clock edge at the
+pin. At ss the worst setup paths of lanes 0 and 1 end at the enable of a
+buffer entry's clock gate, whose clock comes about 0.9 ns before the entry's
+registers, and those of lanes 2 and 3 at an entry register.
 ``hresp`` is tied to OKAY and has no timing arc.
 
 The timing models leave out the exceptions that end on inner pins, so they
 time ``rst_n`` as a synchronous input of ``core_clk`` and the lane clocks,
 with setup and hold checks. At the chip, give the block's ``rst_n`` pin
 ``set_false_path -hold`` and a ``set_max_delay`` bound, as the block does
-inside, or the hold check against ``core_clk`` asks up to 2.20 ns at ss
-(ss model of handoff-13) that the reset does not need.
+inside, or the hold check against ``core_clk`` asks up to 1.64 ns at ss
+(ss model of handoff-14) that the reset does not need.
 
 Constraints by mode
 -------------------
@@ -428,8 +433,8 @@ The block has two modes. Every exception below has its reason written above
 it in the block's constraints, and the hand-off carries each mode as the
 timer resolved it. Neither mode has clock groups, multicycle paths or a
 blanket false path. The crossing check, the timing and the electrical checks
-named as covers passed in the sign-off run release-12, in all four
-configurations. The Gray-bus report is that of handoff-13, and the bench
+named as covers passed in the sign-off run release-13, in all four
+configurations. The Gray-bus report is that of handoff-14, and the bench
 runs are the top-level bench's. The functional constraints take the core
 period as ``CORE_PERIOD_NS`` (11.574 or 10.0), with setup uncertainty at 3%
 of it (0.348 or 0.300 ns), and nothing else in them depends on the grade.
@@ -671,15 +676,15 @@ arrays.
      - 1,136
 
 The chains hold all 4,801 flops, ``ERROR.word_drop``'s among them, and no
-spare flop (scan chain report of run release-12).
+spare flop (scan chain report of run release-13).
 The chip connects each ``scan_in`` and ``scan_out`` to its test controller,
 drives ``scan_clk``, ``scan_en`` and ``test_mode`` from it, and holds
 ``test_mode`` and ``scan_en`` low in functional operation. In the flow's
-final timing report of the 1.6:1 layout (run release-12), shift mode leaves
-16.023 ns of setup slack and 0.347 ns of hold slack at ss, and 17.692 ns and
-0.102 ns at ff. Sign-off reads +0.091 ns of hold at ff. The scan shift
+final timing report of the 1.6:1 layout (run release-13), shift mode leaves
+15.837 ns of setup slack and 0.445 ns of hold slack at ss, and 17.674 ns and
+0.151 ns at ff. Sign-off reads +0.114 ns of hold at ff. The scan shift
 simulation passed on every chain of the final netlists of all three layouts
-(run release-12).
+(run release-13).
 
 Shift mode times the functional data pins too, because the scan flops'
 hold checks on D have no condition in the kit's Liberty, and with every
@@ -785,7 +790,7 @@ over the outline, the macros and the lane bands, with their names.
 
 The x and y figures are the mean of the lower-left corners of the island's
 cells. Every register lies within 300 um of an island centre, counted along
-x and y (291.9 um at most in the spare-cell report of run release-12).
+x and y (289.2 um at most in the spare-cell report of run release-13).
 
 Connecting a spare
 ~~~~~~~~~~~~~~~~~~
@@ -806,9 +811,12 @@ A fix connects spares in metal alone.
   the core clock's skew. It takes the net of its domain's tree that carries
   the rising edge and leads the registers' median by about the gate's
   delay. The hand-off's ``spare_clocks.rpt`` names that net, with its
-  distance and lead on the routed layout, for every one of the 42 islands
-  (run handoff-13). Eight of them lie 802 to 1,221 um from their net
+  distance and lead on the routed layout, for 38 of the 42 islands
+  (run handoff-14). Eleven of them lie 835 to 1,651 um from their net
   (``ch0r2s`` the farthest), where the wire takes a good part of the lead.
+  For ``lane0w``, ``lane0e``, ``lane1w`` and ``lane1e`` no net of their
+  lane's tree leads its registers by 0.33 to 0.60 ns, so a gate there takes
+  its clock as the fix decides.
   The gate's SCE pin goes to ``scan_en``.
 - An input left unused in the fix stays on the tie net, and an unused output
   stays open.
@@ -947,10 +955,10 @@ The SRAM macro has a typical timing view only, and the block derates it by
 of the timing models that passes one, is therefore an estimate.
 
 Each switching address pin is driven by a ``buf_2``, ``inv_6`` and
-``inv_16`` chain of its own, whose last cell stands 11.1 to 20.0 um from the
-pin in the 1.6:1 layout, 11.3 to 19.7 um in the square derivative and 11.7
+``inv_16`` chain of its own, whose last cell stands 11.5 to 20.0 um from the
+pin in the 1.6:1 layout, 11.1 to 19.7 um in the square derivative and 11.7
 to 19.4 um in the deep-store derivative (final timing reports of run
-release-12). The tied mask pins have tie cells of their own. The slew these
+release-13). The tied mask pins have tie cells of their own. The slew these
 pins see is given with the transition limit under Constraints by mode.
 
 Hand-off views
@@ -1007,13 +1015,13 @@ or when the Gray-bus or clock-tree report shows a fault or a missed limit.
 A model's arcs and checks at the block's pins do not depend on the core
 period. A model written at 11.574 ns differs from the 100 MHz one only in
 its ``minimum_period`` on ``core_clk``, by the 48 ps of setup uncertainty
-(run handoff-6). The ss model of handoff-13 gives 9.843 ns, below either
+(run handoff-6). The ss model of handoff-14 gives 9.809 ns, below either
 period. The chip therefore reads the one model of a corner with the
 functional constraints of its grade.
 
-In the read-back of handoff-13 the block's 5% derates were applied at the
+In the read-back of handoff-14 the block's 5% derates were applied at the
 top, to the models as to any cell, and the models then matched the routed
-netlist within 11 ps at ss and 3 ps at ff, at both grades. The chip should
+netlist within 10 ps at ss and 3 ps at ff, at both grades. The chip should
 apply its derates to the models the same way.
 
 The following were not checked.
@@ -1036,11 +1044,12 @@ The RTL, the function, the registers, the port timing budgets, the modes and
 their exceptions, the scan chains and the resets are those of
 ``vitebsk_csm`` above. The GDS cell and the netlist module keep the name
 ``vitebsk_csm``, so a chip that carries both layouts must rename one.
-Figures come from the hand-off run handoff-13 (``make handoff
+Figures come from the hand-off run handoff-14 (``make handoff
 BLOCK=vitebsk_csm_sq`` and ``make read-back BLOCK=vitebsk_csm_sq``) and from
-the sign-off run release-12 on the same layout, unless a row or a sentence
-names another run. The square layout met every goal of that configuration in
-run release-12 and is signed off.
+the sign-off run release-13 on the same layout, unless a row or a sentence
+names another run. The square configuration is signed off (run release-13).
+Of the square layout's clock report goals, the core skew and one SRAM clock
+pin are open (see the introduction).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1051,7 +1060,7 @@ east edge, 10.88 um inside the south edge and 11.20 um inside the north edge.
 The pins on the west and east edges are met3 rectangles 0.30 um tall and 1.0
 um deep, and those on the north and south edges met2 rectangles 0.28 um wide
 and 1.0 um deep. Positions are pin centres from the block's lower-left
-corner, read from the abstract LEF of handoff-13.
+corner, read from the abstract LEF of handoff-14.
 
 .. list-table::
    :header-rows: 1
@@ -1116,17 +1125,17 @@ analyzed.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity, 100 MHz
-     - 69.87 mW (70.87 mW for ``vitebsk_csm``)
-     - Sign-off run release-12
+     - 69.04 mW (71.32 mW for ``vitebsk_csm``)
+     - Sign-off run release-13
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 9.20 / 9.32 / 1.67 / 49.68 mW (9.88 / 9.34 / 1.97 / 49.68 mW for
+     - 8.42 / 9.34 / 1.60 / 49.68 mW (10.33 / 9.34 / 1.97 / 49.68 mW for
        ``vitebsk_csm``)
-     - Sign-off run release-12
+     - Sign-off run release-13
    * - Static IR drop at that feed, worst rail
-     - 0.70% (11.3 mV) of 1.60 V, limit 3%
-     - Sign-off run release-12
+     - 0.70% (11.2 mV) of 1.60 V, limit 3%
+     - Sign-off run release-13
 
-The clock network draws 9.20 mW, within the square configuration's goal of
+The clock network draws 8.42 mW, within the square configuration's goal of
 at most 9.3 mW. All 30 checks of the release run that apply passed.
 
 The SRAM figure is made up as for ``vitebsk_csm`` (see Power above): the
@@ -1152,25 +1161,25 @@ repair buffer.
      - Mean arrival at ss (ns)
      - Insertion / skew at ff (ns)
    * - ``core_clk``
-     - 2.635 / 3.116 / 0.480
-     - 2.886
-     - 1.177 / 0.250
+     - 2.526 / 3.046 / 0.521
+     - 2.759
+     - 1.137 / 0.268
    * - ``lane0_clk`` to ``lane3_clk``
-     - 1.477 to 1.696 / 1.690 to 1.906 / 0.198 to 0.256
-     - 1.582 to 1.804
-     - 0.589 to 0.684 / 0.069 to 0.097
+     - 1.495 to 1.664 / 1.696 to 1.876 / 0.201 to 0.266
+     - 1.598 to 1.767
+     - 0.601 to 0.667 / 0.074 to 0.091
    * - ``hclk``
-     - 1.698 / 1.999 / 0.301
-     - 1.880
-     - 0.686 / 0.091
+     - 1.675 / 1.869 / 0.194
+     - 1.770
+     - 0.694 / 0.091
 
-The figures at ss and ff are those of the clock-tree report of handoff-13,
-and the means those of its timing report at ss. The core tree keeps 120 ps
-of its 0.6 ns skew limit at ss and 384 ps of its 3.5 ns insertion limit. As
+The figures at ss and ff are those of the clock-tree report of handoff-14,
+and the means those of its timing report at ss. The core tree keeps 79 ps
+of its 0.6 ns skew limit at ss and 454 ps of its 3.5 ns insertion limit. As
 in ``vitebsk_csm``, each of the 16 SRAM clock pins has a gate of its own,
-15.1 to 26.0 um from it. In all, 1,049 ``core_clk`` sinks hang behind 74
+18.0 to 37.0 um from it. In all, 1,049 ``core_clk`` sinks hang behind 74
 gates, and 2,285 sinks of all clocks behind 109. The 58 register gates of
-``core_clk`` take their clock from seven taps, four ``clkbuf_16`` and three
+``core_clk`` take their clock from eight taps, four ``clkbuf_16`` and four
 ``clkbuf_8``. Gates within 900 um of each other share a tap, and only a tap
 that reaches beyond 600 um is a ``clkbuf_16``. Each tap hangs on the first
 rising net of the register tree of inverters through a ``clkbuf_4`` of its
@@ -1179,14 +1188,14 @@ stage, which pads what routing left early, resizes the register gates'
 trims, the SRAM gates with their branch drivers and the earliest core
 leaves, and trims lane 0's ungated branch (Vitebsk-CSM implementation plan,
 Core clock trees with margin, and run square-2). At ss the SRAM clock pins arrive
-0.052 ns before to 0.069 ns after the registers' median late arrival of
-3.035 ns. The port budgets count from the mean arrivals above.
+0.073 ns before to 0.098 ns after the registers' median late arrival of
+2.897 ns. The port budgets count from the mean arrivals above.
 
 Port timing
 ~~~~~~~~~~~
 
 Slack at the ports at 10.0 ns, functional mode, from the hand-off timing
-reports of handoff-13 at ss and ff:
+reports of handoff-14 at ss and ff:
 
 .. list-table::
    :header-rows: 1
@@ -1196,29 +1205,29 @@ reports of handoff-13 at ss and ff:
      - Hold at ff (ns)
      - Worst setup path at ss
    * - Lane 0 to 3 inputs
-     - +2.254 to +3.752
-     - +1.012 to +1.131
-     - ``lane0_ctrl[1]`` into ``u_lane0_rx.g_entry[6].u_gate``
+     - +3.148 to +3.399
+     - +1.052 to +1.096
+     - ``lane0_ctrl[0]`` into ``u_lane0_rx.g_entry[4].u_gate``
    * - Merged outputs
-     - +2.750
-     - +0.263
-     - ``u_framer.out_valid_q`` to ``out_valid``
+     - +2.725
+     - +0.188
+     - ``u_framer.out_data_q[31]`` to ``out_data[31]``
    * - ``out_ready``
-     - +0.211
-     - +0.176
-     - ``out_ready`` into ``u_framer.fifo_count_q[2]``
+     - +0.335
+     - +0.314
+     - ``out_ready`` into ``u_framer.credit_q``
    * - AHB-Lite inputs, ``hresetn``
-     - +7.511, +8.295
-     - +0.207, +0.441
-     - ``haddr[0]`` into ``u_regs.u_bridge.address_strobe_q[2]``
+     - +8.179, +9.020
+     - +0.163, +0.154
+     - ``hsize[1]`` into ``u_regs.u_bridge.address_strobe_q[1]``
    * - AHB-Lite outputs
-     - +7.851
-     - +0.516
-     - ``u_regs.u_bridge.hrdata[27]`` to ``hrdata[27]``
+     - +7.695
+     - +0.467
+     - ``u_regs.u_bridge.hrdata[7]`` to ``hrdata[7]``
    * - ``rst_n``
-     - +4.749
+     - +3.910
      - no timed path
-     - ``rst_n`` into ``u_lane0_reset_sync.meta_q``
+     - ``rst_n`` into ``u_lane0_reset_sync.sync_q``
 
 Spare cells
 ~~~~~~~~~~~
@@ -1228,10 +1237,10 @@ and 37 tie cells, on a grid of the channels and bands
 (``chNr1c``, ``chNr2c``, ``chNnorth``, ``chNgap``, ``chNsouth``,
 ``northN``, ``gapN``, ``southN``) and ``region_register_file`` among the
 register file's status registers. All of them are free, and every register
-lies within 279.5 um of an island (spare-cell report of release-12). The
+lies within 283.2 um of an island (spare-cell report of release-13). The
 hand-off's ``spare_clocks.rpt`` names a ``core_clk`` net for the clock gate
-of every island but ``region_register_file``, and four islands lie 706 to
-906 um from theirs (``south3`` the farthest).
+of every island but ``region_register_file``, and 18 islands lie 726 to
+1,929 um from theirs (``ch0south`` the farthest).
 
 Views
 ~~~~~
@@ -1241,12 +1250,12 @@ into ``build/vitebsk_csm_sq/handoff``, with the constraints and port timing
 of the 100 MHz grade only (``vitebsk_csm_func_100.sdc``,
 ``timing_CORNER_100.rpt``), 19 files in all. ``make read-back
 BLOCK=vitebsk_csm_sq`` timed the test top against the abstract and models and
-against the routed netlist. In the read-back of handoff-13 they agreed within
+against the routed netlist. In the read-back of handoff-14 they agreed within
 5 ps at ss and 1 ps at ff. A register clocked at the port with no tree of
-its own missed hold on ``out_ready`` by 1.39 ns at ss and 0.62 ns at ff, and
-on ``haddr[2]`` by 0.05 ns at ss and 0.09 ns at ff. One launching
+its own missed hold on ``out_ready`` by 1.02 ns at ss and 0.51 ns at ff, and
+on ``haddr[2]`` by 0.07 ns at ff, where it met hold at ss. One launching
 ``lane1_ctrl[1]`` with no delay outside, below the lanes' 1.5 ns minimum
-budget, missed hold by 0.07 ns at ss and 0.14 ns at ff.
+budget, missed hold by 0.11 ns at ss and 0.16 ns at ff.
 
 Deep-store derivative
 ---------------------
@@ -1261,8 +1270,8 @@ window, the port timing budgets, the modes and their exceptions, the scan
 chains and the resets are those of ``vitebsk_csm`` above. The GDS cell and the
 netlist module keep the name ``vitebsk_csm``, so a chip that carries more than
 one layout must rename the others. Figures come from the hand-off run
-handoff-13 (``make handoff BLOCK=vitebsk_csm_deep`` and ``make read-back
-BLOCK=vitebsk_csm_deep``) and from the sign-off run release-12 on the same
+handoff-14 (``make handoff BLOCK=vitebsk_csm_deep`` and ``make read-back
+BLOCK=vitebsk_csm_deep``) and from the sign-off run release-13 on the same
 layout, unless a row or a sentence names another run.
 
 Outline and pins
@@ -1273,7 +1282,7 @@ north. The core holds 7,833 sites by 828 rows and lies 10.12 um inside the
 west and east edges and 10.88 um inside the south and north edges. The pins
 are met2 rectangles 0.28 um wide and 1.0 um deep on the north and south
 edges, in the order of the 1.6:1 block. Positions are pin centres from the
-block's lower-left corner, read from the abstract LEF of handoff-13.
+block's lower-left corner, read from the abstract LEF of handoff-14.
 
 .. list-table::
    :header-rows: 1
@@ -1337,14 +1346,14 @@ exactly those 326 points.
      - Value
      - Source
    * - Power at ss_100C_1v60, workload activity, 86.4 MHz
-     - 94.29 mW
-     - Sign-off run release-12
+     - 94.01 mW
+     - Sign-off run release-13
    * - Of it, the clock network / registers / other logic / SRAMs
-     - 10.34 / 8.63 / 1.78 / 73.54 mW
-     - Sign-off run release-12
+     - 10.03 / 8.63 / 1.81 / 73.54 mW
+     - Sign-off run release-13
    * - Static IR drop at that feed, worst rail
-     - 0.37% (5.9 mV) of 1.60 V, limit 3%
-     - Sign-off run release-12
+     - 0.35% (5.7 mV) of 1.60 V, limit 3%
+     - Sign-off run release-13
 
 The SRAM figure is the SRAMs' Liberty power on the workload with each clock
 pin gated by its port's select, and the fixed 6 mW per macro, 72 mW for
@@ -1354,7 +1363,7 @@ Clocks
 ~~~~~~
 
 The clock roots stand at their pins as in ``vitebsk_csm``. Each of the 24
-SRAM clock pins has a gate of its own, 14.3 to 26.2 um from it. The register
+SRAM clock pins has a gate of its own, 14.3 to 23.9 um from it. The register
 file's core side stands in the middle of the gap between the first and
 second macro rows under column 2, 2.1 mm from the ``core_clk`` root, and its
 handshake with the AHB-Lite bridge at the north-east crosses clock domains
@@ -1368,34 +1377,34 @@ as in the block.
      - Mean arrival at ss (ns)
      - Insertion / skew at ff (ns)
    * - ``core_clk``
-     - 2.665 / 3.160 / 0.495
-     - 2.945
-     - 1.222 / 0.237
+     - 2.719 / 3.244 / 0.524
+     - 2.994
+     - 1.260 / 0.263
    * - ``lane0_clk`` to ``lane3_clk``
-     - 1.623 to 1.690 / 1.820 to 1.890 / 0.195 to 0.215
-     - 1.719 to 1.789
-     - 0.659 to 0.684 / 0.090 to 0.098
+     - 1.623 to 1.671 / 1.832 to 1.900 / 0.203 to 0.229
+     - 1.724 to 1.774
+     - 0.661 to 0.685 / 0.090 to 0.099
    * - ``hclk``
-     - 2.067 / 2.413 / 0.346
-     - 2.246
-     - 0.846 / 0.118
+     - 2.260 / 2.533 / 0.273
+     - 2.403
+     - 0.915 / 0.099
 
-The figures are those of the clock-tree report of handoff-13 and the means
-those of its timing report at ss. The core tree meets the derivative's goals
-of 3.30 ns insertion and 0.50 ns skew. It keeps 105 ps of its 0.6 ns skew
-limit and 340 ps of its 3.5 ns insertion limit at ss, and the SRAM clock
-pins arrive 0.051 ns before to 0.046 ns after the registers' median late
-arrival of 3.096 ns. 1,393 ``core_clk`` sinks hang behind 99 gates, and the
-75 register gates take their clock from 14 taps (nine ``clkbuf_16`` and five
-``clkbuf_8``). The port budgets count from the mean arrivals above, which
-are later than the 1.6:1 block's (2.865 ns for ``core_clk``, 1.549 ns for
+The figures are those of the clock-tree report of handoff-14 and the means
+those of its timing report at ss. The core tree meets the derivative's
+insertion goal of 3.30 ns, and its skew goal is open (see the introduction).
+It keeps 76 ps of its 0.6 ns skew limit and 256 ps of its 3.5 ns insertion
+limit at ss, and the SRAM clock pins arrive 0.051 ns before to 0.087 ns
+after the registers' median late arrival of 3.143 ns. 1,393 ``core_clk``
+sinks hang behind 99 gates, and the 75 register gates take their clock from
+14 taps, all ``clkbuf_16``. The port budgets count from the mean arrivals above, which
+are later than the 1.6:1 block's (2.866 ns for ``core_clk``, 1.653 ns for
 ``hclk``). The cause of the later ``hclk`` tree was not looked into.
 
 Port timing
 ~~~~~~~~~~~
 
 Slack at the ports at 11.574 ns, functional mode, from the hand-off timing
-reports of handoff-13 at ss and ff:
+reports of handoff-14 at ss and ff:
 
 .. list-table::
    :header-rows: 1
@@ -1405,29 +1414,29 @@ reports of handoff-13 at ss and ff:
      - Hold at ff (ns)
      - Worst setup path at ss
    * - Lane 0 to 3 inputs
-     - +2.295 to +2.983
-     - +1.058 to +1.090
-     - ``lane1_ctrl[1]`` into ``u_lane1_rx.g_entry[4].u_gate``
+     - +2.059 to +2.394
+     - +1.048 to +1.130
+     - ``lane2_valid`` into ``u_lane2_rx.g_entry[4].u_gate``
    * - Merged outputs
-     - +3.859
-     - +0.302
-     - ``u_framer.out_data_q[29]`` to ``out_data[29]``
+     - +3.496
+     - +0.340
+     - ``u_framer.out_data_q[30]`` to ``out_data[30]``
    * - ``out_ready``
-     - +1.738
-     - +0.385
-     - ``out_ready`` into ``u_framer.fifo_count_q[2]``
+     - +1.835
+     - +0.330
+     - ``out_ready`` into ``u_framer.fifo_count_q[1]``
    * - AHB-Lite inputs, ``hresetn``
-     - +7.481, +8.482
-     - +0.157, +0.298
-     - ``htrans[1]`` into ``u_regs.u_bridge.pending_q``
+     - +7.331, +8.498
+     - +0.266, +0.273
+     - ``hwdata[4]`` into ``u_regs.u_bridge.held_wdata[4]``
    * - AHB-Lite outputs
-     - +7.262
-     - +0.613
-     - ``u_regs.u_bridge.hrdata[17]`` to ``hrdata[17]``
+     - +7.505
+     - +0.528
+     - ``u_regs.u_bridge.hrdata[24]`` to ``hrdata[24]``
    * - ``rst_n``
-     - +4.648
+     - +5.192
      - no timed path
-     - ``rst_n`` into ``u_lane3_reset_sync.meta_q``
+     - ``rst_n`` into ``u_lane0_reset_sync.meta_q``
 
 Store depth and window
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1449,12 +1458,13 @@ channel meets the north band, beside each macro row and where each channel
 crosses each gap, in the west and east half of each gap under each column,
 and in the south band. The ECO stage moves island ``ch4north`` six rows
 (16.32 um) and island ``north3`` two rows (5.44 um) south of their planned
-places, and every register then lies within 295.4 um of an island
-(spare-cell report of release-12). ``spare_clocks.rpt`` names a source net
-for the clock gate of 66 of the 68 islands, and 13 of them lie 701 to
-1,288 um from theirs (``ch4south`` the farthest). For ``lane1w`` and
-``lane1e`` no net of the lane 1 tree leads its registers by 0.33 to
-0.60 ns, so a gate there takes its clock as the fix decides.
+places, and every register then lies within 295.8 um of an island
+(spare-cell report of release-13). ``spare_clocks.rpt`` names a source net
+for the clock gate of 64 of the 68 islands, and 16 of them lie 720 to
+1,684 um from theirs (``ch0south`` the farthest). For ``lane2w``,
+``lane2e``, ``lane3w`` and ``lane3e`` no net of their lane's tree leads its
+registers by 0.33 to 0.60 ns, so a gate there takes its clock as the fix
+decides.
 
 Views
 ~~~~~
@@ -1465,10 +1475,10 @@ of the 86.4 MHz grade only (``vitebsk_csm_func_86.sdc``,
 ``timing_CORNER_86.rpt``), 19 files in all, and its Liberty model and abstract
 come from that grade's session. ``make read-back BLOCK=vitebsk_csm_deep``
 timed the test top against the abstract and models and against the routed
-netlist. In the read-back of handoff-13 they agreed within 14 ps at ss and
-6 ps at ff. A register clocked at the port with no tree of its own missed
-hold on ``out_ready`` by 0.58 ns at ss and 0.44 ns at ff. At ff one launching
-``lane1_ctrl[1]`` with no delay outside, below the lanes' 1.5 ns minimum
-budget, missed hold by 0.08 ns, and it met hold at ss. One launching
-``haddr[2]`` met hold at both corners, by 0.05 ns at ff.
+netlist. In the read-back of handoff-14 they agreed within 17 ps at ss and
+5 ps at ff. A register clocked at the port with no tree of its own missed
+hold on ``out_ready`` by 0.85 ns at ss and 0.50 ns at ff, and on ``haddr[2]``
+by 0.02 ns at ff, where it met hold at ss. One launching ``lane1_ctrl[1]``
+with no delay outside, below the lanes' 1.5 ns minimum budget, met hold at
+both corners, by 5 ps at ff.
 

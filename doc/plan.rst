@@ -861,6 +861,15 @@ both the merged output registers, which needed the delay for hold in
 -0.097 ns at ss in the hand-off timing report (run ports-1). With the
 margin the cell stands on the output registers' branch.
 
+The ECO stage ends with up to two more rounds on the routed extraction while
+a scene misses setup, a pin is over its slew, capacitance or fanout limit, or
+an SRAM clock pin lies more than its 0.08 ns goal off the registers' median:
+the SRAM pins are padded again, the limits, setup and hold repaired, and the
+changes routed. On the RTL of the ended lane a net that the global route led
+round the full gap band came out 2.5 mm long, the second round buffered it
+for slew, and with no setup repair after it the framer's output path ended
+0.28 ns short at 100 MHz; one round took it to +0.21 ns (run ended-1).
+
 The margins come from the measured gap between the flow's hold slack and
 sign-off's at ff, end by end, on release 1.1's layout. Over the ends that the
 flow saw within 0.1 ns of its margin on global routes, the flow read hold up
@@ -2613,13 +2622,21 @@ these steps, every set found by query:
    clock pin for the rest, each the cell whose added delay comes nearest
    the shortfall, tried in place. A trim changes its net's load, and with
    it the median, so a feed that comes more than 0.1 ns late later loses
-   its last trim. The derivative aims its gated registers 0.06 ns before
-   the median, since routing moved them 0.066 ns later than the ungated
-   ones there (run clock-4, design review, DR-64).
+   its last trim. A layout may aim its gated registers before the median,
+   since routing brings them later than the ungated ones: the square
+   layout by 0.05 ns (0.066 ns later in run clock-4, design review,
+   DR-64), and on the RTL of the ended lane the 1.6:1 layout by 0.06 ns
+   and the deep-store layout by 0.04 ns, where routing put them up to 0.15
+   and 0.125 ns late (run ended-1).
 6. A delay cell adds at least 0.18 ns, so a gate still more than 15 ps off
    the median tries ``sdlclkp_2`` and ``sdlclkp_4`` and the sizes of the
    first inverter beneath it, steps of 0.02 to 0.1 ns, within its tree's
    register slew.
+7. The SRAM branches (below) load the trunk nets they hang on: in the
+   square layout they moved the ungated median 0.035 ns later, and the
+   registers beneath the most loaded net 0.06 ns, after the trims. Every
+   layout therefore sizes the gates and their last trims once more for the
+   median that the branches leave (run ended-1).
 
 Each layout's settings change some of these steps (runs clock-5, square-2
 and deep-2):
@@ -2684,6 +2701,17 @@ of them on branches over 900 um. The derivative's own settings therefore
 leave ``clkbuf_16`` out of its trims, cost a millimetre of SRAM branch as
 3.0 ns of lead and drive branch wires with ``clkbuf_4`` or ``clkbuf_8``,
 which gave 9.152 mW routed (run clock-4).
+
+On the RTL of the ended lane the builder cut the new placements' register
+trees into smaller leaf clusters under the same 0.15 ns slew aim (359 leaves
+in the 1.6:1 layout where release 1.11 had 191), and sign-off gave 9.17 mW
+(1.6:1, 86.4 MHz) and 9.48 mW (square). The 1.6:1 layout takes the
+derivatives' trim, branch and wire settings, which gave 9.04 mW against its
+9.0 mW goal, listed as open. The square layout aims its trees at 0.18 ns of
+slew, which gave 8.42 mW with at most 110 ps at its clock pins at tt against
+the 150 ps limit; the same aim stopped the 1.6:1 layout's tree stage, whose
+register-file gates behind long taps could not meet the faster tree (run
+ended-1).
 
 SRAM pins (design review, DR-62)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3271,6 +3299,10 @@ layout takes these settings beyond release 1.7's method:
   finished trees (Insertion budget), recovers area once more on the
   extracted wires, and lets the firm cells that it changes move while they
   are legalized.
+- On the RTL of the ended lane the gates aim 0.04 ns before the median, the
+  ECO stage sizes the SRAM gates too, and an area recovery that the repair
+  takes back, as it did for one path 1 ps under the margin, runs again
+  twice to a margin 0.02 ns wider, which ends at 329,581 um² (run ended-1).
 - The ECO stage moves spare island ``ch4north`` six rows (16.32 um) south
   onto free sites before its last routing pass, and no other cell moves.
   Where the floorplan puts it, ``u_framer.fifo[0][31]``, just north of the
