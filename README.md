@@ -30,7 +30,7 @@ with its constraint, macro and supply checks, the floorplan and scan rules scrip
 case, the equivalence proof of the placed netlist against the RTL, and sign-off's early checks
 of both grades on the placed DEF, and for each derivative its flow through placement, its
 floorplan rules script with its bad cases, the equivalence proof of its placed netlist and
-sign-off's early checks on its placed DEF. It took 8 minutes 33 seconds at commit e8ea693, beside
+sign-off's early checks on its placed DEF. It took 10 minutes 13 seconds at commit c63f824, beside
 a sign-off run. The bench's case files in `tests/cases/` are made by
 `python3 model/gen_cases.py`, those of the 100 MHz grade in `tests/cases/grade100/` by
 `python3 model/gen_cases.py --period-ns 10.0 --out tests/cases/grade100`, and those of the
@@ -48,7 +48,7 @@ STAGE=cts` (the flow's own power on the workload at a stage), `make power-classe
 `make hold-kinds` (power and area by class of cell and the hold cells by the paths that need
 them, from a sign-off run), `make model` (the store's protocol models) and `make proofs` (the
 proofs in `formal/`), both outside CI, and `make picture`. The `eco-*` targets apply a later
-metal-only fix, a patch list in `eco/` with its RTL patches, to the routed layout; release 1.11
+metal-only fix, a patch list in `eco/` with its RTL patches, to the routed layout; release 1.12
 has none, and they last made a release at commit 9c34415 (release 1.2). `BLOCK=vitebsk_csm_sq` and `BLOCK=vitebsk_csm_deep` run a layout, check or hand-off
 target on a derivative.
 
@@ -60,68 +60,81 @@ signed off. Synthesis, layout, simulation and equivalence run on the team's tool
 merges the GDS. The store's protocol models run on rumur, and the proofs in `formal/` on
 SymbiYosys with Yices. The block is flat, so there is no flat timing across a hierarchy to run.
 
-## Release 1.11
+## Release 1.12
 
-This is release 1.11 of the block, released at commit 7dcc36f, which records its release runs
-(`runs/release-12.rst`: SIGNOFF PASS for all four configurations). It keeps release 1.10's RTL and
-lays out the 1.6:1 block again, so that `out_ready` takes its full 5.8 ns budget at 100 MHz in the
-hand-off timing reports, where release 1.10 missed it by 0.097 ns at ss (`runs/ports-1.rst`). The
-hand-off check now judges every port budget in those reports. The square and deep-store layouts are
-release 1.10's, byte for byte.
+This is release 1.12 of the block, released at this commit, which records its release runs
+(`runs/release-13.rst`). It mends the deskew's end of a live lane whose store holds only its next
+frame's frame-start marker and PPS, and lays out all three layouts again. Sign-off gives SIGNOFF
+PASS for the 100 MHz grade of the 1.6:1 block, the square derivative and the deep-store derivative.
+The 1.6:1 block at 86.4 MHz is not signed off: its clock power of 9.037 mW misses the 9.0 mW goal,
+listed as open (SIGNOFF FAIL under `--release`, which admits no open row; every other check of it
+passed).
 
-Every figure comes from one clean checkout of commit e8ea693 with an empty build folder (run
-`release-12`): `make layout` for each layout, `make checks`, `make handoff`, `make read-back` and
+Every figure comes from one clean checkout of commit bda4904 with an empty build folder (run
+`release-13`): `make layout` for each layout, `make checks`, `make handoff`, `make read-back` and
 `make checks-cases` on each, `signoff run --record` on the checks whose figures `runs/signoff.csv`
-records, and `signoff run --release` on each configuration (run `handoff-13` for the hand-off
-views). Release 1.10's figures (runs `release-11` and `handoff-12`) stand in parentheses.
+records, and `signoff run --release` on each configuration (run `handoff-14` for the hand-off
+views). The checkout was then moved to commit c63f824, whose changes leave the layouts alone, for
+`make checks-cases` of the 1.6:1 and square layouts (see below). Release 1.11's figures (runs
+`release-12` and `handoff-13`) stand in parentheses.
 
 | Target | Specification or goal | 1.6:1 at 86.4 MHz | 1.6:1 at 100 MHz | Derivative `vitebsk_csm_sq` | Deep-store `vitebsk_csm_deep` | State |
 |---|---|---|---|---|---|---|
-| Port budgets in the hand-off timing reports, every interface at ss, tt and ff, own check | setup and hold slack at least 0 | met; `out_ready` +1.757 ns at ss (+1.429) | met; `out_ready` +0.231 ns at ss (-0.097) | met; `out_ready` +0.211 ns at ss (the same) | met; `out_ready` +1.738 ns at ss (the same) | met |
-| core_clk insertion / skew at ss, own clock report, SRAM pins counted | at most 3.20 / 0.50 ns, the deep-store layout 3.30 / 0.50 ns (limits 3.5 / 0.6 ns) | 3.083 / 0.428 ns (the same) | the same tree | 3.116 / 0.480 ns (the same) | 3.160 / 0.495 ns (the same) | met |
-| Each SRAM clock pin against the registers' median at ss, routed | within 0.08 ns | -0.068 to +0.025 ns (-0.070 to +0.023) | the same | -0.052 to +0.069 ns (the same) | -0.051 to +0.046 ns (the same) | met |
-| Each SRAM clock gate to its pin | within 50 um, driving it alone | 16 of 16, 13.7 to 33.6 um (the same) | the same | 16 of 16, 15.1 to 26.0 um (the same) | 24 of 24, 14.3 to 26.2 um (the same) | met |
-| Each lane tree at ss | within 3.0 / 0.5 ns; the 1.6:1 and square layouts no worse than release 1.6 | all four lanes over release 1.6, 1.848 to 1.990 / 0.226 to 0.314 ns (the same) | the same | lanes 0, 2 and 3 over release 1.6 (the same) | 1.820 to 1.890 / 0.195 to 0.215 ns (the same) | within the limits; release 1.6's trees open |
-| Global route | no overflow | 2 met1 gcell edges one track over (the same) | the same layout | 4 edges (the same) | 3 edges (the same) | open |
-| SRAM address pins, worst slew at ss / ff, own check | at most the 0.055 ns that their drivers reach, drivers within 50 um (the macro's view asks 0.04 ns) | 0.048 / 0.024 ns, drivers 11.1 to 20.0 um (the same) | the same | 0.047 / 0.024 ns (the same) | 0.047 / 0.024 ns (the same) | 0.04 ns missed at ss, listed; held figure met |
-| Gray buses, worst bit / spread at ss and ff, routed | each bit at most 8.0 ns, spread at most 1.5 ns | ss 3.805 / 0.535 ns, ff 1.205 / 0.172 ns (the same) | the same | ss 2.122 / 0.370 ns, ff 0.662 / 0.058 ns (the same) | ss 2.396 / 0.489 ns, ff 0.797 / 0.172 ns (the same) | met |
-| Setup WNS, func, ss | 0 or better; at 86.4 MHz at least +1.290 ns (1.6:1) and +0.5 ns (deep-store) | +1.471 ns (+1.471) | +0.315 ns (+0.029) | +0.320 ns (+0.320) | +1.817 ns (+1.817) | met |
-| Hold WNS, both modes, every corner | at least +0.05 ns (goal) | +0.091 ns (+0.091) | the same | +0.058 ns (+0.058) | +0.087 ns (+0.087) | met |
-| Power, workload activity at ss | at most 75.0 / 79.0 / 78.0 / 100.0 mW (goals) | 68.02 mW (68.02) | 70.87 mW (70.87) | 69.87 mW (69.87) | 94.29 mW (94.29) | met |
+| Port budgets in the hand-off timing reports, every interface at ss, tt and ff, own check | setup and hold slack at least 0 | met; `out_ready` +1.838 ns at ss (+1.757) | met; `out_ready` +0.312 ns at ss (+0.231) | met; `out_ready` +0.335 ns at ss (+0.211) | met; `out_ready` +1.835 ns at ss (+1.738) | met |
+| core_clk insertion / skew at ss, own clock report, SRAM pins counted | at most 3.20 / 0.50 ns, the deep-store layout 3.30 / 0.50 ns (limits 3.5 / 0.6 ns) | 3.143 / 0.513 ns (3.083 / 0.428) | the same tree | 3.046 / 0.521 ns (3.116 / 0.480) | 3.244 / 0.524 ns (3.160 / 0.495) | insertion met; skew within the limit, goal open in every layout |
+| Each SRAM clock pin against the registers' median at ss, routed | within 0.08 ns | -0.068 to +0.094 ns (-0.068 to +0.025) | the same | -0.073 to +0.098 ns (-0.052 to +0.069) | -0.051 to +0.087 ns (-0.051 to +0.046) | one pin of each layout open |
+| Each SRAM clock gate to its pin | within 50 um, driving it alone | 16 of 16, 13.7 to 34.8 um (13.7 to 33.6) | the same | 16 of 16, 18.0 to 37.0 um (15.1 to 26.0) | 24 of 24, 14.3 to 23.9 um (14.3 to 26.2) | met |
+| Each lane tree at ss | within 3.0 / 0.5 ns; the 1.6:1 and square layouts no worse than release 1.6 | 1.741 to 1.887 / 0.207 to 0.224 ns; lanes 0, 1 and 2 over release 1.6 (all four) | the same | 1.696 to 1.876 / 0.201 to 0.266 ns; lanes 1 and 2 over release 1.6 (lanes 0, 2 and 3) | 1.832 to 1.900 / 0.203 to 0.229 ns (1.820 to 1.890 / 0.195 to 0.215) | within the limits; release 1.6's trees open |
+| Global route | no overflow | 121 gcell edges over (2) | the same layout | 2 edges (4) | 1 edge (3) | open |
+| SRAM address pins, worst slew at ss / ff, own check | at most the 0.055 ns that their drivers reach, drivers within 50 um (the macro's view asks 0.04 ns) | 0.048 / 0.024 ns, drivers 11.5 to 20.0 um (the same) | the same | 0.047 / 0.024 ns (the same) | 0.047 / 0.024 ns (the same) | 0.04 ns missed at ss, listed; held figure met |
+| Gray buses, worst bit / spread at ss and ff, routed | each bit at most 8.0 ns, spread at most 1.5 ns | ss 2.629 / 0.577 ns, ff 0.878 / 0.166 ns (ss 3.805 / 0.535, ff 1.205 / 0.172) | the same | ss 2.111 / 0.381 ns, ff 0.710 / 0.052 ns (ss 2.122 / 0.370, ff 0.662 / 0.058) | ss 2.608 / 0.561 ns, ff 0.862 / 0.198 ns (ss 2.396 / 0.489, ff 0.797 / 0.172) | met |
+| Setup WNS, func, ss | 0 or better; at 86.4 MHz at least +1.290 ns (1.6:1) and +0.5 ns (deep-store) | +1.843 ns (+1.471) | +0.317 ns (+0.315) | +0.283 ns (+0.320) | +1.827 ns (+1.817) | met |
+| Hold WNS, both modes, every corner | at least +0.05 ns (goal) | +0.114 ns (+0.091) | the same | +0.104 ns (+0.058) | +0.103 ns (+0.087) | met |
+| Power, workload activity at ss | at most 75.0 / 79.0 / 78.0 / 100.0 mW (goals) | 68.41 mW (68.02) | 71.32 mW (70.87) | 69.04 mW (69.87) | 94.01 mW (94.29) | met |
 | Macro power, the limits' fixed 6 mW a macro included | at most 52.0 / 52.5 / 52.5 / 76.0 mW (goals) | 49.47 mW (49.47) | 49.68 mW (49.68) | 49.68 mW (49.68) | 73.54 mW (73.54) | met |
-| Clock power at ss | at most 9.0 / 10.4 / 9.3 / 10.5 mW (goals) | 8.64 mW (8.64) | 9.88 mW (9.88) | 9.20 mW (9.20) | 10.34 mW (10.34) | met |
-| Cell area | at most 288,000 um², the deep-store layout 330,000 um² (goals) | 284,490 um² (284,490) | the same | 283,110 um² (283,110) | 327,158 um² (327,158) | met |
+| Clock power at ss | at most 9.0 / 10.4 / 9.3 / 10.5 mW (goals) | 9.04 mW (8.64) | 10.33 mW (9.88) | 8.42 mW (9.20) | 10.03 mW (10.34) | 1.6:1 at 86.4 MHz open |
+| Cell area | at most 288,000 um², the deep-store layout 330,000 um² (goals) | 285,630 um² (284,490) | the same | 277,843 um² (283,110) | 329,581 um² (327,158) | met |
 | Die area | at most the die of the 46% rule | 5,608,179 um² (the same) | the same | 4,665,600 um² (the slot) | 8,239,367 um², at most 8,239,400 (the same) | met |
-| Static IR drop | at most 3% a rail | 0.68% (0.68%) | 0.69% (0.69%) | 0.70% (0.70%) | 0.37% (0.37%) | met |
+| Static IR drop | at most 3% a rail | 0.69% (0.68%) | 0.71% (0.69%) | 0.70% (0.70%) | 0.35% (0.37%) | met |
 | Latency / line on the bench | at most 10 / 2,000 cycles | 8 / 1,338 (8 / 1,338) | 7 / 1,383 (7 / 1,383) | 7 / 1,383 (7 / 1,383) | 8 / 1,338 (8 / 1,338) | met |
 | Slew, capacitance, fanout, antenna, routing DRC, DRC deck, LVS | clean | pass | pass | pass | pass | met |
-| Bench, gate simulation, coverage, mutants, faults | 12 runs, every gate run, no lower than 99.7% / 99.2% | 21 of 21 bench runs, 24 of 24 gate runs, 99.75% / 99.23%, 29 of 30 and 19 of 20 mutants, both faults caught (the same) | 21 of 21, 24 of 24 gate runs, the same coverage and mutants, both faults caught | 21 of 21, 24 of 24 gate runs, the same netlist | 21 of 21 bench runs, 24 of 24 gate runs, 99.75% / 99.25%, 29 of 30 and 18 of 20 mutants (the same), both faults caught | met |
-| Scan chains, four-state check, spares | every chain; no unknown control output; every register within 300 um of a free island | 8 chains; pass; 42 islands, 291.9 um (the same) | the same | 8 chains; pass; 37 islands, 279.5 um (the same) | 8 chains; pass; 68 islands, 1,156 free, 295.4 um (the same) | met |
+| Bench, gate simulation, coverage, mutants, faults | 12 runs, every gate run, no lower than 99.7% / 99.2% | 21 of 21 bench runs, 24 of 24 gate runs, 99.75% / 99.24%, 29 of 30 and 19 of 20 mutants, both faults caught (99.75% / 99.23%, the same mutants) | 21 of 21, 24 of 24 gate runs, the same coverage and mutants, both faults caught | 21 of 21, 24 of 24 gate runs, the same netlist | 21 of 21 bench runs, 24 of 24 gate runs, 99.75% / 99.25%, 29 of 30 and 18 of 20 mutants (the same), both faults caught | met |
+| Scan chains, four-state check, spares | every chain; no unknown control output; every register within 300 um of a free island | 8 chains; pass; 42 islands, 289.2 um (291.9) | the same | 8 chains; pass; 37 islands, 283.2 um (279.5) | 8 chains; pass; 68 islands, 1,156 free, 295.8 um (295.4) | met |
 
-### Changes from release 1.10
+### Changes from release 1.11
 
-In release 1.10 the 1.6:1 layout's ECO stage put a `clkbuf_1` hold cell on the `out_ready` input
-net, ahead of the `or2b_4` that feeds both the merged output registers and the framer's FIFO count.
-Only the output registers needed it, for hold in shift mode at ff. The hold repair may spend setup
-slack down to zero, and no setup repair follows it, so the path into `u_framer.fifo_count_q[2]`
-fell from +0.223 to +0.051 ns at 100 MHz, and once routed to -0.095 ns in the flow's timing and
--0.097 ns in the hand-off timing report at ss. The clock tree, the placement and the route before
-the ECO stage are byte for byte those of release 1.10. The ECO stage's two hold repairs now keep a
-setup margin that a block may set (`eco_hold_setup_margin`), and the 1.6:1 layout sets the flow's
-0.15 ns. The hold cell then goes behind the `or2b_4`, on the output registers' branch, and the path
-keeps +0.231 ns at ss in the hand-off report (commit 7a31eb5, `runs/ports-1.rst`). The derivatives
-do not set it, and their final DEFs are unchanged (MD5 e0ca7117... and 9eb4dd5d...).
+Release 1.11's deskew ended a live lane only through its head descriptor entry's ahead flag. A PPS
+takes no entry, so a live lane that stopped within the last W + 1 lines of a frame and then stored
+only its next frame's frame-start marker and PPS had no valid head: it stayed live and compared at
+depth 0, and another lane's line 0 of that frame dropped it, with its store, its PPS and its whole
+next frame. The store's head flag now takes the store's own ahead flag while the queue is empty and
+no allocation is in flight, and the deskew ends a live lane on that flag alone (commit 84eeb4d,
+`runs/mend-3.rst`). The deskew case's new scenario, "lane ended by its next PPS", fails on release
+1.11's RTL at 8 entries with
 
-`make handoff` now also reads every port timing report of the hand-off
-(`scripts/check_port_timing.py`) and fails on an interface whose setup or hold slack is below zero
-at any corner and grade, on a missing row and on a line it cannot read. On release 1.10's views of
-the 1.6:1 layout it fails with "out_ready misses its budget, setup slack -0.097 ns at ss_100C_1v60,
-100 MHz". `make checks-cases` runs it on that report and on a copy with a row lost
-(`port-timing-case`, commit e8ea693). The integration notes give one `out_ready` budget, 5.8 ns,
-for both grades again.
+    BENCH FAIL at 1379060.001 ns: read of 008 gave 000201ff, expected 00000107 under mask 0000010f
+
+(at 1211840.001 ns at 100 MHz and 1703120.001 ns at 12 entries) and passes on this release's.
+
+The three layouts were laid out again, and none finished with release 1.11's flow (run `ended-1`,
+commit 74ed00c):
+
+- The SRAM clock branches, hung on the trunk after the gates were trimmed, moved the registers
+  beneath them up to 0.06 ns later. Every layout now sizes the gates and their last trims again
+  once the branches stand.
+- The ECO stage ends with up to two rounds on the routed extraction while a scene misses setup, a
+  pin is over a limit or an SRAM pin is off its goal. In the 1.6:1 layout a net led round the full
+  gap band had left the framer's output path 0.28 ns short at 100 MHz.
+- An ECO area recovery that the repair takes back runs again to a slightly wider margin, which
+  brings the deep-store layout under its area goal.
+- Each layout aims its gated registers 0.04 to 0.06 ns before the median, since routing brought
+  them up to 0.15 ns late. The square layout aims its trees at 0.18 ns of slew, which took its
+  clock power from 9.48 to 8.42 mW. The 1.6:1 layout takes the derivatives' clock power settings.
 
 ## Earlier releases
 
+Release 1.11 is commit 7dcc36f, with figures from commit e8ea693 (runs `release-12`,
+`handoff-13`): `out_ready`'s 5.8 ns budget met at 100 MHz and every port budget judged in the hand-off.
 Release 1.10 is commit 7004e4c, with figures from commits ec0f8df, 85b0eb6 and 010608e (runs
 `release-11`, `handoff-12`): the chunk store's ahead flag, and the three layouts laid out again.
 Release 1.9 is commit d1be816, with figures from commit d7ae2eb (runs `release-10`,
@@ -160,24 +173,24 @@ an interface of a port timing report has negative setup or hold slack at any cor
 `doc/integration.rst` is written for the chip team (outline, pins, power, clocks, resets, port
 timing, constraints by mode with the reason and cover of each exception, scan, spares, views).
 `make read-back` times a test top against the abstract and models and against the routed netlist
-at both periods: they agreed within 11 ps at ss and 3 ps at ff (run handoff-13, record
-`runs/handoff-13.rst`). The mean `core_clk` arrival at ss that the port budgets count from is
-2.865 ns and that of `hclk` 1.549 ns; a chip register clocked at the port with no tree of its own
-misses hold on `out_ready` by 0.79 ns at ss. `spare_clocks.rpt` names, for each spare island's
+at both periods: they agreed within 10 ps at ss and 3 ps at ff (run handoff-14, record
+`runs/handoff-14.rst`). The mean `core_clk` arrival at ss that the port budgets count from is
+2.866 ns and that of `hclk` 1.653 ns; a chip register clocked at the port with no tree of its own
+misses hold on `out_ready` by 0.62 ns at ss. `spare_clocks.rpt` names, for each spare island's
 clock gate, the tree net to clock it from and that net's lead on the registers.
 
 `make handoff BLOCK=vitebsk_csm_sq` builds the derivative's set in `build/vitebsk_csm_sq/handoff`
 with the same views at the 100 MHz grade only, 18 in all, and `make read-back
 BLOCK=vitebsk_csm_sq` found the models within 5 ps of the routed netlist at ss and 1 ps at ff (run
-handoff-13). Its mean `core_clk` arrival at ss is 2.886 ns and that of `hclk` 1.880 ns. The
+handoff-14). Its mean `core_clk` arrival at ss is 2.759 ns and that of `hclk` 1.770 ns. The
 derivative's GDS cell and netlist module keep the name `vitebsk_csm`.
 
 `make handoff BLOCK=vitebsk_csm_deep` builds the deep-store derivative's set in
 `build/vitebsk_csm_deep/handoff` with the same views at the 86.4 MHz grade only, 18 in all, and
-`make read-back BLOCK=vitebsk_csm_deep` found the models within 14 ps of the routed netlist at ss
-and 6 ps at ff (run handoff-13). Its mean `core_clk` arrival at ss is 2.945 ns and that of `hclk`
-2.246 ns, and a chip register clocked at the port with no tree of its own misses hold on
-`out_ready` by 0.58 ns at ss. The integration notes' section "Deep-store derivative" gives its
+`make read-back BLOCK=vitebsk_csm_deep` found the models within 17 ps of the routed netlist at ss
+and 5 ps at ff (run handoff-14). Its mean `core_clk` arrival at ss is 2.994 ns and that of `hclk`
+2.403 ns, and a chip register clocked at the port with no tree of its own misses hold on
+`out_ready` by 0.85 ns at ss. The integration notes' section "Deep-store derivative" gives its
 outline, pins, power, clocks, port timing, store depth and window, spares and views.
 
 ## RTL freeze
@@ -199,69 +212,83 @@ pacer, the deskew, the descriptor queue, the chunk store and the register file (
 on release 1.8's RTL (run mend-1). Release 1.10 replaces the chunk store's one-bit frame tag by an
 ahead flag in the store and the descriptor queue (commit 2257ae9), for a bench scenario that
 failed on release 1.9's RTL (run mend-2). Release 1.11 changed no RTL: the path it mends went
-wrong in the ECO stage of the layout. A later RTL change needs a reason from a report, a
+wrong in the ECO stage of the layout. Release 1.12 ends a live lane on the store's own ahead flag
+when its store holds only its next frame's marker and PPS (commit 84eeb4d), for a bench scenario
+that failed on release 1.11's RTL (run mend-3). A later RTL change needs a reason from a report, a
 review or a failing test, and its commit message names it. Coverage runs in CI.
 
 ## Closed and open
 
 Closed: the specification and review table, the store's protocol models, the reference model
 and the twelve bench runs on the locked bench at 8 and at 12 entries, with a scenario for each
-fault mended in releases 1.9 and 1.10 that fails on the RTL before its mend, the RTL of every unit
-at full size with the SRAM clocks gated by their selects, the store's bank count following the
-entry count and a live lane's later frames told by an ahead flag, the constraints of both modes,
-the flow from synthesis to GDS with a scripted ECO stage on the fixed outlines of three layouts, a
+fault mended in releases 1.9, 1.10 and 1.12 that fails on the RTL before its mend, the RTL of
+every unit at full size with the SRAM clocks gated by their selects, the store's bank count
+following the entry count, a live lane's later frames told by an ahead flag and a live lane that
+holds only its next frame's PPS ended by the store's own flag, the constraints of both modes, the
+flow from synthesis to GDS with a scripted ECO stage on the fixed outlines of three layouts, a
 driver of its own within 50 um of each switching SRAM address pin with the pins held to the 0.055
-ns that the drivers reach, the core clock trees of all three layouts within their goals, the SRAM
-pin and SRAM gate goals of all three layouts, the power, macro power, clock power, area, setup,
-hold and die goals of all four configurations, the Gray buses of the three layouts at ss and ff,
-the spare-cell islands of the three layouts with their plan, integration notes and spare clock
-listing, the ECO stage and the checks that read a patch list with their bad cases, the hand-off
-sets of the three layouts, the whole sign-off of the four configurations (SIGNOFF PASS four times)
-with the release runs, the 100 MHz grade's and the deep-store derivative's cases written by the
-model, every port budget of the three layouts at both grades and at ss, tt and ff in the hand-off
-timing reports, and the project's own checks (Gray buses, clock trees with their goals, SRAM
-address slew, port budgets in the hand-off, scan shift, four-state reset, utilization, floorplan
-rules, spare cells, the grade's design description, the class report), each seen failing on its
-bad case: `make checks-cases` passed for the three layouts in run release-12, without the three
-patch cases of the deep-store layout (see below). The proofs in `formal/` (`make proofs`, outside CI)
-show that the surviving framer mutant changes no output in functional mode and that the elastic
-buffer pointers change one bit per edge; they were not run again in this release.
+ns that the drivers reach, the core clock insertion goals and the SRAM gate goals of all three
+layouts, the power, macro power, area, setup, hold and die goals of all four configurations and
+the clock power goals of three of them, the Gray buses of the three layouts at ss and ff, the
+spare-cell islands of the three layouts with their plan, integration notes and spare clock
+listing, the hand-off sets of the three layouts, the whole sign-off of three of the four
+configurations (SIGNOFF PASS three times) with the release runs, the 100 MHz grade's and the
+deep-store derivative's cases written by the model, every port budget of the three layouts at
+both grades and at ss, tt and ff in the hand-off timing reports, and the project's own checks
+(Gray buses, clock trees with their goals, SRAM address slew, port budgets in the hand-off, scan
+shift, four-state reset, utilization, floorplan rules, spare cells, the grade's design
+description, the class report), each seen failing on its bad case: `make checks-cases` passed for
+the three layouts in run release-13 (the 1.6:1 and square ones at commit c63f824), without the
+cases of a patch on the routed layout (see below). The proofs in `formal/` (`make proofs`, outside CI) show that the surviving framer mutant
+changes no output in functional mode and that the elastic buffer pointers change one bit per
+edge; they were not run again in this release.
 
-`tb/pending` holds six rows, five of them of the project's clock report, each printed as
-`GOAL OPEN`:
+`tb/pending` holds 13 rows. Twelve are goals of this release's layouts that they miss, each with
+its figure and the attempts made (run `ended-1`); the limits behind them are met.
 
-- `clock_goal_lanes_vitebsk_csm`: all four lanes of the 1.6:1 layout route over release 1.6's
-  trees (lane 0 1.990 / 0.268 ns against 1.865 / 0.201 ns, lane 1 1.870 / 0.238, lane 2 1.848 /
-  0.314, lane 3 1.859 / 0.226 ns, 5 ps allowed). The lane trees are built as in release 1.6 and
-  move with the placement around them; no attempt aimed at them was made in this release.
-- `clock_goal_lanes_vitebsk_csm_sq`: lanes 0, 2 and 3 of the square layout route to 1.690 /
-  0.213, 1.906 / 0.210 and 1.738 / 0.256 ns against release 1.6's 1.758 / 0.200, 1.804 / 0.240
-  and 2.119 / 0.237 ns; no attempt aimed at them was made in this release.
+- `vitebsk_csm:goals:clock_power_mw`, the one sign-off row: the 1.6:1 layout draws 9.037 mW of
+  clock power at 86.4 MHz against its 9.0 mW goal (10.333 mW at 100 MHz meets 10.4). The builder
+  cut the new placement's register tree into 359 leaves where release 1.11 had 191 under the
+  same slew aim. The derivatives' trim, branch and wire settings took it from 9.170 mW; a faster
+  slew aim, as the square layout takes, other cluster sizes, a leaf span and a tree of larger
+  inverters each stopped the tree stage over its skew target.
+- `clock_goal_core_vitebsk_csm`, `clock_goal_core_vitebsk_csm_sq` and
+  `clock_goal_core_vitebsk_csm_deep`: the routed core skew is 0.513, 0.521 and 0.524 ns against
+  the 0.50 ns goal, within the 0.6 ns limit by 0.076 to 0.087 ns. Routing brings the gated
+  registers up to 0.15 ns after the median, and the gates now aim early by 0.04 to 0.06 ns.
+- `clock_goal_sram_vitebsk_csm`, `clock_goal_sram_vitebsk_csm_sq` and
+  `clock_goal_sram_vitebsk_csm_deep`: one SRAM clock pin of each layout lies +0.094, +0.098 and
+  +0.087 ns from the registers' median against the 0.08 ns goal. The ECO stage's last rounds swing
+  each between its delay cell and none, on either side of the goal.
+- `clock_goal_lanes_vitebsk_csm` and `clock_goal_lanes_vitebsk_csm_sq`: lanes 0, 1 and 2 of the
+  1.6:1 layout and lanes 1 and 2 of the square layout route over release 1.6's trees, within the
+  3.0 / 0.5 ns limits; no attempt aimed at them was made in this release.
 - `clock_goal_overflow_vitebsk_csm`, `clock_goal_overflow_vitebsk_csm_sq` and
-  `clock_goal_overflow_vitebsk_csm_deep`: 2, 4 and 3 gcell edges one met1 track over at global
-  route (142, 1 and 2 in release 1.9), cleared by detailed routing, with no attempt aimed at them.
+  `clock_goal_overflow_vitebsk_csm_deep`: 121, 2 and 1 gcell edges over at global route (2, 4 and
+  3 in release 1.11), cleared by detailed routing with no violation. The cause of the 1.6:1
+  layout's rise was not looked into.
 - `sram_address_slew`: the SRAM address pins reach 0.048 ns at ss in the 1.6:1 layout and 0.047 ns
   in the derivatives against the macro's 0.04 ns. No sky130hd cell meets that at ss (an `inv_16`
   behind an `inv_6` gives 42 ps at the bare pin), so sign-off lists the pins as macro pins and the
-  flow holds them to 0.055 ns, which they meet at ss and ff (runs slew-1 and release-12).
+  flow holds them to 0.055 ns, which they meet at ss and ff (runs slew-1 and release-13).
 
 Open, each listed with its reason:
 
-- The deep-store layout leaves the three cases of a patch on its routed layout
-  (`clock-report-patch-case`, `handoff-patch-case`, `eco-case`) out of its `checks-cases`: their
-  good half needs the core goals met with room to the skew limit for a patched spare register.
-  The square layout's clock-report case leaves out the late lane 3 register, whose goal its tree
-  stage already misses; the 1.6:1 layout's case covers it.
-- Two lane-band islands of the deep-store layout (`lane1w` and `lane1e`) have no tree net with
-  the lead that their spare clock gate needs, and `spare_clocks.rpt` says so (run handoff-13).
-  The 1.6:1 and square listings name a net for every island.
-- In run handoff-13 a test register clocked at the port misses hold on `haddr[2]` by 0.05 ns at ss
-  and 0.09 ns at ff and on `lane1_ctrl[1]` by 0.07 and 0.14 ns in the square layout, and on
-  `lane1_ctrl[1]` by 0.08 ns at ff in the deep-store layout; the integration notes give the port
+- `make checks-cases` leaves out the three cases of a patch on the routed layout
+  (`clock-report-patch-case`, `handoff-patch-case`, `eco-case`) in all three layouts: their good
+  half needs the core skew goal met with room to the limit, which no layout of this release has.
+  They passed on the 1.6:1 and square layouts of release 1.11 (commit 7dcc36f), and
+  `CASES_PATCH_ROUTED=1` still runs them. So the ECO stage for a metal-only fix and the checks
+  that read a patch list have no passing case on this release's layouts.
+- Spare islands without a tree net of the lead that their spare clock gate needs: `lane0w`,
+  `lane0e`, `lane1w` and `lane1e` in the 1.6:1 layout and `lane2w`, `lane2e`, `lane3w` and
+  `lane3e` in the deep-store layout; `spare_clocks.rpt` says so (run handoff-14).
+- In run handoff-14 a test register clocked at the port misses hold on `lane1_ctrl[1]` by 0.11
+  ns at ss and 0.16 ns at ff and on `haddr[2]` by 0.07 ns at ff in the square layout, and on
+  `haddr[2]` by 0.02 ns at ff in the deep-store layout; the integration notes give the port
   windows that a chip register must keep.
-- The deep-store core tree meets its skew goal by 5 ps, the square layout's hold goal is met by 8
-  ps and its clock power goal by 0.10 mW, and the deep-store derivative's cell area is within 1% of
-  its goal: a later change can lose any of them.
+- The deep-store derivative's cell area is within 0.2% of its goal, and the core insertion of the
+  1.6:1 and deep-store layouts within 57 and 56 ps of theirs: a later change can lose any of them.
 - In both builds a lane that keeps sending while it is late by W + 0.67 to W + 1 line times lets
   the on-time lanes' stores fill first, and the full-store rule then drops on-time lanes (4.67
   to 5.0 line times at 12 entries, 2.67 to 3.0 at 8; design review, DR-80). The specification's
@@ -272,18 +299,14 @@ Open, each listed with its reason:
   saturated (design review, DR-96). No scenario sends three frame-start markers during a held PPS
   read or resets lane 1 to 3 during it (DR-89, DR-90); the store's assertion covers the first.
 - Two mutants survive at 8 entries: the framer's `|issue_valid` stuck at 1, which the proofs show
-  changes no output in functional mode, and store 0's entry 7 taking the ahead flag on every edge.
-  Entry 7 is a slice B slot, whose flag is read only when a stale line's slice B chunk comes to
-  the head after a later frame-start marker, and no scenario does that at that slot (run mend-2).
-  At 12 entries the same two survive with store 3's entry 4 never taking the flag (18 of 20
-  control mutants): the deskew case's four rounds bring the later frame's first line to four of
-  the six even slots of a 12-entry ring, not that one. Lane 1's `soft_reset_q` mutant of earlier
-  releases is not in the draw. No better test was written for these in this release.
+  changes no output in functional mode, and store 0's queue taking the ahead flag on every edge
+  of an entry. At 12 entries the same two survive with store 3's queue never taking the flag (18
+  of 20 control mutants). The survivors are those of release 1.11 (runs mend-2, mend-3 and
+  release-13); no better test was written for them in this release.
 - `make picture BLOCK=vitebsk_csm_deep` stops at the congestion map: the router wrote no
   congestion report at the end of the deep-store layout's global-route repair, which left no
-  overflow there. `doc/images/vitebsk_csm_deep_congestion.png` is release 1.9's map. The other
-  pictures show this release's layouts: the 1.6:1 routed picture was drawn again, and the rest
-  were drawn in release 1.10 from the same placements and derivative layouts.
+  overflow there to report. `doc/images/vitebsk_csm_deep_congestion.png` is release 1.9's map. The
+  other pictures show this release's layouts, drawn from the clean build of run release-13.
 - The store's protocol models and the proofs in `formal/` were not run again, and the speed
   classes were not run in this release.
 
@@ -296,8 +319,8 @@ Known weaknesses, none of them a failing check:
   named `u_bank2`, so that the bank's names match the other banks'; the copy must be kept in
   step with `csm_sram` by hand. Its first PPS area starts at 120 x `DESC_ENTRIES` for every entry
   count, so a build with 5 to 7 entries would move it from word 960; only 8 and 12 are built.
-- The deep-store layout's `hclk` tree reaches its registers 0.70 ns later on average than the
-  1.6:1 block's, which the port budgets count from, and the square layout's 0.33 ns later; its
+- The deep-store layout's `hclk` tree reaches its registers 0.75 ns later on average than the
+  1.6:1 block's, which the port budgets count from, and the square layout's 0.12 ns later; its
   cause was not looked into.
 - The flow's own timing report passed the 1.6:1 layout of commit 4841221 at a pin slew that
   sign-off's electrical check failed (0.817 ns against 0.75 ns at the end of a 2,429 um SRAM clock
@@ -305,12 +328,12 @@ Known weaknesses, none of them a failing check:
 - The hold cells, the SRAM gate assertions, the SRAM power duty and the met5 feed are as listed
   for release 1.7 (commit 12b1575); their figures were not taken again for the new layouts.
 - The hand-off chooses each port's reference register when it reads the constraints, before the
-  parasitics are read, and the resolved constraints keep that register. In the 1.6:1 layout at ss
-  its midway arrival is 2.906 ns on the extracted wires against the mean of 2.865 ns, so the
-  hand-off timing reports count the `core_clk` budgets from 0.041 ns after the mean, which takes
-  that much from input setup and output hold and gives it to input hold and output setup.
-  Sign-off chooses its register on its own extraction (2.840 ns at ss). Not changed in this
-  release (run ports-1).
+  parasitics are read, and the resolved constraints keep that register (`u_deskew.line_q[10]` in
+  the 1.6:1 layout). In release 1.11 its arrival on the extracted wires lay 0.041 ns after the
+  mean at ss (run ports-1); how far it lies in this release's layout was not measured. Sign-off
+  chooses its register on its own extraction. Not changed in this release.
 - The derivatives do not set `eco_hold_setup_margin`, so their ECO stage's hold repair may still
   spend setup slack down to zero. Their port budgets are met in the hand-off timing reports, where
-  `out_ready` keeps +0.211 ns at ss in the square layout at 100 MHz (run handoff-13).
+  `out_ready` keeps +0.335 ns at ss in the square layout at 100 MHz (run handoff-14).
+- The square layout's trees aim at 0.18 ns of slew where the other layouts aim at 0.15 ns; its
+  clock pins see at most 110 ps at tt against the 150 ps limit (run release-13).
