@@ -62,7 +62,7 @@ SymbiYosys with Yices. The block is flat, so there is no flat timing across a hi
 
 ## Release 1.12
 
-This is release 1.12 of the block, released at this commit, which records its release runs
+This is release 1.12 of the block, released at commit 82a78d0, which records its release runs
 (`runs/release-13.rst`). It mends the deskew's end of a live lane whose store holds only its next
 frame's frame-start marker and PPS, and lays out all three layouts again. Sign-off gives SIGNOFF
 PASS for the 100 MHz grade of the 1.6:1 block, the square derivative and the deep-store derivative.
